@@ -1,0 +1,366 @@
+rast specification
+=================
+
+rast is the homogeneous rasterizer and attribute interpolator of the display
+processor. It takes triangles as vertex beats from the geometry engine, one
+64x64 screen tile (a bin) at a time, and sends one fragment beat per covered
+pixel to the pixel engine. It runs on IHP SG13G2 at 117.5 MHz (clk), with an
+APB control port at 40 MHz (pclk) and eight 256x64 single-port SRAM macros.
+The chip drives one 1280x1024 display at 60 Hz, which is 20 by 16 tiles.
+
+This page is the specification. doc/interface.rst gives the ports, the
+registers and the outcome of every conflict that can be seen at them. The
+bit-accurate reference model in model/ follows this page, and where the two
+disagree this page is right.
+
+Data flow
+---------
+
+=============== ================================================================
+unit            job
+=============== ================================================================
+setup           collects three vertices, forms the cofactors (adjugate) of the
+                3x3 vertex matrix, the determinant, the edges and the five
+                planes on two 24x24 multipliers, and writes 16 words to the store
+store           128 entries as a circular queue, four banks of two macros
+fetch           reads the four words of the oldest entry from all banks
+traverser       walks the tile down to 2x2 quads, one node a cycle
+interpolator    exact coverage of each quad, then one covered pixel a cycle:
+                planes, reciprocal, four perspective multipliers, fragment
+control         APB registers in the pclk domain, counters in the clk domain
+=============== ================================================================
+
+Every entry of the store is one item: a triangle, an empty triangle (culled,
+or off the tile), a bin open or a bin close. Items leave the store in the
+order in which they entered, pass the traverser and the interpolator in that
+order, and every item leaves exactly one token in the quad stream, so the
+two coefficient buffers of the interpolator stay in step with the
+traverser.
+
+Numbers
+-------
+
+All values are integers. ``>>>`` is an arithmetic shift right (floor
+division by a power of two), ``bitlen(v)`` is the number of bits of the
+non-negative integer v (``bitlen(0) = 0``) and ``sgn`` is +1 or -1.
+
+Vertex beat
+~~~~~~~~~~~
+
+========= ========== ======================================================
+bits      field      format
+========= ========== ======================================================
+23:0      x          two's complement; screen x = x / w
+47:24     y          two's complement; screen y = y / w
+71:48     w          two's complement; must be positive
+95:72     Z          unsigned
+111:96    u          unsigned
+127:112   v          unsigned
+135:128   fog        unsigned
+137:136   kind       0 vertex, 1 bin open, 2 bin close, 3 reserved
+143:138   (unused)   ignored
+========= ========== ======================================================
+
+A bin open carries the tile column in bits 4:0 and the tile row in bits 8:5.
+The tile origin is (64 col, 64 row) in pixels. Pixel (X, Y) is sampled at
+the integer point (X, Y), and tile-local coordinates are lx = X - 64 col,
+ly = Y - 64 row, both 0 to 63.
+
+Beats are taken in order. Three vertex beats inside an open bin form one
+triangle. The following are protocol errors, each counted once in the
+ERRORS register: a vertex outside an open bin (dropped), a bin close with no
+open bin (dropped), a bin open inside an open bin (the new tile replaces the
+old one, any pending vertices are dropped and no marker is sent for the old
+bin), a bin close with one or two pending vertices (they are dropped; the
+marker is still sent) and a reserved beat (dropped).
+
+Cofactors and determinant
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the vertices (x_i, y_i, w_i), i = 0, 1, 2, and j = i+1, k = i+2 modulo 3,
+setup forms the cofactors exactly (49-bit two's complement)::
+
+    A_i = y_j w_k - w_j y_k
+    B_i = w_j x_k - x_j w_k
+    C_i = x_j y_k - y_j x_k
+    det = x_0 A_0 + x_1 A_1 + x_2 A_2
+
+The edge function of the edge opposite vertex i is
+E_i(X, Y) = A_i X + B_i Y + C_i. At vertex i it equals det / w_i, and it is 0
+on the other two vertices. The determinant is exact: each A_i is split into
+A_i[23:0] (unsigned), A_i[47:24] (unsigned) and A_i[48] (sign), which takes
+nine products.
+
+A triangle is empty, and only its token goes on, when det = 0 or any w_i is
+0 or negative. Otherwise sgn = sign(det), and the edges are oriented so that
+the inside is positive: A_i, B_i, C_i below mean sgn times the values above.
+
+Moving to the tile origin
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constant terms are moved at full width, before anything is rounded::
+
+    C'_i = C_i + 64 col A_i + 64 row B_i        (61-bit)
+
+so that E_i(lx, ly) = A_i lx + B_i ly + C'_i in tile-local coordinates.
+
+Edges for the traverser
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the tile, edge i ranges from ``min_i = C'_i + 63 (min(A_i,0) + min(B_i,0))``
+to ``max_i = C'_i + 63 (max(A_i,0) + max(B_i,0))``.
+
+- If max_i < 0 for any edge, no pixel of the tile can be covered and the
+  triangle is stored as an empty triangle.
+- If min_i > 0, the edge covers the whole tile and is stored as
+  a_r = b_r = 0, c_r = 2^30, s_i = 0 and zero low bits.
+- Otherwise the edge crosses the tile. Its shift is
+  ``s_i = max(0, bitlen(max(|A_i|, |B_i|)) - 23)`` (0 to 25), and it is stored
+  as ``a_r = A_i >>> s_i``, ``b_r = B_i >>> s_i`` (24-bit), ``c_r = C'_i >>> s_i``
+  (32-bit, and |c_r| < 2^30), with the low bits
+  ``lowA = A_i - (a_r << s_i)`` and likewise lowB, lowC (25 bits, unsigned).
+
+Because every term is floored, the rounded value
+``E_r(lx, ly) = a_r lx + b_r ly + c_r`` satisfies
+``E_r <= E_i / 2^s_i < E_r + 1 + lx + ly <= E_r + 127``. The traverser uses this
+bound: a region is outside an edge when its largest E_r is -127 or less, and
+inside when its smallest E_r is 1 or more. Its 32-bit sums never wrap,
+since |c_r| < 2^30 and |a_r|, |b_r| < 2^23.
+
+Exact coverage
+~~~~~~~~~~~~~~
+
+The interpolator rebuilds each edge exactly, ``A_i = (a_r << s_i) + lowA``
+and likewise B_i and C'_i, and evaluates E_i(lx, ly) at every pixel of a
+quad at full width. A pixel is covered when, for every edge, E_i > 0, or
+E_i = 0 and the edge is a top-left edge: A_i > 0, or A_i = 0 and B_i > 0.
+Two triangles that share an edge hold exactly negated coefficients for it,
+so a pixel on the edge, or on a shared vertex, is drawn exactly once.
+
+Planes
+~~~~~~
+
+The planes use the cofactors as computed (before orientation) and one shift
+for the triangle, chosen over all nine moved values::
+
+    t = max(0, bitlen(max(|A_i|, |B_i|, |C'_i|)) - 19)
+    A''_i = A_i >>> t,  B''_i = B_i >>> t,  C''_i = C'_i >>> t      (20-bit)
+
+The 1/w plane and the four attribute planes are then::
+
+    qa = sgn (A''_0 + A''_1 + A''_2)                      (22-bit)
+    ka = sgn (f_0 A''_0 + f_1 A''_1 + f_2 A''_2)          for f = Z, u, v, fog
+
+and likewise qb, qc, kb, kc from B'' and C''. Z planes are 46 bits, u and v
+38 bits and fog 30 bits, all two's complement. These are the 36 attribute
+products, so setup takes 18 + 9 + 36 = 63 products.
+
+Perspective-correct attributes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a covered pixel::
+
+    Q  = qa lx + qb ly + qc,   Q' = Q if Q >= 1, else 1
+    P  = ka lx + kb ly + kc                                  (per attribute)
+    e  = bitlen(Q') - 1
+    m  = (Q' << 15) >>> e                                    (16-bit, 2^15 to 2^16 - 1)
+    r  = floor(2^31 / m)                                     (17-bit)
+    h  = max(0, e - 10)
+    p  = P >>> h, saturated to [-2^35, 2^35 - 1]
+    f  = (p r) >>> (16 + e - h)
+
+and the attribute is f clamped to [0, 2^n - 1] with n = 24 for Z, 16 for u
+and v and 8 for fog. Q and P share the scale of the cofactors, which cancels
+in the quotient, so f is the perspective-correct value
+sum(f_i E_i) / sum(E_i). The reciprocal r is w up to scale; the divider
+that forms it is pipelined.
+
+Fragment beat
+~~~~~~~~~~~~~
+
+========= ========== ======================================================
+bits      field      meaning
+========= ========== ======================================================
+10:0      x          screen x, 64 col + lx
+20:11     y          screen y, 64 row + ly
+44:21     Z          attribute
+60:45     u          attribute
+76:61     v          attribute
+84:77     fog        attribute
+93:85     index      triangle's number within the bin, modulo 512
+94        eot        set on the last fragment of a triangle
+95        marker     set on the bin-close beat
+========= ========== ======================================================
+
+Triangles of a bin are numbered from 0 in the order of their vertices,
+empty triangles included. The fragments of a triangle come in Morton order
+of their quads (the order of the traversal below), and inside a quad in the
+order (0,0), (1,0), (0,1), (1,1). A triangle that covers no pixel sends no
+fragment. Every bin close sends one marker beat with x and y at the tile
+origin, index equal to the number of triangles in the bin modulo 512, and
+all other fields 0.
+
+Store entries and the bank address mapping
+------------------------------------------
+
+An entry holds a 1024-bit coefficient vector. Word w (0 to 3) is vector
+bits [256w+255:256w], and bank b (0 to 3) holds bits [256w+64b+63:256w+64b]
+of it. Word w of entry slot t lies in macro m = t[0] of bank b, at address
+{t[6:1], w[1:0]}. Triangles are written whole (16 words). Empty triangles,
+bin opens and bin closes write only word 0 of bank 3, which holds the header;
+their other words are stale and never read.
+
+============ =================== =======================================
+vector bits  field               notes
+============ =================== =======================================
+80i+23:80i   a_r of edge i        i = 0, 1, 2
+80i+47:80i+24 b_r of edge i
+80i+79:80i+48 c_r of edge i
+241:240      kind                0 triangle, 1 empty, 2 bin open, 3 bin close
+246:242      tile column
+250:247      tile row
+255:251      zero
+5i+260:5i+256 s_i
+271+75i...   lowA_i, lowB_i, lowC_i  25 bits each, at 271+75i, +25, +50
+517:496      qa                  then qb at 518, qc at 540
+607:562      za                  then zb at 608, zc at 654
+737:700      ua                  then ub at 738, uc at 776
+851:814      va                  then vb at 852, vc at 890
+957:928      fa                  then fb at 958, fc at 988
+1023:1018    zero
+============ =================== =======================================
+
+rtl/rast_pkg.sv holds the same positions.
+
+Setup writes one 64-bit word a cycle into the slot at the tail of the queue
+and commits the entry after its last word. A slot is readable once
+committed and free when fetch has read its word 3. When a write and a read
+meet on the same macro in the same cycle, the read goes ahead and the write
+waits one cycle in setup's write register.
+
+Fetch, four cycles at most
+--------------------------
+
+Fetch issues a read of the oldest entry when the store is not empty, the
+traverser has room for the next edges, and the interpolator has a free
+coefficient buffer. It then reads words 0 to 3 from all four banks on four
+consecutive cycles.
+
+===== ============================================================
+edge  what is registered
+===== ============================================================
+0     slot index in fetch (the latency count starts)
+1     address, enables and macro select captured by the SRAMs
+2     SRAM data after the 2:1 bank-select mux, in the bank's read register
+3     word 0 in the traverser's and interpolator's registers (count ends)
+===== ============================================================
+
+The measured fetch latency is therefore 3 cycles; the limit is 4. The
+interpolator has two coefficient buffers, used by items in turn. A buffer
+is free once the last pixel or token of its item has passed the last stage
+that reads it. Fetch of item t+1 is therefore issued only after the
+interpolator has moved on to item t, so a buffer in use is never written.
+
+Traversal
+---------
+
+The traverser takes word 0 of each item. A bin open, bin close or empty
+triangle produces only its token. A triangle is walked from the tile (size
+64) down to 2x2 quads. For a node of size S at (ox, oy) the children of size
+h = S/2 are, in Morton order, (ox, oy), (ox+h, oy), (ox, oy+h) and
+(ox+h, oy+h). Each child is classified against each crossing edge with
+E_r at its corners:
+
+- out, when for some edge ``c_r + a_r x0 + b_r y0 + (h-1)(max(a_r,0) + max(b_r,0)) <= -127``,
+- full, when for every edge ``c_r + a_r x0 + b_r y0 + (h-1)(min(a_r,0) + min(b_r,0)) >= 1``,
+- partial otherwise,
+
+where (x0, y0) is the child's origin. The walk is depth first in Morton
+order: a full child has all its quads emitted in Morton order, a partial
+child is walked further, and at S = 4 every child that is not out is
+emitted as a quad. The quad stream is therefore the Morton-ordered set of
+quads that the walk could not prove outside, followed by the item's token.
+The interpolator's exact test decides each pixel, so an emitted quad may
+hold no covered pixel.
+
+The hardware visits one node a cycle. It goes on with the first child that
+is not out, and pushes the others onto a stack in flops, head first, so
+that they pop in Morton order. Full children pass to a block scanner that
+emits their quads one a cycle while the loop waits. A 4x4 node emits its
+quads from its own 4-bit mask and pushes nothing.
+
+Stack occupancy
+~~~~~~~~~~~~~~~
+
+A node pushes at most three children, and only nodes of size 64, 32, 16
+and 8 push, since a 4x4 node emits its quads from its mask. The stack
+therefore never holds more than W = 4 x 3 = 12 entries: a sliver along the
+tile diagonal, (1,1), (63,62), (62,63), reaches it. The stack never stalls
+for room, so STACK_DEPTH must be at least 12; an assertion checks that it
+never overflows, and the STACK_MAX register keeps the high-water mark.
+
+Interpolator
+------------
+
+The interpolator takes one quad a cycle from the quad FIFO, tests its four
+pixels exactly, and issues the covered pixels one a cycle into its pipeline:
+the 1/w plane, the pipelined reciprocal, the four attribute planes, the four
+perspective multipliers and the clamp. A fragment is held at the output
+until the next pixel or the item's token shows whether it is the last of
+its triangle. The pipeline advances only while the output queue has room,
+so frag_ready can stop it at any cycle without loss.
+
+Rates
+-----
+
+The interpolator issues one pixel a cycle and the traverser emits up to one
+quad a cycle, so on triangles of 100 to 400 covered pixels the fragment port
+carries at least 0.85 fragments a cycle with frag_ready held high. Setup
+takes at most 40 cycles a triangle, counted from the cycle after the third
+vertex is taken to the commit of the entry, leaving out cycles in which the
+store was full or a write waited for a read. Setup, traverser and
+interpolator overlap through the store and the quad FIFO.
+
+Resets
+------
+
+rst_n resets the clk domain and presetn the pclk domain. Both are active
+low, asserted asynchronously and released through a two-stage synchronizer
+in their own domain. Each is also synchronized into the other domain, and
+both ends of the register crossing are held in reset while either reset is
+asserted, so the crossing always restarts from req = ack = 0 on both sides.
+
+- rst_n alone: the core empties (store, traverser, interpolator, setup,
+  counters; CTRL returns to its reset value). vtx_ready and frag_valid are
+  low from the assertion until the first clk edge after release. An APB
+  access to a core register that is waiting, or that starts while the core
+  is in reset, completes at once with pslverr. APB registers in the pclk
+  domain (ID, STATUS, SCRATCH) work on.
+- presetn alone: the APB side returns to idle and SCRATCH to 0. The core
+  goes on; a crossing request that was in flight is dropped, and its write
+  may or may not have taken effect.
+- Both: everything restarts.
+
+Minimum lengths: rst_n must stay low for at least 3 clk cycles and 3 pclk
+cycles (75 ns with both clocks running), and presetn for at least 3 pclk
+cycles and 3 clk cycles. Each covers the two-stage synchronizer of the
+other domain, so both ends of the crossing see the reset.
+
+The reset state reaches the other domain asynchronously, through the
+clearing input of that domain's reset synchronizer, in the same instant in
+which the toggles are cleared. A cleared toggle therefore never arrives
+ahead of the reset state, and the toggle edge detectors are cleared with the
+toggles, so no false request or false completion is seen on either side.
+
+Modes
+-----
+
+======= ==========================================================
+mode    settings
+======= ==========================================================
+func    test_mode = 0, scan_en = 0; clk 8.51 ns, pclk 25 ns
+shift   test_mode = 1, scan_en = 1; both clocks 40 ns
+======= ==========================================================
+
+test_mode passes the raw resets to the flops and holds every SRAM's A_MEN
+low. scan_en opens every clock gate.

@@ -1,0 +1,73 @@
+// Shared widths, field positions and codes of rast
+package rast_pkg;
+
+  // ports
+  localparam int VTX_W  = 144;
+  localparam int FRAG_W = 96;
+
+  // vertex beat fields
+  localparam int VTX_X     = 0;
+  localparam int VTX_Y     = 24;
+  localparam int VTX_W_POS = 48;
+  localparam int VTX_Z     = 72;
+  localparam int VTX_U     = 96;
+  localparam int VTX_V     = 112;
+  localparam int VTX_FOG   = 128;
+  localparam int VTX_CTRL  = 136;
+
+  // vertex beat kinds, ctrl[1:0]
+  localparam logic [1:0] BEAT_VERTEX    = 2'd0;
+  localparam logic [1:0] BEAT_BIN_OPEN  = 2'd1;
+  localparam logic [1:0] BEAT_BIN_CLOSE = 2'd2;
+  localparam logic [1:0] BEAT_RESERVED  = 2'd3;
+
+  // fragment beat fields
+  localparam int FRAG_X      = 0;
+  localparam int FRAG_Y      = 11;
+  localparam int FRAG_Z      = 21;
+  localparam int FRAG_U      = 45;
+  localparam int FRAG_V      = 61;
+  localparam int FRAG_FOG    = 77;
+  localparam int FRAG_INDEX  = 85;
+  localparam int FRAG_EOT    = 94;
+  localparam int FRAG_MARKER = 95;
+
+  // store entry kinds, word 0 bits [241:240]
+  localparam logic [1:0] ITEM_TRIANGLE  = 2'd0;
+  localparam logic [1:0] ITEM_EMPTY     = 2'd1;
+  localparam logic [1:0] ITEM_BIN_OPEN  = 2'd2;
+  localparam logic [1:0] ITEM_BIN_CLOSE = 2'd3;
+
+  // coefficient vector: word w of a slot is bits [256w+255:256w], bank b holds [256w+64b+63:256w+64b]
+  localparam int CV_W = 1024;
+
+  // word 0: rounded edges and item header
+  localparam int CV_EDGE   = 0;      // edge i at CV_EDGE + 80*i
+  localparam int CV_EDGE_A = 0;      // a_r[23:0] within an edge
+  localparam int CV_EDGE_B = 24;     // b_r[23:0]
+  localparam int CV_EDGE_C = 48;     // c_r[31:0]
+  localparam int CV_KIND   = 240;    // [1:0]
+  localparam int CV_COL    = 242;    // [4:0]
+  localparam int CV_ROW    = 247;    // [3:0]
+
+  // words 1 to 3: exact edge low bits and the five planes
+  localparam int CV_SHIFT  = 256;    // s_i[4:0] at CV_SHIFT + 5*i
+  localparam int CV_LOW    = 271;    // lowA_i, lowB_i, lowC_i [24:0] at CV_LOW + 75*i + {0, 25, 50}
+  localparam int CV_Q      = 496;    // qa, qb, qc [21:0]
+  localparam int CV_PZ     = 562;    // za, zb, zc [45:0]
+  localparam int CV_PU     = 700;    // ua, ub, uc [37:0]
+  localparam int CV_PV     = 814;    // va, vb, vc [37:0]
+  localparam int CV_PFOG   = 928;    // fa, fb, fc [29:0]
+
+  localparam int EDGE_A_W  = 24;
+  localparam int EDGE_C_W  = 32;
+  localparam int LOW_W     = 25;
+  localparam int Q_W       = 22;
+  localparam int PZ_W      = 46;
+  localparam int PU_W      = 38;
+  localparam int PFOG_W    = 30;
+
+  // quad FIFO entry
+  localparam int QUAD_W    = 14;     // {tag, token, kind[1:0], qy[4:0], qx[4:0]}
+
+endpackage

@@ -1,0 +1,39 @@
+// 256x64 single-port SRAM macro with its test and delay pins tied off
+module rast_sram_256x64 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [7:0]  addr,
+  input  logic [63:0] din,
+  output logic [63:0] dout
+);
+
+  // test_mode keeps the array idle while scan shifts
+  logic men_live;
+
+  assign men_live = men & ~test_mode;
+
+  // BIST port unused; full write mask; A_DLY high as the datasheet asks
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (men_live),
+    .A_WEN      (wen),
+    .A_REN      (ren),
+    .A_ADDR     (addr),
+    .A_DIN      (din),
+    .A_DLY      (1'b1),
+    .A_DOUT     (dout),
+    .A_BM       ({64{1'b1}}),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN (64'd0),
+    .A_BIST_BM  (64'd0)
+  );
+
+endmodule
