@@ -61,7 +61,8 @@ bits      field      format
 143:138   (unused)   ignored
 ========= ========== ======================================================
 
-A bin open carries the tile column in bits 4:0 and the tile row in bits 8:5.
+A bin open carries the tile column in bits 4:0 and the tile row in bits 8:5;
+its other bits are ignored.
 The tile origin is (64 col, 64 row) in pixels. Pixel (X, Y) is sampled at
 the integer point (X, Y), and tile-local coordinates are lx = X - 64 col,
 ly = Y - 64 row, both 0 to 63.
@@ -72,7 +73,9 @@ ERRORS register: a vertex outside an open bin (dropped), a bin close with no
 open bin (dropped), a bin open inside an open bin (the new tile replaces the
 old one, any pending vertices are dropped and no marker is sent for the old
 bin), a bin close with one or two pending vertices (they are dropped; the
-marker is still sent) and a reserved beat (dropped).
+marker is still sent) and a reserved beat (dropped; vertices already
+pending stay). Triangles formed before a bin open that replaces a tile keep
+the old tile, and the new bin numbers its triangles from 0.
 
 Cofactors and determinant
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,6 +177,15 @@ and v and 8 for fog. Q and P share the scale of the cofactors, which cancels
 in the quotient, so f is the perspective-correct value
 sum(f_i E_i) / sum(E_i). The reciprocal r is w up to scale; the divider
 that forms it is pipelined.
+
+The plane cofactors are floored to 20 bits, so each plane value carries an
+error of up to 1 + lx + ly units of 2^t. Where the vertices' w differ by a
+factor of a thousand or more, Q falls to a few tens of units near the
+vertex with the largest w, and the attributes there lose most of their
+precision (the second review's case 2 triangle, at w = 8000 against w = 1,
+gives u = 48387 for 28110 at one pixel next to that vertex). The
+relative error of an attribute is about (1 + lx + ly) / Q; this limit
+of the 20-bit planes is listed as an open item.
 
 Fragment beat
 ~~~~~~~~~~~~~
@@ -294,8 +306,10 @@ Stack occupancy
 
 A node pushes at most three children, and only nodes of size 64, 32, 16
 and 8 push, since a 4x4 node emits its quads from its mask. The stack
-therefore never holds more than W = 4 x 3 = 12 entries: a sliver along the
-tile diagonal, (1,1), (63,62), (62,63), reaches it. The stack never stalls
+therefore never holds more than W = 4 x 3 = 12 entries, counted after a
+node's pushes. A sliver along the tile diagonal, (1,1), (63,62), (62,63) at
+w = 1, reaches it; at larger w the rounded edges are coarser than a pixel
+and the same sliver pushes fewer children. The stack never stalls
 for room, so STACK_DEPTH must be at least 12; an assertion checks that it
 never overflows, and the STACK_MAX register keeps the high-water mark.
 

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed by readers who had no part in it and got only the
+requirements and the plan. They worked concrete cases through it and
+reported the faults that they could show. A second review of the plan
+followed, and the team's own reading of the specification added the last
+rows. Each row gives the failing case, its severity, the fix, and the test
+or run that covers it. Test names are testbench runs (``+test=NAME``) and
+their cases in tests/cases/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two consecutive 144 to 200 pixel triangles: the traverser runs ahead,
+       so a prefetch of t+1 at the start of t's walk lands in the buffer
+       that still holds t, and t is shaded with t+1's planes.
+     - serious
+     - Fetch of t+1 is issued only when a coefficient buffer is free, which
+       is after the interpolator has moved on to t. Latency is counted from
+       that issue.
+     - workload, backpressure (every fragment compared); assertion in the
+       interpolator that no buffer in use is written
+   * - R2
+     - Diagonal sliver (1,1), (63,62), (62,63): each level pushes three
+       children, so a stack of 12 stalled waiting for a pop deadlocked.
+     - serious
+     - No stall for stack room. Worst-case occupancy derived as 12 for the
+       chosen order (4x4 nodes emit from their mask); STACK_DEPTH is at
+       least 12; overflow assertion.
+     - sliver (STACK_MAX read over APB equals 12)
+   * - R3
+     - 64x64 square at w = 3001 split on its diagonal: a per-triangle shift
+       with flooring dropped all 63 pixels of the diagonal.
+     - serious
+     - Coverage is decided by an exact test with full-width edge
+       coefficients and a top-left rule; the rounded edges only steer the
+       traversal, with a proven error bound.
+     - mesh (every sample drawn exactly once, checked by the model's
+       generator and compared fragment by fragment)
+   * - R4
+     - Edge far from the tile origin (w = 1000, (0,0), (1279,500), (0,500),
+       bin (0,0)): the tile-local constant wrapped in 32 bits.
+     - serious
+     - An edge that misses the tile becomes a = b = 0, c = 2^30, or empties
+       the triangle; a crossing edge has |c| < 2^30.
+     - farbins
+   * - R5
+     - Vertex at x = -8,000,000, w = 4000 in tile column 10: moving vertices
+       before the adjugate overflowed 24-bit operands.
+     - serious
+     - Cofactors from the raw vertices; only the constant terms are moved,
+       at full width.
+     - farbins; setup cycles read over APB in every run
+   * - R6
+     - A bin whose last triangle covers nothing, or an empty bin, never
+       closed at the pixel engine.
+     - serious
+     - One marker beat at every bin close.
+     - bins
+   * - R7
+     - After an odd number of CTRL writes, a reset of one domain alone left
+       req and ack unequal, and the old command was loaded again.
+     - serious
+     - Both ends of the crossing are held in reset by either reset; clk
+       registers answer with pslverr while the core is in reset.
+     - resets
+   * - R8
+     - v0 = v1 = (100,200), v2 = (300,200): a zero-area triangle drew 256
+       stray fragments and fed 0 to the reciprocal.
+     - serious
+     - det = 0 culls the triangle; only its token goes on.
+     - degenerate
+   * - R9
+     - Flops at 63.5 um2 made standard cells about 15% larger than planned.
+     - moderate
+     - Outline derived from the synthesized netlist at 52%.
+     - floorplan check on the placed design
+   * - R10
+     - APB budgets of 12.5 ns each side leave nothing for an input to output
+       path.
+     - moderate
+     - prdata, pready and pslverr come from flops.
+     - the constraints' APB port paths at the slow corner
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - All w = 4096, V0 (1260,1000), V1 (1270, 1000+15/4096), V2 (1260,1010),
+       u = 60000 at V2: cutting cofactors to 24 bits before the move lost
+       V2's x term, giving u of about 20,770 for 17,990.
+     - serious
+     - Constant terms are moved at full width first; only then is the
+       common plane shift chosen.
+     - farbins; the model's floating-point accuracy check
+   * - S2
+     - (8000000, 8000000, 8000), (600,100,1), (601,101,1): three products of
+       shifted cofactors gave det = 0 for a 250-pixel triangle.
+     - serious
+     - Exact determinant from nine products of the split cofactors.
+     - farbins
+   * - S3
+     - presetn alone clears the request toggle; if the core saw the toggle
+       before the APB reset state, it repeated the last write. rst_n alone
+       during an access could complete it without pslverr.
+     - serious
+     - The reset state reaches the other domain through the clearing input
+       of its reset synchronizer, together with the toggles and their edge
+       detectors, so it can never arrive after them.
+     - resets (assertion swept over each cycle of the handshake)
+   * - S4
+     - Four triangles meeting at tile-local (32,32) with w = 4098: separately
+       rounded edges left the shared vertex undrawn.
+     - serious
+     - The traversal tests carry a proven rounding bound, and each pixel is
+       decided by an exact test whose low bits are stored in words 1 to 3.
+     - mesh
+
+Specification
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The planned fragment beat (x 11, y 10, Z 24, u 16, v 16, fog 8,
+       index 11, two flags) needs 98 bits on a 96-bit port.
+     - serious
+     - The triangle index is 9 bits, the number within the bin modulo 512.
+     - smoke, bins (fields compared)
+   * - F2
+     - 3 edges at 159 bits and five planes at 24-bit cofactors need about
+       830 bits, more than the 768 bits of words 1 to 3.
+     - moderate
+     - Plane cofactors are cut to 20 bits after the move; edges keep only
+       their low bits in words 1 to 3.
+     - farbins, the model's accuracy check

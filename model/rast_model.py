@@ -1,0 +1,549 @@
+"""Bit-accurate reference model of rast: vertex beats in, fragment beats out."""
+
+from dataclasses import dataclass, field, replace
+
+# vertex beat kinds
+BEAT_VERTEX = 0
+BEAT_BIN_OPEN = 1
+BEAT_BIN_CLOSE = 2
+BEAT_RESERVED = 3
+
+# store item kinds
+ITEM_TRIANGLE = 0
+ITEM_EMPTY = 1
+ITEM_BIN_OPEN = 2
+ITEM_BIN_CLOSE = 3
+
+# traverser classes
+OUT = 0
+PARTIAL = 1
+FULL = 2
+
+TILE = 64
+FULL_EDGE_C = 1 << 30
+ATTRIBUTE_BITS = {"z": 24, "u": 16, "v": 16, "fog": 8}
+
+# cycle estimate
+SETUP_TRIANGLE_CYCLES = 40
+SETUP_OTHER_CYCLES = 2
+FILL_CYCLES = 30
+
+
+def bitlen(value):
+    return value.bit_length()
+
+
+def to_unsigned(value, width):
+    assert -(1 << (width - 1)) <= value < (1 << width), (value, width)
+    return value & ((1 << width) - 1)
+
+
+def to_signed(value, width):
+    value &= (1 << width) - 1
+    if value >> (width - 1):
+        value -= 1 << width
+    return value
+
+
+def fits_signed(value, width):
+    return -(1 << (width - 1)) <= value < (1 << (width - 1))
+
+
+def bits(word, low, width):
+    return (word >> low) & ((1 << width) - 1)
+
+
+# vertex beats
+
+@dataclass(frozen=True)
+class Vertex:
+    x: int
+    y: int
+    w: int
+    z: int = 0
+    u: int = 0
+    v: int = 0
+    fog: int = 0
+
+
+def vertex_beat(vertex, spare=0):
+    for coordinate in (vertex.x, vertex.y, vertex.w):
+        assert fits_signed(coordinate, 24), vertex
+    beat = to_unsigned(vertex.x, 24)
+    beat |= to_unsigned(vertex.y, 24) << 24
+    beat |= to_unsigned(vertex.w, 24) << 48
+    beat |= to_unsigned(vertex.z, 24) << 72
+    beat |= to_unsigned(vertex.u, 16) << 96
+    beat |= to_unsigned(vertex.v, 16) << 112
+    beat |= to_unsigned(vertex.fog, 8) << 128
+    beat |= BEAT_VERTEX << 136
+    beat |= to_unsigned(spare, 6) << 138
+    return beat
+
+
+def bin_open_beat(col, row):
+    return to_unsigned(col, 5) | to_unsigned(row, 4) << 5 | BEAT_BIN_OPEN << 136
+
+
+def bin_close_beat():
+    return BEAT_BIN_CLOSE << 136
+
+
+def reserved_beat():
+    return BEAT_RESERVED << 136
+
+
+def decode_vertex(beat):
+    return Vertex(
+        x=to_signed(bits(beat, 0, 24), 24),
+        y=to_signed(bits(beat, 24, 24), 24),
+        w=to_signed(bits(beat, 48, 24), 24),
+        z=bits(beat, 72, 24),
+        u=bits(beat, 96, 16),
+        v=bits(beat, 112, 16),
+        fog=bits(beat, 128, 8),
+    )
+
+
+# setup
+
+@dataclass
+class Item:
+    kind: int
+    col: int
+    row: int
+    # word 0: rounded edges (a_r, b_r, c_r)
+    edges: list = field(default_factory=lambda: [(0, 0, 0)] * 3)
+    # words 1 to 3
+    shifts: list = field(default_factory=lambda: [0] * 3)
+    lows: list = field(default_factory=lambda: [(0, 0, 0)] * 3)
+    q: tuple = (0, 0, 0)
+    planes: dict = field(default_factory=lambda: {name: (0, 0, 0) for name in ATTRIBUTE_BITS})
+
+
+def cofactors(vertices):
+    A = []
+    B = []
+    C = []
+    for i in range(3):
+        j = vertices[(i + 1) % 3]
+        k = vertices[(i + 2) % 3]
+        A.append(j.y * k.w - j.w * k.y)
+        B.append(j.w * k.x - j.x * k.w)
+        C.append(j.x * k.y - j.y * k.x)
+    det = sum(vertices[i].x * A[i] for i in range(3))
+    for value in A + B + C:
+        assert fits_signed(value, 49)
+    return A, B, C, det
+
+
+def move_to_tile(A, B, C, col, row):
+    moved = [C[i] + TILE * col * A[i] + TILE * row * B[i] for i in range(3)]
+    for value in moved:
+        assert fits_signed(value, 61)
+    return moved
+
+
+def round_edge(a, b, c):
+    """Rounded traverser edge and exact low bits, or None when the tile is outside."""
+    low_end = c + (TILE - 1) * (min(a, 0) + min(b, 0))
+    high_end = c + (TILE - 1) * (max(a, 0) + max(b, 0))
+    if high_end < 0:
+        return None
+    if low_end > 0:
+        return (0, 0, FULL_EDGE_C), 0, (0, 0, 0)
+
+    shift = max(0, bitlen(max(abs(a), abs(b))) - 23)
+    a_r = a >> shift
+    b_r = b >> shift
+    c_r = c >> shift
+    assert 0 <= shift <= 25
+    assert fits_signed(a_r, 24) and fits_signed(b_r, 24)
+    assert abs(c_r) < FULL_EDGE_C
+    lows = (a - (a_r << shift), b - (b_r << shift), c - (c_r << shift))
+    return (a_r, b_r, c_r), shift, lows
+
+
+def plane_shift(A, B, moved):
+    largest = max(abs(value) for value in A + B + moved)
+    return max(0, bitlen(largest) - 19)
+
+
+def setup_triangle(vertices, col, row):
+    item = Item(ITEM_EMPTY, col, row)
+    A, B, C, det = cofactors(vertices)
+    if det == 0 or any(vertex.w <= 0 for vertex in vertices):
+        return item
+
+    sign = 1 if det > 0 else -1
+    moved = move_to_tile(A, B, C, col, row)
+
+    # oriented edges
+    edges = []
+    for i in range(3):
+        edge = round_edge(sign * A[i], sign * B[i], sign * moved[i])
+        if edge is None:
+            return item
+        edges.append(edge)
+    item.kind = ITEM_TRIANGLE
+    item.edges = [edge[0] for edge in edges]
+    item.shifts = [edge[1] for edge in edges]
+    item.lows = [edge[2] for edge in edges]
+
+    # planes from the unoriented moved cofactors, sign applied to the sums
+    shift = plane_shift(A, B, moved)
+    A2 = [value >> shift for value in A]
+    B2 = [value >> shift for value in B]
+    C2 = [value >> shift for value in moved]
+    for value in A2 + B2 + C2:
+        assert fits_signed(value, 20)
+
+    item.q = tuple(sign * sum(terms) for terms in (A2, B2, C2))
+    for name in ATTRIBUTE_BITS:
+        weights = [getattr(vertex, name) for vertex in vertices]
+        item.planes[name] = tuple(
+            sign * sum(weights[i] * terms[i] for i in range(3)) for terms in (A2, B2, C2)
+        )
+    return item
+
+
+# store entry
+
+ENTRY_BITS = 1024
+EDGE_FIELDS = ((0, 24), (24, 24), (48, 32))
+LOW_WIDTH = 25
+Q_POSITION = 496
+Q_WIDTH = 22
+PLANE_LAYOUT = {"z": (562, 46), "u": (700, 38), "v": (814, 38), "fog": (928, 30)}
+
+# bits written for items other than triangles: the header in word 0, bank 3
+HEADER_MASK = ((1 << 16) - 1) << 240
+
+
+def pack_entry(item):
+    vector = 0
+    if item.kind == ITEM_TRIANGLE:
+        for i, edge in enumerate(item.edges):
+            for value, (offset, width) in zip(edge, EDGE_FIELDS):
+                vector |= to_unsigned(value, width) << (80 * i + offset)
+        for i in range(3):
+            vector |= to_unsigned(item.shifts[i], 5) << (256 + 5 * i)
+            for part, low in enumerate(item.lows[i]):
+                assert 0 <= low < (1 << LOW_WIDTH)
+                vector |= low << (271 + 75 * i + LOW_WIDTH * part)
+        for part, value in enumerate(item.q):
+            vector |= to_unsigned(value, Q_WIDTH) << (Q_POSITION + Q_WIDTH * part)
+        for name, (position, width) in PLANE_LAYOUT.items():
+            for part, value in enumerate(item.planes[name]):
+                vector |= to_unsigned(value, width) << (position + width * part)
+    vector |= item.kind << 240
+    vector |= to_unsigned(item.col, 5) << 242
+    vector |= to_unsigned(item.row, 4) << 247
+    return vector
+
+
+def entry_mask(kind):
+    """Bits of the entry that setup writes for an item of this kind."""
+    if kind == ITEM_TRIANGLE:
+        return (1 << ENTRY_BITS) - 1
+    return HEADER_MASK
+
+
+def unpack_entry(vector):
+    item = Item(bits(vector, 240, 2), bits(vector, 242, 5), bits(vector, 247, 4))
+    if item.kind != ITEM_TRIANGLE:
+        return item
+    item.edges = [
+        tuple(to_signed(bits(vector, 80 * i + offset, width), width) for offset, width in EDGE_FIELDS)
+        for i in range(3)
+    ]
+    item.shifts = [bits(vector, 256 + 5 * i, 5) for i in range(3)]
+    item.lows = [
+        tuple(bits(vector, 271 + 75 * i + LOW_WIDTH * part, LOW_WIDTH) for part in range(3))
+        for i in range(3)
+    ]
+    item.q = tuple(to_signed(bits(vector, Q_POSITION + Q_WIDTH * part, Q_WIDTH), Q_WIDTH) for part in range(3))
+    item.planes = {
+        name: tuple(to_signed(bits(vector, position + width * part, width), width) for part in range(3))
+        for name, (position, width) in PLANE_LAYOUT.items()
+    }
+    return item
+
+
+# traversal
+
+def classify(edges, x0, y0, half):
+    full = True
+    for a, b, c in edges:
+        base = c + a * x0 + b * y0
+        largest = base + (half - 1) * (max(a, 0) + max(b, 0))
+        smallest = base + (half - 1) * (min(a, 0) + min(b, 0))
+        assert fits_signed(largest, 32) and fits_signed(smallest, 32)
+        if largest <= -127:
+            return OUT
+        if smallest < 1:
+            full = False
+    return FULL if full else PARTIAL
+
+
+def morton_quads(x0, y0, size):
+    if size == 2:
+        return [(x0, y0)]
+    half = size // 2
+    quads = []
+    for dy in (0, half):
+        for dx in (0, half):
+            quads += morton_quads(x0 + dx, y0 + dy, half)
+    return quads
+
+
+@dataclass
+class Walk:
+    quads: list
+    visits: int
+    stack_max: int
+
+
+def traverse(edges):
+    """Hardware walk: go on with the first child not out, push the others."""
+    quads = []
+    visits = 0
+    stack = []
+    stack_max = 0
+    node = (0, 0, TILE, PARTIAL)
+    while node is not None:
+        x0, y0, size, kind = node
+        if kind == FULL:
+            quads += morton_quads(x0, y0, size)
+        else:
+            visits += 1
+            half = size // 2
+            live = []
+            for dy in (0, half):
+                for dx in (0, half):
+                    child_kind = classify(edges, x0 + dx, y0 + dy, half)
+                    if child_kind != OUT:
+                        live.append((x0 + dx, y0 + dy, half, child_kind))
+
+            # a 4x4 node emits its quads from its own mask
+            if size == 4:
+                quads += [(child[0], child[1]) for child in live]
+                live = []
+
+            if live:
+                stack += reversed(live[1:])
+                stack_max = max(stack_max, len(stack))
+                node = live[0]
+                continue
+        node = stack.pop() if stack else None
+    return Walk(quads, visits, stack_max)
+
+
+# coverage and attributes
+
+def exact_edges(item):
+    edges = []
+    for (a_r, b_r, c_r), shift, (low_a, low_b, low_c) in zip(item.edges, item.shifts, item.lows):
+        edges.append(((a_r << shift) + low_a, (b_r << shift) + low_b, (c_r << shift) + low_c))
+    return edges
+
+
+def is_covered(edges, lx, ly):
+    for a, b, c in edges:
+        value = a * lx + b * ly + c
+        if value < 0:
+            return False
+        if value == 0 and not (a > 0 or (a == 0 and b > 0)):
+            return False
+    return True
+
+
+def perspective(Q, P, width):
+    Q = max(Q, 1)
+    e = bitlen(Q) - 1
+    m = (Q << 15) >> e
+    assert (1 << 15) <= m < (1 << 16)
+    r = (1 << 31) // m
+    h = max(0, e - 10)
+    p = min(max(P >> h, -(1 << 35)), (1 << 35) - 1)
+    f = (p * r) >> (16 + e - h)
+    return min(max(f, 0), (1 << width) - 1)
+
+
+def plane_value(plane, lx, ly):
+    a, b, c = plane
+    return a * lx + b * ly + c
+
+
+def shade(item, lx, ly):
+    Q = plane_value(item.q, lx, ly)
+    return {
+        name: perspective(Q, plane_value(item.planes[name], lx, ly), width)
+        for name, width in ATTRIBUTE_BITS.items()
+    }
+
+
+# fragment beats
+
+@dataclass(frozen=True)
+class Fragment:
+    x: int
+    y: int
+    z: int = 0
+    u: int = 0
+    v: int = 0
+    fog: int = 0
+    index: int = 0
+    eot: int = 0
+    marker: int = 0
+
+
+def fragment_beat(fragment):
+    beat = to_unsigned(fragment.x, 11)
+    beat |= to_unsigned(fragment.y, 10) << 11
+    beat |= to_unsigned(fragment.z, 24) << 21
+    beat |= to_unsigned(fragment.u, 16) << 45
+    beat |= to_unsigned(fragment.v, 16) << 61
+    beat |= to_unsigned(fragment.fog, 8) << 77
+    beat |= to_unsigned(fragment.index, 9) << 85
+    beat |= fragment.eot << 94
+    beat |= fragment.marker << 95
+    return beat
+
+
+def decode_fragment(beat):
+    return Fragment(
+        x=bits(beat, 0, 11),
+        y=bits(beat, 11, 10),
+        z=bits(beat, 21, 24),
+        u=bits(beat, 45, 16),
+        v=bits(beat, 61, 16),
+        fog=bits(beat, 77, 8),
+        index=bits(beat, 85, 9),
+        eot=bits(beat, 94, 1),
+        marker=bits(beat, 95, 1),
+    )
+
+
+def rasterize(item, index):
+    """Fragments of one stored triangle, and its traverser and interpolator cycles."""
+    walk = traverse(item.edges)
+    edges = exact_edges(item)
+    fragments = []
+    for qx, qy in walk.quads:
+        for dx, dy in ((0, 0), (1, 0), (0, 1), (1, 1)):
+            lx = qx + dx
+            ly = qy + dy
+            if not is_covered(edges, lx, ly):
+                continue
+            values = shade(item, lx, ly)
+            fragments.append(Fragment(x=TILE * item.col + lx, y=TILE * item.row + ly, index=index % 512, **values))
+    if fragments:
+        fragments[-1] = replace(fragments[-1], eot=1)
+    traverser_cycles = walk.visits + len(walk.quads)
+    interpolator_cycles = len(fragments) + 1
+    return fragments, walk, traverser_cycles, interpolator_cycles
+
+
+# stream
+
+@dataclass
+class Stream:
+    beats: int = 0
+    fragments: int = 0
+    markers: int = 0
+    triangles: int = 0
+    empty: int = 0
+    errors: int = 0
+    stack_max: int = 0
+    cycles_estimate: int = FILL_CYCLES
+    output: list = field(default_factory=list)
+    items: list = field(default_factory=list)
+    # per output beat: (bin number, triangle number, vertices), None for a marker
+    origins: list = field(default_factory=list)
+
+    def figures(self):
+        return {
+            "beats": self.beats,
+            "fragments": self.fragments,
+            "markers": self.markers,
+            "triangles": self.triangles,
+            "empty": self.empty,
+            "errors": self.errors,
+            "stack_max": self.stack_max,
+            "cycles_estimate": self.cycles_estimate,
+        }
+
+
+def run_stream(beats):
+    """Every fragment beat of a vertex beat stream, with the stream's figures."""
+    stream = Stream(beats=len(beats))
+    bin_open = False
+    col = 0
+    row = 0
+    pending = []
+    count = 0
+    bin_number = -1
+
+    def store(item):
+        vector = pack_entry(item)
+        stream.items.append(vector)
+        return unpack_entry(vector)
+
+    for beat in beats:
+        kind = bits(beat, 136, 2)
+
+        if kind == BEAT_VERTEX:
+            if not bin_open:
+                stream.errors += 1
+                continue
+            pending.append(decode_vertex(beat))
+            if len(pending) < 3:
+                continue
+            vertices = pending
+            item = store(setup_triangle(vertices, col, row))
+            pending = []
+            stream.triangles += 1
+            if item.kind == ITEM_EMPTY:
+                stream.empty += 1
+                stream.cycles_estimate += SETUP_TRIANGLE_CYCLES
+            else:
+                fragments, walk, traverser_cycles, interpolator_cycles = rasterize(item, count)
+                stream.output += fragments
+                stream.origins += [(bin_number, count, vertices)] * len(fragments)
+                stream.fragments += len(fragments)
+                stream.stack_max = max(stream.stack_max, walk.stack_max)
+                stream.cycles_estimate += max(SETUP_TRIANGLE_CYCLES, traverser_cycles, interpolator_cycles)
+            count += 1
+
+        elif kind == BEAT_BIN_OPEN:
+            # a second open replaces the bin: pending vertices go, numbering restarts
+            if bin_open:
+                stream.errors += 1
+            bin_open = True
+            col = bits(beat, 0, 5)
+            row = bits(beat, 5, 4)
+            pending = []
+            count = 0
+            bin_number += 1
+            store(Item(ITEM_BIN_OPEN, col, row))
+            stream.cycles_estimate += SETUP_OTHER_CYCLES
+
+        elif kind == BEAT_BIN_CLOSE:
+            if not bin_open:
+                stream.errors += 1
+                continue
+            if pending:
+                stream.errors += 1
+                pending = []
+            store(Item(ITEM_BIN_CLOSE, col, row))
+            stream.output.append(Fragment(x=TILE * col, y=TILE * row, index=count % 512, marker=1))
+            stream.origins.append(None)
+            stream.markers += 1
+            stream.cycles_estimate += SETUP_OTHER_CYCLES
+            bin_open = False
+
+        else:
+            stream.errors += 1
+
+    return stream
