@@ -92,7 +92,9 @@ The edge function of the edge opposite vertex i is
 E_i(X, Y) = A_i X + B_i Y + C_i. At vertex i it equals det / w_i, and it is 0
 on the other two vertices. The determinant is exact: each A_i is split into
 A_i[23:0] (unsigned), A_i[47:24] (unsigned) and A_i[48] (sign), which takes
-nine products.
+nine products. The multipliers take a 24-bit two's complement operand and a
+24-bit operand that is either two's complement or unsigned, so the unsigned
+pieces of A_i and the unsigned attributes fit.
 
 A triangle is empty, and only its token goes on, when det = 0 or any w_i is
 0 or negative. Otherwise sgn = sign(det), and the edges are oriented so that
@@ -101,7 +103,8 @@ the inside is positive: A_i, B_i, C_i below mean sgn times the values above.
 Moving to the tile origin
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The constant terms are moved at full width, before anything is rounded::
+The constant terms are moved at full width, by shift and add outside the
+multipliers, before anything is rounded::
 
     C'_i = C_i + 64 col A_i + 64 row B_i        (61-bit)
 
@@ -126,9 +129,12 @@ to ``max_i = C'_i + 63 (max(A_i,0) + max(B_i,0))``.
 Because every term is floored, the rounded value
 ``E_r(lx, ly) = a_r lx + b_r ly + c_r`` satisfies
 ``E_r <= E_i / 2^s_i < E_r + 1 + lx + ly <= E_r + 127``. The traverser uses this
-bound: a region is outside an edge when its largest E_r is -127 or less, and
-inside when its smallest E_r is 1 or more. Its 32-bit sums never wrap,
-since |c_r| < 2^30 and |a_r|, |b_r| < 2^23.
+bound: a region is outside an edge when its largest E_r is -127 or less.
+An edge with s_i = 0 is held exactly (E_r = E_i), and for it the region is
+outside when its largest E_r is -1 or less; without this, small triangles
+at small w would emit many empty quads. Header bit 251+i marks edge i as
+exact. The 32-bit sums never wrap, since |c_r| < 2^30 and
+|a_r|, |b_r| <= 2^23.
 
 Exact coverage
 ~~~~~~~~~~~~~~
@@ -166,11 +172,11 @@ For a covered pixel::
     Q  = qa lx + qb ly + qc,   Q' = Q if Q >= 1, else 1
     P  = ka lx + kb ly + kc                                  (per attribute)
     e  = bitlen(Q') - 1
-    m  = (Q' << 15) >>> e                                    (16-bit, 2^15 to 2^16 - 1)
-    r  = floor(2^31 / m)                                     (17-bit)
+    m  = (Q' << 23) >>> e                                    (24-bit, 2^23 to 2^24 - 1)
+    r  = floor(2^47 / m)                                     (25-bit)
     h  = max(0, e - 10)
     p  = P >>> h, saturated to [-2^35, 2^35 - 1]
-    f  = (p r) >>> (16 + e - h)
+    f  = (p r) >>> (24 + e - h)
 
 and the attribute is f clamped to [0, 2^n - 1] with n = 24 for Z, 16 for u
 and v and 8 for fog. Q and P share the scale of the cofactors, which cancels
@@ -178,14 +184,19 @@ in the quotient, so f is the perspective-correct value
 sum(f_i E_i) / sum(E_i). The reciprocal r is w up to scale; the divider
 that forms it is pipelined.
 
-The plane cofactors are floored to 20 bits, so each plane value carries an
-error of up to 1 + lx + ly units of 2^t. Where the vertices' w differ by a
+The plane cofactors are floored to 20 bits, so each plane value is the sum
+of three terms that each carry an error of up to 1 + lx + ly units of 2^t
+(times f_i for the attribute planes). A constant attribute still comes out
+exact to the reciprocal's 24 bits, since P is then exactly f times Q. Where the vertices' w differ by a
 factor of a thousand or more, Q falls to a few tens of units near the
 vertex with the largest w, and the attributes there lose most of their
 precision (the second review's case 2 triangle, at w = 8000 against w = 1,
 gives u = 48387 for 28110 at one pixel next to that vertex). The
-relative error of an attribute is about (1 + lx + ly) / Q; this limit
-of the 20-bit planes is listed as an open item.
+relative error of an attribute is about 3 (1 + lx + ly) / Q, and Q can
+even fall to 0 or below on a covered pixel (Q' then makes it 1 and the
+attributes are wrong). Random triangles show errors over 1% from a w ratio
+of about 30. This limit of the 20-bit planes, which the store's 768 bits
+for words 1 to 3 impose, is listed as an open item.
 
 Fragment beat
 ~~~~~~~~~~~~~
@@ -220,7 +231,7 @@ bits [256w+255:256w], and bank b (0 to 3) holds bits [256w+64b+63:256w+64b]
 of it. Word w of entry slot t lies in macro m = t[0] of bank b, at address
 {t[6:1], w[1:0]}. Triangles are written whole (16 words). Empty triangles,
 bin opens and bin closes write only word 0 of bank 3, which holds the header;
-their other words are stale and never read.
+their other words are stale, and fetch reads them but nobody uses them.
 
 ============ =================== =======================================
 vector bits  field               notes
@@ -231,7 +242,8 @@ vector bits  field               notes
 241:240      kind                0 triangle, 1 empty, 2 bin open, 3 bin close
 246:242      tile column
 250:247      tile row
-255:251      zero
+253:251      exact flag of edge i    1 when s_i = 0
+255:254      zero
 5i+260:5i+256 s_i
 271+75i...   lowA_i, lowB_i, lowC_i  25 bits each, at 271+75i, +25, +50
 517:496      qa                  then qb at 518, qc at 540
@@ -248,7 +260,8 @@ Setup writes one 64-bit word a cycle into the slot at the tail of the queue
 and commits the entry after its last word. A slot is readable once
 committed and free when fetch has read its word 3. When a write and a read
 meet on the same macro in the same cycle, the read goes ahead and the write
-waits one cycle in setup's write register.
+waits in setup's write register while that macro is read (at most the four
+cycles of one fetch).
 
 Fetch, four cycles at most
 --------------------------
@@ -280,26 +293,28 @@ The traverser takes word 0 of each item. A bin open, bin close or empty
 triangle produces only its token. A triangle is walked from the tile (size
 64) down to 2x2 quads. For a node of size S at (ox, oy) the children of size
 h = S/2 are, in Morton order, (ox, oy), (ox+h, oy), (ox, oy+h) and
-(ox+h, oy+h). Each child is classified against each crossing edge with
-E_r at its corners:
+(ox+h, oy+h). A child at (x0, y0) is out when for some crossing edge::
 
-- out, when for some edge ``c_r + a_r x0 + b_r y0 + (h-1)(max(a_r,0) + max(b_r,0)) <= -127``,
-- full, when for every edge ``c_r + a_r x0 + b_r y0 + (h-1)(min(a_r,0) + min(b_r,0)) >= 1``,
-- partial otherwise,
+    c_r + a_r x0 + b_r y0 + (h-1)(max(a_r,0) + max(b_r,0)) <= -127    (-1 for an exact edge)
 
-where (x0, y0) is the child's origin. The walk is depth first in Morton
-order: a full child has all its quads emitted in Morton order, a partial
-child is walked further, and at S = 4 every child that is not out is
-emitted as a quad. The quad stream is therefore the Morton-ordered set of
-quads that the walk could not prove outside, followed by the item's token.
-The interpolator's exact test decides each pixel, so an emitted quad may
-hold no covered pixel.
+that is, when its largest E_r proves every pixel outside that edge. The
+walk is depth first in Morton order: every child that is not out is walked
+further, and at S = 4 every child that is not out is emitted as a quad.
+The quad stream is therefore the Morton-ordered set of quads that the walk
+could not prove outside, followed by the item's token. The interpolator's
+exact test decides each pixel, so an emitted quad may hold no covered
+pixel.
 
 The hardware visits one node a cycle. It goes on with the first child that
 is not out, and pushes the others onto a stack in flops, head first, so
-that they pop in Morton order. Full children pass to a block scanner that
-emits their quads one a cycle while the loop waits. A 4x4 node emits its
-quads from its own 4-bit mask and pushes nothing.
+that they pop in Morton order. A 4x4 node emits its quads from its own
+4-bit mask, the first in the cycle of its test, and pushes nothing.
+
+There is no test for children that are wholly inside. Such a test would
+let whole blocks go to a scanner, but it takes as many adders again as the
+out test, and the walk needs only one node a cycle for every 16 covered
+pixels inside a triangle, far less than the interpolator's one pixel a
+cycle.
 
 Stack occupancy
 ~~~~~~~~~~~~~~~
@@ -307,11 +322,10 @@ Stack occupancy
 A node pushes at most three children, and only nodes of size 64, 32, 16
 and 8 push, since a 4x4 node emits its quads from its mask. The stack
 therefore never holds more than W = 4 x 3 = 12 entries, counted after a
-node's pushes. A sliver along the tile diagonal, (1,1), (63,62), (62,63) at
-w = 1, reaches it; at larger w the rounded edges are coarser than a pixel
-and the same sliver pushes fewer children. The stack never stalls
-for room, so STACK_DEPTH must be at least 12; an assertion checks that it
-never overflows, and the STACK_MAX register keeps the high-water mark.
+node's pushes. Any triangle that covers the whole tile reaches it, since
+every node then has four live children. The stack never stalls for room,
+so STACK_DEPTH must be at least 12; an assertion checks that it never
+overflows, and the STACK_MAX register keeps the high-water mark.
 
 Interpolator
 ------------
@@ -340,19 +354,28 @@ Resets
 
 rst_n resets the clk domain and presetn the pclk domain. Both are active
 low, asserted asynchronously and released through a two-stage synchronizer
-in their own domain. Each is also synchronized into the other domain, and
-both ends of the register crossing are held in reset while either reset is
-asserted, so the crossing always restarts from req = ack = 0 on both sides.
+in their own domain, so the logic leaves reset on the second edge of its
+own clock after the release. Each reset is also taken into the other domain
+as data, through a two-stage synchronizer, and there holds that domain's
+end of the register crossing in reset. The foreign reset is thus asserted
+and released on the domain's own clock edges, and never cuts into a
+register in the middle of a sample.
 
 - rst_n alone: the core empties (store, traverser, interpolator, setup,
   counters; CTRL returns to its reset value). vtx_ready and frag_valid are
-  low from the assertion until the first clk edge after release. An APB
-  access to a core register that is waiting, or that starts while the core
-  is in reset, completes at once with pslverr. APB registers in the pclk
-  domain (ID, STATUS, SCRATCH) work on.
+  low from the assertion. vtx_ready rises on the third clk edge after the
+  release at the earliest (two for the synchronizer, one for the ready
+  flop). In the pclk domain the core counts as in reset from the second or
+  third pclk edge after rst_n falls until the second or third pclk edge
+  after it rises. Meanwhile STATUS bit 0 reads 1, and an access to a clk
+  register, whether waiting or new, completes with pslverr by the fourth
+  pclk edge after rst_n falls. A write that completes with pslverr has no
+  effect on CTRL beyond the reset itself. APB registers in the pclk domain
+  (ID, STATUS, SCRATCH) work on.
 - presetn alone: the APB side returns to idle and SCRATCH to 0. The core
-  goes on; a crossing request that was in flight is dropped, and its write
-  may or may not have taken effect.
+  goes on; its end of the crossing is held from the second or third clk
+  edge after presetn falls. A request that was in flight is dropped, and
+  its write either took effect whole or not at all.
 - Both: everything restarts.
 
 Minimum lengths: rst_n must stay low for at least 3 clk cycles and 3 pclk
@@ -360,11 +383,15 @@ cycles (75 ns with both clocks running), and presetn for at least 3 pclk
 cycles and 3 clk cycles. Each covers the two-stage synchronizer of the
 other domain, so both ends of the crossing see the reset.
 
-The reset state reaches the other domain asynchronously, through the
-clearing input of that domain's reset synchronizer, in the same instant in
-which the toggles are cleared. A cleared toggle therefore never arrives
-ahead of the reset state, and the toggle edge detectors are cleared with the
-toggles, so no false request or false completion is seen on either side.
+The crossing is a toggle handshake: the pclk side holds the address, data
+and direction and flips the request toggle; the clk side flips the
+acknowledge toggle after the access, with the read data held. Each toggle
+crosses through four stages, two more than the reset state, so a toggle
+that a reset cleared always arrives after the reset state that holds the
+other end, and is never taken as a request or a completion. The held data
+registers have no reset of their own, so a reset can never change them
+while the other side samples them. After either reset both toggles are 0
+and the handshake restarts from that common state.
 
 Modes
 -----

@@ -169,7 +169,7 @@ def structure_faults(beats):
         if model.pack_entry(item) != vector:
             faults.append(f"entry {vector:#x} does not round-trip")
         if item.kind == model.ITEM_TRIANGLE:
-            walk = model.traverse(item.edges)
+            walk = model.traverse(item.edges, model.exact_flags(item))
             codes = [morton_code(qx // 2, qy // 2) for qx, qy in walk.quads]
             if codes != sorted(set(codes)):
                 faults.append(f"quads out of Morton order in tile ({item.col},{item.row})")

@@ -259,6 +259,13 @@ def sliver():
     beats.open(9, 7)
     beats.triangle([point(576 + lx, 448 + ly, 1000, **random_attributes(rng)) for lx, ly in corners])
     beats.close()
+
+    # a triangle over the whole tile: every node has four live children, so the stack reaches 12
+    beats.open(5, 5)
+    beats.triangle([point(320 - 10, 320 - 10, 7, **random_attributes(rng)),
+                    point(320 + 200, 320 - 10, 7, **random_attributes(rng)),
+                    point(320 - 10, 320 + 200, 7, **random_attributes(rng))])
+    beats.close()
     return beats
 
 

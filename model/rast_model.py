@@ -14,11 +14,6 @@ ITEM_EMPTY = 1
 ITEM_BIN_OPEN = 2
 ITEM_BIN_CLOSE = 3
 
-# traverser classes
-OUT = 0
-PARTIAL = 1
-FULL = 2
-
 TILE = 64
 FULL_EDGE_C = 1 << 30
 ATTRIBUTE_BITS = {"z": 24, "u": 16, "v": 16, "fog": 8}
@@ -239,6 +234,9 @@ def pack_entry(item):
     vector |= item.kind << 240
     vector |= to_unsigned(item.col, 5) << 242
     vector |= to_unsigned(item.row, 4) << 247
+    if item.kind == ITEM_TRIANGLE:
+        for i in range(3):
+            vector |= int(item.shifts[i] == 0) << (251 + i)
     return vector
 
 
@@ -272,29 +270,14 @@ def unpack_entry(vector):
 
 # traversal
 
-def classify(edges, x0, y0, half):
-    full = True
-    for a, b, c in edges:
-        base = c + a * x0 + b * y0
-        largest = base + (half - 1) * (max(a, 0) + max(b, 0))
-        smallest = base + (half - 1) * (min(a, 0) + min(b, 0))
-        assert fits_signed(largest, 32) and fits_signed(smallest, 32)
-        if largest <= -127:
-            return OUT
-        if smallest < 1:
-            full = False
-    return FULL if full else PARTIAL
-
-
-def morton_quads(x0, y0, size):
-    if size == 2:
-        return [(x0, y0)]
-    half = size // 2
-    quads = []
-    for dy in (0, half):
-        for dx in (0, half):
-            quads += morton_quads(x0 + dx, y0 + dy, half)
-    return quads
+def is_out(edges, exact, x0, y0, half):
+    for (a, b, c), is_exact in zip(edges, exact):
+        largest = c + a * x0 + b * y0 + (half - 1) * (max(a, 0) + max(b, 0))
+        assert fits_signed(largest, 32)
+        # an edge kept at full precision needs no rounding margin
+        if largest <= (-1 if is_exact else -127):
+            return True
+    return False
 
 
 @dataclass
@@ -304,39 +287,39 @@ class Walk:
     stack_max: int
 
 
-def traverse(edges):
+def traverse(edges, exact):
     """Hardware walk: go on with the first child not out, push the others."""
     quads = []
     visits = 0
     stack = []
     stack_max = 0
-    node = (0, 0, TILE, PARTIAL)
+    node = (0, 0, TILE)
     while node is not None:
-        x0, y0, size, kind = node
-        if kind == FULL:
-            quads += morton_quads(x0, y0, size)
-        else:
-            visits += 1
-            half = size // 2
+        x0, y0, size = node
+        visits += 1
+        half = size // 2
+        live = []
+        for dy in (0, half):
+            for dx in (0, half):
+                if not is_out(edges, exact, x0 + dx, y0 + dy, half):
+                    live.append((x0 + dx, y0 + dy, half))
+
+        # a 4x4 node emits its quads from its own mask
+        if size == 4:
+            quads += [(child[0], child[1]) for child in live]
             live = []
-            for dy in (0, half):
-                for dx in (0, half):
-                    child_kind = classify(edges, x0 + dx, y0 + dy, half)
-                    if child_kind != OUT:
-                        live.append((x0 + dx, y0 + dy, half, child_kind))
 
-            # a 4x4 node emits its quads from its own mask
-            if size == 4:
-                quads += [(child[0], child[1]) for child in live]
-                live = []
-
-            if live:
-                stack += reversed(live[1:])
-                stack_max = max(stack_max, len(stack))
-                node = live[0]
-                continue
-        node = stack.pop() if stack else None
+        if live:
+            stack += reversed(live[1:])
+            stack_max = max(stack_max, len(stack))
+            node = live[0]
+        else:
+            node = stack.pop() if stack else None
     return Walk(quads, visits, stack_max)
+
+
+def exact_flags(item):
+    return [shift == 0 for shift in item.shifts]
 
 
 # coverage and attributes
@@ -361,12 +344,12 @@ def is_covered(edges, lx, ly):
 def perspective(Q, P, width):
     Q = max(Q, 1)
     e = bitlen(Q) - 1
-    m = (Q << 15) >> e
-    assert (1 << 15) <= m < (1 << 16)
-    r = (1 << 31) // m
+    m = (Q << 23) >> e
+    assert (1 << 23) <= m < (1 << 24)
+    r = (1 << 47) // m
     h = max(0, e - 10)
     p = min(max(P >> h, -(1 << 35)), (1 << 35) - 1)
-    f = (p * r) >> (16 + e - h)
+    f = (p * r) >> (24 + e - h)
     return min(max(f, 0), (1 << width) - 1)
 
 
@@ -427,7 +410,7 @@ def decode_fragment(beat):
 
 def rasterize(item, index):
     """Fragments of one stored triangle, and its traverser and interpolator cycles."""
-    walk = traverse(item.edges)
+    walk = traverse(item.edges, exact_flags(item))
     edges = exact_edges(item)
     fragments = []
     for qx, qy in walk.quads:
