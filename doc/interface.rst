@@ -45,34 +45,61 @@ room; frag_valid is low while rst_n is asserted.
 Registers
 ---------
 
-APB accesses are 32 bits wide. Registers in the pclk domain answer with
-pready in the first access cycle. Registers in the clk domain are reached
-through a toggle handshake and answer after a few cycles of both clocks;
-while the core is in reset they answer at once with pslverr.
+APB accesses are 32 bits wide, and bits 11:2 of apb_paddr select the
+register. ID, STATUS and SCRATCH are kept in the pclk domain and answer in
+the first access cycle. CTRL and the counters are kept in the clk domain.
+An access to one of them is passed to the core by a toggle handshake, with
+the request held stable beside the toggle, and takes four wait states at
+8.51 ns and 25 ns. apb_pready is high only in the last cycle of a transfer,
+and apb_pslverr only together with it. Any other offset, and a write to a
+read-only register, completes with pslverr. A read with pslverr returns 0,
+and a write with pslverr changes nothing.
 
-======= =========== ====== ====== ==========================================
-offset  name        access domain contents
-======= =========== ====== ====== ==========================================
-0x000   ID          RO     pclk   0x52415354
-0x004   CTRL        RW     clk    bit 0 enable (reset 1): vertex beats are taken;
-                                  bit 1 clear: writing 1 clears every counter
-                                  and maximum below, reads 0
-0x008   STATUS      RO     pclk   bit 0: core in reset
-0x00C   SCRATCH     RW     pclk   32 bits, reset 0
-0x010   FRAGMENTS   RO     clk    fragment beats sent, markers left out
-0x014   TRIANGLES   RO     clk    triangles formed by setup, empty ones included
-0x018   EMPTY       RO     clk    empty triangles (culled or off the tile)
-0x01C   ERRORS      RO     clk    protocol errors on the vertex port
-0x020   FETCH_MAX   RO     clk    largest fetch latency in cycles
-0x024   SETUP_MAX   RO     clk    largest setup time of one triangle in cycles
-0x028   STACK_MAX   RO     clk    largest traverser stack occupancy
-0x02C   IDLE        RO     clk    bit 0: no item anywhere in the core
-0x030   CYCLES      RO     clk    clk cycles in which the core was not idle
-======= =========== ====== ====== ==========================================
+======= =========== ====== ====== ============ ===================================
+offset  name        access domain reset        contents
+======= =========== ====== ====== ============ ===================================
+0x000   ID          RO     pclk                0x52415354
+0x004   CTRL        RW     clk    0x1, rst_n   bit 0 enable: vertex beats are taken;
+                                               bit 1 clear: writing 1 clears every
+                                               counter and maximum below, reads 0
+0x008   STATUS      RO     pclk                bit 0: the core is in reset
+0x00C   SCRATCH     RW     pclk   0, presetn   32 bits, no effect on the core
+0x010   FRAGMENTS   RO     clk    0, rst_n     fragment beats sent, markers left out
+0x014   TRIANGLES   RO     clk    0, rst_n     triangles formed by setup, empty ones
+                                               included
+0x018   EMPTY       RO     clk    0, rst_n     empty triangles (culled or off the tile)
+0x01C   ERRORS      RO     clk    0, rst_n     protocol errors on the vertex port
+0x020   FETCH_MAX   RO     clk    0, rst_n     largest fetch latency in cycles
+0x024   SETUP_MAX   RO     clk    0, rst_n     largest setup time of one triangle in
+                                               cycles
+0x028   STACK_MAX   RO     clk    0, rst_n     largest traverser stack occupancy
+0x02C   IDLE        RO     clk                 bit 0: no item anywhere in the core
+0x030   CYCLES      RO     clk    0, rst_n     clk cycles in which the core was not idle
+======= =========== ====== ====== ============ ===================================
 
-Counters are 32 bits and wrap. Any other offset, and a write to a read-only
-register, completes with pslverr; a read with pslverr returns 0 and a write
-with pslverr changes nothing.
+FRAGMENTS, TRIANGLES, EMPTY, ERRORS and CYCLES are 32-bit counters that
+wrap. The maxima hold the largest value seen since the last reset or clear.
+The fetch latency is counted from the clk edge at which fetch takes a slot
+to the edge at which the interpolator registers word 0 of it, which is 3 by
+construction (the specification's limit is 4). Unused upper bits read 0.
+
+The core counts an event two clk cycles after it happens, and a clear takes
+effect one clk cycle after the CTRL write, so it also removes an event of
+the write's own cycle. A read returns the register at one clk edge while the
+access waits. Because the request takes longer than two clk cycles to reach
+the core, a read always includes every event that happened before its
+setup phase. IDLE and CYCLES follow the core's busy state one clk cycle
+late.
+
+The APB side learns the core's reset state through a two-stage
+synchronizer. STATUS bit 0 is set at most two pclk edges after rst_n falls
+and cleared at most four pclk edges after rst_n rises, and the same flag
+decides whether an access to a clk register is refused. After presetn the
+flag starts at 0, so for two pclk cycles STATUS can read 0 while rst_n is
+still low. The
+APB side itself leaves reset two pclk edges after presetn rises, and an
+access that began before then is answered afterwards with its wait states
+counted from its setup phase.
 
 Where requests meet
 -------------------
@@ -84,14 +111,22 @@ setup writes and fetch reads the same macro     the read goes ahead; the write w
 in one cycle
 fetch of the next item while the interpolator    fetch waits until a buffer is free; a buffer
 uses both coefficient buffers                    in use is never written
-APB access to a clk register during rst_n        completes at once with pslverr, no effect
-APB access to a clk register when rst_n is       completes with pslverr; a write may or may
-asserted while it waits                          not have reached CTRL
+APB access to a clk register while STATUS        completes in its first access cycle with
+bit 0 is set                                     pslverr, no effect
+rst_n falls while an APB access to a clk         completes with pslverr by the fourth pclk
+register waits                                   edge after the fall, or normally at the first
+                                                 edge if its answer was already registered;
+                                                 CTRL then holds its reset value either way
 presetn during a clk register access             the access is dropped; a write may or may not
-                                                 have reached CTRL
+                                                 have reached CTRL, including its clear
 CTRL.clear in the cycle of a counted event       the counter reads 0 afterwards: clear wins
+CTRL write with both enable and clear            both take effect
+read of a counter while it counts                returns its value at one clk edge during
+                                                 the access
 vertex beat in the first clk cycle after rst_n   taken if CTRL.enable (reset 1) and vtx_valid
 is released                                      are high
-APB access in the first pclk cycle after         completes normally
-presetn is released
+APB access to a clk register in the first pclk   completes with pslverr until STATUS bit 0
+cycles after rst_n is released                   clears, normally afterwards
+APB access in the first pclk cycle after         completes normally, once the APB side has
+presetn is released                              left reset
 =============================================== ==============================================
