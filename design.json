@@ -14,6 +14,9 @@
     "rtl/rast_quad_fifo.sv",
     "rtl/rast_trav.sv",
     "rtl/rast_recip.sv",
+    "rtl/rast_edge_exact.sv",
+    "rtl/rast_plane.sv",
+    "rtl/rast_pmul.sv",
     "rtl/rast_interp.sv",
     "rtl/rast_apb.sv",
     "rtl/rast_ctrl.sv",
@@ -21,24 +24,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rast_tb",
-    "files": ["tb/rast_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/rast_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=smoke",
+      "+test=mesh",
+      "+test=sliver",
+      "+test=degenerate",
+      "+test=farbins",
+      "+test=bins",
+      "+test=backpressure",
+      "+test=backpressure +case=farbins +seed=2",
+      "+test=apb",
+      "+test=resets",
+      "+test=resets +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rast_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rast_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rast_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
