@@ -1,0 +1,86 @@
+# Synthesis, simulation, equivalence and the layout tool, included by the Makefile
+
+GATESYN ?= gatesyn
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
+
+# The flow's OpenROAD steps run on laypnr.
+PNR_EXE ?= $(shell command -v $(LAYPNR))
+export OPENROAD_EXE := $(PNR_EXE)
+
+# slow-corner views for synthesis and equivalence
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# synthesis
+$(eval $(call content_stamp,synth,design.json $(RTL_FILES) tools/synth.tcl constraints/rast_func.sdc,$(shell $(GATESYN) --version)))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl design.json $(SYNTH_DIR) constraints/rast_func.sdc > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]|ERROR' $(SYNTH_DIR)/synth.log || true
+
+# Equivalence of the last placed layout, else the synthesized netlist, with the RTL. The
+# checker refuses links and inputs in its own folder, so it runs in the real folder of
+# build/eq with its inputs in in/. The scan outputs leave both designs, since the
+# chains exist only in the layout, and scan_en is held at 0.
+EQ_DIR := $(BUILD)/eq
+EQ_SOURCE := $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
+EQ_NETLIST := $(if $(filter $(PLACED_DEF),$(EQ_SOURCE)),$(EQ_DIR)/placed.v,$(SYNTH_NETLIST))
+EQ_BUDGET_S ?= 1800
+
+$(eval $(call content_stamp,eqcheck,$(EQ_SOURCE) design.json $(RTL_FILES) tools/tools.mk tools/def_netlist.tcl,$(shell $(EQCHECK) --version)))
+
+$(EQ_DIR)/passed: $(STAMPS)/eqcheck.sha $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+ifneq ($(EQ_NETLIST),$(SYNTH_NETLIST))
+	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_NETLIST=$(EQ_NETLIST) $(LAYPNR) -no_init -exit tools/def_netlist.tcl \
+	  > $(EQ_DIR)/def_netlist.log 2>&1 || { tail -n 20 $(EQ_DIR)/def_netlist.log; exit 1; }
+endif
+	$(GATESYN) ref --top rast --lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) 2> $(EQ_DIR)/ref.log \
+	  || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
+	perl -0pe 's/(module\s+rast\s*\([^;]*?),\s*scan_out\b/$$1/; s/(module\s+rast\s*\(\s*)scan_out\s*,\s*/$$1/; s/\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
+	  $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'rast'"; \
+	  echo "verilog_design2_top: 'rast'"; \
+	  echo "liberty_files: ['$(SLOW_CELL_LIB)', '$(SLOW_SRAM_LIB)']"; \
+	  echo "mode: replace"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; \
+	    then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
+	@echo "equivalence of $(EQ_SOURCE) with the RTL"
+	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -E 'Verdict' eqcheck.out; exit $$status
+	touch $@
+
+# simulation of the testbench on the RTL, one run a call
+SIM_DIR := $(BUILD)/sim
+SIM_SEED ?= 1
+SIM_PLUSARGS ?= +test=workload
+SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+
+sim: $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(SIM_DIR)
+	$(POPPY) sim --threads 4 $(addprefix -v ,$(SIM_MODELS)) $(addprefix -I,$(BENCH_INCLUDES)) \
+	  $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_PLUSARGS) +period_ns=8.51
+
+.PHONY: sim
