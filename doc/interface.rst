@@ -71,7 +71,7 @@ offset  name        access domain reset        contents
 0x01C   ERRORS      RO     clk    0, rst_n     protocol errors on the vertex port
 0x020   FETCH_MAX   RO     clk    0, rst_n     largest fetch latency in cycles
 0x024   SETUP_MAX   RO     clk    0, rst_n     largest setup time of one triangle in
-                                               cycles
+                                               cycles, empty ones included
 0x028   STACK_MAX   RO     clk    0, rst_n     largest traverser stack occupancy
 0x02C   IDLE        RO     clk                 bit 0: no item anywhere in the core
 0x030   CYCLES      RO     clk    0, rst_n     clk cycles in which the core was not idle

@@ -346,7 +346,8 @@ quad a cycle, so on triangles of 100 to 400 covered pixels the fragment port
 carries at least 0.85 fragments a cycle with frag_ready held high. Setup
 takes at most 40 cycles a triangle, counted from the cycle after the third
 vertex is taken to the commit of the entry, leaving out cycles in which the
-store was full or a write waited for a read. Setup, traverser and
+store was full or a write waited for a read. Empty triangles count too
+(they take only a few cycles). Setup, traverser and
 interpolator overlap through the store and the quad FIFO.
 
 Resets

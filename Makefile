@@ -1,0 +1,94 @@
+# rast: synthesis, layout and checks
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+export PDK_ROOT ?= /opt/pdk
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/rast.toml
+
+# sources and bench, as design.json lists them
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES := $(call design_field,d["files"])
+BENCH_TOP := $(call design_field,[d["bench"]["top"]])
+BENCH_FILES := $(call design_field,d["bench"]["files"])
+BENCH_INCLUDES := $(call design_field,d["bench"]["inc"])
+BENCH_DATA := $(shell find $(call design_field,d["bench"]["data"]) -type f 2>/dev/null | sort)
+CONSTRAINTS := constraints/rast_func.sdc constraints/rast_shift.sdc
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/rast.v
+
+# A stage reruns when the content of its inputs changes, not their dates. Its stamp
+# holds their hashes and is rewritten only when one of them differs.
+# $(call content_stamp,NAME,FILES,WORDS) makes $(STAMPS)/NAME.sha.
+define content_stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+# layout stages
+-include flow/flow.mk
+FLOW_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/rast/base
+PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
+FLOW_PLACE_TARGET ?= layout-place
+FLOW_FINAL_TARGET ?= layout
+FLOW_CHECK_TARGET ?= check-floorplan
+OWN_CHECKS ?= $(FLOW_CHECK_TARGET)
+
+include tools/tools.mk
+
+ifeq ($(wildcard flow/flow.mk),)
+$(FLOW_PLACE_TARGET) $(FLOW_FINAL_TARGET) $(FLOW_CHECK_TARGET):
+	@echo "flow/flow.mk is missing, so there are no layout stages" >&2
+	@exit 1
+endif
+
+# netlist and cells by unit
+synth: $(SYNTH_NETLIST)
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+equiv: $(EQ_DIR)/passed
+
+# bench on the RTL through the sign-off command; mutants and coverage join later
+BENCH_CHECKS ?= lock,design,bench
+
+$(eval $(call content_stamp,bench,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) $(SIGNOFF_CONFIG),$(BENCH_CHECKS)))
+
+$(BUILD)/bench.passed: $(STAMPS)/bench.sha
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
+	touch $@
+
+bench: $(BUILD)/bench.passed
+
+# constraints and taps on the placed DEF, else on the synthesized netlist
+EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
+
+$(eval $(call content_stamp,early,$(EARLY_INPUT) $(CONSTRAINTS) $(SIGNOFF_CONFIG) signoff/rast.limits.toml,))
+
+$(BUILD)/early.passed: $(STAMPS)/early.sha
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	touch $@
+
+early: $(BUILD)/early.passed
+
+# Each step is a make of its own, so that the equivalence check and early see what placement wrote.
+ci:
+	$(MAKE) bench
+	$(MAKE) $(FLOW_PLACE_TARGET)
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) $(FLOW_CHECK_TARGET)
+
+signoff:
+	$(MAKE) $(FLOW_FINAL_TARGET)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(MAKE) $(OWN_CHECKS)
+
+FORCE:
+
+.PHONY: synth equiv bench early ci signoff FORCE

@@ -1,0 +1,66 @@
+# rast sign-off
+include = "signoff/rast.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/rast.v"
+def = "build/flow/results/ihp-sg13g2/rast/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/rast/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rast_shift.sdc"]
+
+# Ports that the specification gives no budget: the clocks, the resets and the test
+# ports in both modes, and the functional ports while shifting. The constraints give
+# each of them at least this much outside the block.
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# register crossing between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_toggle"]
+reason = "APB request toggle, taken into clk by u_ctrl.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.answer_toggle"]
+reason = "core answer toggle, taken into pclk by u_apb.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata"]
+reason = "request words held from the toggle flip until the answer, read once the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.answer_data", "u_ctrl.answer_error"]
+reason = "answer words held until the next request, read once the synchronized toggle changes"
+
+# resets
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "test_mode hands the raw resets to every flop while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for a scan flop and stitches the chains after global placement"
