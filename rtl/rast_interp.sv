@@ -1,0 +1,1044 @@
+// The interpolator turns every covered pixel of the traverser's quads into one fragment beat.
+// Each item's four coefficient words fill one of two buffers, used in turn, and a
+// buffer is freed once its item's token has passed the last plane read. Quads take
+// three stages to an exact coverage mask, and a serializer issues the covered pixels
+// one a cycle through the 1/w plane, the reciprocal and four perspective multipliers.
+// A hold register keeps each fragment until the next entry shows whether it ends its
+// triangle, and the pipeline moves on one enable that the output queue drives from a flop.
+module rast_interp
+  import rast_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_en,
+
+  // coefficients
+  input  logic              coef_valid,
+  input  logic [1:0]        coef_word,
+  input  logic [255:0]      coef_data,
+  output logic              interp_free,
+  output logic              word0_loaded,
+
+  // quads
+  input  logic              quad_valid,
+  input  logic [QUAD_W-1:0] quad_data,
+  output logic              quad_ready,
+
+  // fragments
+  output logic              frag_valid,
+  output logic [FRAG_W-1:0] frag_data,
+  input  logic              frag_ready,
+
+  output logic              busy
+);
+
+  // exact edge widths
+  localparam int A_W = 49;
+  localparam int C_W = 56;
+  localparam int E_W = 57;
+
+  // plane sums over a tile
+  localparam int Q_SUM_W   = Q_W + 7;
+  localparam int Z_SUM_W   = PZ_W + 7;
+  localparam int U_SUM_W   = PU_W + 7;
+  localparam int FOG_SUM_W = PFOG_W + 7;
+
+  // plane fields, counted from CV_Q
+  localparam int PLANE_W = CV_PFOG + 3 * PFOG_W - CV_Q;
+  localparam int QA = 0;
+  localparam int ZA = CV_PZ - CV_Q;
+  localparam int UA = CV_PU - CV_Q;
+  localparam int VA = CV_PV - CV_Q;
+  localparam int FA = CV_PFOG - CV_Q;
+
+  // word 1 holds the shifts, the low bits and the start of qa
+  localparam int W1_SHIFT = CV_SHIFT - 256;
+  localparam int W1_LOW   = CV_LOW - 256;
+  localparam int W1_PLANE = CV_Q - 256;
+
+  // pipeline entry, in which a token carries its item's tile as x and y
+  typedef struct packed {
+    logic       valid;
+    logic       token;
+    logic [1:0] kind;
+    logic       tag;
+    logic [5:0] x;
+    logic [5:0] y;
+  } entry_t;
+
+  localparam int ENTRY_W = $bits(entry_t);
+
+  // past the last buffer read the tag is no longer needed
+  typedef struct packed {
+    logic       valid;
+    logic       token;
+    logic [1:0] kind;
+    logic [5:0] x;
+    logic [5:0] y;
+  } tail_t;
+
+  // pipeline enable, from the output queue
+  logic advance;
+  logic stall;
+
+  assign advance = !stall;
+
+  // coefficient buffers
+
+  logic       word0_in;
+  logic       word3_in;
+  logic       load_buf;
+  logic       write_buf;
+  logic [1:0] buf_busy;
+  logic [1:0] buf_loaded;
+  logic [1:0] buf_release;
+  logic [1:0] buf_busy_next;
+  logic [1:0] buf_loaded_next;
+  logic       load_buf_next;
+  logic       interp_full;
+
+  assign word0_in = coef_valid && (coef_word == 2'd0);
+  assign word3_in = coef_valid && (coef_word == 2'd3);
+
+  // word 0 goes to load_buf, which then turns, so words 1 to 3 follow it to the other
+  assign write_buf = (coef_word == 2'd0) ? load_buf : !load_buf;
+  assign load_buf_next = load_buf ^ word0_in;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buf_busy_next[b] = (buf_busy[b] && !buf_release[b]) || (word0_in && (load_buf == 1'(b)));
+      buf_loaded_next[b] = (buf_loaded[b] && !buf_release[b]) || (word3_in && (write_buf == 1'(b)));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_buf <= 1'b0;
+      buf_busy <= '0;
+      buf_loaded <= '0;
+      interp_full <= 1'b0;
+      word0_loaded <= 1'b0;
+    end else begin
+      load_buf <= load_buf_next;
+      buf_busy <= buf_busy_next;
+      buf_loaded <= buf_loaded_next;
+      interp_full <= buf_busy_next[load_buf_next];
+      word0_loaded <= word0_in;
+    end
+  end
+
+  // Fetch samples this three cycles before word 0 arrives. Only that word can
+  // take a free buffer, so the buffer stays free meanwhile.
+  assign interp_free = !interp_full;
+
+  // word 0 edges wait here for their shifts and low bits
+  logic         stage_clk;
+  logic [239:0] edge_raw;
+
+  rast_clock_gate u_stage_gate (
+    .clk    (clk),
+    .en     (word0_in),
+    .test_en(test_en),
+    .gclk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_raw <= '0;
+    end else begin
+      edge_raw <= coef_data[239:0];
+    end
+  end
+
+  // exact edges, rebuilt as word 1 arrives
+  logic [A_W-1:0] exact_a [3];
+  logic [A_W-1:0] exact_b [3];
+  logic [C_W-1:0] exact_c [3];
+  logic [2:0]     exact_top_left;
+
+  for (genvar i = 0; i < 3; i++) begin : g_rebuild
+    rast_edge_exact u_exact (
+      .a_round (edge_raw[CV_EDGE + 80*i + CV_EDGE_A +: EDGE_A_W]),
+      .b_round (edge_raw[CV_EDGE + 80*i + CV_EDGE_B +: EDGE_A_W]),
+      .c_round (edge_raw[CV_EDGE + 80*i + CV_EDGE_C +: EDGE_C_W]),
+      .shift   (coef_data[W1_SHIFT + 5*i +: 5]),
+      .low_a   (coef_data[W1_LOW + 75*i +: LOW_W]),
+      .low_b   (coef_data[W1_LOW + 75*i + 25 +: LOW_W]),
+      .low_c   (coef_data[W1_LOW + 75*i + 50 +: LOW_W]),
+      .a_exact (exact_a[i]),
+      .b_exact (exact_b[i]),
+      .c_exact (exact_c[i]),
+      .top_left(exact_top_left[i])
+    );
+  end
+
+  // buffer contents, read by tag
+  logic [A_W-1:0]     edge_a [2][3];
+  logic [A_W-1:0]     edge_b [2][3];
+  logic [C_W-1:0]     edge_c [2][3];
+  logic [2:0]         edge_top_left [2];
+  logic [4:0]         tile_col_buf [2];
+  logic [3:0]         tile_row_buf [2];
+  logic [PLANE_W-1:0] planes [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic           word1_clk;
+    logic           word2_clk;
+    logic           word3_clk;
+    logic           header_load;
+    logic [A_W-1:0] a_q [3];
+    logic [A_W-1:0] b_q [3];
+    logic [C_W-1:0] c_q [3];
+    logic [2:0]     top_left_q;
+    logic [4:0]     col_q;
+    logic [3:0]     row_q;
+    logic [15:0]    word1_q;
+    logic [255:0]   word2_q;
+    logic [249:0]   word3_q;
+
+    rast_clock_gate u_word1_gate (
+      .clk    (clk),
+      .en     (coef_valid && (coef_word == 2'd1) && (write_buf == 1'(b))),
+      .test_en(test_en),
+      .gclk   (word1_clk)
+    );
+
+    rast_clock_gate u_word2_gate (
+      .clk    (clk),
+      .en     (coef_valid && (coef_word == 2'd2) && (write_buf == 1'(b))),
+      .test_en(test_en),
+      .gclk   (word2_clk)
+    );
+
+    rast_clock_gate u_word3_gate (
+      .clk    (clk),
+      .en     (word3_in && (write_buf == 1'(b))),
+      .test_en(test_en),
+      .gclk   (word3_clk)
+    );
+
+    assign header_load = word0_in && (load_buf == 1'(b));
+
+    // header
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        col_q <= '0;
+        row_q <= '0;
+      end else if (header_load) begin
+        col_q <= coef_data[CV_COL +: 5];
+        row_q <= coef_data[CV_ROW +: 4];
+      end
+    end
+
+    // edges and the start of qa
+    always_ff @(posedge word1_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int i = 0; i < 3; i++) begin
+          a_q[i] <= '0;
+          b_q[i] <= '0;
+          c_q[i] <= '0;
+        end
+        top_left_q <= '0;
+        word1_q <= '0;
+      end else begin
+        for (int i = 0; i < 3; i++) begin
+          a_q[i] <= exact_a[i];
+          b_q[i] <= exact_b[i];
+          c_q[i] <= exact_c[i];
+        end
+        top_left_q <= exact_top_left;
+        word1_q <= coef_data[255:W1_PLANE];
+      end
+    end
+
+    // planes
+    always_ff @(posedge word2_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word2_q <= '0;
+      end else begin
+        word2_q <= coef_data;
+      end
+    end
+
+    always_ff @(posedge word3_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word3_q <= '0;
+      end else begin
+        word3_q <= coef_data[249:0];
+      end
+    end
+
+    for (genvar i = 0; i < 3; i++) begin : g_edge
+      assign edge_a[b][i] = a_q[i];
+      assign edge_b[b][i] = b_q[i];
+      assign edge_c[b][i] = c_q[i];
+    end
+
+    assign edge_top_left[b] = top_left_q;
+    assign tile_col_buf[b] = col_q;
+    assign tile_row_buf[b] = row_q;
+    assign planes[b] = {word3_q, word2_q, word1_q};
+  end
+
+  // quad front end
+
+  logic pipe_clk;
+
+  rast_clock_gate u_pipe_gate (
+    .clk    (clk),
+    .en     (advance),
+    .test_en(test_en),
+    .gclk   (pipe_clk)
+  );
+
+  // intake, with a spare entry so that quad_ready comes from a flop
+  logic              intake_valid;
+  logic              intake_tag;
+  logic              intake_token;
+  logic [1:0]        intake_kind;
+  logic [4:0]        intake_qx;
+  logic [4:0]        intake_qy;
+  logic              intake_loaded;
+  logic              intake_take;
+  logic              spare_valid;
+  logic [QUAD_W-1:0] spare_data;
+  logic              quad_accept;
+
+  // edge sums
+  logic           edge_valid;
+  logic           edge_tag;
+  logic           edge_token;
+  logic [1:0]     edge_kind;
+  logic [4:0]     edge_qx;
+  logic [4:0]     edge_qy;
+  logic [E_W-1:0] edge_sum [3];
+  logic           edge_free;
+  logic           edge_load;
+
+  // coverage mask
+  logic       mask_valid;
+  logic       mask_tag;
+  logic       mask_token;
+  logic [1:0] mask_kind;
+  logic [4:0] mask_qx;
+  logic [4:0] mask_qy;
+  logic [3:0] mask_bits;
+  logic       mask_live;
+  logic       mask_free;
+
+  // serializer
+  logic       serial_valid;
+  logic       serial_tag;
+  logic       serial_token;
+  logic [1:0] serial_kind;
+  logic [4:0] serial_qx;
+  logic [4:0] serial_qy;
+  logic [3:0] serial_mask;
+  logic [3:0] serial_first;
+  logic [3:0] serial_rest;
+  logic       serial_last;
+  logic       serial_take;
+
+  // A stage may load when it is empty or its entry moves on. A quad without
+  // covered pixels counts as empty in the mask stage, so it costs the
+  // serializer no cycle.
+  assign serial_first = serial_mask & (~serial_mask + 4'd1);
+  assign serial_rest = serial_mask & ~serial_first;
+  assign serial_last = serial_token || (serial_rest == 4'd0);
+  assign serial_take = !serial_valid || serial_last;
+  assign mask_live = mask_valid && (mask_token || (mask_bits != 4'd0));
+  assign mask_free = !mask_live || serial_take;
+  assign edge_free = !edge_valid || mask_free;
+  assign edge_load = advance && edge_free;
+
+  // a quad waits in the intake until its buffer holds all four words
+  assign intake_loaded = buf_loaded[intake_tag];
+  assign intake_take = advance && intake_valid && intake_loaded && edge_free;
+  assign quad_ready = !spare_valid;
+  assign quad_accept = quad_valid && !spare_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      intake_valid <= 1'b0;
+      intake_tag <= 1'b0;
+      intake_token <= 1'b0;
+      intake_kind <= '0;
+      intake_qx <= '0;
+      intake_qy <= '0;
+      spare_valid <= 1'b0;
+      spare_data <= '0;
+    end else begin
+      if (intake_take || !intake_valid) begin
+        if (spare_valid) begin
+          {intake_tag, intake_token, intake_kind, intake_qy, intake_qx} <= spare_data;
+        end else begin
+          {intake_tag, intake_token, intake_kind, intake_qy, intake_qx} <= quad_data;
+        end
+        intake_valid <= spare_valid || quad_accept;
+        spare_valid <= 1'b0;
+      end else if (quad_accept) begin
+        spare_valid <= 1'b1;
+      end
+      if (quad_accept) begin
+        spare_data <= quad_data;
+      end
+    end
+  end
+
+  // Quad corner (2 qx, 2 qy) on each edge. A pixel is covered when
+  // E - 1 + top_left >= 0, so the constant joins the sum here and every
+  // pixel test becomes a sign test.
+  logic           edge_clk;
+  logic [E_W-1:0] corner_sum [3];
+
+  rast_clock_gate u_edge_gate (
+    .clk    (clk),
+    .en     (edge_load),
+    .test_en(test_en),
+    .gclk   (edge_clk)
+  );
+
+  for (genvar i = 0; i < 3; i++) begin : g_corner
+    logic [E_W-1:0] a_wide;
+    logic [E_W-1:0] b_wide;
+    logic [E_W-1:0] c_wide;
+
+    assign a_wide = {{(E_W - A_W){edge_a[intake_tag][i][A_W-1]}}, edge_a[intake_tag][i]};
+    assign b_wide = {{(E_W - A_W){edge_b[intake_tag][i][A_W-1]}}, edge_b[intake_tag][i]};
+    assign c_wide = {{(E_W - C_W){edge_c[intake_tag][i][C_W-1]}}, edge_c[intake_tag][i]};
+    assign corner_sum[i] = a_wide * E_W'({intake_qx, 1'b0})
+                         + b_wide * E_W'({intake_qy, 1'b0})
+                         + c_wide
+                         - E_W'(!edge_top_left[intake_tag][i]);
+  end
+
+  always_ff @(posedge edge_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_valid <= 1'b0;
+      edge_tag <= 1'b0;
+      edge_token <= 1'b0;
+      edge_kind <= '0;
+      edge_qx <= '0;
+      edge_qy <= '0;
+      for (int i = 0; i < 3; i++) begin
+        edge_sum[i] <= '0;
+      end
+    end else begin
+      edge_valid <= intake_valid && intake_loaded;
+      edge_tag <= intake_tag;
+      edge_token <= intake_token;
+      edge_kind <= intake_kind;
+      edge_qx <= intake_qx;
+      edge_qy <= intake_qy;
+      for (int i = 0; i < 3; i++) begin
+        edge_sum[i] <= corner_sum[i];
+      end
+    end
+  end
+
+  // sign of E - 1 + top_left at the pixels (0,0), (1,0), (0,1), (1,1)
+  logic [3:0] edge_inside [3];
+  logic [3:0] covered;
+
+  for (genvar i = 0; i < 3; i++) begin : g_inside
+    logic [E_W-1:0] a_wide;
+    logic [E_W-1:0] b_wide;
+    logic [E_W-1:0] sum_right;
+    logic [E_W-1:0] sum_down;
+    logic [E_W-1:0] sum_both;
+
+    assign a_wide = {{(E_W - A_W){edge_a[edge_tag][i][A_W-1]}}, edge_a[edge_tag][i]};
+    assign b_wide = {{(E_W - A_W){edge_b[edge_tag][i][A_W-1]}}, edge_b[edge_tag][i]};
+    assign sum_right = edge_sum[i] + a_wide;
+    assign sum_down = edge_sum[i] + b_wide;
+    assign sum_both = edge_sum[i] + a_wide + b_wide;
+
+    assign edge_inside[i][0] = !edge_sum[i][E_W-1];
+    assign edge_inside[i][1] = !sum_right[E_W-1];
+    assign edge_inside[i][2] = !sum_down[E_W-1];
+    assign edge_inside[i][3] = !sum_both[E_W-1];
+  end
+
+  assign covered = edge_inside[0] & edge_inside[1] & edge_inside[2];
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_valid <= 1'b0;
+      mask_tag <= 1'b0;
+      mask_token <= 1'b0;
+      mask_kind <= '0;
+      mask_qx <= '0;
+      mask_qy <= '0;
+      mask_bits <= '0;
+    end else if (mask_free) begin
+      mask_valid <= edge_valid;
+      mask_tag <= edge_tag;
+      mask_token <= edge_token;
+      mask_kind <= edge_kind;
+      mask_qx <= edge_qx;
+      mask_qy <= edge_qy;
+      mask_bits <= covered;
+    end
+  end
+
+  // serializer, lowest pixel first
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      serial_valid <= 1'b0;
+      serial_tag <= 1'b0;
+      serial_token <= 1'b0;
+      serial_kind <= '0;
+      serial_qx <= '0;
+      serial_qy <= '0;
+      serial_mask <= '0;
+    end else if (serial_take) begin
+      serial_valid <= mask_live;
+      serial_tag <= mask_tag;
+      serial_token <= mask_token;
+      serial_kind <= mask_kind;
+      serial_qx <= mask_qx;
+      serial_qy <= mask_qy;
+      serial_mask <= mask_bits;
+    end else begin
+      serial_mask <= serial_rest;
+    end
+  end
+
+  // pixel pipeline
+
+  entry_t pixel;
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel <= '0;
+    end else begin
+      pixel.valid <= serial_valid;
+      pixel.token <= serial_token;
+      pixel.kind <= serial_kind;
+      pixel.tag <= serial_tag;
+      pixel.x <= {serial_qx, serial_first[1] | serial_first[3]};
+      pixel.y <= {serial_qy, serial_first[2] | serial_first[3]};
+    end
+  end
+
+  // 1/w plane, where a token picks up its tile
+  entry_t               weight_entry;
+  logic [Q_SUM_W-1:0]   weight;
+  logic [Q_SUM_W-1:0]   weight_next;
+  logic [3*Q_W-1:0]     pixel_planes;
+
+  assign pixel_planes = planes[pixel.tag][QA +: 3*Q_W];
+
+  rast_plane #(
+    .COEF_W(Q_W)
+  ) u_weight (
+    .a    (pixel_planes[QA +: Q_W]),
+    .b    (pixel_planes[QA + Q_W +: Q_W]),
+    .c    (pixel_planes[QA + 2*Q_W +: Q_W]),
+    .x    (pixel.x),
+    .y    (pixel.y),
+    .value(weight_next)
+  );
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_entry <= '0;
+      weight <= '0;
+    end else begin
+      weight_entry <= pixel;
+      if (pixel.token) begin
+        weight_entry.x <= {1'b0, tile_col_buf[pixel.tag]};
+        weight_entry.y <= {2'b00, tile_row_buf[pixel.tag]};
+      end
+      weight <= weight_next;
+    end
+  end
+
+  // Q' = max(Q, 1), e = bitlen(Q') - 1, m = top 24 bits of Q' aligned to bit 27
+  logic [27:0] weight_clamped;
+  logic [4:0]  exponent;
+  // bits below m are dropped, as the floor in the formula asks
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [27:0] aligned;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign weight_clamped = (weight[Q_SUM_W-1] || (weight == '0)) ? 28'd1 : weight[27:0];
+
+  always_comb begin
+    exponent = '0;
+    for (int bit_index = 1; bit_index < 28; bit_index++) begin
+      if (weight_clamped[bit_index]) begin
+        exponent = 5'(bit_index);
+      end
+    end
+  end
+
+  assign aligned = weight_clamped << (5'd27 - exponent);
+
+  entry_t      norm_entry;
+  logic [23:0] norm_m;
+  logic [4:0]  norm_e;
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      norm_entry <= '0;
+      norm_m <= '0;
+      norm_e <= '0;
+    end else begin
+      norm_entry <= weight_entry;
+      norm_m <= aligned[27:4];
+      norm_e <= exponent;
+    end
+  end
+
+  // reciprocal
+  entry_t      recip_entry;
+  logic [4:0]  recip_e;
+  logic [24:0] recip_r;
+
+  rast_recip #(
+    .PASS_W(ENTRY_W + 5)
+  ) u_recip (
+    .clk     (pipe_clk),
+    .rst_n   (rst_n),
+    .divisor (norm_m),
+    .pass_in ({norm_entry, norm_e}),
+    .quotient(recip_r),
+    .pass_out({recip_entry, recip_e})
+  );
+
+  // attribute planes, the last reads of a buffer
+  logic [PLANE_W-1:ZA]  recip_planes;
+  logic [Z_SUM_W-1:0]   z_next;
+  logic [U_SUM_W-1:0]   u_next;
+  logic [U_SUM_W-1:0]   v_next;
+  logic [FOG_SUM_W-1:0] fog_next;
+
+  assign recip_planes = planes[recip_entry.tag][PLANE_W-1:ZA];
+
+  rast_plane #(
+    .COEF_W(PZ_W)
+  ) u_plane_z (
+    .a    (recip_planes[ZA +: PZ_W]),
+    .b    (recip_planes[ZA + PZ_W +: PZ_W]),
+    .c    (recip_planes[ZA + 2*PZ_W +: PZ_W]),
+    .x    (recip_entry.x),
+    .y    (recip_entry.y),
+    .value(z_next)
+  );
+
+  rast_plane #(
+    .COEF_W(PU_W)
+  ) u_plane_u (
+    .a    (recip_planes[UA +: PU_W]),
+    .b    (recip_planes[UA + PU_W +: PU_W]),
+    .c    (recip_planes[UA + 2*PU_W +: PU_W]),
+    .x    (recip_entry.x),
+    .y    (recip_entry.y),
+    .value(u_next)
+  );
+
+  rast_plane #(
+    .COEF_W(PU_W)
+  ) u_plane_v (
+    .a    (recip_planes[VA +: PU_W]),
+    .b    (recip_planes[VA + PU_W +: PU_W]),
+    .c    (recip_planes[VA + 2*PU_W +: PU_W]),
+    .x    (recip_entry.x),
+    .y    (recip_entry.y),
+    .value(v_next)
+  );
+
+  rast_plane #(
+    .COEF_W(PFOG_W)
+  ) u_plane_fog (
+    .a    (recip_planes[FA +: PFOG_W]),
+    .b    (recip_planes[FA + PFOG_W +: PFOG_W]),
+    .c    (recip_planes[FA + 2*PFOG_W +: PFOG_W]),
+    .x    (recip_entry.x),
+    .y    (recip_entry.y),
+    .value(fog_next)
+  );
+
+  // the token leaving the reciprocal frees its buffer
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buf_release[b] = advance && recip_entry.valid && recip_entry.token && (recip_entry.tag == 1'(b));
+    end
+  end
+
+  tail_t                plane_entry;
+  logic [4:0]           plane_e;
+  logic [24:0]          plane_r;
+  logic [Z_SUM_W-1:0]   plane_z;
+  logic [U_SUM_W-1:0]   plane_u;
+  logic [U_SUM_W-1:0]   plane_v;
+  logic [FOG_SUM_W-1:0] plane_fog;
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plane_entry <= '0;
+      plane_e <= '0;
+      plane_r <= '0;
+      plane_z <= '0;
+      plane_u <= '0;
+      plane_v <= '0;
+      plane_fog <= '0;
+    end else begin
+      plane_entry.valid <= recip_entry.valid;
+      plane_entry.token <= recip_entry.token;
+      plane_entry.kind <= recip_entry.kind;
+      plane_entry.x <= recip_entry.x;
+      plane_entry.y <= recip_entry.y;
+      plane_e <= recip_e;
+      plane_r <= recip_r;
+      plane_z <= z_next;
+      plane_u <= u_next;
+      plane_v <= v_next;
+      plane_fog <= fog_next;
+    end
+  end
+
+  // h = max(0, e - 10) and the shift beyond 24, min(e, 10)
+  logic [3:0] plane_shift;
+  logic [4:0] plane_drop;
+
+  assign plane_shift = (plane_e > 5'd10) ? 4'd10 : plane_e[3:0];
+  assign plane_drop = plane_e - {1'b0, plane_shift};
+
+  tail_t       scale_entry;
+  logic [24:0] scale_r;
+  logic [3:0]  scale_shift;
+  tail_t       product_entry;
+  logic [3:0]  product_shift;
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_entry <= '0;
+      scale_r <= '0;
+      scale_shift <= '0;
+      product_entry <= '0;
+      product_shift <= '0;
+    end else begin
+      scale_entry <= plane_entry;
+      scale_r <= plane_r;
+      scale_shift <= plane_shift;
+      product_entry <= scale_entry;
+      product_shift <= scale_shift;
+    end
+  end
+
+  // perspective multipliers
+  logic [23:0] z_value;
+  logic [15:0] u_value;
+  logic [15:0] v_value;
+  logic [7:0]  fog_value;
+
+  rast_pmul #(
+    .SUM_W(Z_SUM_W),
+    .OUT_W(24)
+  ) u_pmul_z (
+    .clk  (pipe_clk),
+    .rst_n(rst_n),
+    .plane(plane_z),
+    .drop (plane_drop),
+    .recip(scale_r),
+    .shift(product_shift),
+    .value(z_value)
+  );
+
+  rast_pmul #(
+    .SUM_W(U_SUM_W),
+    .OUT_W(16)
+  ) u_pmul_u (
+    .clk  (pipe_clk),
+    .rst_n(rst_n),
+    .plane(plane_u),
+    .drop (plane_drop),
+    .recip(scale_r),
+    .shift(product_shift),
+    .value(u_value)
+  );
+
+  rast_pmul #(
+    .SUM_W(U_SUM_W),
+    .OUT_W(16)
+  ) u_pmul_v (
+    .clk  (pipe_clk),
+    .rst_n(rst_n),
+    .plane(plane_v),
+    .drop (plane_drop),
+    .recip(scale_r),
+    .shift(product_shift),
+    .value(v_value)
+  );
+
+  rast_pmul #(
+    .SUM_W(FOG_SUM_W),
+    .OUT_W(8)
+  ) u_pmul_fog (
+    .clk  (pipe_clk),
+    .rst_n(rst_n),
+    .plane(plane_fog),
+    .drop (plane_drop),
+    .recip(scale_r),
+    .shift(product_shift),
+    .value(fog_value)
+  );
+
+  // tokens, hold register and markers
+
+  logic       arrive_pixel;
+  logic       arrive_token;
+  logic       push_fragment;
+  logic       push_marker;
+  logic       push;
+  logic [FRAG_W-1:0] push_data;
+
+  logic       hold_valid;
+  logic       hold_clk;
+  logic [10:0] hold_x;
+  logic [9:0]  hold_y;
+  logic [23:0] hold_z;
+  logic [15:0] hold_u;
+  logic [15:0] hold_v;
+  logic [7:0]  hold_fog;
+  logic [8:0]  hold_index;
+
+  logic [4:0] tile_col;
+  logic [3:0] tile_row;
+  logic [8:0] triangle_index;
+
+  assign arrive_pixel = advance && product_entry.valid && !product_entry.token;
+  assign arrive_token = advance && product_entry.valid && product_entry.token;
+
+  // the entry after a triangle's last fragment is always its token
+  assign push_fragment = hold_valid && (arrive_pixel || arrive_token);
+  assign push_marker = arrive_token && (product_entry.kind == ITEM_BIN_CLOSE);
+  assign push = push_fragment || push_marker;
+
+  always_comb begin
+    push_data = '0;
+    if (push_marker) begin
+      push_data[FRAG_X +: 11] = {tile_col, 6'd0};
+      push_data[FRAG_Y +: 10] = {tile_row, 6'd0};
+      push_data[FRAG_INDEX +: 9] = triangle_index;
+      push_data[FRAG_MARKER] = 1'b1;
+    end else begin
+      push_data[FRAG_X +: 11] = hold_x;
+      push_data[FRAG_Y +: 10] = hold_y;
+      push_data[FRAG_Z +: 24] = hold_z;
+      push_data[FRAG_U +: 16] = hold_u;
+      push_data[FRAG_V +: 16] = hold_v;
+      push_data[FRAG_FOG +: 8] = hold_fog;
+      push_data[FRAG_INDEX +: 9] = hold_index;
+      push_data[FRAG_EOT] = arrive_token;
+    end
+  end
+
+  rast_clock_gate u_hold_gate (
+    .clk    (clk),
+    .en     (arrive_pixel),
+    .test_en(test_en),
+    .gclk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_x <= '0;
+      hold_y <= '0;
+      hold_z <= '0;
+      hold_u <= '0;
+      hold_v <= '0;
+      hold_fog <= '0;
+      hold_index <= '0;
+    end else begin
+      hold_x <= {tile_col, product_entry.x};
+      hold_y <= {tile_row, product_entry.y};
+      hold_z <= z_value;
+      hold_u <= u_value;
+      hold_v <= v_value;
+      hold_fog <= fog_value;
+      hold_index <= triangle_index;
+    end
+  end
+
+  // a bin open sets the tile and restarts the count
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      tile_col <= '0;
+      tile_row <= '0;
+      triangle_index <= '0;
+    end else if (product_entry.valid) begin
+      hold_valid <= !product_entry.token;
+      if (product_entry.token) begin
+        case (product_entry.kind)
+          ITEM_BIN_OPEN: begin
+            tile_col <= product_entry.x[4:0];
+            tile_row <= product_entry.y[3:0];
+            triangle_index <= '0;
+          end
+          ITEM_TRIANGLE, ITEM_EMPTY: begin
+            triangle_index <= triangle_index + 9'd1;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // output queue, frag_data and a skid entry
+
+  logic              skid_valid;
+  logic [FRAG_W-1:0] skid_data;
+  logic              front_open;
+  logic              front_load;
+  logic              skid_load;
+  logic              front_clk;
+  logic              skid_clk;
+  logic [1:0]        count;
+  logic [1:0]        count_next;
+
+  assign front_open = !frag_valid || frag_ready;
+  assign front_load = front_open && (skid_valid || push);
+  assign skid_load = push && (skid_valid || !front_open);
+
+  rast_clock_gate u_front_gate (
+    .clk    (clk),
+    .en     (front_load),
+    .test_en(test_en),
+    .gclk   (front_clk)
+  );
+
+  rast_clock_gate u_skid_gate (
+    .clk    (clk),
+    .en     (skid_load),
+    .test_en(test_en),
+    .gclk   (skid_clk)
+  );
+
+  always_ff @(posedge front_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frag_data <= '0;
+    end else begin
+      frag_data <= skid_valid ? skid_data : push_data;
+    end
+  end
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+    end else begin
+      skid_data <= push_data;
+    end
+  end
+
+  // The pipeline moves only when the queue will have room for one more
+  // entry, so a push never meets a full queue.
+  assign count = {1'b0, frag_valid} + {1'b0, skid_valid};
+  assign count_next = count + {1'b0, push} - {1'b0, frag_valid && frag_ready};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frag_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      stall <= 1'b0;
+    end else begin
+      if (front_open) begin
+        frag_valid <= skid_valid || push;
+        skid_valid <= skid_valid && push;
+      end else begin
+        skid_valid <= skid_valid || push;
+      end
+      stall <= count_next == 2'd2;
+    end
+  end
+
+  // Every entry before the plane stage belongs to an item whose buffer is
+  // still busy, so the later valid bits complete the picture.
+  assign busy = (buf_busy != 2'b00)
+              || plane_entry.valid
+              || scale_entry.valid
+              || product_entry.valid
+              || hold_valid
+              || frag_valid
+              || skid_valid;
+
+  // checks
+
+  logic       expect_tag;
+  logic [4:0] reading [2];
+  logic [1:0] in_use;
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_tag <= 1'b0;
+    end else if (intake_take && intake_token) begin
+      expect_tag <= !expect_tag;
+    end
+  end
+
+  // entries of each buffer between the serializer and the plane stage
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading[0] <= '0;
+      reading[1] <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        reading[b] <= reading[b]
+                    + 5'(serial_valid && (serial_tag == 1'(b)))
+                    - 5'(recip_entry.valid && (recip_entry.tag == 1'(b)));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      in_use[b] = (reading[b] != '0)
+               || (intake_valid && intake_loaded && (intake_tag == 1'(b)))
+               || (edge_valid && (edge_tag == 1'(b)))
+               || (mask_valid && (mask_tag == 1'(b)))
+               || (serial_valid && (serial_tag == 1'(b)));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      // a buffer in use is never written
+      if (coef_valid) begin
+        assert (!in_use[write_buf])
+          else $error("rast_interp: coefficient write into a buffer in use");
+      end
+      if (coef_valid && (coef_word == 2'd0)) begin
+        assert (!buf_busy[load_buf])
+          else $error("rast_interp: word 0 into a busy buffer");
+      end
+      if (coef_valid && (coef_word != 2'd0)) begin
+        assert (buf_busy[write_buf] && !buf_loaded[write_buf])
+          else $error("rast_interp: words 1 to 3 out of turn");
+      end
+      if (intake_take) begin
+        assert (intake_tag == expect_tag)
+          else $error("rast_interp: quad tag out of turn");
+      end
+      if (advance && norm_entry.valid) begin
+        assert (norm_m[23])
+          else $error("rast_interp: reciprocal input not normalized");
+      end
+      if (push) begin
+        assert (count != 2'd2)
+          else $error("rast_interp: push into a full output queue");
+        assert (!(push_fragment && push_marker))
+          else $error("rast_interp: fragment and marker in one cycle");
+      end
+      if (arrive_token && (product_entry.kind[1] == 1'b1)) begin
+        assert (!hold_valid)
+          else $error("rast_interp: bin token behind an open fragment");
+      end
+    end
+  end
+
+endmodule
