@@ -1,0 +1,71 @@
+# rast layout settings for OpenROAD-flow-scripts, by stage
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+
+export DESIGN_NAME = rast
+export DESIGN_NICKNAME = rast
+export PLATFORM = ihp-sg13g2
+
+# netlist, constraints and libraries
+export SRAM_MACRO = RM_IHPSG13_1P_256x64_c2_bm_bist
+export SDC_FILE = $(FUNC_SDC)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_MACRO).gds
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_MACRO)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib
+
+# floorplan: the outline is derived from the netlist's area at this utilization
+# of cells and macros, long edge north
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_ASPECT = 1.3
+include $(FLOW_OUTLINE)
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# pins
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER_FILE = $(FLOW_DIR)/pins/rast_pins.txt
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal4
+export IO_PLACER_H = $(PIN_LAYER_HORIZONTAL)
+export IO_PLACER_V = $(PIN_LAYER_VERTICAL)
+
+# macros: rows, channels, halos, then blockages and bank regions
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+export MACRO_PIN_CHANNEL = 80
+export MACRO_ROW_GAP = 20
+export SPINE_WIDTH = 320
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/grid.tcl
+
+# placement
+# Timing-driven global placement stays off with scan cells on this kit.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = clk:7 pclk:1
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
+
+# clock tree
+# Port budgets follow the tree, so timing is repaired only after the POST_CTS
+# hook has read the constraints again with the tree in place.
+# The cells' fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing and finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,49 @@
+# Placed layout: checks that stop the flow, then DEF and netlist
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# every supply pin on its net, and both grids whole
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { ($type == "POWER" || $type == "GROUND") && [$iterm getNet] == "NULL" } {
+      incr open_supplies
+    }
+  }
+}
+if { $open_supplies > 0 } {
+  utl::error FLW 851 "$open_supplies supply pins are not connected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# macros fixed, inside the core, apart from each other
+set macros [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? $inst : [continue] } }]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if { ![$inst isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+       || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+    utl::error FLW 852 "macro [$inst getName] is not fixed inside the core"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if { $other != $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+         && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+      utl::error FLW 853 "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
+
+# every endpoint constrained
+set report $::env(REPORTS_DIR)/3_unconstrained.rpt
+check_setup -verbose -unconstrained_endpoints > $report
+set file [open $report]
+set unconstrained [string trim [read $file]]
+close $file
+if { $unconstrained != "" } {
+  utl::error FLW 854 "unconstrained endpoints, listed in $report"
+}
+
+write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v
