@@ -49,6 +49,7 @@ package rast_pkg;
   localparam int CV_KIND   = 240;    // [1:0]
   localparam int CV_COL    = 242;    // [4:0]
   localparam int CV_ROW    = 247;    // [3:0]
+  localparam int CV_EXACT  = 251;    // edge i held exactly (s_i = 0) at CV_EXACT + i
 
   // words 1 to 3: exact edge low bits and the five planes
   localparam int CV_SHIFT  = 256;    // s_i[4:0] at CV_SHIFT + 5*i

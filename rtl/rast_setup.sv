@@ -1,0 +1,1191 @@
+// Triangle setup.
+// Setup takes the vertex port's beats, keeps the bin state and collects three
+// vertices, then runs a fixed 38-step schedule that forms the cofactors, the
+// determinant, the rounded edges and the five planes on two multipliers and
+// writes the 16 words of the coefficient vector into the store. A write that
+// waits for the store freezes the whole schedule through one clock gate, so
+// nothing in flight is lost. Bin opens, bin closes and empty triangles write
+// only the header word.
+module rast_setup
+  import rast_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_en,
+
+  // vertex port
+  input  logic             vtx_valid,
+  input  logic [VTX_W-1:0] vtx_data,
+  output logic             vtx_ready,
+  input  logic             enable,
+
+  // store write port
+  output logic             wr_valid,
+  output logic [1:0]       wr_bank,
+  output logic [1:0]       wr_word,
+  output logic [63:0]      wr_data,
+  input  logic             wr_accept,
+  input  logic             store_not_full,
+  output logic             commit,
+
+  // events
+  output logic             ev_triangle,
+  output logic             ev_empty,
+  output logic             ev_error,
+  output logic             setup_done,
+  output logic [7:0]       setup_cycles,
+  output logic             busy
+);
+
+  // schedule landmarks
+  localparam logic [5:0] DECIDE_STEP   = 6'd18;
+  localparam logic [5:0] FIRST_LOAD    = 6'd20;
+  localparam logic [5:0] COMMIT_STEP   = 6'd38;
+  localparam logic [5:0] HEADER_LOAD   = 6'd1;
+  localparam logic [5:0] HEADER_COMMIT = 6'd3;
+
+  // cofactor kinds
+  localparam logic [1:0] KIND_A = 2'd0;
+  localparam logic [1:0] KIND_B = 2'd1;
+  localparam logic [1:0] KIND_C = 2'd2;
+
+  // attribute planes
+  localparam logic [1:0] PLANE_Z   = 2'd0;
+  localparam logic [1:0] PLANE_U   = 2'd1;
+  localparam logic [1:0] PLANE_V   = 2'd2;
+  localparam logic [1:0] PLANE_FOG = 2'd3;
+
+  // control state
+  logic       active;
+  logic       header_only;
+  logic [5:0] step;
+  logic [1:0] item_kind;
+  logic       bin_open;
+  logic [4:0] bin_col;
+  logic [3:0] bin_row;
+  logic [1:0] pending;
+  logic       w_bad;
+  logic [7:0] cycle_count;
+  logic       error_pulse;
+
+  // beat decode
+  logic [1:0] beat_kind;
+  logic       take;
+  logic       take_vertex;
+  logic       take_third;
+  logic       take_open;
+  logic       take_close;
+  logic       beat_error;
+  logic       start_item;
+  logic       beat_w_bad;
+
+  assign beat_kind   = vtx_data[VTX_CTRL +: 2];
+  assign take        = vtx_valid & vtx_ready;
+  assign take_vertex = take & (beat_kind == BEAT_VERTEX) & bin_open;
+  assign take_third  = take_vertex & (pending == 2'd2);
+  assign take_open   = take & (beat_kind == BEAT_BIN_OPEN);
+  assign take_close  = take & (beat_kind == BEAT_BIN_CLOSE) & bin_open;
+  assign start_item  = take_third | take_open | take_close;
+  assign beat_w_bad  = vtx_data[VTX_W_POS + 23] | (vtx_data[VTX_W_POS +: 24] == 24'd0);
+
+  always_comb begin
+    beat_error = 1'b0;
+    if (take) begin
+      case (beat_kind)
+        BEAT_VERTEX:    beat_error = ~bin_open;
+        BEAT_BIN_OPEN:  beat_error = bin_open;
+        BEAT_BIN_CLOSE: beat_error = ~bin_open | (pending != 2'd0);
+        default:        beat_error = 1'b1;
+      endcase
+    end
+  end
+
+  // write schedule
+  // Each entry names the word loaded into the write register at that step.
+  // The order follows the times at which the fields are ready and at which
+  // the plane accumulators are reused.
+  logic       load_now;
+  logic [3:0] load_word;
+
+  always_comb begin
+    load_now  = active;
+    load_word = 4'd3;
+    if (header_only) begin
+      load_now = active & (step == HEADER_LOAD);
+    end else begin
+      case (step)
+        6'd20:   load_word = 4'd8;
+        6'd21:   load_word = 4'd9;
+        6'd22:   load_word = 4'd4;
+        6'd23:   load_word = 4'd0;
+        6'd24:   load_word = 4'd10;
+        6'd25:   load_word = 4'd1;
+        6'd26:   load_word = 4'd11;
+        6'd27:   load_word = 4'd5;
+        6'd28:   load_word = 4'd2;
+        6'd29:   load_word = 4'd12;
+        6'd30:   load_word = 4'd6;
+        6'd31:   load_word = 4'd3;
+        6'd32:   load_word = 4'd13;
+        6'd33:   load_word = 4'd7;
+        6'd35:   load_word = 4'd14;
+        6'd36:   load_word = 4'd15;
+        default: load_now = 1'b0;
+      endcase
+    end
+  end
+
+  // read ports and their schedule
+  // The value port reads any one cofactor for the lengths (steps 5 to 13),
+  // for the first plane shifts of A and C' (14 to 19) and for the rounding
+  // (20 to 28). The edge port reads one edge for the move (9 to 11) and for
+  // the classification, maximum then minimum (12 to 17).
+  logic [3:0]  value_index;
+  logic [1:0]  edge_index;
+  logic        class_min;
+  logic        round_on;
+  logic [1:0]  round_kind;
+  logic [1:0]  round_edge;
+
+  always_comb begin
+    value_index = 4'd8;
+    edge_index  = 2'd2;
+    class_min   = 1'b0;
+    round_on    = 1'b0;
+    round_kind  = KIND_C;
+    round_edge  = 2'd2;
+    case (step)
+      6'd5:    value_index = 4'd0;
+      6'd6:    value_index = 4'd1;
+      6'd7:    value_index = 4'd2;
+      6'd8:    value_index = 4'd3;
+      6'd9:    {value_index, edge_index} = {4'd4, 2'd0};
+      6'd10:   {value_index, edge_index} = {4'd5, 2'd1};
+      6'd11:   {value_index, edge_index} = {4'd6, 2'd2};
+      6'd12:   {value_index, edge_index} = {4'd7, 2'd0};
+      6'd13:   {value_index, edge_index, class_min} = {4'd8, 2'd0, 1'b1};
+      6'd14:   {value_index, edge_index} = {4'd0, 2'd1};
+      6'd15:   {value_index, edge_index, class_min} = {4'd1, 2'd1, 1'b1};
+      6'd16:   {value_index, edge_index} = {4'd2, 2'd2};
+      6'd17:   {value_index, edge_index, class_min} = {4'd6, 2'd2, 1'b1};
+      6'd18:   value_index = 4'd7;
+      6'd19:   value_index = 4'd8;
+      6'd20:   {value_index, round_on, round_kind, round_edge} = {4'd0, 1'b1, KIND_A, 2'd0};
+      6'd21:   {value_index, round_on, round_kind, round_edge} = {4'd3, 1'b1, KIND_B, 2'd0};
+      6'd22:   {value_index, round_on, round_kind, round_edge} = {4'd6, 1'b1, KIND_C, 2'd0};
+      6'd23:   {value_index, round_on, round_kind, round_edge} = {4'd1, 1'b1, KIND_A, 2'd1};
+      6'd24:   {value_index, round_on, round_kind, round_edge} = {4'd4, 1'b1, KIND_B, 2'd1};
+      6'd25:   {value_index, round_on, round_kind, round_edge} = {4'd7, 1'b1, KIND_C, 2'd1};
+      6'd26:   {value_index, round_on, round_kind, round_edge} = {4'd2, 1'b1, KIND_A, 2'd2};
+      6'd27:   {value_index, round_on, round_kind, round_edge} = {4'd5, 1'b1, KIND_B, 2'd2};
+      6'd28:   {value_index, round_on, round_kind, round_edge} = {4'd8, 1'b1, KIND_C, 2'd2};
+      default: begin
+      end
+    endcase
+  end
+
+  // freeze on the store
+  // The first word of an entry is loaded only while the store has a free
+  // slot, and a write that is not accepted holds every register of the
+  // schedule until it is.
+  logic first_load;
+  logic stall;
+  logic run_en;
+  logic datapath_en;
+
+  assign first_load  = active & (header_only ? (step == HEADER_LOAD) : (step == FIRST_LOAD));
+  assign stall       = (first_load & ~store_not_full) | (wr_valid & ~wr_accept);
+  assign run_en      = active & ~stall;
+  assign datapath_en = run_en & ~header_only;
+  assign commit      = active & (header_only ? (step == HEADER_COMMIT) : (step == COMMIT_STEP));
+
+  // empty decision
+  logic        edge_sign;
+  logic [73:0] det;
+  logic [2:0]  max_negative;
+  logic [2:0]  min_positive;
+  logic        empty_now;
+
+  assign edge_sign = det[73];
+  assign empty_now = (det == 74'd0) | w_bad | (|(edge_sign ? min_positive : max_negative));
+
+  // control
+  logic count_en;
+  logic [7:0] cycles_now;
+
+  assign count_en   = store_not_full & ~(wr_valid & ~wr_accept);
+  assign cycles_now = (cycle_count == 8'hFF) ? cycle_count : cycle_count + {7'd0, count_en};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active      <= 1'b0;
+      header_only <= 1'b0;
+      step        <= '0;
+      item_kind   <= ITEM_TRIANGLE;
+      cycle_count <= '0;
+    end else begin
+      if (start_item) begin
+        active      <= 1'b1;
+        header_only <= ~take_third;
+        step        <= 6'd1;
+        cycle_count <= '0;
+        if (take_third) begin
+          item_kind <= ITEM_TRIANGLE;
+        end else if (take_open) begin
+          item_kind <= ITEM_BIN_OPEN;
+        end else begin
+          item_kind <= ITEM_BIN_CLOSE;
+        end
+      end else begin
+        if (active) begin
+          cycle_count <= cycles_now;
+        end
+        if (run_en) begin
+          if (commit) begin
+            active <= 1'b0;
+          end else if (~header_only & (step == DECIDE_STEP) & empty_now) begin
+            header_only <= 1'b1;
+            step        <= 6'd1;
+            item_kind   <= ITEM_EMPTY;
+          end else begin
+            step <= step + 6'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // bin state and vertex count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_open <= 1'b0;
+      bin_col  <= '0;
+      bin_row  <= '0;
+      pending  <= '0;
+      w_bad    <= 1'b0;
+    end else begin
+      if (take_vertex) begin
+        pending <= take_third ? 2'd0 : pending + 2'd1;
+        w_bad   <= ((pending != 2'd0) & w_bad) | beat_w_bad;
+      end
+      if (take_open) begin
+        bin_open <= 1'b1;
+        bin_col  <= vtx_data[4:0];
+        bin_row  <= vtx_data[8:5];
+        pending  <= '0;
+      end
+      if (take_close) begin
+        bin_open <= 1'b0;
+        pending  <= '0;
+      end
+    end
+  end
+
+  // ready and events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vtx_ready   <= 1'b0;
+      error_pulse <= 1'b0;
+    end else begin
+      vtx_ready   <= enable & (active ? commit : ~start_item);
+      error_pulse <= beat_error;
+    end
+  end
+
+  assign ev_error     = error_pulse;
+  assign ev_triangle  = commit & ((item_kind == ITEM_TRIANGLE) | (item_kind == ITEM_EMPTY));
+  assign ev_empty     = commit & (item_kind == ITEM_EMPTY);
+  assign setup_done   = ev_triangle;
+  assign setup_cycles = cycles_now;
+  assign busy         = active | (pending != 2'd0);
+
+  // clock gates
+  // Each group below holds for most of a triangle and has its own gate on
+  // clk. Every enable inside the schedule is qualified by the freeze.
+  logic       run_clk;
+  logic       write_clk;
+  logic       det_clk;
+  logic [2:0] x_clk;
+  logic [2:0] y_clk;
+  logic [2:0] w_clk;
+  logic [2:0] attr_clk;
+  logic [2:0] cof_a_clk;
+  logic [2:0] cof_b_clk;
+  logic [2:0] cof_c_clk;
+  logic [3:0] acc_clk;
+
+  logic       write_en;
+  logic       det_en;
+  logic [2:0] slot_load;
+  logic [2:0] x_en;
+  logic [2:0] y_en;
+  logic [2:0] w_en;
+  logic [2:0] cof_a_en;
+  logic [2:0] cof_b_en;
+  logic [2:0] cof_c_en;
+  logic [3:0] acc_en;
+
+  assign write_en = run_en & load_now;
+  assign det_en   = datapath_en & (step >= 6'd13) & (step <= 6'd17);
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      slot_load[i] = take_vertex & (pending == 2'(i));
+      x_en[i]      = slot_load[i] | (datapath_en & (step == 6'(17 + i)));
+      y_en[i]      = slot_load[i] | (datapath_en & (step == 6'(14 + i)));
+      w_en[i]      = slot_load[i] | (datapath_en & (step == 6'(15 + i)));
+      cof_a_en[i]  = datapath_en & ((step == 6'(4 + i)) | (round_on & (round_kind == KIND_A) & (round_edge == 2'(i))));
+      cof_b_en[i]  = datapath_en & ((step == 6'(7 + i)) | (round_on & (round_kind == KIND_B) & (round_edge == 2'(i))));
+      cof_c_en[i]  = datapath_en & ((step == 6'(10 + i)) | (round_on & (round_kind == KIND_C) & (round_edge == 2'(i))));
+    end
+  end
+
+  rast_clock_gate u_run_gate (
+    .clk    (clk),
+    .en     (datapath_en),
+    .test_en(test_en),
+    .gclk   (run_clk)
+  );
+
+  rast_clock_gate u_write_gate (
+    .clk    (clk),
+    .en     (write_en),
+    .test_en(test_en),
+    .gclk   (write_clk)
+  );
+
+  rast_clock_gate u_det_gate (
+    .clk    (clk),
+    .en     (det_en),
+    .test_en(test_en),
+    .gclk   (det_clk)
+  );
+
+  for (genvar i = 0; i < 3; i++) begin : g_slot_gates
+    rast_clock_gate u_x_gate (
+      .clk    (clk),
+      .en     (x_en[i]),
+      .test_en(test_en),
+      .gclk   (x_clk[i])
+    );
+
+    rast_clock_gate u_y_gate (
+      .clk    (clk),
+      .en     (y_en[i]),
+      .test_en(test_en),
+      .gclk   (y_clk[i])
+    );
+
+    rast_clock_gate u_w_gate (
+      .clk    (clk),
+      .en     (w_en[i]),
+      .test_en(test_en),
+      .gclk   (w_clk[i])
+    );
+
+    rast_clock_gate u_attr_gate (
+      .clk    (clk),
+      .en     (slot_load[i]),
+      .test_en(test_en),
+      .gclk   (attr_clk[i])
+    );
+
+    rast_clock_gate u_cof_a_gate (
+      .clk    (clk),
+      .en     (cof_a_en[i]),
+      .test_en(test_en),
+      .gclk   (cof_a_clk[i])
+    );
+
+    rast_clock_gate u_cof_b_gate (
+      .clk    (clk),
+      .en     (cof_b_en[i]),
+      .test_en(test_en),
+      .gclk   (cof_b_clk[i])
+    );
+
+    rast_clock_gate u_cof_c_gate (
+      .clk    (clk),
+      .en     (cof_c_en[i]),
+      .test_en(test_en),
+      .gclk   (cof_c_clk[i])
+    );
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_acc_gates
+    rast_clock_gate u_acc_gate (
+      .clk    (clk),
+      .en     (acc_en[n]),
+      .test_en(test_en),
+      .gclk   (acc_clk[n])
+    );
+  end
+
+  // vertex registers
+  // Once the cofactors are formed, x, y and w of each slot are reused to
+  // hold the shifted cofactors C'', A'' and B'' of that vertex.
+  logic [23:0] vtx_x [3];
+  logic [23:0] vtx_y [3];
+  logic [23:0] vtx_w [3];
+  logic [23:0] vtx_z [3];
+  logic [15:0] vtx_u [3];
+  logic [15:0] vtx_v [3];
+  logic [7:0]  vtx_fog [3];
+
+  logic [19:0] shifted_one;
+  logic [19:0] shifted_zero;
+  logic [23:0] store_one;
+  logic [23:0] store_zero;
+
+  assign store_one  = {{4{shifted_one[19]}}, shifted_one};
+  assign store_zero = {{4{shifted_zero[19]}}, shifted_zero};
+
+  for (genvar i = 0; i < 3; i++) begin : g_vertex
+    logic [23:0] x_reg;
+    logic [23:0] y_reg;
+    logic [23:0] w_reg;
+    logic [23:0] z_reg;
+    logic [15:0] u_reg;
+    logic [15:0] v_reg;
+    logic [7:0]  fog_reg;
+
+    always_ff @(posedge x_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        x_reg <= '0;
+      end else begin
+        x_reg <= active ? store_one : vtx_data[VTX_X +: 24];
+      end
+    end
+
+    always_ff @(posedge y_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        y_reg <= '0;
+      end else begin
+        y_reg <= active ? store_one : vtx_data[VTX_Y +: 24];
+      end
+    end
+
+    always_ff @(posedge w_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        w_reg <= '0;
+      end else begin
+        w_reg <= active ? store_zero : vtx_data[VTX_W_POS +: 24];
+      end
+    end
+
+    always_ff @(posedge attr_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        z_reg   <= '0;
+        u_reg   <= '0;
+        v_reg   <= '0;
+        fog_reg <= '0;
+      end else begin
+        z_reg   <= vtx_data[VTX_Z +: 24];
+        u_reg   <= vtx_data[VTX_U +: 16];
+        v_reg   <= vtx_data[VTX_V +: 16];
+        fog_reg <= vtx_data[VTX_FOG +: 8];
+      end
+    end
+
+    assign vtx_x[i]   = x_reg;
+    assign vtx_y[i]   = y_reg;
+    assign vtx_w[i]   = w_reg;
+    assign vtx_z[i]   = z_reg;
+    assign vtx_u[i]   = u_reg;
+    assign vtx_v[i]   = v_reg;
+    assign vtx_fog[i] = fog_reg;
+  end
+
+  // cofactor registers
+  // A_i and B_i are 49 bits and C'_i, already moved to the tile origin, 61.
+  // From step 20 each value is rounded in place, one a step: a_r, b_r or
+  // c_r in the low bits and the low part from bit 24 or 32 up.
+  logic [48:0] cof_a [3];
+  logic [48:0] cof_b [3];
+  logic [60:0] cof_c [3];
+
+  // cofactor read ports
+  logic [60:0] value_read;
+  logic [48:0] edge_a;
+  logic [48:0] edge_b;
+  logic [60:0] edge_c;
+
+  function automatic logic [60:0] widen(input logic [48:0] value);
+    return {{12{value[48]}}, value};
+  endfunction
+
+  always_comb begin
+    case (value_index)
+      4'd0:    value_read = widen(cof_a[0]);
+      4'd1:    value_read = widen(cof_a[1]);
+      4'd2:    value_read = widen(cof_a[2]);
+      4'd3:    value_read = widen(cof_b[0]);
+      4'd4:    value_read = widen(cof_b[1]);
+      4'd5:    value_read = widen(cof_b[2]);
+      4'd6:    value_read = cof_c[0];
+      4'd7:    value_read = cof_c[1];
+      default: value_read = cof_c[2];
+    endcase
+    case (edge_index)
+      2'd0:    {edge_a, edge_b, edge_c} = {cof_a[0], cof_b[0], cof_c[0]};
+      2'd1:    {edge_a, edge_b, edge_c} = {cof_a[1], cof_b[1], cof_c[1]};
+      default: {edge_a, edge_b, edge_c} = {cof_a[2], cof_b[2], cof_c[2]};
+    endcase
+  end
+
+  // the attribute schedule
+  // Multiplier 1 issues coefficient groups za, zc, ub, va, vc, fb from step
+  // 14 and multiplier 0 groups zb, ua, uc, vb, fa, fc from step 15, three
+  // vertices a group.
+  logic [4:0] att_pos_one;
+  logic [4:0] att_pos_zero;
+  logic [2:0] att_group_one;
+  logic [2:0] att_group_zero;
+  logic [1:0] att_vertex_one;
+  logic [1:0] att_vertex_zero;
+  logic       att_on_one;
+  logic       att_on_zero;
+  logic [1:0] att_kind_one;
+  logic [1:0] att_kind_zero;
+  logic [1:0] att_plane_one;
+  logic [1:0] att_plane_zero;
+
+  function automatic logic [2:0] third_of(input logic [4:0] value);
+    return 3'(value / 5'd3);
+  endfunction
+
+  assign att_on_one      = (step >= 6'd14) & (step <= 6'd31);
+  assign att_on_zero     = (step >= 6'd15) & (step <= 6'd32);
+  assign att_pos_one     = 5'(step - 6'd14);
+  assign att_pos_zero    = 5'(step - 6'd15);
+  assign att_group_one   = third_of(att_pos_one);
+  assign att_group_zero  = third_of(att_pos_zero);
+  assign att_vertex_one  = 2'(att_pos_one - 5'(att_group_one) * 5'd3);
+  assign att_vertex_zero = 2'(att_pos_zero - 5'(att_group_zero) * 5'd3);
+
+  always_comb begin
+    case (att_group_one)
+      3'd0:    {att_plane_one, att_kind_one} = {PLANE_Z, KIND_A};
+      3'd1:    {att_plane_one, att_kind_one} = {PLANE_Z, KIND_C};
+      3'd2:    {att_plane_one, att_kind_one} = {PLANE_U, KIND_B};
+      3'd3:    {att_plane_one, att_kind_one} = {PLANE_V, KIND_A};
+      3'd4:    {att_plane_one, att_kind_one} = {PLANE_V, KIND_C};
+      default: {att_plane_one, att_kind_one} = {PLANE_FOG, KIND_B};
+    endcase
+    case (att_group_zero)
+      3'd0:    {att_plane_zero, att_kind_zero} = {PLANE_Z, KIND_B};
+      3'd1:    {att_plane_zero, att_kind_zero} = {PLANE_U, KIND_A};
+      3'd2:    {att_plane_zero, att_kind_zero} = {PLANE_U, KIND_C};
+      3'd3:    {att_plane_zero, att_kind_zero} = {PLANE_V, KIND_B};
+      3'd4:    {att_plane_zero, att_kind_zero} = {PLANE_FOG, KIND_A};
+      default: {att_plane_zero, att_kind_zero} = {PLANE_FOG, KIND_C};
+    endcase
+  end
+
+  // plane shift
+  // The first use of each shifted cofactor takes it straight from the
+  // shifter, and the vertex registers keep it for the later groups.
+  logic [5:0]  len_reg;
+  logic [5:0]  len_max;
+  logic [5:0]  len_all;
+  logic [5:0]  plane_shift;
+  logic [48:0] shift_source_zero;
+
+  assign len_all     = (len_reg > len_max) ? len_reg : len_max;
+  assign plane_shift = (len_all > 6'd19) ? len_all - 6'd19 : 6'd0;
+
+  always_comb begin
+    case (att_vertex_zero)
+      2'd0:    shift_source_zero = cof_b[0];
+      2'd1:    shift_source_zero = cof_b[1];
+      default: shift_source_zero = cof_b[2];
+    endcase
+  end
+
+  function automatic logic [19:0] plane_round(input logic [60:0] value, input logic [5:0] amount);
+    return 20'($signed(value) >>> amount);
+  endfunction
+
+  assign shifted_one  = plane_round(value_read, plane_shift);
+  assign shifted_zero = plane_round(widen(shift_source_zero), plane_shift);
+
+  // operand select
+  logic [23:0] operand_a_zero;
+  logic [23:0] operand_b_zero;
+  logic        unsigned_zero;
+  logic [23:0] operand_a_one;
+  logic [23:0] operand_b_one;
+  logic        unsigned_one;
+  logic [23:0] stored_one;
+  logic [23:0] stored_zero;
+  logic [23:0] attribute_one;
+  logic [23:0] attribute_zero;
+  logic [1:0]  det_vertex;
+
+  assign det_vertex = 2'(step - 6'd10);
+
+  function automatic logic [23:0] stored_cofactor(input logic [1:0] kind, input logic [23:0] x, input logic [23:0] y, input logic [23:0] w);
+    case (kind)
+      KIND_A:  return y;
+      KIND_B:  return w;
+      default: return x;
+    endcase
+  endfunction
+
+  function automatic logic [23:0] pick(input logic [1:0] index, input logic [23:0] first, input logic [23:0] second, input logic [23:0] third);
+    case (index)
+      2'd0:    return first;
+      2'd1:    return second;
+      default: return third;
+    endcase
+  endfunction
+
+  function automatic logic [23:0] stored_at(input logic [1:0] kind, input logic [1:0] index, input logic [23:0] x [3], input logic [23:0] y [3], input logic [23:0] w [3]);
+    return stored_cofactor(kind, pick(index, x[0], x[1], x[2]), pick(index, y[0], y[1], y[2]), pick(index, w[0], w[1], w[2]));
+  endfunction
+
+  function automatic logic [23:0] attribute_at(input logic [1:0] plane, input logic [1:0] index, input logic [23:0] z [3], input logic [15:0] u [3], input logic [15:0] v [3], input logic [7:0] fog [3]);
+    logic [23:0] z_pick;
+    logic [23:0] u_pick;
+    logic [23:0] v_pick;
+    logic [23:0] fog_pick;
+    z_pick   = pick(index, z[0], z[1], z[2]);
+    u_pick   = pick(index, {8'd0, u[0]}, {8'd0, u[1]}, {8'd0, u[2]});
+    v_pick   = pick(index, {8'd0, v[0]}, {8'd0, v[1]}, {8'd0, v[2]});
+    fog_pick = pick(index, {16'd0, fog[0]}, {16'd0, fog[1]}, {16'd0, fog[2]});
+    case (plane)
+      PLANE_Z: return z_pick;
+      PLANE_U: return u_pick;
+      PLANE_V: return v_pick;
+      default: return fog_pick;
+    endcase
+  endfunction
+
+  assign stored_one     = stored_at(att_kind_one, att_vertex_one, vtx_x, vtx_y, vtx_w);
+  assign stored_zero    = stored_at(att_kind_zero, att_vertex_zero, vtx_x, vtx_y, vtx_w);
+  assign attribute_one  = attribute_at(att_plane_one, att_vertex_one, vtx_z, vtx_u, vtx_v, vtx_fog);
+  assign attribute_zero = attribute_at(att_plane_zero, att_vertex_zero, vtx_z, vtx_u, vtx_v, vtx_fog);
+
+  always_comb begin
+    operand_a_zero = '0;
+    operand_b_zero = '0;
+    unsigned_zero  = 1'b0;
+    operand_a_one  = '0;
+    operand_b_one  = '0;
+    unsigned_one   = 1'b0;
+
+    // cofactors: A_i = y_j w_k - w_j y_k, B_i = w_j x_k - x_j w_k, C_i = x_j y_k - y_j x_k
+    case (step)
+      6'd1: begin
+        operand_a_zero = vtx_y[1];
+        operand_b_zero = vtx_w[2];
+        operand_a_one  = vtx_w[1];
+        operand_b_one  = vtx_y[2];
+      end
+      6'd2: begin
+        operand_a_zero = vtx_y[2];
+        operand_b_zero = vtx_w[0];
+        operand_a_one  = vtx_w[2];
+        operand_b_one  = vtx_y[0];
+      end
+      6'd3: begin
+        operand_a_zero = vtx_y[0];
+        operand_b_zero = vtx_w[1];
+        operand_a_one  = vtx_w[0];
+        operand_b_one  = vtx_y[1];
+      end
+      6'd4: begin
+        operand_a_zero = vtx_w[1];
+        operand_b_zero = vtx_x[2];
+        operand_a_one  = vtx_x[1];
+        operand_b_one  = vtx_w[2];
+      end
+      6'd5: begin
+        operand_a_zero = vtx_w[2];
+        operand_b_zero = vtx_x[0];
+        operand_a_one  = vtx_x[2];
+        operand_b_one  = vtx_w[0];
+      end
+      6'd6: begin
+        operand_a_zero = vtx_w[0];
+        operand_b_zero = vtx_x[1];
+        operand_a_one  = vtx_x[0];
+        operand_b_one  = vtx_w[1];
+      end
+      6'd7: begin
+        operand_a_zero = vtx_x[1];
+        operand_b_zero = vtx_y[2];
+        operand_a_one  = vtx_y[1];
+        operand_b_one  = vtx_x[2];
+      end
+      6'd8: begin
+        operand_a_zero = vtx_x[2];
+        operand_b_zero = vtx_y[0];
+        operand_a_one  = vtx_y[2];
+        operand_b_one  = vtx_x[0];
+      end
+      6'd9: begin
+        operand_a_zero = vtx_x[0];
+        operand_b_zero = vtx_y[1];
+        operand_a_one  = vtx_y[0];
+        operand_b_one  = vtx_x[1];
+      end
+
+      // determinant: x_i times the low and middle pieces of A_i, then its sign
+      6'd10, 6'd11, 6'd12: begin
+        operand_a_zero = pick(det_vertex, vtx_x[0], vtx_x[1], vtx_x[2]);
+        operand_b_zero = pick(det_vertex, cof_a[0][23:0], cof_a[1][23:0], cof_a[2][23:0]);
+        unsigned_zero  = 1'b1;
+        operand_a_one  = pick(det_vertex, vtx_x[0], vtx_x[1], vtx_x[2]);
+        operand_b_one  = pick(det_vertex, cof_a[0][47:24], cof_a[1][47:24], cof_a[2][47:24]);
+        unsigned_one   = 1'b1;
+      end
+      6'd13: begin
+        operand_a_zero = vtx_x[0];
+        operand_b_zero = {24{cof_a[0][48]}};
+        operand_a_one  = vtx_x[1];
+        operand_b_one  = {24{cof_a[1][48]}};
+      end
+      6'd14: begin
+        operand_a_zero = vtx_x[2];
+        operand_b_zero = {24{cof_a[2][48]}};
+      end
+      default: begin
+      end
+    endcase
+
+    // attribute planes
+    if (att_on_one) begin
+      operand_a_one = (att_group_one < 3'd2) ? store_one : stored_one;
+      operand_b_one = attribute_one;
+      unsigned_one  = 1'b1;
+    end
+    if (att_on_zero) begin
+      operand_a_zero = (att_group_zero == 3'd0) ? store_zero : stored_zero;
+      operand_b_zero = attribute_zero;
+      unsigned_zero  = 1'b1;
+    end
+  end
+
+  // multipliers
+  logic [47:0] product_zero;
+  logic [47:0] product_one;
+
+  rast_mul24 u_mul0 (
+    .clk       (run_clk),
+    .rst_n     (rst_n),
+    .a         (operand_a_zero),
+    .b         (operand_b_zero),
+    .b_unsigned(unsigned_zero),
+    .p         (product_zero)
+  );
+
+  rast_mul24 u_mul1 (
+    .clk       (run_clk),
+    .rst_n     (rst_n),
+    .a         (operand_a_one),
+    .b         (operand_b_one),
+    .b_unsigned(unsigned_one),
+    .p         (product_one)
+  );
+
+  // move to the tile origin
+  // 64 col A_i + 64 row B_i is kept in carry-save form and joins the
+  // difference of the two products when C_i leaves the multipliers.
+  function automatic logic [121:0] compress(input logic [60:0] x, input logic [60:0] y, input logic [60:0] z);
+    logic [60:0] sum;
+    logic [60:0] carry;
+    sum   = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
+
+  logic [60:0] move_a;
+  logic [60:0] move_b;
+  logic [60:0] move_term [9];
+  logic [60:0] move_level1 [6];
+  logic [60:0] move_level2 [4];
+  logic [60:0] move_level3 [3];
+  logic [60:0] move_sum_next;
+  logic [60:0] move_carry_next;
+  logic [60:0] move_sum;
+  logic [60:0] move_carry;
+
+  assign move_a = widen(edge_a);
+  assign move_b = widen(edge_b);
+
+  always_comb begin
+    for (int n = 0; n < 5; n++) begin
+      move_term[n] = bin_col[n] ? (move_a << (6 + n)) : '0;
+    end
+    for (int n = 0; n < 4; n++) begin
+      move_term[5 + n] = bin_row[n] ? (move_b << (6 + n)) : '0;
+    end
+
+    for (int n = 0; n < 3; n++) begin
+      {move_level1[2*n+1], move_level1[2*n]} = compress(move_term[3*n], move_term[3*n+1], move_term[3*n+2]);
+    end
+    for (int n = 0; n < 2; n++) begin
+      {move_level2[2*n+1], move_level2[2*n]} = compress(move_level1[3*n], move_level1[3*n+1], move_level1[3*n+2]);
+    end
+    {move_level3[1], move_level3[0]} = compress(move_level2[0], move_level2[1], move_level2[2]);
+    move_level3[2] = move_level2[3];
+    {move_carry_next, move_sum_next} = compress(move_level3[0], move_level3[1], move_level3[2]);
+  end
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      move_sum   <= '0;
+      move_carry <= '0;
+    end else begin
+      move_sum   <= move_sum_next;
+      move_carry <= move_carry_next;
+    end
+  end
+
+  // cofactor from two products
+  logic        combine_moves;
+  logic [60:0] combine_value;
+
+  assign combine_moves = (step >= 6'd10) & (step <= 6'd12);
+  assign combine_value = {{13{product_zero[47]}}, product_zero} - {{13{product_one[47]}}, product_one}
+                         + (combine_moves ? move_sum : 61'd0) + (combine_moves ? move_carry : 61'd0);
+
+  // rounding, one value a step from step 20
+  // The value is oriented by the sign of the determinant, then floored by
+  // the shift of its edge. A covering edge is stored as a = b = 0, c = 2^30.
+  logic [4:0]  shift_edge [3];
+  logic [2:0]  edge_full;
+  logic        round_full;
+  logic [4:0]  round_shift;
+  logic [60:0] round_value;
+  logic [24:0] round_low;
+  logic [31:0] round_high;
+  logic [48:0] rounded_ab;
+  logic [60:0] rounded_c;
+
+  assign edge_full   = edge_sign ? max_negative : min_positive;
+  assign round_full  = (round_edge == 2'd0) ? edge_full[0] : (round_edge == 2'd1) ? edge_full[1] : edge_full[2];
+  assign round_shift = (round_edge == 2'd0) ? shift_edge[0] : (round_edge == 2'd1) ? shift_edge[1] : shift_edge[2];
+  assign round_value = edge_sign ? -value_read : value_read;
+  assign round_low   = round_value[24:0] & ~(25'h1FFFFFF << round_shift);
+  assign round_high  = 32'($signed(round_value) >>> round_shift);
+  assign rounded_ab  = round_full ? 49'd0 : {round_low, round_high[23:0]};
+  assign rounded_c   = round_full ? 61'h40000000 : {4'd0, round_low, round_high};
+
+  // cofactor register file
+  for (genvar i = 0; i < 3; i++) begin : g_cofactor
+    logic [48:0] a_reg;
+    logic [48:0] b_reg;
+    logic [60:0] c_reg;
+
+    always_ff @(posedge cof_a_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        a_reg <= '0;
+      end else begin
+        a_reg <= round_on ? rounded_ab : combine_value[48:0];
+      end
+    end
+
+    always_ff @(posedge cof_b_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        b_reg <= '0;
+      end else begin
+        b_reg <= round_on ? rounded_ab : combine_value[48:0];
+      end
+    end
+
+    always_ff @(posedge cof_c_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        c_reg <= '0;
+      end else begin
+        c_reg <= round_on ? rounded_c : combine_value;
+      end
+    end
+
+    assign cof_a[i] = a_reg;
+    assign cof_b[i] = b_reg;
+    assign cof_c[i] = c_reg;
+  end
+
+  // magnitude lengths
+  // bitlen(|v|) is taken from ~v for a negative v, plus one when v is a
+  // negative power of two, so no cofactor is negated here.
+  logic [60:0] len_source;
+  logic [60:0] len_folded;
+  logic [60:0] len_smear;
+  logic [60:0] len_top;
+  logic        len_power;
+  logic [5:0]  len_value;
+  logic [5:0]  len_folded_bits;
+  logic [5:0]  len_edge [3];
+
+  assign len_source = value_read;
+
+  always_comb begin
+    len_folded = len_source ^ {61{len_source[60]}};
+    len_power  = len_source[60] & ~(|(len_source[59:0] & ~len_source[60:1]));
+
+    len_smear = len_folded;
+    for (int n = 1; n < 61; n = n * 2) begin
+      len_smear = len_smear | (len_smear >> n);
+    end
+    len_top = len_smear & ~(len_smear >> 1);
+
+    for (int b = 0; b < 6; b++) begin
+      len_folded_bits[b] = 1'b0;
+      for (int p = 0; p < 61; p++) begin
+        if ((((p + 1) >> b) & 1) == 1) begin
+          len_folded_bits[b] = len_folded_bits[b] | len_top[p];
+        end
+      end
+    end
+    len_value = len_folded_bits + {5'd0, len_power};
+  end
+
+  function automatic logic [4:0] edge_shift(input logic [5:0] len_a, input logic [5:0] len_b);
+    logic [5:0] longest;
+    longest = (len_a > len_b) ? len_a : len_b;
+    return (longest > 6'd23) ? 5'(longest - 6'd23) : 5'd0;
+  endfunction
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      len_reg <= '0;
+      len_max <= '0;
+      for (int i = 0; i < 3; i++) begin
+        len_edge[i]   <= '0;
+        shift_edge[i] <= '0;
+      end
+    end else begin
+      if ((step >= 6'd5) & (step <= 6'd13)) begin
+        len_reg <= len_value;
+      end
+      if (step == 6'd6) begin
+        len_max <= len_reg;
+      end else if ((step >= 6'd7) & (step <= 6'd14)) begin
+        len_max <= len_all;
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (step == 6'(5 + i)) begin
+          len_edge[i] <= len_value;
+        end
+        if (step == 6'(9 + i)) begin
+          shift_edge[i] <= edge_shift(len_edge[i], len_reg);
+        end
+        if ((step == DECIDE_STEP) & edge_full[i]) begin
+          shift_edge[i] <= '0;
+        end
+      end
+    end
+  end
+
+  // edge classification, before orientation
+  // One sum serves both tests of an edge on consecutive steps, the maximum
+  // over the tile below 0 and then the minimum less one not below 0. A
+  // negative determinant swaps the two tests when they are used.
+  logic [62:0] class_a;
+  logic [62:0] class_b;
+  logic [62:0] class_c;
+  logic [62:0] class_a_part;
+  logic [62:0] class_b_part;
+  logic        class_negative;
+
+  assign class_a      = {{14{edge_a[48]}}, edge_a};
+  assign class_b      = {{14{edge_b[48]}}, edge_b};
+  assign class_c      = {{2{edge_c[60]}}, edge_c};
+  assign class_a_part = (class_a[62] ^ class_min) ? 63'd0 : class_a;
+  assign class_b_part = (class_b[62] ^ class_min) ? 63'd0 : class_b;
+
+  assign class_negative = $signed(class_c + (class_a_part << 6) + (class_b_part << 6) - class_a_part - class_b_part - {62'd0, class_min}) < 0;
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_negative <= '0;
+      min_positive <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if ((step >= 6'd12) & (step <= 6'd17) & (edge_index == 2'(i))) begin
+          if (class_min) begin
+            min_positive[i] <= ~class_negative;
+          end else begin
+            max_negative[i] <= class_negative;
+          end
+        end
+      end
+    end
+  end
+
+  // determinant
+  // Products arrive at steps 13 to 17: the low and middle pieces of x_i A_i
+  // first, then the sign pieces at weight 2^48.
+  logic [73:0] det_zero_term;
+  logic [73:0] det_one_term;
+  logic        det_high;
+
+  assign det_high      = (step >= 6'd16);
+  assign det_zero_term = det_high ? {product_zero[25:0], 48'd0} : {{26{product_zero[47]}}, product_zero};
+
+  always_comb begin
+    if (step == 6'd17) begin
+      det_one_term = '0;
+    end else if (det_high) begin
+      det_one_term = {product_one[25:0], 48'd0};
+    end else begin
+      det_one_term = {{2{product_one[47]}}, product_one, 24'd0};
+    end
+  end
+
+  always_ff @(posedge det_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det <= '0;
+    end else begin
+      det <= ((step == 6'd13) ? 74'd0 : det) + det_zero_term + det_one_term;
+    end
+  end
+
+  // 1/w plane sums
+  // qa, qb and qc are summed from A'', B'' and C'' as the vertex registers
+  // hold them from step 20, with the orientation folded in as ~v + 1 each.
+  function automatic logic [21:0] plane_sum(input logic [21:0] first, input logic [21:0] second, input logic [21:0] third, input logic negate);
+    logic [21:0] flip;
+    flip = {22{negate}};
+    return (first ^ flip) + (second ^ flip) + (third ^ flip) + {20'd0, negate, negate};
+  endfunction
+
+  logic [21:0] q_sum [3];
+
+  assign q_sum[0] = plane_sum(vtx_y[0][21:0], vtx_y[1][21:0], vtx_y[2][21:0], edge_sign);
+  assign q_sum[1] = plane_sum(vtx_w[0][21:0], vtx_w[1][21:0], vtx_w[2][21:0], edge_sign);
+  assign q_sum[2] = plane_sum(vtx_x[0][21:0], vtx_x[1][21:0], vtx_x[2][21:0], edge_sign);
+
+  // attribute plane accumulators
+  // Each multiplier alternates between two accumulators, one per coefficient
+  // group, and the sign of the determinant is applied with the third product.
+  // acc[0], acc[1] belong to multiplier 0 and acc[2], acc[3] to multiplier 1.
+  logic [45:0] acc [4];
+  logic [4:0]  sum_pos_one;
+  logic [4:0]  sum_pos_zero;
+  logic [2:0]  sum_group_one;
+  logic [2:0]  sum_group_zero;
+  logic [1:0]  sum_phase_one;
+  logic [1:0]  sum_phase_zero;
+  logic        sum_on_one;
+  logic        sum_on_zero;
+  logic [45:0] acc_next_one;
+  logic [45:0] acc_next_zero;
+
+  assign sum_on_one     = (step >= 6'd17) & (step <= 6'd34);
+  assign sum_on_zero    = (step >= 6'd18) & (step <= 6'd35);
+  assign sum_pos_one    = 5'(step - 6'd17);
+  assign sum_pos_zero   = 5'(step - 6'd18);
+  assign sum_group_one  = third_of(sum_pos_one);
+  assign sum_group_zero = third_of(sum_pos_zero);
+  assign sum_phase_one  = 2'(sum_pos_one - 5'(sum_group_one) * 5'd3);
+  assign sum_phase_zero = 2'(sum_pos_zero - 5'(sum_group_zero) * 5'd3);
+
+  function automatic logic [45:0] accumulate(input logic [1:0] phase, input logic [45:0] sum, input logic [45:0] product, input logic negate);
+    logic        flip;
+    logic [45:0] base;
+    flip = (phase == 2'd2) & negate;
+    base = (phase == 2'd0) ? 46'd0 : sum;
+    return (base ^ {46{flip}}) + (product ^ {46{flip}}) + {44'd0, flip, 1'b0};
+  endfunction
+
+  assign acc_next_zero = accumulate(sum_phase_zero, acc[{1'b0, sum_group_zero[0]}], product_zero[45:0], edge_sign);
+  assign acc_next_one  = accumulate(sum_phase_one, acc[{1'b1, sum_group_one[0]}], product_one[45:0], edge_sign);
+
+  assign acc_en[0] = datapath_en & sum_on_zero & ~sum_group_zero[0];
+  assign acc_en[1] = datapath_en & sum_on_zero & sum_group_zero[0];
+  assign acc_en[2] = datapath_en & sum_on_one & ~sum_group_one[0];
+  assign acc_en[3] = datapath_en & sum_on_one & sum_group_one[0];
+
+  for (genvar n = 0; n < 4; n++) begin : g_acc
+    logic [45:0] acc_reg;
+
+    always_ff @(posedge acc_clk[n] or negedge rst_n) begin
+      if (!rst_n) begin
+        acc_reg <= '0;
+      end else begin
+        acc_reg <= (n < 2) ? acc_next_zero : acc_next_one;
+      end
+    end
+
+    assign acc[n] = acc_reg;
+  end
+
+  // coefficient vector
+  // The plane fields name the accumulator that holds each coefficient when
+  // its words are loaded.
+  logic [CV_W-1:0] vector;
+
+  always_comb begin
+    vector = '0;
+    for (int i = 0; i < 3; i++) begin
+      vector[CV_EDGE + 80*i + CV_EDGE_A +: EDGE_A_W] = cof_a[i][23:0];
+      vector[CV_EDGE + 80*i + CV_EDGE_B +: EDGE_A_W] = cof_b[i][23:0];
+      vector[CV_EDGE + 80*i + CV_EDGE_C +: EDGE_C_W] = cof_c[i][31:0];
+      vector[CV_SHIFT + 5*i +: 5]                    = shift_edge[i];
+      vector[CV_LOW + 75*i +: LOW_W]                 = cof_a[i][48:24];
+      vector[CV_LOW + 75*i + 25 +: LOW_W]            = cof_b[i][48:24];
+      vector[CV_LOW + 75*i + 50 +: LOW_W]            = cof_c[i][56:32];
+      vector[CV_Q + Q_W*i +: Q_W]                    = q_sum[i];
+    end
+    vector[CV_KIND +: 2] = item_kind;
+    vector[CV_COL +: 5]  = bin_col;
+    vector[CV_ROW +: 4]  = bin_row;
+
+    // exact flags after the row, set for a triangle's edges with s_i = 0
+    for (int i = 0; i < 3; i++) begin
+      vector[CV_EXACT + i] = ~header_only & (shift_edge[i] == 5'd0);
+    end
+
+    vector[CV_PZ +: PZ_W]              = acc[2];
+    vector[CV_PZ + PZ_W +: PZ_W]       = acc[0];
+    vector[CV_PZ + 2*PZ_W +: PZ_W]     = acc[3];
+    vector[CV_PU +: PU_W]              = acc[1][PU_W-1:0];
+    vector[CV_PU + PU_W +: PU_W]       = acc[2][PU_W-1:0];
+    vector[CV_PU + 2*PU_W +: PU_W]     = acc[0][PU_W-1:0];
+    vector[CV_PV +: PU_W]              = acc[3][PU_W-1:0];
+    vector[CV_PV + PU_W +: PU_W]       = acc[1][PU_W-1:0];
+    vector[CV_PV + 2*PU_W +: PU_W]     = acc[2][PU_W-1:0];
+    vector[CV_PFOG +: PFOG_W]          = acc[0][PFOG_W-1:0];
+    vector[CV_PFOG + PFOG_W +: PFOG_W] = acc[3][PFOG_W-1:0];
+    vector[CV_PFOG + 2*PFOG_W +: PFOG_W] = acc[1][PFOG_W-1:0];
+  end
+
+  // write register
+  logic [63:0] load_data;
+
+  assign load_data = header_only ? {vector[CV_KIND + 15 -: 16], 48'd0} : vector[64*load_word +: 64];
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_data <= '0;
+      wr_bank <= '0;
+      wr_word <= '0;
+    end else begin
+      wr_data <= load_data;
+      wr_bank <= load_word[1:0];
+      wr_word <= load_word[3:2];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+    end else if (run_en) begin
+      wr_valid <= load_now;
+    end
+  end
+
+  // checks
+  // The checks sample rst_n only to stay quiet in reset, which the lint reports as a mixed reset.
+  /* verilator lint_off SYNCASYNCNET */
+  a_commit_alone: assert property (@(posedge clk) disable iff (!rst_n) !commit || !wr_valid);
+  a_ready_idle: assert property (@(posedge clk) disable iff (!rst_n) !vtx_ready || !active);
+  a_step_range: assert property (@(posedge clk) disable iff (!rst_n) !active || header_only || (step <= COMMIT_STEP));
+  a_setup_time: assert property (@(posedge clk) disable iff (!rst_n) !setup_done || (setup_cycles <= 8'd40));
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
