@@ -310,6 +310,16 @@ is not out, and pushes the others onto a stack in flops, head first, so
 that they pop in Morton order. A 4x4 node emits its quads from its own
 4-bit mask, the first in the cycle of its test, and pushes nothing.
 
+Each edge of a node is held as its peak: the largest E_r over the node,
+plus 126 unless the edge is exact, so that a child is out exactly when its
+peak is negative. A child's peak is the parent's less h|a_r|, h|b_r| or
+both, depending on which corner holds the edge's largest value. A stack
+entry holds only the child's level and its Morton index (4 bits), and the
+parent's three peaks are kept once per level. That is enough because a
+depth-first walk pops every child of a parent before another node of that
+level can push. On a pop the child's peaks are formed from its parent's in
+the same cycle as the tests, so the loop still visits one node a cycle.
+
 There is no test for children that are wholly inside. Such a test would
 let whole blocks go to a scanner, but it takes as many adders again as the
 out test, and the walk needs only one node a cycle for every 16 covered
@@ -325,7 +335,9 @@ therefore never holds more than W = 4 x 3 = 12 entries, counted after a
 node's pushes. Any triangle that covers the whole tile reaches it, since
 every node then has four live children. The stack never stalls for room,
 so STACK_DEPTH must be at least 12; an assertion checks that it never
-overflows, and the STACK_MAX register keeps the high-water mark.
+overflows, and the STACK_MAX register keeps the high-water mark. The depth
+is 12: every entry up to W is reached, and since an entry is 4 bits, more
+would add cells without use.
 
 Interpolator
 ------------

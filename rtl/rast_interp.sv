@@ -1024,7 +1024,7 @@ module rast_interp
         assert (intake_tag == expect_tag)
           else $error("rast_interp: quad tag out of turn");
       end
-      if (advance && norm_entry.valid) begin
+      if (advance && norm_entry.valid && !norm_entry.token) begin
         assert (norm_m[23])
           else $error("rast_interp: reciprocal input not normalized");
       end

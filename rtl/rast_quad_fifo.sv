@@ -5,6 +5,7 @@ module rast_quad_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_en,
 
   // write side
   input  logic             push,
@@ -46,15 +47,27 @@ module rast_quad_fifo #(
     end
   end
 
-  // storage
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        mem[i] <= '0;
+  // storage, one clock gate a row
+  for (genvar i = 0; i < DEPTH; i++) begin : g_row
+    logic             row_clk;
+    logic [WIDTH-1:0] row;
+
+    rast_clock_gate u_row_gate (
+      .clk    (clk),
+      .en     (mem_write & (write_ptr == PTR_W'(i))),
+      .test_en(test_en),
+      .gclk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        row <= '0;
+      end else begin
+        row <= push_data;
       end
-    end else if (mem_write) begin
-      mem[write_ptr] <= push_data;
     end
+
+    assign mem[i] = row;
   end
 
   // pointers and flags

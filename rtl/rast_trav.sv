@@ -1,8 +1,9 @@
 // Hierarchical traverser of one 64x64 tile.
-// Word 0 of each item waits in the next-item register until the walk of the item before it has ended. A triangle
-// is walked one node a cycle: the four children are tested against the three edges, the first child that is not
-// out becomes the next node, and the others are pushed onto a shift-register stack so that they pop in Morton
-// order. Full nodes and 4x4 nodes emit their quads one a cycle into the quad FIFO, and every item ends in a token.
+// Word 0 of each item waits in the next-item register until the walk of the item before it ends. A triangle is
+// walked one node a cycle: the children are tested against the three edges, the first that is not out becomes the
+// next node, and the others go onto a shift-register stack as bare positions, to pop in Morton order. A popped
+// child gets its edge values back from its parent's, which are kept once per level. A 4x4 node emits its quads
+// from its own mask, and every item ends in a token.
 module rast_trav
   import rast_pkg::*;
 #(
@@ -15,7 +16,7 @@ module rast_trav
   // coefficient delivery
   input  logic              coef_valid,
   input  logic [1:0]        coef_word,
-  // Only word 0's edges and kind are used here; the tile and the other words belong to the interpolator.
+  // Only word 0's edges, kind and exact flags are used here; the rest belongs to the interpolator.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [255:0]      coef_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -31,17 +32,19 @@ module rast_trav
   output logic              busy
 );
 
-  // A node of size 2^(level+1) at pixel (4x, 4y). Its edge values are stored biased by 126 - P, with
-  // P = max(a,0) + max(b,0), so that the reject test at the -127 bound becomes a plain sign test.
-  typedef struct packed {
-    logic [2:0][31:0] edge_value;
-    logic [2:0]       level;
-    logic [3:0]       x;
-    logic [3:0]       y;
-    logic             full;
-  } node_t;
+  // We hold each edge of a node as its peak: the largest rounded E over the node, plus 126 unless the edge is
+  // exact. A region is out of an edge exactly when its peak is negative. Only the root's peak can be negative,
+  // and no peak reaches 2^30, so the parents' copies drop the sign bit.
+  localparam int PEAK_W = 31;
+  localparam int KEPT_W = 30;
+  localparam int STEP_W = 29;
 
-  localparam int NODE_W = $bits(node_t);
+  // A node of level k (node_level bit k) has size 4 << k. A stack entry is a child whose parent's peaks sit in
+  // parent_peak[level].
+  typedef struct packed {
+    logic [1:0] level;
+    logic [1:0] child;
+  } entry_t;
 
   // Four levels push up to three children each, and stack_level is five bits wide.
   if (STACK_DEPTH < 12 || STACK_DEPTH > 31) begin : g_depth_check
@@ -49,93 +52,104 @@ module rast_trav
   end
 
   // next item
-  logic             word0_take;
-  logic             next_valid;
-  logic             next_held;
-  logic             next_clk;
-  logic [2:0][23:0] next_a;
-  logic [2:0][23:0] next_b;
-  logic [2:0][31:0] next_c;
-  logic [1:0]       next_kind;
-  logic             next_tag;
-  logic             load_tag;
+  logic                   word0_take;
+  logic                   next_valid;
+  logic                   next_held;
+  logic                   next_clk;
+  logic [2:0][23:0]       next_a;
+  logic [2:0][23:0]       next_b;
+  logic [2:0][31:0]       next_c;
+  logic [2:0]             next_exact;
+  logic [1:0]             next_kind;
+  logic                   next_tag;
+  logic                   load_tag;
 
   // current item
-  logic             item_start;
-  logic             item_clk;
-  logic [2:0][23:0] item_a;
-  logic [2:0][23:0] item_b;
-  logic [2:0][25:0] item_d;
-  logic [1:0]       item_kind;
-  logic             item_tag;
-  logic             start_triangle;
-  node_t            root;
-  logic [2:0][25:0] start_d;
+  logic                   item_start;
+  logic                   start_triangle;
+  logic                   item_clk;
+  logic [2:0][23:0]       start_a_magnitude;
+  logic [2:0][23:0]       start_b_magnitude;
+  logic [2:0][1:0]        start_peak_half;
+  logic [2:0][23:0]       positive_slope;
+  logic [2:0][33:0]       root_sum;
+  logic [2:0][PEAK_W-1:0] root_peak;
+  logic [2:0][23:0]       item_a_magnitude;
+  logic [2:0][23:0]       item_b_magnitude;
+  logic [2:0][1:0]        item_peak_half;
+  logic [1:0]             item_kind;
+  logic                   item_tag;
 
-  // walk state
-  logic             node_valid;
-  logic             node_clk;
-  logic             node_load;
-  node_t            node;
-  node_t            node_next;
-  logic [5:1]       level_hot;
-  logic [5:1]       level_hot_next;
-  logic [5:1]       pop_hot;
-  logic [2:0][28:0] a_step;
-  logic [2:0][28:0] b_step;
-  logic [2:0][28:0] a_step_next;
-  logic [2:0][28:0] b_step_next;
-  logic [2:0][28:0] pop_a_step;
-  logic [2:0][28:0] pop_b_step;
-  logic             token_pending;
-  logic             token_write;
-  logic             mask_active;
-  logic [3:0]       mask_left;
-  logic [7:0]       scan_count;
+  // node
+  logic                   node_valid;
+  logic                   node_clk;
+  logic                   node_load;
+  logic [2:0][PEAK_W-1:0] node_peak;
+  logic [4:0]             node_level;
+  logic [3:0]             node_x;
+  logic [3:0]             node_y;
+  logic [2:0][PEAK_W-1:0] node_peak_next;
+  logic [4:0]             node_level_next;
+  logic [3:0]             node_x_next;
+  logic [3:0]             node_y_next;
 
   // children
-  logic [3:0][2:0]  out_edge;
-  logic [3:0][2:0]  full_edge;
-  logic [3:0]       keep;
-  logic [3:0]       first;
-  logic [3:1]       rest;
-  node_t            child [4];
-  node_t            first_child;
-  node_t            push_data [3];
+  logic [3:0][2:0]        child_out;
+  logic [3:0]             keep;
+  logic [3:0]             first;
+  logic [3:1]             rest;
+  logic                   first_x;
+  logic                   first_y;
+  logic [2:0][PEAK_W-1:0] first_peak;
+  logic [1:0]             push_level;
+  entry_t                 push_data [3];
 
   // loop control
-  logic             subdivide;
-  logic             mask_mode;
-  logic             scan_mode;
-  logic             descend;
-  logic             pop_request;
-  logic             walk_end;
-  logic             stack_pop;
-  logic             stack_push1;
-  logic             stack_push2;
-  logic             stack_push3;
-  logic             stack_move;
-  logic             stack_clk;
-  logic [4:0]       stack_count;
-  logic [4:0]       stack_count_next;
-  node_t            stack_entry [STACK_DEPTH];
-  node_t            stack_next [STACK_DEPTH];
+  logic                   subdivide;
+  logic                   mask_mode;
+  logic                   descend;
+  logic                   pop_request;
+  logic                   walk_end;
+  logic                   stack_pop;
+  logic                   stack_push1;
+  logic                   stack_push2;
+  logic                   stack_push3;
+  logic                   stack_push;
+  logic                   stack_move;
+  logic                   stack_clk;
+  logic [4:0]             stack_count;
+  logic [4:0]             stack_count_next;
+  entry_t                 stack_entry [STACK_DEPTH];
+  entry_t                 stack_next [STACK_DEPTH];
+
+  // parents of the stacked children, one per level
+  logic [2:0][KEPT_W-1:0] parent_peak [4];
+
+  // popped child
+  logic [3:0]             pop_level;
+  logic [3:0]             pop_above;
+  logic [2:0][KEPT_W-1:0] pop_peak;
+  logic [3:0]             pop_x;
+  logic [3:0]             pop_y;
+
+  // walk and token state
+  logic                   token_pending;
+  logic                   token_write;
+  logic                   mask_active;
+  logic [3:0]             mask_left;
 
   // quad emission
-  logic [3:0]       mask_now;
-  logic [3:0]       mask_pick;
-  logic [3:0]       mask_rest;
-  logic             mask_emit;
-  logic             mask_done;
-  logic             scan_last;
-  logic             scan_emit;
-  logic             scan_done;
-  logic [4:0]       quad_x;
-  logic [4:0]       quad_y;
-  logic             fifo_push;
-  logic [QUAD_W-1:0] fifo_data;
-  logic             fifo_full;
-  logic             fifo_busy;
+  logic [3:0]             mask_now;
+  logic [3:0]             mask_pick;
+  logic [3:0]             mask_rest;
+  logic                   mask_emit;
+  logic                   mask_done;
+  logic [4:0]             quad_x;
+  logic [4:0]             quad_y;
+  logic                   fifo_push;
+  logic [QUAD_W-1:0]      fifo_data;
+  logic                   fifo_full;
+  logic                   fifo_busy;
 
   // next-item register
   assign word0_take = coef_valid & (coef_word == 2'd0);
@@ -150,16 +164,18 @@ module rast_trav
 
   always_ff @(posedge next_clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_a    <= '0;
-      next_b    <= '0;
-      next_c    <= '0;
-      next_kind <= '0;
-      next_tag  <= 1'b0;
+      next_a     <= '0;
+      next_b     <= '0;
+      next_c     <= '0;
+      next_exact <= '0;
+      next_kind  <= '0;
+      next_tag   <= 1'b0;
     end else begin
       for (int i = 0; i < 3; i++) begin
-        next_a[i] <= coef_data[CV_EDGE + 80 * i + CV_EDGE_A +: EDGE_A_W];
-        next_b[i] <= coef_data[CV_EDGE + 80 * i + CV_EDGE_B +: EDGE_A_W];
-        next_c[i] <= coef_data[CV_EDGE + 80 * i + CV_EDGE_C +: EDGE_C_W];
+        next_a[i]     <= coef_data[CV_EDGE + 80 * i + CV_EDGE_A +: EDGE_A_W];
+        next_b[i]     <= coef_data[CV_EDGE + 80 * i + CV_EDGE_B +: EDGE_A_W];
+        next_c[i]     <= coef_data[CV_EDGE + 80 * i + CV_EDGE_C +: EDGE_C_W];
+        next_exact[i] <= coef_data[CV_EXACT + i];
       end
       next_kind <= coef_data[CV_KIND +: 2];
       next_tag  <= load_tag;
@@ -183,23 +199,31 @@ module rast_trav
     end
   end
 
-  // item start and root node
+  // item start
   assign item_start     = next_valid & ((~node_valid & ~token_pending) | token_write);
   assign start_triangle = item_start & (next_kind == ITEM_TRIANGLE);
 
+  // Magnitudes, the half where each edge is largest, and the root's peaks. A full edge (c = 2^30) is clamped to
+  // 2^30 - 1, which is still never out. A negative root is clamped to -1, since every child is then out anyway
+  // and the sums below must not wrap.
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      root.edge_value[i] = next_c[i] + 32'sd126
-                         - (next_a[i][23] ? 32'd0 : 32'(signed'(next_a[i])))
-                         - (next_b[i][23] ? 32'd0 : 32'(signed'(next_b[i])));
-      start_d[i] = (next_a[i][23] ? -26'(signed'(next_a[i])) : 26'(signed'(next_a[i])))
-                 + (next_b[i][23] ? -26'(signed'(next_b[i])) : 26'(signed'(next_b[i])))
-                 - 26'sd127;
+      start_a_magnitude[i] = next_a[i][23] ? 24'(-next_a[i]) : next_a[i];
+      start_b_magnitude[i] = next_b[i][23] ? 24'(-next_b[i]) : next_b[i];
+      start_peak_half[i]   = {~next_b[i][23], ~next_a[i][23]};
+
+      positive_slope[i] = (next_a[i][23] ? 24'd0 : next_a[i]) + (next_b[i][23] ? 24'd0 : next_b[i]);
+      root_sum[i] = 34'(signed'(next_c[i])) + (34'(positive_slope[i]) << 6) - 34'(positive_slope[i])
+                  + (next_exact[i] ? 34'd0 : 34'd126);
+
+      if (root_sum[i][33]) begin
+        root_peak[i] = '1;
+      end else if (root_sum[i][32:30] != 3'd0) begin
+        root_peak[i] = {1'b0, {KEPT_W{1'b1}}};
+      end else begin
+        root_peak[i] = {1'b0, root_sum[i][KEPT_W-1:0]};
+      end
     end
-    root.level = 3'd5;
-    root.x     = '0;
-    root.y     = '0;
-    root.full  = 1'b0;
   end
 
   rast_clock_gate u_item_gate (
@@ -211,91 +235,79 @@ module rast_trav
 
   always_ff @(posedge item_clk or negedge rst_n) begin
     if (!rst_n) begin
-      item_a    <= '0;
-      item_b    <= '0;
-      item_d    <= '0;
-      item_kind <= '0;
-      item_tag  <= 1'b0;
+      item_a_magnitude <= '0;
+      item_b_magnitude <= '0;
+      item_peak_half   <= '0;
+      item_kind        <= '0;
+      item_tag         <= 1'b0;
     end else begin
-      item_a    <= next_a;
-      item_b    <= next_b;
-      item_d    <= start_d;
-      item_kind <= next_kind;
-      item_tag  <= next_tag;
+      item_a_magnitude <= start_a_magnitude;
+      item_b_magnitude <= start_b_magnitude;
+      item_peak_half   <= start_peak_half;
+      item_kind        <= next_kind;
+      item_tag         <= next_tag;
     end
   end
 
-  // child tests, one edge at a time
+  // Child tests, one edge at a time. Of the four children, the one in the edge's peak half keeps the node's peak,
+  // and the others lose h|a|, h|b| or both, with h the child size.
   for (genvar e = 0; e < 3; e++) begin : g_edge
-    logic [31:0]      a_wide;
-    logic [31:0]      b_wide;
-    logic [31:0]      d_wide;
-    logic [1:0][31:0] x_reject;
-    logic [1:0][31:0] y_reject;
-    logic [1:0][31:0] x_accept;
-    logic [1:0][31:0] y_accept;
+    logic [STEP_W-1:0]      a_step;
+    logic [STEP_W-1:0]      b_step;
+    logic [3:0][PEAK_W-1:0] peak_case;
+    logic [3:0]             first_case;
+    logic [STEP_W-1:0]      pop_a_step;
+    logic [STEP_W-1:0]      pop_b_step;
+    logic [KEPT_W-1:0]      pop_parent;
+    logic                   pop_a_take;
+    logic                   pop_b_take;
 
-    assign a_wide = 32'(signed'(a_step[e]));
-    assign b_wide = 32'(signed'(b_step[e]));
-    assign d_wide = 32'(signed'(item_d[e]));
+    // steps of the node's children
+    always_comb begin
+      a_step = '0;
+      b_step = '0;
+      for (int k = 0; k < 5; k++) begin
+        a_step = a_step | ({STEP_W{node_level[k]}} & (STEP_W'(item_a_magnitude[e]) << (k + 1)));
+        b_step = b_step | ({STEP_W{node_level[k]}} & (STEP_W'(item_b_magnitude[e]) << (k + 1)));
+      end
+    end
 
-    // corner terms by the sign of a and b, for dx and dy = 0 and 1
-    assign x_reject[0] = item_a[e][23] ? 32'd0 : a_wide;
-    assign x_reject[1] = item_a[e][23] ? a_wide : a_wide << 1;
-    assign y_reject[0] = item_b[e][23] ? 32'd0 : b_wide;
-    assign y_reject[1] = item_b[e][23] ? b_wide : b_wide << 1;
-    assign x_accept[0] = item_a[e][23] ? a_wide : 32'd0;
-    assign x_accept[1] = item_a[e][23] ? a_wide << 1 : a_wide;
-    assign y_accept[0] = item_b[e][23] ? b_wide : 32'd0;
-    assign y_accept[1] = item_b[e][23] ? b_wide << 1 : b_wide;
-
-    // child origins
-    assign child[0].edge_value[e] = node.edge_value[e];
-    assign child[1].edge_value[e] = node.edge_value[e] + a_wide;
-    assign child[2].edge_value[e] = node.edge_value[e] + b_wide;
-    assign child[3].edge_value[e] = node.edge_value[e] + a_wide + b_wide;
+    assign peak_case[0] = node_peak[e];
+    assign peak_case[1] = node_peak[e] - PEAK_W'(a_step);
+    assign peak_case[2] = node_peak[e] - PEAK_W'(b_step);
+    assign peak_case[3] = node_peak[e] - PEAK_W'(a_step) - PEAK_W'(b_step);
 
     for (genvar k = 0; k < 4; k++) begin : g_child
-      logic [31:0] reject_sum;
-      logic [31:0] reject_carry;
-      logic [31:0] accept_sum;
-      logic [31:0] accept_carry;
-      logic [31:0] accept_sum2;
-      logic [31:0] accept_carry2;
-      // Only the sign of each total is used; synthesis keeps just the carry chain into bit 31.
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [31:0] reject_total;
-      logic [31:0] accept_total;
-      /* verilator lint_on UNUSEDSIGNAL */
-
-      // out when biased value + x + y < 0
-      assign reject_sum     = node.edge_value[e] ^ x_reject[k % 2] ^ y_reject[k / 2];
-      assign reject_carry   = ((node.edge_value[e] & x_reject[k % 2])
-                            | (node.edge_value[e] & y_reject[k / 2])
-                            | (x_reject[k % 2] & y_reject[k / 2])) << 1;
-      assign reject_total   = reject_sum + reject_carry;
-      assign out_edge[k][e] = reject_total[31];
-
-      // full when biased value + x + y + |a| + |b| - 127 >= 0
-      assign accept_sum      = node.edge_value[e] ^ x_accept[k % 2] ^ y_accept[k / 2];
-      assign accept_carry    = ((node.edge_value[e] & x_accept[k % 2])
-                             | (node.edge_value[e] & y_accept[k / 2])
-                             | (x_accept[k % 2] & y_accept[k / 2])) << 1;
-      assign accept_sum2     = accept_sum ^ accept_carry ^ d_wide;
-      assign accept_carry2   = ((accept_sum & accept_carry)
-                             | (accept_sum & d_wide)
-                             | (accept_carry & d_wide)) << 1;
-      assign accept_total    = accept_sum2 + accept_carry2;
-      assign full_edge[k][e] = ~accept_total[31];
+      assign child_out[k][e] = peak_case[2'(k) ^ item_peak_half[e]][PEAK_W-1];
+      assign first_case[k]   = first[2'(k) ^ item_peak_half[e]];
     end
+
+    assign first_peak[e] = ({PEAK_W{first_case[0]}} & peak_case[0])
+                         | ({PEAK_W{first_case[1]}} & peak_case[1])
+                         | ({PEAK_W{first_case[2]}} & peak_case[2])
+                         | ({PEAK_W{first_case[3]}} & peak_case[3]);
+
+    // popped child from its parent, with steps of its own size
+    always_comb begin
+      pop_a_step = '0;
+      pop_b_step = '0;
+      pop_parent = '0;
+      for (int c = 0; c < 4; c++) begin
+        pop_a_step = pop_a_step | ({STEP_W{pop_level[c]}} & (STEP_W'(item_a_magnitude[e]) << (c + 2)));
+        pop_b_step = pop_b_step | ({STEP_W{pop_level[c]}} & (STEP_W'(item_b_magnitude[e]) << (c + 2)));
+        pop_parent = pop_parent | ({KEPT_W{pop_level[c]}} & parent_peak[c][e]);
+      end
+    end
+
+    assign pop_a_take  = stack_entry[0].child[0] ^ item_peak_half[e][0];
+    assign pop_b_take  = stack_entry[0].child[1] ^ item_peak_half[e][1];
+    assign pop_peak[e] = pop_parent
+                       - (pop_a_take ? KEPT_W'(pop_a_step) : '0)
+                       - (pop_b_take ? KEPT_W'(pop_b_step) : '0);
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_class
-    assign keep[k]        = ~|out_edge[k];
-    assign child[k].level = node.level - 3'd1;
-    assign child[k].x     = node.x | ({4{k % 2 == 1}} & level_hot[5:2]);
-    assign child[k].y     = node.y | ({4{k / 2 == 1}} & level_hot[5:2]);
-    assign child[k].full  = &full_edge[k];
+  for (genvar k = 0; k < 4; k++) begin : g_keep
+    assign keep[k] = ~|child_out[k];
   end
 
   // first child to walk and the ones to push
@@ -306,20 +318,28 @@ module rast_trav
   assign rest[1]  = keep[1] & keep[0];
   assign rest[2]  = keep[2] & (keep[1] | keep[0]);
   assign rest[3]  = keep[3] & (keep[2] | keep[1] | keep[0]);
+  assign first_x  = first[1] | first[3];
+  assign first_y  = first[2] | first[3];
 
-  assign first_child = ({NODE_W{first[0]}} & child[0])
-                     | ({NODE_W{first[1]}} & child[1])
-                     | ({NODE_W{first[2]}} & child[2])
-                     | ({NODE_W{first[3]}} & child[3]);
+  always_comb begin
+    push_level = 2'd0;
+    for (int c = 0; c < 4; c++) begin
+      if (node_level[c + 1]) begin
+        push_level = 2'(c);
+      end
+    end
+  end
 
-  assign push_data[0] = rest[1] ? child[1] : (rest[2] ? child[2] : child[3]);
-  assign push_data[1] = (rest[1] & rest[2]) ? child[2] : child[3];
-  assign push_data[2] = child[3];
+  assign push_data[0].level = push_level;
+  assign push_data[1].level = push_level;
+  assign push_data[2].level = push_level;
+  assign push_data[0].child = rest[1] ? 2'd1 : (rest[2] ? 2'd2 : 2'd3);
+  assign push_data[1].child = (rest[1] & rest[2]) ? 2'd2 : 2'd3;
+  assign push_data[2].child = 2'd3;
 
   // node modes
-  assign subdivide = node_valid & ~node.full & ~level_hot[1];
-  assign mask_mode = node_valid & ~node.full & level_hot[1];
-  assign scan_mode = node_valid & node.full;
+  assign subdivide = node_valid & ~node_level[0];
+  assign mask_mode = node_valid & node_level[0];
 
   // 4x4 node: its quads from the mask, the first in the cycle of the test
   assign mask_now  = mask_active ? mask_left : keep;
@@ -328,29 +348,16 @@ module rast_trav
   assign mask_emit = mask_mode & ~fifo_full & (mask_now != 4'd0);
   assign mask_done = mask_mode & ~fifo_full & (mask_rest == 4'd0);
 
-  // full node: every quad in Morton order
-  always_comb begin
-    scan_last = 1'b0;
-    unique case (1'b1)
-      level_hot[1]: scan_last = &scan_count[1:0];
-      level_hot[2]: scan_last = &scan_count[3:0];
-      level_hot[3]: scan_last = &scan_count[5:0];
-      default:      scan_last = &scan_count[7:0];
-    endcase
-  end
-
-  assign scan_emit = scan_mode & ~fifo_full;
-  assign scan_done = scan_emit & scan_last;
-
   // stack moves
   assign descend     = subdivide & (keep != 4'd0);
-  assign pop_request = (subdivide & (keep == 4'd0)) | mask_done | scan_done;
+  assign pop_request = (subdivide & (keep == 4'd0)) | mask_done;
   assign walk_end    = pop_request & (stack_count == 5'd0);
   assign stack_pop   = pop_request & (stack_count != 5'd0);
   assign stack_push1 = descend & (rest == 3'b001 | rest == 3'b010 | rest == 3'b100);
   assign stack_push2 = descend & (rest == 3'b011 | rest == 3'b101 | rest == 3'b110);
   assign stack_push3 = descend & (rest == 3'b111);
-  assign stack_move  = stack_pop | stack_push1 | stack_push2 | stack_push3;
+  assign stack_push  = stack_push1 | stack_push2 | stack_push3;
+  assign stack_move  = stack_pop | stack_push;
 
   always_comb begin
     stack_count_next = stack_count;
@@ -366,10 +373,10 @@ module rast_trav
   end
 
   for (genvar i = 0; i < STACK_DEPTH; i++) begin : g_stack
-    node_t from_below;
-    node_t from_push1;
-    node_t from_push2;
-    node_t from_push3;
+    entry_t from_below;
+    entry_t from_push1;
+    entry_t from_push2;
+    entry_t from_push3;
 
     if (i + 1 < STACK_DEPTH) begin : g_below
       assign from_below = stack_entry[i + 1];
@@ -395,10 +402,10 @@ module rast_trav
       assign from_push3 = push_data[i];
     end
 
-    assign stack_next[i] = ({NODE_W{stack_pop}} & from_below)
-                         | ({NODE_W{stack_push1}} & from_push1)
-                         | ({NODE_W{stack_push2}} & from_push2)
-                         | ({NODE_W{stack_push3}} & from_push3);
+    assign stack_next[i] = ({$bits(entry_t){stack_pop}} & from_below)
+                         | ({$bits(entry_t){stack_push1}} & from_push1)
+                         | ({$bits(entry_t){stack_push2}} & from_push2)
+                         | ({$bits(entry_t){stack_push3}} & from_push3);
   end
 
   rast_clock_gate u_stack_gate (
@@ -420,41 +427,63 @@ module rast_trav
     end
   end
 
-  // node register, with its level one-hot and a and b times its child size
+  // Parent peaks. A node that pushes writes its own peaks at its children's level. The depth-first order pops
+  // every child of one parent before another node of that level can push, so one copy per level is enough.
+  for (genvar c = 0; c < 4; c++) begin : g_parent
+    logic                   parent_clk;
+    logic [2:0][KEPT_W-1:0] peak;
+
+    rast_clock_gate u_parent_gate (
+      .clk    (clk),
+      .en     (stack_push & node_level[c + 1]),
+      .test_en(test_en),
+      .gclk   (parent_clk)
+    );
+
+    always_ff @(posedge parent_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        peak <= '0;
+      end else begin
+        for (int e = 0; e < 3; e++) begin
+          peak[e] <= node_peak[e][KEPT_W-1:0];
+        end
+      end
+    end
+
+    assign parent_peak[c] = peak;
+  end
+
+  // The popped child lies in the same parent as the node that is left, so its position is the node's above the
+  // child's level, its own Morton bit at that level, and zero below.
+  for (genvar c = 0; c < 4; c++) begin : g_pop_level
+    assign pop_level[c] = stack_entry[0].level == 2'(c);
+    assign pop_above[c] = (pop_level >> c) == 4'd0;
+  end
+
+  assign pop_x = (node_x & pop_above) | ({4{stack_entry[0].child[0]}} & pop_level);
+  assign pop_y = (node_y & pop_above) | ({4{stack_entry[0].child[1]}} & pop_level);
+
+  // node register
   assign node_load = start_triangle | descend | stack_pop;
-  assign node_next = start_triangle ? root : (descend ? first_child : stack_entry[0]);
 
   always_comb begin
-    for (int j = 1; j <= 5; j++) begin
-      pop_hot[j] = stack_entry[0].level == 3'(j);
-    end
-    for (int i = 0; i < 3; i++) begin
-      pop_a_step[i] = ({29{pop_hot[1]}} & (29'(signed'(item_a[i])) << 1))
-                    | ({29{pop_hot[2]}} & (29'(signed'(item_a[i])) << 2))
-                    | ({29{pop_hot[3]}} & (29'(signed'(item_a[i])) << 3))
-                    | ({29{pop_hot[4]}} & (29'(signed'(item_a[i])) << 4));
-      pop_b_step[i] = ({29{pop_hot[1]}} & (29'(signed'(item_b[i])) << 1))
-                    | ({29{pop_hot[2]}} & (29'(signed'(item_b[i])) << 2))
-                    | ({29{pop_hot[3]}} & (29'(signed'(item_b[i])) << 3))
-                    | ({29{pop_hot[4]}} & (29'(signed'(item_b[i])) << 4));
-    end
-
     if (start_triangle) begin
-      level_hot_next = 5'b10000;
-      for (int i = 0; i < 3; i++) begin
-        a_step_next[i] = 29'(signed'(next_a[i])) << 5;
-        b_step_next[i] = 29'(signed'(next_b[i])) << 5;
-      end
+      node_peak_next  = root_peak;
+      node_level_next = 5'b10000;
+      node_x_next     = '0;
+      node_y_next     = '0;
     end else if (descend) begin
-      level_hot_next = level_hot >> 1;
-      for (int i = 0; i < 3; i++) begin
-        a_step_next[i] = 29'(signed'(a_step[i]) >>> 1);
-        b_step_next[i] = 29'(signed'(b_step[i]) >>> 1);
-      end
+      node_peak_next  = first_peak;
+      node_level_next = node_level >> 1;
+      node_x_next     = node_x | ({4{first_x}} & node_level[4:1]);
+      node_y_next     = node_y | ({4{first_y}} & node_level[4:1]);
     end else begin
-      level_hot_next = pop_hot;
-      a_step_next    = pop_a_step;
-      b_step_next    = pop_b_step;
+      for (int e = 0; e < 3; e++) begin
+        node_peak_next[e] = {1'b0, pop_peak[e]};
+      end
+      node_level_next = {1'b0, pop_level};
+      node_x_next     = pop_x;
+      node_y_next     = pop_y;
     end
   end
 
@@ -467,15 +496,15 @@ module rast_trav
 
   always_ff @(posedge node_clk or negedge rst_n) begin
     if (!rst_n) begin
-      node      <= '0;
-      level_hot <= '0;
-      a_step    <= '0;
-      b_step    <= '0;
+      node_peak  <= '0;
+      node_level <= '0;
+      node_x     <= '0;
+      node_y     <= '0;
     end else begin
-      node      <= node_next;
-      level_hot <= level_hot_next;
-      a_step    <= a_step_next;
-      b_step    <= b_step_next;
+      node_peak  <= node_peak_next;
+      node_level <= node_level_next;
+      node_x     <= node_x_next;
+      node_y     <= node_y_next;
     end
   end
 
@@ -488,11 +517,12 @@ module rast_trav
       token_pending <= 1'b0;
       mask_active   <= 1'b0;
       mask_left     <= '0;
-      scan_count    <= '0;
       stack_count   <= '0;
     end else begin
-      assert (!((stack_push1 || stack_push2 || stack_push3) && stack_count_next > 5'(STACK_DEPTH)))
+      assert (!(stack_push && stack_count_next > 5'(STACK_DEPTH)))
         else $error("traverser stack overflow");
+      assert (!(stack_push && stack_count != 5'd0 && stack_entry[0].level <= push_level))
+        else $error("traverser pushed onto children of its own level");
 
       if (start_triangle) begin
         node_valid <= 1'b1;
@@ -511,29 +541,16 @@ module rast_trav
         mask_left   <= mask_rest;
       end
 
-      if (scan_done) begin
-        scan_count <= '0;
-      end else if (scan_emit) begin
-        scan_count <= scan_count + 8'd1;
-      end
-
       stack_count <= stack_count_next;
     end
   end
 
   // quad position
-  always_comb begin
-    if (scan_mode) begin
-      quad_x = {node.x, 1'b0} | {1'b0, scan_count[6], scan_count[4], scan_count[2], scan_count[0]};
-      quad_y = {node.y, 1'b0} | {1'b0, scan_count[7], scan_count[5], scan_count[3], scan_count[1]};
-    end else begin
-      quad_x = {node.x, mask_pick[1] | mask_pick[3]};
-      quad_y = {node.y, mask_pick[2] | mask_pick[3]};
-    end
-  end
+  assign quad_x = {node_x, mask_pick[1] | mask_pick[3]};
+  assign quad_y = {node_y, mask_pick[2] | mask_pick[3]};
 
   // quad FIFO
-  assign fifo_push = mask_emit | scan_emit | token_write;
+  assign fifo_push = mask_emit | token_write;
   assign fifo_data = token_write ? {item_tag, 1'b1, item_kind, 10'd0}
                                  : {item_tag, 1'b0, ITEM_TRIANGLE, quad_y, quad_x};
 
@@ -543,6 +560,7 @@ module rast_trav
   ) u_fifo (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_en  (test_en),
     .push     (fifo_push),
     .push_data(fifo_data),
     .full     (fifo_full),
