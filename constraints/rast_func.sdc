@@ -67,14 +67,15 @@ set_output_delay {*}$apb_outside -max $apb_test_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # clk and pclk are asynchronous. Data crosses only as held words behind a toggle
-# that passes two synchronizer stages, so a crossing path must settle within one
+# that passes four synchronizer stages, so a crossing path must settle within one
 # period of clk, the faster clock, and is not checked for hold.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# The resets are asserted asynchronously and reach only the clear pins of their
-# synchronizers, so their wires are bounded by one clk period, as for a crossing.
+# Each reset reaches the clear pins of its own synchronizer and the first stage of
+# the other domain's two-stage sampler, so its wires are bounded by one clk period,
+# as for a crossing.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

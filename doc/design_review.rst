@@ -136,6 +136,73 @@ Second review
        decided by an exact test whose low bits are stored in words 1 to 3.
      - mesh
 
+Review of the specification
+---------------------------
+
+The specification, which changed the plan's traversal, coverage and
+planes, was reviewed again by a reader who got only the requirements and
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - (10,10), (34,14), (14,34) at w = 1: the -127 bound also applied to
+       exact edges, so 145 of 222 quads were empty and the rate was 0.65
+       fragments a cycle (0.33 at worst over random triangles at w = 1).
+     - serious
+     - Exact edges (s_i = 0, flagged in the header) use -1.
+     - workload (0.97 measured), smoke
+   * - V2
+     - (50,4,1), (4748,16096,300), (11439,4171,300) with constant
+       attributes: Q = -1 at pixel (19,48), so every attribute read 0.
+       Errors over 1% from a w ratio of about 30.
+     - serious
+     - Not fixed. The 20-bit plane cofactors are what the 768 bits of
+       words 1 to 3 allow beside the exact edges. The limit and the
+       corrected error bound, 3 (1 + lx + ly) units of 2^t a plane, are in
+       the specification.
+     - open item; the model's accuracy check lists the pixels past the bound
+   * - V3
+     - Flat triangle at w = 1 with Z = 2^24 - 1: the 17-bit reciprocal gave
+       an error of 339 LSB.
+     - moderate
+     - m is 24 bits and r = floor(2^47 / m), 25 bits.
+     - farbins, smoke (Z compared exactly)
+   * - V4
+     - vtx_ready can rise only on the third clk edge after rst_n is released,
+       against "the first edge"; an access in the first pclk cycle after
+       presetn meets a slave still in reset.
+     - moderate
+     - Release latencies stated in cycles; an access whose setup phase fell
+       in reset is still answered.
+     - resets (first beat and first access after each release)
+   * - V5
+     - presetn falling 0.1 ns before the clk edge that samples a CTRL clear
+       cut into 224 counter flops asynchronously.
+     - moderate
+     - Each foreign reset is taken in as data through two stages; toggles
+       cross through four; held words have no reset.
+     - resets (assertion swept over every cycle of a handshake)
+   * - V6
+     - Head at slot 2 and setup writing slot 4 (both macro 0): the write
+       waits four cycles, not one.
+     - minor
+     - Text corrected: the write waits while the macro is read.
+     - backpressure
+   * - V7
+     - Unsigned 24-bit operands on a signed multiplier; a_r can reach -2^23.
+     - minor
+     - Operand signedness and the move by shift and add stated; bound
+       corrected to 2^23.
+     - setup's own bench (200,000 operand pairs)
+
 Specification
 -------------
 

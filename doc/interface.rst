@@ -49,7 +49,7 @@ APB accesses are 32 bits wide, and bits 11:2 of apb_paddr select the
 register. ID, STATUS and SCRATCH are kept in the pclk domain and answer in
 the first access cycle. CTRL and the counters are kept in the clk domain.
 An access to one of them is passed to the core by a toggle handshake, with
-the request held stable beside the toggle, and takes four wait states at
+the request held stable beside the toggle, and takes six wait states at
 8.51 ns and 25 ns. apb_pready is high only in the last cycle of a transfer,
 and apb_pslverr only together with it. Any other offset, and a write to a
 read-only register, completes with pslverr. A read with pslverr returns 0,
@@ -91,42 +91,80 @@ the core, a read always includes every event that happened before its
 setup phase. IDLE and CYCLES follow the core's busy state one clk cycle
 late.
 
-The APB side learns the core's reset state through a two-stage
-synchronizer. STATUS bit 0 is set at most two pclk edges after rst_n falls
-and cleared at most four pclk edges after rst_n rises, and the same flag
-decides whether an access to a clk register is refused. After presetn the
-flag starts at 0, so for two pclk cycles STATUS can read 0 while rst_n is
-still low. The
-APB side itself leaves reset two pclk edges after presetn rises, and an
-access that began before then is answered afterwards with its wait states
-counted from its setup phase.
+Below, a transfer completes at the pclk edge at which apb_pready is sampled
+high. The request toggle and the answer toggle each cross through a
+four-stage synchronizer. The core answers on the first clk edge after the
+request has passed its synchronizer, and apb_pready rises on the first pclk
+edge after the answer has passed its own. With t the time from the pclk edge
+that ends the setup phase to the next clk edge (0 < t <= Tclk), an access to
+a clk register therefore takes floor((t + 4 Tclk) / Tpclk) + 5 wait states.
+At 8.51 ns and 25 ns that is six at every phase of the two clocks.
+
+Each domain also takes the other domain's reset in as data, through a
+two-stage synchronizer that its own raw reset clears. The counts below hold
+when the first stage of that synchronizer resolves at once. When it
+resolves one edge late, each of them grows by one edge.
+
+In the pclk domain the core counts as in reset from the second pclk edge
+after rst_n falls until the second pclk edge after rst_n rises. STATUS bit 0
+shows this state. While it is set, an access to a clk register completes
+with pslverr in its first access cycle and the pclk end of the crossing is
+held in reset. An access that was already waiting when rst_n fell completes
+by the fourth pclk edge after the fall, with pslverr, unless its answer had
+already entered the APB side's synchronizer. In that case it can complete
+normally up to the third edge, with read data taken before the reset, or
+with a write that took effect and is then undone by the reset.
+
+The APB side leaves reset on the second pclk edge after presetn rises, and
+an access that began before then is answered afterwards with its wait
+states counted from its setup phase. Because presetn itself clears the
+synchronizer that samples rst_n, that synchronizer already holds rst_n when
+the APB side leaves reset, so an access in the first cycle after that
+reaches the core if rst_n is high. If presetn rises inside the recovery
+window of these flops, the core can count as in reset for one more pclk
+cycle, and such an access then completes with pslverr.
+
+In the clk domain the end of the crossing is held from the second clk edge
+after presetn falls until the second clk edge after presetn rises, and
+whenever the core is in reset. The rest of the core does not see presetn.
 
 Where requests meet
 -------------------
 
-=============================================== ==============================================
-case                                            outcome
-=============================================== ==============================================
-setup writes and fetch reads the same macro     the read goes ahead; the write waits a cycle
-in one cycle
-fetch of the next item while the interpolator    fetch waits until a buffer is free; a buffer
-uses both coefficient buffers                    in use is never written
-APB access to a clk register while STATUS        completes in its first access cycle with
-bit 0 is set                                     pslverr, no effect
-rst_n falls while an APB access to a clk         completes with pslverr by the fourth pclk
-register waits                                   edge after the fall, or normally at the first
-                                                 edge if its answer was already registered;
-                                                 CTRL then holds its reset value either way
-presetn during a clk register access             the access is dropped; a write may or may not
-                                                 have reached CTRL, including its clear
-CTRL.clear in the cycle of a counted event       the counter reads 0 afterwards: clear wins
-CTRL write with both enable and clear            both take effect
-read of a counter while it counts                returns its value at one clk edge during
-                                                 the access
-vertex beat in the first clk cycle after rst_n   taken if CTRL.enable (reset 1) and vtx_valid
-is released                                      are high
-APB access to a clk register in the first pclk   completes with pslverr until STATUS bit 0
-cycles after rst_n is released                   clears, normally afterwards
-APB access in the first pclk cycle after         completes normally, once the APB side has
-presetn is released                              left reset
-=============================================== ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - setup writes and fetch reads the same macro in one cycle
+     - the read goes ahead, and the write waits a cycle
+   * - fetch of the next item while the interpolator uses both coefficient
+       buffers
+     - fetch waits until a buffer is free, so a buffer in use is never written
+   * - APB access to a clk register while STATUS bit 0 is set
+     - completes in its first access cycle with pslverr and has no effect
+   * - rst_n falls while an APB access to a clk register waits
+     - completes with pslverr by the fourth pclk edge after the fall, or
+       normally by the third if its answer had already entered the APB side's
+       synchronizer. CTRL then holds its reset value either way.
+   * - presetn falls during an access to a clk register
+     - the access is dropped. A write either reached CTRL whole, clear
+       included, or not at all, and it is never repeated.
+   * - rst_n and presetn both asserted, released in either order
+     - both ends of the crossing restart with both toggles at 0, and no request
+       or completion is seen that was not made after the release
+   * - CTRL.clear in the cycle of a counted event
+     - the counter reads 0 afterwards: clear wins
+   * - CTRL write with both enable and clear
+     - both take effect
+   * - read of a counter while it counts
+     - returns its value at one clk edge during the access
+   * - vertex beat in the first clk cycle after rst_n is released
+     - taken if CTRL.enable (reset 1) and vtx_valid are high
+   * - APB access to a clk register in the first pclk cycles after rst_n is
+       released
+     - completes with pslverr until STATUS bit 0 clears, normally afterwards
+   * - APB access in the first pclk cycle after presetn is released
+     - completes once the APB side has left reset, normally, or for a clk
+       register with pslverr while rst_n is low

@@ -382,7 +382,9 @@ register in the middle of a sample.
   third pclk edge after rst_n falls until the second or third pclk edge
   after it rises. Meanwhile STATUS bit 0 reads 1, and an access to a clk
   register, whether waiting or new, completes with pslverr by the fourth
-  pclk edge after rst_n falls. A write that completes with pslverr has no
+  pclk edge after rst_n falls, unless its answer was already crossing, in
+  which case it completes normally by the third edge (the reset then undoes
+  a write to CTRL). A write that completes with pslverr has no
   effect on CTRL beyond the reset itself. APB registers in the pclk domain
   (ID, STATUS, SCRATCH) work on.
 - presetn alone: the APB side returns to idle and SCRATCH to 0. The core

@@ -6,11 +6,14 @@
 module rast
   import rast_pkg::*;
 #(
-  parameter int STACK_DEPTH = 16
+  parameter int STACK_DEPTH = 12
 ) (
   // core clock and reset
   input  logic              clk,
+  // Each reset also enters the other domain as data, through a synchronizer.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic              rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // vertex port
   input  logic              vtx_valid,
@@ -24,7 +27,9 @@ module rast
 
   // APB
   input  logic              pclk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic              presetn,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic              apb_psel,
   input  logic              apb_penable,
   input  logic              apb_pwrite,
@@ -44,7 +49,7 @@ module rast
   // chains are stitched in the layout
   assign scan_out = 8'd0;
 
-  // resets, each synchronized into both domains
+  // resets
   logic core_rst_n;
   logic apb_rst_n;
   logic core_rst_n_p;
@@ -66,23 +71,27 @@ module rast
     .rst_n_out(apb_rst_n)
   );
 
-  rast_reset_sync u_core_reset_p (
-    .clk      (pclk),
-    .rst_n_in (rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(core_rst_n_p)
+  // Each domain samples the other's reset as data, so the crossing's ends enter and
+  // leave reset on their own clock edges. These samplers are cleared by the raw reset
+  // of their own domain, so they already hold the other reset when that domain leaves reset.
+  rast_sync u_core_state_p (
+    .clk  (pclk),
+    .rst_n(presetn),
+    .d    (rst_n),
+    .q    (core_rst_n_p)
   );
 
-  rast_reset_sync u_apb_reset_c (
-    .clk      (clk),
-    .rst_n_in (presetn),
-    .test_mode(test_mode),
-    .rst_n_out(apb_rst_n_c)
+  rast_sync u_apb_state_c (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (presetn),
+    .q    (apb_rst_n_c)
   );
 
-  // either reset clears both ends of the register crossing
-  assign xing_rst_n_c = core_rst_n & apb_rst_n_c;
-  assign xing_rst_n_p = apb_rst_n & core_rst_n_p;
+  // Either reset holds both ends of the register crossing. test_mode leaves each end
+  // to its own reset, so scan controls it directly.
+  assign xing_rst_n_c = core_rst_n & (apb_rst_n_c | test_mode);
+  assign xing_rst_n_p = apb_rst_n & (core_rst_n_p | test_mode);
 
   // register crossing
   logic        xreq_toggle;

@@ -1,8 +1,8 @@
 // APB slave in the pclk domain and the request end of the register crossing.
 // ID, STATUS and SCRATCH answer from here in the first access cycle. An access
 // to a clk-domain register flips req_toggle with the request held beside it and
-// ends when the core flips ack_toggle. While the core is in reset it ends at
-// once with pslverr.
+// ends when the core flips ack_toggle. While the core is seen in reset, such an
+// access ends with pslverr, whether it is new or already waiting.
 module rast_apb (
   input  logic        pclk,
   input  logic        apb_rst_n,
@@ -41,25 +41,19 @@ module rast_apb (
   localparam logic [9:0]  WORD_CYCLES    = 10'h00c;
   localparam logic [31:0] ID_VALUE = 32'h5241_5354;
 
-  // Core reset state as pclk data. It resets to "running" so that an access just
-  // after presetn alone goes through, and a core still in reset is seen two cycles later.
+  // core reset state, already synchronized
   logic core_running;
 
-  rast_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_core_state (
-    .clk  (pclk),
-    .rst_n(apb_rst_n),
-    .d    (core_rst_n_p),
-    .q    (core_running)
-  );
+  assign core_running = core_rst_n_p;
 
   // completion from the core
   logic ack_sync;
   logic ack_seen;
   logic ack_event;
 
-  rast_sync u_ack_sync (
+  rast_sync #(
+    .STAGES(4)
+  ) u_ack_sync (
     .clk  (pclk),
     .rst_n(xing_rst_n),
     .d    (ack_toggle),
@@ -173,8 +167,9 @@ module rast_apb (
     end
   end
 
-  // Request end of the crossing. It is cleared by either reset together with the
-  // completion detector above, so a cleared toggle never reads as a completion.
+  // Request end of the crossing. The toggle is cleared by either reset together with the
+  // completion detector above. The held request has no reset, so a reset never changes
+  // it while the core samples it.
   logic        request_toggle;
   logic        request_write;
   logic [5:0]  request_addr;
@@ -183,11 +178,13 @@ module rast_apb (
   always_ff @(posedge pclk or negedge xing_rst_n) begin
     if (!xing_rst_n) begin
       request_toggle <= 1'b0;
-      request_write <= 1'b0;
-      request_addr <= '0;
-      request_wdata <= '0;
     end else if (core_request) begin
       request_toggle <= ~request_toggle;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (core_request) begin
       request_write <= pwrite;
       request_addr <= word[5:0];
       request_wdata <= pwdata;
@@ -200,9 +197,12 @@ module rast_apb (
   assign req_wdata = request_wdata;
 
   // An access starts on psel alone, and its one-cycle pready must meet the access phase.
-  // The check samples apb_rst_n only to stay quiet in reset, which the lint reports as a mixed reset.
+  // An answer comes only to a waiting access and never while this end is held, since a
+  // toggle that a reset cleared must not read as a completion.
+  // The checks sample resets only to stay quiet in reset, which the lint reports as a mixed reset.
   /* verilator lint_off SYNCASYNCNET */
   a_ready_in_access: assert property (@(posedge pclk) disable iff (!apb_rst_n) !pready_reg || (psel && penable));
+  a_answer_awaited: assert property (@(posedge pclk) disable iff (!apb_rst_n) !ack_event || (waiting && xing_rst_n));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

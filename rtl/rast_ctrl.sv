@@ -1,8 +1,8 @@
 // Core-side registers: CTRL, the performance counters and the answer end of the register crossing.
-// A flip of req_toggle, once synchronized, latches the held request, and the
-// next cycle reads or writes the register, puts the answer into ack_rdata and
-// ack_err and flips ack_toggle. Event inputs come from every unit, so they are
-// registered before they are counted.
+// A flip of req_toggle, once synchronized, reads or writes the register that the
+// held request names, puts the answer into ack_rdata and ack_err and flips
+// ack_toggle, all on the next edge. Event inputs come from every unit, so they
+// are registered before they are counted.
 module rast_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -54,7 +54,9 @@ module rast_ctrl (
   logic req_seen;
   logic req_event;
 
-  rast_sync u_req_sync (
+  rast_sync #(
+    .STAGES(4)
+  ) u_req_sync (
     .clk  (clk),
     .rst_n(xing_rst_n),
     .d    (req_toggle),
@@ -72,34 +74,14 @@ module rast_ctrl (
 
   assign req_event = req_sync ^ req_seen;
 
-  // request capture
-  logic       command_valid;
-  logic       command_write;
-  logic [5:0] command_addr;
-  logic [1:0] command_data;
-
-  always_ff @(posedge clk or negedge xing_rst_n) begin
-    if (!xing_rst_n) begin
-      command_valid <= 1'b0;
-      command_write <= 1'b0;
-      command_addr <= '0;
-      command_data <= '0;
-    end else begin
-      command_valid <= req_event;
-      if (req_event) begin
-        command_write <= req_write;
-        command_addr <= req_addr;
-        command_data <= req_wdata[1:0];
-      end
-    end
-  end
-
   // CTRL
   logic ctrl_write;
   logic enable_reg;
   logic clear;
 
-  assign ctrl_write = command_valid & command_write & (command_addr == WORD_CTRL);
+  // The held request is read in the cycle of req_event itself. It was loaded with the
+  // toggle, so it has been stable for at least three clk cycles by then.
+  assign ctrl_write = req_event & req_write & (req_addr == WORD_CTRL);
 
   // Clear is delayed like the events, so it wins over an event of its own cycle.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -107,9 +89,9 @@ module rast_ctrl (
       enable_reg <= 1'b1;
       clear <= 1'b0;
     end else begin
-      clear <= ctrl_write & command_data[1];
+      clear <= ctrl_write & req_wdata[1];
       if (ctrl_write) begin
-        enable_reg <= command_data[0];
+        enable_reg <= req_wdata[0];
       end
     end
   end
@@ -236,7 +218,7 @@ module rast_ctrl (
 
   always_comb begin
     known = 1'b1;
-    case (command_addr)
+    case (req_addr)
       WORD_CTRL:      read_data = {31'd0, enable_reg};
       WORD_FRAGMENTS: read_data = fragments;
       WORD_TRIANGLES: read_data = rare_count[0];
@@ -254,37 +236,45 @@ module rast_ctrl (
     endcase
   end
 
-  logic command_error;
+  logic request_error;
 
-  assign command_error = ~known | (command_write & (command_addr != WORD_CTRL));
+  assign request_error = ~known | (req_write & (req_addr != WORD_CTRL));
 
-  // answer end of the crossing, held until the next request
-  logic        answer_clk;
+  // Answer end of the crossing. The answer words have no reset and are loaded only with
+  // a new answer, so a reset never changes them while the APB side samples them.
   logic        answer_toggle;
+  logic        answer_clk;
   logic [31:0] answer_data;
   logic        answer_error;
 
+  always_ff @(posedge clk or negedge xing_rst_n) begin
+    if (!xing_rst_n) begin
+      answer_toggle <= 1'b0;
+    end else if (req_event) begin
+      answer_toggle <= ~answer_toggle;
+    end
+  end
+
   rast_clock_gate u_answer_gate (
     .clk    (clk),
-    .en     (command_valid | ~xing_rst_n),
+    .en     (req_event),
     .test_en(test_en),
     .gclk   (answer_clk)
   );
 
-  always_ff @(posedge answer_clk or negedge xing_rst_n) begin
-    if (!xing_rst_n) begin
-      answer_toggle <= 1'b0;
-      answer_data <= '0;
-      answer_error <= 1'b0;
-    end else begin
-      answer_toggle <= ~answer_toggle;
-      answer_data <= (command_error | command_write) ? 32'd0 : read_data;
-      answer_error <= command_error;
-    end
+  always_ff @(posedge answer_clk) begin
+    answer_data <= (request_error | req_write) ? 32'd0 : read_data;
+    answer_error <= request_error;
   end
 
   assign ack_toggle = answer_toggle;
   assign ack_rdata = answer_data;
   assign ack_err = answer_error;
+
+  // A toggle that a reset cleared must not read as a request, so none arrives while this end is held.
+  // The check samples rst_n only to stay quiet in reset, which the lint reports as a mixed reset.
+  /* verilator lint_off SYNCASYNCNET */
+  a_request_outside_reset: assert property (@(posedge clk) disable iff (!rst_n) !req_event || xing_rst_n);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -7,7 +7,7 @@
 module rast_trav
   import rast_pkg::*;
 #(
-  parameter int STACK_DEPTH = 16
+  parameter int STACK_DEPTH = 12
 ) (
   input  logic              clk,
   input  logic              rst_n,

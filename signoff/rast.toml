@@ -57,7 +57,7 @@ reason = "test_mode hands the raw resets to every flop while shifting"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "asserted asynchronously and released through a two-stage synchronizer in each domain"
+reason = "asserted asynchronously and released through a two-stage synchronizer in its own domain, and sampled through a two-stage synchronizer in the other"
 
 [[inserted]]
 hold = { scan_en = 0 }
