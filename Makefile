@@ -54,8 +54,8 @@ synth: $(SYNTH_NETLIST)
 
 equiv: $(EQ_DIR)/passed
 
-# bench on the RTL through the sign-off command; mutants and coverage join later
-BENCH_CHECKS ?= lock,design,bench
+# bench, mutants and coverage on the RTL through the sign-off command
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 $(eval $(call content_stamp,bench,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) $(SIGNOFF_CONFIG),$(BENCH_CHECKS)))
 

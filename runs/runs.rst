@@ -1,0 +1,40 @@
+Runs
+====
+
+One line per run that decided something. Figures are clk at the slow
+corner unless noted; hold is the fast corner. Each run has a record beside
+this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 01 trial synthesis
+     - b8ed58f
+     - synthesis
+     - -1.78 (synthesis estimate)
+     -
+     -
+     -
+     -
+     - 90,245 cells, 1.22 mm2 before scan
+     - 01_trial_synthesis.rst
+   * - 02 first placement
+     - c9a2290
+     - global route
+     - -4.09 placed, +0.64 after the tree
+     - -2,075.65 placed
+     - +0.100
+     - 1,085 tracks
+     -
+     - core 2286 x 1765 um, 54.4% placed
+     - 02_first_placement.rst
