@@ -203,6 +203,57 @@ the specification.
        corrected to 2^23.
      - setup's own bench (200,000 operand pairs)
 
+Review of the changed traversal, reciprocal and resets
+------------------------------------------------------
+
+The traversal without an inside test, the 4-bit stack entries, the 25-bit
+reciprocal and the reset scheme with foreign resets sampled as data were
+reviewed once more by a reader who got only the requirements and the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - presetn released 50 to 78 ns before rst_n: if the APB side's copy of
+       the core reset read "running" when it left reset, a write was
+       forwarded, executed twice by the core and answered with pslverr.
+     - serious
+     - Both samplers of the foreign reset reset to "in reset" and are cleared
+       by their own domain's raw reset, so each side knows the other's state
+       when it leaves reset.
+     - resets (both resets, released in either order)
+   * - W2
+     - Q = 3, fog = 255 everywhere: r is floored, so the floored product gave
+       254.
+     - moderate
+     - The product is rounded at half an output step; u, v and fog of a
+       constant attribute are exact, Z within 2 LSB.
+     - every case (attributes compared exactly)
+   * - W3
+     - STATUS set "at most two" edges after rst_n in one page and "second or
+       third" in the other.
+     - minor
+     - One window, stated once with the late-resolution rule.
+     - resets
+   * - W4
+     - "A beat in the first clk cycle after release is taken" against
+       vtx_ready rising on the third edge.
+     - minor
+     - Row restated: the beat is taken on the first edge with vtx_ready high.
+     - resets (first beat after each core reset)
+   * - W5
+     - "Pushes the others head first" read literally reverses the pop order.
+     - minor
+     - Wording: the last child is pushed first.
+     - sliver, mesh (quad order compared through the fragments)
+
 Specification
 -------------
 

@@ -138,7 +138,8 @@ Where requests meet
    * - case
      - outcome
    * - setup writes and fetch reads the same macro in one cycle
-     - the read goes ahead, and the write waits a cycle
+     - the read goes ahead, and the write waits while that macro is read, at
+       most the four cycles of one fetch
    * - fetch of the next item while the interpolator uses both coefficient
        buffers
      - fetch waits until a buffer is free, so a buffer in use is never written
@@ -160,8 +161,10 @@ Where requests meet
      - both take effect
    * - read of a counter while it counts
      - returns its value at one clk edge during the access
-   * - vertex beat in the first clk cycle after rst_n is released
-     - taken if CTRL.enable (reset 1) and vtx_valid are high
+   * - vertex beat held valid from the release of rst_n
+     - vtx_ready rises on the third clk edge after the release at the
+       earliest, and the beat is taken on the first edge at which it is high
+       (CTRL.enable resets to 1)
    * - APB access to a clk register in the first pclk cycles after rst_n is
        released
      - completes with pslverr until STATUS bit 0 clears, normally afterwards

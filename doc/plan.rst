@@ -176,7 +176,7 @@ For a covered pixel::
     r  = floor(2^47 / m)                                     (25-bit)
     h  = max(0, e - 10)
     p  = P >>> h, saturated to [-2^35, 2^35 - 1]
-    f  = (p r) >>> (24 + e - h)
+    f  = (p r + 2^(23 + e - h)) >>> (24 + e - h)
 
 and the attribute is f clamped to [0, 2^n - 1] with n = 24 for Z, 16 for u
 and v and 8 for fog. Q and P share the scale of the cofactors, which cancels
@@ -186,8 +186,9 @@ that forms it is pipelined.
 
 The plane cofactors are floored to 20 bits, so each plane value is the sum
 of three terms that each carry an error of up to 1 + lx + ly units of 2^t
-(times f_i for the attribute planes). A constant attribute still comes out
-exact to the reciprocal's 24 bits, since P is then exactly f times Q. Where the vertices' w differ by a
+(times f_i for the attribute planes). For a constant attribute P is exactly
+f times Q, and the product is rounded rather than floored because r is
+floored, so u, v and fog then come out exact and Z within 2 LSB. Where the vertices' w differ by a
 factor of a thousand or more, Q falls to a few tens of units near the
 vertex with the largest w, and the attributes there lose most of their
 precision (the second review's case 2 triangle, at w = 8000 against w = 1,
@@ -306,14 +307,14 @@ exact test decides each pixel, so an emitted quad may hold no covered
 pixel.
 
 The hardware visits one node a cycle. It goes on with the first child that
-is not out, and pushes the others onto a stack in flops, head first, so
-that they pop in Morton order. A 4x4 node emits its quads from its own
+is not out, and pushes the others onto a stack in flops, the last child
+first, so that they pop in Morton order. A 4x4 node emits its quads from its own
 4-bit mask, the first in the cycle of its test, and pushes nothing.
 
 Each edge of a node is held as its peak: the largest E_r over the node,
 plus 126 unless the edge is exact, so that a child is out exactly when its
-peak is negative. A child's peak is the parent's less h|a_r|, h|b_r| or
-both, depending on which corner holds the edge's largest value. A stack
+peak is negative. A child's peak is the parent's less h|a_r|, h|b_r|, both
+or neither, depending on where the edge's largest value lies. A stack
 entry holds only the child's level and its Morton index (4 bits), and the
 parent's three peaks are kept once per level. That is enough because a
 depth-first walk pops every child of a parent before another node of that

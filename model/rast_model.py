@@ -349,7 +349,7 @@ def perspective(Q, P, width):
     r = (1 << 47) // m
     h = max(0, e - 10)
     p = min(max(P >> h, -(1 << 35)), (1 << 35) - 1)
-    f = (p * r) >> (24 + e - h)
+    f = (p * r + (1 << (23 + e - h))) >> (24 + e - h)
     return min(max(f, 0), (1 << width) - 1)
 
 

@@ -1,4 +1,4 @@
-// Perspective multiplier of one attribute, which scales p, multiplies it by r, then shifts and clamps.
+// Perspective multiplier of one attribute, which scales p, multiplies it by r, then rounds, shifts and clamps.
 // p = P >>> h goes on only below 2^(OUT_W+11), since a larger p gives at least
 // 2^OUT_W for every r >= 2^23 and every shift up to 34, and a negative P gives 0.
 // So the multiplier is OUT_W+11 by 25 bits, unsigned, and two flags carry the rest
@@ -19,7 +19,7 @@ module rast_pmul #(
 
   localparam int SCALED_W = OUT_W + 11;
   localparam int PRODUCT_W = SCALED_W + 25;
-  localparam int UPPER_W = PRODUCT_W - 24;
+  localparam int UPPER_W = PRODUCT_W - 23;
 
   // scale
   logic [SUM_W-1:0] dropped;
@@ -54,7 +54,7 @@ module rast_pmul #(
   logic                 product_negative;
   logic                 product_oversize;
 
-  // the low 24 bits only feed the carries, since every shift is 24 or more
+  // the low 23 bits only feed the carries, since every shift is 24 or more and the rounding bit is bit 23 or above
   assign product = PRODUCT_W'(scaled_q) * PRODUCT_W'(recip);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -63,18 +63,20 @@ module rast_pmul #(
       product_negative <= 1'b0;
       product_oversize <= 1'b0;
     end else begin
-      product_q <= product[PRODUCT_W-1:24];
+      product_q <= product[PRODUCT_W-1:23];
       product_negative <= scaled_negative;
       product_oversize <= scaled_oversize;
     end
   end
 
-  // shift by the rest, then clamp to [0, 2^OUT_W - 1]
-  logic [UPPER_W-1:0] shifted;
-  logic               overflow;
+  // round at half an output step, shift by the rest, then clamp to [0, 2^OUT_W - 1]
+  logic [UPPER_W:0] rounded;
+  logic [UPPER_W:0] shifted;
+  logic             overflow;
 
-  assign shifted = product_q >> shift;
-  assign overflow = |shifted[UPPER_W-1:OUT_W];
+  assign rounded = {1'b0, product_q} + ((UPPER_W + 1)'(1) << shift);
+  assign shifted = rounded >> ({1'b0, shift} + 5'd1);
+  assign overflow = |shifted[UPPER_W:OUT_W];
 
   always_comb begin
     if (product_negative) begin
