@@ -84,3 +84,13 @@ sim: $(RTL_FILES) $(BENCH_FILES)
 	  $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_PLUSARGS) +period_ns=8.51
 
 .PHONY: sim
+
+# ---- project's own checks (checks.mk): simulator command ----
+# The checks write a file list and name a top; they run four-state and zero-delay,
+# so the cell and SRAM models' timing checks stay off.
+CHECK_SIMULATOR = $(POPPY) sim --threads 4 -nospecify -f {files} --top {top}
+# ---- end of the project's own checks ----
+
+# The tree builder spends skew on setup unless it is bounded. The bound stays
+# under 2% of the clk period, the window sign-off allows port registers.
+export CLOCK_TREE_BOUNDS := -max_skew 0.15
