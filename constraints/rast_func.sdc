@@ -79,3 +79,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # as for a crossing.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Each reset is also sampled as data by the other domain's two-stage synchronizer.
+# Giving each an arrival on its own clock makes that sampler's first stage a
+# clock-crossing endpoint, bounded like the crossings above.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports presetn]

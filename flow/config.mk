@@ -49,10 +49,16 @@ export SPINE_WIDTH = 320
 export PDN_TCL = $(FLOW_DIR)/grid.tcl
 
 # placement
-# Timing-driven global placement stays off with scan cells on this kit.
+# Timing-driven global placement stays off with scan cells on this kit. The
+# placer judges routes against the layers' whole capacity, while the global
+# router keeps back the adjustments of global_route.tcl, so cells swell from
+# 90% of it. Setup is padded, since its wires overfilled Metal2 (padding.tcl).
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk:7 pclk:1
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
@@ -61,11 +67,21 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 # clock tree
 # Port budgets follow the tree, so timing is repaired only after the POST_CTS
 # hook has read the constraints again with the tree in place.
-# The cells' fanout limit of 8 binds the tree's leaves too.
+# The cells' fanout limit of 8 binds the tree's leaves too. CTS_ARGS takes the
+# place of the single settings, so it gives them in full, followed by the tree
+# builder's own bound on skew (CLOCK_TREE_BOUNDS, set in tools/).
+# Hold into the SRAMs needs a margin of 0.1 ns at the fast corner.
 export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CLOCK_TREE_BOUNDS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
-# routing and finishing
+# global routing: layer adjustments, then antenna diodes with a margin
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+
+# detailed routing and finishing: plain fill cells, since decap cells break
+# Metal1 spacing on this kit, and a summary of the routed figures
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

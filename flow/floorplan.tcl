@@ -94,3 +94,30 @@ set middle [expr { ($west_edge + $east_edge) / 2 }]
 set half [expr { min(round($::env(SPINE_WIDTH) * $dbu / 2), ($east_edge - $west_edge) / 2 - $halo) }]
 set spine [list [expr { $middle - $half }] [$core yMin] [expr { $middle + $half }] [expr { $rows_top + $halo }]]
 create_blockage -region [microns $spine] -soft
+
+# Channel mouths: the bank buses leave the channels at the inner macro ends and
+# turn north there, beside the spine's own logic. A soft blockage two halos
+# wide outside each inner halo keeps a lane free for them.
+set lane [expr { 2 * $halo }]
+set lane_top [expr { $rows_top + $halo }]
+create_blockage -region [microns [list [expr { $west_edge + $halo }] [$core yMin] \
+  [expr { $west_edge + $halo + $lane }] $lane_top]] -soft
+create_blockage -region [microns [list [expr { $east_edge - $halo - $lane }] [$core yMin] \
+  [expr { $east_edge - $halo }] $lane_top]] -soft
+
+# Edge strips: the columns are flush with the core, so between each outer macro
+# end and the die edge only a strip of about 8 um is left. The router crowded
+# the bank buses into it, on the short way round the macros. Vertical layers
+# are closed there, so these buses take the spine as planned.
+set die [$block getDieArea]
+set strip_top [expr { $rows_top + $halo }]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if { [$layer getType] != "ROUTING" || [$layer getDirection] != "VERTICAL"
+       || [$layer getRoutingLevel] < [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+       || [$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] } {
+    continue
+  }
+  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$core xMin] $strip_top
+  odb::dbObstruction_create $block $layer [$core xMax] [$die yMin] [$die xMax] $strip_top
+  utl::info FLW 833 "[$layer getName] closed beside the macro columns up to y = [expr { double($strip_top) / $dbu }] um."
+}

@@ -20,7 +20,7 @@ PLACED_DEF     = $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 SCAN_CHAINS    = $(FLOW_RESULTS)/scan_chains.txt
 FLOW_PLACE_TARGET = place
-FLOW_FINAL_TARGET = layout
+FLOW_FINAL_TARGET = eco
 FLOW_CHECK_TARGET = floorplan-check
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -39,13 +39,16 @@ ORFS_STAGE = $(ORFS) -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FL
 # OpenSTA's warnings for a constraint whose object list is empty
 UNMATCHED_CONSTRAINTS = STA-0349|STA-0351|STA-0353|STA-0361|STA-0363|STA-0366|STA-0471
 
-$(FLOW_OUTLINE): $$(SYNTH_NETLIST) flow/floorplan.py $(FLOW_CONFIG)
+$(FLOW_OUTLINE): $(STAMPS)/layout.sha
 	mkdir -p $(@D)
 	python3 flow/floorplan.py --config $(FLOW_CONFIG) --netlist $(SYNTH_NETLIST) \
 	  $(addprefix --lef ,$(filter-out %tech.lef,$(FLOW_LEFS))) --output $@
 
-# Any change of netlist, constraints or flow scripts starts the layout afresh.
-$(FLOW_RESULTS)/2_floorplan.odb: $$(SYNTH_NETLIST) $(FLOW_OUTLINE) $(FLOW_SOURCES)
+# Any change of the content of netlist, constraints or flow scripts starts the
+# layout afresh.
+$(eval $(call content_stamp,layout,$(SYNTH_NETLIST) $(FLOW_SOURCES) tools/tools.mk,))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/layout.sha $(FLOW_OUTLINE)
 	$(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	$(ORFS) synth
@@ -63,16 +66,52 @@ place: $(PLACED_DEF)
 cts: $(PLACED_DEF)
 	$(ORFS_STAGE) cts
 
+global-route: $(PLACED_DEF)
+	$(ORFS_STAGE) grt
+
+# Routing, fill, the final report and the GDS. The stream puts each pin on its
+# metal's pin purpose only, so the GDS of record has them drawn as well.
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/rast/base
+FLOW_CHECK = python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --outline $(FLOW_OUTLINE) \
+	--chains $(SCAN_CHAINS) $(addprefix --lef ,$(FLOW_LEFS))
+
 layout: $(PLACED_DEF)
 	$(ORFS_STAGE) finish
+	klayout -zz -r flow/gds_pins.py -rd input=$(FLOW_RESULTS)/6_1_merged.gds -rd output=$(FINAL_GDS)
+	$(FLOW_CHECK) --def $(FINAL_DEF)
+	cat $(FLOW_REPORTS)/6_summary.rpt
 
 floorplan-check: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --outline $(FLOW_OUTLINE) \
-	  --def $(PLACED_DEF) --chains $(SCAN_CHAINS) $(addprefix --lef ,$(FLOW_LEFS))
+	$(FLOW_CHECK) --def $(PLACED_DEF)
 
-layout-picture: $(PLACED_DEF)
-	KIT=$(FLOW_KIT) SRAM_MACRO=RM_IHPSG13_1P_256x64_c2_bm_bist LAYOUT_DEF=$(abspath $(PLACED_DEF)) \
-	  LAYOUT_IMAGE=$(abspath $(FLOW_WORK))/placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl
+# README picture of the routed layout
+LAYOUT_PICTURE = doc/rast_layout.png
+PICTURE_LIMIT = 300000
 
-.PHONY: floorplan place cts layout floorplan-check layout-picture
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	KIT=$(FLOW_KIT) SRAM_MACRO=RM_IHPSG13_1P_256x64_c2_bm_bist LAYOUT_DEF=$(abspath $(FINAL_DEF)) \
+	  LAYOUT_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl
+	@if [ $$(stat -c %s $@) -gt $(PICTURE_LIMIT) ]; then \
+	  echo "$@ is over $(PICTURE_LIMIT) bytes" >&2; rm -f $@; exit 1; fi
+
+layout-picture: layout
+	$(MAKE) --no-print-directory $(LAYOUT_PICTURE)
+
+# ECO on the routed database, as a variant of its own with its final report and GDS
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rast/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/rast/$(ECO_VARIANT)
+ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=base
+
+eco: layout
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/ihp-sg13g2/rast/$(ECO_VARIANT)
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO) do-6_report do-gds
+	klayout -zz -r flow/gds_pins.py -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd output=$(ECO_RESULTS)/6_final.gds
+	$(FLOW_CHECK) --def $(ECO_RESULTS)/6_final.def
+	cat $(ECO_REPORTS)/6_summary.rpt
+
+.PHONY: floorplan place cts global-route layout floorplan-check layout-picture eco

@@ -19,7 +19,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch [expr { 20 * $row_height }] \
   -offset [expr { 5 * $row_height }] -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A stack the full width of a strap took half of the Metal2 and Metal4 tracks
+# under it. Two columns of cuts carry a rail's current with a wide margin and
+# leave those tracks to the signals.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # macro grid: Metal5 straps across each macro join its upright Metal4 VDD!,
 # VDDARRAY! and VSS! to TopMetal1. Three pairs a third of the macro's height

@@ -162,6 +162,20 @@ foreach entry $chains {
     set in_net [[[lindex $loads 0] getInst] findITerm X] getNet]
   }
 
+  # Every port must switch behind a buffer. A scan input that nothing read
+  # before the chains has none, so it gets its own beside the pin.
+  if { $in_net == [$in_port getNet] } {
+    set buffered [odb::dbNet_create $block "scan_chain_in_buffered_$index"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_chain_in_buffer_$index"]
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm X] connect $buffered
+    set pin_box [$in_port getBBox]
+    $buffer setLocation [expr { max([$pin_box xMin], [$core xMin]) }] \
+      [expr { min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getBBox] getDY]) }]
+    $buffer setPlacementStatus PLACED
+    set in_net $buffered
+  }
+
   set previous $in_net
   foreach inst $members {
     set scan_in [$inst findITerm SCD]

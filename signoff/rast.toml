@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/rast.v"
-def = "build/flow/results/ihp-sg13g2/rast/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/rast/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/rast/eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/rast/eco/6_final.gds"
 
 [[mode]]
 name = "func"

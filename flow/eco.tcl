@@ -1,0 +1,79 @@
+# ECO on the routed layout: repair of the last setup and hold misses
+#
+# It reads the routed database of the base run and writes 6_1_fill.odb of its
+# own variant, from which the flow's final report and GDS are made as usual.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../$::env(ECO_SOURCE)/6_final.odb ../$::env(ECO_SOURCE)/6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Each net is known by its pins and by the place of their cells, so that a
+# net that repair or legalization touches shows as changed.
+proc net_signatures { block } {
+  set signatures {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# repair in an incremental routing session
+remove_fillers
+global_route -start_incremental
+set before [net_signatures $block]
+
+# Misses of setup and hold are repaired to zero slack, and hold keeps a small
+# margin for the parasitics of sign-off, which are extracted once more.
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+detailed_placement
+check_placement -verbose
+
+# Wires of changed nets go, so that the router draws them anew.
+set changed 0
+dict for { name pins } [net_signatures $block] {
+  if { ![dict exists $before $name] || [dict get $before $name] != $pins } {
+    set wire [[$block findNet $name] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+utl::info FLW 871 "ECO: $changed nets changed."
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+
+# detailed routing of the changed nets, then antennas
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -verbose 1
+if { [check_antennas] } {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# fill and supplies, then the database that the final report reads
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
