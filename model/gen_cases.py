@@ -7,7 +7,7 @@ from pathlib import Path
 
 import rast_model as model
 from check_model import mesh_faults
-from rast_model import Vertex
+from rast_model import TILE, Vertex
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
@@ -90,6 +90,10 @@ def smoke():
     beats.open(12, 9)
     for number in range(5):
         beats.triangle(random_triangle(rng, 12, 9, 10, 300, 3000), spare=rng.randrange(64))
+
+    # Three pixels with exact edges of slope 3 or less. A node peak that is 64 too high moves such an edge by
+    # about 20 pixels, so the walk keeps far more children and the stack goes past the case's highest mark.
+    beats.triangle([Vertex(801, 595, 1), Vertex(804, 593, 1), Vertex(802, 592, 1)])
     beats.close()
     return beats
 
@@ -299,6 +303,51 @@ def degenerate():
 
 # far bins, off-screen vertices and full-screen fills
 
+# Attributes past their range, in tile (1,1). Vertex 0 has hundreds to thousands of times the w of the others
+# and sits on a pixel near the tile's far corner as the leftmost point, so both of its edges are top-left and
+# the pixel is drawn. The plane rounding takes Q there to 2 or less while P stays large, and every attribute of
+# triangle k comes out with bit n + k as the only bit set above its n bits, so each bit of the clamp's overflow
+# test is seen alone. The rounding can't reach bits above n + 7.
+PAST_RANGE = [
+    [Vertex(1702689, 1508887, 13843, 15179338, 24890, 39767, 30), Vertex(2613, 1831, 18, 8375489, 15122, 48336, 27),
+     Vertex(1420, 1466, 10, 15624623, 24203, 18585, 18)],
+    [Vertex(3518358, 3460680, 28839, 8118260, 30624, 33291, 117), Vertex(5586, 3540, 38, 1009404, 38555, 41324, 147),
+     Vertex(5768, 5232, 38, 16776670, 15684, 18818, 56)],
+    [Vertex(2861388, 2603394, 23454, 9761081, 2213, 27488, 192), Vertex(2323, 1301, 17, 12969242, 71, 6858, 203),
+     Vertex(2747, 2150, 17, 2319727, 218, 36600, 105)],
+    [Vertex(4815788, 4388581, 38837, 9052166, 40790, 13244, 238), Vertex(3875, 2285, 29, 802304, 19435, 22303, 149),
+     Vertex(5631, 5096, 35, 11304247, 43592, 1435, 249)],
+    [Vertex(6745689, 6526317, 54843, 6398307, 50299, 55149, 138), Vertex(5320, 4469, 39, 2565208, 61707, 53766, 0),
+     Vertex(4554, 5030, 32, 4394526, 15270, 27900, 155)],
+    [Vertex(3021862, 2919426, 25609, 13229661, 57873, 43116, 124), Vertex(456, 236, 3, 15626408, 44061, 4616, 135),
+     Vertex(4415, 4096, 29, 3366608, 33852, 38839, 7)],
+    [Vertex(1921374, 1905228, 16146, 13140283, 64356, 32645, 188), Vertex(5274, 4258, 37, 8622864, 38461, 7924, 67),
+     Vertex(2997, 2841, 21, 2981093, 35906, 2571, 104)],
+    [Vertex(894244, 863408, 7709, 15523026, 61892, 63890, 251), Vertex(243, 210, 2, 464690, 11245, 16712, 32),
+     Vertex(3625, 3515, 29, 2811264, 4741, 3723, 47)],
+]
+
+
+def past_range_faults(triangles, col, row):
+    """Triangles whose heavy pixel is not drawn, or whose attributes there lie outside 2^(n+k) to 2^(n+k) + 2^n - 2."""
+    faults = []
+    for k, vertices in enumerate(triangles):
+        heavy = vertices[0]
+        lx = heavy.x // heavy.w - TILE * col
+        ly = heavy.y // heavy.w - TILE * row
+        item = model.setup_triangle(vertices, col, row)
+        if item.kind != model.ITEM_TRIANGLE or not model.is_covered(model.exact_edges(item), lx, ly):
+            faults.append(f"triangle {k}: pixel ({lx},{ly}) is not drawn")
+            continue
+        Q = model.plane_value(item.q, lx, ly)
+        for name, width in model.ATTRIBUTE_BITS.items():
+            # a 64-bit output leaves the value unclamped
+            value = model.perspective(Q, model.plane_value(item.planes[name], lx, ly), 64)
+            if value >> width != 1 << k or value % (1 << width) == (1 << width) - 1:
+                faults.append(f"triangle {k}: {name} is {value} before the clamp at ({lx},{ly})")
+    return faults
+
+
 R4_BINS = [(0, 0), (0, 7), (10, 5), (2, 0), (4, 1), (5, 1), (7, 2), (9, 3), (10, 3), (12, 4), (14, 5), (15, 5),
            (17, 6), (19, 7), (19, 0), (3, 8)]
 
@@ -380,6 +429,11 @@ def farbins():
         for _ in range(3):
             w = rng.randrange(5000, 6500)
             vertices.append(point(1216 + rng.uniform(0, 63), 960 + rng.uniform(0, 63), w, **random_attributes(rng)))
+        beats.triangle(vertices)
+    beats.close()
+
+    beats.open(1, 1)
+    for vertices in PAST_RANGE:
         beats.triangle(vertices)
     beats.close()
     return beats
@@ -475,6 +529,10 @@ def main():
             faults = mesh_faults(beats)
             if faults:
                 sys.exit("mesh case is not drawn exactly once:\n" + "\n".join(faults[:20]))
+        if name == "farbins":
+            faults = past_range_faults(PAST_RANGE, 1, 1)
+            if faults:
+                sys.exit("farbins case misses the attribute clamp:\n" + "\n".join(faults))
 
         beat_count = len(beats)
         fragment_count = len(stream.output)
