@@ -33,6 +33,7 @@ endef
 
 # layout stages
 -include flow/flow.mk
+-include checks.mk
 FLOW_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/rast/base
 PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
 FLOW_PLACE_TARGET ?= layout-place
