@@ -34,6 +34,7 @@ endef
 # layout stages
 -include flow/flow.mk
 -include checks.mk
+-include handoff.mk
 FLOW_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/rast/base
 PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
 FLOW_PLACE_TARGET ?= layout-place
@@ -85,6 +86,10 @@ ci:
 	$(MAKE) early
 	$(MAKE) $(FLOW_CHECK_TARGET)
 
+# IR feed points where the chip's assumed TopMetal2 grid crosses the block's straps
+feed-points: $(FLOW_FINAL_TARGET)
+	python3 scripts/feed_points.py --def $(BUILD)/flow/results/ihp-sg13g2/rast/eco/6_final.def --output signoff/rast_power.toml
+
 signoff:
 	$(MAKE) $(FLOW_FINAL_TARGET)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
@@ -92,4 +97,4 @@ signoff:
 
 FORCE:
 
-.PHONY: synth equiv bench early ci signoff FORCE
+.PHONY: synth equiv bench early ci signoff feed-points FORCE

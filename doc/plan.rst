@@ -409,6 +409,92 @@ registers have no reset of their own, so a reset can never change them
 while the other side samples them. After either reset both toggles are 0
 and the handshake restarts from that common state.
 
+Size
+----
+
+The plan estimated 33,000 cells. The first synthesis of the full RTL gave
+90,245, and the RTL as frozen gives 81,088 (run 01 and the runs table):
+
+================ ======== ======= =========
+unit             planned  cells   registers
+================ ======== ======= =========
+setup            7,000    20,560  1,804
+traverser        8,000    9,175   1,166
+interpolator     14,000   48,479  4,389
+store            2,300    1,281   290
+control, fetch   2,000    1,597   355
+total            33,000   81,088  8,002
+================ ======== ======= =========
+
+The interpolator sets the size. At one pixel a cycle it evaluates three
+57-bit exact edges at the four corners of every quad, five planes, a
+25-bit reciprocal and four perspective multipliers, which the plan's
+estimate did not foresee; the exact test and the 25-bit reciprocal were
+added by the reviews, since without them shared vertices leave holes and
+a flat Z is off by hundreds of LSB. Setup's full-width values (61 to 75
+bits) and its 63 products on two multipliers take most of its share. The
+stack costs about 17 cells an entry, so its depth no longer moves the size,
+and it is set to 12, the worst-case occupancy. The corrected planned size
+is therefore 81,000 cells, within the ceiling of 66,000 x 1.5 logic cells
+that the limits allow the synthesized netlist.
+
+Floorplan
+---------
+
+The outline follows from the netlist: 1.205 mm2 of cells (flops counted at
+their scan size) and 0.745 mm2 of macros at 52% give a core of 3.75 mm2.
+At 1.3:1 with the long edge north the die is 2220.96 x 1716.12 um and the
+core 2205.6 x 1701.0 um.
+
+The eight macros (784.48 x 118.78 um) stand in two columns flush with the
+core's west and east edges: banks 0 and 2 west, 1 and 3 east. From the
+south, row A (MX, pins north), an 80 um pin channel, row B (R0, pins
+south), a 20 um gap, row C (MX), a second 80 um channel and row D (R0), so
+each bank's two macros face each other across the channel that holds its
+select mux and read register. The macro rows take the southern 655 um;
+the gap between the columns, 636 um here, holds a soft-blocked trunk of
+320 um for the read data, write bus and clock. Setup sits in the north-west
+under the vertex pins, the interpolator in the north-east under the
+fragment pins, the traverser and fetch at the head of the spine. The
+floorplan script finds every macro and port by query and derives every
+coordinate from the macro size and the core; flow/pins/rast_pins.txt
+holds the pin order and flow/pins/rast_banks.txt the bank address map.
+
+========= ===================================================================
+edge      pins
+========= ===================================================================
+north     vtx_valid, vtx_data[143:0], vtx_ready in the west half; clk and
+          rst_n in the middle; frag_valid, frag_data[95:0], frag_ready in
+          the east half, each in its neighbour's port-list order
+west      pclk, presetn, apb_* and, south of them, scan_en, test_mode,
+          scan_in, scan_out
+========= ===================================================================
+
+Signals route on Metal1 to Metal5. The grid is Metal1 rails, TopMetal1
+straps (3 um every 75.6 um) over the whole core, which are the block's
+supply pins, and Metal5 straps over the macro rows that join the macros'
+Metal4 supplies to TopMetal1. Nothing is drawn on TopMetal2.
+
+Clocks and scan
+---------------
+
+clk enters at the north edge and its tree runs down the spine to both
+channels, where the SRAMs' clock pins are balanced with their read
+registers; the tree's skew is bounded at 0.15 ns. pclk has its own small
+tree in the west. Clock gates (sg13g2_slgcp_1 behind rast_clock_gate, test
+input from scan_en) hold setup, traverser, interpolator stages, each bank's
+read register and the control registers. Every flop is a scan flop. Eight
+chains are stitched by location after placement: 0 to 6 in the clk domain,
+balanced, and 7 in the pclk domain, so no chain crosses clocks and none
+needs a lockup latch; no chain ends on a synchronizer's first stage.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that rounds the perspective product
+(0329513). Later RTL changes need a reason from a report, a review or a
+failing test, named in the commit.
+
 Modes
 -----
 

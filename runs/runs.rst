@@ -38,3 +38,13 @@ this table.
      -
      - core 2286 x 1765 um, 54.4% placed
      - 02_first_placement.rst
+   * - 03 routing
+     - 0329513
+     - routed, GDS
+     - +0.621 (flow), +0.415 (sign-off slack)
+     - 0
+     - +0.104
+     - 2 to 8 tracks
+     - 0 router
+     - core 2205.6 x 1701.0 um, 55%
+     - 03_routing.rst

@@ -1,5 +1,5 @@
 # rast sign-off
-include = "signoff/rast.limits.toml"
+include = ["signoff/rast.limits.toml", "signoff/rast_power.toml"]
 design = "design.json"
 
 [files]
@@ -64,3 +64,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for a scan flop and stitches the chains after global placement"
+
+# inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "vtx_data[138]", "vtx_data[139]", "vtx_data[140]", "vtx_data[141]", "vtx_data[142]", "vtx_data[143]"]
+reason = "the specification ignores APB address bits 1:0 (word accesses) and vertex beat bits 143:138"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB side registers its answer from the setup phase (psel with penable low) and holds it through the access phase, so penable carries nothing it needs"

@@ -1,0 +1,15 @@
+# Liberty model of the routed block at one corner
+foreach library $::env(CORNER_LIBS) {
+  read_liberty $library
+}
+read_db $::env(LAYOUT_ODB)
+read_spef $::env(LAYOUT_SPEF)
+
+# Port budgets count from the built tree, as at sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(MODEL_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+write_timing_model -library_name rast_$::env(CORNER) -cell_name rast $::env(TIMING_MODEL)
