@@ -1,4 +1,15 @@
-# Placed layout: checks that stop the flow, then DEF and netlist
+# Placed layout: timing repair, checks that stop the flow, then DEF and netlist
+
+# The flow sizes for slew and load only until the clock tree. Repairing setup
+# here, on placement parasitics, lets placed timing show the logic and not
+# unsized drivers, and leaves the tree's repair less to do.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1
+detailed_placement
+check_placement -verbose
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
