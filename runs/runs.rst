@@ -48,3 +48,33 @@ this table.
      - 0 router
      - core 2205.6 x 1701.0 um, 55%
      - 03_routing.rst
+   * - 04 first sign-off
+     - 2ba68c2
+     - full sign-off (stopped in extra DRC)
+     - pass (slack)
+     - 0
+     - pass
+     - 8 tracks
+     - 0 (main decks)
+     - 55% routed
+     - 04_first_signoff.rst
+   * - 05 placement repair
+     - e4bdeb9
+     - routed, GDS
+     - +0.824 placed, +0.433 routed (flow)
+     - 0
+     - +0.063
+     - 13 tracks
+     - 0 router
+     - 55% routed
+     - 05_placement_repair.rst
+   * - 06 sign-off
+     - e4bdeb9
+     - SIGNOFF PASS
+     - +0.244
+     - 0
+     - +0.077
+     - 13 tracks
+     - 0
+     - 54.7%, core 3.75 mm2
+     - 06_signoff.rst

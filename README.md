@@ -16,31 +16,42 @@ interpolator in the north-east under the fragment pins.
 
 ## Targets and results
 
-Figures come from commit 2ba68c2 (RTL frozen at 0329513), full sign-off
-run 04 (runs/04_signoff.rst) unless another run is named.
+Figures come from commit e4bdeb9 (RTL frozen at 0329513) and its full
+sign-off, run 06 (runs/06_signoff.rst), unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 8.51 ns | setup slack SETUP_FUNC_SLOW ns | 04 |
-| hold, fast corner 1.32 V -40 C | >= 0 | HOLD_FUNC_FAST ns | 04 |
-| scan shift, both clocks 40 ns, setup / hold | >= 0 | SETUP_SHIFT_SLOW / HOLD_SHIFT_FAST ns | 04 |
-| APB clock 40 MHz, asynchronous | 25 ns | met (pclk paths in the same runs) | 04 |
-| vertex port budget | 3.4 ns outside | met, from the mean clock arrival | 04 |
-| fragment port budget | 3.8 ns outside | met | 04 |
-| APB budgets | 12.5 ns each side | met; outputs from flops | 04 |
-| fragments per cycle, mid-size triangles | >= 0.85 | 0.969 (model estimate 0.989) | 04, bench workload |
-| fetch latency | <= 4 cycles | 3 | 04, every bench run |
-| setup time per triangle | <= 40 cycles | 38 | 04 |
-| static IR drop per rail | <= 3% | IR_DROP | 05 |
-| outline | about 1.3:1, long edge north, 52% start | 2220.96 x 1716.12 um (1.29:1), 52.0% outline, 55% routed | 03 |
-| signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal4 used / none | 04, own GDS check |
-| size | about 33,000 cells (ceiling 66,000, synthesized logic up to 1.5 times that) | 81,088 cells | 01, specification "Size" |
-| clock skew, clk | sign-off window for port registers | 0.159 ns slow, 0.080 ns fast over all registers | own clock check |
-| DRC / LVS | clean | DRC_RESULT / clean | 04 |
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 8.51 ns | setup slack +0.244 ns (typical +2.518, fast +3.375) | 06 |
+| hold, fast corner 1.32 V -40 C | >= 0 | hold slack +0.077 ns (typical +0.140, slow +0.202) | 06 |
+| scan shift, both clocks 40 ns, setup / hold | >= 0 | +21.95 / +0.077 ns | 06 |
+| APB clock 40 MHz, asynchronous | 25 ns | met (pclk paths in the same runs) | 06 |
+| vertex port budget | 3.4 ns outside | met, from the mean clock arrival | 06 |
+| fragment port budget | 3.8 ns outside | met | 06 |
+| APB budgets | 12.5 ns each side | met; outputs from flops | 06 |
+| fragments per cycle, mid-size triangles | >= 0.85 | 0.969 (model estimate 0.989) | 06, bench workload |
+| placed timing, clk, slow corner | within 5% of the period (WNS >= -0.43 ns) | +0.824 ns after placement, TNS 0 | 05 |
+| fetch latency | <= 4 cycles | 3 | 06, every bench run |
+| setup time per triangle | <= 40 cycles | 38 | 06 |
+| static IR drop per rail | <= 3% | 0.17% (2.06 mV), fed where an assumed chip TopMetal2 grid crosses the block's straps | 06 |
+| outline | about 1.3:1, long edge north, 52% start | die 2220.96 x 1716.12 um (1.29:1), core 3.75 mm2; 52.0% of the core at the outline, 54.7% routed | 06 |
+| signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal4 used, supplies up to TopMetal1 / none | 06, own GDS check |
+| size | about 33,000 cells (ceiling 66,000, synthesized logic up to 1.5 times that) | 81,088 cells (76,911 logic cells) | 06, specification "Size" |
+| clock skew, clk | 10% of the period over all registers (own check); port registers within the sign-off window | 0.143 ns slow, 0.103 ns fast; sign-off 0.203 ns, port skew 0.102 ns | 06 |
+| DRC / LVS | clean | 0 markers (kit's main, front-end, back-end and well rules) / clean | 06 |
 
 ## What is closed and what is open
 
-VERDICT_PARAGRAPH
+Closed: the full sign-off of run 06 ends SIGNOFF PASS at both modes and
+all three corners, with every check of the sign-off command passed or not
+applicable, and the project's own checks (floorplan and scan, scan shift
+through all eight chains, four-state reset, clock tree, GDS layers,
+hand-off views) pass on the same layout. The RTL is frozen at 0329513.
+
+Not checked, and therefore open: the kit's extra DRC rules (the sign-off
+runs them only at a designer's request over 10,000 cells; in run 04 four
+of their six decks were clean on the previous layout and two had not ended
+after 67 minutes), and the kit's density rules (no fill beyond filler
+cells).
 
 Open items stand in signoff/pending and tb/pending with their figures.
 
