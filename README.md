@@ -16,8 +16,10 @@ interpolator in the north-east under the fragment pins.
 
 ## Targets and results
 
-Figures come from commit e4bdeb9 (RTL frozen at 0329513) and its full
-sign-off, run 06 (runs/06_signoff.rst), unless another run is named.
+Figures come from the layout of commit e4bdeb9 (RTL frozen at 0329513)
+and its full sign-off, run 06 (runs/06_signoff.rst), unless another run is
+named. Later commits change documents, records and the CI's netlisting
+helper only.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -53,7 +55,8 @@ of their six decks were clean on the previous layout and two had not ended
 after 67 minutes), and the kit's density rules (no fill beyond filler
 cells).
 
-Open items stand in signoff/pending and tb/pending with their figures.
+No row stands in tb/pending, and there is no signoff/pending: nothing that
+the sign-off command judges is open. These remain open outside it:
 
 - The attribute planes use 20-bit cofactors, all that the store's 768 bits
   for planes and exact edges allow. Where the w values of one triangle
@@ -65,6 +68,13 @@ Open items stand in signoff/pending and tb/pending with their figures.
 - One mutant survives: bit 19 of the 32-bit ERRORS counter, which needs
   2^19 protocol errors.
 - The hand-off timing models include the block's uncertainty and derates.
+- The equivalence check in CI takes an unknown value of the RTL (an array
+  index past the end in setup, on states that no input reaches) as either
+  value; the sign-off's own equiv and rtl checks pass without that
+  assumption on the final netlist, 785 of 26,382 points of rtl by random
+  runs.
+- The clock-tree skew bound (0.15 ns) is a setting of the layout tool, kept
+  in tools/.
 
 ## Using the repository
 
