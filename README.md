@@ -68,11 +68,10 @@ the sign-off command judges is open. These remain open outside it:
 - One mutant survives: bit 19 of the 32-bit ERRORS counter, which needs
   2^19 protocol errors.
 - The hand-off timing models include the block's uncertainty and derates.
-- The equivalence check in CI takes an unknown value of the RTL (an array
-  index past the end in setup, on states that no input reaches) as either
-  value; the sign-off's own equiv and rtl checks pass without that
-  assumption on the final netlist, 785 of 26,382 points of rtl by random
-  runs.
+- The equivalence check in CI and the sign-off's rtl check both take an
+  unknown value of the RTL (an array index past the end in setup, on
+  states that no input reaches) as either value, and 785 of the rtl
+  check's 26,382 points rest on random runs rather than proof.
 - The clock-tree skew bound (0.15 ns) is a setting of the layout tool, kept
   in tools/.
 
