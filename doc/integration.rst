@@ -32,12 +32,10 @@ rast_banks.txt    store bank and SRAM address map (flow/pins/rast_banks.txt)
 
 Each timing model was written in a session with only its own corner
 loaded, from constraints without driving cells, so the fast model carries
-the fast clock-to-output (vtx_ready 2.68, 1.65 and 1.08 ns at the slow,
-typical and fast corners). Three things about the views need care:
+the fast clock-to-output. Three things about the views need care:
 
-- The models include the block's clock uncertainty and 5% derates, which
-  add about 0.22 ns to vtx_valid's setup and 0.11 ns to its hold at the
-  slow corner; a top that applies its own counts them twice.
+- The models carry the block's own delays alone, without its clock
+  uncertainty or derates, which the chip applies once at the top.
 - The kit's extraction rules are nominal only, so rast_slow.spef and
   rast_fast.spef are the nominal extraction with capacitance scaled by 1.12
   and 0.88, as sign-off does; resistance is nominal.

@@ -9,6 +9,11 @@ read_spef $::env(LAYOUT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
+
+# The chip applies its own uncertainty and derates, so the model carries the
+# block's own delays alone.
+set_clock_uncertainty 0 [all_clocks]
+unset_timing_derate
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

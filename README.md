@@ -67,7 +67,6 @@ the sign-off command judges is open. These remain open outside it:
   "Size" section gives the corrected size and why.
 - One mutant survives: bit 19 of the 32-bit ERRORS counter, which needs
   2^19 protocol errors.
-- The hand-off timing models include the block's uncertainty and derates.
 - The equivalence check in CI and the sign-off's rtl check both take an
   unknown value of the RTL (an array index past the end in setup, on
   states that no input reaches) as either value, and 785 of the rtl
