@@ -18,8 +18,8 @@ interpolator in the north-east under the fragment pins.
 
 Figures come from the layout of commit e4bdeb9 (RTL frozen at 0329513)
 and its full sign-off, run 06 (runs/06_signoff.rst), unless another run is
-named. Later commits change documents, records and the CI's netlisting
-helper only.
+named. Later commits change documents, records, the CI's netlisting
+helper and the hand-off model script only.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ helper only.
 | placed timing, clk, slow corner | within 5% of the period (WNS >= -0.43 ns) | +0.824 ns after placement, TNS 0 | 05 |
 | fetch latency | <= 4 cycles | 3 | 06, every bench run |
 | setup time per triangle | <= 40 cycles | 38 | 06 |
-| static IR drop per rail | <= 3% | 0.17% (2.06 mV), fed where an assumed chip TopMetal2 grid crosses the block's straps | 06 |
+| static IR drop per rail | <= 3% | VDD 0.14%, VSS 0.17% (2.06 mV), fed where an assumed chip TopMetal2 grid crosses the block's straps | 06 |
 | outline | about 1.3:1, long edge north, 52% start | die 2220.96 x 1716.12 um (1.29:1), core 3.75 mm2; 52.0% of the core at the outline, 54.7% routed | 06 |
 | signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal4 used, supplies up to TopMetal1 / none | 06, own GDS check |
 | size | about 33,000 cells (ceiling 66,000, synthesized logic up to 1.5 times that) | 81,088 cells (76,911 logic cells) | 06, specification "Size" |
