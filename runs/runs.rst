@@ -78,3 +78,13 @@ this table.
      - 0
      - 54.7%, core 3.75 mm2
      - 06_signoff.rst
+   * - 07 extra DRC rules
+     - c55d788
+     - DRC with extra rules (unfinished)
+     -
+     -
+     -
+     -
+     - 0 in 4 of 6 extra decks; 2 not finished
+     -
+     - 07_extra_drc.rst

@@ -49,11 +49,11 @@ applicable, and the project's own checks (floorplan and scan, scan shift
 through all eight chains, four-state reset, clock tree, GDS layers,
 hand-off views) pass on the same layout. The RTL is frozen at 0329513.
 
-Not checked, and therefore open: the kit's extra DRC rules (the sign-off
-runs them only at a designer's request over 10,000 cells; in run 04 four
-of their six decks were clean on the previous layout and two had not ended
-after 67 minutes), and the kit's density rules (no fill beyond filler
-cells).
+Not checked, and therefore open: two of the six decks of the kit's extra
+DRC rules (the sign-off runs them only at a designer's request over 10,000
+cells; on this layout the other four are clean, run 07, and decks 0 and 4
+had not ended after 51 minutes), and the kit's density rules (no fill
+beyond filler cells).
 
 No row stands in tb/pending, and there is no signoff/pending: nothing that
 the sign-off command judges is open. These remain open outside it:
