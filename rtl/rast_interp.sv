@@ -872,19 +872,14 @@ module rast_interp
       triangle_index <= '0;
     end else if (product_entry.valid) begin
       hold_valid <= !product_entry.token;
-      if (product_entry.token) begin
-        case (product_entry.kind)
-          ITEM_BIN_OPEN: begin
-            tile_col <= product_entry.x[4:0];
-            tile_row <= product_entry.y[3:0];
-            triangle_index <= '0;
-          end
-          ITEM_TRIANGLE, ITEM_EMPTY: begin
-            triangle_index <= triangle_index + 9'd1;
-          end
-          default: begin
-          end
-        endcase
+      // Written as one choice per register, so that no state is left without
+      // a next value (no unknown for the equivalence checks).
+      if (product_entry.token && (product_entry.kind == ITEM_BIN_OPEN)) begin
+        tile_col <= product_entry.x[4:0];
+        tile_row <= product_entry.y[3:0];
+      end
+      if (product_entry.token && (product_entry.kind != ITEM_BIN_CLOSE)) begin
+        triangle_index <= (product_entry.kind == ITEM_BIN_OPEN) ? 9'd0 : triangle_index + 9'd1;
       end
     end
   end

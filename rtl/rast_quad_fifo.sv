@@ -98,14 +98,10 @@ module rast_quad_fifo #(
       out_valid <= 1'b0;
       out_data  <= '0;
     end else if (out_free) begin
-      if (mem_read) begin
-        out_valid <= 1'b1;
-        out_data  <= mem[read_ptr];
-      end else if (bypass) begin
-        out_valid <= 1'b1;
-        out_data  <= push_data;
-      end else begin
-        out_valid <= 1'b0;
+      // one choice for the data, so that no state is left without a next value
+      out_valid <= mem_read | bypass;
+      if (mem_read | bypass) begin
+        out_data <= mem_read ? mem[read_ptr] : push_data;
       end
     end
   end
