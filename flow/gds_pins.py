@@ -22,5 +22,8 @@ for index in list(layout.layer_indexes()):
         top.shapes(drawing).insert(shape)
         copied += 1
 
-layout.write(output)
+# no dates in the stream, so that one layout always gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print(f"gds_pins.py: {copied} pin shapes of {top.name} drawn on their metal, {output} written")
