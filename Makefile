@@ -90,9 +90,12 @@ ci:
 feed-points: $(FLOW_FINAL_TARGET)
 	python3 scripts/feed_points.py --def $(BUILD)/flow/results/ihp-sg13g2/rast/eco/6_final.def --output signoff/rast_power.toml
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv; without it the record check compares.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) $(FLOW_FINAL_TARGET)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) $(OWN_CHECKS)
 
 FORCE:

@@ -79,4 +79,66 @@ checks-test:
 	done
 	$(CHECK_KLAYOUT_PYTHON) scripts/check_gds_layers.py --layer-map $(CHECK_LAYER_MAP) --test $(CHECKS_DIR)/gds_layers
 
-.PHONY: scan-shift reset-xsim check-clocks check-gds-layers checks-test
+# The kit's extra DRC decks on the final GDS, in a configuration of their own: the
+# sign-off configuration with decks.extra_rules switched on. Its decks run on one
+# core each and take over an hour here, so this is not part of make signoff.
+DRC_EXTRA_DIR = $(or $(BUILD),build)/drc_extra
+
+drc-extra:
+	@mkdir -p $(DRC_EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_DIR)/rast_extra_drc.toml
+	grep -qx 'extra_rules = true' $(DRC_EXTRA_DIR)/rast_extra_drc.toml
+	sha256sum $(CHECK_FINAL)/6_final.gds > $(DRC_EXTRA_DIR)/gds.sha256
+	$(SIGNOFF) run $(DRC_EXTRA_DIR)/rast_extra_drc.toml --only drc --out $(DRC_EXTRA_DIR)/run
+
+.PHONY: scan-shift reset-xsim check-clocks check-gds-layers checks-test drc-extra
+
+# Worst paths of the known timing risks on the ECO'd layout, with setup at the
+# slow corner and hold at the fast one, each corner in a session of its own
+RISK_ODB = $(CHECK_ECO_RESULTS)/6_final.odb
+RISK_DIR = $(CHECKS_DIR)/risk_paths
+RISK_THREADS = 4
+RISK_SCRIPT = scripts/risk_paths.tcl
+RISK_CORNER_slow = slow_1p08V_125C
+RISK_CORNER_fast = fast_1p32V_m40C
+RISK_LIBS_slow = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECK_PLATFORM)/lib/$(CHECK_SRAM)_slow_1p08V_125C.lib
+RISK_LIBS_fast = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_PLATFORM)/lib/$(CHECK_SRAM)_fast_1p32V_m55C.lib
+
+# Parasitics of a nominal extraction, with the wire capacitance scaled as at
+# sign-off; RISK_SPEF_DIR=BUILD/SIGNOFF_OUT/parasitics takes a sign-off run's own.
+# A SPEF of another layout leaves drivers unannotated, which stops the session.
+RISK_SPEF_DIR ?= $(RISK_DIR)/parasitics
+RISK_CAP_SCALE_slow_1p08V_125C = 1.12
+RISK_CAP_SCALE_fast_1p32V_m40C = 0.88
+
+# The layout is no prerequisite when it is missing, so that the check fails
+# instead of starting the ECO.
+$(RISK_DIR)/rast_nominal.spef: $(wildcard $(RISK_ODB)) flow/handoff/extract.tcl
+	@test -f $(RISK_ODB) || { echo "$(RISK_ODB) is missing" >&2; exit 1; }
+	@mkdir -p $(@D)
+	LAYOUT_ODB=$(RISK_ODB) LAYOUT_SPEF=$@ PLATFORM_DIR=$(CHECK_PLATFORM) RC_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
+	  $(OPENROAD_EXE) -no_init -threads $(RISK_THREADS) -exit flow/handoff/extract.tcl > $(RISK_DIR)/extract.log 2>&1 \
+	  || { tail -n 20 $(RISK_DIR)/extract.log; exit 1; }
+
+$(RISK_DIR)/parasitics/%.spef: $(RISK_DIR)/rast_nominal.spef
+	@mkdir -p $(@D)
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(RISK_CAP_SCALE_$*) PF/' $< > $@
+	grep -qx '\*C_UNIT $(RISK_CAP_SCALE_$*) PF' $@
+
+# $(call risk_session,CORNER) writes $(CHECKS_DIR)/risk_paths_CORNER.rpt and prints its summary.
+define risk_session
+CORNER=$(1) CORNER_LIBS="$(RISK_LIBS_$(1))" LAYOUT_ODB=$(RISK_ODB) LAYOUT_SPEF=$(RISK_SPEF_DIR)/$(RISK_CORNER_$(1)).spef \
+  RISK_SDC=constraints/rast_func.sdc RISK_REPORT=$(CHECKS_DIR)/risk_paths_$(1).rpt \
+  $(OPENROAD_EXE) -no_init -threads $(RISK_THREADS) -exit $(RISK_SCRIPT) > $(RISK_DIR)/session_$(1).log 2>&1 \
+  || { tail -n 20 $(RISK_DIR)/session_$(1).log; exit 1; }
+@sed -n '/^group /,/^$$/p' $(CHECKS_DIR)/risk_paths_$(1).rpt
+endef
+
+risk-paths: $(RISK_SPEF_DIR)/$(RISK_CORNER_slow).spef $(RISK_SPEF_DIR)/$(RISK_CORNER_fast).spef
+	$(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))
+	@test -f $(RISK_ODB) || { echo "$(RISK_ODB) is missing" >&2; exit 1; }
+	@mkdir -p $(RISK_DIR)
+	$(call risk_session,slow)
+	$(call risk_session,fast)
+
+.PHONY: risk-paths
