@@ -1,17 +1,45 @@
 # Placed layout: timing repair, checks that stop the flow, then DEF and netlist
 
+# port buffers beside their pins
+# The block's timing model ends an output's arc at the driver of the port, so
+# the wire from a distant driver to its pin was missing from the model (0.35 ns
+# on frag_data, 0.8 ns on a scan output, at the slow corner). Each buffer that
+# alone drives or takes a port is moved to the core's edge next to its pin.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  set master [$inst getMaster]
+  if { ![string match "sg13g2_buf_*" [$master getName]] } {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr { ([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2 }]
+  set y [expr { ([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2 }]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+utl::info FLW 850 "$moved port buffers moved beside their pins"
+detailed_placement
+
 # The flow sizes for slew and load only until the clock tree. Repairing setup
 # here, on placement parasitics, lets placed timing show the logic and not
 # unsized drivers, and leaves the tree's repair less to do.
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -setup_margin 0.1
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3
 report_tns -digits 3
-
-set block [ord::get_db_block]
-set core [$block getCoreArea]
 
 # every supply pin on its net, and both grids whole
 set open_supplies 0
