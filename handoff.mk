@@ -7,6 +7,7 @@ HANDOFF_THREADS = 4
 HANDOFF_KIT     = $(or $(FLOW_KIT),$(FLOW_HOME)/platforms/ihp-sg13g2)
 HANDOFF_SRAM    = RM_IHPSG13_1P_256x64_c2_bm_bist
 HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES   = func shift
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,rast.gds rast.lef rast.v rast_func.sdc rast_shift.sdc \
                   rast_pins.txt rast_banks.txt) \
@@ -36,10 +37,6 @@ $(HANDOFF_DIR)/rast.v: $(HANDOFF_SOURCE)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/rast_%.sdc: constraints/rast_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(HANDOFF_DIR)/rast_%.txt: flow/pins/rast_%.txt
 	@mkdir -p $(@D)
 	cp $< $@
@@ -64,6 +61,29 @@ $(HANDOFF_DIR)/rast_%.spef: $(HANDOFF_WORK)/rast_nominal.spef
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(HANDOFF_CAP_SCALE_$*) PF/' $< > $@
 	grep -qx '\*C_UNIT $(HANDOFF_CAP_SCALE_$*) PF' $@
 
+# constraints
+# The project's constraints count the port budgets from the mean clock arrival at
+# the registers, which at_mean_arrival of the sign-off command finds in the session.
+# The hand-off copies source nothing: each budget counts from the clock pin of one
+# register, the one nearest that mean at every corner. The arrivals are taken per
+# mode and corner (stem MODE_CORNER), one session each.
+handoff_mode = $(firstword $(subst _, ,$*))
+handoff_corner = $(lastword $(subst _, ,$*))
+
+$(HANDOFF_WORK)/arrivals_%.tsv: $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_DIR)/rast_$$(handoff_corner).spef \
+                                constraints/rast_$$(handoff_mode).sdc flow/handoff/clock_arrival.tcl
+	$(call handoff_session,clock_arrival.tcl,clock_arrival_$*.log,CORNER_LIBS="$(HANDOFF_LIBS_$(handoff_corner))" \
+	  LAYOUT_ODB=$< LAYOUT_SPEF=$(HANDOFF_DIR)/rast_$(handoff_corner).spef SOURCE_SDC=constraints/rast_$(handoff_mode).sdc \
+	  ARRIVALS=$@)
+
+HANDOFF_ARRIVALS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrivals_$(mode)_$(corner).tsv))
+.SECONDARY: $(HANDOFF_ARRIVALS)
+
+$(HANDOFF_DIR)/rast_%.sdc: constraints/rast_%.sdc scripts/handoff_sdc.py \
+                           $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrivals_%_$(corner).tsv)
+	python3 scripts/handoff_sdc.py --source $< --output $@ \
+	  $(foreach corner,$(HANDOFF_CORNERS),--arrivals $(corner)=$(HANDOFF_WORK)/arrivals_$*_$(corner).tsv)
+
 # timing models
 # The driving cells of the functional constraints name the slow library, and the
 # model would count their delay into every arc, so they are left out here.
@@ -85,10 +105,44 @@ $(HANDOFF_DIR)/rast_%.lib: $(HANDOFF_DIR)/rast_%.spef $(HANDOFF_WORK)/rast_model
 
 handoff: $(HANDOFF_VIEWS)
 
-# ports, directions, pin order, clock pins and size of the views
+# Port slack under each hand-off SDC in a plain timer session of the hand-off netlist,
+# parasitics and the kit's Liberty, against the project's own SDC in the same session,
+# per mode and corner.
+HANDOFF_STA ?= sta
+HANDOFF_PORT_SLACK = python3 scripts/check_handoff_sdc.py --sta $(HANDOFF_STA) --jobs $(HANDOFF_THREADS) \
+  --netlist $(HANDOFF_DIR)/rast.v \
+  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/rast_$(corner).spef \
+    $(addprefix --liberty $(corner)=,$(HANDOFF_LIBS_$(corner))))
+
+# ports, directions, pin order, clock pins and size of the views; port slack
 handoff-check: handoff
 	python3 scripts/check_handoff.py --rtl rtl/rast_pkg.sv rtl/rast.sv --interface doc/interface.rst \
 	  --pins $(HANDOFF_DIR)/rast_pins.txt --lef $(HANDOFF_DIR)/rast.lef --def $(HANDOFF_SOURCE)/6_final.def \
 	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF_DIR)/rast_$(corner).lib) --views $(HANDOFF_VIEWS)
+	$(HANDOFF_PORT_SLACK) --work $(HANDOFF_WORK)/port_slack --report $(HANDOFF_WORK)/port_slack.txt \
+	  $(foreach mode,$(HANDOFF_MODES),--handoff $(mode)=$(HANDOFF_DIR)/rast_$(mode).sdc --project $(mode)=constraints/rast_$(mode).sdc)
 
-.PHONY: handoff handoff-check
+# The port slack check on a functional SDC whose vertex input budget is 1 ns longer,
+# at the slow corner: it must fail.
+HANDOFF_BAD_SDC = $(HANDOFF_WORK)/bad/rast_func.sdc
+
+handoff-check-test: handoff
+	@mkdir -p $(dir $(HANDOFF_BAD_SDC))
+	sed '/get_ports {vtx_valid vtx_data\[\*\]}/s/-max 3\.4 /-max 4.4 /' $(HANDOFF_DIR)/rast_func.sdc > $(HANDOFF_BAD_SDC)
+	test "$$(diff $(HANDOFF_DIR)/rast_func.sdc $(HANDOFF_BAD_SDC) | grep -c '^>')" = 1
+	if $(HANDOFF_PORT_SLACK) --work $(HANDOFF_WORK)/bad --only slow \
+	  --handoff func=$(HANDOFF_BAD_SDC) --project func=constraints/rast_func.sdc; then \
+	  echo "the port slack check passed $(HANDOFF_BAD_SDC)" >&2; exit 1; fi
+
+# Tables of the timing models against the port budgets, with the clock insertion delay
+# from the functional arrivals
+HANDOFF_TABLES = doc/handoff_timing.rst
+
+handoff-tables: $(HANDOFF_DIR)/rast_func.sdc \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rast_$(corner).lib $(HANDOFF_WORK)/arrivals_func_$(corner).tsv)
+	python3 scripts/handoff_tables.py --sdc $(HANDOFF_DIR)/rast_func.sdc --command "make handoff-tables" \
+	  $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(HANDOFF_DIR)/rast_$(corner).lib \
+	    --kit $(corner)=$(firstword $(HANDOFF_LIBS_$(corner))) --arrivals $(corner)=$(HANDOFF_WORK)/arrivals_func_$(corner).tsv) \
+	  --output $(HANDOFF_TABLES)
+
+.PHONY: handoff handoff-check handoff-check-test handoff-tables

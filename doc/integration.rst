@@ -5,7 +5,9 @@ rast is one hard block of the display processor, placed once on the chip
 between the geometry engine (vertex port) and the pixel engine (fragment
 port), which both abut its north edge. This page gives what the chip
 integrator and both neighbours need beyond the ports and registers in
-doc/interface.rst.
+doc/interface.rst. Positions and figures come from the hand-off of run 06,
+the layout of commit e4bdeb9 and its full sign-off, unless another run is
+named. Coordinates are in um from the die's south-west corner.
 
 Views
 -----
@@ -26,82 +28,415 @@ rast.v            routed netlist
 rast_*.spef       parasitics per corner
 rast_func.sdc     constraints, functional mode
 rast_shift.sdc    constraints, scan shift mode
-rast_pins.txt     pin order (flow/pins/rast_pins.txt)
-rast_banks.txt    store bank and SRAM address map (flow/pins/rast_banks.txt)
+rast_pins.txt     pin order
+rast_banks.txt    store banks and SRAM address map
 ================= =========================================================
 
-Each timing model was written in a session with only its own corner
-loaded, from constraints without driving cells, so the fast model carries
-the fast clock-to-output. Three things about the views need care:
-
-- The models carry the block's own delays alone, without its clock
-  uncertainty or derates, which the chip applies once at the top.
-- The kit's extraction rules are nominal only, so rast_slow.spef and
-  rast_fast.spef are the nominal extraction with capacitance scaled by 1.12
-  and 0.88, as sign-off does; resistance is nominal.
-- The constraints source the sign-off command's helper for the port budgets
-  (at_mean_arrival); the models leave out the clk/pclk crossing bounds,
-  which are internal to the block.
-
-``make handoff-check`` holds the LEF's pins to the RTL's ports and to the
-pin order, each Liberty to the ports and clocks, and the LEF's size to the
-layout's die.
+The pin order and the bank map are committed as flow/pins/rast_pins.txt and
+flow/pins/rast_banks.txt. The flow places the pins from the first, the
+floorplan check holds the placed macros to the second, and the hand-off
+copies both unchanged. ``make handoff-check`` holds the LEF's pins to the
+RTL's ports and to the pin order, each Liberty model to the ports and
+clocks, and the LEF's size to the layout's die.
 
 Outline and pins
 ----------------
 
-The die is 2220.96 x 1716.12 um with the long edge north. The vertex port
-takes the west half of the north edge, the fragment port the east half,
-each bus in the order of its neighbour's port list (bit 143 or 95 first,
-from west to east), with clk and rst_n between them. APB and the test
-ports are on the west edge, north of the macro rows. Signal pins are on
-Metal3 and Metal4. The order is the committed file rast_pins.txt.
+The die is 2220.96 x 1716.12 um with the long edge north, and the core
+2205.6 x 1701.0 um inside it. The vertex port takes the west half of the
+north edge and the fragment port the east half, each bus in the order of
+its neighbour's port list, with clk and rst_n between them. APB and the test
+ports are on the west edge, north of the macro rows. The east and south
+edges carry no pins.
 
-Nothing of the block is drawn on TopMetal2, which belongs to the chip.
-Signals route up to Metal5, so the chip may route over the block only on
-TopMetal1 between the block's straps, and on TopMetal2.
+Every signal pin is a minimum-width shape four widths long that touches the
+die edge, 0.20 x 0.80 um on Metal4 along the north edge and 0.80 x 0.20 um
+on Metal3 along the west edge. A bus is listed high bit first. The pins of
+a group are spread evenly and snapped to the track grid. Their positions
+follow from the die size, so they move only if the outline changes.
+
+North edge, from west to east (pin centres in the hand-off of run 06):
+
+======== ===================================================== ====== ====================
+group    pins                                                  count  x (um)
+======== ===================================================== ====== ====================
+vertex   vtx_valid, vtx_data[143] to vtx_data[0], vtx_ready    146    110.88 to 999.36
+core     clk, rst_n                                            2      1108.80, 1112.64
+fragment frag_valid, frag_data[95] to frag_data[0], frag_ready 98     1221.60 to 2110.08
+======== ===================================================== ====== ====================
+
+The vertex pins are about 6.1 um apart and the fragment pins about 9.2 um.
+Each port group keeps a twentieth of the die width (111 um) free at its
+corner of the die and towards the middle of the edge.
+
+West edge, from north to south:
+
+===== =========================================================== ====== ====================
+group pins                                                        count  y (um)
+===== =========================================================== ====== ====================
+APB   pclk, presetn, apb_psel, apb_penable, apb_pwrite,           83     1597.68 to 1391.04
+      apb_paddr[11:0], apb_pwdata[31:0], apb_prdata[31:0],
+      apb_pready, apb_pslverr
+test  scan_en, test_mode, scan_in[7:0], scan_out[7:0]             18     1380.96 to 1338.12
+===== =========================================================== ====== ====================
+
+The west pins are 2.52 um apart (six Metal3 tracks), with 10.08 um between
+the two groups.
+
+Store banks and SRAM address map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store keeps 128 entries, each a 1024-bit coefficient vector of four
+words, in four 64-bit banks read in parallel. Each bank is built from two
+256x64 macros (u_store.g_bank[b].u_bank.g_macro[m].u_sram.u_macro). For
+entry slot t (0 to 127) and word w (0 to 3):
+
+- every bank holds the word in macro t[0], at address {t[6:1], w[1:0]}
+- bank b holds vector bits [256w+64b+63:256w+64b] of it
+
+The even slots are thus in macro 0 and the odd slots in macro 1, 64 slots
+of four words each. For example, word 2 of slot 37 lies in macro 1 at
+address 74 (t[6:1] = 18, so 4 x 18 + 2), and bank 3 holds vector bits
+767:704 of it. Word 0 of bank 3 (vector bits 255:192) carries the entry's
+header. Empty triangles and bin markers write only that word, and the
+specification, "Store entries and the bank address mapping", gives every
+field.
+
+======= =================== ====== ====== ======= ==================== ==================
+bank    vector bits of      macro  slots  column  x (um)               row, y (um)
+        word w
+======= =================== ====== ====== ======= ==================== ==================
+0       256w+63:256w        0      even   west    7.68 to 792.16       A, 7.56 to 126.34
+0                           1      odd    west    7.68 to 792.16       B, 207.90 to 326.68
+1       256w+127:256w+64    0      even   east    1428.80 to 2213.28   A, 7.56 to 126.34
+1                           1      odd    east    1428.80 to 2213.28   B, 207.90 to 326.68
+2       256w+191:256w+128   0      even   west    7.68 to 792.16       C, 347.76 to 466.54
+2                           1      odd    west    7.68 to 792.16       D, 548.10 to 666.88
+3       256w+255:256w+192   0      even   east    1428.80 to 2213.28   C, 347.76 to 466.54
+3                           1      odd    east    1428.80 to 2213.28   D, 548.10 to 666.88
+======= =================== ====== ====== ======= ==================== ==================
+
+Positions are those of the hand-off of run 06. Rows A and C are mirrored
+(MX, pins north) and rows B and D upright (R0, pins south), so the two
+macros of a bank face each other across an 81.56 um pin channel that holds
+the bank's select mux and read register. The macro rows end at y = 666.88
+um, and the spine between the columns is 636.64 um wide.
 
 Power
 -----
 
-The supplies are VDD and VSS. The block's pins are its TopMetal1 straps, 3
-um wide, each net every 75.6 um with the other net 37.8 um beside it,
-running the full height of the die. The SRAMs' VDD!, VDDARRAY! and VSS! are joined to
-them inside the block.
+The supplies are VDD and VSS. The block's supply pins are its TopMetal1
+straps, which the chip's TopMetal2 grid feeds through TopVia2 wherever the
+two cross. Inside the block, Metal1 rails on every cell row join the straps,
+and Metal5 straps over each macro join the macros' Metal4 supplies (VDD!,
+VDDARRAY! and VSS!) to TopMetal1. flow/grid.tcl builds the grid.
 
-The static drop is judged with the chip's grid assumed as horizontal
-TopMetal2 straps over the block, VDD at 50 um + 200 um k and VSS at 150 um
-+ 200 um k from the die's south edge, fed where they cross the block's
-straps (scripts/feed_points.py writes those points into the sign-off
-configuration). The requirement of 3% per rail holds for the chip as a
-whole, and the drops of the levels add, so the chip's grid has 3% less the
-block's own drop (given in the README, with its run) for its share. A
-sparser chip grid than the one assumed raises the block's drop.
+=============================== ===============================================
+TopMetal1 straps                in the hand-off of run 06
+=============================== ===============================================
+width and direction             3.0 um, vertical, the full die height
+pitch of each net               75.6 um (20 cell rows)
+VSS centres                     x = 26.58 + 75.6 k um, k = 0 to 28
+VDD centres                     x = 64.38 + 75.6 k um, 37.8 um east of each
+                                VSS strap
+straps                          29 of each net
+free gap between two straps     34.8 um
+=============================== ===============================================
 
-Clocks and resets
------------------
+On the bench workload the block draws 39.98 mW, 6.66 mW of it in the clock
+tree (run 06).
 
-============ ============ ===========================================================
-clock        period       notes
-============ ============ ===========================================================
-clk          8.51 ns      117.5 MHz; insertion delay 1.85 to 2.00 ns at the slow
-                          corner, 0.80 to 0.88 ns at the fast corner
-pclk         25 ns        asynchronous to clk; insertion about 0.47 ns slow, 0.20 fast
-both, shift  40 ns        test_mode = scan_en = 1
-============ ============ ===========================================================
+IR drop
+~~~~~~~
 
-The port budgets count from the mean clock arrival at the port registers:
-3.4 ns outside the block on the vertex port, 3.8 ns on the fragment port,
-12.5 ns on APB, each side. rst_n and presetn are asynchronous; each
-neighbour may assert them at any time, for at least the minimum lengths in
-the specification (3 cycles of both clocks).
+The specification's limit of 3% static drop per rail holds for the chip as
+a whole. The drops of the chip's grid and of the block add, so the limit is
+shared out between the two levels. For the block's own share we assume the
+chip's grid over the block to be horizontal TopMetal2 straps, one net every
+100 um, with VDD at y = 50 + 200 k um and VSS at y = 150 + 200 k um from
+the block's south edge. Each point where such a strap crosses a block strap
+of its net is taken as an ideal source, which gives 261 VDD points (9 rows
+of 29) and 232 VSS points (8 rows of 29). scripts/feed_points.py writes
+these points from the routed DEF into signoff/rast_power.toml.
 
-Test
-----
+The full sign-off of run 06 gives, against 1.2 V:
 
-Eight scan chains: scan_in[i] to scan_out[i], chains 0 to 6 on clk (about
-1,130 flops each) and chain 7 on pclk (86 flops). Shift at 40 ns with
-test_mode and scan_en at 1; test_mode keeps the SRAMs disabled and passes
-the raw resets to the flops. scripts/scan_shift.py shifts a pattern
-through every chain of the routed netlist. The SRAMs' BIST ports are tied
-off; the arrays are not tested by scan.
+==== =============== ============ ===================================== ==================
+rail block's drop    share of 3%  worst point                           left for the chip
+==== =============== ============ ===================================== ==================
+VDD  0.136%, 1.63 mV 4.5%         interpolator flop at (2052, 1493)     2.86%, 34.4 mV
+VSS  0.171%, 2.06 mV 5.7%         clock buffer at (2169, 1489)          2.83%, 33.9 mV
+==== =============== ============ ===================================== ==================
+
+The chip's grid must therefore keep its own drop, up to the points above,
+within 2.83% (33.9 mV) on VSS and 2.86% (34.4 mV) on VDD. These shares hold
+only for a chip grid at least as dense as the one assumed. A sparser grid,
+or straps that cross the block at other rows, raise the block's drop, and
+we then repeat the analysis with the chip's real grid (its pitch and offsets
+are the constants at the top of scripts/feed_points.py).
+
+TopMetal2 and routing over the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing of the block is drawn on TopMetal2 or TopVia2 (the project's GDS
+layer check found no shape there in run 06), so TopMetal2 is left entirely
+to the chip, for its grid and its signals, anywhere over the block. The
+kit's rule TM2.bR (5 um between TopMetal2 lines wider than 5 um that run
+side by side for more than 50 um) therefore concerns only the chip's own
+lines over the block, its straps and rings included.
+
+On TopMetal1 the chip may route between our straps, keeping the kit's
+spacing to them, and it connects its grid by TopVia2 onto straps of the
+matching net. Metal1 to Metal5 and the vias between them belong to the
+block over the whole die, so the chip routes nothing there and never drops
+from TopMetal1 into the block.
+
+Abstract and obstructions
+-------------------------
+
+flow/handoff/abstract.tcl writes rast.lef from the routed database after
+the ECO. It first collects the TopMetal1 shapes of the VDD and VSS pins and
+stops with an error if any TopMetal1 wire of the block lies outside them,
+because TopMetal1 is left open to the chip below. It then writes the
+abstract with every layer that holds wires obstructed over the whole die,
+and takes the TopMetal1 obstruction out of the file again, so that this
+layer holds only the supply pins.
+
+In the hand-off of run 06, rast.lef holds:
+
+=================== ===========================================================
+layer               contents
+=================== ===========================================================
+Metal1 to Metal5    one obstruction each over the whole die, 0 0 2220.96
+                    1716.12
+Metal3              101 signal pins on the west edge
+Metal4              246 signal pins on the north edge
+TopMetal1           VDD and VSS pins, 29 straps each, and no obstruction
+TopMetal2           nothing
+cut layers          nothing
+=================== ===========================================================
+
+The signal pins also carry the antenna areas of the block's own wires and
+gates for the chip's antenna check. The chip reaches every signal pin from
+outside the die edge. Over the block it may route only on TopMetal1 between
+the straps and on TopMetal2, as above.
+
+Metal fill and density
+----------------------
+
+The block's GDS carries no metal or active fill. The flow fills the rows
+with plain filler cells (sg13g2_fill_1 and sg13g2_fill_2) and runs no
+density fill step, and the GDS of the hand-off of run 06 has no shape on
+the kit's fill datatype on any layer. The chip's fill step must therefore
+fill over the block too, on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
+TopMetal2. It must run on the merged GDS rather than on the abstract, so
+that it keeps its spacing to the block's own shapes and fills between them.
+Over the abstract, Metal1 to Metal5 would look full and stay empty. Our
+extraction and sign-off are without fill, so the chip's extraction after
+fill is the first to see its capacitance.
+
+We did not run the kit's density rules on the block alone (the sign-off of
+run 06 reports that density was not checked). They are rules of the whole
+chip, on each layer's density over the chip's area and, for Activ and
+Metal1 to Metal5, on its coverage in any 800 x 800 um window. The block alone has no TopMetal2 and only about 8%
+TopMetal1, against a minimum of 25% for each (rules TM2.c and TM1.c), so it
+fails them by construction. They can hold only after the chip's fill, and
+the chip's density check covers the block.
+
+Two of the kit's six extra DRC decks, 0 and 4, did not finish on the block
+alone (run 07), so a chip-level run of them is the first to cover it.
+
+Clocks
+------
+
+============ ======== ===========================================================
+clock        period   notes
+============ ======== ===========================================================
+clk          8.51 ns  117.5 MHz, enters at the north edge
+pclk         25 ns    40 MHz, asynchronous to clk, enters at the west edge
+both, shift  40 ns    test_mode = scan_en = 1
+============ ======== ===========================================================
+
+Clock arrival at the register clock pins in run 06 (the project's clock
+check, late arrival):
+
+====== ================ ================ ==========
+clock  slow corner (ns) fast corner (ns) registers
+====== ================ ================ ==========
+clk    1.61 to 1.76     0.71 to 0.82     7,924
+pclk   0.47             0.20             86
+====== ================ ================ ==========
+
+Resets
+------
+
+rst_n resets the clk domain and presetn the pclk domain. Both are active low
+and asynchronous, so the chip may assert either at any time and the logic
+enters reset at once. Each is released through a two-stage synchronizer in
+its own domain, and that domain leaves reset on the second edge of its own
+clock after the release. Each domain also samples the other domain's reset
+through a two-stage synchronizer, and while the other side is in reset it
+holds its own end of the register crossing in reset. Both ends therefore
+enter and leave that state on their own clock edges.
+
+The specification gives the minimum lengths:
+
+======== ============================ ============================
+reset    clk cycles (8.51 ns)         pclk cycles (25 ns)
+======== ============================ ============================
+rst_n    3                            3
+presetn  3                            3
+======== ============================ ============================
+
+Both clocks must run during a reset, since each length covers the other
+domain's sampler. With both running, either reset lasts at least 75 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - rst_n alone
+     - presetn alone
+   * - clears
+     - the core: setup, store, fetch, traverser, interpolator, counters and
+       maxima. CTRL returns to 0x1 (enabled).
+     - the APB side, which returns to idle, and SCRATCH, which returns to 0
+   * - vertex and fragment ports
+     - vtx_ready and frag_valid are low from the assertion, so no beat is
+       taken or sent. Items inside the block are lost. vtx_ready rises on
+       the third clk edge after the release at the earliest.
+     - work on
+   * - APB
+     - ID, STATUS and SCRATCH work on. An access to a clk register
+       completes with pslverr and has no effect.
+     - apb_pready stays low, so no transfer completes. An access begun
+       meanwhile is answered after the APB side leaves reset.
+   * - the other domain
+     - from the second or third pclk edge after rst_n falls until the
+       second or third after it rises, the APB side holds its end of the
+       crossing in reset and STATUS bit 0 reads 1
+     - from the second or third clk edge after presetn falls until the
+       second or third after it rises, the core holds its end of the
+       crossing. A request in flight is dropped, and its write took effect
+       whole or not at all.
+
+After rst_n the block has no open bin, so the geometry engine starts again
+with a bin open. A vertex before it is dropped and counted as a protocol
+error. doc/interface.rst gives the exact edges of an access that meets a
+reset.
+
+With test_mode at 1 both release synchronizers are bypassed. The raw rst_n
+and presetn then reach the flops' asynchronous clears directly, and each end
+of the crossing follows only its own domain's reset, so the tester controls
+reset itself. In functional operation test_mode must be 0.
+
+Scan and test
+-------------
+
+Every flop is a scan flop, in eight chains from scan_in[i] to scan_out[i].
+Each chain runs on one clock, so none crosses between clk and pclk and none
+needs a lockup latch. Chain lengths in run 06 (the floorplan and scan
+check):
+
+======= ======= ======
+chain   clock   flops
+======= ======= ======
+0       clk     1,131
+1       clk     1,131
+2       clk     1,131
+3       clk     1,130
+4       clk     1,131
+5       clk     1,131
+6       clk     1,131
+7       pclk    86
+======= ======= ======
+
+That is 8,002 flops, and a full load takes 1,131 shift cycles.
+
+=========== =================================================================
+signal      effect
+=========== =================================================================
+scan_en     selects every flop's scan input and opens every clock gate
+            through the gate cell's test enable
+test_mode   passes the raw resets to the flops and holds every SRAM's A_MEN
+            low, so the arrays are neither read nor written. It does not
+            act on the clock gates.
+=========== =================================================================
+
+constraints/rast_shift.sdc times the shift mode. Both clocks run at 40 ns
+(the specification's 25 MHz), asynchronous to each other, with test_mode and
+scan_en set to 1 by case analysis. scan_in[6:0] and scan_out[6:0] are timed
+on clk and scan_in[7] and scan_out[7] on pclk, each with 40% of the shift
+period (16 ns) outside the block. The tester holds rst_n and presetn high
+while shifting. In run 06 shift mode closes with +21.95 ns setup slack at
+the slow corner and +0.077 ns hold slack at the fast corner, and
+scripts/scan_shift.py shifted patterns through all eight chains of the
+routed netlist (1,195 cycles at 40 ns, 129,598 checks, no error).
+
+The chains are stitched by location after global placement. The flops of
+each clock domain are taken in a serpentine over stripes four cell rows
+high, from the north-west corner, and cut into chains of equal length. The
+stages of a synchronizer stay together in stage order, so no chain ends on
+a first stage. Chain order and membership therefore change with every
+placement. The hand-off carries no chain list, so the test program must
+take the order from the hand-off netlist rast.v, tracing each chain from
+scan_in[i] through each flop's scan input (SCD) and output (Q) to
+scan_out[i]. No chain inverts its data.
+
+Only shift is a timed mode. Capture (test_mode at 1, scan_en at 0) has not
+been timed, and no test patterns have been generated for the block. The
+SRAMs' BIST ports are tied off, scan does not test the arrays, and their
+outputs should be taken as unknown in capture. In functional operation the
+chip ties test_mode and scan_en to 0, and the functional constraints set
+both to 0 by case analysis.
+
+Timing views
+------------
+
+Each Liberty model was written in a session with only its own corner
+loaded, from the functional constraints without their driving cells, so
+the fast model carries the fast clock-to-output. Three things about the
+models and parasitics need care:
+
+- The models carry the block's own delays alone, without its clock
+  uncertainty or derates, which the chip applies once at the top. They
+  leave out the clk/pclk crossing bounds, which are internal to the block.
+- The kit gives the SRAM's fast corner at -55 C only, so the fast model
+  times the macros at -55 C and the cells at -40 C.
+- A model ends each output's arc at the driver of the port, so every port's
+  buffer is placed beside its pin and the wire inside the block lies ahead
+  of it. With the driver 320 um away, the slow model had been 0.35 ns short
+  on frag_data before this placement.
+- The kit's extraction rules are nominal only, so rast_slow.spef and
+  rast_fast.spef are the nominal extraction with capacitance scaled by 1.12
+  and 0.88, as sign-off does. Resistance is nominal.
+
+The hand-off constraints, rast_func.sdc and rast_shift.sdc, source nothing,
+so any timer reads them as they are. scripts/handoff_sdc.py writes them from
+constraints/ and the routed database, and stops on any line that it cannot
+carry over.
+
+The port budgets are written as plain set_input_delay and set_output_delay
+against clk or pclk, each with a -reference_pin that names the clock pin of
+one register. The project's own constraints count the budgets from the mean
+clock arrival at the registers, and we chose a reference pin over a number
+per corner because OpenSTA and OpenROAD read -reference_pin directly and take
+that pin's arrival from whatever corner and parasitics are loaded. One file
+per mode therefore serves all three corners and follows a new extraction,
+where a number would fix one corner's insertion delay in the file. The pin is
+the register, among those nearest the mean at each corner, that lies nearest
+it at every corner (within 2 ps for clk and 1 ps for pclk). The file's
+comments give the means. The pin lies inside the block, so these files apply
+to the block's netlist, and the Liberty models carry their own arcs. OpenSTA
+cannot replace an input delay that has a reference pin, so a chip script
+that sets these ports again must use -add_delay.
+
+``make handoff-check`` loads each hand-off SDC once in a plain OpenSTA
+session that holds only rast.v, the corner's SPEF and the kit's Liberty, and
+compares the worst setup and hold slack of each port group with the
+project's own constraints in the same session. Every group must agree within
+2% of its clock's period. The timing models' figures against the port
+budgets, per corner, and the clocks' insertion delay follow.
+
+.. include:: handoff_timing.rst

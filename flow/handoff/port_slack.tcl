@@ -1,0 +1,60 @@
+# Worst slack of each port group of the hand-off netlist, at one corner
+
+# Any error ends the session with status 1, so that the check can't read a
+# half-built table as a pass.
+if { [catch {
+  foreach library $::env(CORNER_LIBS) {
+    read_liberty $library
+  }
+  read_verilog $::env(NETLIST)
+  link_design rast
+  read_spef $::env(CORNER_SPEF)
+
+  # The project's own constraints count their budgets from the built tree.
+  if { $::env(SDC_KIND) eq "project" } {
+    set ::clock_tree_built 1
+  }
+  puts "constraints begin"
+  read_sdc $::env(CHECK_SDC)
+  puts "constraints end"
+
+  set groups {
+    vertex_inputs    from clk  {vtx_valid vtx_data[*]}
+    vtx_ready        to   clk  {vtx_ready}
+    frag_ready       from clk  {frag_ready}
+    fragment_outputs to   clk  {frag_valid frag_data[*]}
+    apb_inputs       from pclk {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}
+    apb_outputs      to   pclk {apb_prdata[*] apb_pready apb_pslverr}
+    scan_inputs      from clk  {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+    scan_outputs     to   clk  {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+    scan_in_pclk     from pclk {scan_in[7]}
+    scan_out_pclk    to   pclk {scan_out[7]}
+    resets           from clk  {rst_n presetn}
+  }
+
+  set stream [open $::env(SLACKS) w]
+  foreach clock [all_clocks] {
+    puts $stream "clock\t[get_name $clock]\t[get_property $clock period]"
+  }
+  foreach {group side clock patterns} $groups {
+    set ports [get_ports $patterns]
+    foreach delay {max min} {
+      set ends [find_timing_paths -$side $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+      set worst ""
+      foreach end $ends {
+        set slack [get_property $end slack]
+        if { $worst eq "" || $slack < [lindex $worst 0] } {
+          set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        }
+      }
+      if { $worst eq "" } {
+        set worst {none - -}
+      }
+      puts $stream [join [list slack $group $clock $delay {*}$worst] "\t"]
+    }
+  }
+  close $stream
+} message] } {
+  puts "Error: $message"
+  exit 1
+}

@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+"""Port slack under the hand-off SDCs against the project's own, in plain timer sessions on the hand-off views."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+TCL = Path(__file__).resolve().parent.parent / "flow" / "handoff" / "port_slack.tcl"
+PERIOD_SHARE = 0.02
+READS_FILES = re.compile(r"(^|[\s\[{;])(source|include|read_\w+|open|exec|file|glob|load)(?=\s|$|\])")
+ABSOLUTE_PATH = re.compile(r"(^|[\s\[{\"=])(/|~)")
+# the timer's warnings and errors, such as an object that matches nothing
+WARNING = re.compile(r"^(Warning|Error)\b")
+
+
+def stand_alone(path):
+    """Lines of a hand-off SDC that read a file or name an absolute path."""
+    faults = []
+    for number, line in enumerate(open(path), 1):
+        if line.lstrip().startswith("#"):
+            continue
+        if READS_FILES.search(line):
+            faults.append(f"{path}:{number}: reads a file: {line.strip()}")
+        elif ABSOLUTE_PATH.search(line):
+            faults.append(f"{path}:{number}: absolute path: {line.strip()}")
+    return faults
+
+
+def run_session(job, args):
+    mode, corner, kind, sdc = job
+    work = Path(args.work)
+    name = f"{mode}_{corner}_{kind}"
+    slacks = work / f"{name}.tsv"
+    log = work / f"{name}.log"
+    slacks.unlink(missing_ok=True)
+    libraries, spef = args.corners[corner]
+    environment = dict(os.environ, CORNER_LIBS=" ".join(libraries), CORNER_SPEF=str(Path(spef).resolve()),
+                       NETLIST=str(Path(args.netlist).resolve()), CHECK_SDC=str(Path(sdc).resolve()),
+                       SDC_KIND=kind, SLACKS=str(slacks.resolve()))
+    start = time.time()
+    with open(log, "w") as stream:
+        status = subprocess.call([args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", str(TCL)],
+                                 env=environment, stdout=stream, stderr=subprocess.STDOUT, cwd=work)
+    faults = []
+    if status != 0:
+        faults.append(f"{log}: the timer ended with status {status}")
+    inside = False
+    others = 0
+    for line in open(log):
+        if line.startswith("constraints begin"):
+            inside = True
+        elif line.startswith("constraints end"):
+            inside = False
+        elif line.startswith("Error") or (inside and WARNING.match(line)):
+            faults.append(f"{log}: {line.strip()}")
+        elif WARNING.match(line):
+            others += 1
+    if not slacks.exists():
+        faults.append(f"{log}: wrote no slacks")
+        return job, None, faults, f"{time.time() - start:.0f} s, {others} warnings outside the SDC"
+    return job, read_slacks(slacks), faults, f"{time.time() - start:.0f} s, {others} warnings outside the SDC"
+
+
+def read_slacks(path):
+    periods, slacks = {}, {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "clock":
+            periods[fields[1]] = float(fields[2])
+        elif fields[0] == "slack":
+            group, clock, delay, slack, start, end = fields[1:7]
+            slacks[(group, delay)] = (clock, None if slack == "none" else float(slack), start, end)
+    return periods, slacks
+
+
+def text(slack):
+    return "none" if slack is None else f"{slack:+.3f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, help="hand-off netlist")
+    parser.add_argument("--handoff", action="append", required=True, metavar="MODE=SDC", help="hand-off SDC of a mode")
+    parser.add_argument("--project", action="append", required=True, metavar="MODE=SDC",
+                        help="the project's own SDC of the same mode")
+    parser.add_argument("--spef", action="append", required=True, metavar="CORNER=SPEF", help="hand-off parasitics")
+    parser.add_argument("--liberty", action="append", required=True, metavar="CORNER=LIB", help="the kit's Liberty")
+    parser.add_argument("--work", required=True, help="folder for the sessions' logs and slacks")
+    parser.add_argument("--report", help="the table, also written here")
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--jobs", type=int, default=4, help="sessions side by side, one thread each")
+    parser.add_argument("--only", action="append", metavar="CORNER", help="time these corners alone")
+    args = parser.parse_args()
+
+    def pairs(items):
+        found = {}
+        for item in items:
+            key, _, path = item.partition("=")
+            found.setdefault(key, []).append(path)
+        return found
+
+    spefs, libraries = pairs(args.spef), pairs(args.liberty)
+    args.corners = {corner: ([str(Path(library).resolve()) for library in libraries.get(corner, [])], paths[0])
+                    for corner, paths in spefs.items() if not args.only or corner in args.only}
+    if not args.corners:
+        parser.error("no corner to time")
+    for corner, (found, _) in args.corners.items():
+        if not found:
+            parser.error(f"no Liberty for the {corner} corner")
+    handoffs, projects = pairs(args.handoff), pairs(args.project)
+    if handoffs.keys() != projects.keys():
+        parser.error("every mode needs a hand-off and a project SDC")
+    modes = {mode: (handoffs[mode][0], projects[mode][0]) for mode in handoffs}
+    Path(args.work).mkdir(parents=True, exist_ok=True)
+
+    faults = []
+    for handoff, _ in modes.values():
+        faults += stand_alone(handoff)
+
+    jobs = [(mode, corner, kind, sdc) for mode, (handoff, project) in modes.items() for corner in args.corners
+            for kind, sdc in (("handoff", handoff), ("project", project))]
+    results = {}
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for job, result, session_faults, summary in pool.map(lambda job: run_session(job, args), jobs):
+            print(f"{job[0]} {job[1]} {job[2]}: {summary}", file=sys.stderr)
+            results[job[:3]] = result
+            faults += session_faults
+
+    lines = ["mode   corner group            check  hand-off  project     diff  limit",
+             "------ ------ ---------------- ----- --------- -------- -------- ------"]
+    passed = failed = 0
+    for mode in modes:
+        for corner in args.corners:
+            handoff, project = results.get((mode, corner, "handoff")), results.get((mode, corner, "project"))
+            if handoff is None or project is None:
+                continue
+            periods = project[0]
+            for (group, delay), (clock, reference, _, _) in project[1].items():
+                limit = PERIOD_SHARE * periods[clock]
+                got = handoff[1].get((group, delay), (clock, None))[1]
+                if got is None and reference is None:
+                    difference, verdict = None, "ok"
+                elif got is None or reference is None:
+                    difference, verdict = None, "FAIL"
+                else:
+                    difference = got - reference
+                    verdict = "ok" if abs(difference) <= limit + 5e-7 else "FAIL"
+                check = "setup" if delay == "max" else "hold"
+                lines.append(f"{mode:6} {corner:6} {group:16} {check:5} {text(got):>9} {text(reference):>8} "
+                             f"{text(difference):>8} {limit:6.3f}  {verdict}")
+                if verdict == "ok":
+                    passed += 1
+                else:
+                    failed += 1
+                    faults.append(f"{mode} {corner} {group} {check}: hand-off {text(got)} ns against "
+                                  f"{text(reference)} ns, more than {limit:.3f} ns apart")
+    table = "\n".join(lines)
+    print(table)
+    if args.report:
+        Path(args.report).write_text(table + "\n")
+    if len(results) != len(jobs) or None in results.values():
+        faults.append("a session gave no slacks")
+    for fault in faults:
+        print(fault, file=sys.stderr)
+    print(f"port groups: {passed} passed, {failed} failed")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
