@@ -97,6 +97,7 @@ signoff:
 	$(MAKE) $(FLOW_FINAL_TARGET)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) $(OWN_CHECKS)
+	$(MAKE) risk-paths RISK_SPEF_DIR=$(BUILD)/signoff/rast/parasitics
 
 FORCE:
 

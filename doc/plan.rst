@@ -495,6 +495,12 @@ The RTL is frozen at the commit that rounds the perspective product
 (0329513). Later RTL changes need a reason from a report, a review or a
 failing test, named in the commit.
 
+Since the freeze one change has been made (e29124d), on review row L3: two
+registers (the interpolator's tile and triangle count, the quad FIFO's read
+data) had a state without a written next value, which synthesis turned into
+an unknown that the equivalence checks had to take as either value. Both now
+have one choice per register, and the function is unchanged.
+
 Modes
 -----
 
