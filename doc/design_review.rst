@@ -279,3 +279,72 @@ Specification
      - Plane cofactors are cut to 20 bits after the move; edges keep only
        their low bits in words 1 to 3.
      - farbins, the model's accuracy check
+
+Review of the signed-off layout
+-------------------------------
+
+A reading of the first signed-off layout, as a block's reviewer would read
+it, left the rows below open beside its verdict. Each was fixed at its cause
+and covered by the rebuilt layout's full sign-off (run 08), the run of the
+extra DRC decks (run 09) and the release build (run 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The kit's extra DRC decks 0 and 4 had not ended after 51 and 67
+       minutes on the signed-off GDS, so the layout was never shown clean
+       against them. The GDS also carried its stream date, so two streams
+       of one layout differed and a DRC run could not be tied to a file.
+     - moderate
+     - ``make drc-extra`` runs all six extra decks to their end in a
+       configuration of their own, on the final GDS, and records its hash.
+       The GDS is written without dates, so the release build's GDS is the
+       same file.
+     - run 09
+   * - L2
+     - The reference synthesis of the frozen RTL held two don't-care
+       constants: the interpolator's tile and triangle count had a case
+       without a next value for a bin close, and the quad FIFO's read data
+       an if/else-if chain with no final branch. Both equivalence checks
+       then took them as either value. (The README had named an array
+       index in setup; the frozen RTL's reference has no such read.)
+     - minor
+     - One written choice per register, after freeze, with this row as
+       the reason. The reference has no unknown finding, and CI's
+       equivalence check runs with unknowns of the reference free.
+     - CI equivalence; sign-off equiv and rtl in runs 08 and 10
+   * - L3
+     - A mutant with bit 19 of the ERRORS counter stuck at 0 passed every
+       bench run, since none raised 2^19 protocol errors.
+     - minor
+     - The bins run ends with stray beats at the port's full rate past
+       2^20, ERRORS read exactly on each side of 2^19 and past 2^20
+       against the specification's count, then each error kind alone. The
+       counter and the design are unchanged.
+     - bins; mutants in runs 08 and 10
+   * - L4
+     - The specification's named timing risks (traverser loop, fetch with
+       its bank select, both wide ports, the pclk crossings) had no worst
+       path on record, so a later change could eat their margin unseen.
+     - minor
+     - ``make risk-paths`` reports the worst path of each, setup at the
+       slow corner and hold at the fast one, on the sign-off's parasitics,
+       and fails on a group that matches nothing.
+     - runs 08 and 10
+   * - L5
+     - The hand-off timing model ends each output's arc at the port's
+       driver. With output buffers up to 320 um from their pins (and a
+       scan output's buffer 2 mm away), the slow model was 0.35 ns short on
+       frag_data and 0.8 ns on scan_out[5] against flat timing.
+     - serious
+     - Each port's buffer is placed beside its pin before the placement
+       repair. The model's output margins then agree with flat timing
+       within the 5% derate.
+     - hand-off tables and the hand-off SDC check in run 10

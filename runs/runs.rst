@@ -88,3 +88,13 @@ this table.
      - 0 in 4 of 6 extra decks; 2 not finished
      -
      - 07_extra_drc.rst
+   * - 08 rebuilt layout, sign-off
+     - d54c7b5
+     - SIGNOFF PASS, own checks
+     - +0.430 (flow +0.627, placed +0.866)
+     - 0
+     - +0.071
+     - 1 track
+     - 0
+     - 54.5%, die 3,810,610 um2
+     - 08_rebuild_signoff.rst
