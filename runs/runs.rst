@@ -98,3 +98,13 @@ this table.
      - 0
      - 54.5%, die 3,810,610 um2
      - 08_rebuild_signoff.rst
+   * - 10 release 1.0, clean build
+     - ac5717b
+     - SIGNOFF PASS, own checks, hand-off views
+     - +0.430
+     - 0
+     - +0.071
+     - 1 track
+     - 0
+     - 54.5%, die 3,810,610 um2
+     - 10_release.rst
