@@ -4,10 +4,11 @@ Integration notes
 rast is one hard block of the display processor, placed once on the chip
 between the geometry engine (vertex port) and the pixel engine (fragment
 port), which both abut its north edge. This page gives what the chip
-integrator and both neighbours need beyond the ports and registers in
-doc/interface.rst. Positions and figures come from the hand-off of run 06,
-the layout of commit e4bdeb9 and its full sign-off, unless another run is
-named. Coordinates are in um from the die's south-west corner.
+integrator and both neighbours need beyond the ports and registers given
+in "rast interface". Positions and figures come from the hand-off of run 10,
+the release build (release 1.0) of commit ac5717b, and from its full
+sign-off, unless another run is named. Coordinates are in um from the die's
+south-west corner.
 
 Views
 -----
@@ -42,8 +43,8 @@ clocks, and the LEF's size to the layout's die.
 Outline and pins
 ----------------
 
-The die is 2220.96 x 1716.12 um with the long edge north, and the core
-2205.6 x 1701.0 um inside it. The vertex port takes the west half of the
+The die is 2220.48 x 1716.12 um with the long edge north, and the core
+2205.12 x 1701.00 um inside it. The vertex port takes the west half of the
 north edge and the fragment port the east half, each bus in the order of
 its neighbour's port list, with clk and rst_n between them. APB and the test
 ports are on the west edge, north of the macro rows. The east and south
@@ -55,14 +56,14 @@ on Metal3 along the west edge. A bus is listed high bit first. The pins of
 a group are spread evenly and snapped to the track grid. Their positions
 follow from the die size, so they move only if the outline changes.
 
-North edge, from west to east (pin centres in the hand-off of run 06):
+North edge, from west to east (pin centres in the hand-off of run 10):
 
 ======== ===================================================== ====== ====================
 group    pins                                                  count  x (um)
 ======== ===================================================== ====== ====================
 vertex   vtx_valid, vtx_data[143] to vtx_data[0], vtx_ready    146    110.88 to 999.36
-core     clk, rst_n                                            2      1108.80, 1112.64
-fragment frag_valid, frag_data[95] to frag_data[0], frag_ready 98     1221.60 to 2110.08
+core     clk, rst_n                                            2      1108.32, 1112.16
+fragment frag_valid, frag_data[95] to frag_data[0], frag_ready 98     1221.12 to 2109.60
 ======== ===================================================== ====== ====================
 
 The vertex pins are about 6.1 um apart and the fragment pins about 9.2 um.
@@ -108,19 +109,19 @@ bank    vector bits of      macro  slots  column  x (um)               row, y (u
 ======= =================== ====== ====== ======= ==================== ==================
 0       256w+63:256w        0      even   west    7.68 to 792.16       A, 7.56 to 126.34
 0                           1      odd    west    7.68 to 792.16       B, 207.90 to 326.68
-1       256w+127:256w+64    0      even   east    1428.80 to 2213.28   A, 7.56 to 126.34
-1                           1      odd    east    1428.80 to 2213.28   B, 207.90 to 326.68
+1       256w+127:256w+64    0      even   east    1428.32 to 2212.80   A, 7.56 to 126.34
+1                           1      odd    east    1428.32 to 2212.80   B, 207.90 to 326.68
 2       256w+191:256w+128   0      even   west    7.68 to 792.16       C, 347.76 to 466.54
 2                           1      odd    west    7.68 to 792.16       D, 548.10 to 666.88
-3       256w+255:256w+192   0      even   east    1428.80 to 2213.28   C, 347.76 to 466.54
-3                           1      odd    east    1428.80 to 2213.28   D, 548.10 to 666.88
+3       256w+255:256w+192   0      even   east    1428.32 to 2212.80   C, 347.76 to 466.54
+3                           1      odd    east    1428.32 to 2212.80   D, 548.10 to 666.88
 ======= =================== ====== ====== ======= ==================== ==================
 
-Positions are those of the hand-off of run 06. Rows A and C are mirrored
+Positions are those of the layout of run 10. Rows A and C are mirrored
 (MX, pins north) and rows B and D upright (R0, pins south), so the two
 macros of a bank face each other across an 81.56 um pin channel that holds
 the bank's select mux and read register. The macro rows end at y = 666.88
-um, and the spine between the columns is 636.64 um wide.
+um, and the spine between the columns is 636.16 um wide.
 
 Power
 -----
@@ -132,7 +133,7 @@ and Metal5 straps over each macro join the macros' Metal4 supplies (VDD!,
 VDDARRAY! and VSS!) to TopMetal1. flow/grid.tcl builds the grid.
 
 =============================== ===============================================
-TopMetal1 straps                in the hand-off of run 06
+TopMetal1 straps                in the hand-off of run 10
 =============================== ===============================================
 width and direction             3.0 um, vertical, the full die height
 pitch of each net               75.6 um (20 cell rows)
@@ -143,8 +144,8 @@ straps                          29 of each net
 free gap between two straps     34.8 um
 =============================== ===============================================
 
-On the bench workload the block draws 39.98 mW, 6.66 mW of it in the clock
-tree (run 06).
+On the bench workload the block draws 40.35 mW, 6.57 mW of it in the clock
+tree (run 10).
 
 IR drop
 ~~~~~~~
@@ -159,17 +160,17 @@ of its net is taken as an ideal source, which gives 261 VDD points (9 rows
 of 29) and 232 VSS points (8 rows of 29). scripts/feed_points.py writes
 these points from the routed DEF into signoff/rast_power.toml.
 
-The full sign-off of run 06 gives, against 1.2 V:
+The full sign-off of run 10 gives, against 1.2 V:
 
 ==== =============== ============ ===================================== ==================
 rail block's drop    share of 3%  worst point                           left for the chip
 ==== =============== ============ ===================================== ==================
-VDD  0.136%, 1.63 mV 4.5%         interpolator flop at (2052, 1493)     2.86%, 34.4 mV
-VSS  0.171%, 2.06 mV 5.7%         clock buffer at (2169, 1489)          2.83%, 33.9 mV
+VDD  0.149%, 1.79 mV 5.0%         clock buffer at (2159, 1364)          2.85%, 34.2 mV
+VSS  0.175%, 2.10 mV 5.8%         clock buffer at (2187, 1459)          2.83%, 33.9 mV
 ==== =============== ============ ===================================== ==================
 
 The chip's grid must therefore keep its own drop, up to the points above,
-within 2.83% (33.9 mV) on VSS and 2.86% (34.4 mV) on VDD. These shares hold
+within 2.83% (33.9 mV) on VSS and 2.85% (34.2 mV) on VDD. These shares hold
 only for a chip grid at least as dense as the one assumed. A sparser grid,
 or straps that cross the block at other rows, raise the block's drop, and
 we then repeat the analysis with the chip's real grid (its pitch and offsets
@@ -179,7 +180,7 @@ TopMetal2 and routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing of the block is drawn on TopMetal2 or TopVia2 (the project's GDS
-layer check found no shape there in run 06), so TopMetal2 is left entirely
+layer check found no shape there in run 10), so TopMetal2 is left entirely
 to the chip, for its grid and its signals, anywhere over the block. The
 kit's rule TM2.bR (5 um between TopMetal2 lines wider than 5 um that run
 side by side for more than 50 um) therefore concerns only the chip's own
@@ -202,12 +203,12 @@ abstract with every layer that holds wires obstructed over the whole die,
 and takes the TopMetal1 obstruction out of the file again, so that this
 layer holds only the supply pins.
 
-In the hand-off of run 06, rast.lef holds:
+In the hand-off of run 10, rast.lef holds:
 
 =================== ===========================================================
 layer               contents
 =================== ===========================================================
-Metal1 to Metal5    one obstruction each over the whole die, 0 0 2220.96
+Metal1 to Metal5    one obstruction each over the whole die, 0 0 2220.48
                     1716.12
 Metal3              101 signal pins on the west edge
 Metal4              246 signal pins on the north edge
@@ -217,16 +218,18 @@ cut layers          nothing
 =================== ===========================================================
 
 The signal pins also carry the antenna areas of the block's own wires and
-gates for the chip's antenna check. The chip reaches every signal pin from
-outside the die edge. Over the block it may route only on TopMetal1 between
-the straps and on TopMetal2, as above.
+gates for the chip's antenna check. The nine inputs that nothing reads
+(vtx_data[143:138], apb_paddr[1:0] and apb_penable) have no wire inside the
+block and carry none. The chip reaches every signal pin from outside the die
+edge. Over the block it may route only on TopMetal1 between the straps and
+on TopMetal2, as above.
 
 Metal fill and density
 ----------------------
 
 The block's GDS carries no metal or active fill. The flow fills the rows
 with plain filler cells (sg13g2_fill_1 and sg13g2_fill_2) and runs no
-density fill step, and the GDS of the hand-off of run 06 has no shape on
+density fill step, and the GDS of the hand-off of run 10 has no shape on
 the kit's fill datatype on any layer. The chip's fill step must therefore
 fill over the block too, on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2. It must run on the merged GDS rather than on the abstract, so
@@ -236,15 +239,15 @@ extraction and sign-off are without fill, so the chip's extraction after
 fill is the first to see its capacitance.
 
 We did not run the kit's density rules on the block alone (the sign-off of
-run 06 reports that density was not checked). They are rules of the whole
+run 10 reports that density was not checked). They are rules of the whole
 chip, on each layer's density over the chip's area and, for Activ and
-Metal1 to Metal5, on its coverage in any 800 x 800 um window. The block alone has no TopMetal2 and only about 8%
-TopMetal1, against a minimum of 25% for each (rules TM2.c and TM1.c), so it
-fails them by construction. They can hold only after the chip's fill, and
-the chip's density check covers the block.
+Metal1 to Metal5, on its coverage in any 800 x 800 um window. The block
+alone has no TopMetal2 and only about 8% TopMetal1, against a minimum of 25%
+for each (rules TM2.c and TM1.c), so it fails them by construction. They
+can hold only after the chip's fill, and the chip's density check covers
+the block.
 
-Two of the kit's six extra DRC decks, 0 and 4, did not finish on the block
-alone (run 07), so a chip-level run of them is the first to cover it.
+.. extra decks: see run 09
 
 Clocks
 ------
@@ -257,15 +260,17 @@ pclk         25 ns    40 MHz, asynchronous to clk, enters at the west edge
 both, shift  40 ns    test_mode = scan_en = 1
 ============ ======== ===========================================================
 
-Clock arrival at the register clock pins in run 06 (the project's clock
-check, late arrival):
+Clock arrival at the clock pins of the registers and SRAMs in run 10 (the
+project's clock check, late arrival):
 
 ====== ================ ================ ==========
-clock  slow corner (ns) fast corner (ns) registers
+clock  slow corner (ns) fast corner (ns) clock pins
 ====== ================ ================ ==========
-clk    1.61 to 1.76     0.71 to 0.82     7,924
-pclk   0.47             0.20             86
+clk    1.75 to 1.93     0.76 to 0.84     7,924
+pclk   0.48 to 0.49     0.21             86
 ====== ================ ================ ==========
+
+The clk pins are those of 7,916 flops and the eight SRAMs.
 
 Resets
 ------
@@ -323,8 +328,8 @@ domain's sampler. With both running, either reset lasts at least 75 ns.
 
 After rst_n the block has no open bin, so the geometry engine starts again
 with a bin open. A vertex before it is dropped and counted as a protocol
-error. doc/interface.rst gives the exact edges of an access that meets a
-reset.
+error. The section "Registers" of "rast interface" gives the exact edges of
+an access that meets a reset.
 
 With test_mode at 1 both release synchronizers are bypassed. The raw rst_n
 and presetn then reach the flops' asynchronous clears directly, and each end
@@ -336,7 +341,7 @@ Scan and test
 
 Every flop is a scan flop, in eight chains from scan_in[i] to scan_out[i].
 Each chain runs on one clock, so none crosses between clk and pclk and none
-needs a lockup latch. Chain lengths in run 06 (the floorplan and scan
+needs a lockup latch. Chain lengths in run 10 (the floorplan and scan
 check):
 
 ======= ======= ======
@@ -369,8 +374,8 @@ constraints/rast_shift.sdc times the shift mode. Both clocks run at 40 ns
 scan_en set to 1 by case analysis. scan_in[6:0] and scan_out[6:0] are timed
 on clk and scan_in[7] and scan_out[7] on pclk, each with 40% of the shift
 period (16 ns) outside the block. The tester holds rst_n and presetn high
-while shifting. In run 06 shift mode closes with +21.95 ns setup slack at
-the slow corner and +0.077 ns hold slack at the fast corner, and
+while shifting. In run 10 shift mode closes with +21.26 ns setup slack at
+the slow corner and +0.085 ns hold slack at the fast corner, and
 scripts/scan_shift.py shifted patterns through all eight chains of the
 routed netlist (1,195 cycles at 40 ns, 129,598 checks, no error).
 
@@ -396,12 +401,15 @@ Timing views
 
 Each Liberty model was written in a session with only its own corner
 loaded, from the functional constraints without their driving cells, so
-the fast model carries the fast clock-to-output. Three things about the
+the fast model carries the fast clock-to-output. Five things about the
 models and parasitics need care:
 
 - The models carry the block's own delays alone, without its clock
   uncertainty or derates, which the chip applies once at the top. They
   leave out the clk/pclk crossing bounds, which are internal to the block.
+- The models hold the functional mode only, with scan_en and test_mode at
+  0 by case analysis, so those two ports have no arcs. The chip's test
+  integration times shift from rast.v and its SPEF with rast_shift.sdc.
 - The kit gives the SRAM's fast corner at -55 C only, so the fast model
   times the macros at -55 C and the cells at -40 C.
 - A model ends each output's arc at the driver of the port, so every port's
@@ -426,9 +434,9 @@ that pin's arrival from whatever corner and parasitics are loaded. One file
 per mode therefore serves all three corners and follows a new extraction,
 where a number would fix one corner's insertion delay in the file. The pin is
 the register, among those nearest the mean at each corner, that lies nearest
-it at every corner (within 2 ps for clk and 1 ps for pclk). The file's
-comments give the means. The pin lies inside the block, so these files apply
-to the block's netlist, and the Liberty models carry their own arcs. OpenSTA
+it at every corner (within 1 ps for both clocks). The file's comments give
+the means. The pin lies inside the block, so these files apply to the
+block's netlist, and the Liberty models carry their own arcs. OpenSTA
 cannot replace an input delay that has a reference pin, so a chip script
 that sets these ports again must use -add_delay.
 
