@@ -26,6 +26,13 @@ GDS has the same SHA-256 (c2c9789a...a06d3d2) as run 08's and as the GDS
 that the extra DRC decks of run 09 read. The lock check passed here, with
 the project's copy of the limits equal to the specification's.
 
+The same clone then ran ``signoff run signoff/rast.toml --release`` with an
+output folder of its own, which applies the release bars (nothing may be
+open). It took 14 minutes 35 seconds and ended SIGNOFF PASS, with the
+report's release flag set, 30 checks passed and the same figures. As at
+every release of over 10,000 cells, it left out the kit's extra DRC rules,
+which run 09 ran on the same GDS.
+
 Nothing came out differently from the build folder that the project's
 checkout used. Every file came from the commit, the generated table file
 was written again unchanged, and no stage took a stale input.
