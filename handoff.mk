@@ -33,9 +33,8 @@ $(HANDOFF_DIR)/rast.gds: $(HANDOFF_SOURCE)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/rast.v: $(HANDOFF_SOURCE)/6_final.v
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_DIR)/rast.v: $(HANDOFF_SOURCE)/6_final.odb flow/handoff/netlist.tcl
+	$(call handoff_session,netlist.tcl,netlist.log,LAYOUT_ODB=$< LAYOUT_NETLIST=$@)
 
 $(HANDOFF_DIR)/rast_%.txt: flow/pins/rast_%.txt
 	@mkdir -p $(@D)

@@ -25,7 +25,8 @@ rast.lef          abstract: size, pins, obstructions on Metal1 to Metal5,
 rast_slow.lib     timing model at 1.08 V, 125 C
 rast_typ.lib      timing model at 1.20 V, 25 C
 rast_fast.lib     timing model at 1.32 V, -40 C
-rast.v            routed netlist
+rast.v            routed netlist with the antenna diodes, without fill,
+                  decap and tap cells
 rast_*.spef       parasitics per corner
 rast_func.sdc     constraints, functional mode
 rast_shift.sdc    constraints, scan shift mode
