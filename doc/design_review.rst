@@ -53,7 +53,7 @@ First review
        bin (0,0)): the tile-local constant wrapped in 32 bits.
      - serious
      - An edge that misses the tile becomes a = b = 0, c = 2^30, or empties
-       the triangle; a crossing edge has |c| < 2^30.
+       the triangle; a crossing edge has ``|c| < 2^30``.
      - farbins
    * - R5
      - Vertex at x = -8,000,000, w = 4000 in tile column 10: moving vertices
@@ -286,7 +286,7 @@ Review of the signed-off layout
 A reading of the first signed-off layout, as a block's reviewer would read
 it, left the rows below open beside its verdict. Each was fixed at its cause
 and covered by the rebuilt layout's full sign-off (run 08), the run of the
-extra DRC decks (run 09) and the release build (run 10).
+extra DRC decks (run 09) and the release build (run 11).
 
 .. list-table::
    :header-rows: 1
@@ -347,4 +347,4 @@ extra DRC decks (run 09) and the release build (run 10).
      - Each port's buffer is placed beside its pin before the placement
        repair. The model's output margins then agree with flat timing
        within the 5% derate.
-     - hand-off tables and the hand-off SDC check in run 10
+     - hand-off tables and the hand-off SDC check in run 11

@@ -5,8 +5,8 @@ rast is one hard block of the display processor, placed once on the chip
 between the geometry engine (vertex port) and the pixel engine (fragment
 port), which both abut its north edge. This page gives what the chip
 integrator and both neighbours need beyond the ports and registers given
-in "rast interface". Positions and figures come from the hand-off of run 10,
-the release build (release 1.0) of commit ac5717b, and from its full
+in "rast interface". Positions and figures come from the hand-off of run 11,
+the release build (release 1.0) of commit f658074, and from its full
 sign-off, unless another run is named. Coordinates are in um from the die's
 south-west corner.
 
@@ -57,7 +57,7 @@ on Metal3 along the west edge. A bus is listed high bit first. The pins of
 a group are spread evenly and snapped to the track grid. Their positions
 follow from the die size, so they move only if the outline changes.
 
-North edge, from west to east (pin centres in the hand-off of run 10):
+North edge, from west to east (pin centres in the hand-off of run 11):
 
 ======== ===================================================== ====== ====================
 group    pins                                                  count  x (um)
@@ -118,7 +118,7 @@ bank    vector bits of      macro  slots  column  x (um)               row, y (u
 3                           1      odd    east    1428.32 to 2212.80   D, 548.10 to 666.88
 ======= =================== ====== ====== ======= ==================== ==================
 
-Positions are those of the layout of run 10. Rows A and C are mirrored
+Positions are those of the layout of run 11. Rows A and C are mirrored
 (MX, pins north) and rows B and D upright (R0, pins south), so the two
 macros of a bank face each other across an 81.56 um pin channel that holds
 the bank's select mux and read register. The macro rows end at y = 666.88
@@ -134,7 +134,7 @@ and Metal5 straps over each macro join the macros' Metal4 supplies (VDD!,
 VDDARRAY! and VSS!) to TopMetal1. flow/grid.tcl builds the grid.
 
 =============================== ===============================================
-TopMetal1 straps                in the hand-off of run 10
+TopMetal1 straps                in the hand-off of run 11
 =============================== ===============================================
 width and direction             3.0 um, vertical, the full die height
 pitch of each net               75.6 um (20 cell rows)
@@ -146,7 +146,7 @@ free gap between two straps     34.8 um
 =============================== ===============================================
 
 On the bench workload the block draws 40.35 mW, 6.57 mW of it in the clock
-tree (run 10).
+tree (run 11).
 
 IR drop
 ~~~~~~~
@@ -161,7 +161,7 @@ of its net is taken as an ideal source, which gives 261 VDD points (9 rows
 of 29) and 232 VSS points (8 rows of 29). scripts/feed_points.py writes
 these points from the routed DEF into signoff/rast_power.toml.
 
-The full sign-off of run 10 gives, against 1.2 V:
+The full sign-off of run 11 gives, against 1.2 V:
 
 ==== =============== ============ ===================================== ==================
 rail block's drop    share of 3%  worst point                           left for the chip
@@ -181,7 +181,7 @@ TopMetal2 and routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing of the block is drawn on TopMetal2 or TopVia2 (the project's GDS
-layer check found no shape there in run 10), so TopMetal2 is left entirely
+layer check found no shape there in run 11), so TopMetal2 is left entirely
 to the chip, for its grid and its signals, anywhere over the block. The
 kit's rule TM2.bR (5 um between TopMetal2 lines wider than 5 um that run
 side by side for more than 50 um) therefore concerns only the chip's own
@@ -204,7 +204,7 @@ abstract with every layer that holds wires obstructed over the whole die,
 and takes the TopMetal1 obstruction out of the file again, so that this
 layer holds only the supply pins.
 
-In the hand-off of run 10, rast.lef holds:
+In the hand-off of run 11, rast.lef holds:
 
 =================== ===========================================================
 layer               contents
@@ -230,7 +230,7 @@ Metal fill and density
 
 The block's GDS carries no metal or active fill. The flow fills the rows
 with plain filler cells (sg13g2_fill_1 and sg13g2_fill_2) and runs no
-density fill step, and the GDS of the hand-off of run 10 has no shape on
+density fill step, and the GDS of the hand-off of run 11 has no shape on
 the kit's fill datatype on any layer. The chip's fill step must therefore
 fill over the block too, on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2. It must run on the merged GDS rather than on the abstract, so
@@ -240,7 +240,7 @@ extraction and sign-off are without fill, so the chip's extraction after
 fill is the first to see its capacitance.
 
 We did not run the kit's density rules on the block alone (the sign-off of
-run 10 reports that density was not checked). They are rules of the whole
+run 11 reports that density was not checked). They are rules of the whole
 chip, on each layer's density over the chip's area and, for Activ and
 Metal1 to Metal5, on its coverage in any 800 x 800 um window. The block
 alone has no TopMetal2 and only about 8% TopMetal1, against a minimum of 25%
@@ -248,7 +248,11 @@ for each (rules TM2.c and TM1.c), so it fails them by construction. They
 can hold only after the chip's fill, and the chip's density check covers
 the block.
 
-.. extra decks: see run 09
+The kit's extra DRC rules, which a release of over 10,000 cells leaves out
+of its sign-off, ran on the block's GDS in all six decks and found no marker
+(run 09, on the same GDS as run 11). Decks 0 and 4 took 106 and 135
+minutes on their own core each, so a chip-level run of them should be
+planned accordingly.
 
 Clocks
 ------
@@ -261,7 +265,7 @@ pclk         25 ns    40 MHz, asynchronous to clk, enters at the west edge
 both, shift  40 ns    test_mode = scan_en = 1
 ============ ======== ===========================================================
 
-Clock arrival at the clock pins of the registers and SRAMs in run 10 (the
+Clock arrival at the clock pins of the registers and SRAMs in run 11 (the
 project's clock check, late arrival):
 
 ====== ================ ================ ==========
@@ -342,7 +346,7 @@ Scan and test
 
 Every flop is a scan flop, in eight chains from scan_in[i] to scan_out[i].
 Each chain runs on one clock, so none crosses between clk and pclk and none
-needs a lockup latch. Chain lengths in run 10 (the floorplan and scan
+needs a lockup latch. Chain lengths in run 11 (the floorplan and scan
 check):
 
 ======= ======= ======
@@ -375,7 +379,7 @@ constraints/rast_shift.sdc times the shift mode. Both clocks run at 40 ns
 scan_en set to 1 by case analysis. scan_in[6:0] and scan_out[6:0] are timed
 on clk and scan_in[7] and scan_out[7] on pclk, each with 40% of the shift
 period (16 ns) outside the block. The tester holds rst_n and presetn high
-while shifting. In run 10 shift mode closes with +21.26 ns setup slack at
+while shifting. In run 11 shift mode closes with +21.26 ns setup slack at
 the slow corner and +0.085 ns hold slack at the fast corner, and
 scripts/scan_shift.py shifted patterns through all eight chains of the
 routed netlist (1,195 cycles at 40 ns, 129,598 checks, no error).

@@ -1,5 +1,5 @@
 rast specification
-=================
+==================
 
 rast is the homogeneous rasterizer and attribute interpolator of the display
 processor. It takes triangles as vertex beats from the geometry engine, one
@@ -123,7 +123,7 @@ to ``max_i = C'_i + 63 (max(A_i,0) + max(B_i,0))``.
 - Otherwise the edge crosses the tile. Its shift is
   ``s_i = max(0, bitlen(max(|A_i|, |B_i|)) - 23)`` (0 to 25), and it is stored
   as ``a_r = A_i >>> s_i``, ``b_r = B_i >>> s_i`` (24-bit), ``c_r = C'_i >>> s_i``
-  (32-bit, and |c_r| < 2^30), with the low bits
+  (32-bit, and ``|c_r| < 2^30``), with the low bits
   ``lowA = A_i - (a_r << s_i)`` and likewise lowB, lowC (25 bits, unsigned).
 
 Because every term is floored, the rounded value
@@ -133,8 +133,8 @@ bound: a region is outside an edge when its largest E_r is -127 or less.
 An edge with s_i = 0 is held exactly (E_r = E_i), and for it the region is
 outside when its largest E_r is -1 or less; without this, small triangles
 at small w would emit many empty quads. Header bit 251+i marks edge i as
-exact. The 32-bit sums never wrap, since |c_r| < 2^30 and
-|a_r|, |b_r| <= 2^23.
+exact. The 32-bit sums never wrap, since ``|c_r| < 2^30`` and
+``|a_r|, |b_r| <= 2^23``.
 
 Exact coverage
 ~~~~~~~~~~~~~~
@@ -234,26 +234,26 @@ of it. Word w of entry slot t lies in macro m = t[0] of bank b, at address
 bin opens and bin closes write only word 0 of bank 3, which holds the header;
 their other words are stale, and fetch reads them but nobody uses them.
 
-============ =================== =======================================
-vector bits  field               notes
-============ =================== =======================================
-80i+23:80i   a_r of edge i        i = 0, 1, 2
+============= ====================== ============================================
+vector bits   field                  notes
+============= ====================== ============================================
+80i+23:80i    a_r of edge i          i = 0, 1, 2
 80i+47:80i+24 b_r of edge i
 80i+79:80i+48 c_r of edge i
-241:240      kind                0 triangle, 1 empty, 2 bin open, 3 bin close
-246:242      tile column
-250:247      tile row
-253:251      exact flag of edge i    1 when s_i = 0
-255:254      zero
+241:240       kind                   0 triangle, 1 empty, 2 bin open, 3 bin close
+246:242       tile column
+250:247       tile row
+253:251       exact flag of edge i   1 when s_i = 0
+255:254       zero
 5i+260:5i+256 s_i
-271+75i...   lowA_i, lowB_i, lowC_i  25 bits each, at 271+75i, +25, +50
-517:496      qa                  then qb at 518, qc at 540
-607:562      za                  then zb at 608, zc at 654
-737:700      ua                  then ub at 738, uc at 776
-851:814      va                  then vb at 852, vc at 890
-957:928      fa                  then fb at 958, fc at 988
-1023:1018    zero
-============ =================== =======================================
+271+75i...    lowA_i, lowB_i, lowC_i 25 bits each, at 271+75i, +25, +50
+517:496       qa                     then qb at 518, qc at 540
+607:562       za                     then zb at 608, zc at 654
+737:700       ua                     then ub at 738, uc at 776
+851:814       va                     then vb at 852, vc at 890
+957:928       fa                     then fb at 958, fc at 988
+1023:1018     zero
+============= ====================== ============================================
 
 rtl/rast_pkg.sv holds the same positions.
 
@@ -313,7 +313,7 @@ first, so that they pop in Morton order. A 4x4 node emits its quads from its own
 
 Each edge of a node is held as its peak: the largest E_r over the node,
 plus 126 unless the edge is exact, so that a child is out exactly when its
-peak is negative. A child's peak is the parent's less h|a_r|, h|b_r|, both
+peak is negative. A child's peak is the parent's less ``h |a_r|``, ``h |b_r|``, both
 or neither, depending on where the edge's largest value lies. A stack
 entry holds only the child's level and its Morton index (4 bits), and the
 parent's three peaks are kept once per level. That is enough because a

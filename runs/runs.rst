@@ -98,7 +98,17 @@ this table.
      - 0
      - 54.5%, die 3,810,610 um2
      - 08_rebuild_signoff.rst
-   * - 10 release 1.0, clean build
+   * - 09 extra DRC rules, all six decks
+     - b88d82c
+     - DRC with extra rules (complete)
+     -
+     -
+     -
+     -
+     - 0 in all six extra decks and the main decks
+     -
+     - 09_extra_drc.rst
+   * - 10 clean build
      - ac5717b
      - SIGNOFF PASS, own checks, hand-off views
      - +0.430
@@ -107,4 +117,14 @@ this table.
      - 1 track
      - 0
      - 54.5%, die 3,810,610 um2
-     - 10_release.rst
+     - 10_clean_build.rst
+   * - 11 release 1.0, clean build
+     - f658074
+     - SIGNOFF PASS (also with --release), own checks, hand-off views
+     - +0.430
+     - 0
+     - +0.071
+     - 1 track
+     - 0
+     - 54.5%, die 3,810,610 um2
+     - 11_release.rst

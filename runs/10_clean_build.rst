@@ -1,5 +1,10 @@
-10 Release 1.0, one clean build
-===============================
+10 First clean build for release 1.0
+====================================
+
+The hand-off netlist left out the five antenna diodes that its SPEF and GDS
+hold (the views' timer session warned 31 times). Commit f658074 writes it
+with them, so release 1.0 is the clean build of run 11, which repeats this
+one with that change. Everything below still holds for the layout.
 
 Commit ac5717b was cloned into a new folder beside the project's checkout,
 given an empty build folder and an empty HOME, and built there with

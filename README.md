@@ -16,51 +16,55 @@ interpolator in the north-east under the fragment pins.
 
 ## Release 1.0
 
-Release 1.0 is commit ac5717b. A clone of it in an empty folder built every
+Release 1.0 is commit f658074. A clone of it in an empty folder built every
 view with `make signoff`, `make handoff` and `make handoff-check` and ended
-SIGNOFF PASS, with every own check passing (run 10, runs/10_release.rst).
+SIGNOFF PASS, also under the release bars (`--release`), with every own
+check passing (run 11, runs/11_release.rst).
 The views and what the chip integrator and both neighbours need to use
 them are in doc/integration.rst. Later commits hold records and documents
 only.
 
 ## Targets and results
 
-Figures come from the release build of commit ac5717b, run 10, unless
+Figures come from the release build of commit f658074, run 11, unless
 another run is named. Run 08, the same layout built from d54c7b5, recorded
-runs/signoff.csv, and run 10 matched it in every figure.
+runs/signoff.csv, and runs 10 and 11 matched it in every figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 8.51 ns | setup slack +0.430 ns (typical +2.811, fast +3.564) | 10 |
-| hold, fast corner 1.32 V -40 C | >= 0 | hold slack +0.071 ns (typical +0.140, slow +0.218) | 10 |
-| scan shift, both clocks 40 ns, setup / hold | >= 0 | +21.26 / +0.085 ns | 10 |
-| APB clock 40 MHz, asynchronous | 25 ns | met (pclk paths in the same run) | 10 |
-| vertex port budget | 3.4 ns outside | met, +1.430 ns at the slow corner, from the mean clock arrival | 10 |
-| fragment port budget | 3.8 ns outside | met, frag_ready +1.957 ns, outputs +3.355 ns | 10 |
-| APB budgets | 12.5 ns each side | met; outputs from flops | 10 |
-| fragments per cycle, mid-size triangles | >= 0.85 | 0.969 (model estimate 0.989) | 10, bench workload |
-| placed timing, clk, slow corner | within 5% of the period (WNS >= -0.43 ns) | +0.866 ns after placement, TNS 0 | 10 |
-| fetch latency | <= 4 cycles | 3 | 10, every bench run |
-| setup time per triangle | <= 40 cycles | 38 | 10 |
-| static IR drop per rail | <= 3% | VDD 0.149%, VSS 0.175% (2.10 mV), fed where an assumed chip TopMetal2 grid crosses the block's straps | 10 |
-| outline | about 1.3:1, long edge north, 52% start; die at most 3,812,000 um2 | die 2220.48 x 1716.12 um (1.29:1), 3,810,610 um2, core 3.75 mm2; 52.0% at the outline, 54.5% routed | 10 |
-| signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal5 used, supplies up to TopMetal1 / none | 10, own GDS check |
-| size | about 33,000 cells (ceiling 66,000, synthesized logic up to 1.5 times that) | 80,962 cells (76,649 logic cells) | 10, specification "Size" |
-| clock skew, clk | 10% of the period over all registers (own check); port registers within the sign-off window | 0.177 ns slow, 0.078 ns fast; sign-off 0.182 ns, port skew 0.060 ns | 10 |
-| DRC / LVS | clean | 0 markers (kit's main, front-end, back-end and well rules) / clean | 10 |
-| DRC, the kit's extra rules | clean | see run 09 | 09 |
-| hand-off SDCs | source nothing; each port group within 2% of the period of sign-off | 132 of 132 groups within 2 ps of the project's constraints | 10 |
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 8.51 ns | setup slack +0.430 ns (typical +2.811, fast +3.564) | 11 |
+| hold, fast corner 1.32 V -40 C | >= 0 | hold slack +0.071 ns (typical +0.140, slow +0.218) | 11 |
+| scan shift, both clocks 40 ns, setup / hold | >= 0 | +21.26 / +0.085 ns | 11 |
+| APB clock 40 MHz, asynchronous | 25 ns | met (pclk paths in the same run) | 11 |
+| vertex port budget | 3.4 ns outside | met, +1.430 ns at the slow corner, from the mean clock arrival | 11 |
+| fragment port budget | 3.8 ns outside | met, frag_ready +1.957 ns, outputs +3.355 ns | 11 |
+| APB budgets | 12.5 ns each side | met; outputs from flops | 11 |
+| fragments per cycle, mid-size triangles | >= 0.85 | 0.969 (model estimate 0.989) | 11, bench workload |
+| placed timing, clk, slow corner | within 5% of the period (WNS >= -0.43 ns) | +0.866 ns after placement, TNS 0 | 11 |
+| fetch latency | <= 4 cycles | 3 | 11, every bench run |
+| setup time per triangle | <= 40 cycles | 38 | 11 |
+| static IR drop per rail | <= 3% | VDD 0.149%, VSS 0.175% (2.10 mV), fed where an assumed chip TopMetal2 grid crosses the block's straps | 11 |
+| outline | about 1.3:1, long edge north, 52% start; die at most 3,812,000 um2 | die 2220.48 x 1716.12 um (1.29:1), 3,810,610 um2, core 3.75 mm2; 52.0% at the outline, 54.5% routed | 11 |
+| signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal5 used, supplies up to TopMetal1 / none | 11, own GDS check |
+| size | about 33,000 cells (ceiling 66,000, synthesized logic up to 1.5 times that) | 80,962 cells (76,649 logic cells) | 11, specification "Size" |
+| clock skew, clk | 10% of the period over all registers (own check); port registers within the sign-off window | 0.177 ns slow, 0.078 ns fast; sign-off 0.182 ns, port skew 0.060 ns | 11 |
+| DRC / LVS | clean | 0 markers (kit's main, front-end, back-end and well rules) / clean | 11 |
+| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (decks 0 and 4 took 106 and 135 minutes) on the release GDS | 09 |
+| hand-off SDCs | source nothing; each port group within 2% of the period of sign-off | 132 of 132 groups within 2 ps of the project's constraints | 11 |
 
 ## What is closed and what is open
 
-Closed: the release build of run 10 ends SIGNOFF PASS at both modes and all
+Closed: the release build of run 11 ends SIGNOFF PASS at both modes and all
 three corners, with every check of the sign-off command passed or not
 applicable, the lock copy equal to the specification's, and the project's
 own checks (floorplan and scan, scan shift through all eight chains,
 four-state reset, clock tree, GDS layers, named-risk paths, hand-off views
 and the hand-off SDC check) passing on the same layout. No mutant survives
 (30 of 30, control 20 of 20). The reference of the RTL holds no unknown, so
-the equivalence checks take none as either value.
+the equivalence checks take none as either value. The kit's extra DRC
+rules, which the release sign-off leaves out as for every release of over
+10,000 cells, ran clean in all six decks on the same GDS (run 09,
+`make drc-extra`, 139 minutes).
 
 No row stands in tb/pending, and there is no signoff/pending: nothing that
 the sign-off command judges is open. These remain open outside it:
