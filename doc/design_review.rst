@@ -348,3 +348,13 @@ extra DRC decks (run 09) and the release build (run 11).
        repair. The model's output margins then agree with flat timing
        within the 5% derate.
      - hand-off tables and the hand-off SDC check in run 11
+   * - L6
+     - The hand-off netlist came from the flow's final netlist, which leaves
+       out the antenna diodes with the fill cells, while the hand-off SPEF
+       and GDS hold them: a timer session of the views warned 31 times on
+       nets it could not find, and the diodes' pin capacitance was lost.
+     - minor
+     - The hand-off writes its own netlist from the routed database,
+       leaving out only cells without a signal pin.
+     - the hand-off SDC check in run 11 (no warning in the hand-off
+       sessions)
