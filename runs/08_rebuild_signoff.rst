@@ -59,6 +59,11 @@ EQUIVALENT. The sign-off's rtl check reports no unknown either. It still
 leaves 827 of 26,382 compare points (the interpolator's plane registers
 among them) to 20,000 random cycles, so that note of the README stands.
 
+No mutant survived. The bit-19 mutant of the ERRORS counter was not among
+those drawn in this run, so it was also shown by hand: a copy of the RTL
+with that bit stuck at 0 fails the bins run three times ("ERRORS reads
+0x00000001 just above 2^19, expected 0x00080001"), and the real RTL passes.
+
 The own checks passed: floorplan and scan (chains 1131, 1131, 1131, 1130,
 1131, 1131, 1131 on clk and 86 on pclk), scan shift through all eight
 chains, the four-state reset check on the RTL and the placed netlist, the
