@@ -64,7 +64,8 @@ check-gds-layers:
 OWN_CHECKS = $(FLOW_CHECK_TARGET) scan-shift reset-xsim check-clocks check-gds-layers
 
 # Each check on inputs that must fail it: a skipped and a swapped scan flop, control
-# flops without reset, a cut and a slow clock leaf, and TopMetal2 pairs that break TM2.bR.
+# flops without reset, a cut and a slow clock leaf, TopMetal2 pairs that break TM2.bR,
+# and a placement off the released outline, pins or SRAM places, or over its ceiling.
 checks-test:
 	for fault in skip swap; do \
 	  python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(CHECK_MODEL_ARGS) \
@@ -78,6 +79,9 @@ checks-test:
 	  $(CHECK_CLOCKS) --work $(CHECKS_DIR)/clocks_$$fault --inject $$fault || exit 1; \
 	done
 	$(CHECK_KLAYOUT_PYTHON) scripts/check_gds_layers.py --layer-map $(CHECK_LAYER_MAP) --test $(CHECKS_DIR)/gds_layers
+	for fault in outline core utilization pin macro; do \
+	  $(FLOW_CHECK) --def $(CHECK_RESULTS)/3_place.def --inject $$fault || exit 1; \
+	done
 
 # The kit's extra DRC decks on the final GDS, in a configuration of their own: the
 # sign-off configuration with decks.extra_rules switched on. Its decks run on one

@@ -18,10 +18,11 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(PLATFORM_DIR)/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib
 
-# floorplan: the outline is derived from the netlist's area at this utilization
-# of cells and macros, long edge north
-export FLOORPLAN_UTILIZATION = 52
-export FLOORPLAN_ASPECT = 1.3
+# floorplan: release 1.0's outline, long edge north. The 52% starting
+# utilization of 1.0's netlist set it. It stays fixed now that the chip has
+# placed the block, so later netlists are laid out inside it.
+export DIE_AREA = 0 0 2220.48 1716.12
+export CORE_AREA = 7.68 7.56 2212.80 1708.56
 include $(FLOW_OUTLINE)
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -63,6 +64,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk:7 pclk:1
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
+# Ceiling on the utilization of cells and macros in the fixed core, placed and
+# routed. The figure is provisional, the bound that 1.0 was held to (it placed
+# at 53.7% and routed at 54.5%), until a trial placement and global route of
+# the first 1.1 netlist set it.
+export PLACED_UTILIZATION_MAX = 56
 
 # clock tree
 # Port budgets follow the tree, so timing is repaired only after the POST_CTS

@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
-"""Derive the rast outline from the synthesized netlist and the target utilization."""
+"""Utilization of the synthesized netlist in the fixed rast outline."""
 
 import argparse
-import math
 import re
 import sys
 from collections import Counter
@@ -73,23 +72,19 @@ def count_masters(netlist_path, known):
     return tops[0], leaves
 
 
-def snap_up(value, step):
-    return math.ceil(value / step - 1e-9) * step
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
-    parser.add_argument("--config", required=True, help="flow settings with the floorplan targets")
+    parser.add_argument("--config", required=True, help="flow settings with the outline and the utilization ceiling")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     settings = read_settings(args.config)
-    utilization_target = float(settings["FLOORPLAN_UTILIZATION"]) / 100
-    aspect = float(settings["FLOORPLAN_ASPECT"])
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    ceiling = float(settings["PLACED_UTILIZATION_MAX"])
     sizes = read_lef_sizes(args.lef)
-    site_width, row_height = sizes[settings.get("PLACE_SITE", "CoreSite")]
+    row_height = sizes[settings.get("PLACE_SITE", "CoreSite")][1]
     top, leaves = count_masters(args.netlist, sizes)
 
     # scan twins: every plain flop becomes its sdf twin after the floorplan
@@ -107,35 +102,28 @@ def main():
             flops += number
         cell_area += number * width * height
 
-    core_area = (cell_area + macro_area) / utilization_target
-    core_height = snap_up(math.sqrt(core_area / aspect), row_height)
-    core_width = snap_up(core_area / core_height, site_width)
-
-    # two rows between core and die on every side, for the pins' wires
-    margin_x = snap_up(2 * row_height, site_width)
-    margin_y = 2 * row_height
-    die_width = core_width + 2 * margin_x
-    die_height = core_height + 2 * margin_y
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
     utilization = (cell_area + macro_area) / (core_width * core_height)
 
     cells = sum(number for master, number in leaves.items() if sizes[master][1] <= row_height + 1e-6)
     with open(args.output, "w") as out:
-        out.write(f"# rast outline from {args.netlist} (top {top})\n")
+        out.write(f"# rast netlist {args.netlist} (top {top}) in the fixed outline\n")
         out.write(f"# {cells} cells, {flops} of them flops counted as scan flops\n")
         out.write(f"export OUTLINE_CELL_AREA = {cell_area:.1f}\n")
         out.write(f"export OUTLINE_MACRO_AREA = {macro_area:.1f}\n")
         out.write(f"export OUTLINE_UTILIZATION = {utilization:.4f}\n")
-        out.write(f"export DIE_AREA = 0 0 {die_width:.2f} {die_height:.2f}\n")
-        out.write(
-            f"export CORE_AREA = {margin_x:.2f} {margin_y:.2f} "
-            f"{margin_x + core_width:.2f} {margin_y + core_height:.2f}\n"
-        )
 
     print(
         f"floorplan.py: cells {cell_area / 1e6:.4f} mm2, macros {macro_area / 1e6:.4f} mm2, "
         f"core {core_width:.2f} x {core_height:.2f} um ({core_width * core_height / 1e6:.4f} mm2), "
         f"utilization {100 * utilization:.2f}%"
     )
+
+    # Placement adds area (1.0 went from 52.0% to 53.7%), so a netlist already
+    # over the ceiling stops here.
+    if 100 * utilization > ceiling:
+        sys.exit(f"floorplan.py: the netlist fills {100 * utilization:.2f}% of the core, over the ceiling of {ceiling:.1f}%")
 
 
 if __name__ == "__main__":

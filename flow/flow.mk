@@ -75,7 +75,7 @@ FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/rast/base
 FLOW_CHECK = python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --outline $(FLOW_OUTLINE) \
-	--chains $(SCAN_CHAINS) $(addprefix --lef ,$(FLOW_LEFS))
+	--released $(RELEASED_DEF) --chains $(SCAN_CHAINS) $(addprefix --lef ,$(FLOW_LEFS))
 
 layout: $(PLACED_DEF)
 	$(ORFS_STAGE) finish
@@ -85,6 +85,21 @@ layout: $(PLACED_DEF)
 
 floorplan-check: $(PLACED_DEF)
 	$(FLOW_CHECK) --def $(PLACED_DEF)
+
+# Release 1.0's outline, pins and SRAM places, from its routed layout. The
+# target writes them again from RELEASED_LAYOUT, the results folder of that
+# layout's ECO, and fails where they differ from the committed DEF.
+RELEASED_DEF = flow/released/rast_1.0.def
+RELEASED_NAME = release 1.0 (commit f658074, run 11)
+RELEASED_GDS_SHA256 = c2c9789a4b499a6aa5864c9cd1e0f5ed0ad15c06a5ed2aba8b99acef0a06d3d2
+RELEASED_COPY = $(FLOW_WORK)/released/$(notdir $(RELEASED_DEF))
+
+released-outline:
+	@test -n "$(RELEASED_LAYOUT)" || { echo "RELEASED_LAYOUT must name the folder of 1.0's 6_final.def and .gds" >&2; exit 1; }
+	@mkdir -p $(dir $(RELEASED_COPY))
+	python3 scripts/released_outline.py --def $(RELEASED_LAYOUT)/6_final.def --gds $(RELEASED_LAYOUT)/6_final.gds \
+	  --gds-sha256 $(RELEASED_GDS_SHA256) --release "$(RELEASED_NAME)" --output $(RELEASED_COPY)
+	diff $(RELEASED_DEF) $(RELEASED_COPY)
 
 # README picture of the routed layout
 LAYOUT_PICTURE = doc/rast_layout.png
@@ -114,4 +129,4 @@ eco: layout
 	$(FLOW_CHECK) --def $(ECO_RESULTS)/6_final.def
 	cat $(ECO_REPORTS)/6_summary.rpt
 
-.PHONY: floorplan place cts global-route layout floorplan-check layout-picture eco
+.PHONY: floorplan place cts global-route layout floorplan-check released-outline layout-picture eco

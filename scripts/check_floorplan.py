@@ -68,11 +68,12 @@ def plain(name):
 
 
 class Def:
-    def __init__(self, path):
-        text = open(path).read()
+    def __init__(self, text):
         self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)", text).groups()]
         self.die = die
+        self.rows = [(words[2], int(words[3]), int(words[4]), int(words[7]), int(words[11]))
+                     for words in (line.split() for line in re.findall(r"^ROW .*$", text, flags=re.M))]
         self.components = {}
         self.halos = {}
         for statement in self.section(text, "COMPONENTS"):
@@ -100,6 +101,7 @@ class Def:
                 "direction": direction.group(1) if direction else None,
                 "reach": reach,
                 "special": "+ SPECIAL" in statement,
+                "drawn": " ".join(re.sub(r"\b(?:FIXED|COVER)\b", "PLACED", statement).split()),
             }
         self.blockages = []
         for statement in self.section(text, "BLOCKAGES"):
@@ -144,6 +146,7 @@ class Def:
 class Checker:
     def __init__(self):
         self.failures = 0
+        self.failed = []
 
     def result(self, name, problems, figure=""):
         status = "PASS" if not problems else "FAIL"
@@ -154,6 +157,7 @@ class Checker:
             print(f"     ... and {len(problems) - 10} more")
         if problems:
             self.failures += 1
+            self.failed.append(name)
 
 
 def bbox(design, sizes, name):
@@ -212,38 +216,83 @@ def read_chains(path):
     return chains
 
 
+def row_box(design, sizes):
+    """Bounding box of the rows, which is the core."""
+    boxes = [(x, y, x + count * step, y + round(sizes[site][1] * design.dbu)) for site, x, y, count, step in design.rows]
+    if not boxes:
+        return None
+    return [min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)]
+
+
+# Test inputs: one fault each, and the check group that must catch it
+INJECTED = {"outline": "outline", "core": "outline", "utilization": "utilization", "pin": "released floorplan",
+            "macro": "released floorplan"}
+
+
+def inject(kind, text):
+    """A copy of the layout with one fault: the die a site wider, the top row
+    gone, a pin one track east, or an SRAM one row north. The utilization
+    fault lowers the ceiling instead."""
+    if kind == "core":
+        top = max(int(line.split()[4]) for line in re.findall(r"^ROW .*$", text, flags=re.M))
+        return re.sub(rf"^ROW \S+ \S+ -?\d+ {top} .*\n", "", text, flags=re.M)
+    if kind == "outline":
+        return re.sub(r"(DIEAREA\s*\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*)(\d+)",
+                      lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1)
+    if kind == "pin":
+        return re.sub(r"(- vtx_data\[0\] .*?\+\s*(?:PLACED|FIXED)\s*\(\s*)(-?\d+)",
+                      lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1, flags=re.S)
+    if kind == "macro":
+        return re.sub(r"(RM_IHPSG13_1P_256x64_c2_bm_bist\s*\+\s*(?:PLACED|FIXED|FIRM)\s*\(\s*-?\d+\s+)(-?\d+)",
+                      lambda m: m.group(1) + str(int(m.group(2)) + 3780), text, count=1)
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--config", required=True, help="flow settings (flow/config.mk)")
-    parser.add_argument("--outline", required=True, help="outline derived from the netlist")
+    parser.add_argument("--outline", required=True, help="the netlist's utilization in the outline")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
+    parser.add_argument("--released", required=True, help="outline, pins and SRAM places of the release")
     parser.add_argument("--chains", required=True, help="scan chain lists written by the flow")
     parser.add_argument("--pins", help="committed pin order (default: PIN_ORDER_FILE of the settings)")
     parser.add_argument("--banks", help="committed bank table (default: rast_banks.txt beside the pin order)")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--inject", choices=sorted(INJECTED),
+                        help="test mode: break a copy of the layout or its ceiling; exits 0 when the check catches it")
     args = parser.parse_args()
 
     settings = read_settings([args.config, args.outline])
     sizes, pin_directions, layer_order = read_lef(args.lef)
-    design = Def(args.def_path)
+    text = open(args.def_path).read()
+    if args.inject:
+        text = inject(args.inject, text)
+    design = Def(text)
+    released = Def(open(args.released).read())
     dbu = design.dbu
     check = Checker()
 
     core = [round(float(v) * dbu) for v in settings["CORE_AREA"].split()]
     die = [round(float(v) * dbu) for v in settings["DIE_AREA"].split()]
-    target = float(settings["FLOORPLAN_UTILIZATION"])
+    ceiling = float(settings["PLACED_UTILIZATION_MAX"])
     halo = round(float(settings["MACRO_PLACE_HALO"].split()[0]) * dbu)
     sram = settings["SRAM_MACRO"]
     row_height = sizes[settings.get("PLACE_SITE", "CoreSite")][1]
 
-    # outline and utilization
-    # The outline is sized for the netlist with its scan flops, so its own
-    # figure must be within 0.5 points of the target. Placement then adds
-    # repair buffers, tie cells and the scan_en tree: the placed figure may lie
-    # from 1 point below to 4 points above the target.
+    # outline: settings, layout and release agree to the database unit
     problems = []
-    if design.die != die:
-        problems.append(f"die {design.die} differs from the outline's {die}")
+    for label, layout in (("layout", design), ("release", released)):
+        if layout.dbu != dbu:
+            problems.append(f"the {label} has {layout.dbu} units a micron, the layout {dbu}")
+        if layout.die != die:
+            problems.append(f"the {label}'s die {layout.die} differs from DIE_AREA {die}")
+        rows = row_box(layout, sizes)
+        if rows != core:
+            problems.append(f"the {label}'s rows span {rows}, not CORE_AREA {core}")
+    check.result("outline", problems, f"die {settings['DIE_AREA']}, core {settings['CORE_AREA']} um")
+
+    # utilization of cells and macros in the core
+    problems = []
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu**2
     cell_area = 0.0
     for master, *_ in design.components.values():
@@ -252,11 +301,28 @@ def main():
             cell_area += width * height
     utilization = 100 * cell_area / core_area
     outline_utilization = 100 * float(settings["OUTLINE_UTILIZATION"])
-    if abs(outline_utilization - target) > 0.5:
-        problems.append(f"outline sized for {outline_utilization:.2f}%, not {target:.0f}%")
-    if not target - 1 <= utilization <= target + 4:
-        problems.append(f"placed utilization {utilization:.2f}% lies outside {target - 1:.0f}% to {target + 4:.0f}%")
-    check.result("utilization", problems, f"{utilization:.2f}% placed, {outline_utilization:.2f}% at the outline, target {target:.0f}%")
+    if args.inject == "utilization":
+        ceiling = utilization - 1
+    if utilization > ceiling:
+        problems.append(f"placed utilization {utilization:.2f}% is over the ceiling of {ceiling:.1f}%")
+    check.result("utilization", problems,
+                 f"{utilization:.2f}% placed, {outline_utilization:.2f}% of the netlist, ceiling {ceiling:.1f}%")
+
+    # released floorplan: every pin and SRAM where the release has it
+    problems = []
+    for name in sorted(design.pins.keys() | released.pins.keys()):
+        if name not in released.pins:
+            problems.append(f"pin {name} is not in the release")
+        elif name not in design.pins:
+            problems.append(f"pin {name} of the release is missing")
+        elif design.pins[name]["drawn"] != released.pins[name]["drawn"]:
+            problems.append(f"pin {name} at {design.pins[name]['place']} differs from the release's at {released.pins[name]['place']}")
+    kept = {name: place[2:] for name, place in design.components.items() if place[0] == sram}
+    was = {name: place[2:] for name, place in released.components.items() if place[0] == sram}
+    for name in sorted(kept.keys() | was.keys()):
+        if kept.get(name) != was.get(name):
+            problems.append(f"{name} is at {kept.get(name, 'no place')}, the release has {was.get(name, 'no place')}")
+    check.result("released floorplan", problems, f"{len(released.pins)} pins, {len(was)} SRAMs")
 
     # macros: columns, rows, orientation, channels
     problems = []
@@ -531,6 +597,10 @@ def main():
     check.result("scan chains", problems, f"{figure}; scan_en reaches {reached} scan enables, at most {widest} a net")
 
     print("floorplan check " + ("passed" if not check.failures else f"failed in {check.failures} groups"))
+    if args.inject:
+        caught = INJECTED[args.inject] in check.failed
+        print(f"floorplan check: test input ({args.inject}) {'caught' if caught else 'NOT caught'}")
+        return 0 if caught else 1
     return 1 if check.failures else 0
 
 

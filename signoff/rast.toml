@@ -59,6 +59,14 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "asserted asynchronously and released through a two-stage synchronizer in its own domain, and sampled through a two-stage synchronizer in the other"
 
+# Release 1.0 is placed in the chip, so every later layout keeps its die, core,
+# pins and pin order. The start holds only 1.0's eight SRAMs as cells, so
+# placement compares their places and nothing else.
+[frozen]
+start = "flow/released/rast_1.0.def"
+keep = ["outline", "pins", "pin_order", "placement"]
+reason = "the chip integrator holds release 1.0's outline, pin positions and SRAM places"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
