@@ -9,9 +9,16 @@ HANDOFF_SRAM    = RM_IHPSG13_1P_256x64_c2_bm_bist
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES   = func shift
 
+# The functional models keep the names of release 1.0, and the shift models carry the mode.
+# $(call handoff_model,MODE,CORNER) names one of them.
+handoff_model = $(HANDOFF_DIR)/rast_$(if $(filter shift,$(1)),shift_)$(2).lib
+HANDOFF_FUNC_MODELS  = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,func,$(corner)))
+HANDOFF_SHIFT_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,shift,$(corner)))
+
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,rast.gds rast.lef rast.v rast_func.sdc rast_shift.sdc \
                   rast_pins.txt rast_banks.txt) \
-                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rast_$(corner).lib $(HANDOFF_DIR)/rast_$(corner).spef)
+                $(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS) \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rast_$(corner).spef)
 
 # routed layout after the ECO
 HANDOFF_LAYOUT = $(addprefix $(HANDOFF_SOURCE)/6_final.,odb def gds v)
@@ -90,58 +97,160 @@ HANDOFF_LIBS_slow = $(HANDOFF_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(HAND
 HANDOFF_LIBS_typ  = $(HANDOFF_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(HANDOFF_KIT)/lib/$(HANDOFF_SRAM)_typ_1p20V_25C.lib
 HANDOFF_LIBS_fast = $(HANDOFF_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(HANDOFF_KIT)/lib/$(HANDOFF_SRAM)_fast_1p32V_m55C.lib
 
-$(HANDOFF_WORK)/rast_model.sdc: constraints/rast_func.sdc
+$(HANDOFF_WORK)/rast_model_%.sdc: constraints/rast_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
+# $(call timing_model,MODE) writes the model of MODE at the corner of the stem.
 # Each corner is a session of its own, since a session with several corners
 # loaded gives the fast model the slow corner's clock-to-output times.
-$(HANDOFF_DIR)/rast_%.lib: $(HANDOFF_DIR)/rast_%.spef $(HANDOFF_WORK)/rast_model.sdc $(HANDOFF_SOURCE)/6_final.odb \
+define timing_model
+$(call handoff_session,timing_model.tcl,timing_model_$(1)_$*.log,CORNER_LIBS="$(HANDOFF_LIBS_$*)" \
+  LAYOUT_ODB=$(HANDOFF_SOURCE)/6_final.odb LAYOUT_SPEF=$< MODEL_SDC=$(HANDOFF_WORK)/rast_model_$(1).sdc \
+  LIBRARY_NAME=$(basename $(@F)) TIMING_MODEL=$@)
+@grep -E '^worst slack' $(HANDOFF_WORK)/timing_model_$(1)_$*.log | sed 's/^/$(1) $*: /'
+endef
+
+$(HANDOFF_DIR)/rast_%.lib: $(HANDOFF_DIR)/rast_%.spef $(HANDOFF_WORK)/rast_model_func.sdc $(HANDOFF_SOURCE)/6_final.odb \
                            flow/handoff/timing_model.tcl
-	$(call handoff_session,timing_model.tcl,timing_model_$*.log,CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" \
-	  LAYOUT_ODB=$(HANDOFF_SOURCE)/6_final.odb LAYOUT_SPEF=$< MODEL_SDC=$(HANDOFF_WORK)/rast_model.sdc TIMING_MODEL=$@)
-	@grep -E '^worst slack' $(HANDOFF_WORK)/timing_model_$*.log | sed 's/^/$*: /'
+	$(call timing_model,func)
+
+# Shifting holds scan_en and test_mode at 1, so the shift models time every chain
+# through the scan inputs of its flops and give those two ports no arcs.
+$(HANDOFF_DIR)/rast_shift_%.lib: $(HANDOFF_DIR)/rast_%.spef $(HANDOFF_WORK)/rast_model_shift.sdc \
+                                 $(HANDOFF_SOURCE)/6_final.odb flow/handoff/timing_model.tcl
+	$(call timing_model,shift)
 
 handoff: $(HANDOFF_VIEWS)
 
 # Port slack under each hand-off SDC in a plain timer session of the hand-off netlist,
 # parasitics and the kit's Liberty, against the project's own SDC in the same session,
-# per mode and corner.
+# per mode and corner. Each timing model is timed likewise in a session of its own,
+# against the netlist under the same SDC.
 HANDOFF_STA ?= sta
 HANDOFF_PORT_SLACK = python3 scripts/check_handoff_sdc.py --sta $(HANDOFF_STA) --jobs $(HANDOFF_THREADS) \
   --netlist $(HANDOFF_DIR)/rast.v \
   $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/rast_$(corner).spef \
     $(addprefix --liberty $(corner)=,$(HANDOFF_LIBS_$(corner))))
 
+# chains as the flow stitched them, for the clocks of the shift models' scan arcs
+HANDOFF_CHAINS ?= $(SCAN_CHAINS)
+
 # ports, directions, pin order, clock pins and size of the views; port slack
 handoff-check: handoff
 	python3 scripts/check_handoff.py --rtl rtl/rast_pkg.sv rtl/rast.sv --interface doc/interface.rst \
 	  --pins $(HANDOFF_DIR)/rast_pins.txt --lef $(HANDOFF_DIR)/rast.lef --def $(HANDOFF_SOURCE)/6_final.def \
-	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF_DIR)/rast_$(corner).lib) --views $(HANDOFF_VIEWS)
+	  $(addprefix --liberty ,$(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS)) \
+	  $(addprefix --shift-liberty ,$(HANDOFF_SHIFT_MODELS)) --chains $(HANDOFF_CHAINS) --views $(HANDOFF_VIEWS)
 	$(HANDOFF_PORT_SLACK) --work $(HANDOFF_WORK)/port_slack --report $(HANDOFF_WORK)/port_slack.txt \
-	  $(foreach mode,$(HANDOFF_MODES),--handoff $(mode)=$(HANDOFF_DIR)/rast_$(mode).sdc --project $(mode)=constraints/rast_$(mode).sdc)
+	  $(foreach mode,$(HANDOFF_MODES),--handoff $(mode)=$(HANDOFF_DIR)/rast_$(mode).sdc --project $(mode)=constraints/rast_$(mode).sdc) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--model $(mode)/$(corner)=$(call handoff_model,$(mode),$(corner))))
 
-# The port slack check on a functional SDC whose vertex input budget is 1 ns longer,
-# at the slow corner: it must fail.
-HANDOFF_BAD_SDC = $(HANDOFF_WORK)/bad/rast_func.sdc
+# Three inputs that the checks must refuse:
+# - a functional SDC whose vertex input budget is 1 ns longer, at the slow corner
+# - the slow shift model in place of the fast one, as a session with both corners
+#   loaded would write it, at the fast corner
+# - a chain list that puts chain 7 on clk
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+HANDOFF_BAD_SDC = $(HANDOFF_BAD)/rast_func.sdc
+HANDOFF_BAD_CHAINS = $(HANDOFF_BAD)/scan_chains.txt
 
 handoff-check-test: handoff
-	@mkdir -p $(dir $(HANDOFF_BAD_SDC))
+	@mkdir -p $(HANDOFF_BAD)
 	sed '/get_ports {vtx_valid vtx_data\[\*\]}/s/-max 3\.4 /-max 4.4 /' $(HANDOFF_DIR)/rast_func.sdc > $(HANDOFF_BAD_SDC)
 	test "$$(diff $(HANDOFF_DIR)/rast_func.sdc $(HANDOFF_BAD_SDC) | grep -c '^>')" = 1
-	if $(HANDOFF_PORT_SLACK) --work $(HANDOFF_WORK)/bad --only slow \
+	if $(HANDOFF_PORT_SLACK) --work $(HANDOFF_BAD)/sdc --only slow \
 	  --handoff func=$(HANDOFF_BAD_SDC) --project func=constraints/rast_func.sdc; then \
 	  echo "the port slack check passed $(HANDOFF_BAD_SDC)" >&2; exit 1; fi
 
-# Tables of the timing models against the port budgets, with the clock insertion delay
-# from the functional arrivals
-HANDOFF_TABLES = doc/handoff_timing.rst
+	if $(HANDOFF_PORT_SLACK) --work $(HANDOFF_BAD)/model --only fast \
+	  --handoff shift=$(HANDOFF_DIR)/rast_shift.sdc --project shift=constraints/rast_shift.sdc \
+	  --model shift/fast=$(call handoff_model,shift,slow) > $(HANDOFF_BAD)/model.txt; then \
+	  echo "the model check passed $(call handoff_model,shift,slow) at the fast corner" >&2; exit 1; fi
+	grep -E '^shift +fast +model +scan_[a-z_]+ .*FAIL$$' $(HANDOFF_BAD)/model.txt
 
-handoff-tables: $(HANDOFF_DIR)/rast_func.sdc \
-                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rast_$(corner).lib $(HANDOFF_WORK)/arrivals_func_$(corner).tsv)
-	python3 scripts/handoff_tables.py --sdc $(HANDOFF_DIR)/rast_func.sdc --command "make handoff-tables" \
-	  $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(HANDOFF_DIR)/rast_$(corner).lib \
-	    --kit $(corner)=$(firstword $(HANDOFF_LIBS_$(corner))) --arrivals $(corner)=$(HANDOFF_WORK)/arrivals_func_$(corner).tsv) \
+	sed 's/^chain 7 pclk /chain 7 clk /' $(HANDOFF_CHAINS) > $(HANDOFF_BAD_CHAINS)
+	test "$$(diff $(HANDOFF_CHAINS) $(HANDOFF_BAD_CHAINS) | grep -c '^>')" = 1
+	if python3 scripts/check_handoff.py --rtl rtl/rast_pkg.sv rtl/rast.sv --interface doc/interface.rst \
+	  --pins $(HANDOFF_DIR)/rast_pins.txt --lef $(HANDOFF_DIR)/rast.lef --def $(HANDOFF_SOURCE)/6_final.def \
+	  --liberty $(call handoff_model,shift,slow) --shift-liberty $(call handoff_model,shift,slow) \
+	  --chains $(HANDOFF_BAD_CHAINS) > $(HANDOFF_BAD)/chains.txt; then \
+	  echo "the view check passed $(HANDOFF_BAD_CHAINS)" >&2; exit 1; fi
+	grep -E '^FAIL .*scan_(in|out)\[7\] of chain 7 ' $(HANDOFF_BAD)/chains.txt
+
+# Tables of the timing models against the port budgets, with the clock insertion delay
+# from the arrivals of each mode
+HANDOFF_TABLES = doc/handoff_timing.rst
+handoff-tables: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rast_$(mode).sdc) $(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS) \
+                $(HANDOFF_ARRIVALS)
+	python3 scripts/handoff_tables.py --command "make handoff-tables" \
+	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/rast_$(mode).sdc) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--kit $(corner)=$(firstword $(HANDOFF_LIBS_$(corner)))) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	    --model $(mode)/$(corner)=$(call handoff_model,$(mode),$(corner)) \
+	    --arrivals $(mode)/$(corner)=$(HANDOFF_WORK)/arrivals_$(mode)_$(corner).tsv)) \
 	  --output $(HANDOFF_TABLES)
 
-.PHONY: handoff handoff-check handoff-check-test handoff-tables
+# Trial route of a small top around the abstract. Every signal pin of the block
+# gets a port on the top's die edge across the margin, and the router joins
+# each pair on Metal2 to Metal5. The facing top puts each port straight out
+# from its pin, as an abutting neighbour would. The spread top spaces the ports
+# of an edge evenly, so that every route turns in the margin. Supplies are not
+# routed.
+TRIAL_DIR    = $(HANDOFF_WORK)/trial
+TRIAL_TECH   = $(HANDOFF_KIT)/lef/sg13g2_tech.lef
+TRIAL_MARGIN = 33.6
+TRIAL_TOPS   = facing spread
+TRIAL_PORTS_facing =
+TRIAL_PORTS_spread = --spread
+
+# $(call trial_layout,NAME,LEF,OPTIONS) writes the top of LEF into $(TRIAL_DIR)/NAME and routes it.
+trial_files = TECH_LEF=$(TRIAL_TECH) ABSTRACT_LEF=$(2) TOP_DEF=$(TRIAL_DIR)/$(1)/top.def \
+  ROUTED_DEF=$(TRIAL_DIR)/$(1)/routed.def CONGESTION_REPORT=$(TRIAL_DIR)/$(1)/congestion.rpt \
+  DRC_REPORT=$(TRIAL_DIR)/$(1)/drc.rpt
+
+define trial_layout
+@mkdir -p $(TRIAL_DIR)/$(1)
+python3 flow/handoff/trial_top.py --lef $(2) --def $(TRIAL_DIR)/$(1)/top.def $(3)
+$(call handoff_session,trial_route.tcl,trial/$(1)/route.log,$(call trial_files,$(1),$(2)))
+endef
+
+# $(call trial_count,NAME,LEF) counts the pins reached, the overflow and the
+# violations, and fails unless every pin is reached and both counts are 0.
+trial_count = python3 flow/handoff/trial_count.py --tech $(TRIAL_TECH) --lef $(2) --def $(TRIAL_DIR)/$(1)/routed.def \
+  --congestion $(TRIAL_DIR)/$(1)/congestion.rpt --drc $(TRIAL_DIR)/$(1)/drc.rpt
+
+TRIAL_TARGETS = $(addprefix trial-route-,$(TRIAL_TOPS))
+
+$(TRIAL_TARGETS): trial-route-%: $(HANDOFF_DIR)/rast.lef flow/handoff/trial_top.py flow/handoff/trial_route.tcl \
+                                 flow/handoff/trial_count.py
+	$(call trial_layout,$*,$<,--margin $(TRIAL_MARGIN) $(TRIAL_PORTS_$*))
+	$(call trial_count,$*,$<) --output $(TRIAL_DIR)/$*/summary.txt
+
+trial-route: $(TRIAL_TARGETS)
+
+# Three bad inputs that the trial must fail: an abstract whose obstructions
+# reach 2 um past the die edge over every pin, the spread top with a margin of
+# 3.36 um, too narrow for its routes, and the facing route with the wire of
+# one net taken out.
+TRIAL_BAD_LEF = $(TRIAL_DIR)/obstructed/rast.lef
+
+trial-route-test: trial-route
+	@mkdir -p $(dir $(TRIAL_BAD_LEF))
+	awk '$$1 == "OBS" { obs = 1 } obs && $$1 == "RECT" { $$0 = sprintf("     RECT %.3f %.3f %.3f %.3f ;", $$2 - 2, $$3 - 2, $$4 + 2, $$5 + 2) } { print }' \
+	  $(HANDOFF_DIR)/rast.lef > $(TRIAL_BAD_LEF)
+	test "$$(diff $(HANDOFF_DIR)/rast.lef $(TRIAL_BAD_LEF) | grep -c '^>')" -gt 0
+	$(call trial_layout,obstructed,$(TRIAL_BAD_LEF),--margin $(TRIAL_MARGIN))
+	if $(call trial_count,obstructed,$(TRIAL_BAD_LEF)); then \
+	  echo "the trial route passed $(TRIAL_BAD_LEF)" >&2; exit 1; fi
+	$(call trial_layout,crowded,$(HANDOFF_DIR)/rast.lef,--spread --margin 3.36)
+	if $(call trial_count,crowded,$(HANDOFF_DIR)/rast.lef); then \
+	  echo "the trial route passed a margin of 3.36 um" >&2; exit 1; fi
+	@mkdir -p $(TRIAL_DIR)/open
+	cp $(TRIAL_DIR)/facing/congestion.rpt $(TRIAL_DIR)/facing/drc.rpt $(TRIAL_DIR)/open/
+	sed '0,/ + ROUTED .*;$$/s// ;/' $(TRIAL_DIR)/facing/routed.def > $(TRIAL_DIR)/open/routed.def
+	test "$$(diff $(TRIAL_DIR)/facing/routed.def $(TRIAL_DIR)/open/routed.def | grep -c '^>')" = 1
+	if $(call trial_count,open,$(HANDOFF_DIR)/rast.lef); then \
+	  echo "the trial route passed $(TRIAL_DIR)/open/routed.def" >&2; exit 1; fi
+
+.PHONY: handoff handoff-check handoff-check-test handoff-tables trial-route trial-route-test $(TRIAL_TARGETS)

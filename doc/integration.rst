@@ -25,6 +25,8 @@ rast.lef          abstract: size, pins, obstructions on Metal1 to Metal5,
 rast_slow.lib     timing model at 1.08 V, 125 C
 rast_typ.lib      timing model at 1.20 V, 25 C
 rast_fast.lib     timing model at 1.32 V, -40 C
+rast_shift_*.lib  timing models of the scan shift mode, at the same
+                  three corners
 rast.v            routed netlist with the antenna diodes, without fill,
                   decap and tap cells
 rast_*.spef       parasitics per corner
@@ -39,7 +41,8 @@ flow/pins/rast_banks.txt. The flow places the pins from the first, the
 floorplan check holds the placed macros to the second, and the hand-off
 copies both unchanged. ``make handoff-check`` holds the LEF's pins to the
 RTL's ports and to the pin order, each Liberty model to the ports and
-clocks, and the LEF's size to the layout's die.
+clocks, each shift model's scan arcs to the clocks of the chains, and the
+LEF's size to the layout's die.
 
 Outline and pins
 ----------------
@@ -225,6 +228,70 @@ block and carry none. The chip reaches every signal pin from outside the die
 edge. Over the block it may route only on TopMetal1 between the straps and
 on TopMetal2, as above.
 
+Trial route
+~~~~~~~~~~~
+
+To show that a chip router can reach every signal pin through these
+obstructions, ``make trial-route`` places the abstract in a small top of its
+own and routes it. flow/handoff/trial_top.py writes the top as a DEF from
+rast.lef alone. The block sits at (33.6, 33.6) in a die of 2287.68 x 1783.32
+um, which leaves a margin of 33.6 um on every side. That margin is 70
+pitches of Metal2 and Metal4 (0.48 um) and 80 of Metal3 and Metal5 (0.42
+um), so the top's tracks meet the block's pins as the block's own tracks
+do. Each of the 347 signal pins gets one port on the top's die edge, with
+the same layer and shape as the pin (Metal4 on the north edge and Metal3 on
+the west edge), and one net joins the two.
+
+We route two tops, which differ only in where the ports sit along the edge:
+
+- facing, where each port lies straight out from its pin, as an abutting
+  neighbour's pin would
+- spread, where the ports of an edge are spaced evenly over the whole edge
+  in pin order, so every route has to turn in the margin and come onto its
+  pin from the side
+
+The global and detailed routers take the signals on Metal2 to Metal5 only,
+so TopMetal1 and TopMetal2 stay free. The supplies are not routed in the
+trial, and VDD and VSS are left open. flow/handoff/trial_count.py then reads
+the routed DEF back and counts a pin as reached when the wires and vias of
+its net join the port to the pin shape. The overflow is the sum, over the
+global router's congestion report, of usage above capacity. The violations
+are the entries of the detailed router's report. The target fails unless
+every pin in the abstract is reached, both counts are 0 and no shape lies
+on TopMetal1 or TopMetal2.
+
+On the abstract of release 1.0 (run 11), with 4 threads:
+
+====== ============ ======== ========== ============ ======
+top    pins reached overflow violations wire (um)    vias
+====== ============ ======== ========== ============ ======
+facing 347 of 347   0        0          11,659       0
+spread 347 of 347   0        0          108,076      1,098
+====== ============ ======== ========== ============ ======
+
+In the facing top every route is one straight wire on the pin's own layer.
+In the spread top 63 of the long nets broke the antenna rule against the
+block's gate areas given in the LEF, and the detailed router cured them
+with jumpers (short hops onto a higher layer) before its final count. The
+chip's router may meet the same on long nets into these pins. Both tops
+route in under a second.
+
+``make trial-route-test`` shows that the count fails on three bad inputs
+(about 25 s, most of it in the detailed route of the narrow margin):
+
+=========================================================== ====================================
+bad input                                                   result
+=========================================================== ====================================
+obstructions 2 um past the die edge on Metal1 to Metal5     1,041 violations, shorts with the
+                                                            block's obstruction on all 347 nets
+spread top with a margin of 3.36 um                         overflow 9,965, 3,063 violations
+facing route with the wire of apb_paddr[0] taken out        346 of 347 pins reached
+=========================================================== ====================================
+
+The trial shows pin access and routing through the abstract only. It does
+not check the merged GDS against the kit's DRC deck or antenna deck, and
+the top holds no cells, so no timing is read from it.
+
 Metal fill and density
 ----------------------
 
@@ -405,16 +472,17 @@ Timing views
 ------------
 
 Each Liberty model was written in a session with only its own corner
-loaded, from the functional constraints without their driving cells, so
-the fast model carries the fast clock-to-output. Five things about the
-models and parasitics need care:
+loaded, from its mode's constraints without their driving cells, so the
+fast model carries the fast clock-to-output. Five things about the models
+and parasitics need care:
 
 - The models carry the block's own delays alone, without its clock
   uncertainty or derates, which the chip applies once at the top. They
   leave out the clk/pclk crossing bounds, which are internal to the block.
-- The models hold the functional mode only, with scan_en and test_mode at
-  0 by case analysis, so those two ports have no arcs. The chip's test
-  integration times shift from rast.v and its SPEF with rast_shift.sdc.
+- Each model holds one mode. rast_slow.lib, rast_typ.lib and rast_fast.lib
+  hold scan_en and test_mode at 0 by case analysis, and the shift models
+  hold both at 1. In neither mode do those two ports have arcs, so the chip
+  must tie them to the mode's value in each timing mode.
 - The kit gives the SRAM's fast corner at -55 C only, so the fast model
   times the macros at -55 C and the cells at -40 C.
 - A model ends each output's arc at the driver of the port, so every port's
@@ -424,6 +492,17 @@ models and parasitics need care:
 - The kit's extraction rules are nominal only, so rast_slow.spef and
   rast_fast.spef are the nominal extraction with capacitance scaled by 1.12
   and 0.88, as sign-off does. Resistance is nominal.
+
+The shift models (rast_shift_slow.lib, rast_shift_typ.lib and
+rast_shift_fast.lib) are written from the routed database with the shift
+constraints, both clocks at 40 ns. The flow stitches seven chains in the
+clk domain and one in the pclk domain, so chains 0 to 6 run on clk and
+chain 7 on pclk. In these models scan_in[6:0] and scan_out[6:0] have their
+setup, hold and clock-to-output arcs on clk, and scan_in[7] and
+scan_out[7] theirs on pclk. scan_en and test_mode are held at 1 while
+shifting and carry no arcs, so their own changes, into and out of shift,
+are not timed by any model. The other ports keep their arcs, against the
+shift budgets.
 
 The hand-off constraints, rast_func.sdc and rast_shift.sdc, source nothing,
 so any timer reads them as they are. scripts/handoff_sdc.py writes them from
@@ -448,8 +527,40 @@ that sets these ports again must use -add_delay.
 ``make handoff-check`` loads each hand-off SDC once in a plain OpenSTA
 session that holds only rast.v, the corner's SPEF and the kit's Liberty, and
 compares the worst setup and hold slack of each port group with the
-project's own constraints in the same session. Every group must agree within
-2% of its clock's period. The timing models' figures against the port
-budgets, per corner, and the clocks' insertion delay follow.
+project's own constraints in the same session. It then times every Liberty
+model, in both modes, in a session that holds only the model and the kit's
+Liberty, and compares it group by group with rast.v and its SPEF under the
+same constraints. There the hand-off SDC loses its reference pins, so that
+the budgets count from the clock ports as the model's arcs do, and both
+sessions drop the clock uncertainty and derates, as the models were
+written. The scan ports form four groups: scan_in[6:0] (with scan_en and
+test_mode) and scan_out[6:0] on clk, and scan_in[7] and scan_out[7] on
+pclk. Every group must agree within 2% of its clock's period. The resets
+are left out of the model comparison, because the constraints bound them
+by a max delay that ignores clock latency, while a model arc holds the
+insertion delay.
+
+On the routed database of release 1.0, the largest difference between a
+model and the netlist was 0.014 ns at the slow corner, 0.012 ns at the
+typical and 0.010 ns at the fast, each on the setup of the scan inputs on
+clk, and the same in both modes. ``make handoff-check-test`` shows that the
+checks refuse three bad inputs:
+
+==================================== ==========================================
+bad input                            result
+==================================== ==========================================
+functional SDC with the vertex input vertex inputs 0.999 ns apart in setup
+budget 1 ns longer, slow corner      (limit 0.170 ns)
+the slow shift model in place of the scan outputs on clk 2.538 ns apart in
+fast one, fast corner                setup and 1.482 ns in hold (limit 0.8
+                                     ns), and six checks of other groups
+chain list with chain 7 on clk       scan_in[7] and scan_out[7] refused,
+                                     since their arcs are on pclk
+==================================== ==========================================
+
+The second is what a model written with both corners loaded would look
+like. Its hold reads 1.5 ns better than the netlist's and would hide a hold
+miss at the chip. The timing models' figures against the port budgets, per
+corner and mode, and the clocks' insertion delay follow.
 
 .. include:: handoff_timing.rst

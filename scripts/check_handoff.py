@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the hand-off views to the RTL top, the pin order and the routed die."""
+"""Hold the hand-off views to the RTL top, the pin order and the routed die, and the shift models to the scan chains."""
 
 import argparse
 import os
@@ -200,6 +200,41 @@ def port_of(bit):
     return bit.split("[")[0]
 
 
+def read_chains(path):
+    """{index: clock} of the scan chains that the flow stitched."""
+    chains = {}
+    for line in open(path):
+        words = line.split()
+        if words and words[0] == "chain":
+            chains[int(words[1])] = words[2]
+    if not chains:
+        raise ValueError(f"no chain in {path}")
+    return chains
+
+
+def shift_faults(path, pins, chains):
+    """Each chain's scan_in and scan_out timed on its own clock alone; scan_en and test_mode without arcs."""
+    faults = []
+    needed = {"scan_in": {"setup_rising", "hold_rising"}, "scan_out": {"rising_edge"}}
+    for index, clock in sorted(chains.items()):
+        for port, kinds in needed.items():
+            bit = f"{port}[{index}]"
+            arcs = pins.get(bit, (None, False, []))[2]
+            missing = kinds - {kind for kind, related in arcs if related == clock}
+            if missing:
+                faults.append(f"{path}: {bit} of chain {index} has no {' or '.join(sorted(missing))} arc from {clock}")
+            for kind, related in sorted(set(arcs)):
+                if related != clock:
+                    faults.append(f"{path}: {bit} of chain {index} on {clock} has a {kind} arc from {related}")
+    for bit in sorted(pins):
+        if port_of(bit) in needed and int(bit.split("[")[1].rstrip("]")) not in chains:
+            faults.append(f"{path}: {bit} belongs to no chain")
+    for bit in ("scan_en", "test_mode"):
+        if pins.get(bit, (None, False, []))[2]:
+            faults.append(f"{path}: {bit} is held at 1 in shift, yet has arcs")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", nargs="+", required=True, help="package files, then the top's file")
@@ -209,6 +244,8 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--shift-liberty", action="append", default=[], help="shift-mode model, also given as --liberty")
+    parser.add_argument("--chains", help="the flow's chain list, for the shift models")
     parser.add_argument("--views", nargs="*", default=[])
     args = parser.parse_args()
     faults = []
@@ -306,11 +343,20 @@ def main():
             if clock in pins and not any(related == clock for _, (_, _, arcs) in pins.items() for _, related in arcs):
                 faults.append(f"{path}: no arc relates to the clock {clock}")
 
+    # shift models: the chains against their clocks
+    if args.shift_liberty and not (args.chains and os.path.isfile(args.chains)):
+        faults.append(f"shift models given without the chain list ({args.chains})")
+    for path in args.shift_liberty if args.chains and os.path.isfile(args.chains) else []:
+        if path not in args.liberty:
+            faults.append(f"{path} is not among the models checked above")
+        faults += shift_faults(path, liberty_pins(path, args.top), read_chains(args.chains))
+
     for fault in faults:
         print(f"FAIL {fault}")
     power = sum(1 for pin in lef["pins"].values() if pin["use"] in ("POWER", "GROUND"))
     print(f"LEF {lef.get('size', ('?', '?'))[0]} x {lef.get('size', ('?', '?'))[1]} um, {len(signals)} signal pins, "
-          f"{power} supply pins; {len(args.liberty)} timing models; {len(faults)} faults")
+          f"{power} supply pins; {len(args.liberty)} timing models, {len(args.shift_liberty)} of shift; "
+          f"{len(faults)} faults")
     return 1 if faults else 0
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Port slack under the hand-off SDCs against the project's own, in plain timer sessions on the hand-off views."""
+"""Port slack under the hand-off SDCs against the project's own, and of the timing models against the netlist,
+in plain timer sessions on the hand-off views."""
 
 import argparse
 import os
@@ -16,6 +17,13 @@ READS_FILES = re.compile(r"(^|[\s\[{;])(source|include|read_\w+|open|exec|file|g
 ABSOLUTE_PATH = re.compile(r"(^|[\s\[{\"=])(/|~)")
 # the timer's warnings and errors, such as an object that matches nothing
 WARNING = re.compile(r"^(Warning|Error)\b")
+REFERENCE_PIN = re.compile(r"\s-reference_pin\s+\[get_pins\s+\{[^}]*\}\]")
+DECLARATION = re.compile(r"\s*(input|output|inout)\s+(\[\d+:\d+\]\s*)?(\w+)\s*;")
+MODEL_TOP = "rast_model"
+# The resets are bounded by a max delay that ignores clock latency, while a model
+# arc counts from the clock pin and holds the insertion delay, so the two differ
+# by that delay by design.
+MODEL_SKIPS = {"resets"}
 
 
 def stand_alone(path):
@@ -31,6 +39,38 @@ def stand_alone(path):
     return faults
 
 
+def port_budgets(handoff, output):
+    """The hand-off SDC with its budgets counted from the clock ports, which the model's arcs start from."""
+    text = REFERENCE_PIN.sub("", Path(handoff).read_text())
+    if "-reference_pin" in text:
+        raise SystemExit(f"{handoff}: a -reference_pin is left after removing them")
+    Path(output).write_text(text)
+
+
+def model_top(netlist, output):
+    """A top with the block's ports and one instance of the model."""
+    ports, names = [], []
+    with open(netlist) as stream:
+        inside = False
+        for line in stream:
+            if re.match(r"\s*module\s+rast\b", line):
+                inside = True
+                continue
+            if not inside:
+                continue
+            match = DECLARATION.match(line)
+            if match:
+                ports.append(f"  {match.group(1)} {match.group(2) or ''}{match.group(3)};")
+                names.append(match.group(3))
+            elif ports and line.strip():
+                break
+    if not ports:
+        raise SystemExit(f"{netlist}: no ports of rast")
+    connections = ",\n    ".join(f".{name}({name})" for name in names)
+    Path(output).write_text(f"module {MODEL_TOP} ({', '.join(names)});\n" + "\n".join(ports) +
+                            f"\n  rast u_model (\n    {connections});\nendmodule\n")
+
+
 def run_session(job, args):
     mode, corner, kind, sdc = job
     work = Path(args.work)
@@ -39,9 +79,11 @@ def run_session(job, args):
     log = work / f"{name}.log"
     slacks.unlink(missing_ok=True)
     libraries, spef = args.corners[corner]
+    netlist = work / "model_top.v" if kind == "model" else Path(args.netlist)
     environment = dict(os.environ, CORNER_LIBS=" ".join(libraries), CORNER_SPEF=str(Path(spef).resolve()),
-                       NETLIST=str(Path(args.netlist).resolve()), CHECK_SDC=str(Path(sdc).resolve()),
-                       SDC_KIND=kind, SLACKS=str(slacks.resolve()))
+                       NETLIST=str(netlist.resolve()), TOP=MODEL_TOP if kind == "model" else "rast",
+                       TIMING_MODEL=str(Path(args.models.get((mode, corner), "")).resolve()),
+                       CHECK_SDC=str(Path(sdc).resolve()), SDC_KIND=kind, SLACKS=str(slacks.resolve()))
     start = time.time()
     with open(log, "w") as stream:
         status = subprocess.call([args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", str(TCL)],
@@ -90,6 +132,8 @@ def main():
                         help="the project's own SDC of the same mode")
     parser.add_argument("--spef", action="append", required=True, metavar="CORNER=SPEF", help="hand-off parasitics")
     parser.add_argument("--liberty", action="append", required=True, metavar="CORNER=LIB", help="the kit's Liberty")
+    parser.add_argument("--model", action="append", default=[], metavar="MODE/CORNER=LIB",
+                        help="hand-off timing model, timed against the netlist under the mode's hand-off SDC")
     parser.add_argument("--work", required=True, help="folder for the sessions' logs and slacks")
     parser.add_argument("--report", help="the table, also written here")
     parser.add_argument("--sta", default="sta")
@@ -116,7 +160,20 @@ def main():
     if handoffs.keys() != projects.keys():
         parser.error("every mode needs a hand-off and a project SDC")
     modes = {mode: (handoffs[mode][0], projects[mode][0]) for mode in handoffs}
-    Path(args.work).mkdir(parents=True, exist_ok=True)
+    args.models = {}
+    for key, paths in pairs(args.model).items():
+        mode, _, corner = key.partition("/")
+        if mode not in modes:
+            parser.error(f"the model {paths[0]} is of a mode without an SDC")
+        if corner in args.corners:
+            args.models[(mode, corner)] = paths[0]
+    modelled = sorted({mode for mode, _ in args.models})
+    for mode in modelled:
+        for corner in args.corners:
+            if (mode, corner) not in args.models:
+                parser.error(f"the {mode} mode has no model at the {corner} corner")
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
 
     faults = []
     for handoff, _ in modes.values():
@@ -124,6 +181,12 @@ def main():
 
     jobs = [(mode, corner, kind, sdc) for mode, (handoff, project) in modes.items() for corner in args.corners
             for kind, sdc in (("handoff", handoff), ("project", project))]
+    if modelled:
+        model_top(args.netlist, work / "model_top.v")
+    for mode in modelled:
+        ports = work / f"{mode}_ports.sdc"
+        port_budgets(modes[mode][0], ports)
+        jobs += [(mode, corner, kind, ports) for corner in args.corners for kind in ("netlist", "model")]
     results = {}
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for job, result, session_faults, summary in pool.map(lambda job: run_session(job, args), jobs):
@@ -131,34 +194,39 @@ def main():
             results[job[:3]] = result
             faults += session_faults
 
-    lines = ["mode   corner group            check  hand-off  project     diff  limit",
-             "------ ------ ---------------- ----- --------- -------- -------- ------"]
+    # Each row holds a hand-off view to its reference: the hand-off SDC to the project's
+    # on the netlist (sdc), or the timing model to the netlist under the same SDC (model).
+    lines = ["mode   corner views group            check  hand-off reference     diff  limit",
+             "------ ------ ----- ---------------- ----- --------- --------- -------- ------"]
+    rows = [(mode, corner, "sdc", "handoff", "project") for mode in modes for corner in args.corners]
+    rows += [(mode, corner, "model", "model", "netlist") for mode in modelled for corner in args.corners]
     passed = failed = 0
-    for mode in modes:
-        for corner in args.corners:
-            handoff, project = results.get((mode, corner, "handoff")), results.get((mode, corner, "project"))
-            if handoff is None or project is None:
+    for mode, corner, views, kind, reference_kind in rows:
+        checked, against = results.get((mode, corner, kind)), results.get((mode, corner, reference_kind))
+        if checked is None or against is None:
+            continue
+        periods = against[0]
+        for (group, delay), (clock, reference, _, _) in against[1].items():
+            if views == "model" and group in MODEL_SKIPS:
                 continue
-            periods = project[0]
-            for (group, delay), (clock, reference, _, _) in project[1].items():
-                limit = PERIOD_SHARE * periods[clock]
-                got = handoff[1].get((group, delay), (clock, None))[1]
-                if got is None and reference is None:
-                    difference, verdict = None, "ok"
-                elif got is None or reference is None:
-                    difference, verdict = None, "FAIL"
-                else:
-                    difference = got - reference
-                    verdict = "ok" if abs(difference) <= limit + 5e-7 else "FAIL"
-                check = "setup" if delay == "max" else "hold"
-                lines.append(f"{mode:6} {corner:6} {group:16} {check:5} {text(got):>9} {text(reference):>8} "
-                             f"{text(difference):>8} {limit:6.3f}  {verdict}")
-                if verdict == "ok":
-                    passed += 1
-                else:
-                    failed += 1
-                    faults.append(f"{mode} {corner} {group} {check}: hand-off {text(got)} ns against "
-                                  f"{text(reference)} ns, more than {limit:.3f} ns apart")
+            limit = PERIOD_SHARE * periods[clock]
+            got = checked[1].get((group, delay), (clock, None))[1]
+            if got is None and reference is None:
+                difference, verdict = None, "ok"
+            elif got is None or reference is None:
+                difference, verdict = None, "FAIL"
+            else:
+                difference = got - reference
+                verdict = "ok" if abs(difference) <= limit + 5e-7 else "FAIL"
+            check = "setup" if delay == "max" else "hold"
+            lines.append(f"{mode:6} {corner:6} {views:5} {group:16} {check:5} {text(got):>9} {text(reference):>9} "
+                         f"{text(difference):>8} {limit:6.3f}  {verdict}")
+            if verdict == "ok":
+                passed += 1
+            else:
+                failed += 1
+                faults.append(f"{mode} {corner} {views} {group} {check}: {text(got)} ns against "
+                              f"{text(reference)} ns, more than {limit:.3f} ns apart")
     table = "\n".join(lines)
     print(table)
     if args.report:

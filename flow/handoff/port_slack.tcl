@@ -6,9 +6,16 @@ if { [catch {
   foreach library $::env(CORNER_LIBS) {
     read_liberty $library
   }
+
+  # A model session links a one-cell top around the block's timing model.
+  if { $::env(SDC_KIND) eq "model" } {
+    read_liberty $::env(TIMING_MODEL)
+  }
   read_verilog $::env(NETLIST)
-  link_design rast
-  read_spef $::env(CORNER_SPEF)
+  link_design $::env(TOP)
+  if { $::env(SDC_KIND) ne "model" } {
+    read_spef $::env(CORNER_SPEF)
+  }
 
   # The project's own constraints count their budgets from the built tree.
   if { $::env(SDC_KIND) eq "project" } {
@@ -17,6 +24,13 @@ if { [catch {
   puts "constraints begin"
   read_sdc $::env(CHECK_SDC)
   puts "constraints end"
+
+  # Block and model are compared as the model was written, without
+  # uncertainty or derates.
+  if { $::env(SDC_KIND) in {netlist model} } {
+    set_clock_uncertainty 0 [all_clocks]
+    unset_timing_derate
+  }
 
   set groups {
     vertex_inputs    from clk  {vtx_valid vtx_data[*]}

@@ -17,4 +17,4 @@ unset_timing_derate
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-write_timing_model -library_name rast_$::env(CORNER) -cell_name rast $::env(TIMING_MODEL)
+write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name rast $::env(TIMING_MODEL)
