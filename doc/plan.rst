@@ -149,55 +149,137 @@ so a pixel on the edge, or on a shared vertex, is drawn exactly once.
 Planes
 ~~~~~~
 
-The planes use the cofactors as computed (before orientation) and one shift
-for the triangle, chosen over all nine moved values::
+The planes use the oriented cofactors ``a_j = sgn A_j``, ``b_j = sgn B_j``
+and ``c_j = sgn C'_j``, so that every edge value is positive inside, and
+round them up to 24 bits with one exponent for A and B and one for C'::
 
-    t = max(0, bitlen(max(|A_i|, |B_i|, |C'_i|)) - 19)
-    A''_i = A_i >>> t,  B''_i = B_i >>> t,  C''_i = C'_i >>> t      (20-bit)
+    t   = max(0, bitlen(max(|a_j|, |b_j|)) - 22)
+    t_c = max(0, bitlen(max |c_j|) - 22)
+    t   = max(t, t_c - 7),   t_c = max(t_c, t),   k = t_c - t      (0 to 7)
+    Ã_j = ceil(a_j / 2^t),   B̃_j = ceil(b_j / 2^t),   C̃_j = ceil(c_j / 2^t_c)
 
-The 1/w plane and the four attribute planes are then::
+Each rounded cofactor lies within ±2^22, a 24-bit two's complement operand.
+In units of 2^t, edge j is then ``Ẽ_j = Ã_j lx + B̃_j ly + C̃_j 2^k``.
+The clamp of t to t_c - 7 applies only when C' is more than about 2^7
+times A and B, that is when the constant term belongs to an edge so far
+from the tile that every covered pixel lies deep inside it.
 
-    qa = sgn (A''_0 + A''_1 + A''_2)                      (22-bit)
-    ka = sgn (f_0 A''_0 + f_1 A''_1 + f_2 A''_2)          for f = Z, u, v, fog
+The 1/w plane is the exact sum of the rounded edges, and the exponent t
+cancels in every quotient below, so it is not stored::
 
-and likewise qb, qc, kb, kc from B'' and C''. Z planes are 46 bits, u and v
-38 bits and fog 30 bits, all two's complement. These are the 36 attribute
-products, so setup takes 18 + 9 + 36 = 63 products.
+    qa = Ã_0 + Ã_1 + Ã_2,   qb = B̃_0 + B̃_1 + B̃_2,   qc = C̃_0 + C̃_1 + C̃_2       (25-bit)
+    scale = bitlen(max of the nine |Ã_j|, |B̃_j|, |C̃_j|)                      (0 to 23)
+
+Each attribute f (Z, u, v, fog, of n = 24, 16, 16 and 8 bits) is stored as
+its value f_0 at vertex 0 and a difference plane, from d_j = f_j - f_0::
+
+    g  = max(0, n + 1 + scale - 30)
+    pa = (d_1 Ã_1 + d_2 Ã_2) >>> g,   pb and pc likewise from B̃ and C̃         (31-bit)
+
+These are 24 products, one for each term, of a rounded cofactor by a
+difference (a 25-bit difference of Z is taken as its magnitude, unsigned,
+and the product is subtracted when it is negative), so setup takes
+18 + 9 + 24 = 51 products. The shift g only drops bits that the
+31-bit field can't hold: ``|pa| < 2^(n + 1 + scale)``.
 
 Perspective-correct attributes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For a covered pixel::
 
-    Q  = qa lx + qb ly + qc,   Q' = Q if Q >= 1, else 1
-    P  = ka lx + kb ly + kc                                  (per attribute)
-    e  = bitlen(Q') - 1
-    m  = (Q' << 23) >>> e                                    (24-bit, 2^23 to 2^24 - 1)
+    Q  = qa lx + qb ly + (qc << k)                           (33-bit, Q >= 1)
+    e  = bitlen(Q) - 1
+    m  = (Q << 23) >>> e                                     (24-bit, 2^23 to 2^24 - 1)
     r  = floor(2^47 / m)                                     (25-bit)
-    h  = max(0, e - 10)
-    p  = P >>> h, saturated to [-2^35, 2^35 - 1]
-    f  = (p r + 2^(23 + e - h)) >>> (24 + e - h)
+    P  = pa lx + pb ly + (pc << k)                           (39-bit, per attribute)
+    h  = max(0, e - g - 9)
+    p  = P >>> h                                              (36-bit)
+    f  = f_0 + ((p r + 2^(D - 1)) >>> D),   D = 24 + e - g - h   (6 to 33)
 
-and the attribute is f clamped to [0, 2^n - 1] with n = 24 for Z, 16 for u
-and v and 8 for fog. Q and P share the scale of the cofactors, which cancels
-in the quotient, so f is the perspective-correct value
-sum(f_i E_i) / sum(E_i). The reciprocal r is w up to scale; the divider
-that forms it is pipelined.
+and the attribute is f clamped to [0, 2^n - 1]. On a covered pixel
+``|p| < 2^(n + 10)``, since ``p 2^(g+h)`` is within a few units of
+``(f - f_0) Q`` and ``Q < 2^(e+1)``, so p needs no saturation.
 
-The plane cofactors are floored to 20 bits, so each plane value is the sum
-of three terms that each carry an error of up to 1 + lx + ly units of 2^t
-(times f_i for the attribute planes). For a constant attribute P is exactly
-f times Q, and the product is rounded rather than floored because r is
-floored, so u, v and fog then come out exact and Z within 2 LSB. Where the vertices' w differ by a
-factor of a thousand or more, Q falls to a few tens of units near the
-vertex with the largest w, and the attributes there lose most of their
-precision (the second review's case 2 triangle, at w = 8000 against w = 1,
-gives u = 48387 for 28110 at one pixel next to that vertex). The
-relative error of an attribute is about 3 (1 + lx + ly) / Q, and Q can
-even fall to 0 or below on a covered pixel (Q' then makes it 1 and the
-attributes are wrong). Random triangles show errors over 1% from a w ratio
-of about 30. This limit of the 20-bit planes, which the store's 768 bits
-for words 1 to 3 impose, is listed as an open item.
+*Q is never below 1.* Every rounded cofactor is at least the exact one
+divided by its power of two, and lx, ly and 2^k are not negative, so
+``Ẽ_j >= E_j / 2^t`` and ``Q >= (E_0 + E_1 + E_2) / 2^t``. On a covered
+pixel every E_j is an integer of at least 0 and they are not all 0 (the
+three edge lines of a triangle with det ≠ 0 share no point), so Q > 0, and
+Q is an integer. This holds for every triangle, whatever its w ratio or
+shape; there is no clamp of Q in the hardware.
+
+*Error bound.* Write f for the exact value ``sum f_j E_j / sum E_j`` at the
+pixel, ``δ_j = Ẽ_j - E_j / 2^t`` (0 <= δ_j < lx + ly + 2^k) and F = 2^n - 1.
+The quotient of the rounded planes, ``f_0 + sum d_j Ẽ_j / Q = sum f_j Ẽ_j / Q``,
+is itself a weighted mean of the three f_j with positive weights, and it
+differs from f by exactly ``sum (f_j - f) δ_j / Q``. The floor of the
+difference plane moves P 2^g by less than 2^g (lx + ly + 2^k), the floor by
+2^h moves the quotient by less than 2^-9, the reciprocal is within
+2^-23 (1 + 2^-20) of 1/Q relative, and the final rounding adds at most 1/2.
+Hence, on every covered pixel::
+
+    |out - f| <= B = sum_j |f_j - f| δ_j / Q + 2^g (lx + ly + 2^k) / Q
+                     + 2^-9 + (|f - f_0| + 1) 2^-22 + 1/2
+
+The clamp only moves the output toward [0, F], where f lies. The model's
+accuracy check evaluates B with the pixel's own δ_j on every covered pixel
+of every case and of its sweep; a pixel past B fails.
+
+A constant attribute has d_j = 0, so P = 0 and the output is f_0 exactly,
+Z included.
+
+*What the bound gives by triangle class.* With h_min the smallest of the
+triangle's three heights on the screen and R = w_max / w_min, the edge
+values obey ``max(|a_j|, |b_j|) <= (R / h_min) Q_exact`` on the triangle, since
+the cofactors of edge j are w_k w_l times its screen direction, and Q_exact
+is smallest, ``w_0 w_1 w_2 D / w_max``, at the vertex of the largest w (D is
+twice the screen area). When t comes from A and B, ``max(|a_j|, |b_j|) >= 2^(t+21)``,
+so ``Q >= 2^21 h_min / R``; when the clamp sets t, every covered pixel lies
+at least 2^(t+22) inside one edge, so Q >= 2^22. With δ_j < 254 and
+2^g <= 2^-6 F this gives::
+
+    |out - f| <= F (3 + 2^-6) 254 R / (2^21 h_min) + 1/2 + 2^-9 + 2^-21 F
+              ~  2^-11.4 F R / h_min + 1/2
+
+This worst case lines up all three edges' rounding at the far corner of
+the tile with Q at its smallest, and it is far from what triangles show:
+the model's sweep measures the errors by class, and the specification's
+targets are judged on those measurements, not on this bound (see below).
+
+*Targets and what the sweep shows.* The targets are: Q never below 1
+(proved above); for triangles whose heights are all at least 2 pixels,
+every attribute within 2^-14 of its full scale plus 1 LSB of f where the
+three w lie within a factor of 32, and within 2^-10 plus 1 LSB within a
+factor of 1024; a constant attribute exact. The model's accuracy check
+runs random triangles with w ratios log-uniform from 1 to 2^16, thin ones
+among them, the review's cases and slivers; its figures are in the runs
+record of the plane format and the README. Slivers about 2 pixels high
+whose long edge crosses the whole tile, with w = 1 at the third vertex and
+R at the long edge's ends, reach about 2^-11.8 of full scale at R = 32 and
+2^-8.1 at R = 1024, past the targets: there the pixel at the far end of a
+63-pixel lever carries each edge's rounding of one unit in 2^22 of its
+cofactor, magnified by R / h_min against Q. This is a listed miss. Meeting
+it needs about 28-bit cofactors in the products, two products a term
+(75 products, more than the 40 cycles of setup allow), and difference
+planes of about 33 bits, more than words 1 to 3 hold; the attempts and
+their figures are in the runs record.
+
+*Bit budget of words 1 to 3.* The shifts and low bits of the exact edges
+take bits 256 to 495 as before. The planes take the rest:
+
+============== ===== ==========
+field          bits  at
+============== ===== ==========
+qa, qb, qc     75    496
+k              3     571
+scale          5     574
+f_0 (4)        64    579
+Z plane        93    643
+u plane        93    736
+v plane        93    829
+fog plane      93    922
+zero           9     1015
+============== ===== ==========
 
 Fragment beat
 ~~~~~~~~~~~~~
@@ -247,12 +329,15 @@ vector bits   field                  notes
 255:254       zero
 5i+260:5i+256 s_i
 271+75i...    lowA_i, lowB_i, lowC_i 25 bits each, at 271+75i, +25, +50
-517:496       qa                     then qb at 518, qc at 540
-607:562       za                     then zb at 608, zc at 654
-737:700       ua                     then ub at 738, uc at 776
-851:814       va                     then vb at 852, vc at 890
-957:928       fa                     then fb at 958, fc at 988
-1023:1018     zero
+520:496       qa                     then qb at 521, qc at 546, 25 bits each
+573:571       k                      plane constant offset
+578:574       scale
+602:579       Z base f_0             then u at 603, v at 619, fog at 635
+673:643       Z plane a              then b at 674, c at 705, 31 bits each
+766:736       u plane a              then b at 767, c at 798
+859:829       v plane a              then b at 860, c at 891
+952:922       fog plane a            then b at 953, c at 984
+1023:1015     zero
 ============= ====================== ============================================
 
 rtl/rast_pkg.sv holds the same positions.

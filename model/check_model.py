@@ -1,17 +1,31 @@
-"""Accuracy checks of the reference model; exits 1 when any of them fails."""
+"""Accuracy and structure checks of the reference model; exits 1 when one of them fails."""
 
+import argparse
+import math
+import random
 import sys
+from dataclasses import dataclass, field
 from pathlib import Path
 
 import rast_model as model
+from rast_model import TILE, Vertex
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
+NAMES = list(model.ATTRIBUTE_BITS)
+FULL_SCALE = {name: (1 << width) - 1 for name, width in model.ATTRIBUTE_BITS.items()}
 
 # perturbation directions for the interior test, none parallel to an edge of the cases
 DIRECTIONS = [(1000, 137), (871, 613), (587, 1009), (131, 997), (-211, 1013), (-619, 829),
               (-907, 563), (-1021, 181), (-997, -149), (-853, -541), (-577, -863), (-167, -1019),
               (227, -991), (601, -811), (883, -463), (1009, -101)]
+
+# ratio and height bands
+RATIO_BANDS = [32, 1024, 1 << 16]
+THIN_HEIGHT = 2
+
+# targets as log2 of the allowed error over full scale, plus 1 LSB
+TARGETS = {32: 14, 1024: 10}
 
 
 def bin_triangles(beats):
@@ -78,8 +92,8 @@ def mesh_faults(beats):
         for key, numbers in pixels.items():
             if len(numbers) > 1:
                 faults.append(f"bin ({col},{row}) pixel {key} drawn by triangles {numbers}")
-        for Y in range(64 * row, 64 * row + 64):
-            for X in range(64 * col, 64 * col + 64):
+        for Y in range(TILE * row, TILE * row + TILE):
+            for X in range(TILE * col, TILE * col + TILE):
                 closed = [edges for edges in solid if all(a * X + b * Y + c >= 0 for a, b, c in edges)]
                 if any(all(a * X + b * Y + c > 0 for a, b, c in edges) for edges in closed):
                     interior = True
@@ -96,68 +110,381 @@ def mesh_faults(beats):
     return faults
 
 
-def reference_value(vertices, X, Y, name):
-    """Perspective-correct attribute sum(f_i E_i) / sum(E_i) in double precision."""
-    weights = []
-    for i in range(3):
-        j = vertices[(i + 1) % 3]
-        k = vertices[(i + 2) % 3]
-        a = float(j.y * k.w - j.w * k.y)
-        b = float(j.w * k.x - j.x * k.w)
-        c = float(j.x * k.y - j.y * k.x)
-        weights.append(a * X + b * Y + c)
-    values = [getattr(vertex, name) for vertex in vertices]
-    return sum(f * e for f, e in zip(values, weights)) / sum(weights)
+# per-pixel error bound
+
+class Planes:
+    """Exact oriented edges of one triangle in one tile, and the rounded plane cofactors that setup derives."""
+
+    def __init__(self, vertices, col, row):
+        A, B, C, det = model.cofactors(vertices)
+        sign = 1 if det > 0 else -1
+        moved = model.move_to_tile(A, B, C, col, row)
+        self.exact = [(sign * A[i], sign * B[i], sign * moved[i]) for i in range(3)]
+        rounded, self.t, self.k = model.plane_cofactors([sign * value for value in A], [sign * value for value in B],
+                                                        [sign * value for value in moved])
+        self.rounded = list(zip(*rounded))
+        self.scale = model.bitlen(max(abs(value) for terms in rounded for value in terms))
+        self.values = {name: [getattr(vertex, name) for vertex in vertices] for name in NAMES}
+
+    def edges(self, lx, ly):
+        exact = [a * lx + b * ly + c for a, b, c in self.exact]
+        rounded = [a * lx + b * ly + (c << self.k) for a, b, c in self.rounded]
+        return exact, rounded
 
 
-def error_bound(vertices, col, row, X, Y, name, reference):
-    """Largest difference between model and reference that the plane and reciprocal rounding allow.
+@dataclass
+class Pixel:
+    """One attribute of one pixel, as integers over the common denominator S = sum E_j."""
+    name: str
+    out: int
+    S: int
+    N: int
+    error_scaled: int
+    bound_scaled: int
+    denominator: int
+    Q: int
 
-    Flooring A, B and C' by 2^t moves each E_i by less than 1 + lx + ly units of
-    2^t (nothing when t = 0), so Q moves by less than 3 (1 + lx + ly) and P/Q
-    by less than (1 + lx + ly) sum|f_i - f| / Q. The 16-bit m and the floored r add a
-    relative error below 2^-15, the floored p adds at most 2^-10 and the final
-    floor 1. None is returned where Q may fall below 1 and the bound fails.
+    @property
+    def error(self):
+        return abs(self.out * self.S - self.N) / self.S
+
+    @property
+    def relative(self):
+        return self.error / FULL_SCALE[self.name]
+
+    @property
+    def bound_relative(self):
+        return self.bound_scaled / self.denominator / FULL_SCALE[self.name]
+
+    def within(self, fraction_log2):
+        """|out - f| <= 2^-fraction_log2 F + 1."""
+        step = 1 << fraction_log2
+        return step * abs(self.out * self.S - self.N) <= (FULL_SCALE[self.name] + step) * self.S
+
+
+def pixel_check(planes, lx, ly, name, out, bound_scale=1):
+    """The model's output against the exact perspective-correct value and the bound B.
+
+    B = sum |f_j - f| delta_j / Q + 2^g (lx + ly + 2^k) / Q + 2^-9 + (|f - f_0| + 1) 2^-22 + 1/2, with
+    delta_j = E~_j - E_j / 2^t. Every term is brought to the denominator S 2^t Q 2^22.
     """
-    A, B, C, _ = model.cofactors(vertices)
-    moved = [C[i] + 64 * col * A[i] + 64 * row * B[i] for i in range(3)]
-    t = max(0, max(abs(value) for value in A + B + moved).bit_length() - 19)
-    lx = X - 64 * col
-    ly = Y - 64 * row
-    steps = 1 + lx + ly if t > 0 else 0
-    q_true = abs(sum(A[i] * lx + B[i] * ly + moved[i] for i in range(3))) / 2 ** t
-    q_low = q_true - 3 * steps
-    if q_low < 1:
-        return None
-    spread = sum(abs(getattr(vertex, name) - reference) for vertex in vertices)
-    plane_error = steps * spread / q_low
-    return plane_error + (abs(reference) + plane_error) * 2.0 ** -15 * 1.0001 + 2.0 ** -10 + 1.001
+    exact, rounded = planes.edges(lx, ly)
+    S = sum(exact)
+    Q = sum(rounded)
+    values = planes.values[name]
+    N = sum(f * E for f, E in zip(values, exact))
+    if S <= 0:
+        raise AssertionError(f"exact edges sum to {S} on a covered pixel ({lx},{ly})")
+    if Q < 1:
+        return Pixel(name, out, S, N, 0, 0, 1, Q)
+
+    t = planes.t
+    slack = [(rounded_value << t) - exact_value for rounded_value, exact_value in zip(rounded, exact)]
+    reach = (lx + ly + (1 << planes.k)) << t
+    if min(slack) < 0 or max(slack) >= reach:
+        raise AssertionError(f"rounding of the planes outside [0, lx + ly + 2^k) at ({lx},{ly}): {slack}")
+    g = model.difference_shift(name, planes.scale)
+    spread = sum(abs(f * S - N) * d for f, d in zip(values, slack)) << 22
+    flooring = ((lx + ly + (1 << planes.k)) * S << (g + t + 22))
+    reciprocal = (S * Q) << (t + 13)
+    base = (abs(N - values[0] * S) + S) * Q << t
+    rounding = (S * Q) << (t + 21)
+    bound = spread + flooring + reciprocal + base + rounding
+    denominator = (S * Q) << (t + 22)
+    error = (abs(out * S - N) * Q) << (t + 22)
+    return Pixel(name, out, S, N, error * bound_scale, bound, denominator, Q)
 
 
-def accuracy_faults(beats):
-    stream = model.run_stream(beats)
+# triangles and their figures
+
+@dataclass
+class Triangle:
+    label: str
+    col: int
+    row: int
+    vertices: list
+
+    @property
+    def ratio(self):
+        ws = [vertex.w for vertex in self.vertices]
+        return max(ws) / min(ws)
+
+    @property
+    def height(self):
+        """Smallest screen height in pixels: twice the area over the longest side."""
+        points = [(vertex.x / vertex.w, vertex.y / vertex.w) for vertex in self.vertices]
+        (x0, y0), (x1, y1), (x2, y2) = points
+        area2 = abs((x1 - x0) * (y2 - y0) - (x2 - x0) * (y1 - y0))
+        longest = max(math.dist(points[i], points[(i + 1) % 3]) for i in range(3))
+        return area2 / longest if longest else 0.0
+
+
+def bands(triangle, by_height=True):
+    ratio_band = next((limit for limit in RATIO_BANDS if triangle.ratio <= limit), None)
+    return ratio_band, (triangle.height >= THIN_HEIGHT) if by_height else None
+
+
+@dataclass
+class Tally:
+    """Largest relative error of each attribute by band, and the faults found."""
+    worst: dict = field(default_factory=dict)
+    worst_bound: dict = field(default_factory=dict)
+    faults: list = field(default_factory=list)
+    target_faults: list = field(default_factory=list)
+    pixels: int = 0
+    triangles: int = 0
+
+    def fault(self, text):
+        self.faults.append(text)
+
+    def note(self, key, name, pixel):
+        worst = self.worst.setdefault(key, {})
+        worst[name] = max(worst.get(name, 0.0), pixel.relative)
+        worst = self.worst_bound.setdefault(key, {})
+        worst[name] = max(worst.get(name, 0.0), pixel.bound_relative)
+
+
+def fragments_of(triangle):
+    """The model's fragments of one triangle in its own bin."""
+    beats = [model.bin_open_beat(triangle.col, triangle.row)]
+    beats += [model.vertex_beat(vertex) for vertex in triangle.vertices]
+    beats.append(model.bin_close_beat())
+    return [fragment for fragment in model.run_stream(beats).output if not fragment.marker]
+
+
+def check_fragments(tally, triangle, fragments, bound_scale=1, by_height=True):
+    """Bound, Q, constant attributes and band targets on the given fragments of one triangle.
+
+    Targets hold for heights of 2 px and more, or for every height where the tally is not split by height.
+    """
+    planes = Planes(triangle.vertices, triangle.col, triangle.row)
+    key = bands(triangle, by_height)
+    step = TARGETS.get(key[0]) if key[1] is not False else None
+    tally.triangles += 1
+    for fragment in fragments:
+        lx = fragment.x - TILE * triangle.col
+        ly = fragment.y - TILE * triangle.row
+        tally.pixels += 1
+        where = f"{triangle.label} ({fragment.x},{fragment.y})"
+        for name in NAMES:
+            out = getattr(fragment, name)
+            try:
+                pixel = pixel_check(planes, lx, ly, name, out, bound_scale)
+            except AssertionError as error:
+                tally.fault(f"{where}: {error}")
+                break
+            if pixel.Q < 1:
+                tally.fault(f"{where}: Q = {pixel.Q}")
+                break
+            if pixel.error_scaled > pixel.bound_scaled:
+                tally.fault(f"{where} {name} {out}, exact {pixel.N / pixel.S:.3f}, "
+                            f"{pixel.error_scaled / pixel.bound_scaled:.2f} of the bound")
+            if len(set(planes.values[name])) == 1:
+                if out != planes.values[name][0]:
+                    tally.fault(f"{where} constant {name} {planes.values[name][0]} read {out}")
+                continue
+            tally.note(key, name, pixel)
+            if step is not None and not pixel.within(step):
+                tally.target_faults.append(f"{where} {name} {out}, exact {pixel.N / pixel.S:.3f}, "
+                                           f"ratio {triangle.ratio:.0f}, height {triangle.height:.2f}: "
+                                           f"over 2^-{step} F + 1")
+
+
+def check_triangle(tally, triangle, bound_scale=1, by_height=True):
+    try:
+        fragments = fragments_of(triangle)
+    except AssertionError as error:
+        tally.fault(f"{triangle.label}: the model stopped on an assertion ({error})")
+        return
+    check_fragments(tally, triangle, fragments, bound_scale, by_height)
+
+
+def log2_cells(worst):
+    return " ".join(f"{math.log2(worst[name]) if worst.get(name) else -math.inf:9.2f}" for name in NAMES)
+
+
+def print_bands(title, tally):
+    print(title)
+    print(f"  {'ratio':>8} {'height':>6} {'':>5} " + " ".join(f"{name:>9}" for name in NAMES)
+          + "   (log2 of the largest value / F)")
+    for ratio in RATIO_BANDS:
+        for tall in (True, False, None):
+            if (ratio, tall) not in tally.worst:
+                continue
+            height = {True: ">= 2", False: "< 2", None: "any"}[tall]
+            print(f"  {'<= ' + str(ratio):>8} {height:>6} error {log2_cells(tally.worst[ratio, tall])}")
+            print(f"  {'':>8} {'':>6} B     {log2_cells(tally.worst_bound[ratio, tall])}")
+
+
+# random sweep
+
+COORDINATE_LIMIT = (1 << 23) - 1
+
+
+def random_attributes(rng, constant):
+    if constant:
+        values = {name: rng.choice([0, FULL_SCALE[name], rng.randrange(FULL_SCALE[name] + 1)]) for name in NAMES}
+        return [values] * 3
+    return [{name: rng.randrange(FULL_SCALE[name] + 1) for name in NAMES} for _ in range(3)]
+
+
+def sweep_triangle(rng, label, thin, constant):
+    """Random triangle with a log-uniform w ratio up to 2^16, in a tile where x = X w still fits 24 bits."""
+    while True:
+        ratio = 2 ** rng.uniform(0, 16)
+        smallest = round(2 ** rng.uniform(0, min(4, 16 - math.log2(ratio))))
+        ws = [smallest, max(smallest, round(smallest * ratio)), round(smallest * ratio ** rng.random())]
+        rng.shuffle(ws)
+
+        # vertices reach 32 px past the tile on every side
+        reach = COORDINATE_LIMIT // max(ws)
+        col = rng.randrange(min(20, max(1, (reach - 96) // TILE + 1)))
+        row = rng.randrange(min(16, max(1, (reach - 96) // TILE + 1)))
+        low_x, low_y = TILE * col - 32, TILE * row - 32
+
+        if thin:
+            first = (low_x + rng.uniform(0, 128), low_y + rng.uniform(0, 128))
+            second = (low_x + rng.uniform(0, 128), low_y + rng.uniform(0, 128))
+            length = math.dist(first, second)
+            if length < 16:
+                continue
+            along = rng.uniform(0.05, 0.95)
+            offset = rng.uniform(0.05, 2.0) * rng.choice((-1, 1))
+            normal = ((first[1] - second[1]) / length, (second[0] - first[0]) / length)
+            third = (first[0] + along * (second[0] - first[0]) + offset * normal[0],
+                     first[1] + along * (second[1] - first[1]) + offset * normal[1])
+            points = [first, second, third]
+            rng.shuffle(points)
+        else:
+            points = [(low_x + rng.uniform(0, 128), low_y + rng.uniform(0, 128)) for _ in range(3)]
+
+        attributes = random_attributes(rng, constant)
+        vertices = [Vertex(round(X * w), round(Y * w), w, **values)
+                    for (X, Y), w, values in zip(points, ws, attributes)]
+        if any(abs(vertex.x) > COORDINATE_LIMIT or abs(vertex.y) > COORDINATE_LIMIT for vertex in vertices):
+            continue
+        if model.setup_triangle(vertices, col, row).kind != model.ITEM_TRIANGLE:
+            continue
+        return Triangle(label, col, row, vertices)
+
+
+def sweep(count, seed):
+    """count random triangles: a third thin, a quarter with constant attributes."""
+    rng = random.Random(seed)
+    return [sweep_triangle(rng, f"sweep {number}", number % 3 == 2, number % 4 == 3) for number in range(count)]
+
+
+# named triangles of the reviews
+
+V2_VERTICES = [Vertex(50, 4, 1), Vertex(4748, 16096, 300), Vertex(11439, 4171, 300)]
+
+
+def with_attributes(vertices, values):
+    return [Vertex(vertex.x, vertex.y, vertex.w, **attributes) for vertex, attributes in zip(vertices, values)]
+
+
+def named_triangles(seed=8):
+    rng = random.Random(seed)
+    triangles = []
+
+    # V2: Q fell to -1 at (19,48) in release 1.0
+    constant = {"z": 5000000, "u": 40000, "v": 123, "fog": 200}
+    triangles.append(Triangle("V2 constant", 0, 0, with_attributes(V2_VERTICES, [constant] * 3)))
+    for number in range(4):
+        triangles.append(Triangle(f"V2 random {number}", 0, 0,
+                                  with_attributes(V2_VERTICES, random_attributes(rng, False))))
+
+    # S1: all w = 4096, u = 60000 at V2
+    w = 4096
+    triangles.append(Triangle("S1", 19, 15, [Vertex(1260 * w, 1000 * w, w), Vertex(1270 * w, 1000 * w + 15, w),
+                                             Vertex(1260 * w, 1010 * w, w, u=60000)]))
+
+    # S2: the needle, in every tile that it reaches
+    needle = with_attributes([Vertex(8000000, 8000000, 8000), Vertex(600, 100, 1), Vertex(601, 101, 1)],
+                             random_attributes(rng, False))
+    for col in range(20):
+        for row in range(16):
+            if model.setup_triangle(needle, col, row).kind == model.ITEM_TRIANGLE:
+                triangles.append(Triangle(f"S2 tile ({col},{row})", col, row, needle))
+
+    # S4: four triangles meeting at tile-local (32,32), w = 4098
+    for col, row in ((19, 15), (3, 2)):
+        X0 = TILE * col
+        Y0 = TILE * row
+        ends = [(X0 + 48, Y0 + 32), (X0 + 32, Y0 + 16), (X0 + 8, Y0 + 32), (X0 + 32, Y0 + 56)]
+        for number in range(4):
+            points = [(X0 + 32, Y0 + 32), ends[number], ends[(number + 1) % 4]]
+            triangles.append(Triangle(f"S4 tile ({col},{row}) {number}", col, row,
+                                      with_attributes([Vertex(X * 4098, Y * 4098, 4098) for X, Y in points],
+                                                      random_attributes(rng, False))))
+
+    # V3: flat at w = 1 with every attribute at full scale
+    triangles.append(Triangle("V3", 0, 0, with_attributes([Vertex(10, 10, 1), Vertex(50, 12, 1), Vertex(20, 40, 1)],
+                                                          [FULL_SCALE] * 3)))
+    return triangles
+
+
+# slivers of height 2 across a tile
+
+def slivers(count, seed=9):
+    """Height 2 px, long edge through the whole tile at a random angle, w = (1, R, R) in every order."""
+    rng = random.Random(seed)
+    triangles = []
+    for ratio in (32, 1024):
+        for heavy_order in range(3):
+            for number in range(count):
+                col = rng.randrange(2, 18)
+                row = rng.randrange(2, 14)
+                center = (TILE * col + rng.uniform(16, 48), TILE * row + rng.uniform(16, 48))
+                angle = rng.uniform(0, 2 * math.pi)
+                direction = (math.cos(angle), math.sin(angle))
+                half = rng.uniform(64, 128)
+                start = (center[0] - half * direction[0], center[1] - half * direction[1])
+                end = (center[0] + half * direction[0], center[1] + half * direction[1])
+                along = rng.random()
+                apex = (start[0] + 2 * half * along * direction[0] - 2 * direction[1],
+                        start[1] + 2 * half * along * direction[1] + 2 * direction[0])
+                points = [start, end, apex]
+
+                # moved as a whole so that the vertex at w = 1 sits on a pixel and the height stays 2
+                light = points[heavy_order]
+                shift = (round(light[0]) - light[0], round(light[1]) - light[1])
+                points = [(X + shift[0], Y + shift[1]) for X, Y in points]
+                ws = [ratio] * 3
+                ws[heavy_order] = 1
+                attributes = random_attributes(rng, False)
+                vertices = [Vertex(round(X * w), round(Y * w), w, **values)
+                            for (X, Y), w, values in zip(points, ws, attributes)]
+                if rng.random() < 0.5:
+                    vertices.reverse()
+                triangles.append(Triangle(f"sliver {number} w = {tuple(ws)}", col, row, vertices))
+    return triangles
+
+
+# cases
+
+def case_tally(beats, bound_scale=1):
+    """Bound, Q and constant attributes on every fragment of a case."""
+    tally = Tally()
+    try:
+        stream = model.run_stream(beats)
+    except AssertionError as error:
+        tally.fault(f"the model stopped on an assertion ({error})")
+        return tally
     bins = bin_triangles(beats)
-    faults = []
-    worst = {name: 0.0 for name in model.ATTRIBUTE_BITS}
-    unbounded = []
+    by_triangle = {}
     for fragment, origin in zip(stream.output, stream.origins):
         if origin is None:
             continue
-        bin_number, _, vertices = origin
+        bin_number, number, vertices = origin
         col, row, _ = bins[bin_number]
-        for name in model.ATTRIBUTE_BITS:
-            reference = reference_value(vertices, fragment.x, fragment.y, name)
-            bound = error_bound(vertices, col, row, fragment.x, fragment.y, name, reference)
-            if bound is None:
-                unbounded.append(f"({fragment.x},{fragment.y}) {name} {getattr(fragment, name)} "
-                                 f"reference {reference:.2f}")
-                continue
-            error = abs(getattr(fragment, name) - reference)
-            worst[name] = max(worst[name], error / bound)
-            if error > bound:
-                faults.append(f"({fragment.x},{fragment.y}) {name} {getattr(fragment, name)} "
-                              f"reference {reference:.2f} bound {bound:.2f}")
-    return faults, worst, unbounded
+        key = (bin_number, number)
+        if key not in by_triangle:
+            by_triangle[key] = (Triangle(f"bin ({col},{row}) triangle {number}", col, row, vertices), [])
+        by_triangle[key][1].append(fragment)
+    for triangle, fragments in by_triangle.values():
+        check_fragments(tally, triangle, fragments, bound_scale)
+    return tally
 
 
 def structure_faults(beats):
@@ -187,15 +514,18 @@ def morton_code(qx, qy):
 
 
 def case_s1():
-    """u at pixel (1263,1003) of the all-w = 4096 sliver with u = 60000 at V2."""
+    """u at pixel (1263,1003) of the all-w = 4096 sliver with u = 60000 at V2, and its exact value."""
     w = 4096
-    vertices = [model.Vertex(1260 * w, 1000 * w, w), model.Vertex(1270 * w, 1000 * w + 15, w),
-                model.Vertex(1260 * w, 1010 * w, w, u=60000)]
-    beats = [model.bin_open_beat(19, 15)] + [model.vertex_beat(v) for v in vertices] + [model.bin_close_beat()]
-    for fragment in model.run_stream(beats).output:
+    vertices = [Vertex(1260 * w, 1000 * w, w), Vertex(1270 * w, 1000 * w + 15, w),
+                Vertex(1260 * w, 1010 * w, w, u=60000)]
+    triangle = Triangle("S1", 19, 15, vertices)
+    planes = Planes(vertices, 19, 15)
+    exact, _ = planes.edges(1263 - 1216, 1003 - 960)
+    reference = sum(f * E for f, E in zip(planes.values["u"], exact)) / sum(exact)
+    for fragment in fragments_of(triangle):
         if (fragment.x, fragment.y) == (1263, 1003):
-            return fragment.u, reference_value(vertices, 1263, 1003, "u")
-    return None, reference_value(vertices, 1263, 1003, "u")
+            return fragment.u, reference
+    return None, reference
 
 
 def report(title, faults):
@@ -205,33 +535,96 @@ def report(title, faults):
     return not faults
 
 
+# fault injection
+
+def floored_shade(item, lx, ly):
+    """shade with the final rounding dropped, to see the checks fail."""
+    Q = model.plane_value(item.q, lx, ly, item.offset)
+    e, r = model.reciprocal(Q)
+    values = {}
+    for name, width in model.ATTRIBUTE_BITS.items():
+        shift = model.difference_shift(name, item.scale)
+        h = max(0, e - shift - model.RECIPROCAL_GUARD)
+        p = model.plane_value(item.planes[name], lx, ly, item.offset) >> h
+        f = item.base[name] + ((p * r) >> (24 + e - shift - h))
+        values[name] = min(max(f, 0), (1 << width) - 1)
+    return values
+
+
+ceiled_plane_cofactors = model.plane_cofactors
+
+
+def floored_plane_cofactors(a, b, c):
+    """plane_cofactors rounding down, as release 1.0 did, to see the rounding checks fail."""
+    rounded, t, k = ceiled_plane_cofactors(*([-value for value in values] for values in (a, b, c)))
+    return tuple([-value for value in values] for values in rounded), t, k
+
+
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--long", action="store_true", help="the long sweep, for a run record")
+    parser.add_argument("--triangles", type=int, help="sweep size (default 300, or 6000 with --long)")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--fault", choices=["floor", "bound", "down"],
+                        help="floor: shade without its final rounding; bound: the bound halved; "
+                             "down: plane cofactors rounded down")
+    arguments = parser.parse_args()
+    count = arguments.triangles or (6000 if arguments.long else 300)
+    bound_scale = 2 if arguments.fault == "bound" else 1
+    if arguments.fault == "floor":
+        model.shade = floored_shade
+    if arguments.fault == "down":
+        model.plane_cofactors = floored_plane_cofactors
+
     import gen_cases
 
     passed = True
 
     # mesh: every sample drawn exactly once
-    mesh_beats = gen_cases.CASES["mesh"]()
-    passed &= report("mesh exactly once", mesh_faults(mesh_beats))
+    passed &= report("mesh exactly once", mesh_faults(gen_cases.CASES["mesh"]()))
     passed &= report("sky and ground exactly once", mesh_faults(gen_cases.sky_and_ground_beats()))
 
-    # accuracy against the double-precision reference
+    # every pixel of every case within B
     for name, build in gen_cases.CASES.items():
         beats = build()
-        faults, worst, unbounded = accuracy_faults(beats)
-        figures = ", ".join(f"{key} {value:.3f}" for key, value in worst.items())
-        passed &= report(f"{name} accuracy (largest error / bound: {figures})", faults)
-
-        # Q may fall below 1 here, so no bound holds; they are listed, not failed
-        for line in unbounded:
-            print(f"  no bound: {line}")
-        passed &= report(f"{name} entries, order and stack", structure_faults(beats))
+        tally = case_tally(beats, bound_scale)
+        passed &= report(f"{name}: {tally.pixels} pixels within the bound, Q >= 1, constant attributes exact",
+                         tally.faults)
+        passed &= report(f"{name}: entries, order and stack", structure_faults(beats))
 
     u, reference = case_s1()
     faults = []
-    if u is None or abs(u - reference) > 20 or abs(reference - 17990) > 10:
-        faults.append(f"u {u}, reference {reference:.1f}")
-    passed &= report(f"second review case 1 (u {u}, reference {reference:.1f})", faults)
+    if u is None or abs(u - reference) > 1 or abs(reference - 17990) > 10:
+        faults.append(f"u {u}, exact {reference:.2f}")
+    passed &= report(f"second review case 1 (u {u}, exact {reference:.2f})", faults)
+
+    # named triangles and the random sweep
+    tally = Tally()
+    for triangle in named_triangles():
+        check_triangle(tally, triangle, bound_scale)
+    named_faults = len(tally.faults)
+    passed &= report(f"V2, S1, S2, S4 and V3: {tally.triangles} triangles, {tally.pixels} pixels", tally.faults)
+
+    for triangle in sweep(count, arguments.seed):
+        check_triangle(tally, triangle, bound_scale)
+    print_bands(f"random sweep and named triangles: {tally.triangles} triangles, {tally.pixels} pixels", tally)
+    passed &= report("sweep: every pixel within the bound, Q >= 1, constant attributes exact",
+                     tally.faults[named_faults:])
+    passed &= report("sweep targets: 2^-14 F + 1 to ratio 32, 2^-10 F + 1 to ratio 1024, heights >= 2",
+                     tally.target_faults)
+
+    # Slivers of height 2 are known to miss the targets. They are listed apart, as MISS, and only their
+    # bound, Q and constant checks decide the exit status.
+    sliver_tally = Tally()
+    for triangle in slivers(60 if arguments.long else 12):
+        check_triangle(sliver_tally, triangle, bound_scale, by_height=False)
+    print_bands(f"slivers of height 2 across a tile: {sliver_tally.triangles} triangles, "
+                f"{sliver_tally.pixels} pixels", sliver_tally)
+    passed &= report("slivers: every pixel within the bound, Q >= 1", sliver_tally.faults)
+    misses = sliver_tally.target_faults
+    print(f"slivers against the targets: {'MISS' if misses else 'met'} ({len(misses)} attribute values over)")
+    for miss in misses[:10]:
+        print(f"  {miss}")
 
     # written cases match the generator
     stale = []
@@ -243,6 +636,7 @@ def main():
                 stale.append(f"{path.relative_to(ROOT)} differs from the generator")
     passed &= report("tests/cases up to date", stale)
 
+    print("model checks: " + ("pass" if passed else "FAIL"))
     return 0 if passed else 1
 
 

@@ -5,9 +5,9 @@ import random
 import sys
 from pathlib import Path
 
+import check_model
 import rast_model as model
-from check_model import mesh_faults
-from rast_model import TILE, Vertex
+from rast_model import Vertex
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
@@ -303,48 +303,57 @@ def degenerate():
 
 # far bins, off-screen vertices and full-screen fills
 
-# Attributes past their range, in tile (1,1). Vertex 0 has hundreds to thousands of times the w of the others
-# and sits on a pixel near the tile's far corner as the leftmost point, so both of its edges are top-left and
-# the pixel is drawn. The plane rounding takes Q there to 2 or less while P stays large, and every attribute of
-# triangle k comes out with bit n + k as the only bit set above its n bits, so each bit of the clamp's overflow
-# test is seen alone. The rounding can't reach bits above n + 7.
-PAST_RANGE = [
-    [Vertex(1702689, 1508887, 13843, 15179338, 24890, 39767, 30), Vertex(2613, 1831, 18, 8375489, 15122, 48336, 27),
-     Vertex(1420, 1466, 10, 15624623, 24203, 18585, 18)],
-    [Vertex(3518358, 3460680, 28839, 8118260, 30624, 33291, 117), Vertex(5586, 3540, 38, 1009404, 38555, 41324, 147),
-     Vertex(5768, 5232, 38, 16776670, 15684, 18818, 56)],
-    [Vertex(2861388, 2603394, 23454, 9761081, 2213, 27488, 192), Vertex(2323, 1301, 17, 12969242, 71, 6858, 203),
-     Vertex(2747, 2150, 17, 2319727, 218, 36600, 105)],
-    [Vertex(4815788, 4388581, 38837, 9052166, 40790, 13244, 238), Vertex(3875, 2285, 29, 802304, 19435, 22303, 149),
-     Vertex(5631, 5096, 35, 11304247, 43592, 1435, 249)],
-    [Vertex(6745689, 6526317, 54843, 6398307, 50299, 55149, 138), Vertex(5320, 4469, 39, 2565208, 61707, 53766, 0),
-     Vertex(4554, 5030, 32, 4394526, 15270, 27900, 155)],
-    [Vertex(3021862, 2919426, 25609, 13229661, 57873, 43116, 124), Vertex(456, 236, 3, 15626408, 44061, 4616, 135),
-     Vertex(4415, 4096, 29, 3366608, 33852, 38839, 7)],
-    [Vertex(1921374, 1905228, 16146, 13140283, 64356, 32645, 188), Vertex(5274, 4258, 37, 8622864, 38461, 7924, 67),
-     Vertex(2997, 2841, 21, 2981093, 35906, 2571, 104)],
-    [Vertex(894244, 863408, 7709, 15523026, 61892, 63890, 251), Vertex(243, 210, 2, 464690, 11245, 16712, 32),
-     Vertex(3625, 3515, 29, 2811264, 4741, 3723, 47)],
+# Attributes past their range, in tile (1,1), found by a search with the model. In BELOW_RANGE a vertex of w
+# about 40,000 or 50,000 sits on pixel (lx, ly) with two vertices of w = 1 a pixel or two away. Q is 6 and 18
+# there, and the floored difference planes take every attribute below 0 before the clamp. In ABOVE_RANGE the
+# pixel lies on the edge between vertices 1 and 2, which hold full scale, and Q is over 2^26. The truncated
+# mantissa of Q then takes Z one LSB above full scale. u, v and fog can't pass full scale: the rounded planes
+# give a mean of values no higher than full scale, the floors only lower it, and the reciprocal's gain of under
+# 2^-23 adds less than half an LSB to a value below 2^22. These triangles take them to full scale exactly.
+BELOW_RANGE = [
+    ((25, 30), [Vertex(4466821, 4717766, 50189, 9, 0, 5, 5), Vertex(93, 94, 1, 9, 17, 9, 0),
+                Vertex(92, 95, 1, 33, 9, 33, 5)]),
+    ((34, 30), [Vertex(3985758, 3823074, 40671, 17, 2, 5, 1), Vertex(100, 91, 1, 3, 3, 3, 3),
+                Vertex(101, 98, 1, 100, 33, 2, 2)]),
+]
+
+ABOVE_RANGE = [
+    ((33, 46), [Vertex(61771, 24496, 235), Vertex(9711, 11122, 83, 16777215, 65535, 65535, 255),
+                Vertex(10934, 12212, 142, 16777215, 65535, 65535, 255)]),
+    ((45, 8), [Vertex(22747, 3365, 117), Vertex(20618, 14196, 169, 16777215, 65535, 65535, 255),
+               Vertex(18200, 9360, 260, 16777215, 65535, 65535, 255)]),
+    ((10, 60), [Vertex(54025, 22710, 220), Vertex(1045, 2014, 19, 16777215, 65535, 65535, 255),
+                Vertex(52164, 63000, 252, 16777215, 65535, 65535, 255)]),
 ]
 
 
-def past_range_faults(triangles, col, row):
-    """Triangles whose heavy pixel is not drawn, or whose attributes there lie outside 2^(n+k) to 2^(n+k) + 2^n - 2."""
+def unclamped(item, lx, ly, name):
+    """Attribute before the clamp, read through a base lifted far above the range."""
+    lift = 1 << (model.ATTRIBUTE_BITS[name] + 4)
+    Q = model.plane_value(item.q, lx, ly, item.offset)
+    e, r = model.reciprocal(Q)
+    P = model.plane_value(item.planes[name], lx, ly, item.offset)
+    return model.perspective(e, r, item.base[name] + lift, P, model.difference_shift(name, item.scale), 64) - lift
+
+
+def past_range_faults(col, row):
+    """Listed pixels not drawn, or attributes there not past the range as the lists say."""
     faults = []
-    for k, vertices in enumerate(triangles):
-        heavy = vertices[0]
-        lx = heavy.x // heavy.w - TILE * col
-        ly = heavy.y // heavy.w - TILE * row
-        item = model.setup_triangle(vertices, col, row)
-        if item.kind != model.ITEM_TRIANGLE or not model.is_covered(model.exact_edges(item), lx, ly):
-            faults.append(f"triangle {k}: pixel ({lx},{ly}) is not drawn")
-            continue
-        Q = model.plane_value(item.q, lx, ly)
-        for name, width in model.ATTRIBUTE_BITS.items():
-            # a 64-bit output leaves the value unclamped
-            value = model.perspective(Q, model.plane_value(item.planes[name], lx, ly), 64)
-            if value >> width != 1 << k or value % (1 << width) == (1 << width) - 1:
-                faults.append(f"triangle {k}: {name} is {value} before the clamp at ({lx},{ly})")
+    for above, triangles in ((False, BELOW_RANGE), (True, ABOVE_RANGE)):
+        for (lx, ly), vertices in triangles:
+            item = model.setup_triangle(vertices, col, row)
+            if item.kind != model.ITEM_TRIANGLE or not model.is_covered(model.exact_edges(item), lx, ly):
+                faults.append(f"pixel ({lx},{ly}) of {vertices[0]} is not drawn")
+                continue
+            for name, width in model.ATTRIBUTE_BITS.items():
+                full_scale = (1 << width) - 1
+                value = unclamped(item, lx, ly, name)
+                if above:
+                    expected = value > full_scale if name == "z" else value == full_scale
+                else:
+                    expected = value < 0
+                if not expected:
+                    faults.append(f"{name} is {value} before the clamp at ({lx},{ly}) of {vertices[0]}")
     return faults
 
 
@@ -378,6 +387,36 @@ def sky_and_ground_beats():
         beats.triangle([west, sky_east, sky_west])
         beats.triangle([east, west, ground_west])
         beats.triangle([east, ground_west, ground_east])
+        beats.close()
+    return beats
+
+
+def perspective_beats():
+    """The V2 triangle, random triangles of w ratio 32 to 2^16 with thin ones among them, and slivers at 1024."""
+    rng = random.Random(10)
+    beats = Beats()
+
+    beats.open(0, 0)
+    constant = {"z": 5000000, "u": 40000, "v": 123, "fog": 200}
+    beats.triangle(check_model.with_attributes(check_model.V2_VERTICES, [constant] * 3))
+    beats.triangle(check_model.with_attributes(check_model.V2_VERTICES, check_model.random_attributes(rng, False)))
+    beats.close()
+
+    fragments = 0
+    number = 0
+    while fragments < 6000:
+        triangle = check_model.sweep_triangle(rng, "", number % 3 == 2, False)
+        if triangle.ratio < 32:
+            continue
+        number += 1
+        beats.open(triangle.col, triangle.row)
+        beats.triangle(triangle.vertices)
+        beats.close()
+        fragments += fragment_count(triangle.vertices, triangle.col, triangle.row)
+
+    for triangle in check_model.slivers(1)[3:6]:
+        beats.open(triangle.col, triangle.row)
+        beats.triangle(triangle.vertices)
         beats.close()
     return beats
 
@@ -433,9 +472,11 @@ def farbins():
     beats.close()
 
     beats.open(1, 1)
-    for vertices in PAST_RANGE:
+    for _, vertices in BELOW_RANGE + ABOVE_RANGE:
         beats.triangle(vertices)
     beats.close()
+
+    beats += perspective_beats()
     return beats
 
 
@@ -526,11 +567,11 @@ def main():
         stream = model.run_stream(beats)
 
         if name == "mesh":
-            faults = mesh_faults(beats)
+            faults = check_model.mesh_faults(beats)
             if faults:
                 sys.exit("mesh case is not drawn exactly once:\n" + "\n".join(faults[:20]))
         if name == "farbins":
-            faults = past_range_faults(PAST_RANGE, 1, 1)
+            faults = past_range_faults(1, 1)
             if faults:
                 sys.exit("farbins case misses the attribute clamp:\n" + "\n".join(faults))
 

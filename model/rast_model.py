@@ -19,7 +19,7 @@ FULL_EDGE_C = 1 << 30
 ATTRIBUTE_BITS = {"z": 24, "u": 16, "v": 16, "fog": 8}
 
 # cycle estimate
-SETUP_TRIANGLE_CYCLES = 38
+SETUP_TRIANGLE_CYCLES = 37
 SETUP_OTHER_CYCLES = 2
 FILL_CYCLES = 30
 
@@ -112,7 +112,11 @@ class Item:
     # words 1 to 3
     shifts: list = field(default_factory=lambda: [0] * 3)
     lows: list = field(default_factory=lambda: [(0, 0, 0)] * 3)
+    # words 1 to 3: 1/w plane, constant offset, scale, base values, difference planes
     q: tuple = (0, 0, 0)
+    offset: int = 0
+    scale: int = 0
+    base: dict = field(default_factory=lambda: {name: 0 for name in ATTRIBUTE_BITS})
     planes: dict = field(default_factory=lambda: {name: (0, 0, 0) for name in ATTRIBUTE_BITS})
 
 
@@ -159,9 +163,31 @@ def round_edge(a, b, c):
     return (a_r, b_r, c_r), shift, lows
 
 
-def plane_shift(A, B, moved):
-    largest = max(abs(value) for value in A + B + moved)
-    return max(0, bitlen(largest) - 19)
+def ceil_shift(value, shift):
+    return -((-value) >> shift)
+
+
+PLANE_BITS = 24
+OFFSET_MAX = 7
+DIFF_WIDTH = 31
+
+
+def plane_cofactors(a, b, c):
+    """Oriented cofactors rounded up to 24 bits: A and B by 2^t, C' by 2^(t + k)."""
+    t = max(0, bitlen(max(abs(value) for value in a + b)) - (PLANE_BITS - 2))
+    t_c = max(0, bitlen(max(abs(value) for value in c)) - (PLANE_BITS - 2))
+    t = max(t, t_c - OFFSET_MAX)
+    t_c = max(t_c, t)
+    rounded = ([ceil_shift(value, t) for value in a], [ceil_shift(value, t) for value in b],
+               [ceil_shift(value, t_c) for value in c])
+    for values in rounded:
+        for value in values:
+            assert abs(value) <= 1 << (PLANE_BITS - 2)
+    return rounded, t, t_c - t
+
+
+def difference_shift(name, scale):
+    return max(0, ATTRIBUTE_BITS[name] + 1 + scale - (DIFF_WIDTH - 1))
 
 
 def setup_triangle(vertices, col, row):
@@ -185,19 +211,17 @@ def setup_triangle(vertices, col, row):
     item.shifts = [edge[1] for edge in edges]
     item.lows = [edge[2] for edge in edges]
 
-    # planes from the unoriented moved cofactors, sign applied to the sums
-    shift = plane_shift(A, B, moved)
-    A2 = [value >> shift for value in A]
-    B2 = [value >> shift for value in B]
-    C2 = [value >> shift for value in moved]
-    for value in A2 + B2 + C2:
-        assert fits_signed(value, 20)
-
-    item.q = tuple(sign * sum(terms) for terms in (A2, B2, C2))
+    # planes from the oriented cofactors, rounded up so that Q is never below its exact value
+    (A2, B2, C2), _, item.offset = plane_cofactors([sign * value for value in A], [sign * value for value in B],
+                                                  [sign * value for value in moved])
+    item.q = (sum(A2), sum(B2), sum(C2))
+    item.scale = bitlen(max(abs(value) for value in A2 + B2 + C2))
     for name in ATTRIBUTE_BITS:
-        weights = [getattr(vertex, name) for vertex in vertices]
+        values = [getattr(vertex, name) for vertex in vertices]
+        item.base[name] = values[0]
+        shift = difference_shift(name, item.scale)
         item.planes[name] = tuple(
-            sign * sum(weights[i] * terms[i] for i in range(3)) for terms in (A2, B2, C2)
+            sum((values[j] - values[0]) * terms[j] for j in (1, 2)) >> shift for terms in (A2, B2, C2)
         )
     return item
 
@@ -208,8 +232,11 @@ ENTRY_BITS = 1024
 EDGE_FIELDS = ((0, 24), (24, 24), (48, 32))
 LOW_WIDTH = 25
 Q_POSITION = 496
-Q_WIDTH = 22
-PLANE_LAYOUT = {"z": (562, 46), "u": (700, 38), "v": (814, 38), "fog": (928, 30)}
+Q_WIDTH = 25
+OFFSET_POSITION = 571
+SCALE_POSITION = 574
+BASE_LAYOUT = {"z": 579, "u": 603, "v": 619, "fog": 635}
+PLANE_LAYOUT = {"z": 643, "u": 736, "v": 829, "fog": 922}
 
 # bits written for items other than triangles: the header in word 0, bank 3
 HEADER_MASK = ((1 << 16) - 1) << 240
@@ -228,9 +255,13 @@ def pack_entry(item):
                 vector |= low << (271 + 75 * i + LOW_WIDTH * part)
         for part, value in enumerate(item.q):
             vector |= to_unsigned(value, Q_WIDTH) << (Q_POSITION + Q_WIDTH * part)
-        for name, (position, width) in PLANE_LAYOUT.items():
+        vector |= item.offset << OFFSET_POSITION
+        vector |= item.scale << SCALE_POSITION
+        for name, position in BASE_LAYOUT.items():
+            vector |= item.base[name] << position
+        for name, position in PLANE_LAYOUT.items():
             for part, value in enumerate(item.planes[name]):
-                vector |= to_unsigned(value, width) << (position + width * part)
+                vector |= to_unsigned(value, DIFF_WIDTH) << (position + DIFF_WIDTH * part)
     vector |= item.kind << 240
     vector |= to_unsigned(item.col, 5) << 242
     vector |= to_unsigned(item.row, 4) << 247
@@ -261,9 +292,12 @@ def unpack_entry(vector):
         for i in range(3)
     ]
     item.q = tuple(to_signed(bits(vector, Q_POSITION + Q_WIDTH * part, Q_WIDTH), Q_WIDTH) for part in range(3))
+    item.offset = bits(vector, OFFSET_POSITION, 3)
+    item.scale = bits(vector, SCALE_POSITION, 5)
+    item.base = {name: bits(vector, position, ATTRIBUTE_BITS[name]) for name, position in BASE_LAYOUT.items()}
     item.planes = {
-        name: tuple(to_signed(bits(vector, position + width * part, width), width) for part in range(3))
-        for name, (position, width) in PLANE_LAYOUT.items()
+        name: tuple(to_signed(bits(vector, position + DIFF_WIDTH * part, DIFF_WIDTH), DIFF_WIDTH) for part in range(3))
+        for name, position in PLANE_LAYOUT.items()
     }
     return item
 
@@ -341,27 +375,42 @@ def is_covered(edges, lx, ly):
     return True
 
 
-def perspective(Q, P, width):
-    Q = max(Q, 1)
+RECIPROCAL_GUARD = 9
+PRODUCT_WIDTH = 36
+
+
+def reciprocal(Q):
+    """Exponent and 25-bit reciprocal of Q >= 1: r / 2^(24 + e) is about 1 / Q."""
+    assert Q >= 1
     e = bitlen(Q) - 1
     m = (Q << 23) >> e
     assert (1 << 23) <= m < (1 << 24)
-    r = (1 << 47) // m
-    h = max(0, e - 10)
-    p = min(max(P >> h, -(1 << 35)), (1 << 35) - 1)
-    f = (p * r + (1 << (23 + e - h))) >> (24 + e - h)
+    return e, (1 << 47) // m
+
+
+def perspective(e, r, base, P, shift, width):
+    """base + P 2^shift / Q, rounded, with e and r from reciprocal(Q)."""
+    h = max(0, e - shift - RECIPROCAL_GUARD)
+    # |p| < 2^(n + 10) on a covered pixel, so p needs no saturation
+    p = P >> h
+    assert -(1 << (PRODUCT_WIDTH - 1)) <= p < 1 << (PRODUCT_WIDTH - 1)
+    drop = 24 + e - shift - h
+    f = base + ((p * r + (1 << (drop - 1))) >> drop)
     return min(max(f, 0), (1 << width) - 1)
 
 
-def plane_value(plane, lx, ly):
+def plane_value(plane, lx, ly, offset=0):
     a, b, c = plane
-    return a * lx + b * ly + c
+    return a * lx + b * ly + (c << offset)
 
 
 def shade(item, lx, ly):
-    Q = plane_value(item.q, lx, ly)
+    # the plane cofactors are rounded up, so Q is at least 1 on a covered pixel
+    Q = plane_value(item.q, lx, ly, item.offset)
+    e, r = reciprocal(Q)
     return {
-        name: perspective(Q, plane_value(item.planes[name], lx, ly), width)
+        name: perspective(e, r, item.base[name], plane_value(item.planes[name], lx, ly, item.offset),
+                          difference_shift(name, item.scale), width)
         for name, width in ATTRIBUTE_BITS.items()
     }
 

@@ -2,7 +2,8 @@
 // Each item's four coefficient words fill one of two buffers, used in turn, and a
 // buffer is freed once its item's token has passed the last plane read. Quads take
 // three stages to an exact coverage mask, and a serializer issues the covered pixels
-// one a cycle through the 1/w plane, the reciprocal and four perspective multipliers.
+// one a cycle through the 1/w plane, the reciprocal and four perspective multipliers,
+// which add each quotient to the attribute's value at vertex 0.
 // A hold register keeps each fragment until the next entry shows whether it ends its
 // triangle, and the pipeline moves on one enable that the output queue drives from a flop.
 module rast_interp
@@ -38,23 +39,28 @@ module rast_interp
   localparam int E_W = 57;
 
   // plane sums over a tile
-  localparam int Q_SUM_W   = Q_W + 7;
-  localparam int Z_SUM_W   = PZ_W + 7;
-  localparam int U_SUM_W   = PU_W + 7;
-  localparam int FOG_SUM_W = PFOG_W + 7;
+  localparam int Q_SUM_W = Q_W + 8;
+  localparam int SUM_W   = DIFF_W + 8;
 
   // plane fields, counted from CV_Q
-  localparam int PLANE_W = CV_PFOG + 3 * PFOG_W - CV_Q;
-  localparam int QA = 0;
-  localparam int ZA = CV_PZ - CV_Q;
-  localparam int UA = CV_PU - CV_Q;
-  localparam int VA = CV_PV - CV_Q;
-  localparam int FA = CV_PFOG - CV_Q;
+  localparam int PLANE_W = CV_END - CV_Q;
+  localparam int QA      = 0;
+  localparam int OFFSET  = CV_OFFSET - CV_Q;
+  localparam int SCALE   = CV_SCALE - CV_Q;
+  localparam int BASE_Z  = CV_BASE_Z - CV_Q;
+  localparam int BASE_U  = CV_BASE_U - CV_Q;
+  localparam int BASE_V  = CV_BASE_V - CV_Q;
+  localparam int BASE_F  = CV_BASE_FOG - CV_Q;
+  localparam int ZA      = CV_PZ - CV_Q;
+  localparam int UA      = CV_PU - CV_Q;
+  localparam int VA      = CV_PV - CV_Q;
+  localparam int FA      = CV_PFOG - CV_Q;
 
-  // word 1 holds the shifts, the low bits and the start of qa
+  // word 1 holds the shifts, the low bits and the start of qa, word 3 the end of the planes
   localparam int W1_SHIFT = CV_SHIFT - 256;
   localparam int W1_LOW   = CV_LOW - 256;
   localparam int W1_PLANE = CV_Q - 256;
+  localparam int W3_PLANE = CV_END - 768;
 
   // pipeline entry, in which a token carries its item's tile as x and y
   typedef struct packed {
@@ -194,7 +200,7 @@ module rast_interp
     logic [3:0]     row_q;
     logic [15:0]    word1_q;
     logic [255:0]   word2_q;
-    logic [249:0]   word3_q;
+    logic [W3_PLANE-1:0] word3_q;
 
     rast_clock_gate u_word1_gate (
       .clk    (clk),
@@ -264,7 +270,7 @@ module rast_interp
       if (!rst_n) begin
         word3_q <= '0;
       end else begin
-        word3_q <= coef_data[249:0];
+        word3_q <= coef_data[W3_PLANE-1:0];
       end
     end
 
@@ -525,19 +531,20 @@ module rast_interp
   entry_t               weight_entry;
   logic [Q_SUM_W-1:0]   weight;
   logic [Q_SUM_W-1:0]   weight_next;
-  logic [3*Q_W-1:0]     pixel_planes;
+  logic [OFFSET+2:0]    pixel_planes;
 
-  assign pixel_planes = planes[pixel.tag][QA +: 3*Q_W];
+  assign pixel_planes = planes[pixel.tag][OFFSET+2:0];
 
   rast_plane #(
     .COEF_W(Q_W)
   ) u_weight (
-    .a    (pixel_planes[QA +: Q_W]),
-    .b    (pixel_planes[QA + Q_W +: Q_W]),
-    .c    (pixel_planes[QA + 2*Q_W +: Q_W]),
-    .x    (pixel.x),
-    .y    (pixel.y),
-    .value(weight_next)
+    .a     (pixel_planes[QA +: Q_W]),
+    .b     (pixel_planes[QA + Q_W +: Q_W]),
+    .c     (pixel_planes[QA + 2*Q_W +: Q_W]),
+    .offset(pixel_planes[OFFSET +: 3]),
+    .x     (pixel.x),
+    .y     (pixel.y),
+    .value (weight_next)
   );
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
@@ -554,26 +561,25 @@ module rast_interp
     end
   end
 
-  // Q' = max(Q, 1), e = bitlen(Q') - 1, m = top 24 bits of Q' aligned to bit 27
-  logic [27:0] weight_clamped;
+  // e = bitlen(Q) - 1, m = top 24 bits of Q aligned to bit 31
+  // Q is at least 1 on every covered pixel, so it is not clamped. A token's Q
+  // means nothing, and its m is not used.
   logic [4:0]  exponent;
   // bits below m are dropped, as the floor in the formula asks
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [27:0] aligned;
+  logic [31:0] aligned;
   /* verilator lint_on UNUSEDSIGNAL */
-
-  assign weight_clamped = (weight[Q_SUM_W-1] || (weight == '0)) ? 28'd1 : weight[27:0];
 
   always_comb begin
     exponent = '0;
-    for (int bit_index = 1; bit_index < 28; bit_index++) begin
-      if (weight_clamped[bit_index]) begin
+    for (int bit_index = 1; bit_index < 32; bit_index++) begin
+      if (weight[bit_index]) begin
         exponent = 5'(bit_index);
       end
     end
   end
 
-  assign aligned = weight_clamped << (5'd27 - exponent);
+  assign aligned = weight[31:0] << (5'd31 - exponent);
 
   entry_t      norm_entry;
   logic [23:0] norm_m;
@@ -586,7 +592,7 @@ module rast_interp
       norm_e <= '0;
     end else begin
       norm_entry <= weight_entry;
-      norm_m <= aligned[27:4];
+      norm_m <= aligned[31:8];
       norm_e <= exponent;
     end
   end
@@ -608,57 +614,77 @@ module rast_interp
   );
 
   // attribute planes, the last reads of a buffer
-  logic [PLANE_W-1:ZA]  recip_planes;
-  logic [Z_SUM_W-1:0]   z_next;
-  logic [U_SUM_W-1:0]   u_next;
-  logic [U_SUM_W-1:0]   v_next;
-  logic [FOG_SUM_W-1:0] fog_next;
+  logic [PLANE_W-1:OFFSET] recip_planes;
+  logic [2:0]              recip_offset;
+  logic [4:0]              recip_scale;
+  logic [SUM_W-1:0]        z_next;
+  logic [SUM_W-1:0]        u_next;
+  logic [SUM_W-1:0]        v_next;
+  logic [SUM_W-1:0]        fog_next;
 
-  assign recip_planes = planes[recip_entry.tag][PLANE_W-1:ZA];
+  assign recip_planes = planes[recip_entry.tag][PLANE_W-1:OFFSET];
+  assign recip_offset = recip_planes[OFFSET +: 3];
+  assign recip_scale = recip_planes[SCALE +: 5];
 
   rast_plane #(
-    .COEF_W(PZ_W)
+    .COEF_W(DIFF_W)
   ) u_plane_z (
-    .a    (recip_planes[ZA +: PZ_W]),
-    .b    (recip_planes[ZA + PZ_W +: PZ_W]),
-    .c    (recip_planes[ZA + 2*PZ_W +: PZ_W]),
-    .x    (recip_entry.x),
-    .y    (recip_entry.y),
-    .value(z_next)
+    .a     (recip_planes[ZA +: DIFF_W]),
+    .b     (recip_planes[ZA + DIFF_W +: DIFF_W]),
+    .c     (recip_planes[ZA + 2*DIFF_W +: DIFF_W]),
+    .offset(recip_offset),
+    .x     (recip_entry.x),
+    .y     (recip_entry.y),
+    .value (z_next)
   );
 
   rast_plane #(
-    .COEF_W(PU_W)
+    .COEF_W(DIFF_W)
   ) u_plane_u (
-    .a    (recip_planes[UA +: PU_W]),
-    .b    (recip_planes[UA + PU_W +: PU_W]),
-    .c    (recip_planes[UA + 2*PU_W +: PU_W]),
-    .x    (recip_entry.x),
-    .y    (recip_entry.y),
-    .value(u_next)
+    .a     (recip_planes[UA +: DIFF_W]),
+    .b     (recip_planes[UA + DIFF_W +: DIFF_W]),
+    .c     (recip_planes[UA + 2*DIFF_W +: DIFF_W]),
+    .offset(recip_offset),
+    .x     (recip_entry.x),
+    .y     (recip_entry.y),
+    .value (u_next)
   );
 
   rast_plane #(
-    .COEF_W(PU_W)
+    .COEF_W(DIFF_W)
   ) u_plane_v (
-    .a    (recip_planes[VA +: PU_W]),
-    .b    (recip_planes[VA + PU_W +: PU_W]),
-    .c    (recip_planes[VA + 2*PU_W +: PU_W]),
-    .x    (recip_entry.x),
-    .y    (recip_entry.y),
-    .value(v_next)
+    .a     (recip_planes[VA +: DIFF_W]),
+    .b     (recip_planes[VA + DIFF_W +: DIFF_W]),
+    .c     (recip_planes[VA + 2*DIFF_W +: DIFF_W]),
+    .offset(recip_offset),
+    .x     (recip_entry.x),
+    .y     (recip_entry.y),
+    .value (v_next)
   );
 
   rast_plane #(
-    .COEF_W(PFOG_W)
+    .COEF_W(DIFF_W)
   ) u_plane_fog (
-    .a    (recip_planes[FA +: PFOG_W]),
-    .b    (recip_planes[FA + PFOG_W +: PFOG_W]),
-    .c    (recip_planes[FA + 2*PFOG_W +: PFOG_W]),
-    .x    (recip_entry.x),
-    .y    (recip_entry.y),
-    .value(fog_next)
+    .a     (recip_planes[FA +: DIFF_W]),
+    .b     (recip_planes[FA + DIFF_W +: DIFF_W]),
+    .c     (recip_planes[FA + 2*DIFF_W +: DIFF_W]),
+    .offset(recip_offset),
+    .x     (recip_entry.x),
+    .y     (recip_entry.y),
+    .value (fog_next)
   );
+
+  // h = max(0, e - g - 9) and drop = 24 + e - g - h, with g = max(0, bits + 1 + scale - 30)
+  function automatic logic [10:0] divide_shifts(input logic [4:0] exponent_value, input logic [4:0] scale_value, input logic [4:0] margin);
+    logic [4:0] g;
+    logic [5:0] spare;
+    g = (scale_value > margin) ? scale_value - margin : 5'd0;
+    spare = {1'b0, exponent_value} - {1'b0, g} - 6'd9;
+    if (!spare[5]) begin
+      return {spare[4:0], 6'd33};
+    end
+    return {5'd0, 6'(6'd24 + {1'b0, exponent_value} - {1'b0, g})};
+  endfunction
 
   // the token leaving the reciprocal frees its buffer
   always_comb begin
@@ -667,64 +693,69 @@ module rast_interp
     end
   end
 
-  tail_t                plane_entry;
-  logic [4:0]           plane_e;
-  logic [24:0]          plane_r;
-  logic [Z_SUM_W-1:0]   plane_z;
-  logic [U_SUM_W-1:0]   plane_u;
-  logic [U_SUM_W-1:0]   plane_v;
-  logic [FOG_SUM_W-1:0] plane_fog;
+  tail_t            plane_entry;
+  logic [24:0]      plane_r;
+  logic [SUM_W-1:0] plane_z;
+  logic [SUM_W-1:0] plane_u;
+  logic [SUM_W-1:0] plane_v;
+  logic [SUM_W-1:0] plane_fog;
+  logic [10:0]      shifts_z;
+  logic [10:0]      shifts_uv;
+  logic [10:0]      shifts_fog;
+  logic [23:0]      base_z;
+  logic [15:0]      base_u;
+  logic [15:0]      base_v;
+  logic [7:0]       base_fog;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       plane_entry <= '0;
-      plane_e <= '0;
       plane_r <= '0;
       plane_z <= '0;
       plane_u <= '0;
       plane_v <= '0;
       plane_fog <= '0;
+      shifts_z <= '0;
+      shifts_uv <= '0;
+      shifts_fog <= '0;
+      base_z <= '0;
+      base_u <= '0;
+      base_v <= '0;
+      base_fog <= '0;
     end else begin
       plane_entry.valid <= recip_entry.valid;
       plane_entry.token <= recip_entry.token;
       plane_entry.kind <= recip_entry.kind;
       plane_entry.x <= recip_entry.x;
       plane_entry.y <= recip_entry.y;
-      plane_e <= recip_e;
       plane_r <= recip_r;
       plane_z <= z_next;
       plane_u <= u_next;
       plane_v <= v_next;
       plane_fog <= fog_next;
+      shifts_z <= divide_shifts(recip_e, recip_scale, 5'd5);
+      shifts_uv <= divide_shifts(recip_e, recip_scale, 5'd13);
+      shifts_fog <= divide_shifts(recip_e, recip_scale, 5'd21);
+      base_z <= recip_planes[BASE_Z +: 24];
+      base_u <= recip_planes[BASE_U +: 16];
+      base_v <= recip_planes[BASE_V +: 16];
+      base_fog <= recip_planes[BASE_F +: 8];
     end
   end
 
-  // h = max(0, e - 10) and the shift beyond 24, min(e, 10)
-  logic [3:0] plane_shift;
-  logic [4:0] plane_drop;
-
-  assign plane_shift = (plane_e > 5'd10) ? 4'd10 : plane_e[3:0];
-  assign plane_drop = plane_e - {1'b0, plane_shift};
-
   tail_t       scale_entry;
   logic [24:0] scale_r;
-  logic [3:0]  scale_shift;
   tail_t       product_entry;
-  logic [3:0]  product_shift;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_entry <= '0;
       scale_r <= '0;
-      scale_shift <= '0;
       product_entry <= '0;
-      product_shift <= '0;
     end else begin
       scale_entry <= plane_entry;
       scale_r <= plane_r;
-      scale_shift <= plane_shift;
       product_entry <= scale_entry;
-      product_shift <= scale_shift;
     end
   end
 
@@ -735,54 +766,58 @@ module rast_interp
   logic [7:0]  fog_value;
 
   rast_pmul #(
-    .SUM_W(Z_SUM_W),
+    .SUM_W(SUM_W),
     .OUT_W(24)
   ) u_pmul_z (
     .clk  (pipe_clk),
     .rst_n(rst_n),
     .plane(plane_z),
-    .drop (plane_drop),
+    .shift(shifts_z[10:6]),
+    .drop (shifts_z[5:0]),
+    .base (base_z),
     .recip(scale_r),
-    .shift(product_shift),
     .value(z_value)
   );
 
   rast_pmul #(
-    .SUM_W(U_SUM_W),
+    .SUM_W(SUM_W),
     .OUT_W(16)
   ) u_pmul_u (
     .clk  (pipe_clk),
     .rst_n(rst_n),
     .plane(plane_u),
-    .drop (plane_drop),
+    .shift(shifts_uv[10:6]),
+    .drop (shifts_uv[5:0]),
+    .base (base_u),
     .recip(scale_r),
-    .shift(product_shift),
     .value(u_value)
   );
 
   rast_pmul #(
-    .SUM_W(U_SUM_W),
+    .SUM_W(SUM_W),
     .OUT_W(16)
   ) u_pmul_v (
     .clk  (pipe_clk),
     .rst_n(rst_n),
     .plane(plane_v),
-    .drop (plane_drop),
+    .shift(shifts_uv[10:6]),
+    .drop (shifts_uv[5:0]),
+    .base (base_v),
     .recip(scale_r),
-    .shift(product_shift),
     .value(v_value)
   );
 
   rast_pmul #(
-    .SUM_W(FOG_SUM_W),
+    .SUM_W(SUM_W),
     .OUT_W(8)
   ) u_pmul_fog (
     .clk  (pipe_clk),
     .rst_n(rst_n),
     .plane(plane_fog),
-    .drop (plane_drop),
+    .shift(shifts_fog[10:6]),
+    .drop (shifts_fog[5:0]),
+    .base (base_fog),
     .recip(scale_r),
-    .shift(product_shift),
     .value(fog_value)
   );
 
@@ -1018,6 +1053,10 @@ module rast_interp
       if (intake_take) begin
         assert (intake_tag == expect_tag)
           else $error("rast_interp: quad tag out of turn");
+      end
+      if (advance && weight_entry.valid && !weight_entry.token) begin
+        assert (!weight[Q_SUM_W-1] && (weight != '0))
+          else $error("rast_interp: Q below 1 on a covered pixel");
       end
       if (advance && norm_entry.valid && !norm_entry.token) begin
         assert (norm_m[23])

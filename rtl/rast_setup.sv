@@ -1,11 +1,11 @@
 // Triangle setup.
 // Setup takes the vertex port's beats, keeps the bin state and collects three
-// vertices, then runs a fixed 38-step schedule that forms the cofactors, the
-// determinant, the rounded edges and the five planes on two multipliers and
-// writes the 16 words of the coefficient vector into the store. A write that
-// waits for the store freezes the whole schedule through one clock gate, so
-// nothing in flight is lost. Bin opens, bin closes and empty triangles write
-// only the header word.
+// vertices, then runs a fixed 37-step schedule that forms the cofactors, the
+// determinant, the rounded edges, the 1/w plane and the four difference planes
+// on two multipliers and writes the 16 words of the coefficient vector into the
+// store. A write that waits for the store freezes the whole schedule through one
+// clock gate, so nothing in flight is lost. Bin opens, bin closes and empty
+// triangles write only the header word.
 module rast_setup
   import rast_pkg::*;
 (
@@ -40,7 +40,7 @@ module rast_setup
   // schedule landmarks
   localparam logic [5:0] DECIDE_STEP   = 6'd18;
   localparam logic [5:0] FIRST_LOAD    = 6'd20;
-  localparam logic [5:0] COMMIT_STEP   = 6'd38;
+  localparam logic [5:0] COMMIT_STEP   = 6'd37;
   localparam logic [5:0] HEADER_LOAD   = 6'd1;
   localparam logic [5:0] HEADER_COMMIT = 6'd3;
 
@@ -101,9 +101,8 @@ module rast_setup
   end
 
   // write schedule
-  // Each entry names the word loaded into the write register at that step.
-  // The order follows the times at which the fields are ready and at which
-  // the plane accumulators are reused.
+  // Each entry names the word loaded into the write register at that step,
+  // in the order in which the fields of the words are ready.
   logic       load_now;
   logic [3:0] load_word;
 
@@ -120,16 +119,16 @@ module rast_setup
         6'd23:   load_word = 4'd0;
         6'd24:   load_word = 4'd10;
         6'd25:   load_word = 4'd1;
-        6'd26:   load_word = 4'd11;
-        6'd27:   load_word = 4'd5;
+        6'd26:   load_word = 4'd5;
+        6'd27:   load_word = 4'd11;
         6'd28:   load_word = 4'd2;
-        6'd29:   load_word = 4'd12;
-        6'd30:   load_word = 4'd6;
-        6'd31:   load_word = 4'd3;
-        6'd32:   load_word = 4'd13;
-        6'd33:   load_word = 4'd7;
-        6'd35:   load_word = 4'd14;
-        6'd36:   load_word = 4'd15;
+        6'd29:   load_word = 4'd6;
+        6'd30:   load_word = 4'd3;
+        6'd31:   load_word = 4'd7;
+        6'd32:   load_word = 4'd12;
+        6'd33:   load_word = 4'd13;
+        6'd34:   load_word = 4'd14;
+        6'd35:   load_word = 4'd15;
         default: load_now = 1'b0;
       endcase
     end
@@ -137,9 +136,10 @@ module rast_setup
 
   // read ports and their schedule
   // The value port reads any one cofactor for the lengths (steps 5 to 13),
-  // for the first plane shifts of A and C' (14 to 19) and for the rounding
-  // (20 to 28). The edge port reads one edge for the move (9 to 11) and for
-  // the classification, maximum then minimum (12 to 17).
+  // for the plane rounding of A and C'_1 (15 to 18) and for the edge rounding
+  // (19 to 27). The plane port reads B and the other two C' for the plane
+  // rounding (15 to 19). The edge port reads one edge for the move (9 to 11)
+  // and for the classification, maximum then minimum (12 to 17).
   logic [3:0]  value_index;
   logic [1:0]  edge_index;
   logic        class_min;
@@ -164,21 +164,20 @@ module rast_setup
       6'd11:   {value_index, edge_index} = {4'd6, 2'd2};
       6'd12:   {value_index, edge_index} = {4'd7, 2'd0};
       6'd13:   {value_index, edge_index, class_min} = {4'd8, 2'd0, 1'b1};
-      6'd14:   {value_index, edge_index} = {4'd0, 2'd1};
-      6'd15:   {value_index, edge_index, class_min} = {4'd1, 2'd1, 1'b1};
-      6'd16:   {value_index, edge_index} = {4'd2, 2'd2};
-      6'd17:   {value_index, edge_index, class_min} = {4'd6, 2'd2, 1'b1};
+      6'd14:   edge_index = 2'd1;
+      6'd15:   {value_index, edge_index, class_min} = {4'd0, 2'd1, 1'b1};
+      6'd16:   {value_index, edge_index} = {4'd1, 2'd2};
+      6'd17:   {value_index, edge_index, class_min} = {4'd2, 2'd2, 1'b1};
       6'd18:   value_index = 4'd7;
-      6'd19:   value_index = 4'd8;
-      6'd20:   {value_index, round_on, round_kind, round_edge} = {4'd0, 1'b1, KIND_A, 2'd0};
-      6'd21:   {value_index, round_on, round_kind, round_edge} = {4'd3, 1'b1, KIND_B, 2'd0};
-      6'd22:   {value_index, round_on, round_kind, round_edge} = {4'd6, 1'b1, KIND_C, 2'd0};
-      6'd23:   {value_index, round_on, round_kind, round_edge} = {4'd1, 1'b1, KIND_A, 2'd1};
-      6'd24:   {value_index, round_on, round_kind, round_edge} = {4'd4, 1'b1, KIND_B, 2'd1};
-      6'd25:   {value_index, round_on, round_kind, round_edge} = {4'd7, 1'b1, KIND_C, 2'd1};
-      6'd26:   {value_index, round_on, round_kind, round_edge} = {4'd2, 1'b1, KIND_A, 2'd2};
-      6'd27:   {value_index, round_on, round_kind, round_edge} = {4'd5, 1'b1, KIND_B, 2'd2};
-      6'd28:   {value_index, round_on, round_kind, round_edge} = {4'd8, 1'b1, KIND_C, 2'd2};
+      6'd19:   {value_index, round_on, round_kind, round_edge} = {4'd0, 1'b1, KIND_A, 2'd0};
+      6'd20:   {value_index, round_on, round_kind, round_edge} = {4'd3, 1'b1, KIND_B, 2'd0};
+      6'd21:   {value_index, round_on, round_kind, round_edge} = {4'd6, 1'b1, KIND_C, 2'd0};
+      6'd22:   {value_index, round_on, round_kind, round_edge} = {4'd1, 1'b1, KIND_A, 2'd1};
+      6'd23:   {value_index, round_on, round_kind, round_edge} = {4'd4, 1'b1, KIND_B, 2'd1};
+      6'd24:   {value_index, round_on, round_kind, round_edge} = {4'd7, 1'b1, KIND_C, 2'd1};
+      6'd25:   {value_index, round_on, round_kind, round_edge} = {4'd2, 1'b1, KIND_A, 2'd2};
+      6'd26:   {value_index, round_on, round_kind, round_edge} = {4'd5, 1'b1, KIND_B, 2'd2};
+      6'd27:   {value_index, round_on, round_kind, round_edge} = {4'd8, 1'b1, KIND_C, 2'd2};
       default: begin
       end
     endcase
@@ -312,7 +311,7 @@ module rast_setup
   logic [2:0] cof_a_clk;
   logic [2:0] cof_b_clk;
   logic [2:0] cof_c_clk;
-  logic [3:0] acc_clk;
+  logic [11:0] plane_clk;
 
   logic       write_en;
   logic       det_en;
@@ -323,7 +322,7 @@ module rast_setup
   logic [2:0] cof_a_en;
   logic [2:0] cof_b_en;
   logic [2:0] cof_c_en;
-  logic [3:0] acc_en;
+  logic [11:0] plane_en;
 
   assign write_en = run_en & load_now;
   assign det_en   = datapath_en & (step >= 6'd13) & (step <= 6'd17);
@@ -331,8 +330,8 @@ module rast_setup
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       slot_load[i] = take_vertex & (pending == 2'(i));
-      x_en[i]      = slot_load[i] | (datapath_en & (step == 6'(17 + i)));
-      y_en[i]      = slot_load[i] | (datapath_en & (step == 6'(14 + i)));
+      x_en[i]      = slot_load[i] | (datapath_en & (step == ((i == 0) ? 6'd19 : 6'd18)));
+      y_en[i]      = slot_load[i] | (datapath_en & (step == 6'(15 + i)));
       w_en[i]      = slot_load[i] | (datapath_en & (step == 6'(15 + i)));
       cof_a_en[i]  = datapath_en & ((step == 6'(4 + i)) | (round_on & (round_kind == KIND_A) & (round_edge == 2'(i))));
       cof_b_en[i]  = datapath_en & ((step == 6'(7 + i)) | (round_on & (round_kind == KIND_B) & (round_edge == 2'(i))));
@@ -412,18 +411,21 @@ module rast_setup
     );
   end
 
-  for (genvar n = 0; n < 4; n++) begin : g_acc_gates
-    rast_clock_gate u_acc_gate (
+  for (genvar n = 0; n < 12; n++) begin : g_plane_gates
+    assign plane_en[n] = datapath_en & (step == 6'(21 + n));
+
+    rast_clock_gate u_plane_gate (
       .clk    (clk),
-      .en     (acc_en[n]),
+      .en     (plane_en[n]),
       .test_en(test_en),
-      .gclk   (acc_clk[n])
+      .gclk   (plane_clk[n])
     );
   end
 
   // vertex registers
   // Once the cofactors are formed, x, y and w of each slot are reused to
-  // hold the shifted cofactors C'', A'' and B'' of that vertex.
+  // hold the plane cofactors of C', A and B of that vertex, floored before
+  // orientation, with a flag for the bits that the floor dropped.
   logic [23:0] vtx_x [3];
   logic [23:0] vtx_y [3];
   logic [23:0] vtx_w [3];
@@ -431,45 +433,55 @@ module rast_setup
   logic [15:0] vtx_u [3];
   logic [15:0] vtx_v [3];
   logic [7:0]  vtx_fog [3];
+  logic [2:0]  dropped_a;
+  logic [2:0]  dropped_b;
+  logic [2:0]  dropped_c;
 
-  logic [19:0] shifted_one;
-  logic [19:0] shifted_zero;
-  logic [23:0] store_one;
-  logic [23:0] store_zero;
-
-  assign store_one  = {{4{shifted_one[19]}}, shifted_one};
-  assign store_zero = {{4{shifted_zero[19]}}, shifted_zero};
+  logic [23:0] floor_one;
+  logic [23:0] floor_two;
+  logic        dropped_one;
+  logic        dropped_two;
 
   for (genvar i = 0; i < 3; i++) begin : g_vertex
     logic [23:0] x_reg;
     logic [23:0] y_reg;
     logic [23:0] w_reg;
+    logic        c_dropped;
+    logic        a_dropped;
+    logic        b_dropped;
     logic [23:0] z_reg;
     logic [15:0] u_reg;
     logic [15:0] v_reg;
     logic [7:0]  fog_reg;
 
+    // C'_1 comes from the value port, C'_0 and C'_2 from the plane port
     always_ff @(posedge x_clk[i] or negedge rst_n) begin
       if (!rst_n) begin
-        x_reg <= '0;
+        x_reg     <= '0;
+        c_dropped <= 1'b0;
       end else begin
-        x_reg <= active ? store_one : vtx_data[VTX_X +: 24];
+        x_reg     <= active ? ((i == 1) ? floor_one : floor_two) : vtx_data[VTX_X +: 24];
+        c_dropped <= active & ((i == 1) ? dropped_one : dropped_two);
       end
     end
 
     always_ff @(posedge y_clk[i] or negedge rst_n) begin
       if (!rst_n) begin
-        y_reg <= '0;
+        y_reg     <= '0;
+        a_dropped <= 1'b0;
       end else begin
-        y_reg <= active ? store_one : vtx_data[VTX_Y +: 24];
+        y_reg     <= active ? floor_one : vtx_data[VTX_Y +: 24];
+        a_dropped <= active & dropped_one;
       end
     end
 
     always_ff @(posedge w_clk[i] or negedge rst_n) begin
       if (!rst_n) begin
-        w_reg <= '0;
+        w_reg     <= '0;
+        b_dropped <= 1'b0;
       end else begin
-        w_reg <= active ? store_zero : vtx_data[VTX_W_POS +: 24];
+        w_reg     <= active ? floor_two : vtx_data[VTX_W_POS +: 24];
+        b_dropped <= active & dropped_two;
       end
     end
 
@@ -494,6 +506,9 @@ module rast_setup
     assign vtx_u[i]   = u_reg;
     assign vtx_v[i]   = v_reg;
     assign vtx_fog[i] = fog_reg;
+    assign dropped_a[i] = a_dropped;
+    assign dropped_b[i] = b_dropped;
+    assign dropped_c[i] = c_dropped;
   end
 
   // cofactor registers
@@ -533,81 +548,168 @@ module rast_setup
     endcase
   end
 
-  // the attribute schedule
-  // Multiplier 1 issues coefficient groups za, zc, ub, va, vc, fb from step
-  // 14 and multiplier 0 groups zb, ua, uc, vb, fa, fc from step 15, three
-  // vertices a group.
-  logic [4:0] att_pos_one;
-  logic [4:0] att_pos_zero;
-  logic [2:0] att_group_one;
-  logic [2:0] att_group_zero;
-  logic [1:0] att_vertex_one;
-  logic [1:0] att_vertex_zero;
-  logic       att_on_one;
-  logic       att_on_zero;
-  logic [1:0] att_kind_one;
-  logic [1:0] att_kind_zero;
-  logic [1:0] att_plane_one;
-  logic [1:0] att_plane_zero;
-
-  function automatic logic [2:0] third_of(input logic [4:0] value);
-    return 3'(value / 5'd3);
-  endfunction
-
-  assign att_on_one      = (step >= 6'd14) & (step <= 6'd31);
-  assign att_on_zero     = (step >= 6'd15) & (step <= 6'd32);
-  assign att_pos_one     = 5'(step - 6'd14);
-  assign att_pos_zero    = 5'(step - 6'd15);
-  assign att_group_one   = third_of(att_pos_one);
-  assign att_group_zero  = third_of(att_pos_zero);
-  assign att_vertex_one  = 2'(att_pos_one - 5'(att_group_one) * 5'd3);
-  assign att_vertex_zero = 2'(att_pos_zero - 5'(att_group_zero) * 5'd3);
-
-  always_comb begin
-    case (att_group_one)
-      3'd0:    {att_plane_one, att_kind_one} = {PLANE_Z, KIND_A};
-      3'd1:    {att_plane_one, att_kind_one} = {PLANE_Z, KIND_C};
-      3'd2:    {att_plane_one, att_kind_one} = {PLANE_U, KIND_B};
-      3'd3:    {att_plane_one, att_kind_one} = {PLANE_V, KIND_A};
-      3'd4:    {att_plane_one, att_kind_one} = {PLANE_V, KIND_C};
-      default: {att_plane_one, att_kind_one} = {PLANE_FOG, KIND_B};
-    endcase
-    case (att_group_zero)
-      3'd0:    {att_plane_zero, att_kind_zero} = {PLANE_Z, KIND_B};
-      3'd1:    {att_plane_zero, att_kind_zero} = {PLANE_U, KIND_A};
-      3'd2:    {att_plane_zero, att_kind_zero} = {PLANE_U, KIND_C};
-      3'd3:    {att_plane_zero, att_kind_zero} = {PLANE_V, KIND_B};
-      3'd4:    {att_plane_zero, att_kind_zero} = {PLANE_FOG, KIND_A};
-      default: {att_plane_zero, att_kind_zero} = {PLANE_FOG, KIND_C};
-    endcase
-  end
-
-  // plane shift
-  // The first use of each shifted cofactor takes it straight from the
-  // shifter, and the vertex registers keep it for the later groups.
+  // plane rounding
+  // The lengths give t and t_c at step 14. From step 15 the value port and
+  // the plane port floor one cofactor each a step, before the sign of the
+  // determinant is known: A and B at 15 to 17, then the C' values. The flag
+  // of dropped bits turns each floor into the ceiling of the oriented value
+  // where that is used: F + dropped for a positive determinant, -F for a
+  // negative one.
   logic [5:0]  len_reg;
-  logic [5:0]  len_max;
-  logic [5:0]  len_all;
-  logic [5:0]  plane_shift;
-  logic [48:0] shift_source_zero;
+  logic [5:0]  len_ab;
+  logic [5:0]  len_c;
+  logic [5:0]  len_c_all;
+  logic [5:0]  raw_t;
+  logic [5:0]  raw_t_c;
+  logic [5:0]  least_t;
+  logic [5:0]  next_t;
+  logic [5:0]  plane_t;
+  logic [5:0]  plane_t_c;
+  logic [2:0]  plane_offset;
+  logic [5:0]  floor_shift;
+  logic [60:0] plane_read;
+  logic [60:0] shifted_one;
+  logic [60:0] shifted_two;
+  logic        lane_one_on;
+  logic        lane_two_on;
 
-  assign len_all     = (len_reg > len_max) ? len_reg : len_max;
-  assign plane_shift = (len_all > 6'd19) ? len_all - 6'd19 : 6'd0;
+  function automatic logic [5:0] longer(input logic [5:0] first, input logic [5:0] second);
+    return (first > second) ? first : second;
+  endfunction
+
+  assign len_c_all = longer(len_c, len_reg);
+  assign raw_t     = (len_ab > 6'd22) ? len_ab - 6'd22 : 6'd0;
+  assign raw_t_c   = (len_c_all > 6'd22) ? len_c_all - 6'd22 : 6'd0;
+  assign least_t   = (raw_t_c > 6'd7) ? raw_t_c - 6'd7 : 6'd0;
+  assign next_t    = longer(raw_t, least_t);
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plane_t   <= '0;
+      plane_t_c <= '0;
+    end else if (step == 6'd14) begin
+      plane_t   <= next_t;
+      plane_t_c <= longer(raw_t_c, next_t);
+    end
+  end
+
+  assign plane_offset = 3'(plane_t_c - plane_t);
+  assign lane_one_on  = (step >= 6'd15) & (step <= 6'd18);
+  assign lane_two_on  = (step >= 6'd15) & (step <= 6'd19);
+  assign floor_shift  = (step >= 6'd18) ? plane_t_c : plane_t;
 
   always_comb begin
-    case (att_vertex_zero)
-      2'd0:    shift_source_zero = cof_b[0];
-      2'd1:    shift_source_zero = cof_b[1];
-      default: shift_source_zero = cof_b[2];
+    case (step)
+      6'd15:   plane_read = widen(cof_b[0]);
+      6'd16:   plane_read = widen(cof_b[1]);
+      6'd17:   plane_read = widen(cof_b[2]);
+      6'd18:   plane_read = cof_c[2];
+      default: plane_read = cof_c[0];
     endcase
   end
 
-  function automatic logic [19:0] plane_round(input logic [60:0] value, input logic [5:0] amount);
-    return 20'($signed(value) >>> amount);
+  assign shifted_one = 61'($signed(value_read) >>> floor_shift);
+  assign shifted_two = 61'($signed(plane_read) >>> floor_shift);
+  assign floor_one   = shifted_one[23:0];
+  assign floor_two   = shifted_two[23:0];
+  assign dropped_one = |(value_read & ~({61{1'b1}} << floor_shift));
+  assign dropped_two = |(plane_read & ~({61{1'b1}} << floor_shift));
+
+  // scale
+  // A rounded cofactor's magnitude is |F + dropped| for a positive determinant
+  // and |F| for a negative one, so both candidates are gathered, each as an OR
+  // of magnitudes whose length is that of the largest.
+  logic [22:0] magnitude_up;
+  logic [22:0] magnitude_down;
+  logic [22:0] up_one;
+  logic [22:0] up_two;
+  logic [22:0] down_one;
+  logic [22:0] down_two;
+  logic [22:0] scale_source;
+  logic [4:0]  scale;
+
+  function automatic logic [45:0] magnitudes(input logic [23:0] floor_value, input logic dropped);
+    logic        negative;
+    logic [22:0] folded;
+    negative = floor_value[23];
+    folded   = floor_value[22:0] ^ {23{negative}};
+    return {folded + 23'(dropped ^ negative), folded + 23'(negative)};
   endfunction
 
-  assign shifted_one  = plane_round(value_read, plane_shift);
-  assign shifted_zero = plane_round(widen(shift_source_zero), plane_shift);
+  assign {up_one, down_one} = lane_one_on ? magnitudes(floor_one, dropped_one) : 46'd0;
+  assign {up_two, down_two} = magnitudes(floor_two, dropped_two);
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_up   <= '0;
+      magnitude_down <= '0;
+    end else if (lane_two_on) begin
+      magnitude_up   <= ((step == 6'd15) ? 23'd0 : magnitude_up) | up_one | up_two;
+      magnitude_down <= ((step == 6'd15) ? 23'd0 : magnitude_down) | down_one | down_two;
+    end
+  end
+
+  assign scale_source = edge_sign ? magnitude_down : magnitude_up;
+
+  always_comb begin
+    scale = '0;
+    for (int n = 0; n < 23; n++) begin
+      if (scale_source[n]) begin
+        scale = 5'(n + 1);
+      end
+    end
+  end
+
+  // difference products, one coefficient a step
+  // From step 18 multiplier 0 takes d_1 and multiplier 1 takes d_2 of the
+  // coefficients za, zb, zc, ua and so on to fc. Each multiplies |d|,
+  // unsigned, by the rounded cofactor of its vertex, which is negated where
+  // d is negative.
+  logic       product_on;
+  logic [1:0] product_plane;
+  logic [1:0] product_kind;
+  logic [3:0] product_index;
+  logic [23:0] lane_cofactor [2];
+  logic [23:0] lane_magnitude [2];
+
+  assign product_on    = (step >= 6'd18) & (step <= 6'd29);
+  assign product_index = 4'(step - 6'd18);
+  assign product_plane = 2'(product_index / 4'd3);
+  assign product_kind  = 2'(product_index % 4'd3);
+
+  for (genvar n = 0; n < 2; n++) begin : g_lane
+    localparam int VERTEX = n + 1;
+
+    logic [23:0] floor_value;
+    logic        dropped;
+    logic [23:0] own;
+    logic [23:0] first;
+    logic        below;
+    logic        flip;
+    logic        carry;
+
+    always_comb begin
+      case (product_kind)
+        KIND_A:  {dropped, floor_value} = {dropped_a[VERTEX], vtx_y[VERTEX]};
+        KIND_B:  {dropped, floor_value} = {dropped_b[VERTEX], vtx_w[VERTEX]};
+        default: {dropped, floor_value} = {dropped_c[VERTEX], vtx_x[VERTEX]};
+      endcase
+      case (product_plane)
+        PLANE_Z: {own, first} = {vtx_z[VERTEX], vtx_z[0]};
+        PLANE_U: {own, first} = {8'd0, vtx_u[VERTEX], 8'd0, vtx_u[0]};
+        PLANE_V: {own, first} = {8'd0, vtx_v[VERTEX], 8'd0, vtx_v[0]};
+        default: {own, first} = {16'd0, vtx_fog[VERTEX], 16'd0, vtx_fog[0]};
+      endcase
+    end
+
+    // -(F' + c) is ~F' + ~c, so one increment serves both signs of d
+    assign below = own < first;
+    assign flip  = edge_sign ^ below;
+    assign carry = below ^ (edge_sign | dropped);
+
+    assign lane_cofactor[n]  = (floor_value ^ {24{flip}}) + 24'(carry);
+    assign lane_magnitude[n] = below ? first - own : own - first;
+  end
 
   // operand select
   logic [23:0] operand_a_zero;
@@ -616,21 +718,9 @@ module rast_setup
   logic [23:0] operand_a_one;
   logic [23:0] operand_b_one;
   logic        unsigned_one;
-  logic [23:0] stored_one;
-  logic [23:0] stored_zero;
-  logic [23:0] attribute_one;
-  logic [23:0] attribute_zero;
   logic [1:0]  det_vertex;
 
   assign det_vertex = 2'(step - 6'd10);
-
-  function automatic logic [23:0] stored_cofactor(input logic [1:0] kind, input logic [23:0] x, input logic [23:0] y, input logic [23:0] w);
-    case (kind)
-      KIND_A:  return y;
-      KIND_B:  return w;
-      default: return x;
-    endcase
-  endfunction
 
   function automatic logic [23:0] pick(input logic [1:0] index, input logic [23:0] first, input logic [23:0] second, input logic [23:0] third);
     case (index)
@@ -639,32 +729,6 @@ module rast_setup
       default: return third;
     endcase
   endfunction
-
-  function automatic logic [23:0] stored_at(input logic [1:0] kind, input logic [1:0] index, input logic [23:0] x [3], input logic [23:0] y [3], input logic [23:0] w [3]);
-    return stored_cofactor(kind, pick(index, x[0], x[1], x[2]), pick(index, y[0], y[1], y[2]), pick(index, w[0], w[1], w[2]));
-  endfunction
-
-  function automatic logic [23:0] attribute_at(input logic [1:0] plane, input logic [1:0] index, input logic [23:0] z [3], input logic [15:0] u [3], input logic [15:0] v [3], input logic [7:0] fog [3]);
-    logic [23:0] z_pick;
-    logic [23:0] u_pick;
-    logic [23:0] v_pick;
-    logic [23:0] fog_pick;
-    z_pick   = pick(index, z[0], z[1], z[2]);
-    u_pick   = pick(index, {8'd0, u[0]}, {8'd0, u[1]}, {8'd0, u[2]});
-    v_pick   = pick(index, {8'd0, v[0]}, {8'd0, v[1]}, {8'd0, v[2]});
-    fog_pick = pick(index, {16'd0, fog[0]}, {16'd0, fog[1]}, {16'd0, fog[2]});
-    case (plane)
-      PLANE_Z: return z_pick;
-      PLANE_U: return u_pick;
-      PLANE_V: return v_pick;
-      default: return fog_pick;
-    endcase
-  endfunction
-
-  assign stored_one     = stored_at(att_kind_one, att_vertex_one, vtx_x, vtx_y, vtx_w);
-  assign stored_zero    = stored_at(att_kind_zero, att_vertex_zero, vtx_x, vtx_y, vtx_w);
-  assign attribute_one  = attribute_at(att_plane_one, att_vertex_one, vtx_z, vtx_u, vtx_v, vtx_fog);
-  assign attribute_zero = attribute_at(att_plane_zero, att_vertex_zero, vtx_z, vtx_u, vtx_v, vtx_fog);
 
   always_comb begin
     operand_a_zero = '0;
@@ -754,16 +818,14 @@ module rast_setup
       end
     endcase
 
-    // attribute planes
-    if (att_on_one) begin
-      operand_a_one = (att_group_one < 3'd2) ? store_one : stored_one;
-      operand_b_one = attribute_one;
-      unsigned_one  = 1'b1;
-    end
-    if (att_on_zero) begin
-      operand_a_zero = (att_group_zero == 3'd0) ? store_zero : stored_zero;
-      operand_b_zero = attribute_zero;
+    // difference planes
+    if (product_on) begin
+      operand_a_zero = lane_cofactor[0];
+      operand_b_zero = lane_magnitude[0];
       unsigned_zero  = 1'b1;
+      operand_a_one  = lane_cofactor[1];
+      operand_b_one  = lane_magnitude[1];
+      unsigned_one   = 1'b1;
     end
   end
 
@@ -851,7 +913,7 @@ module rast_setup
   assign combine_value = {{13{product_zero[47]}}, product_zero} - {{13{product_one[47]}}, product_one}
                          + (combine_moves ? move_sum : 61'd0) + (combine_moves ? move_carry : 61'd0);
 
-  // rounding, one value a step from step 20
+  // rounding, one value a step from step 19
   // The value is oriented by the sign of the determinant, then floored by
   // the shift of its edge. A covering edge is stored as a = b = 0, c = 2^30.
   logic [4:0]  shift_edge [3];
@@ -949,10 +1011,12 @@ module rast_setup
     return (longest > 6'd23) ? 5'(longest - 6'd23) : 5'd0;
   endfunction
 
+  // A and B lengths arrive at steps 6 to 11, C' lengths at 12 to 14
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       len_reg <= '0;
-      len_max <= '0;
+      len_ab  <= '0;
+      len_c   <= '0;
       for (int i = 0; i < 3; i++) begin
         len_edge[i]   <= '0;
         shift_edge[i] <= '0;
@@ -962,9 +1026,14 @@ module rast_setup
         len_reg <= len_value;
       end
       if (step == 6'd6) begin
-        len_max <= len_reg;
-      end else if ((step >= 6'd7) & (step <= 6'd14)) begin
-        len_max <= len_all;
+        len_ab <= len_reg;
+      end else if ((step >= 6'd7) & (step <= 6'd11)) begin
+        len_ab <= longer(len_ab, len_reg);
+      end
+      if (step == 6'd12) begin
+        len_c <= len_reg;
+      end else if (step == 6'd13) begin
+        len_c <= len_c_all;
       end
       for (int i = 0; i < 3; i++) begin
         if (step == 6'(5 + i)) begin
@@ -1045,78 +1114,66 @@ module rast_setup
   end
 
   // 1/w plane sums
-  // qa, qb and qc are summed from A'', B'' and C'' as the vertex registers
-  // hold them from step 20, with the orientation folded in as ~v + 1 each.
-  function automatic logic [21:0] plane_sum(input logic [21:0] first, input logic [21:0] second, input logic [21:0] third, input logic negate);
-    logic [21:0] flip;
-    flip = {22{negate}};
-    return (first ^ flip) + (second ^ flip) + (third ^ flip) + {20'd0, negate, negate};
+  // qa, qb and qc add the rounded cofactors that the vertex registers hold
+  // from step 20, each as (F ^ sign) + (sign | dropped).
+  function automatic logic [24:0] plane_sum(input logic [23:0] first, input logic [23:0] second, input logic [23:0] third, input logic [2:0] dropped, input logic negate);
+    logic [24:0] flip;
+    logic [24:0] carries;
+    flip    = {25{negate}};
+    carries = negate ? 25'd3 : 25'(dropped[0]) + 25'(dropped[1]) + 25'(dropped[2]);
+    return ({first[23], first} ^ flip) + ({second[23], second} ^ flip) + ({third[23], third} ^ flip) + carries;
   endfunction
 
-  logic [21:0] q_sum [3];
+  logic [24:0] q_sum [3];
 
-  assign q_sum[0] = plane_sum(vtx_y[0][21:0], vtx_y[1][21:0], vtx_y[2][21:0], edge_sign);
-  assign q_sum[1] = plane_sum(vtx_w[0][21:0], vtx_w[1][21:0], vtx_w[2][21:0], edge_sign);
-  assign q_sum[2] = plane_sum(vtx_x[0][21:0], vtx_x[1][21:0], vtx_x[2][21:0], edge_sign);
+  assign q_sum[0] = plane_sum(vtx_y[0], vtx_y[1], vtx_y[2], dropped_a, edge_sign);
+  assign q_sum[1] = plane_sum(vtx_w[0], vtx_w[1], vtx_w[2], dropped_b, edge_sign);
+  assign q_sum[2] = plane_sum(vtx_x[0], vtx_x[1], vtx_x[2], dropped_c, edge_sign);
 
-  // attribute plane accumulators
-  // Each multiplier alternates between two accumulators, one per coefficient
-  // group, and the sign of the determinant is applied with the third product.
-  // acc[0], acc[1] belong to multiplier 0 and acc[2], acc[3] to multiplier 1.
-  logic [45:0] acc [4];
-  logic [4:0]  sum_pos_one;
-  logic [4:0]  sum_pos_zero;
-  logic [2:0]  sum_group_one;
-  logic [2:0]  sum_group_zero;
-  logic [1:0]  sum_phase_one;
-  logic [1:0]  sum_phase_zero;
-  logic        sum_on_one;
-  logic        sum_on_zero;
-  logic [45:0] acc_next_one;
-  logic [45:0] acc_next_zero;
+  // difference planes
+  // Coefficient n leaves the multipliers at step 21 + n as the sum of the two
+  // products, and is floored by g = max(0, bits + 1 + scale - 30) of its
+  // attribute into its own register.
+  logic [3:0]        sum_index;
+  logic [1:0]        sum_plane;
+  logic [47:0]       plane_total;
+  logic [4:0]        plane_g;
+  logic [47:0]       plane_floored;
+  logic [DIFF_W-1:0] difference [12];
 
-  assign sum_on_one     = (step >= 6'd17) & (step <= 6'd34);
-  assign sum_on_zero    = (step >= 6'd18) & (step <= 6'd35);
-  assign sum_pos_one    = 5'(step - 6'd17);
-  assign sum_pos_zero   = 5'(step - 6'd18);
-  assign sum_group_one  = third_of(sum_pos_one);
-  assign sum_group_zero = third_of(sum_pos_zero);
-  assign sum_phase_one  = 2'(sum_pos_one - 5'(sum_group_one) * 5'd3);
-  assign sum_phase_zero = 2'(sum_pos_zero - 5'(sum_group_zero) * 5'd3);
-
-  function automatic logic [45:0] accumulate(input logic [1:0] phase, input logic [45:0] sum, input logic [45:0] product, input logic negate);
-    logic        flip;
-    logic [45:0] base;
-    flip = (phase == 2'd2) & negate;
-    base = (phase == 2'd0) ? 46'd0 : sum;
-    return (base ^ {46{flip}}) + (product ^ {46{flip}}) + {44'd0, flip, 1'b0};
+  function automatic logic [4:0] difference_shift(input logic [4:0] value, input logic [4:0] margin);
+    return (value > margin) ? value - margin : 5'd0;
   endfunction
 
-  assign acc_next_zero = accumulate(sum_phase_zero, acc[{1'b0, sum_group_zero[0]}], product_zero[45:0], edge_sign);
-  assign acc_next_one  = accumulate(sum_phase_one, acc[{1'b1, sum_group_one[0]}], product_one[45:0], edge_sign);
+  assign sum_index   = 4'(step - 6'd21);
+  assign sum_plane   = 2'(sum_index / 4'd3);
+  assign plane_total = product_zero + product_one;
 
-  assign acc_en[0] = datapath_en & sum_on_zero & ~sum_group_zero[0];
-  assign acc_en[1] = datapath_en & sum_on_zero & sum_group_zero[0];
-  assign acc_en[2] = datapath_en & sum_on_one & ~sum_group_one[0];
-  assign acc_en[3] = datapath_en & sum_on_one & sum_group_one[0];
+  always_comb begin
+    case (sum_plane)
+      PLANE_U, PLANE_V: plane_g = difference_shift(scale, 5'd13);
+      PLANE_FOG:        plane_g = difference_shift(scale, 5'd21);
+      default:          plane_g = difference_shift(scale, 5'd5);
+    endcase
+  end
 
-  for (genvar n = 0; n < 4; n++) begin : g_acc
-    logic [45:0] acc_reg;
+  assign plane_floored = 48'($signed(plane_total) >>> plane_g);
 
-    always_ff @(posedge acc_clk[n] or negedge rst_n) begin
+  for (genvar n = 0; n < 12; n++) begin : g_difference
+    logic [DIFF_W-1:0] plane_reg;
+
+    always_ff @(posedge plane_clk[n] or negedge rst_n) begin
       if (!rst_n) begin
-        acc_reg <= '0;
+        plane_reg <= '0;
       end else begin
-        acc_reg <= (n < 2) ? acc_next_zero : acc_next_one;
+        plane_reg <= plane_floored[DIFF_W-1:0];
       end
     end
 
-    assign acc[n] = acc_reg;
+    assign difference[n] = plane_reg;
   end
 
   // coefficient vector
-  // The plane fields name the accumulator that holds each coefficient when
-  // its words are loaded.
   logic [CV_W-1:0] vector;
 
   always_comb begin
@@ -1130,6 +1187,10 @@ module rast_setup
       vector[CV_LOW + 75*i + 25 +: LOW_W]            = cof_b[i][48:24];
       vector[CV_LOW + 75*i + 50 +: LOW_W]            = cof_c[i][56:32];
       vector[CV_Q + Q_W*i +: Q_W]                    = q_sum[i];
+      vector[CV_PZ + DIFF_W*i +: DIFF_W]             = difference[i];
+      vector[CV_PU + DIFF_W*i +: DIFF_W]             = difference[3 + i];
+      vector[CV_PV + DIFF_W*i +: DIFF_W]             = difference[6 + i];
+      vector[CV_PFOG + DIFF_W*i +: DIFF_W]           = difference[9 + i];
     end
     vector[CV_KIND +: 2] = item_kind;
     vector[CV_COL +: 5]  = bin_col;
@@ -1140,18 +1201,12 @@ module rast_setup
       vector[CV_EXACT + i] = ~header_only & (shift_edge[i] == 5'd0);
     end
 
-    vector[CV_PZ +: PZ_W]              = acc[2];
-    vector[CV_PZ + PZ_W +: PZ_W]       = acc[0];
-    vector[CV_PZ + 2*PZ_W +: PZ_W]     = acc[3];
-    vector[CV_PU +: PU_W]              = acc[1][PU_W-1:0];
-    vector[CV_PU + PU_W +: PU_W]       = acc[2][PU_W-1:0];
-    vector[CV_PU + 2*PU_W +: PU_W]     = acc[0][PU_W-1:0];
-    vector[CV_PV +: PU_W]              = acc[3][PU_W-1:0];
-    vector[CV_PV + PU_W +: PU_W]       = acc[1][PU_W-1:0];
-    vector[CV_PV + 2*PU_W +: PU_W]     = acc[2][PU_W-1:0];
-    vector[CV_PFOG +: PFOG_W]          = acc[0][PFOG_W-1:0];
-    vector[CV_PFOG + PFOG_W +: PFOG_W] = acc[3][PFOG_W-1:0];
-    vector[CV_PFOG + 2*PFOG_W +: PFOG_W] = acc[1][PFOG_W-1:0];
+    vector[CV_OFFSET +: 3]    = plane_offset;
+    vector[CV_SCALE +: 5]     = scale;
+    vector[CV_BASE_Z +: 24]   = vtx_z[0];
+    vector[CV_BASE_U +: 16]   = vtx_u[0];
+    vector[CV_BASE_V +: 16]   = vtx_v[0];
+    vector[CV_BASE_FOG +: 8]  = vtx_fog[0];
   end
 
   // write register
@@ -1186,6 +1241,9 @@ module rast_setup
   a_ready_idle: assert property (@(posedge clk) disable iff (!rst_n) !vtx_ready || !active);
   a_step_range: assert property (@(posedge clk) disable iff (!rst_n) !active || header_only || (step <= COMMIT_STEP));
   a_setup_time: assert property (@(posedge clk) disable iff (!rst_n) !setup_done || (setup_cycles <= 8'd40));
+  a_floor_one: assert property (@(posedge clk) disable iff (!rst_n) !(datapath_en & lane_one_on) || ($signed(shifted_one) >= -61'sd4194304 && $signed(shifted_one) < 61'sd4194304));
+  a_floor_two: assert property (@(posedge clk) disable iff (!rst_n) !(datapath_en & lane_two_on) || ($signed(shifted_two) >= -61'sd4194304 && $signed(shifted_two) < 61'sd4194304));
+  a_difference_fits: assert property (@(posedge clk) disable iff (!rst_n) !(|plane_en) || ($signed(plane_floored) >= -48'sd1073741824 && $signed(plane_floored) < 48'sd1073741824));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
