@@ -65,10 +65,9 @@ export SCAN_CHAINS = clk:7 pclk:1
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 # Ceiling on the utilization of cells and macros in the fixed core, placed and
-# routed. The figure is provisional, the bound that 1.0 was held to (it placed
-# at 53.7% and routed at 54.5%), until a trial placement and global route of
-# the first 1.1 netlist set it.
-export PLACED_UTILIZATION_MAX = 56
+# routed. The first 1.1 netlist placed at 55.3% and routed globally with one
+# track over on one edge (run 13); 1.0 placed at 53.7% and routed at 54.5%.
+export PLACED_UTILIZATION_MAX = 57
 
 # clock tree
 # Port budgets follow the tree, so timing is repaired only after the POST_CTS

@@ -128,3 +128,13 @@ this table.
      - 0
      - 54.5%, die 3,810,610 um2
      - 11_release.rst
+   * - 13 first 1.1 netlist in 1.0's outline
+     - c70fcd1
+     - global route
+     - +0.68 after global route
+     - 0
+     -
+     - 1 track
+     -
+     - 83,810 cells, 55.27% placed
+     - 13_trial_placement_1_1.rst
