@@ -164,11 +164,12 @@ the specification.
        attributes: Q = -1 at pixel (19,48), so every attribute read 0.
        Errors over 1% from a w ratio of about 30.
      - serious
-     - Not fixed. The 20-bit plane cofactors are what the 768 bits of
-       words 1 to 3 allow beside the exact edges. The limit and the
-       corrected error bound, 3 (1 + lx + ly) units of 2^t a plane, are in
-       the specification.
-     - open item; the model's accuracy check lists the pixels past the bound
+     - Fixed in release 1.1 (rows R1 to R3 below): oriented cofactors
+       normalized and rounded up to 28 bits, Q their exact sum (at least 1
+       on every covered pixel, proved), attributes as f_0 plus difference
+       planes, with the error bound derived in the specification.
+     - farbins (the triangle with constant and random attributes); the
+       model's accuracy check and its sweep (run 12)
    * - V3
      - Flat triangle at w = 1 with Z = 2^24 - 1: the 17-bit reciprocal gave
        an error of 339 LSB.
@@ -358,3 +359,78 @@ extra DRC decks (run 09) and the release build (run 11).
        leaving out only cells without a signal pin.
      - the hand-off SDC check in run 11 (no warning in the hand-off
        sessions)
+
+Release 1.1
+-----------
+
+Release 1.1 changes the plane format on row V2 and closes two gaps of the
+1.0 hand-off, inside 1.0's outline and pins. The rows below are what its
+work found, each with its case and what now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The first 1.1 format (c70fcd1) rounded the cofactors to 24 bits, one
+       product a term. Slivers 2 pixels high across the tile, w = 1 at the
+       apex and R at the ends, reached 2^-10.8 and 2^-6.3 of full scale at
+       R = 32 and 1024, and a random triangle 2.01 pixels high at w ratio
+       440 reached 2^-7.4, past the targets: the pixel at the far end of a
+       63-pixel lever carries each edge's rounding, magnified by R / h_min
+       against Q.
+     - serious
+     - 28-bit cofactors: the top 24 bits through the multiplier and the
+       low 4 as a shift-add beside it, so setup keeps one product a term
+       and 37 cycles.
+     - the accuracy check's slivers and long sweep (run 12)
+   * - R2
+     - A common shift of the difference planes sized by the largest
+       cofactor lost the planes' low bits on small, exact triangles whose
+       C' dwarfs A and B (2^-10.7 of full scale at w ratio 32 with 28-bit
+       cofactors).
+     - moderate
+     - The cofactor exponent may be negative, an exact shift left, so A and
+       B always keep 26 significant bits and the planes take a fixed shift
+       of n - 3.
+     - run 12 (format measurements); the sweep's small triangles
+   * - R3
+     - With 1.1's arithmetic u, v and fog can never pass full scale and p
+       never needs saturating, so the clamp's upper test and the
+       saturation were unreachable logic: one mutant survived on it
+       (c70fcd1).
+     - minor
+     - The specification proves both (``|P| < 8 Q + 254``); the RTL clamps Z
+       at both ends and u, v and fog at 0 only, and has no saturation.
+       The model asserts both bounds.
+     - mutants (30 of 30), farbins (each reachable clamp side)
+   * - R4
+     - The outline was derived from the netlist, so any netlist of another
+       size would have moved the pins and macros the chip has placed.
+     - serious
+     - Die and core fixed at 1.0's; the floorplan check and the sign-off's
+       frozen check hold outline, pins, pin order and SRAM places to a DEF
+       written from 1.0's routed layout; placed utilization has a ceiling
+       from a trial of the first 1.1 netlist.
+     - runs 13 and 14
+   * - R5
+     - The hand-off's timing models held the functional mode only, and
+       the 1.0 models had never been compared with the netlist itself.
+     - moderate
+     - Shift-mode models per corner (chains 0 to 6 on clk, 7 on pclk);
+       the hand-off check compares every port group of both modes' models
+       with the netlist and SPEF in a plain timer session.
+     - make handoff-check (run 16); handoff-check-test
+   * - R6
+     - No chip-level route had shown that the chip's router reaches every
+       signal pin through the abstract's obstructions.
+     - moderate
+     - make trial-route routes every signal pin to ports beyond the north
+       and west edges on Metal2 to Metal5 in two small tops.
+     - run 16; trial-route-test
+

@@ -150,55 +150,64 @@ Planes
 ~~~~~~
 
 The planes use the oriented cofactors ``a_j = sgn A_j``, ``b_j = sgn B_j``
-and ``c_j = sgn C'_j``, so that every edge value is positive inside, and
-round them up to 24 bits with one exponent for A and B and one for C'::
+and ``c_j = sgn C'_j``, so that every edge value is positive inside. They
+are normalized and rounded up to 28 bits, with one exponent for A and B and
+one for C'::
 
-    t   = max(0, bitlen(max(|a_j|, |b_j|)) - 22)
-    t_c = max(0, bitlen(max |c_j|) - 22)
+    t   = bitlen(max(|a_j|, |b_j|)) - 26                (negative for small cofactors)
+    t_c = bitlen(max |c_j|) - 26
     t   = max(t, t_c - 7),   t_c = max(t_c, t),   k = t_c - t      (0 to 7)
     Ã_j = ceil(a_j / 2^t),   B̃_j = ceil(b_j / 2^t),   C̃_j = ceil(c_j / 2^t_c)
 
-Each rounded cofactor lies within ±2^22, a 24-bit two's complement operand.
-In units of 2^t, edge j is then ``Ẽ_j = Ã_j lx + B̃_j ly + C̃_j 2^k``.
-The clamp of t to t_c - 7 applies only when C' is more than about 2^7
-times A and B, that is when the constant term belongs to an edge so far
-from the tile that every covered pixel lies deep inside it.
+A negative exponent is an exact shift left. Each rounded cofactor lies within
+±2^26, and the largest of Ã_j and B̃_j reaches at least 2^25, so A and B
+always keep 26 significant bits. The exponent t is raised to t_c - 7 only
+when C' is more than about 2^7 times A and B, that is when the constant term
+belongs to an edge so far from the tile that every covered pixel lies deep
+inside it. In units of 2^t, edge j is ``Ẽ_j = Ã_j lx + B̃_j ly + C̃_j 2^k``.
 
-The 1/w plane is the exact sum of the rounded edges, and the exponent t
-cancels in every quotient below, so it is not stored::
+The 1/w plane is the exact sum of the rounded edges; the exponent t cancels
+in every quotient below and is not stored::
 
-    qa = Ã_0 + Ã_1 + Ã_2,   qb = B̃_0 + B̃_1 + B̃_2,   qc = C̃_0 + C̃_1 + C̃_2       (25-bit)
-    scale = bitlen(max of the nine |Ã_j|, |B̃_j|, |C̃_j|)                      (0 to 23)
+    qa = Ã_0 + Ã_1 + Ã_2,   qb = B̃_0 + B̃_1 + B̃_2,   qc = C̃_0 + C̃_1 + C̃_2       (29-bit)
 
 Each attribute f (Z, u, v, fog, of n = 24, 16, 16 and 8 bits) is stored as
 its value f_0 at vertex 0 and a difference plane, from d_j = f_j - f_0::
 
-    g  = max(0, n + 1 + scale - 30)
-    pa = (d_1 Ã_1 + d_2 Ã_2) >>> g,   pb and pc likewise from B̃ and C̃         (31-bit)
+    pa = (d_1 Ã_1 + d_2 Ã_2) >>> (n - 3),   pb and pc likewise from B̃ and C̃      (31-bit)
 
-These are 24 products, one for each term, of a rounded cofactor by a
-difference (a 25-bit difference of Z is taken as its magnitude, unsigned,
-and the product is subtracted when it is negative), so setup takes
-18 + 9 + 24 = 51 products. The shift g only drops bits that the
-31-bit field can't hold: ``|pa| < 2^(n + 1 + scale)``.
+Since ``|d_j| < 2^n`` and ``|Ã_j| <= 2^26``, ``|d_1 Ã_1 + d_2 Ã_2| < 2^(n+27)``,
+and the shift by n - 3 leaves 31 bits. Each term d_j Ã_j is one product:
+the top 24 bits of the cofactor, ``Ã_j >>> 4``, go through a multiplier
+with the difference's magnitude (a 25-bit difference of Z is taken
+unsigned), and the low 4 bits are added beside it as shifted copies of
+that magnitude; the sum is subtracted when d_j is negative. That is 24
+products, so setup takes 18 + 9 + 24 = 51 products.
 
 Perspective-correct attributes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For a covered pixel::
+For a covered pixel, with g = n - 3::
 
-    Q  = qa lx + qb ly + (qc << k)                           (33-bit, Q >= 1)
+    Q  = qa lx + qb ly + (qc << k)                           (37-bit, Q >= 1)
     e  = bitlen(Q) - 1
     m  = (Q << 23) >>> e                                     (24-bit, 2^23 to 2^24 - 1)
     r  = floor(2^47 / m)                                     (25-bit)
     P  = pa lx + pb ly + (pc << k)                           (39-bit, per attribute)
     h  = max(0, e - g - 9)
-    p  = P >>> h                                              (36-bit)
-    f  = f_0 + ((p r + 2^(D - 1)) >>> D),   D = 24 + e - g - h   (6 to 33)
+    p  = P >>> h                                             (36-bit)
+    f  = f_0 + ((p r + 2^(D - 1)) >>> D),   D = 24 + e - g - h   (3 to 33)
 
-and the attribute is f clamped to [0, 2^n - 1]. On a covered pixel
-``|p| < 2^(n + 10)``, since ``p 2^(g+h)`` is within a few units of
-``(f - f_0) Q`` and ``Q < 2^(e+1)``, so p needs no saturation.
+and the attribute is f clamped to [0, 2^n - 1]. Only Z can pass its full
+scale, by at most 2: the rounded planes give a weighted mean of values of
+at most F, every floor lowers it, and the reciprocal's gain, under 2^-23,
+adds less than 2 to Z and less than half an LSB to u, v and fog. Their
+clamp is therefore one-sided, at 0. On a covered pixel ``|P| < 8 Q + 254``:
+``|d_1 Ẽ_1 + d_2 Ẽ_2| <= F Q``, since the Ẽ_j are at least 0 and sum to Q,
+and the floors by 2^g take less than lx + ly + 2^k <= 254 units. Hence
+``|p| < 2^(n + 10)``, so p needs no saturation, and ``f - f_0`` lies within
+262 x 2^(n-3): a pixel of very small Q can fall far below 0, and the
+clamp takes it there.
 
 *Q is never below 1.* Every rounded cofactor is at least the exact one
 divided by its power of two, and lx, ly and 2^k are not negative, so
@@ -211,8 +220,8 @@ shape; there is no clamp of Q in the hardware.
 *Error bound.* Write f for the exact value ``sum f_j E_j / sum E_j`` at the
 pixel, ``δ_j = Ẽ_j - E_j / 2^t`` (0 <= δ_j < lx + ly + 2^k) and F = 2^n - 1.
 The quotient of the rounded planes, ``f_0 + sum d_j Ẽ_j / Q = sum f_j Ẽ_j / Q``,
-is itself a weighted mean of the three f_j with positive weights, and it
-differs from f by exactly ``sum (f_j - f) δ_j / Q``. The floor of the
+is itself a weighted mean of the three f_j with weights of at least 0, and
+it differs from f by exactly ``sum (f_j - f) δ_j / Q``. The floor of the
 difference plane moves P 2^g by less than 2^g (lx + ly + 2^k), the floor by
 2^h moves the quotient by less than 2^-9, the reciprocal is within
 2^-23 (1 + 2^-20) of 1/Q relative, and the final rounding adds at most 1/2.
@@ -228,41 +237,41 @@ of every case and of its sweep; a pixel past B fails.
 A constant attribute has d_j = 0, so P = 0 and the output is f_0 exactly,
 Z included.
 
-*What the bound gives by triangle class.* With h_min the smallest of the
-triangle's three heights on the screen and R = w_max / w_min, the edge
-values obey ``max(|a_j|, |b_j|) <= (R / h_min) Q_exact`` on the triangle, since
-the cofactors of edge j are w_k w_l times its screen direction, and Q_exact
-is smallest, ``w_0 w_1 w_2 D / w_max``, at the vertex of the largest w (D is
-twice the screen area). When t comes from A and B, ``max(|a_j|, |b_j|) >= 2^(t+21)``,
-so ``Q >= 2^21 h_min / R``; when the clamp sets t, every covered pixel lies
-at least 2^(t+22) inside one edge, so Q >= 2^22. With δ_j < 254 and
-2^g <= 2^-6 F this gives::
+*What the bound gives by triangle class.* Let h_min be the smallest of the
+triangle's three heights on the screen and R = w_max / w_min. The cofactors
+of edge j are w_k w_l times its screen direction, and the exact Q is
+smallest, ``w_0 w_1 w_2 D / w_max``, at the vertex of the largest w (D is
+twice the screen area), so ``max(|a_j|, |b_j|) <= (R / h_min) Q_exact`` over
+the triangle. When t comes from A and B, ``max(|a_j|, |b_j|) >= 2^(t+25)``,
+so ``Q >= 2^25 h_min / R``; when the clamp sets t, every covered pixel lies
+at least 2^(t+26) inside one edge, so Q >= 2^26. With δ_j < 254 and
+``2^g = 2^-3 (F + 1)`` this gives::
 
-    |out - f| <= F (3 + 2^-6) 254 R / (2^21 h_min) + 1/2 + 2^-9 + 2^-21 F
-              ~  2^-11.4 F R / h_min + 1/2
+    |out - f| <= (3 F + 2^-3 (F + 1)) 254 R / (2^25 h_min) + 1/2 + 2^-9 + 2^-21 F
+              ~  2^-15.4 F R / h_min + 1/2
 
-This worst case lines up all three edges' rounding at the far corner of
-the tile with Q at its smallest, and it is far from what triangles show:
-the model's sweep measures the errors by class, and the specification's
-targets are judged on those measurements, not on this bound (see below).
+For R / h_min up to 16 (w within a factor of 32, heights of 2 pixels) that
+is 2^-11.4 of full scale, and up to 512 (a factor of 1024) 2^-6.4. The
+bound lines up all three edges' rounding at the far corner of the tile
+with Q at its smallest; the sweep below measures what triangles show, and
+the targets are judged on it.
 
-*Targets and what the sweep shows.* The targets are: Q never below 1
-(proved above); for triangles whose heights are all at least 2 pixels,
-every attribute within 2^-14 of its full scale plus 1 LSB of f where the
-three w lie within a factor of 32, and within 2^-10 plus 1 LSB within a
-factor of 1024; a constant attribute exact. The model's accuracy check
-runs random triangles with w ratios log-uniform from 1 to 2^16, thin ones
-among them, the review's cases and slivers; its figures are in the runs
-record of the plane format and the README. Slivers about 2 pixels high
-whose long edge crosses the whole tile, with w = 1 at the third vertex and
-R at the long edge's ends, reach about 2^-11.8 of full scale at R = 32 and
-2^-8.1 at R = 1024, past the targets: there the pixel at the far end of a
-63-pixel lever carries each edge's rounding of one unit in 2^22 of its
-cofactor, magnified by R / h_min against Q. This is a listed miss. Meeting
-it needs about 28-bit cofactors in the products, two products a term
-(75 products, more than the 40 cycles of setup allow), and difference
-planes of about 33 bits, more than words 1 to 3 hold; the attempts and
-their figures are in the runs record.
+*Targets and the sweep.* The targets are: Q never below 1 (proved above);
+for triangles whose three heights are at least 2 pixels, every attribute
+within 2^-14 of its full scale plus 1 LSB of f where the three w lie
+within a factor of 32, and within 2^-10 plus 1 LSB within a factor of
+1024; a constant attribute exact (Z within 2 LSB). The model's accuracy
+check (model/check_model.py) runs random triangles with w ratios
+log-uniform from 1 to 2^16, thin ones among them, the review's cases, and
+slivers about 2 pixels high whose long edge crosses the whole tile with w
+= 1 at the apex and R at both ends, the class's hardest case. Its figures
+by band are in the README and the runs record of the plane format. Three
+formats were measured on the slivers before this one (runs record): 24-bit
+cofactors reached 2^-10.8 and 2^-6.3 of full scale at R = 32 and 1024; a
+common exponent for the difference planes, sized by the largest cofactor,
+lost the planes' low bits on small exact triangles; evaluation from the
+tile centre needed more bits for the constant terms than words 1 to 3
+hold. This format keeps 26 significant bits in every A and B.
 
 *Bit budget of words 1 to 3.* The shifts and low bits of the exact edges
 take bits 256 to 495 as before. The planes take the rest:
@@ -270,15 +279,14 @@ take bits 256 to 495 as before. The planes take the rest:
 ============== ===== ==========
 field          bits  at
 ============== ===== ==========
-qa, qb, qc     75    496
-k              3     571
-scale          5     574
-f_0 (4)        64    579
-Z plane        93    643
-u plane        93    736
-v plane        93    829
-fog plane      93    922
-zero           9     1015
+qa, qb, qc     87    496
+k              3     583
+f_0 (4)        64    586
+Z plane        93    650
+u plane        93    743
+v plane        93    836
+fog plane      93    929
+zero           2     1022
 ============== ===== ==========
 
 Fragment beat
@@ -329,15 +337,14 @@ vector bits   field                  notes
 255:254       zero
 5i+260:5i+256 s_i
 271+75i...    lowA_i, lowB_i, lowC_i 25 bits each, at 271+75i, +25, +50
-520:496       qa                     then qb at 521, qc at 546, 25 bits each
-573:571       k                      plane constant offset
-578:574       scale
-602:579       Z base f_0             then u at 603, v at 619, fog at 635
-673:643       Z plane a              then b at 674, c at 705, 31 bits each
-766:736       u plane a              then b at 767, c at 798
-859:829       v plane a              then b at 860, c at 891
-952:922       fog plane a            then b at 953, c at 984
-1023:1015     zero
+524:496       qa                     then qb at 525, qc at 554, 29 bits each
+585:583       k                      plane constant offset
+609:586       Z base f_0             then u at 610, v at 626, fog at 642
+680:650       Z plane a              then b at 681, c at 712, 31 bits each
+773:743       u plane a              then b at 774, c at 805
+866:836       v plane a              then b at 867, c at 898
+959:929       fog plane a            then b at 960, c at 991
+1023:1022     zero
 ============= ====================== ============================================
 
 rtl/rast_pkg.sv holds the same positions.
@@ -498,18 +505,20 @@ Size
 ----
 
 The plan estimated 33,000 cells. The first synthesis of the full RTL gave
-90,245, and the RTL as frozen gives 81,088 (run 01 and the runs table):
+90,245, the RTL as frozen gave 81,088 (run 01 and the runs table), and
+release 1.0 was built from 80,962. Release 1.1 gives 84,732:
 
-================ ======== ======= =========
-unit             planned  cells   registers
-================ ======== ======= =========
-setup            7,000    20,560  1,804
-traverser        8,000    9,175   1,166
-interpolator     14,000   48,479  4,389
-store            2,300    1,281   290
-control, fetch   2,000    1,597   355
-total            33,000   81,088  8,002
-================ ======== ======= =========
+================ ======== ======= ========= =======
+unit             planned  frozen  1.1       1.1
+                          cells   cells     registers
+================ ======== ======= ========= =======
+setup            7,000    20,560  23,654    2,130
+traverser        8,000    9,175   9,178     1,166
+interpolator     14,000   48,479  49,027    4,717
+store            2,300    1,281   1,279     290
+control, fetch   2,000    1,597   1,594     353
+total            33,000   81,088  84,732    8,656
+================ ======== ======= ========= =======
 
 The interpolator sets the size. At one pixel a cycle it evaluates three
 57-bit exact edges at the four corners of every quad, five planes, a
@@ -517,19 +526,36 @@ The interpolator sets the size. At one pixel a cycle it evaluates three
 estimate did not foresee; the exact test and the 25-bit reciprocal were
 added by the reviews, since without them shared vertices leave holes and
 a flat Z is off by hundreds of LSB. Setup's full-width values (61 to 75
-bits) and its 63 products on two multipliers take most of its share. The
+bits) and its products on two multipliers take most of its share. The
 stack costs about 17 cells an entry, so its depth no longer moves the size,
 and it is set to 12, the worst-case occupancy. The corrected planned size
 is therefore 81,000 cells, within the ceiling of 66,000 x 1.5 logic cells
 that the limits allow the synthesized netlist.
 
+Release 1.1 adds 3,770 cells (4.7%) to release 1.0's 80,962, for review
+row V2. Against the frozen counts above, setup rounds the cofactors to 28
+bits in both directions, adds the low 4 bits of each cofactor beside the
+multipliers and holds twelve difference planes (+3,094); the
+interpolator's Q and P are wider while the clamp of Q, the saturation and
+three upper clamps are gone (+548). Setup makes 51
+products instead of 63 and still takes 37 cycles.
+
 Floorplan
 ---------
 
-The outline follows from the netlist: 1.205 mm2 of cells (flops counted at
-their scan size) and 0.745 mm2 of macros at 52% give a core of 3.75 mm2.
-At 1.3:1 with the long edge north the die is 2220.96 x 1716.12 um and the
-core 2205.6 x 1701.0 um.
+Release 1.0's netlist set the outline: 1.205 mm2 of cells (flops counted
+at their scan size) and 0.745 mm2 of macros at the 52% starting
+utilization gave a core of 3.75 mm2, at 1.3:1 with the long edge north.
+The chip has placed release 1.0, so the outline is now fixed and every
+later netlist is laid out inside it: die 2220.48 x 1716.12 um (0 0 to
+2220.48 1716.12), core 7.68 7.56 to 2212.80 1708.56, with the macro
+places, pin order and positions and the power grid as released. The
+floorplan check holds die and core to these figures, pins and SRAM places
+to release 1.0's (flow/released/rast_1.0.def, written from 1.0's routed
+layout by scripts/released_outline.py), and the placed utilization to a
+ceiling set from a trial placement and global route of the first 1.1
+netlist (runs record 13); the sign-off's frozen check keeps outline, pins,
+pin order and SRAM places against the same file.
 
 The eight macros (784.48 x 118.78 um) stand in two columns flush with the
 core's west and east edges: banks 0 and 2 west, 1 and 3 east. From the
@@ -580,11 +606,18 @@ The RTL is frozen at the commit that rounds the perspective product
 (0329513). Later RTL changes need a reason from a report, a review or a
 failing test, named in the commit.
 
-Since the freeze one change has been made (e29124d), on review row L3: two
+Since the freeze two changes have been made. The first (e29124d), on review row L2: two
 registers (the interpolator's tile and triangle count, the quad FIFO's read
 data) had a state without a written next value, which synthesis turned into
 an unknown that the equivalence checks had to take as either value. Both now
 have one choice per register, and the function is unchanged.
+
+The second is release 1.1, on review row V2: the plane format of words 1
+to 3 and the interpolator's perspective arithmetic (sections "Planes" and
+"Perspective-correct attributes"), so that Q can no longer fall below 1 and
+attributes keep their accuracy at large w ratios. Ports, edges, coverage,
+traversal, store and control are unchanged. It is a new revision of the
+block inside the outline and pins that the chip has placed, not an ECO.
 
 Modes
 -----

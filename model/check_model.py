@@ -4,6 +4,7 @@ import argparse
 import math
 import random
 import sys
+import traceback
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -26,6 +27,11 @@ THIN_HEIGHT = 2
 
 # targets as log2 of the allowed error over full scale, plus 1 LSB
 TARGETS = {32: 14, 1024: 10}
+
+
+def stopped(error):
+    frame = traceback.extract_tb(error.__traceback__)[-1]
+    return f"the model stopped on an assertion at {Path(frame.filename).name} line {frame.lineno} ({frame.line})"
 
 
 def bin_triangles(beats):
@@ -79,7 +85,10 @@ def inside_after_step(edges, X, Y, direction):
 
 def mesh_faults(beats):
     """Pixels drawn twice, drawn outside every triangle, or inside the union and not drawn."""
-    stream = model.run_stream(beats)
+    try:
+        stream = model.run_stream(beats)
+    except AssertionError as error:
+        return [stopped(error)]
     bins = bin_triangles(beats)
     drawn = [{} for _ in bins]
     for fragment, origin in zip(stream.output, stream.origins):
@@ -123,7 +132,6 @@ class Planes:
         rounded, self.t, self.k = model.plane_cofactors([sign * value for value in A], [sign * value for value in B],
                                                         [sign * value for value in moved])
         self.rounded = list(zip(*rounded))
-        self.scale = model.bitlen(max(abs(value) for terms in rounded for value in terms))
         self.values = {name: [getattr(vertex, name) for vertex in vertices] for name in NAMES}
 
     def edges(self, lx, ly):
@@ -166,7 +174,7 @@ def pixel_check(planes, lx, ly, name, out, bound_scale=1):
     """The model's output against the exact perspective-correct value and the bound B.
 
     B = sum |f_j - f| delta_j / Q + 2^g (lx + ly + 2^k) / Q + 2^-9 + (|f - f_0| + 1) 2^-22 + 1/2, with
-    delta_j = E~_j - E_j / 2^t. Every term is brought to the denominator S 2^t Q 2^22.
+    delta_j = E~_j - E_j / 2^t. Every term is brought to the denominator S 2^max(t, 0) Q 2^22.
     """
     exact, rounded = planes.edges(lx, ly)
     S = sum(exact)
@@ -178,20 +186,23 @@ def pixel_check(planes, lx, ly, name, out, bound_scale=1):
     if Q < 1:
         return Pixel(name, out, S, N, 0, 0, 1, Q)
 
-    t = planes.t
-    slack = [(rounded_value << t) - exact_value for rounded_value, exact_value in zip(rounded, exact)]
-    reach = (lx + ly + (1 << planes.k)) << t
+    # The exponent t of the rounded planes can be negative. Each term is multiplied by 2^-t in that case
+    # instead of the others by 2^t, so that every shift below stays a left shift.
+    up = max(planes.t, 0)
+    down = max(-planes.t, 0)
+    slack = [(rounded_value << up) - (exact_value << down) for rounded_value, exact_value in zip(rounded, exact)]
+    reach = (lx + ly + (1 << planes.k)) << up
     if min(slack) < 0 or max(slack) >= reach:
         raise AssertionError(f"rounding of the planes outside [0, lx + ly + 2^k) at ({lx},{ly}): {slack}")
-    g = model.difference_shift(name, planes.scale)
+    g = model.difference_shift(name)
     spread = sum(abs(f * S - N) * d for f, d in zip(values, slack)) << 22
-    flooring = ((lx + ly + (1 << planes.k)) * S << (g + t + 22))
-    reciprocal = (S * Q) << (t + 13)
-    base = (abs(N - values[0] * S) + S) * Q << t
-    rounding = (S * Q) << (t + 21)
+    flooring = ((lx + ly + (1 << planes.k)) * S) << (g + up + 22)
+    reciprocal = (S * Q) << (up + 13)
+    base = ((abs(N - values[0] * S) + S) * Q) << up
+    rounding = (S * Q) << (up + 21)
     bound = spread + flooring + reciprocal + base + rounding
-    denominator = (S * Q) << (t + 22)
-    error = (abs(out * S - N) * Q) << (t + 22)
+    denominator = (S * Q) << (up + 22)
+    error = (abs(out * S - N) * Q) << (up + 22)
     return Pixel(name, out, S, N, error * bound_scale, bound, denominator, Q)
 
 
@@ -219,9 +230,9 @@ class Triangle:
         return area2 / longest if longest else 0.0
 
 
-def bands(triangle, by_height=True):
+def bands(triangle):
     ratio_band = next((limit for limit in RATIO_BANDS if triangle.ratio <= limit), None)
-    return ratio_band, (triangle.height >= THIN_HEIGHT) if by_height else None
+    return ratio_band, triangle.height >= THIN_HEIGHT
 
 
 @dataclass
@@ -229,6 +240,7 @@ class Tally:
     """Largest relative error of each attribute by band, and the faults found."""
     worst: dict = field(default_factory=dict)
     worst_bound: dict = field(default_factory=dict)
+    worst_excess: dict = field(default_factory=dict)
     faults: list = field(default_factory=list)
     target_faults: list = field(default_factory=list)
     pixels: int = 0
@@ -242,6 +254,8 @@ class Tally:
         worst[name] = max(worst.get(name, 0.0), pixel.relative)
         worst = self.worst_bound.setdefault(key, {})
         worst[name] = max(worst.get(name, 0.0), pixel.bound_relative)
+        worst = self.worst_excess.setdefault(key, {})
+        worst[name] = max(worst.get(name, 0.0), max(pixel.error - 1, 0.0) / FULL_SCALE[name])
 
 
 def fragments_of(triangle):
@@ -252,14 +266,14 @@ def fragments_of(triangle):
     return [fragment for fragment in model.run_stream(beats).output if not fragment.marker]
 
 
-def check_fragments(tally, triangle, fragments, bound_scale=1, by_height=True):
+def check_fragments(tally, triangle, fragments, bound_scale=1):
     """Bound, Q, constant attributes and band targets on the given fragments of one triangle.
 
-    Targets hold for heights of 2 px and more, or for every height where the tally is not split by height.
+    Targets hold for heights of 2 px and more.
     """
     planes = Planes(triangle.vertices, triangle.col, triangle.row)
-    key = bands(triangle, by_height)
-    step = TARGETS.get(key[0]) if key[1] is not False else None
+    key = bands(triangle)
+    step = TARGETS.get(key[0]) if key[1] else None
     tally.triangles += 1
     for fragment in fragments:
         lx = fragment.x - TILE * triangle.col
@@ -290,13 +304,13 @@ def check_fragments(tally, triangle, fragments, bound_scale=1, by_height=True):
                                            f"over 2^-{step} F + 1")
 
 
-def check_triangle(tally, triangle, bound_scale=1, by_height=True):
+def check_triangle(tally, triangle, bound_scale=1):
     try:
         fragments = fragments_of(triangle)
     except AssertionError as error:
-        tally.fault(f"{triangle.label}: the model stopped on an assertion ({error})")
+        tally.fault(f"{triangle.label}: {stopped(error)}")
         return
-    check_fragments(tally, triangle, fragments, bound_scale, by_height)
+    check_fragments(tally, triangle, fragments, bound_scale)
 
 
 def log2_cells(worst):
@@ -307,13 +321,15 @@ def print_bands(title, tally):
     print(title)
     print(f"  {'ratio':>8} {'height':>6} {'':>5} " + " ".join(f"{name:>9}" for name in NAMES)
           + "   (log2 of the largest value / F)")
+    print("  err-1 is the error less 1 LSB, which the targets judge")
     for ratio in RATIO_BANDS:
-        for tall in (True, False, None):
+        for tall in (True, False):
             if (ratio, tall) not in tally.worst:
                 continue
-            height = {True: ">= 2", False: "< 2", None: "any"}[tall]
+            height = ">= 2" if tall else "< 2"
             print(f"  {'<= ' + str(ratio):>8} {height:>6} error {log2_cells(tally.worst[ratio, tall])}")
             print(f"  {'':>8} {'':>6} B     {log2_cells(tally.worst_bound[ratio, tall])}")
+            print(f"  {'':>8} {'':>6} err-1 {log2_cells(tally.worst_excess[ratio, tall])}")
 
 
 # random sweep
@@ -442,19 +458,27 @@ def slivers(count, seed=9):
                 start = (center[0] - half * direction[0], center[1] - half * direction[1])
                 end = (center[0] + half * direction[0], center[1] + half * direction[1])
                 along = rng.random()
-                apex = (start[0] + 2 * half * along * direction[0] - 2 * direction[1],
-                        start[1] + 2 * half * along * direction[1] + 2 * direction[0])
-                points = [start, end, apex]
-
-                # moved as a whole so that the vertex at w = 1 sits on a pixel and the height stays 2
-                light = points[heavy_order]
-                shift = (round(light[0]) - light[0], round(light[1]) - light[1])
-                points = [(X + shift[0], Y + shift[1]) for X, Y in points]
                 ws = [ratio] * 3
                 ws[heavy_order] = 1
                 attributes = random_attributes(rng, False)
-                vertices = [Vertex(round(X * w), round(Y * w), w, **values)
-                            for (X, Y), w, values in zip(points, ws, attributes)]
+
+                # Vertices at w = R land on a grid of 1/R px, which can leave the height just under 2 and the
+                # sliver unjudged. The apex is lifted in steps of 1/R px until the height is at least 2.
+                lift = 2.0
+                while True:
+                    apex = (start[0] + 2 * half * along * direction[0] - lift * direction[1],
+                            start[1] + 2 * half * along * direction[1] + lift * direction[0])
+                    points = [start, end, apex]
+
+                    # moved as a whole so that the vertex at w = 1 sits on a pixel
+                    light = points[heavy_order]
+                    shift = (round(light[0]) - light[0], round(light[1]) - light[1])
+                    points = [(X + shift[0], Y + shift[1]) for X, Y in points]
+                    vertices = [Vertex(round(X * w), round(Y * w), w, **values)
+                                for (X, Y), w, values in zip(points, ws, attributes)]
+                    if Triangle("", col, row, vertices).height >= THIN_HEIGHT:
+                        break
+                    lift += 1 / ratio
                 if rng.random() < 0.5:
                     vertices.reverse()
                 triangles.append(Triangle(f"sliver {number} w = {tuple(ws)}", col, row, vertices))
@@ -469,7 +493,7 @@ def case_tally(beats, bound_scale=1):
     try:
         stream = model.run_stream(beats)
     except AssertionError as error:
-        tally.fault(f"the model stopped on an assertion ({error})")
+        tally.fault(stopped(error))
         return tally
     bins = bin_triangles(beats)
     by_triangle = {}
@@ -489,7 +513,10 @@ def case_tally(beats, bound_scale=1):
 
 def structure_faults(beats):
     """Store entries round-trip, quads come in Morton order, the stack stays within 12."""
-    stream = model.run_stream(beats)
+    try:
+        stream = model.run_stream(beats)
+    except AssertionError as error:
+        return [stopped(error)]
     faults = []
     for vector in stream.items:
         item = model.unpack_entry(vector)
@@ -543,7 +570,7 @@ def floored_shade(item, lx, ly):
     e, r = model.reciprocal(Q)
     values = {}
     for name, width in model.ATTRIBUTE_BITS.items():
-        shift = model.difference_shift(name, item.scale)
+        shift = model.difference_shift(name)
         h = max(0, e - shift - model.RECIPROCAL_GUARD)
         p = model.plane_value(item.planes[name], lx, ly, item.offset) >> h
         f = item.base[name] + ((p * r) >> (24 + e - shift - h))
@@ -565,9 +592,9 @@ def main():
     parser.add_argument("--long", action="store_true", help="the long sweep, for a run record")
     parser.add_argument("--triangles", type=int, help="sweep size (default 300, or 6000 with --long)")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--fault", choices=["floor", "bound", "down"],
+    parser.add_argument("--fault", choices=["floor", "bound", "down", "coarse"],
                         help="floor: shade without its final rounding; bound: the bound halved; "
-                             "down: plane cofactors rounded down")
+                             "down: plane cofactors rounded down; coarse: plane cofactors of 24 bits")
     arguments = parser.parse_args()
     count = arguments.triangles or (6000 if arguments.long else 300)
     bound_scale = 2 if arguments.fault == "bound" else 1
@@ -575,7 +602,20 @@ def main():
         model.shade = floored_shade
     if arguments.fault == "down":
         model.plane_cofactors = floored_plane_cofactors
+    if arguments.fault == "coarse":
+        model.PLANE_BITS = 24
 
+    # The cases are built by the model as well, so an assertion there ends the checks.
+    try:
+        passed = run_checks(count, 60 if arguments.long else 12, bound_scale, arguments.seed)
+    except AssertionError as error:
+        print(stopped(error))
+        passed = False
+    print("model checks: " + ("pass" if passed else "FAIL"))
+    return 0 if passed else 1
+
+
+def run_checks(count, sliver_count, bound_scale, seed):
     import gen_cases
 
     passed = True
@@ -605,7 +645,7 @@ def main():
     named_faults = len(tally.faults)
     passed &= report(f"V2, S1, S2, S4 and V3: {tally.triangles} triangles, {tally.pixels} pixels", tally.faults)
 
-    for triangle in sweep(count, arguments.seed):
+    for triangle in sweep(count, seed):
         check_triangle(tally, triangle, bound_scale)
     print_bands(f"random sweep and named triangles: {tally.triangles} triangles, {tally.pixels} pixels", tally)
     passed &= report("sweep: every pixel within the bound, Q >= 1, constant attributes exact",
@@ -613,18 +653,15 @@ def main():
     passed &= report("sweep targets: 2^-14 F + 1 to ratio 32, 2^-10 F + 1 to ratio 1024, heights >= 2",
                      tally.target_faults)
 
-    # Slivers of height 2 are known to miss the targets. They are listed apart, as MISS, and only their
-    # bound, Q and constant checks decide the exit status.
+    # slivers, judged like the sweep
     sliver_tally = Tally()
-    for triangle in slivers(60 if arguments.long else 12):
-        check_triangle(sliver_tally, triangle, bound_scale, by_height=False)
+    for triangle in slivers(sliver_count):
+        check_triangle(sliver_tally, triangle, bound_scale)
     print_bands(f"slivers of height 2 across a tile: {sliver_tally.triangles} triangles, "
                 f"{sliver_tally.pixels} pixels", sliver_tally)
     passed &= report("slivers: every pixel within the bound, Q >= 1", sliver_tally.faults)
-    misses = sliver_tally.target_faults
-    print(f"slivers against the targets: {'MISS' if misses else 'met'} ({len(misses)} attribute values over)")
-    for miss in misses[:10]:
-        print(f"  {miss}")
+    passed &= report("sliver targets: 2^-14 F + 1 to ratio 32, 2^-10 F + 1 to ratio 1024, heights >= 2",
+                     sliver_tally.target_faults)
 
     # written cases match the generator
     stale = []
@@ -635,9 +672,7 @@ def main():
             if not path.exists() or path.read_text() != text:
                 stale.append(f"{path.relative_to(ROOT)} differs from the generator")
     passed &= report("tests/cases up to date", stale)
-
-    print("model checks: " + ("pass" if passed else "FAIL"))
-    return 0 if passed else 1
+    return passed
 
 
 if __name__ == "__main__":

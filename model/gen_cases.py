@@ -1,5 +1,6 @@
 """Writes the vertex streams and expected fragments of tests/cases from the reference model."""
 
+import argparse
 import math
 import random
 import sys
@@ -303,27 +304,27 @@ def degenerate():
 
 # far bins, off-screen vertices and full-screen fills
 
-# Attributes past their range, in tile (1,1), found by a search with the model. In BELOW_RANGE a vertex of w
-# about 40,000 or 50,000 sits on pixel (lx, ly) with two vertices of w = 1 a pixel or two away. Q is 6 and 18
-# there, and the floored difference planes take every attribute below 0 before the clamp. In ABOVE_RANGE the
-# pixel lies on the edge between vertices 1 and 2, which hold full scale, and Q is over 2^26. The truncated
-# mantissa of Q then takes Z one LSB above full scale. u, v and fog can't pass full scale: the rounded planes
-# give a mean of values no higher than full scale, the floors only lower it, and the reciprocal's gain of under
-# 2^-23 adds less than half an LSB to a value below 2^22. These triangles take them to full scale exactly.
+# Attributes past their range, in tile (1,1), found by search_past_range below (--search below --seed 2, and
+# --search above --seed 1 --tries 1500). In BELOW_RANGE vertex 0, at w near 50,000, sits on pixel (lx, ly) and
+# the two vertices of w = 1 lie a few pixels away. Q is only 1280 and 512 there, so the floor of each difference
+# plane, worth up to 2^g (lx + ly + 2^k) / Q, takes every attribute below 0 before the clamp. In ABOVE_RANGE the
+# pixel lies on the edge between vertices 1 and 2, which hold full scale, and the gain of the truncated
+# reciprocal takes Z one or two LSB above it (F + 2 at (22,53)). u, v and fog can't pass full scale, and these
+# triangles take them to it exactly.
 BELOW_RANGE = [
-    ((25, 30), [Vertex(4466821, 4717766, 50189, 9, 0, 5, 5), Vertex(93, 94, 1, 9, 17, 9, 0),
-                Vertex(92, 95, 1, 33, 9, 33, 5)]),
-    ((34, 30), [Vertex(3985758, 3823074, 40671, 17, 2, 5, 1), Vertex(100, 91, 1, 3, 3, 3, 3),
-                Vertex(101, 98, 1, 100, 33, 2, 2)]),
+    ((57, 10), [Vertex(6012369, 3676986, 49689, 6, 4, 12, 0), Vertex(122, 76, 1, 1, 25, 19, 2),
+                Vertex(122, 71, 1, 60, 58, 43, 2)]),
+    ((11, 54), [Vertex(3594750, 5655740, 47930, 17, 1, 32, 1), Vertex(77, 117, 1, 172, 33, 26, 2),
+                Vertex(74, 119, 1, 61, 14, 68, 1)]),
 ]
 
 ABOVE_RANGE = [
-    ((33, 46), [Vertex(61771, 24496, 235), Vertex(9711, 11122, 83, 16777215, 65535, 65535, 255),
-                Vertex(10934, 12212, 142, 16777215, 65535, 65535, 255)]),
-    ((45, 8), [Vertex(22747, 3365, 117), Vertex(20618, 14196, 169, 16777215, 65535, 65535, 255),
-               Vertex(18200, 9360, 260, 16777215, 65535, 65535, 255)]),
-    ((10, 60), [Vertex(54025, 22710, 220), Vertex(1045, 2014, 19, 16777215, 65535, 65535, 255),
-                Vertex(52164, 63000, 252, 16777215, 65535, 65535, 255)]),
+    ((22, 53), [Vertex(30044, 21518, 203), Vertex(1558, 2907, 19, 16777215, 65535, 65535, 255),
+                Vertex(22477, 17784, 247, 16777215, 65535, 65535, 255)]),
+    ((31, 51), [Vertex(25862, 27213, 193), Vertex(4784, 4738, 46, 16777215, 65535, 65535, 255),
+                Vertex(17402, 31414, 226, 16777215, 65535, 65535, 255)]),
+    ((2, 13), [Vertex(13260, 8970, 130), Vertex(6720, 7952, 112, 16777215, 65535, 65535, 255),
+               Vertex(42129, 45198, 279, 16777215, 65535, 65535, 255)]),
 ]
 
 
@@ -333,7 +334,7 @@ def unclamped(item, lx, ly, name):
     Q = model.plane_value(item.q, lx, ly, item.offset)
     e, r = model.reciprocal(Q)
     P = model.plane_value(item.planes[name], lx, ly, item.offset)
-    return model.perspective(e, r, item.base[name] + lift, P, model.difference_shift(name, item.scale), 64) - lift
+    return model.perspective(e, r, item.base[name] + lift, P, model.difference_shift(name), 64) - lift
 
 
 def past_range_faults(col, row):
@@ -355,6 +356,55 @@ def past_range_faults(col, row):
                 if not expected:
                     faults.append(f"{name} is {value} before the clamp at ({lx},{ly}) of {vertices[0]}")
     return faults
+
+
+def below_range_candidate(rng):
+    """Vertex 0 at large w on a pixel, two vertices of w = 1 beside it, small attributes."""
+    lx, ly = rng.randrange(2, 62), rng.randrange(2, 62)
+    X, Y = 64 + lx, 64 + ly
+    w = rng.randrange(20000, 60000)
+    vertices = [Vertex(X * w, Y * w, w, rng.randrange(40), rng.randrange(40), rng.randrange(40), rng.randrange(2))]
+    for _ in range(2):
+        vertices.append(Vertex(X + rng.randrange(-3, 4), Y + rng.randrange(-3, 4), 1, rng.randrange(200),
+                               rng.randrange(100), rng.randrange(100), rng.randrange(3)))
+    return [(lx, ly)], vertices
+
+
+def above_range_candidate(rng):
+    """Vertices 1 and 2 at full scale on a line through a pixel, vertex 0 at 0 anywhere near."""
+    lx, ly = rng.randrange(64), rng.randrange(64)
+    X, Y = 64 + lx, 64 + ly
+    dx, dy = rng.randrange(-40, 41), rng.randrange(-40, 41)
+    ahead, behind = rng.uniform(0.2, 1.5), rng.uniform(0.2, 1.5)
+    points = [(X + rng.randrange(-60, 61), Y + rng.randrange(-60, 61)),
+              (X + round(ahead * dx), Y + round(ahead * dy)), (X - round(behind * dx), Y - round(behind * dy))]
+    full = [(1 << width) - 1 for width in model.ATTRIBUTE_BITS.values()]
+    ws = [rng.randrange(2, 300) for _ in range(3)]
+    vertices = [Vertex(px * w, py * w, w, *(full if number else [0] * 4))
+                for number, ((px, py), w) in enumerate(zip(points, ws))]
+    return [(lx, ly) for ly in range(64) for lx in range(64)], vertices
+
+
+def search_past_range(above, tries, seed):
+    """Prints triangles of tile (1,1) and pixels where the attributes leave the range as the lists need."""
+    rng = random.Random(seed)
+    for _ in range(tries):
+        pixels, vertices = (above_range_candidate if above else below_range_candidate)(rng)
+        item = model.setup_triangle(vertices, 1, 1)
+        if item.kind != model.ITEM_TRIANGLE:
+            continue
+        edges = model.exact_edges(item)
+        for lx, ly in pixels:
+            if not model.is_covered(edges, lx, ly):
+                continue
+            values = {name: unclamped(item, lx, ly, name) for name in model.ATTRIBUTE_BITS}
+            if above:
+                full = {name: (1 << width) - 1 for name, width in model.ATTRIBUTE_BITS.items()}
+                hit = values["z"] > full["z"] and all(values[name] == full[name] for name in ("u", "v", "fog"))
+            else:
+                hit = all(value < 0 for value in values.values())
+            if hit:
+                print(f"(({lx}, {ly}), {vertices}) {values}")
 
 
 R4_BINS = [(0, 0), (0, 7), (10, 5), (2, 0), (4, 1), (5, 1), (7, 2), (9, 3), (10, 3), (12, 4), (14, 5), (15, 5),
@@ -560,6 +610,16 @@ def case_files(name, beats):
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--search", choices=["below", "above"],
+                        help="search for triangles for BELOW_RANGE or ABOVE_RANGE instead of writing the cases")
+    parser.add_argument("--tries", type=int, default=3000)
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+    if arguments.search:
+        search_past_range(arguments.search == "above", arguments.tries, arguments.seed)
+        return
+
     CASES_DIR.mkdir(parents=True, exist_ok=True)
     total = 0
     for name, build in CASES.items():

@@ -115,7 +115,6 @@ class Item:
     # words 1 to 3: 1/w plane, constant offset, scale, base values, difference planes
     q: tuple = (0, 0, 0)
     offset: int = 0
-    scale: int = 0
     base: dict = field(default_factory=lambda: {name: 0 for name in ATTRIBUTE_BITS})
     planes: dict = field(default_factory=lambda: {name: (0, 0, 0) for name in ATTRIBUTE_BITS})
 
@@ -164,18 +163,21 @@ def round_edge(a, b, c):
 
 
 def ceil_shift(value, shift):
+    """value / 2^shift rounded up; a negative shift is exact."""
+    if shift < 0:
+        return value << -shift
     return -((-value) >> shift)
 
 
-PLANE_BITS = 24
+PLANE_BITS = 28
 OFFSET_MAX = 7
 DIFF_WIDTH = 31
 
 
 def plane_cofactors(a, b, c):
-    """Oriented cofactors rounded up to 24 bits: A and B by 2^t, C' by 2^(t + k)."""
-    t = max(0, bitlen(max(abs(value) for value in a + b)) - (PLANE_BITS - 2))
-    t_c = max(0, bitlen(max(abs(value) for value in c)) - (PLANE_BITS - 2))
+    """Oriented cofactors rounded up to 28 bits: A and B by 2^t, C' by 2^(t + k); t may be negative."""
+    t = bitlen(max(abs(value) for value in a + b)) - (PLANE_BITS - 2)
+    t_c = bitlen(max(abs(value) for value in c)) - (PLANE_BITS - 2)
     t = max(t, t_c - OFFSET_MAX)
     t_c = max(t_c, t)
     rounded = ([ceil_shift(value, t) for value in a], [ceil_shift(value, t) for value in b],
@@ -186,8 +188,9 @@ def plane_cofactors(a, b, c):
     return rounded, t, t_c - t
 
 
-def difference_shift(name, scale):
-    return max(0, ATTRIBUTE_BITS[name] + 1 + scale - (DIFF_WIDTH - 1))
+def difference_shift(name):
+    """|d_1 A_1 + d_2 A_2| < 2^(n + 27), so this leaves 31 bits."""
+    return ATTRIBUTE_BITS[name] + PLANE_BITS - DIFF_WIDTH
 
 
 def setup_triangle(vertices, col, row):
@@ -215,11 +218,10 @@ def setup_triangle(vertices, col, row):
     (A2, B2, C2), _, item.offset = plane_cofactors([sign * value for value in A], [sign * value for value in B],
                                                   [sign * value for value in moved])
     item.q = (sum(A2), sum(B2), sum(C2))
-    item.scale = bitlen(max(abs(value) for value in A2 + B2 + C2))
     for name in ATTRIBUTE_BITS:
         values = [getattr(vertex, name) for vertex in vertices]
         item.base[name] = values[0]
-        shift = difference_shift(name, item.scale)
+        shift = difference_shift(name)
         item.planes[name] = tuple(
             sum((values[j] - values[0]) * terms[j] for j in (1, 2)) >> shift for terms in (A2, B2, C2)
         )
@@ -232,11 +234,10 @@ ENTRY_BITS = 1024
 EDGE_FIELDS = ((0, 24), (24, 24), (48, 32))
 LOW_WIDTH = 25
 Q_POSITION = 496
-Q_WIDTH = 25
-OFFSET_POSITION = 571
-SCALE_POSITION = 574
-BASE_LAYOUT = {"z": 579, "u": 603, "v": 619, "fog": 635}
-PLANE_LAYOUT = {"z": 643, "u": 736, "v": 829, "fog": 922}
+Q_WIDTH = 29
+OFFSET_POSITION = 583
+BASE_LAYOUT = {"z": 586, "u": 610, "v": 626, "fog": 642}
+PLANE_LAYOUT = {"z": 650, "u": 743, "v": 836, "fog": 929}
 
 # bits written for items other than triangles: the header in word 0, bank 3
 HEADER_MASK = ((1 << 16) - 1) << 240
@@ -256,7 +257,6 @@ def pack_entry(item):
         for part, value in enumerate(item.q):
             vector |= to_unsigned(value, Q_WIDTH) << (Q_POSITION + Q_WIDTH * part)
         vector |= item.offset << OFFSET_POSITION
-        vector |= item.scale << SCALE_POSITION
         for name, position in BASE_LAYOUT.items():
             vector |= item.base[name] << position
         for name, position in PLANE_LAYOUT.items():
@@ -293,7 +293,6 @@ def unpack_entry(vector):
     ]
     item.q = tuple(to_signed(bits(vector, Q_POSITION + Q_WIDTH * part, Q_WIDTH), Q_WIDTH) for part in range(3))
     item.offset = bits(vector, OFFSET_POSITION, 3)
-    item.scale = bits(vector, SCALE_POSITION, 5)
     item.base = {name: bits(vector, position, ATTRIBUTE_BITS[name]) for name, position in BASE_LAYOUT.items()}
     item.planes = {
         name: tuple(to_signed(bits(vector, position + DIFF_WIDTH * part, DIFF_WIDTH), DIFF_WIDTH) for part in range(3))
@@ -396,6 +395,8 @@ def perspective(e, r, base, P, shift, width):
     assert -(1 << (PRODUCT_WIDTH - 1)) <= p < 1 << (PRODUCT_WIDTH - 1)
     drop = 24 + e - shift - h
     f = base + ((p * r + (1 << (drop - 1))) >> drop)
+    # Only Z can pass its full scale (by the reciprocal's gain, at most 2)
+    assert width == ATTRIBUTE_BITS["z"] or f < 1 << width
     return min(max(f, 0), (1 << width) - 1)
 
 
@@ -408,11 +409,13 @@ def shade(item, lx, ly):
     # the plane cofactors are rounded up, so Q is at least 1 on a covered pixel
     Q = plane_value(item.q, lx, ly, item.offset)
     e, r = reciprocal(Q)
-    return {
-        name: perspective(e, r, item.base[name], plane_value(item.planes[name], lx, ly, item.offset),
-                          difference_shift(name, item.scale), width)
-        for name, width in ATTRIBUTE_BITS.items()
-    }
+    values = {}
+    for name, width in ATTRIBUTE_BITS.items():
+        P = plane_value(item.planes[name], lx, ly, item.offset)
+        # |d_1 E_1 + d_2 E_2| <= F Q, and the floors by 2^g take less than 254 units
+        assert abs(P) < 8 * Q + 254
+        values[name] = perspective(e, r, item.base[name], P, difference_shift(name), width)
+    return values
 
 
 # fragment beats

@@ -46,7 +46,6 @@ module rast_interp
   localparam int PLANE_W = CV_END - CV_Q;
   localparam int QA      = 0;
   localparam int OFFSET  = CV_OFFSET - CV_Q;
-  localparam int SCALE   = CV_SCALE - CV_Q;
   localparam int BASE_Z  = CV_BASE_Z - CV_Q;
   localparam int BASE_U  = CV_BASE_U - CV_Q;
   localparam int BASE_V  = CV_BASE_V - CV_Q;
@@ -561,29 +560,29 @@ module rast_interp
     end
   end
 
-  // e = bitlen(Q) - 1, m = top 24 bits of Q aligned to bit 31
+  // e = bitlen(Q) - 1, m = top 24 bits of Q aligned to bit 35
   // Q is at least 1 on every covered pixel, so it is not clamped. A token's Q
   // means nothing, and its m is not used.
-  logic [4:0]  exponent;
+  logic [5:0]  exponent;
   // bits below m are dropped, as the floor in the formula asks
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] aligned;
+  logic [35:0] aligned;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     exponent = '0;
-    for (int bit_index = 1; bit_index < 32; bit_index++) begin
+    for (int bit_index = 1; bit_index < 36; bit_index++) begin
       if (weight[bit_index]) begin
-        exponent = 5'(bit_index);
+        exponent = 6'(bit_index);
       end
     end
   end
 
-  assign aligned = weight[31:0] << (5'd31 - exponent);
+  assign aligned = weight[35:0] << (6'd35 - exponent);
 
   entry_t      norm_entry;
   logic [23:0] norm_m;
-  logic [4:0]  norm_e;
+  logic [5:0]  norm_e;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -592,18 +591,18 @@ module rast_interp
       norm_e <= '0;
     end else begin
       norm_entry <= weight_entry;
-      norm_m <= aligned[31:8];
+      norm_m <= aligned[35:12];
       norm_e <= exponent;
     end
   end
 
   // reciprocal
   entry_t      recip_entry;
-  logic [4:0]  recip_e;
+  logic [5:0]  recip_e;
   logic [24:0] recip_r;
 
   rast_recip #(
-    .PASS_W(ENTRY_W + 5)
+    .PASS_W(ENTRY_W + 6)
   ) u_recip (
     .clk     (pipe_clk),
     .rst_n   (rst_n),
@@ -616,7 +615,6 @@ module rast_interp
   // attribute planes, the last reads of a buffer
   logic [PLANE_W-1:OFFSET] recip_planes;
   logic [2:0]              recip_offset;
-  logic [4:0]              recip_scale;
   logic [SUM_W-1:0]        z_next;
   logic [SUM_W-1:0]        u_next;
   logic [SUM_W-1:0]        v_next;
@@ -624,7 +622,6 @@ module rast_interp
 
   assign recip_planes = planes[recip_entry.tag][PLANE_W-1:OFFSET];
   assign recip_offset = recip_planes[OFFSET +: 3];
-  assign recip_scale = recip_planes[SCALE +: 5];
 
   rast_plane #(
     .COEF_W(DIFF_W)
@@ -674,16 +671,12 @@ module rast_interp
     .value (fog_next)
   );
 
-  // h = max(0, e - g - 9) and drop = 24 + e - g - h, with g = max(0, bits + 1 + scale - 30)
-  function automatic logic [10:0] divide_shifts(input logic [4:0] exponent_value, input logic [4:0] scale_value, input logic [4:0] margin);
-    logic [4:0] g;
-    logic [5:0] spare;
-    g = (scale_value > margin) ? scale_value - margin : 5'd0;
-    spare = {1'b0, exponent_value} - {1'b0, g} - 6'd9;
-    if (!spare[5]) begin
-      return {spare[4:0], 6'd33};
+  // h = max(0, e - g - 9) and drop = 24 + e - g - h, with g = bits - 3
+  function automatic logic [10:0] divide_shifts(input logic [5:0] exponent_value, input logic [5:0] g);
+    if (exponent_value >= g + 6'd9) begin
+      return {5'(exponent_value - g - 6'd9), 6'd33};
     end
-    return {5'd0, 6'(6'd24 + {1'b0, exponent_value} - {1'b0, g})};
+    return {5'd0, 6'd24 + exponent_value - g};
   endfunction
 
   // the token leaving the reciprocal frees its buffer
@@ -733,9 +726,9 @@ module rast_interp
       plane_u <= u_next;
       plane_v <= v_next;
       plane_fog <= fog_next;
-      shifts_z <= divide_shifts(recip_e, recip_scale, 5'd5);
-      shifts_uv <= divide_shifts(recip_e, recip_scale, 5'd13);
-      shifts_fog <= divide_shifts(recip_e, recip_scale, 5'd21);
+      shifts_z <= divide_shifts(recip_e, 6'd21);
+      shifts_uv <= divide_shifts(recip_e, 6'd13);
+      shifts_fog <= divide_shifts(recip_e, 6'd5);
       base_z <= recip_planes[BASE_Z +: 24];
       base_u <= recip_planes[BASE_U +: 16];
       base_v <= recip_planes[BASE_V +: 16];
@@ -766,8 +759,9 @@ module rast_interp
   logic [7:0]  fog_value;
 
   rast_pmul #(
-    .SUM_W(SUM_W),
-    .OUT_W(24)
+    .SUM_W     (SUM_W),
+    .OUT_W     (24),
+    .CLAMP_HIGH(1'b1)
   ) u_pmul_z (
     .clk  (pipe_clk),
     .rst_n(rst_n),

@@ -54,23 +54,22 @@ package rast_pkg;
   // words 1 to 3: exact edge low bits, the 1/w plane and the attribute planes
   localparam int CV_SHIFT    = 256;  // s_i[4:0] at CV_SHIFT + 5*i
   localparam int CV_LOW      = 271;  // lowA_i, lowB_i, lowC_i [24:0] at CV_LOW + 75*i + {0, 25, 50}
-  localparam int CV_Q        = 496;  // qa, qb, qc [24:0]
-  localparam int CV_OFFSET   = 571;  // k[2:0], the extra shift of qc and the c coefficients
-  localparam int CV_SCALE    = 574;  // scale[4:0]
-  localparam int CV_BASE_Z   = 579;  // Z at vertex 0 [23:0]
-  localparam int CV_BASE_U   = 603;  // u at vertex 0 [15:0]
-  localparam int CV_BASE_V   = 619;  // v at vertex 0 [15:0]
-  localparam int CV_BASE_FOG = 635;  // fog at vertex 0 [7:0]
-  localparam int CV_PZ       = 643;  // za, zb, zc [30:0]
-  localparam int CV_PU       = 736;  // ua, ub, uc [30:0]
-  localparam int CV_PV       = 829;  // va, vb, vc [30:0]
-  localparam int CV_PFOG     = 922;  // fa, fb, fc [30:0]
-  localparam int CV_END      = 1015; // bits from here up are zero
+  localparam int CV_Q        = 496;  // qa, qb, qc [28:0]
+  localparam int CV_OFFSET   = 583;  // k[2:0], the extra shift of qc and the c coefficients
+  localparam int CV_BASE_Z   = 586;  // Z at vertex 0 [23:0]
+  localparam int CV_BASE_U   = 610;  // u at vertex 0 [15:0]
+  localparam int CV_BASE_V   = 626;  // v at vertex 0 [15:0]
+  localparam int CV_BASE_FOG = 642;  // fog at vertex 0 [7:0]
+  localparam int CV_PZ       = 650;  // za, zb, zc [30:0]
+  localparam int CV_PU       = 743;  // ua, ub, uc [30:0]
+  localparam int CV_PV       = 836;  // va, vb, vc [30:0]
+  localparam int CV_PFOG     = 929;  // fa, fb, fc [30:0]
+  localparam int CV_END      = 1022; // bits from here up are zero
 
   localparam int EDGE_A_W  = 24;
   localparam int EDGE_C_W  = 32;
   localparam int LOW_W     = 25;
-  localparam int Q_W       = 25;
+  localparam int Q_W       = 29;
   localparam int DIFF_W    = 31;
 
   // quad FIFO entry

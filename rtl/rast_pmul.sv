@@ -1,12 +1,12 @@
 // Perspective multiplier of one attribute: base + ((p r + 2^(drop-1)) >>> drop), clamped to [0, 2^OUT_W - 1].
-// On a covered pixel |p| < 2^(OUT_W+10), so p = P >>> shift is kept in OUT_W+11
-// bits. It is saturated there rather than cut, since any larger |p| moves the
-// result past the clamp for every r >= 2^23, every drop up to 33 and every base,
-// and the result then stays exact for any entry. r comes from the parent's
-// register one stage after the plane.
+// On a covered pixel |p| < 2^(OUT_W+10), so p = P >>> shift is cut to OUT_W+11
+// bits. The floors of the planes only lower the result, which stays below
+// 2^OUT_W + 2, so only Z needs the upper clamp (CLAMP_HIGH). r comes from the
+// parent's register one stage after the plane.
 module rast_pmul #(
-  parameter int SUM_W = 39,
-  parameter int OUT_W = 24
+  parameter int SUM_W      = 39,
+  parameter int OUT_W      = 24,
+  parameter bit CLAMP_HIGH = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -20,17 +20,15 @@ module rast_pmul #(
 
   localparam int SCALED_W  = OUT_W + 11;
   localparam int PRODUCT_W = SCALED_W + 24;
-  localparam int UPPER_W   = PRODUCT_W - 5;
-  localparam int HALF_W    = OUT_W + 3;
+  localparam int UPPER_W   = PRODUCT_W - 2;
+  localparam int HALF_W    = OUT_W + 8;
 
   // scale
-  logic [SUM_W-1:0]    shifted;
-  logic                fits;
-  logic [SCALED_W-1:0] saturated;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SUM_W-1:0] shifted;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign shifted = $signed(plane) >>> shift;
-  assign fits = (shifted[SUM_W-1:SCALED_W-1] == '0) || (shifted[SUM_W-1:SCALED_W-1] == '1);
-  assign saturated = fits ? shifted[SCALED_W-1:0] : {shifted[SUM_W-1], {(SCALED_W - 1){!shifted[SUM_W-1]}}};
 
   logic [SCALED_W-1:0] scaled_q;
   logic [5:0]          scaled_drop;
@@ -42,7 +40,7 @@ module rast_pmul #(
       scaled_drop <= '0;
       scaled_base <= '0;
     end else begin
-      scaled_q <= saturated;
+      scaled_q <= shifted[SCALED_W-1:0];
       scaled_drop <= drop;
       scaled_base <= base;
     end
@@ -56,7 +54,7 @@ module rast_pmul #(
   logic [5:0]         product_drop;
   logic [OUT_W-1:0]   product_base;
 
-  // the low 5 bits never reach the result, since every drop is 6 or more
+  // the low 2 bits never reach the result, since every drop is 3 or more
   assign product = $signed(scaled_q) * $signed({1'b0, recip});
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,37 +63,33 @@ module rast_pmul #(
       product_drop <= '0;
       product_base <= '0;
     end else begin
-      product_q <= product[PRODUCT_W-1:5];
+      product_q <= product[PRODUCT_W-1:2];
       product_drop <= scaled_drop;
       product_base <= scaled_base;
     end
   end
 
   // Shift to half an output step, which floors p r / 2^(drop-1), round by
-  // adding one and halving, then add the base and clamp. Past +-2^(OUT_W+2)
-  // half steps the clamp decides alone, so half is saturated there.
-  logic [UPPER_W-1:0] halves;
-  logic               halves_fit;
-  logic [HALF_W-1:0]  half;
-  logic [HALF_W:0]    incremented;
-  logic [HALF_W:0]    rounded;
-  logic [OUT_W+3:0]   total;
+  // adding one and halving, then add the base and clamp. A small Q magnifies
+  // the floors of the planes and can take the result far below 0, but
+  // |P| < 8 Q + 254 keeps |halves| below 2^(OUT_W+7), so halves is cut to
+  // OUT_W+8 bits. Of total, only the sign and bit OUT_W for Z are read.
+  logic [HALF_W-1:0] halves;
+  logic [HALF_W:0]   incremented;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [HALF_W:0]   rounded;
+  logic [HALF_W-1:0] total;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign halves = $signed(product_q) >>> (product_drop - 6'd6);
-  assign halves_fit = (halves[UPPER_W-1:HALF_W-1] == '0) || (halves[UPPER_W-1:HALF_W-1] == '1);
-  assign half = halves_fit ? halves[HALF_W-1:0] : {halves[UPPER_W-1], {(HALF_W - 1){!halves[UPPER_W-1]}}};
-  assign incremented = {half[HALF_W-1], half} + 1'b1;
+  assign halves = HALF_W'($signed(product_q) >>> (product_drop - 6'd3));
+  assign incremented = {halves[HALF_W-1], halves} + 1'b1;
   assign rounded = {incremented[HALF_W], incremented[HALF_W:1]};
-  assign total = {4'd0, product_base} + rounded;
+  assign total = {{(HALF_W - OUT_W){1'b0}}, product_base} + rounded[HALF_W-1:0];
 
-  always_comb begin
-    if (total[OUT_W+3]) begin
-      value = '0;
-    end else if (|total[OUT_W+2:OUT_W]) begin
-      value = '1;
-    end else begin
-      value = total[OUT_W-1:0];
-    end
+  if (CLAMP_HIGH) begin : g_clamp_both
+    assign value = total[HALF_W-1] ? '0 : (total[OUT_W] ? '1 : total[OUT_W-1:0]);
+  end else begin : g_clamp_low
+    assign value = total[HALF_W-1] ? '0 : total[OUT_W-1:0];
   end
 
 endmodule

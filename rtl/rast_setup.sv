@@ -425,10 +425,14 @@ module rast_setup
   // vertex registers
   // Once the cofactors are formed, x, y and w of each slot are reused to
   // hold the plane cofactors of C', A and B of that vertex, floored before
-  // orientation, with a flag for the bits that the floor dropped.
+  // orientation, with a flag for the bits that the floor dropped. They are
+  // 28 bits wide for that, and the vertex values use the low 24.
   logic [23:0] vtx_x [3];
   logic [23:0] vtx_y [3];
   logic [23:0] vtx_w [3];
+  logic [27:0] plane_a [3];
+  logic [27:0] plane_b [3];
+  logic [27:0] plane_c [3];
   logic [23:0] vtx_z [3];
   logic [15:0] vtx_u [3];
   logic [15:0] vtx_v [3];
@@ -437,15 +441,15 @@ module rast_setup
   logic [2:0]  dropped_b;
   logic [2:0]  dropped_c;
 
-  logic [23:0] floor_one;
-  logic [23:0] floor_two;
+  logic [27:0] floor_one;
+  logic [27:0] floor_two;
   logic        dropped_one;
   logic        dropped_two;
 
   for (genvar i = 0; i < 3; i++) begin : g_vertex
-    logic [23:0] x_reg;
-    logic [23:0] y_reg;
-    logic [23:0] w_reg;
+    logic [27:0] x_reg;
+    logic [27:0] y_reg;
+    logic [27:0] w_reg;
     logic        c_dropped;
     logic        a_dropped;
     logic        b_dropped;
@@ -460,7 +464,7 @@ module rast_setup
         x_reg     <= '0;
         c_dropped <= 1'b0;
       end else begin
-        x_reg     <= active ? ((i == 1) ? floor_one : floor_two) : vtx_data[VTX_X +: 24];
+        x_reg     <= active ? ((i == 1) ? floor_one : floor_two) : {4'd0, vtx_data[VTX_X +: 24]};
         c_dropped <= active & ((i == 1) ? dropped_one : dropped_two);
       end
     end
@@ -470,7 +474,7 @@ module rast_setup
         y_reg     <= '0;
         a_dropped <= 1'b0;
       end else begin
-        y_reg     <= active ? floor_one : vtx_data[VTX_Y +: 24];
+        y_reg     <= active ? floor_one : {4'd0, vtx_data[VTX_Y +: 24]};
         a_dropped <= active & dropped_one;
       end
     end
@@ -480,7 +484,7 @@ module rast_setup
         w_reg     <= '0;
         b_dropped <= 1'b0;
       end else begin
-        w_reg     <= active ? floor_two : vtx_data[VTX_W_POS +: 24];
+        w_reg     <= active ? floor_two : {4'd0, vtx_data[VTX_W_POS +: 24]};
         b_dropped <= active & dropped_two;
       end
     end
@@ -499,9 +503,12 @@ module rast_setup
       end
     end
 
-    assign vtx_x[i]   = x_reg;
-    assign vtx_y[i]   = y_reg;
-    assign vtx_w[i]   = w_reg;
+    assign vtx_x[i]   = x_reg[23:0];
+    assign vtx_y[i]   = y_reg[23:0];
+    assign vtx_w[i]   = w_reg[23:0];
+    assign plane_a[i] = y_reg;
+    assign plane_b[i] = w_reg;
+    assign plane_c[i] = x_reg;
     assign vtx_z[i]   = z_reg;
     assign vtx_u[i]   = u_reg;
     assign vtx_v[i]   = v_reg;
@@ -555,12 +562,13 @@ module rast_setup
   // of dropped bits turns each floor into the ceiling of the oriented value
   // where that is used: F + dropped for a positive determinant, -F for a
   // negative one.
+  // We hold t and t_c plus 26, so a negative exponent needs no sign bit. Each
+  // cofactor is placed 26 bits up and shifted right, which makes a negative
+  // exponent the exact left shift that it stands for.
   logic [5:0]  len_reg;
   logic [5:0]  len_ab;
   logic [5:0]  len_c;
   logic [5:0]  len_c_all;
-  logic [5:0]  raw_t;
-  logic [5:0]  raw_t_c;
   logic [5:0]  least_t;
   logic [5:0]  next_t;
   logic [5:0]  plane_t;
@@ -568,8 +576,11 @@ module rast_setup
   logic [2:0]  plane_offset;
   logic [5:0]  floor_shift;
   logic [60:0] plane_read;
-  logic [60:0] shifted_one;
-  logic [60:0] shifted_two;
+  logic [86:0] placed_one;
+  logic [86:0] placed_two;
+  logic [86:0] shifted_one;
+  logic [86:0] shifted_two;
+  logic [86:0] below_shift;
   logic        lane_one_on;
   logic        lane_two_on;
 
@@ -578,10 +589,8 @@ module rast_setup
   endfunction
 
   assign len_c_all = longer(len_c, len_reg);
-  assign raw_t     = (len_ab > 6'd22) ? len_ab - 6'd22 : 6'd0;
-  assign raw_t_c   = (len_c_all > 6'd22) ? len_c_all - 6'd22 : 6'd0;
-  assign least_t   = (raw_t_c > 6'd7) ? raw_t_c - 6'd7 : 6'd0;
-  assign next_t    = longer(raw_t, least_t);
+  assign least_t   = (len_c_all > 6'd7) ? len_c_all - 6'd7 : 6'd0;
+  assign next_t    = longer(len_ab, least_t);
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -589,7 +598,7 @@ module rast_setup
       plane_t_c <= '0;
     end else if (step == 6'd14) begin
       plane_t   <= next_t;
-      plane_t_c <= longer(raw_t_c, next_t);
+      plane_t_c <= longer(len_c_all, next_t);
     end
   end
 
@@ -608,79 +617,49 @@ module rast_setup
     endcase
   end
 
-  assign shifted_one = 61'($signed(value_read) >>> floor_shift);
-  assign shifted_two = 61'($signed(plane_read) >>> floor_shift);
-  assign floor_one   = shifted_one[23:0];
-  assign floor_two   = shifted_two[23:0];
-  assign dropped_one = |(value_read & ~({61{1'b1}} << floor_shift));
-  assign dropped_two = |(plane_read & ~({61{1'b1}} << floor_shift));
-
-  // scale
-  // A rounded cofactor's magnitude is |F + dropped| for a positive determinant
-  // and |F| for a negative one, so both candidates are gathered, each as an OR
-  // of magnitudes whose length is that of the largest.
-  logic [22:0] magnitude_up;
-  logic [22:0] magnitude_down;
-  logic [22:0] up_one;
-  logic [22:0] up_two;
-  logic [22:0] down_one;
-  logic [22:0] down_two;
-  logic [22:0] scale_source;
-  logic [4:0]  scale;
-
-  function automatic logic [45:0] magnitudes(input logic [23:0] floor_value, input logic dropped);
-    logic        negative;
-    logic [22:0] folded;
-    negative = floor_value[23];
-    folded   = floor_value[22:0] ^ {23{negative}};
-    return {folded + 23'(dropped ^ negative), folded + 23'(negative)};
-  endfunction
-
-  assign {up_one, down_one} = lane_one_on ? magnitudes(floor_one, dropped_one) : 46'd0;
-  assign {up_two, down_two} = magnitudes(floor_two, dropped_two);
-
-  always_ff @(posedge run_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      magnitude_up   <= '0;
-      magnitude_down <= '0;
-    end else if (lane_two_on) begin
-      magnitude_up   <= ((step == 6'd15) ? 23'd0 : magnitude_up) | up_one | up_two;
-      magnitude_down <= ((step == 6'd15) ? 23'd0 : magnitude_down) | down_one | down_two;
-    end
-  end
-
-  assign scale_source = edge_sign ? magnitude_down : magnitude_up;
-
-  always_comb begin
-    scale = '0;
-    for (int n = 0; n < 23; n++) begin
-      if (scale_source[n]) begin
-        scale = 5'(n + 1);
-      end
-    end
-  end
+  assign placed_one  = {value_read, 26'd0};
+  assign placed_two  = {plane_read, 26'd0};
+  assign shifted_one = 87'($signed(placed_one) >>> floor_shift);
+  assign shifted_two = 87'($signed(placed_two) >>> floor_shift);
+  assign below_shift = ~({87{1'b1}} << floor_shift);
+  assign floor_one   = shifted_one[27:0];
+  assign floor_two   = shifted_two[27:0];
+  assign dropped_one = |(placed_one & below_shift);
+  assign dropped_two = |(placed_two & below_shift);
 
   // difference products, one coefficient a step
   // From step 18 multiplier 0 takes d_1 and multiplier 1 takes d_2 of the
   // coefficients za, zb, zc, ua and so on to fc. Each multiplies |d|,
-  // unsigned, by the rounded cofactor of its vertex, which is negated where
-  // d is negative.
+  // unsigned, by the top 24 bits of the rounded cofactor of its vertex,
+  // which is negated where d is negative. The low 4 bits of both cofactors
+  // times |d| are added beside the multipliers and wait three steps for the
+  // products.
   logic       product_on;
   logic [1:0] product_plane;
   logic [1:0] product_kind;
   logic [3:0] product_index;
-  logic [23:0] lane_cofactor [2];
+  logic [27:0] lane_cofactor [2];
   logic [23:0] lane_magnitude [2];
+  logic [27:0] lane_low [2];
 
   assign product_on    = (step >= 6'd18) & (step <= 6'd29);
   assign product_index = 4'(step - 6'd18);
   assign product_plane = 2'(product_index / 4'd3);
   assign product_kind  = 2'(product_index % 4'd3);
 
+  function automatic logic [27:0] low_product(input logic [3:0] low, input logic [23:0] magnitude);
+    logic [27:0] total;
+    total = '0;
+    for (int b = 0; b < 4; b++) begin
+      total = total + (low[b] ? (28'(magnitude) << b) : 28'd0);
+    end
+    return total;
+  endfunction
+
   for (genvar n = 0; n < 2; n++) begin : g_lane
     localparam int VERTEX = n + 1;
 
-    logic [23:0] floor_value;
+    logic [27:0] floor_value;
     logic        dropped;
     logic [23:0] own;
     logic [23:0] first;
@@ -690,9 +669,9 @@ module rast_setup
 
     always_comb begin
       case (product_kind)
-        KIND_A:  {dropped, floor_value} = {dropped_a[VERTEX], vtx_y[VERTEX]};
-        KIND_B:  {dropped, floor_value} = {dropped_b[VERTEX], vtx_w[VERTEX]};
-        default: {dropped, floor_value} = {dropped_c[VERTEX], vtx_x[VERTEX]};
+        KIND_A:  {dropped, floor_value} = {dropped_a[VERTEX], plane_a[VERTEX]};
+        KIND_B:  {dropped, floor_value} = {dropped_b[VERTEX], plane_b[VERTEX]};
+        default: {dropped, floor_value} = {dropped_c[VERTEX], plane_c[VERTEX]};
       endcase
       case (product_plane)
         PLANE_Z: {own, first} = {vtx_z[VERTEX], vtx_z[0]};
@@ -707,8 +686,24 @@ module rast_setup
     assign flip  = edge_sign ^ below;
     assign carry = below ^ (edge_sign | dropped);
 
-    assign lane_cofactor[n]  = (floor_value ^ {24{flip}}) + 24'(carry);
+    assign lane_cofactor[n]  = (floor_value ^ {28{flip}}) + 28'(carry);
     assign lane_magnitude[n] = below ? first - own : own - first;
+    assign lane_low[n]       = low_product(lane_cofactor[n][3:0], lane_magnitude[n]);
+  end
+
+  // low products, three steps behind like the multipliers
+  logic [28:0] low_sum [3];
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 3; n++) begin
+        low_sum[n] <= '0;
+      end
+    end else begin
+      low_sum[0] <= {1'b0, lane_low[0]} + {1'b0, lane_low[1]};
+      low_sum[1] <= low_sum[0];
+      low_sum[2] <= low_sum[1];
+    end
   end
 
   // operand select
@@ -820,10 +815,10 @@ module rast_setup
 
     // difference planes
     if (product_on) begin
-      operand_a_zero = lane_cofactor[0];
+      operand_a_zero = lane_cofactor[0][27:4];
       operand_b_zero = lane_magnitude[0];
       unsigned_zero  = 1'b1;
-      operand_a_one  = lane_cofactor[1];
+      operand_a_one  = lane_cofactor[1][27:4];
       operand_b_one  = lane_magnitude[1];
       unsigned_one   = 1'b1;
     end
@@ -1116,48 +1111,41 @@ module rast_setup
   // 1/w plane sums
   // qa, qb and qc add the rounded cofactors that the vertex registers hold
   // from step 20, each as (F ^ sign) + (sign | dropped).
-  function automatic logic [24:0] plane_sum(input logic [23:0] first, input logic [23:0] second, input logic [23:0] third, input logic [2:0] dropped, input logic negate);
-    logic [24:0] flip;
-    logic [24:0] carries;
-    flip    = {25{negate}};
-    carries = negate ? 25'd3 : 25'(dropped[0]) + 25'(dropped[1]) + 25'(dropped[2]);
-    return ({first[23], first} ^ flip) + ({second[23], second} ^ flip) + ({third[23], third} ^ flip) + carries;
+  function automatic logic [28:0] plane_sum(input logic [27:0] first, input logic [27:0] second, input logic [27:0] third, input logic [2:0] dropped, input logic negate);
+    logic [28:0] flip;
+    logic [28:0] carries;
+    flip    = {29{negate}};
+    carries = negate ? 29'd3 : 29'(dropped[0]) + 29'(dropped[1]) + 29'(dropped[2]);
+    return ({first[27], first} ^ flip) + ({second[27], second} ^ flip) + ({third[27], third} ^ flip) + carries;
   endfunction
 
-  logic [24:0] q_sum [3];
+  logic [28:0] q_sum [3];
 
-  assign q_sum[0] = plane_sum(vtx_y[0], vtx_y[1], vtx_y[2], dropped_a, edge_sign);
-  assign q_sum[1] = plane_sum(vtx_w[0], vtx_w[1], vtx_w[2], dropped_b, edge_sign);
-  assign q_sum[2] = plane_sum(vtx_x[0], vtx_x[1], vtx_x[2], dropped_c, edge_sign);
+  assign q_sum[0] = plane_sum(plane_a[0], plane_a[1], plane_a[2], dropped_a, edge_sign);
+  assign q_sum[1] = plane_sum(plane_b[0], plane_b[1], plane_b[2], dropped_b, edge_sign);
+  assign q_sum[2] = plane_sum(plane_c[0], plane_c[1], plane_c[2], dropped_c, edge_sign);
 
   // difference planes
-  // Coefficient n leaves the multipliers at step 21 + n as the sum of the two
-  // products, and is floored by g = max(0, bits + 1 + scale - 30) of its
-  // attribute into its own register.
+  // Coefficient n leaves the multipliers at step 21 + n. Both products are
+  // weighted by 16 and joined by the low products, and the sum is floored by
+  // 2^(bits - 3) of its attribute into its own register.
   logic [3:0]        sum_index;
   logic [1:0]        sum_plane;
-  logic [47:0]       plane_total;
-  logic [4:0]        plane_g;
-  logic [47:0]       plane_floored;
+  logic [51:0]       plane_total;
+  logic [51:0]       plane_floored;
   logic [DIFF_W-1:0] difference [12];
-
-  function automatic logic [4:0] difference_shift(input logic [4:0] value, input logic [4:0] margin);
-    return (value > margin) ? value - margin : 5'd0;
-  endfunction
 
   assign sum_index   = 4'(step - 6'd21);
   assign sum_plane   = 2'(sum_index / 4'd3);
-  assign plane_total = product_zero + product_one;
+  assign plane_total = {product_zero, 4'd0} + {product_one, 4'd0} + {23'd0, low_sum[2]};
 
   always_comb begin
     case (sum_plane)
-      PLANE_U, PLANE_V: plane_g = difference_shift(scale, 5'd13);
-      PLANE_FOG:        plane_g = difference_shift(scale, 5'd21);
-      default:          plane_g = difference_shift(scale, 5'd5);
+      PLANE_U, PLANE_V: plane_floored = 52'($signed(plane_total) >>> 13);
+      PLANE_FOG:        plane_floored = 52'($signed(plane_total) >>> 5);
+      default:          plane_floored = 52'($signed(plane_total) >>> 21);
     endcase
   end
-
-  assign plane_floored = 48'($signed(plane_total) >>> plane_g);
 
   for (genvar n = 0; n < 12; n++) begin : g_difference
     logic [DIFF_W-1:0] plane_reg;
@@ -1202,7 +1190,6 @@ module rast_setup
     end
 
     vector[CV_OFFSET +: 3]    = plane_offset;
-    vector[CV_SCALE +: 5]     = scale;
     vector[CV_BASE_Z +: 24]   = vtx_z[0];
     vector[CV_BASE_U +: 16]   = vtx_u[0];
     vector[CV_BASE_V +: 16]   = vtx_v[0];
@@ -1241,9 +1228,9 @@ module rast_setup
   a_ready_idle: assert property (@(posedge clk) disable iff (!rst_n) !vtx_ready || !active);
   a_step_range: assert property (@(posedge clk) disable iff (!rst_n) !active || header_only || (step <= COMMIT_STEP));
   a_setup_time: assert property (@(posedge clk) disable iff (!rst_n) !setup_done || (setup_cycles <= 8'd40));
-  a_floor_one: assert property (@(posedge clk) disable iff (!rst_n) !(datapath_en & lane_one_on) || ($signed(shifted_one) >= -61'sd4194304 && $signed(shifted_one) < 61'sd4194304));
-  a_floor_two: assert property (@(posedge clk) disable iff (!rst_n) !(datapath_en & lane_two_on) || ($signed(shifted_two) >= -61'sd4194304 && $signed(shifted_two) < 61'sd4194304));
-  a_difference_fits: assert property (@(posedge clk) disable iff (!rst_n) !(|plane_en) || ($signed(plane_floored) >= -48'sd1073741824 && $signed(plane_floored) < 48'sd1073741824));
+  a_floor_one: assert property (@(posedge clk) disable iff (!rst_n) !(datapath_en & lane_one_on) || ($signed(shifted_one) >= -87'sd67108864 && $signed(shifted_one) < 87'sd67108864));
+  a_floor_two: assert property (@(posedge clk) disable iff (!rst_n) !(datapath_en & lane_two_on) || ($signed(shifted_two) >= -87'sd67108864 && $signed(shifted_two) < 87'sd67108864));
+  a_difference_fits: assert property (@(posedge clk) disable iff (!rst_n) !(|plane_en) || ($signed(plane_floored) >= -52'sd1073741824 && $signed(plane_floored) < 52'sd1073741824));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

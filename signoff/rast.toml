@@ -89,3 +89,43 @@ reason = "the APB side registers its answer from the setup phase (psel with pena
 # release does over 10,000 cells, without them.
 [decks]
 extra_rules = false
+
+# slips in the plane arithmetic, each caught by the bench
+[[fault]]
+patch = "tests/faults/q_floor.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/low_bits_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/difference_sign.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/t_clamped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/offset_wrong_term.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fog_shift_off_by_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lower_clamp_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/z_upper_clamp_removed.patch"
+fails = "bench"
+
+# a slip in the reference model, caught by its own accuracy check
+[[fault]]
+name = "model_negative_shift"
+patch = "tests/faults/model_negative_shift.patch"
+command = "python3 model/check_model.py"
+says = "mesh exactly once: FAIL"
