@@ -78,8 +78,13 @@ $(BUILD)/early.passed: $(STAMPS)/early.sha
 
 early: $(BUILD)/early.passed
 
+# the model's accuracy check and sweep, short form; --long for a run record
+model-check:
+	python3 model/check_model.py
+
 # Each step is a make of its own, so that the equivalence check and early see what placement wrote.
 ci:
+	$(MAKE) model-check
 	$(MAKE) bench
 	$(MAKE) $(FLOW_PLACE_TARGET)
 	$(MAKE) equiv
@@ -101,4 +106,4 @@ signoff:
 
 FORCE:
 
-.PHONY: synth equiv bench early ci signoff feed-points FORCE
+.PHONY: synth equiv bench early ci signoff feed-points model-check FORCE
