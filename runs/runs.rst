@@ -138,3 +138,23 @@ this table.
      -
      - 83,810 cells, 55.27% placed
      - 13_trial_placement_1_1.rst
+   * - 12 1.1 plane format, model
+     - 291f79a
+     - model accuracy check, long form
+     -
+     -
+     -
+     -
+     -
+     - every pixel within the bound; targets met with 2.1 bits or more
+     - 12_plane_format.rst
+   * - 14 release 1.1 layout, sign-off
+     - 291f79a
+     - SIGNOFF PASS (--record), own checks
+     - +0.404
+     - 0
+     - +0.013
+     - 5 tracks on 5 edges, all with free tracks
+     - 0
+     - 56.5%, die 3,810,610 um2, 84,724 cells
+     - 14_signoff_1_1.rst
