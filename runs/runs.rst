@@ -158,3 +158,13 @@ this table.
      - 0
      - 56.5%, die 3,810,610 um2, 84,724 cells
      - 14_signoff_1_1.rst
+   * - 16 release 1.1 hand-off views and trial route
+     - 291f79a
+     - hand-off views, their checks, trial route
+     -
+     -
+     -
+     - 0 (trial route)
+     - 0 (trial route)
+     -
+     - 16_handoff_1_1.rst
