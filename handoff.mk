@@ -253,4 +253,52 @@ trial-route-test: trial-route
 	if $(call trial_count,open,$(HANDOFF_DIR)/rast.lef); then \
 	  echo "the trial route passed $(TRIAL_DIR)/open/routed.def" >&2; exit 1; fi
 
-.PHONY: handoff handoff-check handoff-check-test handoff-tables trial-route trial-route-test $(TRIAL_TARGETS)
+# Antenna figures of this build's abstract against a released one, for the chip's
+# antenna check. RELEASED_LEF names the released rast.lef and must be given.
+ANTENNA_CHANGES = doc/antenna_changes.rst
+ANTENNA_LEF    ?= $(HANDOFF_DIR)/rast.lef
+ANTENNA_LABELS ?= 1.0 1.1
+ANTENNA_WORK   ?= $(HANDOFF_WORK)/antenna
+ANTENNA_SCRIPT  = python3 scripts/antenna_changes.py --labels $(ANTENNA_LABELS) \
+  --command "make antenna-changes RELEASED_LEF=<rast.lef of $(firstword $(ANTENNA_LABELS))>"
+
+ifneq ($(filter antenna-changes,$(MAKECMDGOALS)),)
+ifeq ($(RELEASED_LEF),)
+$(error make antenna-changes needs RELEASED_LEF, the abstract of the released block)
+endif
+endif
+
+antenna-changes: $(ANTENNA_LEF) scripts/antenna_changes.py
+	$(ANTENNA_SCRIPT) --released $(RELEASED_LEF) --current $(ANTENNA_LEF) --output $(ANTENNA_CHANGES)
+
+# Two abstracts that the script must refuse, made from this build's: one without
+# the pin vtx_ready and one without any pin. A third, with one gate area of
+# vtx_valid doubled, must give exactly that one row.
+ANTENNA_BAD = $(ANTENNA_WORK)/bad
+
+antenna-changes-test: $(ANTENNA_LEF) scripts/antenna_changes.py
+	@mkdir -p $(ANTENNA_BAD)
+	awk '$$1 == "PIN" && $$2 == "vtx_ready" { skip = 1 } !skip { print } $$1 == "END" && $$2 == "vtx_ready" { skip = 0 }' \
+	  $(ANTENNA_LEF) > $(ANTENNA_BAD)/one_missing.lef
+	test "$$(grep -c '^ *PIN ' $(ANTENNA_BAD)/one_missing.lef)" = "$$(($$(grep -c '^ *PIN ' $(ANTENNA_LEF)) - 1))"
+	if $(ANTENNA_SCRIPT) --released $(ANTENNA_LEF) --current $(ANTENNA_BAD)/one_missing.lef \
+	  --output $(ANTENNA_BAD)/one_missing.rst 2> $(ANTENNA_BAD)/one_missing.txt; then \
+	  echo "the antenna table passed $(ANTENNA_BAD)/one_missing.lef" >&2; exit 1; fi
+	grep -F 'no PIN vtx_ready (1 pin)' $(ANTENNA_BAD)/one_missing.txt
+
+	awk '$$1 == "PIN" { skip = $$2 } skip == "" { print } $$1 == "END" && $$2 == skip { skip = "" }' \
+	  $(ANTENNA_LEF) > $(ANTENNA_BAD)/no_pins.lef
+	test "$$(grep -c '^ *PIN ' $(ANTENNA_BAD)/no_pins.lef)" = 0
+	if $(ANTENNA_SCRIPT) --released $(ANTENNA_BAD)/no_pins.lef --current $(ANTENNA_LEF) \
+	  --output $(ANTENNA_BAD)/no_pins.rst 2> $(ANTENNA_BAD)/no_pins.txt; then \
+	  echo "the antenna table passed $(ANTENNA_BAD)/no_pins.lef" >&2; exit 1; fi
+	grep -F 'has no PIN' $(ANTENNA_BAD)/no_pins.txt
+
+	awk '$$1 == "PIN" { pin = $$2 } pin == "vtx_valid" && $$1 == "ANTENNAGATEAREA" && !done { $$2 = sprintf("%.6f", 2 * $$2); done = 1 } { print }' \
+	  $(ANTENNA_LEF) > $(ANTENNA_BAD)/one_changed.lef
+	$(ANTENNA_SCRIPT) --released $(ANTENNA_LEF) --current $(ANTENNA_BAD)/one_changed.lef --output $(ANTENNA_BAD)/one_changed.rst
+	test "$$(grep -c '^[a-z]' $(ANTENNA_BAD)/one_changed.rst)" = 2
+	grep -E '^vtx_valid +Metal4 +gate area' $(ANTENNA_BAD)/one_changed.rst
+
+.PHONY: handoff handoff-check handoff-check-test handoff-tables trial-route trial-route-test $(TRIAL_TARGETS) \
+        antenna-changes antenna-changes-test

@@ -5,10 +5,105 @@ rast is one hard block of the display processor, placed once on the chip
 between the geometry engine (vertex port) and the pixel engine (fragment
 port), which both abut its north edge. This page gives what the chip
 integrator and both neighbours need beyond the ports and registers given
-in "rast interface". Positions and figures come from the hand-off of run 11,
-the release build (release 1.0) of commit f658074, and from its full
-sign-off, unless another run is named. Coordinates are in um from the die's
-south-west corner.
+in "rast interface", for release 1.1. Its figures come from the full
+sign-off of the 1.1 layout and the project's own checks on it (run 14), and
+from its hand-off views, their check and the trial route (run 16), unless
+another run is named. Coordinates are in um from the die's south-west
+corner.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.0 (commit f658074, run 11) is the one the chip has placed.
+Release 1.1 changes the interpolator's plane arithmetic (rows V2 and R1 to
+R6 of "Design review") and is laid out inside 1.0's outline and pins, so
+nothing that the chip's floorplan rests on has moved:
+
+============================== ==============================================
+unchanged                      shown by
+============================== ==============================================
+die and core                   frozen check of the sign-off (outline, 0
+                               changes) and floorplan check, run 14
+signal pins, layers and        frozen check (pins, 0 changes), run 14. Both
+positions                      abstracts hold the same pin shapes.
+pin order                      frozen check (pin order, 0 changes), run 14.
+                               rast_pins.txt is the same file.
+SRAM places and orientations   frozen check (placement, 0 changes) and
+                               floorplan check, run 14
+bank map                       rast_banks.txt is the same file
+power grid and supply pins     the grid script is unchanged, and both
+                               abstracts hold the same TopMetal1 straps and
+                               obstructions
+ports and registers            "rast interface" and the top-level RTL are
+                               unchanged
+============================== ==============================================
+
+In function only the fragments' attributes change. In 1.0 the sum Q of the
+1/w plane could fall below 1 on covered pixels of a triangle whose three w
+differ widely, and every attribute of such a pixel then read 0. Errors
+passed 1% of full scale from a w ratio of about 30. 1.1 builds the planes
+from 28-bit normalized cofactors and takes Q as their exact sum, which is
+at least 1 on every covered pixel. Each attribute is formed as its value at
+vertex 0 plus difference planes. On the model's sweep and on slivers
+(run 12), for triangles at least 2 pixels high, every attribute lies
+within 2^-14 of full scale plus 1 LSB where the three w lie within a
+factor of 32, and within 2^-10 plus 1 LSB within a factor of 1024; every
+pixel lies within the per-pixel bound that "rast specification" derives
+(sections "Planes" and "Perspective-correct attributes").
+The rounding differs from 1.0's, so the same vertices can give other
+attribute values (1,251 of the 2,026 fragments of the testbench's smoke
+case differ). A chip test that compares fragments bit for bit must
+therefore take its expected values from the 1.1 reference model. Ports,
+handshakes, registers and resets behave as in 1.0. The rate on the bench
+workload is 0.969 fragments a cycle and the fetch latency 3 cycles in both
+releases, and setup took at most 37 cycles a triangle on the bench (38 in
+1.0).
+
+Every view except the pin order and the bank map was written again:
+
+================= ==============================================================
+view              in release 1.1
+================= ==============================================================
+rast.gds          the 1.1 layout, SHA-256 5115cb64...319d91bd (1.0:
+                  c2c9789a...a06d3d2)
+rast.lef          same size, pins, obstructions and straps. The antenna
+                  figures differ on 90 of the 349 pins (see "Antenna figures
+                  against release 1.0").
+rast.v            the 1.1 netlist, with 3 antenna diodes (1.0 had 5)
+rast_*.spef       extraction of the 1.1 layout
+rast_slow.lib,    timing models of the 1.1 layout, under the same names
+rast_typ.lib,
+rast_fast.lib
+rast_shift_*.lib  new in 1.1. The 1.0 hand-off had functional models only.
+rast_func.sdc,    the same budgets, counted from the clock pins of other
+rast_shift.sdc    registers (u_interp.u_recip.bits_q[10][20] for clk and
+                  u_apb.prdata_reg[17] for pclk), with the new mean arrivals
+                  in the comments
+rast_pins.txt,    unchanged
+rast_banks.txt
+================= ==============================================================
+
+The trial route through the abstract is also new in 1.1. These figures
+moved:
+
+=================================== ====================== ======================
+figure                              1.0 (run 11)           1.1 (run 14)
+=================================== ====================== ======================
+setup slack, functional, slow (ns)  +0.430                 +0.404
+hold slack, functional, fast (ns)   +0.071                 +0.013
+power on the workload               40.35 mW (clock 6.57)  42.87 mW (clock 7.42)
+static IR drop, VDD / VSS           0.149% / 0.175%        0.147% / 0.217%
+VSS drop left for the chip          2.83% (33.9 mV)        2.78% (33.4 mV)
+flops, in eight chains              8,002                  8,656
+shift cycles for a full load        1,131                  1,225
+=================================== ====================== ======================
+
+The nets into the 90 pins whose antenna figures changed must be checked
+again against 1.1's abstract. They are 57 bits of vtx_data, scan_in[6:0],
+six bits of apb_paddr, four each of apb_pwdata and frag_data, three of
+apb_prdata, and scan_out[1], scan_en, test_mode, clk, pclk, rst_n, presetn,
+apb_pwrite and frag_ready. The section "Antenna figures against release
+1.0" lists every figure that changed.
 
 Views
 -----
@@ -60,7 +155,8 @@ on Metal3 along the west edge. A bus is listed high bit first. The pins of
 a group are spread evenly and snapped to the track grid. Their positions
 follow from the die size, so they move only if the outline changes.
 
-North edge, from west to east (pin centres in the hand-off of run 11):
+North edge, from west to east (pin centres in the hand-off of run 16, the
+same as in 1.0's):
 
 ======== ===================================================== ====== ====================
 group    pins                                                  count  x (um)
@@ -121,10 +217,10 @@ bank    vector bits of      macro  slots  column  x (um)               row, y (u
 3                           1      odd    east    1428.32 to 2212.80   D, 548.10 to 666.88
 ======= =================== ====== ====== ======= ==================== ==================
 
-Positions are those of the layout of run 11. Rows A and C are mirrored
-(MX, pins north) and rows B and D upright (R0, pins south), so the two
-macros of a bank face each other across an 81.56 um pin channel that holds
-the bank's select mux and read register. The macro rows end at y = 666.88
+Positions are those of the layout of run 14, the same as 1.0's. Rows A and
+C are mirrored (MX, pins north) and rows B and D upright (R0, pins south),
+so the two macros of a bank face each other across an 81.56 um pin channel
+that holds the bank's select mux and read register. The macro rows end at y = 666.88
 um, and the spine between the columns is 636.16 um wide.
 
 Power
@@ -137,7 +233,7 @@ and Metal5 straps over each macro join the macros' Metal4 supplies (VDD!,
 VDDARRAY! and VSS!) to TopMetal1. flow/grid.tcl builds the grid.
 
 =============================== ===============================================
-TopMetal1 straps                in the hand-off of run 11
+TopMetal1 straps                in the hand-off of run 16, as in 1.0
 =============================== ===============================================
 width and direction             3.0 um, vertical, the full die height
 pitch of each net               75.6 um (20 cell rows)
@@ -148,8 +244,10 @@ straps                          29 of each net
 free gap between two straps     34.8 um
 =============================== ===============================================
 
-On the bench workload the block draws 40.35 mW, 6.57 mW of it in the clock
-tree (run 11).
+On the bench workload the block draws 42.87 mW, 7.42 mW of it in the clock
+tree (run 14). Release 1.0 drew 40.35 mW and 6.57 mW. The increase comes
+from the clock pins of the 654 added registers and from more switching in
+setup.
 
 IR drop
 ~~~~~~~
@@ -164,17 +262,19 @@ of its net is taken as an ideal source, which gives 261 VDD points (9 rows
 of 29) and 232 VSS points (8 rows of 29). scripts/feed_points.py writes
 these points from the routed DEF into signoff/rast_power.toml.
 
-The full sign-off of run 11 gives, against 1.2 V:
+The full sign-off of run 14 gives, against 1.2 V:
 
 ==== =============== ============ ===================================== ==================
 rail block's drop    share of 3%  worst point                           left for the chip
 ==== =============== ============ ===================================== ==================
-VDD  0.149%, 1.79 mV 5.0%         clock buffer at (2159, 1364)          2.85%, 34.2 mV
-VSS  0.175%, 2.10 mV 5.8%         clock buffer at (2187, 1459)          2.83%, 33.9 mV
+VDD  0.147%, 1.76 mV 4.9%         clock buffer at (2116, 1123)          2.85%, 34.2 mV
+VSS  0.217%, 2.61 mV 7.2%         clock buffer at (2195, 1021)          2.78%, 33.4 mV
 ==== =============== ============ ===================================== ==================
 
 The chip's grid must therefore keep its own drop, up to the points above,
-within 2.83% (33.9 mV) on VSS and 2.85% (34.2 mV) on VDD. These shares hold
+within 2.78% (33.4 mV) on VSS and 2.85% (34.2 mV) on VDD. For 1.0 the VSS
+figure was 2.83% (33.9 mV), and the worst VSS point has moved to a clock
+leaf of the interpolator. These shares hold
 only for a chip grid at least as dense as the one assumed. A sparser grid,
 or straps that cross the block at other rows, raise the block's drop, and
 we then repeat the analysis with the chip's real grid (its pitch and offsets
@@ -184,7 +284,7 @@ TopMetal2 and routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing of the block is drawn on TopMetal2 or TopVia2 (the project's GDS
-layer check found no shape there in run 11), so TopMetal2 is left entirely
+layer check found no shape there in run 14), so TopMetal2 is left entirely
 to the chip, for its grid and its signals, anywhere over the block. The
 kit's rule TM2.bR (5 um between TopMetal2 lines wider than 5 um that run
 side by side for more than 50 um) therefore concerns only the chip's own
@@ -207,7 +307,8 @@ abstract with every layer that holds wires obstructed over the whole die,
 and takes the TopMetal1 obstruction out of the file again, so that this
 layer holds only the supply pins.
 
-In the hand-off of run 11, rast.lef holds:
+In the hand-off of run 16, rast.lef holds the same layers and shapes as
+1.0's:
 
 =================== ===========================================================
 layer               contents
@@ -260,44 +361,71 @@ are the entries of the detailed router's report. The target fails unless
 every pin in the abstract is reached, both counts are 0 and no shape lies
 on TopMetal1 or TopMetal2.
 
-On the abstract of release 1.0 (run 11), with 4 threads:
+On the abstract of release 1.1 (run 16) and, for comparison, of release 1.0,
+with 4 threads:
 
-====== ============ ======== ========== ============ ======
-top    pins reached overflow violations wire (um)    vias
-====== ============ ======== ========== ============ ======
-facing 347 of 347   0        0          11,659       0
-spread 347 of 347   0        0          108,076      1,098
-====== ============ ======== ========== ============ ======
+====== ======= ============ ======== ========== ============ ======
+top    release pins reached overflow violations wire (um)    vias
+====== ======= ============ ======== ========== ============ ======
+facing 1.1     347 of 347   0        0          11,659       0
+spread 1.1     347 of 347   0        0          108,093      1,046
+facing 1.0     347 of 347   0        0          11,659       0
+spread 1.0     347 of 347   0        0          108,076      1,098
+====== ======= ============ ======== ========== ============ ======
 
 In the facing top every route is one straight wire on the pin's own layer.
 In the spread top 63 of the long nets broke the antenna rule against the
-block's gate areas given in the LEF, and the detailed router cured them
-with jumpers (short hops onto a higher layer) before its final count. The
-chip's router may meet the same on long nets into these pins. Both tops
-route in under a second.
+block's gate areas given in the LEF, in both releases, and the detailed
+router cured them with jumpers (short hops onto a higher layer) before its
+final count. On 1.1's abstract it placed 67 jumpers. The chip's router may
+meet the same on long nets into these pins. Both tops route in under a
+second.
 
 ``make trial-route-test`` shows that the count fails on three bad inputs
-(about 25 s, most of it in the detailed route of the narrow margin):
+(about 30 s, most of it in the detailed route of the narrow margin). On
+1.1's abstract it ran in run 16:
 
-=========================================================== ====================================
-bad input                                                   result
-=========================================================== ====================================
-obstructions 2 um past the die edge on Metal1 to Metal5     1,041 violations, shorts with the
-                                                            block's obstruction on all 347 nets
-spread top with a margin of 3.36 um                         overflow 9,965, 3,063 violations
-facing route with the wire of apb_paddr[0] taken out        346 of 347 pins reached
-=========================================================== ====================================
+========================================= ============================== ==================
+bad input                                 1.1 abstract                   1.0 abstract
+========================================= ============================== ==================
+obstructions 2 um past the die edge       1,041 violations, shorts with  1,041 violations
+                                          the block's obstruction on all
+                                          347 nets
+spread top with a margin of 3.36 um       overflow 10,035, 3,077         overflow 9,965,
+                                          violations                     3,063 violations
+facing route without apb_paddr[0]'s wire  346 of 347 pins reached        346 of 347
+========================================= ============================== ==================
 
 The trial shows pin access and routing through the abstract only. It does
 not check the merged GDS against the kit's DRC deck or antenna deck, and
 the top holds no cells, so no timing is read from it.
+
+Antenna figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 abstract keeps 1.0's pin shapes, but the wires and gates behind 90
+pins changed, and with them the antenna figures that the chip's antenna
+check adds to its own wires. The largest max area ratio of any pin is now
+513, on Metal5 of scan_in[5], against 749 on scan_in[6] in 1.0.
+scan_in[1] and scan_in[6] no longer reach Metal5 inside the block and no
+longer carry a diode. The nine unread inputs still carry no figures.
+
+``make antenna-changes RELEASED_LEF=PATH`` writes the table below from the
+released abstract at PATH and this build's, and stops if PATH is not given.
+It refuses a pin that only one abstract holds, rather than leaving it out,
+and ``make antenna-changes-test`` shows that it fails on an abstract
+without vtx_ready and on one without any pin, and finds a single gate area
+changed on vtx_valid. A figure that only one abstract gives is shown as
+none on the other side.
+
+.. include:: antenna_changes.rst
 
 Metal fill and density
 ----------------------
 
 The block's GDS carries no metal or active fill. The flow fills the rows
 with plain filler cells (sg13g2_fill_1 and sg13g2_fill_2) and runs no
-density fill step, and the GDS of the hand-off of run 11 has no shape on
+density fill step, and the GDS of the hand-off of run 16 has no shape on
 the kit's fill datatype on any layer. The chip's fill step must therefore
 fill over the block too, on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2. It must run on the merged GDS rather than on the abstract, so
@@ -307,7 +435,7 @@ extraction and sign-off are without fill, so the chip's extraction after
 fill is the first to see its capacitance.
 
 We did not run the kit's density rules on the block alone (the sign-off of
-run 11 reports that density was not checked). They are rules of the whole
+run 14 reports that density was not checked). They are rules of the whole
 chip, on each layer's density over the chip's area and, for Activ and
 Metal1 to Metal5, on its coverage in any 800 x 800 um window. The block
 alone has no TopMetal2 and only about 8% TopMetal1, against a minimum of 25%
@@ -316,10 +444,11 @@ can hold only after the chip's fill, and the chip's density check covers
 the block.
 
 The kit's extra DRC rules, which a release of over 10,000 cells leaves out
-of its sign-off, ran on the block's GDS in all six decks and found no marker
+of its sign-off, ran on 1.0's GDS in all six decks and found no marker
 (run 09, on the same GDS as run 11). Decks 0 and 4 took 106 and 135
 minutes on their own core each, so a chip-level run of them should be
-planned accordingly.
+planned accordingly. Run 15 runs the same six decks on the 1.1 GDS
+(SHA-256 5115cb64...319d91bd). **Run 15: result pending.**
 
 Clocks
 ------
@@ -332,17 +461,18 @@ pclk         25 ns    40 MHz, asynchronous to clk, enters at the west edge
 both, shift  40 ns    test_mode = scan_en = 1
 ============ ======== ===========================================================
 
-Clock arrival at the clock pins of the registers and SRAMs in run 11 (the
+Clock arrival at the clock pins of the registers and SRAMs in run 14 (the
 project's clock check, late arrival):
 
 ====== ================ ================ ==========
 clock  slow corner (ns) fast corner (ns) clock pins
 ====== ================ ================ ==========
-clk    1.75 to 1.93     0.76 to 0.84     7,924
-pclk   0.48 to 0.49     0.21             86
+clk    1.887 to 2.079   0.829 to 0.898   8,578
+pclk   0.471 to 0.475   0.201 to 0.202   86
 ====== ================ ================ ==========
 
-The clk pins are those of 7,916 flops and the eight SRAMs.
+The clk pins are those of 8,570 flops and the eight SRAMs. In 1.0 clk
+reached 7,924 pins at 1.75 to 1.93 ns (slow) and 0.76 to 0.84 ns (fast).
 
 Resets
 ------
@@ -413,23 +543,24 @@ Scan and test
 
 Every flop is a scan flop, in eight chains from scan_in[i] to scan_out[i].
 Each chain runs on one clock, so none crosses between clk and pclk and none
-needs a lockup latch. Chain lengths in run 11 (the floorplan and scan
+needs a lockup latch. Chain lengths in run 14 (the floorplan and scan
 check):
 
 ======= ======= ======
 chain   clock   flops
 ======= ======= ======
-0       clk     1,131
-1       clk     1,131
-2       clk     1,131
-3       clk     1,130
-4       clk     1,131
-5       clk     1,131
-6       clk     1,131
+0       clk     1,224
+1       clk     1,225
+2       clk     1,224
+3       clk     1,224
+4       clk     1,224
+5       clk     1,225
+6       clk     1,224
 7       pclk    86
 ======= ======= ======
 
-That is 8,002 flops, and a full load takes 1,131 shift cycles.
+That is 8,656 flops, and a full load takes 1,225 shift cycles (8,002 flops
+and 1,131 cycles in 1.0).
 
 =========== =================================================================
 signal      effect
@@ -446,10 +577,10 @@ constraints/rast_shift.sdc times the shift mode. Both clocks run at 40 ns
 scan_en set to 1 by case analysis. scan_in[6:0] and scan_out[6:0] are timed
 on clk and scan_in[7] and scan_out[7] on pclk, each with 40% of the shift
 period (16 ns) outside the block. The tester holds rst_n and presetn high
-while shifting. In run 11 shift mode closes with +21.26 ns setup slack at
-the slow corner and +0.085 ns hold slack at the fast corner, and
+while shifting. In run 14 shift mode closes with +21.39 ns setup slack at
+the slow corner and +0.078 ns hold slack at the fast corner, and
 scripts/scan_shift.py shifted patterns through all eight chains of the
-routed netlist (1,195 cycles at 40 ns, 129,598 checks, no error).
+routed netlist (1,289 cycles at 40 ns, 140,160 checks, no error).
 
 The chains are stitched by location after global placement. The flops of
 each clock domain are taken in a serpentine over stripes four cell rows
@@ -518,8 +649,8 @@ that pin's arrival from whatever corner and parasitics are loaded. One file
 per mode therefore serves all three corners and follows a new extraction,
 where a number would fix one corner's insertion delay in the file. The pin is
 the register, among those nearest the mean at each corner, that lies nearest
-it at every corner (within 1 ps for both clocks). The file's comments give
-the means. The pin lies inside the block, so these files apply to the
+it at every corner (in run 16 within 10 ps for clk and 1 ps for pclk). The
+file's comments give the means. The pin lies inside the block, so these files apply to the
 block's netlist, and the Liberty models carry their own arcs. OpenSTA
 cannot replace an input delay that has a reference pin, so a chip script
 that sets these ports again must use -add_delay.
@@ -540,26 +671,27 @@ are left out of the model comparison, because the constraints bound them
 by a max delay that ignores clock latency, while a model arc holds the
 insertion delay.
 
-On the routed database of release 1.0, the largest difference between a
-model and the netlist was 0.014 ns at the slow corner, 0.012 ns at the
-typical and 0.010 ns at the fast, each on the setup of the scan inputs on
-clk, and the same in both modes. ``make handoff-check-test`` shows that the
-checks refuse three bad inputs:
+In run 16 all 252 comparisons of port groups passed. The largest
+difference between a model and the netlist was 0.004 ns at the slow corner
+(setup of vtx_ready) and 0.003 ns at the typical and fast corners, the same
+in both modes. On 1.0's routed database it had been 0.014, 0.012 and 0.010
+ns. ``make handoff-check-test`` shows that the checks refuse three bad
+inputs (on the views of run 16):
 
 ==================================== ==========================================
 bad input                            result
 ==================================== ==========================================
-functional SDC with the vertex input vertex inputs 0.999 ns apart in setup
+functional SDC with the vertex input vertex inputs 0.989 ns apart in setup
 budget 1 ns longer, slow corner      (limit 0.170 ns)
-the slow shift model in place of the scan outputs on clk 2.538 ns apart in
-fast one, fast corner                setup and 1.482 ns in hold (limit 0.8
+the slow shift model in place of the scan outputs on clk 2.433 ns apart in
+fast one, fast corner                setup and 1.681 ns in hold (limit 0.8
                                      ns), and six checks of other groups
 chain list with chain 7 on clk       scan_in[7] and scan_out[7] refused,
                                      since their arcs are on pclk
 ==================================== ==========================================
 
 The second is what a model written with both corners loaded would look
-like. Its hold reads 1.5 ns better than the netlist's and would hide a hold
+like. Its hold reads 1.7 ns better than the netlist's and would hide a hold
 miss at the chip. The timing models' figures against the port budgets, per
 corner and mode, and the clocks' insertion delay follow.
 

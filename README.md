@@ -12,81 +12,114 @@ per covered pixel on a 96-bit port, with APB for control and status.
 
 The routed block, 2220.48 x 1716.12 um: the eight SRAMs in two columns
 along the south, setup in the north-west under the vertex pins, the
-interpolator in the north-east under the fragment pins.
+interpolator in the north-east under the fragment pins (release 1.1, run 16).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f658074. A clone of it in an empty folder built every
-view with `make signoff`, `make handoff` and `make handoff-check` and ended
-SIGNOFF PASS, also under the release bars (`--release`), with every own
-check passing (run 11, runs/11_release.rst).
-The views and what the chip integrator and both neighbours need to use
-them are in doc/integration.rst. Later commits hold records and documents
-only.
+Release 1.1 is the commit that run 17 builds from a clean clone
+(runs/17_release_1_1.rst). It changes the interpolator's plane
+arithmetic for review row V2 (attributes lost their precision near the
+vertex of the largest w, and Q could fall below 1) and closes two gaps of
+the 1.0 hand-off (shift-mode timing models, a chip-level trial route). It
+is laid out inside release 1.0's outline: die, core, pin order and
+positions, SRAM places and power grid as released, which the sign-off's
+frozen check confirms (0 changes). A clone of it in an empty folder built
+every view and ended SIGNOFF PASS, also under the release bars (run 17,
+runs/17_release_1_1.rst). What the chip integrator needs, and what changed
+from 1.0, is in doc/integration.rst.
+
+Release 1.0 stays buildable from its commit, f658074: clone the repository
+into a new folder beside the specification's lock (as for any build),
+`git checkout f658074`, link build/ to an empty folder, and run
+`make signoff`, `make handoff` and `make handoff-check` (run 11 is that
+build). Its views and figures are those of runs 09 and 11.
 
 ## Targets and results
 
-Figures come from the release build of commit f658074, run 11, unless
-another run is named. Run 08, the same layout built from d54c7b5, recorded
-runs/signoff.csv, and runs 10 and 11 matched it in every figure.
+Figures come from the sign-off of run 14 (commit 291f79a, the release's
+layout), its hand-off (run 16) and the model check (run 12), unless another
+run is named; the release build of run 17 repeated them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 8.51 ns | setup slack +0.430 ns (typical +2.811, fast +3.564) | 11 |
-| hold, fast corner 1.32 V -40 C | >= 0 | hold slack +0.071 ns (typical +0.140, slow +0.218) | 11 |
-| scan shift, both clocks 40 ns, setup / hold | >= 0 | +21.26 / +0.085 ns | 11 |
-| APB clock 40 MHz, asynchronous | 25 ns | met (pclk paths in the same run) | 11 |
-| vertex port budget | 3.4 ns outside | met, +1.430 ns at the slow corner, from the mean clock arrival | 11 |
-| fragment port budget | 3.8 ns outside | met, frag_ready +1.957 ns, outputs +3.355 ns | 11 |
-| APB budgets | 12.5 ns each side | met; outputs from flops | 11 |
-| fragments per cycle, mid-size triangles | >= 0.85 | 0.969 (model estimate 0.989) | 11, bench workload |
-| placed timing, clk, slow corner | within 5% of the period (WNS >= -0.43 ns) | +0.866 ns after placement, TNS 0 | 11 |
-| fetch latency | <= 4 cycles | 3 | 11, every bench run |
-| setup time per triangle | <= 40 cycles | 38 | 11 |
-| static IR drop per rail | <= 3% | VDD 0.149%, VSS 0.175% (2.10 mV), fed where an assumed chip TopMetal2 grid crosses the block's straps | 11 |
-| outline | about 1.3:1, long edge north, 52% start; die at most 3,812,000 um2 | die 2220.48 x 1716.12 um (1.29:1), 3,810,610 um2, core 3.75 mm2; 52.0% at the outline, 54.5% routed | 11 |
-| signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal5 used, supplies up to TopMetal1 / none | 11, own GDS check |
-| size | about 33,000 cells (ceiling 66,000, synthesized logic up to 1.5 times that) | 80,962 cells (76,649 logic cells) | 11, specification "Size" |
-| clock skew, clk | 10% of the period over all registers (own check); port registers within the sign-off window | 0.177 ns slow, 0.078 ns fast; sign-off 0.182 ns, port skew 0.060 ns | 11 |
-| DRC / LVS | clean | 0 markers (kit's main, front-end, back-end and well rules) / clean | 11 |
-| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (decks 0 and 4 took 106 and 135 minutes) on the release GDS | 09 |
-| hand-off SDCs | source nothing; each port group within 2% of the period of sign-off | 132 of 132 groups within 2 ps of the project's constraints | 11 |
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 8.51 ns | setup slack +0.404 ns (typical +2.759, fast +3.526) | 14 |
+| hold, fast corner 1.32 V -40 C | >= 0 | hold slack +0.013 ns (typical +0.069, slow +0.187) | 14 |
+| scan shift, both clocks 40 ns, setup / hold | >= 0 | +21.39 / +0.078 ns | 14 |
+| APB clock 40 MHz, asynchronous | 25 ns | met (pclk paths in the same run) | 14 |
+| vertex port budget | 3.4 ns outside | met, +1.423 ns at the slow corner, from the mean clock arrival | 14 |
+| fragment port budget | 3.8 ns outside | met, frag_ready +2.025 ns, outputs +3.010 ns | 14 |
+| APB budgets | 12.5 ns each side | met; outputs from flops | 14 |
+| fragments per cycle, mid-size triangles | >= 0.85 | 0.969 (model estimate 0.989) | 14, bench workload |
+| fetch latency | <= 4 cycles | 3 | 14, every bench run |
+| setup time per triangle | <= 40 cycles | 37 | 14 |
+| static IR drop per rail | <= 3% | VDD 0.147%, VSS 0.217% (2.61 mV), fed where an assumed chip TopMetal2 grid crosses the block's straps | 14 |
+| outline | release 1.0's: die 2220.48 x 1716.12 um, at most 3,812,000 um2 | the same die and core (3,810,610 um2); frozen check 0 changes to outline, pins, pin order, SRAM places | 14 |
+| utilization in that core | ceiling 57% (set by run 13) | 54.0% of the netlist, 55.7% placed, 56.5% routed | 13, 14 |
+| signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal5 used, supplies up to TopMetal1 / none | 14, own GDS check |
+| size | about 33,000 cells (ceiling 66,000, synthesized logic up to 1.5 times that; sign-off bar 99,000) | 84,724 cells (79,003 logic cells) | 14, specification "Size" |
+| clock skew, clk | 10% of the period over all registers (own check); port registers within the sign-off window | 0.192 ns slow, 0.069 ns fast; sign-off 0.157 ns, port skew 0.049 ns | 14 |
+| DRC / LVS | clean | 0 markers (kit's main, front-end, back-end and well rules) / clean | 14 |
+| DRC, the kit's extra rules | clean | run 15 on the 1.1 GDS is running; 1.0's GDS: 0 markers in all six decks (run 09) | 15 |
+| hand-off SDCs and timing models | source nothing; each port group within 2% of the period | 252 of 252 groups: SDCs within 0.011 ns of the project's constraints, models of both modes within 0.004 ns of the netlist | 16 |
+| trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 16 |
+
+Perspective-correct attributes, from the model's accuracy check (run 12,
+`python3 model/check_model.py --long`: 6,037 random triangles with w ratios
+log-uniform from 1 to 2^16, 360 slivers 2 pixels high across the tile,
+the review's cases), as log2 of the largest error over full scale less
+1 LSB (-inf: within 1 LSB):
+
+| target | limit | random triangles | slivers |
+|---|---|---|---|
+| Q before the clamp, every covered pixel | >= 1 | always (proved in the specification; at least 1 on every pixel checked) | the same |
+| w within 32, heights >= 2 pixels | 2^-14 of full scale + 1 LSB | 2^-21.6 (Z; u, v, fog within 1 LSB) | 2^-17.8 |
+| w within 1024, heights >= 2 pixels | 2^-10 of full scale + 1 LSB | 2^-12.1 | 2^-12.4 |
+| every pixel, thin triangles included | within the specification's bound B | all 3,273,250 sweep pixels and every pixel of the cases | all 33,233 |
+| constant attribute | exact (Z within 2 LSB) | exact, Z included | - |
 
 ## What is closed and what is open
 
-Closed: the release build of run 11 ends SIGNOFF PASS at both modes and all
-three corners, with every check of the sign-off command passed or not
-applicable, the lock copy equal to the specification's, and the project's
-own checks (floorplan and scan, scan shift through all eight chains,
-four-state reset, clock tree, GDS layers, named-risk paths, hand-off views
-and the hand-off SDC check) passing on the same layout. No mutant survives
-(30 of 30, control 20 of 20). The reference of the RTL holds no unknown, so
-the equivalence checks take none as either value. The kit's extra DRC
-rules, which the release sign-off leaves out as for every release of over
-10,000 cells, ran clean in all six decks on the same GDS (run 09,
-`make drc-extra`, 139 minutes).
+Closed: the sign-off of run 14 and the release build of run 17 end SIGNOFF
+PASS at both modes and all three corners, with every check of the sign-off
+command passed or not applicable, the frozen check among them, the lock
+copy equal to the specification's, and the project's own checks
+(floorplan and scan, scan shift through all eight chains, four-state reset,
+clock tree, GDS layers, named-risk paths, hand-off views, the hand-off SDC
+and timing-model check, the trial route) passing on the same layout. Review
+row V2 is closed: the model meets every accuracy target on its sweep and on
+slivers, the RTL matches the model bit for bit on every case, no mutant
+survives (30 of 30, control 20 of 20), and nine faults planted in the new
+arithmetic are each caught.
 
 No row stands in tb/pending, and there is no signoff/pending: nothing that
 the sign-off command judges is open. These remain open outside it:
 
+- The kit's extra DRC decks on the 1.1 GDS (run 15, `make drc-extra`) had
+  not ended when this was written.
 - The kit's density rules were not run. The block's GDS carries no fill,
   and the chip's fill step and density check must cover it
   (doc/integration.rst, "Metal fill and density").
-- The attribute planes use 20-bit cofactors, all that the store's 768 bits
-  for planes and exact edges allow. Where the w values of one triangle
-  differ by more than about 30 times, attributes near the vertex with the
-  largest w lose accuracy (specification, "Perspective-correct
-  attributes"; review row V2).
-- The design is about 2.5 times the planned cell count; the specification's
+- The targets are judged on the model's sweep and slivers. The bound that
+  the specification derives for a whole triangle class (about
+  2^-15.4 F R / h_min) is looser than the targets and does not prove them;
+  triangles thinner than 2 pixels have no target beyond the per-pixel
+  bound.
+- Hold at the fast corner is +0.013 ns, on setup's write data into an
+  SRAM's data input, a path the 1.1 change did not touch (1.0: +0.071).
+- The design is about 2.6 times the planned cell count; the specification's
   "Size" section gives the corrected size and why.
-- The sign-off's rtl check proves 7,171 of 7,998 registers' next states;
-  827 of its 26,382 compare points rest on 20,000 random cycles.
-- Capture mode (test_mode 1, scan_en 0) is not timed, no test patterns
-  exist for the block, and the timing models hold the functional mode
-  only (scan_en and test_mode have no arcs). The chip's test integration
-  times shift from the netlist with rast_shift.sdc.
-- No chip-level trial route has shown that the chip's router reaches every
-  signal pin through the LEF's obstructions.
+- The sign-off's rtl check proves 7,731 of 8,652 registers' next states;
+  921 of its 28,344 compare points rest on 20,000 random cycles.
+- Capture mode (test_mode 1, scan_en 0) is not timed and no test patterns
+  exist for the block. The shift-mode timing models hold scan_en and
+  test_mode at 1 and carry no arcs for them; resets are left out of the
+  models' comparison with the netlist.
+- The frozen check and the floorplan check compare outline, pins, pin order,
+  SRAM places and the TopMetal1 supply pins with release 1.0; the Metal5
+  SRAM straps and the lower grid are not compared and follow from the
+  unchanged grid script.
+- The trial route routes signals only, through the abstract; no merged GDS
+  of a top was checked against the kit's DRC or antenna decks.
 - The fast timing model times the SRAMs at -55 C, the kit's only fast SRAM
   corner, and the cells at -40 C.
 - The clock-tree skew bound (0.15 ns) is a setting of the layout tool, kept
@@ -98,8 +131,8 @@ The test command, which .ci/run calls in CI:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutants and coverage
-checks on the RTL, synthesis and the flow through global placement (which
+It runs the model's accuracy check (short form), the sign-off command's
+lock, design, bench, mutants and coverage checks on the RTL, synthesis and the flow through global placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the equivalence check of the
 placed netlist against the RTL, `signoff run --early` on the placed DEF,
@@ -114,8 +147,11 @@ and the floorplan and scan check.
 | `make handoff-check` | the views against the RTL and pin order, and the hand-off SDCs in a plain timer session |
 | `make handoff-tables` | doc/handoff_timing.rst, the timing models against the port budgets (generated) |
 | `make risk-paths` | worst path of each named timing risk (also at the end of `make signoff`) |
+| `make model-check` | the model's accuracy check and sweep, short form (`python3 model/check_model.py --long` for the long one) |
+| `make trial-route` | the abstract routed to ports beyond its north and west edges in two small tops |
+| `make released-outline RELEASED_LAYOUT=...` | release 1.0's outline, pins and SRAM places written again from its layout and compared with flow/released/rast_1.0.def |
 | `make drc-extra` | the kit's extra DRC decks on the final GDS, in a configuration of their own (over an hour) |
-| `make checks-test`, `make handoff-check-test` | each own check on its bad input |
+| `make checks-test`, `make handoff-check-test`, `make trial-route-test` | each own check on its bad input |
 
 The project needs the sign-off command `signoff` (configuration in
 signoff/rast.toml, limits in signoff/rast.limits.toml), OpenROAD-flow-scripts
@@ -129,7 +165,8 @@ each runs, are in tools/README.rst.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the self-checking testbench, twelve runs (bins also floods protocol errors past 2^20) |
-| model/ | bit-accurate reference model and the generator of tests/cases/ |
+| tests/ | the bench's cases (generated by model/gen_cases.py) and faults planted by the sign-off |
+| model/ | bit-accurate reference model, its accuracy check, the generator of tests/cases/ and the plane formats tried |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, pins, grid, scan, placement, routing, ECO and hand-off scripts |
 | scripts/ | the project's own checks |
