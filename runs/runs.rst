@@ -168,3 +168,13 @@ this table.
      - 0 (trial route)
      -
      - 16_handoff_1_1.rst
+   * - 17 release 1.1, clean build
+     - 47974d5
+     - SIGNOFF PASS (also with --release), own checks, hand-off views, trial route
+     - +0.404
+     - 0
+     - +0.013
+     - 5 tracks on 5 edges, all with free tracks
+     - 0
+     - 56.5%, die 3,810,610 um2, 84,724 cells
+     - 17_release_1_1.rst

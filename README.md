@@ -16,17 +16,19 @@ interpolator in the north-east under the fragment pins (release 1.1, run 16).
 
 ## Release 1.1
 
-Release 1.1 is the commit that run 17 builds from a clean clone
-(runs/17_release_1_1.rst). It changes the interpolator's plane
+Release 1.1 is commit 47974d5. It changes the interpolator's plane
 arithmetic for review row V2 (attributes lost their precision near the
 vertex of the largest w, and Q could fall below 1) and closes two gaps of
 the 1.0 hand-off (shift-mode timing models, a chip-level trial route). It
 is laid out inside release 1.0's outline: die, core, pin order and
 positions, SRAM places and power grid as released, which the sign-off's
 frozen check confirms (0 changes). A clone of it in an empty folder built
-every view and ended SIGNOFF PASS, also under the release bars (run 17,
-runs/17_release_1_1.rst). What the chip integrator needs, and what changed
-from 1.0, is in doc/integration.rst.
+every view with `make signoff`, `make handoff`, `make handoff-check`,
+`make handoff-tables` and `make trial-route` and ended SIGNOFF PASS, also
+under the release bars (`--release`), with every own check passing (run 17,
+runs/17_release_1_1.rst); CI passed on it. What the chip integrator needs,
+and what changed from 1.0, is in doc/integration.rst. Later commits hold
+records and documents only.
 
 Release 1.0 stays buildable from its commit, f658074: clone the repository
 into a new folder beside the specification's lock (as for any build),
@@ -38,7 +40,9 @@ build). Its views and figures are those of runs 09 and 11.
 
 Figures come from the sign-off of run 14 (commit 291f79a, the release's
 layout), its hand-off (run 16) and the model check (run 12), unless another
-run is named; the release build of run 17 repeated them.
+run is named. The release build of run 17 (commit 47974d5) repeated every
+sign-off figure within the record's tolerance (all 20 unchanged) and the
+same GDS.
 
 | target | limit | measured | run |
 |---|---|---|---|
