@@ -538,7 +538,7 @@ bits in both directions, adds the low 4 bits of each cofactor beside the
 multipliers and holds twelve difference planes (+3,094); the
 interpolator's Q and P are wider while the clamp of Q, the saturation and
 three upper clamps are gone (+548). Setup makes 51
-products instead of 63 and still takes 37 cycles.
+products instead of 63 and takes 37 cycles a triangle (38 in 1.0).
 
 Floorplan
 ---------
