@@ -447,8 +447,9 @@ The kit's extra DRC rules, which a release of over 10,000 cells leaves out
 of its sign-off, ran on 1.0's GDS in all six decks and found no marker
 (run 09, on the same GDS as run 11). Decks 0 and 4 took 106 and 135
 minutes on their own core each, so a chip-level run of them should be
-planned accordingly. Run 15 runs the same six decks on the 1.1 GDS
-(SHA-256 5115cb64...319d91bd). **Run 15: result pending.**
+planned accordingly. Run 15 ran the same six decks on the 1.1 GDS
+(SHA-256 5115cb64...319d91bd): all six ended with no marker, decks 0
+and 4 after 124 and 144 minutes (run 15).
 
 Clocks
 ------

@@ -158,6 +158,16 @@ this table.
      - 0
      - 56.5%, die 3,810,610 um2, 84,724 cells
      - 14_signoff_1_1.rst
+   * - 15 extra DRC rules on the 1.1 GDS
+     - 291f79a
+     - DRC with extra rules (complete)
+     -
+     -
+     -
+     -
+     - 0 in all six extra decks and the main decks
+     -
+     - 15_extra_drc_1_1.rst
    * - 16 release 1.1 hand-off views and trial route
      - 291f79a
      - hand-off views, their checks, trial route

@@ -63,7 +63,7 @@ same GDS.
 | size | about 33,000 cells (ceiling 66,000, synthesized logic up to 1.5 times that; sign-off bar 99,000) | 84,724 cells (79,003 logic cells) | 14, specification "Size" |
 | clock skew, clk | 10% of the period over all registers (own check); port registers within the sign-off window | 0.192 ns slow, 0.069 ns fast; sign-off 0.157 ns, port skew 0.049 ns | 14 |
 | DRC / LVS | clean | 0 markers (kit's main, front-end, back-end and well rules) / clean | 14 |
-| DRC, the kit's extra rules | clean | run 15 on the 1.1 GDS is running; 1.0's GDS: 0 markers in all six decks (run 09) | 15 |
+| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (decks 0 and 4 took 124 and 144 minutes) on the release GDS | 15 |
 | hand-off SDCs and timing models | source nothing; each port group within 2% of the period | 252 of 252 groups: SDCs within 0.011 ns of the project's constraints, models of both modes within 0.004 ns of the netlist | 16 |
 | trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 16 |
 
@@ -89,7 +89,10 @@ command passed or not applicable, the frozen check among them, the lock
 copy equal to the specification's, and the project's own checks
 (floorplan and scan, scan shift through all eight chains, four-state reset,
 clock tree, GDS layers, named-risk paths, hand-off views, the hand-off SDC
-and timing-model check, the trial route) passing on the same layout. Review
+and timing-model check, the trial route) passing on the same layout. The
+kit's extra DRC rules, which the release sign-off leaves out as for every
+release of over 10,000 cells, ran clean in all six decks on the same GDS
+(run 15, `make drc-extra`, 149 minutes). Review
 row V2 is closed: the model meets every accuracy target on its sweep and on
 slivers, the RTL matches the model bit for bit on every case, no mutant
 survives (30 of 30, control 20 of 20), and nine faults planted in the new
@@ -98,8 +101,6 @@ arithmetic are each caught.
 No row stands in tb/pending, and there is no signoff/pending: nothing that
 the sign-off command judges is open. These remain open outside it:
 
-- The kit's extra DRC decks on the 1.1 GDS (run 15, `make drc-extra`) had
-  not ended when this was written.
 - The kit's density rules were not run. The block's GDS carries no fill,
   and the chip's fill step and density check must cover it
   (doc/integration.rst, "Metal fill and density").
