@@ -66,8 +66,9 @@ for a slack) from run 11, and why:
   interpolator clock leaf at (2195, 1021); still 7.2% of the 3% limit.
 
 Hold at the fast corner fell to +0.013 ns (0.058 ns, within the
-tolerance): its worst path is setup's write data into SRAM A_DIN[7], a
-path the change did not touch; the hold repair left it at that margin.
+tolerance): its worst path is setup's write data into SRAM A_DIN[7], the
+same kind of path as 1.0's worst hold (+0.071 ns, an SRAM data input); the
+hold repair left it at that margin.
 The named-risk report (``make risk-paths``): worst setup +0.403 ns (setup,
 into a moved cofactor register), traverser loop +0.516, fetch request
 +0.690, SRAM read to the read register +1.551, read register to the

@@ -110,7 +110,8 @@ the sign-off command judges is open. These remain open outside it:
   triangles thinner than 2 pixels have no target beyond the per-pixel
   bound.
 - Hold at the fast corner is +0.013 ns, on setup's write data into an
-  SRAM's data input, a path the 1.1 change did not touch (1.0: +0.071).
+  SRAM's data input, the same kind of path as 1.0's worst (+0.071); it
+  passes, with a thin margin.
 - The design is about 2.6 times the planned cell count; the specification's
   "Size" section gives the corrected size and why.
 - The sign-off's rtl check proves 7,731 of 8,652 registers' next states;
