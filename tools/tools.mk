@@ -81,7 +81,7 @@ SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 sim: $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(SIM_DIR)
 	$(POPPY) sim --threads 4 $(addprefix -v ,$(SIM_MODELS)) $(addprefix -I,$(BENCH_INCLUDES)) \
-	  $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_PLUSARGS) +period_ns=8.51
+	  $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_PLUSARGS) +period_ns=7.5
 
 .PHONY: sim
 
