@@ -15,8 +15,13 @@ handoff_model = $(HANDOFF_DIR)/rast_$(if $(filter shift,$(1)),shift_)$(2).lib
 HANDOFF_FUNC_MODELS  = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,func,$(corner)))
 HANDOFF_SHIFT_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,shift,$(corner)))
 
+# Release 1.2 runs clk at 7.50 ns. A chip that runs it at 117.5 MHz, the clock of
+# releases 1.0 and 1.1, takes the functional constraints with clk at 8.51 ns.
+HANDOFF_SLOW_GRADE_PERIOD = 8.51
+HANDOFF_SLOW_GRADE_SDC = $(HANDOFF_DIR)/rast_func_117p5mhz.sdc
+
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,rast.gds rast.lef rast.v rast_func.sdc rast_shift.sdc \
-                  rast_pins.txt rast_banks.txt) \
+                  rast_pins.txt rast_banks.txt) $(HANDOFF_SLOW_GRADE_SDC) \
                 $(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rast_$(corner).spef)
 
@@ -90,6 +95,12 @@ $(HANDOFF_DIR)/rast_%.sdc: constraints/rast_%.sdc scripts/handoff_sdc.py \
 	python3 scripts/handoff_sdc.py --source $< --output $@ \
 	  $(foreach corner,$(HANDOFF_CORNERS),--arrivals $(corner)=$(HANDOFF_WORK)/arrivals_$*_$(corner).tsv)
 
+$(HANDOFF_SLOW_GRADE_SDC): constraints/rast_func.sdc scripts/handoff_sdc.py \
+                           $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrivals_func_$(corner).tsv)
+	python3 scripts/handoff_sdc.py --source $< --output $@ --env CLK_PERIOD=$(HANDOFF_SLOW_GRADE_PERIOD) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--arrivals $(corner)=$(HANDOFF_WORK)/arrivals_func_$(corner).tsv)
+	grep -q '^create_clock -name clk -period $(HANDOFF_SLOW_GRADE_PERIOD) ' $@
+
 # timing models
 # The driving cells of the functional constraints name the slow library, and the
 # model would count their delay into every arc, so they are left out here.
@@ -145,6 +156,9 @@ handoff-check: handoff
 	$(HANDOFF_PORT_SLACK) --work $(HANDOFF_WORK)/port_slack --report $(HANDOFF_WORK)/port_slack.txt \
 	  $(foreach mode,$(HANDOFF_MODES),--handoff $(mode)=$(HANDOFF_DIR)/rast_$(mode).sdc --project $(mode)=constraints/rast_$(mode).sdc) \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--model $(mode)/$(corner)=$(call handoff_model,$(mode),$(corner))))
+	CLK_PERIOD=$(HANDOFF_SLOW_GRADE_PERIOD) $(HANDOFF_PORT_SLACK) --work $(HANDOFF_WORK)/port_slack_117p5mhz \
+	  --report $(HANDOFF_WORK)/port_slack_117p5mhz.txt \
+	  --handoff func=$(HANDOFF_SLOW_GRADE_SDC) --project func=constraints/rast_func.sdc
 
 # Three inputs that the checks must refuse:
 # - a functional SDC whose vertex input budget is 1 ns longer, at the slow corner

@@ -1,7 +1,13 @@
 # rast constraints, functional mode
 
-# clocks
-set clk_period 8.51
+# clocks: clk runs at 7.50 ns (133.3 MHz) in release 1.2. A sign-off mode may
+# set CLK_PERIOD in the environment to time the same layout at another period,
+# such as 8.51 ns (117.5 MHz), the period of releases 1.0 and 1.1.
+if {[info exists ::env(CLK_PERIOD)]} {
+  set clk_period $::env(CLK_PERIOD)
+} else {
+  set clk_period 7.50
+}
 set pclk_period 25.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
@@ -51,9 +57,10 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max 12.5 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
-# Test ports get 40% of the clock period on the side of the tester. The chains are idle
-# here, but timing them like that needs no exception. Chain 7 and its port run on pclk.
-set core_test_budget [expr {0.4 * $clk_period}]
+# Test ports get 3.4 ns on the side of the tester on clk, as the vertex port has,
+# whatever the period, and 40% of pclk's period. The chains are idle here, but
+# timing them like that needs no exception. Chain 7 and its port run on pclk.
+set core_test_budget 3.4
 set apb_test_budget [expr {0.4 * $pclk_period}]
 set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]

@@ -12,7 +12,7 @@ Ports
 =============== ===== ===== ======= ===================================================
 port            dir   width clock   notes
 =============== ===== ===== ======= ===================================================
-clk             in    1             core clock, 117.5 MHz
+clk             in    1             core clock, 7.50 ns (1.2) or 8.51 ns
 rst_n           in    1             core reset, active low, asynchronous assertion
 vtx_valid       in    1     clk
 vtx_data        in    144   clk     one vertex or control beat
@@ -49,8 +49,8 @@ APB accesses are 32 bits wide, and bits 11:2 of apb_paddr select the
 register. ID, STATUS and SCRATCH are kept in the pclk domain and answer in
 the first access cycle. CTRL and the counters are kept in the clk domain.
 An access to one of them is passed to the core by a toggle handshake, with
-the request held stable beside the toggle, and takes six wait states at
-8.51 ns and 25 ns. apb_pready is high only in the last cycle of a transfer,
+the request held stable beside the toggle, and takes six wait states with
+clk at 7.50 ns or 8.51 ns and pclk at 25 ns. apb_pready is high only in the last cycle of a transfer,
 and apb_pslverr only together with it. Any other offset, and a write to a
 read-only register, completes with pslverr. A read with pslverr returns 0,
 and a write with pslverr changes nothing.
@@ -98,7 +98,9 @@ request has passed its synchronizer, and apb_pready rises on the first pclk
 edge after the answer has passed its own. With t the time from the pclk edge
 that ends the setup phase to the next clk edge (0 < t <= Tclk), an access to
 a clk register therefore takes floor((t + 4 Tclk) / Tpclk) + 5 wait states.
-At 8.51 ns and 25 ns that is six at every phase of the two clocks.
+With clk at 7.50 ns (release 1.2) or 8.51 ns (releases 1.0 and 1.1, and 1.2
+run at 117.5 MHz) and pclk at 25 ns, that is six at every phase of the two
+clocks.
 
 Each domain also takes the other domain's reset in as data, through a
 two-stage synchronizer that its own raw reset clears. The counts below hold

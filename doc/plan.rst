@@ -6,6 +6,8 @@ processor. It takes triangles as vertex beats from the geometry engine, one
 64x64 screen tile (a bin) at a time, and sends one fragment beat per covered
 pixel to the pixel engine. It runs on IHP SG13G2 at 117.5 MHz (clk), with an
 APB control port at 40 MHz (pclk) and eight 256x64 single-port SRAM macros.
+Release 1.2 is a speed grade of the same block with clk at 7.50 ns
+(133.3 MHz); section "Clocks and scan" gives the periods.
 The chip drives one 1280x1024 display at 60 Hz, which is 20 by 16 tiles.
 
 This page is the specification. doc/interface.rst gives the ports, the
@@ -625,7 +627,7 @@ Modes
 ======= ==========================================================
 mode    settings
 ======= ==========================================================
-func    test_mode = 0, scan_en = 0; clk 8.51 ns, pclk 25 ns
+func    test_mode = 0, scan_en = 0; clk 7.50 ns, pclk 25 ns
 shift   test_mode = 1, scan_en = 1; both clocks 40 ns
 ======= ==========================================================
 

@@ -65,9 +65,11 @@ export SCAN_CHAINS = clk:7 pclk:1
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 # Ceiling on the utilization of cells and macros in the fixed core, placed and
-# routed. The first 1.1 netlist placed at 55.3% and routed globally with one
-# track over on one edge (run 13); 1.0 placed at 53.7% and routed at 54.5%.
-export PLACED_UTILIZATION_MAX = 57
+# routed. The first 1.2 netlist (the 1.1 RTL at clk 7.50 ns) placed at 57.22%
+# and routed globally with 3 tracks over on 3 gcell edges, then routed with no
+# violation (run 18); the first 1.1 netlist placed at 55.3% (run 13), 1.0 at
+# 53.7%. The ceiling keeps 1.1's margin of 1.7 points over its trial.
+export PLACED_UTILIZATION_MAX = 59
 
 # clock tree
 # Port budgets follow the tree, so timing is repaired only after the POST_CTS

@@ -3,6 +3,7 @@
 
 import argparse
 import ast
+import itertools
 import operator
 import re
 import sys
@@ -173,14 +174,58 @@ def logical_lines(path):
         raise SystemExit(f"{path}: ends inside a continued line")
 
 
-def translate(source, corners):
+# A setting that the environment may override, as the project's SDC writes it:
+#   if {[info exists ::env(NAME)]} {
+#     set VARIABLE $::env(NAME)
+#   } else {
+#     set VARIABLE DEFAULT
+#   }
+ENV_SWITCH = [
+    r"if \{\[info exists ::env\((\w+)\)\]\} \{",
+    r"set (\w+) \$::env\((\w+)\)",
+    r"\} else \{",
+    r"set (\w+) (-?[0-9.]+)",
+    r"\}",
+]
+
+
+def env_switch(lines, where, settings):
+    """The variable, its value and a comment line, from the five lines of an environment switch."""
+    parts = []
+    for pattern in ENV_SWITCH:
+        try:
+            _, line = next(lines)
+        except StopIteration:
+            raise Untranslatable(f"{where}: the file ends inside an environment switch")
+        match = re.fullmatch(pattern, line.strip())
+        if not match:
+            raise Untranslatable(f"{where}: not an environment switch of the known form: {line.strip()}")
+        parts.append(match)
+    name = parts[0].group(1)
+    variable = parts[1].group(1)
+    if parts[1].group(2) != name or parts[3].group(1) != variable:
+        raise Untranslatable(f"{where}: the environment switch of {name} sets more than one variable")
+    value = settings.get(name, parts[3].group(2))
+    source = f"{name}={value}" if name in settings else f"the default, {name} unset"
+    return variable, value, f"# {variable} = {value} ({source})"
+
+
+def translate(source, corners, settings=None):
+    settings = settings or {}
     variables = {}
     out = []
     clocks_done = False
     propagated = False
-    for number, line in logical_lines(source):
+    lines = logical_lines(source)
+    for number, line in lines:
         where = f"{source}:{number}"
         stripped = line.strip()
+        if stripped.startswith("if {[info exists ::env("):
+            # env_switch reads the switch's other four lines from the same iterator
+            variable, value, comment = env_switch(itertools.chain([(number, line)], lines), where, settings)
+            variables[variable] = ("number", value)
+            out.append(comment)
+            continue
         if not stripped or stripped.startswith("#"):
             out.append(line)
             continue
@@ -244,7 +289,16 @@ def main():
     parser.add_argument("--arrivals", action="append", required=True, metavar="CORNER=TSV",
                         help="clock arrivals at the registers, from clock_arrival.tcl, one corner each")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--env", action="append", default=[], metavar="NAME=VALUE",
+                        help="a value for a setting that the SDC takes from the environment, such as CLK_PERIOD=8.51")
     args = parser.parse_args()
+
+    settings = {}
+    for item in args.env:
+        name, equals, value = item.partition("=")
+        if not equals or not re.fullmatch(r"-?[0-9.]+", value):
+            parser.error(f"--env {item}: expected NAME=NUMBER")
+        settings[name] = value
 
     corners = {}
     for item in args.arrivals:
@@ -252,7 +306,7 @@ def main():
         corners[corner] = read_arrivals(path)
 
     try:
-        lines = translate(Path(args.source), corners)
+        lines = translate(Path(args.source), corners, settings)
     except Untranslatable as error:
         print(f"handoff_sdc: {error}", file=sys.stderr)
         return 1

@@ -10,7 +10,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-CLK_PERIOD_NS = 8.51
+CLK_PERIOD_NS = 7.50
 PCLK_PERIOD_NS = 25.0
 RESET_NS = 75.0
 CONTROL_OUTPUTS = {"clk": ["vtx_ready", "frag_valid"], "pclk": ["apb_pready", "apb_pslverr"]}

@@ -7,9 +7,15 @@ synth = "build/synth/rast.v"
 def = "build/flow/results/ihp-sg13g2/rast/eco/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/rast/eco/6_final.gds"
 
+# clk's period in ns, handed to the functional constraints: 7.50 for release
+# 1.2. "-D clk_period=8.51" times the same layout at 117.5 MHz.
+[vars]
+clk_period = "7.50"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rast_func.sdc"]
+vars = { CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "shift"
