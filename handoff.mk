@@ -25,11 +25,12 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,rast.gds rast.lef rast.v rast_func.s
                 $(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rast_$(corner).spef)
 
-# routed layout after the ECO
-HANDOFF_LAYOUT = $(addprefix $(HANDOFF_SOURCE)/6_final.,odb def gds v)
+# Routed layout after the ECO. The flow's rule makes the GDS, and the database,
+# DEF and netlist beside it.
+HANDOFF_LAYOUT = $(addprefix $(HANDOFF_SOURCE)/6_final.,odb def v)
 
-$(HANDOFF_LAYOUT) &:
-	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
+$(HANDOFF_LAYOUT): | $(HANDOFF_SOURCE)/6_final.gds
+	@test -f $@ || { echo "$@ is missing beside $(HANDOFF_SOURCE)/6_final.gds" >&2; exit 1; }
 
 # $(call handoff_session,SCRIPT,LOG,SETTINGS) runs a script of flow/handoff/ in a
 # session of the router of its own, with SETTINGS in its environment, and shows

@@ -77,10 +77,16 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/rast/base
 FLOW_CHECK = python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --outline $(FLOW_OUTLINE) \
 	--released $(RELEASED_DEF) --chains $(SCAN_CHAINS) $(addprefix --lef ,$(FLOW_LEFS))
 
-layout: $(PLACED_DEF)
+# Routing and finishing redo when the placed layout's content changes. The
+# flow's own stages below it go by the dates inside the build folder.
+$(eval $(call content_stamp,finish,$(PLACED_DEF),))
+
+$(FINAL_GDS): $(STAMPS)/finish.sha
 	$(ORFS_STAGE) finish
 	klayout -zz -r flow/gds_pins.py -rd input=$(FLOW_RESULTS)/6_1_merged.gds -rd output=$(FINAL_GDS)
 	$(FLOW_CHECK) --def $(FINAL_DEF)
+
+layout: $(FINAL_GDS)
 	cat $(FLOW_REPORTS)/6_summary.rpt
 
 floorplan-check: $(PLACED_DEF)
@@ -121,12 +127,19 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rast/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/rast/$(ECO_VARIANT)
 ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=base
 
-eco: layout
+# The ECO redoes when the routed database's content changes, and so does not
+# write its GDS again under a check that reads it.
+ECO_GDS = $(ECO_RESULTS)/6_final.gds
+$(eval $(call content_stamp,eco,$(FINAL_GDS) $(FLOW_RESULTS)/6_final.odb,))
+
+$(ECO_GDS): $(STAMPS)/eco.sha
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/ihp-sg13g2/rast/$(ECO_VARIANT)
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ECO) do-6_report do-gds
-	klayout -zz -r flow/gds_pins.py -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd output=$(ECO_RESULTS)/6_final.gds
+	klayout -zz -r flow/gds_pins.py -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd output=$(ECO_GDS)
 	$(FLOW_CHECK) --def $(ECO_RESULTS)/6_final.def
+
+eco: $(ECO_GDS)
 	cat $(ECO_REPORTS)/6_summary.rpt
 
 .PHONY: floorplan place cts global-route layout floorplan-check released-outline layout-picture eco
