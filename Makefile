@@ -104,6 +104,18 @@ signoff:
 	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) risk-paths RISK_SPEF_DIR=$(BUILD)/signoff/rast/parasitics
 
+# The same layout at 117.5 MHz, the clock of releases 1.0 and 1.1: the sign-off's
+# timing checks with clk at 8.51 ns, in a folder of their own. The sdc check is
+# left out, since it holds the period to design.json's target of 7.50 ns; at
+# 7.50 ns it passes on the same constraints.
+SLOW_GRADE_PERIOD = 8.51
+SLOW_GRADE_CHECKS = corners,parasitics,slack,clocks,electrical,constrained,exceptions
+
+signoff-117p5:
+	$(MAKE) $(FLOW_FINAL_TARGET)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D clk_period=$(SLOW_GRADE_PERIOD) --only $(SLOW_GRADE_CHECKS) \
+	  --out $(BUILD)/signoff-117p5
+
 FORCE:
 
-.PHONY: synth equiv bench early ci signoff feed-points model-check FORCE
+.PHONY: synth equiv bench early ci signoff signoff-117p5 feed-points model-check FORCE

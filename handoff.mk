@@ -270,9 +270,9 @@ trial-route-test: trial-route
 
 # Antenna figures of this build's abstract against a released one, for the chip's
 # antenna check. RELEASED_LEF names the released rast.lef and must be given.
-ANTENNA_CHANGES = doc/antenna_changes.rst
+ANTENNA_CHANGES ?= doc/antenna_changes.rst
 ANTENNA_LEF    ?= $(HANDOFF_DIR)/rast.lef
-ANTENNA_LABELS ?= 1.0 1.1
+ANTENNA_LABELS ?= 1.0 1.2
 ANTENNA_WORK   ?= $(HANDOFF_WORK)/antenna
 ANTENNA_SCRIPT  = python3 scripts/antenna_changes.py --labels $(ANTENNA_LABELS) \
   --command "make antenna-changes RELEASED_LEF=<rast.lef of $(firstword $(ANTENNA_LABELS))>"

@@ -434,3 +434,54 @@ work found, each with its case and what now covers it.
        and west edges on Metal2 to Metal5 in two small tops.
      - run 16; trial-route-test
 
+
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of release 1.1 with clk at 7.50 ns, inside
+the same outline and pins. Rows G1 to G3 are the grade's conditions as its
+work order set them; G4 is what the work found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A stage added to the fetch to close its request at 7.50 ns would
+       make the fetch 4 cycles: within the sign-off's goal of 4, but not
+       the 3 cycles that the specification ("Fetch, four cycles at most")
+       and the register map give.
+     - serious
+     - None needed: the 1.1 RTL closes the fetch request at 7.50 ns with
+       +0.830 ns (run 18), so the fetch is unchanged.
+     - the bench's fetch count in every run (3 cycles, runs 18 and 19)
+   * - G2
+     - The clk test ports' functional budget was 40% of the period: 3.00
+       ns at 7.50 ns, under the 3.4 ns that the sign-off configuration
+       gives every port without a budget of its own. An early sign-off of
+       run 18's placed DEF with it failed sdc on scan_in[0..6] and
+       scan_out[0..6].
+     - moderate
+     - The budget is 3.4 ns whatever the period (b0e2e01).
+     - the sdc check in CI's early sign-off and in the sign-off
+   * - G3
+     - The bench is locked for this work, so a change of behaviour could
+       not be met by a new bench run, only by new triangles in the
+       existing case files.
+     - moderate
+     - No RTL change was needed (run 18), so no case changed; the locked
+       bench runs unchanged at 7.50 ns.
+     - the lock check; bench 16 of 16 (runs 18 and 19)
+   * - G4
+     - ``make signoff`` ran the flow's finish stage and the ECO again on
+       every call, since both were phony targets: it wrote the ECO's GDS
+       again, with the same content, while the extra DRC decks were
+       about to read it.
+     - minor
+     - Finish and ECO are file targets behind content stamps (ef736fa).
+     - a second ``make eco`` on an unchanged layout does nothing (run 19)

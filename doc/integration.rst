@@ -5,11 +5,87 @@ rast is one hard block of the display processor, placed once on the chip
 between the geometry engine (vertex port) and the pixel engine (fragment
 port), which both abut its north edge. This page gives what the chip
 integrator and both neighbours need beyond the ports and registers given
-in "rast interface", for release 1.1. Its figures come from the full
-sign-off of the 1.1 layout and the project's own checks on it (run 14), and
-from its hand-off views, their check and the trial route (run 16), unless
+in "rast interface", for release 1.2. Its figures come from the full
+sign-off of the 1.2 layout and the project's own checks on it (run 19), and
+from its hand-off views, their check and the trial route (run 21), unless
 another run is named. Coordinates are in um from the die's south-west
 corner.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 is a speed grade of release 1.1: the same RTL, laid out again
+for clk at 7.50 ns (133.3 MHz) instead of 8.51 ns (117.5 MHz), inside the
+outline and pins of releases 1.0 and 1.1. Nothing that the chip's floorplan
+rests on has moved:
+
+============================== ==============================================
+unchanged                      shown by
+============================== ==============================================
+die and core                   frozen check of the sign-off (outline, 0
+                               changes) and floorplan check, run 19
+signal pins, layers and        frozen check (pins, 0 changes), run 19
+positions
+pin order                      frozen check (pin order, 0 changes), run 19.
+                               rast_pins.txt is the same file.
+SRAM places and orientations   frozen check (placement, 0 changes) and
+                               floorplan check, run 19
+bank map and power grid        the same files and grid script
+ports, registers, behaviour    the same RTL as 1.1: the same fragments bit
+                               for bit, registers and resets
+============================== ==============================================
+
+In cycles nothing changes either: 0.969 fragments a cycle on the bench
+workload, a fetch of 3 cycles and at most 37 cycles of setup a triangle
+(run 19). At 7.50 ns that is about 129 M fragments a second, against 114 M
+at 117.5 MHz.
+
+What differs between the grades:
+
+- The clk period in the hand-off constraints and tables. rast_func.sdc
+  creates clk at 7.50 ns, and doc/handoff_timing.rst holds the models
+  against the budgets at 7.50 ns. The crossings between clk and pclk and
+  the reset wires are bounded by one clk period, now 7.50 ns.
+- The port budgets stay in nanoseconds: 3.4 ns outside on the vertex port,
+  3.8 ns on the fragment port, 12.5 ns each side on APB. They assume that
+  both neighbours keep 3.4 ns and 3.8 ns on their side at 7.50 ns. The
+  block then has 3.84 ns of a vertex input's cycle (7.50 less 3.4 and the
+  0.26 ns uncertainty) and 3.44 ns of a fragment output's; its models fit
+  them with 1.00 ns and 2.53 ns to spare at the slow corner
+  (doc/handoff_timing.rst). The clk test ports now have a fixed 3.4 ns
+  outside too (1.1 gave them 40% of the period, 3.40 ns at 8.51 ns).
+- Every timing arc. The layout was repaired and sized for 7.50 ns, so the
+  models, netlist, SPEF and GDS are all new, with the same names; make
+  handoff-check holds the models' ports and clocks to the RTL and the
+  chains, as for 1.1.
+- The antenna figures behind 81 pins against 1.0 and 110 against 1.1
+  (section "Antenna figures against releases 1.0 and 1.1").
+- Power: 48.98 mW on the bench workload at 7.50 ns (clock tree 8.25 mW),
+  against 42.87 mW for 1.1 at 8.51 ns; about the same energy a workload.
+
+A chip that runs 1.2 at 117.5 MHz takes the same GDS, LEF, netlist, SPEF
+and Liberty models, and rast_func_117p5mhz.sdc in place of rast_func.sdc:
+the same constraints with clk at 8.51 ns. The block's budgets are in
+nanoseconds, so only the period and the crossing bounds differ. The
+sign-off's timing checks of the 1.2 layout at 8.51 ns pass in both modes
+at all three corners (run 19, ``make signoff-117p5``): setup +1.256 ns,
+hold +0.096 ns. The Liberty models carry no period and serve both clocks.
+
+These figures moved from 1.1:
+
+=================================== ====================== ======================
+figure                              1.1 (run 14, 8.51 ns)  1.2 (run 19, 7.50 ns)
+=================================== ====================== ======================
+setup slack, functional, slow (ns)  +0.404                 +0.246 (+1.256 at
+                                                           8.51 ns)
+hold slack, functional, fast (ns)   +0.013                 +0.096
+power on the workload               42.87 mW (clock 7.42)  48.98 mW (clock 8.25)
+static IR drop, VDD / VSS           0.147% / 0.217%        0.189% / 0.209%
+VSS drop left for the chip          2.78% (33.4 mV)        2.79% (33.5 mV)
+VDD drop left for the chip          2.85% (34.2 mV)        2.81% (33.7 mV)
+cells synthesized                   84,724                 86,574
+flops, in eight chains              8,656                  8,656, same lengths
+=================================== ====================== ======================
 
 Release 1.1 against release 1.0
 -------------------------------
@@ -61,27 +137,27 @@ releases, and setup took at most 37 cycles a triangle on the bench (38 in
 
 Every view except the pin order and the bank map was written again:
 
-================= ==============================================================
-view              in release 1.1
-================= ==============================================================
-rast.gds          the 1.1 layout, SHA-256 5115cb64...319d91bd (1.0:
-                  c2c9789a...a06d3d2)
-rast.lef          same size, pins, obstructions and straps. The antenna
-                  figures differ on 90 of the 349 pins (see "Antenna figures
-                  against release 1.0").
-rast.v            the 1.1 netlist, with 3 antenna diodes (1.0 had 5)
-rast_*.spef       extraction of the 1.1 layout
-rast_slow.lib,    timing models of the 1.1 layout, under the same names
+======================== ==============================================================
+view                     in release 1.1
+======================== ==============================================================
+rast.gds                 the 1.1 layout, SHA-256 5115cb64...319d91bd (1.0:
+                         c2c9789a...a06d3d2)
+rast.lef                 same size, pins, obstructions and straps. The antenna
+                         figures differ on 90 of the 349 pins (listed in 1.1's
+                         integration notes).
+rast.v                   the 1.1 netlist, with 3 antenna diodes (1.0 had 5)
+rast_*.spef              extraction of the 1.1 layout
+rast_slow.lib,           timing models of the 1.1 layout, under the same names
 rast_typ.lib,
 rast_fast.lib
-rast_shift_*.lib  new in 1.1. The 1.0 hand-off had functional models only.
-rast_func.sdc,    the same budgets, counted from the clock pins of other
-rast_shift.sdc    registers (u_interp.u_recip.bits_q[10][20] for clk and
-                  u_apb.prdata_reg[17] for pclk), with the new mean arrivals
-                  in the comments
-rast_pins.txt,    unchanged
+rast_shift_*.lib         new in 1.1. The 1.0 hand-off had functional models only.
+rast_func.sdc,           the same budgets, counted from the clock pins of other
+rast_shift.sdc           registers (u_interp.u_recip.bits_q[10][20] for clk and
+                         u_apb.prdata_reg[17] for pclk), with the new mean arrivals
+                         in the comments
+rast_pins.txt,           unchanged
 rast_banks.txt
-================= ==============================================================
+======================== ==============================================================
 
 The trial route through the abstract is also new in 1.1. These figures
 moved:
@@ -111,25 +187,27 @@ Views
 ``make handoff`` builds the views into build/handoff/ from the routed
 layout after its ECO:
 
-================= =========================================================
-file              contents
-================= =========================================================
-rast.gds          the layout, pins drawn on their metal
-rast.lef          abstract: size, pins, obstructions on Metal1 to Metal5,
-                  TopMetal1 supply pins
-rast_slow.lib     timing model at 1.08 V, 125 C
-rast_typ.lib      timing model at 1.20 V, 25 C
-rast_fast.lib     timing model at 1.32 V, -40 C
-rast_shift_*.lib  timing models of the scan shift mode, at the same
-                  three corners
-rast.v            routed netlist with the antenna diodes, without fill,
-                  decap and tap cells
-rast_*.spef       parasitics per corner
-rast_func.sdc     constraints, functional mode
-rast_shift.sdc    constraints, scan shift mode
-rast_pins.txt     pin order
-rast_banks.txt    store banks and SRAM address map
-================= =========================================================
+====================== =========================================================
+file                   contents
+====================== =========================================================
+rast.gds               the layout, pins drawn on their metal
+rast.lef               abstract: size, pins, obstructions on Metal1 to Metal5,
+                       TopMetal1 supply pins
+rast_slow.lib          timing model at 1.08 V, 125 C
+rast_typ.lib           timing model at 1.20 V, 25 C
+rast_fast.lib          timing model at 1.32 V, -40 C
+rast_shift_*.lib       timing models of the scan shift mode, at the same
+                       three corners
+rast.v                 routed netlist with the antenna diodes, without fill,
+                       decap and tap cells
+rast_*.spef            parasitics per corner
+rast_func.sdc          constraints, functional mode, clk at 7.50 ns
+rast_func_117p5mhz.sdc the same with clk at 8.51 ns, for a chip that runs
+                       the block at 117.5 MHz
+rast_shift.sdc         constraints, scan shift mode
+rast_pins.txt          pin order
+rast_banks.txt         store banks and SRAM address map
+====================== =========================================================
 
 The pin order and the bank map are committed as flow/pins/rast_pins.txt and
 flow/pins/rast_banks.txt. The flow places the pins from the first, the
@@ -233,7 +311,7 @@ and Metal5 straps over each macro join the macros' Metal4 supplies (VDD!,
 VDDARRAY! and VSS!) to TopMetal1. flow/grid.tcl builds the grid.
 
 =============================== ===============================================
-TopMetal1 straps                in the hand-off of run 16, as in 1.0
+TopMetal1 straps                in the hand-off of run 21, as in 1.0
 =============================== ===============================================
 width and direction             3.0 um, vertical, the full die height
 pitch of each net               75.6 um (20 cell rows)
@@ -244,10 +322,10 @@ straps                          29 of each net
 free gap between two straps     34.8 um
 =============================== ===============================================
 
-On the bench workload the block draws 42.87 mW, 7.42 mW of it in the clock
-tree (run 14). Release 1.0 drew 40.35 mW and 6.57 mW. The increase comes
-from the clock pins of the 654 added registers and from more switching in
-setup.
+On the bench workload at 7.50 ns the block draws 48.98 mW, 8.25 mW of it
+in the clock tree (run 19). Release 1.1 drew 42.87 mW and 7.42 mW at 8.51
+ns, and release 1.0 40.35 mW and 6.57 mW. The energy of the workload is
+about the same in 1.1 and 1.2; the power follows the clock.
 
 IR drop
 ~~~~~~~
@@ -262,19 +340,21 @@ of its net is taken as an ideal source, which gives 261 VDD points (9 rows
 of 29) and 232 VSS points (8 rows of 29). scripts/feed_points.py writes
 these points from the routed DEF into signoff/rast_power.toml.
 
-The full sign-off of run 14 gives, against 1.2 V:
+The full sign-off of run 19 gives, against 1.2 V, at the power of the
+workload at 7.50 ns:
 
 ==== =============== ============ ===================================== ==================
 rail block's drop    share of 3%  worst point                           left for the chip
 ==== =============== ============ ===================================== ==================
-VDD  0.147%, 1.76 mV 4.9%         clock buffer at (2116, 1123)          2.85%, 34.2 mV
-VSS  0.217%, 2.61 mV 7.2%         clock buffer at (2195, 1021)          2.78%, 33.4 mV
+VDD  0.189%, 2.26 mV 6.3%         input buffer at (484, 1705)           2.81%, 33.7 mV
+VSS  0.209%, 2.51 mV 7.0%         interpolator flop at (2197, 1701)     2.79%, 33.5 mV
 ==== =============== ============ ===================================== ==================
 
 The chip's grid must therefore keep its own drop, up to the points above,
-within 2.78% (33.4 mV) on VSS and 2.85% (34.2 mV) on VDD. For 1.0 the VSS
-figure was 2.83% (33.9 mV), and the worst VSS point has moved to a clock
-leaf of the interpolator. These shares hold
+within 2.79% (33.5 mV) on VSS and 2.81% (33.7 mV) on VDD. For 1.1 at 8.51
+ns the figures were 2.78% (33.4 mV) and 2.85% (34.2 mV), and for 1.0 the
+VSS figure was 2.83% (33.9 mV). A chip that runs 1.2 at 117.5 MHz draws
+less and keeps more. These shares hold
 only for a chip grid at least as dense as the one assumed. A sparser grid,
 or straps that cross the block at other rows, raise the block's drop, and
 we then repeat the analysis with the chip's real grid (its pitch and offsets
@@ -284,7 +364,7 @@ TopMetal2 and routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing of the block is drawn on TopMetal2 or TopVia2 (the project's GDS
-layer check found no shape there in run 14), so TopMetal2 is left entirely
+layer check found no shape there in run 19), so TopMetal2 is left entirely
 to the chip, for its grid and its signals, anywhere over the block. The
 kit's rule TM2.bR (5 um between TopMetal2 lines wider than 5 um that run
 side by side for more than 50 um) therefore concerns only the chip's own
@@ -307,8 +387,8 @@ abstract with every layer that holds wires obstructed over the whole die,
 and takes the TopMetal1 obstruction out of the file again, so that this
 layer holds only the supply pins.
 
-In the hand-off of run 16, rast.lef holds the same layers and shapes as
-1.0's:
+In the hand-off of run 21, rast.lef holds the same layers and shapes as
+1.0's and 1.1's:
 
 =================== ===========================================================
 layer               contents
@@ -361,57 +441,72 @@ are the entries of the detailed router's report. The target fails unless
 every pin in the abstract is reached, both counts are 0 and no shape lies
 on TopMetal1 or TopMetal2.
 
-On the abstract of release 1.1 (run 16) and, for comparison, of release 1.0,
-with 4 threads:
+On the abstract of release 1.2 (run 21) and, for comparison, of releases
+1.1 (run 16) and 1.0, with 4 threads:
 
 ====== ======= ============ ======== ========== ============ ======
 top    release pins reached overflow violations wire (um)    vias
 ====== ======= ============ ======== ========== ============ ======
+facing 1.2     347 of 347   0        0          11,659       0
+spread 1.2     347 of 347   0        0          108,093      1,108
 facing 1.1     347 of 347   0        0          11,659       0
 spread 1.1     347 of 347   0        0          108,093      1,046
 facing 1.0     347 of 347   0        0          11,659       0
 spread 1.0     347 of 347   0        0          108,076      1,098
 ====== ======= ============ ======== ========== ============ ======
 
+
 In the facing top every route is one straight wire on the pin's own layer.
 In the spread top 63 of the long nets broke the antenna rule against the
 block's gate areas given in the LEF, in both releases, and the detailed
 router cured them with jumpers (short hops onto a higher layer) before its
-final count. On 1.1's abstract it placed 67 jumpers. The chip's router may
+final count. On 1.1's abstract it placed 67 jumpers, on 1.2's 64 for 63
+nets. The chip's router may
 meet the same on long nets into these pins. Both tops route in under a
 second.
 
 ``make trial-route-test`` shows that the count fails on three bad inputs
 (about 30 s, most of it in the detailed route of the narrow margin). On
-1.1's abstract it ran in run 16:
+1.2's abstract it ran in run 21, on 1.1's in run 16:
 
-========================================= ============================== ==================
-bad input                                 1.1 abstract                   1.0 abstract
-========================================= ============================== ==================
-obstructions 2 um past the die edge       1,041 violations, shorts with  1,041 violations
-                                          the block's obstruction on all
-                                          347 nets
-spread top with a margin of 3.36 um       overflow 10,035, 3,077         overflow 9,965,
-                                          violations                     3,063 violations
-facing route without apb_paddr[0]'s wire  346 of 347 pins reached        346 of 347
-========================================= ============================== ==================
+========================================= ===================== ===================== ==================
+bad input                                 1.2 abstract          1.1 abstract          1.0 abstract
+========================================= ===================== ===================== ==================
+obstructions 2 um past the die edge       1,041 violations      1,041 violations,     1,041 violations
+                                                                shorts with the
+                                                                block's obstruction
+                                                                on all 347 nets
+spread top with a margin of 3.36 um       overflow 10,068,      overflow 10,035,      overflow 9,965,
+                                          3,054 violations      3,077 violations      3,063 violations
+facing route without apb_paddr[0]'s wire  346 of 347 pins       346 of 347            346 of 347
+                                          reached
+========================================= ===================== ===================== ==================
 
 The trial shows pin access and routing through the abstract only. It does
 not check the merged GDS against the kit's DRC deck or antenna deck, and
 the top holds no cells, so no timing is read from it.
 
-Antenna figures against release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Antenna figures against releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 1.1 abstract keeps 1.0's pin shapes, but the wires and gates behind 90
-pins changed, and with them the antenna figures that the chip's antenna
-check adds to its own wires. The largest max area ratio of any pin is now
-513, on Metal5 of scan_in[5], against 749 on scan_in[6] in 1.0.
-scan_in[1] and scan_in[6] no longer reach Metal5 inside the block and no
-longer carry a diode. The nine unread inputs still carry no figures.
+The 1.2 abstract keeps 1.0's pin shapes, but the wires and gates behind
+many pins changed again in the new layout, and with them the antenna
+figures that the chip's antenna check adds to its own wires: 81 pins
+differ from 1.0 (41 bits of vtx_data, eight of scan_in, six each of
+apb_prdata and apb_pwdata, five of apb_paddr, four of frag_data, three of
+scan_out, and vtx_valid, frag_ready, scan_en, test_mode, clk, pclk, rst_n
+and presetn) and 110 from 1.1. The nets into them must be checked again
+against 1.2's abstract. The largest max area ratio of any pin is 1,230,
+on Metal5 of scan_in[5], which carries one of the block's three antenna
+diodes (the others sit on scan_in[3] and an inner net); it was 513 in 1.1
+and 749 (scan_in[6]) in 1.0. The nine unread inputs still carry no
+figures.
 
 ``make antenna-changes RELEASED_LEF=PATH`` writes the table below from the
-released abstract at PATH and this build's, and stops if PATH is not given.
+released abstract at PATH and this build's, and stops if PATH is not given;
+the table against 1.1 is doc/antenna_changes_1_1.rst, written by the same
+target with ANTENNA_LABELS="1.1 1.2" and
+ANTENNA_CHANGES=doc/antenna_changes_1_1.rst.
 It refuses a pin that only one abstract holds, rather than leaving it out,
 and ``make antenna-changes-test`` shows that it fails on an abstract
 without vtx_ready and on one without any pin, and finds a single gate area
@@ -425,8 +520,9 @@ Metal fill and density
 
 The block's GDS carries no metal or active fill. The flow fills the rows
 with plain filler cells (sg13g2_fill_1 and sg13g2_fill_2) and runs no
-density fill step, and the GDS of the hand-off of run 16 has no shape on
-the kit's fill datatype on any layer. The chip's fill step must therefore
+density fill step. The GDS of the hand-off of run 16 (1.1) had no shape on
+the kit's fill datatype on any layer; 1.2 comes from the same flow and was
+not read for it. The chip's fill step must therefore
 fill over the block too, on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2. It must run on the merged GDS rather than on the abstract, so
 that it keeps its spacing to the block's own shapes and fills between them.
@@ -435,7 +531,7 @@ extraction and sign-off are without fill, so the chip's extraction after
 fill is the first to see its capacitance.
 
 We did not run the kit's density rules on the block alone (the sign-off of
-run 14 reports that density was not checked). They are rules of the whole
+run 19 reports that density was not checked). They are rules of the whole
 chip, on each layer's density over the chip's area and, for Activ and
 Metal1 to Metal5, on its coverage in any 800 x 800 um window. The block
 alone has no TopMetal2 and only about 8% TopMetal1, against a minimum of 25%
@@ -457,23 +553,27 @@ Clocks
 ============ ======== ===========================================================
 clock        period   notes
 ============ ======== ===========================================================
-clk          8.51 ns  117.5 MHz, enters at the north edge
+clk          7.50 ns  133.3 MHz in release 1.2, enters at the north edge. The
+                      same layout is also timed at 8.51 ns (117.5 MHz), the
+                      clock of releases 1.0 and 1.1.
 pclk         25 ns    40 MHz, asynchronous to clk, enters at the west edge
 both, shift  40 ns    test_mode = scan_en = 1
 ============ ======== ===========================================================
 
-Clock arrival at the clock pins of the registers and SRAMs in run 14 (the
+Clock arrival at the clock pins of the registers and SRAMs in run 19 (the
 project's clock check, late arrival):
 
 ====== ================ ================ ==========
 clock  slow corner (ns) fast corner (ns) clock pins
 ====== ================ ================ ==========
-clk    1.887 to 2.079   0.829 to 0.898   8,578
-pclk   0.471 to 0.475   0.201 to 0.202   86
+clk    1.702 to 1.910   0.756 to 0.843   8,578
+pclk   0.513 to 0.521   0.220 to 0.222   86
 ====== ================ ================ ==========
 
-The clk pins are those of 8,570 flops and the eight SRAMs. In 1.0 clk
-reached 7,924 pins at 1.75 to 1.93 ns (slow) and 0.76 to 0.84 ns (fast).
+The clk pins are those of 8,570 flops and the eight SRAMs. In 1.1 (run 14)
+clk reached them at 1.887 to 2.079 ns (slow) and 0.829 to 0.898 ns (fast);
+in 1.0 it reached 7,924 pins at 1.75 to 1.93 ns and 0.76 to 0.84 ns. The
+tree's plan, skew bound and root are the same in all three releases.
 
 Resets
 ------
@@ -490,7 +590,7 @@ enter and leave that state on their own clock edges.
 The specification gives the minimum lengths:
 
 ======== ============================ ============================
-reset    clk cycles (8.51 ns)         pclk cycles (25 ns)
+reset    clk cycles (7.50 ns)         pclk cycles (25 ns)
 ======== ============================ ============================
 rst_n    3                            3
 presetn  3                            3
@@ -544,7 +644,7 @@ Scan and test
 
 Every flop is a scan flop, in eight chains from scan_in[i] to scan_out[i].
 Each chain runs on one clock, so none crosses between clk and pclk and none
-needs a lockup latch. Chain lengths in run 14 (the floorplan and scan
+needs a lockup latch. Chain lengths in run 19 (the floorplan and scan
 check):
 
 ======= ======= ======
@@ -578,8 +678,8 @@ constraints/rast_shift.sdc times the shift mode. Both clocks run at 40 ns
 scan_en set to 1 by case analysis. scan_in[6:0] and scan_out[6:0] are timed
 on clk and scan_in[7] and scan_out[7] on pclk, each with 40% of the shift
 period (16 ns) outside the block. The tester holds rst_n and presetn high
-while shifting. In run 14 shift mode closes with +21.39 ns setup slack at
-the slow corner and +0.078 ns hold slack at the fast corner, and
+while shifting. In run 19 shift mode closes with +21.82 ns setup slack at
+the slow corner and +0.096 ns hold slack at the fast corner, and
 scripts/scan_shift.py shifted patterns through all eight chains of the
 routed netlist (1,289 cycles at 40 ns, 140,160 checks, no error).
 
@@ -650,7 +750,7 @@ that pin's arrival from whatever corner and parasitics are loaded. One file
 per mode therefore serves all three corners and follows a new extraction,
 where a number would fix one corner's insertion delay in the file. The pin is
 the register, among those nearest the mean at each corner, that lies nearest
-it at every corner (in run 16 within 10 ps for clk and 1 ps for pclk). The
+it at every corner (in run 21 within 6 ps for clk and 1 ps for pclk). The
 file's comments give the means. The pin lies inside the block, so these files apply to the
 block's netlist, and the Liberty models carry their own arcs. OpenSTA
 cannot replace an input delay that has a reference pin, so a chip script
@@ -672,27 +772,31 @@ are left out of the model comparison, because the constraints bound them
 by a max delay that ignores clock latency, while a model arc holds the
 insertion delay.
 
-In run 16 all 252 comparisons of port groups passed. The largest
-difference between a model and the netlist was 0.004 ns at the slow corner
-(setup of vtx_ready) and 0.003 ns at the typical and fast corners, the same
-in both modes. On 1.0's routed database it had been 0.014, 0.012 and 0.010
-ns. ``make handoff-check-test`` shows that the checks refuse three bad
-inputs (on the views of run 16):
+In run 21 all 252 comparisons of port groups passed, and the 66 of the
+117.5 MHz constraints (rast_func_117p5mhz.sdc against the project's
+constraints with clk at 8.51 ns). The hand-off SDCs lay within 0.007 ns of
+the project's constraints. The largest difference between a model and the
+netlist was 0.020 ns at the slow corner, 0.017 at the typical and 0.015 at
+the fast corner, each on the setup of the clk scan inputs in the
+functional mode, against a limit of 0.150 ns; in 1.1 (run 16) it had been
+0.004 ns, and on 1.0's routed database 0.014 ns. ``make
+handoff-check-test`` shows that the checks refuse three bad inputs (on the
+views of run 21):
 
 ==================================== ==========================================
 bad input                            result
 ==================================== ==========================================
-functional SDC with the vertex input vertex inputs 0.989 ns apart in setup
-budget 1 ns longer, slow corner      (limit 0.170 ns)
-the slow shift model in place of the scan outputs on clk 2.433 ns apart in
-fast one, fast corner                setup and 1.681 ns in hold (limit 0.8
-                                     ns), and six checks of other groups
+functional SDC with the vertex input vertex inputs 1.001 ns apart in setup
+budget 1 ns longer, slow corner      (limit 0.150 ns)
+the slow shift model in place of the scan outputs on clk 2.035 ns apart in
+fast one, fast corner                setup and 1.544 ns in hold (limit 0.8
+                                     ns), and five checks of other groups
 chain list with chain 7 on clk       scan_in[7] and scan_out[7] refused,
                                      since their arcs are on pclk
 ==================================== ==========================================
 
 The second is what a model written with both corners loaded would look
-like. Its hold reads 1.7 ns better than the netlist's and would hide a hold
+like. Its hold reads 1.5 ns better than the netlist's and would hide a hold
 miss at the chip. The timing models' figures against the port budgets, per
 corner and mode, and the clocks' insertion delay follow.
 

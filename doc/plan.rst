@@ -601,6 +601,19 @@ chains are stitched by location after placement: 0 to 6 in the clk domain,
 balanced, and 7 in the pclk domain, so no chain crosses clocks and none
 needs a lockup latch; no chain ends on a synchronizer's first stage.
 
+Periods. Releases 1.0 and 1.1 run clk at 8.51 ns (117.5 MHz). Release 1.2
+is a speed grade of 1.1 at 7.50 ns (133.3 MHz), with the same RTL, outline,
+pins and SRAM places, signed off at 7.50 ns and also timed at 8.51 ns, so
+that a chip can run either grade at either clock. The SRAM's access at the
+slow corner (5.46 ns with the late derate) sets the grade: with the bank
+select, the read register's setup, the uncertainty and OCV, the read path
+keeps about +0.6 ns at 7.50 ns and would keep almost none at 7.00 ns. pclk
+stays at 25 ns. The ports' budgets are in nanoseconds and do not follow
+the period: 3.4 ns outside on the vertex port and on the test ports, 3.8
+ns on the fragment port, 12.5 ns each side on APB; a crossing is bounded
+by one clk period. The clock-tree plan is the same in both grades (skew
+bound 0.15 ns): no path of the 1.2 layout is set by the tree's skew.
+
 RTL freeze
 ----------
 
@@ -620,6 +633,10 @@ to 3 and the interpolator's perspective arithmetic (sections "Planes" and
 attributes keep their accuracy at large w ratios. Ports, edges, coverage,
 traversal, store and control are unchanged. It is a new revision of the
 block inside the outline and pins that the chip has placed, not an ECO.
+
+Release 1.2 changes no RTL. Its first layout, the 1.1 RTL at 7.50 ns, met
+every path with margin, the traverser's loop and the fetch request
+included, so no report gave a reason for a change.
 
 Modes
 -----

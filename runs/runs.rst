@@ -188,3 +188,33 @@ this table.
      - 0
      - 56.5%, die 3,810,610 um2, 84,724 cells
      - 17_release_1_1.rst
+   * - 18 the 1.1 RTL laid out at 7.50 ns (first run of 1.2)
+     - b0e2e01
+     - GDS after the ECO; sign-off timing at 7.50 and 8.51 ns; bench
+     - +0.246 (+1.256 at 8.51 ns)
+     - 0
+     - +0.096
+     - 3 tracks on 3 edges, all with free tracks
+     - 0 (router)
+     - 57.2% routed (56.6% placed), 86,582 cells; ceiling set to 59%
+     - 18_first_layout_7p50.rst
+   * - 19 release 1.2 layout and sign-off
+     - ef736fa
+     - SIGNOFF PASS at 7.50 ns, --record; own checks; timing at 8.51 ns
+     - +0.246
+     - 0
+     - +0.096
+     - 3 tracks on 3 edges, all with free tracks
+     - 0
+     - 57.2%, die 3,810,610 um2, 86,574 cells
+     - 19_signoff_1_2.rst
+   * - 21 release 1.2 hand-off views and trial route
+     - ef736fa
+     - hand-off views, their checks, trial route, antenna tables
+     -
+     -
+     -
+     - 0 (trial route)
+     - 0 (trial route)
+     -
+     - 21_handoff_1_2.rst
