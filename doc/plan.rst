@@ -542,6 +542,11 @@ interpolator's Q and P are wider while the clamp of Q, the saturation and
 three upper clamps are gone (+548). Setup makes 51
 products instead of 63 and takes 37 cycles a triangle (38 in 1.0).
 
+Release 1.2 synthesizes the same RTL for clk at 7.50 ns and gives 86,574
+cells (2.2% more; setup +974, interpolator +624, traverser +253 against the
+1.1 column): synthesis meets the shorter period with more and faster logic
+in place of about 3,200 of its buffers (run 19).
+
 Floorplan
 ---------
 
