@@ -218,3 +218,13 @@ this table.
      - 0 (trial route)
      -
      - 21_handoff_1_2.rst
+   * - 22 release 1.2, clean build
+     - 61216d8
+     - SIGNOFF PASS (also with --release), timing at 8.51 ns, own checks, hand-off views, trial route
+     - +0.246
+     - 0
+     - +0.096
+     - 3 tracks on 3 edges, all with free tracks
+     - 0
+     - 57.2%, die 3,810,610 um2, 86,574 cells
+     - 22_release_1_2.rst

@@ -25,9 +25,15 @@ grid of releases 1.0 and 1.1, which the sign-off's frozen check confirms
 (0 changes), and the same register-visible behaviour. Its first layout
 (run 18) met every path at 7.50 ns with the 1.1 RTL, so no RTL changed;
 the constraints give clk 7.50 ns and the clk test ports a fixed 3.4 ns
-budget. The release commit and its clean build are named in runs/runs.rst
-(run 22). The same layout is also timed at 8.51 ns, so a chip can run 1.2
-at 117.5 MHz with rast_func_117p5mhz.sdc of the hand-off. What the chip
+budget. Release 1.2 is commit 61216d8. A clone of it in an empty folder
+with an empty HOME built every view with `make signoff`, `make
+signoff-117p5`, `make handoff`, `make handoff-check`, `make
+handoff-tables` and `make trial-route` and ended SIGNOFF PASS, also under
+the release bars (`--release`), with every own check passing, the record
+20 of 20 and the same GDS (run 22, runs/22_release_1_2.rst). Later commits
+hold records and documents only. The same layout is also timed at 8.51
+ns, so a chip can run 1.2 at 117.5 MHz with rast_func_117p5mhz.sdc of the
+hand-off. What the chip
 integrator needs, and what changed from 1.1, is in doc/integration.rst.
 
 Earlier releases stay buildable from their commits: clone the repository
@@ -39,10 +45,13 @@ are those of runs 09 and 11 (1.0) and 14 to 17 (1.1).
 
 ## Targets and results
 
-Figures come from the sign-off of run 19 (the release's layout), its
-timing at 8.51 ns (run 19, `make signoff-117p5`), its hand-off (run 21),
-the extra DRC decks (run 20) and the model check (run 12), unless another
-run is named.
+Figures come from the sign-off of run 19 (the release's layout, commit
+ef736fa; the release commit 61216d8 adds records, documents, a comment
+and make targets, and its clean build gave the same GDS), its timing at 8.51 ns (run 19, `make
+signoff-117p5`), its hand-off (run 21), the extra DRC decks (run 20) and
+the model check (run 12), unless another run is named. The clean build of
+run 22 (commit 61216d8) repeated every sign-off figure within the record's
+tolerance (all 20) and the same GDS.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -85,7 +94,8 @@ the review's cases), as log2 of the largest error over full scale less
 
 ## What is closed and what is open
 
-Closed: the sign-off of run 19 ends SIGNOFF PASS at 7.50 ns in both modes
+Closed: the sign-off of run 19 and the release build of run 22 end SIGNOFF
+PASS at 7.50 ns in both modes
 and all three corners, with every check of the sign-off command passed or
 not applicable, the frozen check among them, the lock copy equal to the
 specification's with the bench unchanged, and the project's own checks
