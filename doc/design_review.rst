@@ -484,4 +484,4 @@ work order set them; G4 is what the work found.
        about to read it.
      - minor
      - Finish and ECO are file targets behind content stamps (ef736fa).
-     - a second ``make eco`` on an unchanged layout does nothing (run 19)
+     - ``make eco`` on the unchanged layout of run 19 ran no stage (1 s)

@@ -545,7 +545,9 @@ of its sign-off, ran on 1.0's GDS in all six decks and found no marker
 minutes on their own core each, so a chip-level run of them should be
 planned accordingly. Run 15 ran the same six decks on the 1.1 GDS
 (SHA-256 5115cb64...319d91bd): all six ended with no marker, decks 0
-and 4 after 124 and 144 minutes (run 15).
+and 4 after 124 and 144 minutes (run 15). Run 20 ran them on the 1.2 GDS
+(SHA-256 8a309943...abf80c280): all six ended with no marker, decks 0 and
+4 after 116 and 112 minutes.
 
 Clocks
 ------

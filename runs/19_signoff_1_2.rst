@@ -3,7 +3,7 @@
 
 The layout of run 18 (the 1.1 RTL with the 1.2 constraints of b0e2e01,
 clk at 7.50 ns) in the working build folder ran ``make signoff
-SIGNOFF_FLAGS=--record`` at commit ef736fa: the whole ``signoff run
+SIGNOFF_FLAGS=--record`` at commit b0e2e01: the whole ``signoff run
 signoff/rast.toml --record`` in both modes at all three corners, the
 project's own checks and the named-risk report. It took 22 minutes 33
 seconds and ended SIGNOFF PASS (31 checks passed; rebuilt, levels and
@@ -11,6 +11,44 @@ record not applicable). runs/signoff.csv is the record that it wrote. The
 GDS has SHA-256 8a309943...abf80c280; the extra DRC decks of run 20 read
 this file. ``make signoff-117p5`` then timed the same layout with clk at
 8.51 ns (the 117.5 MHz row below).
+
+Excerpt of the run (the verdict lines)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 53 s
+    PASS  bench        16 of 16 items passed, 91 s
+    PASS  antenna      1 of 1 items passed, 103 s
+    PASS  placement    3 of 3 items passed, 110 s
+    PASS  crossings    8 of 8 items passed, 159 s
+    PASS  equiv        6 of 6 items passed, 173 s
+    PASS  coverage     3 of 3 items passed, 174 s
+    PASS  grid         7 of 7 items passed, 200 s
+    PASS  parasitics   3 of 3 items passed, 206 s
+    PASS  electrical   19 of 19 items passed, 206 s
+    PASS  slack        39 of 39 items passed, 216 s
+    PASS  corners      12 of 12 items passed, 223 s
+    PASS  macros       7 of 7 items passed, 229 s
+    PASS  frozen       4 of 4 items passed, 234 s
+    PASS  mutants      2 of 2 items passed, 357 s
+    PASS  constrained  19 of 19 items passed, 364 s
+    PASS  clocks       16 of 16 items passed, 364 s
+    PASS  exceptions   3 of 3 items passed, 365 s
+    PASS  sdc          21 of 21 items passed, 365 s
+    PASS  gatesim      24 of 24 items passed, 388 s
+    PASS  power        4 of 4 items passed, 433 s
+    PASS  routing      6 of 6 items passed, 477 s
+    PASS  ir           2 of 2 items passed, 708 s
+    PASS  lvs          10 of 10 items passed, 877 s
+    PASS  drc          3 of 3 items passed, 945 s
+    PASS  rtl          7 of 7 items passed, 980 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 224 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rast: 31 passed; not applicable: rebuilt, levels, record
 
 The frozen check found 0 changes to outline, pins, pin order and the eight
 SRAMs' places against flow/released/rast_1.0.def; the floorplan check held
@@ -89,6 +127,10 @@ SRAM read to the read register +0.658, read register to the interpolator
 +2.390, frag_ready +1.614, fragment outputs +2.286, crossings
 +6.087/+3.260; worst hold +0.096 (control counters' scan path), then the
 traverser's stack scan path +0.103 and vertex inputs +0.104.
+
+With ef736fa in place, ``make eco`` on this unchanged layout took 1
+second and ran no stage (review row G4); before it, ``make signoff`` had
+run the finish stage and the ECO again, with the same GDS as result.
 
 Own checks: floorplan and scan pass; scan shift through all eight chains
 (1,289 cycles at 40 ns, 140,160 checks, no error); the four-state reset

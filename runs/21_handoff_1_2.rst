@@ -2,7 +2,7 @@
 =============================================
 
 On the layout of runs 18 and 19, in the working build folder, after run
-19: ``make handoff`` (42 s), ``make handoff-check`` (3 min 15 s),
+19, at commit ef736fa with the antenna tables' settings of 61216d8: ``make handoff`` (42 s), ``make handoff-check`` (3 min 15 s),
 ``make handoff-check-test``, ``make handoff-tables``, ``make trial-route``
 and ``make trial-route-test``, then ``make antenna-changes`` against the
 abstracts of the clean builds of releases 1.0 (run 11) and 1.1 (run 17).

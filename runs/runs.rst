@@ -199,7 +199,7 @@ this table.
      - 57.2% routed (56.6% placed), 86,582 cells; ceiling set to 59%
      - 18_first_layout_7p50.rst
    * - 19 release 1.2 layout and sign-off
-     - ef736fa
+     - b0e2e01
      - SIGNOFF PASS at 7.50 ns, --record; own checks; timing at 8.51 ns
      - +0.246
      - 0
@@ -208,6 +208,16 @@ this table.
      - 0
      - 57.2%, die 3,810,610 um2, 86,574 cells
      - 19_signoff_1_2.rst
+   * - 20 extra DRC rules on the 1.2 GDS
+     - b0e2e01
+     - DRC with extra rules (complete)
+     -
+     -
+     -
+     -
+     - 0 in all six extra decks and the main decks
+     -
+     - 20_extra_drc_1_2.rst
    * - 21 release 1.2 hand-off views and trial route
      - ef736fa
      - hand-off views, their checks, trial route, antenna tables

@@ -46,7 +46,7 @@ are those of runs 09 and 11 (1.0) and 14 to 17 (1.1).
 ## Targets and results
 
 Figures come from the sign-off of run 19 (the release's layout, commit
-ef736fa; the release commit 61216d8 adds records, documents, a comment
+b0e2e01; the release commit 61216d8 adds records, documents, a comment
 and make targets, and its clean build gave the same GDS), its timing at 8.51 ns (run 19, `make
 signoff-117p5`), its hand-off (run 21), the extra DRC decks (run 20) and
 the model check (run 12), unless another run is named. The clean build of
@@ -74,7 +74,7 @@ tolerance (all 20) and the same GDS.
 | size | about 33,000 cells (ceiling 66,000, synthesized logic up to 1.5 times that; sign-off bar 99,000) | 86,574 cells (84,054 logic cells) | 19, specification "Size" |
 | clock skew, clk | 10% of the period over all registers (own check); port registers within the sign-off window | 0.208 ns slow, 0.087 ns fast; sign-off 0.200 ns, port skew 0.113 ns | 19 |
 | DRC / LVS | clean | 0 markers (kit's main, front-end, back-end and well rules) / clean | 19 |
-| DRC, the kit's extra rules | clean | open at this commit: run 20 runs all six extra decks on the release GDS (runs/runs.rst gives its result) | 20 |
+| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (decks 0 and 4 took 116 and 112 minutes) on the release GDS | 20 |
 | hand-off SDCs and timing models | source nothing; each port group within 2% of the period | 252 of 252 groups: SDCs within 0.007 ns of the project's constraints, models of both modes within 0.020 ns of the netlist; 117.5 MHz SDC 66 of 66 | 21 |
 | trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 21 |
 
@@ -102,15 +102,16 @@ specification's with the bench unchanged, and the project's own checks
 (floorplan and scan, scan shift through all eight chains, four-state reset,
 clock tree, GDS layers, named-risk paths, hand-off views, the hand-off SDC
 and timing-model check, the trial route) passing on the same layout. The
-same layout passes the sign-off's timing checks at 8.51 ns. Review rows G1
+same layout passes the sign-off's timing checks at 8.51 ns. The kit's
+extra DRC rules, which the release sign-off leaves out as for every release
+of over 10,000 cells, ran clean in all six decks on the same GDS (run 20,
+`make drc-extra`, 120 minutes). Review rows G1
 to G4 are closed (doc/design_review.rst). No mutant survives (30 of 30,
 control 20 of 20) and the nine planted faults are each caught.
 
 No row stands in tb/pending, and there is no signoff/pending: nothing that
 the sign-off command judges is open. These remain open outside it:
 
-- The kit's extra DRC decks on the 1.2 GDS (run 20) had not ended when
-  this commit was made.
 - The kit's density rules were not run. The block's GDS carries no fill,
   and the chip's fill step and density check must cover it
   (doc/integration.rst, "Metal fill and density").
