@@ -83,6 +83,67 @@ checks-test:
 	  $(FLOW_CHECK) --def $(CHECK_RESULTS)/3_place.def --inject $$fault || exit 1; \
 	done
 
+# Power of the workload run by unit, cell class, clock source and register, from a
+# sign-off folder and the routed DEF that the sign-off configuration names
+POWER_FOLDER = $(or $(BUILD),build)/signoff/rast
+POWER_CONFIG = $(or $(SIGNOFF_CONFIG),signoff/rast.toml)
+POWER_DEF = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(POWER_CONFIG)", "rb"))["files"]["def"])')
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py
+
+power-breakdown:
+	$(if $(POWER_DEF),,$(error $(POWER_CONFIG) names no DEF))
+	$(POWER_BREAKDOWN) --folder $(POWER_FOLDER) --def $(POWER_DEF) --out $(or $(BUILD),build)/power_breakdown.txt
+
+# The breakdown of a tiny layout, then of copies with one fault each: a column
+# missing, a value that is no number, a row cut short, no rows, a flop clocked
+# from logic and no report.json. The folder is kept when the test fails.
+POWER_TEST_DIR = $(CHECKS_DIR)/power_breakdown_test
+POWER_FAULTS = column number fields empty clock missing
+
+# $(call power_must_fail,FAULT,MESSAGE): the breakdown stops with MESSAGE on one line
+define power_must_fail
+if $(POWER_BREAKDOWN) --folder $(POWER_TEST_DIR)/$(1) --def $(POWER_TEST_DIR)/$(1)/rast.def \
+  > /dev/null 2> $(POWER_TEST_DIR)/$(1).err; then echo "the power breakdown passed the $(1) fault" >&2; exit 1; fi
+test "$$(wc -l < $(POWER_TEST_DIR)/$(1).err)" = 1
+grep '$(2)' $(POWER_TEST_DIR)/$(1).err
+endef
+
+power-breakdown-test:
+	rm -rf $(POWER_TEST_DIR)
+	$(POWER_BREAKDOWN) --example $(POWER_TEST_DIR)/good
+	$(POWER_BREAKDOWN) --folder $(POWER_TEST_DIR)/good --def $(POWER_TEST_DIR)/good/rast.def > $(POWER_TEST_DIR)/good.txt
+	grep -E '^  u_interp\.u_pipe_gate +clk +2 ' $(POWER_TEST_DIR)/good.txt
+	for fault in $(POWER_FAULTS); do cp -r $(POWER_TEST_DIR)/good $(POWER_TEST_DIR)/$$fault || exit 1; done
+	cut -f 1-5 $(POWER_TEST_DIR)/good/power/instances.tsv > $(POWER_TEST_DIR)/column/power/instances.tsv
+	awk -F '\t' -v OFS='\t' 'NR == 3 { $$3 = "n/a" } { print }' $(POWER_TEST_DIR)/good/power/instances.tsv \
+	  > $(POWER_TEST_DIR)/number/power/instances.tsv
+	awk -F '\t' -v OFS='\t' 'NR == 4 { NF = 5 } { print }' $(POWER_TEST_DIR)/good/power/instances.tsv \
+	  > $(POWER_TEST_DIR)/fields/power/instances.tsv
+	head -n 1 $(POWER_TEST_DIR)/good/power/instances.tsv > $(POWER_TEST_DIR)/empty/power/instances.tsv
+	sed 's/( PIN pclk )/( u_apb._1_ Y )/' $(POWER_TEST_DIR)/good/rast.def > $(POWER_TEST_DIR)/clock/rast.def
+	grep -q '( u_apb._1_ Y ) ( u_apb.ready' $(POWER_TEST_DIR)/clock/rast.def
+	rm $(POWER_TEST_DIR)/missing/report.json
+	$(call power_must_fail,column,header lacks total_w)
+	$(call power_must_fail,number,internal_w .n/a. is not a number)
+	$(call power_must_fail,fields,5 fields)
+	$(call power_must_fail,empty,has no rows)
+	$(call power_must_fail,clock,clock of u_apb.ready.* cannot be traced)
+	$(call power_must_fail,missing,report.json is missing)
+	rm -rf $(POWER_TEST_DIR)
+
+# The power check alone on the routed layout, over the whole workload run and in
+# the fragment window, each in a folder of its own, with the breakdown of each
+POWER_RUNS = run window
+
+power-run: POWER_RUN_CONFIG = signoff/rast.toml
+power-window: POWER_RUN_CONFIG = signoff/rast_window.toml
+
+$(addprefix power-,$(POWER_RUNS)):
+	$(SIGNOFF) run $(POWER_RUN_CONFIG) --only power --out $(BUILD)/$@
+	$(POWER_BREAKDOWN) --folder $(BUILD)/$@ --def $(POWER_DEF) --out $(BUILD)/$@/breakdown.txt
+
+.PHONY: power-breakdown power-breakdown-test $(addprefix power-,$(POWER_RUNS))
+
 # The kit's extra DRC decks on the final GDS, in a configuration of their own: the
 # sign-off configuration with decks.extra_rules switched on. Its decks run on one
 # core each and take over an hour here, so this is not part of make signoff.

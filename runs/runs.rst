@@ -238,3 +238,13 @@ this table.
      - 0
      - 57.2%, die 3,810,610 um2, 86,574 cells
      - 22_release_1_2.rst
+   * - 23 release 1.2 power, whole run and fragment window
+     - 5a15e9e
+     - power check alone, breakdown by unit, class and clock
+     -
+     -
+     -
+     -
+     -
+     - 48.98 mW whole run, 50.57 mW in the window
+     - 23_power_1_2.rst
