@@ -240,6 +240,150 @@ def mesh():
     for triangle in strip(first + [first[-1], second[0]] + second):
         beats.triangle(triangle)
     beats.close()
+
+    beats += turnover_beats()
+    return beats
+
+
+# coefficient buffer turnover
+
+# Attribute levels far apart. Vertex 0 of each covered triangle and of the triangle two items on sit on
+# different levels, so that a base taken from the wrong buffer moves every attribute by a quarter of its scale
+# or more.
+LEVELS = (0.1, 0.5, 0.9)
+
+
+def level_attributes(rng, level):
+    return {name: round(((1 << width) - 1) * (LEVELS[level % 3] + rng.uniform(-0.05, 0.05)))
+            for name, width in model.ATTRIBUTE_BITS.items()}
+
+
+def culled_triangle(rng, col, row, how, level):
+    """Triangle that setup stores as an empty item: off the tile, det = 0 or a w below 0."""
+    X0 = 64 * col
+    Y0 = 64 * row
+    ly = rng.uniform(4, 40)
+    if how == "off":
+        # its edge at lx = 66 faces away from the tile
+        vertices = [point(X0 + 66, Y0 + ly, 9), point(X0 + 66, Y0 + ly + 20, 9), point(X0 + 90, Y0 + ly + 9, 9)]
+    elif how == "det":
+        vertices = [point(X0 + 10, Y0 + ly, 5), point(X0 + 30, Y0 + ly + 10, 5), point(X0 + 50, Y0 + ly + 20, 5)]
+    else:
+        vertices = [point(X0 + 12, Y0 + ly, 4), point(X0 + 50, Y0 + ly, -2), point(X0 + 30, Y0 + ly + 20, 4)]
+    vertices = [Vertex(vertex.x, vertex.y, vertex.w, **level_attributes(rng, level)) for vertex in vertices]
+    assert model.setup_triangle(vertices, col, row).kind == model.ITEM_EMPTY, f"{how} triangle is not culled"
+    return vertices
+
+
+def empty_triangle(rng, col, row, how, level):
+    """Triangle that setup keeps but that covers no pixel centre: a dot between four pixels or a sliver between rows."""
+    X0 = 64 * col
+    Y0 = 64 * row
+    if how == "dot":
+        lx = rng.randrange(1, 62)
+        ly = rng.choice((1, 61))
+        corners = [(lx + 0.2, ly + 0.2), (lx + 0.8, ly + 0.3), (lx + 0.5, ly + 0.9)]
+    else:
+        ly = rng.choice((0, 62))
+        corners = [(0.5, ly + 0.2), (40.5, ly + 0.4), (20.3, ly + 0.7)]
+    vertices = [point(X0 + lx, Y0 + ly, 20, **level_attributes(rng, level)) for lx, ly in corners]
+    item = model.setup_triangle(vertices, col, row)
+    assert item.kind == model.ITEM_TRIANGLE and fragment_count(vertices, col, row) == 0, f"{how} is not empty"
+    return vertices
+
+
+def turnover_bin(rng, beats, col, row, covered, order):
+    """Covered triangles in turn, with culled and empty ones between them as order names them."""
+    beats.open(col, row)
+    remaining = iter(covered)
+    levels = []
+    for name in order:
+        if name == "covered":
+            vertices, level = next(remaining)
+            assert fragment_count(vertices, col, row) > 0
+        else:
+            # away from the level of the item two back, whose buffer this one takes over
+            known = [level for level in levels[-2:] if level is not None]
+            level = (known[0] + 2) % 3 if known else 0
+            if name in ("off", "det", "w"):
+                vertices = culled_triangle(rng, col, row, name, level)
+                level = None
+            else:
+                vertices = empty_triangle(rng, col, row, name, level)
+        beats.triangle(vertices)
+        levels.append(level)
+    beats.close()
+
+
+def check_turnover(beats):
+    """Every covered triangle's bases against those of the item two on, where that item keeps bases of its own."""
+    for col, row, triangles in check_model.bin_triangles(beats):
+        items = [model.setup_triangle(vertices, col, row) for vertices in triangles]
+        for first, later, vertices in zip(items, items[2:], triangles):
+            if fragment_count(vertices, col, row) == 0 or later.kind != model.ITEM_TRIANGLE:
+                continue
+            for name, width in model.ATTRIBUTE_BITS.items():
+                if abs(first.base[name] - later.base[name]) < (1 << width) // 4:
+                    sys.exit(f"turnover bin ({col},{row}): {name} base {first.base[name]} of {vertices[0]} is "
+                             f"within a quarter of full scale of the item two on")
+
+
+def turnover_fan(rng, col, row, center, radii, steps):
+    """Closed fan, vertex 0 of triangle k on rim vertex k at level k, so neighbours two apart differ too."""
+    X0 = 64 * col
+    Y0 = 64 * row
+    hub = point(X0 + center[0], Y0 + center[1], random_w(rng, 2000), **random_attributes(rng))
+    rim = []
+    angle = rng.uniform(0, 2 * math.pi)
+    for k, (radius, step) in enumerate(zip(radii, steps)):
+        rim.append(point(X0 + center[0] + radius * math.cos(angle), Y0 + center[1] - radius * math.sin(angle),
+                         random_w(rng, 2000), **level_attributes(rng, k)))
+        angle += math.radians(step)
+    return [([rim[k], rim[(k + 1) % len(rim)], hub], k) for k in range(len(rim))]
+
+
+def turnover_beats():
+    """Culled and empty triangles between covered ones, for the backpressure run.
+
+    The interpolator frees a triangle's coefficient buffer once its token has passed the last stage that
+    reads the buffer, and fetch then refills it with the item two places on within a few cycles. A culled
+    and an empty triangle between two covered ones make that refill come at once, while frag_ready stalls
+    can still hold the first triangle's last pixels in the interpolator. A field read after the free gives
+    those pixels the attributes of the item two on. Both orders of the pair are here, and covered triangles
+    back to back, at sizes from about 30 to 2080 pixels.
+    """
+    rng = random.Random(11)
+    beats = Beats()
+
+    fans = [
+        (13, 2, (30.4, 33.7), (29, 17, 27, 24, 30, 12), (70, 45, 80, 55, 60, 50),
+         ["covered", "off", "dot", "covered", "sliver", "det", "covered", "covered", "covered", "w", "dot", "covered",
+          "dot", "off"]),
+        (16, 5, (34.2, 29.6), (40, 44, 26, 41, 38, 45), (55, 75, 40, 70, 65, 55),
+         ["covered", "dot", "w", "covered", "det", "sliver", "covered", "off", "dot", "covered", "covered", "sliver",
+          "off", "covered"]),
+        (9, 11, (22.5, 40.2), (14, 11, 16, 12, 15, 10), (60, 55, 65, 60, 55, 65),
+         ["covered", "w", "sliver", "covered", "dot", "off", "covered", "covered", "det", "dot", "covered", "sliver",
+          "det", "covered"]),
+        (2, 14, (40.3, 22.6), (12, 9, 14, 10, 13, 8, 11, 12), (40, 50, 45, 35, 50, 45, 50, 45),
+         ["covered", "off", "dot", "covered", "covered", "dot", "det", "covered", "w", "sliver", "covered", "covered",
+          "covered", "sliver", "off", "covered"]),
+        (18, 9, (20.7, 30.1), (10, 13, 9, 12, 14, 11, 9, 13), (45, 40, 50, 45, 40, 50, 45, 45),
+         ["covered", "sliver", "w", "covered", "det", "dot", "covered", "covered", "off", "sliver", "covered", "dot",
+          "off", "covered", "covered", "w", "dot", "covered"]),
+    ]
+    for col, row, center, radii, steps, order in fans:
+        turnover_bin(rng, beats, col, row, turnover_fan(rng, col, row, center, radii, steps), order)
+
+    # a square larger than the tile, split on its diagonal, so each half covers about half the tile
+    X0 = 64 * 4
+    Y0 = 64 * 13
+    corners = [point(X0 + lx, Y0 + ly, random_w(rng, 3000), **level_attributes(rng, level))
+               for (lx, ly), level in (((-8, -8), 0), ((72, -8), 1), ((72, 72), 2), ((-8, 72), 1))]
+    halves = [([corners[0], corners[1], corners[2]], 0), ([corners[2], corners[3], corners[0]], 2)]
+    turnover_bin(rng, beats, 4, 13, halves, ["covered", "det", "sliver", "covered"])
+    turnover_bin(rng, beats, 4, 13, halves[::-1], ["covered", "dot", "off", "covered"])
+    check_turnover(beats)
     return beats
 
 
