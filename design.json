@@ -13,6 +13,7 @@
     "rtl/rast_fetch.sv",
     "rtl/rast_quad_fifo.sv",
     "rtl/rast_trav.sv",
+    "rtl/rast_delay_ring.sv",
     "rtl/rast_recip.sv",
     "rtl/rast_edge_exact.sv",
     "rtl/rast_plane.sv",

@@ -137,21 +137,52 @@ module rast_ctrl (
   end
 
   // busy counters
+  // The low four bits count each event; the upper bits take the carry behind
+  // a clock gate, which opens once in sixteen events, on a clear and in reset.
+  logic [1:0]  busy_event;
+  logic [31:0] busy_count [2];
   logic [31:0] fragments;
   logic [31:0] cycles;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fragments <= '0;
-      cycles <= '0;
-    end else if (clear) begin
-      fragments <= '0;
-      cycles <= '0;
-    end else begin
-      fragments <= fragments + {31'd0, fragment_event};
-      cycles <= cycles + {31'd0, busy_now};
+  assign busy_event = {busy_now, fragment_event};
+
+  for (genvar i = 0; i < 2; i++) begin : g_busy
+    logic        upper_clk;
+    logic [3:0]  lower;
+    logic [27:0] upper;
+
+    rast_clock_gate u_gate (
+      .clk    (clk),
+      .en     ((busy_event[i] & (lower == 4'hF)) | clear | ~rst_n),
+      .test_en(test_en),
+      .gclk   (upper_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lower <= '0;
+      end else if (clear) begin
+        lower <= '0;
+      end else begin
+        lower <= lower + {3'd0, busy_event[i]};
+      end
     end
+
+    always_ff @(posedge upper_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        upper <= '0;
+      end else if (clear) begin
+        upper <= '0;
+      end else begin
+        upper <= upper + 28'd1;
+      end
+    end
+
+    assign busy_count[i] = {upper, lower};
   end
+
+  assign fragments = busy_count[0];
+  assign cycles = busy_count[1];
 
   // rare-event counters, each behind its own clock gate
   // The gates also open in reset. A simulator sees no reset edge when rst_n

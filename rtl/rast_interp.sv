@@ -1,6 +1,6 @@
 // The interpolator turns every covered pixel of the traverser's quads into one fragment beat.
 // Each item's four coefficient words fill one of two buffers, used in turn, and a
-// buffer is freed once its item's token has passed the last plane read. Quads take
+// buffer is freed once its item's token has passed the last read, of the bases. Quads take
 // three stages to an exact coverage mask, and a serializer issues the covered pixels
 // one a cycle through the 1/w plane, the reciprocal and four perspective multipliers,
 // which add each quotient to the attribute's value at vertex 0.
@@ -73,11 +73,12 @@ module rast_interp
 
   localparam int ENTRY_W = $bits(entry_t);
 
-  // past the last buffer read the tag is no longer needed
+  // past the reciprocal, where x and y are local to the tile and the valid bit
+  // moves apart
   typedef struct packed {
-    logic       valid;
     logic       token;
     logic [1:0] kind;
+    logic       tag;
     logic [5:0] x;
     logic [5:0] y;
   } tail_t;
@@ -510,6 +511,9 @@ module rast_interp
   end
 
   // pixel pipeline
+  // Past the pixel stage each stage's data registers are clocked only when a
+  // valid entry moves in, and keep their contents otherwise; the valid bits
+  // move on pipe_clk.
 
   entry_t pixel;
 
@@ -527,7 +531,13 @@ module rast_interp
   end
 
   // 1/w plane, where a token picks up its tile
+  logic                 weight_clk;
+  logic                 weight_valid;
+  // the valid bit moves apart, in weight_valid
+  /* verilator lint_off UNUSEDSIGNAL */
   entry_t               weight_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  entry_t               weight_entry_next;
   logic [Q_SUM_W-1:0]   weight;
   logic [Q_SUM_W-1:0]   weight_next;
   logic [OFFSET+2:0]    pixel_planes;
@@ -546,16 +556,35 @@ module rast_interp
     .value (weight_next)
   );
 
+  always_comb begin
+    weight_entry_next = pixel;
+    if (pixel.token) begin
+      weight_entry_next.x = {1'b0, tile_col_buf[pixel.tag]};
+      weight_entry_next.y = {2'b00, tile_row_buf[pixel.tag]};
+    end
+  end
+
+  rast_clock_gate u_weight_gate (
+    .clk    (clk),
+    .en     (advance && pixel.valid),
+    .test_en(test_en),
+    .gclk   (weight_clk)
+  );
+
   always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_valid <= 1'b0;
+    end else begin
+      weight_valid <= pixel.valid;
+    end
+  end
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_entry <= '0;
       weight <= '0;
     end else begin
-      weight_entry <= pixel;
-      if (pixel.token) begin
-        weight_entry.x <= {1'b0, tile_col_buf[pixel.tag]};
-        weight_entry.y <= {2'b00, tile_row_buf[pixel.tag]};
-      end
+      weight_entry <= weight_entry_next;
       weight <= weight_next;
     end
   end
@@ -580,175 +609,301 @@ module rast_interp
 
   assign aligned = weight[35:0] << (6'd35 - exponent);
 
-  entry_t      norm_entry;
+  logic        norm_clk;
+  logic        norm_valid;
+  logic        norm_pixel;
   logic [23:0] norm_m;
-  logic [5:0]  norm_e;
+
+  rast_clock_gate u_norm_gate (
+    .clk    (clk),
+    .en     (advance && weight_valid),
+    .test_en(test_en),
+    .gclk   (norm_clk)
+  );
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      norm_entry <= '0;
-      norm_m <= '0;
-      norm_e <= '0;
+      norm_valid <= 1'b0;
+      norm_pixel <= 1'b0;
     end else begin
-      norm_entry <= weight_entry;
-      norm_m <= aligned[35:12];
-      norm_e <= exponent;
+      norm_valid <= weight_valid;
+      norm_pixel <= weight_valid && !weight_entry.token;
     end
   end
 
-  // reciprocal
-  entry_t      recip_entry;
-  logic [5:0]  recip_e;
+  always_ff @(posedge norm_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      norm_m <= '0;
+    end else begin
+      norm_m <= aligned[35:12];
+    end
+  end
+
+  // reciprocal, twelve steps from the norm stage
   logic [24:0] recip_r;
 
-  rast_recip #(
-    .PASS_W(ENTRY_W + 6)
-  ) u_recip (
-    .clk     (pipe_clk),
+  rast_recip u_recip (
+    .clk     (clk),
     .rst_n   (rst_n),
+    .test_en (test_en),
+    .advance (advance),
+    .valid   (norm_valid),
     .divisor (norm_m),
-    .pass_in ({norm_entry, norm_e}),
-    .quotient(recip_r),
-    .pass_out({recip_entry, recip_e})
+    .quotient(recip_r)
   );
 
-  // attribute planes, the last reads of a buffer
-  logic [PLANE_W-1:OFFSET] recip_planes;
-  logic [2:0]              recip_offset;
+  // The entry and e pass the norm stage and the reciprocal's first eleven
+  // stages unchanged, so they wait in a ring of rows and leave it one stage
+  // ahead of the quotient, where the attribute planes are read.
+  localparam int RING_DEPTH = 12;
+
+  entry_t     plane_in;
+  logic [5:0] plane_in_e;
+
+  rast_delay_ring #(
+    .WIDTH(ENTRY_W + 6),
+    .DEPTH(RING_DEPTH)
+  ) u_ring (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .advance (advance),
+    .data_in ({weight_valid, weight_entry[ENTRY_W-2:0], exponent}),
+    .data_out({plane_in, plane_in_e})
+  );
+
+  // attribute planes, beside the reciprocal's last stage
+  // the bases are read later, from the product stage
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PLANE_W-1:OFFSET] entry_planes;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]              entry_offset;
   logic [SUM_W-1:0]        z_next;
   logic [SUM_W-1:0]        u_next;
   logic [SUM_W-1:0]        v_next;
   logic [SUM_W-1:0]        fog_next;
 
-  assign recip_planes = planes[recip_entry.tag][PLANE_W-1:OFFSET];
-  assign recip_offset = recip_planes[OFFSET +: 3];
+  assign entry_planes = planes[plane_in.tag][PLANE_W-1:OFFSET];
+  assign entry_offset = entry_planes[OFFSET +: 3];
 
   rast_plane #(
     .COEF_W(DIFF_W)
   ) u_plane_z (
-    .a     (recip_planes[ZA +: DIFF_W]),
-    .b     (recip_planes[ZA + DIFF_W +: DIFF_W]),
-    .c     (recip_planes[ZA + 2*DIFF_W +: DIFF_W]),
-    .offset(recip_offset),
-    .x     (recip_entry.x),
-    .y     (recip_entry.y),
+    .a     (entry_planes[ZA +: DIFF_W]),
+    .b     (entry_planes[ZA + DIFF_W +: DIFF_W]),
+    .c     (entry_planes[ZA + 2*DIFF_W +: DIFF_W]),
+    .offset(entry_offset),
+    .x     (plane_in.x),
+    .y     (plane_in.y),
     .value (z_next)
   );
 
   rast_plane #(
     .COEF_W(DIFF_W)
   ) u_plane_u (
-    .a     (recip_planes[UA +: DIFF_W]),
-    .b     (recip_planes[UA + DIFF_W +: DIFF_W]),
-    .c     (recip_planes[UA + 2*DIFF_W +: DIFF_W]),
-    .offset(recip_offset),
-    .x     (recip_entry.x),
-    .y     (recip_entry.y),
+    .a     (entry_planes[UA +: DIFF_W]),
+    .b     (entry_planes[UA + DIFF_W +: DIFF_W]),
+    .c     (entry_planes[UA + 2*DIFF_W +: DIFF_W]),
+    .offset(entry_offset),
+    .x     (plane_in.x),
+    .y     (plane_in.y),
     .value (u_next)
   );
 
   rast_plane #(
     .COEF_W(DIFF_W)
   ) u_plane_v (
-    .a     (recip_planes[VA +: DIFF_W]),
-    .b     (recip_planes[VA + DIFF_W +: DIFF_W]),
-    .c     (recip_planes[VA + 2*DIFF_W +: DIFF_W]),
-    .offset(recip_offset),
-    .x     (recip_entry.x),
-    .y     (recip_entry.y),
+    .a     (entry_planes[VA +: DIFF_W]),
+    .b     (entry_planes[VA + DIFF_W +: DIFF_W]),
+    .c     (entry_planes[VA + 2*DIFF_W +: DIFF_W]),
+    .offset(entry_offset),
+    .x     (plane_in.x),
+    .y     (plane_in.y),
     .value (v_next)
   );
 
   rast_plane #(
     .COEF_W(DIFF_W)
   ) u_plane_fog (
-    .a     (recip_planes[FA +: DIFF_W]),
-    .b     (recip_planes[FA + DIFF_W +: DIFF_W]),
-    .c     (recip_planes[FA + 2*DIFF_W +: DIFF_W]),
-    .offset(recip_offset),
-    .x     (recip_entry.x),
-    .y     (recip_entry.y),
+    .a     (entry_planes[FA +: DIFF_W]),
+    .b     (entry_planes[FA + DIFF_W +: DIFF_W]),
+    .c     (entry_planes[FA + 2*DIFF_W +: DIFF_W]),
+    .offset(entry_offset),
+    .x     (plane_in.x),
+    .y     (plane_in.y),
     .value (fog_next)
   );
 
-  // h = max(0, e - g - 9) and drop = 24 + e - g - h, with g = bits - 3
-  function automatic logic [10:0] divide_shifts(input logic [5:0] exponent_value, input logic [5:0] g);
-    if (exponent_value >= g + 6'd9) begin
-      return {5'(exponent_value - g - 6'd9), 6'd33};
-    end
-    return {5'd0, 6'd24 + exponent_value - g};
-  endfunction
-
-  // the token leaving the reciprocal frees its buffer
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      buf_release[b] = advance && recip_entry.valid && recip_entry.token && (recip_entry.tag == 1'(b));
-    end
-  end
-
+  logic             plane_clk;
+  logic             plane_valid;
   tail_t            plane_entry;
-  logic [24:0]      plane_r;
   logic [SUM_W-1:0] plane_z;
   logic [SUM_W-1:0] plane_u;
   logic [SUM_W-1:0] plane_v;
   logic [SUM_W-1:0] plane_fog;
-  logic [10:0]      shifts_z;
-  logic [10:0]      shifts_uv;
-  logic [10:0]      shifts_fog;
-  logic [23:0]      base_z;
-  logic [15:0]      base_u;
-  logic [15:0]      base_v;
-  logic [7:0]       base_fog;
+  logic [5:0]       plane_e;
+
+  rast_clock_gate u_plane_gate (
+    .clk    (clk),
+    .en     (advance && plane_in.valid),
+    .test_en(test_en),
+    .gclk   (plane_clk)
+  );
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      plane_entry <= '0;
-      plane_r <= '0;
+      plane_valid <= 1'b0;
+    end else begin
+      plane_valid <= plane_in.valid;
+    end
+  end
+
+  always_ff @(posedge plane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plane_entry.token <= 1'b0;
+      plane_entry.kind <= '0;
+      plane_entry.tag <= 1'b0;
+      plane_entry.x <= '0;
+      plane_entry.y <= '0;
       plane_z <= '0;
       plane_u <= '0;
       plane_v <= '0;
       plane_fog <= '0;
-      shifts_z <= '0;
-      shifts_uv <= '0;
-      shifts_fog <= '0;
-      base_z <= '0;
-      base_u <= '0;
-      base_v <= '0;
-      base_fog <= '0;
+      plane_e <= '0;
     end else begin
-      plane_entry.valid <= recip_entry.valid;
-      plane_entry.token <= recip_entry.token;
-      plane_entry.kind <= recip_entry.kind;
-      plane_entry.x <= recip_entry.x;
-      plane_entry.y <= recip_entry.y;
-      plane_r <= recip_r;
+      plane_entry.token <= plane_in.token;
+      plane_entry.kind <= plane_in.kind;
+      plane_entry.tag <= plane_in.tag;
+      plane_entry.x <= plane_in.x;
+      plane_entry.y <= plane_in.y;
       plane_z <= z_next;
       plane_u <= u_next;
       plane_v <= v_next;
       plane_fog <= fog_next;
-      shifts_z <= divide_shifts(recip_e, 6'd21);
-      shifts_uv <= divide_shifts(recip_e, 6'd13);
-      shifts_fog <= divide_shifts(recip_e, 6'd5);
-      base_z <= recip_planes[BASE_Z +: 24];
-      base_u <= recip_planes[BASE_U +: 16];
-      base_v <= recip_planes[BASE_V +: 16];
-      base_fog <= recip_planes[BASE_F +: 8];
+      plane_e <= plane_in_e;
     end
   end
 
-  tail_t       scale_entry;
-  logic [24:0] scale_r;
-  tail_t       product_entry;
+  // Each attribute keeps g = bits - 3 fraction bits of the plane: it is cut
+  // by h = max(0, e - g - 9) before the multiply, and the product is rounded
+  // at drop = 24 + e - g - h, shifted right by drop - 3 after the multiply's
+  // two dropped bits.
+  function automatic logic [4:0] plane_cut(input logic [5:0] exponent_value, input logic [5:0] g);
+    if (exponent_value >= g + 6'd9) begin
+      return 5'(exponent_value - g - 6'd9);
+    end
+    return 5'd0;
+  endfunction
+
+  function automatic logic [4:0] round_shift(input logic [5:0] exponent_value, input logic [5:0] g);
+    if (exponent_value >= g + 6'd9) begin
+      return 5'd30;
+    end
+    return 5'(6'd21 + exponent_value - g);
+  endfunction
+
+  logic             scale_clk;
+  logic             scale_valid;
+  tail_t            scale_entry;
+  logic [24:0]      scale_r;
+  logic [4:0]       scale_right_z;
+  logic [4:0]       scale_right_uv;
+  logic [4:0]       scale_right_fog;
+
+  rast_clock_gate u_scale_gate (
+    .clk    (clk),
+    .en     (advance && plane_valid),
+    .test_en(test_en),
+    .gclk   (scale_clk)
+  );
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      scale_entry <= '0;
-      scale_r <= '0;
-      product_entry <= '0;
+      scale_valid <= 1'b0;
     end else begin
-      scale_entry <= plane_entry;
-      scale_r <= plane_r;
-      product_entry <= scale_entry;
+      scale_valid <= plane_valid;
+    end
+  end
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_entry.token <= 1'b0;
+      scale_entry.kind <= '0;
+      scale_entry.tag <= 1'b0;
+      scale_entry.x <= '0;
+      scale_entry.y <= '0;
+      scale_r <= '0;
+      scale_right_z <= '0;
+      scale_right_uv <= '0;
+      scale_right_fog <= '0;
+    end else begin
+      scale_entry.token <= plane_entry.token;
+      scale_entry.kind <= plane_entry.kind;
+      scale_entry.tag <= plane_entry.tag;
+      scale_entry.x <= plane_entry.x;
+      scale_entry.y <= plane_entry.y;
+      scale_r <= recip_r;
+      scale_right_z <= round_shift(plane_e, 6'd21);
+      scale_right_uv <= round_shift(plane_e, 6'd13);
+      scale_right_fog <= round_shift(plane_e, 6'd5);
+    end
+  end
+
+  logic             product_clk;
+  logic             product_valid;
+  tail_t            product_entry;
+  logic [4:0]       product_right_z;
+  logic [4:0]       product_right_uv;
+  logic [4:0]       product_right_fog;
+
+  rast_clock_gate u_product_gate (
+    .clk    (clk),
+    .en     (advance && scale_valid),
+    .test_en(test_en),
+    .gclk   (product_clk)
+  );
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= scale_valid;
+    end
+  end
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_entry.token <= 1'b0;
+      product_entry.kind <= '0;
+      product_entry.tag <= 1'b0;
+      product_entry.x <= '0;
+      product_entry.y <= '0;
+      product_right_z <= '0;
+      product_right_uv <= '0;
+      product_right_fog <= '0;
+    end else begin
+      product_entry.token <= scale_entry.token;
+      product_entry.kind <= scale_entry.kind;
+      product_entry.tag <= scale_entry.tag;
+      product_entry.x <= scale_entry.x;
+      product_entry.y <= scale_entry.y;
+      product_right_z <= scale_right_z;
+      product_right_uv <= scale_right_uv;
+      product_right_fog <= scale_right_fog;
+    end
+  end
+
+  // The bases are read from the buffer in the product stage, the last read of
+  // a buffer: a buffer is freed when its triangle's token leaves that stage.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PLANE_W-1:OFFSET] product_planes;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign product_planes = planes[product_entry.tag][PLANE_W-1:OFFSET];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buf_release[b] = advance && product_valid && product_entry.token && (product_entry.tag == 1'(b));
     end
   end
 
@@ -763,56 +918,60 @@ module rast_interp
     .OUT_W     (24),
     .CLAMP_HIGH(1'b1)
   ) u_pmul_z (
-    .clk  (pipe_clk),
-    .rst_n(rst_n),
-    .plane(plane_z),
-    .shift(shifts_z[10:6]),
-    .drop (shifts_z[5:0]),
-    .base (base_z),
-    .recip(scale_r),
-    .value(z_value)
+    .scale_clk  (scale_clk),
+    .product_clk(product_clk),
+    .rst_n      (rst_n),
+    .plane      (plane_z),
+    .shift      (plane_cut(plane_e, 6'd21)),
+    .recip      (scale_r),
+    .right      (product_right_z),
+    .base       (product_planes[BASE_Z +: 24]),
+    .value      (z_value)
   );
 
   rast_pmul #(
     .SUM_W(SUM_W),
     .OUT_W(16)
   ) u_pmul_u (
-    .clk  (pipe_clk),
-    .rst_n(rst_n),
-    .plane(plane_u),
-    .shift(shifts_uv[10:6]),
-    .drop (shifts_uv[5:0]),
-    .base (base_u),
-    .recip(scale_r),
-    .value(u_value)
+    .scale_clk  (scale_clk),
+    .product_clk(product_clk),
+    .rst_n      (rst_n),
+    .plane      (plane_u),
+    .shift      (plane_cut(plane_e, 6'd13)),
+    .recip      (scale_r),
+    .right      (product_right_uv),
+    .base       (product_planes[BASE_U +: 16]),
+    .value      (u_value)
   );
 
   rast_pmul #(
     .SUM_W(SUM_W),
     .OUT_W(16)
   ) u_pmul_v (
-    .clk  (pipe_clk),
-    .rst_n(rst_n),
-    .plane(plane_v),
-    .shift(shifts_uv[10:6]),
-    .drop (shifts_uv[5:0]),
-    .base (base_v),
-    .recip(scale_r),
-    .value(v_value)
+    .scale_clk  (scale_clk),
+    .product_clk(product_clk),
+    .rst_n      (rst_n),
+    .plane      (plane_v),
+    .shift      (plane_cut(plane_e, 6'd13)),
+    .recip      (scale_r),
+    .right      (product_right_uv),
+    .base       (product_planes[BASE_V +: 16]),
+    .value      (v_value)
   );
 
   rast_pmul #(
     .SUM_W(SUM_W),
     .OUT_W(8)
   ) u_pmul_fog (
-    .clk  (pipe_clk),
-    .rst_n(rst_n),
-    .plane(plane_fog),
-    .shift(shifts_fog[10:6]),
-    .drop (shifts_fog[5:0]),
-    .base (base_fog),
-    .recip(scale_r),
-    .value(fog_value)
+    .scale_clk  (scale_clk),
+    .product_clk(product_clk),
+    .rst_n      (rst_n),
+    .plane      (plane_fog),
+    .shift      (plane_cut(plane_e, 6'd5)),
+    .recip      (scale_r),
+    .right      (product_right_fog),
+    .base       (product_planes[BASE_F +: 8]),
+    .value      (fog_value)
   );
 
   // tokens, hold register and markers
@@ -826,22 +985,23 @@ module rast_interp
 
   logic       hold_valid;
   logic       hold_clk;
-  logic [10:0] hold_x;
-  logic [9:0]  hold_y;
+  logic [5:0]  hold_x;
+  logic [5:0]  hold_y;
   logic [23:0] hold_z;
   logic [15:0] hold_u;
   logic [15:0] hold_v;
   logic [7:0]  hold_fog;
-  logic [8:0]  hold_index;
 
   logic [4:0] tile_col;
   logic [3:0] tile_row;
   logic [8:0] triangle_index;
 
-  assign arrive_pixel = advance && product_entry.valid && !product_entry.token;
-  assign arrive_token = advance && product_entry.valid && product_entry.token;
+  assign arrive_pixel = advance && product_valid && !product_entry.token;
+  assign arrive_token = advance && product_valid && product_entry.token;
 
-  // the entry after a triangle's last fragment is always its token
+  // The entry after a triangle's last fragment is always its token, and only
+  // tokens move the tile and the triangle count, so both still hold the held
+  // fragment's values when it leaves.
   assign push_fragment = hold_valid && (arrive_pixel || arrive_token);
   assign push_marker = arrive_token && (product_entry.kind == ITEM_BIN_CLOSE);
   assign push = push_fragment || push_marker;
@@ -854,13 +1014,13 @@ module rast_interp
       push_data[FRAG_INDEX +: 9] = triangle_index;
       push_data[FRAG_MARKER] = 1'b1;
     end else begin
-      push_data[FRAG_X +: 11] = hold_x;
-      push_data[FRAG_Y +: 10] = hold_y;
+      push_data[FRAG_X +: 11] = {tile_col, hold_x};
+      push_data[FRAG_Y +: 10] = {tile_row, hold_y};
       push_data[FRAG_Z +: 24] = hold_z;
       push_data[FRAG_U +: 16] = hold_u;
       push_data[FRAG_V +: 16] = hold_v;
       push_data[FRAG_FOG +: 8] = hold_fog;
-      push_data[FRAG_INDEX +: 9] = hold_index;
+      push_data[FRAG_INDEX +: 9] = triangle_index;
       push_data[FRAG_EOT] = arrive_token;
     end
   end
@@ -880,15 +1040,13 @@ module rast_interp
       hold_u <= '0;
       hold_v <= '0;
       hold_fog <= '0;
-      hold_index <= '0;
     end else begin
-      hold_x <= {tile_col, product_entry.x};
-      hold_y <= {tile_row, product_entry.y};
+      hold_x <= product_entry.x;
+      hold_y <= product_entry.y;
       hold_z <= z_value;
       hold_u <= u_value;
       hold_v <= v_value;
       hold_fog <= fog_value;
-      hold_index <= triangle_index;
     end
   end
 
@@ -899,7 +1057,7 @@ module rast_interp
       tile_col <= '0;
       tile_row <= '0;
       triangle_index <= '0;
-    end else if (product_entry.valid) begin
+    end else if (product_valid) begin
       hold_valid <= !product_entry.token;
       // Written as one choice per register, so that no state is left without
       // a next value (no unknown for the equivalence checks).
@@ -980,12 +1138,9 @@ module rast_interp
     end
   end
 
-  // Every entry before the plane stage belongs to an item whose buffer is
-  // still busy, so the later valid bits complete the picture.
+  // Every entry up to the product stage belongs to an item whose buffer is
+  // still busy, so the hold register and the queue complete the picture.
   assign busy = (buf_busy != 2'b00)
-              || plane_entry.valid
-              || scale_entry.valid
-              || product_entry.valid
               || hold_valid
               || frag_valid
               || skid_valid;
@@ -1004,7 +1159,7 @@ module rast_interp
     end
   end
 
-  // entries of each buffer between the serializer and the plane stage
+  // entries of each buffer from the pixel stage to the product stage
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading[0] <= '0;
@@ -1013,7 +1168,7 @@ module rast_interp
       for (int b = 0; b < 2; b++) begin
         reading[b] <= reading[b]
                     + 5'(serial_valid && (serial_tag == 1'(b)))
-                    - 5'(recip_entry.valid && (recip_entry.tag == 1'(b)));
+                    - 5'(product_valid && (product_entry.tag == 1'(b)));
       end
     end
   end
@@ -1048,11 +1203,11 @@ module rast_interp
         assert (intake_tag == expect_tag)
           else $error("rast_interp: quad tag out of turn");
       end
-      if (advance && weight_entry.valid && !weight_entry.token) begin
+      if (advance && weight_valid && !weight_entry.token) begin
         assert (!weight[Q_SUM_W-1] && (weight != '0))
           else $error("rast_interp: Q below 1 on a covered pixel");
       end
-      if (advance && norm_entry.valid && !norm_entry.token) begin
+      if (advance && norm_pixel) begin
         assert (norm_m[23])
           else $error("rast_interp: reciprocal input not normalized");
       end

@@ -2,19 +2,22 @@
 // On a covered pixel |p| < 2^(OUT_W+10), so p = P >>> shift is cut to OUT_W+11
 // bits. The floors of the planes only lower the result, which stays below
 // 2^OUT_W + 2, so only Z needs the upper clamp (CLAMP_HIGH). r comes from the
-// parent's register one stage after the plane.
+// parent's register one stage after the plane. The parent clocks each stage
+// only when it takes a valid entry, and gives the rounding shift (drop - 3)
+// and the triangle's base in the product's stage.
 module rast_pmul #(
   parameter int SUM_W      = 39,
   parameter int OUT_W      = 24,
   parameter bit CLAMP_HIGH = 1'b0
 ) (
-  input  logic             clk,
+  input  logic             scale_clk,
+  input  logic             product_clk,
   input  logic             rst_n,
   input  logic [SUM_W-1:0] plane,
   input  logic [4:0]       shift,
-  input  logic [5:0]       drop,
-  input  logic [OUT_W-1:0] base,
   input  logic [24:0]      recip,
+  input  logic [4:0]       right,
+  input  logic [OUT_W-1:0] base,
   output logic [OUT_W-1:0] value
 );
 
@@ -31,18 +34,12 @@ module rast_pmul #(
   assign shifted = $signed(plane) >>> shift;
 
   logic [SCALED_W-1:0] scaled_q;
-  logic [5:0]          scaled_drop;
-  logic [OUT_W-1:0]    scaled_base;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
       scaled_q <= '0;
-      scaled_drop <= '0;
-      scaled_base <= '0;
     end else begin
       scaled_q <= shifted[SCALED_W-1:0];
-      scaled_drop <= drop;
-      scaled_base <= base;
     end
   end
 
@@ -51,21 +48,15 @@ module rast_pmul #(
   logic signed [PRODUCT_W-1:0] product;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [UPPER_W-1:0] product_q;
-  logic [5:0]         product_drop;
-  logic [OUT_W-1:0]   product_base;
 
   // the low 2 bits never reach the result, since every drop is 3 or more
   assign product = $signed(scaled_q) * $signed({1'b0, recip});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_q <= '0;
-      product_drop <= '0;
-      product_base <= '0;
     end else begin
       product_q <= product[PRODUCT_W-1:2];
-      product_drop <= scaled_drop;
-      product_base <= scaled_base;
     end
   end
 
@@ -81,10 +72,10 @@ module rast_pmul #(
   logic [HALF_W-1:0] total;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign halves = HALF_W'($signed(product_q) >>> (product_drop - 6'd3));
+  assign halves = HALF_W'($signed(product_q) >>> right);
   assign incremented = {halves[HALF_W-1], halves} + 1'b1;
   assign rounded = {incremented[HALF_W], incremented[HALF_W:1]};
-  assign total = {{(HALF_W - OUT_W){1'b0}}, product_base} + rounded[HALF_W-1:0];
+  assign total = {{(HALF_W - OUT_W){1'b0}}, base} + rounded[HALF_W-1:0];
 
   if (CLAMP_HIGH) begin : g_clamp_both
     assign value = total[HALF_W-1] ? '0 : (total[OUT_W] ? '1 : total[OUT_W-1:0]);

@@ -1,17 +1,18 @@
 // Pipelined reciprocal r = floor(2^47 / m) for a normalized 24-bit m.
 // A restoring divider retires two quotient bits per stage over twelve stages,
-// so r and the pass-through bits leave twelve clk edges after m enters. Since
-// 2^23 <= m < 2^24, the quotient always lies in [2^23, 2^24] and the first
-// step only decides whether m is exactly 2^23, the one case that gives 2^24.
-module rast_recip #(
-  parameter int PASS_W = 1
-) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic [23:0]       divisor,
-  input  logic [PASS_W-1:0] pass_in,
-  output logic [24:0]       quotient,
-  output logic [PASS_W-1:0] pass_out
+// so r leaves twelve advances after m enters. Since 2^23 <= m < 2^24, the
+// quotient always lies in [2^23, 2^24] and the first step only decides whether
+// m is exactly 2^23, the one case that gives 2^24. Each stage is clocked only
+// when it takes a valid entry, and keeps its old contents otherwise; the
+// fields that travel with m are delayed beside it by the parent.
+module rast_recip (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
+  input  logic        advance,
+  input  logic        valid,
+  input  logic [23:0] divisor,
+  output logic [24:0] quotient
 );
 
   localparam int STAGES = 12;
@@ -35,7 +36,34 @@ module rast_recip #(
   logic [23:0]       remainder_q [STAGES-1];
   logic [23:0]       divisor_q   [STAGES-1];
   logic [23:0]       bits_q      [STAGES];
-  logic [PASS_W-1:0] pass_q      [STAGES];
+  logic [STAGES-2:0] valid_q;
+  logic [STAGES-1:0] stage_clk;
+
+  // valid_q[s] tells whether stage s holds a valid entry, which stage s + 1 loads next
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+    end else if (advance) begin
+      valid_q <= {valid_q[STAGES-3:0], valid};
+    end
+  end
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_gate
+    logic load;
+
+    if (stage == 0) begin : g_first
+      assign load = advance && valid;
+    end else begin : g_later
+      assign load = advance && valid_q[stage-1];
+    end
+
+    rast_clock_gate u_stage_gate (
+      .clk    (clk),
+      .en     (load),
+      .test_en(test_en),
+      .gclk   (stage_clk[stage])
+    );
+  end
 
   // first step, bits 23 and 22
   logic        minimum;
@@ -48,19 +76,25 @@ module rast_recip #(
   assign start_remainder = minimum ? 24'd0 : 24'd0 - divisor;
   assign first_step = divide_step(start_remainder, divisor);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [23:0] first_remainder;
+  logic [23:0] first_divisor;
+  logic [1:0]  first_bits;
+
+  always_ff @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      remainder_q[0] <= '0;
-      divisor_q[0] <= '0;
-      bits_q[0] <= '0;
-      pass_q[0] <= '0;
+      first_remainder <= '0;
+      first_divisor <= '0;
+      first_bits <= '0;
     end else begin
-      remainder_q[0] <= first_step[23:0];
-      divisor_q[0] <= divisor;
-      bits_q[0] <= {22'd0, ~minimum, first_step[24]};
-      pass_q[0] <= pass_in;
+      first_remainder <= first_step[23:0];
+      first_divisor <= divisor;
+      first_bits <= {~minimum, first_step[24]};
     end
   end
+
+  assign remainder_q[0] = first_remainder;
+  assign divisor_q[0] = first_divisor;
+  assign bits_q[0] = {22'd0, first_bits};
 
   // two steps a stage
   for (genvar stage = 1; stage < STAGES; stage++) begin : g_stage
@@ -73,32 +107,39 @@ module rast_recip #(
     assign upper_step = divide_step(remainder_q[stage-1], divisor_q[stage-1]);
     assign lower_step = divide_step(upper_step[23:0], divisor_q[stage-1]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic [23:0] stage_bits;
+
+    always_ff @(posedge stage_clk[stage] or negedge rst_n) begin
       if (!rst_n) begin
-        bits_q[stage] <= '0;
-        pass_q[stage] <= '0;
+        stage_bits <= '0;
       end else begin
-        bits_q[stage] <= {bits_q[stage-1][21:0], upper_step[24], lower_step[24]};
-        pass_q[stage] <= pass_q[stage-1];
+        stage_bits <= {bits_q[stage-1][21:0], upper_step[24], lower_step[24]};
       end
     end
 
+    assign bits_q[stage] = stage_bits;
+
     // the last stage needs neither remainder nor divisor
     if (stage < STAGES - 1) begin : g_carry
-      always_ff @(posedge clk or negedge rst_n) begin
+      logic [23:0] stage_remainder;
+      logic [23:0] stage_divisor;
+
+      always_ff @(posedge stage_clk[stage] or negedge rst_n) begin
         if (!rst_n) begin
-          remainder_q[stage] <= '0;
-          divisor_q[stage] <= '0;
+          stage_remainder <= '0;
+          stage_divisor <= '0;
         end else begin
-          remainder_q[stage] <= lower_step[23:0];
-          divisor_q[stage] <= divisor_q[stage-1];
+          stage_remainder <= lower_step[23:0];
+          stage_divisor <= divisor_q[stage-1];
         end
       end
+
+      assign remainder_q[stage] = stage_remainder;
+      assign divisor_q[stage] = stage_divisor;
     end
   end
 
   // bit 23 is clear only for m = 2^23
   assign quotient = {~bits_q[STAGES-1][23], bits_q[STAGES-1]};
-  assign pass_out = pass_q[STAGES-1];
 
 endmodule

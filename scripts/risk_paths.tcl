@@ -102,6 +102,16 @@ risk fetch.sram_read -from [list pins $macros/A_CLK] -through [list pins $macros
 risk fetch.to_interp -from [list cells $fetch_registers] -to {cells u_interp.*}
 risk fetch.to_trav -from [list cells $fetch_registers] -to {cells u_trav.*}
 
+# Interpolator pixel pipeline: the reciprocal's stages, the attribute planes,
+# the scale, the multiply (whose registers stay) and the final round and add
+# into the hold register, then the gates that stop each stage.
+risk interp.recip -from {cells u_interp.u_recip.*} -to {cells u_interp.u_recip.*}
+risk interp.plane -to {cells u_interp.plane_*}
+risk interp.scale -to {cells u_interp.u_pmul_*.scaled_q*}
+risk interp.multiply -to {cells u_interp.u_pmul_*.product_q*}
+risk interp.final -from {cells u_interp.u_pmul_*.product_q*} -to {cells u_interp.hold_*}
+risk interp.gates -to {pins u_interp.*/GATE}
+
 # vertex port
 risk vertex.in -from {ports {vtx_valid vtx_data[*]}}
 risk vertex.ready -to {ports vtx_ready}

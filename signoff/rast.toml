@@ -129,9 +129,22 @@ fails = "bench"
 patch = "tests/faults/z_upper_clamp_removed.patch"
 fails = "bench"
 
-# a slip in the reference model, caught by its own accuracy check
+# a coefficient buffer freed before its last reader: the first is caught by the
+# assertion on a write into a buffer in use, the second, with the count cut short
+# as well, only by the fragments of the mesh case's refilled buffers
+[[fault]]
+patch = "tests/faults/buffer_freed_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/buffer_count_short.patch"
+fails = "bench"
+
+# A slip in the reference model, caught by its own checks: since the mesh case
+# holds the turnover bins, the model stops on its bound on P before the mesh
+# coverage check is reached.
 [[fault]]
 name = "model_negative_shift"
 patch = "tests/faults/model_negative_shift.patch"
 command = "python3 model/check_model.py"
-says = "mesh exactly once: FAIL"
+says = "assert abs(P) < 8 * Q + 254"
