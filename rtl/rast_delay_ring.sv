@@ -3,11 +3,13 @@
 // gated clock, and the output register takes the oldest row in the step that
 // overwrites it. The output is that of a DEPTH-stage shift register with the
 // same enable and reset, while each step clocks one row instead of every stage.
+// step_clk is the pipeline's clock, which ticks on each step (advance).
 module rast_delay_ring #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
 ) (
   input  logic             clk,
+  input  logic             step_clk,
   input  logic             rst_n,
   input  logic             test_en,
   input  logic             advance,
@@ -21,11 +23,11 @@ module rast_delay_ring #(
   logic [POINTER_W-1:0] pointer;
   logic [WIDTH-1:0]     row [ROWS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer <= '0;
       data_out <= '0;
-    end else if (advance) begin
+    end else begin
       pointer <= (pointer == POINTER_W'(ROWS - 1)) ? '0 : pointer + 1'b1;
       data_out <= row[pointer];
     end

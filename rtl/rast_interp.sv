@@ -89,6 +89,18 @@ module rast_interp
 
   assign advance = !stall;
 
+  // Registers that must see every cycle hang behind a gate that is always
+  // open, so that the tree reaches them as it reaches every gated group and
+  // builds no long branch to match the gated groups' depth.
+  logic free_clk;
+
+  rast_clock_gate u_free_gate (
+    .clk    (clk),
+    .en     (1'b1),
+    .test_en(test_en),
+    .gclk   (free_clk)
+  );
+
   // coefficient buffers
 
   logic       word0_in;
@@ -117,7 +129,7 @@ module rast_interp
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_buf <= 1'b0;
       buf_busy <= '0;
@@ -226,7 +238,7 @@ module rast_interp
     assign header_load = word0_in && (load_buf == 1'(b));
 
     // header
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge free_clk or negedge rst_n) begin
       if (!rst_n) begin
         col_q <= '0;
         row_q <= '0;
@@ -363,7 +375,7 @@ module rast_interp
   assign quad_ready = !spare_valid;
   assign quad_accept = quad_valid && !spare_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       intake_valid <= 1'b0;
       intake_tag <= 1'b0;
@@ -512,8 +524,8 @@ module rast_interp
 
   // pixel pipeline
   // Past the pixel stage each stage's data registers are clocked only when a
-  // valid entry moves in, and keep their contents otherwise; the valid bits
-  // move on pipe_clk.
+  // pixel moves in, and keep their contents for bubbles and tokens; the
+  // entries, tokens with their tiles included, move on pipe_clk.
 
   entry_t pixel;
 
@@ -532,11 +544,7 @@ module rast_interp
 
   // 1/w plane, where a token picks up its tile
   logic                 weight_clk;
-  logic                 weight_valid;
-  // the valid bit moves apart, in weight_valid
-  /* verilator lint_off UNUSEDSIGNAL */
   entry_t               weight_entry;
-  /* verilator lint_on UNUSEDSIGNAL */
   entry_t               weight_entry_next;
   logic [Q_SUM_W-1:0]   weight;
   logic [Q_SUM_W-1:0]   weight_next;
@@ -566,25 +574,23 @@ module rast_interp
 
   rast_clock_gate u_weight_gate (
     .clk    (clk),
-    .en     (advance && pixel.valid),
+    .en     (advance && pixel.valid && !pixel.token),
     .test_en(test_en),
     .gclk   (weight_clk)
   );
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      weight_valid <= 1'b0;
+      weight_entry <= '0;
     end else begin
-      weight_valid <= pixel.valid;
+      weight_entry <= weight_entry_next;
     end
   end
 
   always_ff @(posedge weight_clk or negedge rst_n) begin
     if (!rst_n) begin
-      weight_entry <= '0;
       weight <= '0;
     end else begin
-      weight_entry <= weight_entry_next;
       weight <= weight_next;
     end
   end
@@ -610,24 +616,24 @@ module rast_interp
   assign aligned = weight[35:0] << (6'd35 - exponent);
 
   logic        norm_clk;
-  logic        norm_valid;
+  logic        weight_pixel;
   logic        norm_pixel;
   logic [23:0] norm_m;
 
+  assign weight_pixel = weight_entry.valid && !weight_entry.token;
+
   rast_clock_gate u_norm_gate (
     .clk    (clk),
-    .en     (advance && weight_valid),
+    .en     (advance && weight_pixel),
     .test_en(test_en),
     .gclk   (norm_clk)
   );
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      norm_valid <= 1'b0;
       norm_pixel <= 1'b0;
     end else begin
-      norm_valid <= weight_valid;
-      norm_pixel <= weight_valid && !weight_entry.token;
+      norm_pixel <= weight_pixel;
     end
   end
 
@@ -639,16 +645,18 @@ module rast_interp
     end
   end
 
-  // reciprocal, twelve steps from the norm stage
+  // Reciprocal, twelve steps from the norm stage, for pixels only. m is
+  // normalized on every pixel, so its top bit is a constant 1 there.
   logic [24:0] recip_r;
 
   rast_recip u_recip (
     .clk     (clk),
+    .step_clk(pipe_clk),
     .rst_n   (rst_n),
     .test_en (test_en),
     .advance (advance),
-    .valid   (norm_valid),
-    .divisor (norm_m),
+    .valid   (norm_pixel),
+    .fraction(norm_m[22:0]),
     .quotient(recip_r)
   );
 
@@ -665,10 +673,11 @@ module rast_interp
     .DEPTH(RING_DEPTH)
   ) u_ring (
     .clk     (clk),
+    .step_clk(pipe_clk),
     .rst_n   (rst_n),
     .test_en (test_en),
     .advance (advance),
-    .data_in ({weight_valid, weight_entry[ENTRY_W-2:0], exponent}),
+    .data_in ({weight_entry, exponent}),
     .data_out({plane_in, plane_in_e})
   );
 
@@ -745,7 +754,7 @@ module rast_interp
 
   rast_clock_gate u_plane_gate (
     .clk    (clk),
-    .en     (advance && plane_in.valid),
+    .en     (advance && plane_in.valid && !plane_in.token),
     .test_en(test_en),
     .gclk   (plane_clk)
   );
@@ -753,29 +762,21 @@ module rast_interp
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       plane_valid <= 1'b0;
+      plane_entry <= '0;
     end else begin
       plane_valid <= plane_in.valid;
+      plane_entry <= {plane_in.token, plane_in.kind, plane_in.tag, plane_in.x, plane_in.y};
     end
   end
 
   always_ff @(posedge plane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      plane_entry.token <= 1'b0;
-      plane_entry.kind <= '0;
-      plane_entry.tag <= 1'b0;
-      plane_entry.x <= '0;
-      plane_entry.y <= '0;
       plane_z <= '0;
       plane_u <= '0;
       plane_v <= '0;
       plane_fog <= '0;
       plane_e <= '0;
     end else begin
-      plane_entry.token <= plane_in.token;
-      plane_entry.kind <= plane_in.kind;
-      plane_entry.tag <= plane_in.tag;
-      plane_entry.x <= plane_in.x;
-      plane_entry.y <= plane_in.y;
       plane_z <= z_next;
       plane_u <= u_next;
       plane_v <= v_next;
@@ -812,7 +813,7 @@ module rast_interp
 
   rast_clock_gate u_scale_gate (
     .clk    (clk),
-    .en     (advance && plane_valid),
+    .en     (advance && plane_valid && !plane_entry.token),
     .test_en(test_en),
     .gclk   (scale_clk)
   );
@@ -820,28 +821,20 @@ module rast_interp
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_valid <= 1'b0;
+      scale_entry <= '0;
     end else begin
       scale_valid <= plane_valid;
+      scale_entry <= plane_entry;
     end
   end
 
   always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
-      scale_entry.token <= 1'b0;
-      scale_entry.kind <= '0;
-      scale_entry.tag <= 1'b0;
-      scale_entry.x <= '0;
-      scale_entry.y <= '0;
       scale_r <= '0;
       scale_right_z <= '0;
       scale_right_uv <= '0;
       scale_right_fog <= '0;
     end else begin
-      scale_entry.token <= plane_entry.token;
-      scale_entry.kind <= plane_entry.kind;
-      scale_entry.tag <= plane_entry.tag;
-      scale_entry.x <= plane_entry.x;
-      scale_entry.y <= plane_entry.y;
       scale_r <= recip_r;
       scale_right_z <= round_shift(plane_e, 6'd21);
       scale_right_uv <= round_shift(plane_e, 6'd13);
@@ -858,7 +851,7 @@ module rast_interp
 
   rast_clock_gate u_product_gate (
     .clk    (clk),
-    .en     (advance && scale_valid),
+    .en     (advance && scale_valid && !scale_entry.token),
     .test_en(test_en),
     .gclk   (product_clk)
   );
@@ -866,27 +859,19 @@ module rast_interp
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
+      product_entry <= '0;
     end else begin
       product_valid <= scale_valid;
+      product_entry <= scale_entry;
     end
   end
 
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_entry.token <= 1'b0;
-      product_entry.kind <= '0;
-      product_entry.tag <= 1'b0;
-      product_entry.x <= '0;
-      product_entry.y <= '0;
       product_right_z <= '0;
       product_right_uv <= '0;
       product_right_fog <= '0;
     end else begin
-      product_entry.token <= scale_entry.token;
-      product_entry.kind <= scale_entry.kind;
-      product_entry.tag <= scale_entry.tag;
-      product_entry.x <= scale_entry.x;
-      product_entry.y <= scale_entry.y;
       product_right_z <= scale_right_z;
       product_right_uv <= scale_right_uv;
       product_right_fog <= scale_right_fog;
@@ -1122,7 +1107,7 @@ module rast_interp
   assign count = {1'b0, frag_valid} + {1'b0, skid_valid};
   assign count_next = count + {1'b0, push} - {1'b0, frag_valid && frag_ready};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       frag_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -1203,7 +1188,7 @@ module rast_interp
         assert (intake_tag == expect_tag)
           else $error("rast_interp: quad tag out of turn");
       end
-      if (advance && weight_valid && !weight_entry.token) begin
+      if (advance && weight_pixel) begin
         assert (!weight[Q_SUM_W-1] && (weight != '0))
           else $error("rast_interp: Q below 1 on a covered pixel");
       end

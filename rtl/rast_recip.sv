@@ -1,17 +1,20 @@
-// Pipelined reciprocal r = floor(2^47 / m) for a normalized 24-bit m.
+// Pipelined reciprocal r = floor(2^47 / m) for a normalized 24-bit m, given as
+// its fraction: m = 2^23 + fraction, so the stages carry 23 bits of it.
 // A restoring divider retires two quotient bits per stage over twelve stages,
 // so r leaves twelve advances after m enters. Since 2^23 <= m < 2^24, the
 // quotient always lies in [2^23, 2^24] and the first step only decides whether
 // m is exactly 2^23, the one case that gives 2^24. Each stage is clocked only
 // when it takes a valid entry, and keeps its old contents otherwise; the
-// fields that travel with m are delayed beside it by the parent.
+// fields that travel with m are delayed beside it by the parent. step_clk is
+// the pipeline's clock, which ticks on each step (advance).
 module rast_recip (
   input  logic        clk,
+  input  logic        step_clk,
   input  logic        rst_n,
   input  logic        test_en,
   input  logic        advance,
   input  logic        valid,
-  input  logic [23:0] divisor,
+  input  logic [22:0] fraction,
   output logic [24:0] quotient
 );
 
@@ -34,16 +37,16 @@ module rast_recip (
 
   // stage state
   logic [23:0]       remainder_q [STAGES-1];
-  logic [23:0]       divisor_q   [STAGES-1];
+  logic [22:0]       fraction_q  [STAGES-1];
   logic [23:0]       bits_q      [STAGES];
   logic [STAGES-2:0] valid_q;
   logic [STAGES-1:0] stage_clk;
 
   // valid_q[s] tells whether stage s holds a valid entry, which stage s + 1 loads next
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
-    end else if (advance) begin
+    end else begin
       valid_q <= {valid_q[STAGES-3:0], valid};
     end
   end
@@ -72,28 +75,28 @@ module rast_recip (
 
   // Bit 23 is set for every m but 2^23, where the whole quotient is 2^24 and
   // we start from a zero remainder so that every later bit is 0 as well.
-  assign minimum = divisor == 24'h800000;
-  assign start_remainder = minimum ? 24'd0 : 24'd0 - divisor;
-  assign first_step = divide_step(start_remainder, divisor);
+  assign minimum = fraction == '0;
+  assign start_remainder = minimum ? 24'd0 : 24'd0 - {1'b1, fraction};
+  assign first_step = divide_step(start_remainder, {1'b1, fraction});
 
   logic [23:0] first_remainder;
-  logic [23:0] first_divisor;
+  logic [22:0] first_fraction;
   logic [1:0]  first_bits;
 
   always_ff @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       first_remainder <= '0;
-      first_divisor <= '0;
+      first_fraction <= '0;
       first_bits <= '0;
     end else begin
       first_remainder <= first_step[23:0];
-      first_divisor <= divisor;
+      first_fraction <= fraction;
       first_bits <= {~minimum, first_step[24]};
     end
   end
 
   assign remainder_q[0] = first_remainder;
-  assign divisor_q[0] = first_divisor;
+  assign fraction_q[0] = first_fraction;
   assign bits_q[0] = {22'd0, first_bits};
 
   // two steps a stage
@@ -104,8 +107,8 @@ module rast_recip (
     logic [24:0] lower_step;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign upper_step = divide_step(remainder_q[stage-1], divisor_q[stage-1]);
-    assign lower_step = divide_step(upper_step[23:0], divisor_q[stage-1]);
+    assign upper_step = divide_step(remainder_q[stage-1], {1'b1, fraction_q[stage-1]});
+    assign lower_step = divide_step(upper_step[23:0], {1'b1, fraction_q[stage-1]});
 
     logic [23:0] stage_bits;
 
@@ -122,20 +125,20 @@ module rast_recip (
     // the last stage needs neither remainder nor divisor
     if (stage < STAGES - 1) begin : g_carry
       logic [23:0] stage_remainder;
-      logic [23:0] stage_divisor;
+      logic [22:0] stage_fraction;
 
       always_ff @(posedge stage_clk[stage] or negedge rst_n) begin
         if (!rst_n) begin
           stage_remainder <= '0;
-          stage_divisor <= '0;
+          stage_fraction <= '0;
         end else begin
           stage_remainder <= lower_step[23:0];
-          stage_divisor <= divisor_q[stage-1];
+          stage_fraction <= fraction_q[stage-1];
         end
       end
 
       assign remainder_q[stage] = stage_remainder;
-      assign divisor_q[stage] = stage_divisor;
+      assign fraction_q[stage] = stage_fraction;
     end
   end
 
