@@ -83,19 +83,8 @@ module rast_ctrl (
   // toggle, so it has been stable for at least three clk cycles by then.
   assign ctrl_write = req_event & req_write & (req_addr == WORD_CTRL);
 
-  // Registers that must see every cycle hang behind a gate that is always
-  // open, so that the tree reaches them as it reaches every gated group.
-  logic free_clk;
-
-  rast_clock_gate u_free_gate (
-    .clk    (clk),
-    .en     (1'b1),
-    .test_en(test_en),
-    .gclk   (free_clk)
-  );
-
   // Clear is delayed like the events, so it wins over an event of its own cycle.
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_reg <= 1'b1;
       clear <= 1'b0;
@@ -121,7 +110,7 @@ module rast_ctrl (
   logic [4:0] stack_now;
   logic       busy_now;
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       triangle_event <= 1'b0;
       empty_event <= 1'b0;
@@ -169,7 +158,7 @@ module rast_ctrl (
       .gclk   (upper_clk)
     );
 
-    always_ff @(posedge free_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lower <= '0;
       end else if (clear) begin
@@ -232,7 +221,7 @@ module rast_ctrl (
   logic [7:0] setup_max;
   logic [4:0] stack_max;
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_max <= '0;
       setup_max <= '0;

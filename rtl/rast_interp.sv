@@ -89,18 +89,6 @@ module rast_interp
 
   assign advance = !stall;
 
-  // Registers that must see every cycle hang behind a gate that is always
-  // open, so that the tree reaches them as it reaches every gated group and
-  // builds no long branch to match the gated groups' depth.
-  logic free_clk;
-
-  rast_clock_gate u_free_gate (
-    .clk    (clk),
-    .en     (1'b1),
-    .test_en(test_en),
-    .gclk   (free_clk)
-  );
-
   // coefficient buffers
 
   logic       word0_in;
@@ -129,7 +117,7 @@ module rast_interp
     end
   end
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_buf <= 1'b0;
       buf_busy <= '0;
@@ -238,7 +226,7 @@ module rast_interp
     assign header_load = word0_in && (load_buf == 1'(b));
 
     // header
-    always_ff @(posedge free_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         col_q <= '0;
         row_q <= '0;
@@ -375,7 +363,7 @@ module rast_interp
   assign quad_ready = !spare_valid;
   assign quad_accept = quad_valid && !spare_valid;
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       intake_valid <= 1'b0;
       intake_tag <= 1'b0;
@@ -660,10 +648,11 @@ module rast_interp
     .quotient(recip_r)
   );
 
-  // The entry and e pass the norm stage and the reciprocal's first eleven
-  // stages unchanged, so they wait in a ring of rows and leave it one stage
-  // ahead of the quotient, where the attribute planes are read.
-  localparam int RING_DEPTH = 12;
+  // The entry and e pass the norm stage and the reciprocal's first ten stages
+  // unchanged, so they wait in a ring of rows and leave it two stages ahead of
+  // the quotient: the planes are read beside the reciprocal's eleventh stage,
+  // and the scale beside its twelfth, whose register feeds the multipliers.
+  localparam int RING_DEPTH = 11;
 
   entry_t     plane_in;
   logic [5:0] plane_in_e;
@@ -681,7 +670,7 @@ module rast_interp
     .data_out({plane_in, plane_in_e})
   );
 
-  // attribute planes, beside the reciprocal's last stage
+  // attribute planes, beside the reciprocal's eleventh stage
   // the bases are read later, from the product stage
   /* verilator lint_off UNUSEDSIGNAL */
   logic [PLANE_W-1:OFFSET] entry_planes;
@@ -806,7 +795,6 @@ module rast_interp
   logic             scale_clk;
   logic             scale_valid;
   tail_t            scale_entry;
-  logic [24:0]      scale_r;
   logic [4:0]       scale_right_z;
   logic [4:0]       scale_right_uv;
   logic [4:0]       scale_right_fog;
@@ -830,12 +818,10 @@ module rast_interp
 
   always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
-      scale_r <= '0;
       scale_right_z <= '0;
       scale_right_uv <= '0;
       scale_right_fog <= '0;
     end else begin
-      scale_r <= recip_r;
       scale_right_z <= round_shift(plane_e, 6'd21);
       scale_right_uv <= round_shift(plane_e, 6'd13);
       scale_right_fog <= round_shift(plane_e, 6'd5);
@@ -908,7 +894,7 @@ module rast_interp
     .rst_n      (rst_n),
     .plane      (plane_z),
     .shift      (plane_cut(plane_e, 6'd21)),
-    .recip      (scale_r),
+    .recip      (recip_r),
     .right      (product_right_z),
     .base       (product_planes[BASE_Z +: 24]),
     .value      (z_value)
@@ -923,7 +909,7 @@ module rast_interp
     .rst_n      (rst_n),
     .plane      (plane_u),
     .shift      (plane_cut(plane_e, 6'd13)),
-    .recip      (scale_r),
+    .recip      (recip_r),
     .right      (product_right_uv),
     .base       (product_planes[BASE_U +: 16]),
     .value      (u_value)
@@ -938,7 +924,7 @@ module rast_interp
     .rst_n      (rst_n),
     .plane      (plane_v),
     .shift      (plane_cut(plane_e, 6'd13)),
-    .recip      (scale_r),
+    .recip      (recip_r),
     .right      (product_right_uv),
     .base       (product_planes[BASE_V +: 16]),
     .value      (v_value)
@@ -953,7 +939,7 @@ module rast_interp
     .rst_n      (rst_n),
     .plane      (plane_fog),
     .shift      (plane_cut(plane_e, 6'd5)),
-    .recip      (scale_r),
+    .recip      (recip_r),
     .right      (product_right_fog),
     .base       (product_planes[BASE_F +: 8]),
     .value      (fog_value)
@@ -1107,7 +1093,7 @@ module rast_interp
   assign count = {1'b0, frag_valid} + {1'b0, skid_valid};
   assign count_next = count + {1'b0, push} - {1'b0, frag_valid && frag_ready};
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frag_valid <= 1'b0;
       skid_valid <= 1'b0;

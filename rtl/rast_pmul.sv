@@ -2,7 +2,7 @@
 // On a covered pixel |p| < 2^(OUT_W+10), so p = P >>> shift is cut to OUT_W+11
 // bits. The floors of the planes only lower the result, which stays below
 // 2^OUT_W + 2, so only Z needs the upper clamp (CLAMP_HIGH). r comes from the
-// parent's register one stage after the plane. The parent clocks each stage
+// reciprocal's last stage, beside the scale. The parent clocks each stage
 // only when it takes a valid entry, and gives the rounding shift (drop - 3)
 // and the triangle's base in the product's stage.
 module rast_pmul #(

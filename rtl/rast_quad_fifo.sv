@@ -1,12 +1,9 @@
-// Quad FIFO with sixteen entries behind a registered read port. The rows have
-// gates of their own on clk; pointers and the read port run on free_clk, the
-// parent's always-open gated clock.
+// Quad FIFO with sixteen entries behind a registered read port
 module rast_quad_fifo #(
   parameter int DEPTH = 16,
   parameter int WIDTH = 14
 ) (
   input  logic             clk,
-  input  logic             free_clk,
   input  logic             rst_n,
   input  logic             test_en,
 
@@ -74,7 +71,7 @@ module rast_quad_fifo #(
   end
 
   // pointers and flags
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr  <= '0;
@@ -96,7 +93,7 @@ module rast_quad_fifo #(
   end
 
   // read port; an entry skips the storage when it is empty
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_data  <= '0;

@@ -5,8 +5,9 @@
 // quotient always lies in [2^23, 2^24] and the first step only decides whether
 // m is exactly 2^23, the one case that gives 2^24. Each stage is clocked only
 // when it takes a valid entry, and keeps its old contents otherwise; the
-// fields that travel with m are delayed beside it by the parent. step_clk is
-// the pipeline's clock, which ticks on each step (advance).
+// fields that travel with m are delayed beside it by the parent, and the
+// first twelve quotient bits wait for the last stage in a ring of rows.
+// step_clk is the pipeline's clock, which ticks on each step (advance).
 module rast_recip (
   input  logic        clk,
   input  logic        step_clk,
@@ -19,6 +20,8 @@ module rast_recip (
 );
 
   localparam int STAGES = 12;
+  // the stage after which the first twelve quotient bits are final
+  localparam int HANDOFF = 5;
 
   // restoring step, doubling the remainder and subtracting the divisor where it fits
   function automatic logic [24:0] divide_step(input logic [23:0] remainder, input logic [23:0] value);
@@ -111,12 +114,16 @@ module rast_recip (
     assign lower_step = divide_step(upper_step[23:0], {1'b1, fraction_q[stage-1]});
 
     logic [23:0] stage_bits;
+    logic [21:0] earlier_bits;
+
+    // past the handoff a stage carries only the bits found after it
+    assign earlier_bits = (stage == HANDOFF + 1) ? '0 : bits_q[stage-1][21:0];
 
     always_ff @(posedge stage_clk[stage] or negedge rst_n) begin
       if (!rst_n) begin
         stage_bits <= '0;
       end else begin
-        stage_bits <= {bits_q[stage-1][21:0], upper_step[24], lower_step[24]};
+        stage_bits <= {earlier_bits, upper_step[24], lower_step[24]};
       end
     end
 
@@ -142,7 +149,24 @@ module rast_recip (
     end
   end
 
+  // The first twelve bits wait for the last stage in a ring of rows, written
+  // one a step, instead of passing through six more stages.
+  logic [11:0] early_bits;
+
+  rast_delay_ring #(
+    .WIDTH(12),
+    .DEPTH(STAGES - 1 - HANDOFF)
+  ) u_bits_ring (
+    .clk     (clk),
+    .step_clk(step_clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .advance (advance),
+    .data_in (bits_q[HANDOFF][11:0]),
+    .data_out(early_bits)
+  );
+
   // bit 23 is clear only for m = 2^23
-  assign quotient = {~bits_q[STAGES-1][23], bits_q[STAGES-1]};
+  assign quotient = {~early_bits[11], early_bits, bits_q[STAGES-1][11:0]};
 
 endmodule

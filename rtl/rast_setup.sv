@@ -215,18 +215,7 @@ module rast_setup
   assign count_en   = store_not_full & ~(wr_valid & ~wr_accept);
   assign cycles_now = (cycle_count == 8'hFF) ? cycle_count : cycle_count + {7'd0, count_en};
 
-  // Registers that must see every cycle hang behind a gate that is always
-  // open, so that the tree reaches them as it reaches every gated group.
-  logic free_clk;
-
-  rast_clock_gate u_free_gate (
-    .clk    (clk),
-    .en     (1'b1),
-    .test_en(test_en),
-    .gclk   (free_clk)
-  );
-
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active      <= 1'b0;
       header_only <= 1'b0;
@@ -266,7 +255,7 @@ module rast_setup
   end
 
   // bin state and vertex count
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_open <= 1'b0;
       bin_col  <= '0;
@@ -292,7 +281,7 @@ module rast_setup
   end
 
   // ready and events
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vtx_ready   <= 1'b0;
       error_pulse <= 1'b0;
@@ -1224,7 +1213,7 @@ module rast_setup
     end
   end
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
     end else if (run_en) begin

@@ -52,18 +52,7 @@ module rast_store (
 
   assign count_next = count + {7'd0, commit_taken} - {7'd0, slot_done};
 
-  // Registers that must see every cycle hang behind a gate that is always
-  // open, so that the tree reaches them as it reaches every gated group.
-  logic free_clk;
-
-  rast_clock_gate u_free_gate (
-    .clk    (clk),
-    .en     (1'b1),
-    .test_en(test_en),
-    .gclk   (free_clk)
-  );
-
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail <= '0;
       head <= '0;
@@ -104,7 +93,7 @@ module rast_store (
   // reads in flight, up to the read register
   logic [1:0] read_pending;
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= '0;
     end else begin

@@ -182,18 +182,7 @@ module rast_trav
     end
   end
 
-  // Registers that must see every cycle hang behind a gate that is always
-  // open, so that the tree reaches them as it reaches every gated group.
-  logic free_clk;
-
-  rast_clock_gate u_free_gate (
-    .clk    (clk),
-    .en     (1'b1),
-    .test_en(test_en),
-    .gclk   (free_clk)
-  );
-
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
       trav_free  <= 1'b0;
@@ -522,7 +511,7 @@ module rast_trav
   // walk and token state
   assign token_write = token_pending & ~fifo_full;
 
-  always_ff @(posedge free_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       node_valid    <= 1'b0;
       token_pending <= 1'b0;
@@ -570,7 +559,6 @@ module rast_trav
     .WIDTH(QUAD_W)
   ) u_fifo (
     .clk      (clk),
-    .free_clk (free_clk),
     .rst_n    (rst_n),
     .test_en  (test_en),
     .push     (fifo_push),
