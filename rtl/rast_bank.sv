@@ -32,7 +32,6 @@ module rast_bank (
 
     rast_sram_256x64 u_sram (
       .clk      (clk),
-      .test_en  (test_en),
       .test_mode(test_mode),
       .men      (read_hit[m] | write_hit[m]),
       .wen      (write_hit[m]),

@@ -670,18 +670,12 @@ module rast_interp
     .data_out({plane_in, plane_in_e})
   );
 
-  // Attribute planes, beside the reciprocal's eleventh stage. A quad's pixels
-  // follow each other, so this stage computes each plane at the quad's corner
-  // (2 qx, 2 qy) and clocks it only when the quad changes; the scale stage adds
-  // the pixel's own dx a + dy b. A token ends the held quad, since the next
-  // triangle may bring the same tag and quad with other planes.
+  // attribute planes, beside the reciprocal's eleventh stage
   // the bases are read later, from the product stage
   /* verilator lint_off UNUSEDSIGNAL */
   logic [PLANE_W-1:OFFSET] entry_planes;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]              entry_offset;
-  logic [5:0]              corner_x;
-  logic [5:0]              corner_y;
   logic [SUM_W-1:0]        z_next;
   logic [SUM_W-1:0]        u_next;
   logic [SUM_W-1:0]        v_next;
@@ -689,8 +683,6 @@ module rast_interp
 
   assign entry_planes = planes[plane_in.tag][PLANE_W-1:OFFSET];
   assign entry_offset = entry_planes[OFFSET +: 3];
-  assign corner_x = {plane_in.x[5:1], 1'b0};
-  assign corner_y = {plane_in.y[5:1], 1'b0};
 
   rast_plane #(
     .COEF_W(DIFF_W)
@@ -699,8 +691,8 @@ module rast_interp
     .b     (entry_planes[ZA + DIFF_W +: DIFF_W]),
     .c     (entry_planes[ZA + 2*DIFF_W +: DIFF_W]),
     .offset(entry_offset),
-    .x     (corner_x),
-    .y     (corner_y),
+    .x     (plane_in.x),
+    .y     (plane_in.y),
     .value (z_next)
   );
 
@@ -711,8 +703,8 @@ module rast_interp
     .b     (entry_planes[UA + DIFF_W +: DIFF_W]),
     .c     (entry_planes[UA + 2*DIFF_W +: DIFF_W]),
     .offset(entry_offset),
-    .x     (corner_x),
-    .y     (corner_y),
+    .x     (plane_in.x),
+    .y     (plane_in.y),
     .value (u_next)
   );
 
@@ -723,8 +715,8 @@ module rast_interp
     .b     (entry_planes[VA + DIFF_W +: DIFF_W]),
     .c     (entry_planes[VA + 2*DIFF_W +: DIFF_W]),
     .offset(entry_offset),
-    .x     (corner_x),
-    .y     (corner_y),
+    .x     (plane_in.x),
+    .y     (plane_in.y),
     .value (v_next)
   );
 
@@ -735,13 +727,12 @@ module rast_interp
     .b     (entry_planes[FA + DIFF_W +: DIFF_W]),
     .c     (entry_planes[FA + 2*DIFF_W +: DIFF_W]),
     .offset(entry_offset),
-    .x     (corner_x),
-    .y     (corner_y),
+    .x     (plane_in.x),
+    .y     (plane_in.y),
     .value (fog_next)
   );
 
   logic             plane_clk;
-  logic             corner_clk;
   logic             plane_valid;
   tail_t            plane_entry;
   logic [SUM_W-1:0] plane_z;
@@ -749,96 +740,39 @@ module rast_interp
   logic [SUM_W-1:0] plane_v;
   logic [SUM_W-1:0] plane_fog;
   logic [5:0]       plane_e;
-  logic             plane_in_pixel;
-  logic             quad_held;
-  logic [10:0]      quad_key;
-  logic [10:0]      quad_in;
-  logic             new_quad;
-
-  assign plane_in_pixel = plane_in.valid && !plane_in.token;
-  assign quad_in = {plane_in.tag, plane_in.x[5:1], plane_in.y[5:1]};
-  assign new_quad = !quad_held || (quad_key != quad_in);
 
   rast_clock_gate u_plane_gate (
     .clk    (clk),
-    .en     (advance && plane_in_pixel),
+    .en     (advance && plane_in.valid && !plane_in.token),
     .test_en(test_en),
     .gclk   (plane_clk)
-  );
-
-  rast_clock_gate u_corner_gate (
-    .clk    (clk),
-    .en     (advance && plane_in_pixel && new_quad),
-    .test_en(test_en),
-    .gclk   (corner_clk)
   );
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       plane_valid <= 1'b0;
       plane_entry <= '0;
-      quad_held <= 1'b0;
-      quad_key <= '0;
     end else begin
       plane_valid <= plane_in.valid;
       plane_entry <= {plane_in.token, plane_in.kind, plane_in.tag, plane_in.x, plane_in.y};
-      if (plane_in.valid) begin
-        quad_held <= !plane_in.token;
-        quad_key <= quad_in;
-      end
     end
   end
 
   always_ff @(posedge plane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      plane_e <= '0;
-    end else begin
-      plane_e <= plane_in_e;
-    end
-  end
-
-  always_ff @(posedge corner_clk or negedge rst_n) begin
-    if (!rst_n) begin
       plane_z <= '0;
       plane_u <= '0;
       plane_v <= '0;
       plane_fog <= '0;
+      plane_e <= '0;
     end else begin
       plane_z <= z_next;
       plane_u <= u_next;
       plane_v <= v_next;
       plane_fog <= fog_next;
+      plane_e <= plane_in_e;
     end
   end
-
-  // the pixel's own step from the quad's corner, read beside the scale
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [PLANE_W-1:OFFSET] scale_planes;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [SUM_W-1:0]        z_pixel;
-  logic [SUM_W-1:0]        u_pixel;
-  logic [SUM_W-1:0]        v_pixel;
-  logic [SUM_W-1:0]        fog_pixel;
-
-  assign scale_planes = planes[plane_entry.tag][PLANE_W-1:OFFSET];
-
-  function automatic logic [SUM_W-1:0] pixel_step(input logic [DIFF_W-1:0] a, input logic [DIFF_W-1:0] b,
-                                                  input logic dx, input logic dy);
-    logic [SUM_W-1:0] a_wide;
-    logic [SUM_W-1:0] b_wide;
-    a_wide = dx ? {{(SUM_W - DIFF_W){a[DIFF_W-1]}}, a} : '0;
-    b_wide = dy ? {{(SUM_W - DIFF_W){b[DIFF_W-1]}}, b} : '0;
-    return a_wide + b_wide;
-  endfunction
-
-  assign z_pixel = plane_z + pixel_step(scale_planes[ZA +: DIFF_W], scale_planes[ZA + DIFF_W +: DIFF_W],
-                                        plane_entry.x[0], plane_entry.y[0]);
-  assign u_pixel = plane_u + pixel_step(scale_planes[UA +: DIFF_W], scale_planes[UA + DIFF_W +: DIFF_W],
-                                        plane_entry.x[0], plane_entry.y[0]);
-  assign v_pixel = plane_v + pixel_step(scale_planes[VA +: DIFF_W], scale_planes[VA + DIFF_W +: DIFF_W],
-                                        plane_entry.x[0], plane_entry.y[0]);
-  assign fog_pixel = plane_fog + pixel_step(scale_planes[FA +: DIFF_W], scale_planes[FA + DIFF_W +: DIFF_W],
-                                            plane_entry.x[0], plane_entry.y[0]);
 
   // Each attribute keeps g = bits - 3 fraction bits of the plane: it is cut
   // by h = max(0, e - g - 9) before the multiply, and the product is rounded
@@ -958,7 +892,7 @@ module rast_interp
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
     .rst_n      (rst_n),
-    .plane      (z_pixel),
+    .plane      (plane_z),
     .shift      (plane_cut(plane_e, 6'd21)),
     .recip      (recip_r),
     .right      (product_right_z),
@@ -973,7 +907,7 @@ module rast_interp
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
     .rst_n      (rst_n),
-    .plane      (u_pixel),
+    .plane      (plane_u),
     .shift      (plane_cut(plane_e, 6'd13)),
     .recip      (recip_r),
     .right      (product_right_uv),
@@ -988,7 +922,7 @@ module rast_interp
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
     .rst_n      (rst_n),
-    .plane      (v_pixel),
+    .plane      (plane_v),
     .shift      (plane_cut(plane_e, 6'd13)),
     .recip      (recip_r),
     .right      (product_right_uv),
@@ -1003,7 +937,7 @@ module rast_interp
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
     .rst_n      (rst_n),
-    .plane      (fog_pixel),
+    .plane      (plane_fog),
     .shift      (plane_cut(plane_e, 6'd5)),
     .recip      (recip_r),
     .right      (product_right_fog),

@@ -1,8 +1,6 @@
-// 256x64 single-port SRAM macro with its test and delay pins tied off, clocked
-// only in the cycles that access it
+// 256x64 single-port SRAM macro with its test and delay pins tied off
 module rast_sram_256x64 (
   input  logic        clk,
-  input  logic        test_en,
   input  logic        test_mode,
   input  logic        men,
   input  logic        wen,
@@ -17,20 +15,9 @@ module rast_sram_256x64 (
 
   assign men_live = men & ~test_mode;
 
-  // The macro takes an edge only when it is enabled, so its clock stops in
-  // between; scan shifting opens the gate and test_mode keeps the array idle.
-  logic macro_clk;
-
-  rast_clock_gate u_gate (
-    .clk    (clk),
-    .en     (men),
-    .test_en(test_en),
-    .gclk   (macro_clk)
-  );
-
   // BIST port unused; full write mask; A_DLY high as the datasheet asks
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
-    .A_CLK      (macro_clk),
+    .A_CLK      (clk),
     .A_MEN      (men_live),
     .A_WEN      (wen),
     .A_REN      (ren),
