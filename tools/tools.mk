@@ -85,6 +85,23 @@ sim: $(RTL_FILES) $(BENCH_FILES)
 
 .PHONY: sim
 
+# Every normalized divisor through the reciprocal, with the kit's clock gate model.
+# The run takes about two minutes; its last lines hold the verdict.
+RECIP_DIR := $(BUILD)/recip_test
+RECIP_MODELS = $(filter %/sg13g2_udp.v %/sg13g2_stdcell.v,$(CHECK_MODELS))
+
+recip-test:
+	@rm -rf $(RECIP_DIR) && mkdir -p $(RECIP_DIR)
+	@echo "reciprocal test in $(RECIP_DIR)"
+	@cd $(RECIP_DIR) && $(POPPY) sim --threads 4 --build-threads 4 -nospecify $(addprefix -v ,$(RECIP_MODELS)) \
+	  -F $(CURDIR)/tests/recip/files.f --top rast_recip_tb > recip.log 2>&1; \
+	  status=$$?; grep '^recip:' recip.log | tail -n 14; \
+	  if [ $$status -ne 0 ]; then tail -n 20 recip.log; echo "recip test: the simulator exited with $$status"; exit 1; fi; \
+	  if grep -q '^recip: FAIL' recip.log; then exit 1; fi; \
+	  if ! grep -q '^recip: PASS' recip.log; then echo "recip test: no verdict in recip.log"; exit 1; fi
+
+.PHONY: recip-test
+
 # ---- project's own checks (checks.mk): simulator command ----
 # The checks write a file list and name a top; they run four-state and zero-delay,
 # so the cell and SRAM models' timing checks stay off.
