@@ -148,3 +148,12 @@ name = "model_negative_shift"
 patch = "tests/faults/model_negative_shift.patch"
 command = "python3 model/check_model.py"
 says = "assert abs(P) < 8 * Q + 254"
+
+# A stray borrow in one restoring step of the reciprocal makes about 400 of the
+# 2^23 quotients one too small. The exhaustive reciprocal test finds them all,
+# where a random sample of the divisors would likely miss every one.
+[[fault]]
+name = "recip_step_borrow"
+patch = "tests/faults/recip_step_borrow.patch"
+command = "make recip-test"
+says = "recip: FAIL"

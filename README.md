@@ -173,6 +173,7 @@ and the floorplan and scan check.
 | `make released-outline RELEASED_LAYOUT=...` | release 1.0's outline, pins and SRAM places written again from its layout and compared with flow/released/rast_1.0.def |
 | `make drc-extra` | the kit's extra DRC decks on the final GDS, in a configuration of their own (over an hour) |
 | `make checks-test`, `make handoff-check-test`, `make trial-route-test` | each own check on its bad input |
+| `make recip-test` | all 2^23 divisors through the reciprocal against floor(2^47 / m), with stalls and bubbles (about two minutes, in build/recip_test) |
 
 The project needs the sign-off command `signoff` (configuration in
 signoff/rast.toml, limits in signoff/rast.limits.toml), OpenROAD-flow-scripts
