@@ -65,11 +65,11 @@ export SCAN_CHAINS = clk:7 pclk:1
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 # Ceiling on the utilization of cells and macros in the fixed core, placed and
-# routed. The first 1.2 netlist (the 1.1 RTL at clk 7.50 ns) placed at 56.62%,
-# routed globally with 3 tracks over on 3 gcell edges and ended at 57.22% with
-# no routing violation (run 18), over 1.1's ceiling of 57%; the first 1.1
-# netlist placed at 55.3% (run 13), 1.0 at 53.7%. The ceiling is 1.8 points
-# over the routed figure, as 1.1's was 1.7 over its trial.
+# routed. The first 1.3 netlist placed at 56.82%, routed globally with 8
+# tracks over and ended at 57.2% with no routing violation (run 24); the first
+# 1.2 netlist placed at 56.62% and ended at 57.22% (run 18), 1.1 at 55.3%
+# (run 13), 1.0 at 53.7%. The ceiling stays 1.8 points over the routed
+# figure, as set at 1.2.
 export PLACED_UTILIZATION_MAX = 59
 
 # clock tree
