@@ -485,3 +485,118 @@ work order set them; G4 is what the work found.
      - minor
      - Finish and ECO are file targets behind content stamps (ef736fa).
      - ``make eco`` on the unchanged layout of run 19 ran no stage (1 s)
+
+Release 1.3
+-----------
+
+Release 1.3 is the 7.50 ns grade at release 1.1's power, inside the same
+outline and pins. Rows H1 to H5 are the conditions that its work order set
+after reading the 1.2 RTL, bench and power report; H6 onwards are what the
+work found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Taking the multipliers' scaled and product registers out to save
+       their 304 flops puts a 4.5 or 6 ns stage into the multiply cycle,
+       which has about +0.4 ns at 7.50 ns.
+     - serious
+     - They stay. Only side fields went: the drops and bases (run 24) and
+       the quotient's copy beside the multiply (run 26).
+     - named-risk rows interp.scale, interp.multiply and interp.final
+       (runs 24, 26, 28)
+   * - H2
+     - A saving made only while the pipeline is idle cannot reach the
+       target: outside the fragment window the block draws 22.7 mW for
+       5.7% of the run (run 23).
+     - serious
+     - Two targets, whole run and window, the window measured on the 1.2
+       layout first (run 23). The changes act while fragments flow: fewer
+       flops clocked for each pixel; the stages' gates stop the clock only
+       where no pixel is held.
+     - ``make power-window`` in runs 23 to 28
+   * - H3
+     - Deeper logic in a busy datapath adds glitches that the power
+       check, which simulates without cell delays, does not count.
+     - moderate
+     - No released change deepens a busy path: the reciprocal keeps two
+       restoring steps a stage, the final round loses its subtract, the
+       scale stage gains a 6-bit compare ahead of its shift and the rings
+       a row select. A timed simulation of 1.2 against 1.3 is listed in
+       the README as stated there.
+     - README, open items
+   * - H4
+     - A field held once per triangle and read after the reciprocal is
+       read from a buffer that the fetch refills when the token leaves
+       the reciprocal; the assertion on a write into a buffer in use
+       counted readers only up to there.
+     - serious
+     - The bases are read from the buffer in the product stage, the
+       buffer is freed when the token leaves that stage, and the in-use
+       count and its assertion reach it (c58995a). The mesh case holds
+       seven bins of covered, culled and empty triangles in turn (dd04208).
+     - faults buffer_freed_early (the assertion) and buffer_count_short
+       (the mesh case's fragments), both caught; backpressure and mesh
+       runs
+   * - H5
+     - The power run is also defined by files outside the lock: the
+       [power] table, design.json's runs, workload.txt.
+     - moderate
+     - None of them changed: design.json only adds rtl/rast_delay_ring.sv
+       to its file list, signoff/rast.toml only [[fault]] entries, and
+       [power] is the generated feed points; the window has its own
+       configuration (signoff/rast_window.toml) and folder.
+     - each power record states workload_ns and this diff (runs 24 to 28)
+   * - H6
+     - The clk root tree drew 2.75 mW to reach 290 ungated flops at depth
+       11 against the gated groups at depths 5 to 8 (run 24); putting
+       them behind an always-open gate in each unit took the root from
+       180 to 113 buffers, but the new gates' subtrees cost what it saved
+       (run 25).
+     - minor
+     - Taken out again (0153267): the tree's power is in its trunk across
+       the die.
+     - runs 24, 25
+   * - H7
+     - Computing the attribute planes at the quad's corner once a quad
+       cut their logic from 2.46 to 0.71 mW, but the pixel's step added
+       in the scale stage, the wider scaled cones and the tree took it
+       back; with a + b precomputed the netlist reached 86,903 cells,
+       over 1.2's 86,574. Clock gates on the SRAMs saved 0.05 mW.
+     - minor
+     - Taken back (2a2b56e); release 1.3 keeps run 26's interpolator.
+     - run 27
+   * - H8
+     - The model fault ``model_negative_shift`` no longer reached the
+       mesh coverage check once the mesh case held the new bins: the
+       faulty model stops earlier, on its bound on P, so the fault's
+       expected words did not appear.
+     - minor
+     - The fault expects the bound's assertion (c58995a).
+     - sign-off faults check
+   * - H9
+     - Two fault patches stopped applying as the interpolator changed
+       (fog_shift_off_by_one after the scale moved beside the
+       reciprocal's last stage; z_upper_clamp_removed after the
+       multipliers' ports changed), which the faults check reports as a
+       failure.
+     - minor
+     - Written again against the released RTL.
+     - sign-off faults check
+   * - H10
+     - The mesh case's turnover bins catch a buffer freed early only in
+       the stall patterns that hold a triangle's tail while the next
+       buffer is refilled: about one instance in ten per run; the
+       backpressure run's single seed catches the planted faults through
+       several instances.
+     - minor
+     - None beyond the number of instances; the assertion catches the
+       plain fault in every run that refills a buffer in use.
+     - faults buffer_freed_early, buffer_count_short

@@ -445,6 +445,28 @@ until the next pixel or the item's token shows whether it is the last of
 its triangle. The pipeline advances only while the output queue has room,
 so frag_ready can stop it at any cycle without loss.
 
+Pixel pipeline. Entries (a pixel or an item's token) move in lock-step on
+one enable. After the 1/w plane (weight stage) the norm stage forms
+e = bitlen(Q) - 1 and m; the reciprocal takes twelve stages of two
+restoring steps each, carrying m as its 23-bit fraction; the attribute
+planes are read beside its eleventh stage, the scale beside its twelfth,
+whose register feeds the four multipliers; the product stage rounds, adds
+the bases and clamps into the hold register. Fields that pass stages
+unchanged do not ride in every stage: the entry and e wait in a ring of
+ten rows (rast_delay_ring, one row written a step) from the norm stage to
+the planes, the reciprocal's first twelve quotient bits wait in a ring of
+five rows for its last stage, and the bases are read once, from the
+coefficient buffer, in the product stage. Each stage's data registers are
+clocked only when a pixel moves in (tokens and bubbles leave them as they
+are); the entries move every step.
+
+Coefficient buffers. Each item's four words fill one of two buffers, used
+in turn. A buffer is freed when its item's token leaves the product stage,
+the last stage that reads it (the bases), and an assertion checks that no
+word is written into a buffer while any entry from the intake to the
+product stage still reads it. The fetch refills a freed buffer a few
+cycles later; its latency is counted from the issue and stays 3 cycles.
+
 Rates
 -----
 
@@ -547,6 +569,11 @@ cells (2.2% more; setup +974, interpolator +624, traverser +253 against the
 1.1 column): synthesis meets the shorter period with more and faster logic
 in place of about 3,200 of its buffers (run 19).
 
+Release 1.3 gives 85,879 cells and 8,315 registers (run 26): the
+interpolator's side fields wait in rings of rows instead of pipeline
+copies and the bases are no longer copied (341 registers fewer), against
+about 30 new clock gates and the rings' row selects.
+
 Floorplan
 ---------
 
@@ -601,7 +628,14 @@ channels, where the SRAMs' clock pins are balanced with their read
 registers; the tree's skew is bounded at 0.15 ns. pclk has its own small
 tree in the west. Clock gates (sg13g2_slgcp_1 behind rast_clock_gate, test
 input from scan_en) hold setup, traverser, interpolator stages, each bank's
-read register and the control registers. Every flop is a scan flop. Eight
+read register and the control registers. In the interpolator each pixel
+stage has a gate of its own, opened by advance and a pixel moving in
+(weight, norm, each of the reciprocal's twelve stages, planes, scale,
+product), the rings have a gate a row, and pipe_clk (advance alone) clocks
+the entries and the rings' output registers; the tree builds a subtree
+below each gate, which stops whole when its stage holds no new pixel. The
+fragment and busy-cycle counters clock their upper 28 bits behind a gate
+that opens once in sixteen counts. Every flop is a scan flop. Eight
 chains are stitched by location after placement: 0 to 6 in the clk domain,
 balanced, and 7 in the pclk domain, so no chain crosses clocks and none
 needs a lockup latch; no chain ends on a synchronizer's first stage.
@@ -642,6 +676,14 @@ block inside the outline and pins that the chip has placed, not an ECO.
 Release 1.2 changes no RTL. Its first layout, the 1.1 RTL at 7.50 ns, met
 every path with margin, the traverser's loop and the fetch request
 included, so no report gave a reason for a change.
+
+Release 1.3 changes the interpolator and the control's counters for power,
+each change with its reason in the power report of the layout before it
+(runs 23 to 26): the rings of rows, the bases read once, the stages'
+gates, the divisor's fraction, the counters' gated upper bits. Register
+map, resets, ports and every fragment are as before; the pixel pipeline is
+two stages shorter, which moves no register-visible figure (fetch 3 cycles,
+setup 37 cycles, 0.969 fragments a cycle on the workload).
 
 Modes
 -----

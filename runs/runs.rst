@@ -248,3 +248,43 @@ this table.
      -
      - 48.98 mW whole run, 50.57 mW in the window
      - 23_power_1_2.rst
+   * - 24 power, first 1.3 layout
+     - c58995a
+     - layout, power whole run and window
+     - +0.426 (flow)
+     - 0
+     - +0.091 (flow)
+     - 8 tracks
+     - 0
+     - 56.8% placed; 44.61 / 46.63 mW
+     - 24_power_side_fields.rst
+   * - 25 power, second 1.3 layout
+     - 409051a
+     - layout, power whole run and window
+     - +0.372 (flow)
+     - 0
+     - +0.062 (flow)
+     - 1 track
+     - 0
+     - 56.7% placed; 44.38 / 46.33 mW
+     - 25_power_token_gates.rst
+   * - 26 power, third 1.3 layout
+     - 0153267
+     - layout, power whole run and window, named risks
+     - +0.359 (flow)
+     - 0
+     - +0.090 (flow)
+     - 2 tracks
+     - 0
+     - 56.7% placed; 43.70 / 45.59 mW
+     - 26_power_quotient_ring.rst
+   * - 27 power, fourth 1.3 layout (taken back)
+     - 1d327a6
+     - layout, power whole run and window, named risks
+     - +0.363 (flow)
+     - 0
+     - +0.091 (flow)
+     - 17 tracks
+     - 0
+     - 56.9% placed; 43.81 / 45.66 mW
+     - 27_power_quad_planes.rst
