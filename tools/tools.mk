@@ -111,3 +111,54 @@ CHECK_SIMULATOR = $(POPPY) sim --threads 4 -nospecify -f {files} --top {top}
 # The tree builder spends skew on setup unless it is bounded. The bound stays
 # under 2% of the clk period, the window sign-off allows port registers.
 export CLOCK_TREE_BOUNDS := -max_skew 0.15
+
+# Net toggles of two routed netlists with and without typical-corner delays, by unit.
+# Each netlist runs the workload three times in the simulator: up to its first fragment,
+# which sets the window, then over the window without delays and with the SDF. Every
+# variable starts at 0 (--x-initial 0): data registers without a reset and SRAM words not
+# yet written otherwise leave half the nets unknown for part of the window, and an unknown
+# net counts no toggles. Both layouts are named, so that no layout is built on the way.
+#   make toggle-compare TOGGLE_BASE_NETLIST=... TOGGLE_BASE_SPEF=... TOGGLE_NEW_NETLIST=... TOGGLE_NEW_SPEF=...
+TOGGLE_DIR := $(BUILD)/toggle
+TOGGLE_BASE_LABEL ?= base
+TOGGLE_NEW_LABEL ?= new
+TOGGLE_WINDOW_CYCLES ?= 10000
+TOGGLE_SETTLE_CYCLES ?= 500
+TYP_CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TYP_SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+TOGGLE_SIM = $(POPPY) sim --threads 4 --timescale-override 1ns/1ps --x-initial 0 $(addprefix -v ,$(SIM_MODELS)) \
+  scripts/toggle_bench.sv --top toggle_bench +settle_cycles=$(TOGGLE_SETTLE_CYCLES) +window_cycles=$(TOGGLE_WINDOW_CYCLES)
+
+TOGGLE_SOURCES := scripts/toggle_bench.sv scripts/toggle_compare.py scripts/write_sdf.tcl tools/tools.mk
+
+# $(call toggle_run,NAME,NETLIST,SPEF) makes $(TOGGLE_DIR)/NAME/units.tsv
+define toggle_run
+$(TOGGLE_DIR)/$(1)/units.tsv: $(STAMPS)/toggle_$(1).sha
+	@test -n "$(2)" -a -n "$(3)" || { echo "give the $(1) layout's netlist and typical SPEF" >&2; exit 1; }
+	rm -rf $(TOGGLE_DIR)/$(1) && mkdir -p $(TOGGLE_DIR)/$(1)
+	CELL_LIB=$(TYP_CELL_LIB) SRAM_LIB=$(TYP_SRAM_LIB) NETLIST=$(2) SPEF=$(3) SDF=$(TOGGLE_DIR)/$(1)/typ.sdf \
+	  $(LAYPNR) -no_init -threads 4 -exit scripts/write_sdf.tcl > $(TOGGLE_DIR)/$(1)/write_sdf.log 2>&1 \
+	  || { tail -n 20 $(TOGGLE_DIR)/$(1)/write_sdf.log; exit 1; }
+	$(TOGGLE_SIM) -nospecify $(2) +stop_at_first > $(TOGGLE_DIR)/$(1)/first.log 2>&1 \
+	  || { tail -n 20 $(TOGGLE_DIR)/$(1)/first.log; exit 1; }
+	start=$$$$(python3 scripts/toggle_compare.py window $(TOGGLE_DIR)/$(1)/first.log) && \
+	$(TOGGLE_SIM) -nospecify $(2) --activity $(TOGGLE_DIR)/$(1)/zero.saif --activity-from $$$$start \
+	  > $(TOGGLE_DIR)/$(1)/zero.log 2>&1 || { tail -n 20 $(TOGGLE_DIR)/$(1)/zero.log; exit 1; }
+	start=$$$$(python3 scripts/toggle_compare.py window $(TOGGLE_DIR)/$(1)/first.log) && \
+	$(TOGGLE_SIM) $(2) -sdf typ:toggle_bench.dut=$(TOGGLE_DIR)/$(1)/typ.sdf \
+	  -tchk_report $(TOGGLE_DIR)/$(1)/timing_checks.tsv --activity $(TOGGLE_DIR)/$(1)/sdf.saif --activity-from $$$$start \
+	  > $(TOGGLE_DIR)/$(1)/sdf.log 2>&1 || { tail -n 20 $(TOGGLE_DIR)/$(1)/sdf.log; exit 1; }
+	python3 scripts/toggle_compare.py units $(TOGGLE_DIR)/$(1) --spef $(3) --lib $(TYP_CELL_LIB) --lib $(TYP_SRAM_LIB)
+endef
+
+$(eval $(call content_stamp,toggle_base,$(TOGGLE_BASE_NETLIST) $(TOGGLE_BASE_SPEF) $(TOGGLE_SOURCES),$(TOGGLE_SETTLE_CYCLES) $(TOGGLE_WINDOW_CYCLES)))
+$(eval $(call content_stamp,toggle_new,$(TOGGLE_NEW_NETLIST) $(TOGGLE_NEW_SPEF) $(TOGGLE_SOURCES),$(TOGGLE_SETTLE_CYCLES) $(TOGGLE_WINDOW_CYCLES)))
+$(eval $(call toggle_run,base,$(TOGGLE_BASE_NETLIST),$(TOGGLE_BASE_SPEF)))
+$(eval $(call toggle_run,new,$(TOGGLE_NEW_NETLIST),$(TOGGLE_NEW_SPEF)))
+
+toggle-compare: $(TOGGLE_DIR)/base/units.tsv $(TOGGLE_DIR)/new/units.tsv
+	python3 scripts/toggle_compare.py compare --label $(TOGGLE_BASE_LABEL) --run $(TOGGLE_DIR)/base \
+	  --label $(TOGGLE_NEW_LABEL) --run $(TOGGLE_DIR)/new > $(TOGGLE_DIR)/compare.txt
+	@cat $(TOGGLE_DIR)/compare.txt
+
+.PHONY: toggle-compare
