@@ -132,6 +132,9 @@ ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=base
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
 $(eval $(call content_stamp,eco,$(FINAL_GDS) $(FLOW_RESULTS)/6_final.odb,))
 
+# The routed database is written by the finish stage with the GDS.
+$(FLOW_RESULTS)/6_final.odb: $(FINAL_GDS) ;
+
 $(ECO_GDS): $(STAMPS)/eco.sha
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/ihp-sg13g2/rast/$(ECO_VARIANT)
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
