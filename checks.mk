@@ -96,13 +96,15 @@ power-breakdown:
 
 # The breakdown of a tiny layout, then of copies with one fault each: a column
 # missing, a value that is no number, a row cut short, no rows, a flop clocked
-# from logic and no report.json. The folder is kept when the test fails.
+# from logic, no report.json, and for the logic cones a cell whose output reaches
+# no register, a loop of logic and a load pin of no known kind. The folder is
+# kept when the test fails.
 POWER_TEST_DIR = $(CHECKS_DIR)/power_breakdown_test
-POWER_FAULTS = column number fields empty clock missing
+POWER_FAULTS = column number fields empty clock missing cone loop pin
 
-# $(call power_must_fail,FAULT,MESSAGE): the breakdown stops with MESSAGE on one line
+# $(call power_must_fail,FAULT,MESSAGE[,OPTIONS]): the breakdown stops with MESSAGE on one line
 define power_must_fail
-if $(POWER_BREAKDOWN) --folder $(POWER_TEST_DIR)/$(1) --def $(POWER_TEST_DIR)/$(1)/rast.def \
+if $(POWER_BREAKDOWN) --folder $(POWER_TEST_DIR)/$(1) --def $(POWER_TEST_DIR)/$(1)/rast.def $(3) \
   > /dev/null 2> $(POWER_TEST_DIR)/$(1).err; then echo "the power breakdown passed the $(1) fault" >&2; exit 1; fi
 test "$$(wc -l < $(POWER_TEST_DIR)/$(1).err)" = 1
 grep '$(2)' $(POWER_TEST_DIR)/$(1).err
@@ -111,8 +113,12 @@ endef
 power-breakdown-test:
 	rm -rf $(POWER_TEST_DIR)
 	$(POWER_BREAKDOWN) --example $(POWER_TEST_DIR)/good
-	$(POWER_BREAKDOWN) --folder $(POWER_TEST_DIR)/good --def $(POWER_TEST_DIR)/good/rast.def > $(POWER_TEST_DIR)/good.txt
+	$(POWER_BREAKDOWN) --folder $(POWER_TEST_DIR)/good --def $(POWER_TEST_DIR)/good/rast.def --cones \
+	  > $(POWER_TEST_DIR)/good.txt
 	grep -E '^  u_interp\.u_pipe_gate +clk +2 ' $(POWER_TEST_DIR)/good.txt
+	grep -E '^  u_interp\.u_pipe_gate +enable +2 +0\.005 +0\.000 ' $(POWER_TEST_DIR)/good.txt
+	grep -E '^  every scan enable pin +scan enable +1 +0\.000 +0\.001 ' $(POWER_TEST_DIR)/good.txt
+	grep -E '^  total +3 +0\.011 +0\.003 +0\.014 ' $(POWER_TEST_DIR)/good.txt
 	for fault in $(POWER_FAULTS); do cp -r $(POWER_TEST_DIR)/good $(POWER_TEST_DIR)/$$fault || exit 1; done
 	cut -f 1-5 $(POWER_TEST_DIR)/good/power/instances.tsv > $(POWER_TEST_DIR)/column/power/instances.tsv
 	awk -F '\t' -v OFS='\t' 'NR == 3 { $$3 = "n/a" } { print }' $(POWER_TEST_DIR)/good/power/instances.tsv \
@@ -123,12 +129,22 @@ power-breakdown-test:
 	sed 's/( PIN pclk )/( u_apb._1_ Y )/' $(POWER_TEST_DIR)/good/rast.def > $(POWER_TEST_DIR)/clock/rast.def
 	grep -q '( u_apb._1_ Y ) ( u_apb.ready' $(POWER_TEST_DIR)/clock/rast.def
 	rm $(POWER_TEST_DIR)/missing/report.json
+	sed '/- det_next /,/;$$/d' $(POWER_TEST_DIR)/good/rast.def > $(POWER_TEST_DIR)/cone/rast.def
+	sed 's/u_pipe_gate.u_cell GATE/u_pipe_gate.u_cell EN/' $(POWER_TEST_DIR)/good/rast.def > $(POWER_TEST_DIR)/pin/rast.def
+	sed 's/( u_interp.u_pipe_gate.u_cell GATE )/( u_apb._1_ B )/' $(POWER_TEST_DIR)/good/rast.def \
+	  > $(POWER_TEST_DIR)/loop/rast.def
+	! cmp -s $(POWER_TEST_DIR)/good/rast.def $(POWER_TEST_DIR)/cone/rast.def
+	! cmp -s $(POWER_TEST_DIR)/good/rast.def $(POWER_TEST_DIR)/pin/rast.def
+	! cmp -s $(POWER_TEST_DIR)/good/rast.def $(POWER_TEST_DIR)/loop/rast.def
 	$(call power_must_fail,column,header lacks total_w)
 	$(call power_must_fail,number,internal_w .n/a. is not a number)
 	$(call power_must_fail,fields,5 fields)
 	$(call power_must_fail,empty,has no rows)
 	$(call power_must_fail,clock,clock of u_apb.ready.* cannot be traced)
 	$(call power_must_fail,missing,report.json is missing)
+	$(call power_must_fail,cone,cones hold 0.005 mW of the 0.014 mW.* u_setup._4_ the largest,--cones)
+	$(call power_must_fail,loop,logic loops through u_setup._4_,--cones)
+	$(call power_must_fail,pin,logic reaches u_interp.u_pipe_gate.u_cell EN,--cones)
 	rm -rf $(POWER_TEST_DIR)
 
 # The power check alone on the routed layout, over the whole workload run and in
@@ -140,7 +156,7 @@ power-window: POWER_RUN_CONFIG = signoff/rast_window.toml
 
 $(addprefix power-,$(POWER_RUNS)):
 	$(SIGNOFF) run $(POWER_RUN_CONFIG) --only power --out $(BUILD)/$@
-	$(POWER_BREAKDOWN) --folder $(BUILD)/$@ --def $(POWER_DEF) --out $(BUILD)/$@/breakdown.txt
+	$(POWER_BREAKDOWN) --folder $(BUILD)/$@ --def $(POWER_DEF) --cones --out $(BUILD)/$@/breakdown.txt
 
 .PHONY: power-breakdown power-breakdown-test $(addprefix power-,$(POWER_RUNS))
 

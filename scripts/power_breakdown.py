@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Power of the sign-off's workload run by unit, cell class, clock source and register."""
+"""Power of the sign-off's workload run by unit, cell class, clock source and register, and of the logic by
+the registers it feeds."""
 
 import argparse
 import json
@@ -25,6 +26,16 @@ CLOCK_PIN = {"flops": "CLK", "clock gates": "CLK", "SRAMs": "A_CLK"}
 
 # The clock gate cell sits in the rast_clock_gate wrapper, which names the gate.
 GATE_WRAPPER_CELL = ".u_cell"
+
+# loads that end a cone, by class and pin
+ENDPOINT_PINS = {
+    "flops": {"D": "data", "SCD": "scan data", "SCE": "scan enable", "RESET_B": "reset", "SET_B": "reset"},
+    "clock gates": {"GATE": "enable", "SCE": "scan enable"},
+}
+SRAM_CLOCK_PINS = ("A_CLK", "A_BIST_CLK")
+CONE_CLASSES = ("logic", "other buffers and inverters")
+SHARED_KINDS = ("scan enable", "reset", "scan data")
+CONE_TOLERANCE = 1e-3
 
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 BIT_INDEX = re.compile(r"(\[\d+\])+$")
@@ -205,6 +216,118 @@ class ClockTracer:
         return source
 
 
+# logic cones
+
+def cone_target(instance, pin, kind):
+    """(kind, group) of a load that ends a cone, or None for an antenna diode."""
+    if instance == "PIN":
+        return "port", BIT_INDEX.sub("", pin)
+    if kind == "other":
+        return None
+    if kind == "SRAMs" and pin not in SRAM_CLOCK_PINS:
+        return "SRAM", instance
+    target = ENDPOINT_PINS.get(kind, {}).get(pin)
+    if target is None:
+        raise BreakdownError(f"logic reaches {instance} {pin}, which is no register, gate or SRAM input")
+    if target in SHARED_KINDS:
+        return target, target
+    if target == "enable":
+        return target, instance.removesuffix(GATE_WRAPPER_CELL)
+    return target, register_of(instance)
+
+
+def feed_cones(classes, power, nets):
+    """Power of every cone class, shared equally among the distinct targets that each cell's outputs reach."""
+    targets = {}
+    successors = defaultdict(set)
+    direct = defaultdict(int)
+    for net, connections in nets.items():
+        drivers = [(instance, pin) for instance, pin in connections
+                   if instance != "PIN" and (pin in OUTPUT_PINS or pin.startswith("A_DOUT"))]
+        if not any(classes[instance] in CONE_CLASSES for instance, _ in drivers):
+            continue
+        if len(drivers) > 1:
+            raise BreakdownError(f"net {net} has {len(drivers)} drivers")
+        driver = drivers[0][0]
+        for instance, pin in connections:
+            if instance == driver:
+                continue
+            kind = "port" if instance == "PIN" else classes[instance]
+            if kind in CONE_CLASSES:
+                successors[driver].add(instance)
+                continue
+            target = cone_target(instance, pin, kind)
+            if target is not None:
+                direct[driver] |= 1 << targets.setdefault(target, len(targets))
+
+    # Walk depth first and keep each cell's set of targets as a bit mask, so every cell is visited once.
+    masks = {}
+    for start in classes:
+        if classes[start] not in CONE_CLASSES or start in masks:
+            continue
+        stack = [(start, iter(successors[start]))]
+        path = {start}
+        while stack:
+            cell, pending = stack[-1]
+            for following in pending:
+                if following in masks:
+                    continue
+                if following in path:
+                    raise BreakdownError(f"logic loops through {following}")
+                path.add(following)
+                stack.append((following, iter(successors[following])))
+                break
+            else:
+                stack.pop()
+                path.discard(cell)
+                mask = direct[cell]
+                for following in successors[cell]:
+                    mask |= masks[following]
+                masks[cell] = mask
+
+    # cells with the same targets together
+    shared = defaultdict(lambda: [0.0, 0.0, 0])
+    loose = []
+    for cell, mask in masks.items():
+        kind = classes[cell]
+        if kind not in CONE_CLASSES:
+            continue
+        if not mask:
+            loose.append(cell)
+            continue
+        entry = shared[mask]
+        entry[CONE_CLASSES.index(kind)] += power[cell]
+        entry[2] += 1
+
+    names = list(targets)
+    groups = {target: [0.0, 0.0, 0] for target in names}
+    for mask, (logic, buffer, count) in shared.items():
+        parts = mask.bit_count()
+        while mask:
+            lowest = mask & -mask
+            group = groups[names[lowest.bit_length() - 1]]
+            group[0] += logic / parts
+            group[1] += buffer / parts
+            group[2] += count
+            mask ^= lowest
+
+    class_power = {kind: 0.0 for kind in CONE_CLASSES}
+    class_count = {kind: 0 for kind in CONE_CLASSES}
+    for cell, kind in classes.items():
+        if kind in CONE_CLASSES:
+            class_power[kind] += power[cell]
+            class_count[kind] += 1
+    class_sum = sum(class_power.values())
+    covered = sum(logic + buffer for logic, buffer, _ in groups.values())
+    largest = max(loose, key=power.get, default=None)
+    if abs(covered - class_sum) > CONE_TOLERANCE * class_sum:
+        detail = f"; {len(loose)} cells reach no register, gate, SRAM or port, {largest} the largest" if loose else ""
+        raise BreakdownError(f"the cones hold {covered * 1e3:.3f} mW of the {class_sum * 1e3:.3f} mW of logic and"
+                             f" buffers{detail}")
+    return {"groups": groups, "class_power": class_power, "class_count": class_count, "covered": covered,
+            "loose": loose, "loose_power": sum(power[cell] for cell in loose), "largest_loose": largest}
+
+
 # grouping
 
 def unit_of(instance):
@@ -224,7 +347,7 @@ def register_of(instance):
     return f"{path}.{name}" if path else name
 
 
-def breakdown(folder, def_path):
+def breakdown(folder, def_path, cones=False):
     figures = read_figures(folder / "report.json")
     table_cells, power = read_table(folder / "power" / "instances.tsv")
     layout_cells, nets = read_def(def_path)
@@ -255,7 +378,7 @@ def breakdown(folder, def_path):
                 classes[instance] = "clock buffers"
                 buffer_source[instance] = tracer.sources[net]
 
-    return {
+    data = {
         "figures": figures,
         "cells": table_cells,
         "power": power,
@@ -264,6 +387,9 @@ def breakdown(folder, def_path):
         "clocked": clocked,
         "buffer_source": buffer_source,
     }
+    if cones:
+        data["cones"] = feed_cones(classes, power, nets)
+    return data
 
 
 # report
@@ -410,9 +536,54 @@ def register_lines(data, top):
     return lines[1:]
 
 
-def report(data, top):
+def cone_lines(cones, top):
+    groups = cones["groups"]
+    ranked = sorted((item for item in groups.items() if item[0][0] not in SHARED_KINDS),
+                    key=lambda item: -(item[1][0] + item[1][1]))
+    shown = ranked[:top]
+    rest = ranked[top:]
+    logic, buffer = (cones["class_power"][kind] for kind in CONE_CLASSES)
+    class_sum = logic + buffer
+
+    def row(name, kind, count, logic_watts, buffer_watts):
+        watts = logic_watts + buffer_watts
+        return (f"  {name:<{width}}  {kind:<12}{count:>8}{mw(logic_watts)}{mw(buffer_watts)}{mw(watts)}"
+                f" {share(watts, class_sum)}")
+
+    width = max([len(group) for (_, group), _ in shown] + [36])
+    lines = [f"Logic and other buffers and inverters by the registers they feed, largest {len(shown)} of {len(ranked)}"
+             " groups", "",
+             "  A cell's power is shared equally among the groups that its outputs reach through logic and buffers,",
+             "  and the cell is counted in each of them. Scan enable, reset and scan data pins are counted apart.", "",
+             f"  {'group':<{width}}  {'kind':<12}{'cells':>8}{'logic mW':>11}{'buffer mW':>11}{'sum mW':>11}{'%':>7}"]
+    for (kind, group), (logic_watts, buffer_watts, count) in shown:
+        lines.append(row(group, kind, count, logic_watts, buffer_watts))
+    if rest:
+        lines.append(row(f"the other {len(rest)} groups", "", "", sum(values[0] for _, values in rest),
+                         sum(values[1] for _, values in rest)))
+    for kind in SHARED_KINDS:
+        logic_watts, buffer_watts, count = groups.get((kind, kind), (0.0, 0.0, 0))
+        lines.append(row(f"every {kind} pin", kind, count, logic_watts, buffer_watts))
+    covered_logic = sum(values[0] for values in groups.values())
+    covered_buffer = sum(values[1] for values in groups.values())
+    cells = sum(cones["class_count"].values())
+    lines.append(row("total", "", cells, covered_logic, covered_buffer))
+
+    difference = 100.0 * (cones["covered"] - class_sum) / class_sum
+    lines += ["", f"  The total equals the sum of the classes logic ({logic * 1e3:.3f} mW) and other buffers and"
+              f" inverters ({buffer * 1e3:.3f} mW),", f"  {class_sum * 1e3:.3f} mW, to {difference:+.4f} %"
+              f" ({100 * CONE_TOLERANCE:g} % allowed)."]
+    if cones["loose"]:
+        lines.append(f"  {len(cones['loose'])} cells of {cones['loose_power'] * 1e3:.3f} mW reach no register, gate,"
+                     f" SRAM or port and are left out, {cones['largest_loose']} the largest.")
+    return lines
+
+
+def report(data, top, cone_top=None):
     sections = [figure_lines(data["figures"], data["total"]), unit_lines(data), class_lines(data),
                 clock_lines(data), register_lines(data, top)]
+    if "cones" in data:
+        sections.append(cone_lines(data["cones"], cone_top))
     return "\n\n".join("\n".join(section) for section in sections) + "\n"
 
 
@@ -435,7 +606,7 @@ EXAMPLE_CELLS = [
 ]
 
 EXAMPLE_NETS = """\
-NETS 6 ;
+NETS 9 ;
     - clk ( PIN clk ) ( clkbuf_0_clk A ) + USE CLOCK ;
     - clknet_0_clk ( clkbuf_0_clk X ) ( u_interp.u_pipe_gate.u_cell CLK ) ( u_setup.det_reg\\[0\\]$_DFF_PP0_ CLK )
       ( u_store.g_bank\\[0\\].u_bank.g_macro\\[0\\].u_sram.u_macro A_CLK ) + USE CLOCK
@@ -446,6 +617,12 @@ NETS 6 ;
       ( u_interp.u_recip.bits_q\\[0\\]\\[2\\]$_DFF_PP0_ CLK ) + USE CLOCK ;
     - pclk ( PIN pclk ) ( u_apb.ready$_DFF_P_ CLK ) + USE CLOCK ;
     - ready ( u_apb.ready$_DFF_P_ Q ) ( u_apb._1_ A ) ( u_interp._7_ A ) ( u_setup._4_ A ) + USE SIGNAL ;
+    - ready_n ( u_apb._1_ Y ) ( u_interp.u_recip.bits_q\\[0\\]\\[1\\]$_DFF_PP0_ D )
+      ( u_interp.u_recip.bits_q\\[0\\]\\[2\\]$_DFF_PP0_ D ) ( u_setup._4_ B ) + USE SIGNAL ;
+    - det_next ( u_setup._4_ X ) ( u_setup.det_reg\\[0\\]$_DFF_PP0_ D ) ( u_interp.u_pipe_gate.u_cell GATE )
+      + USE SIGNAL ;
+    - frag_valid ( u_interp._7_ X ) ( PIN frag_valid ) ( u_setup.det_reg\\[0\\]$_DFF_PP0_ SCE )
+      ( u_store.g_bank\\[0\\].u_bank.g_macro\\[0\\].u_sram.u_macro A_MEN ) + USE SIGNAL ;
 END NETS
 """
 
@@ -471,8 +648,10 @@ def write_example(folder):
     (folder / "rast.def").write_text(
         "VERSION 5.8 ;\nDESIGN rast ;\nUNITS DISTANCE MICRONS 1000 ;\n"
         f"COMPONENTS {len(components)} ;\n" + "\n".join(components) + "\nEND COMPONENTS\n"
-        "PINS 2 ;\n    - clk + NET clk + DIRECTION INPUT + USE SIGNAL ;\n"
-        "    - pclk + NET pclk + DIRECTION INPUT + USE SIGNAL ;\nEND PINS\n" + EXAMPLE_NETS + "END DESIGN\n")
+        "PINS 3 ;\n    - clk + NET clk + DIRECTION INPUT + USE SIGNAL ;\n"
+        "    - pclk + NET pclk + DIRECTION INPUT + USE SIGNAL ;\n"
+        "    - frag_valid + NET frag_valid + DIRECTION OUTPUT + USE SIGNAL ;\nEND PINS\n"
+        + EXAMPLE_NETS + "END DESIGN\n")
 
 
 def main():
@@ -481,11 +660,16 @@ def main():
     parser.add_argument("--def", dest="def_path", type=Path, help="the layout's DEF")
     parser.add_argument("--out", type=Path, help="also write the report here")
     parser.add_argument("--top", type=int, default=40, help="register groups listed for each unit")
+    parser.add_argument("--cones", type=int, nargs="?", const=60, metavar="N",
+                        help="also share the logic and buffer power out to the register groups that it feeds, and"
+                             " list the largest N groups (60)")
     parser.add_argument("--example", type=Path, metavar="DIR",
                         help="write a tiny sign-off folder and DEF (rast.def) into DIR and stop")
     args = parser.parse_args()
     if args.top < 1:
         parser.error("--top must be at least 1")
+    if args.cones is not None and args.cones < 1:
+        parser.error("--cones must be at least 1")
 
     if args.example:
         write_example(args.example)
@@ -494,7 +678,7 @@ def main():
         parser.error("give --folder and --def")
 
     try:
-        text = report(breakdown(args.folder, args.def_path), args.top)
+        text = report(breakdown(args.folder, args.def_path, args.cones is not None), args.top, args.cones)
     except (BreakdownError, OSError, ValueError) as error:
         print(f"power breakdown: {error}", file=sys.stderr)
         sys.exit(1)
