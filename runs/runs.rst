@@ -288,3 +288,23 @@ this table.
      - 0
      - 56.9% placed; 43.81 / 45.66 mW
      - 27_power_quad_planes.rst
+   * - 28 glitch toggles, 1.2 against 1.3
+     - 91bd62c
+     - timed and zero-delay simulation of both netlists
+     -
+     -
+     -
+     -
+     -
+     - extra net switching 9.17 / 8.40 mW
+     - 28_glitch_toggles.rst
+   * - 29 release 1.3 sign-off
+     - b59f503
+     - SIGNOFF PASS, record renewed, own checks, named risks
+     - +0.229
+     - 0
+     - +0.084
+     - 2 tracks
+     - 0
+     - 57.1%, 85,871 cells, 43.70 mW
+     - 29_signoff_1_3.rst
