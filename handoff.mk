@@ -15,8 +15,8 @@ handoff_model = $(HANDOFF_DIR)/rast_$(if $(filter shift,$(1)),shift_)$(2).lib
 HANDOFF_FUNC_MODELS  = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,func,$(corner)))
 HANDOFF_SHIFT_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,shift,$(corner)))
 
-# Release 1.2 runs clk at 7.50 ns. A chip that runs it at 117.5 MHz, the clock of
-# releases 1.0 and 1.1, takes the functional constraints with clk at 8.51 ns.
+# Releases 1.2 and 1.3 run clk at 7.50 ns. A chip that runs them at 117.5 MHz, the
+# clock of releases 1.0 and 1.1, takes the functional constraints with clk at 8.51 ns.
 HANDOFF_SLOW_GRADE_PERIOD = 8.51
 HANDOFF_SLOW_GRADE_SDC = $(HANDOFF_DIR)/rast_func_117p5mhz.sdc
 
@@ -272,7 +272,7 @@ trial-route-test: trial-route
 # antenna check. RELEASED_LEF names the released rast.lef and must be given.
 ANTENNA_CHANGES ?= doc/antenna_changes.rst
 ANTENNA_LEF    ?= $(HANDOFF_DIR)/rast.lef
-ANTENNA_LABELS ?= 1.0 1.2
+ANTENNA_LABELS ?= 1.0 1.3
 ANTENNA_WORK   ?= $(HANDOFF_WORK)/antenna
 ANTENNA_SCRIPT  = python3 scripts/antenna_changes.py --labels $(ANTENNA_LABELS) \
   --command "make antenna-changes RELEASED_LEF=<rast.lef of $(firstword $(ANTENNA_LABELS))>"
