@@ -5,11 +5,69 @@ rast is one hard block of the display processor, placed once on the chip
 between the geometry engine (vertex port) and the pixel engine (fragment
 port), which both abut its north edge. This page gives what the chip
 integrator and both neighbours need beyond the ports and registers given
-in "rast interface", for release 1.2. Its figures come from the full
-sign-off of the 1.2 layout and the project's own checks on it (run 19), and
-from its hand-off views, their check and the trial route (run 21), unless
-another run is named. Coordinates are in um from the die's south-west
+in "rast interface", for release 1.3. Its figures come from the full
+sign-off of the 1.3 layout and the project's own checks on it (run 29), its
+power at 8.51 ns and in the fragment window (run 30), and its hand-off
+views, their check and the trial route (run 31), unless another run is
+named. Coordinates are in um from the die's south-west
 corner.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+Release 1.3 is the 7.50 ns grade at lower power: a new revision of the
+interpolator and of the control's counters, laid out inside the outline
+and pins of releases 1.0 to 1.2. Nothing that the chip's floorplan rests on
+has moved: die and core, signal pins, their layers, positions and order,
+SRAM places, bank map and power grid pass the frozen check with 0 changes
+(run 29), and rast_pins.txt is the same file. The ports, the register map,
+the resets and every fragment are as in 1.2; in cycles the pixel pipeline is
+two stages shorter, which no register shows (fetch 3 cycles, setup 37
+cycles, 0.969 fragments a cycle on the bench workload, the workload 0.05%
+longer).
+
+Power and IR drop, typical corner, on the bench workload (whole run, and
+the fragment window from the first to the last fragment):
+
+=============================== ============== ============== ==============
+figure                          1.1            1.2            1.3
+=============================== ============== ============== ==============
+power at 7.50 ns, whole run     -              48.98 mW       43.70 mW
+                                               (run 19)       (run 29)
+power at 7.50 ns, window        -              50.57 mW       45.59 mW
+                                               (run 23)       (run 30)
+power at 8.51 ns, whole run     42.87 mW       43.28 mW       38.65 mW
+                                (run 14)       (run 30)       (run 30)
+power at 8.51 ns, window        not measured   44.61 mW       40.22 mW
+                                               (run 30)       (run 30)
+energy of the workload          4,946 nJ       4,945 nJ       4,415 nJ
+clock tree, whole run, 7.50 ns  -              8.25 mW        7.52 mW
+IR drop VDD / VSS, 7.50 ns      -              0.189% /       0.157% /
+                                               0.209%         0.234%
+IR drop VDD / VSS, 8.51 ns      0.147% /       0.166% /       0.139% /
+                                0.217%         0.184%         0.207%
+=============================== ============== ============== ==============
+
+A chip that budgeted its supply and IR drop for release 1.1 at 117.5 MHz
+(42.87 mW) can take release 1.3 at 117.5 MHz with 4.2 mW to spare, but at
+133.3 MHz release 1.3 draws 0.83 mW (1.9%) more than that budget: the
+target of at most 42.87 mW at 7.50 ns was missed (README). The block's own
+IR drop stays under 8% of the 3% limit on either rail; the VSS drop at
+7.50 ns rises to 0.234% (2.81 mV) at the east edge, where the reciprocal's
+last stages and their clock leaves now sit, so the chip's grid keeps 2.77%
+(33.2 mV) of the limit there. The power check counts no glitches; their net
+switching falls from 9.17 mW in 1.2 to 8.40 mW in 1.3 (run 28).
+
+What changed in the views: every timing arc and the netlist, SPEF, GDS and
+LEF (the layout is new, with the same names for ports, pins and the
+registers that the constraints name); the Liberty models of both modes per
+corner, the stand-alone SDCs at 7.50 and 8.51 ns and the timing tables were
+written again from it (run 31); the antenna figures behind the pins are
+listed against 1.0, 1.1 and 1.2 (section "Antenna figures against releases
+1.0, 1.1 and 1.2"). There are about 30 more clock gates inside the block,
+each with a test enable from scan_en, so the scan chains and the shift
+mode are as in 1.2; the chains hold 8,315 flops (8,656 in 1.2), in seven
+clk chains of 1,175 or 1,176 flops and the pclk chain of 86.
 
 Release 1.2 against release 1.1
 -------------------------------
@@ -322,10 +380,11 @@ straps                          29 of each net
 free gap between two straps     34.8 um
 =============================== ===============================================
 
-On the bench workload at 7.50 ns the block draws 48.98 mW, 8.25 mW of it
-in the clock tree (run 19). Release 1.1 drew 42.87 mW and 7.42 mW at 8.51
-ns, and release 1.0 40.35 mW and 6.57 mW. The energy of the workload is
-about the same in 1.1 and 1.2; the power follows the clock.
+On the bench workload at 7.50 ns the block draws 43.70 mW, 7.52 mW of it
+in the clock tree (run 29), and 38.65 mW at 8.51 ns (run 30). Release 1.2
+drew 48.98 mW at 7.50 ns (8.25 mW in the tree), release 1.1 42.87 mW and
+7.42 mW at 8.51 ns, and release 1.0 40.35 mW and 6.57 mW; section "Release
+1.3 against release 1.2" gives the fragment window too.
 
 IR drop
 ~~~~~~~
@@ -340,21 +399,22 @@ of its net is taken as an ideal source, which gives 261 VDD points (9 rows
 of 29) and 232 VSS points (8 rows of 29). scripts/feed_points.py writes
 these points from the routed DEF into signoff/rast_power.toml.
 
-The full sign-off of run 19 gives, against 1.2 V, at the power of the
+The full sign-off of run 29 gives, against 1.2 V, at the power of the
 workload at 7.50 ns:
 
-==== =============== ============ ===================================== ==================
-rail block's drop    share of 3%  worst point                           left for the chip
-==== =============== ============ ===================================== ==================
-VDD  0.189%, 2.26 mV 6.3%         input buffer at (484, 1705)           2.81%, 33.7 mV
-VSS  0.209%, 2.51 mV 7.0%         interpolator flop at (2197, 1701)     2.79%, 33.5 mV
-==== =============== ============ ===================================== ==================
+==== =============== ============ ======================================= ==================
+rail block's drop    share of 3%  worst point                             left for the chip
+==== =============== ============ ======================================= ==================
+VDD  0.157%, 1.88 mV 5.2%         reciprocal clock leaf at (2202, 1070)   2.84%, 34.1 mV
+VSS  0.234%, 2.81 mV 7.8%         reciprocal clock leaf at (2198, 1006)   2.77%, 33.2 mV
+==== =============== ============ ======================================= ==================
 
 The chip's grid must therefore keep its own drop, up to the points above,
-within 2.79% (33.5 mV) on VSS and 2.81% (33.7 mV) on VDD. For 1.1 at 8.51
-ns the figures were 2.78% (33.4 mV) and 2.85% (34.2 mV), and for 1.0 the
-VSS figure was 2.83% (33.9 mV). A chip that runs 1.2 at 117.5 MHz draws
-less and keeps more. These shares hold
+within 2.77% (33.2 mV) on VSS and 2.84% (34.1 mV) on VDD. For 1.2 at 7.50
+ns the figures were 2.79% (33.5 mV) and 2.81% (33.7 mV), for 1.1 at 8.51
+ns 2.78% (33.4 mV) and 2.85% (34.2 mV), and for 1.0 the VSS figure was
+2.83% (33.9 mV). A chip that runs 1.3 at 117.5 MHz draws less and keeps
+more (0.139% and 0.207%, run 30). These shares hold
 only for a chip grid at least as dense as the one assumed. A sparser grid,
 or straps that cross the block at other rows, raise the block's drop, and
 we then repeat the analysis with the chip's real grid (its pitch and offsets

@@ -7,7 +7,8 @@ processor. It takes triangles as vertex beats from the geometry engine, one
 pixel to the pixel engine. It runs on IHP SG13G2 at 117.5 MHz (clk), with an
 APB control port at 40 MHz (pclk) and eight 256x64 single-port SRAM macros.
 Release 1.2 is a speed grade of the same block with clk at 7.50 ns
-(133.3 MHz); section "Clocks and scan" gives the periods.
+(133.3 MHz); section "Clocks and scan" gives the periods. Release 1.3 is
+the same grade at lower power (section "Power").
 The chip drives one 1280x1024 display at 60 Hz, which is 20 by 16 tiles.
 
 This page is the specification. doc/interface.rst gives the ports, the
@@ -478,6 +479,26 @@ vertex is taken to the commit of the entry, leaving out cycles in which the
 store was full or a write waited for a read. Empty triangles count too
 (they take only a few cycles). Setup, traverser and
 interpolator overlap through the store and the quad FIFO.
+
+Power
+-----
+
+Power is measured as the sign-off's power check measures it: the typical
+corner, the routed netlist with its parasitics, the activity of the bench's
+workload run on tests/cases/workload (plusargs ``+test=workload``, clk at
+7.50 ns), over the whole run and, in a configuration of its own
+(signoff/rast_window.toml), from the bench's ``workload_start_ns`` to its
+``workload_end_ns``, the fragment window. The bench, the workload case, the
+runs of design.json and the [power] table are those of release 1.2, so the
+figures compare; glitches are not counted, and ``make toggle-compare``
+gives their net switching apart.
+
+Release 1.3's targets at 7.50 ns are at most 42.87 mW over the whole run
+(release 1.1's figure at 8.51 ns) and at most 87.5% of release 1.2's power
+in the window, with the workload's time within 1% of 1.2's. Release 1.3
+draws 43.70 mW over the whole run and 45.59 mW (90.2% of 50.57) in the
+window, in 101,015 ns against 100,965; both targets are missed (README).
+At 8.51 ns it draws 38.65 mW.
 
 Resets
 ------

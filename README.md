@@ -2,7 +2,8 @@
 
 rast is the homogeneous rasterizer and attribute interpolator of an avionics
 display processor, on IHP SG13G2 at 117.5 MHz, with a speed grade at
-133.3 MHz (release 1.2). It takes triangles as
+133.3 MHz (release 1.2) and, at that grade, a release of lower power (1.3).
+It takes triangles as
 144-bit vertex beats, forms their edges and perspective planes in a setup
 unit with two 24x24 multipliers, keeps up to 128 triangles of the current
 64x64 screen tile in a store of eight 256x64 SRAMs, walks each tile down to
@@ -13,76 +14,107 @@ per covered pixel on a 96-bit port, with APB for control and status.
 
 The routed block, 2220.48 x 1716.12 um: the eight SRAMs in two columns
 along the south, setup in the north-west under the vertex pins, the
-interpolator in the north-east under the fragment pins (release 1.2, run 19).
+interpolator in the north-east under the fragment pins (release 1.3, run 29).
+
+## Release 1.3
+
+Release 1.3 is the 7.50 ns grade of release 1.2 at lower power, a drop-in
+at the same die, core, pin order and positions, SRAM places and power grid
+(frozen check 0 changes), with the same register map and resets and every
+fragment bit for bit as the model. Its interpolator no longer carries the
+fields that pass its stages unchanged: the entry and e wait in a ring of
+rows from the norm stage to the planes, the reciprocal's first twelve
+quotient bits in another, and the bases are read once from the coefficient
+buffer in the product stage (the buffer is freed when its token leaves that
+stage, review H4); each stage's data registers are clocked only when a
+pixel moves in; the reciprocal carries m as its 23-bit fraction; the
+counters clock their upper bits once in sixteen counts. Every change cites
+the power report of the layout before it (runs 23 to 27).
+
+**The power targets are missed.** Over the whole bench workload at 7.50 ns
+the block draws 43.70 mW (4,415 nJ) against the target of at most 42.87 mW,
+release 1.1's figure at 8.51 ns (4,328 nJ): 10.8% below release 1.2's
+48.98 mW, 1.9% above the target. In the fragment window it draws 45.59 mW,
+90.2% of release 1.2's 50.57 mW in the same window, against the target of
+87.5% (44.25 mW). Four layouts were measured, each with its breakdown
+(runs 24 to 27); the fourth, per-quad planes and gated SRAM clocks, saved
+nothing and was taken back, so release 1.3 is the third (run 26, signed
+off in run 29). What limits it: the four perspective multipliers and their
+operands draw about 11 mW of the window's 45.6 mW and stay (review H1), the
+reciprocal's twelve stages of remainder and divisor 8 mW, and the clock
+tree 7.3 mW, most of it in the trunk that reaches the gated groups across
+the die (run 25); a reciprocal of fewer stages adds as much adder power as
+it saves in flops (run 26). At 8.51 ns the same layout draws 38.65 mW, 9.9%
+below release 1.1's 42.87 mW. Counting glitches, which the power check
+leaves out, 1.3's saving is larger: their net switching falls from 9.17 to
+8.40 mW (run 28).
+
+Release 1.3 is commit e443aa9. <!-- release build -->
+What the chip integrator needs, and what changed from 1.2, is in
+doc/integration.rst.
 
 ## Release 1.2
 
-Release 1.2 is a speed grade of release 1.1: the same RTL, laid out and
-signed off with clk at 7.50 ns (133.3 MHz) instead of 8.51 ns (117.5 MHz),
-at the same fragments a cycle, so 129 M fragments a second against 114 M.
-It is a drop-in: die, core, pin order and positions, SRAM places and power
-grid of releases 1.0 and 1.1, which the sign-off's frozen check confirms
-(0 changes), and the same register-visible behaviour. Its first layout
-(run 18) met every path at 7.50 ns with the 1.1 RTL, so no RTL changed;
-the constraints give clk 7.50 ns and the clk test ports a fixed 3.4 ns
-budget. Release 1.2 is commit 61216d8. A clone of it in an empty folder
-with an empty HOME built every view with `make signoff`, `make
-signoff-117p5`, `make handoff`, `make handoff-check`, `make
-handoff-tables` and `make trial-route` and ended SIGNOFF PASS, also under
-the release bars (`--release`), with every own check passing, the record
-20 of 20 and the same GDS (run 22, runs/22_release_1_2.rst). Later commits
-hold records and documents only. The same layout is also timed at 8.51
-ns, so a chip can run 1.2 at 117.5 MHz with rast_func_117p5mhz.sdc of the
-hand-off. What the chip
-integrator needs, and what changed from 1.1, is in doc/integration.rst.
+Release 1.2 (commit 61216d8) is a speed grade of release 1.1: the same RTL,
+laid out and signed off with clk at 7.50 ns (133.3 MHz) instead of 8.51 ns
+(117.5 MHz), at the same fragments a cycle, so 129 M fragments a second
+against 114 M, inside the outline and pins of releases 1.0 and 1.1 (runs 18
+to 22).
 
 Earlier releases stay buildable from their commits: clone the repository
 into a new folder beside the specification's lock (as for any build),
-check out f658074 (release 1.0) or 47974d5 (release 1.1), link build/ to an
-empty folder, and run `make signoff`, `make handoff` and `make
-handoff-check` (runs 11 and 17 are those builds). Their views and figures
-are those of runs 09 and 11 (1.0) and 14 to 17 (1.1).
+check out f658074 (release 1.0), 47974d5 (release 1.1) or 61216d8 (release
+1.2), link build/ to an empty folder, and run `make signoff`, `make
+handoff` and `make handoff-check` (runs 11, 17 and 22 are those builds).
+Their views and figures are those of runs 09 and 11 (1.0), 14 to 17 (1.1)
+and 19 to 22 (1.2).
 
 ## Targets and results
 
-Figures come from the sign-off of run 19 (the release's layout, commit
-b0e2e01; the release commit 61216d8 adds records, documents, a comment
-and make targets, and its clean build gave the same GDS), its timing at 8.51 ns (run 19, `make
-signoff-117p5`), its hand-off (run 21), the extra DRC decks (run 20) and
-the model check (run 12), unless another run is named. The clean build of
-run 22 (commit 61216d8) repeated every sign-off figure within the record's
-tolerance (all 20) and the same GDS.
+Figures come from the sign-off of run 29 (the release's layout, commit
+b59f503 to e443aa9: the same GDS, 9fc398aa...), the power check alone in
+the fragment window and at 8.51 ns and the sign-off's timing checks at
+8.51 ns (run 30), the glitch comparison (run 28), the release build
+(run 31), the extra DRC decks (run 32) and the model check (run 12), unless
+another run is named. Power is at the typical corner on the bench's
+workload run, as the sign-off's power check measures it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 7.50 ns (grade 1.2; the specification's limit is 8.51 ns) | setup slack +0.246 ns (typical +1.992, fast +2.678) | 19 |
-| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | hold slack +0.096 ns (typical +0.190, slow +0.342) | 19 |
-| the same layout at 8.51 ns (117.5 MHz), both modes, three corners | >= 0 | setup +1.256 ns (typical +3.002, fast +3.688), hold +0.096 ns; slack, clocks, electrical, constrained, exceptions, corners, parasitics pass | 19 |
-| scan shift, both clocks 40 ns, setup / hold | >= 0 | +21.82 / +0.096 ns | 19 |
-| APB clock 40 MHz, asynchronous | 25 ns | met (pclk paths in the same run) | 19 |
-| vertex port budget | 3.4 ns outside | met, vtx_valid +0.763 ns at the slow corner, from the mean clock arrival | 19 |
-| fragment port budget | 3.8 ns outside | met, frag_ready +1.614 ns, outputs +2.286 ns | 19 |
-| APB budgets | 12.5 ns each side | met; outputs from flops | 19 |
-| test ports, functional mode | at least 3.4 ns outside (sign-off configuration) | 3.4 ns on clk, 10 ns on pclk; sdc check passes | 19 |
-| fragments per cycle, mid-size triangles | >= 0.85 | 0.969 (model estimate 0.989) | 19, bench workload |
-| fetch latency | 3 cycles (specification; sign-off goal <= 4) | 3 | 19, every bench run |
-| setup time per triangle | <= 40 cycles | 37 | 19 |
-| static IR drop per rail, workload at 7.50 ns | <= 3% | VDD 0.189% (2.26 mV), VSS 0.209% (2.51 mV), fed where an assumed chip TopMetal2 grid crosses the block's straps | 19 |
-| outline | releases 1.0 and 1.1's: die 2220.48 x 1716.12 um, at most 3,812,000 um2 | the same die and core (3,810,610 um2); frozen check 0 changes to outline, pins, pin order, SRAM places | 19 |
-| utilization in that core | ceiling 59% (set by run 18) | 54.4% of the netlist, 56.6% placed, 57.2% routed | 18, 19 |
-| signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal5 used, supplies up to TopMetal1 / none | 19, own GDS check |
-| size | about 33,000 cells (ceiling 66,000, synthesized logic up to 1.5 times that; sign-off bar 99,000) | 86,574 cells (84,054 logic cells) | 19, specification "Size" |
-| clock skew, clk | 10% of the period over all registers (own check); port registers within the sign-off window | 0.208 ns slow, 0.087 ns fast; sign-off 0.200 ns, port skew 0.113 ns | 19 |
-| DRC / LVS | clean | 0 markers (kit's main, front-end, back-end and well rules) / clean | 19 |
-| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (decks 0 and 4 took 116 and 112 minutes) on the release GDS | 20 |
-| hand-off SDCs and timing models | source nothing; each port group within 2% of the period | 252 of 252 groups: SDCs within 0.007 ns of the project's constraints, models of both modes within 0.020 ns of the netlist; 117.5 MHz SDC 66 of 66 | 21 |
-| trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 21 |
+| power, whole workload run, clk 7.50 ns | at most 42.87 mW (release 1.1 at 8.51 ns; 4,328 nJ) | **missed: 43.70 mW** (4,414.8 nJ over 101,015.5 ns); 1.2: 48.98 mW | 29 |
+| power in the fragment window, clk 7.50 ns | at most 87.5% of 1.2's 50.57 mW (44.25 mW) | **missed: 45.59 mW, 90.2%** (4,343.1 nJ over 95,257.4 ns) | 30 (1.2: run 23) |
+| power breakdown, window | - | flops 18.35, clock buffers 7.33, clock gates 0.35, other buffers 5.56, logic 13.46, SRAMs 0.55 mW; interpolator 27.34 (multipliers 9.12, reciprocal 7.95, ring 0.54), setup 3.73, traverser 1.31, trees and repair at the top 11.71 mW | 30 |
+| workload's time and rate | within 1% of 1.2's 100,965 ns; 0.969 a cycle kept, at least 0.85 | 101,015.5 ns (+0.05%); 0.969 (0.9687) | 29 |
+| glitches left out by the power check | no unit glitching more than in 1.2 | net switching of glitches 8.40 mW (1.2: 9.17), every unit at or below 1.2's | 28 |
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 7.50 ns (grade 1.2; the specification's limit is 8.51 ns) | setup slack +0.229 ns (typical +1.922, fast +2.499) | 29 |
+| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | hold slack +0.084 ns (typical +0.167, slow +0.302) | 29 |
+| the same layout at 8.51 ns (117.5 MHz) | >= 0; power reported | <!-- 117p5 timing -->; power 38.65 mW whole run (1.2: 43.28, 1.1: 42.87), 40.22 mW in the window (1.2: 44.61); IR VDD 0.139%, VSS 0.207% | 30 |
+| scan shift, both clocks 40 ns, setup / hold | >= 0 | +21.72 / +0.084 ns | 29 |
+| APB clock 40 MHz, asynchronous | 25 ns | met (pclk paths in the same run) | 29 |
+| vertex port budget | 3.4 ns outside | met, vtx inputs +0.995 ns at the slow corner, from the mean clock arrival | 29 |
+| fragment port budget | 3.8 ns outside | met, frag_ready +0.915 ns, outputs +2.147 ns | 29 |
+| APB budgets | 12.5 ns each side | met; outputs from flops | 29 |
+| test ports, functional mode | at least 3.4 ns outside (sign-off configuration) | 3.4 ns on clk, 10 ns on pclk; sdc check passes | 29 |
+| fragments per cycle, mid-size triangles | >= 0.85 | 0.969 (model estimate 0.989) | 29, bench workload |
+| fetch latency | 3 cycles (specification; sign-off goal <= 4) | 3 | 29, every bench run |
+| setup time per triangle | <= 40 cycles | 37 | 29 |
+| static IR drop per rail, workload at 7.50 ns | <= 3% | VDD 0.157% (1.88 mV), VSS 0.234% (2.81 mV), fed where an assumed chip TopMetal2 grid crosses the block's straps | 29 |
+| outline | releases 1.0 to 1.2's: die 2220.48 x 1716.12 um, at most 3,812,000 um2 | the same die and core (3,810,610 um2); frozen check 0 changes to outline, pins, pin order, SRAM places | 29 |
+| utilization in that core | ceiling 59% (from the first 1.3 netlist, run 24) | 53.8% of the netlist, 56.7% placed, 57.1% routed | 24, 29 |
+| signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal5 used, supplies up to TopMetal1 / none | 29, own GDS check |
+| size | at most 1.2's 86,574 cells (ceiling 66,000, logic up to 1.5 times that; sign-off bar 99,000) | 85,871 cells (83,082 logic cells, 8,315 registers) | 29, specification "Size" |
+| reciprocal | floor(2^47 / m) for every normalized 24-bit m | all 8,388,608 divisors, 0 mismatches (`make recip-test`); a planted borrow gives 406 | 29 (faults), 31 |
+| clock skew, clk | port registers within the sign-off window | sign-off 0.196 ns, port skew 0.103 ns | 29 |
+| DRC / LVS | clean | 0 markers (kit's main, front-end, back-end and well rules) / clean | 29 |
+| DRC, the kit's extra rules | clean | <!-- extra drc --> | 32 |
+| hand-off SDCs and timing models | source nothing; each port group within 2% of the period | <!-- handoff --> | 31 |
+| trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal2 free | <!-- trial --> | 31 |
 
 Perspective-correct attributes, from the model's accuracy check (run 12,
 `python3 model/check_model.py --long`: 6,037 random triangles with w ratios
 log-uniform from 1 to 2^16, 360 slivers 2 pixels high across the tile,
 the review's cases), as log2 of the largest error over full scale less
-1 LSB (-inf: within 1 LSB). The RTL is 1.1's, so these hold for 1.2:
+1 LSB (-inf: within 1 LSB). The plane arithmetic is 1.1's, unchanged since, and every fragment of the bench matches the model bit for bit, so these hold for 1.2 and 1.3:
 
 | target | limit | random triangles | slivers |
 |---|---|---|---|
@@ -94,24 +126,43 @@ the review's cases), as log2 of the largest error over full scale less
 
 ## What is closed and what is open
 
-Closed: the sign-off of run 19 and the release build of run 22 end SIGNOFF
-PASS at 7.50 ns in both modes
-and all three corners, with every check of the sign-off command passed or
-not applicable, the frozen check among them, the lock copy equal to the
-specification's with the bench unchanged, and the project's own checks
-(floorplan and scan, scan shift through all eight chains, four-state reset,
-clock tree, GDS layers, named-risk paths, hand-off views, the hand-off SDC
-and timing-model check, the trial route) passing on the same layout. The
-same layout passes the sign-off's timing checks at 8.51 ns. The kit's
-extra DRC rules, which the release sign-off leaves out as for every release
-of over 10,000 cells, ran clean in all six decks on the same GDS (run 20,
-`make drc-extra`, 120 minutes). Review rows G1
-to G4 are closed (doc/design_review.rst). No mutant survives (30 of 30,
-control 20 of 20) and the nine planted faults are each caught.
+Closed: the sign-off of run 29 and the release build of run 31 end SIGNOFF
+PASS at 7.50 ns in both modes and all three corners, with every check of
+the sign-off command passed or not applicable, the frozen check among them,
+the lock copy equal to the specification's with the bench and the workload
+case unchanged, and the project's own checks (floorplan and scan, scan
+shift through all eight chains, four-state reset, clock tree, GDS layers,
+named-risk paths, hand-off views, the hand-off SDC and timing-model check,
+the trial route, the exhaustive reciprocal test) passing on the same
+layout. The same layout passes the sign-off's timing checks at 8.51 ns.
+<!-- extra drc closed --> Review rows H1 to H10 are closed or answered
+(doc/design_review.rst). Mutants 30 of 30, control 19 of 20; the twelve
+planted faults are each caught.
 
-No row stands in tb/pending, and there is no signoff/pending: nothing that
-the sign-off command judges is open. These remain open outside it:
+tb/pending holds only the specification's row for this work, which covers
+nothing by itself, and there is no signoff/pending: nothing that the
+sign-off command judges is open. These remain open outside it:
 
+- **Power, whole run: missed.** 43.70 mW against at most 42.87 mW at
+  7.50 ns (run 29); the best of four layouts (runs 24 to 27). The
+  multipliers, the reciprocal's remainder and divisor stages and the clock
+  trunk set the floor (section "Release 1.3").
+- **Power in the fragment window: missed.** 45.59 mW, 90.2% of 1.2's
+  50.57 mW, against 87.5% (run 30).
+- One control mutant survives (run 29): the reset taken off
+  u_interp.norm_pixel, which only decides, until the first step after
+  reset, whether the reciprocal's first stage takes a don't-care entry.
+  The RTL runs start every register at zero, the value its reset gives, so
+  no run of the locked bench can see it; the sign-off's proof of that did
+  not finish in its time.
+- The glitch figures of run 28 count the nets' switching only, with the
+  simulator's pulse filtering and typical delays, over 10,000 of the
+  workload's 12,700 fragment cycles; the cells' internal energy of the
+  extra transitions is not counted.
+- The mesh case's turnover bins catch a buffer freed early only where the
+  stall pattern holds a triangle's tail during the refill, about one
+  instance in ten; the assertion catches the plain fault in every run
+  (review H10).
 - The kit's density rules were not run. The block's GDS carries no fill,
   and the chip's fill step and density check must cover it
   (doc/integration.rst, "Metal fill and density").
@@ -122,11 +173,14 @@ the sign-off command judges is open. These remain open outside it:
   bound.
 - The 117.5 MHz row leaves out the sign-off's sdc check, which holds the
   period to design.json's target of 7.50 ns; the same constraints pass it
-  at 7.50 ns.
+  at 7.50 ns. Its power comes from configurations of its own
+  (signoff/rast_117p5*.toml), whose workload gives the bench the 8.51 ns
+  period.
 - The design is about 2.6 times the planned cell count; the specification's
   "Size" section gives the corrected size and why.
-- The sign-off's rtl check proves 7,735 of 8,652 registers' next states;
-  917 of its 28,344 compare points rest on 20,000 random cycles.
+- The sign-off's rtl check proves 7,331 of 8,311 registers' next states;
+  980 of its 27,321 compare points rest on 64 runs of 20,000 random
+  cycles (run 29; 917 in 1.2).
 - Capture mode (test_mode 1, scan_en 0) is not timed and no test patterns
   exist for the block. The shift-mode timing models hold scan_en and
   test_mode at 1 and carry no arcs for them; resets are left out of the
@@ -173,6 +227,9 @@ and the floorplan and scan check.
 | `make released-outline RELEASED_LAYOUT=...` | release 1.0's outline, pins and SRAM places written again from its layout and compared with flow/released/rast_1.0.def |
 | `make drc-extra` | the kit's extra DRC decks on the final GDS, in a configuration of their own (over an hour) |
 | `make checks-test`, `make handoff-check-test`, `make trial-route-test` | each own check on its bad input |
+| `make power-run`, `make power-window` | the sign-off's power check alone over the whole workload run and in the fragment window, each in its own folder, with the breakdown by unit, class, clock and register and the logic by the registers it feeds (scripts/power_breakdown.py) |
+| `signoff run signoff/rast_117p5.toml -D clk_period=8.51 --only power,ir --out ...` | power and IR drop with the workload at 8.51 ns (signoff/rast_117p5_window.toml for the window) |
+| `make toggle-compare TOGGLE_BASE_NETLIST=... TOGGLE_BASE_SPEF=... TOGGLE_NEW_NETLIST=... TOGGLE_NEW_SPEF=...` | net toggles of two routed netlists on the workload with and without typical delays, by unit (glitches) |
 | `make recip-test` | all 2^23 divisors through the reciprocal against floor(2^47 / m), with stalls and bubbles (about two minutes, in build/recip_test) |
 
 The project needs the sign-off command `signoff` (configuration in
