@@ -91,3 +91,21 @@ each with its expected saving in the window at 9.7 uW a pipe_clk flop):
   where two radix-2 steps need two, so six stages of two digits would save
   about 188 flops (1.8 mW) and add about half the reciprocal's logic
   power (about +1.0 mW, before glitches, which the check does not count).
+
+The other buffers and inverters outside the units, read from the layout
+(``python3 scripts/buffer_origins.py``, which traces each top-level buffer
+not on a clock net back to the signal it carries and on to its loads):
+4.10 mW in the window, of which 1.88 mW on the four multipliers' operand
+trees (the quotient scale_r, its recoding shared by z, u and v, and each
+multiplier's scaled plane: data that changes every pixel and fans out to
+every partial-product row), 0.60 mW in the 138 input buffers of vtx_data
+(each drives a median 670 um from the north pins to setup's three vertex
+slots), 0.24 mW on setup's write data to all eight SRAMs (379 slew and 169
+hold buffers over up to 2.3 mm), about 0.11 mW on the banks' read data, and
+the rest spread over 680 small groups. By kind: 2.03 mW in timing repair
+(rebuffer), 1.10 mW in fan-out and long-wire repair, 0.63 mW at the ports,
+0.07 mW for hold. The two-buffer tags, the step selects of setup and
+scan_en carry many buffers but little power. None of these is a placement
+or repair setting to change: the operand trees follow the multipliers,
+which stay (review H1), and moving the vertex slots to the pins moves the
+same switching onto their outputs.
