@@ -308,3 +308,13 @@ this table.
      - 0
      - 57.1%, 85,871 cells, 43.70 mW
      - 29_signoff_1_3.rst
+   * - 30 release 1.3 window and 117.5 MHz, 1.2 at 117.5 MHz
+     - 9dd6f2e
+     - power alone (window; whole and window at 8.51 ns), timing checks at 8.51 ns
+     - +1.239 at 8.51 ns
+     - 0
+     - +0.084
+     -
+     -
+     - 45.59 mW window; 38.65 / 40.22 mW at 8.51 ns
+     - 30_power_117p5_1_3.rst

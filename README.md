@@ -88,7 +88,7 @@ workload run, as the sign-off's power check measures it.
 | glitches left out by the power check | no unit glitching more than in 1.2 | net switching of glitches 8.40 mW (1.2: 9.17), every unit at or below 1.2's | 28 |
 | core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 7.50 ns (grade 1.2; the specification's limit is 8.51 ns) | setup slack +0.229 ns (typical +1.922, fast +2.499) | 29 |
 | hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | hold slack +0.084 ns (typical +0.167, slow +0.302) | 29 |
-| the same layout at 8.51 ns (117.5 MHz) | >= 0; power reported | <!-- 117p5 timing -->; power 38.65 mW whole run (1.2: 43.28, 1.1: 42.87), 40.22 mW in the window (1.2: 44.61); IR VDD 0.139%, VSS 0.207% | 30 |
+| the same layout at 8.51 ns (117.5 MHz) | >= 0; power reported | setup +1.239 ns (typical +2.932, fast +3.509), hold +0.084 ns in both modes at three corners; slack, clocks, electrical, constrained, exceptions, corners, parasitics pass; power 38.65 mW whole run (1.2: 43.28, 1.1: 42.87), 40.22 mW in the window (1.2: 44.61); IR VDD 0.139%, VSS 0.207% | 30 |
 | scan shift, both clocks 40 ns, setup / hold | >= 0 | +21.72 / +0.084 ns | 29 |
 | APB clock 40 MHz, asynchronous | 25 ns | met (pclk paths in the same run) | 29 |
 | vertex port budget | 3.4 ns outside | met, vtx inputs +0.995 ns at the slow corner, from the mean clock arrival | 29 |
