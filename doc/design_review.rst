@@ -600,3 +600,13 @@ work found.
      - None beyond the number of instances; the assertion catches the
        plain fault in every run that refills a buffer in use.
      - faults buffer_freed_early, buffer_count_short
+   * - H11
+     - After a change of a layout source (the flow configuration's
+       comment), ``make signoff`` stopped at the placed layout with "No
+       rule to make target .../6_final.odb, needed by
+       build/stamps/eco.sha": the ECO's content stamp reads the routed
+       database, which only the finish stage writes.
+     - minor
+     - An empty rule names the routed database as a product of the finish
+       stage (133d54a).
+     - ``make signoff`` of run 29 and the clean build of run 31

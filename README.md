@@ -135,7 +135,7 @@ shift through all eight chains, four-state reset, clock tree, GDS layers,
 named-risk paths, hand-off views, the hand-off SDC and timing-model check,
 the trial route, the exhaustive reciprocal test) passing on the same
 layout. The same layout passes the sign-off's timing checks at 8.51 ns.
-<!-- extra drc closed --> Review rows H1 to H10 are closed or answered
+<!-- extra drc closed --> Review rows H1 to H11 are closed or answered
 (doc/design_review.rst). Mutants 30 of 30, control 19 of 20; the twelve
 planted faults are each caught.
 
