@@ -32,9 +32,9 @@ counters clock their upper bits once in sixteen counts. Every change cites
 the power report of the layout before it (runs 23 to 27).
 
 **The power targets are missed.** Over the whole bench workload at 7.50 ns
-the block draws 43.70 mW (4,415 nJ) against the target of at most 42.87 mW,
-release 1.1's figure at 8.51 ns (4,328 nJ): 10.8% below release 1.2's
-48.98 mW, 1.9% above the target. In the fragment window it draws 45.59 mW,
+the block draws 43.70 mW (4,415 nJ) against the target of at most 42.87 mW
+(release 1.1's figure at 8.51 ns; 4,328 nJ over the workload's 100,965 ns):
+10.8% below release 1.2's 48.98 mW, 1.9% above the target. In the fragment window it draws 45.59 mW,
 90.2% of release 1.2's 50.57 mW in the same window, against the target of
 87.5% (44.25 mW). Four layouts were measured, each with its breakdown
 (runs 24 to 27); the fourth, per-quad planes and gated SRAM clocks, saved
