@@ -117,7 +117,7 @@ What differs between the grades:
   handoff-check holds the models' ports and clocks to the RTL and the
   chains, as for 1.1.
 - The antenna figures behind 81 pins against 1.0 and 110 against 1.1
-  (section "Antenna figures against releases 1.0 and 1.1").
+  (section "Antenna figures against releases 1.0, 1.1 and 1.2").
 - Power: 48.98 mW on the bench workload at 7.50 ns (clock tree 8.25 mW),
   against 42.87 mW for 1.1 at 8.51 ns; about the same energy a workload.
 
@@ -546,27 +546,27 @@ The trial shows pin access and routing through the abstract only. It does
 not check the merged GDS against the kit's DRC deck or antenna deck, and
 the top holds no cells, so no timing is read from it.
 
-Antenna figures against releases 1.0 and 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Antenna figures against releases 1.0, 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 1.2 abstract keeps 1.0's pin shapes, but the wires and gates behind
+The 1.3 abstract keeps 1.0's pin shapes, but the wires and gates behind
 many pins changed again in the new layout, and with them the antenna
-figures that the chip's antenna check adds to its own wires: 81 pins
-differ from 1.0 (41 bits of vtx_data, eight of scan_in, six each of
-apb_prdata and apb_pwdata, five of apb_paddr, four of frag_data, three of
-scan_out, and vtx_valid, frag_ready, scan_en, test_mode, clk, pclk, rst_n
-and presetn) and 110 from 1.1. The nets into them must be checked again
-against 1.2's abstract. The largest max area ratio of any pin is 1,230,
-on Metal5 of scan_in[5], which carries one of the block's three antenna
-diodes (the others sit on scan_in[3] and an inner net); it was 513 in 1.1
-and 749 (scan_in[6]) in 1.0. The nine unread inputs still carry no
+figures that the chip's antenna check adds to its own wires: 180 pins
+differ from 1.0 (86 bits of vtx_data, 52 of frag_data, nine of apb_pwdata,
+eight of apb_prdata, six each of apb_paddr and scan_in, four of scan_out,
+and apb_pwrite, vtx_valid, frag_ready, scan_en, test_mode, clk, pclk, rst_n
+and presetn), 175 from 1.1 and 179 from 1.2. The nets into them must be
+checked again against 1.3's abstract. The largest max area ratio of any pin
+is 1,074, on Metal5 of scan_in[2]; it was 1,230 (scan_in[5]) in 1.2, 513
+in 1.1 and 749 (scan_in[6]) in 1.0. The nine unread inputs still carry no
 figures.
 
 ``make antenna-changes RELEASED_LEF=PATH`` writes the table below from the
 released abstract at PATH and this build's, and stops if PATH is not given;
-the table against 1.1 is doc/antenna_changes_1_1.rst, written by the same
-target with ANTENNA_LABELS="1.1 1.2" and
-ANTENNA_CHANGES=doc/antenna_changes_1_1.rst.
+the tables against 1.1 and 1.2 are doc/antenna_changes_1_1.rst and
+doc/antenna_changes_1_2.rst, written by the same target with
+ANTENNA_LABELS="1.1 1.3" or "1.2 1.3" and ANTENNA_CHANGES set to the file
+(run 31).
 It refuses a pin that only one abstract holds, rather than leaving it out,
 and ``make antenna-changes-test`` shows that it fails on an abstract
 without vtx_ready and on one without any pin, and finds a single gate area
@@ -834,14 +834,15 @@ are left out of the model comparison, because the constraints bound them
 by a max delay that ignores clock latency, while a model arc holds the
 insertion delay.
 
-In run 21 all 252 comparisons of port groups passed, and the 66 of the
+In run 31 all 252 comparisons of port groups passed, and the 66 of the
 117.5 MHz constraints (rast_func_117p5mhz.sdc against the project's
-constraints with clk at 8.51 ns). The hand-off SDCs lay within 0.007 ns of
+constraints with clk at 8.51 ns). The hand-off SDCs lay within 0.003 ns of
 the project's constraints. The largest difference between a model and the
-netlist was 0.020 ns at the slow corner, 0.017 at the typical and 0.015 at
+netlist was 0.011 ns at the slow corner, 0.009 at the typical and 0.007 at
 the fast corner, each on the setup of the clk scan inputs in the
-functional mode, against a limit of 0.150 ns; in 1.1 (run 16) it had been
-0.004 ns, and on 1.0's routed database 0.014 ns. ``make
+functional mode, against a limit of 0.150 ns; in 1.2 (run 21) it had been
+0.020 ns, in 1.1 (run 16) 0.004 ns, and on 1.0's routed database 0.014
+ns. ``make
 handoff-check-test`` shows that the checks refuse three bad inputs (on the
 views of run 21):
 

@@ -107,8 +107,8 @@ workload run, as the sign-off's power check measures it.
 | clock skew, clk | port registers within the sign-off window | sign-off 0.196 ns, port skew 0.103 ns | 29 |
 | DRC / LVS | clean | 0 markers (kit's main, front-end, back-end and well rules) / clean | 29 |
 | DRC, the kit's extra rules | clean | <!-- extra drc --> | 32 |
-| hand-off SDCs and timing models | source nothing; each port group within 2% of the period | <!-- handoff --> | 31 |
-| trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal2 free | <!-- trial --> | 31 |
+| hand-off SDCs and timing models | source nothing; each port group within 2% of the period | 252 of 252 groups: SDCs within 0.003 ns of the project's constraints, models of both modes within 0.011 ns of the netlist; 117.5 MHz SDC 66 of 66 | 31 |
+| trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 31 |
 
 Perspective-correct attributes, from the model's accuracy check (run 12,
 `python3 model/check_model.py --long`: 6,037 random triangles with w ratios
