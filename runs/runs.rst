@@ -318,3 +318,13 @@ this table.
      -
      - 45.59 mW window; 38.65 / 40.22 mW at 8.51 ns
      - 30_power_117p5_1_3.rst
+   * - 31 release 1.3, clean build
+     - e443aa9
+     - SIGNOFF PASS (also with --release), timing at 8.51 ns, own checks, hand-off views, trial route, reciprocal test
+     - +0.229
+     - 0
+     - +0.084
+     - 2 tracks
+     - 0
+     - 57.1%, die 3,810,610 um2, 85,871 cells
+     - 31_release_1_3.rst

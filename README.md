@@ -49,7 +49,13 @@ below release 1.1's 42.87 mW. Counting glitches, which the power check
 leaves out, 1.3's saving is larger: their net switching falls from 9.17 to
 8.40 mW (run 28).
 
-Release 1.3 is commit e443aa9. <!-- release build -->
+Release 1.3 is commit e443aa9. A clone of it in an empty folder with an
+empty HOME built every view with `make signoff`, `make signoff-117p5`,
+`make handoff`, `make handoff-check`, `make handoff-tables`, `make
+trial-route` and `make recip-test` and ended SIGNOFF PASS, also under the
+release bars (`--release`), with every own check passing, the record 20 of
+20 and run 29's GDS (run 31, runs/31_release_1_3.rst). Later commits hold
+records, documents and the tables that the clean build generated.
 What the chip integrator needs, and what changed from 1.2, is in
 doc/integration.rst.
 
