@@ -64,7 +64,7 @@ registers that the constraints name); the Liberty models of both modes per
 corner, the stand-alone SDCs at 7.50 and 8.51 ns and the timing tables were
 written again from it (run 31); the antenna figures behind the pins are
 listed against 1.0, 1.1 and 1.2 (section "Antenna figures against releases
-1.0, 1.1 and 1.2"). There are about 30 more clock gates inside the block,
+1.0, 1.1 and 1.2"). There are 34 more clock gates inside the block (114),
 each with a test enable from scan_en, so the scan chains and the shift
 mode are as in 1.2; the chains hold 8,315 flops (8,656 in 1.2), in seven
 clk chains of 1,175 or 1,176 flops and the pclk chain of 86.

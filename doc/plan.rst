@@ -593,7 +593,7 @@ in place of about 3,200 of its buffers (run 19).
 Release 1.3 gives 85,879 cells and 8,315 registers (run 26): the
 interpolator's side fields wait in rings of rows instead of pipeline
 copies and the bases are no longer copied (341 registers fewer), against
-about 30 new clock gates and the rings' row selects.
+34 new clock gates and the rings' row selects.
 
 Floorplan
 ---------
