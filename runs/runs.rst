@@ -328,3 +328,13 @@ this table.
      - 0
      - 57.1%, die 3,810,610 um2, 85,871 cells
      - 31_release_1_3.rst
+   * - 32 extra DRC on the 1.3 GDS
+     - 21d8cd9
+     - the kit's six extra decks and the main decks
+     -
+     -
+     -
+     -
+     - 0 in all decks
+     -
+     - 32_extra_drc_1_3.rst

@@ -112,7 +112,7 @@ workload run, as the sign-off's power check measures it.
 | reciprocal | floor(2^47 / m) for every normalized 24-bit m | all 8,388,608 divisors, 0 mismatches (`make recip-test`); a planted borrow gives 406 | 29 (faults), 31 |
 | clock skew, clk | port registers within the sign-off window | sign-off 0.196 ns, port skew 0.103 ns | 29 |
 | DRC / LVS | clean | 0 markers (kit's main, front-end, back-end and well rules) / clean | 29 |
-| DRC, the kit's extra rules | clean | <!-- extra drc --> | 32 |
+| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (decks 0 and 4 took 99 and 105 minutes) on the release GDS | 32 |
 | hand-off SDCs and timing models | source nothing; each port group within 2% of the period | 252 of 252 groups: SDCs within 0.003 ns of the project's constraints, models of both modes within 0.011 ns of the netlist; 117.5 MHz SDC 66 of 66 | 31 |
 | trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 31 |
 
@@ -141,7 +141,9 @@ shift through all eight chains, four-state reset, clock tree, GDS layers,
 named-risk paths, hand-off views, the hand-off SDC and timing-model check,
 the trial route, the exhaustive reciprocal test) passing on the same
 layout. The same layout passes the sign-off's timing checks at 8.51 ns.
-<!-- extra drc closed --> Review rows H1 to H11 are closed or answered
+The kit's extra DRC rules, which the release sign-off leaves out as for
+every release of over 10,000 cells, ran clean in all six decks on the same
+GDS (run 32, `make drc-extra`, 109 minutes). Review rows H1 to H11 are closed or answered
 (doc/design_review.rst). Mutants 30 of 30, control 19 of 20; the twelve
 planted faults are each caught.
 
