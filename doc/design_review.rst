@@ -490,9 +490,8 @@ Release 1.3
 -----------
 
 Release 1.3 is the 7.50 ns grade at release 1.1's power, inside the same
-outline and pins. Rows H1 to H5 are the conditions that its work order set
-after reading the 1.2 RTL, bench and power report; H6 onwards are what the
-work found.
+outline and pins. Rows H1 to H5 came from a reading of the 1.2 RTL, bench
+and power report before the change; H6 onwards are what the work found.
 
 .. list-table::
    :header-rows: 1
