@@ -15,9 +15,10 @@ SLOW_CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 SLOW_SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # synthesis
-$(eval $(call content_stamp,synth,design.json $(RTL_FILES) tools/synth.tcl constraints/rast_func.sdc,$(shell $(GATESYN) --version)))
+# Both outlines share the netlist and its stamp.
+$(eval $(call content_stamp,synth,design.json $(RTL_FILES) tools/synth.tcl constraints/rast_func.sdc,$(shell $(GATESYN) --version),$(SYNTH_STAMPS)))
 
-$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+$(SYNTH_NETLIST): $(SYNTH_STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl design.json $(SYNTH_DIR) constraints/rast_func.sdc > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
