@@ -1,11 +1,35 @@
 # rast: synthesis, layout and checks
 
-BUILD := build
+# Two outlines from one tree: the released outline of release 1.0 (the default)
+# and the compact outline of release 2.0 (OUTLINE=compact, or a target's name
+# with -compact). Each has its own flow settings, layout build folder, sign-off
+# configuration and record; both lay out the one netlist of build/synth.
+OUTLINES := released compact
+OUTLINE ?= released
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE is '$(OUTLINE)', not one of $(OUTLINES))
+endif
+
+TOP_BUILD := build
+BUILD_released := $(TOP_BUILD)
+BUILD_compact := $(TOP_BUILD)/compact
+BUILD := $(BUILD_$(OUTLINE))
 STAMPS := $(BUILD)/stamps
+SYNTH_STAMPS := $(TOP_BUILD)/stamps
 export PDK_ROOT ?= /opt/pdk
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/rast.toml
+SIGNOFF_NAME_released := rast
+SIGNOFF_NAME_compact := rast-compact
+SIGNOFF_NAME := $(SIGNOFF_NAME_$(OUTLINE))
+SIGNOFF_CONFIG_released := signoff/rast.toml
+SIGNOFF_CONFIG_compact := signoff/rast_compact.toml
+SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(OUTLINE))
+# the sign-off command's own folder for the configuration
+SIGNOFF_DIR := $(TOP_BUILD)/signoff/$(SIGNOFF_NAME)
+# feed points of the power check, written from the outline's routed straps
+POWER_SOURCES_released := signoff/rast_power.toml
+POWER_SOURCES_compact := signoff/rast_compact_power.toml
 
 # sources and bench, as design.json lists them
 design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
@@ -15,14 +39,15 @@ BENCH_FILES := $(call design_field,d["bench"]["files"])
 BENCH_INCLUDES := $(call design_field,d["bench"]["inc"])
 BENCH_DATA := $(shell find $(call design_field,d["bench"]["data"]) -type f 2>/dev/null | sort)
 CONSTRAINTS := constraints/rast_func.sdc constraints/rast_shift.sdc
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(TOP_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/rast.v
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp
 # holds their hashes and is rewritten only when one of them differs.
-# $(call content_stamp,NAME,FILES,WORDS) makes $(STAMPS)/NAME.sha.
+# $(call content_stamp,NAME,FILES,WORDS[,FOLDER]) makes FOLDER/NAME.sha, by
+# default $(STAMPS)/NAME.sha.
 define content_stamp
-$(STAMPS)/$(1).sha: $(2) FORCE
+$(or $(4),$(STAMPS))/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -59,7 +84,7 @@ equiv: $(EQ_DIR)/passed
 # bench, mutants and coverage on the RTL through the sign-off command
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-$(eval $(call content_stamp,bench,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) $(SIGNOFF_CONFIG),$(BENCH_CHECKS)))
+$(eval $(call content_stamp,bench,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) $(SIGNOFF_CONFIG) signoff/rast_common.toml,$(BENCH_CHECKS)))
 
 $(BUILD)/bench.passed: $(STAMPS)/bench.sha
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
@@ -70,7 +95,7 @@ bench: $(BUILD)/bench.passed
 # constraints and taps on the placed DEF, else on the synthesized netlist
 EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
 
-$(eval $(call content_stamp,early,$(EARLY_INPUT) $(CONSTRAINTS) $(SIGNOFF_CONFIG) signoff/rast.limits.toml,))
+$(eval $(call content_stamp,early,$(EARLY_INPUT) $(CONSTRAINTS) $(SIGNOFF_CONFIG) signoff/rast_common.toml signoff/rast.limits.toml,))
 
 $(BUILD)/early.passed: $(STAMPS)/early.sha
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
@@ -83,6 +108,8 @@ model-check:
 	python3 model/check_model.py
 
 # Each step is a make of its own, so that the equivalence check and early see what placement wrote.
+# The compact outline is placed from the same netlist and held to its own floorplan
+# and scan check, and early on its placed DEF.
 ci:
 	$(MAKE) model-check
 	$(MAKE) bench
@@ -90,10 +117,17 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) $(FLOW_CHECK_TARGET)
+	$(MAKE) OUTLINE=compact $(FLOW_PLACE_TARGET)
+	$(MAKE) OUTLINE=compact early
+	$(MAKE) OUTLINE=compact $(FLOW_CHECK_TARGET)
+
+# Any target of the compact outline: make signoff-compact is make OUTLINE=compact signoff.
+%-compact: FORCE
+	$(MAKE) OUTLINE=compact $*
 
 # IR feed points where the chip's assumed TopMetal2 grid crosses the block's straps
 feed-points: $(FLOW_FINAL_TARGET)
-	python3 scripts/feed_points.py --def $(BUILD)/flow/results/ihp-sg13g2/rast/eco/6_final.def --output signoff/rast_power.toml
+	python3 scripts/feed_points.py --def $(ECO_RESULTS)/6_final.def --output $(POWER_SOURCES_$(OUTLINE))
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv; without it the record check compares.
 SIGNOFF_FLAGS ?=
@@ -102,7 +136,7 @@ signoff:
 	$(MAKE) $(FLOW_FINAL_TARGET)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) $(OWN_CHECKS)
-	$(MAKE) risk-paths RISK_SPEF_DIR=$(BUILD)/signoff/rast/parasitics
+	$(MAKE) risk-paths RISK_SPEF_DIR=$(SIGNOFF_DIR)/parasitics
 
 # The same layout at 117.5 MHz, the clock of releases 1.0 and 1.1: the sign-off's
 # timing checks with clk at 8.51 ns, in a folder of their own. The sdc check is

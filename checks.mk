@@ -65,7 +65,11 @@ OWN_CHECKS = $(FLOW_CHECK_TARGET) scan-shift reset-xsim check-clocks check-gds-l
 
 # Each check on inputs that must fail it: a skipped and a swapped scan flop, control
 # flops without reset, a cut and a slow clock leaf, TopMetal2 pairs that break TM2.bR,
-# and a placement off the released outline, pins or SRAM places, or over its ceiling.
+# and a placement off its outline, over its ceiling, over its die target or with a
+# changed pin pitch, and in the released outline off release 1.0's pins or SRAM places.
+FLOORPLAN_FAULTS_released = outline core utilization pin macro target pitch
+FLOORPLAN_FAULTS_compact = outline core utilization target pitch
+
 checks-test:
 	for fault in skip swap; do \
 	  python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(CHECK_MODEL_ARGS) \
@@ -79,13 +83,13 @@ checks-test:
 	  $(CHECK_CLOCKS) --work $(CHECKS_DIR)/clocks_$$fault --inject $$fault || exit 1; \
 	done
 	$(CHECK_KLAYOUT_PYTHON) scripts/check_gds_layers.py --layer-map $(CHECK_LAYER_MAP) --test $(CHECKS_DIR)/gds_layers
-	for fault in outline core utilization pin macro; do \
+	for fault in $(FLOORPLAN_FAULTS_$(or $(OUTLINE),released)); do \
 	  $(FLOW_CHECK) --def $(CHECK_RESULTS)/3_place.def --inject $$fault || exit 1; \
 	done
 
 # Power of the workload run by unit, cell class, clock source and register, from a
 # sign-off folder and the routed DEF that the sign-off configuration names
-POWER_FOLDER = $(or $(BUILD),build)/signoff/rast
+POWER_FOLDER = $(or $(SIGNOFF_DIR),build/signoff/rast)
 POWER_CONFIG = $(or $(SIGNOFF_CONFIG),signoff/rast.toml)
 POWER_DEF = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(POWER_CONFIG)", "rb"))["files"]["def"])')
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py
@@ -151,8 +155,10 @@ power-breakdown-test:
 # the fragment window, each in a folder of its own, with the breakdown of each
 POWER_RUNS = run window
 
-power-run: POWER_RUN_CONFIG = signoff/rast.toml
-power-window: POWER_RUN_CONFIG = signoff/rast_window.toml
+# each outline's configuration, and its copy with the fragment window
+POWER_WINDOW_CONFIG = $(patsubst %.toml,%_window.toml,$(POWER_CONFIG))
+power-run: POWER_RUN_CONFIG = $(POWER_CONFIG)
+power-window: POWER_RUN_CONFIG = $(POWER_WINDOW_CONFIG)
 
 $(addprefix power-,$(POWER_RUNS)):
 	$(SIGNOFF) run $(POWER_RUN_CONFIG) --only power --out $(BUILD)/$@

@@ -195,7 +195,9 @@ handoff-check-test: handoff
 
 # Tables of the timing models against the port budgets, with the clock insertion delay
 # from the arrivals of each mode
-HANDOFF_TABLES = doc/handoff_timing.rst
+HANDOFF_TABLES_released = doc/handoff_timing.rst
+HANDOFF_TABLES_compact = doc/handoff_timing_compact.rst
+HANDOFF_TABLES = $(HANDOFF_TABLES_$(or $(OUTLINE),released))
 handoff-tables: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rast_$(mode).sdc) $(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS) \
                 $(HANDOFF_ARRIVALS)
 	python3 scripts/handoff_tables.py --command "make handoff-tables" \

@@ -24,6 +24,12 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export DIE_AREA = 0 0 2220.48 1716.12
 export CORE_AREA = 7.68 7.56 2212.80 1708.56
 include $(FLOW_OUTLINE)
+# The floorplan check holds the die to the specification's outline goal, the long
+# edge north at about 1.3:1, and keeps every pin, the pin order and the SRAM places
+# of release 1.0 (flow/released/rast_1.0.def).
+DIE_AREA_MAX_UM2 = 3812000
+DIE_ASPECT_RANGE = 1.25 1.35
+RELEASED_KEEP = outline pins srams
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

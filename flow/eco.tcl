@@ -8,12 +8,36 @@ load_design ../$::env(ECO_SOURCE)/6_final.odb ../$::env(ECO_SOURCE)/6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# parasitics of the routed wires
+# Parasitics of the routed wires. The extraction rules are nominal, and
+# sign-off scales the wire capacitance by corner (1.12 slow, 0.88 fast).
+# ECO_CAP_SCALE (CORNER:SCALE ...) gives a corner's SPEF the same scale; a
+# corner that it leaves out reads the nominal SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+set scales {}
+if { [info exists ::env(ECO_CAP_SCALE)] } {
+  foreach entry $::env(ECO_CAP_SCALE) {
+    lassign [split $entry :] corner scale
+    dict set scales $corner $scale
+  }
+}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+  set spef $::env(RESULTS_DIR)/6_0_eco.spef
+  if { [dict exists $scales $corner] } {
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    if { [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $scales $corner] PF" text] != 1 } {
+      utl::error FLW 872 "$spef has no line *C_UNIT 1 PF to scale"
+    }
+    set spef $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+    set file [open $spef w]
+    puts -nonewline $file $text
+    close $file
+    utl::info FLW 873 "ECO: $corner corner reads wire capacitance times [dict get $scales $corner]."
+  }
+  read_spef -corner $corner $spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -42,9 +66,11 @@ remove_fillers
 global_route -start_incremental
 set before [net_signatures $block]
 
-# Misses of setup and hold are repaired to zero slack, and hold keeps a small
-# margin for the parasitics of sign-off, which are extracted once more.
-repair_timing -setup -setup_margin 0 -verbose
+# Misses of setup and hold are repaired to zero slack, or to ECO_SETUP_MARGIN
+# for setup, and hold keeps a small margin for the parasitics of sign-off,
+# which are extracted once more.
+set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0 }]
+repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
 check_placement -verbose

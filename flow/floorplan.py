@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of the synthesized netlist in the fixed rast outline."""
+"""Utilization of the synthesized netlist in a fixed rast outline."""
 
 import argparse
 import re
@@ -26,12 +26,14 @@ def read_lef_sizes(paths):
     return sizes
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Plain make assignments; a later file's value wins, as in make."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -76,7 +78,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
-    parser.add_argument("--config", required=True, help="flow settings with the outline and the utilization ceiling")
+    parser.add_argument("--config", action="append", required=True,
+                        help="flow settings with the outline and the utilization ceiling; later files override")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -108,7 +111,7 @@ def main():
 
     cells = sum(number for master, number in leaves.items() if sizes[master][1] <= row_height + 1e-6)
     with open(args.output, "w") as out:
-        out.write(f"# rast netlist {args.netlist} (top {top}) in the fixed outline\n")
+        out.write(f"# rast netlist {args.netlist} (top {top}) in the outline of {' '.join(args.config)}\n")
         out.write(f"# {cells} cells, {flops} of them flops counted as scan flops\n")
         out.write(f"export OUTLINE_CELL_AREA = {cell_area:.1f}\n")
         out.write(f"export OUTLINE_MACRO_AREA = {macro_area:.1f}\n")

@@ -7,14 +7,19 @@
 FLOW_WORK    ?= $(BUILD)/flow
 FLOW_THREADS ?= 8
 FUNC_SDC     ?= constraints/rast_func.sdc
-FLOW_CONFIG   = flow/config.mk
+# Each outline's settings: the released outline's flow/config.mk, and the compact
+# outline's flow/compact.mk, which includes it and sets what differs.
+FLOW_CONFIG_released = flow/config.mk
+FLOW_CONFIG_compact  = flow/compact.mk
+FLOW_CONFIG   = $(FLOW_CONFIG_$(or $(OUTLINE),released))
+FLOW_CONFIGS  = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/rast/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/rast/base
 FLOW_OUTLINE  = $(FLOW_WORK)/outline.mk
 FLOW_KIT      = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_LEFS     = $(FLOW_KIT)/lef/sg13g2_tech.lef $(FLOW_KIT)/lef/sg13g2_stdcell.lef \
                 $(FLOW_KIT)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
-FLOW_SOURCES  = $(FLOW_CONFIG) $(wildcard flow/*.tcl flow/*.py flow/pins/*) $(FUNC_SDC)
+FLOW_SOURCES  = $(FLOW_CONFIGS) $(wildcard flow/*.tcl flow/*.py flow/pins/*) $(FUNC_SDC)
 
 PLACED_DEF     = $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
@@ -41,7 +46,7 @@ UNMATCHED_CONSTRAINTS = STA-0349|STA-0351|STA-0353|STA-0361|STA-0363|STA-0366|ST
 
 $(FLOW_OUTLINE): $(STAMPS)/layout.sha
 	mkdir -p $(@D)
-	python3 flow/floorplan.py --config $(FLOW_CONFIG) --netlist $(SYNTH_NETLIST) \
+	python3 flow/floorplan.py $(addprefix --config ,$(FLOW_CONFIGS)) --netlist $(SYNTH_NETLIST) \
 	  $(addprefix --lef ,$(filter-out %tech.lef,$(FLOW_LEFS))) --output $@
 
 # Any change of the content of netlist, constraints or flow scripts starts the
@@ -74,12 +79,14 @@ global-route: $(PLACED_DEF)
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/rast/base
-FLOW_CHECK = python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --outline $(FLOW_OUTLINE) \
+FLOW_CHECK = python3 scripts/check_floorplan.py $(addprefix --config ,$(FLOW_CONFIGS)) --outline $(FLOW_OUTLINE) \
 	--released $(RELEASED_DEF) --chains $(SCAN_CHAINS) $(addprefix --lef ,$(FLOW_LEFS))
 
-# Routing and finishing redo when the placed layout's content changes. The
-# flow's own stages below it go by the dates inside the build folder.
-$(eval $(call content_stamp,finish,$(PLACED_DEF),))
+# Routing and finishing redo when the placed layout's content changes, or the
+# layout's own stamp: a new script starts the layout afresh and empties the
+# results, even where placement comes out the same. The flow's own stages below
+# it go by the dates inside the build folder.
+$(eval $(call content_stamp,finish,$(PLACED_DEF) $(STAMPS)/layout.sha,))
 
 $(FINAL_GDS): $(STAMPS)/finish.sha
 	$(ORFS_STAGE) finish
@@ -107,8 +114,38 @@ released-outline:
 	  --gds-sha256 $(RELEASED_GDS_SHA256) --release "$(RELEASED_NAME)" --output $(RELEASED_COPY)
 	diff $(RELEASED_DEF) $(RELEASED_COPY)
 
-# README picture of the routed layout
-LAYOUT_PICTURE = doc/rast_layout.png
+# Congestion map of the global route, from its guides, for judging a floorplan:
+# use by tile and layer against the tracks that the adjustments of
+# flow/global_route.tcl leave, in the spine, the pin channels and north of the
+# macros, with a picture. It reads the global route in FLOW_RESULTS as it is.
+CONGESTION_DIR = $(FLOW_WORK)/congestion
+CONGESTION_MAP = python3 scripts/congestion_map.py --layer Metal2:v:0.48:0.65 --layer Metal3:h:0.42:0.5 \
+  --layer Metal4:v:0.48:0.15 --layer Metal5:h:0.42:0.15
+
+congestion-map:
+	@test -f $(FLOW_RESULTS)/route.guide || { echo "$(FLOW_RESULTS) holds no global route: make global-route first" >&2; exit 1; }
+	@mkdir -p $(CONGESTION_DIR)
+	$(CONGESTION_MAP) --guides $(FLOW_RESULTS)/route.guide --def $(PLACED_DEF) \
+	  --png $(CONGESTION_DIR)/congestion.png --output $(CONGESTION_DIR)/congestion.txt
+
+# The map must refuse a guide file with a rectangle cut short and one with a
+# layer that no --layer names.
+congestion-map-test:
+	@test -f $(FLOW_RESULTS)/route.guide || { echo "$(FLOW_RESULTS) holds no global route: make global-route first" >&2; exit 1; }
+	@mkdir -p $(CONGESTION_DIR)/test
+	awk 'NR == 3 { NF = 4 } { print }' $(FLOW_RESULTS)/route.guide > $(CONGESTION_DIR)/test/short.guide
+	awk 'NR == 3 { $$5 = "TopMetal2" } { print }' $(FLOW_RESULTS)/route.guide > $(CONGESTION_DIR)/test/layer.guide
+	for bad in short layer; do \
+	  if $(CONGESTION_MAP) --guides $(CONGESTION_DIR)/test/$$bad.guide --def $(PLACED_DEF) \
+	    --output $(CONGESTION_DIR)/test/$$bad.txt 2> $(CONGESTION_DIR)/test/$$bad.err; then \
+	    echo "the congestion map passed $$bad.guide" >&2; exit 1; fi; \
+	  cat $(CONGESTION_DIR)/test/$$bad.err; done
+
+# pictures of the routed layouts: the released outline's in the README, the
+# compact outline's beside it in doc/
+LAYOUT_PICTURE_released = doc/rast_layout.png
+LAYOUT_PICTURE_compact = doc/rast_layout_compact.png
+LAYOUT_PICTURE = $(LAYOUT_PICTURE_$(or $(OUTLINE),released))
 PICTURE_LIMIT = 300000
 
 $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
@@ -130,7 +167,7 @@ ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=base
 # The ECO redoes when the routed database's content changes, and so does not
 # write its GDS again under a check that reads it.
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
-$(eval $(call content_stamp,eco,$(FINAL_GDS) $(FLOW_RESULTS)/6_final.odb,))
+$(eval $(call content_stamp,eco,$(FINAL_GDS) $(FLOW_RESULTS)/6_final.odb $(STAMPS)/layout.sha,))
 
 # The routed database is written by the finish stage with the GDS.
 $(FLOW_RESULTS)/6_final.odb: $(FINAL_GDS) ;
@@ -145,4 +182,5 @@ $(ECO_GDS): $(STAMPS)/eco.sha
 eco: $(ECO_GDS)
 	cat $(ECO_REPORTS)/6_summary.rpt
 
-.PHONY: floorplan place cts global-route layout floorplan-check released-outline layout-picture eco
+.PHONY: floorplan place cts global-route layout floorplan-check released-outline layout-picture eco \
+        congestion-map congestion-map-test

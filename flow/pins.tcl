@@ -91,13 +91,42 @@ set top [$die yMax]
 set middle [expr { ($left + $right) / 2 }]
 set keep_out [expr { ($right - $left) / 20 }]
 
-# north edge: vertex port west, clock and reset in the middle, fragment port east
-place_group [dict get $groups vertex] $vertical \
-  [list [expr { $left + $keep_out }] $top] [list [expr { $middle - $keep_out }] $top] $x_grid
+# North edge: vertex port west, clock and reset in the middle, fragment port
+# east. The vertex and fragment groups are laid out on a die of the reference
+# width (by default this die's): each spans from a twentieth of it in from its
+# end of the edge to a twentieth short of the middle. A shift, a whole number
+# of tracks, then moves each group along the edge, so that it keeps the pitch
+# and span that the reference width gives it.
+proc setting_dbu { name default } {
+  upvar dbu dbu
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    return $default
+  }
+  return [expr { round($::env($name) * $dbu) }]
+}
+set reference [setting_dbu PIN_REFERENCE_WIDTH [expr { $right - $left }]]
+set reference_keep_out [expr { $reference / 20 }]
+set reference_middle [expr { $reference / 2 }]
+set shifts {}
+foreach group {vertex fragment} variable {PIN_VERTEX_SHIFT PIN_FRAGMENT_SHIFT} {
+  set shift [setting_dbu $variable 0]
+  if { $shift % $x_grid != 0 } {
+    utl::error FLW 815 "$variable is no whole number of [$vertical getName] tracks"
+  }
+  dict set shifts $group [expr { $left + $shift }]
+}
+set vertex_from [expr { [dict get $shifts vertex] + $reference_keep_out }]
+set vertex_to [expr { [dict get $shifts vertex] + $reference_middle - $reference_keep_out }]
+set fragment_from [expr { [dict get $shifts fragment] + $reference_middle + $reference_keep_out }]
+set fragment_to [expr { [dict get $shifts fragment] + $reference - $reference_keep_out }]
+if { $vertex_from < $left || $fragment_to > $right || $vertex_to >= $middle - 4 * $x_grid
+     || $fragment_from <= $middle + 4 * $x_grid } {
+  utl::error FLW 816 "the north groups leave the edge or reach its middle"
+}
+place_group [dict get $groups vertex] $vertical [list $vertex_from $top] [list $vertex_to $top] $x_grid
 place_group [dict get $groups core] $vertical \
   [list [expr { $middle - 4 * $x_grid }] $top] [list [expr { $middle + 4 * $x_grid }] $top] $x_grid
-place_group [dict get $groups fragment] $vertical \
-  [list [expr { $middle + $keep_out }] $top] [list [expr { $right - $keep_out }] $top] $x_grid
+place_group [dict get $groups fragment] $vertical [list $fragment_from $top] [list $fragment_to $top] $x_grid
 
 # west edge: APB from the north-west corner down, test pins below it
 # Six tracks apart, these slow groups stay short and close to their logic.

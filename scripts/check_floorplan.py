@@ -226,13 +226,14 @@ def row_box(design, sizes):
 
 # Test inputs: one fault each, and the check group that must catch it
 INJECTED = {"outline": "outline", "core": "outline", "utilization": "utilization", "pin": "released floorplan",
-            "macro": "released floorplan"}
+            "macro": "released floorplan", "target": "die target", "pitch": "pin pitch"}
 
 
 def inject(kind, text):
     """A copy of the layout with one fault: the die a site wider, the top row
-    gone, a pin one track east, or an SRAM one row north. The utilization
-    fault lowers the ceiling instead."""
+    gone, a pin one track east, an SRAM one row north, the die a tenth wider
+    (over its target), or one vertex pin inside the group a track east (a
+    changed pitch). The utilization fault lowers the ceiling instead."""
     if kind == "core":
         top = max(int(line.split()[4]) for line in re.findall(r"^ROW .*$", text, flags=re.M))
         return re.sub(rf"^ROW \S+ \S+ -?\d+ {top} .*\n", "", text, flags=re.M)
@@ -242,6 +243,12 @@ def inject(kind, text):
     if kind == "pin":
         return re.sub(r"(- vtx_data\[0\] .*?\+\s*(?:PLACED|FIXED)\s*\(\s*)(-?\d+)",
                       lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1, flags=re.S)
+    if kind == "target":
+        return re.sub(r"(DIEAREA\s*\(\s*(-?\d+)\s+-?\d+\s*\)\s*\(\s*)(\d+)",
+                      lambda m: m.group(1) + str(int(m.group(3)) + (int(m.group(3)) - int(m.group(2))) // 10), text, count=1)
+    if kind == "pitch":
+        return re.sub(r"(- vtx_data\[71\] .*?\+\s*(?:PLACED|FIXED)\s*\(\s*)(-?\d+)",
+                      lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1, flags=re.S)
     if kind == "macro":
         return re.sub(r"(RM_IHPSG13_1P_256x64_c2_bm_bist\s*\+\s*(?:PLACED|FIXED|FIRM)\s*\(\s*-?\d+\s+)(-?\d+)",
                       lambda m: m.group(1) + str(int(m.group(2)) + 3780), text, count=1)
@@ -250,7 +257,8 @@ def inject(kind, text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--config", required=True, help="flow settings (flow/config.mk)")
+    parser.add_argument("--config", action="append", required=True,
+                        help="flow settings (flow/config.mk, then the outline's own); later files override")
     parser.add_argument("--outline", required=True, help="the netlist's utilization in the outline")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--released", required=True, help="outline, pins and SRAM places of the release")
@@ -262,7 +270,7 @@ def main():
                         help="test mode: break a copy of the layout or its ceiling; exits 0 when the check catches it")
     args = parser.parse_args()
 
-    settings = read_settings([args.config, args.outline])
+    settings = read_settings(args.config + [args.outline])
     sizes, pin_directions, layer_order = read_lef(args.lef)
     text = open(args.def_path).read()
     if args.inject:
@@ -279,9 +287,15 @@ def main():
     sram = settings["SRAM_MACRO"]
     row_height = sizes[settings.get("PLACE_SITE", "CoreSite")][1]
 
+    # What the outline keeps of the release: its outline, every pin's shape and
+    # the SRAM places, or (the compact outline) only the pin order and pitch.
+    keep = set(settings.get("RELEASED_KEEP", "").split())
+
     # outline: settings, layout and release agree to the database unit
     problems = []
     for label, layout in (("layout", design), ("release", released)):
+        if label == "release" and "outline" not in keep:
+            continue
         if layout.dbu != dbu:
             problems.append(f"the {label} has {layout.dbu} units a micron, the layout {dbu}")
         if layout.die != die:
@@ -290,6 +304,21 @@ def main():
         if rows != core:
             problems.append(f"the {label}'s rows span {rows}, not CORE_AREA {core}")
     check.result("outline", problems, f"die {settings['DIE_AREA']}, core {settings['CORE_AREA']} um")
+
+    # die target: area, aspect and the long edge north, from the layout's own die
+    problems = []
+    width, height = (design.die[2] - design.die[0]) / dbu, (design.die[3] - design.die[1]) / dbu
+    area_max = float(settings["DIE_AREA_MAX_UM2"])
+    aspect_min, aspect_max = (float(v) for v in settings["DIE_ASPECT_RANGE"].split())
+    if width * height > area_max:
+        problems.append(f"die of {width * height:,.0f} um2 is over the target of {area_max:,.0f} um2")
+    if width <= height:
+        problems.append(f"the long edge is not north: {width:.2f} um wide, {height:.2f} um high")
+    elif not aspect_min <= width / height <= aspect_max:
+        problems.append(f"aspect {width / height:.3f}:1 is outside {aspect_min}:1 to {aspect_max}:1")
+    check.result("die target", problems,
+                 f"{width:.2f} x {height:.2f} um = {width * height:,.0f} um2 (at most {area_max:,.0f}), "
+                 f"aspect {width / max(height, 1e-9):.3f}:1")
 
     # utilization of cells and macros in the core
     problems = []
@@ -310,7 +339,7 @@ def main():
 
     # released floorplan: every pin and SRAM where the release has it
     problems = []
-    for name in sorted(design.pins.keys() | released.pins.keys()):
+    for name in sorted(design.pins.keys() | released.pins.keys() if "pins" in keep else []):
         if name not in released.pins:
             problems.append(f"pin {name} is not in the release")
         elif name not in design.pins:
@@ -319,10 +348,11 @@ def main():
             problems.append(f"pin {name} at {design.pins[name]['place']} differs from the release's at {released.pins[name]['place']}")
     kept = {name: place[2:] for name, place in design.components.items() if place[0] == sram}
     was = {name: place[2:] for name, place in released.components.items() if place[0] == sram}
-    for name in sorted(kept.keys() | was.keys()):
+    for name in sorted(kept.keys() | was.keys() if "srams" in keep else []):
         if kept.get(name) != was.get(name):
             problems.append(f"{name} is at {kept.get(name, 'no place')}, the release has {was.get(name, 'no place')}")
-    check.result("released floorplan", problems, f"{len(released.pins)} pins, {len(was)} SRAMs")
+    check.result("released floorplan", problems,
+                 f"{len(released.pins) if 'pins' in keep else 'no'} pins, {len(was) if 'srams' in keep else 'no'} SRAMs kept")
 
     # macros: columns, rows, orientation, channels
     problems = []
@@ -458,6 +488,33 @@ def main():
             if b <= a:
                 problems.append(f"{second} comes before {first} on the {edge} edge")
     check.result("pins", problems, f"{len(listed)} pins")
+
+    # pin pitch: the wide north groups keep the release's pitch and span, pin for
+    # pin, so that an abutting neighbour's port row still meets them; only the
+    # groups' offsets along the edge may differ
+    problems = []
+    figures = []
+    for wide in ("vertex", "fragment"):
+        ports = [port for edge, group, port in order if group == wide]
+        offsets = {}
+        for label, layout in (("layout", design), ("release", released)):
+            places = [layout.pins.get(port, {}).get("place") for port in ports]
+            if not ports or None in places:
+                problems.append(f"the {label} lacks a place for a pin of the {wide} group")
+                continue
+            x0, _ = places[0]
+            offsets[label] = [(x - x0, layout.die[3] - y) for x, y in places]
+            if label == "layout":
+                span = (places[-1][0] - x0) / dbu
+                figures.append(f"{wide} {len(ports)} pins from x = {x0 / dbu:.3f} um, "
+                               f"span {span:.3f} um, pitch {span / max(len(ports) - 1, 1):.3f} um")
+        if len(offsets) == 2:
+            for port, mine, theirs in zip(ports, offsets["layout"], offsets["release"]):
+                if mine != theirs:
+                    problems.append(f"{port} stands at {mine[0] / dbu:.3f} um from the first {wide} pin "
+                                    f"and {mine[1] / dbu:.3f} um below the edge; the release has "
+                                    f"{theirs[0] / dbu:.3f} and {theirs[1] / dbu:.3f}")
+    check.result("pin pitch", problems, "; ".join(figures))
 
     # routing layers
     problems = []
