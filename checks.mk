@@ -171,11 +171,16 @@ $(addprefix power-,$(POWER_RUNS)):
 # core each and take over an hour here, so this is not part of make signoff.
 DRC_EXTRA_DIR = $(or $(BUILD),build)/drc_extra
 
+# The decks read a copy of the GDS taken when the run starts, so that a layout
+# made again meanwhile cannot change what they read.
 drc-extra:
 	@mkdir -p $(DRC_EXTRA_DIR)
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_DIR)/rast_extra_drc.toml
+	cp $(CHECK_FINAL)/6_final.gds $(DRC_EXTRA_DIR)/rast.gds
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+	  -e 's|^gds = ".*"$$|gds = "$(DRC_EXTRA_DIR)/rast.gds"|' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_DIR)/rast_extra_drc.toml
 	grep -qx 'extra_rules = true' $(DRC_EXTRA_DIR)/rast_extra_drc.toml
-	sha256sum $(CHECK_FINAL)/6_final.gds > $(DRC_EXTRA_DIR)/gds.sha256
+	grep -qx 'gds = "$(DRC_EXTRA_DIR)/rast.gds"' $(DRC_EXTRA_DIR)/rast_extra_drc.toml
+	sha256sum $(CHECK_FINAL)/6_final.gds $(DRC_EXTRA_DIR)/rast.gds > $(DRC_EXTRA_DIR)/gds.sha256
 	$(SIGNOFF) run $(DRC_EXTRA_DIR)/rast_extra_drc.toml --only drc --out $(DRC_EXTRA_DIR)/run
 
 .PHONY: scan-shift reset-xsim check-clocks check-gds-layers checks-test drc-extra

@@ -26,9 +26,13 @@ export PIN_FRAGMENT_SHIFT = -126.72
 export SPINE_WIDTH = 240
 
 # Placement: the 1.3 netlist fills 63.4% of this core (53.8% of the released
-# one), so the cells' target density rises with it.
+# one), so the cells' target density rises with it (0.696 is the least the
+# placer finds feasible). The ceiling on the utilization of cells and macros,
+# placed and routed, is set from the trial of the 1.3 netlist (run 33: 65.9%
+# placed, 66.6% after global route, no overflow), 1.4 points over the routed
+# figure.
 export PLACE_DENSITY = 0.70
-export PLACED_UTILIZATION_MAX = 70
+export PLACED_UTILIZATION_MAX = 68
 
 # ECO: the first compact layout met setup by +0.062 ns on the ECO's nominal
 # parasitics and missed it by 0.124 ns at sign-off, whose slow corner scales

@@ -141,6 +141,20 @@ congestion-map-test:
 	    echo "the congestion map passed $$bad.guide" >&2; exit 1; fi; \
 	  cat $(CONGESTION_DIR)/test/$$bad.err; done
 
+# After a release of the compact outline, its outline, pins and SRAM places for
+# the frozen check of its later releases, written by the script that wrote
+# release 1.0's, from the release's routed layout in this build (the ECO's DEF
+# and GDS), never copied from a routed DEF:
+#   make reference-outline-compact REFERENCE_RELEASE="release 2.0 (commit ..., run ...)" REFERENCE_GDS_SHA256=...
+REFERENCE_DEF_compact = flow/released/rast_compact_2.0.def
+
+reference-outline:
+	@test -n "$(REFERENCE_DEF_$(OUTLINE))" || { echo "the $(OUTLINE) outline has no reference to write" >&2; exit 1; }
+	@test -n "$(REFERENCE_RELEASE)" -a -n "$(REFERENCE_GDS_SHA256)" || \
+	  { echo "give REFERENCE_RELEASE and REFERENCE_GDS_SHA256 of the released layout" >&2; exit 1; }
+	python3 scripts/released_outline.py --def $(ECO_RESULTS)/6_final.def --gds $(ECO_RESULTS)/6_final.gds \
+	  --gds-sha256 $(REFERENCE_GDS_SHA256) --release "$(REFERENCE_RELEASE)" --output $(REFERENCE_DEF_$(OUTLINE))
+
 # pictures of the routed layouts: the released outline's in the README, the
 # compact outline's beside it in doc/
 LAYOUT_PICTURE_released = doc/rast_layout.png
@@ -183,4 +197,4 @@ eco: $(ECO_GDS)
 	cat $(ECO_REPORTS)/6_summary.rpt
 
 .PHONY: floorplan place cts global-route layout floorplan-check released-outline layout-picture eco \
-        congestion-map congestion-map-test
+        congestion-map congestion-map-test reference-outline
