@@ -198,9 +198,14 @@ handoff-check-test: handoff
 HANDOFF_TABLES_released = doc/handoff_timing.rst
 HANDOFF_TABLES_compact = doc/handoff_timing_compact.rst
 HANDOFF_TABLES = $(HANDOFF_TABLES_$(or $(OUTLINE),released))
+HANDOFF_TABLES_TITLE_released = Hand-off timing
+HANDOFF_TABLES_TITLE_compact = Hand-off timing, compact outline
+HANDOFF_TABLES_COMMAND_released = make handoff-tables
+HANDOFF_TABLES_COMMAND_compact = make handoff-tables-compact
 handoff-tables: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rast_$(mode).sdc) $(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS) \
                 $(HANDOFF_ARRIVALS)
-	python3 scripts/handoff_tables.py --command "make handoff-tables" \
+	python3 scripts/handoff_tables.py --command "$(HANDOFF_TABLES_COMMAND_$(or $(OUTLINE),released))" \
+	  --title "$(HANDOFF_TABLES_TITLE_$(or $(OUTLINE),released))" \
 	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/rast_$(mode).sdc) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--kit $(corner)=$(firstword $(HANDOFF_LIBS_$(corner)))) \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
