@@ -609,3 +609,98 @@ and power report before the change; H6 onwards are what the work found.
      - An empty rule names the routed database as a product of the finish
        stage (133d54a).
      - ``make signoff`` of run 29 and the clean build of run 31
+
+Release 2.0 (compact outline)
+-----------------------------
+
+Release 2.0 lays out release 1.3's RTL in a second, compact outline of at
+most 85% of the released die, beside the released outline, from one tree.
+Rows K1 to K5 came from a reading of the sign-off configuration, the
+floorplan scripts and CI before the change; K6 onwards are what the work
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The specification's limits hold the die to 3,812,000 um2 and set no
+       power bar, and a locked limit can be tightened only in the
+       configuration that includes it: a compact layout of 3.5 mm2, or
+       one drawing more than release 1.3, would still pass sign-off.
+     - serious
+     - The compact outline has its own configuration, rast-compact
+       (signoff/rast_compact.toml), that includes the locked limits
+       through the shared part (signoff/rast_common.toml) and adds its
+       own goals: die_area_um2 at most 3,239,000 and power_mw at most
+       43.70. The floorplan check holds the die target, the aspect and the
+       long edge north as well.
+     - goals of the compact sign-off (run 34); floorplan check fault
+       ``target`` (die a tenth wider) in ``make checks-test-compact``
+   * - K2
+     - The released configuration's frozen check keeps outline, pins and
+       SRAM places against release 1.0: it fails every compact layout.
+       Dropping it instead would let the pin order drift unseen, and an
+       abutting neighbour's port row no longer meets the pins.
+     - serious
+     - The compact configuration keeps [frozen] with the pin order alone
+       against release 1.0's reference; the floorplan check holds the
+       vertex and fragment groups to release 1.0's pitch and span, pin for
+       pin, and lets only their offsets move.
+     - frozen check of the compact sign-off (run 34); floorplan check
+       fault ``pitch`` (one vertex pin a track east) in both outlines'
+       ``checks-test``
+   * - K3
+     - CI places only the released outline: a change to a shared script
+       (pins.tcl, macros.tcl, floorplan.tcl) that breaks only the compact
+       outline passes CI.
+     - moderate
+     - ``make ci`` places both outlines from the one netlist, runs early
+       on both placed DEFs and both floorplan and scan checks.
+     - ``make ci`` from a clean clone of c0fd5d8 with an empty HOME
+       (8.1 minutes, both outlines placed and checked)
+   * - K4
+     - The power check's feed points are the released straps' crossings
+       with the assumed chip grid, up to x = 2181 um and y = 1650 um:
+       on the compact die many fall outside it or off its straps, and the
+       IR figure would be wrong or the check would fail.
+     - serious
+     - A power file of the compact outline's own,
+       signoff/rast_compact_power.toml, written by scripts/feed_points.py
+       from its routed TopMetal1 straps with the same assumed TopMetal2
+       pitch (VDD at 50 um + 200 um k, VSS at 150 um + 200 um k).
+     - ir check of the compact sign-off (run 34)
+   * - K5
+     - Moving the APB group to the north edge to shorten its routes on the
+       narrower die would change the chip's APB wiring and crowd the
+       north edge, where the vertex and fragment groups keep their span.
+     - moderate
+     - APB and the test group stay on the west edge, north of the macro
+       rows, in the one pin order file of both outlines.
+     - floorplan check groups ``pins`` and ``pin pitch`` (both outlines)
+   * - K6
+     - The first compact layout met setup by +0.062 ns in the ECO and
+       missed it by 0.124 ns at sign-off (59 endpoints, the traverser's
+       one-cycle loop: an inv_1 and an o21ai_1 driving 45 and 43 fF): the
+       ECO timed the slow corner on the nominal extraction, sign-off on
+       the wire capacitance times 1.12.
+     - serious
+     - The ECO can give each corner the sign-off's scale (ECO_CAP_SCALE)
+       and a setup margin (ECO_SETUP_MARGIN); the compact outline sets
+       slow 1.12, fast 0.88 and 0.05 ns. The released outline keeps its
+       ECO as released, so that its layout stays release 1.3's.
+     - compact sign-off (run 34)
+   * - K7
+     - After a change of a flow script, ``make eco`` emptied the results
+       (the layout stamp changed) but ran no finish stage, since the
+       placed DEF and so the finish and ECO stamps came out the same; the
+       ECO then stopped with ORD-0007 on a routed database that no longer
+       existed.
+     - minor
+     - The finish and ECO stamps hold the layout stamp as well.
+     - the compact relayout of run 34 and the released relayout of run 35

@@ -5,12 +5,122 @@ rast is one hard block of the display processor, placed once on the chip
 between the geometry engine (vertex port) and the pixel engine (fragment
 port), which both abut its north edge. This page gives what the chip
 integrator and both neighbours need beyond the ports and registers given
-in "rast interface", for release 1.3. Its figures come from the full
+in "rast interface", for release 1.3 in the released outline; section
+"Release 2.0: the compact outline" gives what differs in the compact
+outline. Its figures come from the full
 sign-off of the 1.3 layout and the project's own checks on it (run 29), its
 power at 8.51 ns and in the fragment window (run 30), and its hand-off
 views, their check and the trial route (run 31), unless another run is
 named. Coordinates are in um from the die's south-west
 corner.
+
+Release 2.0: the compact outline
+--------------------------------
+
+Release 2.0 is release 1.3 in a smaller outline, for a chip with less room
+for the block: the same RTL and netlist (85,871 cells), laid out in a die
+of 85% of the released one at most. It is not a drop-in for release 1.3:
+die, core, pin positions, SRAM places and grid are new. A chip that keeps
+release 1.0's outline takes release 1.3 (the released outline), which this
+release leaves as it was (the same GDS, 9fc398aa...5bc8). Figures of the
+compact outline come from its sign-off (run 34), its power in the fragment
+window and at 8.51 ns (run 35), its hand-off views and trial route
+(run 36) and the extra DRC decks (run 37); the rest of this page gives the
+released outline.
+
+What stays, in either outline:
+
+============================== ==============================================
+unchanged                      shown by
+============================== ==============================================
+ports, names, directions,      the same RTL and netlist; make handoff-check
+widths                         holds the compact views to rast_pkg.sv,
+                               rast.sv and "rast interface"
+pin order and edges            the one rast_pins.txt; the compact sign-off's
+                               frozen check keeps the pin order against
+                               release 1.0 (0 changes)
+pin pitch and span of the      floorplan check "pin pitch": every vertex and
+vertex and fragment groups     fragment pin stands where release 1.0 has it
+                               relative to its group's first pin
+register map, resets, bank     the same RTL, rast_banks.txt and bank places
+address map                    in the same rows and columns
+fetch timing, fragments        bench on the compact layout's sign-off: fetch
+                               3 cycles, setup 37 cycles, 0.969 fragments a
+                               cycle, every fragment bit for bit
+models' arcs                   the same ports, clocks and arcs per mode and
+                               corner; the delays are new (see the tables)
+scan                           the same eight chains (seven clk chains of
+                               1,175 or 1,176 flops, the pclk chain of 86)
+============================== ==============================================
+
+What is new:
+
+================================ ============================================
+figure                           compact outline (release 2.0)
+================================ ============================================
+die                              2052.00 x 1576.26 um (3,234,486 um2), long
+                                 edge north; released 2220.48 x 1716.12 um
+core                             7.68 7.56 to 2044.32 1568.70 um (413 rows)
+vertex pins (north, Metal4)      146 pins, x = 69.12 to 957.60 um; released
+                                 110.88 to 999.36 (moved 41.76 um west)
+clk, rst_n (north)               x = 1024.32, 1028.16 um
+fragment pins (north, Metal4)    98 pins, x = 1094.40 to 1982.88 um; released
+                                 1221.12 to 2109.60 (moved 126.72 um west)
+APB pins (west, Metal3)          83 pins, y = 1466.22 to 1259.58 um
+test pins (west, Metal3)         18 pins, y = 1249.50 to 1206.66 um
+SRAMs, banks 0 and 2 (west)      x = 7.68 um; rows A to D at y = 7.56 (MX),
+                                 207.90 (R0), 347.76 (MX), 548.10 (R0), as
+                                 released
+SRAMs, banks 1 and 3 (east)      x = 1259.84 um (released 1428.32), the same
+                                 rows
+spine between the columns        467.68 um (released 636.16)
+TopMetal1 straps                 3.0 um every 75.6 um as released, from the
+                                 same first centres (VSS 26.58, VDD 64.38 um):
+                                 27 of each net (29 released)
+assumed chip feed                the same TopMetal2 grid (VDD at 50 + 200 k,
+                                 VSS at 150 + 200 k um): 216 points on each
+                                 net (8 rows of 27), signoff/
+                                 rast_compact_power.toml
+================================ ============================================
+
+Where the vertex and fragment neighbours abut the north edge, each shifts
+its port row by the group's offset above: the pins keep their pitch
+(about 6.13 and 9.16 um) and span (888.48 um) to the track, so the rows
+still meet pin for pin.
+
+Power and IR drop, typical corner, bench workload, against release 1.3 in
+the released outline:
+
+=============================== ==================== ====================
+figure                          1.3, released        2.0, compact
+                                outline              outline
+=============================== ==================== ====================
+power at 7.50 ns, whole run     43.70 mW (run 29)    42.91 mW (run 34)
+power at 7.50 ns, window        45.59 mW (run 30)    44.76 mW
+power at 8.51 ns, whole run     38.65 mW (run 30)    37.94 mW
+power at 8.51 ns, window        40.22 mW (run 30)    39.47 mW
+clock tree, whole run, 7.50 ns  7.52 mW              7.09 mW
+energy of the workload          4,415 nJ             4,335 nJ
+IR drop VDD / VSS, 7.50 ns      0.157% / 0.234%      0.180% / 0.196%
+IR drop VDD / VSS, 8.51 ns      0.139% / 0.207%      0.159% / 0.173%
+clock latency / skew, clk, slow 1.98 / 0.196 ns      1.71 / 0.177 ns
+signal wire                     5.36 m               4.97 m
+=============================== ==================== ====================
+
+The compact block draws 1.8% less than release 1.3: 7.4% less wire, and
+a clock tree 14% shorter in latency (0.43 mW less). Its worst VDD point is
+a clock buffer in the east half at (1661, 782), its worst VSS point the
+reciprocal's last stages at the east edge (2036, 877), so the chip's grid
+keeps 2.82% (33.8 mV) of the limit on VDD and 2.80% (33.6 mV) on VSS there,
+for the assumed grid.
+
+Timing at 7.50 ns (run 34): setup +0.100 ns at the slow corner (1.3:
++0.229), hold +0.087 ns at the fast corner; the worst setup paths are the
+multiplier's product and the traverser's one-cycle loop (+0.119 ns). The
+port budgets hold with the compact outline's own models
+(doc/handoff_timing_compact.rst). The hand-off views of the compact
+outline have the released names in a folder of their own
+(build/compact/handoff, ``make handoff-compact``).
 
 Release 1.3 against release 1.2
 -------------------------------

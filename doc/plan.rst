@@ -641,6 +641,87 @@ straps (3 um every 75.6 um) over the whole core, which are the block's
 supply pins, and Metal5 straps over the macro rows that join the macros'
 Metal4 supplies to TopMetal1. Nothing is drawn on TopMetal2.
 
+Compact derivative (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 lays out release 1.3's RTL, synthesized as for 1.3, in a
+second outline for a chip with less room for the block: a die of at most
+85% of the released one (3,239,000 um2), about 1.3:1 with the long edge
+north. It is not a drop-in: die, core, pin positions, SRAM places and grid
+are its own, while the ports, the pin order, the register map and resets,
+the bank address map, the fetch timing and every fragment stay release
+1.3's. The released outline above stays the product of this specification,
+with its own build, frozen check and figures; both are laid out from one
+tree (flow/config.mk, and flow/compact.mk, which includes it and sets what
+differs).
+
+============================= ================================================
+figure                        compact outline
+============================= ================================================
+die                           2052.00 x 1576.26 um = 3,234,486 um2 (84.9% of
+                              3,810,610), aspect 1.302:1, a whole number of
+                              tracks each way
+core                          7.68 7.56 to 2044.32 1568.70 (2036.64 x
+                              1561.14 um, 413 rows), the released margins
+netlist in the core           63.4% (53.8% in the released core); placement
+                              density 0.70, ceiling 68% (trial 65.9% placed,
+                              66.6% after global route)
+macros                        two columns flush with the core's west and east
+                              edges, rows A to D from the south as released:
+                              x = 7.68 (banks 0, 2) and 1259.84 (banks 1, 3)
+spine                         467.68 um between the columns (636.16 released),
+                              soft trunk 240 um (320)
+vertex pins                   146 pins from x = 69.12 um, span 888.48 um,
+                              pitch 6.13 um: release 1.0's, moved 41.76 um west
+fragment pins                 98 pins from x = 1094.40 um, span 888.48 um,
+                              pitch 9.16 um: release 1.0's, moved 126.72 um west
+clock, reset                  the middle of the north edge, as released
+APB and test pins             the west edge from 102.6 um below the core's top,
+                              north of the macro rows, as released
+grid                          the same script: TopMetal1 straps 3 um every
+                              75.6 um, Metal5 straps over the macro rows
+============================= ================================================
+
+Arrangement. The data flow is the released one: vertices enter at the
+north-west into setup, the store's write word runs south down the spine to
+the eight macros, the fetch reads a bank pair's A_DOUT into the read
+register in that pair's channel and sends it north up the spine to the
+traverser and the interpolator, and fragments leave at the north-east. The
+two columns keep every bank's read register beside its pair's A_DOUT pins
+and both macros of a bank facing one channel, and take the same southern
+655 um; only the spine narrows, by the 168 um that the die loses in width.
+It still carries the four 64-bit read buses, the write bus, the addresses
+and the clock trunk; over the macro rows Metal5 is shared by signals and the
+macro grid, the specification's named risk. The trial of the 1.3 netlist
+(runs record 33) routed globally with no overflow (10 gcell edges over the
+adjusted capacity, all with free tracks), the spine's Metal2 at 56% of its
+adjusted capacity on the guides' count (44% released) and its Metal5 at
+29%; at the slow corner the fetch's edge 1 (request to the macros'
+address pins) keeps +0.41 ns and edge 2 (A_DOUT into the read register)
++0.32 ns, against +1.17 and +0.63 ns in the released outline (runs record
+34). Other arrangements were not laid out: a single column of all
+eight macros (1,330 um of rows on one side) would put bank 0's read bus
+over 1 mm from the traverser and leave setup and the interpolator one long
+strip; macros turned upright would put their pins on a side edge, away
+from the channels that hold the read registers.
+
+Pins. One pin order file serves both outlines. The vertex and fragment
+groups stay on the north edge in that order with release 1.0's pitch and
+span, so that an abutting neighbour's port row still meets them pin for
+pin; only each group's offset moves, by a whole number of tracks
+(flow/pins.tcl with PIN_REFERENCE_WIDTH and the two shifts). APB stays on
+the west edge (design review K5). The floorplan check holds both outlines
+to their die target, aspect and long edge north, and the wide groups to
+release 1.0's places relative to their first pin.
+
+Sign-off. The compact outline's configuration, rast-compact, includes the
+locked limits and adds its own goals, tighter than them: die at most
+3,239,000 um2 and power at most release 1.3's 43.70 mW (K1). Its frozen
+check keeps the pin order alone against release 1.0's reference (K2), its
+power check is fed where the same assumed TopMetal2 grid crosses its own
+TopMetal1 straps (K4), and its record rows are named rast-compact. CI
+places both outlines (K3).
+
 Clocks and scan
 ---------------
 

@@ -338,3 +338,43 @@ this table.
      - 0 in all decks
      -
      - 32_extra_drc_1_3.rst
+   * - 33 compact outline, trial and first layout
+     - 5d01ab6
+     - global route, then the layout and the sign-off's timing checks
+     - +0.049 at global route; -0.124 signed off
+     - -2.551 signed off
+     - +0.100
+     - 10 gcell edges over the adjusted capacity
+     - 0 (router)
+     - die 3,234,486 um2, 65.9% placed, 66.6% routed
+     - 33_compact_trial.rst
+   * - 34 compact outline sign-off
+     - 5d01ab6
+     - SIGNOFF PASS rast-compact (--record), own checks, named risks
+     - +0.100
+     - 0
+     - +0.087
+     - 10 gcell edges over the adjusted capacity
+     - 0
+     - die 3,234,486 um2, 66.6%, 42.91 mW
+     - 34_signoff_compact.rst
+   * - 35 compact window and 117.5 MHz; released outline made again
+     - c0fd5d8
+     - power alone (window; whole and window at 8.51 ns), timing checks at 8.51 ns; released layout to GDS
+     - +1.110 at 8.51 ns
+     - 0
+     - +0.087
+     -
+     -
+     - 44.76 mW window; 37.94 / 39.47 mW at 8.51 ns; released GDS 9fc398aa... again
+     - 35_power_117p5_compact.rst
+   * - 36 compact hand-off
+     - c0fd5d8
+     - hand-off views, view and port-slack check, timing tables, trial route
+     -
+     -
+     -
+     - 0 (trial route)
+     - 0 (trial route)
+     - 252 of 252 port groups; 347 of 347 pins
+     - 36_handoff_compact.rst

@@ -17,3 +17,21 @@ rast,setup_slack_ns,0.22867
 rast,synth_cells,85871
 rast,timed_endpoints,50865
 rast,wire_length_um,5.36307e+06
+rast-compact,bench_fetch_latency_cycles,3
+rast-compact,bench_fragments_per_cycle,0.9687
+rast-compact,bench_setup_cycles,37
+rast-compact,bench_workload_end_ns,96071.2
+rast-compact,bench_workload_start_ns,813.8
+rast-compact,cell_area_um2,1.37154e+06
+rast-compact,core_area_um2,3.17948e+06
+rast-compact,die_area_um2,3.23449e+06
+rast-compact,excepted_endpoints,16874
+rast-compact,exceptions,16
+rast-compact,hold_slack_ns,0.087243
+rast-compact,max_delays_ns,47.5
+rast-compact,period_ns,7.5
+rast-compact,power_mw,42.9125
+rast-compact,setup_slack_ns,0.099526
+rast-compact,synth_cells,85871
+rast-compact,timed_endpoints,50865
+rast-compact,wire_length_um,4.96574e+06

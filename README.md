@@ -2,7 +2,8 @@
 
 rast is the homogeneous rasterizer and attribute interpolator of an avionics
 display processor, on IHP SG13G2 at 117.5 MHz, with a speed grade at
-133.3 MHz (release 1.2) and, at that grade, a release of lower power (1.3).
+133.3 MHz (release 1.2), at that grade a release of lower power (1.3), and
+that release in a compact outline of 85% of the die (2.0).
 It takes triangles as
 144-bit vertex beats, forms their edges and perspective planes in a setup
 unit with two 24x24 multipliers, keeps up to 128 triangles of the current
@@ -12,9 +13,52 @@ per covered pixel on a 96-bit port, with APB for control and status.
 
 ![rast routed layout](doc/rast_layout.png)
 
-The routed block, 2220.48 x 1716.12 um: the eight SRAMs in two columns
-along the south, setup in the north-west under the vertex pins, the
-interpolator in the north-east under the fragment pins (release 1.3, run 29).
+The routed block in the released outline, 2220.48 x 1716.12 um: the eight
+SRAMs in two columns along the south, setup in the north-west under the
+vertex pins, the interpolator in the north-east under the fragment pins
+(release 1.3, run 29). The compact outline of release 2.0, 2052.00 x
+1576.26 um, has the same arrangement with a narrower spine:
+doc/rast_layout_compact.png (run 34).
+
+## Release 2.0
+
+Release 2.0 is release 1.3's RTL in a compact outline, for a chip with less
+room for the block: die 2052.00 x 1576.26 um (3,234,486 um2, 84.9% of the
+released die, target at most 3,239,000 um2), long edge north at 1.30:1,
+core at 63.4% of the netlist. It is not a drop-in: die, core, pin
+positions, SRAM places and grid are its own, while the ports, the pin order
+(one file for both outlines), the register map and resets, the bank address
+map, the fetch timing and every fragment are release 1.3's. The vertex and
+fragment groups keep release 1.0's pitch and span, pin for pin, so an
+abutting neighbour's port row still meets them; only their offsets moved
+(41.76 and 126.72 um west). The eight SRAMs keep the released arrangement,
+two columns and four rows, with a spine of 467.68 um (636.16); a trial
+placement and global route judged it (run 33). The released outline stays
+the product of the specification, with its own build, frozen check and
+figures, and is unchanged: its relayout from this tree gives release 1.3's
+GDS (9fc398aa...5bc8).
+
+Both outlines come from one tree: `make signoff` signs off the released
+outline, `make signoff-compact` (any target with -compact, or
+OUTLINE=compact) the compact one, with its own flow settings
+(flow/compact.mk), build folder (build/compact), sign-off configuration
+(signoff/rast_compact.toml, name rast-compact: the locked limits plus its
+own goals, die at most 3,239,000 um2 and power at most 1.3's 43.70 mW),
+feed points (signoff/rast_compact_power.toml) and record rows. The plan's
+section "Compact derivative (release 2.0)" gives the arrangement and its
+reasons, the design review rows K1 to K7 the faults found on the way.
+
+The compact layout signs off at 7.50 ns with setup +0.100 ns (1.3: +0.229)
+and hold +0.087 ns, draws 42.91 mW on the bench workload (1.3: 43.70 mW,
+7.4% less wire, a clock tree of 14% less latency) and 44.76 mW in the
+fragment window, with IR drop 0.180% / 0.196% (run 34, 35). The fetch's
+edges keep +0.41 and +0.32 ns at the slow corner, against +1.17 and
++0.63 ns in the released outline: the narrower spine's cost (run 34).
+
+The clean build of the release commit (both outlines' sign-off, also with
+`--release`, the hand-off views and checks) is run 38, and the kit's extra
+DRC decks on the compact GDS run 37; their records, and the commit of
+release 2.0, come in the commits after the release commit.
 
 ## Release 1.3
 
@@ -69,52 +113,62 @@ to 22).
 
 Earlier releases stay buildable from their commits: clone the repository
 into a new folder beside the specification's lock (as for any build),
-check out f658074 (release 1.0), 47974d5 (release 1.1) or 61216d8 (release
-1.2), link build/ to an empty folder, and run `make signoff`, `make
-handoff` and `make handoff-check` (runs 11, 17 and 22 are those builds).
-Their views and figures are those of runs 09 and 11 (1.0), 14 to 17 (1.1)
-and 19 to 22 (1.2).
+check out f658074 (release 1.0), 47974d5 (release 1.1), 61216d8 (release
+1.2) or e443aa9 (release 1.3), link build/ to an empty folder, and run
+`make signoff`, `make handoff` and `make handoff-check` (runs 11, 17, 22
+and 31 are those builds). Their views and figures are those of runs 09 and
+11 (1.0), 14 to 17 (1.1), 19 to 22 (1.2) and 29 to 32 (1.3). The released
+outline built from release 2.0's commit is release 1.3's layout, the same
+GDS.
 
 ## Targets and results
 
-Figures come from the sign-off of run 29 (the release's layout, commit
-b59f503 to e443aa9: the same GDS, 9fc398aa...), the power check alone in
-the fragment window and at 8.51 ns and the sign-off's timing checks at
-8.51 ns (run 30), the glitch comparison (run 28), the release build
-(run 31), the extra DRC decks (run 32) and the model check (run 12), unless
-another run is named. Power is at the typical corner on the bench's
-workload run, as the sign-off's power check measures it.
+Two columns, one for each outline. The released outline's figures come
+from the sign-off of run 29 (release 1.3's layout, commit b59f503 to
+e443aa9: GDS 9fc398aa...; the relayout from this tree in run 35 and the
+release build gave the same GDS), the power check alone in the fragment
+window and at 8.51 ns and the sign-off's timing checks at 8.51 ns (run 30),
+the glitch comparison (run 28), the release build of 1.3 (run 31), the
+extra DRC decks (run 32) and the model check (run 12). The compact
+outline's come from the trial (run 33), its sign-off (run 34), its power
+alone in the window and at 8.51 ns and its timing checks at 8.51 ns
+(run 35), its hand-off views, their checks and the trial route (run 36)
+and its extra DRC decks (run 37). Power is at the typical corner on the
+bench's workload run, as the sign-off's power check measures it.
 
-| target | limit | measured | run |
+| target | limit | released outline (1.3) | compact outline (2.0) |
 |---|---|---|---|
-| power, whole workload run, clk 7.50 ns | at most 42.87 mW (release 1.1 at 8.51 ns; 4,328 nJ) | **missed: 43.70 mW** (4,414.8 nJ over 101,015.5 ns); 1.2: 48.98 mW | 29 |
-| power in the fragment window, clk 7.50 ns | at most 87.5% of 1.2's 50.57 mW (44.25 mW) | **missed: 45.59 mW, 90.2%** (4,343.1 nJ over 95,257.4 ns) | 30 (1.2: run 23) |
-| power breakdown, window | - | flops 18.35, clock buffers 7.33, clock gates 0.35, other buffers 5.56, logic 13.46, SRAMs 0.55 mW; interpolator 27.34 (multipliers 9.12, reciprocal 7.95, ring 0.54), setup 3.73, traverser 1.31, trees and repair at the top 11.71 mW | 30 |
-| workload's time and rate | within 1% of 1.2's 100,965 ns; 0.969 a cycle kept, at least 0.85 | 101,015.5 ns (+0.05%); 0.969 (0.9687) | 29 |
-| glitches left out by the power check | no unit glitching more than in 1.2 | net switching of glitches 8.40 mW (1.2: 9.17), every unit at or below 1.2's | 28 |
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 7.50 ns (grade 1.2; the specification's limit is 8.51 ns) | setup slack +0.229 ns (typical +1.922, fast +2.499) | 29 |
-| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | hold slack +0.084 ns (typical +0.167, slow +0.302) | 29 |
-| the same layout at 8.51 ns (117.5 MHz) | >= 0; power reported | setup +1.239 ns (typical +2.932, fast +3.509), hold +0.084 ns in both modes at three corners; slack, clocks, electrical, constrained, exceptions, corners, parasitics pass; power 38.65 mW whole run (1.2: 43.28, 1.1: 42.87), 40.22 mW in the window (1.2: 44.61); IR VDD 0.139%, VSS 0.207% | 30 |
-| scan shift, both clocks 40 ns, setup / hold | >= 0 | +21.72 / +0.084 ns | 29 |
-| APB clock 40 MHz, asynchronous | 25 ns | met (pclk paths in the same run) | 29 |
-| vertex port budget | 3.4 ns outside | met, vtx inputs +0.995 ns at the slow corner, from the mean clock arrival | 29 |
-| fragment port budget | 3.8 ns outside | met, frag_ready +0.915 ns, outputs +2.147 ns | 29 |
-| APB budgets | 12.5 ns each side | met; outputs from flops | 29 |
-| test ports, functional mode | at least 3.4 ns outside (sign-off configuration) | 3.4 ns on clk, 10 ns on pclk; sdc check passes | 29 |
-| fragments per cycle, mid-size triangles | >= 0.85 | 0.969 (model estimate 0.989) | 29, bench workload |
-| fetch latency | 3 cycles (specification; sign-off goal <= 4) | 3 | 29, every bench run |
-| setup time per triangle | <= 40 cycles | 37 | 29 |
-| static IR drop per rail, workload at 7.50 ns | <= 3% | VDD 0.157% (1.88 mV), VSS 0.234% (2.81 mV), fed where an assumed chip TopMetal2 grid crosses the block's straps | 29 |
-| outline | releases 1.0 to 1.2's: die 2220.48 x 1716.12 um, at most 3,812,000 um2 | the same die and core (3,810,610 um2); frozen check 0 changes to outline, pins, pin order, SRAM places | 29 |
-| utilization in that core | ceiling 59% (from the first 1.3 netlist, run 24) | 53.8% of the netlist, 56.7% placed, 57.1% routed | 24, 29 |
-| signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal5 used, supplies up to TopMetal1 / none | 29, own GDS check |
-| size | at most 1.2's 86,574 cells (ceiling 66,000, logic up to 1.5 times that; sign-off bar 99,000) | 85,871 cells (83,082 logic cells, 8,315 registers) | 29, specification "Size" |
-| reciprocal | floor(2^47 / m) for every normalized 24-bit m | all 8,388,608 divisors, 0 mismatches (`make recip-test`); a planted borrow gives 406 | 29 (faults), 31 |
-| clock skew, clk | port registers within the sign-off window | sign-off 0.196 ns, port skew 0.103 ns | 29 |
-| DRC / LVS | clean | 0 markers (kit's main, front-end, back-end and well rules) / clean | 29 |
-| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (decks 0 and 4 took 99 and 105 minutes) on the release GDS | 32 |
-| hand-off SDCs and timing models | source nothing; each port group within 2% of the period | 252 of 252 groups: SDCs within 0.003 ns of the project's constraints, models of both modes within 0.011 ns of the netlist; 117.5 MHz SDC 66 of 66 | 31 |
-| trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 31 |
+| die | released: at most 3,812,000 um2 (specification); compact: at most 3,239,000 um2 (85% of the released die), about 1.3:1, long edge north | 2220.48 x 1716.12 um, 3,810,610 um2, 1.294:1; frozen check 0 changes to outline, pins, pin order, SRAM places (run 29) | 2052.00 x 1576.26 um, 3,234,486 um2 (84.9%), 1.302:1; frozen check 0 changes to the pin order (run 34) |
+| utilization | ceiling from a trial of the netlist: 59% released (run 24), 68% compact (run 33) | 53.8% of the netlist, 56.7% placed and routed | 63.4% of the netlist, 65.9% placed, 66.6% routed; global route 10 gcell edges over the adjusted capacity, all with free tracks |
+| power, whole workload run, clk 7.50 ns | released: at most 42.87 mW (1.3's target); compact: at most 1.3's 43.70 mW | **missed: 43.70 mW** (4,414.8 nJ over 101,015.5 ns); 1.2: 48.98 mW | 42.91 mW (4,334.8 nJ), goal met (run 34) |
+| power in the fragment window, clk 7.50 ns | released: at most 87.5% of 1.2's 50.57 mW; compact: against 1.3's 45.59 mW | **missed: 45.59 mW, 90.2%** (run 30; 1.2: run 23) | 44.76 mW, 98.2% of 1.3's (88.5% of 1.2's) |
+| power breakdown, window | - | flops 18.35, clock buffers 7.33, clock gates 0.35, other buffers 5.56, logic 13.46, SRAMs 0.55 mW; interpolator 27.34 (multipliers 9.12, reciprocal 7.95), setup 3.73, traverser 1.31, top 11.71 mW | flops 18.27, clock buffers 6.88, clock gates 0.34, other buffers 5.38, logic 13.33, SRAMs 0.55 mW; interpolator 27.36 (multipliers 9.15, reciprocal 7.94), setup 3.77, traverser 1.32, top 10.81 mW |
+| workload's time and rate | 0.969 fragments a cycle kept, at least 0.85 | 101,015.5 ns; 0.969 (0.9687) | the same: 101,015.5 ns; 0.969 (0.9687) |
+| glitches left out by the power check | no unit glitching more than in 1.2 | net switching of glitches 8.40 mW (1.2: 9.17) (run 28) | not measured on the compact layout (same netlist) |
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 7.50 ns | setup +0.229 ns (typical +1.922, fast +2.499) | setup +0.100 ns (typical +1.960, fast +2.564) |
+| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.084 ns (typical +0.167, slow +0.302) | +0.087 ns (typical +0.181, slow +0.306) |
+| the same layout at 8.51 ns (117.5 MHz) | >= 0; power reported | setup +1.239 ns, hold +0.084 ns; power 38.65 mW whole run, 40.22 mW window; IR VDD 0.139%, VSS 0.207% (run 30) | setup +1.110 ns (typical +2.970, fast +3.574), hold +0.087 ns in both modes at three corners; slack, clocks, electrical, constrained, exceptions, corners, parasitics pass; power 37.94 mW whole run, 39.47 mW window; IR VDD 0.159%, VSS 0.173% |
+| scan shift, both clocks 40 ns, setup / hold | >= 0 | +21.72 / +0.084 ns | +21.82 / +0.087 ns |
+| APB clock 40 MHz, asynchronous | 25 ns | met | met |
+| vertex port budget | 3.4 ns outside | met, vtx inputs +0.995 ns (slow) | met, +0.708 ns |
+| fragment port budget | 3.8 ns outside | met, frag_ready +0.915 ns, outputs +2.147 ns | met, frag_ready +1.042 ns, outputs +2.308 ns |
+| APB budgets | 12.5 ns each side | met; outputs from flops | met |
+| test ports, functional mode | at least 3.4 ns outside | 3.4 ns on clk, 10 ns on pclk; sdc check passes | the same constraints; sdc check passes |
+| fetch's edges at the slow corner (named risks) | >= 0 | request +1.173, SRAM read +0.628 ns | request +0.408, SRAM read +0.321 ns |
+| traverser's loop in one cycle (named risk) | >= 0 | +0.290 ns | +0.119 ns |
+| fragments per cycle, mid-size triangles | >= 0.85 | 0.969 | 0.969 |
+| fetch latency | 3 cycles (specification; sign-off goal <= 4) | 3 | 3 |
+| setup time per triangle | <= 40 cycles | 37 | 37 |
+| static IR drop per rail, workload at 7.50 ns | <= 3% | VDD 0.157% (1.88 mV), VSS 0.234% (2.81 mV), 261 / 232 feed points | VDD 0.180% (2.16 mV), VSS 0.196% (2.35 mV), 216 / 216 feed points on its own straps |
+| pins | one order file; vertex and fragment groups at release 1.0's pitch and span | release 1.0's places | release 1.0's pitch (6.13, 9.16 um) and span (888.48 um), pin for pin; groups 41.76 and 126.72 um west |
+| signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal5 / none | Metal2 to Metal5 / none |
+| size | at most 1.2's 86,574 cells | 85,871 cells (8,315 registers) | the same netlist |
+| reciprocal | floor(2^47 / m) for every normalized m | all 8,388,608 divisors, 0 mismatches | the same RTL |
+| clock tree, clk, slow corner | port registers within the sign-off window | latency 1.98 ns, skew 0.196 ns, port skew 0.103 ns, 7.52 mW | latency 1.71 ns, skew 0.177 ns, port skew 0.062 ns, 7.09 mW |
+| DRC / LVS | clean | 0 markers / clean | 0 markers / clean |
+| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (run 32) | running at the release commit (run 37, `make drc-extra-compact`) |
+| hand-off SDCs and timing models | source nothing; each port group within 2% of the period | 252 of 252 groups (SDCs within 0.003 ns, models within 0.011 ns); 117.5 MHz SDC 66 of 66 (run 31) | 252 of 252 groups (SDCs within 0.009 ns, models within 0.014 ns); 117.5 MHz SDC 66 of 66 |
+| trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal2 free | 347 of 347, overflow 0, 0 violations (run 31) | 347 of 347, overflow 0, 0 violations, two tops |
 
 Perspective-correct attributes, from the model's accuracy check (run 12,
 `python3 model/check_model.py --long`: 6,037 random triangles with w ratios
@@ -132,18 +186,32 @@ the review's cases), as log2 of the largest error over full scale less
 
 ## What is closed and what is open
 
-Closed: the sign-off of run 29 and the release build of run 31 end SIGNOFF
-PASS at 7.50 ns in both modes and all three corners, with every check of
-the sign-off command passed or not applicable, the frozen check among them,
-the lock copy equal to the specification's with the bench and the workload
-case unchanged, and the project's own checks (floorplan and scan, scan
-shift through all eight chains, four-state reset, clock tree, GDS layers,
-named-risk paths, hand-off views, the hand-off SDC and timing-model check,
-the trial route, the exhaustive reciprocal test) passing on the same
-layout. The same layout passes the sign-off's timing checks at 8.51 ns.
-The kit's extra DRC rules, which the release sign-off leaves out as for
-every release of over 10,000 cells, ran clean in all six decks on the same
-GDS (run 32, `make drc-extra`, 109 minutes). Review rows H1 to H11 are closed or answered
+Closed, compact outline (release 2.0): its sign-off (run 34) ends SIGNOFF
+PASS rast-compact at 7.50 ns in both modes and all three corners, with the
+locked limits and its own goals (die 3,234,486 <= 3,239,000 um2, power
+42.91 <= 43.70 mW), the frozen check of the pin order, the lock copy equal
+to the specification's with the bench and workload case unchanged, and the
+project's own checks passing on the same layout (floorplan and scan with
+the die target and pin pitch, scan shift, four-state reset, clock tree, GDS
+layers, named-risk paths). The same layout passes the timing checks at
+8.51 ns, and its hand-off views pass make handoff-check (252 of 252 port
+groups, 66 of 66 at 117.5 MHz) and the trial route (347 of 347 pins, run
+36).
+
+Closed, released outline (release 1.3, unchanged): the sign-off of run 29
+and the release build of run 31 end SIGNOFF PASS at 7.50 ns in both modes
+and all three corners, with every check of the sign-off command passed or
+not applicable, the frozen check among them, the lock copy equal to the
+specification's with the bench and the workload case unchanged, and the
+project's own checks (floorplan and scan, scan shift through all eight
+chains, four-state reset, clock tree, GDS layers, named-risk paths,
+hand-off views, the hand-off SDC and timing-model check, the trial route,
+the exhaustive reciprocal test) passing on the same layout. The same layout
+passes the sign-off's timing checks at 8.51 ns. The kit's extra DRC rules,
+which the release sign-off leaves out as for every release of over 10,000
+cells, ran clean in all six decks on the same GDS (run 32, `make
+drc-extra`, 109 minutes). Its relayout from this tree (run 35) gives the
+same GDS. Review rows H1 to H11 and K1 to K7 are closed or answered
 (doc/design_review.rst). Mutants 30 of 30, control 19 of 20; the twelve
 planted faults are each caught.
 
@@ -151,6 +219,20 @@ tb/pending holds only the specification's row for this work, which covers
 nothing by itself, and there is no signoff/pending: nothing that the
 sign-off command judges is open. These remain open outside it:
 
+- **Compact outline:** the fetch's edges keep +0.41 ns (request) and
+  +0.32 ns (SRAM read) at the slow corner, against +1.17 and +0.63 ns in
+  the released outline, and the traverser's loop +0.12 ns (+0.29): a
+  smaller die or a faster clock would reach these first (run 34).
+- The compact outline's arrangement was chosen from one trial (run 33);
+  a single column of macros and upright macros were reasoned about, not
+  laid out (plan, "Compact derivative (release 2.0)").
+- The glitch comparison (run 28) was not repeated on the compact layout.
+- The congestion map counts the global route's guides, which cover more
+  than the routes: tiles over 100% are no overflow, and the map only
+  compares layouts (run 33).
+- The compact outline's ECO times on the sign-off's corner scales of the
+  wire capacitance, the released outline's on the nominal extraction, so
+  that its layout stays release 1.3's (review K6).
 - **Power, whole run: missed.** 43.70 mW against at most 42.87 mW at
   7.50 ns (run 29); the best of four layouts (runs 24 to 27). The
   multipliers, the reciprocal's remainder and divisor stages and the clock
@@ -204,7 +286,9 @@ sign-off command judges is open. These remain open outside it:
 - The clock-tree skew bound (0.15 ns) is a setting of the layout tool, kept
   in tools/.
 - Two makes in one build folder at once can collide on a stage's stamp
-  file (run 21); run one make at a time in a build folder.
+  file (run 21); run one make at a time in a build folder. Both outlines
+  share the synthesis stamp in build/stamps, so a make of each outline at
+  once can collide there too: run them one after the other.
 
 ## Using the repository
 
@@ -217,7 +301,16 @@ lock, design, bench, mutants and coverage checks on the RTL, synthesis and the f
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the equivalence check of the
 placed netlist against the RTL, `signoff run --early` on the placed DEF,
-and the floorplan and scan check.
+and the floorplan and scan check; then the compact outline's placement from
+the same netlist, `signoff run --early` on its placed DEF with its own
+configuration, and its floorplan and scan check.
+
+Every target below builds the released outline in build/. Its compact
+twin, `make TARGET-compact` (or `make OUTLINE=compact TARGET`), builds the
+compact outline in build/compact with flow/compact.mk and
+signoff/rast_compact.toml, for example `make signoff-compact`,
+`make handoff-compact`, `make drc-extra-compact`; generated documents of
+the compact outline carry _compact in their names.
 
 | target | what it builds |
 |---|---|
@@ -234,14 +327,17 @@ and the floorplan and scan check.
 | `make trial-route` | the abstract routed to ports beyond its north and west edges in two small tops |
 | `make released-outline RELEASED_LAYOUT=...` | release 1.0's outline, pins and SRAM places written again from its layout and compared with flow/released/rast_1.0.def |
 | `make drc-extra` | the kit's extra DRC decks on the final GDS, in a configuration of their own (over an hour) |
-| `make checks-test`, `make handoff-check-test`, `make trial-route-test` | each own check on its bad input |
+| `make checks-test`, `make handoff-check-test`, `make trial-route-test`, `make congestion-map-test` | each own check on its bad input |
+| `make congestion-map` | use of the global route by tile and layer, in the spine, the pin channels and north of the macros, with a picture (after `make global-route`) |
+| `make reference-outline-compact REFERENCE_RELEASE=... REFERENCE_GDS_SHA256=...` | a compact release's outline, pins and SRAM places for the frozen check of its later releases (flow/released/rast_compact_2.0.def) |
 | `make power-run`, `make power-window` | the sign-off's power check alone over the whole workload run and in the fragment window, each in its own folder, with the breakdown by unit, class, clock and register and the logic by the registers it feeds (scripts/power_breakdown.py) |
 | `signoff run signoff/rast_117p5.toml -D clk_period=8.51 --only power,ir --out ...` | power and IR drop with the workload at 8.51 ns (signoff/rast_117p5_window.toml for the window) |
 | `make toggle-compare TOGGLE_BASE_NETLIST=... TOGGLE_BASE_SPEF=... TOGGLE_NEW_NETLIST=... TOGGLE_NEW_SPEF=...` | net toggles of two routed netlists on the workload with and without typical delays, by unit (glitches) |
 | `make recip-test` | all 2^23 divisors through the reciprocal against floor(2^47 / m), with stalls and bubbles (about two minutes, in build/recip_test) |
 
-The project needs the sign-off command `signoff` (configuration in
-signoff/rast.toml, limits in signoff/rast.limits.toml), OpenROAD-flow-scripts
+The project needs the sign-off command `signoff` (configurations in
+signoff/rast.toml and signoff/rast_compact.toml, their shared part in
+signoff/rast_common.toml, limits in signoff/rast.limits.toml), OpenROAD-flow-scripts
 with the IHP SG13G2 kit, OpenSTA, KLayout and Python 3. The tools for synthesis,
 place and route, simulation and equivalence, their versions and which step
 each runs, are in tools/README.rst.
