@@ -120,7 +120,12 @@ multiplier's product and the traverser's one-cycle loop (+0.119 ns). The
 port budgets hold with the compact outline's own models
 (doc/handoff_timing_compact.rst). The hand-off views of the compact
 outline have the released names in a folder of their own
-(build/compact/handoff, ``make handoff-compact``).
+(build/compact/handoff, ``make handoff-compact``). Release 2.0 is commit
+689fcc6; its clean build (run 38) gave the GDS of run 34, SHA-256
+3a4b95184f31d9333196d387cdbd7a23ec048971c1677e5103474ea7e9c1a6f3, and
+flow/released/rast_compact_2.0.def holds its outline, pins and SRAM places.
+The compact abstract's antenna figures are in its LEF; no table against
+release 1.3 is given, since every pin's wiring is new.
 
 Release 1.3 against release 1.2
 -------------------------------

@@ -720,7 +720,10 @@ locked limits and adds its own goals, tighter than them: die at most
 check keeps the pin order alone against release 1.0's reference (K2), its
 power check is fed where the same assumed TopMetal2 grid crosses its own
 TopMetal1 straps (K4), and its record rows are named rast-compact. CI
-places both outlines (K3).
+places both outlines (K3). After release 2.0, scripts/released_outline.py
+wrote the compact release's outline, pins and SRAM places
+(flow/released/rast_compact_2.0.def) from its routed layout, for the frozen
+check of later compact releases.
 
 Clocks and scan
 ---------------

@@ -378,3 +378,23 @@ this table.
      - 0 (trial route)
      - 252 of 252 port groups; 347 of 347 pins
      - 36_handoff_compact.rst
+   * - 37 extra DRC on the compact GDS
+     - c0fd5d8
+     - the kit's six extra decks and the main decks
+     -
+     -
+     -
+     -
+     - 0 in all decks
+     -
+     - 37_extra_drc_compact.rst
+   * - 38 release 2.0, clean build of both outlines
+     - 689fcc6
+     - SIGNOFF PASS rast and rast-compact (also with --release), timing at 8.51 ns, own checks and their bad inputs, hand-off views and checks, trial routes, reciprocal test
+     - +0.229 / +0.100
+     - 0
+     - +0.084 / +0.087
+     - 2 / 10 tracks
+     - 0
+     - die 3,810,610 / 3,234,486 um2
+     - 38_release_2_0.rst

@@ -55,10 +55,19 @@ fragment window, with IR drop 0.180% / 0.196% (run 34, 35). The fetch's
 edges keep +0.41 and +0.32 ns at the slow corner, against +1.17 and
 +0.63 ns in the released outline: the narrower spine's cost (run 34).
 
-The clean build of the release commit (both outlines' sign-off, also with
-`--release`, the hand-off views and checks) is run 38, and the kit's extra
-DRC decks on the compact GDS run 37; their records, and the commit of
-release 2.0, come in the commits after the release commit.
+Release 2.0 is commit 689fcc6. A clone of it in an empty folder with an
+empty build folder and HOME ran `make signoff`, `make signoff-compact`,
+`signoff run --release` of both configurations, `make signoff-117p5` and
+its compact twin, the hand-off views, checks and tables, the trial routes,
+the reciprocal test and every own check's bad inputs, for both outlines:
+SIGNOFF PASS rast and SIGNOFF PASS rast-compact, also under the release
+bars, with both records compared, the generated tables as committed, and
+the GDS of runs 29 and 34; the released outline's GDS still equals release
+1.3's (run 38, runs/38_release_2_0.rst). The kit's extra DRC decks ran
+clean on the compact GDS (run 37). Later commits hold records, documents
+and flow/released/rast_compact_2.0.def, the compact release's outline, pins
+and SRAM places written by scripts/released_outline.py from that build, for
+the frozen check of later compact releases.
 
 ## Release 1.3
 
@@ -123,7 +132,9 @@ GDS.
 
 ## Targets and results
 
-Two columns, one for each outline. The released outline's figures come
+Two columns, one for each outline; release 2.0 is commit 689fcc6 and its
+clean build (run 38) reproduced every figure below from both layouts' GDS.
+The released outline's figures come
 from the sign-off of run 29 (release 1.3's layout, commit b59f503 to
 e443aa9: GDS 9fc398aa...; the relayout from this tree in run 35 and the
 release build gave the same GDS), the power check alone in the fragment
@@ -166,7 +177,7 @@ bench's workload run, as the sign-off's power check measures it.
 | reciprocal | floor(2^47 / m) for every normalized m | all 8,388,608 divisors, 0 mismatches | the same RTL |
 | clock tree, clk, slow corner | port registers within the sign-off window | latency 1.98 ns, skew 0.196 ns, port skew 0.103 ns, 7.52 mW | latency 1.71 ns, skew 0.177 ns, port skew 0.062 ns, 7.09 mW |
 | DRC / LVS | clean | 0 markers / clean | 0 markers / clean |
-| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (run 32) | running at the release commit (run 37, `make drc-extra-compact`) |
+| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (run 32) | 0 markers in all six extra decks on the compact GDS (run 37, `make drc-extra-compact`, 70 minutes) |
 | hand-off SDCs and timing models | source nothing; each port group within 2% of the period | 252 of 252 groups (SDCs within 0.003 ns, models within 0.011 ns); 117.5 MHz SDC 66 of 66 (run 31) | 252 of 252 groups (SDCs within 0.009 ns, models within 0.014 ns); 117.5 MHz SDC 66 of 66 |
 | trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal2 free | 347 of 347, overflow 0, 0 violations (run 31) | 347 of 347, overflow 0, 0 violations, two tops |
 
@@ -196,7 +207,9 @@ the die target and pin pitch, scan shift, four-state reset, clock tree, GDS
 layers, named-risk paths). The same layout passes the timing checks at
 8.51 ns, and its hand-off views pass make handoff-check (252 of 252 port
 groups, 66 of 66 at 117.5 MHz) and the trial route (347 of 347 pins, run
-36).
+36). The kit's extra DRC decks ran clean in all six on the compact GDS
+(run 37). The clean build of 689fcc6 repeats both sign-offs, also under
+the release bars, with the same GDS (run 38).
 
 Closed, released outline (release 1.3, unchanged): the sign-off of run 29
 and the release build of run 31 end SIGNOFF PASS at 7.50 ns in both modes
@@ -227,6 +240,10 @@ sign-off command judges is open. These remain open outside it:
   a single column of macros and upright macros were reasoned about, not
   laid out (plan, "Compact derivative (release 2.0)").
 - The glitch comparison (run 28) was not repeated on the compact layout.
+- The compact abstract's antenna figures are in its LEF; no table of them
+  against release 1.3's was made (the layout is new, not a drop-in). The
+  bad-input tests of the hand-off check and the trial route ran on the
+  released views only (runs 31, 36).
 - The congestion map counts the global route's guides, which cover more
   than the routes: tiles over 100% are no overflow, and the map only
   compares layouts (run 33).
