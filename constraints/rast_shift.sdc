@@ -1,4 +1,11 @@
-# rast constraints, scan shift mode
+# rast constraints, test mode: scan shift and capture at the tester clock
+#
+# One mode times both phases of a scan test. test_mode is held at 1 by the chip's
+# test controller for the whole test; scan_en is 1 while the chains shift and 0
+# for the capture pulses, so it is left free here and timed as an input. Every
+# scan flop is then timed through its scan input (shift) and through its data
+# input (capture), every clock gate with its test enable, and scan_en itself to
+# every scan enable and clock-gate test enable on both clocks.
 
 # clocks
 set clk_period 40.0
@@ -14,8 +21,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Shifting holds every clock gate open, passes the raw resets to the flops and keeps the SRAMs idle.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode passes the raw resets to the flops and keeps the SRAMs idle. scan_en
+# is not held: with scan_en at 1 every clock gate is open and every flop takes its
+# scan input, with scan_en at 0 they follow the functional logic.
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
@@ -51,10 +59,10 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max 12.5 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
-# Test ports get 40% of the shift period on the side of the tester. Chain 7 and its port run on pclk.
+# Test ports get 40% of the test period on the side of the tester. Chain 7 and its port run on pclk.
 set core_test_budget [expr {0.4 * $clk_period}]
 set apb_test_budget [expr {0.4 * $pclk_period}]
-set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_test_inputs [get_ports {test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max $core_test_budget $core_test_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_test_inputs
@@ -65,15 +73,27 @@ set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_outside -max $apb_test_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[7]}]
 
-# clk and pclk stay asynchronous while shifting, and no chain crosses between them.
-# The functional crossings keep the bound of one clk period and no hold check.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# scan_en reaches the scan enables and clock-gate test enables of both clocks'
+# registers (pclk's: chain 7), so it is timed on each clock, with 40% of the test
+# period outside the block and a minimum of 0.
+set_input_delay {*}$core_outside -max $core_test_budget [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$apb_outside -max $apb_test_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0.0 -add_delay [get_ports scan_en]
 
-# test_mode hands the raw resets to every flop, and the tester holds them still while
-# shifting, so their wires are bounded by one clk period, as for a crossing.
+# clk and pclk stay asynchronous in test mode, and no chain crosses between them.
+# The functional crossings keep the bound of one clk period and no hold check.
+# The bounds run between the two clocks' registers, not between the clocks, so
+# that scan_en keeps its hold check on both clocks.
+set clk_registers [all_registers -clock clk]
+set pclk_registers [all_registers -clock pclk]
+set_max_delay -ignore_clock_latency $clk_period -from $clk_registers -to $pclk_registers
+set_max_delay -ignore_clock_latency $clk_period -from $pclk_registers -to $clk_registers
+set_false_path -hold -from $clk_registers -to $pclk_registers
+set_false_path -hold -from $pclk_registers -to $clk_registers
+
+# test_mode hands the raw resets to every flop, and the tester holds them still
+# through a test, so their wires are bounded by one clk period, as for a crossing.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

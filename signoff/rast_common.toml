@@ -28,6 +28,16 @@ output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
+# Scan ports in test mode: the tester keeps 40% of the 40 ns test period, on
+# each clock whose registers a port reaches (scan_en: both).
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
 # register crossing between pclk and clk
 [[crossing]]
 scheme = "synchroniser"
