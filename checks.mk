@@ -15,7 +15,7 @@ CHECK_ECO_RESULTS = $(or $(ECO_RESULTS),$(dir $(CHECK_RESULTS))eco)
 CHECK_FINAL = $(patsubst %/,%,$(dir $(call newest,$(CHECK_ECO_RESULTS)/6_final.def $(CHECK_RESULTS)/6_final.def)))
 CHECK_PLACED_NETLIST = $(CHECK_RESULTS)/3_place.v
 CHECK_NETLIST = $(call newest,$(CHECK_ECO_RESULTS)/6_final.v $(CHECK_RESULTS)/6_final.v $(CHECK_PLACED_NETLIST))
-CHECK_CHAINS = $(CHECK_RESULTS)/scan_chains.txt
+CHECK_CHAINS = $(CHECKS_DIR)/scan_chains.txt
 
 # cell and SRAM models for simulation
 CHECK_MODELS = $(CHECK_KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -24,8 +24,11 @@ CHECK_MODELS = $(CHECK_KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(CHECK_KIT_REF)/sg13g2_sram/verilog/$(CHECK_SRAM).v
 CHECK_MODEL_ARGS = $(addprefix --models ,$(CHECK_MODELS))
 
-# scan shift through every chain
+# scan shift through every chain, as traced in the routed netlist
+CHECK_CHAIN_FILE = python3 scripts/scan_chain_file.py --netlist $(CHECK_NETLIST) --output $(CHECK_CHAINS)
+
 scan-shift:
+	$(CHECK_CHAIN_FILE)
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(CHECK_MODEL_ARGS) \
 	  --simulator '$(CHECK_SIMULATOR)' --work $(CHECKS_DIR)/scan_shift
 
@@ -63,7 +66,8 @@ check-gds-layers:
 
 OWN_CHECKS = $(FLOW_CHECK_TARGET) scan-shift reset-xsim check-clocks check-gds-layers
 
-# Each check on inputs that must fail it: a skipped and a swapped scan flop, control
+# Each check on inputs that must fail it: a skipped and a swapped scan flop, two
+# neighbours swapped in the chain file, control
 # flops without reset, a cut and a slow clock leaf, TopMetal2 pairs that break TM2.bR,
 # and a placement off its outline, over its ceiling, over its die target or with a
 # changed pin pitch, and in the released outline off release 1.0's pins or SRAM places.
@@ -71,7 +75,8 @@ FLOORPLAN_FAULTS_released = outline core utilization pin macro target pitch
 FLOORPLAN_FAULTS_compact = outline core utilization target pitch
 
 checks-test:
-	for fault in skip swap; do \
+	$(CHECK_CHAIN_FILE)
+	for fault in skip swap file-swap; do \
 	  python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(CHECK_MODEL_ARGS) \
 	    --simulator '$(CHECK_SIMULATOR)' --work $(CHECKS_DIR)/scan_shift --inject $$fault || exit 1; \
 	done

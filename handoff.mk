@@ -21,7 +21,7 @@ HANDOFF_SLOW_GRADE_PERIOD = 8.51
 HANDOFF_SLOW_GRADE_SDC = $(HANDOFF_DIR)/rast_func_117p5mhz.sdc
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,rast.gds rast.lef rast.v rast_func.sdc rast_shift.sdc \
-                  rast_pins.txt rast_banks.txt) $(HANDOFF_SLOW_GRADE_SDC) \
+                  rast_pins.txt rast_banks.txt rast_scan_chains.txt) $(HANDOFF_SLOW_GRADE_SDC) \
                 $(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rast_$(corner).spef)
 
@@ -52,6 +52,10 @@ $(HANDOFF_DIR)/rast.v: $(HANDOFF_SOURCE)/6_final.odb flow/handoff/netlist.tcl
 $(HANDOFF_DIR)/rast_%.txt: flow/pins/rast_%.txt
 	@mkdir -p $(@D)
 	cp $< $@
+
+# scan chains traced in the hand-off netlist
+$(HANDOFF_DIR)/rast_scan_chains.txt: $(HANDOFF_DIR)/rast.v scripts/scan_chain_file.py
+	python3 scripts/scan_chain_file.py --netlist $< --output $@
 
 # abstract
 $(HANDOFF_DIR)/rast.lef: $(HANDOFF_SOURCE)/6_final.odb flow/handoff/abstract.tcl
@@ -145,8 +149,8 @@ HANDOFF_PORT_SLACK = python3 scripts/check_handoff_sdc.py --sta $(HANDOFF_STA) -
   $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/rast_$(corner).spef \
     $(addprefix --liberty $(corner)=,$(HANDOFF_LIBS_$(corner))))
 
-# chains as the flow stitched them, for the clocks of the shift models' scan arcs
-HANDOFF_CHAINS ?= $(SCAN_CHAINS)
+# chains of the hand-off netlist, for the clocks of the shift models' scan arcs
+HANDOFF_CHAINS ?= $(HANDOFF_DIR)/rast_scan_chains.txt
 
 # ports, directions, pin order, clock pins and size of the views; port slack
 handoff-check: handoff
@@ -184,7 +188,7 @@ handoff-check-test: handoff
 	  echo "the model check passed $(call handoff_model,shift,slow) at the fast corner" >&2; exit 1; fi
 	grep -E '^shift +fast +model +scan_[a-z_]+ .*FAIL$$' $(HANDOFF_BAD)/model.txt
 
-	sed 's/^chain 7 pclk /chain 7 clk /' $(HANDOFF_CHAINS) > $(HANDOFF_BAD_CHAINS)
+	sed 's/^\(chain 7 .* clock \)pclk /\1clk /' $(HANDOFF_CHAINS) > $(HANDOFF_BAD_CHAINS)
 	test "$$(diff $(HANDOFF_CHAINS) $(HANDOFF_BAD_CHAINS) | grep -c '^>')" = 1
 	if python3 scripts/check_handoff.py --rtl rtl/rast_pkg.sv rtl/rast.sv --interface doc/interface.rst \
 	  --pins $(HANDOFF_DIR)/rast_pins.txt --lef $(HANDOFF_DIR)/rast.lef --def $(HANDOFF_SOURCE)/6_final.def \

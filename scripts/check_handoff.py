@@ -201,12 +201,15 @@ def port_of(bit):
 
 
 def read_chains(path):
-    """{index: clock} of the scan chains that the flow stitched."""
+    """{index: clock} of the scan chain file traced from the hand-off netlist."""
     chains = {}
     for line in open(path):
         words = line.split()
         if words and words[0] == "chain":
-            chains[int(words[1])] = words[2]
+            fields = dict(zip(words[2::2], words[3::2]))
+            if "clock" not in fields:
+                raise ValueError(f"{path}: chain {words[1]} names no clock")
+            chains[int(words[1])] = fields["clock"]
     if not chains:
         raise ValueError(f"no chain in {path}")
     return chains
@@ -245,7 +248,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--shift-liberty", action="append", default=[], help="shift-mode model, also given as --liberty")
-    parser.add_argument("--chains", help="the flow's chain list, for the shift models")
+    parser.add_argument("--chains", help="the scan chain file, for the shift models")
     parser.add_argument("--views", nargs="*", default=[])
     args = parser.parse_args()
     faults = []
@@ -345,7 +348,7 @@ def main():
 
     # shift models: the chains against their clocks
     if args.shift_liberty and not (args.chains and os.path.isfile(args.chains)):
-        faults.append(f"shift models given without the chain list ({args.chains})")
+        faults.append(f"shift models given without the scan chain file ({args.chains})")
     for path in args.shift_liberty if args.chains and os.path.isfile(args.chains) else []:
         if path not in args.liberty:
             faults.append(f"{path} is not among the models checked above")

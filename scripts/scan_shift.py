@@ -16,17 +16,31 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 
 
+HEADER = ("in", "out", "clock", "edge", "length", "inversions")
+
+
 def read_chains(path):
+    """Chains of the scan chain file, each with its flops and their scan input pins in shift order."""
     chains = []
-    for line in open(path):
+    for number, line in enumerate(open(path), start=1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
         if words[0] == "chain":
-            chains.append({"index": int(words[1]), "domain": words[2], "in": words[3], "out": words[4],
-                           "length": int(words[5]), "members": []})
+            fields = dict(zip(words[2::2], words[3::2]))
+            if len(words) != 2 + 2 * len(HEADER) or set(fields) != set(HEADER):
+                raise ValueError(f"{path}:{number}: a chain header needs {', '.join(HEADER)}")
+            chains.append({"index": int(words[1]), "in": fields["in"], "out": fields["out"], "clock": fields["clock"],
+                           "edge": fields["edge"], "length": int(fields["length"]),
+                           "inversions": int(fields["inversions"]), "members": [], "pins": []})
+        elif not chains or len(words) != 3 or words[0] != str(len(chains[-1]["members"]) + 1):
+            raise ValueError(f"{path}:{number}: expected position {len(chains[-1]['members']) + 1 if chains else 1}, "
+                             f"a flop and its scan input pin")
         else:
-            chains[-1]["members"].append(words[0].replace("\\", ""))
+            chains[-1]["members"].append(words[1])
+            chains[-1]["pins"].append(words[2])
+    if not chains:
+        raise ValueError(f"{path} holds no chain")
     return chains
 
 
@@ -61,12 +75,16 @@ def rewire(text, flops, changes):
     return text
 
 
-def inject(kind, text, flops, chains):
-    """Break the longest chain in its middle, leaving the chain list as it is."""
+def middle_of_longest(chains):
     chain = max(chains, key=lambda c: c["length"])
-    members = chain["members"]
-    middle = len(members) // 2
-    before, first, second, after = members[middle - 1:middle + 3]
+    middle = len(chain["members"]) // 2
+    return chain, middle
+
+
+def inject(kind, text, flops, chains):
+    """Break the longest chain in its middle, leaving the chain file as it is."""
+    chain, middle = middle_of_longest(chains)
+    before, first, second, after = chain["members"][middle - 1:middle + 3]
     q = {name: flops[name][2]["Q"] for name in (before, first, second)}
     if kind == "skip":
         changes = {second: q[before]}
@@ -75,6 +93,19 @@ def inject(kind, text, flops, chains):
         changes = {second: q[before], first: q[second], after: q[first]}
         note = f"chain {chain['index']}: {first} and {second} swapped"
     return rewire(text, flops, changes), note
+
+
+def swap_listed(path, chains, copy):
+    """Copy of the chain file with two neighbours in the middle of the longest chain swapped."""
+    chain, middle = middle_of_longest(chains)
+    first, second = chain["members"][middle:middle + 2]
+    lines = open(path).read().splitlines()
+    header = next(number for number, line in enumerate(lines) if line.split()[:2] == ["chain", str(chain["index"])])
+    for offset, name in ((middle + 1, second), (middle + 2, first)):
+        position, _, pin = lines[header + offset].split()
+        lines[header + offset] = f"{position} {name} {pin}"
+    copy.write_text("\n".join(lines) + "\n")
+    return {first, second}, f"chain {chain['index']}: {first} and {second} swapped in the chain file"
 
 
 def sequence(state, length):
@@ -146,6 +177,16 @@ def testbench(chains, cycles, patterns):
         "    end",
         "  endtask",
         "",
+        "  // before edge k, the scan input of flop i of a chain holds bit k + 1 - i",
+        "  task automatic check_inputs(input int k);",
+    ]
+    for chain in chains:
+        for position, (name, pin) in enumerate(zip(chain["members"], chain["pins"]), start=1):
+            lines.append(f"    expect_bit(\"{name} {pin}\", k - 1, dut.{escaped(name)}.{pin}, "
+                         f"PATTERN_{chain['index']}[k + 1 - {position}]);")
+    lines += [
+        "  endtask",
+        "",
         "  // after edge k, flop i of a chain holds bit k + 1 - i",
         "  task automatic check_flops(input int k);",
     ]
@@ -163,6 +204,8 @@ def testbench(chains, cycles, patterns):
     for chain in chains:
         lines.append(f"      {chain['in']} = PATTERN_{chain['index']}[k];")
     lines += [
+        f"      #{SHIFT_PERIOD_NS // 4};",
+        f"      if (k >= CYCLES - {SNAPSHOTS}) check_inputs(k);",
         "      @(posedge clk);",
         f"      #{SHIFT_PERIOD_NS // 4};",
         "",
@@ -189,23 +232,36 @@ def testbench(chains, cycles, patterns):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="placed or routed Verilog netlist")
-    parser.add_argument("--chains", required=True, help="chain lists written by the flow")
+    parser.add_argument("--chains", required=True, help="scan chain file traced from the netlist")
     parser.add_argument("--models", action="append", default=[], help="cell and macro models for the simulator")
     parser.add_argument("--simulator", required=True,
                         help="simulator command with {files} (a file list) and {top} in it")
     parser.add_argument("--work", required=True, help="scratch folder")
-    parser.add_argument("--inject", choices=["skip", "swap"],
-                        help="test mode: skip one flop, or swap two, in a copy of the netlist; exits 0 when the check catches it")
+    parser.add_argument("--inject", choices=["skip", "swap", "file-swap"],
+                        help="test mode: skip one flop, or swap two, in a copy of the netlist, or swap two in a copy "
+                             "of the chain file; exits 0 when the check catches it")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    chains = sorted(read_chains(args.chains), key=lambda c: c["index"])
+    try:
+        chains = sorted(read_chains(args.chains), key=lambda c: c["index"])
+    except (ValueError, OSError) as error:
+        print(f"scan shift: {error}")
+        print("scan shift failed")
+        return 1
     text = open(args.netlist).read()
     flops = scan_connections(text)
 
-    # chain lists against the netlist
+    swapped = set()
+    if args.inject == "file-swap":
+        listed = work / "chains_file-swap.txt"
+        swapped, note = swap_listed(args.chains, chains, listed)
+        chains = sorted(read_chains(listed), key=lambda c: c["index"])
+        print(f"scan shift: test input, {note}")
+
+    # chain file against the netlist
     problems = []
     for chain in chains:
         if len(chain["members"]) != chain["length"]:
@@ -213,6 +269,16 @@ def main():
         missing = [name for name in chain["members"] if name not in flops]
         if missing:
             problems.append(f"chain {chain['index']}: {len(missing)} flops not in the netlist, first {missing[0]}")
+        unwired = [f"{name} {pin}" for name, pin in zip(chain["members"], chain["pins"])
+                   if name in flops and pin not in flops[name][2]]
+        if unwired:
+            problems.append(f"chain {chain['index']}: {len(unwired)} scan input pins not in the netlist, first {unwired[0]}")
+
+        # The bench shifts on the rising edge of both clocks and expects every
+        # bit unchanged at every flop and at scan_out.
+        if chain["edge"] != "rise" or chain["inversions"] % 2:
+            problems.append(f"chain {chain['index']} shifts on the {chain['edge']} edge with {chain['inversions']} "
+                            f"inversions; the bench takes rising edges and an even count")
         for port, bus in ((chain["in"], "scan_in"), (chain["out"], "scan_out")):
             if not re.fullmatch(rf"{bus}\[[0-7]\]", port):
                 problems.append(f"chain {chain['index']} names {port}, no bit of {bus}")
@@ -230,7 +296,7 @@ def main():
         return 1
 
     netlist = Path(args.netlist).resolve()
-    if args.inject:
+    if args.inject in ("skip", "swap"):
         broken, note = inject(args.inject, text, flops, chains)
         netlist = work / f"netlist_{args.inject}.v"
         netlist.write_text(broken)
@@ -257,8 +323,12 @@ def main():
     if not passed:
         print(f"scan shift failed (simulator exit {status}, log {log})")
     if args.inject:
-        # The test input must be caught by the bench's own comparisons, not by a failed build.
+        # The test input must be caught by the bench's own comparisons, not by a failed build,
+        # and a swap in the chain file only at the two flops swapped.
         caught = not passed and any(re.match(r"scan shift: \d+ checks, [1-9]\d* errors", line) for line in report)
+        if swapped:
+            named = [line for line in report if " after edge " in line]
+            caught = caught and all(line.split()[2] in swapped for line in named)
         print(f"scan shift: test input {'caught' if caught else 'NOT caught'}")
         return 0 if caught else 1
     return 0 if passed else 1
