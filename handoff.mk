@@ -131,8 +131,9 @@ $(HANDOFF_DIR)/rast_%.lib: $(HANDOFF_DIR)/rast_%.spef $(HANDOFF_WORK)/rast_model
                            flow/handoff/timing_model.tcl
 	$(call timing_model,func)
 
-# Shifting holds scan_en and test_mode at 1, so the shift models time every chain
-# through the scan inputs of its flops and give those two ports no arcs.
+# The test mode holds test_mode at 1 and times scan_en as an input on both clocks,
+# so the shift models time every chain through the scan inputs of its flops, give
+# scan_en setup and hold arcs on clk and on pclk, and give test_mode none.
 $(HANDOFF_DIR)/rast_shift_%.lib: $(HANDOFF_DIR)/rast_%.spef $(HANDOFF_WORK)/rast_model_shift.sdc \
                                  $(HANDOFF_SOURCE)/6_final.odb flow/handoff/timing_model.tcl
 	$(call timing_model,shift)
@@ -165,14 +166,25 @@ handoff-check: handoff
 	  --report $(HANDOFF_WORK)/port_slack_117p5mhz.txt \
 	  --handoff func=$(HANDOFF_SLOW_GRADE_SDC) --project func=constraints/rast_func.sdc
 
-# Three inputs that the checks must refuse:
+# Four inputs that the checks must refuse:
 # - a functional SDC whose vertex input budget is 1 ns longer, at the slow corner
 # - the slow shift model in place of the fast one, as a session with both corners
 #   loaded would write it, at the fast corner
 # - a chain list that puts chain 7 on clk
+# - the slow shift model without scan_en's arcs on pclk, to both the view check
+#   and the port slack check
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 HANDOFF_BAD_SDC = $(HANDOFF_BAD)/rast_func.sdc
 HANDOFF_BAD_CHAINS = $(HANDOFF_BAD)/scan_chains.txt
+HANDOFF_BAD_MODEL = $(HANDOFF_BAD)/rast_shift_slow.lib
+
+# Drops the timing groups of pin scan_en that relate to pclk. The model writes a
+# pin at four spaces and its timing groups at six.
+HANDOFF_DROP_PCLK_ARCS = '$$0 ~ /^    pin\("scan_en"\)/ { pin = 1 } pin && $$0 == "    }" { pin = 0 } \
+  pin && $$0 == "      timing() {" { held = $$0 "\n"; next } \
+  held != "" { held = held $$0 "\n"; if ($$0 == "      }") { if (held !~ /related_pin : "pclk"/) printf "%s", held; held = "" } next } \
+  { print }'
+HANDOFF_BAD_MODEL_ROW = ^shift +slow +model +scan_en_pclk +(setup|hold) +none .*FAIL$$
 
 handoff-check-test: handoff
 	@mkdir -p $(HANDOFF_BAD)
@@ -196,6 +208,21 @@ handoff-check-test: handoff
 	  --chains $(HANDOFF_BAD_CHAINS) > $(HANDOFF_BAD)/chains.txt; then \
 	  echo "the view check passed $(HANDOFF_BAD_CHAINS)" >&2; exit 1; fi
 	grep -E '^FAIL .*scan_(in|out)\[7\] of chain 7 ' $(HANDOFF_BAD)/chains.txt
+
+	awk $(HANDOFF_DROP_PCLK_ARCS) $(call handoff_model,shift,slow) > $(HANDOFF_BAD_MODEL)
+	test "$$(grep -c 'timing()' $(call handoff_model,shift,slow))" = "$$(($$(grep -c 'timing()' $(HANDOFF_BAD_MODEL)) + 2))"
+	if python3 scripts/check_handoff.py --rtl rtl/rast_pkg.sv rtl/rast.sv --interface doc/interface.rst \
+	  --pins $(HANDOFF_DIR)/rast_pins.txt --lef $(HANDOFF_DIR)/rast.lef --def $(HANDOFF_SOURCE)/6_final.def \
+	  --liberty $(HANDOFF_BAD_MODEL) --shift-liberty $(HANDOFF_BAD_MODEL) \
+	  --chains $(HANDOFF_CHAINS) > $(HANDOFF_BAD)/scan_en.txt; then \
+	  echo "the view check passed $(HANDOFF_BAD_MODEL)" >&2; exit 1; fi
+	grep -E '^FAIL .*: scan_en has no hold_rising or setup_rising arc from pclk$$' $(HANDOFF_BAD)/scan_en.txt
+	if $(HANDOFF_PORT_SLACK) --work $(HANDOFF_BAD)/scan_en --only slow \
+	  --handoff shift=$(HANDOFF_DIR)/rast_shift.sdc --project shift=constraints/rast_shift.sdc \
+	  --model shift/slow=$(HANDOFF_BAD_MODEL) > $(HANDOFF_BAD)/scan_en_slack.txt; then \
+	  echo "the model check passed $(HANDOFF_BAD_MODEL)" >&2; exit 1; fi
+	grep -E '$(HANDOFF_BAD_MODEL_ROW)' $(HANDOFF_BAD)/scan_en_slack.txt
+	test "$$(grep -cE '$(HANDOFF_BAD_MODEL_ROW)' $(HANDOFF_BAD)/scan_en_slack.txt)" = 2
 
 # Tables of the timing models against the port budgets, with the clock insertion delay
 # from the arrivals of each mode

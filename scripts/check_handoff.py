@@ -216,7 +216,8 @@ def read_chains(path):
 
 
 def shift_faults(path, pins, chains):
-    """Each chain's scan_in and scan_out timed on its own clock alone; scan_en and test_mode without arcs."""
+    """Each chain's scan_in and scan_out timed on its own clock alone, scan_en on the clocks of the chains,
+    and test_mode without arcs."""
     faults = []
     needed = {"scan_in": {"setup_rising", "hold_rising"}, "scan_out": {"rising_edge"}}
     for index, clock in sorted(chains.items()):
@@ -232,9 +233,20 @@ def shift_faults(path, pins, chains):
     for bit in sorted(pins):
         if port_of(bit) in needed and int(bit.split("[")[1].rstrip("]")) not in chains:
             faults.append(f"{path}: {bit} belongs to no chain")
-    for bit in ("scan_en", "test_mode"):
-        if pins.get(bit, (None, False, []))[2]:
-            faults.append(f"{path}: {bit} is held at 1 in shift, yet has arcs")
+
+    # scan_en drives the scan enable of every chain's flops
+    checks = {"setup_rising", "hold_rising"}
+    arcs = pins.get("scan_en", (None, False, []))[2]
+    scan_clocks = set(chains.values())
+    for clock in sorted(scan_clocks):
+        missing = checks - {kind for kind, related in arcs if related == clock}
+        if missing:
+            faults.append(f"{path}: scan_en has no {' or '.join(sorted(missing))} arc from {clock}")
+    for kind, related in sorted(set(arcs)):
+        if related not in scan_clocks or kind not in checks:
+            faults.append(f"{path}: scan_en has a {kind} arc from {related}, which no chain asks for")
+    if pins.get("test_mode", (None, False, []))[2]:
+        faults.append(f"{path}: test_mode is held at 1 in test mode, yet has arcs")
     return faults
 
 

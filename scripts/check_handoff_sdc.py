@@ -223,6 +223,11 @@ def main():
                          f"{text(difference):>8} {limit:6.3f}  {verdict}")
             if verdict == "ok":
                 passed += 1
+            elif difference is None:
+                failed += 1
+                missing, found = (kind, reference_kind) if got is None else (reference_kind, kind)
+                faults.append(f"{mode} {corner} {views} {group} {check}: the {found} session has a path, "
+                              f"the {missing} session none")
             else:
                 failed += 1
                 faults.append(f"{mode} {corner} {views} {group} {check}: {text(got)} ns against "

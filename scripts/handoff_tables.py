@@ -16,7 +16,8 @@ GROUPS = [
     ("fragment outputs", "output", ["frag_valid", "frag_data[*]"], True),
     ("APB inputs", "input", ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr[*]", "apb_pwdata[*]"], True),
     ("APB outputs", "output", ["apb_prdata[*]", "apb_pready", "apb_pslverr"], True),
-    ("scan inputs", "input", ["scan_en", "test_mode", "scan_in[*]"], True),
+    ("scan_en", "input", ["scan_en"], True),
+    ("scan inputs", "input", ["test_mode", "scan_in[*]"], True),
     ("scan outputs", "output", ["scan_out[*]"], True),
     ("resets", "input", ["rst_n", "presetn"], False),
 ]
@@ -268,25 +269,38 @@ def model_figures(liberty, transition, sdc):
     return figures, idle, tree, clock_slew
 
 
-def budget(sdc, kind, side, port):
+def budgets(sdc, kind, side, port):
+    """{clock: delay} of the port, the first given for each clock, since scan_en has one on each."""
+    found = {}
     for entry_kind, entry_side, clock, value, match in sdc[2]:
         if entry_kind == kind and entry_side == side and match.match(port):
-            return clock, value
-    raise SystemExit(f"the hand-off SDC gives {port} no {side} {kind} delay")
+            found.setdefault(clock, value)
+    if not found:
+        raise SystemExit(f"the hand-off SDC gives {port} no {side} {kind} delay")
+    return found
 
 
-def input_margins(records, sdc, period, mean):
+def budget(sdc, kind, side, port, clock):
+    found = budgets(sdc, kind, side, port)
+    if clock not in found:
+        raise SystemExit(f"the hand-off SDC gives {port} no {side} {kind} delay on {clock}")
+    return found[clock]
+
+
+def input_margins(records, sdc, clock, period, mean):
     """Setup and hold of the worst pins, the budget and both margins; records are (pin, figures) at one clock."""
     uncertainty = sdc[1]
     cells = []
-    setups = [(figures["setup"], budget(sdc, "input", "max", name)[1]) for name, figures in records if "setup" in figures]
+    setups = [(figures["setup"], budget(sdc, "input", "max", name, clock)) for name, figures in records
+              if "setup" in figures]
     if setups:
         figure, outside = max(setups, key=lambda pair: pair[0] + pair[1])
         room = period - outside - uncertainty["setup"]
         cells += [ns(figure), ns(outside), ns(room), ns(room - figure - mean)]
     else:
         cells += ["none", "", "", ""]
-    holds = [(figures["hold"], budget(sdc, "input", "min", name)[1]) for name, figures in records if "hold" in figures]
+    holds = [(figures["hold"], budget(sdc, "input", "min", name, clock)) for name, figures in records
+             if "hold" in figures]
     if holds:
         figure, minimum = max(holds, key=lambda pair: pair[0] - pair[1])
         cells += [ns(figure), ns(minimum + mean - figure - uncertainty["hold"])]
@@ -295,18 +309,20 @@ def input_margins(records, sdc, period, mean):
     return cells
 
 
-def output_margins(records, sdc, period, mean):
+def output_margins(records, sdc, clock, period, mean):
     """Clock-to-output of the worst pins, the budget and both margins; records are (pin, figures) at one clock."""
     uncertainty = sdc[1]
     cells = []
-    lates = [(figures["late"], budget(sdc, "output", "max", name)[1]) for name, figures in records if "late" in figures]
+    lates = [(figures["late"], budget(sdc, "output", "max", name, clock)) for name, figures in records
+             if "late" in figures]
     if lates:
         figure, outside = max(lates, key=lambda pair: pair[0] + pair[1])
         room = period - outside - uncertainty["setup"]
         cells += [ns(figure), ns(outside), ns(room), ns(room - (figure - mean))]
     else:
         cells += ["none", "", "", ""]
-    earlies = [(figures["early"], budget(sdc, "output", "min", name)[1]) for name, figures in records if "early" in figures]
+    earlies = [(figures["early"], budget(sdc, "output", "min", name, clock)) for name, figures in records
+               if "early" in figures]
     if earlies:
         figure, minimum = min(earlies, key=lambda pair: pair[0] + pair[1])
         cells += [ns(figure), ns(figure - mean + minimum - uncertainty["hold"])]
@@ -373,10 +389,11 @@ def corner_tables(corners, sdc):
             for clock, records in sorted(by_clock.items()):
                 label = group if len(by_clock) == 1 else f"{group} ({clock})"
                 rows = input_rows if kind == "input" else output_rows
-                bound = [budget(sdc, kind, "max", name)[0] == clock for name, _ in records] if budgeted else [False]
+                bound = [clock in budgets(sdc, kind, "max", name) for name, _ in records] if budgeted else [False]
                 if all(bound):
                     margins = input_margins if kind == "input" else output_margins
-                    rows.append([label, clock, len(records)] + margins(records, sdc, periods[clock], means[clock]))
+                    rows.append([label, clock, len(records)] + margins(records, sdc, clock, periods[clock],
+                                                                       means[clock]))
                 elif not any(bound):
                     rows.append([label, clock, len(records)] + figures_alone(records, kind))
                 else:
@@ -412,6 +429,17 @@ def chain_clocks(corners):
                     clocks.setdefault(clock, set()).add(int(match.group(2)))
         if found is not None and clocks != found:
             raise SystemExit(f"{model}: the scan ports' clocks differ from the other corners'")
+        found = clocks
+    return found
+
+
+def scan_enable_clocks(corners):
+    """The clocks of scan_en's arcs, the same in every model."""
+    found = None
+    for _, model, figures, _, _, _, _ in corners:
+        clocks = sorted(figures.get("scan_en", {}))
+        if found is not None and clocks != found:
+            raise SystemExit(f"{model}: scan_en's clocks differ from the other corners'")
         found = clocks
     return found
 
@@ -499,17 +527,20 @@ def main():
         periods = sorted({period for period in sdcs["shift"][0].values()})
         chains = [f"{bits_text('scan_in', indexes)} and {bits_text('scan_out', indexes)} on {clock}"
                   for clock, indexes in sorted(chain_clocks(shift).items(), key=lambda item: min(item[1]))]
-        out += ["Scan shift mode", "---------------", ""]
+        enable_clocks = " and ".join(scan_enable_clocks(shift)) or "no clock"
+        out += ["Scan test mode", "--------------", ""]
         out += paragraph(
-            f"The shift models ({', '.join(names[:-1])} and {names[-1]}) are written from the shift "
+            f"The shift models ({', '.join(names[:-1])} and {names[-1]}) are written from the test-mode "
             f"constraints in the same way, with both clocks at {' and '.join(f'{period:g}' for period in periods)} ns "
-            "and scan_en and test_mode held at 1 by case analysis. Every flop then takes its scan input and every "
-            "clock gate is open, so the scan ports' arcs run along the chains, and scan_en and test_mode have "
-            f"none. The models time {' and '.join(chains)}. The other ports keep their arcs, and their "
-            "budgets are those of the shift constraints.")
+            "and test_mode held at 1 by case analysis. The mode times shift and capture together. scan_en is 1 "
+            "while the chains shift and 0 for the capture pulses, so it is left free and timed as an input on "
+            "each clock. Every flop is timed through its scan input and its data input, and the scan ports' arcs "
+            f"run along the chains. The models time {' and '.join(chains)}. scan_en has setup and hold arcs on "
+            f"each clock whose registers it reaches ({enable_clocks}), with a row for each below, and test_mode "
+            "has none. The other ports keep their arcs, and their budgets are those of the test-mode constraints.")
         out += paragraph(
-            "The clock arrivals below come from a session of the routed layout in the shift mode, and the shift "
-            "budgets start from their means. The tables are read as in the functional mode above.")
+            "The clock arrivals below come from a session of the routed layout in the test mode, and the "
+            "test-mode budgets start from their means. The tables are read as in the functional mode above.")
         out += insertion_table(shift)
         out += [""] + corner_tables(shift, sdcs["shift"])
 

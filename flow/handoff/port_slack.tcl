@@ -39,12 +39,18 @@ if { [catch {
     fragment_outputs to   clk  {frag_valid frag_data[*]}
     apb_inputs       from pclk {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}
     apb_outputs      to   pclk {apb_prdata[*] apb_pready apb_pslverr}
-    scan_inputs      from clk  {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+    scan_en_clk      from clk  {scan_en}
+    scan_en_pclk     from pclk {scan_en}
+    scan_inputs      from clk  {test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
     scan_outputs     to   clk  {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
     scan_in_pclk     from pclk {scan_in[7]}
     scan_out_pclk    to   pclk {scan_out[7]}
     resets           from clk  {rst_n presetn}
   }
+
+  # scan_en reaches the registers of both clocks. Each of its groups keeps the
+  # paths that its own clock captures, so that the clocks are compared apart.
+  set own_clock_groups {scan_en_clk scan_en_pclk}
 
   set stream [open $::env(SLACKS) w]
   foreach clock [all_clocks] {
@@ -52,8 +58,12 @@ if { [catch {
   }
   foreach {group side clock patterns} $groups {
     set ports [get_ports $patterns]
+    set captured {}
+    if { $group in $own_clock_groups } {
+      set captured [list -to [get_clocks $clock]]
+    }
     foreach delay {max min} {
-      set ends [find_timing_paths -$side $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+      set ends [find_timing_paths -$side $ports {*}$captured -path_delay $delay -group_path_count 1 -sort_by_slack]
       set worst ""
       foreach end $ends {
         set slack [get_property $end slack]
