@@ -46,11 +46,13 @@ SYNTH_NETLIST := $(SYNTH_DIR)/rast.v
 # holds their hashes and is rewritten only when one of them differs.
 # $(call content_stamp,NAME,FILES,WORDS[,FOLDER]) makes FOLDER/NAME.sha, by
 # default $(STAMPS)/NAME.sha.
+# The new hashes go to a file of the make's own, so that two makes of a shared
+# stamp (the synthesis stamp of both outlines) never write one file at once.
 define content_stamp
 $(or $(4),$(STAMPS))/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { sha256sum $(2); echo '$(3)'; } > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .DEFAULT_GOAL := synth
