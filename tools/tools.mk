@@ -15,13 +15,22 @@ SLOW_CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 SLOW_SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # synthesis
-# Both outlines share the netlist and its stamp.
+# Both outlines share the netlist and its stamp. A make of each outline at once
+# synthesizes once: the run holds a lock on the folder, and the second make, once
+# it gets the lock, finds the netlist made from the stamp it wants and keeps it.
 $(eval $(call content_stamp,synth,design.json $(RTL_FILES) tools/synth.tcl constraints/rast_func.sdc,$(shell $(GATESYN) --version),$(SYNTH_STAMPS)))
+
+SYNTH_LOCK = $(SYNTH_STAMPS)/synth.lock
+SYNTH_MADE_FROM = $(SYNTH_DIR)/made_from.sha
 
 $(SYNTH_NETLIST): $(SYNTH_STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl design.json $(SYNTH_DIR) constraints/rast_func.sdc > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	flock $(SYNTH_LOCK) sh -c 'if cmp -s $< $(SYNTH_MADE_FROM) && test -s $@; then \
+	    echo "$@ was made from this stamp by another make"; exit 0; fi; \
+	  rm -f $(SYNTH_MADE_FROM); \
+	  $(GATESYN) tools/synth.tcl design.json $(SYNTH_DIR) constraints/rast_func.sdc > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	  cp $< $(SYNTH_MADE_FROM)'
 	@grep -E 'FLOW-04[0-2]|ERROR' $(SYNTH_DIR)/synth.log || true
 
 # Equivalence of the last placed layout, else the synthesized netlist, with the RTL. The
