@@ -82,15 +82,17 @@ set_input_delay {*}$apb_outside -max $apb_test_budget -add_delay [get_ports scan
 set_input_delay {*}$apb_outside -min 0.0 -add_delay [get_ports scan_en]
 
 # clk and pclk stay asynchronous in test mode, and no chain crosses between them.
-# The functional crossings keep the bound of one clk period and no hold check.
-# The bounds run between the two clocks' registers, not between the clocks, so
-# that scan_en keeps its hold check on both clocks.
+# What one clock launches must reach the other clock's registers within one clk
+# period, and is not checked for hold: the functional crossings, and scan_en on
+# the other clock, whose arrival on one clock says nothing of its time at the
+# other clock's registers. The bounds end at the registers, not at the clock, so
+# that scan_en keeps its setup and hold checks on each clock's own registers.
 set clk_registers [all_registers -clock clk]
 set pclk_registers [all_registers -clock pclk]
-set_max_delay -ignore_clock_latency $clk_period -from $clk_registers -to $pclk_registers
-set_max_delay -ignore_clock_latency $clk_period -from $pclk_registers -to $clk_registers
-set_false_path -hold -from $clk_registers -to $pclk_registers
-set_false_path -hold -from $pclk_registers -to $clk_registers
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $pclk_registers
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to $clk_registers
+set_false_path -hold -from [get_clocks clk] -to $pclk_registers
+set_false_path -hold -from [get_clocks pclk] -to $clk_registers
 
 # test_mode hands the raw resets to every flop, and the tester holds them still
 # through a test, so their wires are bounded by one clk period, as for a crossing.
