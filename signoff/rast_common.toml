@@ -64,10 +64,11 @@ reason = "answer words held until the next request, read once the synchronized t
 scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "presetn"]
-reason = "test_mode hands the raw resets to every flop while shifting"
+reason = "test_mode hands the raw resets to every flop in the test mode, shift and capture, and the tester holds them inactive"
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_n", "presetn"]
 reason = "asserted asynchronously and released through a two-stage synchronizer in its own domain, and sampled through a two-stage synchronizer in the other"
 
