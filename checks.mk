@@ -32,6 +32,18 @@ scan-shift:
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(CHECK_MODEL_ARGS) \
 	  --simulator '$(CHECK_SIMULATOR)' --work $(CHECKS_DIR)/scan_shift
 
+# Four-state capture of the hand-off netlist with every SRAM output unknown, against
+# the hand-off mask file: 128 scan loads through the hand-off chain file for each
+# of one capture pulse of clk, a launch and a capture pulse at speed, and one pulse
+# of both clocks
+SCAN_MASK_VIEWS = $(addprefix $(HANDOFF_DIR)/,rast.v rast_scan_masks.txt rast_scan_chains.txt) $(HANDOFF_CROSSINGS)
+SCAN_MASK_XSIM = python3 scripts/scan_mask_xsim.py --netlist $(HANDOFF_DIR)/rast.v \
+  --masks $(HANDOFF_DIR)/rast_scan_masks.txt --chains $(HANDOFF_DIR)/rast_scan_chains.txt \
+  --crossings $(HANDOFF_CROSSINGS) $(CHECK_MODEL_ARGS) --simulator '$(CHECK_SIMULATOR)'
+
+scan-masks: $(SCAN_MASK_VIEWS)
+	$(SCAN_MASK_XSIM) --patterns 128 --work $(CHECKS_DIR)/scan_masks
+
 # four-state reset on the RTL and on the placed netlist, at three clock phases each
 CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RESET_SEEDS = 1 2 3
@@ -64,17 +76,18 @@ CHECK_KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 check-gds-layers:
 	$(CHECK_KLAYOUT_PYTHON) scripts/check_gds_layers.py --gds $(CHECK_FINAL)/6_final.gds --layer-map $(CHECK_LAYER_MAP)
 
-OWN_CHECKS = $(FLOW_CHECK_TARGET) scan-shift reset-xsim check-clocks check-gds-layers
+OWN_CHECKS = $(FLOW_CHECK_TARGET) scan-shift scan-masks reset-xsim check-clocks check-gds-layers
 
 # Each check on inputs that must fail it: a skipped and a swapped scan flop, two
-# neighbours swapped in the chain file, control
+# neighbours swapped in the chain file, a mask file short of one flop in each
+# section, control
 # flops without reset, a cut and a slow clock leaf, TopMetal2 pairs that break TM2.bR,
 # and a placement off its outline, over its ceiling, over its die target or with a
 # changed pin pitch, and in the released outline off release 1.0's pins or SRAM places.
 FLOORPLAN_FAULTS_released = outline core utilization pin macro target pitch
 FLOORPLAN_FAULTS_compact = outline core utilization target pitch
 
-checks-test:
+checks-test: $(SCAN_MASK_VIEWS)
 	$(CHECK_CHAIN_FILE)
 	for fault in skip swap file-swap; do \
 	  python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(CHECK_MODEL_ARGS) \
@@ -83,6 +96,9 @@ checks-test:
 	for fault in rtl/rast_apb.sv:waiting rtl/rast_setup.sv:vtx_ready; do \
 	  python3 scripts/reset_xsim.py --sources $(CHECK_RTL) $(CHECK_MODEL_ARGS) --simulator '$(CHECK_SIMULATOR)' \
 	    --work $(CHECKS_DIR)/reset_xsim --label test --drop-reset $$fault || exit 1; \
+	done
+	for section in capture launch_capture crossing; do \
+	  $(SCAN_MASK_XSIM) --patterns 4 --work $(CHECKS_DIR)/scan_masks_$$section --inject $$section || exit 1; \
 	done
 	for fault in cut late; do \
 	  $(CHECK_CLOCKS) --work $(CHECKS_DIR)/clocks_$$fault --inject $$fault || exit 1; \
@@ -188,7 +204,7 @@ drc-extra:
 	sha256sum $(CHECK_FINAL)/6_final.gds $(DRC_EXTRA_DIR)/rast.gds > $(DRC_EXTRA_DIR)/gds.sha256
 	$(SIGNOFF) run $(DRC_EXTRA_DIR)/rast_extra_drc.toml --only drc --out $(DRC_EXTRA_DIR)/run
 
-.PHONY: scan-shift reset-xsim check-clocks check-gds-layers checks-test drc-extra
+.PHONY: scan-shift scan-masks reset-xsim check-clocks check-gds-layers checks-test drc-extra
 
 # Worst paths of the known timing risks on the ECO'd layout, with setup at the
 # slow corner and hold at the fast one, each corner in a session of its own

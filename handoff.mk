@@ -21,7 +21,7 @@ HANDOFF_SLOW_GRADE_PERIOD = 8.51
 HANDOFF_SLOW_GRADE_SDC = $(HANDOFF_DIR)/rast_func_117p5mhz.sdc
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,rast.gds rast.lef rast.v rast_func.sdc rast_shift.sdc \
-                  rast_pins.txt rast_banks.txt rast_scan_chains.txt) $(HANDOFF_SLOW_GRADE_SDC) \
+                  rast_pins.txt rast_banks.txt rast_scan_chains.txt rast_scan_masks.txt) $(HANDOFF_SLOW_GRADE_SDC) \
                 $(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rast_$(corner).spef)
 
@@ -56,6 +56,22 @@ $(HANDOFF_DIR)/rast_%.txt: flow/pins/rast_%.txt
 # scan chains traced in the hand-off netlist
 $(HANDOFF_DIR)/rast_scan_chains.txt: $(HANDOFF_DIR)/rast.v scripts/scan_chain_file.py
 	python3 scripts/scan_chain_file.py --netlist $< --output $@
+
+# Scan masks for pattern generation: the SRAM outputs, the flops that capture an
+# unknown from them in test mode, and the receivers of the crossings between the
+# clocks, as the sign-off's crossing check of the routed layout lists them. The
+# check runs alone into a folder of the hand-off's own.
+HANDOFF_CROSSINGS ?= $(HANDOFF_WORK)/crossings/crossings/crossings.tsv
+
+$(HANDOFF_WORK)/crossings/crossings/crossings.tsv: $(HANDOFF_SOURCE)/6_final.def $(CONSTRAINTS) $(SIGNOFF_CONFIG) \
+                                                   signoff/rast_common.toml
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only crossings -j $(HANDOFF_THREADS) --out $(HANDOFF_WORK)/crossings \
+	  > $(HANDOFF_WORK)/crossings.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/crossings.log; exit 1; }
+	test -s $@
+
+$(HANDOFF_DIR)/rast_scan_masks.txt: $(HANDOFF_DIR)/rast.v $(HANDOFF_CROSSINGS) scripts/scan_masks.py
+	python3 scripts/scan_masks.py --netlist $< $(addprefix --liberty ,$(HANDOFF_LIBS_slow)) \
+	  --crossings $(HANDOFF_CROSSINGS) --output $@
 
 # abstract
 $(HANDOFF_DIR)/rast.lef: $(HANDOFF_SOURCE)/6_final.odb flow/handoff/abstract.tcl
