@@ -41,7 +41,10 @@ SCAN_MASK_XSIM = python3 scripts/scan_mask_xsim.py --netlist $(HANDOFF_DIR)/rast
   --masks $(HANDOFF_DIR)/rast_scan_masks.txt --chains $(HANDOFF_DIR)/rast_scan_chains.txt \
   --crossings $(HANDOFF_CROSSINGS) $(CHECK_MODEL_ARGS) --simulator '$(CHECK_SIMULATOR)'
 
-scan-masks: $(SCAN_MASK_VIEWS)
+# The views come from handoff.mk, which is read after this file, so they are made
+# by a make of their own.
+scan-masks:
+	$(MAKE) --no-print-directory $(SCAN_MASK_VIEWS)
 	$(SCAN_MASK_XSIM) --patterns 128 --work $(CHECKS_DIR)/scan_masks
 
 # four-state reset on the RTL and on the placed netlist, at three clock phases each
@@ -87,7 +90,8 @@ OWN_CHECKS = $(FLOW_CHECK_TARGET) scan-shift scan-masks reset-xsim check-clocks 
 FLOORPLAN_FAULTS_released = outline core utilization pin macro target pitch
 FLOORPLAN_FAULTS_compact = outline core utilization target pitch
 
-checks-test: $(SCAN_MASK_VIEWS)
+checks-test:
+	$(MAKE) --no-print-directory $(SCAN_MASK_VIEWS)
 	$(CHECK_CHAIN_FILE)
 	for fault in skip swap file-swap; do \
 	  python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(CHECK_MODEL_ARGS) \

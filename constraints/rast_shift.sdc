@@ -84,15 +84,13 @@ set_input_delay {*}$apb_outside -min 0.0 -add_delay [get_ports scan_en]
 # clk and pclk stay asynchronous in test mode, and no chain crosses between them.
 # What one clock launches must reach the other clock's registers within one clk
 # period, and is not checked for hold: the functional crossings, and scan_en on
-# the other clock, whose arrival on one clock says nothing of its time at the
-# other clock's registers. The bounds end at the registers, not at the clock, so
-# that scan_en keeps its setup and hold checks on each clock's own registers.
-set clk_registers [all_registers -clock clk]
-set pclk_registers [all_registers -clock pclk]
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $pclk_registers
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to $clk_registers
-set_false_path -hold -from [get_clocks clk] -to $pclk_registers
-set_false_path -hold -from [get_clocks pclk] -to $clk_registers
+# one clock at the other clock's registers, where its arrival on that clock says
+# nothing of its time. scan_en on each clock keeps its setup and hold checks at
+# that clock's own registers.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # test_mode hands the raw resets to every flop, and the tester holds them still
 # through a test, so their wires are bounded by one clk period, as for a crossing.
