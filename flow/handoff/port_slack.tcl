@@ -49,7 +49,11 @@ if { [catch {
   }
 
   # scan_en reaches the registers of both clocks. Each of its groups keeps the
-  # paths that its own clock captures, so that the clocks are compared apart.
+  # paths that its own clock launches and captures, so that the clocks are
+  # compared apart. Its arrival on the other clock is bounded by a max delay
+  # that ignores clock latency, which no model arc can hold (as for the resets).
+  # The timer takes no -through at a path's start, so every path to each
+  # endpoint is found and those launched by the other clock are dropped.
   set own_clock_groups {scan_en_clk scan_en_pclk}
 
   set stream [open $::env(SLACKS) w]
@@ -58,14 +62,17 @@ if { [catch {
   }
   foreach {group side clock patterns} $groups {
     set ports [get_ports $patterns]
-    set captured {}
+    set ends_of [list -$side $ports -group_path_count 1]
     if { $group in $own_clock_groups } {
-      set captured [list -to [get_clocks $clock]]
+      set ends_of [list -from $ports -to [get_clocks $clock] -group_path_count 1000000 -endpoint_path_count 4]
     }
     foreach delay {max min} {
-      set ends [find_timing_paths -$side $ports {*}$captured -path_delay $delay -group_path_count 1 -sort_by_slack]
+      set ends [find_timing_paths {*}$ends_of -path_delay $delay -sort_by_slack]
       set worst ""
       foreach end $ends {
+        if { $group in $own_clock_groups && [get_name [get_property $end startpoint_clock]] ne $clock } {
+          continue
+        }
         set slack [get_property $end slack]
         if { $worst eq "" || $slack < [lindex $worst 0] } {
           set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
