@@ -9,6 +9,7 @@ import sys
 from pathlib import Path
 
 from scan_masks import SRAM_CELL, SRAM_OUTPUT, Netlist, crossing_receivers, read_crossings, read_masks, reference
+from scan_shift import read_chains
 
 SHIFT_PERIOD_NS = 40
 AT_SPEED_PERIOD_NS = 7.50
@@ -17,29 +18,6 @@ FLOP_CELL = re.compile(r"^sg13g2_s?df\w+$")
 # Every pattern is shifted in once for each of three captures: one clk pulse, a
 # launch and a capture pulse of clk at speed, and one pulse of both clocks together.
 SCENARIOS = ["capture", "launch_capture", "both_clocks"]
-
-
-def read_chains(path):
-    """Chains of either chain list: the flow's (chain N CLOCK IN OUT LENGTH) or the hand-off's (key-value header)."""
-    chains = []
-    for line in open(path):
-        words = line.split()
-        if not words or words[0].startswith("#"):
-            continue
-        if words[0] == "chain":
-            if words[2] == "in":
-                fields = dict(zip(words[2::2], words[3::2]))
-                chain = {"index": int(words[1]), "in": fields["in"], "out": fields["out"], "clock": fields["clock"],
-                         "length": int(fields["length"])}
-            else:
-                chain = {"index": int(words[1]), "clock": words[2], "in": words[3], "out": words[4],
-                         "length": int(words[5])}
-            chain["members"] = []
-            chains.append(chain)
-        else:
-            member = words[1] if len(words) >= 2 and words[0].isdigit() else words[0]
-            chains[-1]["members"].append(member.replace("\\", ""))
-    return chains
 
 
 def testbench(flops, unknown_nets, chains, patterns, seed):
@@ -248,7 +226,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="routed Verilog netlist")
     parser.add_argument("--masks", required=True, help="mask file written by scan_masks.py")
-    parser.add_argument("--chains", required=True, help="chain list of the netlist")
+    parser.add_argument("--chains", required=True, help="scan chain file of the netlist")
     parser.add_argument("--crossings", required=True, help="crossings.tsv of the sign-off crossing check")
     parser.add_argument("--mode", default="shift", help="mode of the crossing report that holds test_mode at 1")
     parser.add_argument("--models", action="append", default=[], help="cell and macro models for the simulator")
