@@ -704,3 +704,112 @@ found.
      - minor
      - The finish and ECO stamps hold the layout stamp as well.
      - the compact relayout of run 34 and the released relayout of run 35
+
+Release 2.1 (capture mode and the test hand-off)
+------------------------------------------------
+
+Release 2.1 times the scan test as a whole and hands the chip's test
+integration what it needs, with release 1.3's RTL and netlist in both
+outlines. Rows T1 to T5 came from a reading of the test mode's constraints,
+the hand-off and the integration notes before the change; T6 onwards are
+what the work found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A capture pulse of both clocks takes the register crossing's
+       receivers (the first synchronizer stages and the held words' read
+       registers) from the other clock's registers at no known phase. A
+       pattern that expects a value there fails at random on the tester.
+     - serious
+     - The mask file lists the receivers, read from the sign-off's
+       crossing report. The integration notes give the two ways: pulse
+       one clock in a capture, or mask the receivers.
+     - the mask file's crossing section, checked equal to the crossing
+       report (``make scan-masks``)
+   * - T2
+     - scan_en is a constant in every timed mode, so no check sees its
+       paths to the flops' scan enables and the clock gates' test
+       enables, and the test-mode models give it no arcs. Timed on clk
+       alone, with the test mode's crossing bounds written between the
+       clocks, scan_en would lose its hold check at pclk's registers.
+     - serious
+     - The test mode leaves scan_en free and times it on clk and on pclk
+       (16 ns outside, minimum 0), so that every register is judged
+       against scan_en on its own clock, setup and hold, whatever the
+       crossing bounds take (T6). The test-mode models carry scan_en's
+       setup and hold arcs on both clocks, and ``make handoff-check``
+       compares scan_en on each clock by itself.
+     - sign-off slack of the test mode at three corners; port groups
+       scan_en_clk and scan_en_pclk of ``make handoff-check``; the slow
+       test model without its pclk arcs in ``make handoff-check-test``
+   * - T3
+     - A launch and a capture pulse at speed carry the SRAMs' unknown
+       outputs one flop stage further than a single capture does, and
+       into every register behind a clock gate whose enable they reach.
+       A mask of one capture leaves those flops unmasked.
+     - serious
+     - The mask file has a list for one capture and one for a launch and
+       a capture, found through the netlist's cones, and a four-state
+       simulation of the routed netlist checks that every flop that ends
+       unknown is listed.
+     - ``make scan-masks`` and its bad input (one unknown flop dropped)
+       in ``make checks-test``
+   * - T4
+     - A third mode for capture, if the reset bypass's crossing entry does
+       not name it, hands the raw resets' crossings to the reset scheme,
+       which fails them, since test_mode feeds every flop's clear from
+       the port.
+     - moderate
+     - The test is one mode, shift, which the entry for the bypass names;
+       the reset entry names the functional mode alone.
+     - sign-off crossings in both modes
+   * - T5
+     - The ECO reads only the functional constraints: a test-mode miss on
+       the routed database would pass through it unrepaired, or be cut by
+       an exception rather than fixed.
+     - serious
+     - A test-mode miss gets an ECO pass with the test constraints, then
+       the functional mode is timed again, and the layout is recorded as
+       new. No test-mode path fails in either outline once T6 is fixed, so
+       neither layout changes.
+     - sign-off slack of both modes in both outlines; the release build's
+       GDS hashes against releases 1.3 and 2.0
+   * - T6
+     - The crossing bounds were first written between the two clocks'
+       registers, as T2 has it. With scan_en timed on both clocks, the
+       timer then took scan_en's pclk arrival to clk's scan enables as an
+       ordinary path: hold failed by 1.10 ns at the slow corner (538
+       endpoints) and 0.56 ns at the fast one (866), in u_setup's gated
+       subtree, whose clock arrives 1.6 ns after pclk's. Bounds from each
+       clock to the other clock's registers removed the misses, but their
+       register lists are empty in a session that times the Liberty model,
+       where they then cut every hold check (21 port groups of the model
+       comparison failed). A cut of scan_en's foreign arrival alone
+       (-through [get_ports scan_en]) removed the misses as well, but the
+       sign-off's exception audit counted no path for it.
+     - serious
+     - The bounds run between the clocks, as in the functional mode. With
+       scan_en on each clock they take only its foreign arrival at the
+       other clock's registers, and its own arrival keeps setup and hold
+       at every register, which is what T2 asks of the register form.
+     - sign-off slack and exceptions of both outlines (run 39); the model
+       comparison of ``make handoff-check`` (run 40)
+   * - T7
+     - The two outlines share the synthesis stamp and netlist folder: two
+       makes at once wrote the stamp's temporary file together and could
+       both run synthesis into one folder while the other's layout read
+       the netlist.
+     - minor
+     - Each make writes its own temporary stamp file, and synthesis runs
+       under a lock on the folder; the second make, once it holds the lock,
+       keeps a netlist made from the stamp it wants.
+     - two makes of the synthesis at once in a clean clone (run 39): one
+       synthesized, the other kept its netlist

@@ -7,7 +7,9 @@ port), which both abut its north edge. This page gives what the chip
 integrator and both neighbours need beyond the ports and registers given
 in "rast interface", for release 1.3 in the released outline; section
 "Release 2.0: the compact outline" gives what differs in the compact
-outline. Its figures come from the full
+outline. Release 2.1 changes neither layout and adds the test integration
+of both outlines: section "Scan and test", and the test-mode models and
+checks under "Timing views". Its figures come from the full
 sign-off of the 1.3 layout and the project's own checks on it (run 29), its
 power at 8.51 ns and in the fragment window (run 30), and its hand-off
 views, their check and the trial route (run 31), unless another run is
@@ -369,17 +371,20 @@ rast.lef               abstract: size, pins, obstructions on Metal1 to Metal5,
 rast_slow.lib          timing model at 1.08 V, 125 C
 rast_typ.lib           timing model at 1.20 V, 25 C
 rast_fast.lib          timing model at 1.32 V, -40 C
-rast_shift_*.lib       timing models of the scan shift mode, at the same
-                       three corners
+rast_shift_*.lib       timing models of the test mode (shift and capture),
+                       at the same three corners
 rast.v                 routed netlist with the antenna diodes, without fill,
                        decap and tap cells
 rast_*.spef            parasitics per corner
 rast_func.sdc          constraints, functional mode, clk at 7.50 ns
 rast_func_117p5mhz.sdc the same with clk at 8.51 ns, for a chip that runs
                        the block at 117.5 MHz
-rast_shift.sdc         constraints, scan shift mode
+rast_shift.sdc         constraints, test mode (shift and capture)
 rast_pins.txt          pin order
 rast_banks.txt         store banks and SRAM address map
+rast_scan_chains.txt   scan chains in shift order (from release 2.1)
+rast_scan_masks.txt    sources of unknowns in test mode and the flops to mask
+                       (from release 2.1)
 ====================== =========================================================
 
 The pin order and the bank map are committed as flow/pins/rast_pins.txt and
@@ -734,7 +739,7 @@ clk          7.50 ns  133.3 MHz in release 1.2, enters at the north edge. The
                       same layout is also timed at 8.51 ns (117.5 MHz), the
                       clock of releases 1.0 and 1.1.
 pclk         25 ns    40 MHz, asynchronous to clk, enters at the west edge
-both, shift  40 ns    test_mode = scan_en = 1
+both, shift  40 ns    test mode: test_mode = 1, scan_en free
 ============ ======== ===========================================================
 
 Clock arrival at the clock pins of the registers and SRAMs in run 19 (the
@@ -819,63 +824,150 @@ reset itself. In functional operation test_mode must be 0.
 Scan and test
 -------------
 
-Every flop is a scan flop, in eight chains from scan_in[i] to scan_out[i].
-Each chain runs on one clock, so none crosses between clk and pclk and none
-needs a lockup latch. Chain lengths in run 19 (the floorplan and scan
-check):
+This section is for the chip's test engineer and holds for release 2.1 in
+both outlines (runs 39 and 40). Every flop is a scan flop: 8,315 of them, in
+eight chains from scan_in[i] to scan_out[i], and 114 clock gates whose test
+enable is scan_en. Each chain runs on one clock, so none crosses between clk
+and pclk and none needs a lockup latch.
 
-======= ======= ======
+======= ======= =================
 chain   clock   flops
-======= ======= ======
-0       clk     1,224
-1       clk     1,225
-2       clk     1,224
-3       clk     1,224
-4       clk     1,224
-5       clk     1,225
-6       clk     1,224
+======= ======= =================
+0 to 6  clk     1,176 or 1,175
 7       pclk    86
-======= ======= ======
+======= ======= =================
 
-That is 8,656 flops, and a full load takes 1,225 shift cycles (8,002 flops
-and 1,131 cycles in 1.0).
+A full load takes 1,176 shift cycles. Both outlines have these lengths; the
+order of the flops follows each layout's placement, so each hand-off has its
+own chain file.
 
 =========== =================================================================
-signal      effect
+signal      in test
 =========== =================================================================
-scan_en     selects every flop's scan input and opens every clock gate
-            through the gate cell's test enable
-test_mode   passes the raw resets to the flops and holds every SRAM's A_MEN
-            low, so the arrays are neither read nor written. It does not
-            act on the clock gates.
+test_mode   1 for the whole test. It passes the raw resets to every flop's
+            clear and holds every SRAM's A_MEN low, so the arrays are
+            neither read nor written and their outputs are unknown. It does
+            not act on the clock gates or the scan multiplexers.
+scan_en     1 to shift: every flop takes its scan input and every clock gate
+            is open. 0 to capture: every flop takes its functional input and
+            every clock gate follows its functional enable.
+rst_n,      held at 1 by the tester for the whole test
+presetn
 =========== =================================================================
 
-constraints/rast_shift.sdc times the shift mode. Both clocks run at 40 ns
-(the specification's 25 MHz), asynchronous to each other, with test_mode and
-scan_en set to 1 by case analysis. scan_in[6:0] and scan_out[6:0] are timed
-on clk and scan_in[7] and scan_out[7] on pclk, each with 40% of the shift
-period (16 ns) outside the block. The tester holds rst_n and presetn high
-while shifting. In run 19 shift mode closes with +21.82 ns setup slack at
-the slow corner and +0.096 ns hold slack at the fast corner, and
-scripts/scan_shift.py shifted patterns through all eight chains of the
-routed netlist (1,289 cycles at 40 ns, 140,160 checks, no error).
+The chip's test controller sets test_mode before a test and holds it; no
+timed mode lets it switch, so the block's constraints and models treat it as
+a constant. In functional operation test_mode and scan_en must be 0, which
+the functional constraints set by case analysis. The SRAMs' BIST ports are
+tied off, so scan does not test the arrays.
 
-The chains are stitched by location after global placement. The flops of
-each clock domain are taken in a serpentine over stripes four cell rows
-high, from the north-west corner, and cut into chains of equal length. The
-stages of a synchronizer stay together in stage order, so no chain ends on
-a first stage. Chain order and membership therefore change with every
-placement. The hand-off carries no chain list, so the test program must
-take the order from the hand-off netlist rast.v, tracing each chain from
-scan_in[i] through each flop's scan input (SCD) and output (Q) to
-scan_out[i]. No chain inverts its data.
+A test goes as follows: shift the chains with scan_en at 1, drop scan_en,
+give one capture pulse (or a launch and a capture pulse at speed on clk),
+raise scan_en, and shift the response out while the next load goes in.
 
-Only shift is a timed mode. Capture (test_mode at 1, scan_en at 0) has not
-been timed, and no test patterns have been generated for the block. The
-SRAMs' BIST ports are tied off, scan does not test the arrays, and their
-outputs should be taken as unknown in capture. In functional operation the
-chip ties test_mode and scan_en to 0, and the functional constraints set
-both to 0 by case analysis.
+Test constraints
+~~~~~~~~~~~~~~~~
+
+constraints/rast_shift.sdc (rast_shift.sdc in the hand-off) times the whole
+test in one mode, named shift: both clocks at 40 ns, asynchronous to each
+other, test_mode at 1 by case analysis and scan_en free. The timer thus
+takes every flop through its scan input and through its functional input,
+and scan_en to every scan enable and clock-gate test enable.
+
+=============== ======= ===================================================
+port            clock   outside the block
+=============== ======= ===================================================
+scan_en         clk and 16 ns (40% of 40 ns), minimum 0, on each clock;
+                pclk    each register is judged on its own clock
+scan_in[6:0],   clk     16 ns, minimum 0
+scan_out[6:0]
+scan_in[7],     pclk    16 ns, minimum 0
+scan_out[7]
+test_mode       clk     held at 1 (16 ns given, no path is timed)
+=============== ======= ===================================================
+
+scan_en's time on one clock says nothing of its time at the other clock's
+registers, so, like the functional crossings, that pair only has to settle
+within one clk period and has no hold check. A chip that times its test mode
+with these constraints must keep scan_en, on each clock, within the table's
+budget of that clock's edges.
+
+In run 39 the test mode met setup by +14.96 ns at the slow corner and hold
+by +0.083 ns at the fast corner in the released outline (compact: +14.38
+and +0.087 ns). The worst hold in the released outline is scan_en to the
+scan enables of u_setup's gated subtree, whose clock arrives latest. The
+functional mode is unchanged (setup +0.229 and +0.100 ns).
+
+A launch and a capture pulse of clk at 7.50 ns is not timed as a mode of its
+own. Every path that launches and captures a known value at speed is a
+functional path and is timed at 7.50 ns in func; the specification's section
+"Capture mode and the test hand-off (release 2.1)" goes through the path
+classes. What it leaves unknown is in the mask file.
+
+Chain file
+~~~~~~~~~~
+
+rast_scan_chains.txt is written by scripts/scan_chain_file.py from the
+hand-off netlist, by tracing each chain from scan_in[i] through buffers and
+inverter pairs to a flop's scan input (SCD), from its Q to the next flop and
+on to scan_out[i]. A chain header gives the ports, clock, edge, length and
+the inversions on the way, which always come in pairs between two flops, so
+no flop sees its data inverted. Then one line per flop in shift order, with
+its scan input pin; position 1 takes scan_in, and after L pulses the first
+bit shifted in sits at position L, next to scan_out::
+
+  chain 7 in scan_in[7] out scan_out[7] clock pclk edge rise length 86 inversions 0
+  1 u_apb.scratch[29]$_DFFE_PP0P_ SCD
+
+The shift simulation (``make scan-shift``) loads patterns by this file into
+the routed netlist and checks, in the last 16 cycles, every flop's scan input
+and output and every scan_out against the file; it fails on the same file
+with two neighbours swapped.
+
+Mask file
+~~~~~~~~~
+
+rast_scan_masks.txt is written by scripts/scan_masks.py from the hand-off
+netlist and the sign-off's crossing report. It has four sections, each a
+header with a count and one name a line:
+
+=============== ======= ======================================================
+section         count   contents
+=============== ======= ======================================================
+sources         512     A_DOUT of the eight SRAMs (instance/pin), unknown
+                        while test_mode is 1
+capture         256     flops that take an unknown in one capture pulse: the
+                        banks' read registers
+launch_capture  2,741   flops that can end unknown after a launch and a
+                        capture pulse: the above, and the interpolator's and
+                        traverser's registers one stage behind them
+crossing        70      the receivers of the register crossing, 36 on clk and
+                        34 on pclk
+=============== ======= ======================================================
+
+The lists follow the netlist's cones with test_mode, scan_en and the resets
+at their test values, and a flop behind a clock gate whose enable can be
+unknown counts as unknown too (none is, in this netlist). ``make
+scan-masks`` simulates the routed netlist in four states: 128 random loads
+shifted in through the chain file, every A_DOUT forced unknown, then one
+capture pulse of clk, a launch and a capture pulse at 7.50 ns, and one pulse
+of both clocks. Every flop that ends unknown must be on the list for that
+capture; a list with one such flop taken out fails. In run 40 one capture
+left exactly the 256 listed flops unknown, and a launch and capture 2,673 of
+the 2,741 listed (compact: 2,735); the rest need enables that random loads
+rarely set.
+
+The crossing receivers take their value from the other clock's registers.
+In a capture that pulses both clocks, the order and distance of the two
+edges are not defined, so mask the 70 receivers, or pulse one clock in each
+capture. A zero-delay simulation cannot show this, so the crossing section
+is checked against the crossing report alone. Longer capture sequences
+carry the unknowns further; the pattern generator should simulate them from
+the sources.
+
+No test patterns come with the block, since no pattern generator is
+installed here. The stuck-at coverage of the chains and the capture logic is
+therefore not known.
 
 Timing views
 ------------
@@ -889,9 +981,11 @@ and parasitics need care:
   uncertainty or derates, which the chip applies once at the top. They
   leave out the clk/pclk crossing bounds, which are internal to the block.
 - Each model holds one mode. rast_slow.lib, rast_typ.lib and rast_fast.lib
-  hold scan_en and test_mode at 0 by case analysis, and the shift models
-  hold both at 1. In neither mode do those two ports have arcs, so the chip
-  must tie them to the mode's value in each timing mode.
+  hold scan_en and test_mode at 0 by case analysis, so neither has an arc
+  there. The test-mode models hold test_mode at 1 and give scan_en setup
+  and hold arcs on clk and on pclk (from release 2.1). The chip must tie
+  test_mode to the mode's value in each timing mode, and scan_en to 0 in
+  the functional one.
 - The kit gives the SRAM's fast corner at -55 C only, so the fast model
   times the macros at -55 C and the cells at -40 C.
 - A model ends each output's arc at the driver of the port, so every port's
@@ -902,16 +996,15 @@ and parasitics need care:
   rast_fast.spef are the nominal extraction with capacitance scaled by 1.12
   and 0.88, as sign-off does. Resistance is nominal.
 
-The shift models (rast_shift_slow.lib, rast_shift_typ.lib and
-rast_shift_fast.lib) are written from the routed database with the shift
-constraints, both clocks at 40 ns. The flow stitches seven chains in the
-clk domain and one in the pclk domain, so chains 0 to 6 run on clk and
-chain 7 on pclk. In these models scan_in[6:0] and scan_out[6:0] have their
-setup, hold and clock-to-output arcs on clk, and scan_in[7] and
-scan_out[7] theirs on pclk. scan_en and test_mode are held at 1 while
-shifting and carry no arcs, so their own changes, into and out of shift,
-are not timed by any model. The other ports keep their arcs, against the
-shift budgets.
+The test-mode models (rast_shift_slow.lib, rast_shift_typ.lib and
+rast_shift_fast.lib) are written from the routed database with the test
+constraints, both clocks at 40 ns. Chains 0 to 6 run on clk and chain 7 on
+pclk, so in these models scan_in[6:0] and scan_out[6:0] have their setup,
+hold and clock-to-output arcs on clk, and scan_in[7] and scan_out[7] theirs
+on pclk. scan_en has setup and hold arcs on both clocks, to the scan enables
+and clock-gate test enables of each clock's registers; up to release 2.0 it
+was held at 1 in these models and had none. test_mode carries no arc. The
+other ports keep their arcs, against the test budgets.
 
 The hand-off constraints, rast_func.sdc and rast_shift.sdc, source nothing,
 so any timer reads them as they are. scripts/handoff_sdc.py writes them from
@@ -942,35 +1035,42 @@ Liberty, and compares it group by group with rast.v and its SPEF under the
 same constraints. There the hand-off SDC loses its reference pins, so that
 the budgets count from the clock ports as the model's arcs do, and both
 sessions drop the clock uncertainty and derates, as the models were
-written. The scan ports form four groups: scan_in[6:0] (with scan_en and
-test_mode) and scan_out[6:0] on clk, and scan_in[7] and scan_out[7] on
-pclk. Every group must agree within 2% of its clock's period. The resets
+written. The scan ports form six groups: scan_in[6:0] (with test_mode) and
+scan_out[6:0] on clk, scan_in[7] and scan_out[7] on pclk, and scan_en on
+each clock by itself, taking only the paths that the clock both launches
+and captures, so that a model without scan_en's arcs on one clock fails.
+scan_en's arrival on the other clock is bounded like a crossing, by a max
+delay that ignores clock latency, and is left out for the same reason as
+the resets below. Every group must agree within 2% of its clock's period. The resets
 are left out of the model comparison, because the constraints bound them
 by a max delay that ignores clock latency, while a model arc holds the
 insertion delay.
 
-In run 31 all 252 comparisons of port groups passed, and the 66 of the
-117.5 MHz constraints (rast_func_117p5mhz.sdc against the project's
-constraints with clk at 8.51 ns). The hand-off SDCs lay within 0.003 ns of
-the project's constraints. The largest difference between a model and the
-netlist was 0.011 ns at the slow corner, 0.009 at the typical and 0.007 at
-the fast corner, each on the setup of the clk scan inputs in the
-functional mode, against a limit of 0.150 ns; in 1.2 (run 21) it had been
-0.020 ns, in 1.1 (run 16) 0.004 ns, and on 1.0's routed database 0.014
-ns. ``make
-handoff-check-test`` shows that the checks refuse three bad inputs (on the
-views of run 21):
+In run 40 (release 2.1) all 300 comparisons of port groups passed, and
+the 78 of the 117.5 MHz constraints (rast_func_117p5mhz.sdc against the
+project's constraints with clk at 8.51 ns); scan_en's own groups are the
+new ones. The hand-off SDCs lay within 0.003 ns of the project's
+constraints. The largest difference between a model and the netlist was
+0.011 ns, on the setup of the clk scan inputs in the functional mode at the
+slow corner, against a limit of 0.150 ns, as in run 31 (1.3); in 1.2
+(run 21) it had been 0.020 ns, in 1.1 (run 16) 0.004 ns, and on 1.0's
+routed database 0.014 ns. ``make handoff-check-test`` shows that the checks
+refuse four bad inputs (run 40, on the views of both outlines):
 
 ==================================== ==========================================
 bad input                            result
 ==================================== ==========================================
-functional SDC with the vertex input vertex inputs 1.001 ns apart in setup
+functional SDC with the vertex input vertex inputs 1.003 ns apart in setup
 budget 1 ns longer, slow corner      (limit 0.150 ns)
-the slow shift model in place of the scan outputs on clk 2.035 ns apart in
-fast one, fast corner                setup and 1.544 ns in hold (limit 0.8
-                                     ns), and five checks of other groups
-chain list with chain 7 on clk       scan_in[7] and scan_out[7] refused,
+the slow test model in place of the  four groups apart by 1.40 to 4.02 ns
+fast one, fast corner                (limit 0.8 ns): scan_en on each clock
+                                     and the clk scan outputs
+chain file with chain 7 on clk       scan_in[7] and scan_out[7] refused,
                                      since their arcs are on pclk
+the slow test model without          the view check: no setup or hold arc of
+scan_en's arcs on pclk               scan_en on pclk; the port-slack check:
+                                     scan_en on pclk, setup and hold, the
+                                     netlist has a path and the model none
 ==================================== ==========================================
 
 The second is what a model written with both corners loaded would look

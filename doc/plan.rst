@@ -797,8 +797,108 @@ Modes
 mode    settings
 ======= ==========================================================
 func    test_mode = 0, scan_en = 0; clk 7.50 ns, pclk 25 ns
-shift   test_mode = 1, scan_en = 1; both clocks 40 ns
+shift   test_mode = 1, scan_en free (1 shifts, 0 captures); both
+        clocks 40 ns
 ======= ==========================================================
 
 test_mode passes the raw resets to the flops and holds every SRAM's A_MEN
-low. scan_en opens every clock gate.
+low. scan_en selects every flop's scan input and opens every clock gate.
+Up to release 2.0 the shift mode held scan_en at 1 as well, so it timed the
+chains alone; from release 2.1 it is the test mode of the next section.
+
+Capture mode and the test hand-off (release 2.1)
+------------------------------------------------
+
+A scan test runs with test_mode at 1 from start to end: the chip's test
+controller sets it before the test and holds it. The chains are loaded with
+scan_en at 1, scan_en falls, one capture pulse (or a launch and a capture
+pulse at speed) follows, scan_en rises and the chains are unloaded while the
+next load goes in. Release 2.1 times that whole sequence and hands the
+chip's test engineer what pattern generation needs, with release 1.3's RTL
+and netlist and both outlines' layouts of releases 1.3 and 2.0.
+
+One test mode
+~~~~~~~~~~~~~
+
+We time shift and capture in one mode, which keeps the name shift (the
+specification's clock entry for shift binds it). test_mode is held at 1 by
+case analysis and scan_en is left free, so the timer takes each scan flop
+through its scan input (shift) and through its data input (capture), each
+clock gate with its test enable, and scan_en itself as an input to every
+scan enable and clock-gate test enable. A separate capture mode would have
+scan_en constant at 0 in it, as it is 1 in shift, and no mode would time
+the one signal that switches between the two; with scan_en free in it, it
+would time the scan paths a second time at the same period. One mode covers
+every path of the test once.
+
+Both clocks run at the tester's 40 ns and stay asynchronous to each other,
+as in shift: setup is judged at the slow corner, hold at every corner, with
+0.26 and 0.05 ns of uncertainty and 5% OCV. The scan ports keep 40% of the
+period (16 ns) outside the block, with a minimum of 0, on the clock of
+their chain; scan_en is timed so on clk and on pclk, since it reaches the
+scan enables of both clocks' registers (on pclk the 86 flops of chain 7).
+Each register is judged against scan_en on its own clock. scan_en's time on
+one clock says nothing of its time at the other clock's registers, so that
+pair is a crossing: like the functional crossings it must settle within one
+clk period and has no hold check. The bounds run from clock to clock, as in
+func; since scan_en is timed on both clocks, they take only its arrival on
+the foreign clock, and its arrival on each register's own clock keeps setup
+and hold (review T2 and T6).
+The raw resets reach every flop through test_mode and are held inactive by
+the tester, so they keep the bound of one clk period as a crossing does;
+the sign-off's crossing entry for that bypass names the test mode (T4).
+
+At-speed capture
+~~~~~~~~~~~~~~~~
+
+A launch and a capture pulse of clk at 7.50 ns with test_mode at 1 and
+scan_en at 0 is not a mode of its own. Each class of path it can exercise
+is either a functional path, timed at 7.50 ns in func at all three corners,
+or carries no known value:
+
+=============================== ==========================================
+paths                           at speed in test mode
+=============================== ==========================================
+register to register (data      the functional paths: the same cells, nets
+inputs, scan_en at 0)           and clock tree; test_mode switches no cell
+                                on them, and the scan input is not selected
+clock-gate enables              the functional enables (test enable at 0),
+                                with their gating checks in func
+SRAM read (fetch edges 1, 2)    A_MEN is held low and A_DOUT is unknown;
+                                the flops behind it are in the mask file
+SRAM inputs                     no access is made, so nothing is captured
+resets                          raw, held inactive by the tester
+clk to pclk and back            not pulsed at speed; the receivers are in
+                                the mask file
+ports                           held by the tester and not strobed at
+                                speed; timed at 40 ns in the test mode
+scan_en                         switches a whole tester cycle (40 ns)
+                                before the launch pulse; test mode
+=============================== ==========================================
+
+So every path that launches and captures a known value at speed is timed at
+7.50 ns in func, where the release holds its setup and hold at all three
+corners. The clock tree has no test multiplexer, so its latencies are the
+functional ones.
+
+The test hand-off
+~~~~~~~~~~~~~~~~~
+
+Each outline's hand-off adds three views for test:
+
+- rast_scan_chains.txt, written by scripts/scan_chain_file.py from the
+  routed netlist: for each chain its scan_in and scan_out, clock and edge,
+  length, and the flops in shift order with their scan input pins. The shift
+  simulation loads patterns by this file and checks every flop.
+- The test mode's timing models (rast_shift_CORNER.lib) with setup and hold
+  arcs of scan_en on clk and on pclk, and none on test_mode.
+- rast_scan_masks.txt, the sources of unknowns in test mode (the 512 A_DOUT
+  pins of the eight SRAMs) and the flops that end unknown: after one capture
+  pulse, after a launch and a capture pulse at speed, and the receivers of
+  the register crossing, which are unknown in a capture that pulses both
+  clocks (T1, T3). A four-state simulation of the routed netlist checks the
+  first two lists.
+
+Test patterns are not part of the release: no pattern generator is
+installed here. Longer capture sequences are for the chip's pattern
+generation to simulate from the sources of unknowns.

@@ -398,3 +398,33 @@ this table.
      - 0
      - die 3,810,610 / 3,234,486 um2
      - 38_release_2_0.rst
+   * - 39 test mode timed whole, both outlines
+     - 889da67 to db2304c
+     - timing of both modes at three corners; GDS of 1.3 and 2.0 relaid; synthesis lock
+     - +0.229 / +0.100 (test mode +14.96 / +14.38)
+     - 0
+     - +0.083 / +0.087
+     -
+     -
+     - unchanged layouts
+     - 39_test_mode_timing.rst
+   * - 40 test hand-off of both outlines
+     - 12320f8 to c548c73
+     - chain files, test-mode models, mask files, hand-off check and bad inputs, scan and mask simulations
+     -
+     -
+     -
+     -
+     -
+     - 300 of 300 port groups each; masks 512 / 256 / 2,741 / 70
+     - 40_handoff_2_1.rst
+   * - 41 sign-off of both outlines with the test mode
+     - c548c73
+     - SIGNOFF PASS rast and rast-compact, records renewed
+     - +0.229 / +0.100
+     - 0
+     - +0.083 / +0.087
+     - 2 / 10 tracks
+     - 0
+     - die 3,810,610 / 3,234,486 um2
+     - 41_signoff_2_1.rst

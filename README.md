@@ -3,7 +3,8 @@
 rast is the homogeneous rasterizer and attribute interpolator of an avionics
 display processor, on IHP SG13G2 at 117.5 MHz, with a speed grade at
 133.3 MHz (release 1.2), at that grade a release of lower power (1.3), and
-that release in a compact outline of 85% of the die (2.0).
+that release in a compact outline of 85% of the die (2.0), and both with
+their scan test timed whole and handed off for test integration (2.1).
 It takes triangles as
 144-bit vertex beats, forms their edges and perspective planes in a setup
 unit with two 24x24 multipliers, keeps up to 128 triangles of the current
@@ -19,6 +20,41 @@ vertex pins, the interpolator in the north-east under the fragment pins
 (release 1.3, run 29). The compact outline of release 2.0, 2052.00 x
 1576.26 um, has the same arrangement with a narrower spine:
 doc/rast_layout_compact.png (run 34).
+
+## Release 2.1
+
+Release 2.1 times the scan test as a whole and hands the chip's test
+integration what it needs, in both outlines, with release 1.3's RTL and
+netlist (85,871 cells) and both layouts unchanged: the released outline's
+GDS is still release 1.3's (9fc398aa...5bc8) and the compact outline's
+release 2.0's (3a4b9518...a6f3), relaid from this tree in run 39.
+
+- **One test mode.** The test mode keeps the name shift and now times shift
+  and capture together: test_mode held at 1, scan_en free, both clocks at
+  40 ns and asynchronous. scan_en is timed on clk and on pclk with 16 ns
+  outside the block and a minimum of 0, each register against scan_en on
+  its own clock; the crossing bounds run from clock to clock, so they take
+  only scan_en's foreign arrival. At-speed capture (clk at 7.50 ns with
+  test_mode at 1) is argued path class by path class in the plan's section
+  "Capture mode and the test hand-off (release 2.1)": every path that
+  carries a known value at speed is a functional path, timed in func.
+- **Test hand-off.** Each outline's hand-off adds rast_scan_chains.txt
+  (chains traced from the routed netlist, flops in shift order with their
+  scan inputs, read by the shift simulation) and rast_scan_masks.txt (the
+  512 A_DOUT pins, the flops unknown after one capture and after a launch
+  and a capture at speed, the crossing receivers, checked by a four-state
+  simulation of the routed netlist), and its test-mode models carry
+  scan_en's setup and hold arcs on clk and pclk, which `make handoff-check`
+  compares clock by clock. The integration notes' section "Scan and test"
+  is written for the chip's test engineer.
+- **Build.** A make of each outline at once synthesizes once: the shared
+  synthesis runs under a lock, and stamps are written through files of
+  each make's own (run 39).
+
+The design review's rows T1 to T7 give the failing cases, fixes and
+coverage. The clean build of the release commit is run 42; its record,
+and the commit of release 2.1, come in the commits after the release
+commit.
 
 ## Release 2.0
 
@@ -123,18 +159,22 @@ to 22).
 Earlier releases stay buildable from their commits: clone the repository
 into a new folder beside the specification's lock (as for any build),
 check out f658074 (release 1.0), 47974d5 (release 1.1), 61216d8 (release
-1.2) or e443aa9 (release 1.3), link build/ to an empty folder, and run
-`make signoff`, `make handoff` and `make handoff-check` (runs 11, 17, 22
-and 31 are those builds). Their views and figures are those of runs 09 and
-11 (1.0), 14 to 17 (1.1), 19 to 22 (1.2) and 29 to 32 (1.3). The released
-outline built from release 2.0's commit is release 1.3's layout, the same
-GDS.
+1.2), e443aa9 (release 1.3) or 689fcc6 (release 2.0), link build/ to an
+empty folder, and run `make signoff`, `make handoff` and `make
+handoff-check` (with -compact for 2.0's compact outline; runs 11, 17, 22,
+31 and 38 are those builds). Their views and figures are those of runs 09
+and 11 (1.0), 14 to 17 (1.1), 19 to 22 (1.2), 29 to 32 (1.3) and 33 to 38
+(2.0). The released outline built from release 2.0's commit, or from
+release 2.1's, is release 1.3's layout, the same GDS.
 
 ## Targets and results
 
 Two columns, one for each outline; release 2.0 is commit 689fcc6 and its
-clean build (run 38) reproduced every figure below from both layouts' GDS.
-The released outline's figures come
+clean build (run 38) reproduced every figure below from both layouts' GDS,
+which release 2.1 keeps; release 2.1's clean build (run 42) follows its
+release commit. The test mode's rows, scan_en's,
+the chain and mask files' and the hand-off check's come from runs 39 and
+40 (release 2.1). The released outline's other figures come
 from the sign-off of run 29 (release 1.3's layout, commit b59f503 to
 e443aa9: GDS 9fc398aa...; the relayout from this tree in run 35 and the
 release build gave the same GDS), the power check alone in the fragment
@@ -159,7 +199,11 @@ bench's workload run, as the sign-off's power check measures it.
 | core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 7.50 ns | setup +0.229 ns (typical +1.922, fast +2.499) | setup +0.100 ns (typical +1.960, fast +2.564) |
 | hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.084 ns (typical +0.167, slow +0.302) | +0.087 ns (typical +0.181, slow +0.306) |
 | the same layout at 8.51 ns (117.5 MHz) | >= 0; power reported | setup +1.239 ns, hold +0.084 ns; power 38.65 mW whole run, 40.22 mW window; IR VDD 0.139%, VSS 0.207% (run 30) | setup +1.110 ns (typical +2.970, fast +3.574), hold +0.087 ns in both modes at three corners; slack, clocks, electrical, constrained, exceptions, corners, parasitics pass; power 37.94 mW whole run, 39.47 mW window; IR VDD 0.159%, VSS 0.173% |
-| scan shift, both clocks 40 ns, setup / hold | >= 0 | +21.72 / +0.084 ns | +21.82 / +0.087 ns |
+| test mode (shift and capture), both clocks 40 ns, asynchronous; setup at the slow corner, hold at all three | >= 0 | setup +14.96 ns (typical +18.40, fast +20.44), hold +0.083 ns (typical +0.167, slow +0.302) (run 39; shift alone in 1.3: +21.72 / +0.084) | setup +14.38 ns (typical +18.06, fast +20.24), hold +0.087 ns (typical +0.181, slow +0.306) (run 39; 2.0: +21.82 / +0.087) |
+| scan_en in the test mode, 16 ns outside, minimum 0 | timed on clk and on pclk; arcs on both in the test-mode models | each register against scan_en on its own clock; worst setup +14.96 ns (clock gate of bank 2), worst hold +0.083 ns (u_setup's gated scan enables); models carry setup and hold arcs on clk and pclk at three corners | worst setup +14.38 ns (u_trav.u_next_gate), hold +0.29 ns on clk and +0.87 ns on pclk at the fast corner (hand-off SDC, run 40); arcs on clk and pclk at three corners |
+| at-speed capture, clk 7.50 ns, test_mode 1 | argued from func or timed | argued path class by path class (plan, "Capture mode and the test hand-off (release 2.1)"): the known paths are functional, timed in func (setup +0.229 ns) | the same argument (func setup +0.100 ns) |
+| scan chain file (hand-off) | traced from the routed netlist; each loaded bit lands in the named flop; fails with two flops swapped | 8 chains, 8,315 flops (1,176 / 1,175, and 86 on pclk); shift simulation 267,693 checks, 0 errors; swapped file caught (run 40) | the same counts; 267,693 checks, 0 errors; swapped file caught |
+| mask file (hand-off) | every flop that ends unknown in a four-state capture is listed; fails with one removed | sources 512, capture 256, launch and capture 2,741, crossing 70; 128 loads: 256 and 2,673 unknown, none unlisted; each section's bad input caught (run 40) | the same counts; 256 and 2,735 unknown, none unlisted; bad inputs caught |
 | APB clock 40 MHz, asynchronous | 25 ns | met | met |
 | vertex port budget | 3.4 ns outside | met, vtx inputs +0.995 ns (slow) | met, +0.708 ns |
 | fragment port budget | 3.8 ns outside | met, frag_ready +0.915 ns, outputs +2.147 ns | met, frag_ready +1.042 ns, outputs +2.308 ns |
@@ -178,7 +222,7 @@ bench's workload run, as the sign-off's power check measures it.
 | clock tree, clk, slow corner | port registers within the sign-off window | latency 1.98 ns, skew 0.196 ns, port skew 0.103 ns, 7.52 mW | latency 1.71 ns, skew 0.177 ns, port skew 0.062 ns, 7.09 mW |
 | DRC / LVS | clean | 0 markers / clean | 0 markers / clean |
 | DRC, the kit's extra rules | clean | 0 markers in all six extra decks (run 32) | 0 markers in all six extra decks on the compact GDS (run 37, `make drc-extra-compact`, 70 minutes) |
-| hand-off SDCs and timing models | source nothing; each port group within 2% of the period | 252 of 252 groups (SDCs within 0.003 ns, models within 0.011 ns); 117.5 MHz SDC 66 of 66 (run 31) | 252 of 252 groups (SDCs within 0.009 ns, models within 0.014 ns); 117.5 MHz SDC 66 of 66 |
+| hand-off SDCs and timing models | source nothing; each port group within 2% of the period; scan_en compared on each clock | 300 of 300 groups (SDCs within 0.003 ns, models within 0.011 ns); 117.5 MHz SDC 78 of 78; four bad inputs refused (run 40) | 300 of 300 groups (SDCs within 0.009 ns, models within 0.014 ns); 117.5 MHz SDC 78 of 78; four bad inputs refused (run 40) |
 | trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal2 free | 347 of 347, overflow 0, 0 violations (run 31) | 347 of 347, overflow 0, 0 violations, two tops |
 
 Perspective-correct attributes, from the model's accuracy check (run 12,
@@ -196,6 +240,18 @@ the review's cases), as log2 of the largest error over full scale less
 | constant attribute | exact (Z within 2 LSB) | exact, Z included | - |
 
 ## What is closed and what is open
+
+Closed, release 2.1 (both outlines): the test mode times shift and capture
+at 40 ns with scan_en free and timed on clk and pclk, and both outlines'
+sign-offs end SIGNOFF PASS in both modes at all three corners with their
+records renewed (run 41: timed endpoints 59,294, excepted 33,732), with no
+change to either layout, since no test-mode path failed once the crossing
+bounds were right (review T6). Each hand-off carries the chain file, the
+mask file and test-mode models with scan_en's arcs on both clocks; the
+hand-off check, the shift simulation and the four-state mask check pass
+on both outlines and refuse their bad inputs (run 40). A make of each
+outline at once synthesizes once (run 39). Review rows T1 to T7 are
+closed. The clean build of the release commit (run 42) follows it.
 
 Closed, compact outline (release 2.0): its sign-off (run 34) ends SIGNOFF
 PASS rast-compact at 7.50 ns in both modes and all three corners, with the
@@ -288,10 +344,28 @@ sign-off command judges is open. These remain open outside it:
 - The sign-off's rtl check proves 7,331 of 8,311 registers' next states;
   980 of its 27,321 compare points rest on 64 runs of 20,000 random
   cycles (run 29; 917 in 1.2).
-- Capture mode (test_mode 1, scan_en 0) is not timed and no test patterns
-  exist for the block. The shift-mode timing models hold scan_en and
-  test_mode at 1 and carry no arcs for them; resets are left out of the
-  models' comparison with the netlist.
+- **Test patterns:** none exist for the block, since no pattern generator
+  is installed here, so its stuck-at coverage is not known (release 2.1
+  hands over the chain and mask files for the chip's pattern generation).
+- At-speed capture (clk at 7.50 ns with test_mode at 1) is argued from the
+  functional mode path class by path class, not timed as a mode of its own
+  (plan, "Capture mode and the test hand-off (release 2.1)").
+- The mask file's lists follow the netlist's cones, so they may be larger
+  than needed: after a launch and a capture, 68 listed flops (released) and
+  6 (compact) stayed known in 128 random loads (run 40). The crossing
+  section is checked against the crossing report alone, since a zero-delay
+  simulation cannot show a crossing's unknown phase. The script's handling
+  of a clock gate with an unknown enable is not exercised by this netlist,
+  where no gate's enable lies in a cone; it was tried on a small netlist
+  only.
+- scan_en's fanout is a string of some twenty buffers (mostly buf_1) that
+  the layout's repair left, 7.3 ns from the port to the farthest clock
+  gate at the slow corner; the test mode meets it with +14.96 ns (released)
+  and +14.39 ns (compact), but a tree would be shorter (run 39).
+- The sign-off's exception audit counted no path for a cut written with
+  -through [get_ports scan_en], although the timer applied it (run 39);
+  the constraints do not use that form.
+- Resets are left out of the models' comparison with the netlist.
 - The frozen check and the floorplan check compare outline, pins, pin order,
   SRAM places and the TopMetal1 supply pins with release 1.0; the Metal5
   SRAM straps and the lower grid are not compared and follow from the
@@ -302,10 +376,10 @@ sign-off command judges is open. These remain open outside it:
   corner, and the cells at -40 C.
 - The clock-tree skew bound (0.15 ns) is a setting of the layout tool, kept
   in tools/.
-- Two makes in one build folder at once can collide on a stage's stamp
-  file (run 21); run one make at a time in a build folder. Both outlines
-  share the synthesis stamp in build/stamps, so a make of each outline at
-  once can collide there too: run them one after the other.
+- Two makes of one outline in one build folder at once can still run a
+  stage twice (run 21); run one make at a time for an outline. A make of
+  each outline at once is safe: the shared synthesis runs once under a
+  lock, and each make writes its stamps through files of its own (run 39).
 
 ## Using the repository
 
@@ -335,10 +409,11 @@ the compact outline carry _compact in their names.
 | `make place`, `make layout`, `make eco` | placed, routed and ECO'd layout |
 | `make signoff` | every stage to GDS, the full sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), the own checks and the named-risk report |
 | `make signoff-117p5` | the sign-off's timing checks of the same layout with clk at 8.51 ns (117.5 MHz), in build/signoff-117p5 |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, stand-alone SDCs (also at 8.51 ns), pin order and bank map |
+| `make handoff` | GDS, LEF, Liberty per corner and mode, netlist, SPEF, stand-alone SDCs (also at 8.51 ns), pin order and bank map, scan chain file and mask file |
 | `make antenna-changes RELEASED_LEF=...` | doc/antenna_changes.rst, the abstract's antenna figures against a released one (generated) |
 | `make handoff-check` | the views against the RTL and pin order, and the hand-off SDCs in a plain timer session |
 | `make handoff-tables` | doc/handoff_timing.rst, the timing models against the port budgets (generated) |
+| `make scan-shift`, `make scan-masks` | patterns shifted through every chain of the routed netlist by the chain file; four-state capture of the routed netlist against the mask file (also at the end of `make signoff`) |
 | `make risk-paths` | worst path of each named timing risk (also at the end of `make signoff`) |
 | `make model-check` | the model's accuracy check and sweep, short form (`python3 model/check_model.py --long` for the long one) |
 | `make trial-route` | the abstract routed to ports beyond its north and west edges in two small tops |
@@ -367,7 +442,7 @@ each runs, are in tools/README.rst.
 | tb/ | the self-checking testbench, twelve runs (bins also floods protocol errors past 2^20) |
 | tests/ | the bench's cases (generated by model/gen_cases.py) and faults planted by the sign-off |
 | model/ | bit-accurate reference model, its accuracy check, the generator of tests/cases/ and the plane formats tried |
-| constraints/ | SDC for the func and shift modes |
+| constraints/ | SDC for the functional mode and the test mode (shift and capture, named shift) |
 | flow/ | floorplan, pins, grid, scan, placement, routing, ECO and hand-off scripts |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, limits and pending items |
