@@ -428,3 +428,13 @@ this table.
      - 0
      - die 3,810,610 / 3,234,486 um2
      - 41_signoff_2_1.rst
+   * - 42 release 2.1, clean build of both outlines
+     - 65a1a2e
+     - SIGNOFF PASS rast and rast-compact (also with --release), timing at 8.51 ns, own checks and their bad inputs, hand-off views and checks with the test views, trial routes, reciprocal test
+     - +0.229 / +0.100
+     - 0
+     - +0.083 / +0.087
+     - 2 / 10 tracks
+     - 0
+     - die 3,810,610 / 3,234,486 um2
+     - 42_release_2_1.rst

@@ -52,9 +52,16 @@ release 2.0's (3a4b9518...a6f3), relaid from this tree in run 39.
   each make's own (run 39).
 
 The design review's rows T1 to T7 give the failing cases, fixes and
-coverage. The clean build of the release commit is run 42; its record,
-and the commit of release 2.1, come in the commits after the release
-commit.
+coverage.
+
+Release 2.1 is commit 65a1a2e. A clone of it in an empty folder with an
+empty build folder and HOME ran, for both outlines, `make signoff`, `signoff
+run --release`, the 117.5 MHz timing checks, the hand-off views with their
+checks, bad inputs and tables, the trial routes, the reciprocal test and
+every own check's bad inputs: SIGNOFF PASS rast and SIGNOFF PASS
+rast-compact, also under the release bars, records compared, generated
+tables as committed, and each outline's GDS its release's (run 42,
+runs/42_release_2_1.rst). CI passed from a clean clone of it in 552 s.
 
 ## Release 2.0
 
@@ -169,10 +176,9 @@ release 2.1's, is release 1.3's layout, the same GDS.
 
 ## Targets and results
 
-Two columns, one for each outline; release 2.0 is commit 689fcc6 and its
-clean build (run 38) reproduced every figure below from both layouts' GDS,
-which release 2.1 keeps; release 2.1's clean build (run 42) follows its
-release commit. The test mode's rows, scan_en's,
+Two columns, one for each outline; release 2.1 is commit 65a1a2e and its
+clean build (run 42) reproduced every figure below from both layouts' GDS,
+which are release 1.3's and 2.0's. The test mode's rows, scan_en's,
 the chain and mask files' and the hand-off check's come from runs 39 and
 40 (release 2.1). The released outline's other figures come
 from the sign-off of run 29 (release 1.3's layout, commit b59f503 to
@@ -251,7 +257,7 @@ mask file and test-mode models with scan_en's arcs on both clocks; the
 hand-off check, the shift simulation and the four-state mask check pass
 on both outlines and refuse their bad inputs (run 40). A make of each
 outline at once synthesizes once (run 39). Review rows T1 to T7 are
-closed. The clean build of the release commit (run 42) follows it.
+closed. The clean build of 65a1a2e repeats all of it (run 42).
 
 Closed, compact outline (release 2.0): its sign-off (run 34) ends SIGNOFF
 PASS rast-compact at 7.50 ns in both modes and all three corners, with the
