@@ -203,7 +203,7 @@ bench's workload run, as the sign-off's power check measures it.
 | workload's time and rate | 0.969 fragments a cycle kept, at least 0.85 | 101,015.5 ns; 0.969 (0.9687) | the same: 101,015.5 ns; 0.969 (0.9687) |
 | glitches left out by the power check | no unit glitching more than in 1.2 | net switching of glitches 8.40 mW (1.2: 9.17) (run 28) | not measured on the compact layout (same netlist) |
 | core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 7.50 ns | setup +0.229 ns (typical +1.922, fast +2.499) | setup +0.100 ns (typical +1.960, fast +2.564) |
-| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.084 ns (typical +0.167, slow +0.302) | +0.087 ns (typical +0.181, slow +0.306) |
+| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.083 ns in the test mode (scan_en to u_setup's gated scan enables, run 39), func +0.084 ns (typical +0.167, slow +0.302) | +0.087 ns (typical +0.181, slow +0.306) |
 | the same layout at 8.51 ns (117.5 MHz) | >= 0; power reported | setup +1.239 ns, hold +0.084 ns; power 38.65 mW whole run, 40.22 mW window; IR VDD 0.139%, VSS 0.207% (run 30) | setup +1.110 ns (typical +2.970, fast +3.574), hold +0.087 ns in both modes at three corners; slack, clocks, electrical, constrained, exceptions, corners, parasitics pass; power 37.94 mW whole run, 39.47 mW window; IR VDD 0.159%, VSS 0.173% |
 | test mode (shift and capture), both clocks 40 ns, asynchronous; setup at the slow corner, hold at all three | >= 0 | setup +14.96 ns (typical +18.40, fast +20.44), hold +0.083 ns (typical +0.167, slow +0.302) (run 39; shift alone in 1.3: +21.72 / +0.084) | setup +14.38 ns (typical +18.06, fast +20.24), hold +0.087 ns (typical +0.181, slow +0.306) (run 39; 2.0: +21.82 / +0.087) |
 | scan_en in the test mode, 16 ns outside, minimum 0 | timed on clk and on pclk; arcs on both in the test-mode models | each register against scan_en on its own clock; worst setup +14.96 ns (clock gate of bank 2), worst hold +0.083 ns (u_setup's gated scan enables); models carry setup and hold arcs on clk and pclk at three corners | worst setup +14.38 ns (u_trav.u_next_gate), hold +0.29 ns on clk and +0.87 ns on pclk at the fast corner (hand-off SDC, run 40); arcs on clk and pclk at three corners |
