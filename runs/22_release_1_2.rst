@@ -1,8 +1,8 @@
 22 Release 1.2, clean build
 ===========================
 
-Commit 61216d8 was cloned into a new folder beside the specification's lock
-(/work/rast-release-1.2), with build/ linked to a new, empty folder and an
+Commit 61216d8 was cloned into a new, empty folder beside the
+specification's lock, with build/ linked to a new, empty folder and an
 empty HOME, and ran in turn (seconds):
 
 ======================================================= ====== ====

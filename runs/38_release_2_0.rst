@@ -1,9 +1,9 @@
 38 Release 2.0, clean build of both outlines
 ============================================
 
-A clone of 689fcc6 in a new, empty folder (/work/rast-release-2.0) with
-build/ linked to an empty folder and an empty HOME, one step after another
-(00:48 to 02:33, flow threads 8):
+A clone of 689fcc6 in a new, empty folder with build/ linked to an empty
+folder and an empty HOME, one step after another (00:48 to 02:33, flow
+threads 8):
 
 ======================================================== ======= ==============================
 step                                                     minutes result

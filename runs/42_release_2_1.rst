@@ -1,9 +1,9 @@
 42 Release 2.1, clean build of both outlines
 ============================================
 
-A clone of 65a1a2e in a new, empty folder (/work/rast-release-2.1) with
-build/ linked to an empty folder and an empty HOME, one step after another
-(05:00 to 07:01, flow threads 8):
+A clone of 65a1a2e in a new, empty folder with build/ linked to an empty
+folder and an empty HOME, one step after another (05:00 to 07:01, flow
+threads 8):
 
 ======================================================== ======= ==============================
 step                                                     minutes result
