@@ -33,11 +33,3 @@ export SPINE_WIDTH = 240
 # figure.
 export PLACE_DENSITY = 0.70
 export PLACED_UTILIZATION_MAX = 68
-
-# ECO: the first compact layout met setup by +0.062 ns on the ECO's nominal
-# parasitics and missed it by 0.124 ns at sign-off, whose slow corner scales
-# the wire capacitance by 1.12 (run 33: weak drivers on the traverser's
-# one-cycle loop, at 45 fF). The ECO times on the sign-off's scales, and keeps
-# a small setup margin. The released outline keeps its ECO as released.
-export ECO_CAP_SCALE = slow:1.12 fast:0.88
-export ECO_SETUP_MARGIN = 0.05

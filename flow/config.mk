@@ -99,3 +99,28 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 # Metal1 spacing on this kit, and a summary of the routed figures
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+# Metal fill on Metal1 to Metal5 and TopMetal1, by the rules of
+# fill_rules.json, then cleared beside the clock nets on the layers that have
+# density to spare (plan, "Metal fill and timing with the fill").
+# The rules reach the flow on its command line (flow.mk).
+export USE_FILL = 1
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/fill_clearance.tcl
+export FILL_CLOCK_LAYERS = Metal4 Metal5 TopMetal1
+export FILL_CLOCK_CLEARANCE = 1.0
+export FILL_CLOCK_OVERLAP = 0
+
+# ECO on the routed and filled database. The first compact layout met setup by
+# +0.062 ns on the ECO's nominal parasitics and missed it by 0.124 ns at
+# sign-off, whose slow corner scales the wire capacitance by 1.12 (run 33), so
+# the ECO times on the sign-off's scales and keeps a small setup margin. With
+# the fill, the released outline does the same (review D1).
+# It extracts with the sign-off's rules and cut resistances, as the timing
+# with the fill does: with the flow's rules, its setup margin of 0.05 ns read
+# +0.021 ns there (run 44).
+include $(FLOW_DIR)/extraction.mk
+export ECO_RC_RULES = $(EXTRACTION_RULES)
+export ECO_CUT_RESISTANCE = $(EXTRACTION_CUT_RESISTANCE)
+export ECO_CAP_SCALE = slow:1.12 fast:0.88
+export ECO_SETUP_MARGIN = 0.05
+export FILL_ECO_MARGIN = 2.0
