@@ -134,11 +134,14 @@ feed-points: $(FLOW_FINAL_TARGET)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv; without it the record check compares.
 SIGNOFF_FLAGS ?=
 
+# The sign-off's extraction leaves the metal fill out, so the timing and power
+# with the fill, and the named risks on its parasitics, follow it (checks.mk).
 signoff:
 	$(MAKE) $(FLOW_FINAL_TARGET)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) $(OWN_CHECKS)
-	$(MAKE) risk-paths RISK_SPEF_DIR=$(SIGNOFF_DIR)/parasitics
+	$(MAKE) fill-timing fill-power
+	$(MAKE) risk-paths RISK_SPEF_DIR=$(FILL_TIMING_DIR)/parasitics
 
 # The same layout at 117.5 MHz, the clock of releases 1.0 and 1.1: the sign-off's
 # timing checks with clk at 8.51 ns, in a folder of their own. The sdc check is
@@ -152,6 +155,17 @@ signoff-117p5:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D clk_period=$(SLOW_GRADE_PERIOD) --only $(SLOW_GRADE_CHECKS) \
 	  --out $(BUILD)/signoff-117p5
 
+# The kit's density rules on the routed GDS with its fill: the DRC check of a
+# configuration of the outline's own, with density on
+DENSITY_CONFIG_released := signoff/rast_density.toml
+DENSITY_CONFIG_compact := signoff/rast_compact_density.toml
+DENSITY_NAME_released := rast-density
+DENSITY_NAME_compact := rast-compact-density
+
+density:
+	$(MAKE) $(FLOW_FINAL_TARGET)
+	$(SIGNOFF) run $(DENSITY_CONFIG_$(OUTLINE)) --only drc --out $(TOP_BUILD)/density/$(DENSITY_NAME_$(OUTLINE))
+
 FORCE:
 
-.PHONY: synth equiv bench early ci signoff signoff-117p5 feed-points model-check FORCE
+.PHONY: synth equiv bench early ci signoff signoff-117p5 density feed-points model-check FORCE

@@ -259,3 +259,81 @@ risk-paths: $(RISK_SPEF_DIR)/$(RISK_CORNER_slow).spef $(RISK_SPEF_DIR)/$(RISK_CO
 	$(call risk_session,fast)
 
 .PHONY: risk-paths
+
+# Timing with the metal fill. The sign-off's extraction leaves the fill of the
+# database out, so these sessions stand in: one extraction with the sign-off's
+# rules and cut resistances, its wire capacitance scaled by corner as at
+# sign-off, then each mode at each corner in a session of its own. FILL=without
+# times the same layout with its fill taken out.
+FILL ?= with
+FILL_TIMING_ROOT = $(CHECKS_DIR)/fill_timing
+FILL_TIMING_DIR = $(FILL_TIMING_ROOT)/$(FILL)
+FILL_TIMING_ODB = $(CHECK_ECO_RESULTS)/6_final.odb
+FILL_TIMING_THREADS = 4
+include flow/extraction.mk
+FILL_RC_RULES = $(EXTRACTION_RULES)
+FILL_CUT_RESISTANCE = $(EXTRACTION_CUT_RESISTANCE)
+FILL_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+FILL_MODES = func shift
+FILL_CAP_SCALE_slow_1p08V_125C = 1.12
+FILL_CAP_SCALE_typ_1p20V_25C = 1
+FILL_CAP_SCALE_fast_1p32V_m40C = 0.88
+FILL_LIBS_slow_1p08V_125C = $(RISK_LIBS_slow)
+FILL_LIBS_typ_1p20V_25C = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(CHECK_PLATFORM)/lib/$(CHECK_SRAM)_typ_1p20V_25C.lib
+FILL_LIBS_fast_1p32V_m40C = $(RISK_LIBS_fast)
+FILL_SDC_func = constraints/rast_func.sdc
+FILL_SDC_shift = constraints/rast_shift.sdc
+FILL_TIMING_REPORTS = $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),$(FILL_TIMING_DIR)/$(mode)_$(corner).rpt))
+
+# $(FILL_TIMING_ROOT)/with/rast_nominal.spef and .../without/rast_nominal.spef
+$(FILL_TIMING_ROOT)/%/rast_nominal.spef: $(wildcard $(FILL_TIMING_ODB)) scripts/fill_extract.tcl
+	@test -f $(FILL_TIMING_ODB) || { echo "$(FILL_TIMING_ODB) is missing" >&2; exit 1; }
+	@mkdir -p $(@D)
+	LAYOUT_ODB=$(FILL_TIMING_ODB) LAYOUT_SPEF=$@ FILL=$* RC_RULES=$(FILL_RC_RULES) CUT_RESISTANCE="$(FILL_CUT_RESISTANCE)" \
+	  $(OPENROAD_EXE) -no_init -threads $(FILL_TIMING_THREADS) -exit scripts/fill_extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -n 20 $(@D)/extract.log; rm -f $@; exit 1; }
+
+$(FILL_TIMING_ROOT)/%.spef: $(FILL_TIMING_ROOT)/$$(firstword $$(subst /, ,$$*))/rast_nominal.spef
+	@mkdir -p $(@D)
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(FILL_CAP_SCALE_$(notdir $*)) PF/' $< > $@
+	grep -qx '\*C_UNIT $(FILL_CAP_SCALE_$(notdir $*)) PF' $@
+
+FILL_PARASITICS = $(foreach fill,with without,$(foreach corner,$(FILL_CORNERS),$(FILL_TIMING_ROOT)/$(fill)/parasitics/$(corner).spef))
+.SECONDARY: $(FILL_PARASITICS)
+
+# $(FILL_TIMING_DIR)/MODE_CORNER.rpt
+fill_mode = $(firstword $(subst _, ,$*))
+fill_corner = $(patsubst $(fill_mode)_%,%,$*)
+
+$(FILL_TIMING_REPORTS): $(FILL_TIMING_DIR)/%.rpt: $(foreach corner,$(FILL_CORNERS),$(FILL_TIMING_DIR)/parasitics/$(corner).spef) \
+                        scripts/fill_timing.tcl $(CONSTRAINTS)
+	MODE=$(fill_mode) CORNER=$(fill_corner) CORNER_LIBS="$(FILL_LIBS_$(fill_corner))" \
+	  LAYOUT_ODB=$(FILL_TIMING_ODB) LAYOUT_SPEF=$(FILL_TIMING_DIR)/parasitics/$(fill_corner).spef \
+	  MODE_SDC="$(FILL_SDC_$(fill_mode))" TIMING_REPORT=$@.new \
+	  $(OPENROAD_EXE) -no_init -threads $(FILL_TIMING_THREADS) -exit scripts/fill_timing.tcl > $(FILL_TIMING_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(FILL_TIMING_DIR)/$*.log; exit 1; }
+	mv $@.new $@
+
+fill-timing: $(FILL_TIMING_REPORTS)
+	@head -qn 1 $^ | tee $(FILL_TIMING_DIR)/summary.txt
+
+# Power of the workload run with and without the fill: the sign-off run's
+# activity, port loads and SRAM power model on the typical parasitics of each.
+# The fill's cost is the difference, added to the sign-off's own figure.
+FILL_POWER_SIGNOFF = $(or $(SIGNOFF_DIR),build/signoff/rast)
+
+$(FILL_TIMING_ROOT)/%/power.txt: $(FILL_TIMING_ROOT)/%/parasitics/typ_1p20V_25C.spef scripts/fill_power.tcl \
+                                 $(FILL_POWER_SIGNOFF)/report.json
+	@test -f $(FILL_POWER_SIGNOFF)/activity/activity.tcl || { echo "$(FILL_POWER_SIGNOFF) holds no sign-off power run" >&2; exit 1; }
+	POWER_LIBS="$(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(FILL_POWER_SIGNOFF)/power/macro0.lib" \
+	  LAYOUT_ODB=$(FILL_TIMING_ODB) LAYOUT_SPEF=$< POWER_PORTS=$(FILL_POWER_SIGNOFF)/power/ports.sdc \
+	  POWER_ACTIVITY=$(FILL_POWER_SIGNOFF)/activity/activity.tcl \
+	  $(OPENROAD_EXE) -no_init -threads $(FILL_TIMING_THREADS) -exit scripts/fill_power.tcl > $(@D)/power.log 2>&1 \
+	  || { tail -n 20 $(@D)/power.log; exit 1; }
+	grep '^power_mw' $(@D)/power.log > $@
+
+fill-power: $(FILL_TIMING_ROOT)/with/power.txt $(FILL_TIMING_ROOT)/without/power.txt
+	python3 scripts/fill_power.py --signoff $(FILL_POWER_SIGNOFF)/report.json --with $(word 1,$^) --without $(word 2,$^) \
+	  | tee $(FILL_TIMING_ROOT)/power_summary.txt
+
+.PHONY: fill-timing fill-power

@@ -1,0 +1,15 @@
+# rast density sign-off of the compact outline: the kit's density rules on
+# the routed GDS. The main sign-off (signoff/rast_compact.toml) keeps its decks as
+# they are; this configuration runs the DRC check with the density rules
+# added, on the same files (make density-compact).
+name = "rast-compact-density"
+include = ["signoff/rast_common.toml", "signoff/rast_compact_power.toml"]
+
+[files]
+synth = "build/synth/rast.v"
+def = "build/compact/flow/results/ihp-sg13g2/rast/eco/6_final.def"
+gds = "build/compact/flow/results/ihp-sg13g2/rast/eco/6_final.gds"
+
+[decks]
+extra_rules = false
+density = true
