@@ -189,10 +189,12 @@ handoff-check: handoff
 # - a chain list that puts chain 7 on clk
 # - the slow shift model without scan_en's arcs on pclk, to both the view check
 #   and the port slack check
+# - an abstract with one of its TopMetal1 blockages taken out
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 HANDOFF_BAD_SDC = $(HANDOFF_BAD)/rast_func.sdc
 HANDOFF_BAD_CHAINS = $(HANDOFF_BAD)/scan_chains.txt
 HANDOFF_BAD_MODEL = $(HANDOFF_BAD)/rast_shift_slow.lib
+HANDOFF_BAD_LEF = $(HANDOFF_BAD)/rast.lef
 
 # Drops the timing groups of pin scan_en that relate to pclk. The model writes a
 # pin at four spaces and its timing groups at six.
@@ -239,6 +241,17 @@ handoff-check-test: handoff
 	  echo "the model check passed $(HANDOFF_BAD_MODEL)" >&2; exit 1; fi
 	grep -E '$(HANDOFF_BAD_MODEL_ROW)' $(HANDOFF_BAD)/scan_en_slack.txt
 	test "$$(grep -cE '$(HANDOFF_BAD_MODEL_ROW)' $(HANDOFF_BAD)/scan_en_slack.txt)" = 2
+
+	awk '/^ *OBS *$$/ { obstructions = 1 } obstructions && /^ *LAYER TopMetal1 ;/ { supply = 1 } \
+	  supply && /^ *RECT / && !dropped { dropped = 1; next } { print }' \
+	  $(HANDOFF_DIR)/rast.lef > $(HANDOFF_BAD_LEF)
+	test "$$(diff $(HANDOFF_DIR)/rast.lef $(HANDOFF_BAD_LEF) | grep -c '^<')" = 1
+	if python3 scripts/check_handoff.py --rtl rtl/rast_pkg.sv rtl/rast.sv --interface doc/interface.rst \
+	  --pins $(HANDOFF_DIR)/rast_pins.txt --lef $(HANDOFF_BAD_LEF) --def $(HANDOFF_SOURCE)/6_final.def \
+	  --liberty $(call handoff_model,shift,slow) --shift-liberty $(call handoff_model,shift,slow) \
+	  --chains $(HANDOFF_CHAINS) > $(HANDOFF_BAD)/supply_layer.txt; then \
+	  echo "the view check passed $(HANDOFF_BAD_LEF)" >&2; exit 1; fi
+	grep -E '^FAIL .*LEF: TopMetal1 is open at ' $(HANDOFF_BAD)/supply_layer.txt
 
 # Tables of the timing models against the port budgets, with the clock insertion delay
 # from the arrivals of each mode

@@ -117,6 +117,33 @@ def read_lef(path):
     return macro
 
 
+def supply_layer_faults(lef, width, height):
+    """The supply layer is blocked over the whole die outside the supply pins, and
+    no blockage covers a pin: each cell of the grid that every edge cuts lies under
+    exactly one of them."""
+    pins = [box for name in ("VDD", "VSS") for layer, box in lef["pins"].get(name, {}).get("shapes", [])
+            if layer == SUPPLY_LAYER]
+    blocks = lef["obstructions"].get(SUPPLY_LAYER, [])
+    if not blocks:
+        return [f"LEF: {SUPPLY_LAYER} is not blocked outside the supply pins"]
+    xs = sorted({0.0, width} | {box[i] for box in pins + blocks for i in (0, 2)})
+    ys = sorted({0.0, height} | {box[i] for box in pins + blocks for i in (1, 3)})
+    faults = []
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if x0 < 0 or y0 < 0 or x1 > width or y1 > height:
+                continue
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            inside = lambda box: box[0] < x < box[2] and box[1] < y < box[3]
+            pinned = any(inside(box) for box in pins)
+            blocked = sum(inside(box) for box in blocks)
+            if pinned and blocked:
+                faults.append(f"LEF: a {SUPPLY_LAYER} blockage covers a supply pin at ({x0}, {y0})")
+            elif not pinned and not blocked:
+                faults.append(f"LEF: {SUPPLY_LAYER} is open at ({x0}, {y0}) to ({x1}, {y1})")
+    return faults[:10] + ([f"and {len(faults) - 10} more on {SUPPLY_LAYER}"] if len(faults) > 10 else [])
+
+
 def read_def_die(path):
     units = None
     with open(path) as stream:
@@ -302,8 +329,9 @@ def main():
     if CHIP_LAYER in lef["obstructions"]:
         faults.append(f"LEF: {CHIP_LAYER} is blocked, though it belongs to the chip")
 
-    # size against the routed die
+    # size against the routed die, and the supply layer blocked outside the pins
     width, height = read_def_die(args.def_file)
+    faults.extend(supply_layer_faults(lef, width, height))
     size = lef.get("size")
     if not size or abs(size[0] - width) > 0.001 or abs(size[1] - height) > 0.001:
         faults.append(f"LEF size {size} differs from the DEF's die {width} x {height}")

@@ -15,9 +15,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The chip may route on TopMetal1 between our straps, so that layer is left
-# unblocked below. That holds only while the straps are all we draw there, and
-# signal routing stops at Metal5.
+# The chip reaches our straps on TopMetal1 from TopMetal2, and may not route on
+# TopMetal1 over the block, which holds our fill between the straps. The
+# straps must be all the supply metal we draw there.
 set stray 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -44,9 +44,44 @@ if { $stray > 0 } {
 }
 puts "[llength $pin_boxes] supply pin shapes on $supply_layer"
 
-# Every layer that holds wires is blocked over the whole die. The blockage of
-# the supply layer is then taken out of the file, since it only covers the pins.
+# Every layer that holds wires is blocked over the whole die. On the supply
+# layer that blockage would cover the pins too, so it is replaced by one that
+# covers the die outside them: bands between the pins' edges, each cut where a
+# pin spans it.
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set edges [list [$die yMin] [$die yMax]]
+foreach pin_box $pin_boxes {
+  lappend edges [lindex $pin_box 1] [lindex $pin_box 3]
+}
+set edges [lsort -integer -unique $edges]
+set blocked {}
+foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+  set spans {}
+  foreach pin_box $pin_boxes {
+    lassign $pin_box x0 py0 x1 py1
+    if { $py0 <= $y0 && $py1 >= $y1 } {
+      lappend spans [list $x0 $x1]
+    }
+  }
+  set x [$die xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x0 x1
+    if { $x0 > $x } {
+      lappend blocked [list $x $y0 $x0 $y1]
+    }
+    set x [expr { max($x, $x1) }]
+  }
+  if { $x < [$die xMax] } {
+    lappend blocked [list $x $y0 [$die xMax] $y1]
+  }
+}
+set obstruction [list "    LAYER $supply_layer ;"]
+foreach box $blocked {
+  lappend obstruction [format "      RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box { expr { double($value) / $dbu } }]]
+}
 
 set stream [open $::env(ABSTRACT_LEF)]
 set lines [split [read $stream] "\n"]
@@ -66,6 +101,16 @@ foreach line $lines {
   }
   lappend kept $line
 }
+
+# the supply layer's blockage goes last in the OBS section
+set index [lsearch -regexp $kept {^\s*OBS\s*$}]
+if { $index < 0 } {
+  utl::error FLW 902 "the abstract has no OBS section"
+}
+set end [lsearch -start $index -regexp $kept {^\s*END\s*$}]
+set kept [linsert $kept $end {*}$obstruction]
+puts "[llength $blocked] blockages on $supply_layer outside the supply pins"
+
 set stream [open $::env(ABSTRACT_LEF) w]
 puts -nonewline $stream [join $kept "\n"]
 close $stream
