@@ -101,11 +101,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 # Metal fill on Metal1 to Metal5 and TopMetal1, by the rules of
-# fill_rules.json, then cleared beside the clock nets on the layers that have
-# density to spare (plan, "Metal fill and timing with the fill").
-# The rules reach the flow on its command line (flow.mk).
+# fill_rules.json, to the die's edge, then cleared beside the clock nets on
+# the layers that have density to spare (plan, "Metal fill and timing with
+# the fill"). The rules reach the flow on its command line (flow.mk).
 export USE_FILL = 1
-export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/fill_clearance.tcl
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/fill.tcl
 export FILL_CLOCK_LAYERS = Metal4 Metal5 TopMetal1
 export FILL_CLOCK_CLEARANCE = 1.0
 export FILL_CLOCK_OVERLAP = 0
@@ -124,3 +124,7 @@ export ECO_CUT_RESISTANCE = $(EXTRACTION_CUT_RESISTANCE)
 export ECO_CAP_SCALE = slow:1.12 fast:0.88
 export ECO_SETUP_MARGIN = 0.05
 export FILL_ECO_MARGIN = 2.0
+# Rounds: a net that a round repairs is routed again and gets its fill back,
+# which moved the compact outline's setup from +0.050 ns after repair to
+# -0.054 ns (run 44); the next round repairs on that.
+export ECO_ROUNDS = 3

@@ -20,8 +20,6 @@ foreach { layer ohms } $::env(ECO_CUT_RESISTANCE) {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(ECO_RC_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco.spef
 set scales {}
 if { [info exists ::env(ECO_CAP_SCALE)] } {
   foreach entry $::env(ECO_CAP_SCALE) {
@@ -29,25 +27,32 @@ if { [info exists ::env(ECO_CAP_SCALE)] } {
     dict set scales $corner $scale
   }
 }
-foreach corner $::env(CORNERS) {
-  set spef $::env(RESULTS_DIR)/6_0_eco.spef
-  if { [dict exists $scales $corner] } {
-    set file [open $spef]
-    set text [read $file]
-    close $file
-    if { [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $scales $corner] PF" text] != 1 } {
-      utl::error FLW 872 "$spef has no line *C_UNIT 1 PF to scale"
+
+proc extract_and_read { round } {
+  global scales
+  set nominal $::env(RESULTS_DIR)/6_0_eco_$round.spef
+  extract_parasitics -ext_model_file $::env(ECO_RC_RULES)
+  write_spef $nominal
+  foreach corner $::env(CORNERS) {
+    set spef $nominal
+    if { [dict exists $scales $corner] } {
+      set file [open $spef]
+      set text [read $file]
+      close $file
+      if { [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $scales $corner] PF" text] != 1 } {
+        utl::error FLW 872 "$spef has no line *C_UNIT 1 PF to scale"
+      }
+      set spef $::env(RESULTS_DIR)/6_0_eco_${round}_$corner.spef
+      set file [open $spef w]
+      puts -nonewline $file $text
+      close $file
+      utl::info FLW 873 "ECO: $corner corner reads wire capacitance times [dict get $scales $corner]."
     }
-    set spef $::env(RESULTS_DIR)/6_0_eco_$corner.spef
-    set file [open $spef w]
-    puts -nonewline $file $text
-    close $file
-    utl::info FLW 873 "ECO: $corner corner reads wire capacitance times [dict get $scales $corner]."
+    read_spef -corner $corner $spef
   }
-  read_spef -corner $corner $spef
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
 }
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 # Each net is known by its pins and by the place of their cells, so that a
 # net that repair or legalization touches shows as changed.
@@ -68,27 +73,12 @@ proc net_signatures { block } {
   return $signatures
 }
 
-# repair in an incremental routing session
-remove_fillers
-global_route -start_incremental
-set before [net_signatures $block]
-
-# Misses of setup and hold are repaired to zero slack, or to ECO_SETUP_MARGIN
-# for setup, and hold keeps a small margin for the parasitics of sign-off,
-# which are extracted once more.
-set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0 }]
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
-detailed_placement
-check_placement -verbose
-
-# Wires of changed nets go, so that the router draws them anew, and so does
-# the fill around their pins and old wires, on the layers they may use.
+# The fill around a changed net goes before it is routed again: the box of its
+# pins and wire, bloated by FILL_ECO_MARGIN, on each signal layer.
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr { round($::env(FILL_ECO_MARGIN) * $dbu) }]
 set signal_layers [lrange [fill_routing_layers] 0 [lsearch -exact [fill_routing_layers] $::env(MAX_ROUTING_LAYER)]]
 
-# net_boxes NET gives the box of its pins and wire, bloated by the margin, on each signal layer.
 proc net_boxes { net } {
   global margin signal_layers
   set boxes {}
@@ -112,42 +102,70 @@ proc net_boxes { net } {
   return $boxes
 }
 
-set changed {}
-set boxes {}
-dict for { name pins } [net_signatures $block] {
-  if { ![dict exists $before $name] || [dict get $before $name] != $pins } {
-    set net [$block findNet $name]
-    lappend boxes {*}[net_boxes $net]
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
+proc changed_boxes { before } {
+  set block [ord::get_db_block]
+  set boxes {}
+  dict for { name pins } [net_signatures $block] {
+    if { ![dict exists $before $name] || [dict get $before $name] != $pins } {
+      lappend boxes {*}[net_boxes [$block findNet $name]]
     }
-    lappend changed $net
   }
+  return $boxes
 }
-utl::info FLW 871 "ECO: [llength $changed] nets changed."
-utl::info FLW 874 "ECO: [fill_clear $boxes] fill shapes cleared around them."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
-# detailed routing of the changed nets, then antennas
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -verbose 1
-if { [check_antennas] } {
-  repair_antennas
+# Rounds of repair, each on the extraction of the filled database that the
+# round before left. Nets that a round repairs are routed again and get their
+# fill back, and that moves their slack, so a round follows until setup and
+# hold are met there, or ECO_ROUNDS have run. Setup is repaired to
+# ECO_SETUP_MARGIN and hold keeps a small margin.
+set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0 }]
+extract_and_read 0
+remove_fillers
+for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
+  global_route -start_incremental
+  set before [net_signatures $block]
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+  detailed_placement
+  check_placement -verbose
+
+  set boxes [changed_boxes $before]
+  set changed 0
+  dict for { name pins } [net_signatures $block] {
+    if { ![dict exists $before $name] || [dict get $before $name] != $pins } {
+      set wire [[$block findNet $name] getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  utl::info FLW 871 "ECO round $round: $changed nets changed."
+  utl::info FLW 874 "ECO round $round: [fill_clear $boxes] fill shapes cleared around them."
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+
+  # detailed routing of the changed nets, then antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+  if { [check_antennas] } {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -verbose 1
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
-# The fill goes again around the new wires, wherever the router took them, and
-# the holes are filled by the same rules, with the clock nets kept clear.
-set boxes {}
-dict for { name pins } [net_signatures $block] {
-  if { ![dict exists $before $name] || [dict get $before $name] != $pins } {
-    lappend boxes {*}[net_boxes [$block findNet $name]]
+  # The fill goes again around the new wires, wherever the router took them,
+  # and the holes are filled by the same rules, with the clock nets kept clear.
+  utl::info FLW 875 "ECO round $round: [fill_clear [changed_boxes $before]] fill shapes cleared around the new wires."
+  density_fill -rules $::env(FILL_CONFIG)
+  source $flow_dir/fill.tcl
+
+  extract_and_read $round
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  utl::info FLW 876 [format "ECO round %d: setup %.3f ns, hold %.3f ns on the filled database." $round $setup $hold]
+  if { $setup >= 0 && $hold >= 0 } {
+    break
   }
 }
-utl::info FLW 875 "ECO: [fill_clear $boxes] fill shapes cleared around the new wires."
-density_fill -rules $::env(FILL_CONFIG)
-source $flow_dir/fill_clearance.tcl
 
 # filler cells and supplies, then the database that the final report reads
 filler_placement $::env(FILL_CELLS)

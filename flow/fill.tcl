@@ -1,4 +1,8 @@
-# Metal fill kept clear of the clock nets
+# Metal fill to the die's edge, kept clear of the clock nets
+#
+# The flow's density fill covers the core. The margin between the core and
+# the die's edge takes fill too, by the same rules, which keep it 1 um from
+# the edge; the core's fill counts as metal there.
 #
 # The clock nets switch twice a cycle, so fill beside them costs the most power
 # for its density. Fill within FILL_CLOCK_CLEARANCE (um) of a clock wire on its
@@ -10,6 +14,10 @@ source [file join [file dirname [info script]] fill_util.tcl]
 
 set fill_block [ord::get_db_block]
 set fill_dbu [$fill_block getDbUnitsPerMicron]
+set fill_die [$fill_block getDieArea]
+density_fill -rules $::env(FILL_CONFIG) -area [lmap value [list [$fill_die xMin] [$fill_die yMin] [$fill_die xMax] [$fill_die yMax]] \
+  { expr { double($value) / $fill_dbu } }]
+
 set fill_clearance [expr { round($::env(FILL_CLOCK_CLEARANCE) * $fill_dbu) }]
 set fill_overlap [expr { round($::env(FILL_CLOCK_OVERLAP) * $fill_dbu) }]
 
