@@ -102,6 +102,21 @@ proc net_boxes { net } {
   return $boxes
 }
 
+# The router may also route again nets that nothing changed, to clear its
+# violations, and take them into the fill. A net is known by its wire.
+proc wire_signatures { block } {
+  set signatures {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire eq "NULL" } {
+      continue
+    }
+    set box [$wire getBBox]
+    dict set signatures [$net getName] [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $signatures
+}
+
 proc changed_boxes { before } {
   set block [ord::get_db_block]
   set boxes {}
@@ -145,6 +160,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
   # detailed routing of the changed nets, then antennas
+  set wires [wire_signatures $block]
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -verbose 1
   if { [check_antennas] } {
     repair_antennas
@@ -154,7 +170,16 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
 
   # The fill goes again around the new wires, wherever the router took them,
   # and the holes are filled by the same rules, with the clock nets kept clear.
-  utl::info FLW 875 "ECO round $round: [fill_clear [changed_boxes $before]] fill shapes cleared around the new wires."
+  set boxes [changed_boxes $before]
+  set rerouted 0
+  dict for { name wire } [wire_signatures $block] {
+    if { ![dict exists $wires $name] || [dict get $wires $name] != $wire } {
+      lappend boxes {*}[net_boxes [$block findNet $name]]
+      incr rerouted
+    }
+  }
+  utl::info FLW 877 "ECO round $round: $rerouted nets have new wires."
+  utl::info FLW 875 "ECO round $round: [fill_clear $boxes] fill shapes cleared around the new wires."
   density_fill -rules $::env(FILL_CONFIG)
   source $flow_dir/fill.tcl
 
