@@ -813,3 +813,115 @@ what the work found.
        keeps a netlist made from the stamp it wants.
      - two makes of the synthesis at once in a clean clone (run 39): one
        synthesized, the other kept its netlist
+
+Release 2.2 (metal fill)
+------------------------
+
+Release 2.2 puts the block's own metal fill into both outlines and signs
+them off with it, with release 1.3's RTL and netlist. Rows D1 to D5 came
+from a reading of the flow, the sign-off and the integration notes before
+the change; D6 onwards are what the work found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Fill added after the ECO, or to the GDS alone, puts metal beside
+       paths that the ECO repaired to a small margin without it; the
+       compact fetch edges and traverser loop had +0.12 to +0.41 ns, and
+       the chip would see the loss only through models without fill.
+       Fill taken out and put back wholesale around an ECO would leave
+       the final extraction without the fill the GDS carries.
+     - serious
+     - Fill is a stage of the routed database. The ECO extracts with the
+       fill in place, with the sign-off's rules, cut resistances and
+       corner scales, repairs to its margin, takes the fill out only
+       around the nets it changes, routes them, and fills those places
+       again; the final report, the SPEF and the models extract with the
+       fill.
+     - ``make fill-timing`` on the final database of each outline (both
+       modes, three corners); the named-risk report on its parasitics
+   * - D2
+     - Fill raises the capacitance of every net beside it, and so the
+       workload's switching power. The compact outline has 0.79 mW of room
+       under its goal (42.91 against at most 43.70 mW); a fill chosen for
+       density alone can take all of it.
+     - serious
+     - The spacing was chosen from measured trials (run 43): the kit's
+       minimum spacing, to reach 35% on Metal2 and Metal3, and the clock
+       nets cleared on Metal4, Metal5 and TopMetal1, which have density to
+       spare.
+     - ``make fill-power`` on each outline: the sign-off's power plus the
+       fill's measured cost, against the goal
+   * - D3
+     - The SRAMs' abstracts obstruct Metal1 to Metal4 and nothing above.
+       Fill on Metal1 to Metal4 inside their outlines would short or
+       crowd the macros' own metal, which the abstract does not show;
+       leaving Metal5 out over them would waste the largest free area of
+       the layer that needs most fill.
+     - serious
+     - The fill treats the obstructions as metal of their layer and keeps
+       its spacing to them, so it stays out of the macros on Metal1 to
+       Metal4, and fills Metal5 over them between their straps.
+     - the sign-off's DRC (the fill rules MFil.c and a2 included) and
+       routing check (shorts with fill); the density runs
+   * - D4
+     - Fill on TopMetal1 between the straps takes the layer that the
+       abstract of releases 1.0 to 2.1 left open to the chip. A chip
+       router that uses it over the block would run into the fill.
+     - serious
+     - The abstract obstructs TopMetal1 everywhere outside the supply
+       pins; the chip reaches the straps from TopMetal2 by TopVia2.
+     - ``make handoff-check`` (TopMetal1 blocked outside the pins and
+       over none of them) and its bad input in ``make handoff-check-test``
+       (one blockage taken out)
+   * - D5
+     - If the sign-off's extraction does not see the fill, its timing,
+       power and IR drop are those of the block without fill, and a
+       SIGNOFF PASS says nothing of the fill's loss.
+     - serious
+     - Measured first (run 43): it does not. signoff/pending holds a
+       'tool:' row, and the router's extraction, which sees the fill,
+       stands in for timing, power, the SPEF and the models. The ECO
+       repairs on the same extraction, so no extra margin is needed for
+       the loss.
+     - ``make fill-timing`` and ``make fill-power`` in ``make signoff``;
+       the stand-in held to the sign-off on a layout without fill
+       (run 43)
+   * - D6
+     - The platform's settings name the platform's own fill rules after
+       the design's settings are read. The first filled layouts took
+       those rules, which fill TopMetal2 (the chip's layer) and put only
+       5,679 shapes on Metal1.
+     - serious
+     - The project's rules reach the flow on its command line
+       (flow/flow.mk); the fill file is an input of the layout's stamp.
+     - ``make check-gds-layers`` (nothing of ours on TopMetal2); the
+       fill stage's log (no TopMetal2 layer filled)
+   * - D7
+     - The ECO extracted with the flow's rules and the technology LEF's
+       cut resistances. It met its 0.05 ns margin there, while the timing
+       with the fill read +0.021 ns (released) and -0.033 ns with seven
+       failing endpoints (compact) at the slow corner (run 44).
+     - serious
+     - The ECO extracts with the sign-off's rules and cut resistances
+       (flow/extraction.mk, read by the flow and by the stand-in).
+     - ``make fill-timing`` of both outlines after the ECO (run 44)
+   * - D8
+     - The router routes again, to clear its own violations, nets that the
+       ECO did not change, and takes them into fill that is still in
+       place. The compact outline's second ECO round left 228 fill shapes
+       closer than 0.42 um to the metal of their layer (MFil.c on Metal1
+       to Metal5, sign-off DRC, run 45); the routing check found no short.
+     - serious
+     - Each round keeps every net's wire (length and box) from before
+       detailed routing, and takes the fill out around every net whose
+       wire changed, not only around the nets it changed, before it fills
+       again.
+     - the sign-off's DRC of both outlines (MFil.c)

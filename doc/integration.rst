@@ -365,9 +365,13 @@ layout after its ECO:
 ====================== =========================================================
 file                   contents
 ====================== =========================================================
-rast.gds               the layout, pins drawn on their metal
-rast.lef               abstract: size, pins, obstructions on Metal1 to Metal5,
-                       TopMetal1 supply pins
+rast.gds               the layout, pins drawn on their metal, with its metal
+                       fill on Metal1 to Metal5 and TopMetal1 (from release
+                       2.2)
+rast.lef               abstract: size, pins, obstructions on Metal1 to Metal5
+                       and on TopMetal1 outside the supply pins (from release
+                       2.2; TopMetal1 was open up to 2.1), TopMetal1 supply
+                       pins
 rast_slow.lib          timing model at 1.08 V, 125 C
 rast_typ.lib           timing model at 1.20 V, 25 C
 rast_fast.lib          timing model at 1.32 V, -40 C
@@ -375,7 +379,7 @@ rast_shift_*.lib       timing models of the test mode (shift and capture),
                        at the same three corners
 rast.v                 routed netlist with the antenna diodes, without fill,
                        decap and tap cells
-rast_*.spef            parasitics per corner
+rast_*.spef            parasitics per corner, extracted with the fill
 rast_func.sdc          constraints, functional mode, clk at 7.50 ns
 rast_func_117p5mhz.sdc the same with clk at 8.51 ns, for a chip that runs
                        the block at 117.5 MHz
@@ -550,25 +554,28 @@ kit's rule TM2.bR (5 um between TopMetal2 lines wider than 5 um that run
 side by side for more than 50 um) therefore concerns only the chip's own
 lines over the block, its straps and rings included.
 
-On TopMetal1 the chip may route between our straps, keeping the kit's
-spacing to them, and it connects its grid by TopVia2 onto straps of the
-matching net. Metal1 to Metal5 and the vias between them belong to the
-block over the whole die, so the chip routes nothing there and never drops
-from TopMetal1 into the block.
+From release 2.2 the block fills TopMetal1 between its straps, so the
+chip routes nothing on TopMetal1 over the block (up to release 2.1 it
+could route there between the straps). It connects its grid by TopVia2
+onto straps of the matching net. Metal1 to Metal5, TopMetal1 and the vias
+between them belong to the block over the whole die.
 
 Abstract and obstructions
 -------------------------
 
 flow/handoff/abstract.tcl writes rast.lef from the routed database after
 the ECO. It first collects the TopMetal1 shapes of the VDD and VSS pins and
-stops with an error if any TopMetal1 wire of the block lies outside them,
-because TopMetal1 is left open to the chip below. It then writes the
-abstract with every layer that holds wires obstructed over the whole die,
-and takes the TopMetal1 obstruction out of the file again, so that this
-layer holds only the supply pins.
+stops with an error if any TopMetal1 wire of the block lies outside them.
+It then writes the abstract with every layer that holds wires obstructed
+over the whole die. On TopMetal1 that obstruction would cover the pins too,
+so it is replaced by rectangles over the rest of the die, cut around every
+pin shape (177 in the released outline), and the chip reaches the pins from
+TopVia2. ``make handoff-check`` holds TopMetal1 blocked everywhere outside
+the pins and over none of them.
 
-In the hand-off of run 21, rast.lef holds the same layers and shapes as
-1.0's and 1.1's:
+In the hand-off of run 21 (release 1.2), rast.lef holds the same layers
+and shapes as 1.0's and 1.1's; from release 2.2 TopMetal1 carries the
+obstructions as well:
 
 =================== ===========================================================
 layer               contents
@@ -577,7 +584,8 @@ Metal1 to Metal5    one obstruction each over the whole die, 0 0 2220.48
                     1716.12
 Metal3              101 signal pins on the west edge
 Metal4              246 signal pins on the north edge
-TopMetal1           VDD and VSS pins, 29 straps each, and no obstruction
+TopMetal1           VDD and VSS pins, 29 straps each; obstructions over the
+                    rest of the die from release 2.2 (none up to 2.1)
 TopMetal2           nothing
 cut layers          nothing
 =================== ===========================================================
@@ -586,8 +594,8 @@ The signal pins also carry the antenna areas of the block's own wires and
 gates for the chip's antenna check. The nine inputs that nothing reads
 (vtx_data[143:138], apb_paddr[1:0] and apb_penable) have no wire inside the
 block and carry none. The chip reaches every signal pin from outside the die
-edge. Over the block it may route only on TopMetal1 between the straps and
-on TopMetal2, as above.
+edge. Over the block it may route only on TopMetal2, as above (up to
+release 2.1 also on TopMetal1 between the straps).
 
 Trial route
 ~~~~~~~~~~~
@@ -698,26 +706,37 @@ none on the other side.
 Metal fill and density
 ----------------------
 
-The block's GDS carries no metal or active fill. The flow fills the rows
-with plain filler cells (sg13g2_fill_1 and sg13g2_fill_2) and runs no
-density fill step. The GDS of the hand-off of run 16 (1.1) had no shape on
-the kit's fill datatype on any layer; 1.2 comes from the same flow and was
-not read for it. The chip's fill step must therefore
-fill over the block too, on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
-TopMetal2. It must run on the merged GDS rather than on the abstract, so
-that it keeps its spacing to the block's own shapes and fills between them.
-Over the abstract, Metal1 to Metal5 would look full and stay empty. Our
-extraction and sign-off are without fill, so the chip's extraction after
-fill is the first to see its capacitance.
+From release 2.2 the block carries its own metal fill, and its extraction,
+timing, SPEF and timing models include it. The fill is on the kit's fill
+datatype (22) of each layer, drawn by the project's rules with the kit's
+figures (plan, "Metal fill and timing with the fill (release 2.2)"). The
+kit's density rules run on the final GDS of each outline (``make density``,
+``make density-compact``); the global density of each layer is in the
+record of run 46.
 
-We did not run the kit's density rules on the block alone (the sign-off of
-run 19 reports that density was not checked). They are rules of the whole
-chip, on each layer's density over the chip's area and, for Activ and
-Metal1 to Metal5, on its coverage in any 800 x 800 um window. The block
-alone has no TopMetal2 and only about 8% TopMetal1, against a minimum of 25%
-for each (rules TM2.c and TM1.c), so it fails them by construction. They
-can hold only after the chip's fill, and the chip's density check covers
-the block.
+Every 800 um window of Activ and Metal1 to Metal5 lies within the kit's
+25 to 65% (Activ) and 25 to 75% (metal): the rules report no window in
+either outline. They report no figure for a window that passes, so the
+worst window is not given here.
+
+The chip's fill and routes must leave Metal1 to Metal5, TopMetal1 and the
+vias between them alone inside the block's outline: the block's fill is
+within 1 um of its edge, and the abstract obstructs all of them (TopMetal1
+outside the supply pins, from release 2.2; up to release 2.1 TopMetal1 was
+open between the straps). Over the block the chip fills TopMetal2, its own
+layer, and runs its grid there, reaching the straps by TopVia2. It cannot
+add Activ or GatPoly over the block: the rows are full of cells and no
+device layer may go over a cell. The block's Activ is under the kit's
+global minimum on its own, while every window passes; the global figure is
+the chip's, over its whole area, and the block's share is given above.
+
+The block's fill adds capacitance to its nets: 8.2% of the wire
+capacitance in the released outline, and 0.61 mW to the workload's power
+there (run 45). The sign-off's extraction does not see the fill (run 43),
+so the block's timing and power with the fill come from the project's own
+extraction, which does. The hand-off SPEF and the timing models are
+extracted with the fill, so the chip's timing sees it.
+
 
 The kit's extra DRC rules, which a release of over 10,000 cells leaves out
 of its sign-off, ran on 1.0's GDS in all six decks and found no marker

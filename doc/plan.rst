@@ -902,3 +902,108 @@ Each outline's hand-off adds three views for test:
 Test patterns are not part of the release: no pattern generator is
 installed here. Longer capture sequences are for the chip's pattern
 generation to simulate from the sources of unknowns.
+
+Metal fill and timing with the fill (release 2.2)
+-------------------------------------------------
+
+The kit asks every metal layer of the chip to cover at least 35% of its
+area (25% on TopMetal1 and TopMetal2), and at least 25% of every 800 um
+window, and the chip's fill step may not put metal into the block's
+outline. Without fill the block covers 9 to 17% on Metal2 to Metal5
+(run 43), so from release 2.2 the block carries its own fill on the layers
+it owns and is timed and signed off with it. The RTL and netlist are
+release 1.3's.
+
+Layers and rules
+~~~~~~~~~~~~~~~~
+
+The fill is a stage of the routed database (the flow's density fill, with
+the project's rules in flow/fill_rules.json), so that extraction, the ECO,
+the hand-off SPEF and the timing models see it, and the GDS carries it on
+the kit's fill datatype (22). The figures are the kit's: fill shapes 1 to
+5 um wide, 0.42 um from each other and from other metal of their layer
+(MFil.a1, a2, b, c), and on TopMetal1 5 to 10 um wide, 3 um apart and 3 um
+from the straps (TM1Fil.a, a1, b, c).
+
+========== ================================================ ============================
+layer      fill                                             where
+========== ================================================ ============================
+Metal1     2 x 2, 1 x 2, 1 x 1 um                           the die outside the SRAMs
+Metal2-5   5 x 2, then 5, 4, 3, 2, 1.5 and 1 um long by 1   the die; Metal5 over the
+           um wide, the long side along the layer's         SRAMs too, which draw
+           direction                                        nothing on it
+TopMetal1  8 x 8 and 5 x 5 um, 3 um apart                   between the straps
+TopMetal2  none                                             the chip's layer
+Activ,     none                                             see below
+GatPoly
+========== ================================================ ============================
+
+Fill keeps 1 um from the die's edge, so that the chip's metal outside the
+block keeps its spacing. The SRAMs obstruct Metal1 to Metal4 in their
+abstract, so the fill keeps out of their outlines on those layers; their
+own metal counts towards the density. We fill to the kit's minimum with a
+margin and stop short of the densest pattern, but on Metal2 and Metal3 the
+shapes have to fill nearly all that the routing leaves: the compact
+outline, which routes the same wires in 85% of the area, reached only 33.9
+and 34.9% with the core alone and fewer shape lengths (run 44).
+
+Activ is under its global minimum (31.3% released, 33.0% compact, against
+35%), while its windows pass. The rows are full of cells and the sign-off
+allows no device layer over a cell, so Activ fill could go only into the
+macro halos and the core's margin, about 4% of the die, for at most two
+points. The block's figure stays open in its density sign-off; the global
+figure is the chip's, over its whole area.
+
+Fill beside the clock nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock nets switch twice a cycle, so fill beside them costs the most
+power for the density it gives. The trials of run 43 (released outline)
+measured the cost: the densest rules added 0.947 mW to the workload's
+power, and clearing the clock wires on every layer halved that but left
+Metal2 and Metal3 under 35%. The clock wires lie mostly on Metal4 and
+Metal5 (98 and 100 of 277 mm). We clear them on the layers with density to
+spare: fill keeps 1.0 um from a clock wire on Metal4 and Metal5 and none is
+put right over or under one on Metal4, Metal5 and TopMetal1
+(flow/fill.tcl, settings in flow/config.mk). That costs 0.587 mW
+on the released outline, against the compact outline's room of 0.79 mW
+under its goal (42.91 against at most 43.70 mW).
+
+The ECO with the fill
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO works on the filled database. It extracts with the fill in place,
+with the sign-off's rules and cut resistances and its corner scales of
+wire capacitance (1.12 slow, 0.88 fast), and repairs setup to a margin of
+0.05 ns and hold to 0.03 ns. Then it takes out the fill around the pins and
+old wires of every net it changed (2 um beyond their box, on Metal1 to
+Metal5), routes those nets, takes out the fill around their new wires,
+fills the holes by the same rules and clears the clock nets again. The
+router also changes the wires of nets around the ones it routes, to clear
+its own violations, so the fill goes around every net whose wire changed
+(review D8). A round
+sees the rerouted nets as the global router estimates them, without fill,
+so it extracts the refilled database again and repeats until setup and
+hold are met there, for at most three rounds: the compact outline needed
+two (run 44). The final report and the hand-off extract from that
+database, with the fill.
+
+Timing and power with the fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's extraction leaves the fill of the database out: on a filled
+layout it gave exactly the wire capacitance and slack of the same layout
+without fill (run 43). Its timing, power and IR drop are therefore those
+of the block without fill, and signoff/pending carries that as a 'tool:'
+row. The router's extraction sees the fill, so it stands in:
+``make fill-timing`` extracts with the sign-off's rules and cut
+resistances, scales the wire capacitance by corner as the sign-off does,
+and times both modes at the three corners with the committed constraints,
+each in a session of its own; it fails on a negative slack.
+``make fill-power`` runs the sign-off's own workload activity, port loads
+and SRAM model on the typical parasitics with and without the fill, and
+adds the difference to the sign-off's power. On the release 2.1 layout
+without fill the stand-in agrees with the sign-off within 10 ps at every
+corner but setup at the slow corner, which it reads 78 ps worse, since its
+extraction gives 2.3% more wire capacitance. Its figures are the ones we
+hold the fill's timing and power to.

@@ -18,8 +18,34 @@ release commit  clock and outline          clean build GDS (SHA-256)
 1.0     f658074 8.51 ns, released outline  run 11      c2c9789a...a06d3d2
 ======= ======= ========================== =========== ===========================
 
-Release 2.1
+Release 2.2
 -----------
+
+Release 2.2 puts the block's own metal fill into both outlines and signs
+them off with it. The RTL and netlist are release 1.3's (85,871 cells);
+both layouts were laid out afresh, since the fill is a stage of the routed
+database and the ECO repairs on it.
+
+Metal1 to Metal5 are filled over the die and TopMetal1 between the straps,
+by the project's rules with the kit's figures, to 37 to 45% globally
+(released outline) and every 800 um window within the kit's range; nothing
+goes on TopMetal2, which is the chip's, or on Activ and GatPoly, which
+cannot go over cells. Fill keeps clear of the clock nets on Metal4, Metal5
+and TopMetal1, where density allows it, which halves the fill's cost in
+power (run 43). The ECO extracts with the fill and with the sign-off's
+rules, repairs in rounds until the refilled database meets setup and hold,
+and takes the fill out only around the nets it routes again (runs 44 and
+45). The abstract now obstructs TopMetal1 outside the supply pins.
+
+The sign-off's extraction leaves the fill out (run 43), so the sign-off's
+timing, power and IR drop are those of the block without fill; the
+project's own extraction, which sees it, stands in for timing and power
+(``make fill-timing``, ``make fill-power``) and gives the hand-off SPEF and
+models. The kit's density rules run in a configuration of each outline's
+own; they leave open only Activ's global minimum and TopMetal2's. The README
+moved to its short form, and this history took the release stories out of
+it.
+
 
 Release 2.1 times the scan test as a whole and gives the chip's test
 integration what it needs, in both outlines. The RTL and netlist (85,871

@@ -438,3 +438,33 @@ this table.
      - 0
      - die 3,810,610 / 3,234,486 um2
      - 42_release_2_1.rst
+   * - 43 metal fill: density without fill, the sign-off's extraction, fill trials
+     - 4929e11
+     - density runs of both outlines; a filled DEF through the sign-off's parasitics and slack; nine fill trials timed and powered with the fill
+     - +0.151 without fill, +0.021 with trial E7 (stand-in)
+     - 0
+     - -
+     - -
+     - -
+     - power +0.457 to +0.947 mW by trial
+     - 43_fill_measure.rst
+   * - 44 metal fill in the flow, both outlines
+     - f41e9c7 to cb9e838
+     - five relayouts of both outlines with the fill; timing with the fill
+     - +0.056 / +0.048 with the fill
+     - 0
+     - +0.090 / +0.095
+     - 2 / 10 tracks
+     - -
+     - compact Metal2 33.9% before the die's margin was filled
+     - 44_fill_flow.rst
+   * - 45 sign-off of both outlines with the fill
+     - cb9e838, 14fc4d9
+     - SIGNOFF PASS rast; rast-compact failed DRC (228 fill markers, review D8), fixed; timing and power with the fill, named risks
+     - +0.291 / +0.190 at sign-off; +0.056 / +0.046 with the fill
+     - 0
+     - +0.082 / +0.087; +0.090 / +0.095 with the fill
+     - 2 / 10 tracks
+     - 0 / 228
+     - power 43.72 / 42.97 mW at sign-off, +0.61 mW fill (released)
+     - 45_signoff_2_2.rst

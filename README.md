@@ -9,55 +9,57 @@ and sends one perspective-correct fragment (x, y, Z, u, v, fog) per covered
 pixel on a 96-bit port, with APB for control and status. It is signed off
 with clk at 7.50 ns (133.3 MHz) and also timed at the specification's
 117.5 MHz, in two outlines: the released outline of the specification and a
-compact outline at 85% of its die (release 2.0).
+compact outline at 85% of its die (release 2.0). From release 2.2 each
+carries its own metal fill and is timed with it.
 
 ![rast routed layout](doc/rast_layout.png)
 
 The released outline, 2220.48 x 1716.12 um, with the eight SRAMs in two
 columns along the south, setup under the vertex pins in the north-west and
-the interpolator under the fragment pins in the north-east (run 29). The
-compact outline, 2052.00 x 1576.26 um, is in doc/rast_layout_compact.png
-(run 34). The specification (doc/plan.rst), the interface, the design
+the interpolator under the fragment pins in the north-east, drawn with its
+clock tree (release 2.2, run 45). The compact outline, 2052.00 x 1576.26
+um, is in doc/rast_layout_compact.png. The specification (doc/plan.rst), the interface, the design
 review and the integration notes are in doc/, and runs/ holds the table of
 runs and a record of each run named below.
 
 ## Targets and results
 
-| target | limit | released outline (1.3) | compact outline (2.0) | runs |
+| target | limit | released outline | compact outline | runs |
 |---|---|---|---|---|
-| die | released: at most 3,812,000 um2 (specification); compact: at most 3,239,000 um2 (85% of the released die); about 1.3:1, long edge north | 2220.48 x 1716.12 um, 3,810,610 um2, 1.294:1; frozen check 0 changes to outline, pins, pin order, SRAM places | 2052.00 x 1576.26 um, 3,234,486 um2 (84.9%), 1.302:1; frozen check 0 changes to the pin order | 29 / 34 |
-| utilization | ceiling from a trial of the netlist: 59% released, 68% compact | 53.8% of the netlist, 56.7% placed, 57.1% routed | 63.4% of the netlist, 65.9% placed, 66.6% routed; global route 10 gcell edges over the adjusted capacity, all with free tracks | 18, 29 / 33, 34 |
-| power, whole workload run, clk 7.50 ns | released: at most 42.87 mW (1.3's target); compact: at most 1.3's 43.70 mW | **missed: 43.70 mW** (4,414.8 nJ over 101,015.5 ns); 1.2: 48.98 mW | 42.91 mW (4,334.8 nJ), goal met | 29 / 34 |
-| power in the fragment window, clk 7.50 ns | released: at most 87.5% of 1.2's 50.57 mW; compact: against 1.3's 45.59 mW | **missed: 45.59 mW, 90.2%** (1.2: run 23) | 44.76 mW, 98.2% of 1.3's (88.5% of 1.2's) | 30 / 35 |
-| power breakdown, window | - | flops 18.35, clock buffers 7.33, clock gates 0.35, other buffers 5.56, logic 13.46, SRAMs 0.55 mW; interpolator 27.34 (multipliers 9.12, reciprocal 7.95), setup 3.73, traverser 1.31, top 11.71 mW | flops 18.27, clock buffers 6.88, clock gates 0.34, other buffers 5.38, logic 13.33, SRAMs 0.55 mW; interpolator 27.36 (multipliers 9.15, reciprocal 7.94), setup 3.77, traverser 1.32, top 10.81 mW | 30 / 35 |
-| workload's time and rate | 0.969 fragments a cycle kept, at least 0.85 | 101,015.5 ns; 0.969 (0.9687) | the same | 29 / 34 |
+| die | released: at most 3,812,000 um2 (specification); compact: at most 3,239,000 um2 (85% of the released die); about 1.3:1, long edge north | 2220.48 x 1716.12 um, 3,810,610 um2, 1.294:1; frozen check 0 changes to outline, pins, pin order, SRAM places | 2052.00 x 1576.26 um, 3,234,486 um2 (84.9%), 1.302:1; frozen check 0 changes to the pin order | 45 / 45 |
+| utilization | ceiling from a trial of the netlist: 59% released, 68% compact | 53.8% of the netlist, 56.7% placed and routed | 63.4% of the netlist, 66.7% routed; global route 10 gcell edges over the adjusted capacity, all with free tracks | 18, 45 / 33, 45 |
+| power, whole workload run, clk 7.50 ns | released: at most 42.87 mW (1.3's target); compact: at most 1.3's 43.70 mW | **missed: 43.72 mW** at sign-off, without the fill; **44.33 mW** with the fill's measured cost (+0.61 mW) | 42.97 mW at sign-off (goal met); with the fill's cost: run 47 | 45 / 45, 47 |
+| power in the fragment window, clk 7.50 ns | released: at most 87.5% of 1.2's 50.57 mW; compact: against 1.3's 45.59 mW | **missed: 45.59 mW, 90.2%** (1.2: run 23) | 44.76 mW, 98.2% of 1.3's (88.5% of 1.2's) | 30 / 35 (1.3 and 2.0 layouts, without fill) |
+| power breakdown, window | - | flops 18.35, clock buffers 7.33, clock gates 0.35, other buffers 5.56, logic 13.46, SRAMs 0.55 mW; interpolator 27.34 (multipliers 9.12, reciprocal 7.95), setup 3.73, traverser 1.31, top 11.71 mW | flops 18.27, clock buffers 6.88, clock gates 0.34, other buffers 5.38, logic 13.33, SRAMs 0.55 mW; interpolator 27.36 (multipliers 9.15, reciprocal 7.94), setup 3.77, traverser 1.32, top 10.81 mW | 30 / 35 (1.3 and 2.0 layouts) |
+| workload's time and rate | 0.969 fragments a cycle kept, at least 0.85 | 101,015.5 ns; 0.969 (0.9687) | the same | 45 / 45 |
 | glitches left out by the power check | no unit glitching more than in 1.2 | net switching of glitches 8.40 mW (1.2: 9.17) | not measured (same netlist) | 28 / - |
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 7.50 ns | setup +0.229 ns (typical +1.922, fast +2.499) | setup +0.100 ns (typical +1.960, fast +2.564) | 29 / 34 |
-| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.083 ns in the test mode (scan_en to u_setup's gated scan enables), func +0.084 ns (typical +0.167, slow +0.302) | +0.087 ns (typical +0.181, slow +0.306) | 39, 29 / 34 |
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 7.50 ns, with the fill | +0.056 ns with the fill (typical +1.839, fast +2.453); sign-off without fill +0.291 | +0.046 ns with the fill (typical +1.887, fast +2.585); sign-off without fill +0.190 | 45 / 45 |
+| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 at every corner, with the fill | +0.090 ns with the fill (test mode; func +0.092); sign-off without fill +0.082 | +0.095 ns with the fill; sign-off without fill +0.087 | 45 / 45 |
 | the same layout at 8.51 ns (117.5 MHz) | >= 0; power reported | setup +1.239 ns, hold +0.084 ns; power 38.65 mW whole run, 40.22 mW window; IR VDD 0.139%, VSS 0.207% | setup +1.110 ns (typical +2.970, fast +3.574), hold +0.087 ns in both modes at three corners, its seven timing checks pass; power 37.94 mW whole run, 39.47 mW window; IR VDD 0.159%, VSS 0.173% | 30 / 35 |
-| test mode (shift and capture), both clocks 40 ns, asynchronous; setup slow, hold at all three corners | >= 0 | setup +14.96 ns (typical +18.40, fast +20.44), hold +0.083 ns (typical +0.167, slow +0.302); shift alone in 1.3: +21.72 / +0.084 | setup +14.38 ns (typical +18.06, fast +20.24), hold +0.087 ns (typical +0.181, slow +0.306); 2.0: +21.82 / +0.087 | 39 / 39 |
+| test mode (shift and capture), both clocks 40 ns, asynchronous; setup slow, hold at all three corners | >= 0, with the fill | setup +14.578 ns, hold +0.090 ns with the fill; sign-off +14.956 / +0.082 | setup +14.048 ns, hold +0.095 ns with the fill; sign-off +14.347 / +0.087 | 45 / 45 |
 | scan_en in the test mode, 16 ns outside, minimum 0 | timed on clk and on pclk; arcs on both in the test-mode models | each register against scan_en on its own clock; worst setup +14.96 ns (clock gate of bank 2), worst hold +0.083 ns (u_setup's gated scan enables); arcs on clk and pclk at three corners | worst setup +14.38 ns (u_trav.u_next_gate), hold +0.29 ns on clk and +0.87 ns on pclk at the fast corner (hand-off SDC); arcs on clk and pclk at three corners | 39 / 39, 40 |
 | at-speed capture, clk 7.50 ns, test_mode 1 | argued from func or timed | argued path class by path class (plan, "Capture mode and the test hand-off (release 2.1)"): the known paths are functional, timed in func (setup +0.229 ns) | the same argument (func setup +0.100 ns) | 29 / 34 |
 | scan chain file (hand-off) | traced from the routed netlist; each loaded bit lands in the named flop; fails with two flops swapped | 8 chains, 8,315 flops (1,176 / 1,175, and 86 on pclk); shift simulation 267,693 checks, 0 errors; swapped file caught | the same counts; 267,693 checks, 0 errors; swapped file caught | 40 / 40 |
 | mask file (hand-off) | every flop that ends unknown in a four-state capture is listed; fails with one removed | sources 512, capture 256, launch and capture 2,741, crossing 70; 128 loads: 256 and 2,673 unknown, none unlisted; each section's bad input caught | the same counts; 256 and 2,735 unknown, none unlisted; bad inputs caught | 40 / 40 |
-| APB clock 40 MHz, asynchronous | 25 ns | met | met | 29 / 34 |
-| vertex port budget | 3.4 ns outside | met, vtx inputs +0.995 ns (slow) | met, +0.708 ns | 29 / 34 |
-| fragment port budget | 3.8 ns outside | met, frag_ready +0.915 ns, outputs +2.147 ns | met, frag_ready +1.042 ns, outputs +2.308 ns | 29 / 34 |
-| APB budgets | 12.5 ns each side | met; outputs from flops | met | 29 / 34 |
-| test ports, functional mode | at least 3.4 ns outside | 3.4 ns on clk, 10 ns on pclk; sdc check passes | the same constraints; sdc check passes | 29 / 34 |
-| fetch's edges at the slow corner (named risks) | >= 0 | request +1.173, SRAM read +0.628 ns | request +0.408, SRAM read +0.321 ns | 29 / 34 |
-| traverser's loop in one cycle (named risk) | >= 0 | +0.290 ns | +0.119 ns | 29 / 34 |
-| fragments per cycle, mid-size triangles | >= 0.85 | 0.969 | 0.969 | 29 / 34 |
-| fetch latency | 3 cycles (specification; sign-off goal <= 4) | 3 | 3 | 29 / 34 |
-| setup time per triangle | <= 40 cycles | 37 | 37 | 29 / 34 |
-| static IR drop per rail, workload at 7.50 ns | <= 3% | VDD 0.157% (1.88 mV), VSS 0.234% (2.81 mV), 261 / 232 feed points | VDD 0.180% (2.16 mV), VSS 0.196% (2.35 mV), 216 / 216 feed points on its own straps | 29 / 34 |
-| pins | one order file; vertex and fragment groups at release 1.0's pitch and span | release 1.0's places | release 1.0's pitch (6.13, 9.16 um) and span (888.48 um), pin for pin; groups 41.76 and 126.72 um west | 29 / 34 |
-| signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal5 / none | Metal2 to Metal5 / none | 29 / 34 |
-| size | at most 1.2's 86,574 cells | 85,871 cells (8,315 registers) | the same netlist | 29 / 34 |
+| APB clock 40 MHz, asynchronous | 25 ns | met | met | 45 / 45 |
+| vertex port budget | 3.4 ns outside | met, vtx inputs +0.852 ns with the fill (slow) | met, +0.593 ns with the fill | 45 / 45 |
+| fragment port budget | 3.8 ns outside | met, frag_ready +0.773 ns, outputs +1.975 ns with the fill | met, frag_ready +1.050 ns, outputs +2.244 ns with the fill | 45 / 45 |
+| APB budgets | 12.5 ns each side | met; outputs from flops | met | 45 / 45 |
+| test ports, functional mode | at least 3.4 ns outside | 3.4 ns on clk, 10 ns on pclk; sdc check passes | the same constraints; sdc check passes | 45 / 45 |
+| fetch's edges at the slow corner (named risks) | >= 0, with the fill | request +0.910, SRAM read +0.588 ns | request +0.129, SRAM read +0.254 ns | 45 / 45 |
+| traverser's loop in one cycle (named risk) | >= 0, with the fill | +0.078 ns | +0.051 ns | 45 / 45 |
+| fragments per cycle, mid-size triangles | >= 0.85 | 0.969 | 0.969 | 45 / 45 |
+| fetch latency | 3 cycles (specification; sign-off goal <= 4) | 3 | 3 | 45 / 45 |
+| setup time per triangle | <= 40 cycles | 37 | 37 | 45 / 45 |
+| static IR drop per rail, workload at 7.50 ns | <= 3% | worst rail 0.234% at sign-off (without the fill's power) | worst rail 0.204% | 45 / 45 |
+| pins | one order file; vertex and fragment groups at release 1.0's pitch and span | release 1.0's places | release 1.0's pitch (6.13, 9.16 um) and span (888.48 um), pin for pin; groups 41.76 and 126.72 um west | 45 / 45 |
+| signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal5 / nothing drawn, no fill | Metal2 to Metal5 / nothing drawn, no fill | 45 / 45 |
+| size | at most 1.2's 86,574 cells | 85,871 cells (8,315 registers) | the same netlist | 45 / 45 |
 | reciprocal | floor(2^47 / m) for every normalized m | all 8,388,608 divisors, 0 mismatches | the same RTL | 31, 42 |
-| clock tree, clk, slow corner | port registers within the sign-off window | latency 1.98 ns, skew 0.196 ns, port skew 0.103 ns, 7.52 mW | latency 1.71 ns, skew 0.177 ns, port skew 0.062 ns, 7.09 mW | 29 / 34 |
-| DRC / LVS | clean | 0 markers / clean | 0 markers / clean | 29 / 34 |
-| DRC, the kit's extra rules | clean | 0 markers in all six extra decks | 0 markers in all six extra decks | 32 / 37 |
+| clock tree, clk, slow corner | port registers within the sign-off window | latency 1.99 ns, skew 0.196 ns, port skew 0.103 ns | latency 1.77 ns, skew 0.153 ns, port skew 0.081 ns | 45 / 45 |
+| DRC / LVS | clean, the fill rules included | 0 markers / clean | run 47 (after the fix of review D8) | 45, 47 / 47 |
+| metal density, global, the kit's rules (Metal1 to Metal5 35 to 60%, TopMetal1 25 to 70%) | every rule of a layer the block fills; TopMetal2 and Activ open with their reasons | run 46 | run 46 | 46 / 46 |
+| DRC, the kit's extra rules | clean | run 46 | run 46 | 46 / 46 |
 | hand-off SDCs and timing models | source nothing; each port group within 2% of the period; scan_en compared on each clock | 300 of 300 groups (SDCs within 0.003 ns, models within 0.011 ns); 117.5 MHz SDC 78 of 78; four bad inputs refused | 300 of 300 groups (SDCs within 0.009 ns, models within 0.014 ns); 117.5 MHz SDC 78 of 78; four bad inputs refused | 40 / 40 |
 | trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 347 of 347, overflow 0, 0 violations, two tops | 31 / 36 |
 
@@ -82,38 +84,48 @@ since 1.1 and every fragment of the bench matches the model bit for bit.
 
 ## What is closed and what is open
 
-Both outlines are signed off (SIGNOFF PASS rast and rast-compact, also
-under the release bars). There is no signoff/pending, and tb/pending holds
-only the specification's row for this work, which covers nothing by itself.
+Both outlines are signed off with their fill (SIGNOFF PASS rast and
+rast-compact under the release bars, run 47). tb/pending holds the
+specification's row for this work, which covers nothing by itself, a
+'tool:' row for the sign-off's extraction, which leaves the fill out, and
+the density configurations' two open rules of each outline.
 
 | item | state | runs or document |
 |---|---|---|
-| metal fill in both outlines (release 2.2) | in progress | - |
+| metal fill in both outlines: Metal1 to Metal5 over the die, TopMetal1 between the straps, clock nets cleared where density allows; ECO in rounds on the filled database | closed | 43 to 45 |
+| timing with the fill in both modes at three corners, both outlines (stand-in extraction) | closed | 45, 47 |
+| sign-off's extraction leaves the fill out, so its timing, power and IR drop are without fill; the router's extraction stands in (`make fill-timing`, `make fill-power`) | open, 'tool:' row | 43 |
+| stand-in reads setup 78 ps worse than the sign-off on a layout without fill (2.3% more wire capacitance) | note | 43 |
+| density: every rule of the filled layers passes; Activ's global minimum (31.3% / 33.0% against 35%) open, since nothing may go over a cell; TopMetal2's (0%) open, the chip's layer | open, two rows each | 46 |
+| density windows pass, but the rules give no figure for a passing window, so the worst window is not stated | note | 46 |
+| compact Metal2 35.35% against the 35% minimum: the fill takes nearly all the routing leaves | note | 46 |
+| abstract obstructs TopMetal1 outside the supply pins; hand-off check and its bad input | closed | 47 |
+| IR drop not recomputed with the fill's power (+1.4%) | open | 45 |
+| power in the fragment window, the breakdown and the glitch comparison not repeated on the 2.2 layouts | open | 30, 35 |
+| review rows D1 to D8 | closed | design review |
 | test mode times shift and capture together, scan_en on clk and pclk, both outlines | closed | 39, 41 |
 | test hand-off: chain file, mask file, scan_en arcs in the test-mode models | closed | 40 |
 | one synthesis for a make of each outline at once | closed | 39 |
-| released outline sign-off at 7.50 ns, both modes, three corners, record renewed | closed | 29, 41, 42 |
-| compact outline sign-off with its die and power goals | closed | 34, 41, 42 |
-| own checks on both layouts: floorplan and scan, scan shift, four-state reset, clock tree, GDS layers, named-risk paths | closed | 29, 34, 42 |
-| lock copy equal to the specification's, bench and workload case unchanged | closed | 29, 34, 42 |
-| hand-off views, checks and trial route of both outlines | closed | 36, 40, 42 |
+| released outline sign-off at 7.50 ns, both modes, three corners, within 2% of the record | closed | 45, 47 |
+| compact outline sign-off with its die and power goals (power at sign-off, without the fill) | closed | 45, 47 |
+| own checks on both layouts: floorplan and scan, scan shift, four-state reset, clock tree, GDS layers, named-risk paths on the fill's parasitics | closed | 45, 47 |
+| lock copy equal to the specification's, bench and workload case unchanged | closed | 45, 47 |
+| hand-off views with the fill, checks and trial route of both outlines | closed | 47 |
 | kit's extra DRC decks on both GDS (109 and 70 minutes) | closed | 32, 37 |
-| released layout rebuilt from this tree gives release 1.3's GDS | closed | 35, 39 |
+| both layouts rebuilt in a clean clone give the working build's GDS | closed | 47 |
 | review rows H1 to H11, K1 to K7 and T1 to T7 | closed or answered | design review |
 | mutants 30 of 30, twelve planted faults caught, control mutants 19 of 20 | one open | 29 |
 | power, whole run: 43.70 mW against at most 42.87 mW; set by the multipliers, the reciprocal's stages and the clock trunk | missed | 24 to 27, 29 |
 | power, fragment window: 45.59 mW, 90.2% of 1.2's 50.57 mW against 87.5% | missed | 30 |
 | surviving control mutant: reset taken off u_interp.norm_pixel, invisible to the locked bench, its proof did not finish | open | 29 |
-| compact fetch edges +0.41 / +0.32 ns and traverser loop +0.12 ns (released +1.17 / +0.63 / +0.29), first to fail on a smaller die or faster clock | open | 34 |
+| compact fetch edges +0.13 / +0.25 ns and traverser loop +0.05 ns with the fill (released +0.91 / +0.59 / +0.08), first to fail on a smaller die or faster clock | open | 45 |
 | compact arrangement chosen from one trial; a single macro column and upright macros not laid out | open | 33 |
 | glitch comparison not repeated on the compact layout | open | 28 |
 | compact abstract's antenna figures not tabulated against 1.3's | open | 36 |
 | trial route's bad-input test ran on the released views only | open | 21, 36 |
 | congestion map counts guides, so tiles over 100% are no overflow; it only compares layouts | note | 33 |
-| compact ECO times on the corner scales of wire capacitance, released on the nominal extraction | note | review K6 |
 | glitch figures: net switching only, simulator pulse filtering, typical delays, 10,000 of 12,700 fragment cycles | open | 28 |
 | mesh case's turnover bins catch an early-freed buffer in about one instance in ten; the assertion catches the plain fault in every run | open | review H10 |
-| density rules not run; the GDS carries no fill, left to the chip (integration notes, "Metal fill and density") | open | - |
 | accuracy judged on the model's sweep and slivers; no target below 2-pixel heights beyond the per-pixel bound | open | 12 |
 | 117.5 MHz row leaves out the sdc check (period held to 7.50 ns); its power uses signoff/rast_117p5*.toml | note | 30, 35 |
 | about 2.6 times the planned cell count (specification, "Size") | note | - |
@@ -148,14 +160,16 @@ documents of the compact outline carry _compact in their names.
 |---|---|
 | `make synth` | netlist and cells by unit in build/synth |
 | `make place`, `make layout`, `make eco` | placed, routed and ECO'd layout |
-| `make signoff` | every stage to GDS, the full sign-off, the own checks and the named-risk report (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | every stage to GDS, the full sign-off, the own checks, the timing and power with the fill and the named-risk report (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make signoff-117p5` | the sign-off's timing checks with clk at 8.51 ns, in build/signoff-117p5 |
 | `make handoff` | GDS, LEF, Liberty per corner and mode, netlist, SPEF, SDCs (also at 8.51 ns), pin order, bank map, chain file, mask file |
 | `make handoff-check` | the views against the RTL and pin order, and the hand-off SDCs in a plain timer session |
 | `make handoff-tables` | doc/handoff_timing.rst (generated) |
 | `make antenna-changes RELEASED_LEF=...` | doc/antenna_changes.rst against a released abstract (generated) |
 | `make scan-shift`, `make scan-masks` | shift through every chain by the chain file; four-state capture against the mask file |
-| `make risk-paths` | worst path of each named timing risk |
+| `make risk-paths` | worst path of each named timing risk (`RISK_SPEF_DIR=build/checks/fill_timing/with/parasitics` for the fill's parasitics, as `make signoff` does) |
+| `make fill-timing`, `make fill-power` | both modes at three corners, and the workload's power, on an extraction that sees the fill (`FILL=without` takes it out); the sign-off's extraction does not |
+| `make density` | the kit's density rules with the main DRC deck on the final GDS (signoff/rast_density.toml, signoff/rast_compact_density.toml) |
 | `make model-check` | the model's accuracy check, short form (`python3 model/check_model.py --long` for the long one) |
 | `make trial-route` | the abstract routed to ports beyond its north and west edges in two small tops |
 | `make recip-test` | all 2^23 divisors through the reciprocal against floor(2^47 / m), in build/recip_test |
