@@ -569,7 +569,8 @@ stops with an error if any TopMetal1 wire of the block lies outside them.
 It then writes the abstract with every layer that holds wires obstructed
 over the whole die. On TopMetal1 that obstruction would cover the pins too,
 so it is replaced by rectangles over the rest of the die, cut around every
-pin shape (177 in the released outline), and the chip reaches the pins from
+pin shape (177 rectangles around 174 pin shapes in the released outline,
+165 around 162 in the compact one), and the chip reaches the pins from
 TopVia2. ``make handoff-check`` holds TopMetal1 blocked everywhere outside
 the pins and over none of them.
 
@@ -710,9 +711,24 @@ From release 2.2 the block carries its own metal fill, and its extraction,
 timing, SPEF and timing models include it. The fill is on the kit's fill
 datatype (22) of each layer, drawn by the project's rules with the kit's
 figures (plan, "Metal fill and timing with the fill (release 2.2)"). The
-kit's density rules run on the final GDS of each outline (``make density``,
-``make density-compact``); the global density of each layer is in the
-record of run 46.
+global density of each layer over the block's die, by the kit's density
+rules on the final GDS (``make density``, ``make density-compact``, run 46):
+
+=========== ============ ================= ================= =====================
+layer       kit's range  released outline  compact outline   fill
+=========== ============ ================= ================= =====================
+Activ       35 to 55     31.29             32.97             none (below)
+GatPoly     at least 15  18.57             17.75             none
+Metal1      35 to 60     44.67             43.16             die, not in SRAMs
+Metal2      35 to 60     38.18             35.43             die, not in SRAMs
+Metal3      35 to 60     39.03             36.66             die, not in SRAMs
+Metal4      35 to 60     37.28             36.64             die, not in SRAMs
+Metal5      35 to 60     44.40             44.54             die, SRAMs too
+TopMetal1   25 to 70     39.37             39.12             between the straps
+TopMetal2   25 to 70     0                 0                 none, the chip's
+=========== ============ ================= ================= =====================
+
+Without fill the block covered 9 to 17% on Metal2 to Metal5 (run 43).
 
 Every 800 um window of Activ and Metal1 to Metal5 lies within the kit's
 25 to 65% (Activ) and 25 to 75% (metal): the rules report no window in
@@ -746,7 +762,10 @@ planned accordingly. Run 15 ran the same six decks on the 1.1 GDS
 (SHA-256 5115cb64...319d91bd): all six ended with no marker, decks 0
 and 4 after 124 and 144 minutes (run 15). Run 20 ran them on the 1.2 GDS
 (SHA-256 8a309943...abf80c280): all six ended with no marker, decks 0 and
-4 after 116 and 112 minutes.
+4 after 116 and 112 minutes. On the filled GDS of release 2.2 (run 46) the
+compact outline's six decks ended with no marker after 79 minutes; the released
+outline's after 145 minutes, decks 0 and 4 after 134 and 140 minutes, about a third
+longer than on release 1.3's GDS without fill (99 and 105 minutes).
 
 Clocks
 ------

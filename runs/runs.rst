@@ -468,3 +468,23 @@ this table.
      - 0 / 228
      - power 43.72 / 42.97 mW at sign-off, +0.61 mW fill (released)
      - 45_signoff_2_2.rst
+   * - 46 density rules and the kit's extra DRC decks on the filled GDS
+     - 14fc4d9
+     - density of both outlines OPEN with only the two open rules each; extra decks of both outlines
+     - -
+     - -
+     - -
+     - -
+     - 0, main deck and all six extra decks, both outlines
+     - Metal2 38.18 / 35.43%
+     - 46_density_extra_drc_2_2.rst
+   * - 47 release 2.2, clean build of both outlines
+     - 760baae
+     - SIGNOFF PASS rast and rast-compact under the release bars, timing and power with the fill, own checks, timing at 8.51 ns, hand-off views and checks with the bad inputs, trial routes, reciprocal test; CI
+     - +0.291 / +0.190 at sign-off; +0.056 / +0.046 with the fill
+     - 0
+     - +0.082 / +0.085; +0.090 / +0.095 with the fill
+     - 2 / 10 tracks
+     - 0
+     - power 43.72 / 42.97 mW, with the fill 44.33 / 43.45 mW
+     - 47_release_2_2.rst

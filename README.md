@@ -28,19 +28,19 @@ runs and a record of each run named below.
 |---|---|---|---|---|
 | die | released: at most 3,812,000 um2 (specification); compact: at most 3,239,000 um2 (85% of the released die); about 1.3:1, long edge north | 2220.48 x 1716.12 um, 3,810,610 um2, 1.294:1; frozen check 0 changes to outline, pins, pin order, SRAM places | 2052.00 x 1576.26 um, 3,234,486 um2 (84.9%), 1.302:1; frozen check 0 changes to the pin order | 45 / 45 |
 | utilization | ceiling from a trial of the netlist: 59% released, 68% compact | 53.8% of the netlist, 56.7% placed and routed | 63.4% of the netlist, 66.7% routed; global route 10 gcell edges over the adjusted capacity, all with free tracks | 18, 45 / 33, 45 |
-| power, whole workload run, clk 7.50 ns | released: at most 42.87 mW (1.3's target); compact: at most 1.3's 43.70 mW | **missed: 43.72 mW** at sign-off, without the fill; **44.33 mW** with the fill's measured cost (+0.61 mW) | 42.97 mW at sign-off (goal met); with the fill's cost: run 47 | 45 / 45, 47 |
+| power, whole workload run, clk 7.50 ns | released: at most 42.87 mW (1.3's target); compact: at most 1.3's 43.70 mW | **missed: 43.72 mW** at sign-off, without the fill; **44.33 mW** with the fill's measured cost (+0.61 mW) | 42.97 mW at sign-off; **43.45 mW** with the fill's cost (+0.48 mW), goal met | 45, 47 / 47 |
 | power in the fragment window, clk 7.50 ns | released: at most 87.5% of 1.2's 50.57 mW; compact: against 1.3's 45.59 mW | **missed: 45.59 mW, 90.2%** (1.2: run 23) | 44.76 mW, 98.2% of 1.3's (88.5% of 1.2's) | 30 / 35 (1.3 and 2.0 layouts, without fill) |
 | power breakdown, window | - | flops 18.35, clock buffers 7.33, clock gates 0.35, other buffers 5.56, logic 13.46, SRAMs 0.55 mW; interpolator 27.34 (multipliers 9.12, reciprocal 7.95), setup 3.73, traverser 1.31, top 11.71 mW | flops 18.27, clock buffers 6.88, clock gates 0.34, other buffers 5.38, logic 13.33, SRAMs 0.55 mW; interpolator 27.36 (multipliers 9.15, reciprocal 7.94), setup 3.77, traverser 1.32, top 10.81 mW | 30 / 35 (1.3 and 2.0 layouts) |
 | workload's time and rate | 0.969 fragments a cycle kept, at least 0.85 | 101,015.5 ns; 0.969 (0.9687) | the same | 45 / 45 |
 | glitches left out by the power check | no unit glitching more than in 1.2 | net switching of glitches 8.40 mW (1.2: 9.17) | not measured (same netlist) | 28 / - |
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 7.50 ns, with the fill | +0.056 ns with the fill (typical +1.839, fast +2.453); sign-off without fill +0.291 | +0.046 ns with the fill (typical +1.887, fast +2.585); sign-off without fill +0.190 | 45 / 45 |
-| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 at every corner, with the fill | +0.090 ns with the fill (test mode; func +0.092); sign-off without fill +0.082 | +0.095 ns with the fill; sign-off without fill +0.087 | 45 / 45 |
-| the same layout at 8.51 ns (117.5 MHz) | >= 0; power reported | setup +1.239 ns, hold +0.084 ns; power 38.65 mW whole run, 40.22 mW window; IR VDD 0.139%, VSS 0.207% | setup +1.110 ns (typical +2.970, fast +3.574), hold +0.087 ns in both modes at three corners, its seven timing checks pass; power 37.94 mW whole run, 39.47 mW window; IR VDD 0.159%, VSS 0.173% | 30 / 35 |
-| test mode (shift and capture), both clocks 40 ns, asynchronous; setup slow, hold at all three corners | >= 0, with the fill | setup +14.578 ns, hold +0.090 ns with the fill; sign-off +14.956 / +0.082 | setup +14.048 ns, hold +0.095 ns with the fill; sign-off +14.347 / +0.087 | 45 / 45 |
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 7.50 ns, with the fill | +0.056 ns with the fill (typical +1.839, fast +2.453); sign-off without fill +0.291 | +0.046 ns with the fill (typical +1.887, fast +2.585); sign-off without fill +0.190 | 45, 47 / 47 |
+| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 at every corner, with the fill | +0.090 ns with the fill (test mode; func +0.092); sign-off without fill +0.082 | +0.095 ns with the fill; sign-off without fill +0.085 | 45, 47 / 47 |
+| the same layout at 8.51 ns (117.5 MHz) | >= 0; power reported | setup +1.066 ns with the fill, hold +0.090 ns; sign-off +1.301 / +0.082, its seven timing checks pass; power 38.65 mW whole run, 40.22 mW window on 1.3's layout without fill (run 30) | setup +1.056 ns with the fill, hold +0.095 ns; sign-off +1.199 / +0.085, seven checks pass; power 37.94 / 39.47 mW on 2.0's layout (run 35) | 47 / 47 |
+| test mode (shift and capture), both clocks 40 ns, asynchronous; setup slow, hold at all three corners | >= 0, with the fill | setup +14.578 ns, hold +0.090 ns with the fill; sign-off +14.956 / +0.082 | setup +14.048 ns, hold +0.095 ns with the fill; sign-off +14.347 / +0.085 | 45, 47 / 47 |
 | scan_en in the test mode, 16 ns outside, minimum 0 | timed on clk and on pclk; arcs on both in the test-mode models | each register against scan_en on its own clock; worst setup +14.96 ns (clock gate of bank 2), worst hold +0.083 ns (u_setup's gated scan enables); arcs on clk and pclk at three corners | worst setup +14.38 ns (u_trav.u_next_gate), hold +0.29 ns on clk and +0.87 ns on pclk at the fast corner (hand-off SDC); arcs on clk and pclk at three corners | 39 / 39, 40 |
 | at-speed capture, clk 7.50 ns, test_mode 1 | argued from func or timed | argued path class by path class (plan, "Capture mode and the test hand-off (release 2.1)"): the known paths are functional, timed in func (setup +0.229 ns) | the same argument (func setup +0.100 ns) | 29 / 34 |
-| scan chain file (hand-off) | traced from the routed netlist; each loaded bit lands in the named flop; fails with two flops swapped | 8 chains, 8,315 flops (1,176 / 1,175, and 86 on pclk); shift simulation 267,693 checks, 0 errors; swapped file caught | the same counts; 267,693 checks, 0 errors; swapped file caught | 40 / 40 |
-| mask file (hand-off) | every flop that ends unknown in a four-state capture is listed; fails with one removed | sources 512, capture 256, launch and capture 2,741, crossing 70; 128 loads: 256 and 2,673 unknown, none unlisted; each section's bad input caught | the same counts; 256 and 2,735 unknown, none unlisted; bad inputs caught | 40 / 40 |
+| scan chain file (hand-off) | traced from the routed netlist; each loaded bit lands in the named flop; fails with two flops swapped | 8 chains, 8,315 flops (1,176 / 1,175, and 86 on pclk); shift simulation 267,693 checks, 0 errors; swapped file caught | the same counts; 267,693 checks, 0 errors; swapped file caught | 47 / 47 |
+| mask file (hand-off) | every flop that ends unknown in a four-state capture is listed; fails with one removed | sources 512, capture 256, launch and capture 2,741, crossing 70; 128 loads: 256 and 2,673 unknown, none unlisted; each section's bad input caught | the same counts; 256 and 2,735 unknown, none unlisted; bad inputs caught | 47 / 47 |
 | APB clock 40 MHz, asynchronous | 25 ns | met | met | 45 / 45 |
 | vertex port budget | 3.4 ns outside | met, vtx inputs +0.852 ns with the fill (slow) | met, +0.593 ns with the fill | 45 / 45 |
 | fragment port budget | 3.8 ns outside | met, frag_ready +0.773 ns, outputs +1.975 ns with the fill | met, frag_ready +1.050 ns, outputs +2.244 ns with the fill | 45 / 45 |
@@ -57,15 +57,19 @@ runs and a record of each run named below.
 | size | at most 1.2's 86,574 cells | 85,871 cells (8,315 registers) | the same netlist | 45 / 45 |
 | reciprocal | floor(2^47 / m) for every normalized m | all 8,388,608 divisors, 0 mismatches | the same RTL | 31, 42 |
 | clock tree, clk, slow corner | port registers within the sign-off window | latency 1.99 ns, skew 0.196 ns, port skew 0.103 ns | latency 1.77 ns, skew 0.153 ns, port skew 0.081 ns | 45 / 45 |
-| DRC / LVS | clean, the fill rules included | 0 markers / clean | run 47 (after the fix of review D8) | 45, 47 / 47 |
-| metal density, global, the kit's rules (Metal1 to Metal5 35 to 60%, TopMetal1 25 to 70%) | every rule of a layer the block fills; TopMetal2 and Activ open with their reasons | run 46 | run 46 | 46 / 46 |
-| DRC, the kit's extra rules | clean | run 46 | run 46 | 46 / 46 |
-| hand-off SDCs and timing models | source nothing; each port group within 2% of the period; scan_en compared on each clock | 300 of 300 groups (SDCs within 0.003 ns, models within 0.011 ns); 117.5 MHz SDC 78 of 78; four bad inputs refused | 300 of 300 groups (SDCs within 0.009 ns, models within 0.014 ns); 117.5 MHz SDC 78 of 78; four bad inputs refused | 40 / 40 |
-| trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 347 of 347, overflow 0, 0 violations, two tops | 31 / 36 |
+| DRC / LVS | clean, the fill rules included | 0 markers / clean | 0 markers / clean, after the fix of review D8 (228 fill markers in run 45) | 45, 47 / 47 |
+| metal density, global, the kit's rules (Metal1 to Metal5 35 to 60%, TopMetal1 25 to 70%) | every rule of a layer the block fills; TopMetal2 and Activ open with their reasons | Metal1 to Metal5 44.7, 38.2, 39.0, 37.3, 44.4%, TopMetal1 39.4%, every window within range; Activ 31.3% and TopMetal2 0% open | 43.2, 35.4, 36.7, 36.6, 44.5%, TopMetal1 39.1%, every window within range; Activ 33.0% and TopMetal2 0% open | 46 / 46 |
+| DRC, the kit's extra rules | clean | 0 markers in all six extra decks on the filled GDS (145 minutes) | 0 markers in all six extra decks on the filled GDS (79 minutes) | 46 / 46 |
+| hand-off SDCs and timing models | source nothing; each port group within 2% of the period; scan_en compared on each clock; models and SPEF with the fill | 300 of 300 groups (SDCs within 0.003 ns, models within 0.012 ns); 117.5 MHz SDC 78 of 78; five bad inputs refused, TopMetal1 open outside the pins among them | 300 of 300 groups (SDCs within 0.006 ns, models within 0.016 ns); 117.5 MHz SDC 78 of 78; five bad inputs refused | 47 / 47 |
+| trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal1 and TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 347 of 347, overflow 0, 0 violations, two tops | 47 / 47 |
 
-The figures are those of release 2.1, commit 65a1a2e, whose clean build
-(run 42) reproduced every one of them from the GDS of releases 1.3 and 2.0.
-Power is at the typical corner on the bench's workload run.
+The figures are those of release 2.2, commit 760baae: the working build's
+sign-offs (run 45) and density and extra DRC runs (run 46), on the GDS that
+the clean build of 760baae (run 47) gave again, and the clean build's own.
+"With the fill" marks the project's own extraction, which sees the fill;
+the sign-off's does not (run 43). Rows whose run is of an earlier release
+were not run again on 2.2's layouts. Power is at the typical corner on the
+bench's workload run.
 
 Perspective-correct attributes come from the model's accuracy check (run
 12, `python3 model/check_model.py --long`) on 6,037 random triangles with w
@@ -98,7 +102,7 @@ the density configurations' two open rules of each outline.
 | stand-in reads setup 78 ps worse than the sign-off on a layout without fill (2.3% more wire capacitance) | note | 43 |
 | density: every rule of the filled layers passes; Activ's global minimum (31.3% / 33.0% against 35%) open, since nothing may go over a cell; TopMetal2's (0%) open, the chip's layer | open, two rows each | 46 |
 | density windows pass, but the rules give no figure for a passing window, so the worst window is not stated | note | 46 |
-| compact Metal2 35.35% against the 35% minimum: the fill takes nearly all the routing leaves | note | 46 |
+| compact Metal2 35.43% against the 35% minimum: the fill takes nearly all that the routing leaves | note | 46 |
 | abstract obstructs TopMetal1 outside the supply pins; hand-off check and its bad input | closed | 47 |
 | IR drop not recomputed with the fill's power (+1.4%) | open | 45 |
 | power in the fragment window, the breakdown and the glitch comparison not repeated on the 2.2 layouts | open | 30, 35 |
@@ -111,11 +115,11 @@ the density configurations' two open rules of each outline.
 | own checks on both layouts: floorplan and scan, scan shift, four-state reset, clock tree, GDS layers, named-risk paths on the fill's parasitics | closed | 45, 47 |
 | lock copy equal to the specification's, bench and workload case unchanged | closed | 45, 47 |
 | hand-off views with the fill, checks and trial route of both outlines | closed | 47 |
-| kit's extra DRC decks on both GDS (109 and 70 minutes) | closed | 32, 37 |
+| kit's extra DRC decks on both filled GDS | closed | 46 |
 | both layouts rebuilt in a clean clone give the working build's GDS | closed | 47 |
 | review rows H1 to H11, K1 to K7 and T1 to T7 | closed or answered | design review |
 | mutants 30 of 30, twelve planted faults caught, control mutants 19 of 20 | one open | 29 |
-| power, whole run: 43.70 mW against at most 42.87 mW; set by the multipliers, the reciprocal's stages and the clock trunk | missed | 24 to 27, 29 |
+| power, whole run, released outline: 43.72 mW at sign-off, 44.33 mW with the fill, against at most 42.87 mW; set by the multipliers, the reciprocal's stages and the clock trunk | missed | 24 to 27, 45 |
 | power, fragment window: 45.59 mW, 90.2% of 1.2's 50.57 mW against 87.5% | missed | 30 |
 | surviving control mutant: reset taken off u_interp.norm_pixel, invisible to the locked bench, its proof did not finish | open | 29 |
 | compact fetch edges +0.13 / +0.25 ns and traverser loop +0.05 ns with the fill (released +0.91 / +0.59 / +0.08), first to fail on a smaller die or faster clock | open | 45 |
