@@ -18,9 +18,9 @@ The released outline, 2220.48 x 1716.12 um, with the eight SRAMs in two
 columns along the south, setup under the vertex pins in the north-west and
 the interpolator under the fragment pins in the north-east, drawn with its
 clock tree (release 2.2, run 45). The compact outline, 2052.00 x 1576.26
-um, is in doc/rast_layout_compact.png. The specification (doc/plan.rst), the interface, the design
-review and the integration notes are in doc/, and runs/ holds the table of
-runs and a record of each run named below.
+um, is in doc/rast_layout_compact.png. The plan, the interface, the design
+review, the integration notes and the release history are in doc/, and
+runs/ holds the table of runs and a record of each run named below.
 
 ## Targets and results
 
@@ -88,8 +88,10 @@ since 1.1 and every fragment of the bench matches the model bit for bit.
 
 ## What is closed and what is open
 
-Both outlines are signed off with their fill (SIGNOFF PASS rast and
-rast-compact under the release bars, run 47). tb/pending holds the
+Both outlines are signed off with their fill in the layout (SIGNOFF PASS
+rast and rast-compact under the release bars, run 47); their timing and
+power with the fill come from the project's own extraction, since the
+sign-off's leaves the fill out. tb/pending holds the
 specification's row for this work, which covers nothing by itself, a
 'tool:' row for the sign-off's extraction, which leaves the fill out, and
 the density configurations' two open rules of each outline.
