@@ -94,4 +94,5 @@ CI
 ``HOME= sh -c .ci/run`` in a clone of 760baae: passed in 593 s (the
 model's short check, lock, design, bench, mutants and coverage, placement
 of both outlines, the equivalence check of the placed netlist, the early
-checks and both floorplan checks).
+checks and both floorplan checks), and in a clone of e954b5c, which adds
+this record and the README's figures, in 505 s.
