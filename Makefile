@@ -141,6 +141,7 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) fill-timing fill-power
+	$(MAKE) tree-report
 	$(MAKE) risk-paths RISK_SPEF_DIR=$(FILL_TIMING_DIR)/parasitics
 
 # The same layout at 117.5 MHz, the clock of releases 1.0 and 1.1: the sign-off's

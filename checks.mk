@@ -263,8 +263,9 @@ risk-paths: $(RISK_SPEF_DIR)/$(RISK_CORNER_slow).spef $(RISK_SPEF_DIR)/$(RISK_CO
 # Timing with the metal fill. The sign-off's extraction leaves the fill of the
 # database out, so these sessions stand in: one extraction with the sign-off's
 # rules and cut resistances, its wire capacitance scaled by corner as at
-# sign-off, then each mode at each corner in a session of its own. FILL=without
-# times the same layout with its fill taken out.
+# sign-off, then each mode at each corner in a session of its own. A session
+# judges setup, hold and the max slew and capacitance of the Liberty files and
+# the SDC. FILL=without times the same layout with its fill taken out.
 FILL ?= with
 FILL_TIMING_ROOT = $(CHECKS_DIR)/fill_timing
 FILL_TIMING_DIR = $(FILL_TIMING_ROOT)/$(FILL)
@@ -278,12 +279,32 @@ FILL_MODES = func shift
 FILL_CAP_SCALE_slow_1p08V_125C = 1.12
 FILL_CAP_SCALE_typ_1p20V_25C = 1
 FILL_CAP_SCALE_fast_1p32V_m40C = 0.88
-FILL_LIBS_slow_1p08V_125C = $(RISK_LIBS_slow)
-FILL_LIBS_typ_1p20V_25C = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(CHECK_PLATFORM)/lib/$(CHECK_SRAM)_typ_1p20V_25C.lib
-FILL_LIBS_fast_1p32V_m40C = $(RISK_LIBS_fast)
 FILL_SDC_func = constraints/rast_func.sdc
 FILL_SDC_shift = constraints/rast_shift.sdc
 FILL_TIMING_REPORTS = $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),$(FILL_TIMING_DIR)/$(mode)_$(corner).rpt))
+
+# The SRAM's Liberty gives the max_capacitance of A_DOUT as 6.4e-14 in a library
+# whose unit is 1 pF, a limit that no wire meets. The sign-off reads it as 64 fF,
+# and so do these sessions, from a copy with the value in pF.
+FILL_LIBERTY = $(FILL_TIMING_ROOT)/liberty
+FILL_SRAM_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
+FILL_SRAM_LIBS = $(foreach corner,$(FILL_SRAM_CORNERS),$(FILL_LIBERTY)/$(CHECK_SRAM)_$(corner).lib)
+FILL_LIBS_slow_1p08V_125C = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FILL_LIBERTY)/$(CHECK_SRAM)_slow_1p08V_125C.lib
+FILL_LIBS_typ_1p20V_25C = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(FILL_LIBERTY)/$(CHECK_SRAM)_typ_1p20V_25C.lib
+FILL_LIBS_fast_1p32V_m40C = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(FILL_LIBERTY)/$(CHECK_SRAM)_fast_1p32V_m55C.lib
+
+$(FILL_SRAM_LIBS): $(FILL_LIBERTY)/%.lib: $(CHECK_PLATFORM)/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14" *;/max_capacitance : 0.064 ;/' $< > $@
+	grep -q 'max_capacitance : 0.064 ;' $@
+	! grep -q '6.4e-14' $@
+
+# Clock pin slew is judged at the typical corner only, against the
+# specification's clock_slew_ps.
+FILL_CLOCK_SLEW_CORNER = typ_1p20V_25C
+FILL_CLOCK_SLEW_PS = 150
+$(if $(filter $(FILL_CLOCK_SLEW_CORNER),$(FILL_CORNERS)),,$(error FILL_CLOCK_SLEW_CORNER is none of $(FILL_CORNERS)))
+fill_clock_slew = $(if $(filter $(FILL_CLOCK_SLEW_CORNER),$(1)),$(FILL_CLOCK_SLEW_PS))
 
 # $(FILL_TIMING_ROOT)/with/rast_nominal.spef and .../without/rast_nominal.spef
 $(FILL_TIMING_ROOT)/%/rast_nominal.spef: $(wildcard $(FILL_TIMING_ODB)) scripts/fill_extract.tcl
@@ -305,12 +326,16 @@ FILL_PARASITICS = $(foreach fill,with without,$(foreach corner,$(FILL_CORNERS),$
 fill_mode = $(firstword $(subst _, ,$*))
 fill_corner = $(patsubst $(fill_mode)_%,%,$*)
 
+# $(call fill_session,MODE,CORNER,SPEF,SDC,CLOCK_SLEW_PS,REPORT,LOG)
+define fill_session
+MODE=$(1) CORNER=$(2) CORNER_LIBS="$(FILL_LIBS_$(2))" LAYOUT_ODB=$(FILL_TIMING_ODB) LAYOUT_SPEF=$(3) \
+  MODE_SDC="$(4)" CLOCK_SLEW_PS="$(5)" TIMING_REPORT=$(6) \
+  $(OPENROAD_EXE) -no_init -threads $(FILL_TIMING_THREADS) -exit scripts/fill_timing.tcl > $(7) 2>&1
+endef
+
 $(FILL_TIMING_REPORTS): $(FILL_TIMING_DIR)/%.rpt: $(foreach corner,$(FILL_CORNERS),$(FILL_TIMING_DIR)/parasitics/$(corner).spef) \
-                        scripts/fill_timing.tcl $(CONSTRAINTS)
-	MODE=$(fill_mode) CORNER=$(fill_corner) CORNER_LIBS="$(FILL_LIBS_$(fill_corner))" \
-	  LAYOUT_ODB=$(FILL_TIMING_ODB) LAYOUT_SPEF=$(FILL_TIMING_DIR)/parasitics/$(fill_corner).spef \
-	  MODE_SDC="$(FILL_SDC_$(fill_mode))" TIMING_REPORT=$@.new \
-	  $(OPENROAD_EXE) -no_init -threads $(FILL_TIMING_THREADS) -exit scripts/fill_timing.tcl > $(FILL_TIMING_DIR)/$*.log 2>&1 \
+                        $(FILL_SRAM_LIBS) scripts/fill_timing.tcl scripts/annotation.tcl $(CONSTRAINTS)
+	$(call fill_session,$(fill_mode),$(fill_corner),$(FILL_TIMING_DIR)/parasitics/$(fill_corner).spef,$(FILL_SDC_$(fill_mode)),$(call fill_clock_slew,$(fill_corner)),$@.new,$(FILL_TIMING_DIR)/$*.log) \
 	  || { tail -n 20 $(FILL_TIMING_DIR)/$*.log; exit 1; }
 	mv $@.new $@
 
@@ -319,7 +344,8 @@ fill-timing: $(FILL_TIMING_REPORTS)
 
 # Power of the workload run with and without the fill: the sign-off run's
 # activity, port loads and SRAM power model on the typical parasitics of each.
-# The fill's cost is the difference, added to the sign-off's own figure.
+# The fill's cost is the difference, added to the sign-off's own figure, and
+# the sign-off's worst IR drop of each rail is scaled by the same ratio.
 FILL_POWER_SIGNOFF = $(or $(SIGNOFF_DIR),build/signoff/rast)
 
 $(FILL_TIMING_ROOT)/%/power.txt: $(FILL_TIMING_ROOT)/%/parasitics/typ_1p20V_25C.spef scripts/fill_power.tcl \
@@ -332,8 +358,113 @@ $(FILL_TIMING_ROOT)/%/power.txt: $(FILL_TIMING_ROOT)/%/parasitics/typ_1p20V_25C.
 	  || { tail -n 20 $(@D)/power.log; exit 1; }
 	grep '^power_mw' $(@D)/power.log > $@
 
+# The compact outline is held to the power goal of its sign-off configuration.
+# The released outline has no power bar, so its figure is only set against the
+# target that release 1.3 missed.
+FILL_POWER_BAR_compact = --max-mw 43.70
+FILL_POWER_BAR_released = --target-mw 42.87 --target-name "release 1.3 target"
+FILL_POWER = python3 scripts/fill_power.py --signoff $(FILL_POWER_SIGNOFF)/report.json \
+  --with $(FILL_TIMING_ROOT)/with/power.txt --without $(FILL_TIMING_ROOT)/without/power.txt
+
 fill-power: $(FILL_TIMING_ROOT)/with/power.txt $(FILL_TIMING_ROOT)/without/power.txt
-	python3 scripts/fill_power.py --signoff $(FILL_POWER_SIGNOFF)/report.json --with $(word 1,$^) --without $(word 2,$^) \
-	  | tee $(FILL_TIMING_ROOT)/power_summary.txt
+	$(FILL_POWER) $(FILL_POWER_BAR_$(or $(OUTLINE),released)) > $(FILL_TIMING_ROOT)/power_summary.txt; \
+	  status=$$?; cat $(FILL_TIMING_ROOT)/power_summary.txt; exit $$status
 
 .PHONY: fill-timing fill-power
+
+# The checks above on inputs that must fail them, in sessions of func at the
+# clock slew corner: an SDC that tightens max slew, one that tightens max
+# capacitance, a clock pin slew bar below the tree's, and clk held at 0, which
+# leaves the registers without a clock. Then the power with a bar below its
+# figure, and a report.json without its IR check. The same session unchanged
+# must pass first. Each fault must fail alone, with its own message.
+FILL_TEST_DIR = $(FILL_TIMING_ROOT)/test
+FILL_TEST_SPEF = $(FILL_TIMING_ROOT)/with/parasitics/$(FILL_CLOCK_SLEW_CORNER).spef
+FILL_TEST_SDC = $(FILL_SDC_func)
+
+# $(call fill_must_fail,FAULT,SDC,CLOCK_SLEW_PS,MESSAGE): the session stops with MESSAGE as its only fault
+define fill_must_fail
+if $(call fill_session,func,$(FILL_CLOCK_SLEW_CORNER),$(FILL_TEST_SPEF),$(2),$(3),$(FILL_TEST_DIR)/$(1).rpt,$(FILL_TEST_DIR)/$(1).log); \
+  then echo "the session with the fill passed the $(1) fault" >&2; exit 1; fi
+grep -E 'func at $(FILL_CLOCK_SLEW_CORNER): $(4)$$' $(FILL_TEST_DIR)/$(1).log
+endef
+
+fill-checks-test: $(FILL_TEST_SPEF) $(FILL_SRAM_LIBS) $(FILL_TIMING_ROOT)/with/power.txt $(FILL_TIMING_ROOT)/without/power.txt
+	rm -rf $(FILL_TEST_DIR)
+	mkdir -p $(FILL_TEST_DIR)
+	$(call fill_session,func,$(FILL_CLOCK_SLEW_CORNER),$(FILL_TEST_SPEF),$(FILL_TEST_SDC),$(FILL_CLOCK_SLEW_PS),$(FILL_TEST_DIR)/good.rpt,$(FILL_TEST_DIR)/good.log) \
+	  || { tail -n 20 $(FILL_TEST_DIR)/good.log; exit 1; }
+	echo 'set_max_transition 0.3 [current_design]' > $(FILL_TEST_DIR)/slew.sdc
+	echo 'set_max_capacitance 0.2 [current_design]' > $(FILL_TEST_DIR)/capacitance.sdc
+	echo 'set_case_analysis 0 [get_ports clk]' > $(FILL_TEST_DIR)/unclocked.sdc
+	$(call fill_must_fail,slew,$(FILL_TEST_SDC) $(FILL_TEST_DIR)/slew.sdc,$(FILL_CLOCK_SLEW_PS),max slew exceeded at [0-9]+ pins)
+	$(call fill_must_fail,capacitance,$(FILL_TEST_SDC) $(FILL_TEST_DIR)/capacitance.sdc,$(FILL_CLOCK_SLEW_PS),max capacitance exceeded at [0-9]+ pins)
+	$(call fill_must_fail,clock_slew,$(FILL_TEST_SDC),50,clock pin slew over 50 ps at [0-9]+ of [0-9]+ pins)
+	$(call fill_must_fail,unclocked,$(FILL_TEST_SDC) $(FILL_TEST_DIR)/unclocked.sdc,$(FILL_CLOCK_SLEW_PS),[0-9]+ register clock pins see no clock)
+	if $(FILL_POWER) --max-mw 1 > /dev/null 2> $(FILL_TEST_DIR)/power_bar.err; then \
+	  echo "the power passed a bar of 1 mW" >&2; exit 1; fi
+	grep 'is over the bar of 1.00 mW' $(FILL_TEST_DIR)/power_bar.err
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["ir"]; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(FILL_POWER_SIGNOFF)/report.json $(FILL_TEST_DIR)/report.json
+	if $(FILL_POWER) --signoff $(FILL_TEST_DIR)/report.json > /dev/null 2> $(FILL_TEST_DIR)/power_ir.err; then \
+	  echo "the power passed a report.json without its IR check" >&2; exit 1; fi
+	grep 'holds no IR check' $(FILL_TEST_DIR)/power_ir.err
+	rm -rf $(FILL_TEST_DIR)
+
+.PHONY: fill-checks-test
+
+# Distribution trees of scan_en, test_mode and the two synchronized resets on the
+# ECO'd layout, with the parasitics of the fill, one session a corner. scan_en is
+# timed in the shift mode at both corners, the resets in func at the slow corner.
+# TREE_ODB and TREE_SPEF_DIR may name another build's layout and parasitics.
+TREE_DIR ?= $(CHECKS_DIR)/tree_report
+TREE_ODB ?= $(FILL_TIMING_ODB)
+TREE_SPEF_DIR ?= $(FILL_TIMING_ROOT)/with/parasitics
+TREE_THREADS = 4
+TREE_CORNER_slow = slow_1p08V_125C
+TREE_CORNER_fast = fast_1p32V_m40C
+TREE_FUNC_SDC_slow = constraints/rast_func.sdc
+TREE_SCAN_ENABLE = scan_en
+
+# $(call tree_session,CORNER,SPEF,RECORDS,SCAN_ENABLE) runs one session, its log beside RECORDS.
+define tree_session
+CORNER=$(TREE_CORNER_$(1)) CORNER_LIBS="$(RISK_LIBS_$(1))" LAYOUT_ODB=$(TREE_ODB) LAYOUT_SPEF=$(2) \
+  SHIFT_SDC=constraints/rast_shift.sdc FUNC_SDC=$(TREE_FUNC_SDC_$(1)) TREE_RECORDS=$(3) \
+  SCAN_ENABLE=$(4) TEST_MODE=test_mode RESET_PORTS="rst_n presetn" GATED_UNIT=u_setup \
+  $(OPENROAD_EXE) -no_init -threads $(TREE_THREADS) -exit scripts/tree_report.tcl > $(basename $(3)).log 2>&1
+endef
+
+$(TREE_DIR)/slow.tsv $(TREE_DIR)/fast.tsv: $(TREE_DIR)/%.tsv: $$(TREE_SPEF_DIR)/$$(TREE_CORNER_$$*).spef \
+                                          $(wildcard $(TREE_ODB)) scripts/tree_report.tcl scripts/annotation.tcl $(CONSTRAINTS)
+	$(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))
+	@test -f $(TREE_ODB) || { echo "$(TREE_ODB) is missing" >&2; exit 1; }
+	@mkdir -p $(@D)
+	$(call tree_session,$*,$<,$@,$(TREE_SCAN_ENABLE)) || { tail -n 20 $(@D)/$*.log; exit 1; }
+
+tree-report: $(TREE_DIR)/slow.tsv $(TREE_DIR)/fast.tsv scripts/tree_report.py
+	python3 scripts/tree_report.py --slow $(word 1,$^) --fast $(word 2,$^) --layout $(TREE_ODB) \
+	  --scan-enable $(TREE_SCAN_ENABLE) --json $(TREE_DIR)/tree_report.json --summary $(TREE_DIR)/summary.txt
+
+# The session on inputs that must stop it: a scan enable port that the layout
+# lacks, the clock port in its place (its loads are clock pins, of no known
+# kind), and parasitics cut after their first thousand nets.
+TREE_TEST_DIR = $(CHECKS_DIR)/tree_report_test
+
+tree-report-test: $(TREE_SPEF_DIR)/$(TREE_CORNER_slow).spef
+	$(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))
+	@test -f $(TREE_ODB) || { echo "$(TREE_ODB) is missing" >&2; exit 1; }
+	@mkdir -p $(TREE_TEST_DIR)
+	if $(call tree_session,slow,$<,$(TREE_TEST_DIR)/port.tsv,scan_enable); then \
+	  echo "the session passed a missing port" >&2; exit 1; fi
+	grep -q 'no port scan_enable in ' $(TREE_TEST_DIR)/port.log || { tail -n 5 $(TREE_TEST_DIR)/port.log; exit 1; }
+	if $(call tree_session,slow,$<,$(TREE_TEST_DIR)/kind.tsv,clk); then \
+	  echo "the session passed a tree of clock pins" >&2; exit 1; fi
+	grep -q '^Error: .* clk reaches .*/CLK, a load of no known kind' $(TREE_TEST_DIR)/kind.log \
+	  || { tail -n 5 $(TREE_TEST_DIR)/kind.log; exit 1; }
+	awk '{ print } /^\*END/ && ++nets == 1000 { exit }' $< > $(TREE_TEST_DIR)/cut.spef
+	if $(call tree_session,slow,$(TREE_TEST_DIR)/cut.spef,$(TREE_TEST_DIR)/cut.tsv,$(TREE_SCAN_ENABLE)); then \
+	  echo "the session passed parasitics of 1000 nets" >&2; exit 1; fi
+	grep -q 'cut.spef does not cover ' $(TREE_TEST_DIR)/cut.log || { tail -n 5 $(TREE_TEST_DIR)/cut.log; exit 1; }
+	@echo "tree report: all three faults stopped the session"
+
+.PHONY: tree-report tree-report-test

@@ -1,8 +1,4 @@
-# Setup and hold of one mode at one corner, on parasitics that carry the fill
-#
-# Writes a summary line (mode, corner, worst setup and hold slack, failing
-# endpoints) and the worst paths. The session fails where a slack is
-# negative, or where the parasitics do not cover the layout.
+# Timing and electrical limits of one mode at one corner, on parasitics that carry the fill
 
 foreach library $::env(CORNER_LIBS) {
   read_liberty $library
@@ -10,10 +6,8 @@ foreach library $::env(CORNER_LIBS) {
 read_db $::env(LAYOUT_ODB)
 read_spef $::env(LAYOUT_SPEF)
 
-with_output_to_variable annotation { report_parasitic_annotation }
-if { ![regexp {Found 0 partially unannotated drivers} $annotation] } {
-  error "$::env(LAYOUT_SPEF) does not cover $::env(LAYOUT_ODB): $annotation"
-}
+source [file join [file dirname [info script]] annotation.tcl]
+require_annotation $::env(LAYOUT_SPEF) $::env(LAYOUT_ODB)
 
 # Port budgets count from the built tree, as at sign-off.
 set ::clock_tree_built 1
@@ -39,20 +33,94 @@ set setup [worst max]
 set hold [worst min]
 set line [format "%s %s setup %.3f hold %.3f failing %d %d" $::env(MODE) $::env(CORNER) \
   $setup $hold [failing max] [failing min]]
+set faults {}
+if { $setup < 0 || $hold < 0 } {
+  lappend faults "negative slack"
+}
+
+# Liberty and SDC limits
+# The timer reports no slack where no pin carries a limit, which would pass
+# unseen, so that stops the session.
+set slew_limit [sta::max_slew_check_limit]
+set cap_limit [sta::max_capacitance_check_limit]
+if { $slew_limit <= 0 || $cap_limit <= 0 } {
+  error "no max slew or max capacitance limit is set (slew $slew_limit, capacitance $cap_limit)"
+}
+set slew_slack [sta::max_slew_check_slack]
+set cap_slack [sta::max_capacitance_check_slack]
+set slew_over [sta::max_slew_violation_count]
+set cap_over [sta::max_capacitance_violation_count]
+append line [format " slew_slack %.4f cap_slack %.4f over %d %d" $slew_slack $cap_slack $slew_over $cap_over]
+if { $slew_over > 0 } {
+  lappend faults "max slew exceeded at $slew_over pins"
+}
+if { $cap_over > 0 } {
+  lappend faults "max capacitance exceeded at $cap_over pins"
+}
+
+# Clock pin slew, judged at one corner only
+# CLOCK_SLEW_PS is empty at the other corners. A register pin that no clock
+# reaches carries no clock slew, so it is counted as a fault of its own.
+set clock_bar $::env(CLOCK_SLEW_PS)
+set clock_lines {}
+if { $clock_bar ne "" } {
+  set clock_pins [all_registers -clock_pins]
+  if { ![llength $clock_pins] } {
+    error "no register clock pin found"
+  }
+  set clock_worst 0.0
+  set clock_worst_pin none
+  set clock_over 0
+  set unclocked 0
+  foreach pin $clock_pins {
+    if { ![llength [get_property $pin clocks]] } {
+      incr unclocked
+      lappend clock_lines [format "%-70s no clock" [get_full_name $pin]]
+      continue
+    }
+    set slew_ps [expr { [get_property $pin slew_max] * 1e3 }]
+    if { $slew_ps > $clock_worst } {
+      set clock_worst $slew_ps
+      set clock_worst_pin [get_full_name $pin]
+    }
+    if { $slew_ps > $clock_bar } {
+      incr clock_over
+      lappend clock_lines [format "%-70s %.1f ps" [get_full_name $pin] $slew_ps]
+    }
+  }
+  append line [format " clock_pin_slew_ps %.1f over %d" $clock_worst $clock_over]
+  if { $clock_over > 0 } {
+    lappend faults "clock pin slew over $clock_bar ps at $clock_over of [llength $clock_pins] pins"
+  }
+  if { $unclocked > 0 } {
+    lappend faults "$unclocked register clock pins see no clock"
+  }
+}
 
 set report [open $::env(TIMING_REPORT) w]
 puts $report $line
 puts $report ""
 close $report
+with_output_to_variable limits {
+  report_check_types -max_slew -max_capacitance -digits 4
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+}
 with_output_to_variable paths {
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3
 }
 set report [open $::env(TIMING_REPORT) a]
+puts $report $limits
+if { $clock_bar ne "" } {
+  puts $report [format "clock pin slew: worst %.1f ps at %s, %d of %d pins over %s ps" \
+    $clock_worst $clock_worst_pin $clock_over [llength $clock_pins] $clock_bar]
+  puts $report [join $clock_lines "\n"]
+  puts $report ""
+}
 puts $report $paths
 close $report
 
 puts $line
-if { $setup < 0 || $hold < 0 } {
-  error "negative slack in $::env(MODE) at $::env(CORNER)"
+if { [llength $faults] } {
+  error "$::env(MODE) at $::env(CORNER): [join $faults {, }]"
 }

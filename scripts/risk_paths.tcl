@@ -8,22 +8,8 @@ foreach library $::env(CORNER_LIBS) {
 read_db $::env(LAYOUT_ODB)
 read_spef $::env(LAYOUT_SPEF)
 
-# A driver without parasitics means the SPEF was extracted from another layout.
-# Only the inputs that nothing reads (they have no wire) may lack them.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
-  error "$::env(LAYOUT_SPEF) does not cover $::env(LAYOUT_ODB): $annotation"
-}
-if {![regexp {Found \d+ unannotated drivers\.\n(.*)Found \d+ partially} $annotation -> unannotated]} {
-  error "unread parasitic annotation report: $annotation"
-}
-set block [ord::get_db_block]
-foreach name $unannotated {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL" || [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]] > 0} {
-    error "$::env(LAYOUT_SPEF) does not cover $::env(LAYOUT_ODB): no parasitics for $name"
-  }
-}
+source [file join [file dirname [info script]] annotation.tcl]
+require_annotation $::env(LAYOUT_SPEF) $::env(LAYOUT_ODB)
 
 # Port budgets count from the built tree, as at sign-off.
 set ::clock_tree_built 1
