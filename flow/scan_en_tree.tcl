@@ -111,14 +111,14 @@ proc centre { items } {
   return [list [expr { round(double($x) / [llength $items]) }] [expr { round(double($y) / [llength $items]) }]]
 }
 
-proc add_buffer { block master name x y core } {
-  set inst [odb::dbInst_create $block $master $name]
+proc add_buffer { block master level index x y core } {
+  set inst [odb::dbInst_create $block $master "scan_en_tree_${level}_$index"]
   set box [$inst getBBox]
   set x [expr { min(max($x - [$box getDX] / 2, [$core xMin]), [$core xMax] - [$box getDX]) }]
   set y [expr { min(max($y - [$box getDY] / 2, [$core yMin]), [$core yMax] - [$box getDY]) }]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "scan_en_${level}_$index"]
   [$inst findITerm X] connect $net
   return [list $inst $net]
 }
@@ -157,7 +157,7 @@ for { set level 0 } { $level < $depth } { incr level } {
     } else {
       lassign [centre $group] x y
     }
-    lassign [add_buffer $block $master "scan_en_tree_[expr { $depth - $level }]_$index" $x $y $core] inst net
+    lassign [add_buffer $block $master [expr { $depth - $level }] $index $x $y $core] inst net
     foreach item $group {
       set load [lindex $item 2]
       if { $level > 0 } {
