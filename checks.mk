@@ -348,9 +348,12 @@ fill-timing: $(FILL_TIMING_REPORTS)
 # the sign-off's worst IR drop of each rail is scaled by the same ratio.
 FILL_POWER_SIGNOFF = $(or $(SIGNOFF_DIR),build/signoff/rast)
 
-$(FILL_TIMING_ROOT)/%/power.txt: $(FILL_TIMING_ROOT)/%/parasitics/typ_1p20V_25C.spef scripts/fill_power.tcl \
-                                 $(FILL_POWER_SIGNOFF)/report.json
+FILL_POWER_DIR = $(FILL_TIMING_ROOT)
+
+$(FILL_POWER_DIR)/%/power.txt: $(FILL_TIMING_ROOT)/%/parasitics/typ_1p20V_25C.spef scripts/fill_power.tcl \
+                               $(FILL_POWER_SIGNOFF)/report.json
 	@test -f $(FILL_POWER_SIGNOFF)/activity/activity.tcl || { echo "$(FILL_POWER_SIGNOFF) holds no sign-off power run" >&2; exit 1; }
+	@mkdir -p $(@D)
 	POWER_LIBS="$(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(FILL_POWER_SIGNOFF)/power/macro0.lib" \
 	  LAYOUT_ODB=$(FILL_TIMING_ODB) LAYOUT_SPEF=$< POWER_PORTS=$(FILL_POWER_SIGNOFF)/power/ports.sdc \
 	  POWER_ACTIVITY=$(FILL_POWER_SIGNOFF)/activity/activity.tcl \
@@ -363,14 +366,22 @@ $(FILL_TIMING_ROOT)/%/power.txt: $(FILL_TIMING_ROOT)/%/parasitics/typ_1p20V_25C.
 # target that release 1.3 missed.
 FILL_POWER_BAR_compact = --max-mw 43.70
 FILL_POWER_BAR_released = --target-mw 42.87 --target-name "release 1.3 target"
+FILL_POWER_BAR = $(FILL_POWER_BAR_$(or $(OUTLINE),released))
 FILL_POWER = python3 scripts/fill_power.py --signoff $(FILL_POWER_SIGNOFF)/report.json \
-  --with $(FILL_TIMING_ROOT)/with/power.txt --without $(FILL_TIMING_ROOT)/without/power.txt
+  --with $(FILL_POWER_DIR)/with/power.txt --without $(FILL_POWER_DIR)/without/power.txt
 
-fill-power: $(FILL_TIMING_ROOT)/with/power.txt $(FILL_TIMING_ROOT)/without/power.txt
-	$(FILL_POWER) $(FILL_POWER_BAR_$(or $(OUTLINE),released)) > $(FILL_TIMING_ROOT)/power_summary.txt; \
-	  status=$$?; cat $(FILL_TIMING_ROOT)/power_summary.txt; exit $$status
+fill-power: $(FILL_POWER_DIR)/with/power.txt $(FILL_POWER_DIR)/without/power.txt
+	$(FILL_POWER) $(FILL_POWER_BAR) > $(FILL_POWER_DIR)/power_summary.txt; \
+	  status=$$?; cat $(FILL_POWER_DIR)/power_summary.txt; exit $$status
 
-.PHONY: fill-timing fill-power
+# The fill's cost in the fragment window, on the activity of make power-window.
+# The goals bind the whole run, and that run checks no IR drop, so neither is
+# judged here.
+fill-power-window:
+	$(MAKE) fill-power SIGNOFF_DIR=$(BUILD)/power-window FILL_POWER_DIR=$(FILL_TIMING_ROOT)/window \
+	  FILL_POWER_BAR=--no-ir
+
+.PHONY: fill-timing fill-power fill-power-window
 
 # The checks above on inputs that must fail them, in sessions of func at the
 # clock slew corner: an SDC that tightens max slew, one that tightens max

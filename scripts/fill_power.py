@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--max-mw", type=float, help="fail where the power with the fill is above this")
     parser.add_argument("--target-mw", type=float, help="a target that is reported against, never failed")
     parser.add_argument("--target-name", default="target", help="what the target is, for the report")
+    parser.add_argument("--no-ir", action="store_true", help="for a run without an IR check: no drop is scaled")
     args = parser.parse_args()
 
     with open(args.signoff) as stream:
@@ -52,7 +53,7 @@ def main():
         signoff_mw = report["checks"]["power"]["figures"]["power_mw"]["value"]
     except KeyError:
         sys.exit(f"{args.signoff} holds no power figure")
-    drops = rail_drops(report, args.signoff)
+    drops = {} if args.no_ir else rail_drops(report, args.signoff)
 
     filled = read_figures(args.filled)
     bare = read_figures(args.without)
@@ -66,6 +67,8 @@ def main():
     # The drop follows the current drawn, so the sign-off's worst drop is
     # scaled by the ratio of the powers.
     scale = total / signoff_mw
+    if args.no_ir:
+        print("IR drop not scaled: this run has no IR check")
     for rail, (percent, millivolts, limit) in sorted(drops.items()):
         print(f"IR drop {rail}  sign-off {percent:.4f} % ({millivolts:.2f} mV), with the fill's cost "
               f"{percent * scale:.4f} % ({millivolts * scale:.2f} mV), at most {limit:g} %")
