@@ -101,9 +101,12 @@ set report [open $::env(TIMING_REPORT) w]
 puts $report $line
 puts $report ""
 close $report
+# Minimum pulse width is a figure here, not a check: the clocks run at 7.5 ns
+# and slower, and the narrowest pulse the cells need is a few tenths of that.
 with_output_to_variable limits {
   report_check_types -max_slew -max_capacitance -digits 4
   report_check_types -max_slew -max_capacitance -violators -digits 4
+  report_check_types -min_pulse_width -digits 3
 }
 with_output_to_variable paths {
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
