@@ -886,7 +886,7 @@ the change; D6 onwards are what the work found.
        power and IR drop are those of the block without fill, and a
        SIGNOFF PASS says nothing of the fill's loss.
      - serious
-     - Measured first (run 43): it does not. signoff/pending holds a
+     - Measured first (run 43): it does not. tb/pending holds a
        'tool:' row, and the router's extraction, which sees the fill,
        stands in for timing, power, the SPEF and the models. The ECO
        repairs on the same extraction, so no extra margin is needed for
@@ -925,3 +925,101 @@ the change; D6 onwards are what the work found.
        wire changed, not only around the nets it changed, before it fills
        again.
      - the sign-off's DRC of both outlines (MFil.c)
+
+Release 2.3 (scan_en tree, the fill's remaining checks)
+-------------------------------------------------------
+
+Release 2.3 builds scan_en as a tree in both outlines, judges the limits
+that the fill's capacitance can break, and enforces the compact outline's
+power goal with the fill, with release 1.3's RTL and netlist. Rows E1 to
+E3 came from a reading of release 2.2's hand-off and checks before the
+change; E4 onwards are what the work found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The timing with the fill judged setup and hold only. The fill adds
+       about 3% of wire capacitance, so a net near its capacitance limit,
+       a slow input slew or a clock pin near 150 ps could pass the
+       sign-off, which extracts without the fill, and fail with it. The
+       IR drop was the sign-off's, without the fill's extra power.
+     - serious
+     - The sessions with the fill judge the Liberty and constraint limits
+       of slew and capacitance in both modes at three corners, and clock
+       pin slew at the typical corner against 150 ps. The IR drop is
+       scaled by the power with the fill's cost over the sign-off's
+       power, since the stand-in's own power leaves out the clock pins'
+       internal power.
+     - ``make fill-timing`` in ``make signoff``; ``make
+       fill-checks-test`` (a tightened slew and capacitance limit, a
+       50 ps clock bar, an unclocked register, a report without its IR
+       check)
+   * - E2
+     - ``make fill-power`` printed the compact outline's power with the
+       fill's cost and failed nothing, so a layout over the 43.70 mW goal
+       with its fill would pass every check.
+     - serious
+     - fill-power fails above 43.70 mW in the compact outline and reports
+       the released outline against release 1.3's 42.87 mW target.
+     - ``make fill-power`` in ``make signoff``; ``make fill-checks-test``
+       (a bar of 1 mW)
+   * - E3
+     - test_mode is held by case analysis in every timed mode. A tree
+       report that gave it an arrival or a spread, as it gives scan_en,
+       would state a timing that no check stands behind.
+     - minor
+     - test_mode is reported by levels and buffers alone, and the
+       integration notes call it static for the whole test.
+     - ``make tree-report``
+   * - E4
+     - The repairs after placement size and rebuffer every net that func
+       leaves untimed. The first layout with the tree (run 48) came out
+       of placement with 13 levels in place of 7, 463 sg13g2_buf_1 and
+       498 inverters on scan_en.
+     - serious
+     - The tree's cells and nets are marked don't-touch when built.
+     - ``make tree-report`` after the ECO (levels and buffers as built)
+   * - E5
+     - The SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a
+       library whose unit is 1 pF. Read as written, every one of the 512
+       A_DOUT pins failed its limit in the new capacitance check, while
+       the sign-off reads 64 fF.
+     - minor
+     - The sessions read a run-time copy with the limit in pF; the copy's
+       rule fails if the value is not found.
+     - ``make fill-timing`` (no A_DOUT pin over its limit)
+   * - E6
+     - The timing with the fill stopped on parasitics with partly
+       annotated drivers only. A SPEF cut after its first thousand nets
+       passed it, since whole nets were missing.
+     - serious
+     - The fill, tree and risk sessions share one annotation check, which
+       also stops on a driver without parasitics unless it is an input
+       that nothing reads.
+     - ``make tree-report-test`` (a cut SPEF)
+   * - E7
+     - On release 2.2's released layout, the new capacitance check with
+       the fill found sg13g2_buf_1 _0819_ of the scan_en string driving
+       the test enables of the four read gates over 1.59 mm: 317.6 fF
+       against its 300 fF limit in the test mode at the slow corner
+       (293.4 fF without the fill, 296.8 fF at sign-off).
+     - serious
+     - The scan_en tree takes the string's place; no scan_en net is
+       longer than the spans of its level.
+     - ``make fill-timing`` of release 2.3 (run 49)
+   * - E8
+     - The first trial named each tree buffer and its output net alike
+       (scan_en_tree_1_0). The sign-off's gate-level simulation, power
+       and IR checks read the routed netlist through a Verilog reader that
+       refuses a cell named as a wire, and stopped with an error (run 49).
+     - serious
+     - The nets are named scan_en_LEVEL_INDEX, the cells
+       scan_en_tree_LEVEL_INDEX.
+     - the sign-off's gatesim, power and IR checks

@@ -523,18 +523,25 @@ of its net is taken as an ideal source, which gives 261 VDD points (9 rows
 of 29) and 232 VSS points (8 rows of 29). scripts/feed_points.py writes
 these points from the routed DEF into signoff/rast_power.toml.
 
-The full sign-off of run 29 gives, against 1.2 V, at the power of the
-workload at 7.50 ns:
+The sign-off of release 2.3's released outline (run 49) gives, against
+1.2 V, at the power of the workload at 7.50 ns, and with that drop scaled
+by the power with the fill's cost (44.41 against 43.80 mW), since the
+sign-off's power leaves the fill out:
 
-==== =============== ============ ======================================= ==================
-rail block's drop    share of 3%  worst point                             left for the chip
-==== =============== ============ ======================================= ==================
-VDD  0.157%, 1.88 mV 5.2%         reciprocal clock leaf at (2202, 1070)   2.84%, 34.1 mV
-VSS  0.234%, 2.81 mV 7.8%         reciprocal clock leaf at (2198, 1006)   2.77%, 33.2 mV
-==== =============== ============ ======================================= ==================
+==== =============== ================ ============ ====================================== ==================
+rail block's drop    with the fill    share of 3%  worst point                            left for the chip
+==== =============== ================ ============ ====================================== ==================
+VDD  0.161%, 1.94 mV 0.164%, 1.97 mV  5.5%         interpolator clock leaf (1619, 1697)   2.84%, 34.0 mV
+VSS  0.215%, 2.58 mV 0.218%, 2.62 mV  7.3%         repair buffer at the east edge         2.78%, 33.4 mV
+                                                   (2194, 1081)
+==== =============== ================ ============ ====================================== ==================
 
-The chip's grid must therefore keep its own drop, up to the points above,
-within 2.77% (33.2 mV) on VSS and 2.84% (34.1 mV) on VDD. For 1.2 at 7.50
+The compact outline reads 0.170% and 0.222% (0.172% and 0.224% with the
+fill's cost), its worst points in the interpolator's corner of the die.
+Release 1.3 read 0.157% and 0.234% (run 29). The chip's grid must therefore
+keep its own drop, up to the points above, within 2.78% (33.4 mV) on VSS
+and 2.84% (34.0 mV) on VDD in the released outline, and within 2.78%
+(33.3 mV) on VSS in the compact one. For 1.2 at 7.50
 ns the figures were 2.79% (33.5 mV) and 2.81% (33.7 mV), for 1.1 at 8.51
 ns 2.78% (33.4 mV) and 2.85% (34.2 mV), and for 1.0 the VSS figure was
 2.83% (33.9 mV). A chip that runs 1.3 at 117.5 MHz draws less and keeps
@@ -712,19 +719,20 @@ timing, SPEF and timing models include it. The fill is on the kit's fill
 datatype (22) of each layer, drawn by the project's rules with the kit's
 figures (plan, "Metal fill and timing with the fill (release 2.2)"). The
 global density of each layer over the block's die, by the kit's density
-rules on the final GDS (``make density``, ``make density-compact``, run 46):
+rules on the final GDS of release 2.3 (``make density``, ``make
+density-compact``, run 50):
 
 =========== ============ ================= ================= =====================
 layer       kit's range  released outline  compact outline   fill
 =========== ============ ================= ================= =====================
-Activ       35 to 55     31.29             32.97             none (below)
-GatPoly     at least 15  18.57             17.75             none
-Metal1      35 to 60     44.67             43.16             die, not in SRAMs
-Metal2      35 to 60     38.18             35.43             die, not in SRAMs
-Metal3      35 to 60     39.03             36.66             die, not in SRAMs
-Metal4      35 to 60     37.28             36.64             die, not in SRAMs
-Metal5      35 to 60     44.40             44.54             die, SRAMs too
-TopMetal1   25 to 70     39.37             39.12             between the straps
+Activ       35 to 55     31.36             33.13             none (below)
+GatPoly     at least 15  18.56             17.77             none
+Metal1      35 to 60     44.60             43.14             die, not in SRAMs
+Metal2      35 to 60     38.04             35.40             die, not in SRAMs
+Metal3      35 to 60     38.87             36.58             die, not in SRAMs
+Metal4      35 to 60     37.22             36.52             die, not in SRAMs
+Metal5      35 to 60     44.40             44.52             die, SRAMs too
+TopMetal1   25 to 70     39.42             39.72             between the straps
 TopMetal2   25 to 70     0                 0                 none, the chip's
 =========== ============ ================= ================= =====================
 
@@ -747,8 +755,8 @@ global minimum on its own, while every window passes; the global figure is
 the chip's, over its whole area, and the block's share is given above.
 
 The block's fill adds capacitance to its nets: 8.2% of the wire
-capacitance in the released outline, and 0.61 mW to the workload's power
-there (run 45). The sign-off's extraction does not see the fill (run 43),
+capacitance in the released outline (run 45), and 0.61 mW to the
+workload's power there (0.47 mW in the compact outline, run 49). The sign-off's extraction does not see the fill (run 43),
 so the block's timing and power with the fill come from the project's own
 extraction, which does. The hand-off SPEF and the timing models are
 extracted with the fill, so the chip's timing sees it.
@@ -863,7 +871,7 @@ Scan and test
 -------------
 
 This section is for the chip's test engineer and holds for release 2.1 in
-both outlines (runs 39 and 40). Every flop is a scan flop: 8,315 of them, in
+both outlines (runs 39 and 40), with scan_en's tree from release 2.3. Every flop is a scan flop: 8,315 of them, in
 eight chains from scan_in[i] to scan_out[i], and 114 clock gates whose test
 enable is scan_en. Each chain runs on one clock, so none crosses between clk
 and pclk and none needs a lockup latch.
@@ -935,6 +943,39 @@ by +0.083 ns at the fast corner in the released outline (compact: +14.38
 and +0.087 ns). The worst hold in the released outline is scan_en to the
 scan enables of u_setup's gated subtree, whose clock arrives latest. The
 functional mode is unchanged (setup +0.229 and +0.100 ns).
+
+scan_en distribution
+~~~~~~~~~~~~~~~~~~~~
+
+From release 2.3 scan_en reaches its 8,429 loads (8,315 scan enables and
+114 clock-gate test enables, both clocks) through a buffer tree built after
+placement: 7 levels in both outlines, a sg13g2_buf_16 root beside the pin,
+then sg13g2_buf_8 and sg13g2_buf_4 levels and sg13g2_buf_2 leaves with at
+most 8 loads each (1,695 buffers in the released outline, 1,667 in the
+compact one). Release 2.2 and earlier had a string of small buffers there
+(7.6 ns deep at the slow corner). The figures below are from the ECO'd
+layouts with their fill (``make tree-report``, run 48); arrivals count from
+the clock's edge with the test mode's input delays (0 ns early, 16 ns late,
+from the mean clock arrival at the registers).
+
+=============================== =================== ===================
+figure (ns)                     released            compact
+=============================== =================== ===================
+pin to loads, slow corner       1.487 to 3.576      1.501 to 3.451
+pin to loads, fast corner       0.658 to 1.730      0.693 to 1.622
+arrival at clk's loads, slow    3.446 to 21.794     3.304 to 21.497
+arrival at clk's loads, fast    1.505 to 18.681     1.463 to 18.489
+arrival at pclk's loads, slow   1.926 to 18.290     1.921 to 18.224
+arrival at pclk's loads, fast   0.861 to 17.003     0.878 to 17.008
+worst scan_en hold, fast        +0.614              +0.657
+=============================== =================== ===================
+
+The test mode's worst setup with the fill is +19.59 ns (compact +19.74 ns)
+at the slow corner, so scan_en has at least that in hand beyond its budget.
+Its worst hold is +0.614 ns (compact +0.657 ns); the test mode's worst hold
+is now a functional path (+0.083 and +0.079 ns). test_mode is
+static for the whole test and has no arrival in any timed mode; it reaches
+its 13 loads through 3 levels (4 cells).
 
 A launch and a capture pulse of clk at 7.50 ns is not timed as a mode of its
 own. Every path that launches and captures a known value at speed is a

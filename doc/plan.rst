@@ -1007,3 +1007,88 @@ without fill the stand-in agrees with the sign-off within 10 ps at every
 corner but setup at the slow corner, which it reads 78 ps worse, since its
 extraction gives 2.3% more wire capacitance. Its figures are the ones we
 hold the fill's timing and power to.
+
+Scan enable tree and the fill's remaining checks (release 2.3)
+--------------------------------------------------------------
+
+Release 2.2 left three things that a test engineer or a chip integrator
+would question. scan_en reached its loads through a string of small
+buffers that slew repair had built, the timing with the fill judged setup
+and hold but not the limits that extra wire capacitance can break, and the
+compact outline's power goal with the fill was printed but not enforced.
+Release 2.3 builds scan_en as a tree, adds those checks, and measures power
+again on the new layouts. The RTL and netlist stay release 1.3's.
+
+scan_en as a tree
+~~~~~~~~~~~~~~~~~
+
+scan_en drives 8,429 loads: the scan enables (SCE) of the 8,315 scan flops
+of both clocks and the test enables of the 114 clock gates. In func it is
+held at 0, so the flow times none of it and its only constraints are the
+cells' fanout, slew and capacitance limits. Slew repair met those with
+leaf buffers fed by a trunk of about twenty small buffers in a row, 7.3 ns
+from the pin to the farthest load at the slow corner (run 39). A test
+engineer expects a distribution that is built, with a known depth and
+spread, as the clock tree is.
+
+flow/scan_en_tree.tcl builds it right after global placement, where the
+loads have their places and before the repairs, the clock tree and routing,
+which then route it as any other net. It finds the loads by query (every
+SCE pin of a scan flop or clock gate), checks that scan_en reaches them and
+nothing else through buffers alone, and takes out the synthesized buffers
+of that net. It then cuts the loads into groups of at most 8, the cells'
+fanout limit, by halving the set along the longer side of its box, and
+puts a buffer at each group's centre. The buffers are grouped again by
+fours, up to one root beside the scan_en pin, so the port drives one cell.
+A group may reach at most 100 um across (x and y together) at the leaves,
+then 300, 600 and 1200 um: a group that straddles an SRAM would otherwise
+give its buffer a wire round the macro. The leaves are sg13g2_buf_2, the
+next level sg13g2_buf_4, the levels above sg13g2_buf_8 and the root
+sg13g2_buf_16.
+
+The repairs after placement size every cell and rebuffer every net that
+they judge free of timing, and scan_en is one of them since func holds it
+constant. Without protection the first trial's tree came out of the
+placement repair with 13 levels, 463 sg13g2_buf_1 and 498 inverters
+(run 48). The tree's cells and nets are therefore marked don't-touch when
+built; detailed placement still legalizes them. The figures that matter
+are then the tree's own, with the fill, from the timing with the fill:
+its levels and buffers, and the insertion delay and spread at the slow
+and fast corners (``make tree-report``).
+
+In the test mode scan_en keeps its budgets: 16 ns outside the block and a
+minimum of 0, on clk and on pclk. A hold check at a load compares scan_en's
+earliest arrival there with the load's clock arrival, both counted from the
+mean clock arrival. The string gave the loads near its head almost no
+delay, so u_setup's gated scan enables had the released outline's worst
+test-mode hold (+0.083 ns). The tree gives every load at least its depth
+of buffers. Should a load still fail hold, the remedy is the tree's own
+delay at that load, never a smaller budget.
+
+test_mode is held by case analysis in every timed mode, so it has no
+arrival: we report only its levels and buffers. The two synchronized
+resets are reported with their levels, buffers, worst insertion delay and
+spread at the slow corner. None of these is rebuilt unless a check calls
+for it.
+
+The fill's remaining checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off judges slew, capacitance and clock-pin slew on its own
+extraction, which leaves the fill out. The fill adds about 3% of wire
+capacitance, so the timing with the fill (``make fill-timing``) now also
+judges, in both modes at all three corners, the Liberty files' and the
+constraints' limits of slew and capacitance, and at the typical corner the
+slew at every register clock pin against the specification's 150 ps. Each
+fails the run and was seen to fail on a bad input. Fanout does not depend
+on parasitics and the sign-off judges it. Recovery and removal are path
+ends of the same sessions. Pulse width and the port registers' window are
+reported with their margins.
+
+``make fill-power`` fails when the compact outline's power with the fill's
+cost exceeds the goal of 43.70 mW, and reports the released outline's
+figure against the 42.87 mW target that release 1.3 missed. IR drop is
+not computed again with the fill, since the stand-in's own power leaves out
+the clock pins' internal power and would understate the current. We scale
+the sign-off's drop by the power with the fill's cost over the sign-off's
+power, and give that figure beside the sign-off's.

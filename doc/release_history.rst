@@ -20,6 +20,27 @@ release commit  clock and outline          clean build GDS (SHA-256)
 1.0     f658074 8.51 ns, released outline  run 11      c2c9789a...a06d3d2
 ======= ======= ========================== =========== ===========================
 
+Release 2.3
+-----------
+
+Release 2.3 builds scan_en as a tree in both outlines. Slew repair had left
+it a string of small buffers, 7.6 ns deep at the slow corner with a spread
+of 7.2 ns. The tree is built right after global placement by a script of
+the flow: the loads are grouped by place into eights, the buffers into
+fours, up to a root beside the pin, 7 levels in both outlines, and its
+cells are kept as built through the repairs (runs 48 and 49). The deepest
+load is now 3.6 ns from the pin and the spread is 2.1 ns; the test mode's
+setup rose by about 5 ns, and scan_en's worst hold from +0.090 to +0.614
+ns.
+
+The timing with the fill now also judges slew, capacitance and the clock
+pins' slew, and ``make fill-power`` fails the compact outline above its
+43.70 mW goal; IR drop with the fill is the sign-off's scaled by the fill's
+power. Release 2.2's released layout had one net over its capacitance limit
+with the fill, on the scan_en string (review E7); the tree removed it. Power
+was measured again on both layouts, over the whole run and in the fragment
+window. The RTL and netlist are release 1.3's.
+
 Release 2.2
 -----------
 

@@ -488,3 +488,23 @@ this table.
      - 0
      - power 43.72 / 42.97 mW, with the fill 44.33 / 43.45 mW
      - 47_release_2_2.rst
+   * - 48 scan_en tree, both outlines
+     - 101f73b to df911dc
+     - tree trials at placement; both layouts with the tree, filled and ECO'd; tree report before and after
+     - +0.067 / +0.034 with the fill
+     - 0
+     - +0.083 / +0.079 with the fill
+     - 8 / 9 tracks
+     - -
+     - scan_en 7 levels, 1,695 / 1,667 buffers; 3.58 / 3.45 ns worst insertion (slow)
+     - 48_scan_en_tree.rst
+   * - 49 sign-off of both outlines with the tree
+     - df911dc, 5095550
+     - SIGNOFF PASS rast and rast-compact; timing, slew, capacitance and power with the fill; power runs and window; hand-off; CI
+     - +0.260 / +0.187 at sign-off; +0.067 / +0.034 with the fill
+     - 0
+     - +0.063 / +0.060; +0.083 / +0.079 with the fill
+     - 8 / 9 tracks
+     - 0
+     - power 43.80 / 42.67 mW, with the fill 44.41 / 43.14 mW
+     - 49_signoff_2_3.rst
