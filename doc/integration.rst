@@ -773,7 +773,10 @@ and 4 after 124 and 144 minutes (run 15). Run 20 ran them on the 1.2 GDS
 4 after 116 and 112 minutes. On the filled GDS of release 2.2 (run 46) the
 compact outline's six decks ended with no marker after 79 minutes; the released
 outline's after 145 minutes, decks 0 and 4 after 134 and 140 minutes, about a third
-longer than on release 1.3's GDS without fill (99 and 105 minutes).
+longer than on release 1.3's GDS without fill (99 and 105 minutes). On
+release 2.3's GDS (run 50) all six decks ended with no marker again, after
+142 minutes (released; decks 0 and 4 after 112 and 139) and 73 minutes
+(compact).
 
 Clocks
 ------

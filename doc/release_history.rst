@@ -9,6 +9,8 @@ handed over.
 ======= ======= ========================== =========== ===========================
 release commit  clock and outline          clean build GDS (SHA-256)
 ======= ======= ========================== =========== ===========================
+2.3     fdfa605 7.50 ns, both outlines     run 51      3636df9a...67ed (released),
+                with the scan_en tree                  748d89e0...cb5e (compact)
 2.2     760baae 7.50 ns, both outlines     run 47      e13e3397...f8bf (released),
                 with metal fill                        d523fecb...5818 (compact)
 2.1     65a1a2e 7.50 ns, both outlines     run 42      those of 1.3 and 2.0

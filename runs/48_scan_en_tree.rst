@@ -85,7 +85,16 @@ u_setup's gated scan enables,      +0.588            +0.626            +0.090   
 worst hold, fast
 chain 7 (pclk), worst hold, fast   +0.698            +0.731            +0.433            +0.899
 earliest load, hold, fast          +0.614            +0.657            +0.090            +0.292
+latest load, insertion / hold,     1.730 / +1.415    1.622 / +1.394    2.823 / +2.637    3.097 / +2.524
+fast
 ================================== ================= ================= ================= =================
+
+The latest loads: in 2.3 u_store.g_bank[2].u_bank.read_data[16] (released)
+and u_setup.move_sum[60] (compact); in 2.2 the test enable of bank 2's read
+gate (released) and u_trav.u_fifo.g_row[10].row[1] (compact), at the end
+of the string. The earliest: in 2.3 u_setup.det[60] and
+u_setup.g_vertex[0].z_reg[16]; in 2.2 u_setup.move_carry[19] and
+u_setup.g_difference[11].plane_reg[29], at its head.
 
 The spread is the wire from the root beside the pin (west edge, 1,381 um
 up) to the far side of the die; every load sits 7 buffers deep. The loads

@@ -508,3 +508,23 @@ this table.
      - 0
      - power 43.80 / 42.67 mW, with the fill 44.41 / 43.14 mW
      - 49_signoff_2_3.rst
+   * - 50 density rules and the kit's extra DRC decks on release 2.3's GDS
+     - df911dc
+     - density of both outlines OPEN with only the two open rules each; extra decks of both outlines
+     - -
+     - -
+     - -
+     - -
+     - 0, main deck and all six extra decks, both outlines
+     - Metal2 38.04 / 35.40%
+     - 50_density_extra_drc_2_3.rst
+   * - 51 release 2.3, clean build of both outlines
+     - fdfa605
+     - SIGNOFF PASS rast and rast-compact under the release bars, timing, limits and power with the fill, tree report, own checks and their bad inputs, timing at 8.51 ns, hand-off views and checks, trial routes, reciprocal test
+     - +0.260 / +0.187 at sign-off; +0.067 / +0.034 with the fill
+     - 0
+     - +0.063 / +0.060; +0.083 / +0.079 with the fill
+     - 8 / 9 tracks
+     - 0
+     - power 43.80 / 42.67 mW, with the fill 44.41 / 43.14 mW
+     - 51_release_2_3.rst

@@ -36,11 +36,11 @@ runs/ holds the table of runs and a record of each run named below.
 | glitches left out by the power check | no unit glitching more than in 1.2 | net switching of glitches 8.40 mW (1.2: 9.17) | not measured (same netlist) | 28 / - |
 | core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 7.50 ns, with the fill | +0.067 ns with the fill (typical +1.717, fast +2.380); sign-off without fill +0.260 | +0.034 ns with the fill (typical +1.870, fast +2.474); sign-off without fill +0.187 | 49 / 49 |
 | hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 at every corner, with the fill | +0.083 ns with the fill (func, the same path in the test mode); sign-off without fill +0.063 (into an SRAM's A_DIN) | +0.079 ns with the fill; sign-off without fill +0.060 (scan_in[0] to chain 0's first flop) | 49 / 49 |
-| the same layout at 8.51 ns (117.5 MHz) | >= 0; power reported | setup +1.077 ns with the fill, hold +0.083 ns; sign-off's seven timing checks in the clean build (run 51); power 38.65 mW whole run, 40.22 mW window on 1.3's layout without fill (run 30) | setup +1.044 ns with the fill, hold +0.079 ns; sign-off's seven checks in run 51; power 37.94 / 39.47 mW on 2.0's layout (run 35) | 49, 51 / 49, 51 |
+| the same layout at 8.51 ns (117.5 MHz) | >= 0; power reported | setup +1.077 ns with the fill, hold +0.083 ns; sign-off +1.270 / +0.063, its seven timing checks pass; power 38.65 mW whole run, 40.22 mW window on 1.3's layout without fill (run 30) | setup +1.044 ns with the fill, hold +0.079 ns; sign-off +1.197 / +0.060, seven checks pass; power 37.94 / 39.47 mW on 2.0's layout (run 35) | 49, 51 / 49, 51 |
 | test mode (shift and capture), both clocks 40 ns, asynchronous; setup slow, hold at all three corners | >= 0, with the fill | setup +19.586 ns, hold +0.083 ns with the fill; sign-off +19.724 / +0.082 | setup +19.735 ns, hold +0.079 ns with the fill; sign-off +19.907 / +0.060 | 49 / 49 |
 | scan_en in the test mode, 16 ns outside, minimum 0 | timed on clk and on pclk; arcs on both in the test-mode models | tree of 7 levels and 1,695 buffers; 1.49 to 3.58 ns from the pin to the loads (slow), 0.66 to 1.73 ns (fast); worst scan_en hold +0.614 ns, u_setup's gated scan enables +0.588 ns, chain 7 +0.698 ns (fast, with the fill); arcs on clk and pclk at three corners | tree of 7 levels and 1,667 buffers; 1.50 to 3.45 ns (slow), 0.69 to 1.62 ns (fast); worst hold +0.657 ns, u_setup's +0.626 ns, chain 7 +0.731 ns; arcs on clk and pclk | 48 / 48 |
 | slew, capacitance and clock-pin slew with the fill | Liberty and SDC limits in both modes at three corners; clock pins at most 150 ps at the typical corner | slew +0.251 ns, capacitance +0.0377 pF, clock pins 69.9 ps; figures only: minimum pulse width +3.250 ns (an SRAM clock's high phase, slow), port registers' window 0.136 of 0.5 ns on clk at sign-off | slew +0.240 ns, capacitance +0.0294 pF, clock pins 59.0 ps; pulse width +3.256 ns, port window 0.104 of 0.5 ns | 49 / 49 |
-| at-speed capture, clk 7.50 ns, test_mode 1 | argued from func or timed | argued path class by path class (plan, "Capture mode and the test hand-off (release 2.1)"): the known paths are functional, timed in func (setup +0.229 ns) | the same argument (func setup +0.100 ns) | 29 / 34 |
+| at-speed capture, clk 7.50 ns, test_mode 1 | argued from func or timed | argued path class by path class (plan, "Capture mode and the test hand-off (release 2.1)"): the known paths are functional, timed in func (setup +0.067 ns with the fill) | the same argument (func setup +0.034 ns with the fill) | 29, 49 / 34, 49 |
 | scan chain file (hand-off) | traced from the routed netlist; each loaded bit lands in the named flop; fails with two flops swapped | 8 chains, 8,315 flops (1,176 / 1,175, and 86 on pclk); shift simulation 267,693 checks, 0 errors; swapped file caught | the same counts; 267,693 checks, 0 errors; swapped file caught | 49 / 49 |
 | mask file (hand-off) | every flop that ends unknown in a four-state capture is listed; fails with one removed | sources 512, capture 256, launch and capture 2,741, crossing 70; 128 loads: 256 and 2,673 unknown, none unlisted; each section's bad input caught | the same counts; 256 and 2,735 unknown, none unlisted; bad inputs caught | 49 / 49 |
 | APB clock 40 MHz, asynchronous | 25 ns | met | met | 49 / 49 |
@@ -61,14 +61,15 @@ runs/ holds the table of runs and a record of each run named below.
 | clock tree, clk, slow corner | port registers within the sign-off window | latency 2.09 ns, skew 0.257 ns, port skew 0.136 ns | latency 1.94 ns, skew 0.198 ns, port skew 0.104 ns | 49 / 49 |
 | DRC / LVS | clean, the fill rules included | 0 markers / clean | 0 markers / clean | 49 / 49 |
 | metal density, global, the kit's rules (Metal1 to Metal5 35 to 60%, TopMetal1 25 to 70%) | every rule of a layer the block fills; TopMetal2 and Activ open with their reasons | Metal1 to Metal5 44.6, 38.0, 38.9, 37.2, 44.4%, TopMetal1 39.4%, every window within range; Activ 31.4% and TopMetal2 0% open | 43.1, 35.4, 36.6, 36.5, 44.5%, TopMetal1 39.7%, every window within range; Activ 33.1% and TopMetal2 0% open | 50 / 50 |
-| DRC, the kit's extra rules | clean | running at the release commit (run 50) | running at the release commit (run 50) | 50 / 50 |
+| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (142 minutes) | 0 markers in all six extra decks (73 minutes) | 50 / 50 |
 | hand-off SDCs and timing models | source nothing; each port group within 2% of the period; scan_en compared on each clock; models and SPEF with the fill | 300 of 300 groups (SDCs within 0.003 ns, models within 0.004 ns); 117.5 MHz SDC 78 of 78; five bad inputs refused, TopMetal1 open outside the pins among them | 300 of 300 groups (SDCs within 0.007 ns, models within 0.017 ns); 117.5 MHz SDC 78 of 78; five bad inputs refused | 49 / 49 |
 | trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal1 and TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 347 of 347, overflow 0, 0 violations, two tops | 49 / 49 |
 
-The figures are those of release 2.3: the working build's tree trials,
-sign-offs and power runs (runs 48 and 49) and its density and extra DRC
-runs (run 50), at commit 5095550 and the release commit, whose clean build
-is run 51. "With the
+The figures are those of release 2.3, commit fdfa605: the working build's
+tree trials, sign-offs and power runs (runs 48 and 49) and its density and
+extra DRC runs (run 50), on the GDS that the clean build of fdfa605 (run
+51) gave again, released 3636df9a...67ed and compact 748d89e0...cb5e, and
+the clean build's own. "With the
 fill" marks the project's own extraction, which sees the fill; the
 sign-off's does not (runs 43 and 49). Rows whose run is of an earlier
 release were not run again on 2.3's layouts. Power is at the typical corner on the
@@ -129,7 +130,7 @@ the density configurations' two open rules of each outline.
 | own checks on both layouts: floorplan and scan, scan shift, four-state reset, clock tree, GDS layers, named-risk paths and the tree report on the fill's parasitics | closed | 49, 51 |
 | lock copy equal to the specification's, bench and workload case unchanged | closed | 49, 51 |
 | hand-off views with the tree and the fill, checks and trial route of both outlines | closed | 49, 51 |
-| kit's extra DRC decks on both GDS of release 2.3 | open until run 50 ends | 50 |
+| kit's extra DRC decks on both GDS of release 2.3 | closed | 50 |
 | both layouts rebuilt in a clean clone give the working build's GDS | closed | 51 |
 | review rows H1 to H11, K1 to K7 and T1 to T7 | closed or answered | design review |
 | mutants 30 of 30, twelve planted faults caught, control mutants 19 of 20 | one open | 29 |
