@@ -68,3 +68,13 @@ with clk at 8.51 ns): all pass, setup +1.270 / +1.197 ns and hold +0.063 /
 inputs. ``make congestion-map-test-compact`` refused both bad guide
 files. All steps ended with status 0 (16:26 to 18:37); ``git status`` was
 clean after the hand-off tables and at the end.
+
+CI
+--
+
+``HOME= sh -c .ci/run`` in a clone of 5095550 passed in 552 s (run 49), and
+in a clone of 37d9963, which adds this record and the README's final
+figures to the release commit, in 478 s: the model's short check, lock,
+design, bench, mutants and coverage, placement of both outlines with the
+scan_en tree, the equivalence check of the placed netlist, the early
+checks and both floorplan checks.
