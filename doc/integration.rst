@@ -952,9 +952,9 @@ scan_en distribution
 
 From release 2.3 scan_en reaches its 8,429 loads (8,315 scan enables and
 114 clock-gate test enables, both clocks) through a buffer tree built after
-placement: 7 levels in both outlines, a sg13g2_buf_16 root beside the pin,
-then sg13g2_buf_8 and sg13g2_buf_4 levels and sg13g2_buf_2 leaves with at
-most 8 loads each (1,695 buffers in the released outline, 1,667 in the
+placement: 7 levels in both outlines, a sg13g2_buf_16 root beside the pin
+and a second sg13g2_buf_16 level, three sg13g2_buf_8 levels, one
+sg13g2_buf_4 level and sg13g2_buf_2 leaves with at most 8 loads each (1,695 buffers in the released outline, 1,667 in the
 compact one). Release 2.2 and earlier had a string of small buffers there
 (7.6 ns deep at the slow corner). The figures below are from the ECO'd
 layouts with their fill (``make tree-report``, run 48); arrivals count from

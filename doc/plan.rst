@@ -1043,8 +1043,8 @@ fours, up to one root beside the scan_en pin, so the port drives one cell.
 A group may reach at most 100 um across (x and y together) at the leaves,
 then 300, 600 and 1200 um: a group that straddles an SRAM would otherwise
 give its buffer a wire round the macro. The leaves are sg13g2_buf_2, the
-next level sg13g2_buf_4, the levels above sg13g2_buf_8 and the root
-sg13g2_buf_16.
+next level sg13g2_buf_4, the three levels above sg13g2_buf_8, and the root
+and the level below it sg13g2_buf_16.
 
 The repairs after placement size every cell and rebuffer every net that
 they judge free of timing, and scan_en is one of them since func holds it
