@@ -69,13 +69,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_placed.tcl
 export SCAN_CHAINS = clk:7 pclk:1
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
-# scan_en tree, built on the placed loads (plan, "Scan enable tree"): groups
-# of at most 8 loads, then 4 buffers, up to a root beside the pin. Spans, the
-# most a group may reach across in x and y together (um), keep a group from
-# straddling a macro; sizes go from the leaves up, the last for the rest.
-export SCAN_EN_TREE_FANOUTS = 8 4
-export SCAN_EN_TREE_SPANS = 100 300 600 1200
-export SCAN_EN_TREE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+# Distribution trees of scan_en and the core reset, built on the placed loads
+# from the table (plan, "Scan enable tree" and "Core reset tree")
+export DISTRIBUTION_TREES = $(FLOW_DIR)/distribution_trees.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 # Ceiling on the utilization of cells and macros in the fixed core, placed and
 # routed. The first 1.3 netlist placed at 56.82%, routed globally with 8

@@ -19,7 +19,7 @@ FLOW_OUTLINE  = $(FLOW_WORK)/outline.mk
 FLOW_KIT      = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_LEFS     = $(FLOW_KIT)/lef/sg13g2_tech.lef $(FLOW_KIT)/lef/sg13g2_stdcell.lef \
                 $(FLOW_KIT)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
-FLOW_SOURCES  = $(FLOW_CONFIGS) $(wildcard flow/*.tcl flow/*.py flow/*.json flow/pins/*) $(FUNC_SDC)
+FLOW_SOURCES  = $(FLOW_CONFIGS) $(wildcard flow/*.tcl flow/*.py flow/*.json flow/*.txt flow/pins/*) $(FUNC_SDC)
 
 PLACED_DEF     = $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v

@@ -1,4 +1,5 @@
-# After global placement: scan chains by place, then the scan_en tree
+# After global placement: the distribution trees, then scan chains by place,
+# so that the chains take the core reset's synchronizer where the tree put it
 set flow_dir [file dirname [info script]]
+source $flow_dir/distribution_trees.tcl
 source $flow_dir/scan_stitch.tcl
-source $flow_dir/scan_en_tree.tcl
