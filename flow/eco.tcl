@@ -128,6 +128,55 @@ proc changed_boxes { before } {
   return $boxes
 }
 
+# Cells over their capacitance limit on the filled database. The flow's
+# repairs judged the limit without the fill, which adds about 3% of wire
+# capacitance. The SRAM's A_DOUT pins are left out: its Liberty gives their
+# limit as 6.4e-14 in a library whose unit is 1 pF, which no wire meets
+# (review E5), and their nets are checked at sign-off and with the fill.
+proc overloaded_cells { block } {
+  with_output_to_variable report { report_check_types -max_capacitance -violators -digits 4 }
+  set cells {}
+  foreach line [split $report \n] {
+    if { [regexp {^\s*$|^max capacitance$|^Pin\s+Limit\s+Cap\s+Slack$|^-+$} $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $line -> inst_name pin_name] } {
+      utl::error FLW 882 "unread line of the capacitance report: $line"
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      utl::error FLW 883 "no cell $inst_name of the capacitance report"
+    }
+    if { ![[$inst getMaster] isBlock] } {
+      lappend cells $inst
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Each such cell goes one size up in its family.
+proc upsize_overloaded { block } {
+  foreach inst [overloaded_cells $block] {
+    set master [$inst getMaster]
+    set larger {}
+    if { [regexp {^(.+)_(\d+)$} [$master getName] -> family size] } {
+      foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+          if { [regexp "^${family}_(\\d+)\$" [$candidate getName] -> other] && $other > $size } {
+            lappend larger [list $other $candidate]
+          }
+        }
+      }
+    }
+    if { ![llength $larger] } {
+      utl::error FLW 884 "[$inst getName] ([$master getName]) is over its capacitance limit and has no larger size"
+    }
+    set next [lindex [lsort -integer -index 0 $larger] 0 1]
+    utl::info FLW 885 "ECO: [$inst getName] [$master getName] -> [$next getName], over its capacitance limit."
+    $inst swapMaster $next
+  }
+}
+
 # Rounds of repair, each on the extraction of the filled database that the
 # round before left. Nets that a round repairs are routed again and get their
 # fill back, and that moves their slack, so a round follows until setup and
@@ -139,6 +188,7 @@ remove_fillers
 for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   global_route -start_incremental
   set before [net_signatures $block]
+  upsize_overloaded $block
   repair_timing -setup -setup_margin $setup_margin -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
   detailed_placement
@@ -186,8 +236,10 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   extract_and_read $round
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
-  utl::info FLW 876 [format "ECO round %d: setup %.3f ns, hold %.3f ns on the filled database." $round $setup $hold]
-  if { $setup >= 0 && $hold >= 0 } {
+  set overloaded [llength [overloaded_cells $block]]
+  utl::info FLW 876 [format "ECO round %d: setup %.3f ns, hold %.3f ns, %d cells over their capacitance limit on the filled database." \
+    $round $setup $hold $overloaded]
+  if { $setup >= 0 && $hold >= 0 && $overloaded == 0 } {
     break
   }
 }
