@@ -142,6 +142,7 @@ signoff:
 	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) fill-timing fill-power
 	$(MAKE) tree-report
+	$(MAKE) reset-margins
 	$(MAKE) risk-paths RISK_SPEF_DIR=$(FILL_TIMING_DIR)/parasitics
 
 # The same layout at 117.5 MHz, the clock of releases 1.0 and 1.1: the sign-off's

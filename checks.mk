@@ -426,7 +426,7 @@ fill-checks-test: $(FILL_TEST_SPEF) $(FILL_SRAM_LIBS) $(FILL_TIMING_ROOT)/with/p
 
 # Distribution trees of scan_en, test_mode and the two synchronized resets on the
 # ECO'd layout, with the parasitics of the fill, one session a corner. scan_en is
-# timed in the shift mode at both corners, the resets in func at the slow corner.
+# timed in the shift mode and the resets in func, at both corners.
 # TREE_ODB and TREE_SPEF_DIR may name another build's layout and parasitics.
 TREE_DIR ?= $(CHECKS_DIR)/tree_report
 TREE_ODB ?= $(FILL_TIMING_ODB)
@@ -435,6 +435,7 @@ TREE_THREADS = 4
 TREE_CORNER_slow = slow_1p08V_125C
 TREE_CORNER_fast = fast_1p32V_m40C
 TREE_FUNC_SDC_slow = constraints/rast_func.sdc
+TREE_FUNC_SDC_fast = constraints/rast_func.sdc
 TREE_SCAN_ENABLE = scan_en
 
 # $(call tree_session,CORNER,SPEF,RECORDS,SCAN_ENABLE) runs one session, its log beside RECORDS.
@@ -479,3 +480,40 @@ tree-report-test: $(TREE_SPEF_DIR)/$(TREE_CORNER_slow).spef
 	@echo "tree report: all three faults stopped the session"
 
 .PHONY: tree-report tree-report-test
+
+# Recovery and removal margins of the resets in func, each corner on the
+# sign-off's parasitics and on the fill's, one session each: the core reset's
+# loads through the tree's root, the crossing reset's one end, and every
+# asynchronous check. A record of figures; the sign-off and fill-timing judge
+# them.
+MARGINS_DIR ?= $(CHECKS_DIR)/reset_margins
+MARGINS_ODB ?= $(FILL_TIMING_ODB)
+MARGINS_SIGNOFF_SPEF_DIR ?= $(or $(SIGNOFF_DIR),build/signoff/rast)/parasitics
+MARGINS_FILL_SPEF_DIR ?= $(FILL_TIMING_ROOT)/with/parasitics
+MARGINS_THREADS = 2
+MARGINS_CORE_RESET_STAGE = u_core_reset.sync_reg[1]$$_DFF_PN0_
+MARGINS_CORE_RESET_ROOT ?= core_reset_tree_1_0/A
+MARGINS_CROSSING_STAGE = u_apb_state_c.sync_reg[1]$$_DFF_PN0_
+MARGINS_CROSSING_END = u_ctrl.req_seen$$_DFF_PN0_/RESET_B
+MARGINS_RECORDS = $(foreach source,signoff fill,$(foreach corner,$(FILL_CORNERS),$(MARGINS_DIR)/$(source)_$(corner).tsv))
+margins_source = $(firstword $(subst _, ,$*))
+margins_corner = $(patsubst $(margins_source)_%,%,$*)
+MARGINS_SPEF_DIR_signoff = $(MARGINS_SIGNOFF_SPEF_DIR)
+MARGINS_SPEF_DIR_fill = $(MARGINS_FILL_SPEF_DIR)
+
+$(MARGINS_RECORDS): $(MARGINS_DIR)/%.tsv: $$(MARGINS_SPEF_DIR_$$(margins_source))/$$(margins_corner).spef \
+                    $(wildcard $(MARGINS_ODB)) $(FILL_SRAM_LIBS) scripts/reset_margins.tcl scripts/annotation.tcl $(CONSTRAINTS)
+	@test -f $(MARGINS_ODB) || { echo "$(MARGINS_ODB) is missing" >&2; exit 1; }
+	@mkdir -p $(@D)
+	CORNER=$(margins_corner) CORNER_LIBS="$(FILL_LIBS_$(margins_corner))" LAYOUT_ODB=$(MARGINS_ODB) LAYOUT_SPEF=$< \
+	  FUNC_SDC=constraints/rast_func.sdc CORE_RESET_STAGE='$(MARGINS_CORE_RESET_STAGE)' \
+	  CORE_RESET_ROOT='$(MARGINS_CORE_RESET_ROOT)' CROSSING_STAGE='$(MARGINS_CROSSING_STAGE)' \
+	  CROSSING_END='$(MARGINS_CROSSING_END)' MARGINS=$@ \
+	  $(OPENROAD_EXE) -no_init -threads $(MARGINS_THREADS) -exit scripts/reset_margins.tcl > $(basename $@).log 2>&1 \
+	  || { tail -n 20 $(basename $@).log; exit 1; }
+
+reset-margins: $(MARGINS_RECORDS)
+	@for record in $^; do sed "s/^/$$(basename $$record .tsv | cut -d_ -f1)\t/" $$record; done \
+	  | tee $(MARGINS_DIR)/summary.tsv
+
+.PHONY: reset-margins

@@ -41,8 +41,9 @@ def read_session(path):
                 net = nets[fields[1]]
                 net["source_arrival"].update(arrival_columns(fields[3:], [fields[2]]))
             elif kind == "cell":
-                name, cell, master, role, depth = fields[1:6]
-                nets[name]["cells"].append({"cell": cell, "master": master, "role": role, "depth": int(depth)})
+                name, cell, master, role, depth, area = fields[1:7]
+                nets[name]["cells"].append({"cell": cell, "master": master, "role": role, "depth": int(depth),
+                                            "area": float(area)})
             elif kind == "load":
                 net = nets[fields[1]]
                 load = {"pin": fields[2], "kind": fields[3], "clock": fields[4], "depth": int(fields[5]),
@@ -90,6 +91,7 @@ def tree_figures(net):
         "inverters": roles.get("inverter", 0),
         "gates": roles.get("gate", 0),
         "cells": dict(sorted(masters.items())),
+        "cell_area_um2": round(sum(cell["area"] for cell in net["cells"] if cell["role"] != "gate"), 1),
         "loads": len(loads),
         "kinds": {kind: sum(load["kind"] == kind for load in loads) for kind in KINDS},
         "diodes": len(net["loads"]) - len(loads),
@@ -159,8 +161,9 @@ def main():
                 sys.exit(f"{path}: no tree of {name}")
         sessions[role] = {"corner": corner, "nets": nets, "gated": gated}
     for name in args.resets:
-        if name not in sessions["slow"]["nets"]:
-            sys.exit(f"{args.slow}: no tree of {name}")
+        for role, path in (("slow", args.slow), ("fast", args.fast)):
+            if name not in sessions[role]["nets"]:
+                sys.exit(f"{path}: no tree of {name}")
 
     report = {"layout": args.layout, "corners": {role: session["corner"] for role, session in sessions.items()},
               "nets": {}}
@@ -177,10 +180,11 @@ def main():
 
     report["nets"][args.test_mode] = tree_figures(sessions["slow"]["nets"][args.test_mode])
     for name in args.resets:
-        net = sessions["slow"]["nets"][name]
-        figures = tree_figures(net)
-        figures["insertion_ns"], _ = timing_figures(net)
-        report["nets"][name] = {"slow": figures}
+        report["nets"][name] = {}
+        for role, session in sessions.items():
+            figures = tree_figures(session["nets"][name])
+            figures["insertion_ns"], _ = timing_figures(session["nets"][name])
+            report["nets"][name][role] = figures
 
     # named scan_en loads at the fast corner
     fast_loads = scan["fast"][1]
@@ -221,6 +225,7 @@ def main():
         kinds = figures["kinds"]
         rows.append((f"{name} levels, buffers (inverters), gates",
                      f"{figures['levels']}, {figures['buffers']} ({figures['inverters']}), {figures['gates']}", ""))
+        rows.append((f"{name} buffer and inverter area (um2)", f"{figures['cell_area_um2']:.1f}", ""))
         rows.append((f"{name} loads: SCE, test enable, reset, other",
                      f"{figures['loads']}: {kinds['scan_enable']}, {kinds['test_enable']}, "
                      f"{kinds['reset']}, {kinds['other']}", ""))

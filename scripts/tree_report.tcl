@@ -211,8 +211,9 @@ proc report {name mode source timed} {
   }
   foreach entry $cells {
     lassign $entry depth cell role
-    set master [get_property [get_property $cell liberty_cell] name]
-    puts $records [join [list cell $name [get_full_name $cell] $master $role $depth] \t]
+    set lib_cell [get_property $cell liberty_cell]
+    set area [format %.4f [get_property $lib_cell area]]
+    puts $records [join [list cell $name [get_full_name $cell] [get_property $lib_cell name] $role $depth $area] \t]
   }
   foreach entry $loads {
     lassign $entry depth inversion pin
@@ -256,7 +257,7 @@ if {!$gates} {
   error "no clock gate in $::env(GATED_UNIT)"
 }
 
-# The resets are timed in func, at the slow corner only.
+# The resets are timed in func.
 if {$::env(FUNC_SDC) ne ""} {
   set_mode func
   read_sdc $::env(FUNC_SDC)
