@@ -424,6 +424,118 @@ fill-checks-test: $(FILL_TEST_SPEF) $(FILL_SRAM_LIBS) $(FILL_TIMING_ROOT)/with/p
 
 .PHONY: fill-checks-test
 
+# The stand-in's slew held to a plain timer session, pin by pin, on the layout
+# without fill: func at each corner in the stand-in's own session, and in the
+# plain timer on the block's netlist, the sign-off's parasitics and the Liberty
+# that the sign-off reads. The pins are every SRAM A_MEN, the stand-in's
+# SLEW_WORST pins of largest slew, and the leaves of the scan enable and core
+# reset trees. A pin may read higher by the same share as the stand-in's
+# largest excess of total capacitance over the sign-off's, among its net and the
+# nets at its driver's inputs, plus SLEW_HIGHER_PS, and at most SLEW_LOWER_PS
+# lower. On release 2.3 no pin read more than 2.7 ps over that share, and tree
+# pins whose nets agree within 0.5% in both extractions agreed within 2.2 ps
+# either way.
+SLEW_DIR = $(CHECKS_DIR)/slew_compare
+SLEW_NETLIST = $(CHECK_ECO_RESULTS)/6_final.v
+SLEW_SIGNOFF_SPEF_DIR = $(FILL_POWER_SIGNOFF)/parasitics
+SLEW_STANDIN_SPEF_DIR = $(FILL_TIMING_ROOT)/without/parasitics
+SLEW_CORNERS = $(FILL_CORNERS)
+SLEW_WORST = 200
+SLEW_HIGHER_PS = 3
+SLEW_LOWER_PS = 5
+SLEW_TIMER = sta
+SLEW_THREADS = 4
+# The flow's copies of the kit's Liberty, as the sign-off reads them. The kit's
+# own cell files are a later revision with other pin capacitances.
+SLEW_PLAIN_LIBS_slow_1p08V_125C = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECK_PLATFORM)/lib/$(CHECK_SRAM)_slow_1p08V_125C.lib
+SLEW_PLAIN_LIBS_typ_1p20V_25C = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(CHECK_PLATFORM)/lib/$(CHECK_SRAM)_typ_1p20V_25C.lib
+SLEW_PLAIN_LIBS_fast_1p32V_m40C = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_PLATFORM)/lib/$(CHECK_SRAM)_fast_1p32V_m55C.lib
+SLEW_COMPARE = python3 scripts/slew_compare.py --higher-ps $(SLEW_HIGHER_PS) --lower-ps $(SLEW_LOWER_PS)
+
+# $(call slew_standin,CORNER,SPEF,PINS) runs the stand-in's session, its report and log beside PINS.
+define slew_standin
+SLEW_PINS=$(3) SLEW_WORST=$(SLEW_WORST) \
+  $(call fill_session,func,$(1),$(2),$(FILL_SDC_func),$(call fill_clock_slew,$(1)),$(basename $(3)).rpt,$(basename $(3)).log) \
+  || { tail -n 20 $(basename $(3)).log; exit 1; }
+endef
+
+# $(call slew_plain,CORNER,SPEF,STANDIN_PINS,PINS) runs the plain session, its log beside PINS.
+define slew_plain
+STANDIN_PINS=$(3) SLEW_PINS=$(4) TOP=rast CORNER_LIBS="$(SLEW_PLAIN_LIBS_$(1))" NETLIST=$(SLEW_NETLIST) \
+  LAYOUT_SPEF=$(2) MODE_SDC="$(FILL_SDC_func)" \
+  $(SLEW_TIMER) -no_init -no_splash -threads $(SLEW_THREADS) -exit scripts/slew_plain.tcl > $(basename $(4)).log 2>&1 \
+  || { grep -v '^Warning' $(basename $(4)).log | tail -n 20; exit 1; }
+endef
+
+# $(call slew_files,CORNER,STANDIN_PINS,PLAIN_PINS,STANDIN_SPEF) names one corner's files to the comparison.
+slew_files = --corner $(1) --standin $(2) --plain $(3) --standin-spef $(4) --signoff-spef $(SLEW_SIGNOFF_SPEF_DIR)/$(1).spef
+
+$(SLEW_DIR)/standin_%.tsv: $(SLEW_STANDIN_SPEF_DIR)/%.spef $(FILL_SRAM_LIBS) scripts/fill_timing.tcl scripts/slew_pins.tcl \
+                           scripts/annotation.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	$(call slew_standin,$*,$<,$@)
+
+$(SLEW_DIR)/plain_%.tsv: $(SLEW_DIR)/standin_%.tsv $(SLEW_SIGNOFF_SPEF_DIR)/%.spef scripts/slew_plain.tcl \
+                         scripts/slew_pins.tcl $(CONSTRAINTS)
+	@test -f $(SLEW_NETLIST) || { echo "$(SLEW_NETLIST) is missing" >&2; exit 1; }
+	$(call slew_plain,$*,$(word 2,$^),$<,$@)
+
+SLEW_FILES = $(foreach corner,$(sort $(SLEW_CORNERS) $(SLEW_TEST_CORNER)),$(SLEW_DIR)/standin_$(corner).tsv $(SLEW_DIR)/plain_$(corner).tsv)
+.SECONDARY: $(SLEW_FILES)
+
+slew-compare: $(foreach corner,$(SLEW_CORNERS),$(SLEW_DIR)/plain_$(corner).tsv)
+	$(SLEW_COMPARE) --report $(SLEW_DIR)/report.txt --table $(SLEW_DIR)/pins.tsv \
+	  $(foreach corner,$(SLEW_CORNERS),$(call slew_files,$(corner),$(SLEW_DIR)/standin_$(corner).tsv,$(SLEW_DIR)/plain_$(corner).tsv,$(SLEW_STANDIN_SPEF_DIR)/$(corner).spef))
+
+# The comparison on inputs that must fail it, at the clock slew corner over the
+# SRAM and core reset pins: the stand-in's parasitics with the capacitance of
+# the A_MEN net of largest slew cut to a quarter, a plain slew lowered by 50 ps,
+# a line that is no pin, neither file holding an SRAM pin, and a missing
+# parasitics file. The same comparison unchanged must pass first, and each
+# fault must fail it alone, with its own message. The other two groups are left
+# out because they fail on release 2.3, where the stand-in's extraction gives
+# some long nets less capacitance than the sign-off's.
+SLEW_TEST_DIR = $(SLEW_DIR)/test
+SLEW_TEST_CORNER = $(FILL_CLOCK_SLEW_CORNER)
+SLEW_TEST_GROUPS = sram core_reset
+SLEW_TEST_STANDIN = $(SLEW_DIR)/standin_$(SLEW_TEST_CORNER).tsv
+SLEW_TEST_PLAIN = $(SLEW_DIR)/plain_$(SLEW_TEST_CORNER).tsv
+SLEW_TEST_SPEF = $(SLEW_STANDIN_SPEF_DIR)/$(SLEW_TEST_CORNER).spef
+
+# $(call slew_must_fail,FAULT,STANDIN_PINS,PLAIN_PINS,STANDIN_SPEF,MESSAGE): the comparison fails with MESSAGE as its only fault
+define slew_must_fail
+if $(SLEW_COMPARE) --groups $(SLEW_TEST_GROUPS) --report $(SLEW_TEST_DIR)/$(1).txt \
+  $(call slew_files,$(SLEW_TEST_CORNER),$(2),$(3),$(4)) > /dev/null 2> $(SLEW_TEST_DIR)/$(1).err; \
+  then echo "the slew comparison passed the $(1) fault" >&2; exit 1; fi
+test "$$(wc -l < $(SLEW_TEST_DIR)/$(1).err)" = 1 || { cat $(SLEW_TEST_DIR)/$(1).err; exit 1; }
+grep -E '$(5)' $(SLEW_TEST_DIR)/$(1).err
+endef
+
+slew-compare-test: $(SLEW_TEST_PLAIN)
+	rm -rf $(SLEW_TEST_DIR)
+	mkdir -p $(SLEW_TEST_DIR)
+	$(SLEW_COMPARE) --groups $(SLEW_TEST_GROUPS) --report $(SLEW_TEST_DIR)/good.txt \
+	  $(call slew_files,$(SLEW_TEST_CORNER),$(SLEW_TEST_STANDIN),$(SLEW_TEST_PLAIN),$(SLEW_TEST_SPEF)) > /dev/null
+	python3 scripts/spef_cut_net.py $(SLEW_TEST_SPEF) \
+	  "$$(awk -F '\t' '$$1 == "sram" { print $$3 "\t" $$4 }' $(SLEW_TEST_STANDIN) | sort -gr | head -n 1 | cut -f 2)" 0.25 \
+	  > $(SLEW_TEST_DIR)/cut.spef
+	! cmp -s $(SLEW_TEST_SPEF) $(SLEW_TEST_DIR)/cut.spef
+	$(call slew_standin,$(SLEW_TEST_CORNER),$(SLEW_TEST_DIR)/cut.spef,$(SLEW_TEST_DIR)/cut.tsv)
+	awk -F '\t' -v OFS='\t' '$$1 == "sram" && !done { $$3 = sprintf("%.6f", $$3 - 0.05); done = 1 } { print }' \
+	  $(SLEW_TEST_PLAIN) > $(SLEW_TEST_DIR)/row.tsv
+	sed '3s/^sram\t/sram pin\t/' $(SLEW_TEST_PLAIN) > $(SLEW_TEST_DIR)/line.tsv
+	grep -v '^sram' $(SLEW_TEST_STANDIN) > $(SLEW_TEST_DIR)/empty_standin.tsv
+	grep -v '^sram' $(SLEW_TEST_PLAIN) > $(SLEW_TEST_DIR)/empty_plain.tsv
+	$(call slew_must_fail,spef,$(SLEW_TEST_DIR)/cut.tsv,$(SLEW_TEST_PLAIN),$(SLEW_TEST_DIR)/cut.spef,sram: 1 pins read more than [0-9.]+ ps lower. worst .*/A_MEN by)
+	$(call slew_must_fail,row,$(SLEW_TEST_STANDIN),$(SLEW_TEST_DIR)/row.tsv,$(SLEW_TEST_SPEF),sram: 1 pins read higher than their capacitance explains)
+	$(call slew_must_fail,line,$(SLEW_TEST_STANDIN),$(SLEW_TEST_DIR)/line.tsv,$(SLEW_TEST_SPEF),line.tsv: unparsed line 3)
+	$(call slew_must_fail,empty,$(SLEW_TEST_DIR)/empty_standin.tsv,$(SLEW_TEST_DIR)/empty_plain.tsv,$(SLEW_TEST_SPEF),sram: no pins)
+	$(call slew_must_fail,missing,$(SLEW_TEST_STANDIN),$(SLEW_TEST_PLAIN),$(SLEW_TEST_DIR)/none.spef,No such file.*none.spef)
+	rm -rf $(SLEW_TEST_DIR)
+	@echo "slew compare: all five faults failed the comparison"
+
+.PHONY: slew-compare slew-compare-test
+
 # Distribution trees of scan_en, test_mode and the two synchronized resets on the
 # ECO'd layout, with the parasitics of the fill, one session a corner. scan_en is
 # timed in the shift mode and the resets in func, at both corners.

@@ -46,9 +46,36 @@ set cap_limit [sta::max_capacitance_check_limit]
 if { $slew_limit <= 0 || $cap_limit <= 0 } {
   error "no max slew or max capacitance limit is set (slew $slew_limit, capacitance $cap_limit)"
 }
+
+# The sign-off's timer carries a slew along nets that set_case_analysis holds
+# constant (test_mode and scan_en in func) and on through the gates that they
+# feed, where this timer gives their drivers none. The case values of the ports
+# are lifted while the slews are read, so that both judge the same edges, and
+# set again for the clock pins and paths.
+set held {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if { $value in {0 1} } {
+    lappend held $port $value
+    unset_case_analysis $port
+  }
+}
 set slew_slack [sta::max_slew_check_slack]
-set cap_slack [sta::max_capacitance_check_slack]
 set slew_over [sta::max_slew_violation_count]
+with_output_to_variable slew_limits {
+  report_check_types -max_slew -digits 4
+  report_check_types -max_slew -violators -digits 4
+}
+# pin slews for the comparison with a plain timer session
+if { [info exists ::env(SLEW_PINS)] && $::env(SLEW_PINS) ne "" } {
+  source [file join [file dirname [info script]] slew_pins.tcl]
+  write_slew_pins $::env(SLEW_PINS) $::env(SLEW_WORST) {}
+}
+foreach {port value} $held {
+  set_case_analysis $value $port
+}
+
+set cap_slack [sta::max_capacitance_check_slack]
 set cap_over [sta::max_capacitance_violation_count]
 append line [format " slew_slack %.4f cap_slack %.4f over %d %d" $slew_slack $cap_slack $slew_over $cap_over]
 if { $slew_over > 0 } {
@@ -104,8 +131,8 @@ close $report
 # Minimum pulse width is a figure here, not a check: the clocks run at 7.5 ns
 # and slower, and the narrowest pulse the cells need is a few tenths of that.
 with_output_to_variable limits {
-  report_check_types -max_slew -max_capacitance -digits 4
-  report_check_types -max_slew -max_capacitance -violators -digits 4
+  report_check_types -max_capacitance -digits 4
+  report_check_types -max_capacitance -violators -digits 4
   report_check_types -min_pulse_width -digits 3
 }
 with_output_to_variable paths {
@@ -113,6 +140,7 @@ with_output_to_variable paths {
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3
 }
 set report [open $::env(TIMING_REPORT) a]
+puts $report $slew_limits
 puts $report $limits
 if { $clock_bar ne "" } {
   puts $report [format "clock pin slew: worst %.1f ps at %s, %d of %d pins over %s ps" \
