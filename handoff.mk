@@ -159,7 +159,8 @@ handoff: $(HANDOFF_VIEWS)
 # Port slack under each hand-off SDC in a plain timer session of the hand-off netlist,
 # parasitics and the kit's Liberty, against the project's own SDC in the same session,
 # per mode and corner. Each timing model is timed likewise in a session of its own,
-# against the netlist under the same SDC.
+# against the netlist under the same SDC, and the resets are compared per port and
+# capture clock, counted from that clock's arrival at each load.
 HANDOFF_STA ?= sta
 HANDOFF_PORT_SLACK = python3 scripts/check_handoff_sdc.py --sta $(HANDOFF_STA) --jobs $(HANDOFF_THREADS) \
   --netlist $(HANDOFF_DIR)/rast.v \
@@ -182,7 +183,7 @@ handoff-check: handoff
 	  --report $(HANDOFF_WORK)/port_slack_117p5mhz.txt \
 	  --handoff func=$(HANDOFF_SLOW_GRADE_SDC) --project func=constraints/rast_func.sdc
 
-# Four inputs that the checks must refuse:
+# Eight inputs that the checks must refuse:
 # - a functional SDC whose vertex input budget is 1 ns longer, at the slow corner
 # - the slow shift model in place of the fast one, as a session with both corners
 #   loaded would write it, at the fast corner
@@ -190,6 +191,10 @@ handoff-check: handoff
 # - the slow shift model without scan_en's arcs on pclk, to both the view check
 #   and the port slack check
 # - an abstract with one of its TopMetal1 blockages taken out
+# - the slow functional model with rst_n's arc on clk 1 ns longer
+# - the fast shift model with presetn's arc on pclk 1 ns longer
+# - a functional SDC without the hold cut at the resets, at the typical corner,
+#   where the netlist then times removal and the model cannot
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 HANDOFF_BAD_SDC = $(HANDOFF_BAD)/rast_func.sdc
 HANDOFF_BAD_CHAINS = $(HANDOFF_BAD)/scan_chains.txt
@@ -203,6 +208,22 @@ HANDOFF_DROP_PCLK_ARCS = '$$0 ~ /^    pin\("scan_en"\)/ { pin = 1 } pin && $$0 =
   held != "" { held = held $$0 "\n"; if ($$0 == "      }") { if (held !~ /related_pin : "pclk"/) printf "%s", held; held = "" } next } \
   { print }'
 HANDOFF_BAD_MODEL_ROW = ^shift +slow +model +scan_en_pclk +(setup|hold) +none .*FAIL$$
+
+# Adds 1 ns to every value of the setup arcs of pin PIN on clock CLOCK, which
+# the model writer gives a reset in place of recovery.
+HANDOFF_RAISE_RESET_ARC = '$$0 == "    pin(\"" pin "\") {" { inside = 1 } inside && $$0 == "    }" { inside = 0 } \
+  inside && $$0 == "      timing() {" { related = setup = 0 } \
+  inside && $$0 == "        related_pin : \"" clock "\";" { related = 1 } \
+  inside && $$0 == "        timing_type : setup_rising;" { setup = 1 } \
+  inside && related && setup && /^ (values\()?"/ { line = $$0; raised = ""; \
+    while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { \
+      raised = raised substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) + 1); \
+      line = substr(line, RSTART + RLENGTH) } \
+    $$0 = raised line } \
+  { print }'
+HANDOFF_BAD_RST_N = $(HANDOFF_BAD)/rast_slow_rst_n.lib
+HANDOFF_BAD_PRESETN = $(HANDOFF_BAD)/rast_shift_fast_presetn.lib
+HANDOFF_BAD_REMOVAL = $(HANDOFF_BAD)/rast_func_removal.sdc
 
 handoff-check-test: handoff
 	@mkdir -p $(HANDOFF_BAD)
@@ -252,6 +273,33 @@ handoff-check-test: handoff
 	  --chains $(HANDOFF_CHAINS) > $(HANDOFF_BAD)/supply_layer.txt; then \
 	  echo "the view check passed $(HANDOFF_BAD_LEF)" >&2; exit 1; fi
 	grep -E '^FAIL .*LEF: TopMetal1 is open at ' $(HANDOFF_BAD)/supply_layer.txt
+
+	awk -v pin=rst_n -v clock=clk $(HANDOFF_RAISE_RESET_ARC) $(call handoff_model,func,slow) > $(HANDOFF_BAD_RST_N)
+	test "$$(diff $(call handoff_model,func,slow) $(HANDOFF_BAD_RST_N) | grep -c '^>')" = 9
+	if $(HANDOFF_PORT_SLACK) --work $(HANDOFF_BAD)/rst_n --only slow \
+	  --handoff func=$(HANDOFF_DIR)/rast_func.sdc --project func=constraints/rast_func.sdc \
+	  --model func/slow=$(HANDOFF_BAD_RST_N) > $(HANDOFF_BAD)/rst_n.txt; then \
+	  echo "the model check passed $(HANDOFF_BAD_RST_N)" >&2; exit 1; fi
+	grep -E '^func +slow +model +rst_n_clk +recovery .*FAIL$$' $(HANDOFF_BAD)/rst_n.txt
+	test "$$(grep -c 'FAIL$$' $(HANDOFF_BAD)/rst_n.txt)" = 1
+
+	awk -v pin=presetn -v clock=pclk $(HANDOFF_RAISE_RESET_ARC) $(call handoff_model,shift,fast) > $(HANDOFF_BAD_PRESETN)
+	test "$$(diff $(call handoff_model,shift,fast) $(HANDOFF_BAD_PRESETN) | grep -c '^>')" = 9
+	if $(HANDOFF_PORT_SLACK) --work $(HANDOFF_BAD)/presetn --only fast \
+	  --handoff shift=$(HANDOFF_DIR)/rast_shift.sdc --project shift=constraints/rast_shift.sdc \
+	  --model shift/fast=$(HANDOFF_BAD_PRESETN) > $(HANDOFF_BAD)/presetn.txt; then \
+	  echo "the model check passed $(HANDOFF_BAD_PRESETN)" >&2; exit 1; fi
+	grep -E '^shift +fast +model +presetn_pclk +recovery .*FAIL$$' $(HANDOFF_BAD)/presetn.txt
+	test "$$(grep -c 'FAIL$$' $(HANDOFF_BAD)/presetn.txt)" = 1
+
+	sed '/^set_false_path -hold -from \[get_ports {rst_n presetn}\]$$/d' $(HANDOFF_DIR)/rast_func.sdc > $(HANDOFF_BAD_REMOVAL)
+	test "$$(diff $(HANDOFF_DIR)/rast_func.sdc $(HANDOFF_BAD_REMOVAL) | grep -c '^<')" = 1
+	if $(HANDOFF_PORT_SLACK) --work $(HANDOFF_BAD)/removal --only typ \
+	  --handoff func=$(HANDOFF_BAD_REMOVAL) --project func=constraints/rast_func.sdc \
+	  --model func/typ=$(call handoff_model,func,typ) > $(HANDOFF_BAD)/removal.txt; then \
+	  echo "the model check passed $(HANDOFF_BAD_REMOVAL)" >&2; exit 1; fi
+	grep -E '^func +typ +model +(rst_n_clk|presetn_pclk) +removal .*FAIL$$' $(HANDOFF_BAD)/removal.txt
+	test "$$(grep -cE '^func +typ +model +[a-z_]+ +removal .*FAIL$$' $(HANDOFF_BAD)/removal.txt)" = 2
 
 # Tables of the timing models against the port budgets, with the clock insertion delay
 # from the arrivals of each mode

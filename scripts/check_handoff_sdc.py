@@ -12,6 +12,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 TCL = Path(__file__).resolve().parent.parent / "flow" / "handoff" / "port_slack.tcl"
+RESET_TCL = Path(__file__).resolve().parent / "reset_slack.tcl"
 PERIOD_SHARE = 0.02
 READS_FILES = re.compile(r"(^|[\s\[{;])(source|include|read_\w+|open|exec|file|glob|load)(?=\s|$|\])")
 ABSOLUTE_PATH = re.compile(r"(^|[\s\[{\"=])(/|~)")
@@ -21,9 +22,10 @@ REFERENCE_PIN = re.compile(r"\s-reference_pin\s+\[get_pins\s+\{[^}]*\}\]")
 DECLARATION = re.compile(r"\s*(input|output|inout)\s+(\[\d+:\d+\]\s*)?(\w+)\s*;")
 MODEL_TOP = "rast_model"
 # The resets are bounded by a max delay that ignores clock latency, while a model
-# arc counts from the clock pin and holds the insertion delay, so the two differ
-# by that delay by design.
+# arc holds the capture clock's insertion delay. The model comparison takes them
+# per port and clock from reset_slack.tcl instead, counted from the capture clock.
 MODEL_SKIPS = {"resets"}
+MIN_CHECK = {"recovery": "removal", "setup": "hold"}
 
 
 def stand_alone(path):
@@ -76,17 +78,22 @@ def run_session(job, args):
     work = Path(args.work)
     name = f"{mode}_{corner}_{kind}"
     slacks = work / f"{name}.tsv"
+    resets = work / f"{name}_resets.tsv"
     log = work / f"{name}.log"
     slacks.unlink(missing_ok=True)
+    resets.unlink(missing_ok=True)
+    timed_resets = kind in ("netlist", "model")
     libraries, spef = args.corners[corner]
     netlist = work / "model_top.v" if kind == "model" else Path(args.netlist)
     environment = dict(os.environ, CORNER_LIBS=" ".join(libraries), CORNER_SPEF=str(Path(spef).resolve()),
                        NETLIST=str(netlist.resolve()), TOP=MODEL_TOP if kind == "model" else "rast",
                        TIMING_MODEL=str(Path(args.models.get((mode, corner), "")).resolve()),
-                       CHECK_SDC=str(Path(sdc).resolve()), SDC_KIND=kind, SLACKS=str(slacks.resolve()))
+                       CHECK_SDC=str(Path(sdc).resolve()), SDC_KIND=kind, SLACKS=str(slacks.resolve()),
+                       RESET_SLACKS=str(resets.resolve()))
     start = time.time()
     with open(log, "w") as stream:
-        status = subprocess.call([args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", str(TCL)],
+        script = RESET_TCL if timed_resets else TCL
+        status = subprocess.call([args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
                                  env=environment, stdout=stream, stderr=subprocess.STDOUT, cwd=work)
     faults = []
     if status != 0:
@@ -102,10 +109,12 @@ def run_session(job, args):
             faults.append(f"{log}: {line.strip()}")
         elif WARNING.match(line):
             others += 1
-    if not slacks.exists():
+    summary = f"{time.time() - start:.0f} s, {others} warnings outside the SDC"
+    if not slacks.exists() or (timed_resets and not resets.exists()):
         faults.append(f"{log}: wrote no slacks")
-        return job, None, faults, f"{time.time() - start:.0f} s, {others} warnings outside the SDC"
-    return job, read_slacks(slacks), faults, f"{time.time() - start:.0f} s, {others} warnings outside the SDC"
+        return job, None, faults, summary
+    periods, port_slacks = read_slacks(slacks)
+    return job, (periods, port_slacks, read_resets(resets) if timed_resets else {}), faults, summary
 
 
 def read_slacks(path):
@@ -118,6 +127,23 @@ def read_slacks(path):
             group, clock, delay, slack, start, end = fields[1:7]
             slacks[(group, delay)] = (clock, None if slack == "none" else float(slack), start, end)
     return periods, slacks
+
+
+def read_resets(path):
+    """Per reset group: capture clock, loads timed, worst slack from the capture clock, its check, min paths."""
+    resets = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] != "reset":
+            continue
+        group, clock, delay = fields[1:4]
+        entry = resets.setdefault(group, {"clock": clock})
+        if delay == "max":
+            loads, slack, role, end = fields[4:8]
+            entry.update(loads=int(loads), slack=None if slack == "none" else float(slack), role=role, end=end)
+        else:
+            entry["holds"] = int(fields[4])
+    return resets
 
 
 def text(slack):
@@ -196,11 +222,35 @@ def main():
 
     # Each row holds a hand-off view to its reference: the hand-off SDC to the project's
     # on the netlist (sdc), or the timing model to the netlist under the same SDC (model).
-    lines = ["mode   corner views group            check  hand-off reference     diff  limit",
-             "------ ------ ----- ---------------- ----- --------- --------- -------- ------"]
+    # A model's rows end with the resets, per port and capture clock.
+    lines = ["mode   corner views group            check     hand-off reference     diff  limit",
+             "------ ------ ----- ---------------- -------- --------- --------- -------- ------"]
     rows = [(mode, corner, "sdc", "handoff", "project") for mode in modes for corner in args.corners]
     rows += [(mode, corner, "model", "model", "netlist") for mode in modelled for corner in args.corners]
-    passed = failed = 0
+    passed = failed = untimed = 0
+    loads = {}
+
+    def compare(label, got, reference, limit, kind, reference_kind):
+        nonlocal passed, failed
+        if got is None and reference is None:
+            difference, verdict = None, "ok"
+        elif got is None or reference is None:
+            difference, verdict = None, "FAIL"
+        else:
+            difference = got - reference
+            verdict = "ok" if abs(difference) <= limit + 5e-7 else "FAIL"
+        lines.append(f"{label} {text(got):>9} {text(reference):>9} {text(difference):>8} {limit:6.3f}  {verdict}")
+        if verdict == "ok":
+            passed += 1
+        elif difference is None:
+            failed += 1
+            missing, found = (kind, reference_kind) if got is None else (reference_kind, kind)
+            faults.append(f"{' '.join(label.split())}: the {found} session has a path, the {missing} session none")
+        else:
+            failed += 1
+            faults.append(f"{' '.join(label.split())}: {text(got)} ns against {text(reference)} ns, "
+                          f"more than {limit:.3f} ns apart")
+
     for mode, corner, views, kind, reference_kind in rows:
         checked, against = results.get((mode, corner, kind)), results.get((mode, corner, reference_kind))
         if checked is None or against is None:
@@ -209,29 +259,35 @@ def main():
         for (group, delay), (clock, reference, _, _) in against[1].items():
             if views == "model" and group in MODEL_SKIPS:
                 continue
-            limit = PERIOD_SHARE * periods[clock]
             got = checked[1].get((group, delay), (clock, None))[1]
-            if got is None and reference is None:
-                difference, verdict = None, "ok"
-            elif got is None or reference is None:
-                difference, verdict = None, "FAIL"
-            else:
-                difference = got - reference
-                verdict = "ok" if abs(difference) <= limit + 5e-7 else "FAIL"
             check = "setup" if delay == "max" else "hold"
-            lines.append(f"{mode:6} {corner:6} {views:5} {group:16} {check:5} {text(got):>9} {text(reference):>9} "
-                         f"{text(difference):>8} {limit:6.3f}  {verdict}")
-            if verdict == "ok":
-                passed += 1
-            elif difference is None:
+            compare(f"{mode:6} {corner:6} {views:5} {group:16} {check:8}", got, reference,
+                    PERIOD_SHARE * periods[clock], kind, reference_kind)
+        if views != "model":
+            continue
+        for group in list(against[2]) + [group for group in checked[2] if group not in against[2]]:
+            reset, model_reset = against[2].get(group, {}), checked[2].get(group, {})
+            clock = reset.get("clock") or model_reset["clock"]
+            role = reset.get("role") if reset.get("role") in MIN_CHECK else "setup"
+            loads.setdefault(mode, []).append((group, reset.get("loads", 0), role))
+            compare(f"{mode:6} {corner:6} {views:5} {group:16} {role:8}", model_reset.get("slack"),
+                    reset.get("slack"), PERIOD_SHARE * periods[clock], kind, reference_kind)
+
+            # Removal stays untimed only while neither session finds a path that the hold cut should remove.
+            label = f"{mode:6} {corner:6} {views:5} {group:16} {MIN_CHECK[role]:8}"
+            timed = [f"the {name} session " + ("gave no figure" if entry.get("holds") is None else "times it")
+                     for name, entry in ((kind, model_reset), (reference_kind, reset)) if entry.get("holds") != 0]
+            if timed:
                 failed += 1
-                missing, found = (kind, reference_kind) if got is None else (reference_kind, kind)
-                faults.append(f"{mode} {corner} {views} {group} {check}: the {found} session has a path, "
-                              f"the {missing} session none")
+                lines.append(f"{label} {'-':>9} {'-':>9} {'-':>8} {'-':>6}  FAIL")
+                faults.append(f"{' '.join(label.split())}: {' and '.join(timed)}, while the SDC should cut hold "
+                              f"at the resets")
             else:
-                failed += 1
-                faults.append(f"{mode} {corner} {views} {group} {check}: {text(got)} ns against "
-                              f"{text(reference)} ns, more than {limit:.3f} ns apart")
+                untimed += 1
+                lines.append(f"{label} {'none':>9} {'none':>9} {'-':>8} {'-':>6}  untimed (the SDC cuts hold at the resets)")
+    for mode, groups in loads.items():
+        seen = dict((group, (count, role)) for group, count, role in groups)
+        lines.append(f"reset loads, {mode}: " + ", ".join(f"{group} {count} ({role})" for group, (count, role) in seen.items()))
     table = "\n".join(lines)
     print(table)
     if args.report:
@@ -240,7 +296,7 @@ def main():
         faults.append("a session gave no slacks")
     for fault in faults:
         print(fault, file=sys.stderr)
-    print(f"port groups: {passed} passed, {failed} failed")
+    print(f"port groups: {passed} passed, {failed} failed, {untimed} untimed (removal at the resets)")
     return 1 if faults else 0
 
 
