@@ -565,9 +565,15 @@ $(TREE_DIR)/slow.tsv $(TREE_DIR)/fast.tsv: $(TREE_DIR)/%.tsv: $$(TREE_SPEF_DIR)/
 	@mkdir -p $(@D)
 	$(call tree_session,$*,$<,$@,$(TREE_SCAN_ENABLE)) || { tail -n 20 $(@D)/$*.log; exit 1; }
 
+# the core reset's string of release 2.3, from this report on its layouts (run 52)
+TREE_EARLIER_AREA_released = rst_n=12813.3:string of 2.3
+TREE_EARLIER_AREA_compact = rst_n=13344.9:string of 2.3
+TREE_EARLIER_AREA = $(TREE_EARLIER_AREA_$(or $(OUTLINE),released))
+
 tree-report: $(TREE_DIR)/slow.tsv $(TREE_DIR)/fast.tsv scripts/tree_report.py
 	python3 scripts/tree_report.py --slow $(word 1,$^) --fast $(word 2,$^) --layout $(TREE_ODB) \
-	  --scan-enable $(TREE_SCAN_ENABLE) --json $(TREE_DIR)/tree_report.json --summary $(TREE_DIR)/summary.txt
+	  --scan-enable $(TREE_SCAN_ENABLE) --json $(TREE_DIR)/tree_report.json --summary $(TREE_DIR)/summary.txt \
+	  $(if $(TREE_EARLIER_AREA),--earlier-area "$(TREE_EARLIER_AREA)")
 
 # The session on inputs that must stop it: a scan enable port that the layout
 # lacks, the clock port in its place (its loads are clock pins, of no known

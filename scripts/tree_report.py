@@ -149,9 +149,20 @@ def main():
     parser.add_argument("--chain-clock", default="pclk", help="the clock of the one chain named below")
     parser.add_argument("--chain", default="chain 7")
     parser.add_argument("--layout", default="", help="the layout, named in both outputs")
+    parser.add_argument("--earlier-area", action="append", default=[], metavar="NET=UM2:LABEL",
+                        help="cell area of an earlier distribution of NET, shown beside its tree's")
     parser.add_argument("--json", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
+
+    earlier = {}
+    for entry in args.earlier_area:
+        try:
+            name, rest = entry.split("=", 1)
+            area, label = rest.split(":", 1)
+            earlier[name] = (float(area), label)
+        except ValueError:
+            sys.exit(f"--earlier-area {entry!r} is not NET=UM2:LABEL")
 
     sessions = {}
     for role, path in (("slow", args.slow), ("fast", args.fast)):
@@ -225,7 +236,10 @@ def main():
         kinds = figures["kinds"]
         rows.append((f"{name} levels, buffers (inverters), gates",
                      f"{figures['levels']}, {figures['buffers']} ({figures['inverters']}), {figures['gates']}", ""))
-        rows.append((f"{name} buffer and inverter area (um2)", f"{figures['cell_area_um2']:.1f}", ""))
+        area = f"{figures['cell_area_um2']:.1f}"
+        if name in earlier:
+            area += f" ({earlier[name][1]}: {earlier[name][0]:.1f})"
+        rows.append((f"{name} buffer and inverter area (um2)", area, ""))
         rows.append((f"{name} loads: SCE, test enable, reset, other",
                      f"{figures['loads']}: {kinds['scan_enable']}, {kinds['test_enable']}, "
                      f"{kinds['reset']}, {kinds['other']}", ""))
