@@ -189,7 +189,13 @@ $(eval $(call content_stamp,eco,$(FINAL_GDS) $(FLOW_RESULTS)/6_final.odb $(STAMP
 # The routed database is written by the finish stage with the GDS.
 $(FLOW_RESULTS)/6_final.odb: $(FINAL_GDS) ;
 
+# ECO_RESULTS given on the command line to read another build's layout must
+# never let this rule empty that folder.
+ECO_OWN_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rast/$(ECO_VARIANT)
+
 $(ECO_GDS): $(STAMPS)/eco.sha
+	@test "$(ECO_RESULTS)" = "$(ECO_OWN_RESULTS)" || \
+	  { echo "ECO_RESULTS is $(ECO_RESULTS), not this build's $(ECO_OWN_RESULTS): the ECO is not run there" >&2; exit 1; }
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/ihp-sg13g2/rast/$(ECO_VARIANT)
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ECO) do-6_report do-gds
