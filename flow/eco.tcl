@@ -103,16 +103,25 @@ proc net_boxes { net } {
 }
 
 # The router may also route again nets that nothing changed, to clear its
-# violations, and take them into the fill. A net is known by its wire.
+# violations, and take them into the fill. A net is known by every shape of its
+# wire: a jog moved along the wire keeps its length and box, and its new
+# segment then ran past fill that was never cleared (review F7).
 proc wire_signatures { block } {
   set signatures {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if { [$net isSpecial] || $wire eq "NULL" } {
       continue
     }
-    set box [$wire getBBox]
-    dict set signatures [$net getName] [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set signature {}
+    $shapes begin $wire
+    while { [$shapes next $shape] } {
+      set layer [expr { [$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName] }]
+      lappend signature [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    dict set signatures [$net getName] $signature
   }
   return $signatures
 }
