@@ -1023,3 +1023,108 @@ change; E4 onwards are what the work found.
      - The nets are named scan_en_LEVEL_INDEX, the cells
        scan_en_tree_LEVEL_INDEX.
      - the sign-off's gatesim, power and IR checks
+
+Release 2.4 (core reset tree, resets in the models, the stand-in's slew)
+------------------------------------------------------------------------
+
+Release 2.4 builds the core reset as a tree in both outlines, compares the
+resets between the hand-off models and the netlist, and finds the cause of
+the stand-in's low slew at the SRAMs' A_MEN pins, with release 1.3's RTL and
+netlist. Rows F1 to F3 came from a reading of release 2.3's hand-off and
+checks before the change (the specification's rows F1 and F2 above belong
+to another review); F4 onwards are what the work found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The hand-off check compared every port group of the timing models
+       with the netlist except rst_n and presetn. A model with a reset arc
+       1 ns off would have passed, and a chip that timed its reset release
+       on it would have been off by as much.
+     - serious
+     - The resets are compared on a quantity that both hold: each load's
+       slack with the capture clock's arrival at that load added back,
+       since the model's reset arc is the port-to-pin delay plus recovery
+       less that arrival. Removal at the ports is reported as untimed,
+       with the hold cut as its reason, and fails if a session finds a
+       removal path.
+     - ``make handoff-check``; ``make handoff-check-test`` (rst_n's arc
+       on clk and presetn's on pclk 1 ns longer, an SDC without the hold
+       cut at the resets)
+   * - F2
+     - Synthesis names the core reset's mux and its output net afresh
+       (_0738_ and _0566_ in release 1.3's netlist). A tree script that
+       named either would build on the wrong net, or on none, after any
+       new synthesis. The first trial, which named the mux by its inputs
+       alone, found two cells (FLW-0894): u_ctrl holds a second mux fed by
+       rst_n and the synchronizer, the crossing reset's copy.
+     - serious
+     - The table names the source as the sg13g2_mux2 whose A0 is fed by
+       rst_n and whose A1 by u_core_reset.sync_reg[1]'s Q, each through
+       buffers alone, and exactly one cell must match. Every pin that the
+       mux reaches must be a scan flop's RESET_B or the named input of the
+       crossing gate, or the flow stops.
+     - the flow's tree step (run 52: two cells matched and stopped the
+       first trial); ``make tree-report`` (8,186 reset loads and 3 others)
+   * - F3
+     - The stand-in read 0.182 ns at an SRAM's A_MEN pin at the typical
+       corner without the fill and 0.200 ns with it, where the sign-off
+       read 0.224 ns (release 2.3's notes quoted 0.143 ns, a figure that
+       none of its reports holds). The net's parasitics agreed within 3%. The
+       sign-off's timer carries a slew along nets that case analysis holds
+       constant and through the gates they feed, and the stand-in's gave
+       them none: A_MEN's driver has test_mode on its other input. The same
+       cause hid the slew of all 8,429 SCE pins in func by up to 335 ps.
+     - serious
+     - The stand-in lifts the ports' case values while it reads slews.
+       ``make slew-compare`` holds it to a plain timer session on the
+       sign-off's parasitics, pin by pin.
+     - ``make slew-compare``; ``make slew-compare-test`` (an A_MEN net's
+       capacitance cut to a quarter, a plain slew 50 ps lower, an unread
+       line, no SRAM pin, a missing SPEF)
+   * - F4
+     - The first released layout with the reset tree left one repair
+       buffer (load_slew4892, sg13g2_buf_1, about 800 um of wire) at
+       304.3 fF against its 300 fF limit with the fill in, where the
+       repairs had judged it without the fill.
+     - serious
+     - The ECO takes each standard cell over its capacitance limit on
+       the filled database one size up in its family, and repeats its
+       round until none is left.
+     - ``make fill-timing`` (released: capacitance slack +0.0245 pF)
+   * - F5
+     - ``make slew-compare`` reads the stand-in's slew lower than the
+       plain session's by more than 5 ps on long nets: on release 2.3, up
+       to 57 ps among the 200 pins of largest slew and 14 ps at SCE pins.
+       The stand-in's extraction gives about 2.3% more capacitance over
+       all, but per net from 0.93 to 1.5 times the sign-off's, and about a
+       tenth of the nets get less.
+     - moderate
+     - None: the extraction is the router's and the sign-off's own. The
+       slew margin at sign-off is over 0.18 ns. Listed open.
+     - ``make slew-compare`` fails on these groups (run 54)
+   * - F6
+     - A make run in another checkout with ECO_RESULTS naming a build's
+       layout, to read it, would have met the ECO rule with its stamps
+       stale and emptied that folder.
+     - moderate
+     - The ECO rule refuses an ECO_RESULTS that is not its own build's.
+     - seen: ``make eco ECO_RESULTS=<another folder>`` stops and leaves it
+   * - F7
+     - The compact outline's first sign-off with the reset tree failed DRC
+       on four M4Fil.c markers: Metal4 fill 0.30 um from a wire of
+       scan_chain_in_buffered_0, against 0.42 um. The ECO's router had
+       moved a jog of that net, which nothing else changed; the wire kept
+       its length and box, so the ECO took it for unchanged and left the
+       fill that the new segment ran past.
+     - serious
+     - The ECO knows a net by every shape of its wire, so a net rerouted
+       in any way gets its fill cleared and put back by the fill rules.
+     - the sign-off's DRC (run 53)

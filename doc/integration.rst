@@ -870,6 +870,51 @@ and presetn then reach the flops' asynchronous clears directly, and each end
 of the crossing follows only its own domain's reset, so the tester controls
 reset itself. In functional operation test_mode must be 0.
 
+Core reset distribution
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.4 the core reset reaches its loads through a buffer tree
+built after placement, as scan_en does. Its source is the mux after
+u_core_reset, which passes the synchronizer's last stage in functional
+operation and rst_n in the test mode. The mux and both synchronizer stages
+stand at the centre of the loads with the tree's root. The tree has 7
+levels in both outlines (sg13g2_buf_16 at the root and the level below,
+three sg13g2_buf_8 levels, one sg13g2_buf_4 level and sg13g2_buf_2 leaves
+with at most 8 loads each) and reaches the asynchronous clears of 8,186
+flops and one input of u_ctrl's crossing reset gate: 1,677 buffers in the
+released outline, 1,634 in the compact one. Releases 2.3 and earlier had a
+string of small buffers there, 36 and 46 levels deep. presetn reaches its
+67 clears through 5 levels (13 and 12 cells) and was not rebuilt.
+
+The figures below are from the ECO'd layouts (``make tree-report`` with the
+fill's parasitics; ``make reset-margins`` on the sign-off's parasitics for
+the removal through the tree and of the crossing reset (u_ctrl.req_seen);
+the sign-off's own report for the rest; run 53). Insertion runs from the
+synchronizer's last stage to the clears, in func.
+
+===================================== =================== ===================
+figure (ns)                           released            compact
+===================================== =================== ===================
+insertion, slow corner                1.458 to 3.151      1.474 to 3.051
+insertion, fast corner                0.600 to 1.431      0.610 to 1.440
+recovery, slow corner (sign-off)      +3.517              +3.718
+removal through the tree, fast        +0.670              +0.643
+removal of the crossing reset, fast   +0.324              +0.249
+worst removal of any reset, fast      +0.308              +0.247
+===================================== =================== ===================
+
+With the fill, recovery reads +3.328 (compact +3.565) at the slow corner
+and the crossing reset's removal +0.329 (compact +0.254) at the fast one.
+The crossing reset's removal, from u_apb_state_c.sync_reg[1] through
+u_ctrl's gate to u_ctrl.req_seen and the request synchronizer, does not pass
+through the tree; in release 2.3 it read +0.296 and +0.275 ns. The worst
+removal of all is that crossing reset's in the compact outline and the APB
+side's own reset (u_apb_reset to u_apb.scratch[1]) in the released one. rst_n and presetn themselves are bounded at the ports
+by one clk period, ignoring clock latency, and their removal is not timed
+there, since the constraints cut hold from both ports. The chip releases
+both resets asynchronously; each domain's own synchronizer then times the
+release.
+
 Scan and test
 -------------
 
@@ -954,31 +999,32 @@ From release 2.3 scan_en reaches its 8,429 loads (8,315 scan enables and
 114 clock-gate test enables, both clocks) through a buffer tree built after
 placement: 7 levels in both outlines, a sg13g2_buf_16 root beside the pin
 and a second sg13g2_buf_16 level, three sg13g2_buf_8 levels, one
-sg13g2_buf_4 level and sg13g2_buf_2 leaves with at most 8 loads each (1,695 buffers in the released outline, 1,667 in the
-compact one). Release 2.2 and earlier had a string of small buffers there
-(7.6 ns deep at the slow corner). The figures below are from the ECO'd
-layouts with their fill (``make tree-report``, run 48); arrivals count from
-the clock's edge with the test mode's input delays (0 ns early, 16 ns late,
-from the mean clock arrival at the registers).
+sg13g2_buf_4 level and sg13g2_buf_2 leaves with at most 8 loads each (1,695
+buffers in the released outline, 1,667 in the compact one). Release 2.2 and
+earlier had a string of small buffers there (7.6 ns deep at the slow
+corner). The figures below are from release 2.4's ECO'd layouts with their
+fill (``make tree-report``, run 53); arrivals count from the clock's edge
+with the test mode's input delays (0 ns early, 16 ns late, from the mean
+clock arrival at the registers).
 
 =============================== =================== ===================
 figure (ns)                     released            compact
 =============================== =================== ===================
-pin to loads, slow corner       1.487 to 3.576      1.501 to 3.451
-pin to loads, fast corner       0.658 to 1.730      0.693 to 1.622
-arrival at clk's loads, slow    3.446 to 21.794     3.304 to 21.497
-arrival at clk's loads, fast    1.505 to 18.681     1.463 to 18.489
-arrival at pclk's loads, slow   1.926 to 18.290     1.921 to 18.224
-arrival at pclk's loads, fast   0.861 to 17.003     0.878 to 17.008
-worst scan_en hold, fast        +0.614              +0.657
+pin to loads, slow corner       1.535 to 3.740      1.472 to 3.555
+pin to loads, fast corner       0.684 to 1.819      0.657 to 1.703
+arrival at clk's loads, slow    3.219 to 21.653     3.053 to 21.356
+arrival at clk's loads, fast    1.436 to 18.651     1.422 to 18.549
+arrival at pclk's loads, slow   1.991 to 18.370     1.793 to 18.431
+arrival at pclk's loads, fast   0.912 to 17.062     0.833 to 17.047
+worst scan_en hold, fast        +0.644              +0.608
 =============================== =================== ===================
 
-The test mode's worst setup with the fill is +19.59 ns (compact +19.74 ns)
+The test mode's worst setup with the fill is +19.41 ns (compact +19.61 ns)
 at the slow corner, so scan_en has at least that in hand beyond its budget.
-Its worst hold is +0.614 ns (compact +0.657 ns); the test mode's worst hold
-is now a functional path (+0.083 and +0.079 ns). test_mode is
-static for the whole test and has no arrival in any timed mode; it reaches
-its 13 loads through 3 levels (4 cells).
+Its worst hold is +0.644 ns (compact +0.608 ns), at u_setup's gated scan
+enables; the test mode's worst hold is a functional path (+0.080 and +0.079
+ns). test_mode is static for the whole test and has no arrival in any timed
+mode; it reaches its 13 loads through 3 levels (4 cells).
 
 A launch and a capture pulse of clk at 7.50 ns is not timed as a mode of its
 own. Every path that launches and captures a known value at speed is a
@@ -1122,37 +1168,72 @@ scan_out[6:0] on clk, scan_in[7] and scan_out[7] on pclk, and scan_en on
 each clock by itself, taking only the paths that the clock both launches
 and captures, so that a model without scan_en's arcs on one clock fails.
 scan_en's arrival on the other clock is bounded like a crossing, by a max
-delay that ignores clock latency, and is left out for the same reason as
-the resets below. Every group must agree within 2% of its clock's period. The resets
-are left out of the model comparison, because the constraints bound them
-by a max delay that ignores clock latency, while a model arc holds the
-insertion delay.
+delay that ignores clock latency, and is left out, because a model arc holds
+the insertion delay that such a bound ignores. Every group must agree within
+2% of its clock's period.
 
-In run 40 (release 2.1) all 300 comparisons of port groups passed, and
-the 78 of the 117.5 MHz constraints (rast_func_117p5mhz.sdc against the
-project's constraints with clk at 8.51 ns); scan_en's own groups are the
-new ones. The hand-off SDCs lay within 0.003 ns of the project's
-constraints. The largest difference between a model and the netlist was
-0.011 ns, on the setup of the clk scan inputs in the functional mode at the
-slow corner, against a limit of 0.150 ns, as in run 31 (1.3); in 1.2
-(run 21) it had been 0.020 ns, in 1.1 (run 16) 0.004 ns, and on 1.0's
-routed database 0.014 ns. ``make handoff-check-test`` shows that the checks
-refuse four bad inputs (run 40, on the views of both outlines):
+The resets need a comparison of their own. The model writer gives rst_n and
+presetn no recovery or removal arc, only a setup arc on each clock, whose
+value is the worst load's delay from the port plus that pin's recovery time
+(or its setup time at the other domain's sampler), less the capture clock's
+arrival at the same flop. In the slow functional model of release 2.3, for
+example, rst_n has 0.550 ns on clk at zero slews, which is 2.098 ns to the
+RESET_B pin of its synchronizer plus 0.272 ns of recovery less the 1.820 ns
+at which clk reaches that flop. The model's own minimum and maximum clock
+tree paths (1.72 and 1.96 ns) play no part. The constraints bound the resets
+by a max delay that ignores clock latency, so the check adds the capture
+clock's arrival at each load to that load's slack, in rast.v and at the
+model's pins alike, and compares the worst of each reset on each clock
+within 2% of that clock's period. In the functional mode a reset's loads on
+its own clock are the RESET_B pins of its release synchronizer and of the
+sampler in its domain that takes the other reset (four flops), and its one
+load on the other clock is the D pin of the sampler that takes it as data.
+In the test mode rst_n reaches 8,201 loads on clk and presetn 77 on pclk.
+Removal is not timed at these ports, because the constraints cut hold from
+both resets, and the report gives each removal row as untimed, which counts
+neither as a pass nor as a failure. The chip need not time removal there
+either, because in functional operation each reset reaches only synchronizer
+flops, and in the test mode the tester holds both resets still. On the
+hand-off views of release 2.4 (``make handoff-check`` on both outlines, run
+53) each model agreed with rast.v within 0.013 ns on the resets in the
+released outline and 0.020 ns in the compact one, both on presetn in the
+test mode at the slow corner, against limits of 0.150 ns on clk and 0.500
+ns on pclk in the functional mode and 0.800 ns in the test mode.
+
+In run 53 (release 2.4) each outline passed all 324 comparisons of port
+groups and left the 24 removal rows untimed, and passed the 78 of the 117.5
+MHz constraints (rast_func_117p5mhz.sdc against the project's constraints
+with clk at 8.51 ns); the resets' groups are the new ones. The hand-off
+SDCs lay within 0.006 ns (released) and 0.002 ns (compact) of the
+project's constraints, and the largest difference between a model and the
+netlist was that of presetn above; in 2.3 (run 49) it had been 0.004 and
+0.017 ns, in 1.3 (run 31) 0.011 ns. ``make handoff-check-test`` shows that
+the checks refuse eight bad inputs (run 53, on the views of both outlines;
+the numbers are the released outline's):
 
 ==================================== ==========================================
 bad input                            result
 ==================================== ==========================================
-functional SDC with the vertex input vertex inputs 1.003 ns apart in setup
+functional SDC with the vertex input vertex inputs 1.000 ns apart in setup
 budget 1 ns longer, slow corner      (limit 0.150 ns)
-the slow test model in place of the  four groups apart by 1.40 to 4.02 ns
-fast one, fast corner                (limit 0.8 ns): scan_en on each clock
-                                     and the clk scan outputs
+the slow test model in place of the  scan_en on each clock, the clk scan
+fast one, fast corner                outputs and three reset rows apart by
+                                     more than 0.8 ns
 chain file with chain 7 on clk       scan_in[7] and scan_out[7] refused,
                                      since their arcs are on pclk
 the slow test model without          the view check: no setup or hold arc of
 scan_en's arcs on pclk               scan_en on pclk; the port-slack check:
                                      scan_en on pclk, setup and hold, the
                                      netlist has a path and the model none
+an abstract with one TopMetal1       the view check: TopMetal1 open outside
+blockage taken out                   the supply pins
+the slow functional model with       rst_n on clk 0.999 ns apart (limit
+rst_n's arc on clk 1 ns longer       0.150 ns), the only row that fails
+the fast test model with presetn's   presetn on pclk 0.997 ns apart (limit
+arc on pclk 1 ns longer              0.800 ns), the only row that fails
+a functional SDC without the hold    removal of rst_n on clk and of presetn
+cut at the resets, typical corner    on pclk: rast.v has a path, the model
+                                     none
 ==================================== ==========================================
 
 The second is what a model written with both corners loaded would look

@@ -1092,3 +1092,116 @@ not computed again with the fill, since the stand-in's own power leaves out
 the clock pins' internal power and would understate the current. We scale
 the sign-off's drop by the power with the fill's cost over the sign-off's
 power, and give that figure beside the sign-off's.
+
+Core reset tree and the stand-in's slew (release 2.4)
+-----------------------------------------------------
+
+Release 2.3 built scan_en as a tree but left the core reset as the repairs
+had made it. Release 2.4 builds the core reset the same way, compares the
+resets between the hand-off models and the netlist, and finds why the
+stand-in read a lower slew than the sign-off at the SRAMs' A_MEN pins. The
+RTL and netlist stay release 1.3's.
+
+The core reset as a tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset leaves the last stage of u_core_reset through a mux that
+passes rst_n itself in the test mode (see Resets and Modes). It reaches the
+asynchronous clears (RESET_B) of 8,186 flops and one input of u_ctrl's
+crossing reset gate, the gate that also holds the clk end of the register
+crossing while the APB side is in reset. Slew repair strung it in release
+2.3: 36 levels and 1,599 buffers in the released outline, 46 and 1,666 in
+the compact one. The worst recovery path then spent 35 buffers and 5.8 ns
+(compact 6.2 ns) of the 7.50 ns cycle in the string, and recovery was met by
+0.81 and 0.32 ns at the slow corner. A chip team expects a reset
+distribution with a known depth and spread, built like the clock tree.
+
+Both trees now come from one script and a table, flow/distribution_trees.tcl
+and flow/distribution_trees.txt. A row gives the tree's source, its loads,
+the fanout and span of each level, the buffer cells by level and where the
+root goes. The core reset uses scan_en's fanouts, spans and cells: groups of
+8 at the leaves, then 4, spans of 100, 300, 600 and 1200 um, sg13g2_buf_2 at
+the leaves up to sg13g2_buf_16 at the top two levels. Trials at placement
+with 8 at every level, 8 8 4, shorter spans or larger cells changed the
+worst insertion by 0.1 to 0.3 ns one way or the other (run 52), so we kept
+one set of sizes for both trees.
+
+Synthesis names the mux and its output net afresh (_0738_ and _0566_ in
+release 1.3's netlist), so the table names the source by what feeds it: the
+sg13g2_mux2 whose A0 is fed by rst_n and whose A1 is fed by Q of
+u_core_reset.sync_reg[1], each through buffers alone. The pins matter,
+because u_ctrl holds a second mux fed by the same two nets, the crossing
+reset's own copy. The loads are found by query: every pin that the mux
+reaches through buffers must be the RESET_B of a scan flop or the crossing
+gate's input, which the table names, and anything else stops the flow.
+Exactly one cell may match the source.
+
+Global placement put the synchronizer and the mux beside u_ctrl at the west
+edge, about 1,000 um from the centre of the loads. With the root there, the
+farthest loads were 0.70 ns (released) and 0.54 ns (compact) later at
+placement than with the root at the loads' centre (run 52). The table
+therefore moves the mux and both synchronizer stages to the centre with the
+root, and detailed placement legalizes them. The trees are built before the
+scan chains are stitched, so the chains take the synchronizer at its new
+place. The tree's cells and nets are don't-touch, as scan_en's are, and come
+through the repairs, the clock tree, the ECO and the fill as built.
+
+Recovery from the synchronizer to the loads now spends the tree's 3.0 to 3.2
+ns at the slow corner in place of the string's 5.8 to 6.2 ns. Removal gets
+at least the tree's shallowest path, 0.6 ns at the fast corner, where the
+string's head gave 0.28 ns. A removal that fails would be met by the tree's
+own delay at the loads concerned, never by a relaxed budget. The crossing
+reset's removal, from u_apb_state_c.sync_reg[1] through u_ctrl's gate to
+u_ctrl.req_seen, is the tightest check of the group and does not pass
+through the tree. ``make reset-margins`` records the three groups (the
+tree's loads, that crossing end, every asynchronous check) on the sign-off's
+parasitics and on the fill's, and ``make tree-report`` gives the tree's
+levels, buffers, insertion and spread at the slow and fast corners beside
+scan_en's, with its cell area against the string's. The tree's cells take
+5,900 um2 (released) and 4,800 um2 (compact) more than the string's, which
+the compact outline's placed utilization (67.0% against its 68% ceiling)
+allows.
+
+presetn and the crossing resets reach tens of loads and are not rebuilt.
+
+Resets in the hand-off models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off check compared every port group of the timing models with the
+netlist except the resets, since the constraints bound them by a max delay
+that ignores clock latency while a model arc holds the capture clock's
+insertion. A model with a wrong reset arc would have passed. The model
+writer gives a reset one setup arc per clock, the worst load's delay from the
+port plus that pin's recovery time less the capture clock's arrival at that
+flop. The check now adds that arrival to each load's slack in both the
+netlist and the model sessions and compares the worst of each reset on each
+clock, within 2% of the clock's period as for the other groups. Removal is
+not timed at the ports, because the constraints cut hold there, and the
+report gives it as untimed with that reason.
+
+The stand-in's slew
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off's extraction leaves the fill out, so the stand-in sessions
+judge slew with the fill in. On release 2.3 they read 0.182 ns at an
+SRAM's A_MEN pin at the typical corner without the fill, where the sign-off
+read 0.224 ns. The SPEF of that net agrees within 3% and the Liberty is the
+same. The difference is in the timers: the sign-off's timer carries a slew
+along nets that set_case_analysis holds constant and on through the gates
+that they feed, and this one gives their drivers none. A_MEN's driver
+(sg13g2_a21oi_2) has test_mode on its other input, which func holds at 0,
+so its input slew read 0.477 ns in place of 0.767 ns. The same cause hid
+the slew of every SCE pin in func, where scan_en is held. The stand-in now
+lifts the ports' case values while it reads slews and sets them again for
+the clock pins and paths.
+
+``make slew-compare`` holds the stand-in without fill to a plain timer
+session on the sign-off's parasitics and the same Liberty, pin by pin, at
+each corner: every A_MEN pin, the stand-in's 200 pins of largest slew and
+both trees' leaves. A pin may read higher by the share of capacitance that
+the stand-in's extraction adds on its net and its driver's inputs, plus 3
+ps, and at most 5 ps lower. The stand-in's extraction gives about 2.3% more
+capacitance over all, but per net its ratio to the sign-off's runs from
+0.93 to 1.5, so on the nets where it gives less the slew reads lower by
+more than 5 ps. That difference is the extraction's, not the timer's, and
+stays listed.
