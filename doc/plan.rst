@@ -1159,8 +1159,8 @@ parasitics and on the fill's, and ``make tree-report`` gives the tree's
 levels, buffers, insertion and spread at the slow and fast corners beside
 scan_en's, with its cell area against the string's. The tree's cells take
 5,900 um2 (released) and 4,800 um2 (compact) more than the string's, which
-the compact outline's placed utilization (67.0% against its 68% ceiling)
-allows.
+the compact outline's ceiling of 68% allows: it placed at 66.2% and routed
+at 67.0% (run 53).
 
 presetn and the crossing resets reach tens of loads and are not rebuilt.
 

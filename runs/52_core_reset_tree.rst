@@ -108,7 +108,7 @@ scan_en spread, slow               2.205          2.083          2.089          
 ================================== ============== ============== ============== ==============
 
 The tree's cells take 5,879 um2 (released) and 4,830 um2 (compact) more
-than the string's; the compact outline placed at 66.6% of its 68% ceiling.
+than the string's; the compact outline placed at 66.17% of its 68% ceiling (floorplan check).
 scan_en's tree has the same groups as in 2.3, and its insertion moved by
 up to 0.16 ns with the cells that the reset tree's buffers displaced.
 
