@@ -9,6 +9,8 @@ handed over.
 ======= ======= ========================== =========== ===========================
 release commit  clock and outline          clean build GDS (SHA-256)
 ======= ======= ========================== =========== ===========================
+2.4     f462abc 7.50 ns, both outlines     run 56      95c692dd...2e0d (released),
+                with the core reset tree               17d62dcc...92b1 (compact)
 2.3     fdfa605 7.50 ns, both outlines     run 51      3636df9a...67ed (released),
                 with the scan_en tree                  748d89e0...cb5e (compact)
 2.2     760baae 7.50 ns, both outlines     run 47      e13e3397...f8bf (released),
@@ -21,6 +23,31 @@ release commit  clock and outline          clean build GDS (SHA-256)
 1.1     47974d5 8.51 ns, released outline  run 17      5115cb64...319d91bd
 1.0     f658074 8.51 ns, released outline  run 11      c2c9789a...a06d3d2
 ======= ======= ========================== =========== ===========================
+
+Release 2.4
+-----------
+
+Release 2.4 builds the core reset as a tree in both outlines. Slew repair
+had left it a string of 36 and 46 levels, on which the worst recovery path
+spent 5.8 and 6.2 ns of the 7.50 ns cycle. The flow's tree script now
+builds scan_en's and the core reset's trees from one table; the core reset
+is named by the mux that drives it, its loads are found by query, and the
+mux and synchronizer move to the loads' centre with the root (runs 52 and
+53). The tree has 7 levels, its deepest load is 3.2 ns from the
+synchronizer at the slow corner, and recovery rose from +0.81 and +0.32 ns
+to +3.52 and +3.72 ns; removal stays met, its worst outside the tree.
+
+The hand-off check now compares rst_n and presetn between each timing model
+and the netlist, counted from the capture clock's arrival, and refuses a
+model whose reset arc is 1 ns off. The stand-in's low slew at the SRAMs'
+A_MEN pins came from its timer, which gave nets held by case analysis no
+slew; it now reads slews with the case values lifted, and ``make
+slew-compare`` holds it to a plain timer session pin by pin (run 54). On
+long nets the stand-in's extraction still gives less capacitance than the
+sign-off's, and that comparison fails there (review F5). The ECO now sizes
+up any cell over its capacitance limit on the filled database and clears
+the fill around every net that it reroutes (reviews F4 and F7). The RTL and
+netlist are release 1.3's.
 
 Release 2.3
 -----------

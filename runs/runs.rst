@@ -528,3 +528,53 @@ this table.
      - 0
      - power 43.80 / 42.67 mW, with the fill 44.41 / 43.14 mW
      - 51_release_2_3.rst
+   * - 52 core reset tree, both outlines
+     - 126246f to cf7846d
+     - tree trials at placement; both layouts with the core reset tree, filled and ECO'd, three times (capacitance sizing, then fill around every rerouted net); tree report before and after
+     - +0.055 / +0.039 with the fill
+     - 0
+     - +0.084 / +0.081 in the ECO
+     - 3 / 20 tracks
+     - -
+     - core reset 7 levels, 1,677 / 1,634 buffers; 3.15 / 3.05 ns worst insertion (slow)
+     - 52_core_reset_tree.rst
+   * - 53 sign-off of both outlines with the core reset tree
+     - cf7846d
+     - SIGNOFF PASS rast and rast-compact; timing, slew, capacitance and power with the fill; reset margins; power runs and window; hand-off; CI
+     - +0.295 / +0.163 at sign-off; +0.055 / +0.039 with the fill
+     - 0
+     - +0.085 / +0.071; +0.080 / +0.079 with the fill
+     - 3 / 20 tracks
+     - 0
+     - recovery +3.517 / +3.718 ns; power 43.15 / 42.57 mW, with the fill 43.76 / 43.04 mW
+     - 53_signoff_2_4.rst
+   * - 54 the stand-in's slew against a plain timer session
+     - 24a63bd, cf7846d
+     - cause of the A_MEN difference on release 2.3; slew-compare and its five bad inputs on both 2.4 layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - A_MEN and core reset leaves within the rule at three corners; 200 largest slews and some SCE pins up to 66 / 13 ps lower (open)
+     - 54_slew_compare.rst
+   * - 55 density rules and the kit's extra DRC decks on release 2.4's GDS
+     - cf7846d
+     - density of both outlines OPEN with only the two open rules each; extra decks of both outlines
+     - -
+     - -
+     - -
+     - -
+     - 0, main deck and all six extra decks, both outlines
+     - Metal2 38.15 / 35.21%
+     - 55_density_extra_drc_2_4.rst
+   * - 56 release 2.4, clean build of both outlines
+     - f462abc
+     - SIGNOFF PASS rast and rast-compact under the release bars, timing, limits and power with the fill, tree report and reset margins, hand-off views and checks with the resets, trial routes, reciprocal test
+     - +0.295 / +0.163 at sign-off; +0.055 / +0.039 with the fill
+     - 0
+     - +0.085 / +0.071; +0.080 / +0.079 with the fill
+     - 3 / 20 tracks
+     - 0
+     - GDS 95c692dd...2e0d / 17d62dcc...92b1 again; recovery +3.517 / +3.718 ns
+     - 56_release_2_4.rst
