@@ -1152,8 +1152,8 @@ at least the tree's shallowest path, 0.6 ns at the fast corner, where the
 string's head gave 0.28 ns. A removal that fails would be met by the tree's
 own delay at the loads concerned, never by a relaxed budget. The crossing
 reset's removal, from u_apb_state_c.sync_reg[1] through u_ctrl's gate to
-u_ctrl.req_seen, is the tightest check of the group and does not pass
-through the tree. ``make reset-margins`` records the three groups (the
+u_ctrl.req_seen, and the APB side's own reset are the tightest checks of
+the group, and neither passes through the tree. ``make reset-margins`` records the three groups (the
 tree's loads, that crossing end, every asynchronous check) on the sign-off's
 parasitics and on the fill's, and ``make tree-report`` gives the tree's
 levels, buffers, insertion and spread at the slow and fast corners beside

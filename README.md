@@ -140,6 +140,7 @@ the density configurations' two open rules of each outline.
 | hand-off views with both trees and the fill, checks and trial route of both outlines | closed | 53, 56 |
 | kit's extra DRC decks on both GDS of release 2.4 | closed | 55 |
 | both layouts rebuilt in a clean clone give the working build's GDS | closed | 56 |
+| the clean build of 2.4 ran the sign-offs, the own checks and the 117.5 MHz rows, but not the own checks' bad-input tests, which ran on the same GDS in the working build | note | 53, 54, 56 |
 | review rows H1 to H11, K1 to K7 and T1 to T7 | closed or answered | design review |
 | mutants 30 of 30, twelve planted faults caught, control mutants 19 of 20 | one open | 29 |
 | power, whole run, released outline: 43.15 mW at sign-off, 43.76 mW with the fill, against at most 42.87 mW; set by the multipliers, the reciprocal's stages and the clock trunk | missed | 24 to 27, 53 |
