@@ -844,13 +844,16 @@ domain's sampler. With both running, either reset lasts at least 75 ns.
    * - vertex and fragment ports
      - vtx_ready and frag_valid are low from the assertion, so no beat is
        taken or sent. Items inside the block are lost. vtx_ready rises on
-       the third clk edge after the release at the earliest.
+       the third clk edge after the release (the fourth if its
+       synchronizer resolves one edge late).
      - work on
    * - APB
      - ID, STATUS and SCRATCH work on. An access to a clk register
        completes with pslverr and has no effect.
      - apb_pready stays low, so no transfer completes. An access begun
-       meanwhile is answered after the APB side leaves reset.
+       meanwhile is taken at the first pclk edge after the APB side leaves
+       reset (the third after presetn rises) and answered from there as any
+       other access.
    * - the other domain
      - from the second or third pclk edge after rst_n falls until the
        second or third after it rises, the APB side holds its end of the

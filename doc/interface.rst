@@ -39,8 +39,10 @@ scan_out        out   8             chain outputs
 Both streaming ports follow the usual valid/ready rule: a beat moves on
 every clk edge at which valid and ready are both high, valid never waits
 for ready, and data holds while valid is high and ready low. vtx_ready is
-low while rst_n is asserted, while CTRL.enable is 0, and while setup has no
-room; frag_valid is low while rst_n is asserted.
+low while rst_n is asserted and while setup has no room. It falls at the
+first clk edge after the edge that writes CTRL.enable = 0, so one more beat
+can be taken at that edge, and stays low until the first clk edge after the
+edge that writes CTRL.enable = 1. frag_valid is low while rst_n is asserted.
 
 Registers
 ---------
@@ -50,9 +52,11 @@ register. ID, STATUS and SCRATCH are kept in the pclk domain and answer in
 the first access cycle. CTRL and the counters are kept in the clk domain.
 An access to one of them is passed to the core by a toggle handshake, with
 the request held stable beside the toggle, and takes six wait states with
-clk at 7.50 ns or 8.51 ns and pclk at 25 ns. apb_pready is high only in the last cycle of a transfer,
-and apb_pslverr only together with it. Any other offset, and a write to a
-read-only register, completes with pslverr. A read with pslverr returns 0,
+clk at 7.50 ns or 8.51 ns and pclk at 25 ns. apb_pready is high only in the
+last cycle of a transfer, and apb_pslverr only together with it. An
+undecoded offset, and a write to ID or STATUS, completes with pslverr in the
+first access cycle. A write to a read-only clk register completes with
+pslverr after the crossing's wait states. A read with pslverr returns 0,
 and a write with pslverr changes nothing.
 
 ======= =========== ====== ====== ============ ===================================
@@ -73,7 +77,9 @@ offset  name        access domain reset        contents
 0x024   SETUP_MAX   RO     clk    0, rst_n     largest setup time of one triangle in
                                                cycles, empty ones included
 0x028   STACK_MAX   RO     clk    0, rst_n     largest traverser stack occupancy
-0x02C   IDLE        RO     clk                 bit 0: no item anywhere in the core
+0x02C   IDLE        RO     clk                 bit 0: no item, no pending vertex
+                                               and no fragment beat in the core,
+                                               the output queue included
 0x030   CYCLES      RO     clk    0, rst_n     clk cycles in which the core was not idle
 ======= =========== ====== ====== ============ ===================================
 
@@ -85,8 +91,8 @@ construction (the specification's limit is 4). Unused upper bits read 0.
 
 The core counts an event two clk cycles after it happens, and a clear takes
 effect one clk cycle after the CTRL write, so it also removes an event of
-the write's own cycle. A read returns the register at one clk edge while the
-access waits. Because the request takes longer than two clk cycles to reach
+the write's own cycle. The core performs the access at the clk edge at which
+it answers. Because the request takes longer than two clk cycles to reach
 the core, a read always includes every event that happened before its
 setup phase. IDLE and CYCLES follow the core's busy state one clk cycle
 late.
@@ -117,14 +123,15 @@ already entered the APB side's synchronizer. In that case it can complete
 normally up to the third edge, with read data taken before the reset, or
 with a write that took effect and is then undone by the reset.
 
-The APB side leaves reset on the second pclk edge after presetn rises, and
-an access that began before then is answered afterwards with its wait
-states counted from its setup phase. Because presetn itself clears the
-synchronizer that samples rst_n, that synchronizer already holds rst_n when
-the APB side leaves reset, so an access in the first cycle after that
-reaches the core if rst_n is high. If presetn rises inside the recovery
-window of these flops, the core can count as in reset for one more pclk
-cycle, and such an access then completes with pslverr.
+The APB side leaves reset on the second pclk edge after presetn rises. An
+access that began before then is taken at the first pclk edge after the APB
+side leaves reset (the third after presetn rises) and answered from there
+as any other access. Because presetn itself clears the synchronizer that
+samples rst_n, that synchronizer already holds rst_n when the APB side
+leaves reset, so an access in the first cycle after that reaches the core
+if rst_n is high. If presetn rises inside the recovery window of these
+flops, the core can count as in reset for one more pclk cycle, and such an
+access then completes with pslverr.
 
 In the clk domain the end of the crossing is held from the second clk edge
 after presetn falls until the second clk edge after presetn rises, and
@@ -162,11 +169,11 @@ Where requests meet
    * - CTRL write with both enable and clear
      - both take effect
    * - read of a counter while it counts
-     - returns its value at one clk edge during the access
+     - returns its value at the clk edge at which the core answers
    * - vertex beat held valid from the release of rst_n
-     - vtx_ready rises on the third clk edge after the release at the
-       earliest, and the beat is taken on the first edge at which it is high
-       (CTRL.enable resets to 1)
+     - vtx_ready rises on the third clk edge after the release (the fourth
+       if its synchronizer resolves one edge late), and the beat is taken on
+       the first edge at which it is high (CTRL.enable resets to 1)
    * - APB access to a clk register in the first pclk cycles after rst_n is
        released
      - completes with pslverr until STATUS bit 0 clears, normally afterwards

@@ -50,22 +50,23 @@ non-negative integer v (``bitlen(0) = 0``) and ``sgn`` is +1 or -1.
 Vertex beat
 ~~~~~~~~~~~
 
-========= ========== ======================================================
+========= ========== =============================================================
 bits      field      format
-========= ========== ======================================================
+========= ========== =============================================================
 23:0      x          two's complement; screen x = x / w
 47:24     y          two's complement; screen y = y / w
-71:48     w          two's complement; must be positive
+71:48     w          two's complement; a triangle with a w of 0 or below is empty
 95:72     Z          unsigned
 111:96    u          unsigned
 127:112   v          unsigned
 135:128   fog        unsigned
 137:136   kind       0 vertex, 1 bin open, 2 bin close, 3 reserved
 143:138   (unused)   ignored
-========= ========== ======================================================
+========= ========== =============================================================
 
 A bin open carries the tile column in bits 4:0 and the tile row in bits 8:5;
-its other bits are ignored.
+its other bits are ignored. Bits 135:0 of a bin close and of a reserved beat
+are ignored.
 The tile origin is (64 col, 64 row) in pixels. Pixel (X, Y) is sampled at
 the integer point (X, Y), and tile-local coordinates are lx = X - 64 col,
 ly = Y - 64 row, both 0 to 63.
@@ -99,9 +100,10 @@ nine products. The multipliers take a 24-bit two's complement operand and a
 24-bit operand that is either two's complement or unsigned, so the unsigned
 pieces of A_i and the unsigned attributes fit.
 
-A triangle is empty, and only its token goes on, when det = 0 or any w_i is
-0 or negative. Otherwise sgn = sign(det), and the edges are oriented so that
-the inside is positive: A_i, B_i, C_i below mean sgn times the values above.
+Besides the w check of the vertex beat, a triangle with det = 0 is empty,
+and of an empty triangle only its token goes on. When det is not 0,
+sgn = sign(det), and the edges are oriented so that the inside is positive:
+A_i, B_i, C_i below mean sgn times the values above.
 
 Moving to the tile origin
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -477,8 +479,8 @@ carries at least 0.85 fragments a cycle with frag_ready held high. Setup
 takes at most 40 cycles a triangle, counted from the cycle after the third
 vertex is taken to the commit of the entry, leaving out cycles in which the
 store was full or a write waited for a read. Empty triangles count too
-(they take only a few cycles). Setup, traverser and
-interpolator overlap through the store and the quad FIFO.
+(they take 21 cycles). Setup, traverser and interpolator overlap through the
+store and the quad FIFO.
 
 Power
 -----
@@ -514,15 +516,15 @@ register in the middle of a sample.
 
 - rst_n alone: the core empties (store, traverser, interpolator, setup,
   counters; CTRL returns to its reset value). vtx_ready and frag_valid are
-  low from the assertion. vtx_ready rises on the third clk edge after the
-  release at the earliest (two for the synchronizer, one for the ready
-  flop). In the pclk domain the core counts as in reset from the second or
-  third pclk edge after rst_n falls until the second or third pclk edge
-  after it rises. Meanwhile STATUS bit 0 reads 1, and an access to a clk
-  register, whether waiting or new, completes with pslverr by the fourth
-  pclk edge after rst_n falls, unless its answer was already crossing, in
-  which case it completes normally by the third edge (the reset then undoes
-  a write to CTRL). A write that completes with pslverr has no
+  low from the assertion. The synchronizer takes two edges and the ready
+  flop one, so vtx_ready rises on the third clk edge after the release (the
+  fourth if its synchronizer resolves one edge late). In the pclk domain
+  the core counts as in reset from the second or third pclk edge after
+  rst_n falls until the second or third pclk edge after it rises.
+  Meanwhile STATUS bit 0 reads 1, and an access to a clk register, whether
+  waiting or new, completes with pslverr by the fourth pclk edge after rst_n
+  falls, unless its answer was already crossing, in which case it completes
+  normally by the third edge (the reset then undoes a write to CTRL). A write that completes with pslverr has no
   effect on CTRL beyond the reset itself. APB registers in the pclk domain
   (ID, STATUS, SCRATCH) work on.
 - presetn alone: the APB side returns to idle and SCRATCH to 0. The core
