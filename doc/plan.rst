@@ -154,19 +154,19 @@ so a pixel on the edge, or on a shared vertex, is drawn exactly once.
 Planes
 ~~~~~~
 
-The planes use the oriented cofactors ``a_j = sgn A_j``, ``b_j = sgn B_j``
-and ``c_j = sgn C'_j``, so that every edge value is positive inside. They
-are normalized and rounded up to 28 bits, with one exponent for A and B and
-one for C'::
+The planes use the oriented cofactors ``a_j = A_j``, ``b_j = B_j`` and
+``c_j = C'_j`` of the edges above, so that every edge value is positive
+inside. They are normalized and rounded up to 31 bits, with one exponent for
+A and B and one for C'::
 
-    t   = bitlen(max(|a_j|, |b_j|)) - 26                (negative for small cofactors)
-    t_c = bitlen(max |c_j|) - 26
+    t   = bitlen(max(|a_j|, |b_j|)) - 29                (negative for small cofactors)
+    t_c = bitlen(max |c_j|) - 29
     t   = max(t, t_c - 7),   t_c = max(t_c, t),   k = t_c - t      (0 to 7)
     Ã_j = ceil(a_j / 2^t),   B̃_j = ceil(b_j / 2^t),   C̃_j = ceil(c_j / 2^t_c)
 
 A negative exponent is an exact shift left. Each rounded cofactor lies within
-±2^26, and the largest of Ã_j and B̃_j reaches at least 2^25, so A and B
-always keep 26 significant bits. The exponent t is raised to t_c - 7 only
+±2^29, and the largest of Ã_j and B̃_j reaches at least 2^28, so A and B
+always keep 29 significant bits. The exponent t is raised to t_c - 7 only
 when C' is more than about 2^7 times A and B, that is when the constant term
 belongs to an edge so far from the tile that every covered pixel lies deep
 inside it. In units of 2^t, edge j is ``Ẽ_j = Ã_j lx + B̃_j ly + C̃_j 2^k``.
@@ -174,31 +174,32 @@ inside it. In units of 2^t, edge j is ``Ẽ_j = Ã_j lx + B̃_j ly + C̃_j 2^k``
 The 1/w plane is the exact sum of the rounded edges; the exponent t cancels
 in every quotient below and is not stored::
 
-    qa = Ã_0 + Ã_1 + Ã_2,   qb = B̃_0 + B̃_1 + B̃_2,   qc = C̃_0 + C̃_1 + C̃_2       (29-bit)
+    qa = Ã_0 + Ã_1 + Ã_2,   qb = B̃_0 + B̃_1 + B̃_2,   qc = C̃_0 + C̃_1 + C̃_2       (32-bit)
 
 Each attribute f (Z, u, v, fog, of n = 24, 16, 16 and 8 bits) is stored as
 its value f_0 at vertex 0 and a difference plane, from d_j = f_j - f_0::
 
-    pa = (d_1 Ã_1 + d_2 Ã_2) >>> (n - 3),   pb and pc likewise from B̃ and C̃      (31-bit)
+    pa = (d_1 Ã_1 + d_2 Ã_2) >>> g,   pb and pc likewise from B̃ and C̃
 
-Since ``|d_j| < 2^n`` and ``|Ã_j| <= 2^26``, ``|d_1 Ã_1 + d_2 Ã_2| < 2^(n+27)``,
-and the shift by n - 3 leaves 31 bits. Each term d_j Ã_j is one product:
-the top 24 bits of the cofactor, ``Ã_j >>> 4``, go through a multiplier
-with the difference's magnitude (a 25-bit difference of Z is taken
-unsigned), and the low 4 bits are added beside it as shifted copies of
-that magnitude; the sum is subtracted when d_j is negative. That is 24
-products, so setup takes 18 + 9 + 24 = 51 products.
+with g = 21, 17, 17 and 12 fraction bits for Z, u, v and fog. Since
+``|d_j| < 2^n`` and ``|Ã_j| <= 2^29``, ``|d_1 Ã_1 + d_2 Ã_2| < 2^(n+30)``,
+so the coefficients of Z, u, v and fog take n + 31 - g = 34, 30, 30 and 27
+bits. Each term d_j Ã_j is one product: the top 24 bits of the cofactor,
+``Ã_j >>> 7``, go through a multiplier with the difference's magnitude (a
+25-bit difference of Z is taken unsigned), and the low 7 bits times that
+magnitude are added beside it; the sum is subtracted when d_j is negative.
+That is 24 products, so setup takes 18 + 9 + 24 = 51 products.
 
 Perspective-correct attributes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For a covered pixel, with g = n - 3::
+For a covered pixel, with g the fraction bits of the attribute's plane::
 
-    Q  = qa lx + qb ly + (qc << k)                           (37-bit, Q >= 1)
+    Q  = qa lx + qb ly + (qc << k)                           (40-bit, Q >= 1)
     e  = bitlen(Q) - 1
     m  = (Q << 23) >>> e                                     (24-bit, 2^23 to 2^24 - 1)
     r  = floor(2^47 / m)                                     (25-bit)
-    P  = pa lx + pb ly + (pc << k)                           (39-bit, per attribute)
+    P  = pa lx + pb ly + (pc << k)                           (42, 38, 38 and 35-bit)
     h  = max(0, e - g - 9)
     p  = P >>> h                                             (36-bit)
     f  = f_0 + ((p r + 2^(D - 1)) >>> D),   D = 24 + e - g - h   (3 to 33)
@@ -211,7 +212,7 @@ clamp is therefore one-sided, at 0. On a covered pixel ``|P| < 8 Q + 254``:
 ``|d_1 Ẽ_1 + d_2 Ẽ_2| <= F Q``, since the Ẽ_j are at least 0 and sum to Q,
 and the floors by 2^g take less than lx + ly + 2^k <= 254 units. Hence
 ``|p| < 2^(n + 10)``, so p needs no saturation, and ``f - f_0`` lies within
-262 x 2^(n-3): a pixel of very small Q can fall far below 0, and the
+F + 254 x 2^g: a pixel of very small Q can fall far below 0, and the
 clamp takes it there.
 
 *Q is never below 1.* Every rounded cofactor is at least the exact one
@@ -247,36 +248,53 @@ triangle's three heights on the screen and R = w_max / w_min. The cofactors
 of edge j are w_k w_l times its screen direction, and the exact Q is
 smallest, ``w_0 w_1 w_2 D / w_max``, at the vertex of the largest w (D is
 twice the screen area), so ``max(|a_j|, |b_j|) <= (R / h_min) Q_exact`` over
-the triangle. When t comes from A and B, ``max(|a_j|, |b_j|) >= 2^(t+25)``,
-so ``Q >= 2^25 h_min / R``; when the clamp sets t, every covered pixel lies
-at least 2^(t+26) inside one edge, so Q >= 2^26. With δ_j < 254 and
-``2^g = 2^-3 (F + 1)`` this gives::
+the triangle. When t comes from A and B, ``max(|a_j|, |b_j|) >= 2^(t+28)``,
+so ``Q >= 2^28 h_min / R``; when the clamp sets t, every covered pixel lies
+at least 2^(t+29) inside one edge, so Q >= 2^29. With δ_j < 254 this
+gives::
 
-    |out - f| <= (3 F + 2^-3 (F + 1)) 254 R / (2^25 h_min) + 1/2 + 2^-9 + 2^-21 F
-              ~  2^-15.4 F R / h_min + 1/2
+    |out - f| <= (3 F + 2^g) 254 R / (2^28 h_min) + 1/2 + 2^-9 + 2^-21 F
 
+where 2^g is (F + 1) / 8 for Z, 2 (F + 1) for u and v and 16 (F + 1) for
+fog, which is about 2^-18.4, 2^-17.7 and 2^-15.8 of F times R / h_min.
 For R / h_min up to 16 (w within a factor of 32, heights of 2 pixels) that
-is 2^-11.4 of full scale, and up to 512 (a factor of 1024) 2^-6.4. The
-bound lines up all three edges' rounding at the far corner of the tile
-with Q at its smallest; the sweep below measures what triangles show, and
-the targets are judged on it.
+is 2^-14.4, 2^-13.7 and 2^-11.8 of full scale (for fog under 0.1 LSB), and
+up to 512 (a factor of 1024) 2^-9.4, 2^-8.7 and 2^-6.8. The bound lines up
+all three edges' rounding at the far corner of the tile with Q at its
+smallest; the sweep and the search below measure what triangles show, and
+the targets are judged on them.
 
-*Targets and the sweep.* The targets are: Q never below 1 (proved above);
-for triangles whose three heights are at least 2 pixels, every attribute
-within 2^-14 of its full scale plus 1 LSB of f where the three w lie
-within a factor of 32, and within 2^-10 plus 1 LSB within a factor of
-1024; a constant attribute exact (Z within 2 LSB). The model's accuracy
-check (model/check_model.py) runs random triangles with w ratios
-log-uniform from 1 to 2^16, thin ones among them, the review's cases, and
+*Targets, the sweep and the search.* The targets are: Q never below 1
+(proved above); for triangles whose three heights are at least 2 pixels,
+every attribute within 2^-14 of its full scale plus 1 LSB of f where the
+three w lie within a factor of 32, and within 2^-10 plus 1 LSB within a
+factor of 1024; a constant attribute exact (Z within 2 LSB). The model's
+accuracy check (model/check_model.py) runs random triangles with w ratios
+log-uniform from 1 to 2^16, thin ones among them, the review's cases,
 slivers about 2 pixels high whose long edge crosses the whole tile with w
-= 1 at the apex and R at both ends, the class's hardest case. Its figures
-by band are in the README and the runs record of the plane format. Three
-formats were measured on the slivers before this one (runs record): 24-bit
-cofactors reached 2^-10.8 and 2^-6.3 of full scale at R = 32 and 1024; a
-common exponent for the difference planes, sized by the largest cofactor,
-lost the planes' low bits on small exact triangles; evaluation from the
-tile centre needed more bits for the constant terms than words 1 to 3
-hold. This format keeps 26 significant bits in every A and B.
+= 1 at the apex and R at both ends, and the needles N1 to N4. A needle
+has its small-w vertex inside the tile and both large-w vertices far
+outside, so that near the large-w vertex Q is small beside the rounding of
+the large cofactors. Beside the sweep, the check searches each class for
+its worst case by hill climbing from the needles and from slivers: it
+moves one vertex, changes one w at a fixed screen position or one
+attribute, keeps the triangle in the class, and keeps every step that does
+not lower the largest error over 1 LSB. Its figures by band are in the
+README and the runs records of the plane format.
+
+With 28-bit cofactors and g = n - 3 (releases 1.1 to 2.4) the needles
+reached 1.7 to 2.0 times the 2^-10 target (N1: u off by 108.6 LSB at
+pixel (60,27), where Q is 131,486 units and the rounded edges lie 116, 62
+and 109 units above the exact ones). Three more bits of cofactor divide
+the δ_j term by 8. Words 1 to 3 have no room for 15 more bits, so the
+planes of u, v and fog keep fewer fraction bits (g = n + 1 and n + 4),
+whose floors now weigh about as much as the δ_j term, and Z keeps
+g = n - 3, the most that a rounding shift D of at least 3 allows. Earlier formats measured on
+slivers (runs record): 24-bit cofactors reached 2^-10.8 and 2^-6.3 of
+full scale at R = 32 and 1024; a common exponent for the difference
+planes, sized by the largest cofactor, lost the planes' low bits on small
+exact triangles; evaluation from the tile centre needed more bits for the
+constant terms than words 1 to 3 hold.
 
 *Bit budget of words 1 to 3.* The shifts and low bits of the exact edges
 take bits 256 to 495 as before. The planes take the rest:
@@ -284,13 +302,13 @@ take bits 256 to 495 as before. The planes take the rest:
 ============== ===== ==========
 field          bits  at
 ============== ===== ==========
-qa, qb, qc     87    496
-k              3     583
-f_0 (4)        64    586
-Z plane        93    650
-u plane        93    743
-v plane        93    836
-fog plane      93    929
+qa, qb, qc     96    496
+k              3     592
+f_0 (4)        64    595
+Z plane        102   659
+u plane        90    761
+v plane        90    851
+fog plane      81    941
 zero           2     1022
 ============== ===== ==========
 
@@ -342,13 +360,13 @@ vector bits   field                  notes
 255:254       zero
 5i+260:5i+256 s_i
 271+75i...    lowA_i, lowB_i, lowC_i 25 bits each, at 271+75i, +25, +50
-524:496       qa                     then qb at 525, qc at 554, 29 bits each
-585:583       k                      plane constant offset
-609:586       Z base f_0             then u at 610, v at 626, fog at 642
-680:650       Z plane a              then b at 681, c at 712, 31 bits each
-773:743       u plane a              then b at 774, c at 805
-866:836       v plane a              then b at 867, c at 898
-959:929       fog plane a            then b at 960, c at 991
+527:496       qa                     then qb at 528, qc at 560, 32 bits each
+594:592       k                      plane constant offset
+618:595       Z base f_0             then u at 619, v at 635, fog at 651
+692:659       Z plane a              then b at 693, c at 727, 34 bits each
+790:761       u plane a              then b at 791, c at 821, 30 bits each
+880:851       v plane a              then b at 881, c at 911, 30 bits each
+967:941       fog plane a            then b at 968, c at 995, 27 bits each
 1023:1022     zero
 ============= ====================== ============================================
 

@@ -399,6 +399,22 @@ def with_attributes(vertices, values):
     return [Vertex(vertex.x, vertex.y, vertex.w, **attributes) for vertex, attributes in zip(vertices, values)]
 
 
+def attributes_of(z, u, v, fog):
+    return {"z": z, "u": u, "v": v, "fog": fog}
+
+
+NEEDLES = [
+    ([Vertex(-17954, 263438, 2907), Vertex(178631, 63093, 2773), Vertex(183, 68, 3)],
+     [attributes_of(16777215, 0, 0, 0), attributes_of(16777215, 65535, 65535, 255), attributes_of(16777215, 0, 2180, 0)]),
+    ([Vertex(138751, 5129, 1292), Vertex(110610, 131349, 2201), Vertex(148, 173, 3)],
+     [attributes_of(997377, 65535, 65535, 0), attributes_of(16777215, 0, 0, 0), attributes_of(133463, 65535, 0, 0)]),
+    ([Vertex(-107941, 139161, 1780), Vertex(85893, 57436, 1607), Vertex(-117, 150, 2)],
+     [attributes_of(16777215, 0, 0, 0), attributes_of(16777215, 0, 65535, 255), attributes_of(0, 65535, 2959, 0)]),
+    ([Vertex(-75936, 172517, 2665), Vertex(66853, 90770, 1441), Vertex(-19, 186, 3)],
+     [attributes_of(0, 65535, 0, 0), attributes_of(16777215, 0, 0, 255), attributes_of(0, 0, 0, 0)]),
+]
+
+
 def named_triangles(seed=8):
     rng = random.Random(seed)
     triangles = []
@@ -433,6 +449,11 @@ def named_triangles(seed=8):
             triangles.append(Triangle(f"S4 tile ({col},{row}) {number}", col, row,
                                       with_attributes([Vertex(X * 4098, Y * 4098, 4098) for X, Y in points],
                                                       random_attributes(rng, False))))
+
+    # N1 to N4: needles whose small-w vertex lies in the tile and both large-w vertices far outside, where Q is
+    # small beside the rounding of the large cofactors (release 2.4 missed 2^-10 F + 1 on each)
+    for number, (vertices, values) in enumerate(NEEDLES, start=1):
+        triangles.append(Triangle(f"N{number}", 0, 0, with_attributes(vertices, values)))
 
     # V3: flat at w = 1 with every attribute at full scale
     triangles.append(Triangle("V3", 0, 0, with_attributes([Vertex(10, 10, 1), Vertex(50, 12, 1), Vertex(20, 40, 1)],
@@ -483,6 +504,110 @@ def slivers(count, seed=9):
                     vertices.reverse()
                 triangles.append(Triangle(f"sliver {number} w = {tuple(ws)}", col, row, vertices))
     return triangles
+
+
+# worst-case search by hill climbing
+
+def target_excess(triangle, step):
+    """Largest (|out - f| - 1) / (2^-step F) over the triangle's fragments and attributes that are not constant."""
+    try:
+        fragments = fragments_of(triangle)
+    except AssertionError:
+        return 0.0, None
+    planes = Planes(triangle.vertices, triangle.col, triangle.row)
+    worst = (0.0, None)
+    for fragment in fragments:
+        lx = fragment.x - TILE * triangle.col
+        ly = fragment.y - TILE * triangle.row
+        exact = [a * lx + b * ly + c for a, b, c in planes.exact]
+        total = sum(exact)
+        for name in NAMES:
+            values = planes.values[name]
+            if len(set(values)) == 1:
+                continue
+            f = sum(value * edge for value, edge in zip(values, exact)) / total
+            excess = (abs(getattr(fragment, name) - f) - 1) * (1 << step) / FULL_SCALE[name]
+            if excess > worst[0]:
+                worst = (excess, f"({fragment.x},{fragment.y}) {name} {getattr(fragment, name)}, exact {f:.2f}")
+    return worst
+
+
+def in_band(triangle, ratio_limit):
+    if any(vertex.w <= 0 or not all(abs(c) <= COORDINATE_LIMIT for c in (vertex.x, vertex.y, vertex.w))
+           for vertex in triangle.vertices):
+        return False
+    return triangle.ratio <= ratio_limit and triangle.height >= THIN_HEIGHT
+
+
+def neighbour(rng, triangle):
+    """The triangle with one vertex moved, rescaled in w or given other attributes."""
+    vertices = list(triangle.vertices)
+    number = rng.randrange(3)
+    vertex = vertices[number]
+    reach = rng.choice([1, 4, 16, 64, 256, 1024])
+    move = rng.randrange(4)
+    if move == 0:
+        vertex = Vertex(vertex.x + rng.randint(-reach, reach), vertex.y, vertex.w, vertex.z, vertex.u, vertex.v, vertex.fog)
+    elif move == 1:
+        vertex = Vertex(vertex.x, vertex.y + rng.randint(-reach, reach), vertex.w, vertex.z, vertex.u, vertex.v, vertex.fog)
+    elif move == 2:
+        # w changes and the screen position stays
+        w = max(1, vertex.w + rng.randint(-max(1, reach // 8), max(1, reach // 8)))
+        scale = w / vertex.w
+        vertex = Vertex(round(vertex.x * scale), round(vertex.y * scale), w, vertex.z, vertex.u, vertex.v, vertex.fog)
+    else:
+        name = rng.choice(NAMES)
+        values = {key: getattr(vertex, key) for key in NAMES}
+        values[name] = rng.choice([0, FULL_SCALE[name], rng.randint(0, FULL_SCALE[name])])
+        vertex = Vertex(vertex.x, vertex.y, vertex.w, **values)
+    vertices[number] = vertex
+    return Triangle(triangle.label, triangle.col, triangle.row, vertices)
+
+
+def climb(start, ratio_limit, step, steps, rng):
+    """Hill climbing from start within the band: a neighbour is kept when its excess is at least as large."""
+    best = start
+    score, where = target_excess(start, step)
+    for _ in range(steps):
+        candidate = neighbour(rng, best)
+        if not in_band(candidate, ratio_limit):
+            continue
+        candidate_score, candidate_where = target_excess(candidate, step)
+        if candidate_score >= score:
+            best, score, where = candidate, candidate_score, candidate_where
+    return score, where, best
+
+
+def scaled_needle(vertices, values, ratio):
+    """A needle of the same screen shape with its large w brought down to the band's ratio."""
+    smallest = min(vertex.w for vertex in vertices)
+    largest = max(vertex.w for vertex in vertices)
+    moved = []
+    for vertex in vertices:
+        w = smallest if vertex.w == smallest else max(smallest, round(vertex.w * smallest * ratio / largest))
+        scale = w / vertex.w
+        moved.append(Vertex(round(vertex.x * scale), round(vertex.y * scale), w))
+    return with_attributes(moved, values)
+
+
+def search_worst(steps, seed):
+    """Worst target excess found in each band from the needles and from slivers; 1 or more misses the target."""
+    rng = random.Random(seed)
+    results = []
+    for ratio_limit, step in ((32, TARGETS[32]), (1024, TARGETS[1024])):
+        starts = [Triangle(f"N{number}", 0, 0, with_attributes(vertices, values) if ratio_limit == 1024
+                           else scaled_needle(vertices, values, ratio_limit))
+                  for number, (vertices, values) in enumerate(NEEDLES, start=1)]
+        starts += [triangle for triangle in slivers(1, seed) if triangle.ratio <= ratio_limit][:2]
+        worst = (0.0, None, None)
+        for start in starts:
+            if not in_band(start, ratio_limit):
+                continue
+            found = climb(start, ratio_limit, step, steps, rng)
+            if found[0] > worst[0]:
+                worst = found
+        results.append((ratio_limit, step, worst))
+    return results
 
 
 # cases
@@ -587,14 +712,26 @@ def floored_plane_cofactors(a, b, c):
     return tuple([-value for value in values] for values in rounded), t, k
 
 
+def narrow_planes():
+    """Release 2.4's plane format and entry layout."""
+    model.PLANE_BITS = 28
+    model.PLANE_SHIFT = {name: width - 3 for name, width in model.ATTRIBUTE_BITS.items()}
+    model.DIFF_WIDTH = {name: 31 for name in model.ATTRIBUTE_BITS}
+    model.Q_WIDTH = 29
+    model.OFFSET_POSITION = 583
+    model.BASE_LAYOUT = {"z": 586, "u": 610, "v": 626, "fog": 642}
+    model.PLANE_LAYOUT = {"z": 650, "u": 743, "v": 836, "fog": 929}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--long", action="store_true", help="the long sweep, for a run record")
     parser.add_argument("--triangles", type=int, help="sweep size (default 300, or 6000 with --long)")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--fault", choices=["floor", "bound", "down", "coarse"],
+    parser.add_argument("--fault", choices=["floor", "bound", "down", "coarse", "narrow"],
                         help="floor: shade without its final rounding; bound: the bound halved; "
-                             "down: plane cofactors rounded down; coarse: plane cofactors of 24 bits")
+                             "down: plane cofactors rounded down; coarse: plane cofactors of 24 bits; "
+                             "narrow: release 2.4's planes, 28-bit cofactors and g = n - 3")
     arguments = parser.parse_args()
     count = arguments.triangles or (6000 if arguments.long else 300)
     bound_scale = 2 if arguments.fault == "bound" else 1
@@ -604,10 +741,13 @@ def main():
         model.plane_cofactors = floored_plane_cofactors
     if arguments.fault == "coarse":
         model.PLANE_BITS = 24
+    if arguments.fault == "narrow":
+        narrow_planes()
 
     # The cases are built by the model as well, so an assertion there ends the checks.
     try:
-        passed = run_checks(count, 60 if arguments.long else 12, bound_scale, arguments.seed)
+        passed = run_checks(count, 60 if arguments.long else 12, 3000 if arguments.long else 200, bound_scale,
+                            arguments.seed)
     except AssertionError as error:
         print(stopped(error))
         passed = False
@@ -615,7 +755,7 @@ def main():
     return 0 if passed else 1
 
 
-def run_checks(count, sliver_count, bound_scale, seed):
+def run_checks(count, sliver_count, search_steps, bound_scale, seed):
     import gen_cases
 
     passed = True
@@ -643,14 +783,15 @@ def run_checks(count, sliver_count, bound_scale, seed):
     for triangle in named_triangles():
         check_triangle(tally, triangle, bound_scale)
     named_faults = len(tally.faults)
-    passed &= report(f"V2, S1, S2, S4 and V3: {tally.triangles} triangles, {tally.pixels} pixels", tally.faults)
+    passed &= report(f"V2, S1, S2, S4, V3 and N1 to N4: {tally.triangles} triangles, {tally.pixels} pixels",
+                     tally.faults)
 
     for triangle in sweep(count, seed):
         check_triangle(tally, triangle, bound_scale)
     print_bands(f"random sweep and named triangles: {tally.triangles} triangles, {tally.pixels} pixels", tally)
     passed &= report("sweep: every pixel within the bound, Q >= 1, constant attributes exact",
                      tally.faults[named_faults:])
-    passed &= report("sweep targets: 2^-14 F + 1 to ratio 32, 2^-10 F + 1 to ratio 1024, heights >= 2",
+    passed &= report("named and sweep targets: 2^-14 F + 1 to ratio 32, 2^-10 F + 1 to ratio 1024, heights >= 2",
                      tally.target_faults)
 
     # slivers, judged like the sweep
@@ -662,6 +803,19 @@ def run_checks(count, sliver_count, bound_scale, seed):
     passed &= report("slivers: every pixel within the bound, Q >= 1", sliver_tally.faults)
     passed &= report("sliver targets: 2^-14 F + 1 to ratio 32, 2^-10 F + 1 to ratio 1024, heights >= 2",
                      sliver_tally.target_faults)
+
+    # worst case of each band by hill climbing
+    faults = []
+    for ratio_limit, step, (score, where, triangle) in search_worst(search_steps, seed):
+        if triangle is None:
+            faults.append(f"ratio {ratio_limit}: no start in the band")
+            continue
+        print(f"worst found to ratio {ratio_limit}: {score:.3f} of 2^-{step} F over 1 LSB at {where}, "
+              f"ratio {triangle.ratio:.0f}, height {triangle.height:.2f}, {triangle.vertices}")
+        if score > 1:
+            faults.append(f"ratio {ratio_limit}: {where}, {score:.3f} of 2^-{step} F over 1 LSB")
+    passed &= report(f"hill climbing from the needles and slivers, {search_steps} steps a start: "
+                     "every band within its target", faults)
 
     # written cases match the generator
     stale = []

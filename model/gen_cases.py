@@ -415,6 +415,12 @@ def sliver():
                     point(320 + 200, 320 - 10, 7, **random_attributes(rng)),
                     point(320 - 10, 320 + 200, 7, **random_attributes(rng))])
     beats.close()
+
+    # the accuracy check's needles N1 to N4, in tile (0,0)
+    beats.open(0, 0)
+    for vertices, values in check_model.NEEDLES:
+        beats.triangle(check_model.with_attributes(vertices, values))
+    beats.close()
     return beats
 
 
@@ -450,7 +456,7 @@ def degenerate():
 
 # Attributes past their range, in tile (1,1), found by search_past_range below (--search below --seed 2, and
 # --search above --seed 1 --tries 1500). In BELOW_RANGE vertex 0, at w near 50,000, sits on pixel (lx, ly) and
-# the two vertices of w = 1 lie a few pixels away. Q is only 1280 and 512 there, so the floor of each difference
+# the two vertices of w = 1 lie a few pixels away. Q is only 10240 and 4096 there, so the floor of each difference
 # plane, worth up to 2^g (lx + ly + 2^k) / Q, takes every attribute below 0 before the clamp. In ABOVE_RANGE the
 # pixel lies on the edge between vertices 1 and 2, which hold full scale, and the gain of the truncated
 # reciprocal takes Z one or two LSB above it (F + 2 at (22,53)). u, v and fog can't pass full scale, and these
@@ -465,8 +471,8 @@ BELOW_RANGE = [
 ABOVE_RANGE = [
     ((22, 53), [Vertex(30044, 21518, 203), Vertex(1558, 2907, 19, 16777215, 65535, 65535, 255),
                 Vertex(22477, 17784, 247, 16777215, 65535, 65535, 255)]),
-    ((31, 51), [Vertex(25862, 27213, 193), Vertex(4784, 4738, 46, 16777215, 65535, 65535, 255),
-                Vertex(17402, 31414, 226, 16777215, 65535, 65535, 255)]),
+    ((6, 42), [Vertex(8928, 6510, 93), Vertex(18290, 22165, 155, 16777215, 65535, 65535, 255),
+               Vertex(4906, 15387, 223, 16777215, 65535, 65535, 255)]),
     ((2, 13), [Vertex(13260, 8970, 130), Vertex(6720, 7952, 112, 16777215, 65535, 65535, 255),
                Vertex(42129, 45198, 279, 16777215, 65535, 65535, 255)]),
 ]

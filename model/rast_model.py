@@ -169,13 +169,15 @@ def ceil_shift(value, shift):
     return -((-value) >> shift)
 
 
-PLANE_BITS = 28
+PLANE_BITS = 31
 OFFSET_MAX = 7
-DIFF_WIDTH = 31
+# fraction bits g of each difference plane, and the plane's width n + PLANE_BITS - g
+PLANE_SHIFT = {"z": 21, "u": 17, "v": 17, "fog": 12}
+DIFF_WIDTH = {name: ATTRIBUTE_BITS[name] + PLANE_BITS - shift for name, shift in PLANE_SHIFT.items()}
 
 
 def plane_cofactors(a, b, c):
-    """Oriented cofactors rounded up to 28 bits: A and B by 2^t, C' by 2^(t + k); t may be negative."""
+    """Oriented cofactors rounded up to 31 bits: A and B by 2^t, C' by 2^(t + k); t may be negative."""
     t = bitlen(max(abs(value) for value in a + b)) - (PLANE_BITS - 2)
     t_c = bitlen(max(abs(value) for value in c)) - (PLANE_BITS - 2)
     t = max(t, t_c - OFFSET_MAX)
@@ -189,8 +191,8 @@ def plane_cofactors(a, b, c):
 
 
 def difference_shift(name):
-    """|d_1 A_1 + d_2 A_2| < 2^(n + 27), so this leaves 31 bits."""
-    return ATTRIBUTE_BITS[name] + PLANE_BITS - DIFF_WIDTH
+    """|d_1 A_1 + d_2 A_2| < 2^(n + 30), so this leaves DIFF_WIDTH[name] bits."""
+    return PLANE_SHIFT[name]
 
 
 def setup_triangle(vertices, col, row):
@@ -234,10 +236,10 @@ ENTRY_BITS = 1024
 EDGE_FIELDS = ((0, 24), (24, 24), (48, 32))
 LOW_WIDTH = 25
 Q_POSITION = 496
-Q_WIDTH = 29
-OFFSET_POSITION = 583
-BASE_LAYOUT = {"z": 586, "u": 610, "v": 626, "fog": 642}
-PLANE_LAYOUT = {"z": 650, "u": 743, "v": 836, "fog": 929}
+Q_WIDTH = 32
+OFFSET_POSITION = 592
+BASE_LAYOUT = {"z": 595, "u": 619, "v": 635, "fog": 651}
+PLANE_LAYOUT = {"z": 659, "u": 761, "v": 851, "fog": 941}
 
 # bits written for items other than triangles: the header in word 0, bank 3
 HEADER_MASK = ((1 << 16) - 1) << 240
@@ -261,7 +263,8 @@ def pack_entry(item):
             vector |= item.base[name] << position
         for name, position in PLANE_LAYOUT.items():
             for part, value in enumerate(item.planes[name]):
-                vector |= to_unsigned(value, DIFF_WIDTH) << (position + DIFF_WIDTH * part)
+                width = DIFF_WIDTH[name]
+                vector |= to_unsigned(value, width) << (position + width * part)
     vector |= item.kind << 240
     vector |= to_unsigned(item.col, 5) << 242
     vector |= to_unsigned(item.row, 4) << 247
@@ -295,7 +298,8 @@ def unpack_entry(vector):
     item.offset = bits(vector, OFFSET_POSITION, 3)
     item.base = {name: bits(vector, position, ATTRIBUTE_BITS[name]) for name, position in BASE_LAYOUT.items()}
     item.planes = {
-        name: tuple(to_signed(bits(vector, position + DIFF_WIDTH * part, DIFF_WIDTH), DIFF_WIDTH) for part in range(3))
+        name: tuple(to_signed(bits(vector, position + DIFF_WIDTH[name] * part, DIFF_WIDTH[name]), DIFF_WIDTH[name])
+                    for part in range(3))
         for name, position in PLANE_LAYOUT.items()
     }
     return item

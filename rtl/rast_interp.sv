@@ -39,8 +39,10 @@ module rast_interp
   localparam int E_W = 57;
 
   // plane sums over a tile
-  localparam int Q_SUM_W = Q_W + 8;
-  localparam int SUM_W   = DIFF_W + 8;
+  localparam int Q_SUM_W   = Q_W + 8;
+  localparam int SUM_Z_W   = DIFF_Z_W + 8;
+  localparam int SUM_UV_W  = DIFF_UV_W + 8;
+  localparam int SUM_FOG_W = DIFF_FOG_W + 8;
 
   // plane fields, counted from CV_Q
   localparam int PLANE_W = CV_END - CV_Q;
@@ -583,25 +585,25 @@ module rast_interp
     end
   end
 
-  // e = bitlen(Q) - 1, m = top 24 bits of Q aligned to bit 35
+  // e = bitlen(Q) - 1, m = top 24 bits of Q aligned to bit 38
   // Q is at least 1 on every covered pixel, so it is not clamped. A token's Q
   // means nothing, and its m is not used.
   logic [5:0]  exponent;
   // bits below m are dropped, as the floor in the formula asks
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] aligned;
+  logic [38:0] aligned;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     exponent = '0;
-    for (int bit_index = 1; bit_index < 36; bit_index++) begin
+    for (int bit_index = 1; bit_index < 39; bit_index++) begin
       if (weight[bit_index]) begin
         exponent = 6'(bit_index);
       end
     end
   end
 
-  assign aligned = weight[35:0] << (6'd35 - exponent);
+  assign aligned = weight[38:0] << (6'd38 - exponent);
 
   logic        norm_clk;
   logic        weight_pixel;
@@ -629,7 +631,7 @@ module rast_interp
     if (!rst_n) begin
       norm_m <= '0;
     end else begin
-      norm_m <= aligned[35:12];
+      norm_m <= aligned[38:15];
     end
   end
 
@@ -676,20 +678,20 @@ module rast_interp
   logic [PLANE_W-1:OFFSET] entry_planes;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]              entry_offset;
-  logic [SUM_W-1:0]        z_next;
-  logic [SUM_W-1:0]        u_next;
-  logic [SUM_W-1:0]        v_next;
-  logic [SUM_W-1:0]        fog_next;
+  logic [SUM_Z_W-1:0]      z_next;
+  logic [SUM_UV_W-1:0]     u_next;
+  logic [SUM_UV_W-1:0]     v_next;
+  logic [SUM_FOG_W-1:0]    fog_next;
 
   assign entry_planes = planes[plane_in.tag][PLANE_W-1:OFFSET];
   assign entry_offset = entry_planes[OFFSET +: 3];
 
   rast_plane #(
-    .COEF_W(DIFF_W)
+    .COEF_W(DIFF_Z_W)
   ) u_plane_z (
-    .a     (entry_planes[ZA +: DIFF_W]),
-    .b     (entry_planes[ZA + DIFF_W +: DIFF_W]),
-    .c     (entry_planes[ZA + 2*DIFF_W +: DIFF_W]),
+    .a     (entry_planes[ZA +: DIFF_Z_W]),
+    .b     (entry_planes[ZA + DIFF_Z_W +: DIFF_Z_W]),
+    .c     (entry_planes[ZA + 2*DIFF_Z_W +: DIFF_Z_W]),
     .offset(entry_offset),
     .x     (plane_in.x),
     .y     (plane_in.y),
@@ -697,11 +699,11 @@ module rast_interp
   );
 
   rast_plane #(
-    .COEF_W(DIFF_W)
+    .COEF_W(DIFF_UV_W)
   ) u_plane_u (
-    .a     (entry_planes[UA +: DIFF_W]),
-    .b     (entry_planes[UA + DIFF_W +: DIFF_W]),
-    .c     (entry_planes[UA + 2*DIFF_W +: DIFF_W]),
+    .a     (entry_planes[UA +: DIFF_UV_W]),
+    .b     (entry_planes[UA + DIFF_UV_W +: DIFF_UV_W]),
+    .c     (entry_planes[UA + 2*DIFF_UV_W +: DIFF_UV_W]),
     .offset(entry_offset),
     .x     (plane_in.x),
     .y     (plane_in.y),
@@ -709,11 +711,11 @@ module rast_interp
   );
 
   rast_plane #(
-    .COEF_W(DIFF_W)
+    .COEF_W(DIFF_UV_W)
   ) u_plane_v (
-    .a     (entry_planes[VA +: DIFF_W]),
-    .b     (entry_planes[VA + DIFF_W +: DIFF_W]),
-    .c     (entry_planes[VA + 2*DIFF_W +: DIFF_W]),
+    .a     (entry_planes[VA +: DIFF_UV_W]),
+    .b     (entry_planes[VA + DIFF_UV_W +: DIFF_UV_W]),
+    .c     (entry_planes[VA + 2*DIFF_UV_W +: DIFF_UV_W]),
     .offset(entry_offset),
     .x     (plane_in.x),
     .y     (plane_in.y),
@@ -721,11 +723,11 @@ module rast_interp
   );
 
   rast_plane #(
-    .COEF_W(DIFF_W)
+    .COEF_W(DIFF_FOG_W)
   ) u_plane_fog (
-    .a     (entry_planes[FA +: DIFF_W]),
-    .b     (entry_planes[FA + DIFF_W +: DIFF_W]),
-    .c     (entry_planes[FA + 2*DIFF_W +: DIFF_W]),
+    .a     (entry_planes[FA +: DIFF_FOG_W]),
+    .b     (entry_planes[FA + DIFF_FOG_W +: DIFF_FOG_W]),
+    .c     (entry_planes[FA + 2*DIFF_FOG_W +: DIFF_FOG_W]),
     .offset(entry_offset),
     .x     (plane_in.x),
     .y     (plane_in.y),
@@ -735,10 +737,10 @@ module rast_interp
   logic             plane_clk;
   logic             plane_valid;
   tail_t            plane_entry;
-  logic [SUM_W-1:0] plane_z;
-  logic [SUM_W-1:0] plane_u;
-  logic [SUM_W-1:0] plane_v;
-  logic [SUM_W-1:0] plane_fog;
+  logic [SUM_Z_W-1:0]   plane_z;
+  logic [SUM_UV_W-1:0]  plane_u;
+  logic [SUM_UV_W-1:0]  plane_v;
+  logic [SUM_FOG_W-1:0] plane_fog;
   logic [5:0]       plane_e;
 
   rast_clock_gate u_plane_gate (
@@ -774,7 +776,7 @@ module rast_interp
     end
   end
 
-  // Each attribute keeps g = bits - 3 fraction bits of the plane: it is cut
+  // Each attribute keeps g fraction bits of the plane (SHIFT_Z, SHIFT_UV, SHIFT_FOG): it is cut
   // by h = max(0, e - g - 9) before the multiply, and the product is rounded
   // at drop = 24 + e - g - h, shifted right by drop - 3 after the multiply's
   // two dropped bits.
@@ -822,9 +824,9 @@ module rast_interp
       scale_right_uv <= '0;
       scale_right_fog <= '0;
     end else begin
-      scale_right_z <= round_shift(plane_e, 6'd21);
-      scale_right_uv <= round_shift(plane_e, 6'd13);
-      scale_right_fog <= round_shift(plane_e, 6'd5);
+      scale_right_z <= round_shift(plane_e, 6'(SHIFT_Z));
+      scale_right_uv <= round_shift(plane_e, 6'(SHIFT_UV));
+      scale_right_fog <= round_shift(plane_e, 6'(SHIFT_FOG));
     end
   end
 
@@ -885,15 +887,16 @@ module rast_interp
   logic [7:0]  fog_value;
 
   rast_pmul #(
-    .SUM_W     (SUM_W),
+    .SUM_W     (SUM_Z_W),
     .OUT_W     (24),
+    .SHIFT     (SHIFT_Z),
     .CLAMP_HIGH(1'b1)
   ) u_pmul_z (
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
     .rst_n      (rst_n),
     .plane      (plane_z),
-    .shift      (plane_cut(plane_e, 6'd21)),
+    .shift      (plane_cut(plane_e, 6'(SHIFT_Z))),
     .recip      (recip_r),
     .right      (product_right_z),
     .base       (product_planes[BASE_Z +: 24]),
@@ -901,14 +904,15 @@ module rast_interp
   );
 
   rast_pmul #(
-    .SUM_W(SUM_W),
-    .OUT_W(16)
+    .SUM_W(SUM_UV_W),
+    .OUT_W(16),
+    .SHIFT(SHIFT_UV)
   ) u_pmul_u (
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
     .rst_n      (rst_n),
     .plane      (plane_u),
-    .shift      (plane_cut(plane_e, 6'd13)),
+    .shift      (plane_cut(plane_e, 6'(SHIFT_UV))),
     .recip      (recip_r),
     .right      (product_right_uv),
     .base       (product_planes[BASE_U +: 16]),
@@ -916,14 +920,15 @@ module rast_interp
   );
 
   rast_pmul #(
-    .SUM_W(SUM_W),
-    .OUT_W(16)
+    .SUM_W(SUM_UV_W),
+    .OUT_W(16),
+    .SHIFT(SHIFT_UV)
   ) u_pmul_v (
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
     .rst_n      (rst_n),
     .plane      (plane_v),
-    .shift      (plane_cut(plane_e, 6'd13)),
+    .shift      (plane_cut(plane_e, 6'(SHIFT_UV))),
     .recip      (recip_r),
     .right      (product_right_uv),
     .base       (product_planes[BASE_V +: 16]),
@@ -931,14 +936,15 @@ module rast_interp
   );
 
   rast_pmul #(
-    .SUM_W(SUM_W),
-    .OUT_W(8)
+    .SUM_W(SUM_FOG_W),
+    .OUT_W(8),
+    .SHIFT(SHIFT_FOG)
   ) u_pmul_fog (
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
     .rst_n      (rst_n),
     .plane      (plane_fog),
-    .shift      (plane_cut(plane_e, 6'd5)),
+    .shift      (plane_cut(plane_e, 6'(SHIFT_FOG))),
     .recip      (recip_r),
     .right      (product_right_fog),
     .base       (product_planes[BASE_F +: 8]),

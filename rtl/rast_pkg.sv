@@ -54,23 +54,30 @@ package rast_pkg;
   // words 1 to 3: exact edge low bits, the 1/w plane and the attribute planes
   localparam int CV_SHIFT    = 256;  // s_i[4:0] at CV_SHIFT + 5*i
   localparam int CV_LOW      = 271;  // lowA_i, lowB_i, lowC_i [24:0] at CV_LOW + 75*i + {0, 25, 50}
-  localparam int CV_Q        = 496;  // qa, qb, qc [28:0]
-  localparam int CV_OFFSET   = 583;  // k[2:0], the extra shift of qc and the c coefficients
-  localparam int CV_BASE_Z   = 586;  // Z at vertex 0 [23:0]
-  localparam int CV_BASE_U   = 610;  // u at vertex 0 [15:0]
-  localparam int CV_BASE_V   = 626;  // v at vertex 0 [15:0]
-  localparam int CV_BASE_FOG = 642;  // fog at vertex 0 [7:0]
-  localparam int CV_PZ       = 650;  // za, zb, zc [30:0]
-  localparam int CV_PU       = 743;  // ua, ub, uc [30:0]
-  localparam int CV_PV       = 836;  // va, vb, vc [30:0]
-  localparam int CV_PFOG     = 929;  // fa, fb, fc [30:0]
+  localparam int CV_Q        = 496;  // qa, qb, qc [31:0]
+  localparam int CV_OFFSET   = 592;  // k[2:0], the extra shift of qc and the c coefficients
+  localparam int CV_BASE_Z   = 595;  // Z at vertex 0 [23:0]
+  localparam int CV_BASE_U   = 619;  // u at vertex 0 [15:0]
+  localparam int CV_BASE_V   = 635;  // v at vertex 0 [15:0]
+  localparam int CV_BASE_FOG = 651;  // fog at vertex 0 [7:0]
+  localparam int CV_PZ       = 659;  // za, zb, zc [33:0]
+  localparam int CV_PU       = 761;  // ua, ub, uc [29:0]
+  localparam int CV_PV       = 851;  // va, vb, vc [29:0]
+  localparam int CV_PFOG     = 941;  // fa, fb, fc [26:0]
   localparam int CV_END      = 1022; // bits from here up are zero
 
   localparam int EDGE_A_W  = 24;
   localparam int EDGE_C_W  = 32;
   localparam int LOW_W     = 25;
-  localparam int Q_W       = 29;
-  localparam int DIFF_W    = 31;
+  localparam int Q_W       = 32;
+
+  // difference planes: width and fraction bits g of each attribute's coefficients
+  localparam int DIFF_Z_W   = 34;
+  localparam int DIFF_UV_W  = 30;
+  localparam int DIFF_FOG_W = 27;
+  localparam int SHIFT_Z    = 21;
+  localparam int SHIFT_UV   = 17;
+  localparam int SHIFT_FOG  = 12;
 
   // quad FIFO entry
   localparam int QUAD_W    = 14;     // {tag, token, kind[1:0], qy[4:0], qx[4:0]}

@@ -6,8 +6,9 @@
 // only when it takes a valid entry, and gives the rounding shift (drop - 3)
 // and the triangle's base in the product's stage.
 module rast_pmul #(
-  parameter int SUM_W      = 39,
+  parameter int SUM_W      = 42,
   parameter int OUT_W      = 24,
+  parameter int SHIFT      = 21,
   parameter bit CLAMP_HIGH = 1'b0
 ) (
   input  logic             scale_clk,
@@ -24,7 +25,7 @@ module rast_pmul #(
   localparam int SCALED_W  = OUT_W + 11;
   localparam int PRODUCT_W = SCALED_W + 24;
   localparam int UPPER_W   = PRODUCT_W - 2;
-  localparam int HALF_W    = OUT_W + 8;
+  localparam int HALF_W    = SHIFT + 11;
 
   // scale
   /* verilator lint_off UNUSEDSIGNAL */
@@ -63,8 +64,9 @@ module rast_pmul #(
   // Shift to half an output step, which floors p r / 2^(drop-1), round by
   // adding one and halving, then add the base and clamp. A small Q magnifies
   // the floors of the planes and can take the result far below 0, but
-  // |P| < 8 Q + 254 keeps |halves| below 2^(OUT_W+7), so halves is cut to
-  // OUT_W+8 bits. Of total, only the sign and bit OUT_W for Z are read.
+  // |f - f_0| < 2^OUT_W + 254 2^SHIFT keeps |halves| below 2^(SHIFT+10), so
+  // halves is cut to SHIFT+11 bits. Of total, only the sign and bit OUT_W for
+  // Z are read.
   logic [HALF_W-1:0] halves;
   logic [HALF_W:0]   incremented;
   /* verilator lint_off UNUSEDSIGNAL */

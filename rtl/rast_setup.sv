@@ -426,13 +426,13 @@ module rast_setup
   // Once the cofactors are formed, x, y and w of each slot are reused to
   // hold the plane cofactors of C', A and B of that vertex, floored before
   // orientation, with a flag for the bits that the floor dropped. They are
-  // 28 bits wide for that, and the vertex values use the low 24.
+  // 31 bits wide for that, and the vertex values use the low 24.
   logic [23:0] vtx_x [3];
   logic [23:0] vtx_y [3];
   logic [23:0] vtx_w [3];
-  logic [27:0] plane_a [3];
-  logic [27:0] plane_b [3];
-  logic [27:0] plane_c [3];
+  logic [30:0] plane_a [3];
+  logic [30:0] plane_b [3];
+  logic [30:0] plane_c [3];
   logic [23:0] vtx_z [3];
   logic [15:0] vtx_u [3];
   logic [15:0] vtx_v [3];
@@ -441,15 +441,15 @@ module rast_setup
   logic [2:0]  dropped_b;
   logic [2:0]  dropped_c;
 
-  logic [27:0] floor_one;
-  logic [27:0] floor_two;
+  logic [30:0] floor_one;
+  logic [30:0] floor_two;
   logic        dropped_one;
   logic        dropped_two;
 
   for (genvar i = 0; i < 3; i++) begin : g_vertex
-    logic [27:0] x_reg;
-    logic [27:0] y_reg;
-    logic [27:0] w_reg;
+    logic [30:0] x_reg;
+    logic [30:0] y_reg;
+    logic [30:0] w_reg;
     logic        c_dropped;
     logic        a_dropped;
     logic        b_dropped;
@@ -464,7 +464,7 @@ module rast_setup
         x_reg     <= '0;
         c_dropped <= 1'b0;
       end else begin
-        x_reg     <= active ? ((i == 1) ? floor_one : floor_two) : {4'd0, vtx_data[VTX_X +: 24]};
+        x_reg     <= active ? ((i == 1) ? floor_one : floor_two) : {7'd0, vtx_data[VTX_X +: 24]};
         c_dropped <= active & ((i == 1) ? dropped_one : dropped_two);
       end
     end
@@ -474,7 +474,7 @@ module rast_setup
         y_reg     <= '0;
         a_dropped <= 1'b0;
       end else begin
-        y_reg     <= active ? floor_one : {4'd0, vtx_data[VTX_Y +: 24]};
+        y_reg     <= active ? floor_one : {7'd0, vtx_data[VTX_Y +: 24]};
         a_dropped <= active & dropped_one;
       end
     end
@@ -484,7 +484,7 @@ module rast_setup
         w_reg     <= '0;
         b_dropped <= 1'b0;
       end else begin
-        w_reg     <= active ? floor_two : {4'd0, vtx_data[VTX_W_POS +: 24]};
+        w_reg     <= active ? floor_two : {7'd0, vtx_data[VTX_W_POS +: 24]};
         b_dropped <= active & dropped_two;
       end
     end
@@ -562,8 +562,8 @@ module rast_setup
   // of dropped bits turns each floor into the ceiling of the oriented value
   // where that is used: F + dropped for a positive determinant, -F for a
   // negative one.
-  // We hold t and t_c plus 26, so a negative exponent needs no sign bit. Each
-  // cofactor is placed 26 bits up and shifted right, which makes a negative
+  // We hold t and t_c plus 29, so a negative exponent needs no sign bit. Each
+  // cofactor is placed 29 bits up and shifted right, which makes a negative
   // exponent the exact left shift that it stands for.
   logic [5:0]  len_reg;
   logic [5:0]  len_ab;
@@ -576,11 +576,11 @@ module rast_setup
   logic [2:0]  plane_offset;
   logic [5:0]  floor_shift;
   logic [60:0] plane_read;
-  logic [86:0] placed_one;
-  logic [86:0] placed_two;
-  logic [86:0] shifted_one;
-  logic [86:0] shifted_two;
-  logic [86:0] below_shift;
+  logic [89:0] placed_one;
+  logic [89:0] placed_two;
+  logic [89:0] shifted_one;
+  logic [89:0] shifted_two;
+  logic [89:0] below_shift;
   logic        lane_one_on;
   logic        lane_two_on;
 
@@ -617,13 +617,13 @@ module rast_setup
     endcase
   end
 
-  assign placed_one  = {value_read, 26'd0};
-  assign placed_two  = {plane_read, 26'd0};
-  assign shifted_one = 87'($signed(placed_one) >>> floor_shift);
-  assign shifted_two = 87'($signed(placed_two) >>> floor_shift);
-  assign below_shift = ~({87{1'b1}} << floor_shift);
-  assign floor_one   = shifted_one[27:0];
-  assign floor_two   = shifted_two[27:0];
+  assign placed_one  = {value_read, 29'd0};
+  assign placed_two  = {plane_read, 29'd0};
+  assign shifted_one = 90'($signed(placed_one) >>> floor_shift);
+  assign shifted_two = 90'($signed(placed_two) >>> floor_shift);
+  assign below_shift = ~({90{1'b1}} << floor_shift);
+  assign floor_one   = shifted_one[30:0];
+  assign floor_two   = shifted_two[30:0];
   assign dropped_one = |(placed_one & below_shift);
   assign dropped_two = |(placed_two & below_shift);
 
@@ -631,35 +631,26 @@ module rast_setup
   // From step 18 multiplier 0 takes d_1 and multiplier 1 takes d_2 of the
   // coefficients za, zb, zc, ua and so on to fc. Each multiplies |d|,
   // unsigned, by the top 24 bits of the rounded cofactor of its vertex,
-  // which is negated where d is negative. The low 4 bits of both cofactors
+  // which is negated where d is negative. The low 7 bits of both cofactors
   // times |d| are added beside the multipliers and wait three steps for the
   // products.
   logic       product_on;
   logic [1:0] product_plane;
   logic [1:0] product_kind;
   logic [3:0] product_index;
-  logic [27:0] lane_cofactor [2];
+  logic [30:0] lane_cofactor [2];
   logic [23:0] lane_magnitude [2];
-  logic [27:0] lane_low [2];
+
 
   assign product_on    = (step >= 6'd18) & (step <= 6'd29);
   assign product_index = 4'(step - 6'd18);
   assign product_plane = 2'(product_index / 4'd3);
   assign product_kind  = 2'(product_index % 4'd3);
 
-  function automatic logic [27:0] low_product(input logic [3:0] low, input logic [23:0] magnitude);
-    logic [27:0] total;
-    total = '0;
-    for (int b = 0; b < 4; b++) begin
-      total = total + (low[b] ? (28'(magnitude) << b) : 28'd0);
-    end
-    return total;
-  endfunction
-
   for (genvar n = 0; n < 2; n++) begin : g_lane
     localparam int VERTEX = n + 1;
 
-    logic [27:0] floor_value;
+    logic [30:0] floor_value;
     logic        dropped;
     logic [23:0] own;
     logic [23:0] first;
@@ -686,23 +677,31 @@ module rast_setup
     assign flip  = edge_sign ^ below;
     assign carry = below ^ (edge_sign | dropped);
 
-    assign lane_cofactor[n]  = (floor_value ^ {28{flip}}) + 28'(carry);
+    assign lane_cofactor[n]  = (floor_value ^ {31{flip}}) + 31'(carry);
     assign lane_magnitude[n] = below ? first - own : own - first;
-    assign lane_low[n]       = low_product(lane_cofactor[n][3:0], lane_magnitude[n]);
   end
 
   // low products, three steps behind like the multipliers
-  logic [28:0] low_sum [3];
+  // The lanes' low bits and magnitudes are registered first, so the seven
+  // rows of each low product start from flops.
+  logic [6:0]  low_bits [2];
+  logic [23:0] low_magnitude [2];
+  logic [31:0] low_sum [2];
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int n = 0; n < 3; n++) begin
+      for (int n = 0; n < 2; n++) begin
+        low_bits[n] <= '0;
+        low_magnitude[n] <= '0;
         low_sum[n] <= '0;
       end
     end else begin
-      low_sum[0] <= {1'b0, lane_low[0]} + {1'b0, lane_low[1]};
+      for (int n = 0; n < 2; n++) begin
+        low_bits[n] <= lane_cofactor[n][6:0];
+        low_magnitude[n] <= lane_magnitude[n];
+      end
+      low_sum[0] <= 32'(low_bits[0] * low_magnitude[0]) + 32'(low_bits[1] * low_magnitude[1]);
       low_sum[1] <= low_sum[0];
-      low_sum[2] <= low_sum[1];
     end
   end
 
@@ -815,10 +814,10 @@ module rast_setup
 
     // difference planes
     if (product_on) begin
-      operand_a_zero = lane_cofactor[0][27:4];
+      operand_a_zero = lane_cofactor[0][30:7];
       operand_b_zero = lane_magnitude[0];
       unsigned_zero  = 1'b1;
-      operand_a_one  = lane_cofactor[1][27:4];
+      operand_a_one  = lane_cofactor[1][30:7];
       operand_b_one  = lane_magnitude[1];
       unsigned_one   = 1'b1;
     end
@@ -1111,15 +1110,15 @@ module rast_setup
   // 1/w plane sums
   // qa, qb and qc add the rounded cofactors that the vertex registers hold
   // from step 20, each as (F ^ sign) + (sign | dropped).
-  function automatic logic [28:0] plane_sum(input logic [27:0] first, input logic [27:0] second, input logic [27:0] third, input logic [2:0] dropped, input logic negate);
-    logic [28:0] flip;
-    logic [28:0] carries;
-    flip    = {29{negate}};
-    carries = negate ? 29'd3 : 29'(dropped[0]) + 29'(dropped[1]) + 29'(dropped[2]);
-    return ({first[27], first} ^ flip) + ({second[27], second} ^ flip) + ({third[27], third} ^ flip) + carries;
+  function automatic logic [31:0] plane_sum(input logic [30:0] first, input logic [30:0] second, input logic [30:0] third, input logic [2:0] dropped, input logic negate);
+    logic [31:0] flip;
+    logic [31:0] carries;
+    flip    = {32{negate}};
+    carries = negate ? 32'd3 : 32'(dropped[0]) + 32'(dropped[1]) + 32'(dropped[2]);
+    return ({first[30], first} ^ flip) + ({second[30], second} ^ flip) + ({third[30], third} ^ flip) + carries;
   endfunction
 
-  logic [28:0] q_sum [3];
+  logic [31:0] q_sum [3];
 
   assign q_sum[0] = plane_sum(plane_a[0], plane_a[1], plane_a[2], dropped_a, edge_sign);
   assign q_sum[1] = plane_sum(plane_b[0], plane_b[1], plane_b[2], dropped_b, edge_sign);
@@ -1127,38 +1126,51 @@ module rast_setup
 
   // difference planes
   // Coefficient n leaves the multipliers at step 21 + n. Both products are
-  // weighted by 16 and joined by the low products, and the sum is floored by
-  // 2^(bits - 3) of its attribute into its own register.
-  logic [3:0]        sum_index;
-  logic [1:0]        sum_plane;
-  logic [51:0]       plane_total;
-  logic [51:0]       plane_floored;
-  logic [DIFF_W-1:0] difference [12];
+  // weighted by 128 and joined by the low products, and the sum is floored by
+  // 2^g of its attribute into its own register.
+  logic [3:0]          sum_index;
+  logic [1:0]          sum_plane;
+  logic [54:0]         plane_total;
+  logic [54:0]         plane_floored;
+  // u, v and fog use the low bits of their coefficients
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [DIFF_Z_W-1:0] difference [12];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic int difference_width(input logic [1:0] plane);
+    case (plane)
+      PLANE_Z:   return DIFF_Z_W;
+      PLANE_FOG: return DIFF_FOG_W;
+      default:   return DIFF_UV_W;
+    endcase
+  endfunction
 
   assign sum_index   = 4'(step - 6'd21);
   assign sum_plane   = 2'(sum_index / 4'd3);
-  assign plane_total = {product_zero, 4'd0} + {product_one, 4'd0} + {23'd0, low_sum[2]};
+  assign plane_total = {product_zero, 7'd0} + {product_one, 7'd0} + {23'd0, low_sum[1]};
 
   always_comb begin
     case (sum_plane)
-      PLANE_U, PLANE_V: plane_floored = 52'($signed(plane_total) >>> 13);
-      PLANE_FOG:        plane_floored = 52'($signed(plane_total) >>> 5);
-      default:          plane_floored = 52'($signed(plane_total) >>> 21);
+      PLANE_U, PLANE_V: plane_floored = 55'($signed(plane_total) >>> SHIFT_UV);
+      PLANE_FOG:        plane_floored = 55'($signed(plane_total) >>> SHIFT_FOG);
+      default:          plane_floored = 55'($signed(plane_total) >>> SHIFT_Z);
     endcase
   end
 
   for (genvar n = 0; n < 12; n++) begin : g_difference
-    logic [DIFF_W-1:0] plane_reg;
+    localparam int WIDTH = (n < 3) ? DIFF_Z_W : ((n < 9) ? DIFF_UV_W : DIFF_FOG_W);
+
+    logic [WIDTH-1:0] plane_reg;
 
     always_ff @(posedge plane_clk[n] or negedge rst_n) begin
       if (!rst_n) begin
         plane_reg <= '0;
       end else begin
-        plane_reg <= plane_floored[DIFF_W-1:0];
+        plane_reg <= plane_floored[WIDTH-1:0];
       end
     end
 
-    assign difference[n] = plane_reg;
+    assign difference[n] = DIFF_Z_W'($signed(plane_reg));
   end
 
   // coefficient vector
@@ -1175,10 +1187,10 @@ module rast_setup
       vector[CV_LOW + 75*i + 25 +: LOW_W]            = cof_b[i][48:24];
       vector[CV_LOW + 75*i + 50 +: LOW_W]            = cof_c[i][56:32];
       vector[CV_Q + Q_W*i +: Q_W]                    = q_sum[i];
-      vector[CV_PZ + DIFF_W*i +: DIFF_W]             = difference[i];
-      vector[CV_PU + DIFF_W*i +: DIFF_W]             = difference[3 + i];
-      vector[CV_PV + DIFF_W*i +: DIFF_W]             = difference[6 + i];
-      vector[CV_PFOG + DIFF_W*i +: DIFF_W]           = difference[9 + i];
+      vector[CV_PZ + DIFF_Z_W*i +: DIFF_Z_W]         = difference[i];
+      vector[CV_PU + DIFF_UV_W*i +: DIFF_UV_W]       = difference[3 + i][DIFF_UV_W-1:0];
+      vector[CV_PV + DIFF_UV_W*i +: DIFF_UV_W]       = difference[6 + i][DIFF_UV_W-1:0];
+      vector[CV_PFOG + DIFF_FOG_W*i +: DIFF_FOG_W]   = difference[9 + i][DIFF_FOG_W-1:0];
     end
     vector[CV_KIND +: 2] = item_kind;
     vector[CV_COL +: 5]  = bin_col;
@@ -1228,9 +1240,9 @@ module rast_setup
   a_ready_idle: assert property (@(posedge clk) disable iff (!rst_n) !vtx_ready || !active);
   a_step_range: assert property (@(posedge clk) disable iff (!rst_n) !active || header_only || (step <= COMMIT_STEP));
   a_setup_time: assert property (@(posedge clk) disable iff (!rst_n) !setup_done || (setup_cycles <= 8'd40));
-  a_floor_one: assert property (@(posedge clk) disable iff (!rst_n) !(datapath_en & lane_one_on) || ($signed(shifted_one) >= -87'sd67108864 && $signed(shifted_one) < 87'sd67108864));
-  a_floor_two: assert property (@(posedge clk) disable iff (!rst_n) !(datapath_en & lane_two_on) || ($signed(shifted_two) >= -87'sd67108864 && $signed(shifted_two) < 87'sd67108864));
-  a_difference_fits: assert property (@(posedge clk) disable iff (!rst_n) !(|plane_en) || ($signed(plane_floored) >= -52'sd1073741824 && $signed(plane_floored) < 52'sd1073741824));
+  a_floor_one: assert property (@(posedge clk) disable iff (!rst_n) !(datapath_en & lane_one_on) || ($signed(shifted_one) >= -90'sd536870912 && $signed(shifted_one) < 90'sd536870912));
+  a_floor_two: assert property (@(posedge clk) disable iff (!rst_n) !(datapath_en & lane_two_on) || ($signed(shifted_two) >= -90'sd536870912 && $signed(shifted_two) < 90'sd536870912));
+  a_difference_fits: assert property (@(posedge clk) disable iff (!rst_n) !(|plane_en) || ($signed(plane_floored) >= -(55'sd1 <<< difference_width(sum_plane) - 1) && $signed(plane_floored) < (55'sd1 <<< difference_width(sum_plane) - 1)));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
