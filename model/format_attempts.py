@@ -1,4 +1,4 @@
-"""Plane formats tried for release 1.1, measured on slivers.
+"""Plane formats tried for releases 1.1 and 2.5, measured on slivers.
 
 Each format rounds the oriented cofactors up to M bits (A and B by 2^t, C' by
 2^(t + k), k <= 7), forms Q as their exact sum and each attribute as f_0 plus
@@ -16,13 +16,14 @@ import rast_model as model
 
 NAMES = model.ATTRIBUTE_BITS
 
-# name: cofactor bits, exponent of A and B may be negative, difference-plane bits,
-# plane shift from the largest cofactor (else fixed at n - 3), planes from the tile centre
+# name: cofactor bits, exponent of A and B may be negative, difference-plane bits (one width or one
+# per attribute), plane shift from the largest cofactor (else n + bits - width), planes from the tile centre
 ATTEMPTS = {
     "24-bit cofactors, planes shifted by the largest cofactor (c70fcd1)": (24, False, 31, True, False),
     "28-bit cofactors, planes shifted by the largest cofactor": (28, False, 30, True, False),
     "28-bit cofactors, planes from the tile centre, rounded to nearest": (28, False, 31, True, True),
-    "28-bit cofactors normalized, planes shifted by n - 3 (built)": (28, True, 31, False, False),
+    "28-bit cofactors normalized, planes shifted by n - 3 (releases 1.1 to 2.4)": (28, True, 31, False, False),
+    "31-bit cofactors normalized, g = 21, 17, 17 and 12 (built)": (31, True, model.DIFF_WIDTH, False, False),
 }
 
 
@@ -53,7 +54,9 @@ def planes(vertices, col, row, bits, normalized, width, by_largest, centre):
     c = [model.ceil_shift(sign * v, t_c) for v in moved]
     scale = max(abs(v) for v in a + b + c).bit_length()
     result = {}
+    widths = width if isinstance(width, dict) else {name: width for name in NAMES}
     for name, n in NAMES.items():
+        width = widths[name]
         f = [getattr(vertex, name) for vertex in vertices]
         terms = [sum((f[j] - f[0]) * x[j] for j in (1, 2)) for x in (a, b, c)]
         g = max(0, n + 1 + scale - (width - 1)) if by_largest else n + bits - width
@@ -95,8 +98,8 @@ def sliver(rng, ratio):
 
 
 def worst(attempt, triangles):
-    """Largest error over full scale, and the most bits a constant term needed beyond its field."""
-    largest = 0.0
+    """Largest error over full scale of each attribute, and the most bits a constant term needed beyond its field."""
+    largest = {name: 0.0 for name in NAMES}
     spill = 0
     for vertices in triangles:
         item = model.setup_triangle(vertices, 1, 1)
@@ -110,7 +113,7 @@ def worst(attempt, triangles):
                 if model.is_covered(edges, lx, ly):
                     for name, n in NAMES.items():
                         exact = reference_value(vertices, 64 + lx, 64 + ly, name)
-                        largest = max(largest, abs(value(format_, lx, ly, name) - exact) / 2 ** n)
+                        largest[name] = max(largest[name], abs(value(format_, lx, ly, name) - exact) / 2 ** n)
     return largest, spill
 
 
@@ -122,7 +125,8 @@ def main():
         for title, attempt in ATTEMPTS.items():
             error, spill = worst(attempt, triangles)
             note = f", constant terms {spill} bits past their field" if spill else ""
-            print(f"slivers, w ratio {ratio}: {title}: 2^{math.log2(error):.1f} of full scale{note}")
+            figures = ", ".join(f"{name} 2^{math.log2(error[name]):.1f}" for name in NAMES)
+            print(f"slivers, w ratio {ratio}: {title}: {figures} of full scale{note}")
 
 
 if __name__ == "__main__":
