@@ -110,16 +110,43 @@ proc tree_source { block spec } {
   return [list [[tree_output $driver] getNet] $driver]
 }
 
+# The cell that drives an instance's pin, back through buffers.
+proc tree_gate { block inst_name pin_name } {
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" || [$inst findITerm $pin_name] == "NULL" } {
+    utl::error FLW 895 "no pin $inst_name/$pin_name"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  while { 1 } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || ![tree_buffer $driver] } {
+      return $driver
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
 # A load rule is {all CELLS PIN}: every such pin of the block is a load; {any
-# CELLS PIN}: such a pin may be a load; {pin INSTANCE PIN}: this pin is a load.
+# CELLS PIN}: such a pin may be a load; {gate INSTANCE PIN}: one input of the
+# cell that drives this pin is a load. The gate is found from the flop it
+# feeds, since synthesis names the gate anew on every run.
 proc tree_rule_match { block rule iterm } {
   lassign $rule kind name pin_name
+  set inst [$iterm getInst]
+  if { $kind == "gate" } {
+    return [expr { $inst == [tree_gate $block $name $pin_name] }]
+  }
   if { [[$iterm getMTerm] getName] != $pin_name } {
     return 0
-  }
-  set inst [$iterm getInst]
-  if { $kind == "pin" } {
-    return [expr { $inst == [$block findInst $name] }]
   }
   return [string match $name [[$inst getMaster] getName]]
 }
@@ -169,7 +196,7 @@ proc build_tree { block db core units name source rules fanouts spans masters ro
   set spans [lmap span $spans { expr { round($span * $units) } }]
 
   # pins that the source reaches through buffers alone: each a load of the
-  # table, and every load of an 'all' or 'pin' rule among them
+  # table, and every load of an 'all' or 'gate' rule among them
   set loads {}
   set old_buffers {}
   set old_nets {}
@@ -208,10 +235,15 @@ proc build_tree { block db core units name source rules fanouts spans masters ro
     }
     set expected 0
     set reached 0
-    foreach inst [expr { $kind == "pin" ? [list [$block findInst $cells]] : [$block getInsts] }] {
-      if { $inst == "NULL" } {
-        utl::error FLW 895 "$name: no instance $cells"
+    if { $kind == "gate" } {
+      set expected 1
+      foreach iterm $loads {
+        if { [tree_rule_match $block $rule $iterm] } {
+          incr reached
+        }
       }
+    }
+    foreach inst [expr { $kind == "gate" ? {} : [$block getInsts] }] {
       set iterm [$inst findITerm $pin_name]
       if { $iterm == "NULL" || ![tree_rule_match $block $rule $iterm] } {
         continue
