@@ -110,7 +110,7 @@ proc tree_source { block spec } {
   return [list [[tree_output $driver] getNet] $driver]
 }
 
-# The cell that drives an instance's pin, back through buffers.
+# The cell that drives an instance's pin, back through buffers and inverters.
 proc tree_gate { block inst_name pin_name } {
   set inst [$block findInst $inst_name]
   if { $inst == "NULL" || [$inst findITerm $pin_name] == "NULL" } {
@@ -124,7 +124,7 @@ proc tree_gate { block inst_name pin_name } {
         set driver [$iterm getInst]
       }
     }
-    if { $driver == "NULL" || ![tree_buffer $driver] } {
+    if { $driver == "NULL" || !([tree_buffer $driver] || [regexp {^sg13g2_inv_\d+$} [[$driver getMaster] getName]]) } {
       return $driver
     }
     foreach iterm [$driver getITerms] {
