@@ -221,8 +221,9 @@ RISK_CORNER_fast = fast_1p32V_m40C
 RISK_LIBS_slow = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECK_PLATFORM)/lib/$(CHECK_SRAM)_slow_1p08V_125C.lib
 RISK_LIBS_fast = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_PLATFORM)/lib/$(CHECK_SRAM)_fast_1p32V_m55C.lib
 
-# Parasitics of a nominal extraction, with the wire capacitance scaled as at
-# sign-off; RISK_SPEF_DIR=BUILD/SIGNOFF_OUT/parasitics takes a sign-off run's own.
+# Parasitics of a nominal extraction by the hand-off's script, with the wire
+# capacitance scaled as at sign-off; RISK_SPEF_DIR=BUILD/SIGNOFF_OUT/parasitics
+# takes a sign-off run's own.
 # A SPEF of another layout leaves drivers unannotated, which stops the session.
 RISK_SPEF_DIR ?= $(RISK_DIR)/parasitics
 RISK_CAP_SCALE_slow_1p08V_125C = 1.12
@@ -230,10 +231,10 @@ RISK_CAP_SCALE_fast_1p32V_m40C = 0.88
 
 # The layout is no prerequisite when it is missing, so that the check fails
 # instead of starting the ECO.
-$(RISK_DIR)/rast_nominal.spef: $(wildcard $(RISK_ODB)) flow/handoff/extract.tcl
+$(RISK_DIR)/rast_nominal.spef: $(wildcard $(RISK_ODB)) flow/handoff/extract.tcl flow/extraction.mk
 	@test -f $(RISK_ODB) || { echo "$(RISK_ODB) is missing" >&2; exit 1; }
 	@mkdir -p $(@D)
-	LAYOUT_ODB=$(RISK_ODB) LAYOUT_SPEF=$@ PLATFORM_DIR=$(CHECK_PLATFORM) RC_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
+	LAYOUT_ODB=$(RISK_ODB) LAYOUT_SPEF=$@ RC_RULES=$(EXTRACTION_RULES) CUT_RESISTANCE="$(EXTRACTION_CUT_RESISTANCE)" \
 	  $(OPENROAD_EXE) -no_init -threads $(RISK_THREADS) -exit flow/handoff/extract.tcl > $(RISK_DIR)/extract.log 2>&1 \
 	  || { tail -n 20 $(RISK_DIR)/extract.log; exit 1; }
 

@@ -78,16 +78,19 @@ $(HANDOFF_DIR)/rast.lef: $(HANDOFF_SOURCE)/6_final.odb flow/handoff/abstract.tcl
 	$(call handoff_session,abstract.tcl,abstract.log,LAYOUT_ODB=$< ABSTRACT_LEF=$@)
 
 # parasitics
-# The flow's rules hold a single, nominal model, so we extract once. Sign-off
-# times the slow corner with the wire capacitance 12% above nominal and the
-# fast corner 12% below, and each corner's file carries the same scale.
+# The flow's rules hold a single, nominal model, so we extract once, with the
+# rules and cut resistances of the sign-off's extraction, as the ECO and the
+# timing with the fill do. Sign-off times the slow corner with the wire
+# capacitance 12% above nominal and the fast corner 12% below, and each
+# corner's file carries the same scale.
+include flow/extraction.mk
 HANDOFF_CAP_SCALE_slow = 1.12
 HANDOFF_CAP_SCALE_typ  = 1
 HANDOFF_CAP_SCALE_fast = 0.88
 
-$(HANDOFF_WORK)/rast_nominal.spef: $(HANDOFF_SOURCE)/6_final.odb flow/handoff/extract.tcl
+$(HANDOFF_WORK)/rast_nominal.spef: $(HANDOFF_SOURCE)/6_final.odb flow/handoff/extract.tcl flow/extraction.mk
 	$(call handoff_session,extract.tcl,extract.log,LAYOUT_ODB=$< LAYOUT_SPEF=$@ \
-	  PLATFORM_DIR=$(HANDOFF_KIT) RC_RULES=$(HANDOFF_KIT)/rcx_patterns.rules)
+	  RC_RULES=$(EXTRACTION_RULES) CUT_RESISTANCE="$(EXTRACTION_CUT_RESISTANCE)")
 
 $(HANDOFF_DIR)/rast_%.spef: $(HANDOFF_WORK)/rast_nominal.spef
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(HANDOFF_CAP_SCALE_$*) PF/' $< > $@
@@ -170,12 +173,37 @@ HANDOFF_PORT_SLACK = python3 scripts/check_handoff_sdc.py --sta $(HANDOFF_STA) -
 # chains of the hand-off netlist, for the clocks of the shift models' scan arcs
 HANDOFF_CHAINS ?= $(HANDOFF_DIR)/rast_scan_chains.txt
 
-# ports, directions, pin order, clock pins and size of the views; port slack
-handoff-check: handoff
+# Reference parasitics of the same layout, extracted as the sign-off describes
+# its own: the flow's rules, and the cut resistances of the kit's technology
+# LEF, whatever the platform sets. The fill stand-in's script extracts them,
+# with the fill, which the hand-off SPEF holds too.
+HANDOFF_TECH_LEF = $(HANDOFF_KIT)/lef/sg13g2_tech.lef
+HANDOFF_REFERENCE = $(HANDOFF_WORK)/reference
+
+$(HANDOFF_REFERENCE)/rast_nominal.spef: $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_TECH_LEF) scripts/cut_resistance.py \
+                                        scripts/fill_extract.tcl
+	@mkdir -p $(@D)
+	python3 scripts/cut_resistance.py --lef $(HANDOFF_TECH_LEF) > $(@D)/cut_resistance.txt
+	LAYOUT_ODB=$< LAYOUT_SPEF=$@ FILL=with RC_RULES=$(HANDOFF_KIT)/rcx_patterns.rules \
+	  CUT_RESISTANCE="$$(cat $(@D)/cut_resistance.txt)" \
+	  $(OPENROAD_EXE) -no_init -threads $(HANDOFF_THREADS) -exit scripts/fill_extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -n 20 $(@D)/extract.log; exit 1; }
+
+# Resistance of every net of each hand-off SPEF against the reference, also in
+# groups found in the routed DEF (the clock roots, both clock trees, the
+# longest signal nets and those with the most vias), and the cut resistances
+# of the hand-off extraction's log against the kit's
+HANDOFF_SPEF_CHECK = python3 scripts/check_handoff_spef.py --lef $(HANDOFF_TECH_LEF) --def $(HANDOFF_SOURCE)/6_final.def \
+  --reference $(HANDOFF_REFERENCE)/rast_nominal.spef
+
+# ports, directions, pin order, clock pins and size of the views; parasitics; port slack
+handoff-check: handoff $(HANDOFF_REFERENCE)/rast_nominal.spef
 	python3 scripts/check_handoff.py --rtl rtl/rast_pkg.sv rtl/rast.sv --interface doc/interface.rst \
 	  --pins $(HANDOFF_DIR)/rast_pins.txt --lef $(HANDOFF_DIR)/rast.lef --def $(HANDOFF_SOURCE)/6_final.def \
 	  $(addprefix --liberty ,$(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS)) \
 	  $(addprefix --shift-liberty ,$(HANDOFF_SHIFT_MODELS)) --chains $(HANDOFF_CHAINS) --views $(HANDOFF_VIEWS)
+	$(HANDOFF_SPEF_CHECK) --extraction-log $(HANDOFF_WORK)/extract.log --report $(HANDOFF_WORK)/parasitics.txt \
+	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/rast_$(corner).spef)
 	$(HANDOFF_PORT_SLACK) --work $(HANDOFF_WORK)/port_slack --report $(HANDOFF_WORK)/port_slack.txt \
 	  $(foreach mode,$(HANDOFF_MODES),--handoff $(mode)=$(HANDOFF_DIR)/rast_$(mode).sdc --project $(mode)=constraints/rast_$(mode).sdc) \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--model $(mode)/$(corner)=$(call handoff_model,$(mode),$(corner))))
@@ -183,7 +211,7 @@ handoff-check: handoff
 	  --report $(HANDOFF_WORK)/port_slack_117p5mhz.txt \
 	  --handoff func=$(HANDOFF_SLOW_GRADE_SDC) --project func=constraints/rast_func.sdc
 
-# Eight inputs that the checks must refuse:
+# Nine inputs that the checks must refuse:
 # - a functional SDC whose vertex input budget is 1 ns longer, at the slow corner
 # - the slow shift model in place of the fast one, as a session with both corners
 #   loaded would write it, at the fast corner
@@ -195,6 +223,8 @@ handoff-check: handoff
 # - the fast shift model with presetn's arc on pclk 1 ns longer
 # - a functional SDC without the hold cut at the resets, at the typical corner,
 #   where the netlist then times removal and the model cannot
+# - the slow SPEF extracted with the platform's via resistances, and the log
+#   of that extraction
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 HANDOFF_BAD_SDC = $(HANDOFF_BAD)/rast_func.sdc
 HANDOFF_BAD_CHAINS = $(HANDOFF_BAD)/scan_chains.txt
@@ -225,7 +255,12 @@ HANDOFF_BAD_RST_N = $(HANDOFF_BAD)/rast_slow_rst_n.lib
 HANDOFF_BAD_PRESETN = $(HANDOFF_BAD)/rast_shift_fast_presetn.lib
 HANDOFF_BAD_REMOVAL = $(HANDOFF_BAD)/rast_func_removal.sdc
 
-handoff-check-test: handoff
+# The platform's via resistances in ohm, from its set_layer_rc lines in kohm
+HANDOFF_PLATFORM_CUTS = '$$1 == "set_layer_rc" && $$2 == "-via" && $$4 == "-resistance" { printf "%s %g ", $$3, $$5 * 1000 }'
+HANDOFF_BAD_SPEF = $(HANDOFF_BAD)/rast_slow.spef
+HANDOFF_BAD_EXTRACTION = $(HANDOFF_BAD)/platform_extract.log
+
+handoff-check-test: handoff $(HANDOFF_REFERENCE)/rast_nominal.spef
 	@mkdir -p $(HANDOFF_BAD)
 	sed '/get_ports {vtx_valid vtx_data\[\*\]}/s/-max 3\.4 /-max 4.4 /' $(HANDOFF_DIR)/rast_func.sdc > $(HANDOFF_BAD_SDC)
 	test "$$(diff $(HANDOFF_DIR)/rast_func.sdc $(HANDOFF_BAD_SDC) | grep -c '^>')" = 1
@@ -300,6 +335,23 @@ handoff-check-test: handoff
 	  echo "the model check passed $(HANDOFF_BAD_REMOVAL)" >&2; exit 1; fi
 	grep -E '^func +typ +model +(rst_n_clk|presetn_pclk) +removal .*FAIL$$' $(HANDOFF_BAD)/removal.txt
 	test "$$(grep -cE '^func +typ +model +[a-z_]+ +removal .*FAIL$$' $(HANDOFF_BAD)/removal.txt)" = 2
+
+	awk $(HANDOFF_PLATFORM_CUTS) $(HANDOFF_KIT)/setRC.tcl > $(HANDOFF_BAD)/platform_cuts.txt
+	test "$$(wc -w < $(HANDOFF_BAD)/platform_cuts.txt)" = 12
+	$(call handoff_session,extract.tcl,bad/$(notdir $(HANDOFF_BAD_EXTRACTION)),LAYOUT_ODB=$(HANDOFF_SOURCE)/6_final.odb \
+	  LAYOUT_SPEF=$(HANDOFF_BAD)/platform_nominal.spef RC_RULES=$(EXTRACTION_RULES) \
+	  CUT_RESISTANCE="$$(cat $(HANDOFF_BAD)/platform_cuts.txt)")
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(HANDOFF_CAP_SCALE_slow) PF/' $(HANDOFF_BAD)/platform_nominal.spef > $(HANDOFF_BAD_SPEF)
+	if $(HANDOFF_SPEF_CHECK) --extraction-log $(HANDOFF_WORK)/extract.log --spef slow=$(HANDOFF_BAD_SPEF) \
+	  > $(HANDOFF_BAD)/spef.txt; then \
+	  echo "the parasitics check passed $(HANDOFF_BAD_SPEF)" >&2; exit 1; fi
+	test "$$(grep -cE '^slow +(roots|clock|long|vias|all) .*FAIL$$' $(HANDOFF_BAD)/spef.txt)" = 5
+	! grep -E ' FAIL$$' $(HANDOFF_BAD)/spef.txt | grep -vE '^slow '
+	if $(HANDOFF_SPEF_CHECK) --extraction-log $(HANDOFF_BAD_EXTRACTION) --spef slow=$(HANDOFF_DIR)/rast_slow.spef \
+	  > $(HANDOFF_BAD)/cuts.txt; then \
+	  echo "the parasitics check passed $(HANDOFF_BAD_EXTRACTION)" >&2; exit 1; fi
+	test "$$(grep -cE '^(Via[1-4]|TopVia[12]) .*FAIL$$' $(HANDOFF_BAD)/cuts.txt)" = 6
+	test "$$(grep -c ' FAIL$$' $(HANDOFF_BAD)/cuts.txt)" = 6
 
 # Tables of the timing models against the port budgets, with the clock insertion delay
 # from the arrivals of each mode

@@ -1125,7 +1125,12 @@ and parasitics need care:
   on frag_data before this placement.
 - The kit's extraction rules are nominal only, so rast_slow.spef and
   rast_fast.spef are the nominal extraction with capacitance scaled by 1.12
-  and 0.88, as sign-off does. Resistance is nominal.
+  and 0.88, as sign-off does. Resistance is nominal, with the cut
+  resistances that the sign-off's extraction takes from the kit's
+  technology LEF: 22 ohm a cut on Cont, 20 ohm on Via1 to Via4, 4 ohm on
+  TopVia1 and 2.2 ohm on TopVia2. The platform's own RC settings, whose vias
+  are far lower, are not read. Vias can carry most of a net's resistance.
+  For example, the 80 vias of net10181 give 1,600 of its 2,333 ohm.
 
 The test-mode models (rast_shift_slow.lib, rast_shift_typ.lib and
 rast_shift_fast.lib) are written from the routed database with the test
@@ -1157,7 +1162,29 @@ block's netlist, and the Liberty models carry their own arcs. OpenSTA
 cannot replace an input delay that has a reference pin, so a chip script
 that sets these ports again must use -add_delay.
 
-``make handoff-check`` loads each hand-off SDC once in a plain OpenSTA
+``make handoff-check`` first holds the SPEF files to the sign-off's
+extraction. A reference extraction of the same routed database uses the same
+rules and the fill, but takes its cut resistances straight from the kit's
+technology LEF, as the sign-off does for its own. Every net of each corner's
+file must have as many resistors as in the reference and a total resistance
+within 0.1% or 0.01 ohm of it, whichever is larger. Both extractions run the
+same rules on one layout, so only a cut resistance can move a net, and a
+single Via1 cut at the platform's setting would move it by 18 ohm. The
+report gives the worst net of five groups found in the routed DEF: the nets
+of the clock ports and of their root buffers, both clock trees, the 100
+longest signal nets, the 100 signal nets with the most vias, and every net
+(4, 1,681, 100, 100 and 98,986 nets in the released outline). The check also
+holds the cut resistances in the hand-off extraction's log to the LEF, which
+covers Cont, TopVia1 and TopVia2, where no signal net has a cut. We compare
+the delivered files with an extraction made the way the sign-off makes its
+own, rather than compare a list of settings, so that a wrong list, a stale
+file or a script that reads the platform's settings shows up in the views
+themselves. On the released outline's layout of release 2.4 every net agrees
+exactly (0.000 ohm in all 15 groups, the largest being net4938 with
+2,977.567 ohm). The compact outline's views were not rebuilt with this
+extraction.
+
+``make handoff-check`` then loads each hand-off SDC once in a plain OpenSTA
 session that holds only rast.v, the corner's SPEF and the kit's Liberty, and
 compares the worst setup and hold slack of each port group with the
 project's own constraints in the same session. It then times every Liberty
@@ -1211,8 +1238,9 @@ SDCs lay within 0.006 ns (released) and 0.002 ns (compact) of the
 project's constraints, and the largest difference between a model and the
 netlist was that of presetn above; in 2.3 (run 49) it had been 0.004 and
 0.017 ns, in 1.3 (run 31) 0.011 ns. ``make handoff-check-test`` shows that
-the checks refuse eight bad inputs (run 53, on the views of both outlines;
-the numbers are the released outline's):
+the checks refuse nine bad inputs (the first eight in run 53, on the views
+of both outlines, and the last on the released outline alone; the numbers
+are the released outline's):
 
 ==================================== ==========================================
 bad input                            result
@@ -1237,6 +1265,10 @@ arc on pclk 1 ns longer              0.800 ns), the only row that fails
 a functional SDC without the hold    removal of rst_n on clk and of presetn
 cut at the resets, typical corner    on pclk: rast.v has a path, the model
                                      none
+the slow SPEF extracted with the     all five groups apart, worst net10181
+platform's via resistances, and the  with 893 ohm against 2,333 (62% low);
+log of that extraction               the log: Via1 to Via4, TopVia1 and
+                                     TopVia2 below the kit's
 ==================================== ==========================================
 
 The second is what a model written with both corners loaded would look
