@@ -94,6 +94,24 @@ $(BUILD)/bench.passed: $(STAMPS)/bench.sha
 
 bench: $(BUILD)/bench.passed
 
+# Streams with header-only items between their triangles, each a folder of
+# tests/cases with its own workload case. The bench's workload run measures the
+# rate on the case of the folder that +cases names and fails below 0.85
+# fragments a cycle. design.json already lists the twelve runs that the sign-off
+# allows the bench, so these run here.
+RATE_CASES := $(patsubst %/workload.vtx,%,$(wildcard tests/cases/*/workload.vtx))
+RATE_DIR := $(BUILD)/rate_cases
+
+rate-cases:
+	@test -n "$(RATE_CASES)" || { echo "rate-cases: no case folder in tests/cases" >&2; exit 1; }
+	@mkdir -p $(RATE_DIR)
+	@for dir in $(RATE_CASES); do \
+	  name=$$(basename $$dir); log=$(RATE_DIR)/$$name.log; \
+	  $(MAKE) --no-print-directory sim SIM_PLUSARGS="+test=workload +cases=$$dir" > $$log 2>&1; status=$$?; \
+	  grep -E 'fragments in|fragments_per_cycle|BENCH' $$log | sed "s|^|$$name: |"; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then echo "rate-cases: $$name failed, see $$log"; exit 1; fi; \
+	done
+
 # constraints and taps on the placed DEF, else on the synthesized netlist
 EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
 
@@ -115,6 +133,7 @@ model-check:
 ci:
 	$(MAKE) model-check
 	$(MAKE) bench
+	$(MAKE) rate-cases
 	$(MAKE) $(FLOW_PLACE_TARGET)
 	$(MAKE) equiv
 	$(MAKE) early
@@ -170,4 +189,4 @@ density:
 
 FORCE:
 
-.PHONY: synth equiv bench early ci signoff signoff-117p5 density feed-points model-check FORCE
+.PHONY: synth equiv bench rate-cases early ci signoff signoff-117p5 density feed-points model-check FORCE

@@ -36,9 +36,7 @@ control         APB registers in the pclk domain, counters in the clk domain
 Every entry of the store is one item: a triangle, an empty triangle (culled,
 or off the tile), a bin open or a bin close. Items leave the store in the
 order in which they entered, pass the traverser and the interpolator in that
-order, and every item leaves exactly one token in the quad stream, so the
-two coefficient buffers of the interpolator stay in step with the
-traverser.
+order, and every item leaves exactly one token in the quad stream.
 
 Numbers
 -------
@@ -396,11 +394,10 @@ edge  what is registered
 3     word 0 in the traverser's and interpolator's registers (count ends)
 ===== ============================================================
 
-The measured fetch latency is therefore 3 cycles; the limit is 4. The
-interpolator has two coefficient buffers, used by items in turn. A buffer
-is free once the last pixel or token of its item has passed the last stage
-that reads it. Fetch of item t+1 is therefore issued only after the
-interpolator has moved on to item t, so a buffer in use is never written.
+The measured fetch latency is therefore 3 cycles; the limit is 4. Fetch
+cannot tell an item's kind before it reads it, so it issues any item only
+while the interpolator's coefficient buffer that the next triangle will
+take is free, and a buffer in use is never written.
 
 Traversal
 ---------
@@ -420,6 +417,12 @@ The quad stream is therefore the Morton-ordered set of quads that the walk
 could not prove outside, followed by the item's token. The interpolator's
 exact test decides each pixel, so an emitted quad may hold no covered
 pixel.
+
+Every token carries its item's tile column and row in place of a quad
+position, and the interpolator takes a bin's tile from its bin open's
+token. The quads and the token of a triangle carry the tag of its
+coefficient buffer. The traverser and the interpolator both turn to the
+other buffer at each triangle, so their tags stay in step.
 
 The hardware visits one node a cycle. It goes on with the first child that
 is not out, and pushes the others onto a stack in flops, the last child
@@ -481,12 +484,20 @@ coefficient buffer, in the product stage. Each stage's data registers are
 clocked only when a pixel moves in (tokens and bubbles leave them as they
 are); the entries move every step.
 
-Coefficient buffers. Each item's four words fill one of two buffers, used
-in turn. A buffer is freed when its item's token leaves the product stage,
-the last stage that reads it (the bases), and an assertion checks that no
-word is written into a buffer while any entry from the intake to the
-product stage still reads it. The fetch refills a freed buffer a few
-cycles later; its latency is counted from the issue and stays 3 cycles.
+Coefficient buffers. Each triangle's four words fill one of two buffers,
+used in turn. A buffer is freed when the triangle's token leaves the
+product stage, the last stage that reads it (the bases), and an assertion
+checks that no word is written into a buffer while any entry from the
+intake to the product stage still reads it. The fetch refills a freed
+buffer a few cycles later, and its latency is counted from the issue and
+stays 3 cycles. A bin open, bin close or empty triangle takes no buffer at
+its word 0. Its words 1 to 3 are stale and write nothing, and its token
+leaves the intake at once and frees nothing. Between two bins of one
+triangle each, for example, the second triangle takes the other buffer
+while the first still drains, and its first fragment follows the first
+triangle's last within a few cycles. The interpolator counts the
+header-only tokens between its edge stage and the product stage, since
+they hold no buffer, so that IDLE stays 0 while one is in flight.
 
 Rates
 -----

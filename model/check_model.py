@@ -12,7 +12,6 @@ import rast_model as model
 from rast_model import TILE, Vertex
 
 ROOT = Path(__file__).resolve().parent.parent
-CASES = ROOT / "tests" / "cases"
 NAMES = list(model.ATTRIBUTE_BITS)
 FULL_SCALE = {name: (1 << width) - 1 for name, width in model.ATTRIBUTE_BITS.items()}
 
@@ -765,7 +764,7 @@ def run_checks(count, sliver_count, search_steps, bound_scale, seed):
     passed &= report("sky and ground exactly once", mesh_faults(gen_cases.sky_and_ground_beats()))
 
     # every pixel of every case within B
-    for name, build in gen_cases.CASES.items():
+    for name, build, _ in gen_cases.case_stems():
         beats = build()
         tally = case_tally(beats, bound_scale)
         passed &= report(f"{name}: {tally.pixels} pixels within the bound, Q >= 1, constant attributes exact",
@@ -819,10 +818,10 @@ def run_checks(count, sliver_count, search_steps, bound_scale, seed):
 
     # written cases match the generator
     stale = []
-    for name, build in gen_cases.CASES.items():
+    for name, build, stem in gen_cases.case_stems():
         expected = gen_cases.case_files(name, build())
         for suffix, text in expected.items():
-            path = CASES / f"{name}.{suffix}"
+            path = stem.with_suffix(f".{suffix}")
             if not path.exists() or path.read_text() != text:
                 stale.append(f"{path.relative_to(ROOT)} differs from the generator")
     passed &= report("tests/cases up to date", stale)

@@ -740,6 +740,31 @@ def bins():
     return beats
 
 
+# streams of short items between triangles, at full rate
+
+def bins_of_one():
+    """The same 120-pixel triangle in 40 bins of its own, each open and close passing between two triangles."""
+    beats = Beats()
+    for _ in range(40):
+        beats.open(5, 3)
+        beats.triangle([Vertex(330, 200, 1), Vertex(345, 200, 1), Vertex(330, 215, 1)])
+        beats.close()
+    return beats
+
+
+def empty_between():
+    """Mid-size triangles in one bin, with a triangle off the tile between each pair."""
+    rng = random.Random(11)
+    beats = Beats()
+    beats.open(9, 7)
+    for number in range(40):
+        if number > 0:
+            beats.triangle(culled_triangle(rng, 9, 7, "off", number))
+        beats.triangle(random_triangle(rng, 9, 7, 100, 200, 3000, spread=40.0))
+    beats.close()
+    return beats
+
+
 CASES = {
     "smoke": smoke,
     "workload": workload,
@@ -749,6 +774,20 @@ CASES = {
     "farbins": farbins,
     "bins": bins,
 }
+
+# The bench measures the rate on the case named workload in the folder that
+# +cases names, so each of these is written as CASES_DIR/NAME/workload.*.
+RATE_CASES = {
+    "bins_of_one": bins_of_one,
+    "empty_between": empty_between,
+}
+
+
+def case_stems():
+    """Every case with its builder and the path of its files without the suffix."""
+    stems = [(name, build, CASES_DIR / name) for name, build in CASES.items()]
+    stems += [(name, build, CASES_DIR / name / "workload") for name, build in RATE_CASES.items()]
+    return stems
 
 
 def case_files(name, beats):
@@ -772,7 +811,7 @@ def main():
 
     CASES_DIR.mkdir(parents=True, exist_ok=True)
     total = 0
-    for name, build in CASES.items():
+    for name, build, stem in case_stems():
         beats = build()
         stream = model.run_stream(beats)
 
@@ -791,8 +830,9 @@ def main():
             sys.exit(f"{name}: {beat_count} beats and {fragment_count} fragment beats exceed the testbench arrays")
         total += fragment_count
 
+        stem.parent.mkdir(parents=True, exist_ok=True)
         for suffix, text in case_files(name, beats).items():
-            (CASES_DIR / f"{name}.{suffix}").write_text(text)
+            stem.with_suffix(f".{suffix}").write_text(text)
         print(name, " ".join(f"{key} {value}" for key, value in stream.figures().items()))
 
     if total >= MAX_TOTAL_FRAGMENTS:

@@ -1,6 +1,7 @@
 // The interpolator turns every covered pixel of the traverser's quads into one fragment beat.
-// Each item's four coefficient words fill one of two buffers, used in turn, and a
-// buffer is freed once its item's token has passed the last read, of the bases. Quads take
+// Each triangle's four coefficient words fill one of two buffers, used in turn, and a
+// buffer is freed once the triangle's token has passed the last read, of the bases. Bin
+// opens, bin closes and empty triangles take no buffer and pass only a token. Quads take
 // three stages to an exact coverage mask, and a serializer issues the covered pixels
 // one a cycle through the 1/w plane, the reciprocal and four perspective multipliers,
 // which add each quotient to the attribute's value at vertex 0.
@@ -63,7 +64,7 @@ module rast_interp
   localparam int W1_PLANE = CV_Q - 256;
   localparam int W3_PLANE = CV_END - 768;
 
-  // pipeline entry, in which a token carries its item's tile as x and y
+  // pipeline entry, in which a token carries its item's tile in x[5:1] and y[5:1]
   typedef struct packed {
     logic       valid;
     logic       token;
@@ -94,7 +95,10 @@ module rast_interp
   // coefficient buffers
 
   logic       word0_in;
+  logic       word0_triangle;
+  logic       body_in;
   logic       word3_in;
+  logic       words_stale;
   logic       load_buf;
   logic       write_buf;
   logic [1:0] buf_busy;
@@ -105,28 +109,35 @@ module rast_interp
   logic       load_buf_next;
   logic       interp_full;
 
+  // Words 1 to 3 of a header-only item are stale in the store, so they write no buffer.
   assign word0_in = coef_valid && (coef_word == 2'd0);
-  assign word3_in = coef_valid && (coef_word == 2'd3);
+  assign word0_triangle = word0_in && (coef_data[CV_KIND +: 2] == ITEM_TRIANGLE);
+  assign body_in = coef_valid && (coef_word != 2'd0) && !words_stale;
+  assign word3_in = body_in && (coef_word == 2'd3);
 
-  // word 0 goes to load_buf, which then turns, so words 1 to 3 follow it to the other
+  // a triangle's word 0 takes load_buf, which then turns, so words 1 to 3 follow it to the other
   assign write_buf = (coef_word == 2'd0) ? load_buf : !load_buf;
-  assign load_buf_next = load_buf ^ word0_in;
+  assign load_buf_next = load_buf ^ word0_triangle;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      buf_busy_next[b] = (buf_busy[b] && !buf_release[b]) || (word0_in && (load_buf == 1'(b)));
+      buf_busy_next[b] = (buf_busy[b] && !buf_release[b]) || (word0_triangle && (load_buf == 1'(b)));
       buf_loaded_next[b] = (buf_loaded[b] && !buf_release[b]) || (word3_in && (write_buf == 1'(b)));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      words_stale <= 1'b0;
       load_buf <= 1'b0;
       buf_busy <= '0;
       buf_loaded <= '0;
       interp_full <= 1'b0;
       word0_loaded <= 1'b0;
     end else begin
+      if (word0_in) begin
+        words_stale <= !word0_triangle;
+      end
       load_buf <= load_buf_next;
       buf_busy <= buf_busy_next;
       buf_loaded <= buf_loaded_next;
@@ -136,7 +147,8 @@ module rast_interp
   end
 
   // Fetch samples this three cycles before word 0 arrives. Only that word can
-  // take a free buffer, so the buffer stays free meanwhile.
+  // take a free buffer, so the buffer stays free meanwhile. Fetch cannot tell a
+  // header-only item before it reads it, so every item waits for the buffer.
   assign interp_free = !interp_full;
 
   // word 0 edges wait here for their shifts and low bits
@@ -185,35 +197,30 @@ module rast_interp
   logic [A_W-1:0]     edge_b [2][3];
   logic [C_W-1:0]     edge_c [2][3];
   logic [2:0]         edge_top_left [2];
-  logic [4:0]         tile_col_buf [2];
-  logic [3:0]         tile_row_buf [2];
   logic [PLANE_W-1:0] planes [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic           word1_clk;
     logic           word2_clk;
     logic           word3_clk;
-    logic           header_load;
     logic [A_W-1:0] a_q [3];
     logic [A_W-1:0] b_q [3];
     logic [C_W-1:0] c_q [3];
     logic [2:0]     top_left_q;
-    logic [4:0]     col_q;
-    logic [3:0]     row_q;
     logic [15:0]    word1_q;
     logic [255:0]   word2_q;
     logic [W3_PLANE-1:0] word3_q;
 
     rast_clock_gate u_word1_gate (
       .clk    (clk),
-      .en     (coef_valid && (coef_word == 2'd1) && (write_buf == 1'(b))),
+      .en     (body_in && (coef_word == 2'd1) && (write_buf == 1'(b))),
       .test_en(test_en),
       .gclk   (word1_clk)
     );
 
     rast_clock_gate u_word2_gate (
       .clk    (clk),
-      .en     (coef_valid && (coef_word == 2'd2) && (write_buf == 1'(b))),
+      .en     (body_in && (coef_word == 2'd2) && (write_buf == 1'(b))),
       .test_en(test_en),
       .gclk   (word2_clk)
     );
@@ -224,19 +231,6 @@ module rast_interp
       .test_en(test_en),
       .gclk   (word3_clk)
     );
-
-    assign header_load = word0_in && (load_buf == 1'(b));
-
-    // header
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        col_q <= '0;
-        row_q <= '0;
-      end else if (header_load) begin
-        col_q <= coef_data[CV_COL +: 5];
-        row_q <= coef_data[CV_ROW +: 4];
-      end
-    end
 
     // edges and the start of qa
     always_ff @(posedge word1_clk or negedge rst_n) begin
@@ -283,8 +277,6 @@ module rast_interp
     end
 
     assign edge_top_left[b] = top_left_q;
-    assign tile_col_buf[b] = col_q;
-    assign tile_row_buf[b] = row_q;
     assign planes[b] = {word3_q, word2_q, word1_q};
   end
 
@@ -359,8 +351,9 @@ module rast_interp
   assign edge_free = !edge_valid || mask_free;
   assign edge_load = advance && edge_free;
 
-  // a quad waits in the intake until its buffer holds all four words
-  assign intake_loaded = buf_loaded[intake_tag];
+  // a quad waits in the intake until its buffer holds all four words, and a
+  // header-only token, which reads no buffer, goes on at once
+  assign intake_loaded = buf_loaded[intake_tag] || (intake_kind != ITEM_TRIANGLE);
   assign intake_take = advance && intake_valid && intake_loaded && edge_free;
   assign quad_ready = !spare_valid;
   assign quad_accept = quad_valid && !spare_valid;
@@ -532,10 +525,9 @@ module rast_interp
     end
   end
 
-  // 1/w plane, where a token picks up its tile
+  // 1/w plane
   logic                 weight_clk;
   entry_t               weight_entry;
-  entry_t               weight_entry_next;
   logic [Q_SUM_W-1:0]   weight;
   logic [Q_SUM_W-1:0]   weight_next;
   logic [OFFSET+2:0]    pixel_planes;
@@ -554,14 +546,6 @@ module rast_interp
     .value (weight_next)
   );
 
-  always_comb begin
-    weight_entry_next = pixel;
-    if (pixel.token) begin
-      weight_entry_next.x = {1'b0, tile_col_buf[pixel.tag]};
-      weight_entry_next.y = {2'b00, tile_row_buf[pixel.tag]};
-    end
-  end
-
   rast_clock_gate u_weight_gate (
     .clk    (clk),
     .en     (advance && pixel.valid && !pixel.token),
@@ -573,7 +557,7 @@ module rast_interp
     if (!rst_n) begin
       weight_entry <= '0;
     end else begin
-      weight_entry <= weight_entry_next;
+      weight_entry <= pixel;
     end
   end
 
@@ -876,7 +860,8 @@ module rast_interp
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      buf_release[b] = advance && product_valid && product_entry.token && (product_entry.tag == 1'(b));
+      buf_release[b] = advance && product_valid && product_entry.token
+                    && (product_entry.kind == ITEM_TRIANGLE) && (product_entry.tag == 1'(b));
     end
   end
 
@@ -1039,8 +1024,8 @@ module rast_interp
       // Written as one choice per register, so that no state is left without
       // a next value (no unknown for the equivalence checks).
       if (product_entry.token && (product_entry.kind == ITEM_BIN_OPEN)) begin
-        tile_col <= product_entry.x[4:0];
-        tile_row <= product_entry.y[3:0];
+        tile_col <= product_entry.x[5:1];
+        tile_row <= product_entry.y[4:1];
       end
       if (product_entry.token && (product_entry.kind != ITEM_BIN_CLOSE)) begin
         triangle_index <= (product_entry.kind == ITEM_BIN_OPEN) ? 9'd0 : triangle_index + 9'd1;
@@ -1115,9 +1100,31 @@ module rast_interp
     end
   end
 
-  // Every entry up to the product stage belongs to an item whose buffer is
-  // still busy, so the hold register and the queue complete the picture.
+  // Header-only tokens hold no buffer, so we count them from the edge stage
+  // to the product stage, fewer than 31 entries. Every other entry there
+  // belongs to a busy buffer, and the intake, the hold register and the
+  // queue complete the picture.
+  localparam int HEADER_COUNT_W = 5;
+
+  logic                      header_enter;
+  logic                      header_leave;
+  logic [HEADER_COUNT_W-1:0] header_count;
+
+  assign header_enter = intake_take && (intake_kind != ITEM_TRIANGLE);
+  assign header_leave = arrive_token && (product_entry.kind != ITEM_TRIANGLE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_count <= '0;
+    end else begin
+      header_count <= header_count + HEADER_COUNT_W'(header_enter) - HEADER_COUNT_W'(header_leave);
+    end
+  end
+
   assign busy = (buf_busy != 2'b00)
+              || (header_count != '0)
+              || intake_valid
+              || spare_valid
               || hold_valid
               || frag_valid
               || skid_valid;
@@ -1128,10 +1135,15 @@ module rast_interp
   logic [4:0] reading [2];
   logic [1:0] in_use;
 
+  // header-only tokens read no buffer
+  function automatic logic reads_buffer(input logic [1:0] kind, input logic tag, input int b);
+    return (kind == ITEM_TRIANGLE) && (tag == 1'(b));
+  endfunction
+
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_tag <= 1'b0;
-    end else if (intake_take && intake_token) begin
+    end else if (intake_take && intake_token && (intake_kind == ITEM_TRIANGLE)) begin
       expect_tag <= !expect_tag;
     end
   end
@@ -1144,8 +1156,8 @@ module rast_interp
     end else begin
       for (int b = 0; b < 2; b++) begin
         reading[b] <= reading[b]
-                    + 5'(serial_valid && (serial_tag == 1'(b)))
-                    - 5'(product_valid && (product_entry.tag == 1'(b)));
+                    + 5'(serial_valid && reads_buffer(serial_kind, serial_tag, b))
+                    - 5'(product_valid && reads_buffer(product_entry.kind, product_entry.tag, b));
       end
     end
   end
@@ -1153,10 +1165,10 @@ module rast_interp
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       in_use[b] = (reading[b] != '0)
-               || (intake_valid && intake_loaded && (intake_tag == 1'(b)))
-               || (edge_valid && (edge_tag == 1'(b)))
-               || (mask_valid && (mask_tag == 1'(b)))
-               || (serial_valid && (serial_tag == 1'(b)));
+               || (intake_valid && intake_loaded && reads_buffer(intake_kind, intake_tag, b))
+               || (edge_valid && reads_buffer(edge_kind, edge_tag, b))
+               || (mask_valid && reads_buffer(mask_kind, mask_tag, b))
+               || (serial_valid && reads_buffer(serial_kind, serial_tag, b));
     end
   end
 
@@ -1164,21 +1176,25 @@ module rast_interp
     if (!rst_n) begin
     end else begin
       // a buffer in use is never written
-      if (coef_valid) begin
+      if (word0_triangle || body_in) begin
         assert (!in_use[write_buf])
           else $error("rast_interp: coefficient write into a buffer in use");
       end
-      if (coef_valid && (coef_word == 2'd0)) begin
+      if (word0_triangle) begin
         assert (!buf_busy[load_buf])
           else $error("rast_interp: word 0 into a busy buffer");
       end
-      if (coef_valid && (coef_word != 2'd0)) begin
+      if (body_in) begin
         assert (buf_busy[write_buf] && !buf_loaded[write_buf])
           else $error("rast_interp: words 1 to 3 out of turn");
       end
-      if (intake_take) begin
+      if (intake_take && (intake_kind == ITEM_TRIANGLE)) begin
         assert (intake_tag == expect_tag)
           else $error("rast_interp: quad tag out of turn");
+      end
+      if (header_enter && !header_leave) begin
+        assert (header_count != '1)
+          else $error("rast_interp: header token count overflow");
       end
       if (advance && weight_pixel) begin
         assert (!weight[Q_SUM_W-1] && (weight != '0))

@@ -16,7 +16,7 @@ module rast_trav
   // coefficient delivery
   input  logic              coef_valid,
   input  logic [1:0]        coef_word,
-  // Only word 0's edges, kind and exact flags are used here; the rest belongs to the interpolator.
+  // Only word 0's edges and header are used here, and the rest belongs to the interpolator.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [255:0]      coef_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -61,8 +61,8 @@ module rast_trav
   logic [2:0][31:0]       next_c;
   logic [2:0]             next_exact;
   logic [1:0]             next_kind;
-  logic                   next_tag;
-  logic                   load_tag;
+  logic [4:0]             next_col;
+  logic [3:0]             next_row;
 
   // current item
   logic                   item_start;
@@ -78,7 +78,10 @@ module rast_trav
   logic [2:0][23:0]       item_b_magnitude;
   logic [2:0][1:0]        item_peak_half;
   logic [1:0]             item_kind;
+  logic [4:0]             item_col;
+  logic [3:0]             item_row;
   logic                   item_tag;
+  logic                   triangle_tag;
 
   // node
   logic                   node_valid;
@@ -169,7 +172,8 @@ module rast_trav
       next_c     <= '0;
       next_exact <= '0;
       next_kind  <= '0;
-      next_tag   <= 1'b0;
+      next_col   <= '0;
+      next_row   <= '0;
     end else begin
       for (int i = 0; i < 3; i++) begin
         next_a[i]     <= coef_data[CV_EDGE + 80 * i + CV_EDGE_A +: EDGE_A_W];
@@ -178,7 +182,8 @@ module rast_trav
         next_exact[i] <= coef_data[CV_EXACT + i];
       end
       next_kind <= coef_data[CV_KIND +: 2];
-      next_tag  <= load_tag;
+      next_col  <= coef_data[CV_COL +: 5];
+      next_row  <= coef_data[CV_ROW +: 4];
     end
   end
 
@@ -186,16 +191,12 @@ module rast_trav
     if (!rst_n) begin
       next_valid <= 1'b0;
       trav_free  <= 1'b0;
-      load_tag   <= 1'b0;
     end else begin
       assert (!(word0_take && next_valid))
         else $error("item delivered while the next-item register is full");
 
       next_valid <= next_held;
       trav_free  <= ~next_held;
-      if (word0_take) begin
-        load_tag <= ~load_tag;
-      end
     end
   end
 
@@ -233,19 +234,27 @@ module rast_trav
     .gclk   (item_clk)
   );
 
+  // triangle_tag names the interpolator's coefficient buffer that the next triangle will take. Only triangles take
+  // one, so it turns at each triangle.
   always_ff @(posedge item_clk or negedge rst_n) begin
     if (!rst_n) begin
       item_a_magnitude <= '0;
       item_b_magnitude <= '0;
       item_peak_half   <= '0;
       item_kind        <= '0;
+      item_col         <= '0;
+      item_row         <= '0;
       item_tag         <= 1'b0;
+      triangle_tag     <= 1'b0;
     end else begin
       item_a_magnitude <= start_a_magnitude;
       item_b_magnitude <= start_b_magnitude;
       item_peak_half   <= start_peak_half;
       item_kind        <= next_kind;
-      item_tag         <= next_tag;
+      item_col         <= next_col;
+      item_row         <= next_row;
+      item_tag         <= triangle_tag;
+      triangle_tag     <= triangle_tag ^ (next_kind == ITEM_TRIANGLE);
     end
   end
 
@@ -549,9 +558,9 @@ module rast_trav
   assign quad_x = {node_x, mask_pick[1] | mask_pick[3]};
   assign quad_y = {node_y, mask_pick[2] | mask_pick[3]};
 
-  // quad FIFO
+  // quad FIFO, in which a token carries its item's tile in place of the quad position
   assign fifo_push = mask_emit | token_write;
-  assign fifo_data = token_write ? {item_tag, 1'b1, item_kind, 10'd0}
+  assign fifo_data = token_write ? {item_tag, 1'b1, item_kind, 1'b0, item_row, item_col}
                                  : {item_tag, 1'b0, ITEM_TRIANGLE, quad_y, quad_x};
 
   rast_quad_fifo #(

@@ -200,6 +200,7 @@ documents of the compact outline carry _compact in their names.
 | `make reset-margins` | recovery and removal of the core reset's loads through its tree, of the crossing reset and of every asynchronous check, at three corners on the sign-off's and the fill's parasitics |
 | `make slew-compare` | the stand-in's slew without fill against a plain timer session on the sign-off's parasitics, pin by pin: SRAM A_MEN pins, the 200 largest slews and both trees' leaves |
 | `make density` | the kit's density rules with the main DRC deck on the final GDS (signoff/rast_density.toml, signoff/rast_compact_density.toml) |
+| `make rate-cases` | the bench's workload run on each case folder of tests/cases (bins of one triangle, empty triangles between mid-size ones), failing below 0.85 fragments a cycle |
 | `make model-check` | the model's accuracy check, short form (`python3 model/check_model.py --long` for the long one) |
 | `make trial-route` | the abstract routed to ports beyond its north and west edges in two small tops |
 | `make recip-test` | all 2^23 divisors through the reciprocal against floor(2^47 / m), in build/recip_test |
