@@ -5,7 +5,7 @@ import math
 import random
 import sys
 import traceback
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import rast_model as model
@@ -128,8 +128,9 @@ class Planes:
         sign = 1 if det > 0 else -1
         moved = model.move_to_tile(A, B, C, col, row)
         self.exact = [(sign * A[i], sign * B[i], sign * moved[i]) for i in range(3)]
+        self.format = model.plane_format(model.setup_triangle(vertices, col, row))
         rounded, self.t, self.k = model.plane_cofactors([sign * value for value in A], [sign * value for value in B],
-                                                        [sign * value for value in moved])
+                                                        [sign * value for value in moved], self.format.bits)
         self.rounded = list(zip(*rounded))
         self.values = {name: [getattr(vertex, name) for vertex in vertices] for name in NAMES}
 
@@ -193,7 +194,7 @@ def pixel_check(planes, lx, ly, name, out, bound_scale=1):
     reach = (lx + ly + (1 << planes.k)) << up
     if min(slack) < 0 or max(slack) >= reach:
         raise AssertionError(f"rounding of the planes outside [0, lx + ly + 2^k) at ({lx},{ly}): {slack}")
-    g = model.difference_shift(name)
+    g = model.difference_shift(name, planes.format)
     spread = sum(abs(f * S - N) * d for f, d in zip(values, slack)) << 22
     flooring = ((lx + ly + (1 << planes.k)) * S) << (g + up + 22)
     reciprocal = (S * Q) << (up + 13)
@@ -589,6 +590,20 @@ def scaled_needle(vertices, values, ratio):
     return with_attributes(moved, values)
 
 
+def narrow_needle(vertices, values):
+    """The needle with its small-w vertex moved, a pixel at a time, until the narrow planes serve it."""
+    smallest = min(range(3), key=lambda number: vertices[number].w)
+    moved = list(vertices)
+    for _ in range(256):
+        triangle = Triangle("", 0, 0, with_attributes(moved, values))
+        item = model.setup_triangle(triangle.vertices, 0, 0)
+        if item.kind == model.ITEM_TRIANGLE and not item.wide and in_band(triangle, 1024):
+            return triangle
+        vertex = moved[smallest]
+        moved[smallest] = Vertex(vertex.x + vertex.w, vertex.y + vertex.w, vertex.w)
+    return None
+
+
 def search_worst(steps, seed):
     """Worst target excess found in each band from the needles and from slivers; 1 or more misses the target."""
     rng = random.Random(seed)
@@ -597,6 +612,12 @@ def search_worst(steps, seed):
         starts = [Triangle(f"N{number}", 0, 0, with_attributes(vertices, values) if ratio_limit == 1024
                            else scaled_needle(vertices, values, ratio_limit))
                   for number, (vertices, values) in enumerate(NEEDLES, start=1)]
+        if ratio_limit == 1024:
+            # the narrow planes just past the rule's bound
+            for number, (vertices, values) in enumerate(NEEDLES, start=1):
+                triangle = narrow_needle(vertices, values)
+                if triangle is not None:
+                    starts.append(Triangle(f"N{number} narrow", 0, 0, triangle.vertices))
         starts += [triangle for triangle in slivers(1, seed) if triangle.ratio <= ratio_limit][:2]
         worst = (0.0, None, None)
         for start in starts:
@@ -694,7 +715,7 @@ def floored_shade(item, lx, ly):
     e, r = model.reciprocal(Q)
     values = {}
     for name, width in model.ATTRIBUTE_BITS.items():
-        shift = model.difference_shift(name)
+        shift = model.difference_shift(name, model.plane_format(item))
         h = max(0, e - shift - model.RECIPROCAL_GUARD)
         p = model.plane_value(item.planes[name], lx, ly, item.offset) >> h
         f = item.base[name] + ((p * r) >> (24 + e - shift - h))
@@ -705,21 +726,10 @@ def floored_shade(item, lx, ly):
 ceiled_plane_cofactors = model.plane_cofactors
 
 
-def floored_plane_cofactors(a, b, c):
+def floored_plane_cofactors(a, b, c, bits):
     """plane_cofactors rounding down, as release 1.0 did, to see the rounding checks fail."""
-    rounded, t, k = ceiled_plane_cofactors(*([-value for value in values] for values in (a, b, c)))
+    rounded, t, k = ceiled_plane_cofactors(*([-value for value in values] for values in (a, b, c)), bits)
     return tuple([-value for value in values] for values in rounded), t, k
-
-
-def narrow_planes():
-    """Release 2.4's plane format and entry layout."""
-    model.PLANE_BITS = 28
-    model.PLANE_SHIFT = {name: width - 3 for name, width in model.ATTRIBUTE_BITS.items()}
-    model.DIFF_WIDTH = {name: 31 for name in model.ATTRIBUTE_BITS}
-    model.Q_WIDTH = 29
-    model.OFFSET_POSITION = 583
-    model.BASE_LAYOUT = {"z": 586, "u": 610, "v": 626, "fog": 642}
-    model.PLANE_LAYOUT = {"z": 650, "u": 743, "v": 836, "fog": 929}
 
 
 def main():
@@ -730,7 +740,7 @@ def main():
     parser.add_argument("--fault", choices=["floor", "bound", "down", "coarse", "narrow"],
                         help="floor: shade without its final rounding; bound: the bound halved; "
                              "down: plane cofactors rounded down; coarse: plane cofactors of 24 bits; "
-                             "narrow: release 2.4's planes, 28-bit cofactors and g = n - 3")
+                             "narrow: the narrow planes for every triangle, as in release 2.4")
     arguments = parser.parse_args()
     count = arguments.triangles or (6000 if arguments.long else 300)
     bound_scale = 2 if arguments.fault == "bound" else 1
@@ -739,9 +749,10 @@ def main():
     if arguments.fault == "down":
         model.plane_cofactors = floored_plane_cofactors
     if arguments.fault == "coarse":
-        model.PLANE_BITS = 24
+        model.NARROW = replace(model.NARROW, bits=24)
+        model.WIDE = replace(model.WIDE, bits=24)
     if arguments.fault == "narrow":
-        narrow_planes()
+        model.wide_planes = lambda vertices, det, t: False
 
     # The cases are built by the model as well, so an assertion there ends the checks.
     try:
@@ -813,7 +824,7 @@ def run_checks(count, sliver_count, search_steps, bound_scale, seed):
               f"ratio {triangle.ratio:.0f}, height {triangle.height:.2f}, {triangle.vertices}")
         if score > 1:
             faults.append(f"ratio {ratio_limit}: {where}, {score:.3f} of 2^-{step} F over 1 LSB")
-    passed &= report(f"hill climbing from the needles and slivers, {search_steps} steps a start: "
+    passed &= report(f"hill climbing from the needles on both planes and from slivers, {search_steps} steps a start: "
                      "every band within its target", faults)
 
     # written cases match the generator

@@ -484,7 +484,8 @@ def unclamped(item, lx, ly, name):
     Q = model.plane_value(item.q, lx, ly, item.offset)
     e, r = model.reciprocal(Q)
     P = model.plane_value(item.planes[name], lx, ly, item.offset)
-    return model.perspective(e, r, item.base[name] + lift, P, model.difference_shift(name), 64) - lift
+    return model.perspective(e, r, item.base[name] + lift, P, model.difference_shift(name, model.plane_format(item)),
+                             64) - lift
 
 
 def past_range_faults(col, row):

@@ -117,6 +117,8 @@ class Item:
     offset: int = 0
     base: dict = field(default_factory=lambda: {name: 0 for name in ATTRIBUTE_BITS})
     planes: dict = field(default_factory=lambda: {name: (0, 0, 0) for name in ATTRIBUTE_BITS})
+    # the wide planes (31-bit cofactors) instead of the narrow ones
+    wide: bool = False
 
 
 def cofactors(vertices):
@@ -169,30 +171,69 @@ def ceil_shift(value, shift):
     return -((-value) >> shift)
 
 
-PLANE_BITS = 31
 OFFSET_MAX = 7
-# fraction bits g of each difference plane, and the plane's width n + PLANE_BITS - g
-PLANE_SHIFT = {"z": 21, "u": 17, "v": 17, "fog": 12}
-DIFF_WIDTH = {name: ATTRIBUTE_BITS[name] + PLANE_BITS - shift for name, shift in PLANE_SHIFT.items()}
 
 
-def plane_cofactors(a, b, c):
-    """Oriented cofactors rounded up to 31 bits: A and B by 2^t, C' by 2^(t + k); t may be negative."""
-    t = bitlen(max(abs(value) for value in a + b)) - (PLANE_BITS - 2)
-    t_c = bitlen(max(abs(value) for value in c)) - (PLANE_BITS - 2)
+@dataclass(frozen=True)
+class PlaneFormat:
+    """Cofactor bits, fraction bits g of each difference plane, and the fields of words 1 to 3."""
+    bits: int
+    shift: dict
+    q_width: int
+    offset_at: int
+    base_at: dict
+    plane_at: dict
+
+    def width(self, name):
+        """|d_1 A_1 + d_2 A_2| < 2^(n + bits - 1), so a coefficient takes n + bits - g bits."""
+        return ATTRIBUTE_BITS[name] + self.bits - self.shift[name]
+
+
+# the planes of releases 1.1 to 2.4, and the wide planes for triangles where their Q can be small
+NARROW = PlaneFormat(28, {"z": 21, "u": 13, "v": 13, "fog": 5}, 29, 583,
+                     {"z": 586, "u": 610, "v": 626, "fog": 642}, {"z": 650, "u": 743, "v": 836, "fog": 929})
+WIDE = PlaneFormat(31, {"z": 21, "u": 17, "v": 17, "fog": 12}, 32, 592,
+                   {"z": 595, "u": 619, "v": 635, "fog": 651}, {"z": 659, "u": 761, "v": 851, "fog": 941})
+WIDE_FLAG_POSITION = 1022
+
+# A triangle takes the wide planes when its w lie within a factor of WIDE_RATIO and Q may fall below
+# 2^WIDE_Q units of the narrow planes: |det| / w_max, the smallest exact Q over the triangle, below
+# 2^(t + WIDE_Q) with the narrow planes' t.
+WIDE_RATIO = 1024
+WIDE_Q = 19
+
+
+def plane_cofactors(a, b, c, bits):
+    """Oriented cofactors rounded up to the given bits: A and B by 2^t, C' by 2^(t + k); t may be negative."""
+    t = bitlen(max(abs(value) for value in a + b)) - (bits - 2)
+    t_c = bitlen(max(abs(value) for value in c)) - (bits - 2)
     t = max(t, t_c - OFFSET_MAX)
     t_c = max(t_c, t)
     rounded = ([ceil_shift(value, t) for value in a], [ceil_shift(value, t) for value in b],
                [ceil_shift(value, t_c) for value in c])
     for values in rounded:
         for value in values:
-            assert abs(value) <= 1 << (PLANE_BITS - 2)
+            assert abs(value) <= 1 << (bits - 2)
     return rounded, t, t_c - t
 
 
-def difference_shift(name):
-    """|d_1 A_1 + d_2 A_2| < 2^(n + 30), so this leaves DIFF_WIDTH[name] bits."""
-    return PLANE_SHIFT[name]
+def wide_planes(vertices, det, t):
+    """The format rule, with t the exponent of the narrow planes."""
+    ws = [vertex.w for vertex in vertices]
+    if max(ws) > WIDE_RATIO * min(ws):
+        return False
+    exponent = t + WIDE_Q
+    if exponent >= 0:
+        return abs(det) < max(ws) << exponent
+    return abs(det) << -exponent < max(ws)
+
+
+def plane_format(item):
+    return WIDE if item.wide else NARROW
+
+
+def difference_shift(name, planes=NARROW):
+    return planes.shift[name]
 
 
 def setup_triangle(vertices, col, row):
@@ -217,13 +258,16 @@ def setup_triangle(vertices, col, row):
     item.lows = [edge[2] for edge in edges]
 
     # planes from the oriented cofactors, rounded up so that Q is never below its exact value
-    (A2, B2, C2), _, item.offset = plane_cofactors([sign * value for value in A], [sign * value for value in B],
-                                                  [sign * value for value in moved])
+    oriented = ([sign * value for value in A], [sign * value for value in B], [sign * value for value in moved])
+    _, t, _ = plane_cofactors(*oriented, NARROW.bits)
+    item.wide = wide_planes(vertices, det, t)
+    planes = plane_format(item)
+    (A2, B2, C2), _, item.offset = plane_cofactors(*oriented, planes.bits)
     item.q = (sum(A2), sum(B2), sum(C2))
     for name in ATTRIBUTE_BITS:
         values = [getattr(vertex, name) for vertex in vertices]
         item.base[name] = values[0]
-        shift = difference_shift(name)
+        shift = difference_shift(name, planes)
         item.planes[name] = tuple(
             sum((values[j] - values[0]) * terms[j] for j in (1, 2)) >> shift for terms in (A2, B2, C2)
         )
@@ -236,10 +280,6 @@ ENTRY_BITS = 1024
 EDGE_FIELDS = ((0, 24), (24, 24), (48, 32))
 LOW_WIDTH = 25
 Q_POSITION = 496
-Q_WIDTH = 32
-OFFSET_POSITION = 592
-BASE_LAYOUT = {"z": 595, "u": 619, "v": 635, "fog": 651}
-PLANE_LAYOUT = {"z": 659, "u": 761, "v": 851, "fog": 941}
 
 # bits written for items other than triangles: the header in word 0, bank 3
 HEADER_MASK = ((1 << 16) - 1) << 240
@@ -256,15 +296,17 @@ def pack_entry(item):
             for part, low in enumerate(item.lows[i]):
                 assert 0 <= low < (1 << LOW_WIDTH)
                 vector |= low << (271 + 75 * i + LOW_WIDTH * part)
+        planes = plane_format(item)
         for part, value in enumerate(item.q):
-            vector |= to_unsigned(value, Q_WIDTH) << (Q_POSITION + Q_WIDTH * part)
-        vector |= item.offset << OFFSET_POSITION
-        for name, position in BASE_LAYOUT.items():
+            vector |= to_unsigned(value, planes.q_width) << (Q_POSITION + planes.q_width * part)
+        vector |= item.offset << planes.offset_at
+        for name, position in planes.base_at.items():
             vector |= item.base[name] << position
-        for name, position in PLANE_LAYOUT.items():
+        for name, position in planes.plane_at.items():
             for part, value in enumerate(item.planes[name]):
-                width = DIFF_WIDTH[name]
+                width = planes.width(name)
                 vector |= to_unsigned(value, width) << (position + width * part)
+        vector |= int(item.wide) << WIDE_FLAG_POSITION
     vector |= item.kind << 240
     vector |= to_unsigned(item.col, 5) << 242
     vector |= to_unsigned(item.row, 4) << 247
@@ -294,13 +336,16 @@ def unpack_entry(vector):
         tuple(bits(vector, 271 + 75 * i + LOW_WIDTH * part, LOW_WIDTH) for part in range(3))
         for i in range(3)
     ]
-    item.q = tuple(to_signed(bits(vector, Q_POSITION + Q_WIDTH * part, Q_WIDTH), Q_WIDTH) for part in range(3))
-    item.offset = bits(vector, OFFSET_POSITION, 3)
-    item.base = {name: bits(vector, position, ATTRIBUTE_BITS[name]) for name, position in BASE_LAYOUT.items()}
+    item.wide = bool(bits(vector, WIDE_FLAG_POSITION, 1))
+    planes = plane_format(item)
+    width = planes.q_width
+    item.q = tuple(to_signed(bits(vector, Q_POSITION + width * part, width), width) for part in range(3))
+    item.offset = bits(vector, planes.offset_at, 3)
+    item.base = {name: bits(vector, position, ATTRIBUTE_BITS[name]) for name, position in planes.base_at.items()}
     item.planes = {
-        name: tuple(to_signed(bits(vector, position + DIFF_WIDTH[name] * part, DIFF_WIDTH[name]), DIFF_WIDTH[name])
+        name: tuple(to_signed(bits(vector, position + planes.width(name) * part, planes.width(name)), planes.width(name))
                     for part in range(3))
-        for name, position in PLANE_LAYOUT.items()
+        for name, position in planes.plane_at.items()
     }
     return item
 
@@ -418,7 +463,7 @@ def shade(item, lx, ly):
         P = plane_value(item.planes[name], lx, ly, item.offset)
         # |d_1 E_1 + d_2 E_2| <= F Q, and the floors by 2^g take less than 254 units
         assert abs(P) < 8 * Q + 254
-        values[name] = perspective(e, r, item.base[name], P, difference_shift(name), width)
+        values[name] = perspective(e, r, item.base[name], P, difference_shift(name, plane_format(item)), width)
     return values
 
 

@@ -40,23 +40,14 @@ module rast_interp
   localparam int E_W = 57;
 
   // plane sums over a tile
-  localparam int Q_SUM_W   = Q_W + 8;
-  localparam int SUM_Z_W   = DIFF_Z_W + 8;
-  localparam int SUM_UV_W  = DIFF_UV_W + 8;
-  localparam int SUM_FOG_W = DIFF_FOG_W + 8;
+  localparam int Q_SUM_W   = Q_W_W + 8;
+  localparam int SUM_Z_W   = COEF_Z_W + 8;
+  localparam int SUM_UV_W  = COEF_UV_W + 8;
+  localparam int SUM_FOG_W = COEF_FOG_W + 8;
 
   // plane fields, counted from CV_Q
   localparam int PLANE_W = CV_END - CV_Q;
-  localparam int QA      = 0;
-  localparam int OFFSET  = CV_OFFSET - CV_Q;
-  localparam int BASE_Z  = CV_BASE_Z - CV_Q;
-  localparam int BASE_U  = CV_BASE_U - CV_Q;
-  localparam int BASE_V  = CV_BASE_V - CV_Q;
-  localparam int BASE_F  = CV_BASE_FOG - CV_Q;
-  localparam int ZA      = CV_PZ - CV_Q;
-  localparam int UA      = CV_PU - CV_Q;
-  localparam int VA      = CV_PV - CV_Q;
-  localparam int FA      = CV_PFOG - CV_Q;
+  localparam int WIDE    = CV_WIDE - CV_Q;
 
   // word 1 holds the shifts, the low bits and the start of qa, word 3 the end of the planes
   localparam int W1_SHIFT = CV_SHIFT - 256;
@@ -279,6 +270,54 @@ module rast_interp
     assign edge_top_left[b] = top_left_q;
     assign planes[b] = {word3_q, word2_q, word1_q};
   end
+
+  // plane fields of either format, the narrow ones sign-extended
+  function automatic logic [Q_W_W-1:0] q_field(input logic [PLANE_W-1:0] fields, input int part);
+    if (fields[WIDE]) begin
+      return fields[Q_W_W*part +: Q_W_W];
+    end
+    return Q_W_W'($signed(fields[Q_N_W*part +: Q_N_W]));
+  endfunction
+
+  function automatic logic [2:0] offset_field(input logic [PLANE_W-1:0] fields);
+    return fields[WIDE] ? fields[CV_W_OFFSET - CV_Q +: 3] : fields[CV_N_OFFSET - CV_Q +: 3];
+  endfunction
+
+  function automatic logic [23:0] base_field(input logic [PLANE_W-1:0] fields, input int narrow_at, input int wide_at, input int width);
+    logic [23:0] narrow_value;
+    logic [23:0] wide_value;
+    narrow_value = fields[narrow_at - CV_Q +: 24];
+    wide_value   = fields[wide_at - CV_Q +: 24];
+    return (fields[WIDE] ? wide_value : narrow_value) & ((24'd1 << width) - 24'd1);
+  endfunction
+
+  function automatic logic [COEF_Z_W-1:0] z_field(input logic [PLANE_W-1:0] fields, input int part);
+    if (fields[WIDE]) begin
+      return fields[CV_W_PZ - CV_Q + DIFF_W_Z_W*part +: DIFF_W_Z_W];
+    end
+    return COEF_Z_W'($signed(fields[CV_N_PZ - CV_Q + DIFF_N_W*part +: DIFF_N_W]));
+  endfunction
+
+  function automatic logic [COEF_UV_W-1:0] u_field(input logic [PLANE_W-1:0] fields, input int part);
+    if (fields[WIDE]) begin
+      return COEF_UV_W'($signed(fields[CV_W_PU - CV_Q + DIFF_W_UV_W*part +: DIFF_W_UV_W]));
+    end
+    return fields[CV_N_PU - CV_Q + DIFF_N_W*part +: DIFF_N_W];
+  endfunction
+
+  function automatic logic [COEF_UV_W-1:0] v_field(input logic [PLANE_W-1:0] fields, input int part);
+    if (fields[WIDE]) begin
+      return COEF_UV_W'($signed(fields[CV_W_PV - CV_Q + DIFF_W_UV_W*part +: DIFF_W_UV_W]));
+    end
+    return fields[CV_N_PV - CV_Q + DIFF_N_W*part +: DIFF_N_W];
+  endfunction
+
+  function automatic logic [COEF_FOG_W-1:0] fog_field(input logic [PLANE_W-1:0] fields, input int part);
+    if (fields[WIDE]) begin
+      return COEF_FOG_W'($signed(fields[CV_W_PFOG - CV_Q + DIFF_W_FOG_W*part +: DIFF_W_FOG_W]));
+    end
+    return fields[CV_N_PFOG - CV_Q + DIFF_N_W*part +: DIFF_N_W];
+  endfunction
 
   // quad front end
 
@@ -530,17 +569,17 @@ module rast_interp
   entry_t               weight_entry;
   logic [Q_SUM_W-1:0]   weight;
   logic [Q_SUM_W-1:0]   weight_next;
-  logic [OFFSET+2:0]    pixel_planes;
+  logic [PLANE_W-1:0]   pixel_planes;
 
-  assign pixel_planes = planes[pixel.tag][OFFSET+2:0];
+  assign pixel_planes = planes[pixel.tag];
 
   rast_plane #(
-    .COEF_W(Q_W)
+    .COEF_W(Q_W_W)
   ) u_weight (
-    .a     (pixel_planes[QA +: Q_W]),
-    .b     (pixel_planes[QA + Q_W +: Q_W]),
-    .c     (pixel_planes[QA + 2*Q_W +: Q_W]),
-    .offset(pixel_planes[OFFSET +: 3]),
+    .a     (q_field(pixel_planes, 0)),
+    .b     (q_field(pixel_planes, 1)),
+    .c     (q_field(pixel_planes, 2)),
+    .offset(offset_field(pixel_planes)),
     .x     (pixel.x),
     .y     (pixel.y),
     .value (weight_next)
@@ -659,7 +698,7 @@ module rast_interp
   // attribute planes, beside the reciprocal's eleventh stage
   // the bases are read later, from the product stage
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [PLANE_W-1:OFFSET] entry_planes;
+  logic [PLANE_W-1:0]      entry_planes;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]              entry_offset;
   logic [SUM_Z_W-1:0]      z_next;
@@ -667,15 +706,15 @@ module rast_interp
   logic [SUM_UV_W-1:0]     v_next;
   logic [SUM_FOG_W-1:0]    fog_next;
 
-  assign entry_planes = planes[plane_in.tag][PLANE_W-1:OFFSET];
-  assign entry_offset = entry_planes[OFFSET +: 3];
+  assign entry_planes = planes[plane_in.tag];
+  assign entry_offset = offset_field(entry_planes);
 
   rast_plane #(
-    .COEF_W(DIFF_Z_W)
+    .COEF_W(COEF_Z_W)
   ) u_plane_z (
-    .a     (entry_planes[ZA +: DIFF_Z_W]),
-    .b     (entry_planes[ZA + DIFF_Z_W +: DIFF_Z_W]),
-    .c     (entry_planes[ZA + 2*DIFF_Z_W +: DIFF_Z_W]),
+    .a     (z_field(entry_planes, 0)),
+    .b     (z_field(entry_planes, 1)),
+    .c     (z_field(entry_planes, 2)),
     .offset(entry_offset),
     .x     (plane_in.x),
     .y     (plane_in.y),
@@ -683,11 +722,11 @@ module rast_interp
   );
 
   rast_plane #(
-    .COEF_W(DIFF_UV_W)
+    .COEF_W(COEF_UV_W)
   ) u_plane_u (
-    .a     (entry_planes[UA +: DIFF_UV_W]),
-    .b     (entry_planes[UA + DIFF_UV_W +: DIFF_UV_W]),
-    .c     (entry_planes[UA + 2*DIFF_UV_W +: DIFF_UV_W]),
+    .a     (u_field(entry_planes, 0)),
+    .b     (u_field(entry_planes, 1)),
+    .c     (u_field(entry_planes, 2)),
     .offset(entry_offset),
     .x     (plane_in.x),
     .y     (plane_in.y),
@@ -695,11 +734,11 @@ module rast_interp
   );
 
   rast_plane #(
-    .COEF_W(DIFF_UV_W)
+    .COEF_W(COEF_UV_W)
   ) u_plane_v (
-    .a     (entry_planes[VA +: DIFF_UV_W]),
-    .b     (entry_planes[VA + DIFF_UV_W +: DIFF_UV_W]),
-    .c     (entry_planes[VA + 2*DIFF_UV_W +: DIFF_UV_W]),
+    .a     (v_field(entry_planes, 0)),
+    .b     (v_field(entry_planes, 1)),
+    .c     (v_field(entry_planes, 2)),
     .offset(entry_offset),
     .x     (plane_in.x),
     .y     (plane_in.y),
@@ -707,11 +746,11 @@ module rast_interp
   );
 
   rast_plane #(
-    .COEF_W(DIFF_FOG_W)
+    .COEF_W(COEF_FOG_W)
   ) u_plane_fog (
-    .a     (entry_planes[FA +: DIFF_FOG_W]),
-    .b     (entry_planes[FA + DIFF_FOG_W +: DIFF_FOG_W]),
-    .c     (entry_planes[FA + 2*DIFF_FOG_W +: DIFF_FOG_W]),
+    .a     (fog_field(entry_planes, 0)),
+    .b     (fog_field(entry_planes, 1)),
+    .c     (fog_field(entry_planes, 2)),
     .offset(entry_offset),
     .x     (plane_in.x),
     .y     (plane_in.y),
@@ -760,7 +799,7 @@ module rast_interp
     end
   end
 
-  // Each attribute keeps g fraction bits of the plane (SHIFT_Z, SHIFT_UV, SHIFT_FOG): it is cut
+  // Each attribute keeps g fraction bits of the plane, by format: it is cut
   // by h = max(0, e - g - 9) before the multiply, and the product is rounded
   // at drop = 24 + e - g - h, shifted right by drop - 3 after the multiply's
   // two dropped bits.
@@ -777,6 +816,17 @@ module rast_interp
     end
     return 5'(6'd21 + exponent_value - g);
   endfunction
+
+  // fraction bits of the planes of the entry in the plane stage
+  logic       plane_wide;
+  logic [5:0] shift_z;
+  logic [5:0] shift_uv;
+  logic [5:0] shift_fog;
+
+  assign plane_wide = planes[plane_entry.tag][WIDE];
+  assign shift_z    = 6'(plane_wide ? SHIFT_W_Z : SHIFT_N_Z);
+  assign shift_uv   = 6'(plane_wide ? SHIFT_W_UV : SHIFT_N_UV);
+  assign shift_fog  = 6'(plane_wide ? SHIFT_W_FOG : SHIFT_N_FOG);
 
   logic             scale_clk;
   logic             scale_valid;
@@ -808,9 +858,9 @@ module rast_interp
       scale_right_uv <= '0;
       scale_right_fog <= '0;
     end else begin
-      scale_right_z <= round_shift(plane_e, 6'(SHIFT_Z));
-      scale_right_uv <= round_shift(plane_e, 6'(SHIFT_UV));
-      scale_right_fog <= round_shift(plane_e, 6'(SHIFT_FOG));
+      scale_right_z <= round_shift(plane_e, shift_z);
+      scale_right_uv <= round_shift(plane_e, shift_uv);
+      scale_right_fog <= round_shift(plane_e, shift_fog);
     end
   end
 
@@ -853,10 +903,10 @@ module rast_interp
   // The bases are read from the buffer in the product stage, the last read of
   // a buffer: a buffer is freed when its triangle's token leaves that stage.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [PLANE_W-1:OFFSET] product_planes;
+  logic [PLANE_W-1:0] product_planes;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign product_planes = planes[product_entry.tag][PLANE_W-1:OFFSET];
+  assign product_planes = planes[product_entry.tag];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -874,65 +924,65 @@ module rast_interp
   rast_pmul #(
     .SUM_W     (SUM_Z_W),
     .OUT_W     (24),
-    .SHIFT     (SHIFT_Z),
+    .SHIFT     (SHIFT_W_Z),
     .CLAMP_HIGH(1'b1)
   ) u_pmul_z (
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
     .rst_n      (rst_n),
     .plane      (plane_z),
-    .shift      (plane_cut(plane_e, 6'(SHIFT_Z))),
+    .shift      (plane_cut(plane_e, shift_z)),
     .recip      (recip_r),
     .right      (product_right_z),
-    .base       (product_planes[BASE_Z +: 24]),
+    .base       (base_field(product_planes, CV_N_BASE_Z, CV_W_BASE_Z, 24)),
     .value      (z_value)
   );
 
   rast_pmul #(
     .SUM_W(SUM_UV_W),
     .OUT_W(16),
-    .SHIFT(SHIFT_UV)
+    .SHIFT(SHIFT_W_UV)
   ) u_pmul_u (
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
     .rst_n      (rst_n),
     .plane      (plane_u),
-    .shift      (plane_cut(plane_e, 6'(SHIFT_UV))),
+    .shift      (plane_cut(plane_e, shift_uv)),
     .recip      (recip_r),
     .right      (product_right_uv),
-    .base       (product_planes[BASE_U +: 16]),
+    .base       (16'(base_field(product_planes, CV_N_BASE_U, CV_W_BASE_U, 16))),
     .value      (u_value)
   );
 
   rast_pmul #(
     .SUM_W(SUM_UV_W),
     .OUT_W(16),
-    .SHIFT(SHIFT_UV)
+    .SHIFT(SHIFT_W_UV)
   ) u_pmul_v (
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
     .rst_n      (rst_n),
     .plane      (plane_v),
-    .shift      (plane_cut(plane_e, 6'(SHIFT_UV))),
+    .shift      (plane_cut(plane_e, shift_uv)),
     .recip      (recip_r),
     .right      (product_right_uv),
-    .base       (product_planes[BASE_V +: 16]),
+    .base       (16'(base_field(product_planes, CV_N_BASE_V, CV_W_BASE_V, 16))),
     .value      (v_value)
   );
 
   rast_pmul #(
     .SUM_W(SUM_FOG_W),
     .OUT_W(8),
-    .SHIFT(SHIFT_FOG)
+    .SHIFT(SHIFT_W_FOG)
   ) u_pmul_fog (
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
     .rst_n      (rst_n),
     .plane      (plane_fog),
-    .shift      (plane_cut(plane_e, 6'(SHIFT_FOG))),
+    .shift      (plane_cut(plane_e, shift_fog)),
     .recip      (recip_r),
     .right      (product_right_fog),
-    .base       (product_planes[BASE_F +: 8]),
+    .base       (8'(base_field(product_planes, CV_N_BASE_FOG, CV_W_BASE_FOG, 8))),
     .value      (fog_value)
   );
 

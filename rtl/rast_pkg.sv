@@ -54,30 +54,56 @@ package rast_pkg;
   // words 1 to 3: exact edge low bits, the 1/w plane and the attribute planes
   localparam int CV_SHIFT    = 256;  // s_i[4:0] at CV_SHIFT + 5*i
   localparam int CV_LOW      = 271;  // lowA_i, lowB_i, lowC_i [24:0] at CV_LOW + 75*i + {0, 25, 50}
-  localparam int CV_Q        = 496;  // qa, qb, qc [31:0]
-  localparam int CV_OFFSET   = 592;  // k[2:0], the extra shift of qc and the c coefficients
-  localparam int CV_BASE_Z   = 595;  // Z at vertex 0 [23:0]
-  localparam int CV_BASE_U   = 619;  // u at vertex 0 [15:0]
-  localparam int CV_BASE_V   = 635;  // v at vertex 0 [15:0]
-  localparam int CV_BASE_FOG = 651;  // fog at vertex 0 [7:0]
-  localparam int CV_PZ       = 659;  // za, zb, zc [33:0]
-  localparam int CV_PU       = 761;  // ua, ub, uc [29:0]
-  localparam int CV_PV       = 851;  // va, vb, vc [29:0]
-  localparam int CV_PFOG     = 941;  // fa, fb, fc [26:0]
-  localparam int CV_END      = 1022; // bits from here up are zero
+  localparam int CV_Q        = 496;  // qa, qb, qc in either format
+  localparam int CV_WIDE     = 1022; // 1 for the wide planes
+  localparam int CV_END      = 1023; // bits from here up are zero
+
+  // narrow planes: 28-bit cofactors
+  localparam int CV_N_OFFSET   = 583;  // k[2:0], the extra shift of qc and the c coefficients
+  localparam int CV_N_BASE_Z   = 586;  // Z at vertex 0 [23:0]
+  localparam int CV_N_BASE_U   = 610;  // u at vertex 0 [15:0]
+  localparam int CV_N_BASE_V   = 626;  // v at vertex 0 [15:0]
+  localparam int CV_N_BASE_FOG = 642;  // fog at vertex 0 [7:0]
+  localparam int CV_N_PZ       = 650;  // za, zb, zc [30:0]
+  localparam int CV_N_PU       = 743;  // ua, ub, uc [30:0]
+  localparam int CV_N_PV       = 836;  // va, vb, vc [30:0]
+  localparam int CV_N_PFOG     = 929;  // fa, fb, fc [30:0]
+
+  // wide planes: 31-bit cofactors
+  localparam int CV_W_OFFSET   = 592;
+  localparam int CV_W_BASE_Z   = 595;
+  localparam int CV_W_BASE_U   = 619;
+  localparam int CV_W_BASE_V   = 635;
+  localparam int CV_W_BASE_FOG = 651;
+  localparam int CV_W_PZ       = 659;  // za, zb, zc [33:0]
+  localparam int CV_W_PU       = 761;  // ua, ub, uc [29:0]
+  localparam int CV_W_PV       = 851;  // va, vb, vc [29:0]
+  localparam int CV_W_PFOG     = 941;  // fa, fb, fc [26:0]
 
   localparam int EDGE_A_W  = 24;
   localparam int EDGE_C_W  = 32;
   localparam int LOW_W     = 25;
-  localparam int Q_W       = 32;
 
-  // difference planes: width and fraction bits g of each attribute's coefficients
-  localparam int DIFF_Z_W   = 34;
-  localparam int DIFF_UV_W  = 30;
-  localparam int DIFF_FOG_W = 27;
-  localparam int SHIFT_Z    = 21;
-  localparam int SHIFT_UV   = 17;
-  localparam int SHIFT_FOG  = 12;
+  // plane fields of each format
+  localparam int Q_N_W       = 29;
+  localparam int Q_W_W       = 32;
+  localparam int DIFF_N_W    = 31;
+  localparam int DIFF_W_Z_W  = 34;
+  localparam int DIFF_W_UV_W = 30;
+  localparam int DIFF_W_FOG_W = 27;
+
+  // fraction bits g of the difference planes, narrow and wide
+  localparam int SHIFT_N_Z   = 21;
+  localparam int SHIFT_N_UV  = 13;
+  localparam int SHIFT_N_FOG = 5;
+  localparam int SHIFT_W_Z   = 21;
+  localparam int SHIFT_W_UV  = 17;
+  localparam int SHIFT_W_FOG = 12;
+
+  // plane coefficients as the interpolator holds them, wide enough for both formats
+  localparam int COEF_Z_W  = 34;
+  localparam int COEF_UV_W = 31;
+  localparam int COEF_FOG_W = 31;
 
   // quad FIFO entry
   localparam int QUAD_W    = 14;     // {tag, token, kind[1:0], qy[4:0], qx[4:0]}

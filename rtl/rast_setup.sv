@@ -603,6 +603,45 @@ module rast_setup
   end
 
   assign plane_offset = 3'(plane_t_c - plane_t);
+
+  // plane format
+  // A triangle takes the wide planes when its w lie within a factor of 1024
+  // and |det| / w_max, the smallest exact Q over it, is below 2^(t + 19) with
+  // the narrow planes' t = plane_t - 26, that is when
+  // (|det| << 6) >> (plane_t - 1) < w_max. The w are read at step 14, before
+  // the plane floors take their registers, and det is whole at step 18.
+  logic [23:0] w_high;
+  logic [23:0] w_largest;
+  logic [23:0] w_low;
+  logic [23:0] w_smallest;
+  logic [23:0] w_kept;
+  logic        w_far;
+  logic [73:0] det_magnitude;
+  logic [79:0] det_scaled;
+  logic        planes_wide;
+
+  assign w_high        = (vtx_w[0] > vtx_w[1]) ? vtx_w[0] : vtx_w[1];
+  assign w_largest     = (w_high > vtx_w[2]) ? w_high : vtx_w[2];
+  assign w_low         = (vtx_w[0] < vtx_w[1]) ? vtx_w[0] : vtx_w[1];
+  assign w_smallest    = (w_low < vtx_w[2]) ? w_low : vtx_w[2];
+  assign det_magnitude = edge_sign ? -det : det;
+  assign det_scaled    = {det_magnitude, 6'd0} >> (plane_t - 6'd1);
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_kept      <= '0;
+      w_far       <= 1'b0;
+      planes_wide <= 1'b0;
+    end else begin
+      if (step == 6'd14) begin
+        w_kept <= w_largest;
+        w_far  <= {10'd0, w_largest} > {w_smallest, 10'd0};
+      end
+      if (step == DECIDE_STEP) begin
+        planes_wide <= ~w_far & (det_scaled < {56'd0, w_kept});
+      end
+    end
+  end
   assign lane_one_on  = (step >= 6'd15) & (step <= 6'd18);
   assign lane_two_on  = (step >= 6'd15) & (step <= 6'd19);
   assign floor_shift  = (step >= 6'd18) ? plane_t_c : plane_t;
@@ -640,6 +679,7 @@ module rast_setup
   logic [3:0] product_index;
   logic [30:0] lane_cofactor [2];
   logic [23:0] lane_magnitude [2];
+  logic signed [4:0] lane_narrow [2];
 
 
   assign product_on    = (step >= 6'd18) & (step <= 6'd29);
@@ -679,29 +719,44 @@ module rast_setup
 
     assign lane_cofactor[n]  = (floor_value ^ {31{flip}}) + 31'(carry);
     assign lane_magnitude[n] = below ? first - own : own - first;
+
+    // The narrow cofactor is ceil(L / 8) for d of at least 0 and floor(L / 8)
+    // for d below 0, with L the wide one (signed as d), so 8 times it is
+    // L + k, k = 8 - L mod 8 or -(L mod 8), 0 where L mod 8 is 0.
+    assign lane_narrow[n] = below ? -$signed({2'b00, lane_cofactor[n][2:0]})
+                                  : ((lane_cofactor[n][2:0] == 3'd0) ? 5'sd0 : 5'sd8 - $signed({2'b00, lane_cofactor[n][2:0]}));
   end
 
   // low products, three steps behind like the multipliers
   // The lanes' low bits and magnitudes are registered first, so the seven
-  // rows of each low product start from flops.
-  logic [6:0]  low_bits [2];
-  logic [23:0] low_magnitude [2];
-  logic [31:0] low_sum [2];
+  // rows of each low product start from flops. The narrow planes' corrections
+  // |d| k ride beside them.
+  logic [6:0]         low_bits [2];
+  logic signed [4:0]  low_narrow [2];
+  logic [23:0]        low_magnitude [2];
+  logic [31:0]        low_sum [2];
+  logic signed [29:0] narrow_sum [2];
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < 2; n++) begin
         low_bits[n] <= '0;
+        low_narrow[n] <= '0;
         low_magnitude[n] <= '0;
         low_sum[n] <= '0;
+        narrow_sum[n] <= '0;
       end
     end else begin
       for (int n = 0; n < 2; n++) begin
         low_bits[n] <= lane_cofactor[n][6:0];
+        low_narrow[n] <= lane_narrow[n];
         low_magnitude[n] <= lane_magnitude[n];
       end
       low_sum[0] <= 32'(low_bits[0] * low_magnitude[0]) + 32'(low_bits[1] * low_magnitude[1]);
       low_sum[1] <= low_sum[0];
+      narrow_sum[0] <= 30'(low_narrow[0] * $signed({1'b0, low_magnitude[0]}))
+                     + 30'(low_narrow[1] * $signed({1'b0, low_magnitude[1]}));
+      narrow_sum[1] <= narrow_sum[0];
     end
   end
 
@@ -1118,47 +1173,82 @@ module rast_setup
     return ({first[30], first} ^ flip) + ({second[30], second} ^ flip) + ({third[30], third} ^ flip) + carries;
   endfunction
 
+  // The narrow cofactors are ceil(A / 8) of the wide ones A, so their sum is
+  // (sum + 21 - sum of ((A + 7) mod 8)) / 8, from the low 3 bits of each A.
+  function automatic logic [2:0] narrow_rest(input logic [30:0] floor_value, input logic dropped, input logic negate);
+    logic [2:0] low;
+    low = (floor_value[2:0] ^ {3{negate}}) + 3'(negate | dropped);
+    return low + 3'd7;
+  endfunction
+
+  function automatic logic [31:0] narrow_sum_of(input logic [31:0] wide, input logic [2:0] first, input logic [2:0] second, input logic [2:0] third);
+    logic [31:0] total;
+    total = wide + 32'd21 - 32'(first) - 32'(second) - 32'(third);
+    return 32'($signed(total) >>> 3);
+  endfunction
+
   logic [31:0] q_sum [3];
+  logic [31:0] q_narrow [3];
 
   assign q_sum[0] = plane_sum(plane_a[0], plane_a[1], plane_a[2], dropped_a, edge_sign);
   assign q_sum[1] = plane_sum(plane_b[0], plane_b[1], plane_b[2], dropped_b, edge_sign);
   assign q_sum[2] = plane_sum(plane_c[0], plane_c[1], plane_c[2], dropped_c, edge_sign);
 
+  assign q_narrow[0] = narrow_sum_of(q_sum[0], narrow_rest(plane_a[0], dropped_a[0], edge_sign),
+                                     narrow_rest(plane_a[1], dropped_a[1], edge_sign),
+                                     narrow_rest(plane_a[2], dropped_a[2], edge_sign));
+  assign q_narrow[1] = narrow_sum_of(q_sum[1], narrow_rest(plane_b[0], dropped_b[0], edge_sign),
+                                     narrow_rest(plane_b[1], dropped_b[1], edge_sign),
+                                     narrow_rest(plane_b[2], dropped_b[2], edge_sign));
+  assign q_narrow[2] = narrow_sum_of(q_sum[2], narrow_rest(plane_c[0], dropped_c[0], edge_sign),
+                                     narrow_rest(plane_c[1], dropped_c[1], edge_sign),
+                                     narrow_rest(plane_c[2], dropped_c[2], edge_sign));
+
   // difference planes
   // Coefficient n leaves the multipliers at step 21 + n. Both products are
   // weighted by 128 and joined by the low products, and the sum is floored by
-  // 2^g of its attribute into its own register.
+  // 2^g of its attribute into its own register. For the narrow planes the
+  // corrections make the sum 8 times that of the narrow cofactors, so the
+  // floor takes 3 bits more.
   logic [3:0]          sum_index;
   logic [1:0]          sum_plane;
   logic [54:0]         plane_total;
+  logic [54:0]         narrow_total;
   logic [54:0]         plane_floored;
   // u, v and fog use the low bits of their coefficients
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [DIFF_Z_W-1:0] difference [12];
+  logic [COEF_Z_W-1:0] difference [12];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  function automatic int difference_width(input logic [1:0] plane);
+  function automatic int difference_width(input logic wide, input logic [1:0] plane);
+    if (!wide) begin
+      return DIFF_N_W;
+    end
     case (plane)
-      PLANE_Z:   return DIFF_Z_W;
-      PLANE_FOG: return DIFF_FOG_W;
-      default:   return DIFF_UV_W;
+      PLANE_Z:   return DIFF_W_Z_W;
+      PLANE_FOG: return DIFF_W_FOG_W;
+      default:   return DIFF_W_UV_W;
     endcase
   endfunction
 
-  assign sum_index   = 4'(step - 6'd21);
-  assign sum_plane   = 2'(sum_index / 4'd3);
-  assign plane_total = {product_zero, 7'd0} + {product_one, 7'd0} + {23'd0, low_sum[1]};
+  assign sum_index    = 4'(step - 6'd21);
+  assign sum_plane    = 2'(sum_index / 4'd3);
+  assign plane_total  = {product_zero, 7'd0} + {product_one, 7'd0} + {23'd0, low_sum[1]};
+  assign narrow_total = plane_total + 55'(narrow_sum[1]);
 
   always_comb begin
-    case (sum_plane)
-      PLANE_U, PLANE_V: plane_floored = 55'($signed(plane_total) >>> SHIFT_UV);
-      PLANE_FOG:        plane_floored = 55'($signed(plane_total) >>> SHIFT_FOG);
-      default:          plane_floored = 55'($signed(plane_total) >>> SHIFT_Z);
+    case ({planes_wide, sum_plane})
+      {1'b1, PLANE_U}, {1'b1, PLANE_V}: plane_floored = 55'($signed(plane_total) >>> SHIFT_W_UV);
+      {1'b1, PLANE_FOG}:                plane_floored = 55'($signed(plane_total) >>> SHIFT_W_FOG);
+      {1'b1, PLANE_Z}:                  plane_floored = 55'($signed(plane_total) >>> SHIFT_W_Z);
+      {1'b0, PLANE_U}, {1'b0, PLANE_V}: plane_floored = 55'($signed(narrow_total) >>> (SHIFT_N_UV + 3));
+      {1'b0, PLANE_FOG}:                plane_floored = 55'($signed(narrow_total) >>> (SHIFT_N_FOG + 3));
+      default:                          plane_floored = 55'($signed(narrow_total) >>> (SHIFT_N_Z + 3));
     endcase
   end
 
   for (genvar n = 0; n < 12; n++) begin : g_difference
-    localparam int WIDTH = (n < 3) ? DIFF_Z_W : ((n < 9) ? DIFF_UV_W : DIFF_FOG_W);
+    localparam int WIDTH = (n < 3) ? COEF_Z_W : ((n < 9) ? COEF_UV_W : COEF_FOG_W);
 
     logic [WIDTH-1:0] plane_reg;
 
@@ -1170,7 +1260,7 @@ module rast_setup
       end
     end
 
-    assign difference[n] = DIFF_Z_W'($signed(plane_reg));
+    assign difference[n] = COEF_Z_W'($signed(plane_reg));
   end
 
   // coefficient vector
@@ -1186,11 +1276,19 @@ module rast_setup
       vector[CV_LOW + 75*i +: LOW_W]                 = cof_a[i][48:24];
       vector[CV_LOW + 75*i + 25 +: LOW_W]            = cof_b[i][48:24];
       vector[CV_LOW + 75*i + 50 +: LOW_W]            = cof_c[i][56:32];
-      vector[CV_Q + Q_W*i +: Q_W]                    = q_sum[i];
-      vector[CV_PZ + DIFF_Z_W*i +: DIFF_Z_W]         = difference[i];
-      vector[CV_PU + DIFF_UV_W*i +: DIFF_UV_W]       = difference[3 + i][DIFF_UV_W-1:0];
-      vector[CV_PV + DIFF_UV_W*i +: DIFF_UV_W]       = difference[6 + i][DIFF_UV_W-1:0];
-      vector[CV_PFOG + DIFF_FOG_W*i +: DIFF_FOG_W]   = difference[9 + i][DIFF_FOG_W-1:0];
+      if (planes_wide) begin
+        vector[CV_Q + Q_W_W*i +: Q_W_W]                    = q_sum[i];
+        vector[CV_W_PZ + DIFF_W_Z_W*i +: DIFF_W_Z_W]       = difference[i];
+        vector[CV_W_PU + DIFF_W_UV_W*i +: DIFF_W_UV_W]     = difference[3 + i][DIFF_W_UV_W-1:0];
+        vector[CV_W_PV + DIFF_W_UV_W*i +: DIFF_W_UV_W]     = difference[6 + i][DIFF_W_UV_W-1:0];
+        vector[CV_W_PFOG + DIFF_W_FOG_W*i +: DIFF_W_FOG_W] = difference[9 + i][DIFF_W_FOG_W-1:0];
+      end else begin
+        vector[CV_Q + Q_N_W*i +: Q_N_W]                    = q_narrow[i][Q_N_W-1:0];
+        vector[CV_N_PZ + DIFF_N_W*i +: DIFF_N_W]           = difference[i][DIFF_N_W-1:0];
+        vector[CV_N_PU + DIFF_N_W*i +: DIFF_N_W]           = difference[3 + i][DIFF_N_W-1:0];
+        vector[CV_N_PV + DIFF_N_W*i +: DIFF_N_W]           = difference[6 + i][DIFF_N_W-1:0];
+        vector[CV_N_PFOG + DIFF_N_W*i +: DIFF_N_W]         = difference[9 + i][DIFF_N_W-1:0];
+      end
     end
     vector[CV_KIND +: 2] = item_kind;
     vector[CV_COL +: 5]  = bin_col;
@@ -1201,11 +1299,20 @@ module rast_setup
       vector[CV_EXACT + i] = ~header_only & (shift_edge[i] == 5'd0);
     end
 
-    vector[CV_OFFSET +: 3]    = plane_offset;
-    vector[CV_BASE_Z +: 24]   = vtx_z[0];
-    vector[CV_BASE_U +: 16]   = vtx_u[0];
-    vector[CV_BASE_V +: 16]   = vtx_v[0];
-    vector[CV_BASE_FOG +: 8]  = vtx_fog[0];
+    if (planes_wide) begin
+      vector[CV_W_OFFSET +: 3]   = plane_offset;
+      vector[CV_W_BASE_Z +: 24]  = vtx_z[0];
+      vector[CV_W_BASE_U +: 16]  = vtx_u[0];
+      vector[CV_W_BASE_V +: 16]  = vtx_v[0];
+      vector[CV_W_BASE_FOG +: 8] = vtx_fog[0];
+    end else begin
+      vector[CV_N_OFFSET +: 3]   = plane_offset;
+      vector[CV_N_BASE_Z +: 24]  = vtx_z[0];
+      vector[CV_N_BASE_U +: 16]  = vtx_u[0];
+      vector[CV_N_BASE_V +: 16]  = vtx_v[0];
+      vector[CV_N_BASE_FOG +: 8] = vtx_fog[0];
+    end
+    vector[CV_WIDE] = ~header_only & planes_wide;
   end
 
   // write register
@@ -1242,7 +1349,8 @@ module rast_setup
   a_setup_time: assert property (@(posedge clk) disable iff (!rst_n) !setup_done || (setup_cycles <= 8'd40));
   a_floor_one: assert property (@(posedge clk) disable iff (!rst_n) !(datapath_en & lane_one_on) || ($signed(shifted_one) >= -90'sd536870912 && $signed(shifted_one) < 90'sd536870912));
   a_floor_two: assert property (@(posedge clk) disable iff (!rst_n) !(datapath_en & lane_two_on) || ($signed(shifted_two) >= -90'sd536870912 && $signed(shifted_two) < 90'sd536870912));
-  a_difference_fits: assert property (@(posedge clk) disable iff (!rst_n) !(|plane_en) || ($signed(plane_floored) >= -(55'sd1 <<< difference_width(sum_plane) - 1) && $signed(plane_floored) < (55'sd1 <<< difference_width(sum_plane) - 1)));
+  a_difference_fits: assert property (@(posedge clk) disable iff (!rst_n) !(|plane_en) || ($signed(plane_floored) >= -(55'sd1 <<< difference_width(planes_wide, sum_plane) - 1) && $signed(plane_floored) < (55'sd1 <<< difference_width(planes_wide, sum_plane) - 1)));
+  a_narrow_exact: assert property (@(posedge clk) disable iff (!rst_n) !(|plane_en) || planes_wide || (narrow_total[2:0] == 3'd0));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
