@@ -17,6 +17,10 @@ proc tree_buffer { inst } {
   return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
 }
 
+proc tree_inverter { inst } {
+  return [regexp {^sg13g2_inv_\d+$} [[$inst getMaster] getName]]
+}
+
 proc tree_output { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -124,7 +128,7 @@ proc tree_gate { block inst_name pin_name } {
         set driver [$iterm getInst]
       }
     }
-    if { $driver == "NULL" || !([tree_buffer $driver] || [regexp {^sg13g2_inv_\d+$} [[$driver getMaster] getName]]) } {
+    if { $driver == "NULL" || !([tree_buffer $driver] || [tree_inverter $driver]) } {
       return $driver
     }
     foreach iterm [$driver getITerms] {
@@ -195,14 +199,15 @@ proc build_tree { block db core units name source rules fanouts spans masters ro
   lassign [tree_source $block $source] source_net driver
   set spans [lmap span $spans { expr { round($span * $units) } }]
 
-  # pins that the source reaches through buffers alone: each a load of the
-  # table, and every load of an 'all' or 'gate' rule among them
+  # Pins that the source reaches through buffers and pairs of inverters,
+  # which the timing-driven placement may have put on the net: each a load of
+  # the table, and every load of an 'all' or 'gate' rule among them.
   set loads {}
   set old_buffers {}
   set old_nets {}
-  set pending [list $source_net]
+  set pending [list [list $source_net 0]]
   while { [llength $pending] } {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net inverted
     set pending [lrange $pending 1 end]
     lappend old_nets $net
     foreach iterm [$net getITerms] {
@@ -210,10 +215,13 @@ proc build_tree { block db core units name source rules fanouts spans masters ro
         continue
       }
       set inst [$iterm getInst]
-      if { [tree_buffer $inst] } {
+      if { [tree_buffer $inst] || [tree_inverter $inst] } {
         lappend old_buffers $inst
-        lappend pending [[tree_output $inst] getNet]
+        lappend pending [list [[tree_output $inst] getNet] [expr { $inverted ^ [tree_inverter $inst] }]]
         continue
+      }
+      if { $inverted } {
+        utl::error FLW 866 "$name reaches [$inst getName]/[[$iterm getMTerm] getName] through an odd number of inverters"
       }
       set matched 0
       foreach rule $rules {
