@@ -28,8 +28,8 @@ export SPINE_WIDTH = 240
 # Placement: the 1.3 netlist fills 63.4% of this core (53.8% of the released
 # one), so the cells' target density rises with it (0.696 is the least the
 # placer finds feasible). The ceiling on the utilization of cells and macros,
-# placed and routed, is set from the trial of the 1.3 netlist (run 33: 65.9%
-# placed, 66.6% after global route, no overflow), 1.4 points over the routed
-# figure.
+# placed and routed, stays 1.4 points over the routed figure of the trial of
+# the netlist: 1.3's ended at 66.6% (run 33: 65.9% placed, no overflow), the
+# first 2.5 netlist, with both plane formats, at 69.40% (run 60).
 export PLACE_DENSITY = 0.70
-export PLACED_UTILIZATION_MAX = 68
+export PLACED_UTILIZATION_MAX = 71

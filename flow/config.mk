@@ -74,12 +74,12 @@ export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export DISTRIBUTION_TREES = $(FLOW_DIR)/distribution_trees.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 # Ceiling on the utilization of cells and macros in the fixed core, placed and
-# routed. The first 1.3 netlist placed at 56.82%, routed globally with 8
-# tracks over and ended at 57.2% with no routing violation (run 24); the first
-# 1.2 netlist placed at 56.62% and ended at 57.22% (run 18), 1.1 at 55.3%
-# (run 13), 1.0 at 53.7%. The ceiling stays 1.8 points over the routed
-# figure, as set at 1.2.
-export PLACED_UTILIZATION_MAX = 59
+# routed. The first 2.5 netlist, with both plane formats, ended at 59.11% with
+# no routing violation (run 60); the first 1.3 netlist placed at 56.82%,
+# routed globally with 8 tracks over and ended at 57.2% (run 24); 1.2 ended at
+# 57.22% (run 18), 1.1 at 55.3% (run 13), 1.0 at 53.7%. The ceiling stays 1.8
+# points over the routed figure, as set at 1.2.
+export PLACED_UTILIZATION_MAX = 61
 
 # clock tree
 # Port budgets follow the tree, so timing is repaired only after the POST_CTS
