@@ -154,50 +154,75 @@ Planes
 
 The planes use the oriented cofactors ``a_j = A_j``, ``b_j = B_j`` and
 ``c_j = C'_j`` of the edges above, so that every edge value is positive
-inside. They are normalized and rounded up to 31 bits, with one exponent for
-A and B and one for C'::
+inside. They come in two formats, narrow and wide, which differ in the
+number M of bits to which the cofactors are rounded: M = 28 for the narrow
+planes and M = 31 for the wide ones. The cofactors are normalized and
+rounded up to M bits, with one exponent for A and B and one for C'::
 
-    t   = bitlen(max(|a_j|, |b_j|)) - 29                (negative for small cofactors)
-    t_c = bitlen(max |c_j|) - 29
+    t   = bitlen(max(|a_j|, |b_j|)) - (M - 2)           (negative for small cofactors)
+    t_c = bitlen(max |c_j|) - (M - 2)
     t   = max(t, t_c - 7),   t_c = max(t_c, t),   k = t_c - t      (0 to 7)
     Ã_j = ceil(a_j / 2^t),   B̃_j = ceil(b_j / 2^t),   C̃_j = ceil(c_j / 2^t_c)
 
 A negative exponent is an exact shift left. Each rounded cofactor lies within
-±2^29, and the largest of Ã_j and B̃_j reaches at least 2^28, so A and B
-always keep 29 significant bits. The exponent t is raised to t_c - 7 only
-when C' is more than about 2^7 times A and B, that is when the constant term
-belongs to an edge so far from the tile that every covered pixel lies deep
-inside it. In units of 2^t, edge j is ``Ẽ_j = Ã_j lx + B̃_j ly + C̃_j 2^k``.
+±2^(M-2), and the largest of Ã_j and B̃_j reaches at least 2^(M-3), so A and
+B always keep M - 2 significant bits (26 and 29). The exponent t is raised to
+t_c - 7 only when C' is more than about 2^7 times A and B, that is when the
+constant term belongs to an edge so far from the tile that every covered
+pixel lies deep inside it. In units of 2^t, edge j is
+``Ẽ_j = Ã_j lx + B̃_j ly + C̃_j 2^k``.
+
+A triangle takes the wide planes when its three w lie within a factor of
+1024 and ``|det| / w_max``, the smallest exact Q over the triangle, is below
+``2^(t + 19)`` with the narrow planes' t, that is when Q can fall below 2^19
+units of the narrow planes on a covered pixel. Every other triangle takes
+the narrow planes. Bit 1022 of the entry is 1 for the wide planes. Setup
+rounds the cofactors to 31 bits in either case and derives the narrow ones,
+which are exactly ``ceil(Ã_j / 8)`` of the wide ones.
 
 The 1/w plane is the exact sum of the rounded edges; the exponent t cancels
 in every quotient below and is not stored::
 
-    qa = Ã_0 + Ã_1 + Ã_2,   qb = B̃_0 + B̃_1 + B̃_2,   qc = C̃_0 + C̃_1 + C̃_2       (32-bit)
+    qa = Ã_0 + Ã_1 + Ã_2,   qb = B̃_0 + B̃_1 + B̃_2,   qc = C̃_0 + C̃_1 + C̃_2   (M + 1 bits)
 
 Each attribute f (Z, u, v, fog, of n = 24, 16, 16 and 8 bits) is stored as
 its value f_0 at vertex 0 and a difference plane, from d_j = f_j - f_0::
 
     pa = (d_1 Ã_1 + d_2 Ã_2) >>> g,   pb and pc likewise from B̃ and C̃
 
-with g = 21, 17, 17 and 12 fraction bits for Z, u, v and fog. Since
-``|d_j| < 2^n`` and ``|Ã_j| <= 2^29``, ``|d_1 Ã_1 + d_2 Ã_2| < 2^(n+30)``,
-so the coefficients of Z, u, v and fog take n + 31 - g = 34, 30, 30 and 27
-bits. Each term d_j Ã_j is one product: the top 24 bits of the cofactor,
-``Ã_j >>> 7``, go through a multiplier with the difference's magnitude (a
-25-bit difference of Z is taken unsigned), and the low 7 bits times that
-magnitude are added beside it; the sum is subtracted when d_j is negative.
-That is 24 products, so setup takes 18 + 9 + 24 = 51 products.
+with g fraction bits. Since ``|d_j| < 2^n`` and ``|Ã_j| <= 2^(M-2)``,
+``|d_1 Ã_1 + d_2 Ã_2| < 2^(n+M-1)``, and a coefficient takes n + M - g bits:
+
+============ ========================== ==========================
+attribute    narrow planes: g, bits     wide planes: g, bits
+============ ========================== ==========================
+Z            21, 31                     21, 34
+u, v         13, 31                     17, 30
+fog          5, 31                      12, 27
+============ ========================== ==========================
+
+Each term d_j Ã_j of the wide planes is one product: the top 24 bits of the
+cofactor, ``Ã_j >>> 7``, go through a multiplier with the difference's
+magnitude (a 25-bit difference of Z is taken unsigned), and the low 7 bits
+times that magnitude are added beside it; the sum is subtracted when d_j is
+negative. That is 24 products, so setup takes 18 + 9 + 24 = 51 products.
+For the narrow planes a correction ``|d_j| k_j`` joins them, with
+``8 ceil(Ã_j / 8) = Ã_j + k_j`` (0 <= k_j < 8, taken with the sign of d_j),
+so that the sum is exactly 8 times the narrow one and the floor by 2^g
+takes 3 bits more. The narrow sums q are likewise formed from the wide ones
+and the low 3 bits of each cofactor.
 
 Perspective-correct attributes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For a covered pixel, with g the fraction bits of the attribute's plane::
+For a covered pixel, with g the fraction bits of the attribute's plane in the
+triangle's format::
 
     Q  = qa lx + qb ly + (qc << k)                           (40-bit, Q >= 1)
     e  = bitlen(Q) - 1
     m  = (Q << 23) >>> e                                     (24-bit, 2^23 to 2^24 - 1)
     r  = floor(2^47 / m)                                     (25-bit)
-    P  = pa lx + pb ly + (pc << k)                           (42, 38, 38 and 35-bit)
+    P  = pa lx + pb ly + (pc << k)                           (42, 39, 39 and 39-bit)
     h  = max(0, e - g - 9)
     p  = P >>> h                                             (36-bit)
     f  = f_0 + ((p r + 2^(D - 1)) >>> D),   D = 24 + e - g - h   (3 to 33)
@@ -246,21 +271,23 @@ triangle's three heights on the screen and R = w_max / w_min. The cofactors
 of edge j are w_k w_l times its screen direction, and the exact Q is
 smallest, ``w_0 w_1 w_2 D / w_max``, at the vertex of the largest w (D is
 twice the screen area), so ``max(|a_j|, |b_j|) <= (R / h_min) Q_exact`` over
-the triangle. When t comes from A and B, ``max(|a_j|, |b_j|) >= 2^(t+28)``,
-so ``Q >= 2^28 h_min / R``; when the clamp sets t, every covered pixel lies
-at least 2^(t+29) inside one edge, so Q >= 2^29. With δ_j < 254 this
-gives::
+the triangle. When t comes from A and B, ``max(|a_j|, |b_j|) >= 2^(t+M-3)``,
+so ``Q >= 2^(M-3) h_min / R``; when the clamp sets t, every covered pixel
+lies at least 2^(t+M-2) inside one edge, so Q >= 2^(M-2). With δ_j < 254
+this gives::
 
-    |out - f| <= (3 F + 2^g) 254 R / (2^28 h_min) + 1/2 + 2^-9 + 2^-21 F
+    |out - f| <= (3 F + 2^g) 254 R / (2^(M-3) h_min) + 1/2 + 2^-9 + 2^-21 F
 
-where 2^g is (F + 1) / 8 for Z, 2 (F + 1) for u and v and 16 (F + 1) for
-fog, which is about 2^-18.4, 2^-17.7 and 2^-15.8 of F times R / h_min.
-For R / h_min up to 16 (w within a factor of 32, heights of 2 pixels) that
-is 2^-14.4, 2^-13.7 and 2^-11.8 of full scale (for fog under 0.1 LSB), and
-up to 512 (a factor of 1024) 2^-9.4, 2^-8.7 and 2^-6.8. The bound lines up
-all three edges' rounding at the far corner of the tile with Q at its
-smallest; the sweep and the search below measure what triangles show, and
-the targets are judged on them.
+For the narrow planes 2^g is (F + 1) / 8, which is about 2^-15.4 F R /
+h_min: 2^-11.4 of full scale for R / h_min up to 16 (w within a factor of
+32, heights of 2 pixels) and 2^-6.4 up to 512 (a factor of 1024). For the
+wide planes 2^g is (F + 1) / 8 for Z, 2 (F + 1) for u and v and 16 (F + 1)
+for fog, about 2^-18.4, 2^-17.7 and 2^-15.8 of F times R / h_min. A
+triangle on the narrow planes in the 1024 class has Q of at least 2^19
+units wherever it is drawn, so the bound there is about 2^-9.4 F. The bound lines up all three
+edges' rounding at the far corner of the tile with Q at its smallest; the
+sweep and the search below measure what triangles show, and the targets
+are judged on them.
 
 *Targets, the sweep and the search.* The targets are: Q never below 1
 (proved above); for triangles whose three heights are at least 2 pixels,
@@ -274,41 +301,46 @@ slivers about 2 pixels high whose long edge crosses the whole tile with w
 has its small-w vertex inside the tile and both large-w vertices far
 outside, so that near the large-w vertex Q is small beside the rounding of
 the large cofactors. Beside the sweep, the check searches each class for
-its worst case by hill climbing from the needles and from slivers: it
-moves one vertex, changes one w at a fixed screen position or one
-attribute, keeps the triangle in the class, and keeps every step that does
-not lower the largest error over 1 LSB. Its figures by band are in the
-README and the runs records of the plane format.
+its worst case by hill climbing from the needles, from the needles with
+their small-w vertex moved until the narrow planes serve them, and from
+slivers: it moves one vertex, changes one w at a fixed screen position or
+one attribute, keeps the triangle in the class, and keeps every step that
+does not lower the largest error over 1 LSB. Its figures by band are in
+the README and the runs records of the plane format.
 
-With 28-bit cofactors and g = n - 3 (releases 1.1 to 2.4) the needles
-reached 1.7 to 2.0 times the 2^-10 target (N1: u off by 108.6 LSB at
-pixel (60,27), where Q is 131,486 units and the rounded edges lie 116, 62
-and 109 units above the exact ones). Three more bits of cofactor divide
-the δ_j term by 8. Words 1 to 3 have no room for 15 more bits, so the
-planes of u, v and fog keep fewer fraction bits (g = n + 1 and n + 4),
-whose floors now weigh about as much as the δ_j term, and Z keeps
-g = n - 3, the most that a rounding shift D of at least 3 allows. Earlier formats measured on
-slivers (runs record): 24-bit cofactors reached 2^-10.8 and 2^-6.3 of
-full scale at R = 32 and 1024; a common exponent for the difference
-planes, sized by the largest cofactor, lost the planes' low bits on small
-exact triangles; evaluation from the tile centre needed more bits for the
-constant terms than words 1 to 3 hold.
+The narrow planes alone (releases 1.1 to 2.4) put the needles at 1.7 to
+2.0 times the 2^-10 target (N1: u off by 108.6 LSB at pixel (60,27), where
+Q is 131,486 units and the rounded edges lie 116, 62 and 109 units above
+the exact ones). Three more bits of cofactor divide the δ_j term by 8.
+Words 1 to 3 have no room for 15 more bits, so the wide planes of u, v and
+fog keep fewer fraction bits (g = n + 1 and n + 4), whose floors weigh
+about as much as the δ_j term, and Z keeps g = n - 3, the most that a
+rounding shift D of at least 3 allows. The narrow planes stay where Q
+keeps clear of their rounding, which also keeps the fragments of the
+bench's workload as they were. Earlier formats measured on slivers (runs
+record): 24-bit cofactors reached 2^-10.8 and 2^-6.3 of full scale at R =
+32 and 1024; a common exponent for the difference planes, sized by the
+largest cofactor, lost the planes' low bits on small exact triangles;
+evaluation from the tile centre needed more bits for the constant terms
+than words 1 to 3 hold.
 
 *Bit budget of words 1 to 3.* The shifts and low bits of the exact edges
-take bits 256 to 495 as before. The planes take the rest:
+take bits 256 to 495 as before. The planes take the rest, laid out by
+format:
 
-============== ===== ==========
-field          bits  at
-============== ===== ==========
-qa, qb, qc     96    496
-k              3     592
-f_0 (4)        64    595
-Z plane        102   659
-u plane        90    761
-v plane        90    851
-fog plane      81    941
-zero           2     1022
-============== ===== ==========
+============== =============== ===============
+field          narrow: bits at wide: bits at
+============== =============== ===============
+qa, qb, qc     87 at 496       96 at 496
+k              3 at 583        3 at 592
+f_0 (4)        64 at 586       64 at 595
+Z plane        93 at 650       102 at 659
+u plane        93 at 743       90 at 761
+v plane        93 at 836       90 at 851
+fog plane      93 at 929       81 at 941
+format         1 at 1022 (0)   1 at 1022 (1)
+zero           1 at 1023       1 at 1023
+============== =============== ===============
 
 Fragment beat
 ~~~~~~~~~~~~~
@@ -358,14 +390,11 @@ vector bits   field                  notes
 255:254       zero
 5i+260:5i+256 s_i
 271+75i...    lowA_i, lowB_i, lowC_i 25 bits each, at 271+75i, +25, +50
-527:496       qa                     then qb at 528, qc at 560, 32 bits each
-594:592       k                      plane constant offset
-618:595       Z base f_0             then u at 619, v at 635, fog at 651
-692:659       Z plane a              then b at 693, c at 727, 34 bits each
-790:761       u plane a              then b at 791, c at 821, 30 bits each
-880:851       v plane a              then b at 881, c at 911, 30 bits each
-967:941       fog plane a            then b at 968, c at 995, 27 bits each
-1023:1022     zero
+1021:496      planes                 in the layout of their format (the bit budget
+                                     of "Perspective-correct attributes"): qa, qb,
+                                     qc, k, the four f_0 and the 12 coefficients
+1022          format                 1 for the wide planes
+1023          zero
 ============= ====================== ============================================
 
 rtl/rast_pkg.sv holds the same positions.
