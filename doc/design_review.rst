@@ -1128,3 +1128,95 @@ to another review); F4 onwards are what the work found.
      - The ECO knows a net by every shape of its wire, so a net rerouted
        in any way gets its fill cleared and put back by the fill rules.
      - the sign-off's DRC (run 53)
+
+Release 2.5 (plane formats, header-only items, hand-off parasitics)
+-------------------------------------------------------------------
+
+Release 2.5 mends three faults found in release 2.4 (rows G1 to G3) with a
+new RTL and netlist laid out again in both outlines. G4 onwards are what
+the work found on the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Four needles 2 to 3 pixels high at w ratios of 734 to 969 missed the
+       2^-10 + 1 LSB target of their class (N1: u off by 108.6 LSB at
+       pixel (60,27)). The small-w vertex lies in the tile and both large-w
+       vertices far outside, so near the large-w vertex Q is small beside
+       the rounding of the large cofactors. The sweep and the slivers held
+       no such shape.
+     - serious
+     - Two plane formats (specification, "Planes"): the narrow planes of
+       release 2.4 where det over the largest w keeps Q at 2^19 units or more, or
+       the w ratio is over 1024, and 31-bit wide planes otherwise. The
+       narrow planes keep the bench workload's locked fragments.
+     - ``make model-check``: N1 to N4 among the named triangles, and hill
+       climbing in each class from the needles on both formats and from
+       slivers; ``--fault narrow`` fails it; the sliver case holds the
+       needles, compared bit for bit
+   * - G2
+     - Every item took a coefficient buffer at its word 0, bin opens, bin
+       closes and empty triangles included, and held it until its token
+       left the product stage, so the pipeline drained behind each one:
+       one-triangle bins ran at 0.77 to 0.82 fragments a cycle.
+     - serious
+     - Header-only items take no buffer, write none and release none;
+       tokens carry their tile from the traverser, and IDLE counts the
+       header-only tokens in flight. Fetch still issues only while the
+       next triangle's buffer is free.
+     - the bench's bins run (workload one triangle a bin, 0.9802);
+       ``make rate-cases`` (bins of one, empty triangles between mid-size
+       ones); the buffer assertions and the two buffer fault patches
+   * - G3
+     - The hand-off extraction read the platform's RC settings in a
+       session without Liberty, so every via of the hand-off SPEF, and of
+       the models built on it, had about a ten-thousandth of the sign-off's
+       resistance (Via1 to Via4 at 0.002 ohm against 20).
+     - serious
+     - The hand-off extraction takes the cut resistances that the ECO and
+       the fill stand-in use, and the hand-off check compares every net of
+       each SPEF with a reference extraction whose cut resistances come
+       from the kit's technology LEF.
+     - ``make handoff-check`` (15 groups of nets); ``make
+       handoff-check-test`` (a SPEF with the platform's 2 ohm vias)
+   * - G4
+     - 31-bit planes for every triangle, the first fix of G1, changed 4,458
+       of the workload's 12,304 fragments, which the sign-off's lock holds
+       as release 2.4 wrote them; the lock cannot be left open.
+     - serious
+     - The two formats of G1. Setup rounds to 31 bits and derives the
+       narrow cofactors exactly, ceil(A / 8), with corrections beside the
+       low products and the q sums, so both formats share its datapath.
+     - the sign-off's lock and bench checks (workload bit for bit)
+   * - G5
+     - The core reset tree named the crossing gate's input by its
+       synthesized instance (u_ctrl._1580_/B1), which the new netlist
+       called _1599_, and global placement stopped (FLW-0863).
+     - moderate
+     - The table names the gate by the flop it feeds: the cell that drives
+       u_ctrl.req_seen's RESET_B back through buffers and inverters.
+     - the flow's tree step, which stops on any load outside its rules
+   * - G6
+     - The timing-driven placement put an inverter pair (rebuffer2321, an
+       sg13g2_inv_4) on the new netlist's core reset net, which the tree
+       step took for a load and stopped.
+     - moderate
+     - The tree step follows buffers and pairs of inverters from the
+       source and stops on a load behind an odd number of inverters.
+     - the flow's tree step (FLW-0866)
+   * - G7
+     - The netlist with both formats is 3.3% larger in area (92,027 cells
+       against 85,879), over the placed-utilization ceilings of 59% and
+       68% set from the trials of earlier netlists.
+     - moderate
+     - New ceilings from this netlist's trial by the rule set at 1.2 and
+       2.0, 61% and 71%; both layouts route without violations. The
+       project's size target of at most 86,574 cells is missed.
+     - ``make check-floorplan`` and its compact twin

@@ -105,8 +105,8 @@ lines, t_clamped at the new offset of 29) was applied to a copy of the RTL
 and failed at least one of the workload, farbins, sliver and backpressure
 runs.
 
-Synthesis: 92,027 cells and 8,511 registers, area 1,957,784 um2 (release
-2.4: 85,879, 8,315, 1,895,193), the layout estimate meeting 7.50 ns by
-0.01 ns. The first fix alone gave 85,836 cells; its first synthesis, with
+Synthesis: 92,027 cells (92,019 as the sign-off counts them) and 8,511
+registers, area 1,957,784 um2 (release 2.4: 85,879, 8,315, 1,895,193),
+the layout estimate meeting 7.50 ns by 0.01 ns. The first fix alone gave 85,836 cells; its first synthesis, with
 the low products as seven shifted additions, 87,663 cells and a 0.19 ns
 miss, which one 7x24 product from registered lanes removed.

@@ -578,3 +578,43 @@ this table.
      - 0
      - GDS 95c692dd...2e0d / 17d62dcc...92b1 again; recovery +3.517 / +3.718 ns
      - 56_release_2_4.rst
+   * - 57 release 2.5 plane formats
+     - 514a968
+     - model's long accuracy check, format attempts, bench
+     - -
+     -
+     -
+     -
+     -
+     - 92,027 cells (85,879); N1 to N4 within target, search 0.633 / 0.162 of the allowance
+     - 57_plane_format_2_5.rst
+   * - 58 header-only items and the rate
+     - eb495b7
+     - bench, rate cases
+     - -
+     -
+     -
+     -
+     -
+     - one-triangle bins 0.9802 (0.8187), workload 0.9901 (0.9687)
+     - 58_header_items_rate.rst
+   * - 59 hand-off parasitics with the sign-off's cut resistances
+     - 09fcaa0
+     - hand-off views, checks and bad inputs on release 2.4's released layout
+     - -
+     -
+     -
+     -
+     -
+     - 15 of 15 net groups apart before, all within 0.000 ohm after
+     - 59_handoff_cut_resistance.rst
+   * - 60 release 2.5, layouts, sign-offs and hand-off of both outlines
+     - 9fffe17
+     - SIGNOFF PASS rast; SIGNOFF OPEN rast-compact (power goal, 44.73 mW); own checks, timing and power with the fill, hand-off views and checks, trial routes, 117.5 MHz rows, density and extra DRC
+     - +0.200 / +0.166 at sign-off; +0.052 / +0.132 with the fill
+     - 0
+     - +0.096 / +0.066; +0.098 / +0.072 with the fill
+     - 0 after detailed routing
+     - 0
+     - 92,019 cells; 59.1% / 69.4% routed; GDS d1d4b7d5...0a36 / 6a40ae16...7537
+     - 60_signoff_2_5.rst
