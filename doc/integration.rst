@@ -780,22 +780,26 @@ timing, SPEF and timing models include it. The fill is on the kit's fill
 datatype (22) of each layer, drawn by the project's rules with the kit's
 figures (plan, "Metal fill and timing with the fill (release 2.2)"). The
 global density of each layer over the block's die, by the kit's density
-rules on the final GDS of release 2.3 (``make density``, ``make
-density-compact``, run 50):
+rules on the final GDS of release 2.5 (``make density``, ``make
+density-compact``, run 60):
 
 =========== ============ ================= ================= =====================
 layer       kit's range  released outline  compact outline   fill
 =========== ============ ================= ================= =====================
-Activ       35 to 55     31.36             33.13             none (below)
-GatPoly     at least 15  18.56             17.77             none
-Metal1      35 to 60     44.60             43.14             die, not in SRAMs
-Metal2      35 to 60     38.04             35.40             die, not in SRAMs
-Metal3      35 to 60     38.87             36.58             die, not in SRAMs
-Metal4      35 to 60     37.22             36.52             die, not in SRAMs
-Metal5      35 to 60     44.40             44.52             die, SRAMs too
-TopMetal1   25 to 70     39.42             39.72             between the straps
+Activ       35 to 55     31.86             33.74             none (below)
+GatPoly     at least 15  18.40             17.63             none
+Metal1      35 to 60     44.09             42.78             die, not in SRAMs
+Metal2      35 to 60     36.86             34.44 (below)     die, not in SRAMs
+Metal3      35 to 60     37.93             35.75             die, not in SRAMs
+Metal4      35 to 60     36.52             35.80             die, not in SRAMs
+Metal5      35 to 60     44.80             44.50             die, SRAMs too
+TopMetal1   25 to 70     40.50             40.02             between the straps
 TopMetal2   25 to 70     0                 0                 none, the chip's
 =========== ============ ================= ================= =====================
+
+The compact outline's Metal2 falls 0.56 points below the kit's global
+minimum in release 2.5, since the larger netlist's routing leaves the fill
+less room there, and its density configuration fails on that rule.
 
 Without fill the block covered 9 to 17% on Metal2 to Metal5 (run 43).
 

@@ -88,9 +88,20 @@ tops of each outline with no overflow and no violation.
 Density and extra DRC
 ---------------------
 
-``make density``, ``make density-compact``, ``make drc-extra`` and ``make drc-extra-compact``
-were running when this record was written; their verdicts follow in the
-next commit.
+``make density`` (31 minutes): ``SIGNOFF PARTIAL rast-density``, open
+only on AFil.g (Activ 31.86%) and TM2.c, as listed. ``make density-compact``
+(24 minutes): ``SIGNOFF FAIL rast-compact-density`` on M2.j, the global
+Metal2 minimum of 35%, at 34.44% (2.4: 35.21%), beside the listed AFil.g
+(33.74%) and TM2.c. The larger netlist's routing leaves the compact fill
+less room on Metal2; the fill was not changed in this run. Densities,
+released / compact: Metal1 44.09 / 42.78, Metal2 36.86 / 34.44, Metal3
+37.93 / 35.75, Metal4 36.52 / 35.80, Metal5 44.80 / 44.50, TopMetal1 40.50
+/ 40.02, GatPoly 18.40 / 17.63%.
+
+The kit's extra decks (``make drc-extra``, ``make drc-extra-compact``, one
+outline's started at 11:27 and the other's at 12:46) were still running
+when this record was written: of the released GDS, four of the six extra
+decks had ended with 0 items.
 
 Not run
 -------

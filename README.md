@@ -64,7 +64,7 @@ runs/ holds the table of runs and a record of each run named below.
 | reciprocal | floor(2^47 / m) for every normalized m | all 8,388,608 divisors, 0 mismatches | the same RTL | 31, 42 |
 | clock tree, clk, slow corner | skew within 10% of the period | latency 1.99 ns mean, skew 0.221 ns | latency 1.97 ns mean, skew 0.177 ns | 60 / 60 |
 | DRC / LVS | clean, the fill rules included | 0 markers / clean | 0 markers / clean | 60 / 60 |
-| metal density, global, the kit's rules (Metal1 to Metal5 35 to 60%, TopMetal1 25 to 70%) | every rule of a layer the block fills; TopMetal2 and Activ open with their reasons | Metal1 to Metal5 44.7, 38.2, 38.8, 37.3, 44.3%, TopMetal1 39.4%, every window within range; Activ 31.4% and TopMetal2 0% open | 43.2, 35.2, 36.4, 36.3, 44.1%, TopMetal1 39.2%, every window within range; Activ 33.2% and TopMetal2 0% open | 55 / 55 |
+| metal density, global, the kit's rules (Metal1 to Metal5 35 to 60%, TopMetal1 25 to 70%) | every rule of a layer the block fills; TopMetal2 and Activ open with their reasons | Metal1 to Metal5 44.1, 36.9, 37.9, 36.5, 44.8%, TopMetal1 40.5%, every window within range; Activ 31.9% and TopMetal2 0% open (SIGNOFF PARTIAL rast-density, open: drc) | **missed: Metal2 34.4%** against 35% (M2.j, SIGNOFF FAIL rast-compact-density); Metal1, 3 to 5 42.8, 35.8, 35.8, 44.5%, TopMetal1 40.0%; Activ 33.7% and TopMetal2 0% open | 60 / 60 |
 | DRC, the kit's extra rules | clean | 0 markers in all six extra decks (123 minutes) | 0 markers in all six extra decks (80 minutes) | 55 / 55 |
 | hand-off SDCs and timing models | source nothing; each port group within 2% of the period; scan_en compared on each clock; the resets compared from the capture clock; models and SPEF with the fill and the sign-off's cut resistances | 324 of 324 groups, 24 removal rows untimed (SDCs within 0.011 ns, models within 0.047 ns); SPEF equal to a reference extraction with the kit's cut resistances in 15 of 15 net groups (0.000 ohm); 117.5 MHz SDC 78 of 78; nine bad inputs refused | 324 of 324 groups, 24 untimed (SDCs within 0.019 ns, models within 0.016 ns); SPEF 15 of 15 groups at 0.000 ohm; 117.5 MHz SDC 78 of 78; nine bad inputs refused | 59, 60 / 60 |
 | trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal1 and TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 347 of 347, overflow 0, 0 violations, two tops | 60 / 60 |
@@ -145,9 +145,9 @@ release signed off in both outlines; no clean-clone build of 2.5 was made.
 | `make fill-checks-test`, `make tree-report-test` and `make slew-compare-test` need a routed layout, so CI does not run them | note | 53, 54 |
 | sign-off's extraction leaves the fill out, so its timing, power and IR drop are without fill; the router's extraction stands in (`make fill-timing`, `make fill-power`); tried again with signoff 1.6d on 2.4's released DEF with and without its fill: the same wire capacitance to the last digit (872.8344 pF slow) | open, 'tool:' row | 43, 53 |
 | stand-in reads setup 78 ps worse than the sign-off on a layout without fill (2.3% more wire capacitance) | note | 43 |
-| density: every rule of the filled layers passes; Activ's global minimum (31.4% / 33.2% against 35%) open, since nothing may go over a cell; TopMetal2's (0%) open, the chip's layer | open, two rows each | 55 |
+| density: every rule of the filled layers passes in the released outline; Activ's global minimum (31.9% / 33.7% against 35%) open, since nothing may go over a cell; TopMetal2's (0%) open, the chip's layer | open, two rows each | 60 |
 | density windows pass, but the rules give no figure for a passing window, so the worst window is not stated | note | 55 |
-| compact Metal2 35.21% against the 35% minimum: the fill takes nearly all that the routing leaves | note | 55 |
+| compact Metal2 34.44% against the 35% global minimum (M2.j): the 2.5 netlist's routing leaves the fill too little room; the compact density configuration fails on it; the fill was not changed | open | 60 |
 | abstract obstructs TopMetal1 outside the supply pins; hand-off check and its bad input | closed | 49 |
 | IR drop with the fill: the sign-off's drop scaled by the power with the fill's cost (0.203% / 0.242%), not computed again, since the stand-in's power leaves out the clock pins' internal power | note | 60 |
 | glitch comparison not repeated on the 2.2 to 2.4 layouts | open | 28 |
