@@ -98,10 +98,21 @@ released / compact: Metal1 44.09 / 42.78, Metal2 36.86 / 34.44, Metal3
 37.93 / 35.75, Metal4 36.52 / 35.80, Metal5 44.80 / 44.50, TopMetal1 40.50
 / 40.02, GatPoly 18.40 / 17.63%.
 
-The kit's extra decks (``make drc-extra``, ``make drc-extra-compact``, one
-outline's started at 11:27 and the other's at 12:46) were still running
+The kit's extra decks (``make drc-extra`` from 11:27, ``make drc-extra-compact`` from
+12:46) were still running
 when this record was written: of the released GDS, four of the six extra
 decks had ended with 0 items.
+
+CI
+--
+
+``.ci/run`` in a clone of commit a594d76 with a new build folder and an
+empty HOME: the model's check, the lock, design, bench, mutants and
+coverage checks, the rate cases, placement, equivalence, the early check
+and the floorplan and scan check of both outlines passed (exit 0). A first
+try ran it with an emptied environment, which left the flow without its
+platform folder, and stopped at the floorplan; the second ran with the
+machine's environment and an empty HOME.
 
 Not run
 -------

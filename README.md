@@ -104,8 +104,10 @@ layouts and sign-offs come from commit 9fffe17, whose RTL, flow and
 constraints the later commits leave as they are. The released outline is
 signed off (SIGNOFF PASS rast, run 60); the compact outline is SIGNOFF OPEN
 on its power goal alone, which tb/pending lists (44.73 mW against 43.70
-mW). Both are timed with their fill by the project's own extraction, since
-the sign-off's leaves the fill out. tb/pending holds the specification's
+mW), and its density configuration fails on the global Metal2 minimum
+(34.44% against 35%). Both are timed with their fill by the project's own
+extraction, since the sign-off's leaves the fill out. CI's test command
+passed in a clean clone of commit a594d76 with an empty HOME (run 60). tb/pending holds the specification's
 row for this work, which covers nothing by itself, a 'tool:' row for the
 sign-off's extraction, the density configurations' two open rules of each
 outline, and the compact outline's power goal. Release 2.4 (commit
@@ -160,7 +162,7 @@ release signed off in both outlines; no clean-clone build of 2.5 was made.
 | own checks on both layouts: floorplan and scan, scan shift, four-state reset, clock tree, GDS layers, named-risk paths, the tree report and the reset margins on the fill's parasitics | closed | 60 |
 | lock copy equal to the specification's: the bench with its new one-triangle-a-bin stream, the workload case unchanged | closed | 60 |
 | hand-off views of 2.5 with both trees, the fill and the sign-off's cut resistances, checks, bad inputs and trial route of both outlines | closed | 60 |
-| kit's extra DRC decks and the density rules on both GDS of release 2.5 | running | 60 |
+| kit's extra DRC decks on both GDS of release 2.5: running at this commit; four of the released GDS's six extra decks had ended with 0 items | open | 60 |
 | both 2.4 layouts rebuilt in a clean clone gave the working build's GDS; not repeated for 2.5 | note | 56 |
 | release 2.5 was built in a worktree of commit 9fffe17 with a new, empty build folder, not in a clean clone with an empty HOME | note | 60 |
 | review rows H1 to H11, K1 to K7 and T1 to T7 | closed or answered | design review |
