@@ -98,10 +98,11 @@ released / compact: Metal1 44.09 / 42.78, Metal2 36.86 / 34.44, Metal3
 37.93 / 35.75, Metal4 36.52 / 35.80, Metal5 44.80 / 44.50, TopMetal1 40.50
 / 40.02, GatPoly 18.40 / 17.63%.
 
-The kit's extra decks (``make drc-extra`` from 11:27, ``make drc-extra-compact`` from
-12:46) were still running
-when this record was written: of the released GDS, four of the six extra
-decks had ended with 0 items.
+The kit's extra decks: ``make drc-extra`` (161 minutes, beside the other
+runs) gave ``PASS drc 3 of 3 items`` with 0 items in all six extra decks on
+the released GDS. ``make drc-extra-compact``, started at 12:46, had ended
+decks 1 to 5 with 0 items when this record was written; deck 0 was still
+running.
 
 CI
 --

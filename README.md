@@ -65,7 +65,7 @@ runs/ holds the table of runs and a record of each run named below.
 | clock tree, clk, slow corner | skew within 10% of the period | latency 1.99 ns mean, skew 0.221 ns | latency 1.97 ns mean, skew 0.177 ns | 60 / 60 |
 | DRC / LVS | clean, the fill rules included | 0 markers / clean | 0 markers / clean | 60 / 60 |
 | metal density, global, the kit's rules (Metal1 to Metal5 35 to 60%, TopMetal1 25 to 70%) | every rule of a layer the block fills; TopMetal2 and Activ open with their reasons | Metal1 to Metal5 44.1, 36.9, 37.9, 36.5, 44.8%, TopMetal1 40.5%, every window within range; Activ 31.9% and TopMetal2 0% open (SIGNOFF PARTIAL rast-density, open: drc) | **missed: Metal2 34.4%** against 35% (M2.j, SIGNOFF FAIL rast-compact-density); Metal1, 3 to 5 42.8, 35.8, 35.8, 44.5%, TopMetal1 40.0%; Activ 33.7% and TopMetal2 0% open | 60 / 60 |
-| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (123 minutes) | 0 markers in all six extra decks (80 minutes) | 55 / 55 |
+| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (161 minutes) | decks 1 to 5 with 0 markers; deck 0 still running at this commit | 60 / 60 |
 | hand-off SDCs and timing models | source nothing; each port group within 2% of the period; scan_en compared on each clock; the resets compared from the capture clock; models and SPEF with the fill and the sign-off's cut resistances | 324 of 324 groups, 24 removal rows untimed (SDCs within 0.011 ns, models within 0.047 ns); SPEF equal to a reference extraction with the kit's cut resistances in 15 of 15 net groups (0.000 ohm); 117.5 MHz SDC 78 of 78; nine bad inputs refused | 324 of 324 groups, 24 untimed (SDCs within 0.019 ns, models within 0.016 ns); SPEF 15 of 15 groups at 0.000 ohm; 117.5 MHz SDC 78 of 78; nine bad inputs refused | 59, 60 / 60 |
 | trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal1 and TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 347 of 347, overflow 0, 0 violations, two tops | 60 / 60 |
 
@@ -162,7 +162,7 @@ release signed off in both outlines; no clean-clone build of 2.5 was made.
 | own checks on both layouts: floorplan and scan, scan shift, four-state reset, clock tree, GDS layers, named-risk paths, the tree report and the reset margins on the fill's parasitics | closed | 60 |
 | lock copy equal to the specification's: the bench with its new one-triangle-a-bin stream, the workload case unchanged | closed | 60 |
 | hand-off views of 2.5 with both trees, the fill and the sign-off's cut resistances, checks, bad inputs and trial route of both outlines | closed | 60 |
-| kit's extra DRC decks on both GDS of release 2.5: running at this commit; four of the released GDS's six extra decks had ended with 0 items | open | 60 |
+| kit's extra DRC decks on both GDS of release 2.5: the released GDS clean in all six; the compact GDS clean in decks 1 to 5, deck 0 not finished when this was written | open for the compact deck 0 | 60 |
 | both 2.4 layouts rebuilt in a clean clone gave the working build's GDS; not repeated for 2.5 | note | 56 |
 | release 2.5 was built in a worktree of commit 9fffe17 with a new, empty build folder, not in a clean clone with an empty HOME | note | 60 |
 | review rows H1 to H11, K1 to K7 and T1 to T7 | closed or answered | design review |
