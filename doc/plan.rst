@@ -186,19 +186,24 @@ in every quotient below and is not stored::
     qa = Ã_0 + Ã_1 + Ã_2,   qb = B̃_0 + B̃_1 + B̃_2,   qc = C̃_0 + C̃_1 + C̃_2   (M + 1 bits)
 
 Each attribute f (Z, u, v, fog, of n = 24, 16, 16 and 8 bits) is stored as
-its value f_0 at vertex 0 and a difference plane, from d_j = f_j - f_0::
+its value f_0 at vertex 0 and a difference plane, from d_j = f_j - f_0,
+with g fraction bits. The narrow planes floor each coefficient and the wide
+planes round it to nearest::
 
-    pa = (d_1 Ã_1 + d_2 Ã_2) >>> g,   pb and pc likewise from B̃ and C̃
+    pa = (d_1 Ã_1 + d_2 Ã_2) >>> g                 (narrow)
+    pa = (d_1 Ã_1 + d_2 Ã_2 + 2^(g-1)) >>> g       (wide)
 
-with g fraction bits. Since ``|d_j| < 2^n`` and ``|Ã_j| <= 2^(M-2)``,
-``|d_1 Ã_1 + d_2 Ã_2| < 2^(n+M-1)``, and a coefficient takes n + M - g bits:
+and pb and pc likewise from B̃ and C̃. Since ``|d_j| < 2^n`` and
+``|Ã_j| <= 2^(M-2)``, ``|d_1 Ã_1 + d_2 Ã_2| <= 2^(n+M-1) - 2^(M-1)``, so
+that the half step cannot carry it over, and a coefficient takes n + M - g
+bits:
 
 ============ ========================== ==========================
 attribute    narrow planes: g, bits     wide planes: g, bits
 ============ ========================== ==========================
-Z            21, 31                     21, 34
-u, v         13, 31                     17, 30
-fog          5, 31                      12, 27
+Z            21, 31                     24, 31
+u, v         13, 31                     16, 31
+fog          5, 31                      11, 28
 ============ ========================== ==========================
 
 Each term d_j Ã_j of the wide planes is one product: the top 24 bits of the
@@ -209,7 +214,7 @@ negative. That is 24 products, so setup takes 18 + 9 + 24 = 51 products.
 For the narrow planes a correction ``|d_j| k_j`` joins them, with
 ``8 ceil(Ã_j / 8) = Ã_j + k_j`` (0 <= k_j < 8, taken with the sign of d_j),
 so that the sum is exactly 8 times the narrow one and the floor by 2^g
-takes 3 bits more. The narrow sums q are likewise formed from the wide ones
+takes 3 bits more. For the wide planes the half step joins the low products. The narrow sums q are likewise formed from the wide ones
 and the low 3 bits of each cofactor.
 
 Perspective-correct attributes
@@ -225,18 +230,20 @@ triangle's format::
     P  = pa lx + pb ly + (pc << k)                           (42, 39, 39 and 39-bit)
     h  = max(0, e - g - 9)
     p  = P >>> h                                             (36-bit)
-    f  = f_0 + ((p r + 2^(D - 1)) >>> D),   D = 24 + e - g - h   (3 to 33)
+    f  = f_0 + ((p r + floor(2^D / 2)) >>> D),   D = 24 + e - g - h   (0 to 33)
 
-and the attribute is f clamped to [0, 2^n - 1]. Only Z can pass its full
-scale, by at most 2: the rounded planes give a weighted mean of values of
-at most F, every floor lowers it, and the reciprocal's gain, under 2^-23,
-adds less than 2 to Z and less than half an LSB to u, v and fog. Their
-clamp is therefore one-sided, at 0. On a covered pixel ``|P| < 8 Q + 254``:
-``|d_1 Ẽ_1 + d_2 Ẽ_2| <= F Q``, since the Ẽ_j are at least 0 and sum to Q,
-and the floors by 2^g take less than lx + ly + 2^k <= 254 units. Hence
-``|p| < 2^(n + 10)``, so p needs no saturation, and ``f - f_0`` lies within
-F + 254 x 2^g: a pixel of very small Q can fall far below 0, and the
-clamp takes it there.
+and the attribute is f clamped to [0, 2^n - 1]. D is 0 only for Z on the
+wide planes at Q = 1, where nothing is rounded. On a covered pixel
+``|P| < 8 Q + 254``: ``|d_1 Ẽ_1 + d_2 Ẽ_2| <= F Q``, since the Ẽ_j are at
+least 0 and sum to Q, and the floors by 2^g take less than
+lx + ly + 2^k <= 254 units (the rounding of the wide planes at most half of
+that). Hence ``|p| < 2^(n + 10)``, so p needs no saturation, and ``f - f_0``
+lies within F + 254 x 2^g. The rounded planes give a weighted mean of
+values of at most F, and the reciprocal's gain, under 2^-23, adds less than
+2 to Z and less than half an LSB to u, v and fog. The floors of the narrow
+planes only lower the mean, so there only Z passes full scale, by at most 2.
+The rounding of the wide planes moves it either way, and a pixel of very
+small Q can land far past either end. The clamp takes it back.
 
 *Q is never below 1.* Every rounded cofactor is at least the exact one
 divided by its power of two, and lx, ly and 2^k are not negative, so
@@ -251,12 +258,13 @@ pixel, ``δ_j = Ẽ_j - E_j / 2^t`` (0 <= δ_j < lx + ly + 2^k) and F = 2^n - 1.
 The quotient of the rounded planes, ``f_0 + sum d_j Ẽ_j / Q = sum f_j Ẽ_j / Q``,
 is itself a weighted mean of the three f_j with weights of at least 0, and
 it differs from f by exactly ``sum (f_j - f) δ_j / Q``. The floor of the
-difference plane moves P 2^g by less than 2^g (lx + ly + 2^k), the floor by
-2^h moves the quotient by less than 2^-9, the reciprocal is within
-2^-23 (1 + 2^-20) of 1/Q relative, and the final rounding adds at most 1/2.
-Hence, on every covered pixel::
+difference plane moves P 2^g by less than 2^g (lx + ly + 2^k), and the
+rounding of the wide planes by at most half of that (ρ = 1 narrow, 1/2
+wide). The floor by 2^h moves the quotient by less than 2^-9, the
+reciprocal is within 2^-23 (1 + 2^-20) of 1/Q relative, and the final
+rounding adds at most 1/2. Hence, on every covered pixel::
 
-    |out - f| <= B = sum_j |f_j - f| δ_j / Q + 2^g (lx + ly + 2^k) / Q
+    |out - f| <= B = sum_j |f_j - f| δ_j / Q + ρ 2^g (lx + ly + 2^k) / Q
                      + 2^-9 + (|f - f_0| + 1) 2^-22 + 1/2
 
 The clamp only moves the output toward [0, F], where f lies. The model's
@@ -276,18 +284,21 @@ so ``Q >= 2^(M-3) h_min / R``; when the clamp sets t, every covered pixel
 lies at least 2^(t+M-2) inside one edge, so Q >= 2^(M-2). With δ_j < 254
 this gives::
 
-    |out - f| <= (3 F + 2^g) 254 R / (2^(M-3) h_min) + 1/2 + 2^-9 + 2^-21 F
+    |out - f| <= (3 F + ρ 2^g) 254 R / (2^(M-3) h_min) + 1/2 + 2^-9 + 2^-21 F
 
 For the narrow planes 2^g is (F + 1) / 8, which is about 2^-15.4 F R /
 h_min: 2^-11.4 of full scale for R / h_min up to 16 (w within a factor of
 32, heights of 2 pixels) and 2^-6.4 up to 512 (a factor of 1024). For the
-wide planes 2^g is (F + 1) / 8 for Z, 2 (F + 1) for u and v and 16 (F + 1)
-for fog, about 2^-18.4, 2^-17.7 and 2^-15.8 of F times R / h_min. A
+wide planes ρ 2^g is (F + 1) / 2 for Z, u and v and 4 (F + 1) for fog,
+about 2^-18.2 of F times R / h_min for Z, u and v and 2^-17.2 for fog. A
 triangle on the narrow planes in the 1024 class has Q of at least 2^19
-units wherever it is drawn, so the bound there is about 2^-9.4 F. The bound lines up all three
-edges' rounding at the far corner of the tile with Q at its smallest; the
-sweep and the search below measure what triangles show, and the targets
-are judged on them.
+units wherever it is drawn, so the bound there is about 2^-9.4 F. The
+rounding of the wide planes alone is at most ρ 2^g 254 / 2^19 on a
+triangle of the class: a quarter of the 2^-10 target for Z, u and v, and
+0.50 LSB for fog, which leaves fog 0.25 LSB beside the final rounding's
+half. The bound lines up all three edges' rounding at the far corner of the
+tile with Q at its smallest; the sweep and the search below measure what
+triangles show, and the targets are judged on them.
 
 *Targets, the sweep and the search.* The targets are: Q never below 1
 (proved above); for triangles whose three heights are at least 2 pixels,
@@ -297,25 +308,34 @@ factor of 1024; a constant attribute exact (Z within 2 LSB). The model's
 accuracy check (model/check_model.py) runs random triangles with w ratios
 log-uniform from 1 to 2^16, thin ones among them, the review's cases,
 slivers about 2 pixels high whose long edge crosses the whole tile with w
-= 1 at the apex and R at both ends, and the needles N1 to N4. A needle
-has its small-w vertex inside the tile and both large-w vertices far
-outside, so that near the large-w vertex Q is small beside the rounding of
-the large cofactors. Beside the sweep, the check searches each class for
-its worst case by hill climbing from the needles, from the needles with
-their small-w vertex moved until the narrow planes serve them, and from
-slivers: it moves one vertex, changes one w at a fixed screen position or
-one attribute, keeps the triangle in the class, and keeps every step that
-does not lower the largest error over 1 LSB. Its figures by band are in
-the README and the runs records of the plane format.
+= 1 at the apex and R at both ends, the needles N1 to N4 and the thin
+triangles F1 and F2. A needle has its small-w vertex inside the tile and
+both large-w vertices far outside, so that near the large-w vertex Q is
+small beside the rounding of the large cofactors. F1 and F2 lie along the
+tile's bottom edge with the small-w vertex at the edge, and their worst
+pixel is in the last row, where lx + ly + 2^k is large and Q small. The
+check also judges every fragment of every case against the targets.
+Beside the sweep, it searches each class for its worst case by hill
+climbing, once for each attribute, scored against that attribute's own
+allowance. It starts from the needles, from the needles with their small-w
+vertex moved until the narrow planes serve them, from F1 and F2, from
+edge needles like them along each of the four tile edges, and from
+slivers. A step moves one vertex, changes one w at a fixed screen position
+or one attribute, keeps the triangle in the class, and is kept when it
+does not lower the attribute's error over 1 LSB. Its figures by band are
+in the README and the runs records of the plane format.
 
 The narrow planes alone (releases 1.1 to 2.4) put the needles at 1.7 to
 2.0 times the 2^-10 target (N1: u off by 108.6 LSB at pixel (60,27), where
 Q is 131,486 units and the rounded edges lie 116, 62 and 109 units above
 the exact ones). Three more bits of cofactor divide the δ_j term by 8.
-Words 1 to 3 have no room for 15 more bits, so the wide planes of u, v and
-fog keep fewer fraction bits (g = n + 1 and n + 4), whose floors weigh
-about as much as the δ_j term, and Z keeps g = n - 3, the most that a
-rounding shift D of at least 3 allows. The narrow planes stay where Q
+Words 1 to 3 have no room for 15 more bits, so the wide planes keep fewer
+fraction bits than the narrow ones would give them: g = n for Z, u and v
+and n + 3 for fog. Floored, coefficients of so few fraction bits would
+take up to a whole step at each of lx, ly and 2^k, which put fog on thin
+triangles at twice its target (F1 and F2 below). Rounded to nearest they
+take half a step, which fits the table above beside the δ_j term, and Z at
+g = n needs a rounding shift D down to 0. The narrow planes stay where Q
 keeps clear of their rounding, which also keeps the fragments of the
 bench's workload as they were. Earlier formats measured on slivers (runs
 record): 24-bit cofactors reached 2^-10.8 and 2^-6.3 of full scale at R =
@@ -334,10 +354,10 @@ field          narrow: bits at wide: bits at
 qa, qb, qc     87 at 496       96 at 496
 k              3 at 583        3 at 592
 f_0 (4)        64 at 586       64 at 595
-Z plane        93 at 650       102 at 659
-u plane        93 at 743       90 at 761
-v plane        93 at 836       90 at 851
-fog plane      93 at 929       81 at 941
+Z plane        93 at 650       93 at 659
+u plane        93 at 743       93 at 752
+v plane        93 at 836       93 at 845
+fog plane      93 at 929       84 at 938
 format         1 at 1022 (0)   1 at 1022 (1)
 zero           1 at 1023       1 at 1023
 ============== =============== ===============

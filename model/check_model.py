@@ -2,6 +2,7 @@
 
 import argparse
 import math
+import multiprocessing
 import random
 import sys
 import traceback
@@ -173,8 +174,9 @@ class Pixel:
 def pixel_check(planes, lx, ly, name, out, bound_scale=1):
     """The model's output against the exact perspective-correct value and the bound B.
 
-    B = sum |f_j - f| delta_j / Q + 2^g (lx + ly + 2^k) / Q + 2^-9 + (|f - f_0| + 1) 2^-22 + 1/2, with
-    delta_j = E~_j - E_j / 2^t. Every term is brought to the denominator S 2^max(t, 0) Q 2^22.
+    B = sum |f_j - f| delta_j / Q + rho 2^g (lx + ly + 2^k) / Q + 2^-9 + (|f - f_0| + 1) 2^-22 + 1/2, with
+    delta_j = E~_j - E_j / 2^t and rho 1 for the narrow planes, 1/2 for the wide ones. Every term is brought to
+    the denominator S 2^max(t, 0) Q 2^22.
     """
     exact, rounded = planes.edges(lx, ly)
     S = sum(exact)
@@ -196,7 +198,8 @@ def pixel_check(planes, lx, ly, name, out, bound_scale=1):
         raise AssertionError(f"rounding of the planes outside [0, lx + ly + 2^k) at ({lx},{ly}): {slack}")
     g = model.difference_shift(name, planes.format)
     spread = sum(abs(f * S - N) * d for f, d in zip(values, slack)) << 22
-    flooring = ((lx + ly + (1 << planes.k)) * S) << (g + up + 22)
+    # the wide planes round to nearest, which moves P by at most half of what a floor does
+    flooring = ((lx + ly + (1 << planes.k)) * S) << (g + up + (21 if planes.format.nearest else 22))
     reciprocal = (S * Q) << (up + 13)
     base = ((abs(N - values[0] * S) + S) * Q) << up
     rounding = (S * Q) << (up + 21)
@@ -245,6 +248,7 @@ class Tally:
     target_faults: list = field(default_factory=list)
     pixels: int = 0
     triangles: int = 0
+    judged: int = 0
 
     def fault(self, text):
         self.faults.append(text)
@@ -275,6 +279,7 @@ def check_fragments(tally, triangle, fragments, bound_scale=1):
     key = bands(triangle)
     step = TARGETS.get(key[0]) if key[1] else None
     tally.triangles += 1
+    tally.judged += step is not None
     for fragment in fragments:
         lx = fragment.x - TILE * triangle.col
         ly = fragment.y - TILE * triangle.row
@@ -414,6 +419,24 @@ NEEDLES = [
      [attributes_of(0, 65535, 0, 0), attributes_of(16777215, 0, 0, 255), attributes_of(0, 0, 0, 0)]),
 ]
 
+# F1 and F2 lie along the bottom edge of the tile, with the small-w vertex at the edge and both large-w vertices
+# far outside in x and w but near the last row on the screen. At pixel (46,63) Q is small and lx + ly + 2^k large,
+# and the floored wide planes with fog at g = 12 missed 2^-10 F + 1 there (fog 249 for 250.52, 216 for 217.43).
+EDGE_NEEDLES = [
+    ([Vertex(-72292, 163195, 2521), Vertex(133054, 180722, 2869), Vertex(-21, 186, 3)],
+     [attributes_of(0, 0, 0, 0), attributes_of(0, 0, 0, 255), attributes_of(0, 0, 0, 0)]),
+    ([Vertex(-66277, 152696, 2357), Vertex(142337, 193256, 3068), Vertex(-4, 186, 3)],
+     [attributes_of(16777215, 59728, 65535, 175), attributes_of(8027950, 0, 65535, 255),
+      attributes_of(7389366, 0, 62184, 0)]),
+]
+
+
+def named_needles():
+    """N1 to N4 and F1 and F2 with their labels."""
+    needles = [(f"N{number}", needle) for number, needle in enumerate(NEEDLES, start=1)]
+    needles += [(f"F{number}", needle) for number, needle in enumerate(EDGE_NEEDLES, start=1)]
+    return needles
+
 
 def named_triangles(seed=8):
     rng = random.Random(seed)
@@ -451,9 +474,9 @@ def named_triangles(seed=8):
                                                       random_attributes(rng, False))))
 
     # N1 to N4: needles whose small-w vertex lies in the tile and both large-w vertices far outside, where Q is
-    # small beside the rounding of the large cofactors (release 2.4 missed 2^-10 F + 1 on each)
-    for number, (vertices, values) in enumerate(NEEDLES, start=1):
-        triangles.append(Triangle(f"N{number}", 0, 0, with_attributes(vertices, values)))
+    # small beside the rounding of the large cofactors (release 2.4 missed 2^-10 F + 1 on each), then F1 and F2
+    for label, (vertices, values) in named_needles():
+        triangles.append(Triangle(label, 0, 0, with_attributes(vertices, values)))
 
     # V3: flat at w = 1 with every attribute at full scale
     triangles.append(Triangle("V3", 0, 0, with_attributes([Vertex(10, 10, 1), Vertex(50, 12, 1), Vertex(20, 40, 1)],
@@ -508,27 +531,30 @@ def slivers(count, seed=9):
 
 # worst-case search by hill climbing
 
-def target_excess(triangle, step):
-    """Largest (|out - f| - 1) / (2^-step F) over the triangle's fragments and attributes that are not constant."""
+def target_excess(triangle, step, name):
+    """Largest (|out - f| - 1) / (2^-step F) of one attribute over the triangle's fragments.
+
+    The excess is not cut off at 0, so that a climb can follow errors below 1 LSB. A triangle on which the model
+    stops scores infinity, and one that is drawn nowhere or holds the attribute constant scores minus infinity.
+    """
     try:
         fragments = fragments_of(triangle)
-    except AssertionError:
-        return 0.0, None
+    except AssertionError as error:
+        return math.inf, f"where {stopped(error)}"
     planes = Planes(triangle.vertices, triangle.col, triangle.row)
-    worst = (0.0, None)
+    values = planes.values[name]
+    worst = (-math.inf, None)
+    if len(set(values)) == 1:
+        return worst
     for fragment in fragments:
         lx = fragment.x - TILE * triangle.col
         ly = fragment.y - TILE * triangle.row
         exact = [a * lx + b * ly + c for a, b, c in planes.exact]
-        total = sum(exact)
-        for name in NAMES:
-            values = planes.values[name]
-            if len(set(values)) == 1:
-                continue
-            f = sum(value * edge for value, edge in zip(values, exact)) / total
-            excess = (abs(getattr(fragment, name) - f) - 1) * (1 << step) / FULL_SCALE[name]
-            if excess > worst[0]:
-                worst = (excess, f"({fragment.x},{fragment.y}) {name} {getattr(fragment, name)}, exact {f:.2f}")
+        f = sum(value * edge for value, edge in zip(values, exact)) / sum(exact)
+        out = getattr(fragment, name)
+        excess = (abs(out - f) - 1) * (1 << step) / FULL_SCALE[name]
+        if excess > worst[0]:
+            worst = (excess, f"at ({fragment.x},{fragment.y}) {name} {out}, exact {f:.2f}")
     return worst
 
 
@@ -539,43 +565,54 @@ def in_band(triangle, ratio_limit):
     return triangle.ratio <= ratio_limit and triangle.height >= THIN_HEIGHT
 
 
-def neighbour(rng, triangle):
-    """The triangle with one vertex moved, rescaled in w or given other attributes."""
+def neighbour(rng, triangle, name):
+    """The triangle with one vertex moved, rescaled in w or given another value of the attribute."""
     vertices = list(triangle.vertices)
     number = rng.randrange(3)
     vertex = vertices[number]
     reach = rng.choice([1, 4, 16, 64, 256, 1024])
     move = rng.randrange(4)
     if move == 0:
-        vertex = Vertex(vertex.x + rng.randint(-reach, reach), vertex.y, vertex.w, vertex.z, vertex.u, vertex.v, vertex.fog)
+        vertex = replace(vertex, x=vertex.x + rng.randint(-reach, reach))
     elif move == 1:
-        vertex = Vertex(vertex.x, vertex.y + rng.randint(-reach, reach), vertex.w, vertex.z, vertex.u, vertex.v, vertex.fog)
+        vertex = replace(vertex, y=vertex.y + rng.randint(-reach, reach))
     elif move == 2:
         # w changes and the screen position stays
         w = max(1, vertex.w + rng.randint(-max(1, reach // 8), max(1, reach // 8)))
         scale = w / vertex.w
-        vertex = Vertex(round(vertex.x * scale), round(vertex.y * scale), w, vertex.z, vertex.u, vertex.v, vertex.fog)
+        vertex = replace(vertex, x=round(vertex.x * scale), y=round(vertex.y * scale), w=w)
     else:
-        name = rng.choice(NAMES)
-        values = {key: getattr(vertex, key) for key in NAMES}
-        values[name] = rng.choice([0, FULL_SCALE[name], rng.randint(0, FULL_SCALE[name])])
-        vertex = Vertex(vertex.x, vertex.y, vertex.w, **values)
+        vertex = replace(vertex, **{name: rng.choice([0, FULL_SCALE[name], rng.randint(0, FULL_SCALE[name])])})
     vertices[number] = vertex
     return Triangle(triangle.label, triangle.col, triangle.row, vertices)
 
 
-def climb(start, ratio_limit, step, steps, rng):
-    """Hill climbing from start within the band: a neighbour is kept when its excess is at least as large."""
+def climb(start, ratio_limit, step, name, steps, rng):
+    """Hill climbing on one attribute within the band: a neighbour is kept when its excess is at least as large."""
     best = start
-    score, where = target_excess(start, step)
+    score, where = target_excess(start, step, name)
     for _ in range(steps):
-        candidate = neighbour(rng, best)
+        candidate = neighbour(rng, best, name)
         if not in_band(candidate, ratio_limit):
             continue
-        candidate_score, candidate_where = target_excess(candidate, step)
+        candidate_score, candidate_where = target_excess(candidate, step, name)
         if candidate_score >= score:
             best, score, where = candidate, candidate_score, candidate_where
     return score, where, best
+
+
+def vertex_attributes(vertices):
+    return [{name: getattr(vertex, name) for name in NAMES} for vertex in vertices]
+
+
+def with_gradient(triangle, name):
+    """The triangle itself, or with the attribute at full scale at the largest w and 0 elsewhere if it is constant."""
+    if len({getattr(vertex, name) for vertex in triangle.vertices}) > 1:
+        return triangle
+    largest = max(range(3), key=lambda number: triangle.vertices[number].w)
+    vertices = [replace(vertex, **{name: FULL_SCALE[name] if number == largest else 0})
+                for number, vertex in enumerate(triangle.vertices)]
+    return Triangle(triangle.label, triangle.col, triangle.row, vertices)
 
 
 def scaled_needle(vertices, values, ratio):
@@ -604,36 +641,136 @@ def narrow_needle(vertices, values):
     return None
 
 
-def search_worst(steps, seed):
-    """Worst target excess found in each band from the needles and from slivers; 1 or more misses the target."""
+def near_least_q(triangle, lx, ly):
+    """True when the pixel is covered and 1/w there, which Q follows, is within twice its least over the triangle."""
+    item = model.setup_triangle(triangle.vertices, triangle.col, triangle.row)
+    if item.kind != model.ITEM_TRIANGLE or not model.is_covered(model.exact_edges(item), lx, ly):
+        return False
+    # the exact edges sum to det / w at every pixel
+    total = sum(a * lx + b * ly + c for a, b, c in oriented_edges(triangle.vertices))
+    determinant = abs(model.cofactors(triangle.vertices)[3])
+    return total * max(vertex.w for vertex in triangle.vertices) <= 2 * determinant
+
+
+# built along the bottom edge, then mirrored onto the top one and transposed onto the right and left ones
+TILE_EDGES = {
+    "bottom": lambda X, Y: (X, Y),
+    "top": lambda X, Y: (X, TILE - 1 - Y),
+    "right": lambda X, Y: (Y, X),
+    "left": lambda X, Y: (TILE - 1 - Y, X),
+}
+
+
+def edge_needles(count, low, high, seed=12):
+    """Thin triangles like F1 and F2 along the four edges of tile (0,0) in turn.
+
+    The edge between the two large-w vertices runs through a pixel of the tile's last row, so close to its centre
+    that Q there is within twice its least. One of these vertices lies far outside the tile, the other up to 8 px
+    past the pixel, and their w are R and 0.8 to 1 R times that of the small-w vertex, with R log-uniform from low
+    to high. The small-w vertex lies 2 to 2.5 px off that edge. Every attribute of every vertex is 0, full scale
+    or random.
+    """
     rng = random.Random(seed)
+    triangles = []
+    for number in range(count):
+        edge, place = list(TILE_EDGES.items())[number % len(TILE_EDGES)]
+        while True:
+            small = rng.randint(1, 4)
+            ratio = 2 ** rng.uniform(math.log2(low), math.log2(high))
+            ws = [round(small * ratio * rng.uniform(0.8, 1)), round(small * ratio), small]
+
+            # the long edge through pixel (lx, 63), the small-w vertex on the pixel's side of it
+            lx = rng.randint(32, TILE - 1)
+            angle = rng.uniform(-0.05, 0.05)
+            direction = (math.cos(angle), math.sin(angle))
+            side = rng.choice((-1, 1))
+            normal = (-side * direction[1], side * direction[0])
+            gap = rng.uniform(0, 0.002)
+            through = (lx - gap * normal[0], TILE - 1 - gap * normal[1])
+            far = (through[0] - rng.uniform(24, 96) * direction[0], through[1] - rng.uniform(24, 96) * direction[1])
+            near = (through[0] + rng.uniform(0.1, 8) * direction[0], through[1] + rng.uniform(0.1, 8) * direction[1])
+            along = rng.uniform(0.1, 0.7)
+            height = rng.uniform(2, 2.5)
+            apex = (far[0] + along * (near[0] - far[0]) + height * normal[0],
+                    far[1] + along * (near[1] - far[1]) + height * normal[1])
+
+            values = [{name: rng.choice([0, FULL_SCALE[name], rng.randrange(FULL_SCALE[name] + 1)]) for name in NAMES}
+                      for _ in range(3)]
+            points = [place(*point) for point in (far, near, apex)]
+            vertices = [Vertex(round(X * w), round(Y * w), w, **attributes)
+                        for (X, Y), w, attributes in zip(points, ws, values)]
+            rng.shuffle(vertices)
+            triangle = Triangle(f"edge {number} {edge}", 0, 0, vertices)
+            if in_band(triangle, high) and near_least_q(triangle, *place(lx, TILE - 1)):
+                triangles.append(triangle)
+                break
+    return triangles
+
+
+def search_starts(ratio_limit, edge_count, seed):
+    """N1 to N4, F1 and F2, the edge needles and two slivers; at ratio 1024 also the needles on the narrow planes.
+
+    The needles and edge needles are scaled down into the ratio 32 band.
+    """
+    needles = [(label, vertices, values) for label, (vertices, values) in named_needles()]
+    needles += [(triangle.label, triangle.vertices, vertex_attributes(triangle.vertices))
+                for triangle in edge_needles(edge_count, 256, 1024)]
+    if ratio_limit == 1024:
+        starts = [Triangle(label, 0, 0, with_attributes(vertices, values)) for label, vertices, values in needles]
+
+        # the narrow planes just past the rule's bound
+        for label, (vertices, values) in named_needles():
+            triangle = narrow_needle(vertices, values)
+            if triangle is not None:
+                starts.append(Triangle(f"{label} narrow", 0, 0, triangle.vertices))
+    else:
+        starts = [Triangle(label, 0, 0, scaled_needle(vertices, values, ratio_limit))
+                  for label, vertices, values in needles]
+    starts += [triangle for triangle in slivers(1, seed) if triangle.ratio <= ratio_limit][:2]
+    return [start for start in starts if in_band(start, ratio_limit)]
+
+
+def climb_task(task):
+    start, ratio_limit, step, name, steps, seed = task
+    return climb(start, ratio_limit, step, name, steps, random.Random(seed))
+
+
+def search_worst(steps, seed, edge_count, jobs):
+    """Worst target excess of each attribute in each band, and the start it was climbed from; 1 or more misses.
+
+    Every start is climbed once for each attribute, each climb with a random generator of its own, so the figures
+    do not depend on the number of jobs.
+    """
+    tasks = []
+    for ratio_limit in (32, 1024):
+        for number, start in enumerate(search_starts(ratio_limit, edge_count, seed)):
+            for name in NAMES:
+                tasks.append((with_gradient(start, name), ratio_limit, TARGETS[ratio_limit], name, steps,
+                              f"{seed} {ratio_limit} {number} {name}"))
+    if jobs > 1:
+        # The fault options patch the model module, and the workers see the patches only when they are forked.
+        with multiprocessing.get_context("fork").Pool(jobs) as pool:
+            found = pool.map(climb_task, tasks, chunksize=1)
+    else:
+        found = [climb_task(task) for task in tasks]
+
+    worst = {}
+    for task, result in zip(tasks, found):
+        key = (task[1], task[3])
+        if key not in worst or result[0] > worst[key][1][0]:
+            worst[key] = (task[0].label, result)
     results = []
-    for ratio_limit, step in ((32, TARGETS[32]), (1024, TARGETS[1024])):
-        starts = [Triangle(f"N{number}", 0, 0, with_attributes(vertices, values) if ratio_limit == 1024
-                           else scaled_needle(vertices, values, ratio_limit))
-                  for number, (vertices, values) in enumerate(NEEDLES, start=1)]
-        if ratio_limit == 1024:
-            # the narrow planes just past the rule's bound
-            for number, (vertices, values) in enumerate(NEEDLES, start=1):
-                triangle = narrow_needle(vertices, values)
-                if triangle is not None:
-                    starts.append(Triangle(f"N{number} narrow", 0, 0, triangle.vertices))
-        starts += [triangle for triangle in slivers(1, seed) if triangle.ratio <= ratio_limit][:2]
-        worst = (0.0, None, None)
-        for start in starts:
-            if not in_band(start, ratio_limit):
-                continue
-            found = climb(start, ratio_limit, step, steps, rng)
-            if found[0] > worst[0]:
-                worst = found
-        results.append((ratio_limit, step, worst))
-    return results
+    for ratio_limit in (32, 1024):
+        for name in NAMES:
+            label, result = worst.get((ratio_limit, name), (None, (0.0, None, None)))
+            results.append((ratio_limit, TARGETS[ratio_limit], name, label, result))
+    return results, len(tasks)
 
 
 # cases
 
 def case_tally(beats, bound_scale=1):
-    """Bound, Q and constant attributes on every fragment of a case."""
+    """Bound, Q, constant attributes and band targets on every fragment of a case."""
     tally = Tally()
     try:
         stream = model.run_stream(beats)
@@ -737,10 +874,12 @@ def main():
     parser.add_argument("--long", action="store_true", help="the long sweep, for a run record")
     parser.add_argument("--triangles", type=int, help="sweep size (default 300, or 6000 with --long)")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--fault", choices=["floor", "bound", "down", "coarse", "narrow"],
+    parser.add_argument("--jobs", type=int, default=6, help="processes of the search (default 6)")
+    parser.add_argument("--fault", choices=["floor", "bound", "down", "coarse", "narrow", "floored-wide"],
                         help="floor: shade without its final rounding; bound: the bound halved; "
                              "down: plane cofactors rounded down; coarse: plane cofactors of 24 bits; "
-                             "narrow: the narrow planes for every triangle, as in release 2.4")
+                             "narrow: the narrow planes for every triangle, as in release 2.4; "
+                             "floored-wide: the wide planes of release 2.5, floored, with g = 21, 17, 17 and 12")
     arguments = parser.parse_args()
     count = arguments.triangles or (6000 if arguments.long else 300)
     bound_scale = 2 if arguments.fault == "bound" else 1
@@ -753,11 +892,14 @@ def main():
         model.WIDE = replace(model.WIDE, bits=24)
     if arguments.fault == "narrow":
         model.wide_planes = lambda vertices, det, t: False
+    if arguments.fault == "floored-wide":
+        model.WIDE = replace(model.WIDE, shift={"z": 21, "u": 17, "v": 17, "fog": 12}, nearest=False,
+                             plane_at={"z": 659, "u": 761, "v": 851, "fog": 941})
 
     # The cases are built by the model as well, so an assertion there ends the checks.
     try:
-        passed = run_checks(count, 60 if arguments.long else 12, 3000 if arguments.long else 200, bound_scale,
-                            arguments.seed)
+        passed = run_checks(count, 60 if arguments.long else 12, 1500 if arguments.long else 400,
+                            24 if arguments.long else 8, bound_scale, arguments.seed, arguments.jobs)
     except AssertionError as error:
         print(stopped(error))
         passed = False
@@ -765,7 +907,7 @@ def main():
     return 0 if passed else 1
 
 
-def run_checks(count, sliver_count, search_steps, bound_scale, seed):
+def run_checks(count, sliver_count, search_steps, edge_count, bound_scale, seed, jobs):
     import gen_cases
 
     passed = True
@@ -774,13 +916,19 @@ def run_checks(count, sliver_count, search_steps, bound_scale, seed):
     passed &= report("mesh exactly once", mesh_faults(gen_cases.CASES["mesh"]()))
     passed &= report("sky and ground exactly once", mesh_faults(gen_cases.sky_and_ground_beats()))
 
-    # every pixel of every case within B
+    # every pixel of every case within B, and the band targets
+    judged = 0
+    target_faults = []
     for name, build, _ in gen_cases.case_stems():
         beats = build()
         tally = case_tally(beats, bound_scale)
         passed &= report(f"{name}: {tally.pixels} pixels within the bound, Q >= 1, constant attributes exact",
                          tally.faults)
         passed &= report(f"{name}: entries, order and stack", structure_faults(beats))
+        judged += tally.judged
+        target_faults += [f"{name}: {fault}" for fault in tally.target_faults]
+    passed &= report(f"cases: band targets on {judged} triangles, 2^-14 F + 1 to ratio 32, 2^-10 F + 1 to ratio "
+                     "1024, heights >= 2", target_faults)
 
     u, reference = case_s1()
     faults = []
@@ -793,7 +941,7 @@ def run_checks(count, sliver_count, search_steps, bound_scale, seed):
     for triangle in named_triangles():
         check_triangle(tally, triangle, bound_scale)
     named_faults = len(tally.faults)
-    passed &= report(f"V2, S1, S2, S4, V3 and N1 to N4: {tally.triangles} triangles, {tally.pixels} pixels",
+    passed &= report(f"V2, S1, S2, S4, V3, N1 to N4, F1 and F2: {tally.triangles} triangles, {tally.pixels} pixels",
                      tally.faults)
 
     for triangle in sweep(count, seed):
@@ -814,18 +962,19 @@ def run_checks(count, sliver_count, search_steps, bound_scale, seed):
     passed &= report("sliver targets: 2^-14 F + 1 to ratio 32, 2^-10 F + 1 to ratio 1024, heights >= 2",
                      sliver_tally.target_faults)
 
-    # worst case of each band by hill climbing
+    # worst case of each attribute and band by hill climbing
     faults = []
-    for ratio_limit, step, (score, where, triangle) in search_worst(search_steps, seed):
-        if triangle is None:
-            faults.append(f"ratio {ratio_limit}: no start in the band")
+    results, climbs = search_worst(search_steps, seed, edge_count, jobs)
+    for ratio_limit, step, name, label, (score, where, triangle) in results:
+        if triangle is None or score == -math.inf:
+            faults.append(f"ratio {ratio_limit} {name}: no start in the band, or no pixel drawn")
             continue
-        print(f"worst found to ratio {ratio_limit}: {score:.3f} of 2^-{step} F over 1 LSB at {where}, "
-              f"ratio {triangle.ratio:.0f}, height {triangle.height:.2f}, {triangle.vertices}")
+        print(f"worst found to ratio {ratio_limit}, {name}: {score:.3f} of 2^-{step} F over 1 LSB {where}, "
+              f"from {label}, ratio {triangle.ratio:.0f}, height {triangle.height:.2f}, {triangle.vertices}")
         if score > 1:
-            faults.append(f"ratio {ratio_limit}: {where}, {score:.3f} of 2^-{step} F over 1 LSB")
-    passed &= report(f"hill climbing from the needles on both planes and from slivers, {search_steps} steps a start: "
-                     "every band within its target", faults)
+            faults.append(f"ratio {ratio_limit} {name}: {where}, {score:.3f} of 2^-{step} F over 1 LSB")
+    passed &= report(f"hill climbing of each attribute from the needles on both planes, {edge_count} edge needles "
+                     f"and slivers, {climbs} climbs of {search_steps} steps: every band within its target", faults)
 
     # written cases match the generator
     stale = []

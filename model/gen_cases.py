@@ -416,9 +416,9 @@ def sliver():
                     point(320 - 10, 320 + 200, 7, **random_attributes(rng))])
     beats.close()
 
-    # the accuracy check's needles N1 to N4, in tile (0,0)
+    # the accuracy check's needles N1 to N4, F1 and F2, in tile (0,0)
     beats.open(0, 0)
-    for vertices, values in check_model.NEEDLES:
+    for _, (vertices, values) in check_model.named_needles():
         beats.triangle(check_model.with_attributes(vertices, values))
     beats.close()
     return beats
@@ -459,8 +459,8 @@ def degenerate():
 # the two vertices of w = 1 lie a few pixels away. Q is only 10240 and 4096 there, so the floor of each difference
 # plane, worth up to 2^g (lx + ly + 2^k) / Q, takes every attribute below 0 before the clamp. In ABOVE_RANGE the
 # pixel lies on the edge between vertices 1 and 2, which hold full scale, and the gain of the truncated
-# reciprocal takes Z one or two LSB above it (F + 2 at (22,53)). u, v and fog can't pass full scale, and these
-# triangles take them to it exactly.
+# reciprocal takes Z one or two LSB above it (F + 2 at (22,53)). On the narrow planes, which all four take, u, v
+# and fog can't pass full scale, and these triangles take them to it exactly.
 BELOW_RANGE = [
     ((57, 10), [Vertex(6012369, 3676986, 49689, 6, 4, 12, 0), Vertex(122, 76, 1, 1, 25, 19, 2),
                 Vertex(122, 71, 1, 60, 58, 43, 2)]),

@@ -183,17 +183,19 @@ class PlaneFormat:
     offset_at: int
     base_at: dict
     plane_at: dict
+    nearest: bool
 
     def width(self, name):
         """|d_1 A_1 + d_2 A_2| < 2^(n + bits - 1), so a coefficient takes n + bits - g bits."""
         return ATTRIBUTE_BITS[name] + self.bits - self.shift[name]
 
 
-# the planes of releases 1.1 to 2.4, and the wide planes for triangles where their Q can be small
+# the planes of releases 1.1 to 2.4, floored, and the wide planes for triangles where their Q can be small,
+# rounded to nearest
 NARROW = PlaneFormat(28, {"z": 21, "u": 13, "v": 13, "fog": 5}, 29, 583,
-                     {"z": 586, "u": 610, "v": 626, "fog": 642}, {"z": 650, "u": 743, "v": 836, "fog": 929})
-WIDE = PlaneFormat(31, {"z": 21, "u": 17, "v": 17, "fog": 12}, 32, 592,
-                   {"z": 595, "u": 619, "v": 635, "fog": 651}, {"z": 659, "u": 761, "v": 851, "fog": 941})
+                     {"z": 586, "u": 610, "v": 626, "fog": 642}, {"z": 650, "u": 743, "v": 836, "fog": 929}, False)
+WIDE = PlaneFormat(31, {"z": 24, "u": 16, "v": 16, "fog": 11}, 32, 592,
+                   {"z": 595, "u": 619, "v": 635, "fog": 651}, {"z": 659, "u": 752, "v": 845, "fog": 938}, True)
 WIDE_FLAG_POSITION = 1022
 
 # A triangle takes the wide planes when its w lie within a factor of WIDE_RATIO and Q may fall below
@@ -268,8 +270,9 @@ def setup_triangle(vertices, col, row):
         values = [getattr(vertex, name) for vertex in vertices]
         item.base[name] = values[0]
         shift = difference_shift(name, planes)
+        half = (1 << (shift - 1)) if planes.nearest else 0
         item.planes[name] = tuple(
-            sum((values[j] - values[0]) * terms[j] for j in (1, 2)) >> shift for terms in (A2, B2, C2)
+            (sum((values[j] - values[0]) * terms[j] for j in (1, 2)) + half) >> shift for terms in (A2, B2, C2)
         )
     return item
 
@@ -442,10 +445,10 @@ def perspective(e, r, base, P, shift, width):
     # |p| < 2^(n + 10) on a covered pixel, so p needs no saturation
     p = P >> h
     assert -(1 << (PRODUCT_WIDTH - 1)) <= p < 1 << (PRODUCT_WIDTH - 1)
+    # 0 or more, since g is at most 24; at 0 nothing is rounded
     drop = 24 + e - shift - h
-    f = base + ((p * r + (1 << (drop - 1))) >> drop)
-    # Only Z can pass its full scale (by the reciprocal's gain, at most 2)
-    assert width == ATTRIBUTE_BITS["z"] or f < 1 << width
+    assert drop >= 0
+    f = base + ((p * r + ((1 << drop) >> 1)) >> drop)
     return min(max(f, 0), (1 << width) - 1)
 
 

@@ -295,19 +295,19 @@ module rast_interp
     if (fields[WIDE]) begin
       return fields[CV_W_PZ - CV_Q + DIFF_W_Z_W*part +: DIFF_W_Z_W];
     end
-    return COEF_Z_W'($signed(fields[CV_N_PZ - CV_Q + DIFF_N_W*part +: DIFF_N_W]));
+    return fields[CV_N_PZ - CV_Q + DIFF_N_W*part +: DIFF_N_W];
   endfunction
 
   function automatic logic [COEF_UV_W-1:0] u_field(input logic [PLANE_W-1:0] fields, input int part);
     if (fields[WIDE]) begin
-      return COEF_UV_W'($signed(fields[CV_W_PU - CV_Q + DIFF_W_UV_W*part +: DIFF_W_UV_W]));
+      return fields[CV_W_PU - CV_Q + DIFF_W_UV_W*part +: DIFF_W_UV_W];
     end
     return fields[CV_N_PU - CV_Q + DIFF_N_W*part +: DIFF_N_W];
   endfunction
 
   function automatic logic [COEF_UV_W-1:0] v_field(input logic [PLANE_W-1:0] fields, input int part);
     if (fields[WIDE]) begin
-      return COEF_UV_W'($signed(fields[CV_W_PV - CV_Q + DIFF_W_UV_W*part +: DIFF_W_UV_W]));
+      return fields[CV_W_PV - CV_Q + DIFF_W_UV_W*part +: DIFF_W_UV_W];
     end
     return fields[CV_N_PV - CV_Q + DIFF_N_W*part +: DIFF_N_W];
   endfunction
@@ -801,8 +801,9 @@ module rast_interp
 
   // Each attribute keeps g fraction bits of the plane, by format: it is cut
   // by h = max(0, e - g - 9) before the multiply, and the product is rounded
-  // at drop = 24 + e - g - h, shifted right by drop - 3 after the multiply's
-  // two dropped bits.
+  // at drop = 24 + e - g - h. The multiplier of an attribute drops the bits
+  // that no drop reaches, 24 - g of its wide planes less one, so it is given
+  // drop - (24 - g).
   function automatic logic [4:0] plane_cut(input logic [5:0] exponent_value, input logic [5:0] g);
     if (exponent_value >= g + 6'd9) begin
       return 5'(exponent_value - g - 6'd9);
@@ -810,11 +811,12 @@ module rast_interp
     return 5'd0;
   endfunction
 
-  function automatic logic [4:0] round_shift(input logic [5:0] exponent_value, input logic [5:0] g);
+  function automatic logic [5:0] round_shift(input logic [5:0] exponent_value, input logic [5:0] g,
+                                             input int wide_g);
     if (exponent_value >= g + 6'd9) begin
-      return 5'd30;
+      return 6'(wide_g + 9);
     end
-    return 5'(6'd21 + exponent_value - g);
+    return 6'(6'(wide_g) + exponent_value - g);
   endfunction
 
   // fraction bits of the planes of the entry in the plane stage
@@ -831,9 +833,9 @@ module rast_interp
   logic             scale_clk;
   logic             scale_valid;
   tail_t            scale_entry;
-  logic [4:0]       scale_right_z;
-  logic [4:0]       scale_right_uv;
-  logic [4:0]       scale_right_fog;
+  logic [5:0]       scale_right_z;
+  logic [5:0]       scale_right_uv;
+  logic [5:0]       scale_right_fog;
 
   rast_clock_gate u_scale_gate (
     .clk    (clk),
@@ -858,18 +860,18 @@ module rast_interp
       scale_right_uv <= '0;
       scale_right_fog <= '0;
     end else begin
-      scale_right_z <= round_shift(plane_e, shift_z);
-      scale_right_uv <= round_shift(plane_e, shift_uv);
-      scale_right_fog <= round_shift(plane_e, shift_fog);
+      scale_right_z <= round_shift(plane_e, shift_z, SHIFT_W_Z);
+      scale_right_uv <= round_shift(plane_e, shift_uv, SHIFT_W_UV);
+      scale_right_fog <= round_shift(plane_e, shift_fog, SHIFT_W_FOG);
     end
   end
 
   logic             product_clk;
   logic             product_valid;
   tail_t            product_entry;
-  logic [4:0]       product_right_z;
-  logic [4:0]       product_right_uv;
-  logic [4:0]       product_right_fog;
+  logic [5:0]       product_right_z;
+  logic [5:0]       product_right_uv;
+  logic [5:0]       product_right_fog;
 
   rast_clock_gate u_product_gate (
     .clk    (clk),
@@ -924,8 +926,7 @@ module rast_interp
   rast_pmul #(
     .SUM_W     (SUM_Z_W),
     .OUT_W     (24),
-    .SHIFT     (SHIFT_W_Z),
-    .CLAMP_HIGH(1'b1)
+    .SHIFT     (SHIFT_W_Z)
   ) u_pmul_z (
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
@@ -939,9 +940,9 @@ module rast_interp
   );
 
   rast_pmul #(
-    .SUM_W(SUM_UV_W),
-    .OUT_W(16),
-    .SHIFT(SHIFT_W_UV)
+    .SUM_W     (SUM_UV_W),
+    .OUT_W     (16),
+    .SHIFT     (SHIFT_W_UV)
   ) u_pmul_u (
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
@@ -955,9 +956,9 @@ module rast_interp
   );
 
   rast_pmul #(
-    .SUM_W(SUM_UV_W),
-    .OUT_W(16),
-    .SHIFT(SHIFT_W_UV)
+    .SUM_W     (SUM_UV_W),
+    .OUT_W     (16),
+    .SHIFT     (SHIFT_W_UV)
   ) u_pmul_v (
     .scale_clk  (scale_clk),
     .product_clk(product_clk),
@@ -971,9 +972,9 @@ module rast_interp
   );
 
   rast_pmul #(
-    .SUM_W(SUM_FOG_W),
-    .OUT_W(8),
-    .SHIFT(SHIFT_W_FOG)
+    .SUM_W     (SUM_FOG_W),
+    .OUT_W     (8),
+    .SHIFT     (SHIFT_W_FOG)
   ) u_pmul_fog (
     .scale_clk  (scale_clk),
     .product_clk(product_clk),

@@ -75,10 +75,10 @@ package rast_pkg;
   localparam int CV_W_BASE_U   = 619;
   localparam int CV_W_BASE_V   = 635;
   localparam int CV_W_BASE_FOG = 651;
-  localparam int CV_W_PZ       = 659;  // za, zb, zc [33:0]
-  localparam int CV_W_PU       = 761;  // ua, ub, uc [29:0]
-  localparam int CV_W_PV       = 851;  // va, vb, vc [29:0]
-  localparam int CV_W_PFOG     = 941;  // fa, fb, fc [26:0]
+  localparam int CV_W_PZ       = 659;  // za, zb, zc [30:0]
+  localparam int CV_W_PU       = 752;  // ua, ub, uc [30:0]
+  localparam int CV_W_PV       = 845;  // va, vb, vc [30:0]
+  localparam int CV_W_PFOG     = 938;  // fa, fb, fc [27:0]
 
   localparam int EDGE_A_W  = 24;
   localparam int EDGE_C_W  = 32;
@@ -88,20 +88,20 @@ package rast_pkg;
   localparam int Q_N_W       = 29;
   localparam int Q_W_W       = 32;
   localparam int DIFF_N_W    = 31;
-  localparam int DIFF_W_Z_W  = 34;
-  localparam int DIFF_W_UV_W = 30;
-  localparam int DIFF_W_FOG_W = 27;
+  localparam int DIFF_W_Z_W  = 31;
+  localparam int DIFF_W_UV_W = 31;
+  localparam int DIFF_W_FOG_W = 28;
 
   // fraction bits g of the difference planes, narrow and wide
   localparam int SHIFT_N_Z   = 21;
   localparam int SHIFT_N_UV  = 13;
   localparam int SHIFT_N_FOG = 5;
-  localparam int SHIFT_W_Z   = 21;
-  localparam int SHIFT_W_UV  = 17;
-  localparam int SHIFT_W_FOG = 12;
+  localparam int SHIFT_W_Z   = 24;
+  localparam int SHIFT_W_UV  = 16;
+  localparam int SHIFT_W_FOG = 11;
 
   // plane coefficients as the interpolator holds them, wide enough for both formats
-  localparam int COEF_Z_W  = 34;
+  localparam int COEF_Z_W  = 31;
   localparam int COEF_UV_W = 31;
   localparam int COEF_FOG_W = 31;
 

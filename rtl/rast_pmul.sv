@@ -1,15 +1,14 @@
 // Perspective multiplier of one attribute: base + ((p r + 2^(drop-1)) >>> drop), clamped to [0, 2^OUT_W - 1].
 // On a covered pixel |p| < 2^(OUT_W+10), so p = P >>> shift is cut to OUT_W+11
-// bits. The floors of the planes only lower the result, which stays below
-// 2^OUT_W + 2, so only Z needs the upper clamp (CLAMP_HIGH). r comes from the
-// reciprocal's last stage, beside the scale. The parent clocks each stage
-// only when it takes a valid entry, and gives the rounding shift (drop - 3)
-// and the triangle's base in the product's stage.
+// bits. The planes' rounding can take a pixel of small Q far past either end,
+// and the clamp brings it back. r comes from the reciprocal's last stage,
+// beside the scale. The parent clocks each stage only when it takes a valid
+// entry, and gives the rounding shift (drop - DROP_MIN) and the triangle's
+// base in the product's stage.
 module rast_pmul #(
-  parameter int SUM_W      = 42,
-  parameter int OUT_W      = 24,
-  parameter int SHIFT      = 21,
-  parameter bit CLAMP_HIGH = 1'b0
+  parameter int SUM_W = 42,
+  parameter int OUT_W = 24,
+  parameter int SHIFT = 21
 ) (
   input  logic             scale_clk,
   input  logic             product_clk,
@@ -17,14 +16,16 @@ module rast_pmul #(
   input  logic [SUM_W-1:0] plane,
   input  logic [4:0]       shift,
   input  logic [24:0]      recip,
-  input  logic [4:0]       right,
+  input  logic [5:0]       right,
   input  logic [OUT_W-1:0] base,
   output logic [OUT_W-1:0] value
 );
 
+  // SHIFT is the largest g of either format, so every drop is DROP_MIN or more
+  localparam int DROP_MIN  = 24 - SHIFT;
   localparam int SCALED_W  = OUT_W + 11;
   localparam int PRODUCT_W = SCALED_W + 24;
-  localparam int UPPER_W   = PRODUCT_W - 2;
+  localparam int UPPER_W   = PRODUCT_W + 1 - DROP_MIN;
   localparam int HALF_W    = SHIFT + 11;
 
   // scale
@@ -45,44 +46,40 @@ module rast_pmul #(
   end
 
   // multiply
-  /* verilator lint_off UNUSEDSIGNAL */
+  // The register holds twice the product without the bits below half of the
+  // smallest drop's step, which never reach the result.
   logic signed [PRODUCT_W-1:0] product;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PRODUCT_W:0]          doubled;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [UPPER_W-1:0] product_q;
+  logic [UPPER_W-1:0]          product_q;
 
-  // the low 2 bits never reach the result, since every drop is 3 or more
   assign product = $signed(scaled_q) * $signed({1'b0, recip});
+  assign doubled = {product, 1'b0};
 
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_q <= '0;
     end else begin
-      product_q <= product[PRODUCT_W-1:2];
+      product_q <= doubled[PRODUCT_W:DROP_MIN];
     end
   end
 
   // Shift to half an output step, which floors p r / 2^(drop-1), round by
-  // adding one and halving, then add the base and clamp. A small Q magnifies
-  // the floors of the planes and can take the result far below 0, but
-  // |f - f_0| < 2^OUT_W + 254 2^SHIFT keeps |halves| below 2^(SHIFT+10), so
-  // halves is cut to SHIFT+11 bits. Of total, only the sign and bit OUT_W for
-  // Z are read.
+  // adding one and halving, then add the base and clamp. |f - f_0| stays
+  // below 2^(SHIFT+8), so halves is cut to SHIFT+11 bits.
   logic [HALF_W-1:0] halves;
   logic [HALF_W:0]   incremented;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [HALF_W:0]   rounded;
-  logic [HALF_W-1:0] total;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [HALF_W-1:0] total;
 
   assign halves = HALF_W'($signed(product_q) >>> right);
   assign incremented = {halves[HALF_W-1], halves} + 1'b1;
   assign rounded = {incremented[HALF_W], incremented[HALF_W:1]};
   assign total = {{(HALF_W - OUT_W){1'b0}}, base} + rounded[HALF_W-1:0];
 
-  if (CLAMP_HIGH) begin : g_clamp_both
-    assign value = total[HALF_W-1] ? '0 : (total[OUT_W] ? '1 : total[OUT_W-1:0]);
-  end else begin : g_clamp_low
-    assign value = total[HALF_W-1] ? '0 : total[OUT_W-1:0];
-  end
+  assign value = total[HALF_W-1] ? '0 : ((|total[HALF_W-2:OUT_W]) ? '1 : total[OUT_W-1:0]);
 
 endmodule

@@ -737,6 +737,27 @@ module rast_setup
   logic [31:0]        low_sum [2];
   logic signed [29:0] narrow_sum [2];
 
+  // The wide planes are rounded to nearest: half a step of the coefficient
+  // that leaves the multipliers in the next step joins its low products.
+  // The sum stays below 2^32.
+  logic [3:0]  next_index;
+  logic [1:0]  next_plane;
+  logic [31:0] half_step;
+
+  assign next_index = 4'(step - 6'd20);
+  assign next_plane = 2'(next_index / 4'd3);
+
+  always_comb begin
+    half_step = '0;
+    if (planes_wide) begin
+      case (next_plane)
+        PLANE_Z:   half_step = 32'd1 << (SHIFT_W_Z - 1);
+        PLANE_FOG: half_step = 32'd1 << (SHIFT_W_FOG - 1);
+        default:   half_step = 32'd1 << (SHIFT_W_UV - 1);
+      endcase
+    end
+  end
+
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < 2; n++) begin
@@ -753,7 +774,7 @@ module rast_setup
         low_magnitude[n] <= lane_magnitude[n];
       end
       low_sum[0] <= 32'(low_bits[0] * low_magnitude[0]) + 32'(low_bits[1] * low_magnitude[1]);
-      low_sum[1] <= low_sum[0];
+      low_sum[1] <= low_sum[0] + half_step;
       narrow_sum[0] <= 30'(low_narrow[0] * $signed({1'b0, low_magnitude[0]}))
                      + 30'(low_narrow[1] * $signed({1'b0, low_magnitude[1]}));
       narrow_sum[1] <= narrow_sum[0];
@@ -1206,7 +1227,7 @@ module rast_setup
 
   // difference planes
   // Coefficient n leaves the multipliers at step 21 + n. Both products are
-  // weighted by 128 and joined by the low products, and the sum is floored by
+  // weighted by 128 and joined by the low products, and the sum is shifted by
   // 2^g of its attribute into its own register. For the narrow planes the
   // corrections make the sum 8 times that of the narrow cofactors, so the
   // floor takes 3 bits more.

@@ -119,7 +119,11 @@ patch = "tests/faults/lower_clamp_removed.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/z_upper_clamp_removed.patch"
+patch = "tests/faults/upper_clamp_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/wide_rounding_dropped.patch"
 fails = "bench"
 
 # a coefficient buffer freed before its last reader: the first is caught by the
