@@ -1220,3 +1220,60 @@ the work found on the way.
        2.0, 61% and 71%; both layouts route without violations. The
        project's size target of at most 86,574 cells is missed.
      - ``make check-floorplan`` and its compact twin
+
+Release 2.6 (rounded wide planes)
+---------------------------------
+
+Release 2.6 mends a fault of release 2.5's wide planes (row J1) with a new
+RTL and netlist laid out again in both outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - On the wide planes fog kept 12 fraction bits and every coefficient
+       was floored, so the floors of pa, pb and pc could take up to
+       2^12 (lx + ly + 2^k) / Q of an LSB. Two thin triangles along the
+       bottom edge of tile (0,0), F1 and F2, missed the 2^-10 + 1 LSB
+       target at pixel (46,63): fog 249 against 250.52 and 216 against
+       217.43. The search had not reached the corner, since it scored the
+       largest error over all attributes and started from no such shape.
+     - serious
+     - The wide planes round each coefficient to nearest and keep g = 24,
+       16, 16 and 11 for Z, u, v and fog in the same bits (specification,
+       "Planes"). The perspective multipliers take rounding shifts down to
+       0, and every attribute is clamped at both ends.
+     - ``make model-check``: F1 and F2 among the named triangles, the
+       cases judged against the targets, and a climb for each attribute
+       from F1, F2 and edge needles; ``--fault floored-wide`` fails all
+       three. The sliver case holds F1 and F2, compared bit for bit, and
+       the bench fails with the half step left out
+       (tests/faults/wide_rounding_dropped.patch).
+   * - J2
+     - The sign-off's mutants check kept a survivor since release 2.5: bit 1
+       of the low cofactor bits in setup's narrow q sums stuck at 0. The
+       cases' narrow triangles mostly have cofactors exact to their low 3
+       bits, so no fragment depended on that bit.
+     - moderate
+     - Six narrow triangles of the sweep whose fragments change under the
+       slip at each of its nine places join the sliver case
+       (NARROW_LOW_BITS in gen_cases.py).
+     - the bench's sliver run; the sign-off's mutants check (survivor gone)
+   * - J3
+     - The compact layout of the new netlist left six fill shapes 0.27 to
+       0.32 um from a hold buffer's pin and from port wires that the ECO's
+       second round routed again (M1Fil.c, M2Fil.c, M4Fil.c in the density
+       run). Fresh fill at those spots keeps its space, so the rounds'
+       clearing boxes went short; where was not found.
+     - moderate
+     - After the last round and the filler cells, the ECO takes out every
+       fill shape within the fill rules' space of other metal on its layer
+       (wires, vias, special wires, pins, cell pins and obstructions).
+     - the density run of each outline (FLW-0878 counts the shapes: 6
+       compact, 0 released)

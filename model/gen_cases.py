@@ -421,6 +421,11 @@ def sliver():
     for _, (vertices, values) in check_model.named_needles():
         beats.triangle(check_model.with_attributes(vertices, values))
     beats.close()
+
+    for (col, row), vertices in NARROW_LOW_BITS:
+        beats.open(col, row)
+        beats.triangle(vertices)
+        beats.close()
     return beats
 
 
@@ -475,6 +480,25 @@ ABOVE_RANGE = [
                Vertex(4906, 15387, 223, 16777215, 65535, 65535, 255)]),
     ((2, 13), [Vertex(13260, 8970, 130), Vertex(6720, 7952, 112, 16777215, 65535, 65535, 255),
                Vertex(42129, 45198, 279, 16777215, 65535, 65535, 255)]),
+]
+
+# Narrow triangles whose narrow q sums need each low bit of the wide cofactors: setup derives qa, qb and qc of the
+# narrow planes from the low 3 bits of each 31-bit cofactor, and a slip in bit 1 of any one of the nine changes
+# fragments of at least one of these. Found among random triangles of the accuracy check's sweep, since the other
+# cases' narrow triangles mostly have cofactors exact to their low bits.
+NARROW_LOW_BITS = [
+    ((0, 0), [Vertex(188, 79, 2, 2038134, 55015, 2800, 227), Vertex(10721, 16922, 198, 15455830, 41934, 18880, 132),
+              Vertex(-1261422, -600578, 53852, 13475622, 65079, 45686, 65)]),
+    ((0, 1), [Vertex(2428548, 4560942, 46913, 5681038, 43246, 17254, 92), Vertex(18410, 31040, 195, 10340060, 30704,
+              56021, 239), Vertex(-16, 66, 1, 15367423, 40775, 22253, 158)]),
+    ((0, 2), [Vertex(1077, 14352, 93, 3825341, 41431, 38876, 77), Vertex(2931005, 3628455, 30931, 2540461, 23497, 3567,
+              92), Vertex(-10, 2651, 13, 6917520, 34462, 4568, 166)]),
+    ((8, 5), [Vertex(1608672, 940787, 2721, 925699, 19077, 37774, 157), Vertex(333601, 285359, 687, 1493595, 26743,
+              39068, 248), Vertex(2653, 1711, 5, 12825225, 14792, 45707, 45)]),
+    ((16, 14), [Vertex(547641, 462826, 492, 4289472, 46000, 19088, 11), Vertex(3291, 2926, 3, 8432660, 24531, 19784, 211),
+                Vertex(451104, 398798, 430, 8402377, 57983, 61608, 237)]),
+    ((8, 6), [Vertex(1305333, 1051752, 2516, 2082577, 64798, 52541, 178), Vertex(56631, 44346, 98, 4800100, 18720,
+              31238, 250), Vertex(6323, 5466, 12, 12803462, 4947, 12290, 86)]),
 ]
 
 
