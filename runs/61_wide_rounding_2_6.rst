@@ -47,19 +47,19 @@ negative: within 1 LSB by that much of the allowance), each attribute
 climbed on its own from N1 to N4, F1, F2, their narrow-plane versions, 24
 edge needles a band and two slivers, 280 climbs of 1,500 steps:
 
-============== ========================= =========================
-band, attr.    release 2.5 arithmetic    built
+============== ============================ ================================
+band, attr.    release 2.5 arithmetic       built
                (``--fault floored-wide``,
                short search)
-============== ========================= =========================
-1024, Z        -                         0.617 (N2 moved, narrow planes)
-1024, u        0.823 (F1 moved)          0.584 (N2)
-1024, v        0.683 (F2 moved)          0.596 (N2 moved)
-1024, fog      2.093 (F1), FAIL          -1.205 (an edge needle)
-32, Z          -                         0.577 (an edge needle)
-32, u, v       -                         0.449, 0.413
-32, fog        -                         -32.0
-============== ========================= =========================
+============== ============================ ================================
+1024, Z        -                            0.617 (N2 moved, narrow planes)
+1024, u        0.823 (F1 moved)             0.584 (N2)
+1024, v        0.683 (F2 moved)             0.596 (N2 moved)
+1024, fog      2.093 (F1), FAIL             -1.205 (an edge needle)
+32, Z          -                            0.577 (an edge needle)
+32, u, v       -                            0.449, 0.413
+32, fog        -                            -32.0
+============== ============================ ================================
 
 The worst of ratio 1024 in Z lies on the narrow planes, next to the rule's
 bound. Under the fault the named targets fail on F1 and F2, the case
