@@ -7,7 +7,7 @@ port), which both abut its north edge. This page gives what the chip
 integrator and both neighbours need beyond the ports and registers given
 in "rast interface", for release 1.3 in the released outline; section
 "Release 2.0: the compact outline" gives what differs in the compact
-outline, and section "Release 2.5 against release 2.4" what release 2.5
+outline, and section "Release 2.6 against release 2.4" what release 2.6
 changes in either. Release 2.1 changes neither layout and adds the test integration
 of both outlines: section "Scan and test", and the test-mode models and
 checks under "Timing views". Its figures come from the full
@@ -17,53 +17,53 @@ views, their check and the trial route (run 31), unless another run is
 named. Coordinates are in um from the die's south-west
 corner.
 
-Release 2.5 against release 2.4
+Release 2.6 against release 2.4
 -------------------------------
 
-Release 2.5 mends three faults of release 2.4 in both outlines: attributes
+Release 2.6 mends three faults of release 2.4 in both outlines: attributes
 of thin triangles past the accuracy target, the rate lost behind every bin
 open, bin close and empty triangle, and hand-off parasitics with a small
 fraction of the sign-off's via resistance. The RTL and the netlist are new
-(92,019 cells against 85,871), laid out again in each outline's own die,
+(91,722 cells against 85,871), laid out again in each outline's own die,
 core, pins, SRAM places and grid: the frozen and floorplan checks pass with
-0 changes (run 60).
+0 changes (run 62).
 
 A triangle now takes one of two plane formats (specification, "Planes").
 Triangles on the narrow planes, release 2.4's, give the same fragments bit
 for bit, and the bench's workload is such a stream. Triangles whose three w
 lie within a factor of 1024 and whose Q can fall below 2^19 units of the
-narrow planes take the wide planes, with 31-bit cofactors, and their
-attributes differ from 2.4's (by up to 108 LSB of u on the needles of the
-specification). A chip test that compares fragments bit for bit must take
-its expected values from the 2.5 reference model. Ports, handshakes,
-registers and resets behave as in 2.4, but a bin open, bin close or empty
-triangle no longer holds an interpolator buffer, so the next triangle's
-first fragment follows the last one within a few cycles: bins of one
-triangle run at 0.98 fragments a cycle (0.77 to 0.82 in 2.4), and the
-bench workload at 0.990 (0.969), ending at 94,009 ns instead of 96,071 ns.
-IDLE and CYCLES count these items while their token is in flight, as they
-did while the item held a buffer.
+narrow planes take the wide planes, with 31-bit cofactors and difference
+planes rounded to nearest, and their attributes differ from 2.4's (by up
+to 108 LSB of u on the needles of the specification). A chip test that
+compares fragments bit for bit must take its expected values from the 2.6
+reference model. Ports, handshakes, registers and resets behave as in 2.4,
+but a bin open, bin close or empty triangle no longer holds an interpolator
+buffer, so the next triangle's first fragment follows the last one within
+a few cycles: bins of one triangle run at 0.98 fragments a cycle (0.77 to
+0.82 in 2.4), and the bench workload at 0.990 (0.969), ending at 94,009 ns
+instead of 96,071 ns. IDLE and CYCLES count these items while their token
+is in flight, as they did while the item held a buffer.
 
-Timing and power at 7.50 ns, released and compact outline (run 60; 2.4:
+Timing and power at 7.50 ns, released and compact outline (run 62; 2.4:
 run 53). "With the fill" is the project's own extraction:
 
 =================================== ===================== =====================
-figure                              2.4                   2.5
+figure                              2.4                   2.6
 =================================== ===================== =====================
-setup, slow, sign-off               +0.295 / +0.163 ns    +0.200 / +0.166 ns
-setup, slow, with the fill          +0.055 / +0.039 ns    +0.052 / +0.132 ns
-hold, fast, sign-off                +0.085 / +0.071 ns    +0.096 / +0.066 ns
-power, whole run, sign-off          43.15 / 42.57 mW      45.07 / 44.73 mW
-power, with the fill's cost         43.76 / 43.04 mW      45.68 / 45.19 mW
-energy of the workload              4,111 / 4,056 nJ      4,201 / 4,168 nJ
-power, fragment window (released)   45.04 mW              47.11 mW
-IR drop, worst rail                 0.203% / 0.177%       0.200% / 0.239%
+setup, slow, sign-off               +0.295 / +0.163 ns    +0.372 / +0.159 ns
+setup, slow, with the fill          +0.055 / +0.039 ns    +0.118 / +0.046 ns
+hold, fast, sign-off                +0.085 / +0.071 ns    +0.061 / +0.092 ns
+power, whole run, sign-off          43.15 / 42.57 mW      44.46 / 43.90 mW
+power, with the fill's cost         43.76 / 43.04 mW      45.08 / 44.38 mW
+energy of the workload              4,111 / 4,056 nJ      4,144 / 4,091 nJ
+power, fragment window (released)   45.04 mW              46.45 mW
+IR drop, worst rail                 0.203% / 0.177%       0.204% / 0.214%
 =================================== ===================== =====================
 
-The workload's energy rises by 2.2% and 2.8% with the wider datapath, and it
-runs 2.1% faster, so its mean power rises by 4.5% and 5.1%. The compact
-outline misses its power goal of 43.70 mW, and the released outline its
-target of 42.87 mW (README).
+The workload's energy rises by 0.8% and 0.9% with the wider datapath,
+and it runs 2.1% faster, so its mean power rises by 3.0% and 3.1%. The
+compact outline misses its power goal of 43.70 mW, and the released
+outline its target of 42.87 mW (README).
 
 Every view was written again from the new layouts. The SPEF files carry
 the sign-off's cut resistances, 22 ohm a cut on Cont, 20 ohm on Via1 to
@@ -73,7 +73,7 @@ ohm, about a ten-thousandth of these (run 59), so its Liberty models and
 timing tables were optimistic: on release 2.4's layout the mean clk
 insertion read 1.752 ns in its views and 1.822 ns with the right vias, the
 fragment outputs' latest clock to output 2.900 and 2.985 ns. A chip that
-timed against release 2.4's views should time again with 2.5's. The hand-off
+timed against release 2.4's views should time again with 2.6's. The hand-off
 check now holds each SPEF to an extraction with the kit's cut resistances
 (section "Timing views").
 
@@ -780,26 +780,26 @@ timing, SPEF and timing models include it. The fill is on the kit's fill
 datatype (22) of each layer, drawn by the project's rules with the kit's
 figures (plan, "Metal fill and timing with the fill (release 2.2)"). The
 global density of each layer over the block's die, by the kit's density
-rules on the final GDS of release 2.5 (``make density``, ``make
-density-compact``, run 60):
+rules on the final GDS of release 2.6 (``make density``, ``make
+density-compact``, run 62):
 
 =========== ============ ================= ================= =====================
 layer       kit's range  released outline  compact outline   fill
 =========== ============ ================= ================= =====================
-Activ       35 to 55     31.86             33.74             none (below)
-GatPoly     at least 15  18.40             17.63             none
-Metal1      35 to 60     44.09             42.78             die, not in SRAMs
-Metal2      35 to 60     36.86             34.44 (below)     die, not in SRAMs
-Metal3      35 to 60     37.93             35.75             die, not in SRAMs
-Metal4      35 to 60     36.52             35.80             die, not in SRAMs
-Metal5      35 to 60     44.80             44.50             die, SRAMs too
-TopMetal1   25 to 70     40.50             40.02             between the straps
+Activ       35 to 55     31.90             33.60             none (below)
+GatPoly     at least 15  18.46             17.64             none
+Metal1      35 to 60     44.25             42.77             die, not in SRAMs
+Metal2      35 to 60     37.25             34.12 (below)     die, not in SRAMs
+Metal3      35 to 60     37.85             36.09             die, not in SRAMs
+Metal4      35 to 60     36.73             36.54             die, not in SRAMs
+Metal5      35 to 60     44.71             45.74             die, SRAMs too
+TopMetal1   25 to 70     40.84             41.18             between the straps
 TopMetal2   25 to 70     0                 0                 none, the chip's
 =========== ============ ================= ================= =====================
 
-The compact outline's Metal2 falls 0.56 points below the kit's global
-minimum in release 2.5, since the larger netlist's routing leaves the fill
-less room there, and its density configuration fails on that rule.
+The compact outline's Metal2 falls 0.88 points below the kit's global
+minimum, since the larger netlist's routing leaves the fill less room
+there, and its density configuration fails on that rule.
 
 Without fill the block covered 9 to 17% on Metal2 to Metal5 (run 43).
 
@@ -1244,8 +1244,8 @@ covers Cont, TopVia1 and TopVia2, where no signal net has a cut. We compare
 the delivered files with an extraction made the way the sign-off makes its
 own, rather than compare a list of settings, so that a wrong list, a stale
 file or a script that reads the platform's settings shows up in the views
-themselves. On the layouts of release 2.5 every net of both outlines agrees
-exactly (0.000 ohm in all 15 groups, run 60).
+themselves. On the layouts of release 2.6 every net of both outlines agrees
+exactly (0.000 ohm in all 15 groups, run 62).
 
 ``make handoff-check`` then loads each hand-off SDC once in a plain OpenSTA
 session that holds only rast.v, the corner's SPEF and the kit's Liberty, and
@@ -1287,23 +1287,24 @@ both resets, and the report gives each removal row as untimed, which counts
 neither as a pass nor as a failure. The chip need not time removal there
 either, because in functional operation each reset reaches only synchronizer
 flops, and in the test mode the tester holds both resets still. On the
-hand-off views of release 2.5 (``make handoff-check`` on both outlines, run
-60) each model agreed with rast.v within 0.025 ns on the resets in the
-released outline and 0.013 ns in the compact one, both on rst_n in the
-test mode at the slow corner, against limits of 0.150 ns on clk and 0.500
-ns on pclk in the functional mode and 0.800 ns in the test mode.
+hand-off views of release 2.6 (``make handoff-check`` on both outlines, run
+62) each model agreed with rast.v within 0.017 ns on the resets in the
+released outline (presetn in the test mode at the slow corner) and 0.073
+ns in the compact one (rst_n in the test mode at the typical corner),
+against limits of 0.150 ns on clk and 0.500 ns on pclk in the functional
+mode and 0.800 ns in the test mode.
 
-In run 60 (release 2.5) each outline passed all 324 comparisons of port
+In run 62 (release 2.6) each outline passed all 324 comparisons of port
 groups and left the 24 removal rows untimed, and passed the 78 of the 117.5
 MHz constraints (rast_func_117p5mhz.sdc against the project's constraints
-with clk at 8.51 ns). The hand-off SDCs lay within 0.011 ns (released) and
-0.019 ns (compact) of the project's constraints, and the largest difference
-between a model and the netlist was 0.047 ns (released, scan inputs on clk
-in setup at the slow corner) and 0.016 ns (compact, fragment outputs); in
-2.4 (run 53) it had been 0.013 and 0.020 ns, in 1.3 (run 31) 0.011 ns.
-``make handoff-check-test`` shows that the checks refuse nine bad inputs
-(run 60, on the views of both outlines; the numbers below are release
-2.4's released outline's, from runs 53 and 59):
+with clk at 8.51 ns). The hand-off SDCs lay within 0.008 ns (released) and
+0.011 ns (compact) of the project's constraints, and the largest difference
+between a model and the netlist outside the resets was 0.016 ns (released)
+and 0.018 ns (compact), both on the scan inputs on clk in setup at the slow
+corner; in 2.4 (run 53) it had been 0.013 and 0.020 ns, in 1.3 (run 31)
+0.011 ns. ``make handoff-check-test`` shows that the checks refuse nine bad
+inputs (run 62, on the views of both outlines; the numbers below are
+release 2.4's released outline's, from runs 53 and 59):
 
 ==================================== ==========================================
 bad input                            result

@@ -675,12 +675,11 @@ interpolator's side fields wait in rings of rows instead of pipeline
 copies and the bases are no longer copied (341 registers fewer), against
 34 new clock gates and the rings' row selects.
 
-Release 2.5 gives 92,027 cells and 8,511 registers (run 57), 3.3% more area
+Release 2.6 gives 91,730 cells and 8,488 registers (run 61), 3.1% more area
 than 1.3: setup rounds to 31 bits, chooses the format and derives the
-narrow planes from the wide ones (+3,846 cells), the interpolator reads
-both formats and counts the header-only tokens (+2,211), and the traverser
-carries each token's tile (+93). It misses the target of at most 1.2's
-86,574 cells.
+narrow planes from the wide ones, the interpolator reads both formats and
+counts the header-only tokens, and the traverser carries each token's tile.
+It misses the target of at most 1.2's 86,574 cells.
 
 Floorplan
 ---------
@@ -877,11 +876,12 @@ map, resets, ports and every fragment are as before; the pixel pipeline is
 two stages shorter, which moves no register-visible figure (fetch 3 cycles,
 setup 37 cycles, 0.969 fragments a cycle on the workload).
 
-Release 2.5 changes setup, the traverser and the interpolator on review rows
-G1 and G2: the wide planes and the rule between the two formats, and the
-header-only items that no longer take a coefficient buffer. Fragments of
-triangles on the narrow planes and every port and register are as before;
-the workload runs at 0.990 fragments a cycle (fetch 3 cycles, setup 37).
+Releases 2.5 and 2.6 change setup, the traverser and the interpolator on
+review rows G1, G2 and J1: the wide planes, rounded to nearest, and the rule
+between the two formats, and the header-only items that no longer take a
+coefficient buffer. Fragments of triangles on the narrow planes and every
+port and register are as before; the workload runs at 0.990 fragments a
+cycle (fetch 3 cycles, setup 37).
 
 Modes
 -----

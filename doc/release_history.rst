@@ -24,20 +24,22 @@ release commit  clock and outline          clean build GDS (SHA-256)
 1.0     f658074 8.51 ns, released outline  run 11      c2c9789a...a06d3d2
 ======= ======= ========================== =========== ===========================
 
-Release 2.5, not released
+Release 2.6, not released
 -------------------------
 
-The work for release 2.5 gives triangles whose Q can be small 31-bit plane
-cofactors beside release 2.4's narrow planes (the needles of the
-specification missed the 2^-10 target), lets bin opens, bin closes and
-empty triangles pass the interpolator without holding a coefficient buffer
+The work for release 2.6 gives triangles whose Q can be small 31-bit plane
+cofactors and difference planes rounded to nearest, beside release 2.4's
+narrow planes (the needles of the specification and the thin triangles F1
+and F2 missed the 2^-10 target), lets bin opens, bin closes and empty
+triangles pass the interpolator without holding a coefficient buffer
 (one-triangle bins ran at 0.77 to 0.82 fragments a cycle), and gives the
-hand-off SPEF the sign-off's cut resistances (runs 57 to 60). Its layouts
-of commit 9fffe17 (GDS d1d4b7d5...0a36 released, 6a40ae16...7537 compact)
-sign off in the released outline; the compact outline stays SIGNOFF OPEN
-on its power goal (44.73 mW against 43.70 mW), and no clean build of a
-clone was made, so it is not a release. The bench's workload keeps its
-fragments bit for bit.
+hand-off SPEF the sign-off's cut resistances (runs 57 to 62). Its layouts
+of commit 4ffafa0 (GDS 3efe9b54...386e released, ee887374...c642 compact) sign off in the
+released outline; the compact outline stays SIGNOFF OPEN on its power goal
+(43.90 mW against 43.70 mW), and no clean build of a clone was made,
+so it is not a release. The bench's workload keeps its fragments bit for
+bit. Release 2.5 (commit 9fffe17, run 60) was the same work with the wide
+planes floored; it was not released either.
 
 Release 2.4
 -----------

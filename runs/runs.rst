@@ -618,3 +618,23 @@ this table.
      - 0
      - 92,019 cells; 59.1% / 69.4% routed; GDS d1d4b7d5...0a36 / 6a40ae16...7537
      - 60_signoff_2_5.rst
+   * - 61 wide planes rounded to nearest, accuracy check per attribute
+     - 9911c7e, 08008b2
+     - model check (long), bench, mutants
+     - -
+     -
+     -
+     -
+     -
+     - search 0.617 / 0.584 / 0.596 / -1.205 (Z, u, v, fog) at ratio 1024; 2.5's arithmetic fog 2.093
+     - 61_wide_rounding_2_6.rst
+   * - 62 release 2.6, layouts, sign-offs and hand-off of both outlines
+     - 4ffafa0
+     - SIGNOFF PASS rast; SIGNOFF OPEN rast-compact (power goal, 43.90 mW); own checks, timing and power with the fill, hand-off views and checks, trial routes, 117.5 MHz rows, density and extra DRC
+     - +0.372 / +0.159 at sign-off; +0.118 / +0.046 with the fill
+     - 0
+     - +0.061 / +0.092; +0.074 / +0.093 with the fill
+     - 0 after detailed routing
+     - 0
+     - 91,722 cells; 59.0% / 69.0% routed; GDS 3efe9b54...386e / ee887374...c642
+     - 62_signoff_2_6.rst

@@ -13,15 +13,16 @@ compact outline at 85% of its die (release 2.0). From release 2.2 each
 carries its own metal fill and is timed with it. scan_en (from release
 2.3) and the core reset (from release 2.4) reach their loads through trees
 built after placement. From release 2.5 a triangle whose Q can be small
-takes wider plane cofactors, and bin markers and empty triangles pass the
-interpolator without holding a coefficient buffer.
+takes wider plane cofactors, rounded to nearest from release 2.6, and bin
+markers and empty triangles pass the interpolator without holding a
+coefficient buffer.
 
 ![rast routed layout](doc/rast_layout.png)
 
 The released outline, 2220.48 x 1716.12 um, with the eight SRAMs in two
 columns along the south, setup under the vertex pins in the north-west and
 the interpolator under the fragment pins in the north-east, drawn with its
-clock tree (release 2.5, run 60). The compact outline, 2052.00 x 1576.26
+clock tree (release 2.6, run 62). The compact outline, 2052.00 x 1576.26
 um, is in doc/rast_layout_compact.png. The plan, the interface, the design
 review, the integration notes and the release history are in doc/, and
 runs/ holds the table of runs and a record of each run named below.
@@ -30,145 +31,152 @@ runs/ holds the table of runs and a record of each run named below.
 
 | target | limit | released outline | compact outline | runs |
 |---|---|---|---|---|
-| die | released: at most 3,812,000 um2 (specification); compact: at most 3,239,000 um2 (85% of the released die); about 1.3:1, long edge north | 2220.48 x 1716.12 um, 3,810,610 um2, 1.294:1; frozen check 0 changes to outline, pins, pin order, SRAM places | 2052.00 x 1576.26 um, 3,234,486 um2 (84.9%), 1.302:1; frozen check 0 changes to the pin order | 60 / 60 |
-| utilization | ceiling from a trial of the netlist: 61% released, 71% compact (2.4: 59% and 68%) | 55.5% of the netlist, 58.7% placed, 59.1% routed | 65.5% of the netlist, 69.4% placed and routed; detailed routing clean | 60 / 60 |
-| power, whole workload run, clk 7.50 ns | released: at most 42.87 mW (1.3's target); compact: at most 1.3's 43.70 mW | **missed: 45.07 mW** at sign-off, **45.68 mW** with the fill's cost (+0.60 mW); 2.4: 43.15 | **missed: 44.73 mW** at sign-off (tb/pending), **45.19 mW** with the fill's cost (+0.46 mW); 2.4: 42.57. The workload ends 2.1% sooner (rate fix) and takes 2.2% / 2.8% more energy (4,201 / 4,168 nJ) | 60 / 60 |
-| power in the fragment window, clk 7.50 ns | released: at most 87.5% of 1.2's 50.57 mW; compact: against 1.3's 45.59 mW | **missed: 47.11 mW, 93.2%** at sign-off (2.4: 45.04 mW, 89.1%) | not measured on 2.5 | 60 / - |
-| power breakdown, window | - | flops 18.83, clock buffers 6.88, clock gates 0.35, other buffers 6.12, logic 14.36, SRAMs 0.57 mW; interpolator 27.36 (multipliers 8.99, reciprocal 8.05), setup 4.14, traverser 1.30, top 12.78 mW (sign-off, without the fill) | not measured on 2.5 | 60 / - |
-| workload's time and rate | at least 0.85 fragments a cycle | 93,195 ns from start to end (2.4: 95,257); 0.9901 (2.4: 0.9687) | the same | 60 / 60 |
+| die | released: at most 3,812,000 um2 (specification); compact: at most 3,239,000 um2 (85% of the released die); about 1.3:1, long edge north | 2220.48 x 1716.12 um, 3,810,610 um2, 1.294:1; frozen check 0 changes to outline, pins, pin order, SRAM places | 2052.00 x 1576.26 um, 3,234,486 um2 (84.9%), 1.302:1; frozen check 0 changes to the pin order | 62 / 62 |
+| utilization | ceiling from a trial of the netlist: 61% released, 71% compact | 55.4% of the netlist, 58.0% placed, 59.0% routed | 65.3% of the netlist, 68.0% placed, 69.0% routed; detailed routing clean | 62 / 62 |
+| power, whole workload run, clk 7.50 ns | released: at most 42.87 mW (1.3's target); compact: at most 1.3's 43.70 mW | **missed: 44.46 mW** at sign-off, **45.08 mW** with the fill's cost (+0.62 mW); 2.4: 43.15 | **missed: 43.90 mW** at sign-off (tb/pending), **44.38 mW** with the fill's cost (+0.48 mW); 2.4: 42.57. The workload ends 2.1% sooner (rate fix) and takes 0.8% / 0.9% more energy than 2.4's (4,144 / 4,091 nJ) | 62 / 62 |
+| power in the fragment window, clk 7.50 ns | released: at most 87.5% of 1.2's 50.57 mW; compact: against 1.3's 45.59 mW | **missed: 46.45 mW, 91.9%** at sign-off (2.4: 45.04 mW, 89.1%) | 45.86 mW at sign-off, 0.27 mW over 1.3's 45.59 mW (first measured on 2.6) | 62 / 62 |
+| power breakdown, window | - | flops 18.77, clock buffers 6.72, clock gates 0.35, other buffers 5.82, logic 14.23, SRAMs 0.57 mW; interpolator 28.14 (multipliers 9.36, reciprocal 8.09), setup 4.26, traverser 1.36, top 11.17 mW (sign-off, without the fill) | flops 18.67, clock buffers 6.65, clock gates 0.35, other buffers 5.62, logic 14.01, SRAMs 0.57 mW; interpolator 27.90 (multipliers 9.19, reciprocal 8.09), setup 4.24, traverser 1.38, top 10.80 mW | 62 / 62 |
+| workload's time and rate | at least 0.85 fragments a cycle | 93,195 ns from start to end (2.4: 95,257); 0.9901 (2.4: 0.9687) | the same | 62 / 62 |
 | glitches left out by the power check | no unit glitching more than in 1.2 | net switching of glitches 8.40 mW (1.2: 9.17) | not measured (same netlist) | 28 / - |
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 7.50 ns, with the fill | +0.052 ns with the fill (typical +1.750, fast +2.522); sign-off without fill +0.200 | +0.132 ns with the fill (typical +1.845, fast +2.539); sign-off without fill +0.166 | 60 / 60 |
-| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 at every corner, with the fill | +0.098 ns with the fill; sign-off without fill +0.096 | +0.072 ns with the fill; sign-off without fill +0.066 | 60 / 60 |
-| the same layout at 8.51 ns (117.5 MHz) | >= 0; power reported | sign-off +1.210 / +0.096 ns, its seven timing checks pass; not timed with the fill at 8.51 ns; power 38.65 mW whole run, 40.22 mW window on 1.3's layout without fill (run 30) | sign-off +1.176 / +0.066 ns, seven checks pass; power 37.94 / 39.47 mW on 2.0's layout (run 35) | 60 / 60 |
-| test mode (shift and capture), both clocks 40 ns, asynchronous; setup slow, hold at all three corners | >= 0, with the fill | setup +19.497 ns, hold +0.098 ns with the fill; sign-off +19.583 / +0.096 | setup +19.272 ns, hold +0.072 ns with the fill; sign-off +19.357 / +0.066 | 60 / 60 |
-| scan_en in the test mode, 16 ns outside, minimum 0 | timed on clk and on pclk; arcs on both in the test-mode models | tree of 7 levels and 1,767 buffers; 1.56 to 3.07 ns from the pin to the loads (slow), 0.72 to 1.50 ns (fast); worst scan_en hold +0.636 ns at u_setup's gated scan enables, chain 7 +0.778 ns (fast, with the fill); arcs on clk and pclk at three corners | tree of 7 levels and 1,706 buffers; 1.42 to 3.69 ns (slow), 0.62 to 1.74 ns (fast); worst hold +0.537 ns, chain 7 +0.698 ns; arcs on clk and pclk | 60 / 60 |
-| core reset, recovery and removal in func | a tree with a known depth; recovery and removal met at sign-off and with the fill | tree of 7 levels and 1,697 buffers from the mux after u_core_reset; 1.44 to 2.56 ns (slow), 0.59 to 1.11 ns (fast); recovery +4.157 ns, removal through the tree +0.657 ns, worst removal +0.289 ns (the crossing reset); with the fill +3.987 / +0.679 | tree of 7 levels and 1,674 buffers; 1.45 to 3.28 ns (slow), 0.59 to 1.49 ns (fast); recovery +3.542 ns, through the tree +0.591 ns, worst removal +0.264 ns (the crossing reset); with the fill +3.308 / +0.602 | 60 / 60 |
-| slew, capacitance and clock-pin slew with the fill | Liberty and SDC limits in both modes at three corners; clock pins at most 150 ps at the typical corner | slew +0.207 ns, capacitance +0.0222 pF, clock pins 71.1 ps | slew +0.275 ns, capacitance +0.0357 pF, clock pins 73.1 ps | 60 / 60 |
-| at-speed capture, clk 7.50 ns, test_mode 1 | argued from func or timed | argued path class by path class (plan, "Capture mode and the test hand-off (release 2.1)"): the known paths are functional, timed in func (setup +0.052 ns with the fill) | the same argument (func setup +0.132 ns with the fill) | 29, 60 / 34, 60 |
-| scan chain file (hand-off) | traced from the routed netlist; each loaded bit lands in the named flop; fails with two flops swapped | 8 chains, 8,511 flops (1,203 / 1,204, and 86 on pclk); shift simulation 273,993 checks, 0 errors | the same counts; 273,993 checks, 0 errors | 60 / 60 |
-| mask file (hand-off) | every flop that ends unknown in a four-state capture is listed; fails with one removed | capture 256, launch and capture 2,739 listed (2,721 unknown), both clocks 256, crossing 70; none unlisted | capture 256, launch and capture 2,739 listed (2,732 unknown), both clocks 256; none unlisted | 60 / 60 |
-| APB clock 40 MHz, asynchronous | 25 ns | met | met | 60 / 60 |
-| vertex port budget | 3.4 ns outside | met, vtx inputs +0.361 ns with the fill (slow) | met, +0.481 ns with the fill | 60 / 60 |
-| fragment port budget | 3.8 ns outside | met, frag_ready +1.310 ns, outputs +2.129 ns with the fill | met, frag_ready +1.116 ns, outputs +1.716 ns with the fill | 60 / 60 |
-| APB budgets | 12.5 ns each side | met; outputs from flops | met | 60 / 60 |
-| test ports, functional mode | at least 3.4 ns outside | 3.4 ns on clk, 10 ns on pclk; sdc check passes | the same constraints; sdc check passes | 60 / 60 |
-| fetch's edges at the slow corner (named risks) | >= 0, with the fill | request +0.931, SRAM read +0.576 ns | request +0.935, SRAM read +0.132 ns | 60 / 60 |
-| traverser's loop in one cycle (named risk) | >= 0, with the fill | +0.059 ns | +0.242 ns | 60 / 60 |
-| fragments per cycle, mid-size triangles | >= 0.85; also with bin markers and empty triangles between them | 0.9901 on the workload; one-triangle bins 0.9802 (2.4: 0.8187), rate cases 0.9762 and 0.9818 | the same RTL | 58, 60 |
-| fetch latency | 3 cycles (specification; sign-off goal <= 4) | 3 | 3 | 60 / 60 |
-| setup time per triangle | <= 40 cycles | 37 (empty triangles 21) | 37 | 60 / 60 |
-| static IR drop per rail, workload at 7.50 ns | <= 3% | worst rail 0.200% at sign-off; 0.203% scaled by the power with the fill's cost | worst rail 0.239%; 0.242% with the fill's cost | 60 / 60 |
-| pins | one order file; vertex and fragment groups at release 1.0's pitch and span | release 1.0's places | release 1.0's pitch (6.13, 9.16 um) and span (888.48 um), pin for pin; groups 41.76 and 126.72 um west | 60 / 60 |
-| signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal5 / nothing drawn, no fill | Metal2 to Metal5 / nothing drawn, no fill | 60 / 60 |
-| size | at most 1.2's 86,574 cells | **missed: 92,019 cells** (8,511 registers); 2.4: 85,871 | the same netlist | 57, 60 |
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | 7.50 ns, with the fill | +0.118 ns with the fill (typical +1.925, fast +2.536); sign-off without fill +0.372 | +0.046 ns with the fill (typical +1.749, fast +2.505); sign-off without fill +0.159 | 62 / 62 |
+| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 at every corner, with the fill | +0.074 ns with the fill; sign-off without fill +0.061 | +0.093 ns with the fill; sign-off without fill +0.092 | 62 / 62 |
+| the same layout at 8.51 ns (117.5 MHz) | >= 0; power reported | sign-off +1.382 / +0.061 ns, its seven timing checks pass; not timed with the fill at 8.51 ns; power 38.65 mW whole run, 40.22 mW window on 1.3's layout without fill (run 30) | sign-off +1.169 / +0.092 ns, seven checks pass; power 37.94 / 39.47 mW on 2.0's layout (run 35) | 62 / 62 |
+| test mode (shift and capture), both clocks 40 ns, asynchronous; setup slow, hold at all three corners | >= 0, with the fill | setup +19.732 ns, hold +0.074 ns with the fill; sign-off +19.888 / +0.061 | setup +19.578 ns, hold +0.093 ns with the fill; sign-off +19.668 / +0.092 | 62 / 62 |
+| scan_en in the test mode, 16 ns outside, minimum 0 | timed on clk and on pclk; arcs on both in the test-mode models | tree of 7 levels and 1,740 buffers; 1.56 to 3.34 ns from the pin to the loads (slow), 0.73 to 1.61 ns (fast); worst scan_en hold +0.677 ns at u_setup's gated scan enables, chain 7 +0.790 ns (fast, with the fill); arcs on clk and pclk at three corners | tree of 7 levels and 1,696 buffers; 1.47 to 2.96 ns (slow), 0.67 to 1.40 ns (fast); worst hold +0.602 ns, chain 7 +0.710 ns; arcs on clk and pclk | 62 / 62 |
+| core reset, recovery and removal in func | a tree with a known depth; recovery and removal met at sign-off and with the fill | tree of 7 levels and 1,730 buffers from the mux after u_core_reset; 1.47 to 3.22 ns (slow), 0.61 to 1.45 ns (fast); recovery +3.550 ns, removal through the tree +0.643 ns, worst removal +0.314 ns (the crossing reset's answer sampler); with the fill +3.385 / +0.659 | tree of 7 levels and 1,671 buffers; 1.43 to 2.69 ns (slow), 0.59 to 1.23 ns (fast); recovery +3.797 ns, through the tree +0.674 ns, worst removal +0.265 ns (the crossing reset); with the fill +3.686 / +0.683 | 62 / 62 |
+| slew, capacitance and clock-pin slew with the fill | Liberty and SDC limits in both modes at three corners; clock pins at most 150 ps at the typical corner | slew +0.118 ns, capacitance +0.0151 pF, clock pins 61.7 ps | slew +0.224 ns, capacitance +0.0256 pF, clock pins 59.6 ps | 62 / 62 |
+| at-speed capture, clk 7.50 ns, test_mode 1 | argued from func or timed | argued path class by path class (plan, "Capture mode and the test hand-off (release 2.1)"): the known paths are functional, timed in func (setup +0.118 ns with the fill) | the same argument (func setup +0.046 ns with the fill) | 29, 62 / 34, 62 |
+| scan chain file (hand-off) | traced from the routed netlist; each loaded bit lands in the named flop; fails with two flops swapped | 8 chains, 8,488 flops (1,200 / 1,201, and 86 on pclk); shift simulation 273,256 checks, 0 errors | the same counts; 273,256 checks, 0 errors | 62 / 62 |
+| mask file (hand-off) | every flop that ends unknown in a four-state capture is listed; fails with one removed | capture 256, launch and capture 2,739 listed (2,583 unknown), both clocks 256, crossing 70; none unlisted | capture 256, launch and capture 2,739 listed (2,669 unknown), both clocks 256; none unlisted | 62 / 62 |
+| APB clock 40 MHz, asynchronous | 25 ns | met | met | 62 / 62 |
+| vertex port budget | 3.4 ns outside | met, vtx inputs +0.636 ns with the fill (slow) | met, +0.326 ns with the fill | 62 / 62 |
+| fragment port budget | 3.8 ns outside | met, frag_ready +1.040 ns, outputs +1.967 ns with the fill | met, frag_ready +0.983 ns, outputs +2.105 ns with the fill | 62 / 62 |
+| APB budgets | 12.5 ns each side | met; outputs from flops | met | 62 / 62 |
+| test ports, functional mode | at least 3.4 ns outside | 3.4 ns on clk, 10 ns on pclk; sdc check passes | the same constraints; sdc check passes | 62 / 62 |
+| fetch's edges at the slow corner (named risks) | >= 0, with the fill | request +1.344, SRAM read +0.502 ns | request +0.061, SRAM read +0.135 ns | 62 / 62 |
+| traverser's loop in one cycle (named risk) | >= 0, with the fill | +0.228 ns | +0.047 ns | 62 / 62 |
+| fragments per cycle, mid-size triangles | >= 0.85; also with bin markers and empty triangles between them | 0.9901 on the workload; one-triangle bins 0.9802 (2.4: 0.8187), rate cases 0.9762 and 0.9818 | the same RTL | 58, 62 |
+| fetch latency | 3 cycles (specification; sign-off goal <= 4) | 3 | 3 | 62 / 62 |
+| setup time per triangle | <= 40 cycles | 37 (empty triangles 21) | 37 | 62 / 62 |
+| static IR drop per rail, workload at 7.50 ns | <= 3% | worst rail 0.204% at sign-off; 0.207% scaled by the power with the fill's cost | worst rail 0.214%; 0.217% with the fill's cost | 62 / 62 |
+| pins | one order file; vertex and fragment groups at release 1.0's pitch and span | release 1.0's places | release 1.0's pitch (6.13, 9.16 um) and span (888.48 um), pin for pin; groups 41.76 and 126.72 um west | 62 / 62 |
+| signal layers / TopMetal2 | Metal1 to Metal5 / none | Metal2 to Metal5 / nothing drawn, no fill | Metal2 to Metal5 / nothing drawn, no fill | 62 / 62 |
+| size | at most 1.2's 86,574 cells | **missed: 91,722 cells** (8,488 registers); 2.4: 85,871 | the same netlist | 61, 62 |
 | reciprocal | floor(2^47 / m) for every normalized m | all 8,388,608 divisors, 0 mismatches | the same RTL | 31, 42 |
-| clock tree, clk, slow corner | skew within 10% of the period | latency 1.99 ns mean, skew 0.221 ns | latency 1.97 ns mean, skew 0.177 ns | 60 / 60 |
-| DRC / LVS | clean, the fill rules included | 0 markers / clean | 0 markers / clean | 60 / 60 |
-| metal density, global, the kit's rules (Metal1 to Metal5 35 to 60%, TopMetal1 25 to 70%) | every rule of a layer the block fills; TopMetal2 and Activ open with their reasons | Metal1 to Metal5 44.1, 36.9, 37.9, 36.5, 44.8%, TopMetal1 40.5%, every window within range; Activ 31.9% and TopMetal2 0% open (SIGNOFF PARTIAL rast-density, open: drc) | **missed: Metal2 34.4%** against 35% (M2.j, SIGNOFF FAIL rast-compact-density); Metal1, 3 to 5 42.8, 35.8, 35.8, 44.5%, TopMetal1 40.0%; Activ 33.7% and TopMetal2 0% open | 60 / 60 |
-| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (161 minutes) | decks 1 to 5 with 0 markers; deck 0 still running at this commit | 60 / 60 |
-| hand-off SDCs and timing models | source nothing; each port group within 2% of the period; scan_en compared on each clock; the resets compared from the capture clock; models and SPEF with the fill and the sign-off's cut resistances | 324 of 324 groups, 24 removal rows untimed (SDCs within 0.011 ns, models within 0.047 ns); SPEF equal to a reference extraction with the kit's cut resistances in 15 of 15 net groups (0.000 ohm); 117.5 MHz SDC 78 of 78; nine bad inputs refused | 324 of 324 groups, 24 untimed (SDCs within 0.019 ns, models within 0.016 ns); SPEF 15 of 15 groups at 0.000 ohm; 117.5 MHz SDC 78 of 78; nine bad inputs refused | 59, 60 / 60 |
-| trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal1 and TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 347 of 347, overflow 0, 0 violations, two tops | 60 / 60 |
+| clock tree, clk, slow corner | skew within 10% of the period | latency 1.68 ns mean, skew 0.228 ns | latency 2.03 ns mean, skew 0.226 ns | 62 / 62 |
+| DRC / LVS | clean, the fill rules included | 0 markers / clean | 0 markers / clean | 62 / 62 |
+| metal density, global, the kit's rules (Metal1 to Metal5 35 to 60%, TopMetal1 25 to 70%) | every rule of a layer the block fills; TopMetal2 and Activ open with their reasons | Metal1 to Metal5 44.3, 37.3, 37.9, 36.7, 44.7%, TopMetal1 40.8%, every window within range; Activ 31.9% and TopMetal2 0% open (SIGNOFF PARTIAL rast-density, open: drc) | **missed: Metal2 34.1%** against 35% (M2.j, SIGNOFF FAIL rast-compact-density); Metal1, 3 to 5 42.8, 36.1, 36.5, 45.7%, TopMetal1 41.2%; Activ 33.6% and TopMetal2 0% open; the fill-spacing rules pass once the ECO clears fill within 0.42 um of other metal (six shapes) | 62 / 62 |
+| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (103 minutes) | running at this commit | 62 / 62 |
+| hand-off SDCs and timing models | source nothing; each port group within 2% of the period; scan_en compared on each clock; the resets compared from the capture clock; models and SPEF with the fill and the sign-off's cut resistances | 324 of 324 groups, 24 removal rows untimed (SDCs within 0.008 ns, models within 0.017 ns, the resets included); SPEF equal to a reference extraction with the kit's cut resistances in 15 of 15 net groups (0.000 ohm); 117.5 MHz SDC 78 of 78; nine bad inputs refused | 324 of 324 groups, 24 untimed (SDCs within 0.011 ns, models within 0.018 ns outside the resets, 0.073 ns on rst_n in the test mode); SPEF 15 of 15 groups at 0.000 ohm; 117.5 MHz SDC 78 of 78; nine bad inputs refused | 62 / 62 |
+| trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal1 and TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 347 of 347, overflow 0, 0 violations, two tops | 62 / 62 |
 
-The figures are those of release 2.5: the layouts, sign-offs with their
+The figures are those of release 2.6: the layouts, sign-offs with their
 own checks, power runs, hand-off views and their checks, trial routes and
-the density and extra DRC runs of run 60, built from commit 9fffe17 in a
-worktree of the commit with a new build folder. "With the fill" marks the
-project's own extraction, which sees the fill; the sign-off's does not
-(runs 43 and 60). Rows whose run is of an earlier release were not run
-again on 2.5's layouts. Power is at the typical corner on the bench's
-workload run.
+the density and extra DRC runs of run 62, built from commit 4ffafa0 (later
+commits change documents, records and tb/pending's reasons only). "With
+the fill" marks the project's own extraction, which sees the fill; the
+sign-off's does not (runs 43 and 62). Rows whose run is of an earlier
+release were not run again on 2.6's layouts. Power is at the typical
+corner on the bench's workload run.
 
 Perspective-correct attributes come from the model's accuracy check (run
-57, `python3 model/check_model.py --long`) on 6,037 random triangles with w
-ratios log-uniform from 1 to 2^16, the review's cases and the needles N1 to
-N4, 360 slivers 2 pixels high across the tile, and a search of each class
-by hill climbing from the needles on both plane formats and from slivers.
+61, `python3 model/check_model.py --long`) on 6,043 random triangles with w
+ratios log-uniform from 1 to 2^16, the review's cases, the needles N1 to N4
+and the thin triangles F1 and F2, 360 slivers 2 pixels high across the
+tile, every fragment of the bench's cases, and a search of each class by
+hill climbing, once for each attribute, from the needles on both plane
+formats, F1, F2, edge needles along the four tile edges and slivers.
 Errors are log2 of the largest error over full scale less 1 LSB (-inf:
 within 1 LSB); the search gives its worst as a share of the target's
-allowance over 1 LSB (1 misses). A triangle takes the narrow planes of
-releases 1.1 to 2.4 or, where Q can be small, the wide ones (specification,
-"Planes"); every fragment of the bench matches the model bit for bit.
+allowance over 1 LSB (1 misses, negative is within 1 LSB). A triangle takes
+the narrow planes of releases 1.1 to 2.4 or, where Q can be small, the
+wide ones, rounded to nearest (specification, "Planes"); every fragment of
+the bench matches the model bit for bit.
 
-| target | limit | random and named triangles | slivers | search (worst) |
+| target | limit | random and named triangles | slivers | search (worst, Z / u / v / fog) |
 |---|---|---|---|---|
 | Q before the clamp, every covered pixel | >= 1 | always (proved in the specification; at least 1 on every pixel checked) | the same | - |
-| w within 32, heights >= 2 pixels | 2^-14 of full scale + 1 LSB | 2^-21.6 (Z; u, v, fog within 1 LSB) | 2^-17.8 | 0.162 |
-| w within 1024, heights >= 2 pixels | 2^-10 of full scale + 1 LSB | 2^-11.9 (u; 2.4: 2^-9.0, the needles) | 2^-12.3 | 0.633 (2.4: 2.184) |
-| every pixel, thin triangles included | within the specification's bound B | all 3,273,469 sweep and named pixels and every pixel of the cases | all 33,233 | - |
+| w within 32, heights >= 2 pixels | 2^-14 of full scale + 1 LSB | 2^-21.6 (Z; u, v, fog within 1 LSB) | 2^-17.8 | 0.577 / 0.449 / 0.413 / -32.0 |
+| w within 1024, heights >= 2 pixels | 2^-10 of full scale + 1 LSB | 2^-12.7 (Z; 2.4: 2^-9.0, the needles) | 2^-13.7 | 0.617 / 0.584 / 0.596 / -1.205 (2.5's arithmetic: fog 2.093 on F1) |
+| every pixel, thin triangles included | within the specification's bound B | all 3,273,563 sweep and named pixels and every pixel of the cases | all 33,233 | - |
 | constant attribute | exact (Z within 2 LSB) | exact, Z included | - | - |
 
 ## What is closed and what is open
 
-Release 2.5 is the work of commits 4da986a to the head of main; its
-layouts and sign-offs come from commit 9fffe17, whose RTL, flow and
-constraints the later commits leave as they are. The released outline is
-signed off (SIGNOFF PASS rast, run 60); the compact outline is SIGNOFF OPEN
-on its power goal alone, which tb/pending lists (44.73 mW against 43.70
-mW), and its density configuration fails on the global Metal2 minimum
-(34.44% against 35%). Both are timed with their fill by the project's own
-extraction, since the sign-off's leaves the fill out. CI's test command
-passed in a clean clone of commit a594d76 with an empty HOME (run 60). tb/pending holds the specification's
-row for this work, which covers nothing by itself, a 'tool:' row for the
+Release 2.6 is the work of commits 4da986a to the head of main (release
+2.5 was its first part, not released); its layouts and sign-offs come from
+commit 4ffafa0. The released outline is signed off (SIGNOFF PASS rast, run
+62); the compact outline is SIGNOFF OPEN on its power goal alone, which
+tb/pending lists (43.90 mW against 43.70 mW), and its density
+configuration fails on the global Metal2 minimum (34.1% against 35%). Both
+are timed with their fill by the project's own extraction, since the
+sign-off's leaves the fill out. tb/pending holds the specification's row
+for this work, which covers nothing by itself, a 'tool:' row for the
 sign-off's extraction, the density configurations' two open rules of each
 outline, and the compact outline's power goal. Release 2.4 (commit
 f462abc, both outlines signed off under the release bars) was the last
-release signed off in both outlines; no clean-clone build of 2.5 was made.
+release signed off in both outlines; no clean-clone build of 2.6 was made.
+No script or patch of an ECO or metal change of an earlier layout is left
+out of the build: the ECO stage (flow/eco.tcl) runs on every layout.
 
 | item | state | runs or document |
 |---|---|---|
-| attributes of thin triangles within the 2^-10 target at w ratios up to 1024 (review G1): the needles N1 to N4 and the search of each class pass on two plane formats, the narrow planes of 2.4 and 31-bit wide planes where Q can be small (search 0.633 and 0.162 of the allowance; 2.184 with the narrow planes alone) | closed | 57 |
+| attributes of thin triangles within the 2^-10 target at w ratios up to 1024 (reviews G1, J1): the needles N1 to N4, the thin triangles F1 and F2 and the search of each attribute in each class pass on two plane formats, the narrow planes of 2.4 and 31-bit wide planes, rounded to nearest, where Q can be small (search 0.617 and 0.577 of the allowance at ratios 1024 and 32; 2.5's floored wide planes 2.093 on fog, 2.4's narrow planes alone 2.184) | closed | 57, 61 |
+| the search finds 2.5's fog fault only from F1 and F2: from the edge needles alone it reached 0.72 (short) and 0.93 (long) of the allowance under --fault floored-wide | open | 61 |
+| mutants check's survivor since 2.5 in setup's narrow q sums (bit 1 of a cofactor's low bits, review J2): six narrow triangles in the sliver case change fragments under the slip at each of its nine places; only the control survivor is left | closed | 61, 62 |
+| fill within 0.42 um of a hold buffer's pin and of rerouted port wires in the compact layout (M1Fil.c, M2Fil.c, M4Fil.c, review J3): the ECO clears fill within the rules' space of other metal after its last round | closed | 62 |
 | 31-bit planes for every triangle changed 4,458 of the workload's locked fragments; the narrow planes keep them bit for bit (review G4) | closed by the two formats | 57 |
 | rate behind bin opens, bin closes and empty triangles (review G2): header-only items take no coefficient buffer; one-triangle bins 0.9802, `make rate-cases` 0.9762 and 0.9818, each failing below 0.85 | closed | 58 |
-| hand-off SPEF and models with the sign-off's cut resistances (review G3): 2.4's vias carried about a ten-thousandth of them; `make handoff-check` holds each SPEF to a reference extraction with the kit's values, and its bad-input test refuses the platform's | closed | 59, 60 |
-| tree step on the new netlist: the crossing gate found from the flop it feeds (review G5), inverter pairs followed (review G6) | closed | 60 |
-| power goal of the compact outline: 44.73 mW at sign-off, 45.19 mW with the fill's cost, against 43.70 mW; the workload runs 2.1% faster and takes 2.8% more energy | open, tb/pending | 60 |
-| power, whole run, released outline: 45.07 mW at sign-off, 45.68 mW with the fill, against at most 42.87 mW; fragment window 47.11 mW, 93.2% of 1.2's 50.57 mW against 87.5% | missed | 60 |
-| size: 92,019 cells against the target of at most 86,574 (review G7) | missed | 57, 60 |
-| utilization ceilings set from the 2.5 netlist's trial, 61% and 71% (review G7) | note | 60 |
+| hand-off SPEF and models with the sign-off's cut resistances (review G3): 2.4's vias carried about a ten-thousandth of them; `make handoff-check` holds each SPEF to a reference extraction with the kit's values, and its bad-input test refuses the platform's | closed | 59, 62 |
+| tree step on the new netlist: the crossing gate found from the flop it feeds (review G5), inverter pairs followed (review G6) | closed | 60, 62 |
+| power goal of the compact outline: 43.90 mW at sign-off, 44.38 mW with the fill's cost, against 43.70 mW; the workload runs 2.1% faster and takes 0.9% more energy than 2.4's | open, tb/pending | 62 |
+| power, whole run, released outline: 44.46 mW at sign-off, 45.08 mW with the fill, against at most 42.87 mW; fragment window 46.45 mW, 91.9% of 1.2's 50.57 mW against 87.5% | missed | 62 |
+| size: 91,722 cells against the target of at most 86,574 (review G7) | missed | 61, 62 |
+| utilization ceilings set from the 2.5 netlist's trial, 61% and 71% (review G7); the 2.6 netlist places at 58.0% and 68.0% | note | 60, 62 |
 | IDLE's count of header-only tokens in flight is read by no bench run, so a fault there is seen by no test | open | 58 |
 | the two rate cases are not bench runs (design.json holds the twelve the sign-off allows); CI runs them by `make rate-cases` | note | 58 |
 | the model's cycle estimate adds 37 setup cycles for each empty triangle in series (0.79 for empty_between, 0.98 measured) | note | 58 |
-| the accuracy target rests on the sweep and the search: the bound gives about 2^-9.4 of full scale for the class at its edge on either format | note | 57 |
-| compact power breakdown and fragment-window power not measured on 2.5 | open | 60 |
+| the accuracy target rests on the sweep and the search: the bound gives about 2^-9.4 of full scale for the class at its edge on the narrow planes and 2^-9.2 (Z, u, v) and 2^-8.2 (fog) on the wide ones; the wide planes' rounding alone stays within a quarter of the target for Z, u and v and 0.50 LSB for fog | note | 57, 61 |
+| compact power breakdown and fragment-window power, first measured on 2.6: 45.86 mW in the window, 0.27 mW over 1.3's 45.59 mW | closed, figure over 1.3's | 62 |
 | metal fill in both outlines: Metal1 to Metal5 over the die, TopMetal1 between the straps, clock nets cleared where density allows; ECO in rounds on the filled database | closed | 43 to 45 |
 | timing with the fill in both modes at three corners, both outlines (stand-in extraction) | closed | 49, 51 |
 | slew, capacitance and clock-pin slew with the fill, both modes, three corners; each check seen to fail on a bad input (`make fill-checks-test`) | closed | 49 |
-| compact power goal enforced with the fill's cost (`make fill-power` fails above 43.70 mW, as it does on 2.5 at 45.19 mW); released figure reported against 42.87 mW | closed | 49, 60 |
-| scan_en as a tree in both outlines: 7 levels, 1,767 / 1,706 buffers in 2.5, built after global placement and kept through the repairs; insertion 3.07 / 3.69 ns worst and 1.46 / 2.22 ns spread at the slow corner (string of 2.2: 7.63 / 8.34 and 7.25 / 7.45) | closed | 48, 60 |
-| core reset as a tree in both outlines (review F2): built from the same table as scan_en's, named by its driver, loads found by query; 7 levels, 1,697 / 1,674 buffers in 2.5; insertion 2.56 / 3.28 ns worst and 1.10 / 1.80 ns spread at the slow corner (string of 2.3: 5.95 / 6.45 and 5.24 / 5.56); recovery +4.157 / +3.542 ns at sign-off | closed | 52, 60 |
+| compact power goal enforced with the fill's cost (`make fill-power` fails above 43.70 mW, as it does on 2.6 at 44.38 mW); released figure reported against 42.87 mW | closed | 49, 62 |
+| scan_en as a tree in both outlines: 7 levels, 1,740 / 1,696 buffers in 2.6, built after global placement and kept through the repairs; insertion 3.34 / 2.96 ns worst and 1.73 / 1.45 ns spread at the slow corner (string of 2.2: 7.63 / 8.34 and 7.25 / 7.45) | closed | 48, 62 |
+| core reset as a tree in both outlines (review F2): built from the same table as scan_en's, named by its driver, loads found by query; 7 levels, 1,730 / 1,671 buffers in 2.6; insertion 3.22 / 2.69 ns worst and 1.74 / 1.24 ns spread at the slow corner (string of 2.3: 5.95 / 6.45 and 5.24 / 5.56); recovery +3.550 / +3.797 ns at sign-off | closed | 52, 62 |
 | resets in the hand-off models' comparison (review F1): rst_n and presetn compared from the capture clock's arrival, removal reported as untimed with the hold cut as its reason; two bad models and an SDC without the cut refused | closed | 53 |
 | the stand-in's slew at an SRAM's A_MEN (review F3): the stand-in's timer gave nets held by case analysis no slew; case values are lifted while slews are read; A_MEN and the core reset's leaves agree with a plain timer session pin by pin at three corners (`make slew-compare`) | closed | 54 |
 | ECO: cells over their capacitance limit on the filled database sized up (review F4); fill cleared around every rerouted net (review F7); ECO_RESULTS of another build refused (review F6) | closed | 52, 53 |
 | the string's net over its capacitance limit with the fill in release 2.2's released layout (review E7) | closed by the tree | 49 |
-| power over the whole run with the fill's cost on both 2.5 layouts, and in the fragment window with the breakdown on the released one | closed | 60 |
-| scan_en's spread of 1.46 / 2.22 ns at the slow corner: the root stands beside the pin on the west edge, and the far loads are up to 2 mm further | note | 48, 60 |
-| presetn (5 levels, 13 cells) and the crossing resets are not rebuilt; the worst removal, +0.289 / +0.264 ns at the fast corner at sign-off, is on the crossing reset, outside the core reset's tree | note | 60 |
-| `make slew-compare` fails on release 2.4's layouts: on long nets the stand-in's slew reads up to 66 ps lower than a plain timer session's on the sign-off's parasitics and up to 13 ps at SCE pins (review F5); not run on 2.5's | open | 54 |
+| power over the whole run with the fill's cost on both 2.6 layouts, and in the fragment window with the breakdown | closed | 62 |
+| scan_en's spread of 1.73 / 1.45 ns at the slow corner: the root stands beside the pin on the west edge, and the far loads are up to 2 mm further | note | 48, 62 |
+| presetn (6 / 7 levels, 16 / 18 cells) and the crossing resets are not rebuilt; the worst removal, +0.314 / +0.265 ns at the fast corner at sign-off, is on the crossing reset, outside the core reset's tree | note | 62 |
+| `make slew-compare` fails on release 2.4's layouts: on long nets the stand-in's slew reads up to 66 ps lower than a plain timer session's on the sign-off's parasitics and up to 13 ps at SCE pins (review F5); not run on 2.5's or 2.6's | open | 54 |
 | `make fill-checks-test`, `make tree-report-test` and `make slew-compare-test` need a routed layout, so CI does not run them | note | 53, 54 |
-| sign-off's extraction leaves the fill out, so its timing, power and IR drop are without fill; the router's extraction stands in (`make fill-timing`, `make fill-power`); tried again with signoff 1.6d on 2.4's released DEF with and without its fill: the same wire capacitance to the last digit (872.8344 pF slow) | open, 'tool:' row | 43, 53 |
+| sign-off's extraction leaves the fill out, so its timing, power and IR drop are without fill; the router's extraction stands in (`make fill-timing`, `make fill-power`); tried again with signoff 1.6d on 2.6's released DEF with and without its 753,216 fill shapes: the same wire capacitance to the last digit (991.5677 pF slow) and the same setup slack (+0.37209 ns) | open, 'tool:' row | 43, 53, 62 |
 | stand-in reads setup 78 ps worse than the sign-off on a layout without fill (2.3% more wire capacitance) | note | 43 |
-| density: every rule of the filled layers passes in the released outline; Activ's global minimum (31.9% / 33.7% against 35%) open, since nothing may go over a cell; TopMetal2's (0%) open, the chip's layer | open, two rows each | 60 |
+| density: every rule of the filled layers passes in the released outline; Activ's global minimum (31.9% / 33.6% against 35%) open, since nothing may go over a cell; TopMetal2's (0%) open, the chip's layer | open, two rows each | 62 |
 | density windows pass, but the rules give no figure for a passing window, so the worst window is not stated | note | 55 |
-| compact Metal2 34.44% against the 35% global minimum (M2.j): the 2.5 netlist's routing leaves the fill too little room; the compact density configuration fails on it; the fill was not changed | open | 60 |
+| compact Metal2 34.1% against the 35% global minimum (M2.j): the larger netlist's routing leaves the fill too little room; the compact density configuration fails on it; the fill was not changed | open | 60, 62 |
 | abstract obstructs TopMetal1 outside the supply pins; hand-off check and its bad input | closed | 49 |
-| IR drop with the fill: the sign-off's drop scaled by the power with the fill's cost (0.203% / 0.242%), not computed again, since the stand-in's power leaves out the clock pins' internal power | note | 60 |
+| IR drop with the fill: the sign-off's drop scaled by the power with the fill's cost (0.207% / 0.217%), not computed again, since the stand-in's power leaves out the clock pins' internal power | note | 62 |
 | glitch comparison not repeated on the 2.2 to 2.4 layouts | open | 28 |
-| review rows D1 to D8, E1 to E8, F1 to F4, F6, F7 and G1 to G6; G7 with the size target missed | closed | design review |
+| review rows D1 to D8, E1 to E8, F1 to F4, F6, F7, G1 to G6 and J1 to J3; G7 with the size target missed | closed | design review |
 | test mode times shift and capture together, scan_en on clk and pclk, both outlines | closed | 39, 41 |
 | test hand-off: chain file, mask file, scan_en arcs in the test-mode models | closed | 40 |
 | one synthesis for a make of each outline at once | closed | 39 |
-| released outline sign-off at 7.50 ns, both modes, three corners; runs/signoff.csv renewed | closed | 60 |
-| compact outline sign-off with its die goal; its power goal is the open row above | closed but for power | 60 |
-| own checks on both layouts: floorplan and scan, scan shift, four-state reset, clock tree, GDS layers, named-risk paths, the tree report and the reset margins on the fill's parasitics | closed | 60 |
-| lock copy equal to the specification's: the bench with its new one-triangle-a-bin stream, the workload case unchanged | closed | 60 |
-| hand-off views of 2.5 with both trees, the fill and the sign-off's cut resistances, checks, bad inputs and trial route of both outlines | closed | 60 |
-| kit's extra DRC decks on both GDS of release 2.5: the released GDS clean in all six; the compact GDS clean in decks 1 to 5, deck 0 not finished when this was written | open for the compact deck 0 | 60 |
-| both 2.4 layouts rebuilt in a clean clone gave the working build's GDS; not repeated for 2.5 | note | 56 |
-| release 2.5 was built in a worktree of commit 9fffe17 with a new, empty build folder, not in a clean clone with an empty HOME | note | 60 |
+| released outline sign-off at 7.50 ns, both modes, three corners; runs/signoff.csv renewed | closed | 62 |
+| compact outline sign-off with its die goal; its power goal is the open row above | closed but for power | 62 |
+| own checks on both layouts: floorplan and scan, scan shift, four-state reset, clock tree, GDS layers, named-risk paths, the tree report and the reset margins on the fill's parasitics | closed | 62 |
+| lock copy equal to the specification's: the bench with its one-triangle-a-bin stream, the workload case unchanged | closed | 62 |
+| hand-off views of 2.6 with both trees, the fill and the sign-off's cut resistances, checks, bad inputs and trial route of both outlines | closed | 62 |
+| kit's extra DRC decks on both GDS of release 2.6: the released GDS clean in all six; the compact GDS still running at this commit | open for the compact GDS | 62 |
+| both 2.4 layouts rebuilt in a clean clone gave the working build's GDS; not repeated for 2.5 or 2.6; the released 2.6 layout made twice in the working build gave the same GDS | note | 56, 62 |
+| release 2.6 was built in the working tree of main with a new, empty build folder, not in a clean clone with an empty HOME | note | 62 |
 | review rows H1 to H11, K1 to K7 and T1 to T7 | closed or answered | design review |
-| mutants 30 of 30, twelve planted faults caught, control mutants 19 of 20 | one open | 29 |
+| mutants 100%, thirteen planted faults caught, control mutants 95% (19 of 20) | one open | 62 |
 | surviving control mutant: reset taken off u_interp.norm_pixel, invisible to the locked bench, its proof did not finish | open | 29 |
-| compact SRAM read +0.13 ns, released traverser loop +0.06 ns and setup +0.052 ns with the fill, capacitance +0.0222 / +0.0357 pF, first to fail on a smaller die or faster clock | open | 60 |
+| compact fetch request +0.06 ns, SRAM read +0.14 ns, traverser loop +0.05 ns and setup +0.046 ns with the fill; released setup +0.118 ns and capacitance +0.0151 pF with the fill; first to fail on a smaller die or faster clock | open | 62 |
 | compact arrangement chosen from one trial; a single macro column and upright macros not laid out | open | 33 |
 | glitch comparison not repeated on the compact layout | open | 28 |
 | compact abstract's antenna figures not tabulated against 1.3's | open | 36 |
@@ -176,7 +184,7 @@ release signed off in both outlines; no clean-clone build of 2.5 was made.
 | congestion map counts guides, so tiles over 100% are no overflow; it only compares layouts | note | 33 |
 | glitch figures: net switching only, simulator pulse filtering, typical delays, 10,000 of 12,700 fragment cycles | open | 28 |
 | mesh case's turnover bins catch an early-freed buffer in about one instance in ten; the assertion catches the plain fault in every run | open | review H10 |
-| accuracy judged on the model's sweep, slivers and search; no target below 2-pixel heights beyond the per-pixel bound | open | 57 |
+| accuracy judged on the model's sweep, slivers and search; no target below 2-pixel heights beyond the per-pixel bound | open | 57, 61 |
 | 117.5 MHz row leaves out the sdc check (period held to 7.50 ns); its power uses signoff/rast_117p5*.toml | note | 30, 35 |
 | about 2.6 times the planned cell count (specification, "Size") | note | - |
 | rtl check proves 7,331 of 8,311 registers' next states; 980 of 27,321 compare points rest on 64 random runs of 20,000 cycles | open | 29 |
