@@ -258,10 +258,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# The rounds' clearing boxes do not catch every change: on the compact outline
-# of release 2.6 six fill shapes were left within 0.42 um of a hold buffer's
-# pin and of rerouted port wires (M1Fil.c, M2Fil.c, M4Fil.c). Fill that close
-# to other metal goes.
+# The rounds' clearing boxes can miss fill beside a shape that a round added
+# or moved, such as a hold buffer's pin or a rerouted port wire, which breaks
+# the fill rules' space (M1Fil.c to M5Fil.c). Fill that close to other metal
+# goes (review J3).
 utl::info FLW 878 "ECO: [fill_space_clear $::env(FILL_CONFIG)] fill shapes cleared within the rules' space of other metal."
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
