@@ -112,6 +112,21 @@ runs) gave ``PASS drc 3 of 3 items`` with 0 items in all six extra decks on
 the released GDS, the copy of 3efe9b54...386e. ``make drc-extra-compact``,
 started at 18:29, was still running when this record was written.
 
+Rebuild and CI
+--------------
+
+After commit f295b32, which changes only a comment of flow/eco.tcl, both
+layouts were made again in the same build folder (``make eco``, ``make
+eco-compact``, 3.5 minutes each): GDS and DEF came out byte for byte as
+those signed off (released 3efe9b54...386e, compact ee887374...c642), the
+ECO clearing 0 and 6 fill shapes as before.
+
+``.ci/run`` in a clone of commit 0a87a68 with a new build folder and an
+empty HOME (8 minutes): the model's check, the lock, design, bench,
+mutants and coverage checks, the rate cases (0.9762 and 0.9818),
+placement, equivalence (EQUIVALENT), the early check and the floorplan and
+scan check of both outlines passed (exit 0).
+
 Not run
 -------
 

@@ -73,7 +73,9 @@ runs/ holds the table of runs and a record of each run named below.
 The figures are those of release 2.6: the layouts, sign-offs with their
 own checks, power runs, hand-off views and their checks, trial routes and
 the density and extra DRC runs of run 62, built from commit 4ffafa0 (later
-commits change documents, records and tb/pending's reasons only). "With
+commits change documents, records, tb/pending's reasons and a comment of
+flow/eco.tcl; both layouts made again at commit f295b32 gave the same GDS
+and DEF, byte for byte). "With
 the fill" marks the project's own extraction, which sees the fill; the
 sign-off's does not (runs 43 and 62). Rows whose run is of an earlier
 release were not run again on 2.6's layouts. Power is at the typical
@@ -110,7 +112,8 @@ commit 4ffafa0. The released outline is signed off (SIGNOFF PASS rast, run
 tb/pending lists (43.90 mW against 43.70 mW), and its density
 configuration fails on the global Metal2 minimum (34.1% against 35%). Both
 are timed with their fill by the project's own extraction, since the
-sign-off's leaves the fill out. tb/pending holds the specification's row
+sign-off's leaves the fill out. CI's test command passed in a clean clone
+of commit 0a87a68 with an empty HOME (8 minutes, run 62). tb/pending holds the specification's row
 for this work, which covers nothing by itself, a 'tool:' row for the
 sign-off's extraction, the density configurations' two open rules of each
 outline, and the compact outline's power goal. Release 2.4 (commit
