@@ -127,8 +127,19 @@ mutants and coverage checks, the rate cases (0.9762 and 0.9818),
 placement, equivalence (EQUIVALENT), the early check and the floorplan and
 scan check of both outlines passed (exit 0).
 
+Slew comparison
+---------------
+
+``make slew-compare`` and its compact twin (2 minutes each) fail as on
+release 2.4 (run 54), with 6 faults each: on long nets the stand-in's slew
+reads up to 49.2 / 53.6 ps lower than a plain timer session's on the
+sign-off's parasitics at the slow corner (u_setup._27459_/C released,
+u_ctrl.answer_data[23]/D compact), up to 12.5 / 23.7 ps at setup's gated
+scan enables, and 5.0 ps at one released SRAM A_MEN pin; the core reset's
+8,359 leaves agree within their allowance.
+
 Not run
 -------
 
-The slew comparison of run 54, the glitch comparison and a build in a
-clean clone with an empty HOME were not run on 2.6.
+The glitch comparison and a build in a clean clone with an empty HOME were
+not run on 2.6.

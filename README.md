@@ -154,7 +154,7 @@ out of the build: the ECO stage (flow/eco.tcl) runs on every layout.
 | power over the whole run with the fill's cost on both 2.6 layouts, and in the fragment window with the breakdown | closed | 62 |
 | scan_en's spread of 1.73 / 1.45 ns at the slow corner: the root stands beside the pin on the west edge, and the far loads are up to 2 mm further | note | 48, 62 |
 | presetn (6 / 7 levels, 16 / 18 cells) and the crossing resets are not rebuilt; the worst removal, +0.314 / +0.265 ns at the fast corner at sign-off, is on the crossing reset, outside the core reset's tree | note | 62 |
-| `make slew-compare` fails on release 2.4's layouts: on long nets the stand-in's slew reads up to 66 ps lower than a plain timer session's on the sign-off's parasitics and up to 13 ps at SCE pins (review F5); not run on 2.5's or 2.6's | open | 54 |
+| `make slew-compare` fails on the 2.4 and 2.6 layouts: on long nets the stand-in's slew reads up to 49 / 54 ps lower than a plain timer session's on the sign-off's parasitics (2.4: 66 ps), up to 12.5 / 23.7 ps at SCE pins, and by 5.0 ps at one released SRAM A_MEN pin (review F5); the slew slack with the fill, +0.118 / +0.224 ns, is larger than the largest difference | open | 54, 62 |
 | `make fill-checks-test`, `make tree-report-test` and `make slew-compare-test` need a routed layout, so CI does not run them | note | 53, 54 |
 | sign-off's extraction leaves the fill out, so its timing, power and IR drop are without fill; the router's extraction stands in (`make fill-timing`, `make fill-power`); tried again with signoff 1.6d on 2.6's released DEF with and without its 753,216 fill shapes: the same wire capacitance to the last digit (991.5677 pF slow) and the same setup slack (+0.37209 ns) | open, 'tool:' row | 43, 53, 62 |
 | stand-in reads setup 78 ps worse than the sign-off on a layout without fill (2.3% more wire capacitance) | note | 43 |
