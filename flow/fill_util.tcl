@@ -1,21 +1,27 @@
 # Metal fill taken out of boxes
 
+# fill_bins BIN sorts every fill shape into square bins of BIN database units
+# by layer, each entry {FILL X0 Y0 X1 Y1}.
+proc fill_bins { bin } {
+  set bins [dict create]
+  foreach fill [[ord::get_db_block] getFills] {
+    set rect [$fill getRect]
+    set layer [[$fill getTechLayer] getName]
+    for { set x [expr { [$rect xMin] / $bin }] } { $x <= [$rect xMax] / $bin } { incr x } {
+      for { set y [expr { [$rect yMin] / $bin }] } { $y <= [$rect yMax] / $bin } { incr y } {
+        dict lappend bins "$layer $x $y" [list $fill [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  return $bins
+}
+
 # fill_clear BOXES destroys every fill shape that overlaps a box of BOXES, each
 # {LAYER X0 Y0 X1 Y1} in database units, and returns their count.
 proc fill_clear { boxes } {
   set block [ord::get_db_block]
   set bin [expr { 20 * [$block getDbUnitsPerMicron] }]
-
-  set bins [dict create]
-  foreach fill [$block getFills] {
-    set rect [$fill getRect]
-    set layer [[$fill getTechLayer] getName]
-    for { set x [expr { [$rect xMin] / $bin }] } { $x <= [$rect xMax] / $bin } { incr x } {
-      for { set y [expr { [$rect yMin] / $bin }] } { $y <= [$rect yMax] / $bin } { incr y } {
-        dict lappend bins "$layer $x $y" $fill
-      }
-    }
-  }
+  set bins [fill_bins $bin]
 
   set doomed [dict create]
   foreach box $boxes {
@@ -25,9 +31,9 @@ proc fill_clear { boxes } {
         if { ![dict exists $bins "$layer $x $y"] } {
           continue
         }
-        foreach fill [dict get $bins "$layer $x $y"] {
-          set rect [$fill getRect]
-          if { [$rect xMin] < $x1 && [$rect xMax] > $x0 && [$rect yMin] < $y1 && [$rect yMax] > $y0 } {
+        foreach item [dict get $bins "$layer $x $y"] {
+          lassign $item fill f0 g0 f1 g1
+          if { $f0 < $x1 && $f1 > $x0 && $g0 < $y1 && $g1 > $y0 } {
             dict set doomed $fill 1
           }
         }
@@ -70,16 +76,7 @@ for layer in json.load(open(sys.argv[1]))["layers"].values():
     dict set space $layer [expr { round($value * $dbu) }]
   }
 
-  set bins [dict create]
-  foreach fill [$block getFills] {
-    set rect [$fill getRect]
-    set layer [[$fill getTechLayer] getName]
-    for { set x [expr { [$rect xMin] / $bin }] } { $x <= [$rect xMax] / $bin } { incr x } {
-      for { set y [expr { [$rect yMin] / $bin }] } { $y <= [$rect yMax] / $bin } { incr y } {
-        dict lappend bins "$layer $x $y" [list $fill [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-      }
-    }
-  }
+  set bins [fill_bins $bin]
 
   set doomed [dict create]
   set probe { { layer x0 y0 x1 y1 } {
