@@ -119,7 +119,9 @@ After commit f295b32, which changes only a comment of flow/eco.tcl, both
 layouts were made again in the same build folder (``make eco``, ``make
 eco-compact``, 3.5 minutes each): GDS and DEF came out byte for byte as
 those signed off (released 3efe9b54...386e, compact ee887374...c642), the
-ECO clearing 0 and 6 fill shapes as before.
+ECO clearing 0 and 6 fill shapes as before. So did both layouts made again
+after commit 9d1497e, which gives the two fill clearances one binning of
+the fill shapes.
 
 ``.ci/run`` in a clone of commit 0a87a68 with a new build folder and an
 empty HOME (8 minutes): the model's check, the lock, design, bench,

@@ -73,9 +73,9 @@ runs/ holds the table of runs and a record of each run named below.
 The figures are those of release 2.6: the layouts, sign-offs with their
 own checks, power runs, hand-off views and their checks, trial routes and
 the density and extra DRC runs of run 62, built from commit 4ffafa0 (later
-commits change documents, records, tb/pending's reasons and a comment of
-flow/eco.tcl; both layouts made again at commit f295b32 gave the same GDS
-and DEF, byte for byte). "With
+commits change documents, records, tb/pending's reasons, a comment of
+flow/eco.tcl and the fill scripts' binning; both layouts made again at
+commits f295b32 and 9d1497e gave the same GDS and DEF, byte for byte). "With
 the fill" marks the project's own extraction, which sees the fill; the
 sign-off's does not (runs 43 and 62). Rows whose run is of an earlier
 release were not run again on 2.6's layouts. Power is at the typical
