@@ -127,7 +127,9 @@ the fill shapes.
 empty HOME (8 minutes): the model's check, the lock, design, bench,
 mutants and coverage checks, the rate cases (0.9762 and 0.9818),
 placement, equivalence (EQUIVALENT), the early check and the floorplan and
-scan check of both outlines passed (exit 0).
+scan check of both outlines passed (exit 0). The same in a clone of commit
+6a3cf99, after the flow changes of f295b32 and 9d1497e, passed as well
+(exit 0, 7.5 minutes).
 
 Slew comparison
 ---------------

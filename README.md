@@ -112,8 +112,9 @@ commit 4ffafa0. The released outline is signed off (SIGNOFF PASS rast, run
 tb/pending lists (43.90 mW against 43.70 mW), and its density
 configuration fails on the global Metal2 minimum (34.1% against 35%). Both
 are timed with their fill by the project's own extraction, since the
-sign-off's leaves the fill out. CI's test command passed in a clean clone
-of commit 0a87a68 with an empty HOME (8 minutes, run 62). tb/pending holds the specification's row
+sign-off's leaves the fill out. CI's test command passed in clean clones
+of commits 0a87a68 and 6a3cf99 with an empty HOME (8 minutes each, run
+62). tb/pending holds the specification's row
 for this work, which covers nothing by itself, a 'tool:' row for the
 sign-off's extraction, the density configurations' two open rules of each
 outline, and the compact outline's power goal. Release 2.4 (commit
