@@ -109,8 +109,8 @@ Metal2 37.25 / 34.12, Metal3 37.85 / 36.09, Metal4 36.73 / 36.54, Metal5
 
 The kit's extra decks: ``make drc-extra`` (103 minutes, beside the other
 runs) gave ``PASS drc 3 of 3 items`` with 0 items in all six extra decks on
-the released GDS, the copy of 3efe9b54...386e. ``make drc-extra-compact``,
-started at 18:29, was still running when this record was written.
+the released GDS, the copy of 3efe9b54...386e. ``make drc-extra-compact`` (59
+minutes) gave the same on the compact GDS, the copy of ee887374...c642.
 
 Rebuild and CI
 --------------

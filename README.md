@@ -66,7 +66,7 @@ runs/ holds the table of runs and a record of each run named below.
 | clock tree, clk, slow corner | skew within 10% of the period | latency 1.68 ns mean, skew 0.228 ns | latency 2.03 ns mean, skew 0.226 ns | 62 / 62 |
 | DRC / LVS | clean, the fill rules included | 0 markers / clean | 0 markers / clean | 62 / 62 |
 | metal density, global, the kit's rules (Metal1 to Metal5 35 to 60%, TopMetal1 25 to 70%) | every rule of a layer the block fills; TopMetal2 and Activ open with their reasons | Metal1 to Metal5 44.3, 37.3, 37.9, 36.7, 44.7%, TopMetal1 40.8%, every window within range; Activ 31.9% and TopMetal2 0% open (SIGNOFF PARTIAL rast-density, open: drc) | **missed: Metal2 34.1%** against 35% (M2.j, SIGNOFF FAIL rast-compact-density); Metal1, 3 to 5 42.8, 36.1, 36.5, 45.7%, TopMetal1 41.2%; Activ 33.6% and TopMetal2 0% open; the fill-spacing rules pass once the ECO clears fill within 0.42 um of other metal (six shapes) | 62 / 62 |
-| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (103 minutes) | running at this commit | 62 / 62 |
+| DRC, the kit's extra rules | clean | 0 markers in all six extra decks (103 minutes) | 0 markers in all six extra decks (59 minutes) | 62 / 62 |
 | hand-off SDCs and timing models | source nothing; each port group within 2% of the period; scan_en compared on each clock; the resets compared from the capture clock; models and SPEF with the fill and the sign-off's cut resistances | 324 of 324 groups, 24 removal rows untimed (SDCs within 0.008 ns, models within 0.017 ns, the resets included); SPEF equal to a reference extraction with the kit's cut resistances in 15 of 15 net groups (0.000 ohm); 117.5 MHz SDC 78 of 78; nine bad inputs refused | 324 of 324 groups, 24 untimed (SDCs within 0.011 ns, models within 0.018 ns outside the resets, 0.073 ns on rst_n in the test mode); SPEF 15 of 15 groups at 0.000 ohm; 117.5 MHz SDC 78 of 78; nine bad inputs refused | 62 / 62 |
 | trial route to the pins | every signal pin reached on Metal2 to Metal5, TopMetal1 and TopMetal2 free | 347 of 347, overflow 0, 0 violations, two tops | 347 of 347, overflow 0, 0 violations, two tops | 62 / 62 |
 
@@ -174,7 +174,7 @@ out of the build: the ECO stage (flow/eco.tcl) runs on every layout.
 | own checks on both layouts: floorplan and scan, scan shift, four-state reset, clock tree, GDS layers, named-risk paths, the tree report and the reset margins on the fill's parasitics | closed | 62 |
 | lock copy equal to the specification's: the bench with its one-triangle-a-bin stream, the workload case unchanged | closed | 62 |
 | hand-off views of 2.6 with both trees, the fill and the sign-off's cut resistances, checks, bad inputs and trial route of both outlines | closed | 62 |
-| kit's extra DRC decks on both GDS of release 2.6: the released GDS clean in all six; the compact GDS still running at this commit | open for the compact GDS | 62 |
+| kit's extra DRC decks on both GDS of release 2.6: both clean in all six | closed | 62 |
 | both 2.4 layouts rebuilt in a clean clone gave the working build's GDS; not repeated for 2.5 or 2.6; the released 2.6 layout made twice in the working build gave the same GDS | note | 56, 62 |
 | release 2.6 was built in the working tree of main with a new, empty build folder, not in a clean clone with an empty HOME | note | 62 |
 | review rows H1 to H11, K1 to K7 and T1 to T7 | closed or answered | design review |
